@@ -1,0 +1,716 @@
+================================
+rancor-qf ports and registers
+================================
+
+.. |pending| replace:: **[pending]**
+
+.. contents::
+   :depth: 2
+
+This document gives what is seen at the card's ports and registers. The link
+protocol, the task and data formats, the datagrams, the clocks and resets and the
+balls of every port are in the specification. The management block, the flash
+update, PAUSE and ARP are specified here and are not part of this release's RTL.
+
+Top-level ports
+===============
+
+.. list-table:: Ports of ``qf_card_top``
+   :header-rows: 1
+   :widths: 24 8 8 12 14 34
+
+   * - Port
+     - Dir
+     - Width
+     - Standard
+     - Clock
+     - Function
+   * - ``clk_ref``
+     - in
+     - 1
+     - LVCMOS25
+     - itself
+     - 25 MHz reference, PLL input, free running
+   * - ``link0_clk_p``, ``link1_clk_p``
+     - in
+     - 1
+     - LVDS
+     - itself
+     - Forwarded link clock, 250 MHz
+   * - ``link0_frame_p``, ``link1_frame_p``
+     - in
+     - 1
+     - LVDS
+     - link clock
+     - Frame pair, 500 Mb/s DDR
+   * - ``link0_data_p``, ``link1_data_p``
+     - in
+     - 8
+     - LVDS
+     - link clock
+     - Data pairs, 500 Mb/s DDR, pair *k* carries bit *k* of each byte
+   * - ``link0_ret_p``, ``link1_ret_p``
+     - out
+     - 1
+     - LVDS
+     - ``linkN_sclk``
+     - Return pair, 250 Mb/s, 96-bit messages
+   * - ``eth_txc``
+     - out
+     - 4
+     - LVCMOS25
+     - ``clk_tx90``
+     - RGMII transmit clock, 125 MHz, one per port
+   * - ``eth_tx_ctl``
+     - out
+     - 4
+     - LVCMOS25
+     - ``clk_tx``
+     - RGMII ``TX_CTL``, DDR
+   * - ``eth_txd``
+     - out
+     - 16
+     - LVCMOS25
+     - ``clk_tx``
+     - RGMII ``TXD``, DDR, port *p* on bits [4\ *p* + 3:4\ *p*]
+   * - ``eth_rxc``
+     - in
+     - 4
+     - LVCMOS25
+     - itself
+     - RGMII receive clock, 125 MHz, on PCLK pins
+   * - ``eth_rx_ctl``
+     - in
+     - 4
+     - LVCMOS25
+     - ``rxcN``
+     - RGMII ``RX_CTL``, DDR
+   * - ``eth_rxd``
+     - in
+     - 16
+     - LVCMOS25
+     - ``rxcN``
+     - RGMII ``RXD``, DDR, port *p* on bits [4\ *p* + 3:4\ *p*]
+   * - ``mdc``
+     - out
+     - 1
+     - LVCMOS25
+     - ``clk_core``
+     - MDIO clock, 2.5 MHz
+   * - ``mdio``
+     - inout
+     - 1
+     - LVCMOS25
+     - ``clk_core``
+     - MDIO data, pull-up
+   * - ``phy_rst_n``
+     - out
+     - 1
+     - LVCMOS25
+     - ``clk_ref``
+     - Reset of the four PHYs, active low
+   * - ``flash_csn``
+     - out
+     - 1
+     - LVCMOS33
+     - ``clk_core``
+     - Flash chip select on the CSSPIN ball, active low
+   * - ``flash_mosi``
+     - out
+     - 1
+     - LVCMOS33
+     - ``clk_core``
+     - Flash data in. The flash clock leaves through USRMCLK
+   * - ``flash_miso``
+     - in
+     - 1
+     - LVCMOS33
+     - ``clk_core``
+     - Flash data out
+   * - ``bmc_sck``
+     - in
+     - 1
+     - LVCMOS33
+     - none
+     - BMC SPI clock, up to 6.25 MHz, oversampled
+   * - ``bmc_csn``
+     - in
+     - 1
+     - LVCMOS33
+     - none
+     - BMC SPI chip select, active low
+   * - ``bmc_mosi``
+     - in
+     - 1
+     - LVCMOS33
+     - none
+     - BMC SPI data to the card
+   * - ``bmc_miso``
+     - out
+     - 1
+     - LVCMOS33
+     - ``clk_core``
+     - BMC SPI data to the BMC, driven low while ``bmc_csn`` is high
+   * - ``bmc_alert_n``
+     - out
+     - 1
+     - LVCMOS33
+     - ``clk_core``
+     - Alert to the BMC, active low, asserted while an unmasked alert bit is set
+
+Only the P side of a differential pair is named in the design. The states of the
+outputs while their domain is in reset are given in the specification.
+
+Link ports
+==========
+
+The link pairs follow the specification's link physical layer and frames. Their
+capture needs no static timing budget, because the receiver trains a DELAYF per
+pair on the training pattern and parks it in the center of the widest stable
+window. At 500 Mb/s the unit interval is 2 ns and a DELAYF tap is about 25 ps. The
+minimum window that a pair must show before the link reports UP, and a register
+that reports the window found for each pair, are |pending|.
+
+The return pair is launched by an ODDRX1F on ``linkN_sclk``. Its unit interval is
+4 ns, and the controller finds the bit phase itself, so the card adds no budget
+beyond the ODDRX1F's output timing.
+
+RGMII ports
+===========
+
+Each port is a gigabit RGMII port. The transmit side sends datagram frames and,
+later, ARP replies. The receive side reads in-band status and, later, PAUSE frames
+and ARP requests. Frames are sent only while the port is enabled and up.
+
+Transmit timing
+---------------
+
+``TXD`` and ``TX_CTL`` are launched by ODDRX1F on both edges of ``clk_tx``, and
+``TXC`` by an ODDRX1F on ``clk_tx90``, so every ``TXC`` edge is 2 ns after the data
+changes. The PHY must be set to add no transmit clock delay.
+
+.. list-table:: Transmit budget at the PHY, each edge
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Setup
+     - Hold
+   * - Clock offset from ``clk_tx90``
+     - 2.0 ns
+     - 2.0 ns
+   * - Output skew between ``TXC`` and data, same bank (assumed)
+     - −0.5 ns
+     - −0.5 ns
+   * - PLL phase error and jitter (assumed)
+     - −0.1 ns
+     - −0.1 ns
+   * - Board trace mismatch (assumed)
+     - −0.1 ns
+     - −0.1 ns
+   * - PHY requirement (RGMII, receiver without delay)
+     - −1.0 ns
+     - −1.0 ns
+   * - Margin
+     - 0.3 ns
+     - 0.3 ns
+
+Receive timing
+--------------
+
+The PHY works in RGMII-ID mode and delays ``RXC`` so that its edges are centered
+in the data, which it keeps valid at least 1.2 ns before and after each edge
+(assumed PHY figure). ``RXC`` enters on a PCLK pin and clocks an IDDRX1F per data
+pin. The margin is 1.2 ns less the setup and hold that the ECP5 family data sheet
+gives for a centered generic DDR X1 input clocked from a PCLK pin (section on
+external switching characteristics). Those figures and the resulting margins at
+grades 8 and 7 are |pending|.
+
+In-band status
+--------------
+
+Between frames the PHY sends its link status on ``RXD`` with ``RX_CTL`` low: bit 0
+link up, bits [2:1] speed (0 10 Mb/s, 1 100 Mb/s, 2 1,000 Mb/s), bit 3 full duplex.
+The port is up while the status shows link up at 1,000 Mb/s full duplex, ``RXC``
+is within 125 MHz ± 1 %, and the port is enabled. It is down otherwise, and every
+task bound to it is aborted with code 18. A PHY that sends no in-band status keeps
+its port down.
+
+PAUSE and ARP
+-------------
+
+A received MAC control frame with EtherType 0x8808, opcode 0x0001 and a good FCS
+sets the port's pause timer to its 16-bit quanta. While the timer is nonzero the
+port starts no frame, and it counts down by one every 512 ns. A frame in progress
+is completed. A quanta of 0 ends the pause.
+
+A received ARP request (EtherType 0x0806, hardware type 1, protocol type 0x0800,
+operation 1) whose target IP is the card IP is answered with an ARP reply from
+the port's station MAC. The reply is sent at the next frame boundary, ahead of
+the next datagram. A second request that arrives before the reply has been sent
+replaces the first. Every other received frame is counted and dropped. The card
+does not resolve destination addresses itself, because each task carries its
+destination MAC.
+
+The pause quanta and the ARP request cross from ``rxcN`` to ``clk_tx`` in a
+handshake that holds them until they are acknowledged.
+
+MDIO and PHY reset
+==================
+
+The card is the only MDIO master. MDC runs at 2.5 MHz (``clk_core`` divided by 40)
+and every transaction is a clause 22 frame with a 32-bit preamble. The card drives
+MDIO on the falling edge of MDC and samples read data on the rising edge, 400 ns
+after the PHY was clocked, as clause 22 allows up to 300 ns for the PHY's output.
+PHY address *p* is the PHY of port *p*.
+
+Transactions are started through ``MDIO_CMD``. The card itself sends no MDIO
+frame, so the BMC sets each PHY to send in-band status, to use RGMII-ID receive
+delay and no transmit delay at start-up (the PHY's own registers, a board
+assumption). MDIO polling of the PHY status by the BMC is a backup outside the
+abort budget.
+
+``phy_rst_n`` is driven low from configuration until 10 ms after the power-on
+counter expires (assumed PHY requirement) and high afterwards. It is driven from
+``clk_ref``, so a later reset of ``clk_core`` does not reset the PHYs.
+
+BMC register port
+=================
+
+The BMC reaches the registers through an SPI slave in mode 0 (SCK idle low, data
+sampled on the rising edge). Every SPI input is oversampled in ``clk_core``
+through two flops, so the port has no clock of its own.
+
+Transactions
+------------
+
+A transaction starts when ``bmc_csn`` falls and ends when it rises. Every field is
+sent most significant bit first.
+
+.. list-table:: Transaction format
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Content
+   * - Command
+     - 8
+     - 0x02 write, 0x0B read. Any other command is ignored until ``bmc_csn`` rises
+   * - Address
+     - 16
+     - Word address of the first register
+   * - Turnaround (read only)
+     - 8
+     - ``bmc_miso`` is 0
+   * - Data
+     - 32 per word
+     - One or more words. The address increments by one after each word
+
+A write takes effect when the 32nd bit of its word is sampled. A word cut short by
+``bmc_csn`` is not written. A read captures the first register when the last
+address bit is sampled, and each following register when the first bit of the
+previous word is launched, so every register is captured at least eight SCK
+periods before its first bit is sent. Reads of reserved addresses return 0 and writes to them are ignored. After a
+reset of ``clk_core`` the port accepts a transaction only after it has seen
+``bmc_csn`` high.
+
+Timing
+------
+
+``bmc_sck``, ``bmc_csn`` and ``bmc_mosi`` each pass through two flops of
+``clk_core`` (10 ns), and a third flop on SCK detects its rising edge. MOSI is
+taken from the same stage as the detected SCK edge. MISO changes on the detected
+rising edge, the same edge on which the BMC has just sampled the previous bit, so
+the new bit has nearly a whole SCK period to reach the BMC.
+
+.. list-table:: Requirements on the BMC
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Parameter
+     - Value
+   * - SCK period
+     - 160 ns or more (6.25 MHz)
+   * - SCK high time and low time
+     - 30 ns or more each (three ``clk_core`` cycles)
+   * - ``bmc_csn`` low to first SCK rising edge
+     - 40 ns or more
+   * - Last SCK falling edge to ``bmc_csn`` high
+     - 40 ns or more
+   * - ``bmc_csn`` high between transactions
+     - 40 ns or more
+   * - MOSI stable around the SCK rising edge
+     - from 10 ns before to 30 ns after
+
+The MISO budget is taken from the SCK rising edge at the BMC on which the BMC
+samples one bit, to the next rising edge, on which it samples the next.
+
+.. list-table:: MISO budget at 6.25 MHz
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Latest
+     - Earliest
+   * - Board flight of SCK (assumed)
+     - 1 ns
+     - 0 ns
+   * - Input buffer and routing to the first flop (assumed)
+     - 3 ns
+     - 1 ns
+   * - Phase of SCK against ``clk_core``, and one cycle of metastability
+     - 20 ns
+     - 0 ns
+   * - Second flop and edge detect
+     - 10 ns
+     - 10 ns
+   * - MISO register load
+     - 10 ns
+     - 10 ns
+   * - Clock to output through the LVCMOS33 driver (assumed)
+     - 8 ns
+     - 1 ns
+   * - Board flight of MISO (assumed)
+     - 1 ns
+     - 0 ns
+   * - MISO change after the sampling edge
+     - 53 ns
+     - 22 ns
+
+With the next sampling edge 160 ns later and a BMC setup time of 10 ns
+(assumed), the setup margin is 160 − 53 − 10 = 97 ns. With a BMC hold time of 5 ns
+(assumed), the hold margin is 22 − 5 = 17 ns. MOSI is captured between 1 ns and
+23 ns after the SCK rising edge at the card, while the BMC changes MOSI on the
+falling edge, at least 64 ns away at a 40/60 duty cycle, so MOSI has at least 40 ns
+of margin on either side. At 12.5 MHz the setup margin would be 17 ns, and at
+6.25 MHz the port leaves most of the period to the BMC.
+
+Registers
+=========
+
+Registers are 32 bits wide at word addresses. RO registers ignore writes. W1C bits
+are cleared by writing 1 and set by their event, and an event in the same cycle as
+the clear leaves the bit set.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x52514601
+     - Identification, ``RQF`` and register map version 1
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - 0
+     - [1:0] link *N* up, [3:2] link *N* lost, [7:4] port *p* up, [8] flash busy,
+       [9] MDIO busy
+   * - 0x0002
+     - ``ALERT``
+     - W1C
+     - 0
+     - [1:0] link *N* lost, [3:2] link *N* new epoch, [7:4] port *p* down,
+       [8] flash command done, [9] flash command refused, [10] flash jump check
+       failed, [11] MDIO done, [12] a task ended with ERROR
+   * - 0x0003
+     - ``ALERT_MASK``
+     - RW
+     - 0
+     - Bit set enables the ``ALERT`` bit of the same position to assert
+       ``bmc_alert_n``
+   * - 0x0004
+     - ``CARD_IP``
+     - RW
+     - 0x0A000002
+     - Card IPv4 address, first octet in [31:24]
+   * - 0x0005
+     - ``PORT_ENABLE``
+     - RW
+     - 0xF
+     - [3:0] port *p* enabled. A disabled port is down
+   * - 0x0008 + 2\ *p*
+     - ``MAC_LO``\ *p*
+     - RW
+     - *p*
+     - Station MAC of port *p*, octets 2 to 5, octet 5 in [7:0]
+   * - 0x0009 + 2\ *p*
+     - ``MAC_HI``\ *p*
+     - RW
+     - 0x0200
+     - Station MAC of port *p*, octets 0 and 1, octet 0 in [15:8]
+   * - 0x0010 + *p*
+     - ``PORT_STATUS``\ *p*
+     - RO
+     - 0
+     - [0] in-band link up, [2:1] speed, [3] full duplex, [4] RXC in range,
+       [5] port up
+   * - 0x0018 + *N*
+     - ``LINK_STATUS``\ *N*
+     - RO
+     - 0
+     - [0] UP, [1] lost, [15:8] epoch, [31:16] ``ack``
+   * - 0x0020 + *l*
+     - ``LANE_STATUS``\ *l*
+     - RO
+     - 0
+     - [0] owned, [1] owner link, [2] task ended, [4:3] egress port,
+       [31:16] owner tag
+   * - 0x0030
+     - ``MDIO_CMD``
+     - RW
+     - 0
+     - [31] start (reads 1 while busy), [26] 1 read, 0 write, [25:21] PHY
+       address, [20:16] register, [15:0] write data
+   * - 0x0031
+     - ``MDIO_DATA``
+     - RO
+     - 0
+     - [16] read data valid, [15:0] read data of the last read
+   * - 0x0040
+     - ``FLASH_CMD``
+     - RW
+     - 0
+     - [3:0] command (flash update), reads the last accepted command
+   * - 0x0041
+     - ``FLASH_ADDR``
+     - RW
+     - 0
+     - [23:0] flash byte address
+   * - 0x0042
+     - ``FLASH_LENGTH``
+     - RW
+     - 0
+     - [24:0] byte count of a region CRC
+   * - 0x0043
+     - ``FLASH_STATUS``
+     - RO
+     - 0
+     - [0] busy, [1] last command refused, [2] jump check done, [3] jump check
+       passed, [4] flash timeout
+   * - 0x0044
+     - ``FLASH_CRC``
+     - RO
+     - 0
+     - CRC-32 of the last region CRC command
+   * - 0x0045
+     - ``FLASH_JUMP_CRC``
+     - RW
+     - 0
+     - Expected CRC-32 of the last 256 bytes of the flash
+   * - 0x0080 to 0x00BF
+     - ``FLASH_PAGE``
+     - RW
+     - 0
+     - 256-byte page buffer, byte 4\ *w* of the page in bits [7:0] of word *w*
+   * - 0x0100 to 0x02FF
+     - Counters
+     - RO
+     - 0
+     - 64-bit counters, next section
+
+The station MAC, card IP and enable of a port are loaded by its MAC when the port
+is enabled. A write to them while the port is enabled is stored and takes effect
+at the next enable.
+
+Counters
+--------
+
+Every counter is 64 bits wide, counts up by one per event or by the stated amount,
+and wraps at 2\ :sup:`64`. The counters of a link are cleared only by
+configuration, like its epoch, so they count across link resets. Every other
+counter is cleared by the reset of its own domain. Its low word
+is at an even address and its high word at the next odd address. Reading a low
+word returns bits [31:0] and copies bits [63:32] of the same counter, taken at the
+same instant, into a shadow register. Reading any high-word address returns the
+shadow. The BMC reads the low word first and the high word next, so a carry between
+the two words is never seen torn. A counter in another clock domain is copied into
+``clk_core`` by a held handshake when its low word is read, within the turnaround
+byte of the read.
+
+.. list-table:: Counters
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Low-word address
+     - Domain
+     - Counter
+   * - 0x0100 + 0x10 *N*
+     - SCLK
+     - Link *N* frames accepted
+   * - 0x0102 + 0x10 *N*
+     - SCLK
+     - Link *N* payload bytes accepted
+   * - 0x0104 + 0x10 *N*
+     - SCLK
+     - Link *N* frames with a bad CRC
+   * - 0x0106 + 0x10 *N*
+     - SCLK
+     - Link *N* frames dropped with NAK set
+   * - 0x0108 + 0x10 *N*
+     - SCLK
+     - Link *N* epochs started
+   * - 0x010A + 0x10 *N*
+     - core
+     - Link *N* frames discarded by the distributor
+   * - 0x0140 + 0x10 *p*
+     - ``clk_tx``
+     - Port *p* frames sent
+   * - 0x0142 + 0x10 *p*
+     - ``clk_tx``
+     - Port *p* UDP payload bytes sent
+   * - 0x0144 + 0x10 *p*
+     - RXC
+     - Port *p* frames received with a good FCS
+   * - 0x0146 + 0x10 *p*
+     - RXC
+     - Port *p* PAUSE frames received
+   * - 0x0148 + 0x10 *p*
+     - ``clk_tx``
+     - Port *p* ARP replies sent
+   * - 0x014A + 0x10 *p*
+     - core
+     - Port *p* transitions to down
+   * - 0x0200 + 0x10 *l*
+     - core
+     - Lane *l* tasks opened
+   * - 0x0202 + 0x10 *l*
+     - core
+     - Lane *l* rows seen
+   * - 0x0204 + 0x10 *l*
+     - core
+     - Lane *l* rows matched
+   * - 0x0206 + 0x10 *l*
+     - core
+     - Lane *l* row data bytes out
+   * - 0x0208 + 0x10 *l*
+     - core
+     - Lane *l* datagrams closed
+   * - 0x020A + 0x10 *l*
+     - core
+     - Lane *l* tasks ended with ERROR
+   * - 0x020C + 0x10 *l*
+     - core
+     - Lane *l* tasks aborted
+
+The events counted by each unit's RTL, and the mapping of its counter outputs to
+these addresses, are |pending| confirmation from the link receiver, the MAC and the
+predicate checker.
+
+Flash update
+============
+
+The configuration flash holds the update image at address 0 and the golden image
+at 0x800000. The last 256 bytes of the flash hold the jump command to the golden
+image (ECP5 and ECP5-5G sysCONFIG Usage Guide, section on dual boot). The flash is
+assumed to be a 128 Mbit SPI NOR part with 64 KiB sectors, 256-byte pages and
+3-byte addresses. The card clocks it at 12.5 MHz (``clk_core`` divided by 8)
+through USRMCLK in SPI mode 0.
+
+If the update image fails its configuration CRC, the device loads the golden image
+through the jump command. The fallback itself cannot be observed in simulation, and
+it has not been observed on hardware.
+
+The region from 0x800000 to the end of the flash is protected. It covers the golden
+image and the last sector, which holds the jump command. The update controller
+refuses to erase or program any byte in it.
+
+.. list-table:: Flash commands
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Code
+     - Command
+     - Action
+   * - 1
+     - Erase sector
+     - Erase the 64 KiB sector at ``FLASH_ADDR``, which must be sector aligned
+   * - 2
+     - Program page
+     - Program ``FLASH_PAGE`` into the page at ``FLASH_ADDR``, which must be page
+       aligned
+   * - 3
+     - Read page
+     - Read the page at ``FLASH_ADDR`` into ``FLASH_PAGE``
+   * - 4
+     - Region CRC
+     - CRC-32 (IEEE 802.3) of ``FLASH_LENGTH`` bytes from ``FLASH_ADDR`` into
+       ``FLASH_CRC``, followed by a jump check
+   * - 5
+     - Jump check
+     - CRC-32 of the last 256 bytes compared with ``FLASH_JUMP_CRC``
+
+A command is refused, and ``FLASH_STATUS`` bit 1 and ``ALERT`` bit 9 are set, when
+the controller is busy, the code is unknown, the address is not aligned, or an
+erase or program touches the protected region. A refused command does not touch
+the flash. After each erase and program the controller polls the flash status until
+the write is finished, and sets the timeout bit if that takes longer than 3 s
+(assumed part figure).
+
+An update is a sequence of erases and programs of the update region, followed by a
+region CRC over the written image, which the BMC compares with its own. Every
+region CRC ends with a jump check, so every update reads back the jump command and
+its golden address. A failed jump check sets ``ALERT`` bit 10.
+
+Where requests meet
+===================
+
+.. list-table:: Requests on one address or resource
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A counter's low word is read in the cycle in which the counter increments
+     - The snapshot holds the value before the increment. The increment is kept
+       and appears in the next read
+   * - A counter in another domain increments while its snapshot is in flight
+     - The snapshot is taken in the counter's own domain at one instant. Later
+       increments appear in the next read
+   * - Two low words are read before a high word
+     - The high word is that of the counter read last
+   * - A station MAC, the card IP or a port enable is written while the port sends
+     - The frame in progress completes unchanged. A new MAC or IP takes effect at
+       the next enable. Clearing the enable takes the port down, which aborts the
+       tasks bound to it with code 18
+   * - An ``ALERT`` bit is cleared in the cycle its event recurs
+     - The bit stays set
+   * - ``MDIO_CMD`` is written while a transaction runs
+     - The write is ignored and the running transaction completes
+   * - A flash command is written during an update command
+     - The new command is refused and flagged, and the running command continues
+   * - A lane is opened while the last datagram of its previous task waits
+     - The OPEN is refused with cause 0 until the lane is released. The release is
+       reported on the return pair before an OPEN of the same lane through the
+       same link can be accepted
+   * - An OPEN and the release of the same lane in one cycle
+     - The release takes effect first, so the OPEN is accepted
+   * - Two links open the same lane in one cycle
+     - The OPEN of link 0 is handled first and accepted if the lane is free. The
+       OPEN of link 1 is refused with cause 0
+   * - Two links end tasks, or two lanes are released, in one cycle
+     - Each lane's event is reported on its owner's link. Events of different
+       lanes on one link are queued in a free order, because each updates only
+       its own lane's entry
+   * - A credit return and a distributor discard for one link in one cycle
+     - Both are returned, each exactly once, in a free order. The reported counts
+       are cumulative, so the order does not change them
+   * - A link loss and a port-down abort reach one lane
+     - The lane is aborted once, with the cause handled first. A port-down flush
+       also removes a waiting abort datagram of code 16
+   * - An END, or a malformed byte, and an abort reach one lane in one cycle
+     - The abort wins. A task whose final datagram is already closed is treated
+       as ended
+   * - An SPI transaction spans a release of the ``clk_core`` reset
+     - The transaction is ignored. The next one after ``bmc_csn`` has been high is
+       accepted
+   * - A frame arrives in the first cycle after a link or core reset ends
+     - It is handled like any other frame. Frames of the older epoch are dropped
+       without NAK

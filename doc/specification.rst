@@ -1,0 +1,1727 @@
+=====================================
+rancor-qf query-filter card
+=====================================
+
+.. |pending| replace:: **[pending]**
+
+.. contents::
+   :depth: 2
+
+Design
+======
+
+The card sits in a storage server between the drive controller and the rack
+network. It is built on one LFE5U-85F in the CABGA381 package. The first release
+closes at speed grade 8 and the second at grade 7 with the same pins, clocks and
+rates.
+
+The drive controller sends file blocks and task messages over two
+source-synchronous LVDS links. Each link has eight data pairs, a frame pair and a
+clock pair in the controller-to-card direction and one return pair in the
+card-to-controller direction. A task names a file in the delimited text format or
+in the columnar format, up to eight predicates, a 256-bit truth table over the
+predicate results, a projection mask and a destination. Eight filter lanes parse
+the blocks, evaluate the predicates and project the matching rows. Four RGMII
+ports send the projected rows as UDP/IPv4 datagrams to the task's compute node. A
+BMC configures the card and reads its counters over an SPI register port, which
+also reaches the PHYs over MDIO and the configuration flash.
+
+Every multi-byte field in this document is little-endian unless it is stated to be
+in network order. Byte 0 of a word is bits [7:0].
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 6 22 58
+
+   * - Unit
+     - Count
+     - Clock
+     - Function
+   * - ``link_io``
+     - 2
+     - ``linkN_eclk``, ``linkN_sclk``
+     - LVDS input buffers, DELAYF per pair, ECLKSYNCB, CLKDIVF, IDDRX2F, the
+       return pair through ODDRX1F
+   * - ``link_rx``
+     - 2
+     - ``linkN_sclk``, ``clk_core``
+     - Training, word alignment, framing, CRC, sequence check, ACK and NAK,
+       frame buffer, return queue, per-lane return tables, return messages
+   * - ``link_monitor``
+     - 1
+     - ``clk_ref``
+     - Clock-loss and frequency monitors of both link clocks and the four RXC
+   * - ``task_mgr``
+     - 1
+     - ``clk_core``
+     - Task open and end, lane ownership, the 2-to-8 distributor, aborts
+   * - ``lane_fifo``
+     - 8
+     - ``clk_core``
+     - 4 KiB lane input buffer with the per-frame charge record
+   * - ``text_fe``
+     - 8
+     - ``clk_core``
+     - Separators, terminators, quotes, field index, keys, steering, slot results
+   * - ``col_fe``
+     - 8
+     - ``clk_core``
+     - Columnar header and metadata, row-group ring, column streams
+   * - ``pred_check``
+     - 8
+     - ``clk_core``, ``clk_tx``
+     - Truth table, projection, datagram build, result FIFO, lane counters
+   * - ``udp_mac``
+     - 4
+     - ``clk_tx``, ``rxcN``
+     - UDP/IPv4/Ethernet framing, FCS, RGMII, in-band status, PAUSE, ARP reply
+   * - ``mgmt``
+     - 1
+     - ``clk_core``
+     - SPI register port, registers and counters, MDIO master, flash update
+
+A lane is one ``lane_fifo``, one ``text_fe``, one ``col_fe`` and one
+``pred_check``. A task uses the front end of its format. The columnar front end,
+the management block, PAUSE and ARP are specified here and are not part of this
+release's RTL. In this release every columnar task ends with error 15.
+
+Link physical layer
+===================
+
+Each link carries a 250 MHz forwarded clock and nine pairs at 500 Mb/s, the eight
+data pairs and the frame pair, with a bit on each clock edge. The controller
+center-aligns data to the clock. Every pair is LVDS at 2.5 V.
+
+Bit time *t* carries one byte across the eight data pairs. Pair *k* carries bit
+*k* of that byte. Four bit times make one 32-bit word, and the byte of bit time 0
+is byte 0 of the word (bits [7:0]).
+
+The clock pair drives an ECLKSYNCB at 250 MHz, and a CLKDIVF divides it by two to
+give ``linkN_sclk`` at 125 MHz. Each data pair and the frame pair pass through a
+DELAYF and an IDDRX2F, which delivers four bits per pair per SCLK cycle with Q0 the
+earliest. One link therefore delivers 36 bits per SCLK cycle, of which 32 are data.
+The ECLK stop and divider reset sequence of ECP5 and ECP5-5G High-Speed I/O
+Interface (section on generic DDR X2 receive interfaces) runs from ``clk_ref`` at
+power-up and after every link clock loss, because ``clk_ref`` keeps running when
+the link clock does not.
+
+Word alignment
+--------------
+
+The frame pair carries 1, 1, 0, 0 in bit times 0 to 3 of every word. On the first
+word of a link frame (start of frame) it carries 1, 1, 1, 0. The 0-to-1 transition
+of the frame pair marks bit time 0. The receiver keeps the previous nibble of every
+pair, so it can rotate the 8-bit window to any of the four bit positions.
+
+Alignment is lost when the frame pair shows neither pattern on four consecutive
+words.
+
+Training
+--------
+
+During training every data pair and the frame pair carry 1, 1, 0, 0 on every word,
+which is the data word 0x0000FFFF. The controller sends the training pattern
+whenever the last valid return message it received reports the link state
+TRAINING, and whenever it has no valid return messages.
+
+The receiver sweeps the DELAYF of each pair over its 128 taps, finds the widest
+window of taps in which the captured nibble is stable and correctly shaped, and
+parks the pair at the center of that window. It then aligns the word and reports
+link state UP. The tap step is about 25 ps (ECP5 and ECP5-5G Family Data Sheet,
+section on the input delay), so 128 taps span 3.2 ns, more than the 2 ns unit interval.
+
+.. list-table:: Training figures
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Samples per tap and stability criterion
+     - |pending|
+   * - Minimum window accepted per pair (taps)
+     - |pending|
+   * - Training time, clock present to link UP
+     - |pending|
+
+The procedure in detail (order of the sweep, handling of a window that wraps the
+tap range, behaviour when a pair finds no window) is |pending|.
+
+Retraining
+----------
+
+The receiver retrains on any of these events:
+
+* alignment lost (four consecutive words with a wrong frame pattern),
+* 16 frames with a bad CRC without a good frame between them,
+* link clock loss (section `Link loss and port down`_),
+* a CTRL frame whose payload byte 0 is 1.
+
+Every retrain starts a new epoch. The epoch is the previous epoch plus one,
+modulo 256. The epoch register is initialized to 0 by configuration and is not
+cleared by the link domain reset, so the epoch after a link reset always differs
+from the one before it.
+
+Link frames
+===========
+
+A link frame is two header words, the payload padded with zero bytes to a
+multiple of four bytes, and a CRC word. Idle words (frame pair 1, 1, 0, 0, data
+don't care) may be sent between frames, and frames may also follow each other
+without idle words.
+
+.. list-table:: Frame header
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [3:0]
+     - Type
+   * - 0
+     - [6:4]
+     - Lane 0 to 7
+   * - 0
+     - [7]
+     - 0
+   * - 0
+     - [17:8]
+     - Payload length in bytes, 0 to 512
+   * - 0
+     - [23:18]
+     - 0
+   * - 0
+     - [31:24]
+     - Epoch
+   * - 1
+     - [15:0]
+     - Sequence number
+   * - 1
+     - [31:16]
+     - Task tag
+
+.. list-table:: Frame types
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Type
+     - Name
+     - Payload and meaning
+   * - 1
+     - DATA
+     - File bytes of the task on the named lane, 0 to 512 bytes
+   * - 2
+     - OPEN
+     - Task descriptor, 448 bytes (section `Task descriptor`_)
+   * - 3
+     - END
+     - No payload. End of the task's data
+   * - 4
+     - CTRL
+     - Link control. Payload byte 0 equal to 1 requests a retrain
+   * - 0, 5 to 15
+     - invalid
+     - Discarded as a sequence error
+
+The last word of a frame is the CRC-32 of IEEE 802.3 (reflected, initial value
+0xFFFFFFFF, final exclusive-or 0xFFFFFFFF, the function ``zlib.crc32``) over header
+bytes 0 to 7 and the padded payload. It is stored little-endian. The CRC of the
+nine ASCII bytes ``123456789`` is 0xCBF43926.
+
+A frame whose header has a length above 512 cannot be delimited. The receiver
+treats it as a frame with a bad CRC and looks for the next start of frame. A frame
+with a good CRC and an invalid type or a nonzero reserved header bit is discarded
+as a sequence error. Payload bytes of an END frame, and payload bytes after byte 0
+of a CTRL frame, are ignored.
+
+Acceptance and go-back-N
+------------------------
+
+The receiver keeps ``ack``, the next expected sequence number, and a NAK flag. A
+frame is accepted when all of the following hold:
+
+* its CRC is good,
+* its epoch equals the current epoch,
+* its sequence number equals ``ack``,
+* its type is valid and its reserved header bits are 0,
+* the frame buffer has room for the whole frame.
+
+An accepted frame increments ``ack`` (modulo 65,536) and clears NAK. Every other
+frame is dropped. A dropped frame sets NAK if it has a bad CRC, or if it has a good
+CRC and the current epoch but a wrong sequence number, an invalid type or no room.
+A frame with a wrong epoch is dropped without setting NAK. Only accepted frames are
+passed to the task manager, and a frame is passed only after its CRC word has been
+checked, so the core never sees a frame that could still be rejected.
+
+Controller rules
+----------------
+
+The controller is not part of the card, but the card depends on it, and the
+testbench's link controller model follows these rules.
+
+* Sequence numbers start at 0 in every epoch and increment by one per frame sent
+  for the first time.
+* A frame is kept until it is acknowledged cumulatively (a return message carries
+  an ``ack`` beyond it). Fewer than 32,768 frames may be unacknowledged.
+* On a NAK, or after 10 µs without progress of ``ack`` while frames are
+  outstanding, the controller resends every unacknowledged frame in order,
+  starting at ``ack``. It starts at most one replay per value of ``ack`` reported
+  with NAK set.
+* A replayed frame reuses the credits charged when it was first sent.
+* DATA frames for lane *L* on link *N* are sent only within the credit window
+  (section `Credits`_), and only for a task that the controller opened on lane *L*
+  through link *N*.
+* An OPEN for lane *L* is sent only after the previous task on *L* has reported a
+  final state (DONE, ERROR or ABORTED) or the lane reports IDLE in the current
+  epoch. An OPEN may still be refused (REFUSED, cause 0) while a task of an older
+  epoch drains, and the controller then retries it.
+* On a new epoch the controller discards every frame of the older epoch, counts
+  the new epoch's credits from zero and treats every task of that link that has not
+  reported a final state as aborted.
+
+Every return message carries ``ack``, so an acknowledgement reaches the
+controller within a 1,048 ns frame, the commit time of the frame buffer, two
+384 ns messages and the 1 µs controller reaction, about 2.8 µs. The 10 µs replay
+timeout is well above that, so it does not fire while an acknowledgement is on its
+way.
+
+Credits
+-------
+
+Each pair of link and lane has its own credit count of 64 units of 64 bytes,
+which is the 4 KiB lane input buffer. A DATA frame charges ceil(length / 64) units.
+A DATA frame with no payload charges one unit. OPEN, END and CTRL frames charge
+nothing.
+
+The controller may send a DATA frame for lane *L* on link *N* only if
+``units_charged(N, L) - units_returned(N, L) + charge <= 64``.
+
+The card records the charge of every DATA frame that it accepts, together with the
+link and the epoch, and returns exactly those units exactly once, at the first of
+these events:
+
+* the frame's last byte is read from the lane input buffer by the front end,
+* the frame is flushed from the lane input buffer (abort or malformed input),
+* the distributor discards the frame because the lane is not owned by that link and
+  task tag, or no longer accepts data.
+
+Returned units are reported as a cumulative 16-bit count per link and lane. On a
+new epoch both sides reset the counts of that link to zero. The card never reports
+units of a frame of an older epoch in a newer epoch. A credit return is never
+dropped except when it belongs to an older epoch. Its producer waits while the
+return queue of its link is full.
+
+A frame occupies ceil(length / 8) 64-bit words of the lane input buffer, and
+ceil(length / 8) is at most 8 × ceil(length / 64), so the units charged always
+cover the space a frame takes. Every frame in the buffer holds at least one unit,
+so the charge record needs at most 64 entries per lane.
+
+Return pair
+-----------
+
+Each link's return pair is driven by an ODDRX1F on ``linkN_sclk`` at 250 Mb/s.
+Because SCLK is derived from the controller's own forwarded clock, the return pair
+is mesochronous with the controller, which must find the bit phase itself. The
+pair carries back-to-back 96-bit messages, least significant bit first.
+
+.. list-table:: Return message
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Sync word 0x5AC3
+   * - [23:16]
+     - Current epoch
+   * - [39:24]
+     - ``ack``, the next expected sequence number
+   * - [40]
+     - NAK
+   * - [42:41]
+     - Link state: 0 TRAINING, 1 UP
+   * - [43]
+     - 0
+   * - [46:44]
+     - Lane *L* reported by this message
+   * - [47]
+     - 0
+   * - [63:48]
+     - Units returned for this link and lane *L*, cumulative
+   * - [79:64]
+     - Task tag of lane *L* as seen by this link
+   * - [82:80]
+     - Lane state as seen by this link (table below)
+   * - [87:83]
+     - Cause, an error code (section `Error codes`_), or 0
+   * - [95:88]
+     - CRC-8
+
+.. list-table:: Lane states on the return pair
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - IDLE
+     - No OPEN for this lane through this link in the current epoch
+   * - 1
+     - OPEN
+     - The task with this tag owns the lane
+   * - 2
+     - DONE
+     - The task ended normally and its final datagram has left
+   * - 3
+     - ERROR
+     - The task ended on malformed input (cause is the error code) and its final
+       datagram has left
+   * - 4
+     - ABORTED
+     - The task was aborted (cause 18) and the lane is released
+   * - 5
+     - REFUSED
+     - The OPEN with this tag was refused. Cause 17 means the descriptor was
+       invalid, cause 0 that the lane was owned
+
+The tag and state of lane *L* on link *N* belong to the last OPEN received for *L*
+through *N* in the current epoch. The CRC-8 uses polynomial 0x07, initial value 0,
+no reflection and no final exclusive-or (CRC-8/SMBUS). It covers bits [87:16] as
+nine bytes taken in ascending order (bits [23:16] first), each byte entering the
+CRC most significant bit first. The CRC of ``123456789`` is 0xF4. The controller
+ignores a message whose sync word, CRC or reserved bits are wrong.
+
+Messages report lanes 0 to 7 in rotation, and every message carries the current
+epoch, ``ack``, NAK and link state. A message lasts 96 × 4 ns = 384 ns, so every
+piece of state is repeated every 3.072 µs. The return pair carries state, not
+events, so a lost or corrupted message loses nothing. While the link is TRAINING
+the messages keep flowing with the lane fields set to 0. While the link domain is
+in reset or its clock is lost the return pair sends no valid message.
+
+Protocol model check
+--------------------
+
+The frame and return protocol of this section was model-checked in Murphi at
+small sizes. One model covers the messages of controller and card, including
+corruption and loss in both directions, replay, credits, task open and end,
+ownership by link and tag, aborts and new epochs. A second model follows the
+sequence and credit pipeline of ``link_rx`` and ``task_mgr`` cycle by cycle. The
+sizes, the state counts, what the models leave out, their findings and the
+decisions they forced are |pending|. Each counterexample is a testbench case.
+
+Tasks
+=====
+
+Task descriptor
+---------------
+
+The payload of an OPEN frame is the 448-byte task descriptor. Bytes marked 0 are
+reserved. They are sent as 0 and ignored by the card, like flag bits 1 to 7.
+
+.. list-table:: Task descriptor
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bytes
+     - Field
+   * - 0
+     - Format: 0 delimited text, 1 columnar
+   * - 1
+     - Egress port 0 to 3
+   * - 2
+     - Separator byte (text)
+   * - 3
+     - Terminator byte (text)
+   * - 4
+     - Quote byte (text)
+   * - 5
+     - Flags. Bit 0 enables quoting
+   * - 6 to 7
+     - 0
+   * - 8 to 13
+     - Destination MAC address, byte 8 first on the wire
+   * - 14 to 15
+     - 0
+   * - 16 to 19
+     - Destination IPv4 address, byte 16 first on the wire
+   * - 20 to 21
+     - Destination UDP port
+   * - 22 to 23
+     - Source UDP port
+   * - 24 to 55
+     - Truth table, 256 bits. Bit *i* is byte *i* / 8, bit *i* mod 8
+   * - 56 to 63
+     - Projection mask, 64 bits. Bit *c* projects column *c*
+   * - 64 + 48 *s*
+     - Predicate slot *s*, *s* = 0 to 7 (table below)
+
+.. list-table:: Predicate slot
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Offset
+     - Field
+   * - +0
+     - Column 0 to 63
+   * - +1
+     - Operator: 0 off, 1 ``==``, 2 ``!=``, 3 ``<``, 4 ``>``, 5 ``<=``, 6 ``>=``
+   * - +2
+     - Type: 0 string, 1 decimal, 2 date, 3 int32, 4 int64, 5 decimal64, 6 date32.
+       Types 1 and 2 are for text tasks, types 3 to 6 for columnar tasks
+   * - +3
+     - For a decimal, the scale (fraction digits, 0 to 15). For a string, the
+       length of the constant (0 to 32)
+   * - +4 to +7
+     - 0
+   * - +8 to +15
+     - Constant in key form (section `Keys`_), 64 bits
+   * - +16 to +47
+     - String constant, the first *length* bytes are used
+
+A descriptor is invalid, and its OPEN is refused with cause 17, if any of these
+holds:
+
+* the OPEN payload is not 448 bytes long,
+* the format is above 1 or the egress port above 3,
+* in any slot, also one whose operator is off, the operator is above 6, the type
+  above 6 or the column above 63,
+* a text task has a slot of type 3 to 6, or a columnar task a slot of type 1 or 2,
+* a decimal slot has a scale above 15, or a string slot a length above 32,
+* a text task has a separator equal to its terminator, or has quoting enabled with
+  a quote equal to its separator or terminator.
+
+The task manager writes the descriptor into the lane as 56 words of 64 bits
+(``cfg_addr`` 0 to 55, word *w* holding bytes 8 *w* to 8 *w* + 7) and then pulses
+``task_open``.
+
+Task lifecycle
+--------------
+
+A lane is owned by the pair (link, tag) from an accepted OPEN until the lane is
+released. The tag is bits [31:16] of the OPEN frame's header word 1. The life of a
+task on lane *L* through link *N* is:
+
+#. OPEN arrives. If *L* is owned, the OPEN is refused with cause 0 and the owner is
+   not affected. If the descriptor is invalid, it is refused with cause 17. Either
+   way the link's view of *L* becomes (tag, REFUSED, cause). Otherwise *L* becomes
+   owned by (*N*, tag), the descriptor is written and the view becomes (tag, OPEN).
+#. DATA frames for *L* are written into the lane input buffer if *L* is owned by
+   (*N*, tag of the frame) and still accepts data. Any other DATA or END frame for
+   *L* is discarded, and the units of a discarded DATA frame are returned on the
+   link that sent it.
+#. END marks the end of the task's data. The lane accepts no further data.
+#. The lane processes its input. The task ends when the front end has processed
+   the end of the data, or at the first malformed byte (the rest of the input is
+   flushed, its credits are returned, and data that still arrives is discarded).
+#. The final datagram (END, possibly ERROR) is closed and queued.
+#. When the final datagram has left the result FIFO, the lane is released and the
+   link's view becomes (tag, DONE) or (tag, ERROR, code).
+
+An abort (section `Link loss and port down`_) replaces steps 3 to 6 and ends with
+(tag, ABORTED, cause). Frames of one task arrive in sequence order through one link,
+so the bytes of a task enter its lane in order. Frames of a task that has ended, or
+of another task that names the same lane, never enter the lane. In particular
+frames of an aborted task that are replayed after its lane was reopened by the
+other link are discarded by the owner check.
+
+Every datagram descriptor carries the destination and egress port of its task,
+fixed when the datagram is closed, so a datagram that waits in the result FIFO
+leaves on its own task's port with its own task's destination.
+
+Distributor
+-----------
+
+The task manager reads both links' frame streams at 64 bits per core cycle each.
+Frames of one link are handled in order. Because a lane is owned by one link, the
+two links never write the same lane, and the distributor is a switch without
+contention for data. The task table is the one shared resource. Its updates in
+one cycle are made in a fixed order: lane events (release, end, abort) first, then
+the frame of link 0, then the frame of link 1. When both links present an OPEN for
+the same lane in the same cycle, the OPEN of link 0 is therefore accepted if the
+lane is free and the descriptor valid, and the OPEN of link 1 is refused with
+cause 0. An OPEN in the cycle in which the lane is released sees the lane free.
+
+Keys
+====
+
+A slot's result is ``op(key(field), constant)``, where keys are compared as
+unsigned numbers. Every key keeps the order of the values it encodes, so one
+unsigned comparator serves every type. A slot whose operator is off gives 0. A
+NULL field gives 0 for every operator, including ``!=``. A field is NULL when its
+column is missing from the row, or when it is empty and the slot type is not
+string.
+
+.. list-table:: Keys
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Type
+     - Key
+   * - string
+     - The field's bytes, compared bytewise unsigned. A proper prefix is less than
+       the longer string. The field may have any length and the constant has 0 to
+       32 bytes. An empty field is the empty string, not NULL. A quoted field is
+       compared without its enclosing quotes and with each doubled quote reduced
+       to one.
+   * - decimal
+     - The number *m* = value × 10\ :sup:`scale` as 15 BCD digits, most significant
+       digit in bits [59:56]. For *m* ≥ 0 the key is ``{4'h8, bcd15(m)}``. For
+       *m* < 0 it is ``{4'h7, bcd15(999999999999999 - |m|)}``, the nines'
+       complement of every digit. Negative zero has the key of zero.
+   * - date
+     - BCD ``YYYYMMDD`` in bits [31:0], upper bits 0.
+   * - int32, date32
+     - The value sign-extended to 64 bits with bit 63 inverted.
+   * - int64, decimal64
+     - The value with bit 63 inverted.
+
+The constant in the descriptor is already in key form, or is the string constant.
+
+Decimal fields
+--------------
+
+A decimal field has an optional sign (``+`` or ``-``), then digits, then
+optionally a point followed by digits. It must contain at least one digit, so
+``12.``, ``.5`` and ``-0`` are valid and ``.``, ``+`` and ``1e3`` are not. Digits
+are counted as written, so leading zeros count as integer digits and trailing zeros
+as fraction digits. The number of fraction digits must not exceed the scale, and
+integer digits plus scale must not exceed 15.
+
+A field of the wrong shape (another byte, a second point, a sign not in first
+place, no digit) is malformed with error 6. A field of the right shape with too
+many digits is malformed with error 7. A shape error is reported in preference to
+a digit-count error. A quoted decimal field is malformed with error 6.
+
+Date fields
+-----------
+
+A date field is exactly ``YYYY-MM-DD`` in ASCII digits, with a month of 01 to 12
+and a day of 01 to the length of that month, with Gregorian leap years (a year
+divisible by 4 and not by 100, or divisible by 400). Years 0000 to 9999 are
+accepted. Any other non-empty field, including a quoted one, is malformed with
+error 8.
+
+Truth table
+-----------
+
+The eight slot results form the vector *v*, where bit *s* of *v* is the result of
+slot *s*. A row matches when bit *v* of the truth table is 1. Unused slots are off
+and read as 0, so the truth table decides every row from the slots in use.
+
+Delimited text format
+=====================
+
+The input of a text task is the concatenation of its DATA payloads up to END. The
+task's separator, terminator, quote and quoting flag come from the descriptor.
+
+Rows and fields
+---------------
+
+A row ends at an unquoted terminator. The row includes its terminator. Data after
+the last terminator at END forms a final row as if it were terminated, unless that
+data is empty. A row holds at most 1,024 bytes including its terminator, so a final
+unterminated row holds at most 1,023 bytes.
+
+Fields are split at unquoted separators and are numbered from 0. A row holds at most
+64 fields (columns 0 to 63).
+
+An empty row is a terminator with no byte since the previous terminator or the
+start of the task. It has an empty field 0 and no other field. Its slot results,
+and therefore its match, are a constant of the task. Empty rows are evaluated and,
+if they match, projected like every other row.
+
+A row with fewer fields than a referenced column has a missing field there. A
+missing field is NULL for the predicates and projects as an empty field.
+
+Quoting
+-------
+
+Quoting applies only when it is enabled. Otherwise the quote byte is ordinary
+data. A field is quoted when its first byte is the quote byte. Inside a quoted field, separators and terminators are data and a
+doubled quote is one literal quote. The closing quote must be followed by a
+separator, a terminator or the end of the task data.
+
+Projection of text rows
+-----------------------
+
+A matching row is projected as its projected fields in ascending column order, each
+exactly as in the input (quotes kept), joined by the separator and followed by the
+terminator. Every projected row has exactly as many fields as the mask has bits
+set. With an empty mask a matching row projects as the terminator alone.
+
+Malformed text
+--------------
+
+A malformed byte ends the task. Rows completed before the malformed byte are sent.
+The malformed row and everything after it are dropped. Bytes after the malformed
+byte are not inspected.
+
+.. list-table:: Malformed text
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Code
+     - Case
+     - Position of the error
+   * - 1
+     - A quote in an unquoted field (quoting enabled)
+     - The quote
+   * - 2
+     - A byte other than a quote, separator or terminator after a closing quote
+     - That byte
+   * - 3
+     - END inside a quoted field
+     - The end of the task data
+   * - 4
+     - A row longer than 1,024 bytes including its terminator
+     - The 1,025th byte of the row, or the end of the task data for an
+       unterminated final row of 1,024 bytes or more
+   * - 5
+     - More than 64 fields
+     - The unquoted separator that would open field 64
+   * - 6, 7
+     - A malformed decimal field (section `Decimal fields`_)
+     - The separator, terminator or end of data that closes the field
+   * - 8
+     - A malformed date field
+     - The byte that closes the field
+
+Decimal and date errors are detected only in non-empty fields that an enabled slot
+of that type references. Quote, row-length and field-count errors are always
+detected. When two slots of different types reference one field, the lowest-numbered
+enabled slot that finds the field malformed gives the code. When errors meet on one
+byte, a field error (6, 7 or 8) or a quote error is reported first, then error 5,
+then error 4.
+
+Columnar format
+===============
+
+The input of a columnar task is a file header followed by row groups until END.
+Every value is 4-byte aligned.
+
+.. list-table:: Columnar file header
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bytes
+     - Field
+   * - 0 to 3
+     - Magic ``RQCF``
+   * - 4
+     - Version, 1
+   * - 5
+     - *ncols*, 1 to 64
+   * - 6 to 7
+     - 0
+   * - 8 to 8 + *ncols* - 1
+     - Type of each column: 0 int32, 1 int64, 2 date32, 3 decimal64, 4 string
+   * - to a multiple of 4
+     - Zero padding
+
+.. list-table:: Row group
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Content
+   * - u16
+     - Group length in bytes, including these four bytes and the metadata. A
+       multiple of 4, at most 4,096
+   * - u16
+     - Row count, at least 1
+   * - *ncols* × u16
+     - Byte length of each column's data, then zero padding to a multiple of 4
+   * - Column data
+     - Each column in turn, starting 4-byte aligned
+
+An int32 or date32 value takes 4 bytes and an int64 or decimal64 value 8 bytes. A
+string value is a u16 length *n*, then *n* bytes, then zero padding to a multiple
+of 4. A columnar field is never NULL.
+
+A slot's type must match its column's type: int32 with type 3, int64 with 4,
+decimal64 with 5, date32 with 6 and string with 0.
+
+Projection of columnar rows
+---------------------------
+
+A matching row is projected as its projected values in ascending column order,
+exactly as stored, with strings including their length and padding. Nothing
+separates the values. A row that projects no byte (empty mask) adds nothing to the
+row data and is not counted in any datagram.
+
+Malformed columnar input
+------------------------
+
+The header is checked, then the slots and the projection against the header, then
+each group as a whole before any of its rows is evaluated. A malformed group sends
+none of its rows. Rows of earlier groups are sent.
+
+.. list-table:: Malformed columnar input
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Code
+     - Case
+   * - 9
+     - Wrong magic or version, *ncols* outside 1 to 64, a type byte above 4, or the
+       task data ends inside the header
+   * - 10
+     - A group length that is not a multiple of 4, above 4,096 or below its own
+       metadata, a row count of 0, or the task data ends inside a group
+   * - 11
+     - A fixed-size column whose length differs from rows × value size, a string
+       column whose length is not a multiple of 4, or column lengths plus metadata
+       that differ from the group length
+   * - 12
+     - A string column whose values do not exactly fill its length
+   * - 13
+     - An enabled slot whose type does not match its column's type
+   * - 14
+     - An enabled slot or a projected column at or above *ncols*
+
+Errors 13 and 14 are found right after the header, in slot order, with the slots
+before the projection.
+
+Result datagrams
+================
+
+The projected matching rows of a task form one continuous stream of row data. The
+stream is cut into datagrams of exactly 1,456 bytes of row data. Only the last
+datagram of the task is shorter, and it carries the END flag, even when it has no
+row data. A datagram is sent once it is full, or when the task ends. A row that
+does not fit continues in the next datagram, so a row of any length is carried. If
+the row data is a multiple of 1,456 bytes, including zero, an END datagram without
+row data follows.
+
+The UDP payload is a 16-byte result header followed by the row data, at most 1,472
+bytes.
+
+.. list-table:: Result header
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - Task tag
+   * - 2
+     - Lane
+   * - 3
+     - Flags. Bit 0 END (last datagram of the task), bit 1 ERROR
+   * - 4 to 7
+     - Datagram sequence number within the task, from 0
+   * - 8 to 9
+     - Byte offset, within this datagram's row data, of the first row that starts
+       in it, or 0xFFFF if no row starts in it
+   * - 10 to 11
+     - Number of rows that start in this datagram
+   * - 12
+     - Error code if ERROR is set, else 0
+   * - 13
+     - 0
+   * - 14 to 15
+     - Bytes of row data in this datagram
+
+A row starts in the datagram that holds its first byte.
+
+Error and abort datagrams
+-------------------------
+
+The last datagram of a task that ended on malformed input carries ERROR, END, the
+error code and the row data completed before the error.
+
+An abort for link loss (code 16) ends the task with a datagram that has ERROR,
+END, the code and no row data. Datagrams already closed are
+still sent. The datagram being filled and the task's unsent row data are discarded.
+The abort datagram is written into a slot reserved for it in each lane, so it never
+waits for result FIFO space, and it follows the task's closed datagrams in order.
+For a port-down abort (code 18) no datagram is sent, and the lane's queued datagrams
+are flushed.
+
+Ethernet, IPv4 and UDP framing
+------------------------------
+
+Each datagram is sent as one Ethernet II frame.
+
+.. list-table:: Frame fields
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Value
+   * - Destination MAC
+     - From the descriptor
+   * - Source MAC
+     - The port's station MAC (register, default 02:00:00:00:00:0\ *p* for port
+       *p*)
+   * - EtherType
+     - 0x0800
+   * - IPv4 header
+     - Version 4, IHL 5, TOS 0, total length, identification from a per-port
+       16-bit counter (0 after reset, plus one per datagram), flags DF (0x4000),
+       TTL 64, protocol 17, header checksum, source IP the card IP (register,
+       default 10.0.0.2), destination IP from the descriptor
+   * - UDP header
+     - Source and destination ports from the descriptor, length, checksum over
+       the pseudo-header and segment (a computed 0 is sent as 0xFFFF)
+   * - Padding
+     - Zero bytes after the UDP payload up to 60 bytes before the FCS, not counted
+       in the UDP or IP length
+   * - FCS
+     - CRC-32 of IEEE 802.3
+
+Every frame starts with seven 0x55 bytes and 0xD5, and frames are at least 12 byte
+times apart. A header-only datagram makes a 58-byte frame, which gets two padding
+bytes.
+
+Each port serves the lanes whose head datagram names it, round robin per datagram.
+Datagrams of one task therefore leave in order on one port.
+
+Error codes
+===========
+
+.. list-table:: Error codes
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Code
+     - Meaning
+   * - 0
+     - None
+   * - 1
+     - Quote inside an unquoted field
+   * - 2
+     - Byte after a closing quote
+   * - 3
+     - Task data ends inside a quoted field
+   * - 4
+     - Row longer than 1,024 bytes
+   * - 5
+     - More than 64 fields
+   * - 6
+     - Decimal field malformed
+   * - 7
+     - Decimal field has too many digits
+   * - 8
+     - Date field malformed
+   * - 9
+     - Columnar header malformed
+   * - 10
+     - Row group length invalid
+   * - 11
+     - Column lengths inconsistent
+   * - 12
+     - String overruns its column
+   * - 13
+     - Column type does not match slot type
+   * - 14
+     - Referenced column absent
+   * - 15
+     - Columnar format not supported by this release
+   * - 16
+     - Aborted, link lost
+   * - 17
+     - Descriptor invalid, OPEN refused
+   * - 18
+     - Aborted, egress port down
+   * - 19
+     - Aborted, core reset. Reserved, because a core reset leaves no state that
+       could send it (section `Reset of each clock domain`_)
+
+Rates and buffers
+=================
+
+Every rate and size of the design is derived once in this section. The core clock
+is 100 MHz (10 ns) and the link SCLK and ``clk_tx`` are 125 MHz (8 ns).
+
+Link rate
+---------
+
+Eight data pairs at 500 Mb/s carry 500 MB/s per link and 1,000 MB/s on both
+links. A frame with 512 bytes of payload is 524 bytes (131 words, 1,048 ns), so
+back-to-back maximum frames carry 500 × 512 / 524 = 488.5 MB/s of payload per link
+and 977 MB/s on both.
+
+A return message lasts 384 ns and the eight lanes take 3.072 µs.
+
+Distributor rate
+----------------
+
+The distributor moves 64 bits per core cycle per link, 800 MB/s, which is 1.64
+times the link's payload rate. A 512-byte DATA frame takes one header beat and 64
+payload beats (650 ns) against 1,048 ns on the link. The shortest frames keep the
+same margin: an END frame is three link words (24 ns) and one beat (10 ns), a DATA
+frame of 1 to 8 bytes is four or five words (32 ns or more) and two beats (20 ns).
+An OPEN frame is 115 words (920 ns) and writes 56 descriptor words at one per cycle
+(560 ns). The frame buffer of a link therefore fills only while the distributor
+waits for a lane (section `Link frame buffer`_).
+
+Lane rate
+---------
+
+Each lane must sustain 250 MB/s on any row shape within the limits. Four busy
+lanes then take 1,000 MB/s, more than the 977 MB/s of payload on both links.
+
+The front ends take one 32-bit word per core cycle, 400 MB/s, which is 1.6 times
+the lane requirement. ``text_fe`` never stalls on row shape, and ``pred_check``
+stalls only when a word's projected bytes exceed four (rows whose projected fields
+are missing) or its result FIFO is full.
+
+A word can end up to four rows (four terminators), and at most two of them are
+non-empty. A non-empty row needs a data byte before its terminator, so two
+non-empty row ends in one word are at least two bytes apart and a third would need
+a fifth byte. Empty rows have a constant result per task and need no truth-table
+read, so ``pred_check`` makes two truth-table reads per cycle and commits up to
+four rows per word.
+
+.. list-table:: Rows per cycle
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Row shape
+     - Rows per cycle at 250 MB/s
+     - Rows per word at 400 MB/s
+     - Non-empty rows per word
+   * - 1 byte (terminator only)
+     - 2.5
+     - 4
+     - 0 (one if the previous word left a row open)
+   * - 2 bytes (``a`` and terminator)
+     - 1.25
+     - 2
+     - 2
+   * - 3 bytes
+     - 0.83
+     - 1.33
+     - up to 2
+
+For each slot, a word holds at most the end of one field that began in an earlier
+word, fields wholly inside the word, and the start of one field. A streaming
+comparator handles the first and the last. Fields wholly inside a word are either
+two fields of one byte (the word ``a``, terminator, ``b``, terminator on column 0)
+or one field of up to three bytes, so two short-field evaluators per slot decide
+every word in one cycle.
+
+Columnar ring
+-------------
+
+The columnar front end holds row groups in a ring of 12 KiB, 64 bits wide, in six
+block RAMs, with room for three 4 KiB groups. The writer owns port A. The
+prefetcher, which fills a small FIFO per predicate column, and the projector share
+port B.
+
+The worst case is a 4,096-byte group of one int32 column, predicated and projected,
+with every row matching. Its metadata is 8 bytes, so it holds 1,022 rows. The
+prefetcher reads two values per 64-bit read (511 reads) and the projector reads one
+value per row (1,022 reads). The 1,533 reads take 15.33 µs at 100 MHz, against
+16.38 µs for the group to arrive at 250 MB/s. The third slot covers the credit round
+trip, so a run of short groups queues in the ring instead of waiting for a slot to
+drain.
+
+Credit window
+-------------
+
+The credit round trip is the time from the lane reading the last byte of a frame
+to the arrival in the lane buffer of a frame that uses the units it freed.
+
+.. list-table:: Credit round trip
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time
+   * - Charge record to return queue, crossing to SCLK, table update
+     - |pending|
+   * - Wait for the lane's turn in the rotation and the message itself
+     - at most 8 × 384 ns + 384 ns = 3.456 µs
+   * - Controller reaction (assumed)
+     - 1 µs
+   * - Frame on the link, 524 bytes
+     - 1.048 µs
+   * - CRC check, frame buffer commit, crossing to the core, distributor
+     - |pending|
+   * - Total without the pending terms
+     - 5.5 µs
+
+To keep a lane busy at rate *R*, the controller needs *R* × 5.5 µs of credits in
+flight. At the required 250 MB/s that is 1,375 bytes (22 units), and at the front
+end's full 400 MB/s it is 2,200 bytes (35 units). The 64-unit window covers the
+front end's full rate 1.8 times over, so the pending terms may add up to 4.7 µs
+before a lane at 400 MB/s waits for credits.
+
+Return queue
+------------
+
+Every DATA frame gives one credit return, and the shortest DATA frame is three link
+words (24 ns), so a link produces at most one return per 24 ns on average. The
+return queue is drained at one entry per SCLK cycle (8 ns). A flush can release up
+to 64 frames' charges of one lane at once, one per core cycle, which the queue
+absorbs or holds back. Depth |pending|.
+
+Link frame buffer
+-----------------
+
+The frame buffer of each link is written at 32 bits per SCLK cycle and read at 64
+bits per core cycle. A frame is published to the core side only after its CRC and
+sequence checks pass, so the buffer must hold at least one maximum frame (524
+bytes) while it is checked, in addition to frames that wait for the distributor.
+The distributor waits only when a lane input buffer is full, which credits allow
+only for the END marker beat, or while an OPEN's descriptor is written. A frame
+that finds no room is dropped and NAKed, and its replay costs one round trip. Depth
+about 4 KiB (2 block RAMs), exact figure |pending|.
+
+Result FIFO
+-----------
+
+A lane builds a 1,456-byte datagram in 3.64 µs at 400 MB/s and a port sends one in
+12.3 µs (next section), so the result FIFO must hold one datagram being filled and
+at least one closed datagram waiting, 2,912 bytes of row data, plus one descriptor
+per datagram. Data depth and descriptor depth |pending|.
+
+Egress
+------
+
+A full datagram is 1,472 bytes of UDP payload, 1,518 bytes of Ethernet frame with
+the UDP, IPv4 and Ethernet headers and the FCS, and 1,538 byte times with preamble,
+start of frame delimiter and inter-frame gap. One gigabit port at 125 MB/s
+therefore carries 125 × 1,472 / 1,538 = 119.6 MB/s of UDP payload, and four ports
+478.5 MB/s. Of that, the result headers take 1.1 %, leaving 473.3 MB/s of row data.
+One full datagram takes 12.30 µs on the wire.
+
+Both links therefore run at full rate while the row data stay below 48 % of the
+link payload. Above that, result FIFOs fill, lanes stall, lane input buffers fill
+and credits stop the controller. No row is lost or reordered within a task.
+
+Link loss and port down
+=======================
+
+A lost link aborts only the tasks owned by that link, and a port that goes down
+aborts only the tasks bound to that port. Every abort completes within 100 µs of
+the fault, after which the link resynchronizes without reconfiguration.
+
+Detection
+---------
+
+``link_monitor`` runs on ``clk_ref``, which is free running and independent of
+every monitored clock. For each link it watches a toggle divided down from SCLK,
+and for each port a toggle divided down from RXC. Each toggle is brought into
+``clk_ref`` through a two-flop synchronizer.
+
+.. list-table:: Fault detection
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Detected by
+   * - Link clock stopped
+     - No toggle for 2 µs
+   * - Link clock slow, fast or chattering on noise
+     - SCLK outside 125 MHz ± 5 % over one measuring window of *W*\ :sub:`link`
+   * - Link data lost or corrupted
+     - Alignment lost (4 words, 32 ns), or 16 bad CRCs in a row (at most
+       16 × 1.048 µs = 16.8 µs), which start a retrain and a new epoch
+   * - RXC stopped
+     - No toggle for 2 µs
+   * - RXC off frequency
+     - RXC outside 125 MHz ± 1 % over one measuring window of *W*\ :sub:`rxc`
+   * - PHY link down, speed other than 1,000 Mb/s, or half duplex
+     - RGMII in-band status, read between received frames
+
+A frequency error that begins inside a window may leave that window's count in
+range, so detection takes at most two windows. The window lengths, the division
+ratios and the count limits are |pending|. Every PHY must be set to send in-band
+status. A port whose PHY sends none stays down. MDIO polling is a backup outside
+the abort budget, because polling four PHYs at 2.5 MHz takes 102.4 µs.
+
+A link is lost while its clock is stopped or off frequency, and while it retrains
+after such a loss. A retrain for any reason starts a new epoch, and the task
+manager aborts every task of a link on a loss and on a new epoch.
+
+Abort sequence
+--------------
+
+On a link loss or a new epoch of link *N*:
+
+#. ``task_mgr`` pulses ``task_abort`` with code 16 to every lane owned by *N*. A
+   lane whose final datagram is already closed ignores it, keeps its queued
+   datagrams, which are sent, and is released normally.
+#. The lane flushes its input buffer, which returns the units of every frame in it.
+   Its front end and datagram build drop the task, the datagram being filled is
+   discarded, and the abort datagram is written into the lane's reserved slot.
+#. The link domain is reset, the ECLK stop and divider reset sequence runs from
+   ``clk_ref``, and the link retrains into a new epoch.
+
+The abort is complete when step 2 has finished on every affected lane. The abort
+datagram then follows the task's closed datagrams, which may wait on a paused or
+busy port. Its transmission is outside the 100 µs, because the lane's input and
+credits no longer depend on it. The lane is released when the abort datagram has
+left. Release events of an older epoch are not reported on the new epoch's return
+pair, so the controller learns of the abort from the new epoch.
+
+On port *p* going down:
+
+#. ``task_mgr`` pulses ``task_abort`` with code 18 to every lane whose task is bound
+   to *p*, whether or not the task has ended.
+#. The lane flushes its input buffer, drops the task, and flushes its queued
+   datagrams from the result FIFO. No datagram is sent.
+#. The lane is released and reports (tag, ABORTED, 18) on its owner's link.
+
+A port counts as down for as long as its fault lasts and while it is disabled. A
+task opened for a port that is down is accepted and aborted at once with code 18.
+
+The flush returns the units of up to 64 frames through the return queue of the
+owner's link. On a lost link that queue does not drain, so credit returns and lane
+events for a link whose epoch has changed, or that is lost, are dropped on the core
+side without waiting. An abort therefore never waits for the link it aborts.
+
+Abort time
+----------
+
+.. list-table:: Abort time, worst case
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Step
+     - Time
+   * - Link frequency fault, two windows
+     - 2 × *W*\ :sub:`link`
+   * - Port frequency fault, two windows
+     - 2 × *W*\ :sub:`rxc`
+   * - Stopped clock
+     - 2 µs + 2 cycles of ``clk_ref`` (80 ns)
+   * - Synchronization into ``clk_core``
+     - 3 cycles, 30 ns
+   * - ``task_mgr`` issuing aborts to up to 8 lanes
+     - |pending|
+   * - Lane flush and abort datagram written
+     - |pending|
+
+The flush of a lane input buffer does not wait for the data to be read, so it
+takes at most one cycle per frame held (64 cycles) and does not wait for the link.
+The steps after detection take about 1 µs, so two measuring windows may take
+99 µs, and each measuring window must not exceed 49 µs. With windows of that length or shorter, a
+slow or noisy clock, a stopped clock and corrupted data are all detected and their
+tasks aborted within 100 µs. The measured figure for each fault is |pending|.
+
+Reset of each clock domain
+==========================
+
+Every clock domain has its own active-high reset ``rst_<domain>``, asserted
+asynchronously and released synchronously through three flops. No port accepts a
+transfer while the logic behind it is in reset. Every internal valid and ready of a
+domain is held low while its reset is asserted, and the top-level ports take the
+states in the table below. A dual-clock FIFO is reset on both sides together.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Asserted by
+     - Effect of this reset alone
+   * - ``rst_ref``
+     - Configuration
+     - A power-on counter in ``clk_ref`` holds the PLL and every other domain in
+       reset until it expires. The monitors restart their windows and report no
+       fault until one full window has been measured.
+   * - ``rst_core``
+     - Power-on counter, PLL lock lost
+     - Every task ends without a datagram, because the lane and task state that
+       would build one is reset. Lane input buffers, the task table and the core
+       sides of the frame buffers and return queues are emptied, and the result
+       FIFOs are reset on both sides. A frame that a port has already staged is
+       sent, a frame being staged is dropped. ``task_mgr`` pulses ``epoch_bump``
+       to both links after the release, so both links start a new epoch with all
+       credits returned and every lane IDLE. Registers return to their defaults.
+       The SPI port ignores a transaction that was in progress at the release and
+       accepts the next one.
+   * - ``rst_tx``
+     - Power-on counter, PLL lock lost
+     - Every port counts as down while the reset is asserted, so every task bound
+       to a port is aborted with code 18, and the result FIFOs are reset on both
+       sides. A frame being sent is cut short, and the PHY's link partner sees
+       a bad FCS. The IPv4 identification counters restart at 0. Task state in
+       ``clk_core`` and the links are not affected otherwise.
+   * - ``rst_sclkN``
+     - Power-on counter, link clock loss, the ECLK and divider sequence
+     - The link retrains and starts a new epoch. The frame buffer is reset on both
+       sides, and a frame that the core side was reading is cut short, which is
+       harmless because the new epoch aborts every task of the link. The return
+       pair sends no valid message. The epoch register keeps its value.
+   * - ``rst_rxcN``
+     - Power-on counter, RXC fault of that port
+     - The port's in-band status reads link down until the first status is
+       received after the release, so the port is down meanwhile.
+
+A reset of ``clk_core`` alone cannot send the abort datagram of code 19, because
+the state that would build it is reset. The controller learns of the abort from
+the new epoch on both links, and the compute node receives no END for the task.
+
+While a domain is in reset its top-level outputs are driven as follows: the return
+pair is held at 0 (no sync word, so the controller sends training), RGMII ``TX_CTL``
+is low, ``bmc_miso`` is low, ``bmc_alert_n`` and ``flash_csn`` are high and
+``mdc`` is low. After a reset ends, the first cycle of
+the domain may already carry a transfer, and it is accepted. The testbench checks
+each reset alone, in mid-traffic, and an access in the first cycle after it ends.
+
+Clock plan
+==========
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 12 34 14 24
+
+   * - Clock
+     - Frequency
+     - Source
+     - Constraint
+     - Contents
+   * - ``clk_ref``
+     - 25 MHz
+     - Board oscillator (assumed ±50 ppm) on a PLL input pin of bank 1
+     - 25 MHz port
+     - PLL reference, power-on counter, ``link_monitor``, ECLK sequences
+   * - ``clk_core``
+     - 100 MHz
+     - EHXPLLL CLKOP, CLKI_DIV 1, CLKFB_DIV 4, CLKOP_DIV 5, VCO 500 MHz
+     - 100 MHz net
+     - ``task_mgr``, lanes, core sides of the link buffers, ``mgmt``
+   * - ``clk_tx``
+     - 125 MHz
+     - EHXPLLL CLKOS, divide by 4
+     - 125 MHz net
+     - Read sides of the result FIFOs, MAC transmit of all four ports
+   * - ``clk_tx90``
+     - 125 MHz
+     - EHXPLLL CLKOS2, divide by 4, phase 90° (one VCO period, 2 ns)
+     - 125 MHz net
+     - RGMII ``TXC`` through ODDRX1F only
+   * - ``linkN_eclk``
+     - 250 MHz
+     - Link *N* clock pair, ECLKSYNCB
+     - 250 MHz port and net
+     - IDDRX2F of link *N*
+   * - ``linkN_sclk``
+     - 125 MHz
+     - CLKDIVF of ``linkN_eclk``, divide by 2
+     - 125 MHz net
+     - ``link_rx`` of link *N*, return pair ODDRX1F
+   * - ``rxcN``
+     - 125 MHz
+     - PHY ``RXC`` on a PCLK pin. The PHY adds the receive clock delay
+       (RGMII-ID mode, assumed)
+     - 125 MHz port
+     - MAC receive of port *N*
+
+The core runs at 100 MHz rather than 125 MHz so that grade 7 keeps slack across
+the device. A port on a divided or shifted clock is driven by that clock at its
+boundary: ``link_io`` hands ``linkN_sclk`` itself to ``link_rx``, and ``TXC`` is
+forwarded from ``clk_tx90``. ``clk_core``, ``clk_tx`` and ``clk_tx90`` come from one
+PLL, but only ``clk_tx`` and ``clk_tx90`` are treated as related. Every path between
+the other domains is a listed crossing. The constraint file sets the frequency of
+every clock, and nextpnr must meet every clock, hold included. nextpnr does not
+apply false-path constraints, so each crossing is checked in the routed timing
+report against its bound.
+
+Clock crossings
+---------------
+
+Each crossing uses one of four synchronizers, and each kind has its bound on the
+routed delay from the last source flop to the first destination flop.
+
+.. list-table:: Synchronizers and bounds
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Synchronizer
+     - Use
+     - Routed delay bound
+   * - Gray FIFO (``cdc_fifo``)
+     - Streams. Gray-coded pointers through two flops, first-word fall-through
+       read
+     - Pointer bits within the shorter of the two periods. Memory read paths
+       within two destination periods
+   * - Two flops (``sync_bit``)
+     - Single bits, levels that change slowly, quasi-static settings, Gray-coded
+       counts that change by one
+     - One destination period
+   * - Toggle (``sync_pulse``)
+     - Single events, at least four destination cycles apart
+     - One destination period
+   * - Held handshake
+     - Multi-bit values held stable from the request until the acknowledge
+     - Two destination periods for the data, one for request and acknowledge
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 26 16 20 38
+
+   * - Crossing
+     - From, to
+     - Synchronizer
+     - Notes
+   * - Link frame buffer, per link
+     - SCLK, core
+     - Gray FIFO
+     - Write pointer advanced only when a frame is accepted. Read pointer back to
+       SCLK for the room check
+   * - Return queue, per link
+     - core, SCLK
+     - Gray FIFO
+     - Credit returns and lane-state events
+   * - ``epoch_bump``, per link
+     - core, SCLK
+     - Toggle
+     - Once per core reset
+   * - Link status: ``link_up``, ``link_epoch``
+     - SCLK, core
+     - Two flops
+     - The epoch changes by one per retrain and crosses Gray-coded (mechanism
+       |pending|)
+   * - Link counters
+     - SCLK, core
+     - Two flops, Gray-coded, or held handshake
+     - |pending|
+   * - Link clock monitor toggle, per link
+     - SCLK, ``clk_ref``
+     - Two flops
+     - Toggle period at least two ``clk_ref`` periods at 125 MHz + 5 %
+   * - RXC monitor toggle, per port
+     - RXC, ``clk_ref``
+     - Two flops
+     - As above at 125 MHz + 1 %
+   * - ``link_lost``, ``port_clock_bad``
+     - ``clk_ref``, core and SCLK
+     - Two flops
+     - Levels
+   * - ECLK stop and divider reset, per link
+     - ``clk_ref``, ECLK
+     - Sequence of the high-speed I/O guide
+     - Steps are many ECLK cycles apart
+   * - Result FIFO and descriptor FIFO, per lane
+     - core, ``clk_tx``
+     - Gray FIFO
+     - Datagram row data and descriptors
+   * - Lane release, per lane
+     - ``clk_tx``, core
+     - Toggle
+     - Final datagram popped or flushed
+   * - Port-down flush, per lane
+     - core, ``clk_tx``
+     - Held handshake
+     - Flush request until the read side has emptied the lane
+   * - In-band status, per port
+     - RXC, core
+     - Two flops
+     - Link, speed and duplex bits, levels
+   * - TX counters, per port
+     - ``clk_tx``, core
+     - Held handshake
+     - Snapshot on a counter read
+   * - Station MAC, card IP, port enable
+     - core, ``clk_tx``
+     - Two flops on the enable, values quasi-static
+     - The MAC loads the values when its port is enabled
+   * - PAUSE quanta, ARP request, per port
+     - RXC, ``clk_tx``
+     - Held handshake
+     - 16-bit quanta, sender MAC and IP held until acknowledged
+   * - BMC SPI inputs
+     - pins, core
+     - Two flops
+     - Oversampled, see the interface document
+   * - Resets, per domain
+     - any, domain
+     - ``reset_sync``
+     - Asynchronous assertion, release through three flops. The released reset
+       is timed as a path of its own domain
+
+Every Gray FIFO here joins ``clk_core`` to a 125 MHz clock, so its pointer bound
+is 8 ns. A destination period is 10 ns into ``clk_core``, 8 ns into SCLK and
+``clk_tx``, and 40 ns into ``clk_ref``. The routed delays of every crossing, and the
+check that reads them, are |pending|.
+
+Pins and banks
+==============
+
+Only the left and right sides carry LVDS, IDDRX2F and ECLKSYNCB, so link 0 is
+placed in bank 7 on the left and link 1 in bank 2 on the right, each with its 22
+pins in one bank at 2.5 V. The four PHYs sit on the top side in banks 0 and 1 at
+2.5 V, and the management and flash pins are on the bottom in bank 8 at 3.3 V.
+
+.. list-table:: Banks
+   :header-rows: 1
+   :widths: 10 10 10 70
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Contents
+   * - 7
+     - left
+     - 2.5 V
+     - Link 0: clock pair on the PCLKT7_0/PCLKC7_0 pair, frame and eight data
+       pairs, return pair on an A/B pair. 22 of 32 bonded pins
+   * - 2
+     - right
+     - 2.5 V
+     - Link 1: clock pair on the PCLKT2_0/PCLKC2_0 pair, frame and eight data
+       pairs, return pair on an A/B pair. 22 of 34 bonded pins
+   * - 0
+     - top
+     - 2.5 V
+     - RGMII ports 0 and 1, each ``RXC`` on a PCLKT pin
+   * - 1
+     - top
+     - 2.5 V
+     - RGMII ports 2 and 3, each ``RXC`` on a PCLKT pin, ``mdc``, ``mdio``,
+       ``phy_rst_n``, and ``clk_ref`` on the URC_GPLL1T_IN pin, which feeds the
+       upper-right PLL
+   * - 8
+     - bottom
+     - 3.3 V
+     - ``flash_csn`` on the CSSPIN ball, ``flash_mosi`` and ``flash_miso`` on the
+       configuration MOSI and MISO balls, the BMC SPI port and ``bmc_alert_n``
+
+Every link input pair is a true differential pair (A/B or C/D) with the 100 Ω
+input termination on. The return pair is on an A/B pair, because only A/B pairs
+drive true LVDS. Only the P side of a pair is named in the design. The flash clock
+has no ball of its own. It leaves on the dedicated configuration clock pin through
+the USRMCLK primitive (ECP5 and ECP5-5G sysCONFIG Usage Guide, section on user
+access to the SPI flash). The configuration flash voltage sets bank 8 to 3.3 V.
+
+The table below is a copy of ``constraints/pin_plan.csv``, which
+``constraints/make_pins.py`` generates from the Trellis database of the LFE5U-85F
+in the CABGA381 package. The generated table and the LPF generated with it are
+authoritative. The drive strength, slew rate and pull-up of each pin are in the
+generated table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 54 8 12 8
+
+   * - Port
+     - Balls, bit 0 first (P/N for a pair)
+     - Bank
+     - Standard
+     - VCCIO
+   * - ``clk_ref``
+     - A19
+     - 1
+     - LVCMOS25
+     - 2.5
+   * - ``link0_clk_p``
+     - F2/E2
+     - 7
+     - LVDS
+     - 2.5
+   * - ``link0_frame_p``
+     - H5/H3
+     - 7
+     - LVDS
+     - 2.5
+   * - ``link0_data_p[7:0]``
+     - C1/D1, D2/E1, A2/B1, F4/E3, E5/F5, E4/D5, C3/D3, C4/B4
+     - 7
+     - LVDS
+     - 2.5
+   * - ``link0_ret_p``
+     - H4/G5
+     - 7
+     - LVDS
+     - 2.5
+   * - ``link1_clk_p``
+     - J20/K20
+     - 2
+     - LVDS
+     - 2.5
+   * - ``link1_frame_p``
+     - J18/K18
+     - 2
+     - LVDS
+     - 2.5
+   * - ``link1_data_p[7:0]``
+     - E20/F19, F20/G20, C20/D19, K16/K17, H18/H17, J17/J16, F17/G18, G16/H16
+     - 2
+     - LVDS
+     - 2.5
+   * - ``link1_ret_p``
+     - G19/H20
+     - 2
+     - LVDS
+     - 2.5
+   * - ``eth_rxc[3:0]``
+     - B11, A10, B12, D11
+     - 0, 1
+     - LVCMOS25
+     - 2.5
+   * - ``eth_rx_ctl[3:0]``
+     - C11, A7, C14, E11
+     - 0, 1
+     - LVCMOS25
+     - 2.5
+   * - ``eth_rxd[15:0]``
+     - A11, A9, B10, B9, A8, C8, B8, E8, D14, E14, A15, B15, C12, D12, E12, A12
+     - 0, 1
+     - LVCMOS25
+     - 2.5
+   * - ``eth_txc[3:0]``
+     - C10, D8, C15, A13
+     - 0, 1
+     - LVCMOS25
+     - 2.5
+   * - ``eth_tx_ctl[3:0]``
+     - D10, C6, D15, B13
+     - 0, 1
+     - LVCMOS25
+     - 2.5
+   * - ``eth_txd[15:0]``
+     - E10, C9, D9, E9, C7, E7, D7, E6, E15, A16, B16, C16, C13, D13, E13, A14
+     - 0, 1
+     - LVCMOS25
+     - 2.5
+   * - ``mdc``
+     - D16
+     - 1
+     - LVCMOS25
+     - 2.5
+   * - ``mdio``
+     - B17
+     - 1
+     - LVCMOS25
+     - 2.5
+   * - ``phy_rst_n``
+     - C17
+     - 1
+     - LVCMOS25
+     - 2.5
+   * - ``flash_csn``
+     - R2
+     - 8
+     - LVCMOS33
+     - 3.3
+   * - ``flash_mosi``
+     - W2
+     - 8
+     - LVCMOS33
+     - 3.3
+   * - ``flash_miso``
+     - V2
+     - 8
+     - LVCMOS33
+     - 3.3
+   * - ``bmc_sck``
+     - R1
+     - 8
+     - LVCMOS33
+     - 3.3
+   * - ``bmc_csn``
+     - T1
+     - 8
+     - LVCMOS33
+     - 3.3
+   * - ``bmc_mosi``
+     - U1
+     - 8
+     - LVCMOS33
+     - 3.3
+   * - ``bmc_miso``
+     - V1
+     - 8
+     - LVCMOS33
+     - 3.3
+   * - ``bmc_alert_n``
+     - T3
+     - 8
+     - LVCMOS33
+     - 3.3
+
+Resource budget
+===============
+
+The LFE5U-85F has 83,640 LUTs and 208 block RAMs of 18 kbit. The design uses no
+multiplier. The product estimate is about 52,200 LUTs and 128 block RAMs, 62 %
+of each. The derived figures come from out-of-context runs of each unit and from
+the memory sizes of this document. Neither the design nor the estimate is adjusted
+to meet the other.
+
+.. list-table:: Budget per unit
+   :header-rows: 1
+   :widths: 30 6 12 12 10 30
+
+   * - Unit
+     - Count
+     - LUTs each, estimate
+     - LUTs each, derived
+     - RAMs each, estimate
+     - RAMs each, derived
+   * - Link receiver (``link_io``, ``link_rx``)
+     - 2
+     - 1,800
+     - |pending|
+     - 4
+     - Frame buffer 2, return queue |pending|
+   * - Task manager and distributor (``task_mgr``)
+     - 1
+     - 2,000
+     - |pending|
+     - 6
+     - |pending|
+   * - Text front end (``text_fe``, ``lane_fifo``)
+     - 8
+     - 1,900
+     - |pending|
+     - 2
+     - Lane input buffer 2, ``text_fe`` |pending|
+   * - Columnar front end (``col_fe``)
+     - 8
+     - 1,200
+     - not built
+     - 7
+     - Ring 6, column FIFOs and metadata |pending|
+   * - Predicate checker, projector, result FIFO, counters (``pred_check``)
+     - 8
+     - 1,400
+     - |pending| (about 1,800 by count of its parts)
+     - 3
+     - |pending|
+   * - UDP/IPv4 framer and gigabit MAC (``udp_mac``)
+     - 4
+     - 2,300
+     - |pending|
+     - 4
+     - |pending|
+   * - Management (``mgmt``)
+     - 1
+     - 1,400
+     - not built
+     - 2
+     - Flash page buffer and register shadow |pending|
+   * - Total
+     -
+     - 52,200
+     - |pending|
+     - 128
+     - |pending|
+
+The predicate checker is expected above its estimate, because eight slots with
+32-byte string constants, 64-bit keys and two truth-table reads per cycle take about
+1,800 LUTs by a count of their parts. Prefix matching on string fields, planned for
+a later release, is to be measured against the comparator's real size.
+
+Verification
+============
+
+The Python package ``qfmodel`` in ``model/`` is the bit-exact reference for both
+formats, the keys and predicates, the truth table, projection, the datagrams, the
+link frames and the return messages. Its unit tests in ``tests/model/`` are written
+from this document. The top-level testbench in ``tb/top/`` drives both links at
+the pins through a controller model that follows the controller rules above,
+receives the four ports through PHY models that check every FCS, and compares every
+datagram with the model. The Murphi models of the link protocol are in
+``formal/murphi/`` and run with ``make model``.
+
+The runs behind the figures marked pending in this document, and the list of what
+was run and what was not for this release, are |pending|.

@@ -1,0 +1,5 @@
+import sys
+
+from qfmodel.cli import main
+
+sys.exit(main())
