@@ -1,0 +1,408 @@
+`timescale 1ns/1ps
+
+module udp_mac_tb;
+
+    localparam int LANES      = 8;
+    localparam int PORTS      = 4;
+    localparam int DESC_WIDTH = 242;
+    localparam int MAX_DG     = 48;
+    localparam int MAX_BYTES  = 1456;
+
+    int errors = 0;
+
+    task automatic fail(input string what);
+        errors++;
+        if (errors < 20)
+            $display("FAIL: %s", what);
+    endtask
+
+    // clocks: clk_tx 125 MHz, clk_tx90 2 ns later, clk_core 100 MHz, phy rxc 125 MHz
+    logic clk_tx = 1'b0;
+    logic clk_tx90 = 1'b0;
+    logic clk_core = 1'b0;
+    logic rxc = 1'b0;
+    logic rst_tx = 1'b1;
+    logic rst_core = 1'b1;
+
+    always #4 clk_tx = ~clk_tx;
+    initial begin
+        #2;
+        forever #4 clk_tx90 = ~clk_tx90;
+    end
+    always #5 clk_core = ~clk_core;
+    always #4.01 rxc = ~rxc;
+
+    // datagrams queued in the lanes
+    int          dg_count = 0;
+    int          dg_lane [MAX_DG];
+    int          dg_port [MAX_DG];
+    int          dg_bytes [MAX_DG];
+    logic [7:0]  dg_data [MAX_DG][MAX_BYTES];
+    logic [127:0] dg_header [MAX_DG];
+    logic [47:0] dg_mac [MAX_DG];
+    logic [31:0] dg_ip [MAX_DG];
+    logic [15:0] dg_dst_port [MAX_DG];
+    logic [15:0] dg_src_port [MAX_DG];
+    bit          dg_sent [MAX_DG];
+    bit          dg_dropped [MAX_DG];
+
+    int lane_head [LANES];
+    int lane_word [LANES];
+
+    function automatic logic [DESC_WIDTH-1:0] pack(input int n);
+        return {2'(dg_port[n]), dg_src_port[n], dg_dst_port[n], dg_ip[n], dg_mac[n], dg_header[n]};
+    endfunction
+
+    task automatic add_datagram(input int lane, input int port, input int bytes, input int seq);
+        int n;
+        n = dg_count++;
+        dg_lane[n] = lane;
+        dg_port[n] = port;
+        dg_bytes[n] = bytes;
+        for (int i = 0; i < bytes; i++)
+            dg_data[n][i] = 8'($urandom);
+        dg_header[n] = '0;
+        dg_header[n][15:0] = 16'h1000 + 16'(lane);
+        dg_header[n][23:16] = 8'(lane);
+        dg_header[n][31:24] = bytes < MAX_BYTES ? 8'h01 : 8'h00;
+        dg_header[n][63:32] = 32'(seq);
+        dg_header[n][79:64] = 16'h0000;
+        dg_header[n][95:80] = 16'(bytes / 7);
+        dg_header[n][127:112] = 16'(bytes);
+        dg_mac[n] = {8'h10 + 8'(lane), 40'h0000_0000_02};
+        dg_ip[n] = {8'(lane + 1), 24'h01000a};
+        dg_dst_port[n] = 16'd5000 + 16'(lane);
+        dg_src_port[n] = 16'd4000 + 16'(port);
+        dg_sent[n] = 1'b0;
+        dg_dropped[n] = 1'b0;
+    endtask
+
+    // next queued datagram of a lane after index n, or -1
+    function automatic int next_of(input int lane, input int from);
+        for (int i = from; i < dg_count; i++)
+            if (dg_lane[i] == lane)
+                return i;
+        return -1;
+    endfunction
+
+    logic [LANES-1:0]            rd_desc_valid;
+    logic [LANES*DESC_WIDTH-1:0] rd_desc;
+    logic [LANES-1:0]            rd_desc_pop;
+    logic [LANES*32-1:0]         rd_data;
+    logic [LANES-1:0]            rd_data_pop;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            int n;
+            logic [31:0] word;
+            n = lane_head[l];
+            rd_desc_valid[l] = !rst_tx && n >= 0;
+            rd_desc[l*DESC_WIDTH +: DESC_WIDTH] = n >= 0 ? pack(n) : '0;
+            word = '0;
+            if (n >= 0)
+                for (int b = 0; b < 4; b++)
+                    if (4 * lane_word[l] + b < dg_bytes[n])
+                        word[8*b +: 8] = dg_data[n][4*lane_word[l] + b];
+            rd_data[l*32 +: 32] = word;
+        end
+    end
+
+    always @(posedge clk_tx) begin
+        for (int l = 0; l < LANES; l++) begin
+            if (rd_data_pop[l]) begin
+                if (lane_head[l] < 0 || 4 * lane_word[l] >= dg_bytes[lane_head[l]])
+                    fail($sformatf("lane %0d data popped past the datagram", l));
+                lane_word[l] <= lane_word[l] + 1;
+            end
+            if (rd_desc_pop[l]) begin
+                if (lane_head[l] < 0) begin
+                    fail($sformatf("lane %0d descriptor popped while empty", l));
+                end else begin
+                    if (lane_word[l] != (dg_bytes[lane_head[l]] + 3) / 4)
+                        fail($sformatf("lane %0d popped %0d words for %0d bytes", l, lane_word[l],
+                                       dg_bytes[lane_head[l]]));
+                    lane_head[l] <= next_of(l, lane_head[l] + 1);
+                    lane_word[l] <= 0;
+                end
+            end
+        end
+    end
+
+    // phy side: in-band status nibble per port, 4'b1101 is link up, 1000 Mb/s, full duplex
+    logic [3:0]  status [PORTS];
+    logic [3:0]  eth_rxc;
+    logic [3:0]  eth_rx_ctl;
+    logic [15:0] eth_rxd;
+    logic [3:0]  eth_txc;
+    logic [3:0]  eth_tx_ctl;
+    logic [15:0] eth_txd;
+    logic [3:0]  port_down;
+    logic [15:0] inband_status;
+    logic [127:0] frames_sent;
+    logic [191:0] bytes_sent;
+
+    assign eth_rxc = {4{rxc}};
+    assign eth_rx_ctl = '0;
+    assign eth_rxd = {status[3], status[2], status[1], status[0]};
+
+    logic [PORTS*48-1:0] station_mac;
+    localparam logic [31:0] CARD_IP = 32'h0A000002;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_station
+        assign station_mac[48*p +: 48] = 48'h0200_0000_0000 + 48'(p);
+    end
+
+    udp_mac_top #(
+        .LANES      (LANES),
+        .PORTS      (PORTS),
+        .DESC_WIDTH (DESC_WIDTH)
+    ) dut (
+        .clk_tx        (clk_tx),
+        .clk_tx90      (clk_tx90),
+        .rst_tx        (rst_tx),
+        .clk_core      (clk_core),
+        .rst_core      (rst_core),
+        .rd_desc_valid (rd_desc_valid),
+        .rd_desc       (rd_desc),
+        .rd_desc_pop   (rd_desc_pop),
+        .rd_data       (rd_data),
+        .rd_data_pop   (rd_data_pop),
+        .station_mac   (station_mac),
+        .card_ip       (CARD_IP),
+        .rxc_fault     (4'b0),
+        .port_down     (port_down),
+        .inband_status (inband_status),
+        .frames_sent   (frames_sent),
+        .bytes_sent    (bytes_sent),
+        .eth_txc       (eth_txc),
+        .eth_tx_ctl    (eth_tx_ctl),
+        .eth_txd       (eth_txd),
+        .eth_rxc       (eth_rxc),
+        .eth_rx_ctl    (eth_rx_ctl),
+        .eth_rxd       (eth_rxd)
+    );
+
+    // phy receiver models
+    int received [PORTS];
+    int wire_bytes [PORTS];
+    int next_ident [PORTS];
+    int last_seq [LANES];
+
+    function automatic logic [31:0] crc32(input logic [7:0] bytes [1600], input int length);
+        logic [31:0] crc;
+        crc = 32'hFFFFFFFF;
+        for (int i = 0; i < length; i++) begin
+            crc = crc ^ 32'(bytes[i]);
+            for (int k = 0; k < 8; k++)
+                crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+        end
+        return ~crc;
+    endfunction
+
+    function automatic logic [15:0] ones_sum(input logic [31:0] start, input logic [7:0] bytes [1600],
+                                             input int first, input int length);
+        logic [31:0] sum;
+        sum = start;
+        for (int i = 0; i < length; i += 2)
+            sum += {16'b0, bytes[first + i], i + 1 < length ? bytes[first + i + 1] : 8'h00};
+        while (sum[31:16] != 0)
+            sum = {16'b0, sum[15:0]} + {16'b0, sum[31:16]};
+        return sum[15:0];
+    endfunction
+
+    task automatic check_frame(input int port, input logic [7:0] raw [1600], input int length);
+        logic [7:0]  frame [1600];
+        int          size;
+        int          lane;
+        int          n;
+        int          udp_len;
+        logic [31:0] pseudo;
+
+        for (int i = 0; i < 7; i++)
+            if (raw[i] !== 8'h55)
+                fail($sformatf("port %0d preamble byte %0d is %02x", port, i, raw[i]));
+        if (raw[7] !== 8'hD5)
+            fail($sformatf("port %0d SFD is %02x", port, raw[7]));
+        size = length - 8;
+        for (int i = 0; i < size; i++)
+            frame[i] = raw[8 + i];
+        if (size < 64)
+            fail($sformatf("port %0d frame of %0d bytes is below the minimum", port, size));
+        if (crc32(frame, size - 4) !== {frame[size-1], frame[size-2], frame[size-3], frame[size-4]})
+            fail($sformatf("port %0d bad FCS", port));
+
+        if ({frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} !== 48'h0200_0000_0000 + 48'(port))
+            fail($sformatf("port %0d source MAC", port));
+        if ({frame[12], frame[13]} !== 16'h0800)
+            fail($sformatf("port %0d EtherType", port));
+        if (frame[14] !== 8'h45 || frame[15] !== 8'h00 || {frame[20], frame[21]} !== 16'h4000
+                || frame[22] !== 8'd64 || frame[23] !== 8'd17)
+            fail($sformatf("port %0d IPv4 fixed fields", port));
+        if (ones_sum(0, frame, 14, 20) !== 16'hFFFF)
+            fail($sformatf("port %0d IPv4 header checksum", port));
+        if ({frame[18], frame[19]} !== 16'(next_ident[port]))
+            fail($sformatf("port %0d identification %0d, expected %0d", port, {frame[18], frame[19]},
+                           next_ident[port]));
+        next_ident[port]++;
+        if ({frame[26], frame[27], frame[28], frame[29]} !== CARD_IP)
+            fail($sformatf("port %0d source IP", port));
+
+        udp_len = {frame[38], frame[39]};
+        if ({frame[16], frame[17]} !== 16'(udp_len + 20))
+            fail($sformatf("port %0d IPv4 total length", port));
+        if ({frame[40], frame[41]} == 16'h0000)
+            fail($sformatf("port %0d UDP checksum sent as zero", port));
+        pseudo = {16'b0, frame[26], frame[27]} + {16'b0, frame[28], frame[29]} + {16'b0, frame[30], frame[31]}
+               + {16'b0, frame[32], frame[33]} + 32'd17 + 32'(udp_len);
+        if (ones_sum(pseudo, frame, 34, udp_len) !== 16'hFFFF)
+            fail($sformatf("port %0d UDP checksum", port));
+        if (size - 4 != (42 + udp_len - 8 < 60 ? 60 : 42 + udp_len - 8))
+            fail($sformatf("port %0d frame length %0d for UDP length %0d", port, size, udp_len));
+
+        lane = frame[44];
+        n = lane < LANES ? next_of(lane, 0) : -1;
+        while (n >= 0 && (dg_sent[n] || dg_dropped[n]))
+            n = next_of(lane, n + 1);
+        if (n < 0) begin
+            fail($sformatf("port %0d frame for lane %0d that has nothing outstanding", port, lane));
+            return;
+        end
+        dg_sent[n] = 1'b1;
+        if (dg_port[n] != port)
+            fail($sformatf("lane %0d datagram %0d left on port %0d, bound to %0d", lane, n, port, dg_port[n]));
+        if (udp_len != 8 + 16 + dg_bytes[n])
+            fail($sformatf("lane %0d UDP length %0d for %0d bytes", lane, udp_len, dg_bytes[n]));
+        if ({frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} !==
+                {dg_mac[n][7:0], dg_mac[n][15:8], dg_mac[n][23:16], dg_mac[n][31:24], dg_mac[n][39:32], dg_mac[n][47:40]})
+            fail($sformatf("lane %0d destination MAC", lane));
+        if ({frame[30], frame[31], frame[32], frame[33]} !==
+                {dg_ip[n][7:0], dg_ip[n][15:8], dg_ip[n][23:16], dg_ip[n][31:24]})
+            fail($sformatf("lane %0d destination IP", lane));
+        if ({frame[34], frame[35]} !== dg_src_port[n] || {frame[36], frame[37]} !== dg_dst_port[n])
+            fail($sformatf("lane %0d UDP ports", lane));
+        for (int i = 0; i < 16; i++)
+            if (frame[42 + i] !== dg_header[n][8*i +: 8])
+                fail($sformatf("lane %0d result header byte %0d", lane, i));
+        for (int i = 0; i < dg_bytes[n] && i < udp_len - 24; i++)
+            if (frame[58 + i] !== dg_data[n][i]) begin
+                fail($sformatf("lane %0d row data byte %0d", lane, i));
+                break;
+            end
+        for (int i = 58 + dg_bytes[n]; i < size - 4; i++)
+            if (frame[i] !== 8'h00)
+                fail($sformatf("port %0d pad byte %0d not zero", port, i));
+        received[port]++;
+        wire_bytes[port] += size;
+    endtask
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_phy
+        logic [7:0] raw [1600];
+        int         length;
+        int         gap;
+        logic [3:0] low;
+        logic       en_rise;
+
+        initial begin
+            length = 0;
+            gap = 100;
+            forever begin
+                @(posedge eth_txc[p]);
+                low = eth_txd[4*p +: 4];
+                en_rise = eth_tx_ctl[p];
+                @(negedge eth_txc[p]);
+                if (en_rise) begin
+                    if (length == 0 && gap < 12)
+                        fail($sformatf("port %0d inter-frame gap of %0d bytes", p, gap));
+                    if (eth_tx_ctl[p] !== 1'b1)
+                        fail($sformatf("port %0d TX_ER asserted", p));
+                    if (length < 1600)
+                        raw[length] = {eth_txd[4*p +: 4], low};
+                    length++;
+                    gap = 0;
+                end else begin
+                    if (length > 0)
+                        check_frame(p, raw, length);
+                    length = 0;
+                    gap++;
+                end
+            end
+        end
+    end
+
+    int expect_port [PORTS];
+
+    initial begin
+        for (int p = 0; p < PORTS; p++) begin
+            status[p] = 4'b1101;
+            received[p] = 0;
+            wire_bytes[p] = 0;
+            next_ident[p] = 0;
+            expect_port[p] = 0;
+        end
+        for (int l = 0; l < LANES; l++) begin
+            lane_head[l] = -1;
+            lane_word[l] = 0;
+        end
+
+        // port 3 reports 100 Mb/s, so it is down and its lanes are not served
+        status[3] = 4'b1011;
+
+        for (int l = 0; l < LANES; l++) begin
+            add_datagram(l, l % 3, 0, 0);
+            add_datagram(l, l % 3, 1 + l, 1);
+            add_datagram(l, l % 3, MAX_BYTES, 2);
+            add_datagram(l, l % 3, 1 + int'($urandom % MAX_BYTES), 3);
+        end
+        // lane 5 reopened for another port while its earlier datagrams wait
+        add_datagram(5, 0, 37, 0);
+        add_datagram(5, 0, 3, 1);
+        // lane 7 bound to the down port
+        add_datagram(7, 3, 100, 0);
+
+        repeat (5) @(posedge clk_core);
+        rst_core = 1'b0;
+        rst_tx = 1'b0;
+        repeat (20) @(posedge clk_core);
+
+        for (int l = 0; l < LANES; l++)
+            lane_head[l] = next_of(l, 0);
+
+        // every datagram except the one behind the down port must leave
+        for (int t = 0; t < 4000 && !(received[0] + received[1] + received[2] == dg_count - 1); t++)
+            #1000;
+        #2000;
+
+        for (int n = 0; n < dg_count; n++) begin
+            if (dg_port[n] != 3 && !dg_sent[n])
+                fail($sformatf("datagram %0d of lane %0d (port %0d, %0d bytes) never sent", n, dg_lane[n],
+                               dg_port[n], dg_bytes[n]));
+            if (dg_port[n] == 3 && dg_sent[n])
+                fail($sformatf("datagram %0d sent on a down port", n));
+            if (dg_port[n] == 0)
+                expect_port[0]++;
+            if (dg_port[n] == 1)
+                expect_port[1]++;
+            if (dg_port[n] == 2)
+                expect_port[2]++;
+        end
+        if (port_down !== 4'b1000)
+            fail($sformatf("port_down is %b, expected 1000", port_down));
+        if (lane_head[7] < 0 || dg_port[lane_head[7]] != 3)
+            fail("lane 7 head should be waiting for the down port");
+
+        #3000;
+        for (int p = 0; p < 3; p++) begin
+            if (frames_sent[32*p +: 32] !== 32'(expect_port[p]))
+                fail($sformatf("port %0d frames_sent %0d, expected %0d", p, frames_sent[32*p +: 32], expect_port[p]));
+            if (bytes_sent[48*p +: 48] !== 48'(wire_bytes[p]))
+                fail($sformatf("port %0d bytes_sent %0d, expected %0d", p, bytes_sent[48*p +: 48], wire_bytes[p]));
+        end
+
+        if (errors == 0)
+            $display("PASS udp_mac_tb: %0d %0d %0d frames on ports 0..2", received[0], received[1], received[2]);
+        else
+            $display("FAIL udp_mac_tb: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
