@@ -1,0 +1,289 @@
+module result_fifo #(
+    parameter int DESC_WIDTH = 43
+) (
+    input  logic                  clk_core,
+    input  logic                  rst_core,
+    input  logic                  clk_tx,
+    input  logic                  rst_tx,
+
+    // core side
+    input  logic                  wr_en,
+    input  logic [9:0]            wr_addr,
+    input  logic [31:0]           wr_word,
+    input  logic                  close_en,
+    input  logic [DESC_WIDTH-1:0] close_desc,
+    input  logic [10:0]           vis_word,
+    output logic [10:0]           rd_word,
+    output logic [3:0]            desc_used,
+    input  logic                  flush_start,
+    output logic                  flush_ready,
+    output logic                  flush_done,
+    output logic                  tx_lost,
+
+    // clk_tx side
+    output logic                  rd_desc_valid,
+    output logic [DESC_WIDTH-1:0] rd_desc_fields,
+    output logic [31:0]           rd_seq,
+    input  logic                  rd_desc_pop,
+    output logic [31:0]           rd_data,
+    input  logic                  rd_data_pop
+);
+
+    function automatic logic [10:0] gray11(input logic [10:0] b);
+        return b ^ (b >> 1);
+    endfunction
+
+    function automatic logic [10:0] bin11(input logic [10:0] g);
+        logic [10:0] b;
+        b[10] = g[10];
+        for (int i = 9; i >= 0; i--)
+            b[i] = b[i+1] ^ g[i];
+        return b;
+    endfunction
+
+    function automatic logic [3:0] gray4(input logic [3:0] b);
+        return b ^ (b >> 1);
+    endfunction
+
+    function automatic logic [3:0] bin4(input logic [3:0] g);
+        return {g[3], g[3] ^ g[2], g[3] ^ g[2] ^ g[1], g[3] ^ g[2] ^ g[1] ^ g[0]};
+    endfunction
+
+    // storage
+    logic [31:0]           data_mem [1024];
+    logic [DESC_WIDTH-1:0] desc_mem [8];
+
+    always_ff @(posedge clk_core) begin
+        if (wr_en)
+            data_mem[wr_addr] <= wr_word;
+    end
+
+    logic [3:0] desc_wp;
+
+    always_ff @(posedge clk_core) begin
+        if (close_en)
+            desc_mem[desc_wp[2:0]] <= close_desc;
+    end
+
+    // core pointers
+    logic [3:0]  desc_wp_gray;
+    logic [10:0] vis_gray;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            desc_wp      <= '0;
+            desc_wp_gray <= '0;
+            vis_gray     <= '0;
+        end else begin
+            if (close_en) begin
+                desc_wp      <= desc_wp + 4'd1;
+                desc_wp_gray <= gray4(desc_wp + 4'd1);
+            end
+            vis_gray <= gray11(vis_word);
+        end
+    end
+
+    // clk_tx pointers back to core
+    logic [3:0]  desc_rd_gray;
+    logic [10:0] data_rd_gray;
+    logic [3:0]  desc_rd_gray_core;
+    logic [10:0] data_rd_gray_core;
+    logic        flush_ack;
+    logic        ack_meta_core;
+    logic        ack_core;
+
+    sync_bit #(.WIDTH(15)) sync_rd_ptrs (
+        .clk (clk_core),
+        .rst (rst_core),
+        .d   ({desc_rd_gray, data_rd_gray}),
+        .q   ({desc_rd_gray_core, data_rd_gray_core})
+    );
+
+    // the handshake flags take one stage more than the pointers, so a pointer
+    // that changed with the flag has always arrived when the flag is seen
+    sync_bit sync_ack (
+        .clk (clk_core),
+        .rst (rst_core),
+        .d   (flush_ack),
+        .q   (ack_meta_core)
+    );
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            ack_core <= 1'b0;
+        else
+            ack_core <= ack_meta_core;
+    end
+
+    logic [3:0] desc_rd_core;
+
+    assign rd_word      = bin11(data_rd_gray_core);
+    assign desc_rd_core = bin4(desc_rd_gray_core);
+    assign desc_used    = desc_wp - desc_rd_core;
+
+    // flush handshake, core side
+    typedef enum logic [1:0] {
+        FL_RUN,
+        FL_LOST,
+        FL_REQ,
+        FL_WAIT
+    } flush_state_t;
+
+    flush_state_t flush_state;
+    logic         flush_req;
+    logic [4:0]   wait_count;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            flush_state <= FL_REQ;
+            flush_req   <= 1'b1;
+            wait_count  <= '0;
+            flush_done  <= 1'b0;
+            tx_lost     <= 1'b0;
+        end else begin
+            flush_done <= 1'b0;
+            tx_lost    <= 1'b0;
+            case (flush_state)
+                FL_RUN: begin
+                    if (ack_core) begin
+                        flush_state <= FL_LOST;
+                        tx_lost     <= 1'b1;
+                    end else if (flush_start) begin
+                        flush_state <= FL_REQ;
+                        flush_req   <= 1'b1;
+                    end
+                end
+                // one cycle for the lane to stop closing datagrams
+                FL_LOST: begin
+                    flush_state <= FL_REQ;
+                    flush_req   <= 1'b1;
+                end
+                FL_REQ: begin
+                    if (ack_core && rd_word == vis_word && desc_rd_core == desc_wp) begin
+                        flush_state <= FL_WAIT;
+                        flush_req   <= 1'b0;
+                        wait_count  <= '0;
+                    end
+                end
+                FL_WAIT: begin
+                    wait_count <= wait_count + 5'd1;
+                    if (!ack_core) begin
+                        flush_state <= FL_RUN;
+                        flush_done  <= 1'b1;
+                    end else if (wait_count == 5'd31) begin
+                        // the read side was reset during the handshake
+                        flush_state <= FL_REQ;
+                        flush_req   <= 1'b1;
+                    end
+                end
+                default: flush_state <= FL_REQ;
+            endcase
+        end
+    end
+
+    assign flush_ready = (flush_state == FL_RUN) && !ack_core;
+
+    // core pointers into clk_tx
+    logic [3:0]  desc_wp_gray_tx;
+    logic [10:0] vis_gray_tx;
+    logic        req_meta_tx;
+    logic        req_tx;
+
+    sync_bit #(.WIDTH(15)) sync_wr_ptrs (
+        .clk (clk_tx),
+        .rst (rst_tx),
+        .d   ({desc_wp_gray, vis_gray}),
+        .q   ({desc_wp_gray_tx, vis_gray_tx})
+    );
+
+    sync_bit sync_req (
+        .clk (clk_tx),
+        .rst (rst_tx),
+        .d   (flush_req),
+        .q   (req_meta_tx)
+    );
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx)
+            req_tx <= 1'b0;
+        else
+            req_tx <= req_meta_tx;
+    end
+
+    logic [3:0]  desc_wp_tx;
+    logic [10:0] vis_tx;
+
+    assign desc_wp_tx = bin4(desc_wp_gray_tx);
+
+    // the visible pointer is only followed during a flush, so one more cycle is free
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx)
+            vis_tx <= '0;
+        else
+            vis_tx <= bin11(vis_gray_tx);
+    end
+
+    // read side
+    logic [3:0]  desc_rd;
+    logic [10:0] data_rd;
+    logic [10:0] data_rd_next;
+    logic        flush_seen;
+    logic        following;
+    logic        rd_desc_last;
+
+    // ack comes out of reset high, so the core sees every read-side reset
+    assign following = flush_ack || req_tx;
+
+    always_comb begin
+        if (following)
+            data_rd_next = vis_tx;
+        else if (rd_data_pop)
+            data_rd_next = data_rd + 11'd1;
+        else
+            data_rd_next = data_rd;
+    end
+
+    assign rd_desc_valid  = !following && (desc_rd != desc_wp_tx);
+    assign rd_desc_fields = desc_mem[desc_rd[2:0]];
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            flush_ack    <= 1'b1;
+            flush_seen   <= 1'b0;
+            desc_rd      <= '0;
+            data_rd      <= '0;
+            desc_rd_gray <= '0;
+            data_rd_gray <= '0;
+            rd_seq       <= '0;
+        end else begin
+            if (req_tx) begin
+                flush_ack  <= 1'b1;
+                flush_seen <= 1'b1;
+            end else if (flush_seen) begin
+                flush_ack  <= 1'b0;
+                flush_seen <= 1'b0;
+            end
+
+            data_rd      <= data_rd_next;
+            data_rd_gray <= gray11(data_rd_next);
+
+            if (following) begin
+                desc_rd      <= desc_wp_tx;
+                desc_rd_gray <= gray4(desc_wp_tx);
+                rd_seq       <= '0;
+            end else if (rd_desc_pop && rd_desc_valid) begin
+                desc_rd      <= desc_rd + 4'd1;
+                desc_rd_gray <= gray4(desc_rd + 4'd1);
+                rd_seq       <= rd_desc_last ? 32'd0 : rd_seq + 32'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_tx) begin
+        rd_data <= data_mem[data_rd_next[9:0]];
+    end
+
+    // the top descriptor bit marks the last datagram of a task
+    assign rd_desc_last = rd_desc_fields[DESC_WIDTH-1];
+
+endmodule
