@@ -1,0 +1,156 @@
+module link_frame_buf #(
+    parameter int DEPTH_LOG2 = 9
+) (
+    input  logic        wr_clk,
+    input  logic        wr_rst,
+    input  logic        wr_en,
+    input  logic [63:0] wr_data,
+    input  logic        commit,
+    input  logic        rewind,
+    output logic        overflow,
+
+    input  logic        rd_clk,
+    input  logic        rd_rst,
+    output logic        fr_valid,
+    input  logic        fr_ready,
+    output logic [63:0] fr_data,
+    output logic [3:0]  fr_bytes,
+    output logic        fr_first,
+    output logic        fr_last
+);
+
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+
+    // either side's reset clears both sides, so the pointers never disagree
+    logic both_rst;
+    logic w_rst;
+    logic r_rst;
+
+    assign both_rst = wr_rst | rd_rst;
+
+    reset_sync wr_reset (.clk(wr_clk), .rst_in(both_rst), .rst_out(w_rst));
+    reset_sync rd_reset (.clk(rd_clk), .rst_in(both_rst), .rst_out(r_rst));
+
+    logic [63:0] mem [DEPTH];
+
+    // write side: a frame is written at a tentative pointer and published on commit
+    logic [DEPTH_LOG2:0] wr_ptr;
+    logic [DEPTH_LOG2:0] commit_ptr;
+    logic [DEPTH_LOG2:0] commit_gray;
+    logic [DEPTH_LOG2:0] rd_gray;
+    logic [DEPTH_LOG2:0] rd_gray_at_wr;
+    logic [DEPTH_LOG2:0] rd_ptr_at_wr;
+    logic                full;
+    logic                wr_fire;
+
+    sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) rd_to_wr (
+        .clk (wr_clk),
+        .rst (w_rst),
+        .d   (rd_gray),
+        .q   (rd_gray_at_wr)
+    );
+
+    always_comb begin
+        rd_ptr_at_wr[DEPTH_LOG2] = rd_gray_at_wr[DEPTH_LOG2];
+        for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
+            rd_ptr_at_wr[i] = rd_ptr_at_wr[i + 1] ^ rd_gray_at_wr[i];
+    end
+
+    assign full    = (wr_ptr - rd_ptr_at_wr) == DEPTH[DEPTH_LOG2:0];
+    assign wr_fire = wr_en & ~full;
+
+    always_ff @(posedge wr_clk) begin
+        if (wr_fire)
+            mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    // overflow stays set from reset or a refused write until the frame is closed
+    always_ff @(posedge wr_clk or posedge w_rst) begin
+        if (w_rst) begin
+            wr_ptr      <= '0;
+            commit_ptr  <= '0;
+            commit_gray <= '0;
+            overflow    <= 1'b1;
+        end else begin
+            if (commit) begin
+                commit_ptr  <= wr_ptr;
+                commit_gray <= wr_ptr ^ (wr_ptr >> 1);
+            end
+            if (rewind)
+                wr_ptr <= commit_ptr;
+            else if (wr_fire)
+                wr_ptr <= wr_ptr + 1'b1;
+
+            if (commit | rewind)
+                overflow <= 1'b0;
+            else if (wr_en & full)
+                overflow <= 1'b1;
+        end
+    end
+
+    // read side
+    logic [DEPTH_LOG2:0] rd_ptr;
+    logic [DEPTH_LOG2:0] commit_gray_at_rd;
+    logic                empty;
+    logic                fetch;
+    logic                out_valid;
+    logic [63:0]         out_data;
+    logic                at_header;
+    logic [9:0]          remaining;
+    logic                fire;
+
+    sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) commit_to_rd (
+        .clk (rd_clk),
+        .rst (r_rst),
+        .d   (commit_gray),
+        .q   (commit_gray_at_rd)
+    );
+
+    assign empty = rd_gray == commit_gray_at_rd;
+    assign fetch = ~empty & (~out_valid | fr_ready);
+    assign fire  = out_valid & fr_ready;
+
+    always_ff @(posedge rd_clk) begin
+        if (fetch)
+            out_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+    end
+
+    always_ff @(posedge rd_clk or posedge r_rst) begin
+        if (r_rst) begin
+            rd_ptr    <= '0;
+            rd_gray   <= '0;
+            out_valid <= 1'b0;
+            at_header <= 1'b1;
+            remaining <= '0;
+        end else begin
+            if (fetch) begin
+                rd_ptr  <= rd_ptr + 1'b1;
+                rd_gray <= (rd_ptr + 1'b1) ^ ((rd_ptr + 1'b1) >> 1);
+            end
+            if (fetch)
+                out_valid <= 1'b1;
+            else if (fr_ready)
+                out_valid <= 1'b0;
+
+            if (fire) begin
+                at_header <= fr_last;
+                remaining <= at_header ? out_data[17:8] : remaining - 10'd8;
+            end
+        end
+    end
+
+    // frame boundaries follow from the length in the header
+    always_comb begin
+        fr_valid = out_valid;
+        fr_data  = out_data;
+        fr_first = at_header;
+        if (at_header) begin
+            fr_bytes = 4'd8;
+            fr_last  = out_data[17:8] == 10'd0;
+        end else begin
+            fr_bytes = (remaining > 10'd8) ? 4'd8 : remaining[3:0];
+            fr_last  = remaining <= 10'd8;
+        end
+    end
+
+endmodule

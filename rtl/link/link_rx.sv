@@ -1,0 +1,506 @@
+module link_rx #(
+    parameter int GUARD_CYCLES  = 2048,
+    parameter int SAMPLE_CYCLES = 64,
+    parameter int MIN_WINDOW    = 12
+) (
+    // link clock side
+    input  logic        sclk,
+    input  logic        sclk_rst,
+    input  logic        rst_por,
+    input  logic [35:0] rx_data_q,
+    output logic [8:0]  delay_move,
+    output logic [8:0]  delay_dir,
+    output logic [8:0]  delay_load_n,
+    output logic [1:0]  ret_bits,
+    output logic        relock,
+    output logic        sclk_div,
+    input  logic        clock_bad,
+
+    // core side
+    input  logic        clk_core,
+    input  logic        rst_core,
+
+    output logic        fr_valid,
+    input  logic        fr_ready,
+    output logic [63:0] fr_data,
+    output logic [3:0]  fr_bytes,
+    output logic        fr_first,
+    output logic        fr_last,
+
+    input  logic        rq_valid,
+    output logic        rq_ready,
+    input  logic        rq_kind,
+    input  logic [2:0]  rq_lane,
+    input  logic [3:0]  rq_units,
+    input  logic [15:0] rq_tag,
+    input  logic [2:0]  rq_state,
+    input  logic [4:0]  rq_cause,
+    input  logic [7:0]  rq_epoch,
+
+    input  logic        epoch_bump,
+
+    output logic        link_up,
+    output logic [7:0]  link_epoch,
+    output logic        link_lost,
+    output logic [15:0] crc_errors,
+    output logic [15:0] nak_frames,
+    output logic [15:0] frames_accepted,
+    output logic [15:0] retrains
+);
+
+    localparam logic [3:0] TYPE_DATA = 4'd1;
+    localparam logic [3:0] TYPE_CTRL = 4'd4;
+
+    localparam logic [3:0] FRAME_IDLE = 4'b0011;
+    localparam logic [3:0] FRAME_SOF  = 4'b0111;
+
+    // resets: the epoch and the counters survive a relock, the rest does not
+    logic rst_link;
+    logic rst_keep;
+
+    reset_sync link_reset (.clk(sclk), .rst_in(sclk_rst | rst_por), .rst_out(rst_link));
+    reset_sync keep_reset (.clk(sclk), .rst_in(rst_por), .rst_out(rst_keep));
+
+    // divided clock for the clock monitor
+    logic [4:0] div_count;
+
+    always_ff @(posedge sclk or posedge rst_link) begin
+        if (rst_link)
+            div_count <= '0;
+        else
+            div_count <= div_count + 5'd1;
+    end
+
+    assign sclk_div = div_count[4];
+
+    // core requests and clock monitor into sclk
+    logic bump_sclk;
+    logic clock_bad_sclk;
+
+    sync_pulse bump_sync (
+        .src_clk   (clk_core),
+        .src_rst   (rst_core),
+        .src_pulse (epoch_bump),
+        .dst_clk   (sclk),
+        .dst_rst   (rst_link),
+        .dst_pulse (bump_sclk)
+    );
+
+    sync_bit clock_bad_sync (.clk(sclk), .rst(rst_link), .d(clock_bad), .q(clock_bad_sclk));
+
+    // training and alignment
+    logic        train_start;
+    logic        train_done;
+    logic [31:0] word;
+    logic [3:0]  frame;
+    logic [31:0] word_d;
+    logic [3:0]  frame_d;
+
+    link_train #(
+        .GUARD_CYCLES  (GUARD_CYCLES),
+        .SAMPLE_CYCLES (SAMPLE_CYCLES),
+        .MIN_WINDOW    (MIN_WINDOW)
+    ) train (
+        .clk          (sclk),
+        .rst          (rst_link),
+        .start        (train_start),
+        .done         (train_done),
+        .rx_data_q    (rx_data_q),
+        .delay_move   (delay_move),
+        .delay_dir    (delay_dir),
+        .delay_load_n (delay_load_n),
+        .word         (word),
+        .frame        (frame)
+    );
+
+    // link state
+    logic        up;
+    logic        lost;
+    logic        start_pending;
+    logic        clock_was_bad;
+    logic [7:0]  epoch;
+    logic [15:0] ack;
+    logic        nak;
+    logic [1:0]  align_bad;
+    logic [3:0]  crc_bad;
+    logic        retrain;
+    logic        new_epoch;
+    logic        ctrl_retrain;
+
+    logic bad_event;
+    logic retrain_now;
+
+    // the retrain decision is registered to keep the epoch fan-out off the frame path
+    assign retrain_now = up & ~retrain & ((align_bad == 2'd3 & frame_d != FRAME_IDLE & frame_d != FRAME_SOF)
+                                          | (crc_bad == 4'd15 & bad_event) | ctrl_retrain);
+    assign train_start = start_pending | retrain | (clock_was_bad & ~clock_bad_sclk);
+    assign new_epoch = train_start | bump_sclk;
+
+    always_ff @(posedge sclk or posedge rst_keep) begin
+        if (rst_keep)
+            epoch <= '0;
+        else if (new_epoch)
+            epoch <= epoch + 8'd1;
+    end
+
+    always_ff @(posedge sclk or posedge rst_link) begin
+        if (rst_link) begin
+            start_pending <= 1'b1;
+            retrain       <= 1'b0;
+            clock_was_bad <= 1'b0;
+            up            <= 1'b0;
+            lost          <= 1'b1;
+            relock        <= 1'b0;
+            align_bad     <= '0;
+        end else begin
+            start_pending <= 1'b0;
+            retrain       <= retrain_now;
+            clock_was_bad <= clock_bad_sclk;
+            relock        <= clock_was_bad & ~clock_bad_sclk;
+
+            if (clock_bad_sclk) begin
+                up   <= 1'b0;
+                lost <= 1'b1;
+            end else if (train_start) begin
+                up <= 1'b0;
+            end else if (train_done && !up && !clock_was_bad) begin
+                up   <= 1'b1;
+                lost <= 1'b0;
+            end
+
+            if (!up || frame_d == FRAME_IDLE || frame_d == FRAME_SOF)
+                align_bad <= '0;
+            else if (align_bad != 2'd3)
+                align_bad <= align_bad + 2'd1;
+        end
+    end
+
+    // framing and crc
+    typedef enum logic [1:0] {
+        F_IDLE,
+        F_HDR1,
+        F_PAY,
+        F_CRC
+    } fstate_t;
+
+    fstate_t     fstate;
+    logic [31:0] crc;
+    logic [31:0] crc_next;
+    logic [31:0] hdr0;
+    logic [15:0] seq;
+    logic [7:0]  byte0;
+    logic [7:0]  words_left;
+    logic        half_pending;
+    logic [31:0] half_word;
+    logic        wr_en;
+    logic [63:0] wr_data;
+    logic        sof;
+    logic        abort_frame;
+    logic        frame_end;
+    logic        crc_ok;
+
+    // The crc is linear, so the data term is computed a stage ahead of the framer
+    // and only the state term stays in the loop.
+    logic [31:0] data_term;
+    logic [31:0] data_term_d;
+    logic [31:0] state_term;
+
+    crc32_step #(.BYTES(4)) crc_data (
+        .crc_in      (32'd0),
+        .data        (word),
+        .valid_bytes (4'hF),
+        .crc_out     (data_term)
+    );
+
+    always_ff @(posedge sclk or posedge rst_link) begin
+        if (rst_link) begin
+            word_d      <= '0;
+            frame_d     <= '0;
+            data_term_d <= '0;
+        end else begin
+            word_d      <= word;
+            frame_d     <= frame;
+            data_term_d <= data_term;
+        end
+    end
+
+    crc32_step #(.BYTES(4)) crc_state (
+        .crc_in      ((fstate == F_IDLE || sof) ? 32'hFFFFFFFF : crc),
+        .data        (32'd0),
+        .valid_bytes (4'hF),
+        .crc_out     (state_term)
+    );
+
+    assign crc_next = state_term ^ data_term_d;
+    assign sof = up & (frame_d == FRAME_SOF);
+
+    // The decision is taken two clocks after the crc word, once the last half beat
+    // has been written and the buffer's overflow flag covers it.
+    logic        end_seen;
+    logic        dec_valid;
+    logic        abort_seen;
+    logic        dec_crc_ok;
+    logic [3:0]  dec_type;
+    logic [7:0]  dec_epoch;
+    logic [15:0] dec_seq;
+    logic [7:0]  dec_byte0;
+
+    always_comb begin
+        crc_ok      = ~crc == word_d;
+        abort_frame = up & sof & ((fstate != F_IDLE) | (word_d[17:8] > 10'd512));
+        frame_end   = up & ~sof & (fstate == F_CRC);
+    end
+
+    always_ff @(posedge sclk or posedge rst_link) begin
+        if (rst_link) begin
+            fstate       <= F_IDLE;
+            crc          <= '0;
+            hdr0         <= '0;
+            seq          <= '0;
+            byte0        <= '0;
+            words_left   <= '0;
+            half_pending <= 1'b0;
+            half_word    <= '0;
+            wr_en        <= 1'b0;
+            wr_data      <= '0;
+            end_seen     <= 1'b0;
+            dec_valid    <= 1'b0;
+            abort_seen   <= 1'b0;
+            dec_crc_ok   <= 1'b0;
+            dec_type     <= '0;
+            dec_epoch    <= '0;
+            dec_seq      <= '0;
+            dec_byte0    <= '0;
+        end else begin
+            wr_en      <= 1'b0;
+            end_seen   <= frame_end;
+            dec_valid  <= end_seen;
+            abort_seen <= abort_frame;
+            crc        <= crc_next;
+
+            if (!up) begin
+                fstate <= F_IDLE;
+            end else if (sof) begin
+                hdr0   <= word_d;
+                if (word_d[17:8] > 10'd512)
+                    fstate <= F_IDLE;
+                else
+                    fstate <= F_HDR1;
+            end else begin
+                case (fstate)
+                    F_IDLE: ;
+
+                    F_HDR1: begin
+                        seq          <= word_d[15:0];
+                        wr_en        <= 1'b1;
+                        wr_data      <= {word_d, hdr0};
+                        half_pending <= 1'b0;
+                        words_left   <= 8'((hdr0[17:8] + 10'd3) >> 2);
+                        if (hdr0[17:8] == 10'd0)
+                            fstate <= F_CRC;
+                        else
+                            fstate <= F_PAY;
+                    end
+
+                    F_PAY: begin
+                        if (!half_pending)
+                            half_word <= word_d;
+                        else begin
+                            wr_en   <= 1'b1;
+                            wr_data <= {word_d, half_word};
+                        end
+                        half_pending <= ~half_pending;
+                        if (words_left == 8'((hdr0[17:8] + 10'd3) >> 2))
+                            byte0 <= word_d[7:0];
+                        words_left <= words_left - 8'd1;
+                        if (words_left == 8'd1)
+                            fstate <= F_CRC;
+                    end
+
+                    F_CRC: begin
+                        if (half_pending) begin
+                            wr_en   <= 1'b1;
+                            wr_data <= {32'd0, half_word};
+                        end
+                        dec_crc_ok <= crc_ok;
+                        dec_type   <= hdr0[3:0];
+                        dec_epoch  <= hdr0[31:24];
+                        dec_seq    <= seq;
+                        dec_byte0  <= byte0;
+                        fstate     <= F_IDLE;
+                    end
+
+                    default: fstate <= F_IDLE;
+                endcase
+            end
+        end
+    end
+
+    // acceptance, go-back-N
+    logic fb_overflow;
+    logic commit;
+    logic rewind;
+    logic accept;
+    logic seq_error;
+
+    always_comb begin
+        accept    = 1'b0;
+        seq_error = 1'b0;
+        bad_event = abort_seen | (dec_valid & ~dec_crc_ok);
+        if (dec_valid && dec_crc_ok && dec_epoch == epoch) begin
+            if (dec_type < TYPE_DATA || dec_type > TYPE_CTRL || dec_seq != ack || fb_overflow)
+                seq_error = 1'b1;
+            else
+                accept = 1'b1;
+        end
+    end
+
+    assign ctrl_retrain = accept & (dec_type == TYPE_CTRL) & (dec_byte0 == 8'd1);
+    assign commit = accept & (dec_type != TYPE_CTRL);
+    assign rewind = (dec_valid & ~commit) | abort_seen | ~up;
+
+    always_ff @(posedge sclk or posedge rst_link) begin
+        if (rst_link) begin
+            ack     <= '0;
+            nak     <= 1'b0;
+            crc_bad <= '0;
+        end else if (new_epoch) begin
+            ack     <= '0;
+            nak     <= 1'b0;
+            crc_bad <= '0;
+        end else begin
+            if (accept) begin
+                ack <= ack + 16'd1;
+                nak <= 1'b0;
+            end else if (seq_error || bad_event) begin
+                nak <= 1'b1;
+            end
+
+            if (bad_event && crc_bad != 4'd15)
+                crc_bad <= crc_bad + 4'd1;
+            else if (dec_valid && dec_crc_ok)
+                crc_bad <= '0;
+        end
+    end
+
+    // frame buffer
+    link_frame_buf frame_buf (
+        .wr_clk   (sclk),
+        .wr_rst   (rst_link),
+        .wr_en    (wr_en),
+        .wr_data  (wr_data),
+        .commit   (commit),
+        .rewind   (rewind),
+        .overflow (fb_overflow),
+        .rd_clk   (clk_core),
+        .rd_rst   (rst_core),
+        .fr_valid (fr_valid),
+        .fr_ready (fr_ready),
+        .fr_data  (fr_data),
+        .fr_bytes (fr_bytes),
+        .fr_first (fr_first),
+        .fr_last  (fr_last)
+    );
+
+    // return queue and return pair
+    logic        ret_valid;
+    logic        ret_ready;
+    logic [39:0] ret_data;
+
+    cdc_fifo #(.WIDTH(40), .DEPTH_LOG2(4)) return_queue (
+        .wr_clk   (clk_core),
+        .wr_rst   (rst_core),
+        .wr_valid (rq_valid),
+        .wr_ready (rq_ready),
+        .wr_data  ({rq_kind, rq_lane, rq_units, rq_tag, rq_state, rq_cause, rq_epoch}),
+        .rd_clk   (sclk),
+        .rd_rst   (rst_link),
+        .rd_valid (ret_valid),
+        .rd_ready (ret_ready),
+        .rd_data  (ret_data)
+    );
+
+    link_ret ret (
+        .clk      (sclk),
+        .rst      (rst_link),
+        .epoch    (epoch),
+        .ack      (ack),
+        .nak      (nak),
+        .up       (up),
+        .clear    (new_epoch),
+        .rq_valid (ret_valid),
+        .rq_ready (ret_ready),
+        .rq_data  (ret_data),
+        .ret_bits (ret_bits)
+    );
+
+    // counters, gray coded for the crossing
+    logic [15:0] count [4];
+    logic [15:0] count_gray [4];
+    logic [3:0]  count_inc;
+
+    assign count_inc = {train_start, accept, seq_error | bad_event, bad_event};
+
+    always_ff @(posedge sclk or posedge rst_keep) begin
+        if (rst_keep) begin
+            for (int i = 0; i < 4; i++) begin
+                count[i]      <= '0;
+                count_gray[i] <= '0;
+            end
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                count[i]      <= count[i] + 16'(count_inc[i]);
+                count_gray[i] <= count[i] ^ (count[i] >> 1);
+            end
+        end
+    end
+
+    // status into clk_core
+    logic [7:0]  epoch_gray;
+    logic [7:0]  epoch_gray_core;
+    logic [63:0] count_gray_core;
+    logic        up_core;
+    logic        lost_core;
+    logic        clock_bad_core;
+
+    always_ff @(posedge sclk or posedge rst_keep) begin
+        if (rst_keep)
+            epoch_gray <= '0;
+        else
+            epoch_gray <= epoch ^ (epoch >> 1);
+    end
+
+    sync_bit #(.WIDTH(8)) epoch_sync (.clk(clk_core), .rst(rst_core), .d(epoch_gray), .q(epoch_gray_core));
+    sync_bit #(.WIDTH(64)) count_sync (
+        .clk (clk_core),
+        .rst (rst_core),
+        .d   ({count_gray[3], count_gray[2], count_gray[1], count_gray[0]}),
+        .q   (count_gray_core)
+    );
+    sync_bit #(.WIDTH(3)) state_sync (
+        .clk (clk_core),
+        .rst (rst_core),
+        .d   ({up, lost, clock_bad}),
+        .q   ({up_core, lost_core, clock_bad_core})
+    );
+
+    function automatic logic [15:0] gray_to_bin(input logic [15:0] gray);
+        logic [15:0] bin;
+        bin[15] = gray[15];
+        for (int i = 14; i >= 0; i--)
+            bin[i] = bin[i + 1] ^ gray[i];
+        return bin;
+    endfunction
+
+    for (genvar i = 0; i < 8; i++) begin : g_epoch
+        assign link_epoch[i] = ^epoch_gray_core[7:i];
+    end
+
+    assign link_up         = up_core;
+    assign link_lost       = lost_core | clock_bad_core;
+    assign crc_errors      = gray_to_bin(count_gray_core[15:0]);
+    assign nak_frames      = gray_to_bin(count_gray_core[31:16]);
+    assign frames_accepted = gray_to_bin(count_gray_core[47:32]);
+    assign retrains        = gray_to_bin(count_gray_core[63:48]);
+
+endmodule

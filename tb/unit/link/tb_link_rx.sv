@@ -1,0 +1,579 @@
+`timescale 1ns/1ps
+
+module tb_link_rx;
+
+    logic sclk = 1'b0;
+    logic clk_core = 1'b0;
+    logic sclk_rst = 1'b1;
+    logic rst_por = 1'b1;
+    logic rst_core = 1'b1;
+
+    always #4 sclk = ~sclk;
+    always #5 clk_core = ~clk_core;
+
+    logic [35:0] rx_data_q;
+    logic [8:0]  delay_move;
+    logic [8:0]  delay_dir;
+    logic [8:0]  delay_load_n;
+    logic [1:0]  ret_bits;
+    logic        relock;
+    logic        sclk_div;
+    logic        clock_bad = 1'b0;
+    logic        fr_valid;
+    logic        fr_ready;
+    logic [63:0] fr_data;
+    logic [3:0]  fr_bytes;
+    logic        fr_first;
+    logic        fr_last;
+    logic        rq_valid = 1'b0;
+    logic        rq_ready;
+    logic        rq_kind;
+    logic [2:0]  rq_lane;
+    logic [3:0]  rq_units;
+    logic [15:0] rq_tag;
+    logic [2:0]  rq_state;
+    logic [4:0]  rq_cause;
+    logic [7:0]  rq_epoch;
+    logic        epoch_bump = 1'b0;
+    logic        link_up;
+    logic [7:0]  link_epoch;
+    logic        link_lost;
+    logic [15:0] crc_errors;
+    logic [15:0] nak_frames;
+    logic [15:0] frames_accepted;
+    logic [15:0] retrains;
+
+    link_rx #(
+        .GUARD_CYCLES  (64),
+        .SAMPLE_CYCLES (16),
+        .MIN_WINDOW    (12)
+    ) dut (.*);
+
+    int errors = 0;
+
+    task automatic fail(input string text);
+        $display("FAIL %0t: %s", $time, text);
+        errors++;
+    endtask
+
+    function automatic logic [31:0] crc32_bytes(input byte unsigned data[$]);
+        logic [31:0] crc;
+        crc = 32'hFFFFFFFF;
+        foreach (data[i]) begin
+            crc = crc ^ 32'(data[i]);
+            for (int b = 0; b < 8; b++)
+                crc = crc[0] ? ((crc >> 1) ^ 32'hEDB88320) : (crc >> 1);
+        end
+        return ~crc;
+    endfunction
+
+    function automatic logic [7:0] crc8(input logic [95:0] message);
+        logic [7:0] crc;
+        crc = '0;
+        for (int b = 0; b < 9; b++) begin
+            crc = crc ^ message[16 + 8*b +: 8];
+            for (int i = 0; i < 8; i++)
+                crc = crc[7] ? ((crc << 1) ^ 8'h07) : (crc << 1);
+        end
+        return crc;
+    endfunction
+
+    // delay lines: a clean eye per pair, noise outside it
+    int tap     [9];
+    int eye_lo  [9];
+    int eye_hi  [9];
+    int skew    [9];
+    int bit_offset = 1;
+    logic [8:0] move_seen;
+
+    always @(posedge sclk) begin
+        for (int k = 0; k < 9; k++) begin
+            if (!delay_load_n[k])
+                tap[k] <= 0;
+            else if (delay_move[k] && !move_seen[k] && tap[k] < 127)
+                tap[k] <= tap[k] + 1;
+        end
+        move_seen <= delay_move;
+    end
+
+    // controller frames
+    typedef struct {
+        int           ftype;
+        int           lane;
+        logic [15:0]  tag;
+        byte unsigned payload[$];
+    } frame_t;
+
+    frame_t frames [$];
+    int     sent_epoch [$];
+
+    function automatic void frame_words(input frame_t f, input logic [15:0] seq,
+                                        input logic [7:0] epoch, output logic [31:0] w[$]);
+        byte unsigned bytes[$];
+        int           len;
+        logic [31:0]  h0;
+        logic [31:0]  h1;
+        len = f.payload.size();
+        h0 = {epoch, 6'd0, 10'(len), 1'b0, 3'(f.lane), 4'(f.ftype)};
+        h1 = {f.tag, seq};
+        w = {h0, h1};
+        bytes = {};
+        for (int i = 0; i < 4; i++) bytes.push_back(h0[8*i +: 8]);
+        for (int i = 0; i < 4; i++) bytes.push_back(h1[8*i +: 8]);
+        for (int i = 0; i < (len + 3) / 4; i++) begin
+            logic [31:0] p;
+            p = '0;
+            for (int j = 0; j < 4; j++)
+                if (4*i + j < len)
+                    p[8*j +: 8] = f.payload[4*i + j];
+            w.push_back(p);
+            for (int j = 0; j < 4; j++) bytes.push_back(p[8*j +: 8]);
+        end
+        w.push_back(crc32_bytes(bytes));
+    endfunction
+
+    // return pair decoder
+    logic [95:0] ret_shift;
+    int          ret_phase = -1;
+    int          msg_count = 0;
+    int          bad_msgs = 0;
+    logic [7:0]  c_epoch;
+    logic [15:0] c_ack;
+    logic        c_nak;
+    logic [1:0]  c_state = 2'd0;
+    int          c_units [8];
+    logic [15:0] c_tag   [8];
+    logic [2:0]  c_lstate [8];
+    logic [4:0]  c_cause [8];
+
+    // messages are taken at a phase locked on the first good one
+    int msg_phase = -1;
+
+    always @(posedge sclk) begin
+        logic [95:0] m;
+        logic        good;
+        m = {ret_bits, ret_shift[95:2]};
+        ret_shift <= m;
+        good = m[15:0] == 16'h5AC3 && crc8(m) == m[95:88];
+        if (msg_phase < 0) begin
+            if (good)
+                msg_phase <= 0;
+        end else begin
+            msg_phase <= (msg_phase == 47) ? 0 : msg_phase + 1;
+        end
+        if ((msg_phase < 0 && good) || msg_phase == 47) begin
+            int l;
+            if (!good) begin
+                bad_msgs <= bad_msgs + 1;
+            end else begin
+                msg_count  <= msg_count + 1;
+                c_epoch    <= m[23:16];
+                c_ack      <= m[39:24];
+                c_nak      <= m[40];
+                c_state    <= m[42:41];
+                l = int'(m[46:44]);
+                if (m[42:41] == 2'd1) begin
+                    c_units[l]  <= int'(m[63:48]);
+                    c_tag[l]    <= m[79:64];
+                    c_lstate[l] <= m[82:80];
+                    c_cause[l]  <= m[87:83];
+                end
+            end
+        end
+    end
+
+    // controller transmitter
+    int          next_send = 0;
+    int          base = 0;
+    logic [31:0] tx_words [$];
+    int          tx_sof = 0;
+    int          corrupt_pct = 0;
+    int          last_goback = 0;
+    int          last_ack_change = 0;
+    logic [15:0] seen_ack = 0;
+    logic [7:0]  tx_epoch = 0;
+    logic [63:0] hist [9];
+    logic        align_break = 1'b0;
+    int          window = 6;
+    int          now = 0;
+
+    always @(posedge sclk) begin
+        logic [31:0] w;
+        logic [3:0]  f;
+        now <= now + 1;
+
+        if (c_state != 2'd1) begin
+            w = 32'h0000FFFF;
+            f = 4'b0011;
+            tx_words = {};
+        end else begin
+            // acks and go-back-N
+            if (c_epoch != tx_epoch) begin
+                tx_epoch  = c_epoch;
+                seen_ack  = c_ack;
+                next_send = base;
+            end
+            if (c_ack != seen_ack) begin
+                base            = base + int'(16'(c_ack - seen_ack));
+                seen_ack        = c_ack;
+                last_ack_change = now;
+            end
+            if (base > next_send)
+                next_send = base;
+            if ((c_nak && now - last_goback > 200) ||
+                (next_send > base && now - last_ack_change > 2000 && now - last_goback > 2000)) begin
+                next_send   = base;
+                last_goback = now;
+            end
+
+            if (tx_words.size() == 0 && next_send < frames.size() && next_send - base < window) begin
+                frame_words(frames[next_send], 16'(seen_ack + 16'(next_send - base)), tx_epoch,
+                            tx_words);
+                if ($urandom_range(99) < corrupt_pct) begin
+                    int word_index;
+                    int bit_index;
+                    word_index = $urandom_range(tx_words.size() - 1);
+                    bit_index  = $urandom_range(31);
+                    tx_words[word_index][bit_index] = ~tx_words[word_index][bit_index];
+                end
+                next_send++;
+                tx_sof = 1;
+            end
+            if (tx_words.size() > 0) begin
+                w = tx_words.pop_front();
+                f = tx_sof ? 4'b0111 : 4'b0011;
+                tx_sof = 0;
+            end else begin
+                w = $urandom;
+                f = 4'b0011;
+            end
+        end
+        if (align_break)
+            f = 4'b0101;
+
+        for (int k = 0; k < 9; k++) begin
+            logic [3:0] n;
+            if (k < 8)
+                n = {w[24 + k], w[16 + k], w[8 + k], w[k]};
+            else
+                n = f;
+            hist[k] <= {n, hist[k][63:4]};
+        end
+    end
+
+    always_comb begin
+        for (int k = 0; k < 9; k++) begin
+            if (tap[k] >= eye_lo[k] && tap[k] <= eye_hi[k])
+                rx_data_q[4*k +: 4] = hist[k][60 - bit_offset - skew[k] +: 4];
+            else
+                rx_data_q[4*k +: 4] = 4'($urandom);
+        end
+    end
+
+    // core side: collect frames, check order and content
+    int          rx_index = 0;
+    int          ready_pct = 90;
+    byte unsigned rx_payload[$];
+    logic [63:0] rx_header;
+    int          credit_due [8];
+    int          credit_sent [8];
+
+    always @(posedge clk_core)
+        fr_ready <= ($urandom_range(99) < ready_pct);
+
+    always @(posedge clk_core) begin
+        if (!rst_core && fr_valid && fr_ready) begin
+            if (fr_first) begin
+                rx_header = fr_data;
+                rx_payload = {};
+                if (fr_bytes != 4'd8)
+                    fail("header beat bytes");
+            end else begin
+                for (int b = 0; b < int'(fr_bytes); b++)
+                    rx_payload.push_back(fr_data[8*b +: 8]);
+            end
+            if (fr_last) begin
+                frame_t f;
+                if (rx_index >= frames.size()) begin
+                    fail("frame beyond the list");
+                end else begin
+                    f = frames[rx_index];
+                    if (rx_header[3:0] != 4'(f.ftype) || rx_header[6:4] != 3'(f.lane)
+                        || rx_header[63:48] != f.tag || rx_header[17:8] != 10'(f.payload.size()))
+                        fail($sformatf("frame %0d header %h", rx_index, rx_header));
+                    else if (rx_payload != f.payload)
+                        fail($sformatf("frame %0d payload differs", rx_index));
+                    if (f.ftype == 1)
+                        credit_due[f.lane] += (f.payload.size() == 0) ? 1
+                                              : (f.payload.size() + 63) / 64;
+                end
+                rx_index++;
+            end
+        end
+    end
+
+    task automatic push_rq(input logic kind, input int lane, input int units, input logic [15:0] tag,
+                           input logic [2:0] state, input logic [4:0] cause, input logic [7:0] epoch);
+        @(posedge clk_core);
+        rq_valid <= 1'b1;
+        rq_kind  <= kind;
+        rq_lane  <= 3'(lane);
+        rq_units <= 4'(units);
+        rq_tag   <= tag;
+        rq_state <= state;
+        rq_cause <= cause;
+        rq_epoch <= epoch;
+        do @(posedge clk_core); while (!rq_ready);
+        rq_valid <= 1'b0;
+    endtask
+
+    // return credits as the core would
+    task automatic return_credits();
+        for (int l = 0; l < 8; l++)
+            while (credit_sent[l] < credit_due[l]) begin
+                int u;
+                u = credit_due[l] - credit_sent[l];
+                if (u > 8)
+                    u = 8;
+                push_rq(1'b0, l, u, 16'h0, 3'd0, 5'd0, link_epoch);
+                credit_sent[l] += u;
+            end
+    endtask
+
+    task automatic add_frames(input int count, input int max_len);
+        for (int i = 0; i < count; i++) begin
+            frame_t f;
+            int     len;
+            f.ftype = $urandom_range(1, 3);
+            f.lane  = $urandom_range(7);
+            f.tag   = 16'($urandom);
+            len = (f.ftype == 3) ? 0 : $urandom_range(max_len);
+            f.payload = {};
+            for (int j = 0; j < len; j++)
+                f.payload.push_back(8'($urandom));
+            frames.push_back(f);
+        end
+    endtask
+
+    task automatic wait_delivered(input int limit_us);
+        int t;
+        t = 0;
+        while (rx_index < frames.size() && t < limit_us * 125) begin
+            @(posedge sclk);
+            t++;
+        end
+        if (rx_index != frames.size())
+            fail($sformatf("delivered %0d of %0d frames", rx_index, frames.size()));
+        while (base < frames.size() && t < limit_us * 125) begin
+            @(posedge sclk);
+            t++;
+        end
+        if (base != frames.size())
+            fail($sformatf("acked %0d of %0d frames", base, frames.size()));
+    endtask
+
+    task automatic wait_up(input int limit_us);
+        int t;
+        t = 0;
+        while (!(c_state == 2'd1 && link_up) && t < limit_us * 125) begin
+            @(posedge sclk);
+            t++;
+        end
+        if (c_state != 2'd1)
+            fail("link did not come up");
+    endtask
+
+    task automatic wait_train();
+        int t;
+        t = 0;
+        while (c_state == 2'd1 && t < 10000) begin
+            @(posedge sclk);
+            t++;
+        end
+        if (c_state == 2'd1)
+            fail("link did not go to training");
+    endtask
+
+    task automatic check_parked();
+        for (int k = 0; k < 9; k++) begin
+            int center;
+            center = eye_lo[k] + (eye_hi[k] - eye_lo[k] + 1) / 2;
+            if (tap[k] != center)
+                fail($sformatf("pair %0d parked at tap %0d, eye center %0d", k, tap[k], center));
+        end
+    endtask
+
+    logic [7:0] epoch_before;
+    logic [15:0] crc_before;
+
+    initial begin
+        for (int k = 0; k < 9; k++) begin
+            tap[k]    = 0;
+            eye_lo[k] = 10 + 7 * k;
+            eye_hi[k] = eye_lo[k] + 30 + k;
+            skew[k]   = (k == 2) ? -2 : (k == 5) ? -1 : (k == 7) ? 1 : 0;
+            hist[k]   = '0;
+        end
+        for (int l = 0; l < 8; l++) begin
+            c_units[l] = 0;
+            credit_due[l] = 0;
+            credit_sent[l] = 0;
+        end
+        bit_offset = 2;
+
+        // crc-8 against two vectors of the reference model
+        if (crc8(96'hd88abeef00ab331234055ac3) != 8'hd8)
+            fail("crc8 vector");
+        begin
+            byte unsigned v[$];
+            v = {};
+            for (int i = 1; i < 12; i++)
+                v.push_back(8'(i));
+            if (crc32_bytes(v) != 32'h8222bee6)
+                fail("crc32 vector");
+        end
+
+        repeat (10) @(posedge sclk);
+        rst_por  = 1'b0;
+        sclk_rst = 1'b0;
+        rst_core = 1'b0;
+
+        // training, alignment with skew
+        wait_up(400);
+        check_parked();
+        $display("up in epoch %0d after %0t", c_epoch, $time);
+
+        // frames with stalls
+        add_frames(60, 512);
+        wait_delivered(400);
+
+        // crc errors and replay
+        corrupt_pct = 20;
+        add_frames(80, 200);
+        wait_delivered(800);
+        corrupt_pct = 0;
+        if (crc_errors == 0 || nak_frames == 0)
+            fail("no crc errors counted");
+
+        // a full frame buffer refuses frames, they come back by replay
+        ready_pct = 0;
+        add_frames(40, 512);
+        repeat (3000) @(posedge sclk);
+        ready_pct = 90;
+        wait_delivered(800);
+        if (frames_accepted != 16'(frames.size()))
+            fail($sformatf("frames_accepted %0d, sent %0d", frames_accepted, frames.size()));
+
+        // credits and lane states on the return pair
+        return_credits();
+        push_rq(1'b1, 5, 0, 16'h1234, 3'd2, 5'd0, link_epoch);
+        push_rq(1'b1, 6, 0, 16'h5678, 3'd4, 5'd16, link_epoch);
+        push_rq(1'b0, 3, 7, 16'h0, 3'd0, 5'd0, link_epoch - 8'd1);
+        repeat (1200) @(posedge sclk);
+        for (int l = 0; l < 8; l++)
+            if (c_units[l] != credit_due[l])
+                fail($sformatf("lane %0d units %0d, returned %0d", l, c_units[l], credit_due[l]));
+        if (c_tag[5] != 16'h1234 || c_lstate[5] != 3'd2 || c_tag[6] != 16'h5678
+            || c_lstate[6] != 3'd4 || c_cause[6] != 5'd16)
+            fail("lane states on the return pair");
+
+        // core reset bumps the epoch, tables restart from zero
+        epoch_before = c_epoch;
+        @(posedge clk_core);
+        epoch_bump <= 1'b1;
+        @(posedge clk_core);
+        epoch_bump <= 1'b0;
+        repeat (1200) @(posedge sclk);
+        if (c_epoch != epoch_before + 8'd1 || c_ack != 16'd0 || c_state != 2'd1)
+            fail($sformatf("epoch bump: epoch %0d ack %0d", c_epoch, c_ack));
+        for (int l = 0; l < 8; l++) begin
+            if (c_units[l] != 0)
+                fail("units not cleared by the new epoch");
+            credit_due[l]  = 0;
+            credit_sent[l] = 0;
+        end
+        if (link_epoch != c_epoch)
+            fail("link_epoch in the core");
+        add_frames(20, 300);
+        wait_delivered(400);
+
+        // loss of alignment retrains in a new epoch
+        epoch_before = c_epoch;
+        align_break = 1'b1;
+        repeat (8) @(posedge sclk);
+        align_break = 1'b0;
+        wait_train();
+        wait_up(400);
+        if (c_epoch != epoch_before + 8'd1)
+            fail("alignment loss did not start a new epoch");
+        add_frames(10, 100);
+        wait_delivered(400);
+
+        // sixteen bad frames in a row retrain
+        epoch_before = c_epoch;
+        crc_before = crc_errors;
+        corrupt_pct = 100;
+        add_frames(4, 16);
+        wait_train();
+        corrupt_pct = 0;
+        wait_up(400);
+        if (c_epoch != epoch_before + 8'd1 || 16'(crc_errors - crc_before) < 16)
+            fail("crc retrain");
+        wait_delivered(400);
+
+        // control frame asks for a retrain
+        epoch_before = c_epoch;
+        begin
+            frame_t f;
+            f.ftype = 4;
+            f.lane = 0;
+            f.tag = 0;
+            f.payload = {8'd1, 8'd0, 8'd0, 8'd0};
+            frames.push_back(f);
+        end
+        wait_train();
+        void'(frames.pop_back());
+        next_send = base;
+        wait_up(400);
+        if (c_epoch != epoch_before + 8'd1)
+            fail("control retrain");
+
+        // clock monitor says bad: lost, then relock when it clears
+        clock_bad = 1'b1;
+        repeat (50) @(posedge sclk);
+        if (!link_lost || link_up)
+            fail("clock_bad did not mark the link lost");
+        clock_bad = 1'b0;
+        fork
+            begin
+                int t;
+                t = 0;
+                while (!relock && t < 100) begin
+                    @(posedge sclk);
+                    t++;
+                end
+                if (!relock)
+                    fail("no relock pulse");
+            end
+        join
+        wait_up(400);
+        repeat (20) @(posedge clk_core);
+        if (link_lost)
+            fail("link_lost after retraining");
+
+        $display("crc_errors %0d nak_frames %0d frames_accepted %0d retrains %0d epoch %0d",
+                 crc_errors, nak_frames, frames_accepted, retrains, link_epoch);
+        if (errors == 0)
+            $display("PASS tb_link_rx");
+        else
+            $display("FAIL tb_link_rx: %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #20ms;
+        $display("FAIL tb_link_rx: time-out");
+        $finish;
+    end
+
+endmodule

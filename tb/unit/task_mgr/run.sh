@@ -1,0 +1,15 @@
+#!/usr/bin/env bash
+# builds and runs the task manager and lane buffer testbench in verilator
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/link/tb_task_mgr
+seed=${SEED:-1}
+mkdir -p "$out"
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --Mdir "$out/obj" --top-module tb_task_mgr -o tb \
+    "$root/rtl/core/task_mgr.sv" "$root/rtl/core/lane_fifo.sv" \
+    "$root/tb/unit/task_mgr/tb_task_mgr.sv" > "$out/build.log"
+
+"$out/obj/tb" +verilator+seed+"$seed" | tee "$out/run.log"
+grep -q '^PASS tb_task_mgr' "$out/run.log"

@@ -1,0 +1,549 @@
+`timescale 1ns/1ps
+
+module tb_task_mgr;
+
+    logic clk = 1'b0;
+    logic rst = 1'b1;
+
+    always #5 clk = ~clk;
+
+    logic [1:0]   fr_valid;
+    logic [1:0]   fr_ready;
+    logic [127:0] fr_data;
+    logic [7:0]   fr_bytes;
+    logic [1:0]   fr_first;
+    logic [1:0]   fr_last;
+    logic [1:0]   link_lost;
+    logic [15:0]  link_epoch;
+    logic         epoch_bump;
+    logic [1:0]   rq_valid;
+    logic [1:0]   rq_ready;
+    logic [1:0]   rq_kind;
+    logic [5:0]   rq_lane;
+    logic [7:0]   rq_units;
+    logic [31:0]  rq_tag;
+    logic [5:0]   rq_state;
+    logic [9:0]   rq_cause;
+    logic [15:0]  rq_epoch;
+    logic [3:0]   port_down;
+    logic [7:0]   cfg_we;
+    logic [47:0]  cfg_addr;
+    logic [511:0] cfg_data;
+    logic [7:0]   task_open;
+    logic [127:0] task_tag;
+    logic [7:0]   task_abort;
+    logic [63:0]  abort_code;
+    logic [7:0]   in_valid;
+    logic [7:0]   in_ready;
+    logic [511:0] in_data;
+    logic [31:0]  in_bytes;
+    logic [7:0]   in_eot;
+    logic [7:0]   in_link;
+    logic [31:0]  in_units;
+    logic [7:0]   in_frame_last;
+    logic [63:0]  in_epoch;
+    logic [7:0]   lane_ended;
+    logic [7:0]   lane_release;
+    logic [23:0]  lane_status;
+    logic [63:0]  lane_code;
+    logic [7:0]   cr_valid;
+    logic [7:0]   cr_link;
+    logic [31:0]  cr_units;
+    logic [63:0]  cr_epoch;
+
+    task_mgr dut (.*);
+
+    // lane input buffers
+    logic [7:0]   lf_valid;
+    logic [7:0]   lf_ready;
+    logic [255:0] lf_data;
+    logic [23:0]  lf_bytes;
+    logic [7:0]   lf_eot;
+    logic [7:0]   lf_flush;
+
+    for (genvar l = 0; l < 8; l++) begin : g_fifo
+        lane_fifo #(.DEPTH_LOG2(6)) fifo (
+            .clk           (clk),
+            .rst           (rst),
+            .in_valid      (in_valid[l]),
+            .in_ready      (in_ready[l]),
+            .in_data       (in_data[64*l +: 64]),
+            .in_bytes      (in_bytes[4*l +: 4]),
+            .in_eot        (in_eot[l]),
+            .in_link       (in_link[l]),
+            .in_units      (in_units[4*l +: 4]),
+            .in_frame_last (in_frame_last[l]),
+            .in_epoch      (in_epoch[8*l +: 8]),
+            .lf_valid      (lf_valid[l]),
+            .lf_ready      (lf_ready[l]),
+            .lf_data       (lf_data[32*l +: 32]),
+            .lf_bytes      (lf_bytes[3*l +: 3]),
+            .lf_eot        (lf_eot[l]),
+            .lf_flush      (lf_flush[l]),
+            .cr_valid      (cr_valid[l]),
+            .cr_link       (cr_link[l]),
+            .cr_units      (cr_units[4*l +: 4]),
+            .cr_epoch      (cr_epoch[8*l +: 8])
+        );
+    end
+
+    int errors = 0;
+
+    task automatic fail(input string text);
+        $display("FAIL %0t: %s", $time, text);
+        errors++;
+    endtask
+
+    // lane models: read the stream, record the bytes, end and release
+    byte unsigned lane_bytes [8][$];
+    int           lane_opens [8];
+    int           lane_aborts [8];
+    logic [7:0]   lane_last_abort [8];
+    logic [63:0]  lane_cfg [8][56];
+    int           lane_stall = 30;
+    int           release_delay = 20;
+
+    initial begin
+        for (int l = 0; l < 8; l++) begin
+            lane_opens[l]  = 0;
+            lane_aborts[l] = 0;
+        end
+    end
+
+    for (genvar l = 0; l < 8; l++) begin : g_lane
+        logic       aborted;
+        int         release_count;
+        logic [2:0] status_r = '0;
+        logic [7:0] code_r = '0;
+
+        assign lane_status[3*l +: 3] = status_r;
+        assign lane_code[8*l +: 8]   = code_r;
+
+        always @(posedge clk) begin
+            lane_ended[l]   <= 1'b0;
+            lane_release[l] <= 1'b0;
+            lf_flush[l]     <= 1'b0;
+            lf_ready[l]     <= ($urandom_range(99) >= lane_stall);
+            if (rst) begin
+                aborted       <= 1'b0;
+                release_count <= 0;
+            end else begin
+                if (cfg_we[l])
+                    lane_cfg[l][cfg_addr[6*l +: 6]] <= cfg_data[64*l +: 64];
+                if (task_open[l]) begin
+                    lane_opens[l] <= lane_opens[l] + 1;
+                    aborted       <= 1'b0;
+                end
+                if (task_abort[l]) begin
+                    lane_aborts[l]     <= lane_aborts[l] + 1;
+                    lane_last_abort[l] <= abort_code[8*l +: 8];
+                    lf_flush[l]        <= 1'b1;
+                    aborted            <= 1'b1;
+                    lane_ended[l]      <= 1'b1;
+                    release_count      <= release_delay;
+                end
+                if (lf_valid[l] && lf_ready[l]) begin
+                    for (int b = 0; b < int'(lf_bytes[3*l +: 3]); b++)
+                        lane_bytes[l].push_back(lf_data[32*l + 8*b +: 8]);
+                    if (lf_eot[l]) begin
+                        lane_ended[l] <= 1'b1;
+                        release_count <= release_delay;
+                    end
+                end
+                if (release_count > 0) begin
+                    release_count <= release_count - 1;
+                    if (release_count == 1) begin
+                        lane_release[l]         <= 1'b1;
+                        status_r <= aborted ? 3'd4 : 3'd2;
+                        code_r   <= aborted ? lane_last_abort[l] : 8'd0;
+                    end
+                end
+            end
+        end
+    end
+
+    // return queue monitor: what each link would report
+    int          ret_units [2][8];
+    logic [15:0] ret_tag   [2][8];
+    logic [2:0]  ret_state [2][8];
+    logic [4:0]  ret_cause [2][8];
+    int          ret_msgs  [2];
+    int          rq_stall = 0;
+
+    for (genvar k = 0; k < 2; k++) begin : g_ret
+        always @(posedge clk) begin
+            rq_ready[k] <= ($urandom_range(99) >= rq_stall);
+            if (!rst && rq_valid[k] && rq_ready[k]) begin
+                int l;
+                l = int'(rq_lane[3*k +: 3]);
+                ret_msgs[k] <= ret_msgs[k] + 1;
+                if (rq_epoch[8*k +: 8] == link_epoch[8*k +: 8]) begin
+                    if (rq_kind[k] == 1'b0) begin
+                        if (rq_units[4*k +: 4] == 0 || rq_units[4*k +: 4] > 8)
+                            fail($sformatf("link %0d credit message with %0d units", k,
+                                           rq_units[4*k +: 4]));
+                        ret_units[k][l] <= ret_units[k][l] + int'(rq_units[4*k +: 4]);
+                    end else begin
+                        ret_tag[k][l]   <= rq_tag[16*k +: 16];
+                        ret_state[k][l] <= rq_state[3*k +: 3];
+                        ret_cause[k][l] <= rq_cause[5*k +: 5];
+                    end
+                end
+            end
+        end
+    end
+
+    task automatic clear_returns(input int k);
+        for (int l = 0; l < 8; l++) begin
+            ret_units[k][l] = 0;
+            ret_tag[k][l]   = '0;
+            ret_state[k][l] = '0;
+            ret_cause[k][l] = '0;
+        end
+    endtask
+
+    // frame sources, one queue of beats per link
+    typedef struct {
+        logic [63:0] data;
+        logic [3:0]  bytes;
+        logic        first;
+        logic        last;
+    } beat_t;
+
+    beat_t src [2][$];
+    int    src_stall = 20;
+    int    charged [2][8];
+
+    for (genvar k = 0; k < 2; k++) begin : g_src
+        always @(posedge clk) begin
+            if (rst) begin
+                fr_valid[k] <= 1'b0;
+            end else if (!fr_valid[k] || fr_ready[k]) begin
+                if (src[k].size() > 0 && $urandom_range(99) >= src_stall) begin
+                    beat_t b;
+                    b = src[k].pop_front();
+                    fr_valid[k]         <= 1'b1;
+                    fr_data[64*k +: 64] <= b.data;
+                    fr_bytes[4*k +: 4]  <= b.bytes;
+                    fr_first[k]         <= b.first;
+                    fr_last[k]          <= b.last;
+                end else begin
+                    fr_valid[k] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    task automatic send_frame(input int k, input int ftype, input int lane, input logic [15:0] tag,
+                              input byte unsigned payload[$], input logic [7:0] epoch);
+        beat_t b;
+        int    len;
+        len = payload.size();
+        b.data  = {tag, 16'h0000, epoch, 6'd0, 10'(len), 1'b0, 3'(lane), 4'(ftype)};
+        b.bytes = 4'd8;
+        b.first = 1'b1;
+        b.last  = (len == 0);
+        src[k].push_back(b);
+        for (int i = 0; i < len; i += 8) begin
+            b.data  = '0;
+            for (int j = 0; j < 8 && i + j < len; j++)
+                b.data[8*j +: 8] = payload[i + j];
+            b.bytes = 4'((len - i) > 8 ? 8 : len - i);
+            b.first = 1'b0;
+            b.last  = (i + 8 >= len);
+            src[k].push_back(b);
+        end
+    endtask
+
+    function automatic void make_desc(output byte unsigned d[$], input int port, input int fmt,
+                                      input int bad_slot_op);
+        d = {};
+        for (int i = 0; i < 448; i++)
+            d.push_back(8'h00);
+        d[0] = 8'(fmt);
+        d[1] = 8'(port);
+        d[2] = 8'h2C;
+        d[3] = 8'h0A;
+        d[4] = 8'h22;
+        d[5] = 8'h01;
+        for (int s = 0; s < 8; s++) begin
+            d[64 + 48*s + 0] = 8'(s);
+            d[64 + 48*s + 1] = 8'd1;
+            d[64 + 48*s + 2] = 8'd1;
+            d[64 + 48*s + 3] = 8'd2;
+        end
+        if (bad_slot_op >= 0)
+            d[64 + 48*bad_slot_op + 1] = 8'd7;
+    endfunction
+
+    // expected byte streams per lane
+    byte unsigned expect_bytes [8][$];
+
+    task automatic send_data(input int k, input int lane, input logic [15:0] tag, input int len,
+                             input logic [7:0] epoch, input bit owned);
+        byte unsigned p[$];
+        int           units;
+        p = {};
+        for (int i = 0; i < len; i++)
+            p.push_back(8'($urandom));
+        send_frame(k, 1, lane, tag, p, epoch);
+        units = (len == 0) ? 1 : (len + 63) / 64;
+        charged[k][lane] += units;
+        if (owned)
+            foreach (p[i])
+                expect_bytes[lane].push_back(p[i]);
+    endtask
+
+    task automatic wait_idle(input int cycles);
+        int quiet;
+        quiet = 0;
+        while (quiet < cycles) begin
+            @(posedge clk);
+            if (src[0].size() == 0 && src[1].size() == 0 && rq_valid == 2'b00 && fr_valid == 2'b00)
+                quiet++;
+            else
+                quiet = 0;
+        end
+    endtask
+
+    task automatic check_lane_bytes(input int lane);
+        if (lane_bytes[lane].size() != expect_bytes[lane].size()) begin
+            fail($sformatf("lane %0d got %0d bytes, expected %0d", lane, lane_bytes[lane].size(),
+                           expect_bytes[lane].size()));
+        end else begin
+            foreach (expect_bytes[lane][i])
+                if (lane_bytes[lane][i] != expect_bytes[lane][i]) begin
+                    fail($sformatf("lane %0d byte %0d differs", lane, i));
+                    break;
+                end
+        end
+        lane_bytes[lane]   = {};
+        expect_bytes[lane] = {};
+    endtask
+
+    task automatic check_credits(input string where);
+        for (int k = 0; k < 2; k++)
+            for (int l = 0; l < 8; l++)
+                if (ret_units[k][l] != charged[k][l])
+                    fail($sformatf("%s: link %0d lane %0d returned %0d units, charged %0d", where,
+                                   k, l, ret_units[k][l], charged[k][l]));
+    endtask
+
+    task automatic check_state(input int k, input int lane, input logic [15:0] tag,
+                               input logic [2:0] state, input logic [4:0] cause, input string where);
+        if (ret_tag[k][lane] != tag || ret_state[k][lane] != state || ret_cause[k][lane] != cause)
+            fail($sformatf("%s: link %0d lane %0d reports tag %h state %0d cause %0d, expected %h %0d %0d",
+                           where, k, lane, ret_tag[k][lane], ret_state[k][lane], ret_cause[k][lane],
+                           tag, state, cause));
+    endtask
+
+    byte unsigned desc[$];
+    byte unsigned none[$];
+    logic [7:0]   epoch0;
+    logic [7:0]   epoch1;
+    int           bumps;
+
+    always @(posedge clk)
+        if (!rst && epoch_bump)
+            bumps++;
+
+    initial begin
+        fr_valid     = '0;
+        fr_data      = '0;
+        fr_bytes     = '0;
+        fr_first     = '0;
+        fr_last      = '0;
+        link_lost    = '0;
+        epoch0       = 8'd3;
+        epoch1       = 8'd7;
+        link_epoch   = {epoch1, epoch0};
+        port_down    = '0;
+        bumps        = 0;
+        ret_msgs     = '{0, 0};
+        none         = {};
+        for (int k = 0; k < 2; k++) begin
+            clear_returns(k);
+            for (int l = 0; l < 8; l++)
+                charged[k][l] = 0;
+        end
+
+        repeat (5) @(posedge clk);
+        rst = 1'b0;
+        repeat (5) @(posedge clk);
+        if (bumps != 1)
+            fail($sformatf("epoch_bump pulsed %0d times after reset", bumps));
+
+        // open, data, end on both links, lanes 1 and 2
+        make_desc(desc, 2, 0, -1);
+        send_frame(0, 2, 1, 16'h0101, desc, epoch0);
+        make_desc(desc, 3, 0, -1);
+        send_frame(1, 2, 2, 16'h0202, desc, epoch1);
+        for (int i = 0; i < 20; i++) begin
+            send_data(0, 1, 16'h0101, $urandom_range(512), epoch0, 1);
+            send_data(1, 2, 16'h0202, $urandom_range(512), epoch1, 1);
+        end
+        send_data(0, 1, 16'h0101, 0, epoch0, 1);
+        send_data(0, 1, 16'h0101, 1, epoch0, 1);
+        send_data(0, 1, 16'h0101, 65, epoch0, 1);
+        send_frame(0, 3, 1, 16'h0101, none, epoch0);
+        send_frame(1, 3, 2, 16'h0202, none, epoch1);
+        wait_idle(200);
+        check_lane_bytes(1);
+        check_lane_bytes(2);
+        check_credits("basic");
+        check_state(0, 1, 16'h0101, 3'd2, 5'd0, "basic");
+        check_state(1, 2, 16'h0202, 3'd2, 5'd0, "basic");
+        if (lane_opens[1] != 1 || lane_opens[2] != 1)
+            fail("task_open count after basic");
+        if (lane_cfg[1][0][15:8] != 8'd2 || lane_cfg[2][8][7:0] != 8'd0 || lane_cfg[2][14][7:0] != 8'd1)
+            fail("descriptor words not written");
+
+        // ownership: link 1 data and open for a lane that link 0 owns
+        make_desc(desc, 0, 0, -1);
+        send_frame(0, 2, 3, 16'h0303, desc, epoch0);
+        wait_idle(20);
+        send_frame(1, 2, 3, 16'h0404, desc, epoch1);
+        for (int i = 0; i < 6; i++) begin
+            send_data(0, 3, 16'h0303, $urandom_range(512), epoch0, 1);
+            send_data(1, 3, 16'h0404, $urandom_range(512), epoch1, 0);
+            send_data(0, 3, 16'h0999, $urandom_range(512), epoch0, 0);
+        end
+        wait_idle(100);
+        check_state(1, 3, 16'h0404, 3'd5, 5'd0, "refused owned");
+        check_state(0, 3, 16'h0303, 3'd1, 5'd0, "owner open");
+        send_frame(0, 3, 3, 16'h0303, none, epoch0);
+        wait_idle(200);
+        check_lane_bytes(3);
+        check_credits("ownership");
+        check_state(0, 3, 16'h0303, 3'd2, 5'd0, "owner done");
+
+        // invalid descriptors
+        make_desc(desc, 0, 0, 5);
+        send_frame(0, 2, 4, 16'h0505, desc, epoch0);
+        make_desc(desc, 4, 0, -1);
+        send_frame(1, 2, 5, 16'h0606, desc, epoch1);
+        make_desc(desc, 0, 0, -1);
+        desc[2] = 8'h0A;
+        send_frame(1, 2, 6, 16'h0707, desc, epoch1);
+        wait_idle(100);
+        check_state(0, 4, 16'h0505, 3'd5, 5'd17, "bad op");
+        check_state(1, 5, 16'h0606, 3'd5, 5'd17, "bad port");
+        check_state(1, 6, 16'h0707, 3'd5, 5'd17, "separator equals terminator");
+        if (lane_opens[4] != 0 || lane_opens[5] != 0 || lane_opens[6] != 0)
+            fail("refused descriptor opened a task");
+
+        // both links open lane 7 in the same cycle: link 0 wins
+        src_stall = 0;
+        make_desc(desc, 1, 0, -1);
+        send_frame(0, 2, 7, 16'h0808, desc, epoch0);
+        send_frame(1, 2, 7, 16'h0909, desc, epoch1);
+        wait_idle(100);
+        src_stall = 20;
+        check_state(0, 7, 16'h0808, 3'd1, 5'd0, "race link 0");
+        check_state(1, 7, 16'h0909, 3'd5, 5'd0, "race link 1");
+
+        // port down aborts the lane 7 task mid-stream, credits come back through the flush
+        lane_stall = 95;
+        for (int i = 0; i < 8; i++)
+            send_data(0, 7, 16'h0808, 512, epoch0, 0);
+        repeat (150) @(posedge clk);
+        port_down[1] = 1'b1;
+        repeat (20) @(posedge clk);
+        port_down[1] = 1'b0;
+        lane_stall = 30;
+        wait_idle(200);
+        if (lane_aborts[7] != 1 || lane_last_abort[7] != 8'd18)
+            fail("port down abort");
+        check_state(0, 7, 16'h0808, 3'd4, 5'd18, "port down");
+        lane_bytes[7]   = {};
+        expect_bytes[7] = {};
+        check_credits("port down");
+
+        // link 1 lost: its task on lane 2 aborts, link 0 task on lane 1 continues
+        make_desc(desc, 0, 0, -1);
+        send_frame(0, 2, 1, 16'h0a0a, desc, epoch0);
+        send_frame(1, 2, 2, 16'h0b0b, desc, epoch1);
+        lane_stall = 95;
+        for (int i = 0; i < 6; i++) begin
+            send_data(0, 1, 16'h0a0a, 300, epoch0, 1);
+            send_data(1, 2, 16'h0b0b, 300, epoch1, 0);
+        end
+        repeat (100) @(posedge clk);
+        link_lost[1] = 1'b1;
+        lane_stall = 30;
+        wait_idle(200);
+        if (lane_aborts[2] != 1 || lane_last_abort[2] != 8'd16)
+            fail("link lost abort");
+        if (lane_aborts[1] != 0)
+            fail("link 0 task aborted by link 1 loss");
+        check_state(1, 2, 16'h0b0b, 3'd4, 5'd16, "link lost");
+        check_credits("link lost");
+        lane_bytes[2]   = {};
+        expect_bytes[2] = {};
+
+        // link 1 comes back in a new epoch: nothing from the old one is reported
+        epoch1 = epoch1 + 1;
+        link_epoch[15:8] = epoch1;
+        link_lost[1] = 1'b0;
+        clear_returns(1);
+        for (int l = 0; l < 8; l++)
+            charged[1][l] = 0;
+        repeat (10) @(posedge clk);
+        send_frame(1, 1, 4, 16'h0c0c, desc, epoch1 - 8'd1);
+        send_frame(1, 1, 4, 16'h0c0c, desc, epoch1);
+        send_frame(1, 2, 4, 16'h0c0c, desc, epoch1 - 8'd1);
+        charged[1][4] += 7;
+        send_frame(0, 3, 1, 16'h0a0a, none, epoch0);
+        wait_idle(200);
+        if (lane_opens[4] != 0)
+            fail("stale open accepted");
+        check_lane_bytes(1);
+        check_credits("new epoch");
+        check_state(0, 1, 16'h0a0a, 3'd2, 5'd0, "link 0 after link 1 loss");
+
+        // epoch change on link 0 with a task open aborts it
+        make_desc(desc, 0, 0, -1);
+        send_frame(0, 2, 0, 16'h0d0d, desc, epoch0);
+        send_data(0, 0, 16'h0d0d, 100, epoch0, 0);
+        wait_idle(50);
+        epoch0 = epoch0 + 1;
+        link_epoch[7:0] = epoch0;
+        clear_returns(0);
+        for (int l = 0; l < 8; l++)
+            charged[0][l] = 0;
+        wait_idle(200);
+        if (lane_aborts[0] != 1 || lane_last_abort[0] != 8'd16)
+            fail("epoch change abort");
+        check_credits("epoch change");
+        check_state(0, 0, 16'h0000, 3'd0, 5'd0, "epoch change");
+        lane_bytes[0]   = {};
+        expect_bytes[0] = {};
+
+        // return queue stalls: credits accumulate and still add up
+        rq_stall = 90;
+        make_desc(desc, 0, 0, -1);
+        send_frame(1, 2, 6, 16'h0e0e, desc, epoch1);
+        for (int i = 0; i < 40; i++)
+            send_data(1, 6, 16'h0e0e, $urandom_range(1, 100), epoch1, 1);
+        send_frame(1, 3, 6, 16'h0e0e, none, epoch1);
+        wait_idle(300);
+        rq_stall = 0;
+        wait_idle(100);
+        check_lane_bytes(6);
+        check_credits("return stall");
+        check_state(1, 6, 16'h0e0e, 3'd2, 5'd0, "return stall");
+
+        if (errors == 0)
+            $display("PASS tb_task_mgr");
+        else
+            $display("FAIL tb_task_mgr: %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #2ms;
+        $display("FAIL tb_task_mgr: time-out");
+        $finish;
+    end
+
+endmodule
