@@ -1,0 +1,79 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+export PYTHONPATH := $(CURDIR)/model
+
+BUILD    := build
+TOP      := qf_card_top
+RTL      := $(sort $(wildcard rtl/common/*.sv rtl/link/*.sv rtl/core/*.sv rtl/lane/*.sv rtl/eth/*.sv rtl/top/*.sv))
+PRIMS    := $(sort $(wildcard sim/ecp5/*.v))
+LPF      := constraints/qf_card.lpf
+PINS     := constraints/pin_plan.csv
+DEVICE   := --85k --package CABGA381
+SPEED    ?= 8
+SEED     := $(shell cat flow/seed)
+SEEDS    := $(SEED) 2 3 4
+STAGE    := python3 flow/stage.py
+VERSIONS := $(BUILD)/tool_versions.txt
+
+.PHONY: test lint pytest unit tb-smoke synth pack lpf-check mutants model full ooc clean
+
+# ci: everything that runs on a clean checkout in about twenty minutes
+test:
+	@mkdir -p $(BUILD)
+	python3 flow/run_checks.py $(BUILD)/checks --jobs 6 \
+	  "tools=flow/check_tools.sh" \
+	  "lint<tools=$(MAKE) --no-print-directory lint" \
+	  "pytest<tools=$(MAKE) --no-print-directory pytest" \
+	  "unit<tools=$(MAKE) --no-print-directory unit" \
+	  "tb-smoke<tools=$(MAKE) --no-print-directory tb-smoke" \
+	  "synth<tools=$(MAKE) --no-print-directory synth" \
+	  "lpf-check<synth=$(MAKE) --no-print-directory lpf-check" \
+	  "pack<synth=$(MAKE) --no-print-directory pack" \
+	  "mutants<tools=$(MAKE) --no-print-directory mutants"
+
+$(VERSIONS):
+	@mkdir -p $(BUILD)
+	{ yosys -V; nextpnr-ecp5 --version 2>&1; verilator --version; } > $@
+
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --timing $(PRIMS) $(RTL) --top-module $(TOP)
+
+pytest:
+	python3 -m pytest -q tests/model tests/flow
+
+unit:
+	bash tb/unit/run.sh
+
+tb-smoke:
+	bash tb/top/run.sh smoke
+
+lpf-check: $(BUILD)/synth/$(TOP).json
+	python3 flow/check_lpf.py --netlist $(BUILD)/synth/$(TOP).json $(LPF) $(PINS) constraints/clocks.csv
+
+synth: $(BUILD)/synth/$(TOP).json
+
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl $(VERSIONS)
+	@mkdir -p $(BUILD)/synth
+	$(STAGE) synth $(BUILD)/stamps --in $(RTL) flow/synth.tcl $(VERSIONS) --out $@ -- \
+	  yosys -c flow/synth.tcl -l $(BUILD)/synth/yosys.log
+	python3 flow/check_synth.py $(BUILD)/synth/yosys.log $(BUILD)/synth/stat.txt
+
+pack: $(BUILD)/synth/$(TOP).json
+	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $< --lpf $(LPF) --pack-only \
+	  --log $(BUILD)/pack.log
+
+mutants:
+	python3 flow/mutants.py run flow/mutants.tsv
+
+# outside ci: model check, full place and route, out-of-context timing
+model:
+	$(MAKE) -C formal/murphi
+
+full: $(BUILD)/synth/$(TOP).json
+	python3 flow/pnr.py --speed $(SPEED) --seeds $(SEEDS) --json $< --lpf $(LPF) --out $(BUILD)/pnr
+
+ooc:
+	python3 flow/ooc.py --out $(BUILD)/ooc
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Time each unit alone, out of context, a third faster than its clock.
+
+Units and their clock ports come from flow/ooc_units.csv. Each unit runs as a stage of its
+own, side by side, and the figures go to OUT/summary.txt.
+"""
+import argparse
+import csv
+import glob
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SOURCES = ["rtl/common", "rtl/link", "rtl/core", "rtl/lane", "rtl/eth", "rtl/top"]
+
+
+def sources():
+    files = []
+    for folder in SOURCES:
+        files += sorted(glob.glob(os.path.join(ROOT, folder, "*.sv")))
+    return files
+
+
+def run_unit(row, out_root, speed):
+    unit = row["unit"]
+    out = os.path.join(out_root, unit)
+    os.makedirs(out, exist_ok=True)
+    clocks = [item.split(":") for item in row["clocks"].split()]
+    pre_pack = os.path.join(out, "clocks.py")
+    with open(pre_pack, "w") as handle:
+        for port, mhz in clocks:
+            handle.write(f'ctx.addClock("{port}", {float(mhz)})\n')
+    files = sources()
+    script = os.path.join(out, "synth.ys")
+    with open(script, "w") as handle:
+        handle.write(f"read_slang {' '.join(files)} --top {unit}\n")
+        handle.write(f"synth_ecp5 -nowidelut -top {unit} -json {out}/{unit}.json\n")
+        handle.write(f"tee -o {out}/stat.txt stat\n")
+    stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py")]
+    synth = subprocess.run(stage + [f"ooc-synth-{unit}", os.path.join(out_root, "stamps"),
+                                    "--in", *files, script, "--out", f"{out}/{unit}.json", "--",
+                                    "yosys", "-q", "-l", f"{out}/yosys.log", "-s", script])
+    if synth.returncode != 0:
+        return unit, "synthesis failed", {}
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(speed),
+               "--json", f"{out}/{unit}.json", "--out-of-context", "--placer", "static",
+               "--pre-pack", pre_pack, "--log", f"{out}/nextpnr.log", "-q",
+               "--timing-allow-fail"]
+    pnr = subprocess.run(stage + [f"ooc-pnr-{unit}-s{speed}", os.path.join(out_root, "stamps"),
+                                  "--in", f"{out}/{unit}.json", pre_pack,
+                                  "--out", f"{out}/nextpnr.log", "--"] + command)
+    text = open(f"{out}/nextpnr.log", errors="replace").read() if os.path.isfile(f"{out}/nextpnr.log") else ""
+    figures = {m.group(1): (float(m.group(2)), float(m.group(4)))
+               for m in re.finditer(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text)}
+    cells = re.findall(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):\s+(\d+)/", text)
+    status = "ok" if pnr.returncode == 0 and figures else f"nextpnr exit {pnr.returncode}"
+    return unit, status, {"clocks": figures, "cells": cells}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--speed", type=int, default=8)
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("units", nargs="*")
+    args = parser.parse_args()
+    with open(os.path.join(ROOT, "flow", "ooc_units.csv"), newline="") as handle:
+        rows = [row for row in csv.DictReader(handle) if not args.units or row["unit"] in args.units]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_unit(row, args.out, args.speed), rows))
+    lines, failed = [f"# out of context, speed grade {args.speed}"], 0
+    for unit, status, data in results:
+        lines.append(f"{unit}: {status}")
+        for clock, (fmax, target) in sorted(data.get("clocks", {}).items()):
+            verdict = "met" if fmax >= target else "short"
+            failed += fmax < target
+            lines.append(f"    {clock:24s} {fmax:8.2f} MHz against {target:7.2f}  {verdict}")
+        for name, count in data.get("cells", []):
+            lines.append(f"    {name:24s} {count}")
+        failed += status != "ok"
+    text = "\n".join(lines)
+    open(os.path.join(args.out, "summary.txt"), "w").write(text + "\n")
+    print(text)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

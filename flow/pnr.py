@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Place and route the synthesized design on several seeds side by side and summarize.
+
+Each seed is its own stage: it reruns only when the netlist, constraints, options or
+tools change. The committed seed is packed into a bitstream when it meets timing.
+"""
+import argparse
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def run_seed(args, seed):
+    out = os.path.join(args.out, f"seed{seed}")
+    os.makedirs(out, exist_ok=True)
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(args.speed),
+               "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
+               "--placer", args.placer, "--report", f"{out}/report.json",
+               "--placed-svg", f"{out}/placed.svg", "--textcfg", f"{out}/design.config",
+               "--log", f"{out}/nextpnr.log", "-q"]
+    stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py"), f"pnr-s{args.speed}-seed{seed}",
+             os.path.join(args.out, "stamps"), "--in", args.json, args.lpf,
+             os.path.join(ROOT, "build", "tool_versions.txt"),
+             "--out", f"{out}/nextpnr.log", "--"] + command
+    result = subprocess.run(stage, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return seed, result.returncode, out
+
+
+def parse_log(path):
+    text = open(path, errors="replace").read() if os.path.isfile(path) else ""
+    clocks = {}
+    for match in re.finditer(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text):
+        clocks[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
+    utilisation = re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%", text)
+    complete = "Program finished normally" in text or bool(re.search(r"Info: Program finished", text))
+    hold = re.findall(r"(hold .*violat.*)", text, re.I)
+    return clocks, utilisation, complete, hold
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--speed", type=int, default=8)
+    parser.add_argument("--seeds", type=int, nargs="+", required=True)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--lpf", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--placer", default="static")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    with ThreadPoolExecutor(max_workers=len(args.seeds)) as pool:
+        results = list(pool.map(lambda seed: run_seed(args, seed), args.seeds))
+
+    lines = [f"# speed grade {args.speed}, placer {args.placer}", ""]
+    all_met = True
+    for seed, code, out in results:
+        clocks, utilisation, complete, hold = parse_log(f"{out}/nextpnr.log")
+        met = code == 0 and complete and clocks and all(v[1] == "PASS" for v in clocks.values())
+        all_met &= bool(met)
+        lines.append(f"## seed {seed}: {'met' if met else 'NOT met'} (nextpnr exit {code})")
+        for name, (fmax, verdict, target) in sorted(clocks.items()):
+            lines.append(f"    {name:40s} {fmax:8.2f} MHz  target {target:7.2f}  {verdict}")
+        if not clocks:
+            lines.append("    no timing figures in the log")
+        for line in hold:
+            lines.append(f"    {line}")
+        if seed == args.seeds[0]:
+            for name, used, total, percent in utilisation:
+                lines.append(f"    {name:20s} {used:>7s} / {total:>7s}  {percent}%")
+        lines.append("")
+    summary = "\n".join(lines)
+    open(os.path.join(args.out, "summary.txt"), "w").write(summary + "\n")
+    print(summary)
+
+    first = os.path.join(args.out, f"seed{args.seeds[0]}")
+    if os.path.isfile(f"{first}/design.config"):
+        subprocess.run(["ecppack", "--compress", f"{first}/design.config", f"{first}/qf_card.bit"], check=True)
+        print(f"bitstream: {first}/qf_card.bit")
+    return 0 if all_met else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,449 @@
+module qf_card_top (
+    input  logic        clk_ref,
+
+    input  logic        link0_clk_p,
+    input  logic        link0_frame_p,
+    input  logic [7:0]  link0_data_p,
+    output logic        link0_ret_p,
+
+    input  logic        link1_clk_p,
+    input  logic        link1_frame_p,
+    input  logic [7:0]  link1_data_p,
+    output logic        link1_ret_p,
+
+    output logic [3:0]  eth_txc,
+    output logic [3:0]  eth_tx_ctl,
+    output logic [15:0] eth_txd,
+    input  logic [3:0]  eth_rxc,
+    input  logic [3:0]  eth_rx_ctl,
+    input  logic [15:0] eth_rxd,
+
+    output logic        mdc,
+    inout  wire         mdio,
+    output logic        phy_rst_n,
+
+    output logic        flash_csn,
+    output logic        flash_mosi,
+    input  logic        flash_miso,
+
+    input  logic        bmc_sck,
+    input  logic        bmc_csn,
+    input  logic        bmc_mosi,
+    output logic        bmc_miso,
+    output logic        bmc_alert_n
+);
+
+    localparam int LANES      = 8;
+    localparam int PORTS      = 4;
+    localparam int DESC_WIDTH = 242;
+
+    // clocks and resets
+    logic clk_core;
+    logic clk_tx;
+    logic clk_tx90;
+    logic pll_lock;
+    logic rst_ref;
+    logic rst_core;
+    logic rst_tx;
+    logic soft_rst_core;
+    logic soft_rst_tx;
+
+    clk_gen clocks (
+        .clk_ref      (clk_ref),
+        .rst_core_req (soft_rst_core),
+        .rst_tx_req   (soft_rst_tx),
+        .clk_core     (clk_core),
+        .clk_tx       (clk_tx),
+        .clk_tx90     (clk_tx90),
+        .pll_lock     (pll_lock),
+        .rst_ref      (rst_ref),
+        .rst_core     (rst_core),
+        .rst_tx       (rst_tx)
+    );
+
+    // link 0 input cells
+    logic        link0_eclk;
+    logic        link0_sclk;
+    logic        link0_sclk_rst;
+    logic [35:0] link0_rx_q;
+    logic [8:0]  link0_delay_move;
+    logic [8:0]  link0_delay_dir;
+    logic [8:0]  link0_delay_load_n;
+    logic [1:0]  link0_ret_bits;
+    logic        link0_relock;
+
+    link_io link0_io (
+        .clk_ref      (clk_ref),
+        .rst_ref      (rst_ref),
+        .clk_p        (link0_clk_p),
+        .data_p       (link0_data_p),
+        .frame_p      (link0_frame_p),
+        .ret_p        (link0_ret_p),
+        .eclk         (link0_eclk),
+        .sclk         (link0_sclk),
+        .sclk_rst     (link0_sclk_rst),
+        .rx_data_q    (link0_rx_q),
+        .delay_move   (link0_delay_move),
+        .delay_dir    (link0_delay_dir),
+        .delay_load_n (link0_delay_load_n),
+        .delay_cflag  (),
+        .ret_bits     (link0_ret_bits),
+        .relock       (link0_relock),
+        .ready_ref    ()
+    );
+
+    // link 1 input cells
+    logic        link1_eclk;
+    logic        link1_sclk;
+    logic        link1_sclk_rst;
+    logic [35:0] link1_rx_q;
+    logic [8:0]  link1_delay_move;
+    logic [8:0]  link1_delay_dir;
+    logic [8:0]  link1_delay_load_n;
+    logic [1:0]  link1_ret_bits;
+    logic        link1_relock;
+
+    link_io link1_io (
+        .clk_ref      (clk_ref),
+        .rst_ref      (rst_ref),
+        .clk_p        (link1_clk_p),
+        .data_p       (link1_data_p),
+        .frame_p      (link1_frame_p),
+        .ret_p        (link1_ret_p),
+        .eclk         (link1_eclk),
+        .sclk         (link1_sclk),
+        .sclk_rst     (link1_sclk_rst),
+        .rx_data_q    (link1_rx_q),
+        .delay_move   (link1_delay_move),
+        .delay_dir    (link1_delay_dir),
+        .delay_load_n (link1_delay_load_n),
+        .delay_cflag  (),
+        .ret_bits     (link1_ret_bits),
+        .relock       (link1_relock),
+        .ready_ref    ()
+    );
+
+    // clock monitors, clk_ref
+    logic [1:0] link_toggle;
+    logic [1:0] link_clock_bad;
+
+    link_monitor link_clock_monitor (
+        .clk_ref   (clk_ref),
+        .rst_ref   (rst_ref),
+        .toggle    (link_toggle),
+        .clock_bad (link_clock_bad)
+    );
+
+    // rxc divided by 32 for its monitor; each divider has its own reset
+    logic [PORTS-1:0] rxc_toggle;
+    logic [PORTS-1:0] rxc_clock_bad;
+    logic [PORTS-1:0] rxc_fault;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_rxc_divider
+        logic       rxc_rst;
+        logic [4:0] count;
+
+        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_ref), .rst_out(rxc_rst));
+
+        always_ff @(posedge eth_rxc[p] or posedge rxc_rst) begin
+            if (rxc_rst)
+                count <= '0;
+            else
+                count <= count + 1'b1;
+        end
+
+        assign rxc_toggle[p] = count[4];
+    end
+
+    link_monitor #(
+        .CHANNELS  (PORTS),
+        .WINDOW    (1024),
+        .COUNT_MIN (317),
+        .COUNT_MAX (323)
+    ) rxc_monitor (
+        .clk_ref   (clk_ref),
+        .rst_ref   (rst_ref),
+        .toggle    (rxc_toggle),
+        .clock_bad (rxc_clock_bad)
+    );
+
+    sync_bit #(.WIDTH(PORTS)) rxc_fault_sync (
+        .clk (clk_core),
+        .rst (rst_core),
+        .d   (rxc_clock_bad),
+        .q   (rxc_fault)
+    );
+
+    // link receivers
+    logic [1:0]   fr_valid;
+    logic [1:0]   fr_ready;
+    logic [127:0] fr_data;
+    logic [7:0]   fr_bytes;
+    logic [1:0]   fr_first;
+    logic [1:0]   fr_last;
+    logic [1:0]   rq_valid;
+    logic [1:0]   rq_ready;
+    logic [1:0]   rq_kind;
+    logic [5:0]   rq_lane;
+    logic [7:0]   rq_units;
+    logic [31:0]  rq_tag;
+    logic [5:0]   rq_state;
+    logic [9:0]   rq_cause;
+    logic [15:0]  rq_epoch;
+    logic         epoch_bump;
+    logic [1:0]   link_up;
+    logic [1:0]   link_lost;
+    logic [15:0]  link_epoch;
+    logic [63:0]  link_counters [2];
+
+    link_rx link0_rx (
+        .sclk            (link0_sclk),
+        .sclk_rst        (link0_sclk_rst),
+        .rst_por         (rst_ref),
+        .rx_data_q       (link0_rx_q),
+        .delay_move      (link0_delay_move),
+        .delay_dir       (link0_delay_dir),
+        .delay_load_n    (link0_delay_load_n),
+        .ret_bits        (link0_ret_bits),
+        .relock          (link0_relock),
+        .sclk_div        (link_toggle[0]),
+        .clock_bad       (link_clock_bad[0]),
+        .clk_core        (clk_core),
+        .rst_core        (rst_core),
+        .fr_valid        (fr_valid[0]),
+        .fr_ready        (fr_ready[0]),
+        .fr_data         (fr_data[63:0]),
+        .fr_bytes        (fr_bytes[3:0]),
+        .fr_first        (fr_first[0]),
+        .fr_last         (fr_last[0]),
+        .rq_valid        (rq_valid[0]),
+        .rq_ready        (rq_ready[0]),
+        .rq_kind         (rq_kind[0]),
+        .rq_lane         (rq_lane[2:0]),
+        .rq_units        (rq_units[3:0]),
+        .rq_tag          (rq_tag[15:0]),
+        .rq_state        (rq_state[2:0]),
+        .rq_cause        (rq_cause[4:0]),
+        .rq_epoch        (rq_epoch[7:0]),
+        .epoch_bump      (epoch_bump),
+        .link_up         (link_up[0]),
+        .link_epoch      (link_epoch[7:0]),
+        .link_lost       (link_lost[0]),
+        .crc_errors      (link_counters[0][15:0]),
+        .nak_frames      (link_counters[0][31:16]),
+        .frames_accepted (link_counters[0][47:32]),
+        .retrains        (link_counters[0][63:48])
+    );
+
+    link_rx link1_rx (
+        .sclk            (link1_sclk),
+        .sclk_rst        (link1_sclk_rst),
+        .rst_por         (rst_ref),
+        .rx_data_q       (link1_rx_q),
+        .delay_move      (link1_delay_move),
+        .delay_dir       (link1_delay_dir),
+        .delay_load_n    (link1_delay_load_n),
+        .ret_bits        (link1_ret_bits),
+        .relock          (link1_relock),
+        .sclk_div        (link_toggle[1]),
+        .clock_bad       (link_clock_bad[1]),
+        .clk_core        (clk_core),
+        .rst_core        (rst_core),
+        .fr_valid        (fr_valid[1]),
+        .fr_ready        (fr_ready[1]),
+        .fr_data         (fr_data[127:64]),
+        .fr_bytes        (fr_bytes[7:4]),
+        .fr_first        (fr_first[1]),
+        .fr_last         (fr_last[1]),
+        .rq_valid        (rq_valid[1]),
+        .rq_ready        (rq_ready[1]),
+        .rq_kind         (rq_kind[1]),
+        .rq_lane         (rq_lane[5:3]),
+        .rq_units        (rq_units[7:4]),
+        .rq_tag          (rq_tag[31:16]),
+        .rq_state        (rq_state[5:3]),
+        .rq_cause        (rq_cause[9:5]),
+        .rq_epoch        (rq_epoch[15:8]),
+        .epoch_bump      (epoch_bump),
+        .link_up         (link_up[1]),
+        .link_epoch      (link_epoch[15:8]),
+        .link_lost       (link_lost[1]),
+        .crc_errors      (link_counters[1][15:0]),
+        .nak_frames      (link_counters[1][31:16]),
+        .frames_accepted (link_counters[1][47:32]),
+        .retrains        (link_counters[1][63:48])
+    );
+
+    // task manager and distributor
+    logic [PORTS-1:0]        port_down;
+    logic [LANES-1:0]        cfg_we;
+    logic [LANES*6-1:0]      cfg_addr;
+    logic [LANES*64-1:0]     cfg_data;
+    logic [LANES-1:0]        task_open;
+    logic [LANES*16-1:0]     task_tag;
+    logic [LANES-1:0]        task_abort;
+    logic [LANES*8-1:0]      abort_code;
+    logic [LANES-1:0]        in_valid;
+    logic [LANES-1:0]        in_ready;
+    logic [LANES*64-1:0]     in_data;
+    logic [LANES*4-1:0]      in_bytes;
+    logic [LANES-1:0]        in_eot;
+    logic [LANES-1:0]        in_link;
+    logic [LANES*4-1:0]      in_units;
+    logic [LANES-1:0]        in_frame_last;
+    logic [LANES*8-1:0]      in_epoch;
+    logic [LANES-1:0]        lane_ended;
+    logic [LANES-1:0]        lane_release;
+    logic [LANES*3-1:0]      lane_status;
+    logic [LANES*8-1:0]      lane_code;
+    logic [LANES-1:0]        cr_valid;
+    logic [LANES-1:0]        cr_link;
+    logic [LANES*4-1:0]      cr_units;
+    logic [LANES*8-1:0]      cr_epoch;
+
+    task_mgr tasks (
+        .clk           (clk_core),
+        .rst           (rst_core),
+        .fr_valid      (fr_valid),
+        .fr_ready      (fr_ready),
+        .fr_data       (fr_data),
+        .fr_bytes      (fr_bytes),
+        .fr_first      (fr_first),
+        .fr_last       (fr_last),
+        .link_lost     (link_lost),
+        .link_epoch    (link_epoch),
+        .epoch_bump    (epoch_bump),
+        .rq_valid      (rq_valid),
+        .rq_ready      (rq_ready),
+        .rq_kind       (rq_kind),
+        .rq_lane       (rq_lane),
+        .rq_units      (rq_units),
+        .rq_tag        (rq_tag),
+        .rq_state      (rq_state),
+        .rq_cause      (rq_cause),
+        .rq_epoch      (rq_epoch),
+        .port_down     (port_down),
+        .cfg_we        (cfg_we),
+        .cfg_addr      (cfg_addr),
+        .cfg_data      (cfg_data),
+        .task_open     (task_open),
+        .task_tag      (task_tag),
+        .task_abort    (task_abort),
+        .abort_code    (abort_code),
+        .in_valid      (in_valid),
+        .in_ready      (in_ready),
+        .in_data       (in_data),
+        .in_bytes      (in_bytes),
+        .in_eot        (in_eot),
+        .in_link       (in_link),
+        .in_units      (in_units),
+        .in_frame_last (in_frame_last),
+        .in_epoch      (in_epoch),
+        .lane_ended    (lane_ended),
+        .lane_release  (lane_release),
+        .lane_status   (lane_status),
+        .lane_code     (lane_code),
+        .cr_valid      (cr_valid),
+        .cr_link       (cr_link),
+        .cr_units      (cr_units),
+        .cr_epoch      (cr_epoch)
+    );
+
+    // filter lanes
+    logic [LANES-1:0]            rd_desc_valid;
+    logic [LANES*DESC_WIDTH-1:0] rd_desc;
+    logic [LANES-1:0]            rd_desc_pop;
+    logic [LANES*32-1:0]         rd_data;
+    logic [LANES-1:0]            rd_data_pop;
+    logic [47:0]                 lane_counters [LANES][5];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+        qf_lane #(.LANE(l), .DESC_WIDTH(DESC_WIDTH)) lane (
+            .clk_core      (clk_core),
+            .rst_core      (rst_core),
+            .clk_tx        (clk_tx),
+            .rst_tx        (rst_tx),
+            .cfg_we        (cfg_we[l]),
+            .cfg_addr      (cfg_addr[6*l +: 6]),
+            .cfg_data      (cfg_data[64*l +: 64]),
+            .task_open     (task_open[l]),
+            .task_tag      (task_tag[16*l +: 16]),
+            .task_abort    (task_abort[l]),
+            .abort_code    (abort_code[8*l +: 8]),
+            .in_valid      (in_valid[l]),
+            .in_ready      (in_ready[l]),
+            .in_data       (in_data[64*l +: 64]),
+            .in_bytes      (in_bytes[4*l +: 4]),
+            .in_eot        (in_eot[l]),
+            .in_link       (in_link[l]),
+            .in_units      (in_units[4*l +: 4]),
+            .in_frame_last (in_frame_last[l]),
+            .in_epoch      (in_epoch[8*l +: 8]),
+            .lane_ended    (lane_ended[l]),
+            .lane_release  (lane_release[l]),
+            .lane_status   (lane_status[3*l +: 3]),
+            .lane_code     (lane_code[8*l +: 8]),
+            .cr_valid      (cr_valid[l]),
+            .cr_link       (cr_link[l]),
+            .cr_units      (cr_units[4*l +: 4]),
+            .cr_epoch      (cr_epoch[8*l +: 8]),
+            .cnt_rows      (lane_counters[l][0]),
+            .cnt_matched   (lane_counters[l][1]),
+            .cnt_bytes     (lane_counters[l][2]),
+            .cnt_datagrams (lane_counters[l][3]),
+            .cnt_errors    (lane_counters[l][4]),
+            .rd_desc_valid (rd_desc_valid[l]),
+            .rd_desc       (rd_desc[DESC_WIDTH*l +: DESC_WIDTH]),
+            .rd_desc_pop   (rd_desc_pop[l]),
+            .rd_data       (rd_data[32*l +: 32]),
+            .rd_data_pop   (rd_data_pop[l])
+        );
+    end
+
+    // ethernet ports
+    logic [PORTS*48-1:0] station_mac;
+    logic [31:0]         card_ip;
+    logic [PORTS*4-1:0]  inband_status;
+    logic [PORTS*32-1:0] frames_sent;
+    logic [PORTS*48-1:0] bytes_sent;
+
+    udp_mac_top #(.LANES(LANES), .PORTS(PORTS), .DESC_WIDTH(DESC_WIDTH)) ports (
+        .clk_tx        (clk_tx),
+        .clk_tx90      (clk_tx90),
+        .rst_tx        (rst_tx),
+        .clk_core      (clk_core),
+        .rst_core      (rst_core),
+        .rd_desc_valid (rd_desc_valid),
+        .rd_desc       (rd_desc),
+        .rd_desc_pop   (rd_desc_pop),
+        .rd_data       (rd_data),
+        .rd_data_pop   (rd_data_pop),
+        .station_mac   (station_mac),
+        .card_ip       (card_ip),
+        .rxc_fault     (rxc_fault),
+        .port_down     (port_down),
+        .inband_status (inband_status),
+        .frames_sent   (frames_sent),
+        .bytes_sent    (bytes_sent),
+        .eth_txc       (eth_txc),
+        .eth_tx_ctl    (eth_tx_ctl),
+        .eth_txd       (eth_txd),
+        .eth_rxc       (eth_rxc),
+        .eth_rx_ctl    (eth_rx_ctl),
+        .eth_rxd       (eth_rxd)
+    );
+
+    // management is not built yet: station defaults and idle outputs
+    assign station_mac   = {48'h020000000003, 48'h020000000002, 48'h020000000001, 48'h020000000000};
+    assign card_ip       = 32'h0A000002;
+    assign soft_rst_core = 1'b0;
+    assign soft_rst_tx   = 1'b0;
+    assign mdc           = 1'b0;
+    assign mdio          = 1'bz;
+    assign phy_rst_n     = ~rst_ref;
+    assign flash_csn     = 1'b1;
+    assign flash_mosi    = 1'b0;
+    assign bmc_miso      = 1'b0;
+    assign bmc_alert_n   = 1'b1;
+
+endmodule
