@@ -11,6 +11,7 @@ units=(
     "task_mgr:bash tb/unit/task_mgr/run.sh"
     "text_fe:make -C tb/unit/text_fe all TASKS=200"
     "pred_check:make -C tb/unit/pred_check all"
+    "col_fe:make -C tb/unit/col_fe all RANDOM=200"
 )
 
 passed=0

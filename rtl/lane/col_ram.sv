@@ -1,0 +1,27 @@
+module col_ram #(
+    parameter int LANES      = 4,
+    parameter int LANE_BITS  = 8,
+    parameter int DEPTH_LOG2 = 11
+) (
+    input  logic                           clk,
+
+    input  logic [LANES-1:0]               wr_en,
+    input  logic [DEPTH_LOG2-1:0]          wr_addr,
+    input  logic [LANES*LANE_BITS-1:0]     wr_data,
+
+    input  logic                           rd_en,
+    input  logic [DEPTH_LOG2-1:0]          rd_addr,
+    output logic [LANES*LANE_BITS-1:0]     rd_data
+);
+
+    logic [LANES*LANE_BITS-1:0] mem [0:(1 << DEPTH_LOG2) - 1];
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++)
+            if (wr_en[l])
+                mem[wr_addr][l * LANE_BITS +: LANE_BITS] <= wr_data[l * LANE_BITS +: LANE_BITS];
+        if (rd_en)
+            rd_data <= mem[rd_addr];
+    end
+
+endmodule
