@@ -36,7 +36,9 @@ def run_unit(row, out_root, speed):
     files = sources()
     script = os.path.join(out, "synth.ys")
     with open(script, "w") as handle:
-        handle.write(f"read_slang {' '.join(files)} --top {unit}\n")
+        primitives = os.path.join(subprocess.run(["yosys-config", "--datdir"], capture_output=True,
+                                                 text=True, check=True).stdout.strip(), "ecp5", "cells_bb.v")
+        handle.write(f"read_slang --empty-blackboxes -v {primitives} {' '.join(files)} --top {unit}\n")
         handle.write(f"synth_ecp5 -nowidelut -top {unit} -json {out}/{unit}.json\n")
         handle.write(f"tee -o {out}/stat.txt stat\n")
     stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py")]

@@ -276,6 +276,7 @@ module qf_card_top (
 
     // task manager and distributor
     logic [PORTS-1:0]        port_down;
+    logic [PORTS-1:0]        task_port_down;
     logic [LANES-1:0]        cfg_we;
     logic [LANES*6-1:0]      cfg_addr;
     logic [LANES*64-1:0]     cfg_data;
@@ -322,7 +323,7 @@ module qf_card_top (
         .rq_state      (rq_state),
         .rq_cause      (rq_cause),
         .rq_epoch      (rq_epoch),
-        .port_down     (port_down),
+        .port_down     (task_port_down),
         .cfg_we        (cfg_we),
         .cfg_addr      (cfg_addr),
         .cfg_data      (cfg_data),
@@ -433,17 +434,84 @@ module qf_card_top (
         .eth_rxd       (eth_rxd)
     );
 
-    // management is not built yet: station defaults and idle outputs
-    assign station_mac   = {48'h020000000003, 48'h020000000002, 48'h020000000001, 48'h020000000000};
-    assign card_ip       = 32'h0A000002;
+    // management
+    logic [3:0]    port_enable;
+    logic [23:0]   port_status;
+    logic          mdio_o;
+    logic          mdio_oe;
+    logic [767:0]  link_counter_bus;
+    logic [1535:0] port_counter_bus;
+    logic [3583:0] lane_counter_bus;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_port_status
+        assign port_status[6*p +: 6] = {~port_down[p], ~rxc_fault[p], inband_status[4*p +: 4]};
+        assign port_counter_bus[384*p +: 384] = {256'd0, 16'd0, bytes_sent[48*p +: 48],
+                                                 32'd0, frames_sent[32*p +: 32]};
+    end
+
+    for (genvar n = 0; n < 2; n++) begin : g_link_counters
+        assign link_counter_bus[384*n +: 384] = {64'd0,
+                                                 48'd0, link_counters[n][63:48],
+                                                 48'd0, link_counters[n][31:16],
+                                                 48'd0, link_counters[n][15:0],
+                                                 64'd0,
+                                                 48'd0, link_counters[n][47:32]};
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane_counters
+        assign lane_counter_bus[448*l +: 448] = {64'd0,
+                                                 16'd0, lane_counters[l][4],
+                                                 16'd0, lane_counters[l][3],
+                                                 16'd0, lane_counters[l][2],
+                                                 16'd0, lane_counters[l][1],
+                                                 16'd0, lane_counters[l][0],
+                                                 64'd0};
+    end
+
+    mgmt management (
+        .clk_core        (clk_core),
+        .rst_core        (rst_core),
+        .clk_ref         (clk_ref),
+        .rst_ref         (rst_ref),
+        .bmc_sck         (bmc_sck),
+        .bmc_csn         (bmc_csn),
+        .bmc_mosi        (bmc_mosi),
+        .bmc_miso        (bmc_miso),
+        .bmc_alert_n     (bmc_alert_n),
+        .mdc             (mdc),
+        .mdio_o          (mdio_o),
+        .mdio_oe         (mdio_oe),
+        .mdio_i          (mdio),
+        .phy_rst_n       (phy_rst_n),
+        .flash_csn       (flash_csn),
+        .flash_mosi      (flash_mosi),
+        .flash_miso      (flash_miso),
+        .card_ip         (card_ip),
+        .port_enable     (port_enable),
+        .station_mac     (station_mac),
+        .link_up         (link_up),
+        .link_lost       (link_lost),
+        .link_epoch      (link_epoch),
+        .link_ack        (32'd0),
+        .port_status     (port_status),
+        .lane_owned      (8'd0),
+        .lane_owner_link (8'd0),
+        .lane_task_ended (8'd0),
+        .lane_port       (16'd0),
+        .lane_owner_tag  (128'd0),
+        .task_error      (8'd0),
+        .link_counters   (link_counter_bus),
+        .port_counters   (port_counter_bus),
+        .lane_counters   (lane_counter_bus)
+    );
+
+    assign mdio = mdio_oe ? mdio_o : 1'bz;
+
+    // a disabled port counts as down for its tasks
+    assign task_port_down = port_down | ~port_enable;
+
+    // no soft reset register yet
     assign soft_rst_core = 1'b0;
     assign soft_rst_tx   = 1'b0;
-    assign mdc           = 1'b0;
-    assign mdio          = 1'bz;
-    assign phy_rst_n     = ~rst_ref;
-    assign flash_csn     = 1'b1;
-    assign flash_mosi    = 1'b0;
-    assign bmc_miso      = 1'b0;
-    assign bmc_alert_n   = 1'b1;
 
 endmodule

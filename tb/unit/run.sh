@@ -12,6 +12,7 @@ units=(
     "text_fe:make -C tb/unit/text_fe all TASKS=200"
     "pred_check:make -C tb/unit/pred_check all"
     "col_fe:make -C tb/unit/col_fe all RANDOM=200"
+    "mgmt:bash tb/unit/mgmt/run.sh"
 )
 
 passed=0

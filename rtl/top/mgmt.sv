@@ -1,0 +1,380 @@
+module mgmt #(
+    parameter int PHY_RESET_CYCLES     = 250_000,
+    parameter int FLASH_TIMEOUT_CYCLES = 300_000_000,
+    parameter int MDC_HALF_PERIOD      = 20
+) (
+    input  logic          clk_core,
+    input  logic          rst_core,
+    input  logic          clk_ref,
+    input  logic          rst_ref,
+
+    // bmc register port
+    input  logic          bmc_sck,
+    input  logic          bmc_csn,
+    input  logic          bmc_mosi,
+    output logic          bmc_miso,
+    output logic          bmc_alert_n,
+
+    // phy management
+    output logic          mdc,
+    output logic          mdio_o,
+    output logic          mdio_oe,
+    input  logic          mdio_i,
+    output logic          phy_rst_n,
+
+    // configuration flash, clock through USRMCLK
+    output logic          flash_csn,
+    output logic          flash_mosi,
+    input  logic          flash_miso,
+
+    // settings, port p in slice p
+    output logic [31:0]   card_ip,
+    output logic [3:0]    port_enable,
+    output logic [191:0]  station_mac,
+
+    // status, link n, port p and lane l in slice n, p and l
+    input  logic [1:0]    link_up,
+    input  logic [1:0]    link_lost,
+    input  logic [15:0]   link_epoch,
+    input  logic [31:0]   link_ack,
+    input  logic [23:0]   port_status,
+    input  logic [7:0]    lane_owned,
+    input  logic [7:0]    lane_owner_link,
+    input  logic [7:0]    lane_task_ended,
+    input  logic [15:0]   lane_port,
+    input  logic [127:0]  lane_owner_tag,
+    input  logic [7:0]    task_error,
+
+    // counters in table order, counter k of link n, port p or lane l in slice 6n+k, 6p+k or 7l+k
+    input  logic [767:0]  link_counters,
+    input  logic [1535:0] port_counters,
+    input  logic [3583:0] lane_counters
+);
+
+    localparam logic [31:0] ID_VALUE = 32'h52514601;
+
+    // phy reset, released a fixed time after the power-on counter and never again
+    localparam int PHY_WIDTH = $clog2(PHY_RESET_CYCLES + 1);
+
+    logic [PHY_WIDTH-1:0] phy_count;
+
+    always_ff @(posedge clk_ref or posedge rst_ref) begin
+        if (rst_ref) begin
+            phy_count <= '0;
+            phy_rst_n <= 1'b0;
+        end else if (!phy_rst_n) begin
+            phy_count <= phy_count + 1'b1;
+            if (phy_count == PHY_WIDTH'(PHY_RESET_CYCLES - 1))
+                phy_rst_n <= 1'b1;
+        end
+    end
+
+    // register port
+    logic        wr_en;
+    logic [15:0] wr_addr;
+    logic [31:0] wr_data;
+    logic        rd_req;
+    logic [15:0] rd_addr;
+    logic        rd_first;
+    logic        rd_valid;
+    logic [31:0] rd_data;
+    logic        rd_commit;
+    logic [15:0] commit_addr;
+
+    mgmt_spi spi (
+        .clk         (clk_core),
+        .rst         (rst_core),
+        .bmc_sck     (bmc_sck),
+        .bmc_csn     (bmc_csn),
+        .bmc_mosi    (bmc_mosi),
+        .bmc_miso    (bmc_miso),
+        .wr_en       (wr_en),
+        .wr_addr     (wr_addr),
+        .wr_data     (wr_data),
+        .rd_req      (rd_req),
+        .rd_addr     (rd_addr),
+        .rd_first    (rd_first),
+        .rd_valid    (rd_valid),
+        .rd_data     (rd_data),
+        .rd_commit   (rd_commit),
+        .commit_addr (commit_addr)
+    );
+
+    // register storage
+    logic [12:0] alert;
+    logic [12:0] alert_mask;
+    logic [12:0] alert_event;
+    logic [31:0] mac_lo [4];
+    logic [15:0] mac_hi [4];
+    logic        mdio_read;
+    logic [4:0]  mdio_phy;
+    logic [4:0]  mdio_register;
+    logic [15:0] mdio_write_data;
+    logic        mdio_start;
+    logic        mdio_busy;
+    logic        mdio_done;
+    logic [15:0] mdio_read_data;
+    logic        mdio_read_valid;
+    logic [23:0] flash_addr;
+    logic [24:0] flash_length;
+    logic [31:0] jump_crc;
+    logic        flash_busy;
+    logic        flash_cmd_write;
+
+    logic write_here;
+    logic page_write;
+
+    assign write_here      = wr_en && wr_addr[15:8] == 8'h00;
+    assign mdio_start      = write_here && wr_addr[7:0] == 8'h30 && wr_data[31] && !mdio_busy;
+    assign flash_cmd_write = write_here && wr_addr[7:0] == 8'h40;
+    assign page_write      = write_here && wr_addr[7:6] == 2'b10 && !flash_busy;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            alert_mask      <= '0;
+            card_ip         <= 32'h0A000002;
+            port_enable     <= 4'hF;
+            for (int p = 0; p < 4; p++) begin
+                mac_lo[p] <= 32'(p);
+                mac_hi[p] <= 16'h0200;
+            end
+            mdio_read       <= 1'b0;
+            mdio_phy        <= '0;
+            mdio_register   <= '0;
+            mdio_write_data <= '0;
+            flash_addr      <= '0;
+            flash_length    <= '0;
+            jump_crc        <= '0;
+        end else if (write_here) begin
+            case (wr_addr[7:0])
+                8'h03: alert_mask  <= wr_data[12:0];
+                8'h04: card_ip     <= wr_data;
+                8'h05: port_enable <= wr_data[3:0];
+                8'h08, 8'h0A, 8'h0C, 8'h0E: mac_lo[wr_addr[2:1]] <= wr_data;
+                8'h09, 8'h0B, 8'h0D, 8'h0F: mac_hi[wr_addr[2:1]] <= wr_data[15:0];
+                8'h30: if (!mdio_busy) begin
+                    mdio_read       <= wr_data[26];
+                    mdio_phy        <= wr_data[25:21];
+                    mdio_register   <= wr_data[20:16];
+                    mdio_write_data <= wr_data[15:0];
+                end
+                8'h41: if (!flash_busy) flash_addr   <= wr_data[23:0];
+                8'h42: if (!flash_busy) flash_length <= wr_data[24:0];
+                8'h45: if (!flash_busy) jump_crc     <= wr_data;
+                default: ;
+            endcase
+        end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_mac
+        assign station_mac[48*p +: 48] = {mac_hi[p], mac_lo[p]};
+    end
+
+    // alerts
+    logic [1:0]  link_lost_last;
+    logic [15:0] link_epoch_last;
+    logic [3:0]  port_up_last;
+    logic [3:0]  port_up;
+    logic        primed;
+    logic        flash_done;
+    logic        flash_refused_event;
+    logic        jump_fail_event;
+
+    for (genvar p = 0; p < 4; p++) begin : g_port_up
+        assign port_up[p] = port_status[6*p + 5];
+    end
+
+    always_comb begin
+        alert_event[1:0]  = link_lost & ~link_lost_last;
+        alert_event[2]    = link_epoch[7:0] != link_epoch_last[7:0];
+        alert_event[3]    = link_epoch[15:8] != link_epoch_last[15:8];
+        alert_event[7:4]  = port_up_last & ~port_up;
+        alert_event[8]    = flash_done;
+        alert_event[9]    = flash_refused_event;
+        alert_event[10]   = jump_fail_event;
+        alert_event[11]   = mdio_done;
+        alert_event[12]   = |task_error;
+        if (!primed)
+            alert_event[7:0] = '0;
+    end
+
+    // the status inputs are sampled for one cycle after a reset before edges count
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            primed          <= 1'b0;
+            link_lost_last  <= '0;
+            link_epoch_last <= '0;
+            port_up_last    <= '0;
+            alert           <= '0;
+            bmc_alert_n     <= 1'b1;
+        end else begin
+            primed          <= 1'b1;
+            link_lost_last  <= link_lost;
+            link_epoch_last <= link_epoch;
+            port_up_last    <= port_up;
+            if (write_here && wr_addr[7:0] == 8'h02)
+                alert <= (alert & ~wr_data[12:0]) | alert_event;
+            else
+                alert <= alert | alert_event;
+            bmc_alert_n <= ~|(alert & alert_mask);
+        end
+    end
+
+    // mdio master
+    mgmt_mdio #(.HALF_PERIOD(MDC_HALF_PERIOD)) mdio (
+        .clk        (clk_core),
+        .rst        (rst_core),
+        .start      (mdio_start),
+        .read       (wr_data[26]),
+        .phy        (wr_data[25:21]),
+        .register   (wr_data[20:16]),
+        .write_data (wr_data[15:0]),
+        .busy       (mdio_busy),
+        .done       (mdio_done),
+        .read_data  (mdio_read_data),
+        .read_valid (mdio_read_valid),
+        .mdc        (mdc),
+        .mdio_o     (mdio_o),
+        .mdio_oe    (mdio_oe),
+        .mdio_i     (mdio_i)
+    );
+
+    // flash update
+    logic [3:0]  flash_last_command;
+    logic        flash_refused;
+    logic        jump_done;
+    logic        jump_pass;
+    logic        flash_timeout;
+    logic [31:0] region_crc;
+    logic        page_access;
+    logic [31:0] page_rdata;
+
+    assign page_access = (rd_req && rd_addr[15:6] == 10'h002) || (write_here && wr_addr[7:6] == 2'b10);
+
+    mgmt_flash #(.TIMEOUT_CYCLES(FLASH_TIMEOUT_CYCLES)) flash (
+        .clk             (clk_core),
+        .rst             (rst_core),
+        .cmd_write       (flash_cmd_write),
+        .cmd_code        (wr_data[3:0]),
+        .flash_addr      (flash_addr),
+        .flash_length    (flash_length),
+        .jump_crc        (jump_crc),
+        .busy            (flash_busy),
+        .last_command    (flash_last_command),
+        .refused         (flash_refused),
+        .jump_done       (jump_done),
+        .jump_pass       (jump_pass),
+        .timeout         (flash_timeout),
+        .region_crc      (region_crc),
+        .done_event      (flash_done),
+        .refused_event   (flash_refused_event),
+        .jump_fail_event (jump_fail_event),
+        .page_access     (page_access),
+        .page_we         (page_write),
+        .page_addr       (wr_en ? wr_addr[5:0] : rd_addr[5:0]),
+        .page_wdata      (wr_data),
+        .page_rdata      (page_rdata),
+        .flash_csn       (flash_csn),
+        .flash_mosi      (flash_mosi),
+        .flash_miso      (flash_miso)
+    );
+
+    // counters
+    logic [31:0] counter_data;
+
+    mgmt_counters counters (
+        .clk           (clk_core),
+        .rst           (rst_core),
+        .rd_req        (rd_req),
+        .rd_addr       (rd_addr),
+        .rd_first      (rd_first),
+        .rd_data       (counter_data),
+        .rd_commit     (rd_commit),
+        .commit_addr   (commit_addr),
+        .link_counters (link_counters),
+        .port_counters (port_counters),
+        .lane_counters (lane_counters)
+    );
+
+    // read mux
+    logic [31:0] register_value;
+    logic [5:0]  port_word [4];
+    logic [31:0] link_word [2];
+    logic [31:0] lane_word [8];
+
+    for (genvar p = 0; p < 4; p++) begin : g_port_word
+        assign port_word[p] = port_status[6*p +: 6];
+    end
+
+    for (genvar n = 0; n < 2; n++) begin : g_link_word
+        assign link_word[n] = {link_ack[16*n +: 16], link_epoch[8*n +: 8], 6'd0, link_lost[n], link_up[n]};
+    end
+
+    for (genvar l = 0; l < 8; l++) begin : g_lane_word
+        assign lane_word[l] = {lane_owner_tag[16*l +: 16], 11'd0, lane_port[2*l +: 2], lane_task_ended[l],
+                               lane_owner_link[l], lane_owned[l]};
+    end
+
+    always_comb begin
+        register_value = '0;
+        if (rd_addr[15:8] == 8'h00) begin
+            case (rd_addr[7:0])
+                8'h00: register_value = ID_VALUE;
+                8'h01: register_value = {22'd0, mdio_busy, flash_busy, port_up, link_lost, link_up};
+                8'h02: register_value = {19'd0, alert};
+                8'h03: register_value = {19'd0, alert_mask};
+                8'h04: register_value = card_ip;
+                8'h05: register_value = {28'd0, port_enable};
+                8'h08, 8'h0A, 8'h0C, 8'h0E: register_value = mac_lo[rd_addr[2:1]];
+                8'h09, 8'h0B, 8'h0D, 8'h0F: register_value = {16'd0, mac_hi[rd_addr[2:1]]};
+                8'h10, 8'h11, 8'h12, 8'h13: register_value = {26'd0, port_word[rd_addr[1:0]]};
+                8'h18, 8'h19: register_value = link_word[rd_addr[0]];
+                8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27: register_value = lane_word[rd_addr[2:0]];
+                8'h30: register_value = {mdio_busy, 4'd0, mdio_read, mdio_phy, mdio_register, mdio_write_data};
+                8'h31: register_value = {15'd0, mdio_read_valid, mdio_read_data};
+                8'h40: register_value = {28'd0, flash_last_command};
+                8'h41: register_value = {8'd0, flash_addr};
+                8'h42: register_value = {7'd0, flash_length};
+                8'h43: register_value = {27'd0, flash_timeout, jump_pass, jump_done, flash_refused, flash_busy};
+                8'h44: register_value = region_crc;
+                8'h45: register_value = jump_crc;
+                default: ;
+            endcase
+        end
+    end
+
+    // read pipeline, four cycles to match the counter snapshot
+    logic [2:0]  read_stage;
+    logic        read_page;
+    logic        read_counter;
+    logic [31:0] register_q;
+    logic [31:0] held;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            read_stage   <= '0;
+            read_page    <= 1'b0;
+            read_counter <= 1'b0;
+            register_q   <= '0;
+            held         <= '0;
+            rd_valid     <= 1'b0;
+            rd_data      <= '0;
+        end else begin
+            read_stage <= {read_stage[1:0], rd_req};
+            if (rd_req) begin
+                read_page    <= rd_addr[15:6] == 10'h002;
+                read_counter <= rd_addr[15:10] == 6'd0 && rd_addr[9:8] != 2'b00;
+                register_q   <= register_value;
+            end
+
+            // the page buffer output is only valid in the second cycle after the read
+            if (read_stage[1])
+                held <= read_page ? page_rdata : register_q;
+
+            rd_valid <= read_stage[2];
+            if (read_stage[2])
+                rd_data <= read_counter ? counter_data : held;
+        end
+    end
+
+endmodule

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# management unit: lint, testbench in verilator, and the runs that must fail
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/mgmt/unit
+mkdir -p "$out"
+cd "$root"
+
+rtl=(rtl/common/sync_bit.sv rtl/common/crc32_step.sv rtl/top/mgmt_spi.sv rtl/top/mgmt_counters.sv
+     rtl/top/mgmt_mdio.sv rtl/top/mgmt_flash.sv rtl/top/mgmt.sv)
+
+verilator --lint-only -Wall sim/ecp5/USRMCLK.v "${rtl[@]}" --top-module mgmt
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    -Itb/unit/mgmt -Mdir "$out/obj" --top-module tb_mgmt -o tb_mgmt \
+    sim/ecp5/USRMCLK.v "${rtl[@]}" tb/unit/mgmt/spi_flash_model.sv tb/unit/mgmt/mdio_phy_model.sv \
+    tb/unit/mgmt/tb_mgmt.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL tb_mgmt: build"; exit 1; }
+
+status=0
+run() {
+    local name=$1 expect=$2
+    shift 2
+    timeout 900 "$out/obj/tb_mgmt" "$@" > "$out/$name.log" 2>&1 || true
+    if [ "$expect" = pass ]; then
+        if grep -q '^PASS tb_mgmt' "$out/$name.log"; then
+            echo "PASS $name"
+        else
+            grep -m 20 'ERROR\|FAIL' "$out/$name.log" || tail -5 "$out/$name.log"
+            echo "FAIL $name"
+            status=1
+        fi
+    else
+        if grep -q '^FAIL tb_mgmt' "$out/$name.log" && grep -q "$expect" "$out/$name.log"; then
+            echo "PASS $name (caught: $expect)"
+        else
+            echo "FAIL $name: the planted fault was not caught"
+            status=1
+        fi
+    fi
+}
+
+run seed1 pass +verilator+seed+1
+run seed2 pass +verilator+seed+2
+run late_miso "miso changed" +verilator+seed+1 +late_miso
+run corrupt_program "read-back CRC" +verilator+seed+1 +corrupt_program
+exit $status
