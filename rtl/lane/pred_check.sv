@@ -53,8 +53,12 @@ module pred_check #(
     input  logic         rd_data_pop
 );
 
-    localparam logic [11:0] DG_BYTES = 12'd1456;
-    localparam logic [10:0] DG_WORDS = 11'd364;
+    localparam logic [12:0] DG_BYTES  = 13'd1456;
+    localparam logic [10:0] DG_WORDS  = 11'd364;
+    // the ring holds an open datagram (1,455 bytes), the longest undecided columnar row
+    // (4,088 bytes) and the eight-word margin of the room check, which is 1,395 words, so
+    // a row never waits for room that only its own commit could free
+    localparam logic [10:0] RAM_WORDS = 11'd1536;
     localparam logic [7:0]  CODE_PORT_DOWN = 8'd18;
 
     localparam logic [2:0] STATUS_DONE    = 3'd2;
@@ -91,6 +95,7 @@ module pred_check #(
     logic [63:0]  cfg_mask;
     logic [7:0]   cfg_empty_vec;
     logic [15:0]  cfg_tag;
+    logic         cfg_columnar;
 
     typedef enum logic [2:0] {
         ST_IDLE,
@@ -115,10 +120,12 @@ module pred_check #(
             cfg_mask      <= '0;
             cfg_empty_vec <= '0;
             cfg_tag       <= '0;
+            cfg_columnar  <= 1'b0;
         end else begin
             if (cfg_we) begin
                 case (cfg_addr)
                     6'd0: begin
+                        cfg_columnar <= cfg_data[7:0] == 8'd1;
                         cfg_port <= cfg_data[9:8];
                         cfg_sep  <= cfg_data[23:16];
                         cfg_term <= cfg_data[31:24];
@@ -147,6 +154,7 @@ module pred_check #(
     logic [6:0] mask_total;
     logic [6:0] rem_start;
     logic       empty_keep;
+    logic       col_bytes;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -155,14 +163,20 @@ module pred_check #(
             mask_total      <= '0;
             rem_start       <= '0;
             empty_keep      <= 1'b0;
+            col_bytes       <= 1'b0;
         end else begin
             mask_count_low  <= 6'($countones(cfg_mask[31:0]));
             mask_count_high <= 6'($countones(cfg_mask[63:32]));
             mask_total      <= 7'(mask_count_low) + 7'(mask_count_high);
             rem_start       <= 7'(mask_count_low) + 7'(mask_count_high) - 7'(cfg_mask[0]);
             empty_keep      <= cfg_truth[cfg_empty_vec];
+            col_bytes       <= cfg_mask != '0;
         end
     end
+
+    function automatic logic [10:0] word_next(input logic [10:0] word);
+        return (word == RAM_WORDS - 11'd1) ? 11'd0 : word + 11'd1;
+    endfunction
 
     // task control
     logic        fifo_ready;
@@ -173,8 +187,59 @@ module pred_check #(
     logic [10:0] rd_word;
     logic [1:0]  warm;
     logic        final_pending;
-    logic        advance;
     logic        p5_go;
+    logic        final_go;
+    logic        abort_now;
+    logic        abort_flush;
+    logic [4:0]  queue_used;
+
+    wire running = (state == ST_RUN);
+
+    assign abort_now   = task_abort && (state == ST_RUN || state == ST_DISCARD);
+    assign abort_flush = abort_now && (abort_code == CODE_PORT_DOWN || state == ST_DISCARD);
+
+    // input handshake. Ready is a register, so the queue in front of the output stages
+    // keeps room for every beat that can be in flight behind it.
+    logic        ready_q;
+    logic        taken;
+    logic        split_now;
+    logic [3:0]  split_first;
+
+    assign tf_ready = ready_q;
+    assign taken    = tf_valid && ready_q;
+
+    // a columnar beat with more than two row ends is taken in two parts, so no part
+    // needs more than the two truth-table reads
+    always_comb begin
+        logic [2:0] ends;
+        ends = '0;
+        for (int b = 0; b < 4; b++) begin
+            split_first[b] = ends < 3'd2;
+            ends = ends + 3'(tf_term[b]);
+        end
+        split_now = cfg_columnar && ends > 3'd2;
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            ready_q <= 1'b0;
+        else if (running)
+            ready_q <= fifo_ready && !abort_now && warm == 2'd0 && queue_used <= 5'd7
+                       && !(taken && split_now);
+        else
+            ready_q <= fifo_ready && !task_open;
+    end
+
+    logic eot_taken;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            eot_taken <= 1'b0;
+        else if (!running && state != ST_DISCARD)
+            eot_taken <= 1'b0;
+        else if (taken && tf_eot)
+            eot_taken <= 1'b1;
+    end
 
     // input register
     logic        r1_valid;
@@ -187,19 +252,9 @@ module pred_check #(
     logic        r1_error;
     logic [7:0]  r1_code;
     logic [1:0]  r1_lane;
-
-    wire running = (state == ST_RUN);
-
-    logic eot_taken;
-
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)
-            eot_taken <= 1'b0;
-        else if (!running && state != ST_DISCARD)
-            eot_taken <= 1'b0;
-        else if (tf_valid && tf_ready && tf_eot)
-            eot_taken <= 1'b1;
-    end
+    logic [3:0]  r1_lanes;
+    logic [3:0]  r1_rest;
+    logic        r1_last;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -213,10 +268,13 @@ module pred_check #(
             r1_error <= 1'b0;
             r1_code  <= '0;
             r1_lane  <= '0;
+            r1_lanes <= '0;
+            r1_rest  <= '0;
         end else if (!running) begin
             r1_valid <= 1'b0;
-        end else if (advance) begin
-            r1_valid <= tf_valid && warm == 2'd0;
+            r1_rest  <= '0;
+        end else if (taken) begin
+            r1_valid <= 1'b1;
             r1_data  <= tf_data;
             r1_keep  <= tf_keep;
             r1_sep   <= tf_sep;
@@ -226,8 +284,18 @@ module pred_check #(
             r1_error <= tf_error;
             r1_code  <= tf_error_code;
             r1_lane  <= tf_error_lane;
+            r1_lanes <= split_now ? split_first : 4'b1111;
+            r1_rest  <= split_now ? ~split_first : 4'b0000;
+        end else if (r1_rest != 4'd0) begin
+            r1_valid <= 1'b1;
+            r1_lanes <= r1_rest;
+            r1_rest  <= '0;
+        end else begin
+            r1_valid <= 1'b0;
         end
     end
+
+    assign r1_last = r1_rest == 4'd0;
 
     // lane classes within the beat
     logic [3:0]  c_term;
@@ -245,15 +313,19 @@ module pred_check #(
         logic       new_row;
         logic       open;
         logic       lane_ok;
+        logic       term_in;
+        logic       keep_in;
 
         seps    = '0;
         new_row = 1'b0;
         open    = 1'b0;
         for (int b = 0; b < 4; b++) begin
             lane_ok   = !(r1_error && 2'(b) >= r1_lane);
-            c_term[b] = r1_term[b] && lane_ok;
-            c_sep[b]  = r1_sep[b] && r1_keep[b] && lane_ok && !r1_term[b];
-            c_data[b] = r1_keep[b] && lane_ok && !r1_sep[b] && !r1_term[b];
+            term_in   = r1_term[b] && r1_lanes[b];
+            keep_in   = r1_keep[b] && r1_lanes[b];
+            c_term[b] = term_in && lane_ok;
+            c_sep[b]  = !cfg_columnar && r1_sep[b] && keep_in && lane_ok && !r1_term[b];
+            c_data[b] = keep_in && lane_ok && !r1_term[b] && (cfg_columnar || !r1_sep[b]);
             c_seps[b] = 2'(seps);
             c_new[b]  = new_row;
             c_open[b] = open;
@@ -308,10 +380,8 @@ module pred_check #(
             s_eot      <= 1'b0;
             s_error    <= 1'b0;
             s_code     <= '0;
-        end else if (!running) begin
-            s_valid <= 1'b0;
-        end else if (advance) begin
-            s_valid    <= r1_valid;
+        end else begin
+            s_valid    <= r1_valid && running;
             s_term     <= c_term;
             s_sep      <= c_sep;
             s_data     <= c_data;
@@ -322,10 +392,10 @@ module pred_check #(
             s_new_end  <= c_new_end;
             s_open_end <= c_open_end;
             for (int b = 0; b < 4; b++)
-                s_byte[b] <= c_term[b] ? cfg_term : r1_data[8*b +: 8];
+                s_byte[b] <= (c_term[b] && !cfg_columnar) ? cfg_term : r1_data[8*b +: 8];
             s_pred     <= r1_pred;
-            s_eot      <= r1_eot;
-            s_error    <= r1_error;
+            s_eot      <= r1_eot && r1_last;
+            s_error    <= r1_error && r1_last;
             s_code     <= r1_code;
         end
     end
@@ -381,7 +451,9 @@ module pred_check #(
 
             p1_term[b]   = s_term[b];
             p1_filled[b] = s_open[b] || (!s_new[b] && row_open);
-            if (s_data[b])
+            if (cfg_columnar)
+                p1_emit[b] = s_data[b];
+            else if (s_data[b])
                 p1_emit[b] = mask_local[seps];
             else if (s_sep[b])
                 p1_emit[b] = mask_local[seps + 3'd1] && seen;
@@ -390,9 +462,12 @@ module pred_check #(
 
             // a row with no projected field yet has one separator fewer
             p1_extra[b] = seen ? rem_local : total_less;
+            if (cfg_columnar)
+                p1_extra[b] = '0;
 
+            // columnar rows are all read, text rows without data take the constant
             p1_rank[b] = rank;
-            if (s_term[b] && p1_filled[b]) begin
+            if (s_term[b] && (p1_filled[b] || cfg_columnar)) begin
                 p1_vector[rank] = s_pred[8*b +: 8];
                 rank = 1'b1;
             end
@@ -411,7 +486,7 @@ module pred_check #(
         end else if (!running) begin
             row_fresh <= 1'b1;
             row_open  <= 1'b0;
-        end else if (advance && s_valid) begin
+        end else if (s_valid) begin
             new_row   = s_new_end || row_fresh;
             mask_base = new_row ? cfg_mask : mask_now;
             mask_now  <= mask_base >> s_seps_end;
@@ -452,10 +527,8 @@ module pred_check #(
             r2_eot    <= 1'b0;
             r2_error  <= 1'b0;
             r2_code   <= '0;
-        end else if (!running) begin
-            r2_valid <= 1'b0;
-        end else if (advance) begin
-            r2_valid  <= s_valid;
+        end else begin
+            r2_valid  <= s_valid && running;
             r2_term   <= p1_term;
             r2_emit   <= p1_emit;
             r2_filled <= p1_filled;
@@ -469,7 +542,7 @@ module pred_check #(
         end
     end
 
-    // truth table reads for the two non-empty rows. Each read is split into two
+    // truth table reads for the two rows that need one. Each read is split into two
     // sixteen-way steps to keep the mux tree short.
     logic        u_valid;
     logic [3:0]  u_term;
@@ -502,10 +575,8 @@ module pred_check #(
             u_eot    <= 1'b0;
             u_error  <= 1'b0;
             u_code   <= '0;
-        end else if (!running) begin
-            u_valid <= 1'b0;
-        end else if (advance) begin
-            u_valid  <= r2_valid;
+        end else begin
+            u_valid  <= r2_valid && running;
             u_term   <= r2_term;
             u_emit   <= r2_emit;
             u_filled <= r2_filled;
@@ -529,7 +600,7 @@ module pred_check #(
         keep_first  = u_truth[0][u_low[0]];
         keep_second = u_truth[1][u_low[1]];
         for (int b = 0; b < 4; b++) begin
-            if (!u_filled[b])
+            if (!u_filled[b] && !cfg_columnar)
                 p2_keep[b] = empty_keep;
             else
                 p2_keep[b] = u_rank[b] ? keep_second : keep_first;
@@ -559,10 +630,8 @@ module pred_check #(
             r3_eot   <= 1'b0;
             r3_error <= 1'b0;
             r3_code  <= '0;
-        end else if (!running) begin
-            r3_valid <= 1'b0;
-        end else if (advance) begin
-            r3_valid <= u_valid;
+        end else begin
+            r3_valid <= u_valid && running;
             r3_term  <= u_term;
             r3_emit  <= u_emit;
             r3_keep  <= p2_keep;
@@ -574,7 +643,8 @@ module pred_check #(
         end
     end
 
-    // kept output lengths
+    // kept output lengths. A columnar row end takes no byte, and it marks a commit
+    // point only when the rows have bytes at all.
     logic [3:0] p3_live_term;
     logic [3:0] p3_used;
     logic [3:0][6:0] p3_length;
@@ -605,11 +675,11 @@ module pred_check #(
 
         for (int b = 0; b < 4; b++) begin
             p3_live_term[b] = r3_term[b] && live[b];
-            p3_used[b]      = live[b] && (r3_term[b] || r3_emit[b]);
+            p3_used[b]      = live[b] && (r3_emit[b] || (r3_term[b] && (!cfg_columnar || col_bytes)));
             if (!live[b])
                 p3_length[b] = '0;
             else if (r3_term[b])
-                p3_length[b] = r3_extra[b] + 7'd1;
+                p3_length[b] = cfg_columnar ? 7'd0 : r3_extra[b] + 7'd1;
             else
                 p3_length[b] = 7'(r3_emit[b]);
         end
@@ -625,7 +695,6 @@ module pred_check #(
     logic [3:0]  q_term;
     logic [3:0]  q_used;
     logic [3:0][6:0] q_length;
-    logic [3:0][6:0] q_extra;
     logic [3:0][7:0] q_byte;
     logic        q_drop_first;
     logic        q_small;
@@ -641,22 +710,17 @@ module pred_check #(
             for (int i = 0; i < 4; i++)
                 q_length[i] <= '0;
             for (int i = 0; i < 4; i++)
-                q_extra[i] <= '0;
-            for (int i = 0; i < 4; i++)
                 q_byte[i] <= '0;
             q_drop_first <= 1'b0;
             q_small      <= 1'b0;
             q_eot        <= 1'b0;
             q_error      <= 1'b0;
             q_code       <= '0;
-        end else if (!running) begin
-            q_valid <= 1'b0;
-        end else if (advance) begin
-            q_valid      <= r3_valid;
+        end else begin
+            q_valid      <= r3_valid && running;
             q_term       <= p3_live_term;
             q_used       <= p3_used;
             q_length     <= p3_length;
-            q_extra      <= r3_extra;
             q_byte       <= r3_byte;
             q_drop_first <= p3_drop_first;
             q_small      <= p3_small;
@@ -666,30 +730,87 @@ module pred_check #(
         end
     end
 
-    // output positions per lane
-    logic [3:0][9:0] p4_first;
-    logic [3:0][9:0] p4_last;
-    logic [8:0] p4_total;
+    // output positions per lane, as the end of each lane in the beat's output
+    logic [3:0][9:0] q_edge;
 
     always_comb begin
-        logic [8:0] pair;
-        pair = 9'(q_length[0]) + 9'(q_length[1]);
-        p4_first[0] = 10'd0;
-        p4_first[1] = 10'(q_length[0]);
-        p4_first[2] = 10'(pair);
-        p4_first[3] = 10'(pair) + 10'(q_length[2]);
-        p4_total    = pair + (9'(q_length[2]) + 9'(q_length[3]));
-        for (int b = 0; b < 4; b++)
-            p4_last[b] = p4_first[b] + (q_term[b] ? 10'(q_extra[b]) : 10'd0);
+        logic [9:0] pair;
+        pair      = 10'(q_length[0]) + 10'(q_length[1]);
+        q_edge[0] = 10'(q_length[0]);
+        q_edge[1] = pair;
+        q_edge[2] = pair + 10'(q_length[2]);
+        q_edge[3] = pair + (10'(q_length[2]) + 10'(q_length[3]));
     end
+
+    // beat queue in front of the output stages
+    localparam int ENTRY_BITS = 92;
+
+    logic [ENTRY_BITS-1:0] queue_mem [16];
+    logic [ENTRY_BITS-1:0] queue_in;
+    logic [ENTRY_BITS-1:0] queue_out;
+    logic [3:0]  queue_wp;
+    logic [3:0]  queue_rp;
+    logic        queue_write;
+    logic        queue_read;
+
+    assign queue_write = q_valid && running;
+    assign queue_in    = {q_term, q_used, q_edge, q_byte, q_drop_first, q_small, q_eot, q_error,
+                          q_code};
+
+    always_ff @(posedge clk_core) begin
+        if (queue_write)
+            queue_mem[queue_wp] <= queue_in;
+    end
+
+    assign queue_out = queue_mem[queue_rp];
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            queue_wp   <= '0;
+            queue_rp   <= '0;
+            queue_used <= '0;
+        end else if (!running) begin
+            queue_wp   <= '0;
+            queue_rp   <= '0;
+            queue_used <= '0;
+        end else begin
+            if (queue_write)
+                queue_wp <= queue_wp + 4'd1;
+            if (queue_read)
+                queue_rp <= queue_rp + 4'd1;
+            case ({queue_write, queue_read})
+                2'b10:   queue_used <= queue_used + 5'd1;
+                2'b01:   queue_used <= queue_used - 5'd1;
+                default: ;
+            endcase
+        end
+    end
+
+    logic [3:0]      e_term;
+    logic [3:0]      e_used;
+    logic [3:0][9:0] e_edge;
+    logic [3:0][7:0] e_byte;
+    logic            e_drop_first;
+    logic            e_small;
+    logic            e_eot;
+    logic            e_error;
+    logic [7:0]      e_code;
+    logic [4:0][9:0] p4_edge;
+
+    assign {e_term, e_used, e_edge, e_byte, e_drop_first, e_small, e_eot, e_error, e_code}
+        = queue_out;
+    assign p4_edge = {e_edge, 10'd0};
 
     // output windows of four bytes
     logic        r4_valid;
     logic [3:0]  r4_term;
     logic [3:0]  r4_used;
     logic [3:0][9:0] r4_first;
-    logic [3:0][9:0] r4_last;
+    logic [3:0][9:0] r4_stop;
     logic [3:0][7:0] r4_byte;
+    logic [15:0] r4_cover;
+    logic [15:0] r4_at_last;
+    logic [19:0] r4_end_at;
     logic [8:0]  r4_left;
     logic        r4_final;
     logic        r4_start;
@@ -700,38 +821,67 @@ module pred_check #(
 
     logic        r5_valid;
     logic        r5_free;
+    logic        r4_load;
     logic        gen_fire;
-    logic        gen_last;
     logic [3:0][7:0] gen_byte;
-    logic [3:0]  gen_term;
+    logic [4:0]  gen_end;
     logic [2:0]  gen_count;
+    logic [2:0]  gen_last_end;
+    logic [4:0]  gen_last_hot;
+    logic        cut_busy;
 
     // positions are kept relative to the current window, so a lane that began in
-    // an earlier window has a negative first position
-    always_comb begin
-        logic covers;
-        logic before_last;
-        logic at_last;
+    // an earlier window has a negative first position. gen_end[k] marks a row end
+    // after k bytes of the window.
+    // lane coverage of a window is registered with the window, from the positions
+    // of the window that comes next
+    logic [15:0] load_cover;
+    logic [15:0] load_at_last;
+    logic [19:0] load_end_at;
+    logic [15:0] step_cover;
+    logic [15:0] step_at_last;
+    logic [19:0] step_end_at;
 
-        gen_count = (r4_left[8:2] != 7'd0) ? 3'd4 : 3'(r4_left);
-        for (int j = 0; j < 4; j++) begin
-            gen_byte[j] = 8'd0;
-            gen_term[j] = 1'b0;
-            for (int b = 0; b < 4; b++) begin
-                covers      = r4_used[b] && $signed(r4_first[b]) <= $signed(10'(j))
-                              && $signed(r4_last[b]) >= $signed(10'(j));
-                before_last = $signed(r4_last[b]) != $signed(10'(j));
-                at_last     = !before_last;
-                if (covers) begin
-                    gen_byte[j] = gen_byte[j] | ((r4_term[b] && before_last) ? cfg_sep : r4_byte[b]);
-                    gen_term[j] = gen_term[j] | (r4_term[b] && at_last);
-                end
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            for (int j = 0; j < 4; j++) begin
+                load_cover[4 * b + j]   = e_used[b] && p4_edge[b] <= 10'(j) && p4_edge[b + 1] > 10'(j);
+                load_at_last[4 * b + j] = p4_edge[b + 1] == 10'(j + 1);
+                step_cover[4 * b + j]   = r4_used[b] && $signed(r4_first[b]) <= $signed(10'(j + 4))
+                                     && $signed(r4_stop[b]) > $signed(10'(j + 4));
+                step_at_last[4 * b + j] = r4_stop[b] == 10'(j + 5);
+            end
+            for (int k = 0; k <= 4; k++) begin
+                load_end_at[5 * b + k] = e_used[b] && e_term[b] && p4_edge[b + 1] == 10'(k);
+                step_end_at[5 * b + k] = r4_used[b] && r4_term[b] && k != 0 && r4_stop[b] == 10'(k + 4);
             end
         end
     end
 
+    always_comb begin
+        gen_count = (r4_left[8:2] != 7'd0) ? 3'd4 : 3'(r4_left);
+        for (int j = 0; j < 4; j++) begin
+            gen_byte[j] = 8'd0;
+            for (int b = 0; b < 4; b++)
+                if (r4_cover[4 * b + j])
+                    gen_byte[j] = gen_byte[j]
+                                  | ((r4_term[b] && !r4_at_last[4 * b + j]) ? cfg_sep : r4_byte[b]);
+        end
+        for (int k = 0; k <= 4; k++) begin
+            gen_end[k] = 1'b0;
+            for (int b = 0; b < 4; b++)
+                gen_end[k] = gen_end[k] | r4_end_at[5 * b + k];
+        end
+        gen_last_end = '0;
+        for (int k = 0; k <= 4; k++)
+            if (gen_end[k])
+                gen_last_end = 3'(k);
+        gen_last_hot = (gen_end != 5'd0) ? 5'(5'd1 << gen_last_end) : 5'd0;
+    end
+
     assign gen_fire = r4_valid && r5_free;
-    assign gen_last = r4_final;
+    assign r4_load  = running && queue_used != 5'd0 && (!r4_valid || (r5_free && r4_final));
+    assign queue_read = r4_load;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -741,9 +891,12 @@ module pred_check #(
             for (int i = 0; i < 4; i++)
                 r4_first[i] <= '0;
             for (int i = 0; i < 4; i++)
-                r4_last[i] <= '0;
+                r4_stop[i] <= '0;
             for (int i = 0; i < 4; i++)
                 r4_byte[i] <= '0;
+            r4_cover      <= '0;
+            r4_at_last    <= '0;
+            r4_end_at     <= '0;
             r4_left       <= '0;
             r4_final      <= 1'b0;
             r4_start      <= 1'b0;
@@ -753,25 +906,34 @@ module pred_check #(
             r4_code       <= '0;
         end else if (!running) begin
             r4_valid <= 1'b0;
-        end else if (advance) begin
-            r4_valid      <= q_valid;
-            r4_term       <= q_term;
-            r4_used       <= q_used;
-            r4_first      <= p4_first;
-            r4_last       <= p4_last;
-            r4_byte       <= q_byte;
-            r4_left       <= p4_total;
-            r4_final      <= q_small;
+        end else if (r4_load) begin
+            r4_valid      <= 1'b1;
+            r4_term       <= e_term;
+            r4_used       <= e_used;
+            for (int b = 0; b < 4; b++) begin
+                r4_first[b] <= p4_edge[b];
+                r4_stop[b]  <= p4_edge[b + 1];
+            end
+            r4_byte       <= e_byte;
+            r4_cover      <= load_cover;
+            r4_at_last    <= load_at_last;
+            r4_end_at     <= load_end_at;
+            r4_left       <= 9'(p4_edge[4]);
+            r4_final      <= e_small;
             r4_start      <= 1'b1;
-            r4_drop_first <= q_drop_first;
-            r4_eot        <= q_eot;
-            r4_error      <= q_error;
-            r4_code       <= q_code;
+            r4_drop_first <= e_drop_first;
+            r4_eot        <= e_eot;
+            r4_error      <= e_error;
+            r4_code       <= e_code;
         end else if (gen_fire) begin
+            r4_valid <= !r4_final;
             for (int b = 0; b < 4; b++) begin
                 r4_first[b] <= r4_first[b] - 10'd4;
-                r4_last[b]  <= r4_last[b] - 10'd4;
+                r4_stop[b]  <= r4_stop[b] - 10'd4;
             end
+            r4_cover   <= step_cover;
+            r4_at_last <= step_at_last;
+            r4_end_at  <= step_end_at;
             // a beat with separators added may end on an empty window
             r4_left  <= (r4_left[8:2] != 7'd0) ? r4_left - 9'd4 : 9'd0;
             r4_final <= r4_left <= 9'd8;
@@ -780,21 +942,33 @@ module pred_check #(
     end
 
     logic [3:0][7:0] r5_byte;
-    logic [3:0]  r5_term;
     logic [2:0]  r5_count;
-    logic        r5_rollback;
+    logic [4:0]  r5_last_hot;
+    logic [4:0]  r5_other;
+    logic [1:0]  r5_last_end;
+    logic [2:0]  r5_ends;
+    logic [3:0]  r5_fills;
+    logic        r5_any_end;
     logic        r5_final;
     logic        r5_error;
     logic [7:0]  r5_code;
+    logic        rollback;
+
+    assign r5_free  = !cut_busy && (!r5_valid || p5_go);
+    assign rollback = gen_fire && r4_start && r4_drop_first;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             r5_valid    <= 1'b0;
             for (int i = 0; i < 4; i++)
                 r5_byte[i] <= '0;
-            r5_term     <= '0;
             r5_count    <= '0;
-            r5_rollback <= 1'b0;
+            r5_last_hot <= '0;
+            r5_other    <= '0;
+            r5_last_end <= '0;
+            r5_ends     <= '0;
+            r5_fills    <= '0;
+            r5_any_end  <= 1'b0;
             r5_final    <= 1'b0;
             r5_error    <= 1'b0;
             r5_code     <= '0;
@@ -803,244 +977,343 @@ module pred_check #(
         end else if (r5_free) begin
             r5_valid    <= r4_valid;
             r5_byte     <= gen_byte;
-            r5_term     <= gen_term;
             r5_count    <= gen_count;
-            r5_rollback <= r4_start && r4_drop_first;
-            r5_final    <= r4_eot && gen_last;
+            r5_last_hot <= gen_last_hot;
+            r5_other    <= gen_end & ~gen_last_hot;
+            r5_last_end <= gen_last_end[1:0];
+            r5_ends     <= 3'($countones(gen_end));
+            for (int o = 0; o < 4; o++)
+                r5_fills[o] <= 3'(o) + gen_count >= 3'd4;
+            r5_any_end  <= gen_end != 5'd0;
+            r5_final    <= r4_eot && r4_final;
             r5_error    <= r4_error;
             r5_code     <= r4_code;
         end
     end
 
-    // placement, commit and datagram cut
-    logic [12:0] write_ptr;
-    logic [12:0] commit_ptr;
+    // placement, commit and datagram cut. The window is always placed at the write
+    // pointer; a window that drops its first row has the pointer moved back to the
+    // commit point as it enters r5.
+    logic [10:0] write_word;
+    logic [1:0]  write_off;
     logic [31:0] tail_word;
-    logic [31:0] commit_word;
-    logic [10:0] commit_fill;
-    logic [11:0] write_fill;
+    logic [12:0] write_fill;
+    logic        write_over;
+    logic [10:0] commit_word;
+    logic [1:0]  commit_off;
+    logic [31:0] commit_tail;
+    logic [12:0] commit_fill;
+    logic        commit_over;
     logic [10:0] rows_open;
     logic [10:0] first_open;
     logic [10:0] vis_word;
+    logic [10:0] vis_ahead;
     logic        final_error;
     logic [7:0]  final_code;
-    logic        space_ok;
     logic        desc_ok;
+    logic        out_ready;
+    logic        place_ok;
+    logic [1:0]  cut_state;
+    logic        cut_close;
 
-    // boundary flags, fill >= 1455 - t. Only equality tests are used because a
+    assign cut_busy  = cut_state != 2'd0;
+    assign cut_close = cut_state == 2'd1 && commit_over && desc_ok && out_ready;
+
+    // boundary flags, fill + k >= 1456. Only equality tests are used because a
     // carry chain here limits the clock; write_over holds write_fill >= 1456.
-    logic [3:0]  write_near;
-    logic [3:0]  commit_near;
-    logic        write_over;
-
-    always_comb begin
-        for (int t = 0; t < 4; t++) begin
-            write_near[t]  = write_over
-                             || (write_fill[11:2] == 10'd363 && 3'(write_fill[1:0]) + 3'(t) >= 3'd3);
-            commit_near[t] = commit_fill[10:2] == 9'd363 && 3'(commit_fill[1:0]) + 3'(t) >= 3'd3;
-        end
-    end
-
-    logic [12:0] base_ptr;
-    logic [31:0] base_tail;
-    logic [11:0] base_fill;
-    logic [3:0]  base_near;
+    logic [4:0]  near;
     logic [63:0] window;
     logic        word_full;
-    logic        any_term;
-    logic [1:0]  last_term;
     logic        dg_close;
+    logic [4:0]  other_near;
     logic [2:0]  rows_here;
     logic [2:0]  rows_next;
+    logic [4:0][12:0] fill_plus;
+    logic [4:0][12:0] fill_less;
+    logic [12:0] end_plus;
+    logic [12:0] end_less;
+    logic [12:0] count_plus;
+    logic [12:0] count_less;
+    logic [4:0]  word_cross;
+    logic        carry;
     logic [10:0] first_next;
     logic [10:0] rows_sum;
+    logic [10:0] write_word_inc;
 
     always_comb begin
-        logic [1:0] offset;
         logic found;
-        logic [1:0] first_index;
 
-        base_ptr  = r5_rollback ? commit_ptr : write_ptr;
-        base_tail = r5_rollback ? commit_word : tail_word;
-        base_fill = r5_rollback ? 12'(commit_fill) : write_fill;
-        base_near = r5_rollback ? commit_near : write_near;
-        offset    = base_ptr[1:0];
+        near[0] = write_over;
+        for (int k = 1; k <= 4; k++)
+            near[k] = write_over || (write_fill[12:2] == 11'd363 && 3'(write_fill[1:0]) + 3'(k) >= 3'd4);
 
         for (int i = 0; i < 8; i++) begin
-            if (i < 32'(offset))
-                window[8*i +: 8] = base_tail[8*i +: 8];
-            else if (i - 32'(offset) < 4)
-                window[8*i +: 8] = r5_byte[i - 32'(offset)];
+            if (i < 32'(write_off))
+                window[8*i +: 8] = tail_word[8*i +: 8];
+            else if (i - 32'(write_off) < 4)
+                window[8*i +: 8] = r5_byte[i - 32'(write_off)];
             else
                 window[8*i +: 8] = 8'd0;
         end
-        word_full = 3'(offset) + r5_count >= 3'd4;
+        word_full      = r5_fills[write_off];
+        write_word_inc = word_next(write_word);
 
-        any_term  = r5_term != 4'd0;
-        last_term = 2'd0;
-        for (int j = 0; j < 4; j++)
-            if (r5_term[j])
-                last_term = 2'(j);
-        dg_close = any_term && base_near[last_term];
+        dg_close   = (r5_last_hot & near) != 5'd0;
+        other_near = r5_other & near;
+        rows_here  = 3'd1 + 3'($countones(r5_other & ~near));
+        rows_next  = 3'($countones(other_near));
 
-        // every term except the last starts another row in this window
-        rows_here   = 3'd1;
-        rows_next   = 3'd0;
-        found       = 1'b0;
-        first_index = 2'd0;
-        for (int j = 0; j < 4; j++) begin
-            if (r5_term[j] && 2'(j) != last_term) begin
-                if (base_near[j]) begin
-                    rows_next = rows_next + 3'd1;
-                    if (!found)
-                        first_index = 2'(j);
-                    found = 1'b1;
+        // each candidate is one adder from a register, the row ends only select
+        for (int k = 0; k <= 4; k++) begin
+            fill_plus[k] = write_fill + 13'(k);
+            fill_less[k] = write_fill + (13'(k) - DG_BYTES);
+        end
+        count_plus = write_fill + 13'(r5_count);
+        count_less = fill_less[0] + 13'(r5_count);
+        end_plus   = '0;
+        end_less   = '0;
+        for (int k = 0; k <= 4; k++) begin
+            end_plus = end_plus | (r5_last_hot[k] ? fill_plus[k] : 13'd0);
+            end_less = end_less | (r5_last_hot[k] ? fill_less[k] : 13'd0);
+        end
+        first_next = '0;
+        found      = 1'b0;
+        for (int k = 0; k <= 4; k++) begin
+            if (other_near[k] && !found)
+                first_next = 11'(fill_less[k]);
+            found = found || other_near[k];
+        end
+
+        // the commit point moves to the next word
+        word_cross = {1'b1, write_off != 2'd0, write_off[1], write_off == 2'd3, 1'b0};
+        carry = (r5_last_hot & word_cross) != 5'd0;
+
+        // without a cut no end is near, so every end of the window counts
+        rows_sum = rows_open + 11'(r5_ends);
+    end
+
+    assign p5_go    = r5_valid && !final_pending && place_ok && !cut_busy;
+    assign final_go = running && final_pending && out_ready && desc_ok && !cut_busy;
+
+    // room is judged a cycle late against a pointer that moves one word a cycle
+    logic [11:0] used_words;
+    logic        room;
+
+    // a negative difference has wrapped, so the ring holds 1536 words more
+    assign used_words = {1'b0, write_word} - {1'b0, rd_word};
+    assign room       = used_words[11] ? $signed(used_words) <= -12'sd8 : used_words <= 12'd1528;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            desc_ok     <= 1'b0;
+            out_ready   <= 1'b0;
+            place_ok    <= 1'b0;
+            commit_over <= 1'b0;
+            vis_ahead   <= DG_WORDS;
+        end else begin
+            desc_ok     <= desc_used < 4'd5;
+            out_ready   <= fifo_ready;
+            place_ok    <= fifo_ready && room && desc_used < 4'd5;
+            commit_over <= commit_fill >= DG_BYTES;
+            vis_ahead   <= (vis_word >= RAM_WORDS - DG_WORDS) ? vis_word - (RAM_WORDS - DG_WORDS)
+                                                              : vis_word + DG_WORDS;
+        end
+    end
+
+    // next commit and write state
+    logic [10:0] next_commit_word;
+    logic [1:0]  next_commit_off;
+    logic [31:0] next_commit_tail;
+    logic [12:0] next_commit_fill;
+    logic [10:0] next_write_word;
+    logic [1:0]  next_write_off;
+    logic [31:0] next_write_tail;
+    logic [12:0] next_write_fill;
+    logic        next_write_over;
+    logic [10:0] next_rows;
+    logic [10:0] next_first;
+
+    always_comb begin
+        next_commit_word = commit_word;
+        next_commit_off  = commit_off;
+        next_commit_tail = commit_tail;
+        next_commit_fill = commit_fill;
+        next_write_word  = write_word;
+        next_write_off   = write_off;
+        next_write_tail  = tail_word;
+        next_write_fill  = write_fill;
+        next_write_over  = cut_busy ? write_fill >= DG_BYTES : write_over;
+        next_rows        = rows_open;
+        next_first       = first_open;
+
+        if (cut_close) begin
+            next_commit_fill = commit_fill - DG_BYTES;
+            next_write_fill  = write_fill - DG_BYTES;
+        end else if (p5_go) begin
+            next_write_word = word_full ? write_word_inc : write_word;
+            next_write_off  = write_off + 2'(r5_count);
+            next_write_tail = word_full ? window[63:32] : window[31:0];
+            next_write_fill = dg_close ? count_less : count_plus;
+            next_write_over = !dg_close && (write_over
+                              || (write_fill[12:2] == 11'd363 && r5_fills[write_fill[1:0]]));
+            if (r5_any_end) begin
+                next_commit_word = carry ? write_word_inc : write_word;
+                next_commit_off  = write_off + r5_last_end;
+                next_commit_tail = carry ? window[63:32] : window[31:0];
+                next_commit_fill = dg_close ? end_less : end_plus;
+                if (dg_close) begin
+                    next_rows  = 11'(rows_next);
+                    next_first = first_next;
                 end else begin
-                    rows_here = rows_here + 3'd1;
+                    next_rows  = rows_sum;
+                    if (rows_open == 11'd0)
+                        next_first = 11'(commit_fill);
                 end
             end
         end
-        first_next = 11'(base_fill + 12'(first_index) + 12'd1 - DG_BYTES);
-
-        // the four possible sums are formed ahead so the boundary flags only select
-        rows_sum = rows_open + 11'd1;
-        for (int k = 2; k <= 4; k++)
-            if (32'(rows_here) == k)
-                rows_sum = rows_open + 11'(k);
     end
 
-    assign p5_go   = r5_valid && !final_pending && fifo_ready && space_ok && desc_ok;
-    assign r5_free = !r5_valid || p5_go;
-    assign advance = running && (!r4_valid || (r5_free && gen_last));
-    assign tf_ready = fifo_ready && (running ? advance && warm == 2'd0 : 1'b1);
-
-    // fifo room is judged one cycle late, with a margin for the word written meanwhile
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            space_ok <= 1'b0;
-            desc_ok  <= 1'b0;
-        end else begin
-            space_ok <= (write_ptr[12:2] - rd_word) <= 11'd1020;
-            desc_ok  <= desc_used < 4'd5;
-        end
-    end
-
-    // result fifo writes
+    // result fifo writes, one cycle after the decision
     logic        data_we;
-    logic [9:0]  data_addr;
+    logic [10:0] data_addr;
     logic [31:0] data_word;
     logic        close_now;
     logic [42:0] close_now_desc;
+    logic [2:0]  close_now_add;
+    logic        close_next;
+    logic [42:0] close_next_desc;
+    logic [2:0]  close_next_add;
     logic        close_en;
     logic [42:0] close_desc;
-    logic        final_go;
-    logic        abort_now;
-    logic        abort_flush;
     logic [31:0] final_word;
-
-    assign final_go    = running && final_pending && fifo_ready && desc_ok;
-    assign abort_now   = task_abort && (state == ST_RUN || state == ST_DISCARD);
-    assign abort_flush = abort_now && (abort_code == CODE_PORT_DOWN || state == ST_DISCARD);
 
     always_comb begin
         for (int i = 0; i < 4; i++)
-            final_word[8*i +: 8] = (i < 32'(commit_ptr[1:0])) ? commit_word[8*i +: 8] : 8'd0;
+            final_word[8*i +: 8] = (i < 32'(commit_off)) ? commit_tail[8*i +: 8] : 8'd0;
     end
 
+    // the row count of a cut in r5 is added in the cycle after the decision
     always_comb begin
-        data_we    = 1'b0;
-        data_addr  = base_ptr[11:2];
-        data_word  = window[31:0];
-        close_now  = 1'b0;
+        close_now      = 1'b0;
         close_now_desc = '0;
+        close_now_add  = '0;
         if (abort_now) begin
-            close_now  = !abort_flush;
+            close_now      = !abort_flush;
             close_now_desc = {1'b1, 1'b1, abort_code, 11'd0, 11'd0, 11'd0};
         end else if (final_go) begin
-            data_we    = commit_ptr[1:0] != 2'd0;
-            data_addr  = commit_ptr[11:2];
-            data_word  = final_word;
-            close_now  = 1'b1;
+            close_now      = 1'b1;
             close_now_desc = {1'b1, final_error, final_error ? final_code : 8'd0, first_open,
-                          rows_open, commit_fill};
+                              rows_open, 11'(commit_fill)};
+        end else if (cut_close) begin
+            close_now      = 1'b1;
+            close_now_desc = {1'b0, 1'b0, 8'd0, 11'd0, 11'd0, 11'(DG_BYTES)};
         end else if (p5_go) begin
-            data_we    = word_full;
-            close_now  = dg_close;
+            close_now      = dg_close;
             close_now_desc = {1'b0, 1'b0, 8'd0,
-                          (rows_open == 11'd0) ? commit_fill : first_open,
-                          rows_sum, 11'(DG_BYTES)};
+                              (rows_open == 11'd0) ? 11'(commit_fill) : first_open,
+                              rows_open, 11'(DG_BYTES)};
+            close_now_add  = rows_here;
         end
     end
 
-    // descriptors are written one cycle after the decision
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
+            close_next      <= 1'b0;
+            close_next_desc <= '0;
+            close_next_add  <= '0;
             close_en   <= 1'b0;
             close_desc <= '0;
+            data_we    <= 1'b0;
+            data_addr  <= '0;
+            data_word  <= '0;
         end else begin
-            close_en   <= close_now;
-            close_desc <= close_now_desc;
+            close_next      <= close_now;
+            close_next_desc <= close_now_desc;
+            close_next_add  <= close_now_add;
+            close_en   <= close_next;
+            close_desc <= {close_next_desc[42:22], close_next_desc[21:11] + 11'(close_next_add),
+                           close_next_desc[10:0]};
+            data_we    <= !abort_now && (final_go ? commit_off != 2'd0 : p5_go && word_full);
+            data_addr  <= final_go ? commit_word : write_word;
+            data_word  <= final_go ? final_word : window[31:0];
         end
     end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
-        logic [12:0] aligned;
+        logic [10:0] aligned;
         if (rst_core) begin
-            write_ptr     <= '0;
-            commit_ptr    <= '0;
+            write_word    <= '0;
+            write_off     <= '0;
             tail_word     <= '0;
-            commit_word   <= '0;
-            commit_fill   <= '0;
             write_fill    <= '0;
             write_over    <= 1'b0;
+            commit_word   <= '0;
+            commit_off    <= '0;
+            commit_tail   <= '0;
+            commit_fill   <= '0;
             rows_open     <= '0;
             first_open    <= '0;
             vis_word      <= '0;
+            cut_state     <= '0;
             final_pending <= 1'b0;
             final_error   <= 1'b0;
             final_code    <= '0;
         end else if (abort_now || !running) begin
-            write_ptr     <= {vis_word, 2'b00};
-            commit_ptr    <= {vis_word, 2'b00};
-            commit_fill   <= '0;
+            write_word    <= vis_word;
+            write_off     <= '0;
             write_fill    <= '0;
             write_over    <= 1'b0;
+            commit_word   <= vis_word;
+            commit_off    <= '0;
+            commit_fill   <= '0;
             rows_open     <= '0;
+            cut_state     <= '0;
             final_pending <= 1'b0;
         end else if (final_go) begin
-            aligned = {commit_ptr[12:2] + 11'(commit_ptr[1:0] != 2'd0), 2'b00};
-            write_ptr     <= aligned;
-            commit_ptr    <= aligned;
-            vis_word      <= aligned[12:2];
-            commit_fill   <= '0;
+            aligned = (commit_off != 2'd0) ? word_next(commit_word) : commit_word;
+            write_word    <= aligned;
+            write_off     <= '0;
             write_fill    <= '0;
             write_over    <= 1'b0;
+            commit_word   <= aligned;
+            commit_off    <= '0;
+            commit_fill   <= '0;
+            vis_word      <= aligned;
             rows_open     <= '0;
             final_pending <= 1'b0;
-        end else if (p5_go) begin
-            write_ptr <= base_ptr + 13'(r5_count);
-            tail_word <= word_full ? window[63:32] : window[31:0];
-            if (any_term) begin
-                commit_ptr  <= base_ptr + 13'(last_term) + 13'd1;
-                commit_word <= (3'(base_ptr[1:0]) + 3'(last_term) + 3'd1 >= 3'd4) ? window[63:32]
-                                                                                  : window[31:0];
-                if (dg_close) begin
-                    commit_fill <= 11'(base_fill + 12'(last_term) + 12'd1 - DG_BYTES);
-                    rows_open   <= 11'(rows_next);
-                    first_open  <= first_next;
-                    vis_word    <= vis_word + DG_WORDS;
-                end else begin
-                    commit_fill <= 11'(base_fill + 12'(last_term) + 12'd1);
-                    rows_open   <= rows_sum;
-                    if (rows_open == 11'd0)
-                        first_open <= commit_fill;
-                end
+        end else begin
+            commit_word <= next_commit_word;
+            commit_off  <= next_commit_off;
+            commit_tail <= next_commit_tail;
+            commit_fill <= next_commit_fill;
+            rows_open   <= next_rows;
+            first_open  <= next_first;
+            if (rollback) begin
+                write_word <= next_commit_word;
+                write_off  <= next_commit_off;
+                tail_word  <= next_commit_tail;
+                write_fill <= next_commit_fill;
+                write_over <= 1'b0;
+            end else begin
+                write_word <= next_write_word;
+                write_off  <= next_write_off;
+                tail_word  <= next_write_tail;
+                write_fill <= next_write_fill;
+                write_over <= next_write_over;
             end
-            write_fill <= dg_close ? base_fill + 12'(r5_count) - DG_BYTES
-                                   : base_fill + 12'(r5_count);
-            write_over <= !dg_close && ((write_over && !r5_rollback)
-                          || (base_fill[11:2] == 10'd363 && 3'(base_fill[1:0]) + r5_count >= 3'd4));
-            if (r5_final) begin
+
+            // a columnar row can pass several boundaries before it commits, so after a
+            // close the cut looks again two cycles later, once vis_ahead has caught up
+            if ((p5_go && dg_close && cfg_columnar) || cut_close)
+                cut_state <= 2'd2;
+            else if (cut_state == 2'd2)
+                cut_state <= 2'd1;
+            else if (cut_state == 2'd1 && !commit_over)
+                cut_state <= 2'd0;
+            if ((p5_go && dg_close) || cut_close)
+                vis_word <= vis_ahead;
+
+            if (p5_go && r5_final) begin
                 final_pending <= 1'b1;
                 final_error   <= r5_error;
                 final_code    <= r5_code;
@@ -1095,7 +1368,7 @@ module pred_check #(
                 end
                 // read side lost: input is consumed up to its end, nothing is sent
                 ST_DISCARD: begin
-                    if (abort_now || eot_taken || (tf_valid && fifo_ready && tf_eot)) begin
+                    if (abort_now || eot_taken || (taken && tf_eot)) begin
                         state       <= ST_FLUSH;
                         lane_ended  <= 1'b1;
                         flush_start <= 1'b1;
@@ -1107,7 +1380,7 @@ module pred_check #(
                         lane_status <= STATUS_ABORTED;
                         lane_code   <= CODE_PORT_DOWN;
                         flush_start <= 1'b1;
-                    end else if (fifo_ready && !close_en && desc_used == 4'd0) begin
+                    end else if (fifo_ready && !close_next && !close_en && desc_used == 4'd0) begin
                         state        <= ST_IDLE;
                         lane_release <= 1'b1;
                     end
@@ -1147,12 +1420,12 @@ module pred_check #(
             cnt_datagrams   <= '0;
             cnt_errors      <= '0;
         end else begin
-            count_row_valid <= advance && r3_valid;
+            count_row_valid <= r3_valid && running;
             count_rows      <= p3_rows;
             count_matched   <= p3_matched;
             count_close     <= close_now;
             count_full      <= !abort_now && !final_go;
-            count_fill      <= (abort_now || !final_go) ? 11'd0 : commit_fill;
+            count_fill      <= (abort_now || !final_go) ? 11'd0 : 11'(commit_fill);
             count_error     <= (abort_now && state == ST_RUN) || (final_go && final_error)
                                || (state == ST_RUN && fifo_tx_lost);
 

@@ -8,7 +8,7 @@ module result_fifo #(
 
     // core side
     input  logic                  wr_en,
-    input  logic [9:0]            wr_addr,
+    input  logic [10:0]           wr_addr,
     input  logic [31:0]           wr_word,
     input  logic                  close_en,
     input  logic [DESC_WIDTH-1:0] close_desc,
@@ -29,6 +29,8 @@ module result_fifo #(
     input  logic                  rd_data_pop
 );
 
+    localparam logic [10:0] WORDS = 11'd1536;
+
     function automatic logic [10:0] gray11(input logic [10:0] b);
         return b ^ (b >> 1);
     endfunction
@@ -37,6 +39,18 @@ module result_fifo #(
         logic [10:0] b;
         b[10] = g[10];
         for (int i = 9; i >= 0; i--)
+            b[i] = b[i+1] ^ g[i];
+        return b;
+    endfunction
+
+    function automatic logic [11:0] gray12(input logic [11:0] b);
+        return b ^ (b >> 1);
+    endfunction
+
+    function automatic logic [11:0] bin12(input logic [11:0] g);
+        logic [11:0] b;
+        b[11] = g[11];
+        for (int i = 10; i >= 0; i--)
             b[i] = b[i+1] ^ g[i];
         return b;
     endfunction
@@ -50,7 +64,7 @@ module result_fifo #(
     endfunction
 
     // storage
-    logic [31:0]           data_mem [1024];
+    logic [31:0]           data_mem [1536];
     logic [DESC_WIDTH-1:0] desc_mem [8];
 
     always_ff @(posedge clk_core) begin
@@ -85,14 +99,14 @@ module result_fifo #(
 
     // clk_tx pointers back to core
     logic [3:0]  desc_rd_gray;
-    logic [10:0] data_rd_gray;
+    logic [11:0] data_rd_gray;
     logic [3:0]  desc_rd_gray_core;
-    logic [10:0] data_rd_gray_core;
+    logic [11:0] data_rd_gray_core;
     logic        flush_ack;
     logic        ack_meta_core;
     logic        ack_core;
 
-    sync_bit #(.WIDTH(15)) sync_rd_ptrs (
+    sync_bit #(.WIDTH(16)) sync_rd_ptrs (
         .clk (clk_core),
         .rst (rst_core),
         .d   ({desc_rd_gray, data_rd_gray}),
@@ -115,9 +129,20 @@ module result_fifo #(
             ack_core <= ack_meta_core;
     end
 
-    logic [3:0] desc_rd_core;
+    logic [3:0]  desc_rd_core;
+    logic [11:0] read_count_core;
 
-    assign rd_word      = bin11(data_rd_gray_core);
+    // the read count runs from 512 to 3583, twice the ring, so its Gray code changes
+    // one bit also where it wraps
+    assign read_count_core = bin12(data_rd_gray_core);
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            rd_word <= '0;
+        else
+            rd_word <= read_count_core[11] ? read_count_core[10:0] : read_count_core[10:0] - 11'd512;
+    end
+
     assign desc_rd_core = bin4(desc_rd_gray_core);
     assign desc_used    = desc_wp - desc_rd_core;
 
@@ -148,15 +173,20 @@ module result_fifo #(
                     if (ack_core) begin
                         flush_state <= FL_LOST;
                         tx_lost     <= 1'b1;
+                        wait_count  <= '0;
                     end else if (flush_start) begin
                         flush_state <= FL_REQ;
                         flush_req   <= 1'b1;
                     end
                 end
-                // one cycle for the lane to stop closing datagrams
+                // the lane can still close a datagram for a cycle, and its descriptor
+                // is written two cycles later, so the request waits four cycles
                 FL_LOST: begin
-                    flush_state <= FL_REQ;
-                    flush_req   <= 1'b1;
+                    wait_count <= wait_count + 5'd1;
+                    if (wait_count == 5'd3) begin
+                        flush_state <= FL_REQ;
+                        flush_req   <= 1'b1;
+                    end
                 end
                 FL_REQ: begin
                     if (ack_core && rd_word == vis_word && desc_rd_core == desc_wp) begin
@@ -227,6 +257,9 @@ module result_fifo #(
     logic [3:0]  desc_rd;
     logic [10:0] data_rd;
     logic [10:0] data_rd_next;
+    logic [10:0] data_rd_plus;
+    logic [11:0] read_count;
+    logic [11:0] read_count_next;
     logic        flush_seen;
     logic        following;
     logic        rd_desc_last;
@@ -235,12 +268,16 @@ module result_fifo #(
     assign following = flush_ack || req_tx;
 
     always_comb begin
-        if (following)
-            data_rd_next = vis_tx;
-        else if (rd_data_pop)
-            data_rd_next = data_rd + 11'd1;
-        else
-            data_rd_next = data_rd;
+        if (following) begin
+            data_rd_next    = vis_tx;
+            read_count_next = 12'(vis_tx) + 12'd512;
+        end else if (rd_data_pop) begin
+            data_rd_next    = data_rd_plus;
+            read_count_next = (read_count == 12'd3583) ? 12'd512 : read_count + 12'd1;
+        end else begin
+            data_rd_next    = data_rd;
+            read_count_next = read_count;
+        end
     end
 
     assign rd_desc_valid  = !following && (desc_rd != desc_wp_tx);
@@ -252,8 +289,10 @@ module result_fifo #(
             flush_seen   <= 1'b0;
             desc_rd      <= '0;
             data_rd      <= '0;
+            data_rd_plus <= 11'd1;
+            read_count   <= 12'd512;
             desc_rd_gray <= '0;
-            data_rd_gray <= '0;
+            data_rd_gray <= gray12(12'd512);
             rd_seq       <= '0;
         end else begin
             if (req_tx) begin
@@ -265,7 +304,12 @@ module result_fifo #(
             end
 
             data_rd      <= data_rd_next;
-            data_rd_gray <= gray11(data_rd_next);
+            if (following)
+                data_rd_plus <= (vis_tx == WORDS - 11'd1) ? 11'd0 : vis_tx + 11'd1;
+            else if (rd_data_pop)
+                data_rd_plus <= (data_rd_plus == WORDS - 11'd1) ? 11'd0 : data_rd_plus + 11'd1;
+            read_count   <= read_count_next;
+            data_rd_gray <= gray12(read_count_next);
 
             if (following) begin
                 desc_rd      <= desc_wp_tx;
@@ -280,7 +324,7 @@ module result_fifo #(
     end
 
     always_ff @(posedge clk_tx) begin
-        rd_data <= data_mem[data_rd_next[9:0]];
+        rd_data <= data_mem[data_rd_next];
     end
 
     // the top descriptor bit marks the last datagram of a task

@@ -1,13 +1,15 @@
 ROOT   := $(abspath ../../..)
-BUILD  := $(ROOT)/build/pred_check
+BUILD  ?= $(ROOT)/build/pred_check
 RTL    := $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/lane/result_fifo.sv $(ROOT)/rtl/lane/pred_check.sv
 SEEDS  ?= 1 2 3
+COLUMNAR_SEEDS ?= 31 32 33
 TASKS  ?= 40
+SEED   ?= 1
 export TMPDIR := /tmp
 
-.PHONY: all lint sim icarus mutant synth timing clean
+.PHONY: all lint sim icarus mutant mutant_columnar synth timing clean
 
-all: lint sim icarus mutant
+all: lint sim icarus mutant mutant_columnar
 
 lint:
 	verilator --lint-only -Wall --top-module pred_check $(RTL)
@@ -20,6 +22,11 @@ $(BUILD)/obj/Vtb_pred_check: $(RTL) tb_pred_check.sv
 sim: $(BUILD)/obj/Vtb_pred_check
 	set -e; for seed in $(SEEDS); do \
 		python3 gen_cases.py --seed $$seed --tasks $(TASKS) $(BUILD)/stim_$$seed.txt $(BUILD)/expect_$$seed.txt; \
+		$(BUILD)/obj/Vtb_pred_check +stim=$(BUILD)/stim_$$seed.txt +out=$(BUILD)/out_$$seed.txt > $(BUILD)/sim_$$seed.log; \
+		python3 compare.py $(BUILD)/expect_$$seed.txt $(BUILD)/out_$$seed.txt; \
+	done
+	set -e; for seed in $(COLUMNAR_SEEDS); do \
+		python3 gen_cases.py --columnar --seed $$seed --tasks $(TASKS) $(BUILD)/stim_$$seed.txt $(BUILD)/expect_$$seed.txt; \
 		$(BUILD)/obj/Vtb_pred_check +stim=$(BUILD)/stim_$$seed.txt +out=$(BUILD)/out_$$seed.txt > $(BUILD)/sim_$$seed.log; \
 		python3 compare.py $(BUILD)/expect_$$seed.txt $(BUILD)/out_$$seed.txt; \
 	done
@@ -51,13 +58,30 @@ mutant:
 		echo "FAIL planted fault not detected"; exit 1; \
 	else echo "PASS planted fault detected"; fi
 
+# a planted fault (no further close for a columnar row that passes two boundaries) must fail
+COLUMNAR_MUTANT := $(BUILD)/mutant_columnar
+mutant_columnar:
+	mkdir -p $(COLUMNAR_MUTANT)
+	sed 's/assign cut_close = cut_state == 2.d1 && commit_over/assign cut_close = cut_state == 2'"'"'d1 \&\& 1'"'"'b0/' \
+		$(ROOT)/rtl/lane/pred_check.sv > $(COLUMNAR_MUTANT)/pred_check.sv
+	! cmp -s $(ROOT)/rtl/lane/pred_check.sv $(COLUMNAR_MUTANT)/pred_check.sv
+	verilator --binary --timing -Wno-fatal -O2 -j 2 --top-module tb_pred_check -Mdir $(COLUMNAR_MUTANT)/obj \
+		$(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/lane/result_fifo.sv $(COLUMNAR_MUTANT)/pred_check.sv \
+		tb_pred_check.sv > $(COLUMNAR_MUTANT)/build.log 2>&1
+	python3 gen_cases.py --columnar --seed 31 --tasks $(TASKS) $(COLUMNAR_MUTANT)/stim.txt $(COLUMNAR_MUTANT)/expect.txt
+	-$(COLUMNAR_MUTANT)/obj/Vtb_pred_check +stim=$(COLUMNAR_MUTANT)/stim.txt +out=$(COLUMNAR_MUTANT)/out.txt \
+		> $(COLUMNAR_MUTANT)/sim.log
+	if python3 compare.py $(COLUMNAR_MUTANT)/expect.txt $(COLUMNAR_MUTANT)/out.txt; then \
+		echo "FAIL planted fault not detected"; exit 1; \
+	else echo "PASS planted fault detected"; fi
+
 synth:
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/synth.log -p "read_slang $(RTL) --top pred_check; \
 		synth_ecp5 -nowidelut -top pred_check -json $(BUILD)/pred_check.json; stat"
 
 timing: synth
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer heap --seed $(SEED) \
 		--json $(BUILD)/pred_check.json --pre-pack clocks.py --threads 2 \
 		--report $(BUILD)/report.json -l $(BUILD)/pnr.log
 

@@ -13,9 +13,11 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 
+from qfmodel import columnar  # noqa: E402
 from qfmodel.datagram import abort_datagram, build_datagrams  # noqa: E402
-from qfmodel.descriptor import Descriptor, Slot  # noqa: E402
-from qfmodel.keys import TYPE_DECIMAL, TYPE_STRING, decimal_key, slot_result  # noqa: E402
+from qfmodel.descriptor import FORMAT_COLUMNAR, Descriptor, Slot  # noqa: E402
+from qfmodel.keys import (TYPE_DECIMAL, TYPE_STRING, decimal_key, signed_key,  # noqa: E402
+                          slot_result)
 from qfmodel.text import TextTask  # noqa: E402
 
 LANE = 3
@@ -258,6 +260,146 @@ def make_beats(rng, task, desc, data, gapless):
     return out, rows, error
 
 
+def random_value(rng, type_code, big=False):
+    if type_code == columnar.COL_STRING:
+        if big:
+            return bytes(rng.choice(ALPHABET) for _ in range(rng.randrange(1200, 4079)))
+        return bytes(rng.choice(ALPHABET) for _ in range(rng.choice([0, 1, 2, 3, 5, 9, 14, 30])))
+    if type_code in (columnar.COL_INT32, columnar.COL_DATE32):
+        return rng.choice([0, 1, -1, 7, 100, -100, rng.randrange(-(1 << 31), 1 << 31)])
+    return rng.choice([0, 1, -1, 7, 100, -100, rng.randrange(-(1 << 63), 1 << 63)])
+
+
+def columnar_task(rng, shape):
+    desc = Descriptor()
+    desc.format = FORMAT_COLUMNAR
+    desc.port = rng.randrange(4)
+    desc.dst_mac = bytes(rng.randrange(256) for _ in range(6))
+    desc.dst_ip = bytes(rng.randrange(256) for _ in range(4))
+    desc.dst_port = rng.randrange(65536)
+    desc.src_port = rng.randrange(65536)
+
+    if shape == "big":
+        types = [columnar.COL_STRING] + [rng.randrange(5) for _ in range(rng.randrange(3))]
+    else:
+        types = [rng.randrange(5) for _ in range(rng.choice([1, 2, 3, 4, 6, 9]))]
+
+    groups = []
+    for _ in range(rng.choice([1, 2, 3, 5, 8]) if shape != "empty" else rng.choice([1, 3, 6])):
+        if shape == "big":
+            count = 1
+        elif shape == "empty":
+            count = rng.choice([1, 4, 50, 300])
+        else:
+            count = rng.choice([1, 2, 5, 20, 60])
+        rows = []
+        for index in range(count):
+            rows.append([random_value(rng, kind, shape == "big" and column == 0)
+                         for column, kind in enumerate(types)])
+        # a group stays within 4,096 bytes
+        while len(columnar.encode_group(types, rows)) > columnar.GROUP_LIMIT:
+            rows.pop()
+        groups.append(rows)
+
+    slots = []
+    for _ in range(8):
+        if rng.random() < 0.4:
+            slots.append(Slot())
+            continue
+        column = rng.randrange(len(types))
+        op = rng.randrange(1, 7)
+        kind = types[column]
+        value = groups[0][0][column] if rng.random() < 0.5 else random_value(rng, kind)
+        if kind == columnar.COL_STRING:
+            constant = bytes(value)[:rng.choice([0, 1, 2, 32])]
+            slots.append(Slot(column, op, TYPE_STRING, len(constant), 0, constant))
+        else:
+            slots.append(Slot(column, op, columnar.SLOT_TYPE[kind], 0, signed_key(value)))
+    desc.slots = slots
+
+    density = rng.choice([0.0, 0.3, 0.6, 0.9, 1.0, 1.0])
+    desc.truth = sum(1 << vector for vector in range(256) if rng.random() < density)
+
+    if shape == "empty":
+        desc.mask = 0
+    elif shape == "big":
+        desc.mask = 1 | (rng.getrandbits(len(types)) if rng.random() < 0.5 else 0)
+    else:
+        desc.mask = rng.choice([rng.getrandbits(len(types)), (1 << len(types)) - 1, 1])
+        if desc.mask == 0:
+            desc.mask = 1
+
+    data = bytearray(columnar.encode_file(types, groups))
+    pick = rng.random()
+    if shape == "error" and pick < 0.3:
+        del data[rng.randrange(len(data)):]
+    elif shape == "error" and pick < 0.6:
+        data[rng.randrange(len(data))] ^= 1 << rng.randrange(8)
+    elif shape == "error" and pick < 0.8:
+        desc.slots[rng.randrange(8)] = Slot(len(types) + rng.randrange(3), 1, TYPE_STRING)
+    elif shape == "error":
+        desc.mask |= 1 << (len(types) + rng.randrange(4))
+    return desc, bytes(data)
+
+
+def slot_vector(desc, values):
+    vector = 0
+    for index, slot in enumerate(desc.slots):
+        value = columnar.slot_value(slot, values[slot.column]) if slot.op else None
+        if slot_result(slot, value):
+            vector |= 1 << index
+    return vector
+
+
+def make_col_beats(rng, desc, data):
+    # symbols as the columnar front end gives them: projected bytes, then a row end
+    # without a byte that carries the slot results
+    task = columnar.ColumnarTask(desc)
+    symbols = []
+    error = 0
+    try:
+        types, offset = columnar.parse_header(data)
+        columnar.check_slots(desc, types)
+        while offset < len(data):
+            rows, length = columnar.parse_group(data, offset, types)
+            for values in rows:
+                symbols += [("byte", value) for value in task.project(values)]
+                symbols.append(("end", slot_vector(desc, values)))
+            offset += length
+    except columnar.ColumnarError as problem:
+        error = problem.code
+
+    out = []
+    position = 0
+    while True:
+        size = 4 if rng.random() < 0.85 else rng.randrange(1, 4)
+        part = symbols[position:position + size]
+        position += len(part)
+        last = position >= len(symbols) and len(part) < 4
+        word = keep = term = pred = 0
+        for lane, (kind, value) in enumerate(part):
+            if kind == "byte":
+                keep |= 1 << lane
+                word |= value << (8 * lane)
+            else:
+                term |= 1 << lane
+                pred |= value << (8 * lane)
+        err = code = err_lane = 0
+        if last and error:
+            err, code, err_lane = 1, error, len(part)
+            # lanes at and after the error carry junk marks
+            for lane in range(err_lane, 4):
+                if rng.random() < 0.5:
+                    keep |= 1 << lane
+                    word |= rng.randrange(256) << (8 * lane)
+                elif rng.random() < 0.5:
+                    term |= 1 << lane
+                    pred |= rng.randrange(256) << (8 * lane)
+        out.append((word, keep, 0, term, pred, int(last), err, code, err_lane, 0))
+        if last:
+            return out
+
+
 def committed_bytes(task, data, rows, sent):
     position = sum(bin(beat[1]).count("1") for beat in sent)
     return sum(len(task.project(data, fields)) for fields in rows
@@ -285,12 +427,36 @@ def beat_line(beat):
                                                           code, err_lane, field)
 
 
-def build(seed, tasks, stim_path, expect_path):
+def build(seed, tasks, stim_path, expect_path, with_columnar=False):
     rng = random.Random(seed)
     stim = []
     expect = []
     counters = Counters()
     for index in range(tasks):
+        if with_columnar and rng.random() < 0.6:
+            shape = rng.choice(["plain", "plain", "big", "empty", "error"])
+            desc, data = columnar_task(rng, shape)
+            tag = rng.randrange(65536)
+            beats = make_col_beats(rng, desc, data)
+            stim.append("G %d" % rng.choice([0, 0, 10, 40]))
+            stim.append("N 0")
+            stim.append("P %d" % rng.choice([100, 50, 5, 1]))
+            stim.append("H 0")
+            stim += cfg_lines(desc, tag)
+            stim += [beat_line(beat) for beat in beats]
+            stim.append("R")
+            result = columnar.ColumnarTask(desc).run(data)
+            payloads = build_datagrams(tag, LANE, result.rows, result.error)
+            for payload in payloads:
+                expect.append(expect_line(desc, payload))
+            expect.append("L %d %d" % (STATUS_ERROR if result.error else STATUS_DONE,
+                                       result.error))
+            counters.rows += result.rows_seen
+            counters.matched += result.rows_matched
+            counters.bytes += sum(len(row) for row in result.rows)
+            counters.datagrams += len(payloads)
+            counters.errors += 1 if result.error else 0
+            continue
         pick = rng.random()
         shape = "rate" if pick < 0.15 else ("long" if pick < 0.3 else "plain")
         desc, data = random_task(rng, index, shape)
@@ -438,13 +604,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tasks", type=int, default=40)
     parser.add_argument("--abort-full", action="store_true")
+    parser.add_argument("--columnar", action="store_true")
     parser.add_argument("stim")
     parser.add_argument("expect")
     args = parser.parse_args()
     if args.abort_full:
         build_abort_full(args.seed, args.tasks, args.stim, args.expect)
     else:
-        build(args.seed, args.tasks, args.stim, args.expect)
+        build(args.seed, args.tasks, args.stim, args.expect, args.columnar)
 
 
 if __name__ == "__main__":
