@@ -67,9 +67,11 @@ mutants:
 
 # outside ci: model check, full place and route, out-of-context timing
 model:
+	bash flow/install_full_deps.sh
 	$(MAKE) -C formal/murphi
 
 full: $(BUILD)/synth/$(TOP).json
+	bash flow/install_full_deps.sh
 	python3 flow/pnr.py --speed $(SPEED) --seeds $(SEEDS) --json $< --lpf $(LPF) --out $(BUILD)/pnr
 
 ooc:

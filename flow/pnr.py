@@ -77,6 +77,9 @@ def main():
     print(summary)
 
     first = os.path.join(args.out, f"seed{args.seeds[0]}")
+    if os.path.isfile(f"{first}/placed.svg"):
+        subprocess.run(["rsvg-convert", "--width", "800", "--background-color", "white",
+                        "-o", f"{first}/placed.png", f"{first}/placed.svg"], check=True)
     if os.path.isfile(f"{first}/design.config"):
         subprocess.run(["ecppack", "--compress", f"{first}/design.config", f"{first}/qf_card.bit"], check=True)
         print(f"bitstream: {first}/qf_card.bit")
