@@ -58,12 +58,27 @@ module lane_fifo #(
     logic                 wr_fire;
     logic                 rec_push;
 
-    // write side
-    assign data_full   = (wr_ptr - rd_ptr) == DEPTH[DEPTH_LOG2:0];
-    assign record_full = (rec_wr_ptr - rec_rd_ptr) == RECORDS[RECORD_LOG2:0];
-    assign in_ready    = ~data_full & ~record_full;
-    assign wr_fire     = in_valid & in_ready;
-    assign rec_push    = wr_fire & in_frame_last;
+    // Write side. in_ready comes from a flop and is worked out against the read
+    // pointers of the cycle before, so it may stay low one cycle longer than needed.
+    logic [DEPTH_LOG2:0]  wr_ptr_next;
+    logic [RECORD_LOG2:0] rec_wr_ptr_next;
+
+    assign wr_fire         = in_valid & in_ready;
+    assign rec_push        = wr_fire & in_frame_last;
+    assign wr_ptr_next     = wr_ptr + (DEPTH_LOG2 + 1)'(wr_fire);
+    assign rec_wr_ptr_next = rec_wr_ptr + (RECORD_LOG2 + 1)'(rec_push);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            data_full   <= 1'b0;
+            record_full <= 1'b0;
+        end else begin
+            data_full   <= (wr_ptr_next - rd_ptr) == DEPTH[DEPTH_LOG2:0];
+            record_full <= (rec_wr_ptr_next - rec_rd_ptr) == RECORDS[RECORD_LOG2:0];
+        end
+    end
+
+    assign in_ready = ~data_full & ~record_full & ~rst;
 
     always_ff @(posedge clk) begin
         if (wr_fire)
@@ -77,10 +92,8 @@ module lane_fifo #(
             wr_ptr     <= '0;
             rec_wr_ptr <= '0;
         end else begin
-            if (wr_fire)
-                wr_ptr <= wr_ptr + 1'b1;
-            if (rec_push)
-                rec_wr_ptr <= rec_wr_ptr + 1'b1;
+            wr_ptr     <= wr_ptr_next;
+            rec_wr_ptr <= rec_wr_ptr_next;
         end
     end
 

@@ -103,6 +103,7 @@ module task_mgr (
     logic [3:0]  head_bytes [LINKS];
     logic        head_first [LINKS];
     logic        head_last  [LINKS];
+    logic [3:0]  head_units [LINKS];
     logic        head_valid [LINKS];
     logic        head_pop   [LINKS];
 
@@ -112,6 +113,9 @@ module task_mgr (
         logic        main_first;
         logic        main_last;
         logic        main_valid;
+        logic [3:0]  main_units;
+        logic [3:0]  spare_units;
+        logic [3:0]  in_units_of;
         logic [63:0] spare_data;
         logic [3:0]  spare_bytes;
         logic        spare_first;
@@ -122,23 +126,30 @@ module task_mgr (
         assign fr_ready[k] = ~spare_valid;
         assign push        = fr_valid[k] & ~spare_valid;
 
+        // credit charge of a header, worked out on the way in
+        assign in_units_of = (fr_data[64*k + 8 +: 10] == 10'd0) ? 4'd1
+                             : 4'((fr_data[64*k + 8 +: 10] + 10'd63) >> 6);
+
         always_ff @(posedge clk) begin
             if (head_pop[k] && spare_valid) begin
                 main_data  <= spare_data;
                 main_bytes <= spare_bytes;
                 main_first <= spare_first;
                 main_last  <= spare_last;
+                main_units <= spare_units;
             end else if (push && (head_pop[k] || !main_valid)) begin
                 main_data  <= fr_data[64*k +: 64];
                 main_bytes <= fr_bytes[4*k +: 4];
                 main_first <= fr_first[k];
                 main_last  <= fr_last[k];
+                main_units <= in_units_of;
             end
             if (push && main_valid && !head_pop[k]) begin
                 spare_data  <= fr_data[64*k +: 64];
                 spare_bytes <= fr_bytes[4*k +: 4];
                 spare_first <= fr_first[k];
                 spare_last  <= fr_last[k];
+                spare_units <= in_units_of;
             end
         end
 
@@ -163,6 +174,7 @@ module task_mgr (
         assign head_bytes[k] = main_bytes;
         assign head_first[k] = main_first;
         assign head_last[k]  = main_last;
+        assign head_units[k] = main_units;
     end
 
     // lane table
@@ -204,10 +216,55 @@ module task_mgr (
     logic        o_fire    [LINKS];
     logic        o_free    [LINKS];
 
+    localparam int FIELDS = 29;
+
+    logic              out_spare      [LINKS];
+    logic [FIELDS-1:0] out_fields     [LINKS];
+    logic [63:0]       out_spare_data [LINKS];
+
+    // The owner compare of a header beat is registered, so a header leaves the head
+    // only after it has been there for a cycle. The table may change under that
+    // compare only by a reservation, which clears own_open of the lane at the same
+    // time, and own_open is read directly.
+    logic [LANES-1:0] owner_match [LINKS];
+    logic             fresh       [LINKS];
+    logic [LANES-1:0] o_onehot    [LINKS];
+    logic [LANES-1:0] hdr_lane    [LINKS];
+    logic             hdr_len_zero [LINKS];
+    logic             hdr_len_desc [LINKS];
+    logic             hdr_epoch_ok [LINKS];
+    logic             hdr_open_ok  [LINKS];
+    logic             same_lane;
+    logic [LANES-1:0] own_valid_vec;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++)
+            own_valid_vec[l] = own_valid[l];
+    end
+
     for (genvar k = 0; k < LINKS; k++) begin : g_ofire
-        assign o_fire[k] = o_valid[k] & ((o_kind[k] == BEAT_CFG) | in_ready[o_lane[k]]);
+        assign o_fire[k] = o_valid[k] & ((o_kind[k] == BEAT_CFG) | |(o_onehot[k] & in_ready));
         assign o_free[k] = ~o_valid[k] | o_fire[k];
-        assign head_pop[k] = head_valid[k] & o_free[k];
+        assign head_pop[k] = head_valid[k] & ~out_spare[k] & (fresh[k] | ~head_first[k]);
+
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst)
+                fresh[k] <= 1'b0;
+            else
+                fresh[k] <= head_valid[k] & ~head_pop[k];
+        end
+
+        always_ff @(posedge clk) begin
+            for (int l = 0; l < LANES; l++)
+                owner_match[k][l] <= own_link[l] == 1'(k) && own_tag[l] == head_data[k][63:48]
+                                     && own_epoch[l] == head_data[k][31:24];
+            hdr_lane[k]     <= LANES'(1) << head_data[k][6:4];
+            hdr_len_zero[k] <= head_data[k][17:8] == 10'd0;
+            hdr_len_desc[k] <= head_data[k][17:8] == DESC_BYTES;
+            hdr_epoch_ok[k] <= head_data[k][31:24] == link_epoch[8*k +: 8];
+            hdr_open_ok[k]  <= head_data[k][3:0] == TYPE_OPEN && head_data[k][17:8] == DESC_BYTES
+                               && head_data[k][31:24] == link_epoch[8*k +: 8];
+        end
     end
 
     // descriptor checks of one 64-bit descriptor word
@@ -302,9 +359,19 @@ module task_mgr (
     logic        inject        [LANES];
     logic        lane_busy     [LANES];
 
+    // The link epochs are taken through a flop, so a header's epoch check can be
+    // registered against the value the flop is about to hold.
     logic [7:0]  epoch_of [LINKS];
-    assign epoch_of[0] = link_epoch[7:0];
-    assign epoch_of[1] = link_epoch[15:8];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            epoch_of[0] <= '0;
+            epoch_of[1] <= '0;
+        end else begin
+            epoch_of[0] <= link_epoch[7:0];
+            epoch_of[1] <= link_epoch[15:8];
+        end
+    end
 
     // a lane is busy while a routed frame of its owner is still moving
     always_comb begin
@@ -314,6 +381,8 @@ module task_mgr (
                 if (busy[k] && mode[k] == MODE_LANE && mode_lane[k] == 3'(l))
                     lane_busy[l] = 1'b1;
                 if (o_valid[k] && o_kind[k] != BEAT_CFG && o_lane[k] == 3'(l))
+                    lane_busy[l] = 1'b1;
+                if (out_spare[k] && out_fields[k][28:27] != BEAT_CFG && out_fields[k][26:24] == 3'(l))
                     lane_busy[l] = 1'b1;
             end
             inject[l] = eot_pending[l] & ~lane_busy[l];
@@ -330,18 +399,28 @@ module task_mgr (
     logic        dec_open_done [LINKS];
     logic        dec_open_ok   [LINKS];
     logic [2:0]  dec_lane      [LINKS];
+    logic [LANES-1:0] dec_hot    [LINKS];
     logic        claim0;
+    logic [LANES-1:0] lane_clean;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++)
+            lane_clean[l] = own_valid[l] && own_open[l] && !own_ended[l] && !own_aborted[l]
+                            && !eot_written[l] && !eot_pending[l];
+    end
 
     // link 0 claims a free lane with a well-formed OPEN header
-    assign claim0 = head_valid[0] && head_first[0] && head_data[0][3:0] == TYPE_OPEN
-                    && head_data[0][31:24] == epoch_of[0] && !own_valid[head_data[0][6:4]]
-                    && head_data[0][17:8] == DESC_BYTES;
+    // a header of link 0 takes part only once its registered checks are valid
+    always_ff @(posedge clk)
+        same_lane <= head_data[0][6:4] == head_data[1][6:4];
+
+    assign claim0 = fresh[0] && head_valid[0] && head_first[0] && hdr_open_ok[0]
+                    && !(|(hdr_lane[0] & own_valid_vec));
 
     always_comb begin
         for (int k = 0; k < LINKS; k++) begin
             logic [3:0]  ftype;
             logic [2:0]  flane;
-            logic [9:0]  flen;
             logic [7:0]  fepoch;
             logic [15:0] ftag;
             logic [3:0]  funits;
@@ -351,17 +430,13 @@ module task_mgr (
 
             ftype  = head_data[k][3:0];
             flane  = head_data[k][6:4];
-            flen   = head_data[k][17:8];
             fepoch = head_data[k][31:24];
             ftag   = head_data[k][63:48];
-            funits = (flen == 10'd0) ? 4'd1 : 4'((flen + 10'd63) >> 6);
+            funits = head_units[k];
 
-            dec_accepting[k] = own_valid[flane] && own_open[flane] && own_link[flane] == 1'(k)
-                               && own_tag[flane] == ftag && own_epoch[flane] == fepoch
-                               && !own_ended[flane] && !own_aborted[flane]
-                               && !eot_written[flane] && !eot_pending[flane];
-            lane_free = !own_valid[flane];
-            if (k == 1 && claim0 && head_data[0][6:4] == flane)
+            dec_accepting[k] = |(hdr_lane[k] & lane_clean & owner_match[k]);
+            lane_free = !(|(hdr_lane[k] & own_valid_vec));
+            if (k == 1 && claim0 && same_lane)
                 lane_free = 1'b0;
 
             word_ok = desc_word_ok(beat[k], head_data[k][40:0],
@@ -371,6 +446,8 @@ module task_mgr (
             desc_done_ok = desc_ok[k] & (head_bytes[k] == 4'd8) & (beat[k] == DESC_LAST);
 
             dec_lane[k]      = head_first[k] ? flane : mode_lane[k];
+            for (int l = 0; l < LANES; l++)
+                dec_hot[k][l] = head_first[k] ? hdr_lane[k][l] : mode_lane[k] == 3'(l);
             dec_reserve[k]   = 1'b0;
             dec_end[k]       = 1'b0;
             dec_open_done[k] = 1'b0;
@@ -385,7 +462,7 @@ module task_mgr (
             n_desc_ok[k]       = desc_ok[k];
             n_desc_columnar[k] = desc_columnar[k];
 
-            n_o_valid[k]      = o_valid[k] & ~o_fire[k];
+            n_o_valid[k]      = 1'b0;
             n_o_kind[k]       = o_kind[k];
             n_o_lane[k]       = o_lane[k];
             n_o_data[k]       = o_data[k];
@@ -418,7 +495,7 @@ module task_mgr (
 
                 case (ftype)
                     TYPE_DATA: begin
-                        if (dec_accepting[k] && flen != 10'd0)
+                        if (dec_accepting[k] && !hdr_len_zero[k])
                             n_mode[k] = MODE_LANE;
                         else
                             credit_ev[k] = 1'b1;
@@ -439,10 +516,10 @@ module task_mgr (
 
                     // an OPEN of an older epoch is stale and dropped silently
                     TYPE_OPEN: begin
-                        if (fepoch == epoch_of[k]) begin
+                        if (hdr_epoch_ok[k]) begin
                             if (!lane_free) begin
                                 state_ev[k] = 1'b1;
-                            end else if (flen != DESC_BYTES) begin
+                            end else if (!hdr_len_desc[k]) begin
                                 state_ev[k]    = 1'b1;
                                 state_cause[k] = CAUSE_INVALID;
                             end else begin
@@ -522,7 +599,7 @@ module task_mgr (
             end_now          = 1'b0;
 
             for (int k = 0; k < LINKS; k++) begin
-                if (dec_reserve[k] && dec_lane[k] == 3'(l)) begin
+                if (dec_reserve[k] && dec_hot[k][l]) begin
                     n_own_valid[l]   = 1'b1;
                     n_own_link[l]    = 1'(k);
                     n_own_tag[l]     = head_data[k][63:48];
@@ -536,13 +613,13 @@ module task_mgr (
                 if (head_pop[k] && !head_first[k] && mode[k] == MODE_OPEN && mode_lane[k] == 3'(l)
                     && beat[k] == 6'd0)
                     n_own_port[l] = head_data[k][9:8];
-                if (dec_open_done[k] && dec_lane[k] == 3'(l)) begin
+                if (dec_open_done[k] && dec_hot[k][l]) begin
                     if (dec_open_ok[k])
                         n_own_open[l] = 1'b1;
                     else
                         n_own_valid[l] = 1'b0;
                 end
-                if (dec_end[k] && dec_lane[k] == 3'(l))
+                if (dec_end[k] && dec_hot[k][l])
                     end_now = 1'b1;
             end
 
@@ -618,15 +695,6 @@ module task_mgr (
                 beat[k]          <= '0;
                 desc_ok[k]       <= 1'b0;
                 desc_columnar[k] <= 1'b0;
-                o_valid[k]       <= 1'b0;
-                o_kind[k]        <= BEAT_DATA;
-                o_lane[k]        <= '0;
-                o_bytes[k]       <= '0;
-                o_frame_last[k]  <= 1'b0;
-                o_units[k]       <= '0;
-                o_epoch[k]       <= '0;
-                o_addr[k]        <= '0;
-                o_open[k]        <= 1'b0;
             end
         end else begin
             for (int l = 0; l < LANES; l++) begin
@@ -653,23 +721,47 @@ module task_mgr (
                 beat[k]          <= n_beat[k];
                 desc_ok[k]       <= n_desc_ok[k];
                 desc_columnar[k] <= n_desc_columnar[k];
-                o_valid[k]       <= n_o_valid[k];
-                o_kind[k]        <= n_o_kind[k];
-                o_lane[k]        <= n_o_lane[k];
-                o_bytes[k]       <= n_o_bytes[k];
-                o_frame_last[k]  <= n_o_frame_last[k];
-                o_units[k]       <= n_o_units[k];
-                o_epoch[k]       <= n_o_epoch[k];
-                o_addr[k]        <= n_o_addr[k];
-                o_open[k]        <= n_o_open[k];
             end
         end
     end
 
-    // wide data without reset
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < LINKS; k++)
-            o_data[k] <= n_o_data[k];
+    // Output stage with a spare register, so a beat can leave the head whenever the
+    // spare is empty and the lanes' in_ready stays off the decision logic.
+    for (genvar k = 0; k < LINKS; k++) begin : g_out
+        logic [FIELDS-1:0] new_fields;
+        logic [FIELDS-1:0] main_fields;
+
+        assign new_fields = {n_o_kind[k], n_o_lane[k], n_o_bytes[k], n_o_frame_last[k], n_o_units[k],
+                             n_o_epoch[k], n_o_addr[k], n_o_open[k]};
+        assign main_fields = out_spare[k] ? out_fields[k] : new_fields;
+
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                out_spare[k]  <= 1'b0;
+                out_fields[k] <= '0;
+                o_valid[k]      <= 1'b0;
+                o_onehot[k]     <= '0;
+                {o_kind[k], o_lane[k], o_bytes[k], o_frame_last[k], o_units[k], o_epoch[k],
+                 o_addr[k], o_open[k]} <= '0;
+            end else if (o_free[k]) begin
+                out_spare[k] <= 1'b0;
+                o_valid[k]     <= out_spare[k] | n_o_valid[k];
+                o_onehot[k]    <= LANES'(1) << main_fields[26:24];
+                {o_kind[k], o_lane[k], o_bytes[k], o_frame_last[k], o_units[k], o_epoch[k],
+                 o_addr[k], o_open[k]} <= main_fields;
+            end else if (n_o_valid[k]) begin
+                out_spare[k]  <= 1'b1;
+                out_fields[k] <= new_fields;
+            end
+        end
+
+        // wide data without reset
+        always_ff @(posedge clk) begin
+            if (o_free[k])
+                o_data[k] <= out_spare[k] ? out_spare_data[k] : n_o_data[k];
+            else if (n_o_valid[k])
+                out_spare_data[k] <= n_o_data[k];
+        end
     end
 
     // lane ports
@@ -793,7 +885,6 @@ module task_mgr (
         logic [2:0]  st_code   [LANES];
         logic [4:0]  st_cause  [LANES];
         logic [7:0]  cr_pend   [LANES];
-        logic [7:0]  last_epoch;
         logic        new_epoch;
         logic [2:0]  rr;
         logic        pick_valid;
@@ -811,7 +902,34 @@ module task_mgr (
         logic [7:0]  out_epoch;
         logic        load;
 
-        assign new_epoch = epoch_of[k] != last_epoch;
+        // set in the first cycle of a new epoch, worked out from the input ahead of epoch_of
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst)
+                new_epoch <= 1'b0;
+            else
+                new_epoch <= link_epoch[8*k +: 8] != epoch_of[k];
+        end
+
+        // Returned units of this link, summed per lane a cycle before they are added.
+        // An epoch change in that cycle clears the counts, so nothing stale survives.
+        logic [4:0] incoming [LANES];
+
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                for (int l = 0; l < LANES; l++)
+                    incoming[l] <= '0;
+            end else begin
+                for (int l = 0; l < LANES; l++) begin
+                    logic [4:0] sum;
+                    sum = '0;
+                    if (cr_valid[l] && cr_link[l] == 1'(k) && cr_epoch[8*l +: 8] == epoch_of[k])
+                        sum = 5'(cr_units[4*l +: 4]);
+                    if (r_credit_ev[k] && r_credit_lane[k] == 3'(l) && r_credit_epoch[k] == epoch_of[k])
+                        sum = sum + 5'(r_credit_units[k]);
+                    incoming[l] <= sum;
+                end
+            end
+        end
 
         // round robin over lanes with anything to report
         always_comb begin
@@ -834,7 +952,6 @@ module task_mgr (
 
         always_ff @(posedge clk or posedge rst) begin
             if (rst) begin
-                last_epoch <= '0;
                 rr         <= '0;
                 pick_phase   <= 1'b0;
                 picked_valid <= 1'b0;
@@ -855,7 +972,6 @@ module task_mgr (
                     cr_pend[l]  <= '0;
                 end
             end else begin
-                last_epoch   <= epoch_of[k];
                 pick_phase   <= ~pick_phase;
                 if (!pick_phase) begin
                     picked_valid <= pick_valid & ~new_epoch;
@@ -878,18 +994,14 @@ module task_mgr (
 
                 for (int l = 0; l < LANES; l++) begin
                     logic [7:0] units;
+                    logic [7:0] left;
                     logic       sent_state;
                     logic       sent_units;
                     sent_state = load && picked_lane == 3'(l) && st_pend[l];
                     sent_units = load && picked_lane == 3'(l) && !st_pend[l];
 
-                    units = cr_pend[l];
-                    if (sent_units)
-                        units = (units > 8'd8) ? units - 8'd8 : 8'd0;
-                    if (cr_valid[l] && cr_link[l] == 1'(k) && cr_epoch[8*l +: 8] == epoch_of[k])
-                        units = units + 8'(cr_units[4*l +: 4]);
-                    if (r_credit_ev[k] && r_credit_lane[k] == 3'(l) && r_credit_epoch[k] == epoch_of[k])
-                        units = units + 8'(r_credit_units[k]);
+                    left  = (cr_pend[l] > 8'd8) ? cr_pend[l] - 8'd8 : 8'd0;
+                    units = (sent_units ? left : cr_pend[l]) + 8'(incoming[l]);
 
                     if (sent_state)
                         st_pend[l] <= 1'b0;

@@ -50,13 +50,17 @@ module link_frame_buf #(
         .q   (rd_gray_at_wr)
     );
 
-    always_comb begin
-        rd_ptr_at_wr[DEPTH_LOG2] = rd_gray_at_wr[DEPTH_LOG2];
-        for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-            rd_ptr_at_wr[i] = rd_ptr_at_wr[i + 1] ^ rd_gray_at_wr[i];
+    // the read pointer is converted in a stage of its own, which only delays freed space
+    always_ff @(posedge wr_clk or posedge w_rst) begin
+        if (w_rst) begin
+            rd_ptr_at_wr <= '0;
+        end else begin
+            for (int i = 0; i <= DEPTH_LOG2; i++)
+                rd_ptr_at_wr[i] <= ^(rd_gray_at_wr >> i);
+        end
     end
 
-    assign full    = (wr_ptr - rd_ptr_at_wr) == DEPTH[DEPTH_LOG2:0];
+    assign full    = wr_ptr == {~rd_ptr_at_wr[DEPTH_LOG2], rd_ptr_at_wr[DEPTH_LOG2-1:0]};
     assign wr_fire = wr_en & ~full;
 
     always_ff @(posedge wr_clk) begin

@@ -17,7 +17,9 @@ module link_ret (
 
     localparam int LANES = 8;
 
-    // rq_data fields
+    // held request fields
+    logic        req_valid;
+    logic [39:0] req;
     logic        rq_kind;
     logic [2:0]  rq_lane;
     logic [3:0]  rq_units;
@@ -25,45 +27,81 @@ module link_ret (
     logic [2:0]  rq_state;
     logic [4:0]  rq_cause;
     logic [7:0]  rq_epoch;
+    logic [5:0]  slot;
+    logic [2:0]  lane;
 
-    assign {rq_kind, rq_lane, rq_units, rq_tag, rq_state, rq_cause, rq_epoch} = rq_data;
-    assign rq_ready = 1'b1;
+    assign {rq_kind, rq_lane, rq_units, rq_tag, rq_state, rq_cause, rq_epoch} = req;
 
-    // lane tables as seen by this link, cleared with every new epoch
-    logic [15:0] units [LANES];
-    logic [15:0] tag   [LANES];
-    logic [2:0]  state [LANES];
-    logic [4:0]  cause [LANES];
+    // Lane tables as seen by this link, {cause, state, tag, units} per lane in LUT RAM.
+    // A new epoch only clears the live bits, and an entry that is not live reads as zero.
+    localparam int ENTRY = 40;
+
+    logic [ENTRY-1:0] lane_table [LANES];
+    logic [LANES-1:0] live;
+    logic [2:0]       read_lane;
+    logic [ENTRY-1:0] entry;
+    logic [ENTRY-1:0] held_entry;
+    logic [ENTRY-1:0] entry_next;
+    logic             write_phase;
+    logic             snapshot;
+    logic             apply;
+
+    // A request is read in one cycle and written in the next, so the queue is served
+    // every other cycle. The table has one read port, and a read waits while the
+    // message is snapshot.
+    assign rq_ready  = ~req_valid | write_phase;
+    assign entry     = live[read_lane] ? lane_table[read_lane] : '0;
+    assign apply     = write_phase & ~clear & (rq_epoch == epoch);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (int l = 0; l < LANES; l++) begin
-                units[l] <= '0;
-                tag[l]   <= '0;
-                state[l] <= '0;
-                cause[l] <= '0;
+            req_valid   <= 1'b0;
+            req         <= '0;
+            read_lane   <= '0;
+            write_phase <= 1'b0;
+            held_entry  <= '0;
+        end else begin
+            if (rq_ready) begin
+                req_valid <= rq_valid;
+                req       <= rq_data;
             end
-        end else if (clear) begin
-            for (int l = 0; l < LANES; l++) begin
-                units[l] <= '0;
-                tag[l]   <= '0;
-                state[l] <= '0;
-                cause[l] <= '0;
-            end
-        end else if (rq_valid && rq_epoch == epoch) begin
-            if (rq_kind == 1'b0) begin
-                units[rq_lane] <= units[rq_lane] + 16'(rq_units);
-            end else begin
-                tag[rq_lane]   <= rq_tag;
-                state[rq_lane] <= rq_state;
-                cause[rq_lane] <= rq_cause;
-            end
+
+            // the read address is registered with the request it belongs to
+            if (slot == 6'd45)
+                read_lane <= lane;
+            else if (rq_ready)
+                read_lane <= rq_data[38:36];
+            else
+                read_lane <= rq_lane;
+            write_phase <= req_valid & ~write_phase & ~snapshot;
+            if (!write_phase)
+                held_entry <= entry;
         end
     end
 
+    always_comb begin
+        entry_next = held_entry;
+        if (rq_kind == 1'b0)
+            entry_next[15:0] = held_entry[15:0] + 16'(rq_units);
+        else
+            entry_next[39:16] = {rq_cause, rq_state, rq_tag};
+    end
+
+    always_ff @(posedge clk) begin
+        if (apply)
+            lane_table[rq_lane] <= entry_next;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            live <= '0;
+        else if (clear)
+            live <= '0;
+        else if (apply)
+            live[rq_lane] <= 1'b1;
+    end
+
     // 96-bit messages, two bits per clock, lanes in rotation
-    logic [5:0]  slot;
-    logic [2:0]  lane;
     logic [71:0] body;
     logic [95:0] shift;
 
@@ -99,19 +137,20 @@ module link_ret (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            slot  <= '0;
-            lane  <= '0;
-            body  <= '0;
-            shift <= '0;
+            slot     <= '0;
+            snapshot <= 1'b0;
+            lane     <= '0;
+            body     <= '0;
+            shift    <= '0;
         end else begin
-            slot  <= (slot == 6'd47) ? 6'd0 : slot + 6'd1;
-            shift <= {2'b00, shift[95:2]};
+            slot     <= (slot == 6'd47) ? 6'd0 : slot + 6'd1;
+            snapshot <= slot == 6'd45;
+            shift    <= {2'b00, shift[95:2]};
 
             // snapshot one cycle ahead so the crc has a cycle of its own
-            if (slot == 6'd46) begin
+            if (snapshot) begin
                 if (up)
-                    body <= {cause[lane], state[lane], tag[lane], units[lane], 1'b0, lane,
-                             1'b0, 2'd1, nak, ack, epoch};
+                    body <= {entry, 1'b0, lane, 1'b0, 2'd1, nak, ack, epoch};
                 else
                     body <= {64'd0, epoch};
             end

@@ -185,7 +185,6 @@ module link_rx #(
 
     fstate_t     fstate;
     logic [31:0] crc;
-    logic [31:0] crc_next;
     logic [31:0] hdr0;
     logic [15:0] seq;
     logic [7:0]  byte0;
@@ -199,40 +198,104 @@ module link_rx #(
     logic        frame_end;
     logic        crc_ok;
 
-    // The crc is linear, so the data term is computed a stage ahead of the framer
-    // and only the state term stays in the loop.
-    logic [31:0] data_term;
+    // The crc is linear, so the data term is computed two stages ahead of the framer.
+    // The register is zeroed a cycle before a start-of-frame word and the initial
+    // value enters through the data term, so the loop is a plain xor tree.
     logic [31:0] data_term_d;
+    logic [31:0] crc_term;
+    logic [31:0] word_early;
+    logic [3:0]  frame_early;
     logic [31:0] state_term;
+    logic [31:0] init_term;
+    logic        frame_sof;
 
-    crc32_step #(.BYTES(4)) crc_data (
+    // the data term is split by halves of the word to keep the xor trees shallow
+    logic [31:0] data_term_low;
+    logic [31:0] data_term_high;
+    logic [31:0] data_low_d;
+    logic [31:0] data_high_d;
+
+    crc32_step #(.BYTES(4)) crc_data_low (
         .crc_in      (32'd0),
-        .data        (word),
+        .data        ({16'd0, word[15:0]}),
         .valid_bytes (4'hF),
-        .crc_out     (data_term)
+        .crc_out     (data_term_low)
     );
+
+    crc32_step #(.BYTES(4)) crc_data_high (
+        .crc_in      (32'd0),
+        .data        ({word[31:16], 16'd0}),
+        .valid_bytes (4'hF),
+        .crc_out     (data_term_high)
+    );
+
+    assign data_term_d = data_low_d ^ data_high_d;
 
     always_ff @(posedge sclk or posedge rst_link) begin
         if (rst_link) begin
+            word_early  <= '0;
+            frame_early <= '0;
             word_d      <= '0;
             frame_d     <= '0;
-            data_term_d <= '0;
+            frame_sof   <= 1'b0;
+            data_low_d  <= '0;
+            data_high_d <= '0;
+            crc_term    <= '0;
+            crc         <= '0;
         end else begin
-            word_d      <= word;
-            frame_d     <= frame;
-            data_term_d <= data_term;
+            word_early  <= word;
+            frame_early <= frame;
+            word_d      <= word_early;
+            frame_d     <= frame_early;
+            frame_sof   <= frame_early == FRAME_SOF;
+            data_low_d  <= data_term_low;
+            data_high_d <= data_term_high;
+            crc_term    <= (frame_early == FRAME_SOF) ? data_term_d ^ init_term : data_term_d;
+            crc         <= (frame_early == FRAME_SOF) ? '0 : state_term ^ crc_term;
         end
     end
 
-    crc32_step #(.BYTES(4)) crc_state (
-        .crc_in      ((fstate == F_IDLE || sof) ? 32'hFFFFFFFF : crc),
+    // The state term is built as explicit trees of at most four inputs per LUT, kept
+    // apart, because the mapper otherwise shares terms between bits and lengthens
+    // the loop.
+    function automatic logic [31:0] state_step(input logic [31:0] value);
+        logic [31:0] state;
+        state = value;
+        for (int i = 0; i < 32; i++)
+            state = state[0] ? ((state >> 1) ^ 32'hEDB88320) : (state >> 1);
+        return state;
+    endfunction
+
+    function automatic logic [31:0] state_mask(input logic [4:0] j);
+        logic [31:0] mask;
+        for (int i = 0; i < 32; i++) begin
+            logic [31:0] column;
+            column  = state_step(32'd1 << i);
+            mask[i] = column[j];
+        end
+        return mask;
+    endfunction
+
+    for (genvar j = 0; j < 32; j++) begin : g_state
+        localparam logic [31:0] MASK = state_mask(5'(j));
+
+        (* keep *) logic [7:0] partial;
+
+        for (genvar g = 0; g < 8; g++) begin : g_partial
+            assign partial[g] = ^(crc[4*g +: 4] & MASK[4*g +: 4]);
+        end
+
+        assign state_term[j] = ^partial;
+    end
+
+    crc32_step #(.BYTES(4)) crc_init (
+        .crc_in      (32'hFFFFFFFF),
         .data        (32'd0),
         .valid_bytes (4'hF),
-        .crc_out     (state_term)
+        .crc_out     (init_term)
     );
 
-    assign crc_next = state_term ^ data_term_d;
-    assign sof = up & (frame_d == FRAME_SOF);
+    assign sof = up & frame_sof;
 
     // The decision is taken two clocks after the crc word, once the last half beat
     // has been written and the buffer's overflow flag covers it.
@@ -254,7 +317,6 @@ module link_rx #(
     always_ff @(posedge sclk or posedge rst_link) begin
         if (rst_link) begin
             fstate       <= F_IDLE;
-            crc          <= '0;
             hdr0         <= '0;
             seq          <= '0;
             byte0        <= '0;
@@ -276,7 +338,6 @@ module link_rx #(
             end_seen   <= frame_end;
             dec_valid  <= end_seen;
             abort_seen <= abort_frame;
-            crc        <= crc_next;
 
             if (!up) begin
                 fstate <= F_IDLE;
@@ -337,6 +398,18 @@ module link_rx #(
     end
 
     // acceptance, go-back-N
+
+    // The sequence compare is registered. The ack of the frame before is final two
+    // cycles ahead, and a new epoch that clears it also fails the live epoch compare.
+    logic dec_seq_ok;
+
+    always_ff @(posedge sclk or posedge rst_link) begin
+        if (rst_link)
+            dec_seq_ok <= 1'b0;
+        else
+            dec_seq_ok <= dec_seq == ack;
+    end
+
     logic fb_overflow;
     logic commit;
     logic rewind;
@@ -348,7 +421,7 @@ module link_rx #(
         seq_error = 1'b0;
         bad_event = abort_seen | (dec_valid & ~dec_crc_ok);
         if (dec_valid && dec_crc_ok && dec_epoch == epoch) begin
-            if (dec_type < TYPE_DATA || dec_type > TYPE_CTRL || dec_seq != ack || fb_overflow)
+            if (dec_type < TYPE_DATA || dec_type > TYPE_CTRL || !dec_seq_ok || fb_overflow)
                 seq_error = 1'b1;
             else
                 accept = 1'b1;
@@ -439,7 +512,12 @@ module link_rx #(
     logic [15:0] count_gray [4];
     logic [3:0]  count_inc;
 
-    assign count_inc = {train_start, accept, seq_error | bad_event, bad_event};
+    always_ff @(posedge sclk or posedge rst_keep) begin
+        if (rst_keep)
+            count_inc <= '0;
+        else
+            count_inc <= {train_start, accept, seq_error | bad_event, bad_event};
+    end
 
     always_ff @(posedge sclk or posedge rst_keep) begin
         if (rst_keep) begin

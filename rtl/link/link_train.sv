@@ -25,6 +25,14 @@ module link_train #(
 
     localparam logic [3:0] PATTERN = 4'b0011;
 
+    // the timer counts down and ends when it turns negative
+    localparam int LONGEST     = (GUARD_CYCLES > SAMPLE_CYCLES) ? GUARD_CYCLES : SAMPLE_CYCLES;
+    localparam int TIMER_WIDTH = $clog2(LONGEST) + 1;
+
+    localparam logic [TIMER_WIDTH-1:0] GUARD_LOAD  = TIMER_WIDTH'(GUARD_CYCLES - 2);
+    localparam logic [TIMER_WIDTH-1:0] SETTLE_LOAD = TIMER_WIDTH'(SETTLE_CYCLES - 2);
+    localparam logic [TIMER_WIDTH-1:0] SAMPLE_LOAD = TIMER_WIDTH'(SAMPLE_CYCLES - 2);
+
     typedef enum logic [3:0] {
         S_IDLE,
         S_GUARD,
@@ -56,77 +64,128 @@ module link_train #(
         return nibble == 4'b0011 || nibble == 4'b0110 || nibble == 4'b1100 || nibble == 4'b1001;
     endfunction
 
-    logic [15:0] timer;
-    logic [6:0]  tap;
-    logic [3:0]  ref_nibble [PAIRS];
-    logic        stable     [PAIRS];
-    logic        run_active [PAIRS];
-    logic [6:0]  run_start  [PAIRS];
-    logic [7:0]  run_len    [PAIRS];
-    logic [3:0]  run_nibble [PAIRS];
-    logic [6:0]  best_start [PAIRS];
-    logic [7:0]  best_len   [PAIRS];
-    logic [6:0]  center     [PAIRS];
-    logic [6:0]  moved      [PAIRS];
-    logic [2:0]  offset     [PAIRS];
-    logic [2:0]  found      [PAIRS];
-    logic        found_ok   [PAIRS];
-    logic        all_wide;
-    logic        all_parked;
-    logic        all_found;
-    logic        same_offsets;
+    logic [TIMER_WIDTH-1:0] timer;
+    logic                   timer_end;
+    logic [1:0]             cadence;
+    logic [6:0]             tap;
+    logic                   last_tap;
+
+    assign timer_end = timer[TIMER_WIDTH-1];
+
+    // per pair sweep state; best_end holds the last tap of the widest run and is then
+    // turned into the count of moves still needed to reach the window center
+    logic [3:0] ref_nibble [PAIRS];
+    logic       stable     [PAIRS];
+    logic       run_active [PAIRS];
+    logic [7:0] run_len    [PAIRS];
+    logic [3:0] run_nibble [PAIRS];
+    logic [7:0] best_len   [PAIRS];
+    logic [6:0] best_end   [PAIRS];
+    logic       extend     [PAIRS];
+    logic       beats_best [PAIRS];
+    logic       wide       [PAIRS];
+    logic       parked     [PAIRS];
+    logic [2:0] offset     [PAIRS];
+    logic [2:0] found      [PAIRS];
+    logic       found_ok   [PAIRS];
+
+    // flags taken a cycle ahead, every input is steady by the time they are used
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            last_tap <= 1'b0;
+            for (int k = 0; k < PAIRS; k++) begin
+                extend[k]     <= 1'b0;
+                beats_best[k] <= 1'b0;
+                wide[k]       <= 1'b0;
+                parked[k]     <= 1'b0;
+            end
+        end else begin
+            last_tap <= tap == 7'(TAPS - 1);
+            for (int k = 0; k < PAIRS; k++) begin
+                extend[k]     <= run_active[k] && ref_nibble[k] == run_nibble[k];
+                beats_best[k] <= run_active[k] && ref_nibble[k] == run_nibble[k]
+                                 ? run_len[k] >= best_len[k] : best_len[k] == 8'd0;
+                wide[k]       <= best_len[k] >= 8'(MIN_WINDOW);
+                parked[k]     <= best_end[k] == 7'd0;
+            end
+        end
+    end
+
+    logic all_wide;
+    logic all_parked;
 
     always_comb begin
         all_wide   = 1'b1;
         all_parked = 1'b1;
         for (int k = 0; k < PAIRS; k++) begin
-            if (best_len[k] < 8'(MIN_WINDOW))
-                all_wide = 1'b0;
-            if (moved[k] != center[k])
-                all_parked = 1'b0;
+            all_wide   &= wide[k];
+            all_parked &= parked[k];
         end
     end
 
     // Word alignment: the frame pair takes the offset 2..5 at which the window shows
     // 1,1,0,0, and each data pair the matching offset within two bit times before or
     // one after it, so a pair parked one bit away from the frame pair still lines up.
-    // The search is pipelined over two clocks, which only delays the stability count.
-    logic [8:0] match [PAIRS];
+    // The search is pipelined over three clocks, which only delays the stability count.
+    logic [8:0] match      [PAIRS];
+    logic [6:0] match_data [FRAME];
+    logic [3:0] frame_hit;
+    logic       frame_ok;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             for (int k = 0; k < PAIRS; k++)
                 match[k] <= '0;
+            for (int k = 0; k < FRAME; k++)
+                match_data[k] <= '0;
+            frame_hit <= '0;
+            frame_ok  <= 1'b0;
         end else begin
             for (int k = 0; k < PAIRS; k++)
                 for (int o = 0; o < 9; o++)
                     match[k][o] <= window[k][o +: 4] == PATTERN;
+            for (int k = 0; k < FRAME; k++)
+                match_data[k] <= match[k][6:0];
+
+            // lowest frame offset wins, one-hot over offsets 2..5
+            frame_hit <= '0;
+            for (int j = 3; j >= 0; j--)
+                if (match[FRAME][j + 2])
+                    frame_hit <= 4'(1 << j);
+            frame_ok <= |match[FRAME][5:2];
         end
     end
 
+    logic [2:0] frame_offset;
     logic [2:0] found_next    [PAIRS];
     logic       found_ok_next [PAIRS];
 
     always_comb begin
-        logic [2:0] frame_offset;
         frame_offset = 3'd2;
-        found_ok_next[FRAME] = 1'b0;
-        for (int o = 5; o >= 2; o--)
-            if (match[FRAME][o]) begin
-                frame_offset         = 3'(o);
-                found_ok_next[FRAME] = 1'b1;
-            end
-        found_next[FRAME] = frame_offset;
+        for (int j = 0; j < 4; j++)
+            if (frame_hit[j])
+                frame_offset = 3'(j + 2);
+        found_next[FRAME]    = frame_offset;
+        found_ok_next[FRAME] = frame_ok;
         for (int k = 0; k < FRAME; k++) begin
-            found_next[k]    = frame_offset;
+            found_next[k]    = '0;
             found_ok_next[k] = 1'b0;
-            for (int d = 1; d >= -2; d--)
-                if (match[k][32'(frame_offset) + d]) begin
-                    found_next[k]    = 3'(32'(frame_offset) + d);
-                    found_ok_next[k] = 1'b1;
+            for (int j = 0; j < 4; j++) begin
+                logic [2:0] pick;
+                pick = 3'(j + 3);
+                for (int o = j + 2; o >= j; o--)
+                    if (match_data[k][o])
+                        pick = 3'(o);
+                if (frame_hit[j]) begin
+                    found_next[k]    |= pick;
+                    found_ok_next[k] |= |match_data[k][j +: 4];
                 end
+            end
         end
     end
+
+    logic all_found;
+    logic same_offsets;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -134,29 +193,30 @@ module link_train #(
                 found[k]    <= '0;
                 found_ok[k] <= 1'b0;
             end
+            all_found    <= 1'b0;
+            same_offsets <= 1'b0;
         end else begin
             for (int k = 0; k < PAIRS; k++) begin
                 found[k]    <= found_next[k];
                 found_ok[k] <= found_ok_next[k];
             end
+            all_found    <= 1'b1;
+            same_offsets <= 1'b1;
+            for (int k = 0; k < PAIRS; k++) begin
+                if (!found_ok[k])
+                    all_found <= 1'b0;
+                if (found[k] != offset[k])
+                    same_offsets <= 1'b0;
+            end
         end
     end
 
-    always_comb begin
-        all_found    = 1'b1;
-        same_offsets = 1'b1;
-        for (int k = 0; k < PAIRS; k++) begin
-            if (!found_ok[k])
-                all_found = 1'b0;
-            if (found[k] != offset[k])
-                same_offsets = 1'b0;
-        end
-    end
-
+    // sweep, pick, park and align
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state        <= S_IDLE;
             timer        <= '0;
+            cadence      <= '0;
             tap          <= '0;
             done         <= 1'b0;
             delay_move   <= '0;
@@ -165,17 +225,16 @@ module link_train #(
                 ref_nibble[k] <= '0;
                 stable[k]     <= 1'b0;
                 run_active[k] <= 1'b0;
-                run_start[k]  <= '0;
                 run_len[k]    <= '0;
                 run_nibble[k] <= '0;
-                best_start[k] <= '0;
                 best_len[k]   <= '0;
-                center[k]     <= '0;
-                moved[k]      <= '0;
+                best_end[k]   <= '0;
                 offset[k]     <= '0;
             end
         end else begin
             delay_move <= '0;
+            timer      <= timer - 1'b1;
+            cadence    <= cadence + 2'd1;
 
             case (state)
                 S_IDLE: begin
@@ -185,24 +244,22 @@ module link_train #(
                 // give the controller time to send the training pattern
                 S_GUARD: begin
                     delay_load_n <= '0;
-                    timer        <= timer + 16'd1;
-                    if (timer == 16'(GUARD_CYCLES - 1)) begin
+                    tap          <= '0;
+                    for (int k = 0; k < PAIRS; k++) begin
+                        run_active[k] <= 1'b0;
+                        best_len[k]   <= '0;
+                        best_end[k]   <= '0;
+                    end
+                    if (timer_end) begin
                         delay_load_n <= '1;
-                        timer        <= '0;
-                        tap          <= '0;
+                        timer        <= SETTLE_LOAD;
                         state        <= S_SETTLE;
-                        for (int k = 0; k < PAIRS; k++) begin
-                            run_active[k] <= 1'b0;
-                            best_len[k]   <= '0;
-                            best_start[k] <= '0;
-                        end
                     end
                 end
 
                 S_SETTLE: begin
-                    timer <= timer + 16'd1;
-                    if (timer == 16'(SETTLE_CYCLES - 1)) begin
-                        timer <= '0;
+                    if (timer_end) begin
+                        timer <= SAMPLE_LOAD;
                         state <= S_SAMPLE;
                         for (int k = 0; k < PAIRS; k++) begin
                             ref_nibble[k] <= window[k][11:8];
@@ -212,39 +269,26 @@ module link_train #(
                 end
 
                 S_SAMPLE: begin
-                    timer <= timer + 16'd1;
                     for (int k = 0; k < PAIRS; k++)
                         if (window[k][11:8] != ref_nibble[k])
                             stable[k] <= 1'b0;
-                    if (timer == 16'(SAMPLE_CYCLES - 1)) begin
-                        timer <= '0;
+                    if (timer_end)
                         state <= S_STEP;
-                    end
                 end
 
                 // extend or restart the run of good taps, keep the widest
                 S_STEP: begin
                     for (int k = 0; k < PAIRS; k++) begin
-                        logic [6:0] start_now;
-                        logic [7:0] len_now;
-                        start_now = run_start[k];
-                        len_now   = run_len[k];
-                        if (stable[k] && run_active[k] && ref_nibble[k] == run_nibble[k]) begin
-                            len_now = run_len[k] + 8'd1;
-                        end else if (stable[k]) begin
-                            start_now = tap;
-                            len_now   = 8'd1;
-                        end
                         run_active[k] <= stable[k];
-                        run_start[k]  <= start_now;
-                        run_len[k]    <= len_now;
                         run_nibble[k] <= ref_nibble[k];
-                        if (stable[k] && len_now > best_len[k]) begin
-                            best_start[k] <= start_now;
-                            best_len[k]   <= len_now;
+                        run_len[k]    <= extend[k] ? run_len[k] + 8'd1 : 8'd1;
+                        if (stable[k] && beats_best[k]) begin
+                            best_len[k] <= extend[k] ? run_len[k] + 8'd1 : 8'd1;
+                            best_end[k] <= tap;
                         end
                     end
-                    if (tap == 7'(TAPS - 1)) begin
+                    timer <= SETTLE_LOAD;
+                    if (last_tap) begin
                         state <= S_PICK;
                     end else begin
                         tap        <= tap + 7'd1;
@@ -255,33 +299,29 @@ module link_train #(
 
                 // park every pair in the middle of its window, counting up from tap 0
                 S_PICK: begin
+                    timer <= GUARD_LOAD;
                     if (all_wide) begin
-                        for (int k = 0; k < PAIRS; k++) begin
-                            center[k] <= best_start[k] + 7'(best_len[k] >> 1);
-                            moved[k]  <= '0;
-                        end
+                        for (int k = 0; k < PAIRS; k++)
+                            best_end[k] <= best_end[k] - 7'((best_len[k] - 8'd1) >> 1);
                         delay_load_n <= '0;
-                        timer        <= '0;
+                        cadence      <= '0;
                         state        <= S_PARK;
                     end else begin
-                        timer <= '0;
                         state <= S_GUARD;
                     end
                 end
 
                 S_PARK: begin
                     delay_load_n <= '1;
-                    timer        <= timer + 16'd1;
-                    if (timer[1:0] == 2'd3) begin
+                    timer        <= SAMPLE_LOAD;
+                    if (cadence == 2'd3) begin
                         for (int k = 0; k < PAIRS; k++)
-                            if (moved[k] != center[k]) begin
+                            if (!parked[k]) begin
                                 delay_move[k] <= 1'b1;
-                                moved[k]      <= moved[k] + 7'd1;
+                                best_end[k]   <= best_end[k] - 7'd1;
                             end
-                        if (all_parked) begin
-                            timer <= '0;
+                        if (all_parked)
                             state <= S_ALIGN;
-                        end
                     end
                 end
 
@@ -289,17 +329,14 @@ module link_train #(
                 S_ALIGN: begin
                     for (int k = 0; k < PAIRS; k++)
                         offset[k] <= found[k];
+                    if (!same_offsets)
+                        timer <= SAMPLE_LOAD;
                     if (!all_found) begin
-                        timer <= '0;
+                        timer <= GUARD_LOAD;
                         state <= S_GUARD;
-                    end else if (!same_offsets) begin
-                        timer <= '0;
-                    end else begin
-                        timer <= timer + 16'd1;
-                        if (timer == 16'(SAMPLE_CYCLES - 1)) begin
-                            done  <= 1'b1;
-                            state <= S_DONE;
-                        end
+                    end else if (same_offsets && timer_end) begin
+                        done  <= 1'b1;
+                        state <= S_DONE;
                     end
                 end
 
@@ -310,7 +347,7 @@ module link_train #(
 
             if (start) begin
                 done  <= 1'b0;
-                timer <= '0;
+                timer <= GUARD_LOAD;
                 state <= S_GUARD;
             end
         end

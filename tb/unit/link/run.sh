@@ -2,7 +2,7 @@
 # builds and runs the link receiver and clock monitor testbenches in verilator
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/link
+out=${OUT:-$root/build/link}
 seed=${SEED:-1}
 flags=(--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY)
 

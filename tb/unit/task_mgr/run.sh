@@ -2,7 +2,7 @@
 # builds and runs the task manager and lane buffer testbench in verilator
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/link/tb_task_mgr
+out=${OUT:-$root/build/link}/tb_task_mgr
 seed=${SEED:-1}
 mkdir -p "$out"
 
