@@ -1,0 +1,422 @@
+module text_cfg (
+    input  logic            clk,
+    input  logic            rst,
+
+    input  logic            cfg_we,
+    input  logic [5:0]      cfg_addr,
+    input  logic [63:0]     cfg_data,
+    input  logic            idle,
+    input  logic            load_start,
+    input  logic            load_stop,
+    output logic            load_busy,
+
+    output logic [7:0]      sep_char,
+    output logic [7:0]      term_char,
+    output logic [7:0]      quote_char,
+    output logic            quoting,
+
+    output logic [7:0][5:0] slot_col,
+    output logic [7:0][1:0] slot_kind,
+    output logic [7:0][2:0] slot_opmask,
+    output logic [7:0][5:0] slot_len,
+    output logic [7:0][4:0] slot_scale,
+    output logic [7:0][4:0] slot_maxint,
+    output logic [7:0][4:0] slot_lc,
+    output logic [7:0][1:0] slot_lead,
+    output logic [7:0][1:0] slot_zero,
+    output logic [7:0][1:0] slot_c7,
+    output logic [7:0][1:0] slot_c8,
+    output logic [7:0]      slot_is7,
+    output logic [7:0]      slot_is8,
+    output logic [7:0]      slot_hinz,
+
+    output logic [7:0]      tab_we,
+    output logic [3:0]      tab_addr,
+    output logic [15:0]     tab_data
+);
+
+    localparam logic [1:0] KIND_OFF  = 2'd0;
+    localparam logic [1:0] KIND_STR  = 2'd1;
+    localparam logic [1:0] KIND_DEC  = 2'd2;
+    localparam logic [1:0] KIND_DATE = 2'd3;
+
+    localparam logic [1:0] CMP_EQ = 2'b00;
+    localparam logic [1:0] CMP_LT = 2'b01;
+    localparam logic [1:0] CMP_GT = 2'b10;
+
+    // descriptor word decode
+    logic       is_slot_word;
+    logic [2:0] word_slot;
+    logic [2:0] word_part;
+
+    always_comb begin
+        is_slot_word = 1'b0;
+        word_slot    = '0;
+        word_part    = '0;
+        for (int s = 0; s < 8; s++) begin
+            for (int k = 0; k < 6; k++) begin
+                if (cfg_addr == 6'(8 + 6 * s + k)) begin
+                    is_slot_word = 1'b1;
+                    word_slot    = 3'(s);
+                    word_part    = 3'(k);
+                end
+            end
+        end
+    end
+
+    logic cfg_take;
+    assign cfg_take = cfg_we && idle;
+
+    // global text parameters
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sep_char   <= 8'h2c;
+            term_char  <= 8'h0a;
+            quote_char <= 8'h22;
+            quoting    <= 1'b0;
+        end else if (cfg_take && cfg_addr == 6'd0) begin
+            sep_char   <= cfg_data[23:16];
+            term_char  <= cfg_data[31:24];
+            quote_char <= cfg_data[39:32];
+            quoting    <= cfg_data[40];
+        end
+    end
+
+    // slot parameter word
+    logic [7:0] p_op;
+    logic [7:0] p_type;
+    logic [7:0] p_sl;
+    logic [1:0] p_kind;
+    logic [2:0] p_mask;
+
+    assign p_op   = cfg_data[15:8];
+    assign p_type = cfg_data[23:16];
+    assign p_sl   = cfg_data[31:24];
+
+    always_comb begin
+        if (p_op == 8'd0 || p_op > 8'd6)
+            p_kind = KIND_OFF;
+        else if (p_type == 8'd0)
+            p_kind = KIND_STR;
+        else if (p_type == 8'd1)
+            p_kind = KIND_DEC;
+        else if (p_type == 8'd2)
+            p_kind = KIND_DATE;
+        else
+            p_kind = KIND_OFF;
+
+        // mask bits are the results for lt, eq, gt
+        case (p_op)
+            8'd1:    p_mask = 3'b010;
+            8'd2:    p_mask = 3'b101;
+            8'd3:    p_mask = 3'b001;
+            8'd4:    p_mask = 3'b100;
+            8'd5:    p_mask = 3'b011;
+            8'd6:    p_mask = 3'b110;
+            default: p_mask = 3'b000;
+        endcase
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            slot_col    <= '0;
+            slot_kind   <= '0;
+            slot_opmask <= '0;
+            slot_len    <= '0;
+            slot_scale  <= '0;
+            slot_maxint <= '0;
+        end else if (cfg_take && is_slot_word && word_part == 3'd0) begin
+            slot_col[word_slot]    <= cfg_data[5:0];
+            slot_kind[word_slot]   <= p_kind;
+            slot_opmask[word_slot] <= p_mask;
+            if (p_kind == KIND_DATE)
+                slot_len[word_slot] <= 6'd10;
+            else if (p_sl > 8'd32)
+                slot_len[word_slot] <= 6'd32;
+            else
+                slot_len[word_slot] <= p_sl[5:0];
+            slot_scale[word_slot]  <= {1'b0, p_sl[3:0]};
+            slot_maxint[word_slot] <= 5'd15 - {1'b0, p_sl[3:0]};
+        end
+    end
+
+    // staging store for key and string words
+    // String slots keep their four string words, decimal and date slots their key word.
+    logic [63:0] stage_mem [32];
+    logic        stage_we;
+    logic [4:0]  stage_waddr;
+
+    always_comb begin
+        stage_we    = 1'b0;
+        stage_waddr = {word_slot, 2'b00};
+        if (cfg_take && is_slot_word) begin
+            if (slot_kind[word_slot] == KIND_STR && word_part >= 3'd2) begin
+                stage_we    = 1'b1;
+                stage_waddr = {word_slot, 2'(word_part - 3'd2)};
+            end else if ((slot_kind[word_slot] == KIND_DEC || slot_kind[word_slot] == KIND_DATE)
+                         && word_part == 3'd1) begin
+                stage_we = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_we)
+            stage_mem[stage_waddr] <= cfg_data;
+    end
+
+    // loader sequence
+    // Steps per slot: 0 reads the key, 1 classifies its digits, 2 and 3 find the first
+    // significant digit, 4 stores the key constants, 6..21 write the sixteen table entries.
+    // String words are read from the staging store one step ahead of their write.
+    logic [2:0]  ld_slot;
+    logic [4:0]  ld_step;
+    logic [1:0]  ld_kind;
+    logic [1:0]  kind_r;
+    logic [1:0]  read_part;
+    logic [3:0]  ld_entry;
+    logic [63:0] word_r;
+    logic [4:0]  stage_raddr;
+    logic [63:0] stage_rdata;
+    logic [63:0] key;
+    logic [4:0]  int_digits;
+
+    assign ld_kind   = slot_kind[ld_slot];
+    assign read_part = 2'((ld_step - 5'd5) >> 2);
+    assign ld_entry  = 4'(ld_step - 5'd6);
+
+    always_comb begin
+        if (ld_step >= 5'd5)
+            stage_raddr = {ld_slot, read_part};
+        else
+            stage_raddr = {ld_slot, 2'b00};
+    end
+
+    assign stage_rdata = stage_mem[stage_raddr];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            load_busy <= 1'b0;
+            ld_slot   <= '0;
+            ld_step   <= '0;
+        end else if (load_stop) begin
+            load_busy <= 1'b0;
+        end else if (load_start) begin
+            load_busy <= 1'b1;
+            ld_slot   <= '0;
+            ld_step   <= '0;
+        end else if (load_busy) begin
+            if (ld_step == 5'd21 || (ld_step == 5'd0 && ld_kind == KIND_OFF)) begin
+                ld_step <= '0;
+                ld_slot <= ld_slot + 3'd1;
+                if (ld_slot == 3'd7)
+                    load_busy <= 1'b0;
+            end else begin
+                ld_step <= ld_step + 5'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        word_r <= stage_rdata;
+        if (load_busy && ld_step == 5'd0) begin
+            kind_r     <= ld_kind;
+            key        <= stage_rdata;
+            int_digits <= slot_maxint[ld_slot];
+        end
+    end
+
+    // key digits in magnitude order
+    // Digit p (1..15, most significant first) of a negative constant is compared as 9 - C,
+    // and a non-BCD digit there as -1, so a field digit always compares above it.
+    logic [3:0]  key_top;
+    logic [15:1] mag_nonzero;
+    logic [15:1] mag_below;
+
+    assign key_top = key[63:60];
+
+    always_comb begin
+        for (int p = 1; p < 16; p++) begin
+            logic [3:0] c;
+            c = key[63 - 4 * p -: 4];
+            if (key_top == 4'h7) begin
+                mag_nonzero[p] = c != 4'd9;
+                mag_below[p]   = c > 4'd9;
+            end else begin
+                mag_nonzero[p] = c != 4'd0;
+                mag_below[p]   = 1'b0;
+            end
+        end
+    end
+
+    logic [15:1] nonzero_r;
+    logic [15:1] below_r;
+
+    always_ff @(posedge clk) begin
+        if (load_busy && ld_step == 5'd1) begin
+            nonzero_r <= mag_nonzero;
+            below_r   <= mag_below;
+        end
+    end
+
+    // first significant constant digit of the integer part
+    logic [15:1] cand_r;
+    logic [4:0]  jstar;
+    logic [1:0]  lead;
+    logic [4:0]  jstar_r;
+    logic [1:0]  lead_r;
+
+    always_comb begin
+        jstar = int_digits + 5'd1;
+        lead  = CMP_LT;
+        for (int p = 15; p >= 1; p--) begin
+            if (cand_r[p]) begin
+                jstar = 5'(p);
+                lead  = below_r[p] ? CMP_GT : CMP_LT;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_busy && ld_step == 5'd2) begin
+            for (int p = 1; p < 16; p++)
+                cand_r[p] <= nonzero_r[p] && 5'(p) <= int_digits;
+        end
+        if (load_busy && ld_step == 5'd3) begin
+            jstar_r <= jstar;
+            lead_r  <= lead;
+        end
+    end
+
+    logic [1:0] zero_cmp;
+    logic [1:0] c7;
+    logic [1:0] c8;
+
+    always_comb begin
+        if (key == 64'h8000_0000_0000_0000)
+            zero_cmp = CMP_EQ;
+        else if (key[63] && key[62:0] != 63'h0)
+            zero_cmp = CMP_LT;
+        else
+            zero_cmp = CMP_GT;
+
+        c7 = (key_top > 4'h7) ? CMP_LT : (key_top < 4'h7) ? CMP_GT : CMP_EQ;
+        c8 = (key_top > 4'h8) ? CMP_LT : (key_top < 4'h8) ? CMP_GT : CMP_EQ;
+    end
+
+    logic [4:0] dec_pos;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            slot_lc   <= '0;
+            slot_lead <= '0;
+            slot_zero <= '0;
+            slot_c7   <= '0;
+            slot_c8   <= '0;
+            slot_is7  <= '0;
+            slot_is8  <= '0;
+            slot_hinz <= '0;
+        end else if (load_busy && ld_step == 5'd4) begin
+            slot_lc[ld_slot]   <= int_digits + 5'd1 - jstar_r;
+            slot_lead[ld_slot] <= lead_r;
+            slot_zero[ld_slot] <= zero_cmp;
+            slot_c7[ld_slot]   <= c7;
+            slot_c8[ld_slot]   <= c8;
+            slot_is7[ld_slot]  <= key_top == 4'h7;
+            slot_is8[ld_slot]  <= key_top == 4'h8;
+            slot_hinz[ld_slot] <= key[63:32] != 32'h0;
+        end
+    end
+
+    // decimal table, entry e holds constant position jstar + e
+    // The positions are walked downward, so the digits leave a shift register one nibble per
+    // step and the compare of the remaining digits (tail) accumulates.
+    logic [59:0] digits;
+    logic [3:0]  dec_entry;
+    logic [3:0]  dec_nibble;
+    logic [7:0]  dec_char;
+    logic [1:0]  dec_tail;
+    logic [1:0]  tail;
+
+    assign dec_entry  = 4'd15 - ld_entry;
+    assign dec_nibble = digits[3:0];
+
+    always_comb begin
+        dec_char = 8'h30;
+        dec_tail = (ld_entry == 4'd0) ? CMP_EQ : tail;
+        if (dec_pos <= 5'd15) begin
+            if (key_top == 4'h7)
+                dec_char = (dec_nibble > 4'd9) ? 8'h2f : 8'h39 - {4'h0, dec_nibble};
+            else
+                dec_char = 8'h30 + {4'h0, dec_nibble};
+            if (dec_char != 8'h30)
+                dec_tail = (dec_char == 8'h2f) ? CMP_GT : CMP_LT;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_busy && ld_step == 5'd4) begin
+            digits  <= key[59:0];
+            dec_pos <= jstar_r + 5'd15;
+        end else if (load_busy && ld_step >= 5'd6) begin
+            tail    <= dec_tail;
+            dec_pos <= dec_pos - 5'd1;
+            if (dec_pos <= 5'd15)
+                digits <= {4'h0, digits[59:4]};
+        end
+    end
+
+    // date table holds the constant as the text YYYY-MM-DD
+    function automatic logic [7:0] digit_char(input logic [3:0] d);
+        return 8'h30 + {4'h0, d};
+    endfunction
+
+    logic [15:0] date_word;
+
+    always_comb begin
+        case (ld_entry[2:0])
+            3'd0:    date_word = {digit_char(key[27:24]), digit_char(key[31:28])};
+            3'd1:    date_word = {digit_char(key[19:16]), digit_char(key[23:20])};
+            3'd2:    date_word = {digit_char(key[15:12]), 8'h2d};
+            3'd3:    date_word = {8'h2d, digit_char(key[11:8])};
+            default: date_word = {digit_char(key[3:0]), digit_char(key[7:4])};
+        endcase
+    end
+
+    // table write port, registered
+    logic [15:0] ld_word;
+    logic [3:0]  ld_addr;
+
+    always_comb begin
+        case (kind_r)
+            KIND_DEC:  begin
+                ld_word = {6'b0, dec_tail, dec_char};
+                ld_addr = dec_entry;
+            end
+            KIND_DATE: begin
+                ld_word = date_word;
+                ld_addr = ld_entry;
+            end
+            default:   begin
+                ld_word = word_r[16 * ld_entry[1:0] +: 16];
+                ld_addr = ld_entry;
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tab_we <= '0;
+        end else begin
+            tab_we <= '0;
+            if (load_busy && !load_stop && ld_step >= 5'd6 && kind_r != KIND_OFF)
+                tab_we[ld_slot] <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        tab_addr <= ld_addr;
+        tab_data <= ld_word;
+    end
+
+endmodule

@@ -1,0 +1,1333 @@
+module text_fe (
+    input  logic            clk,
+    input  logic            rst,
+
+    input  logic            cfg_we,
+    input  logic [5:0]      cfg_addr,
+    input  logic [63:0]     cfg_data,
+    input  logic            task_open,
+    input  logic            task_abort,
+
+    input  logic            lf_valid,
+    output logic            lf_ready,
+    input  logic [31:0]     lf_data,
+    input  logic [2:0]      lf_bytes,
+    input  logic            lf_eot,
+    output logic            lf_flush,
+
+    output logic            tf_valid,
+    input  logic            tf_ready,
+    output logic [31:0]     tf_data,
+    output logic [3:0]      tf_keep,
+    output logic [3:0][5:0] tf_field,
+    output logic [3:0]      tf_sep,
+    output logic [3:0]      tf_term,
+    output logic [3:0][7:0] tf_pred,
+    output logic            tf_eot,
+    output logic            tf_error,
+    output logic [7:0]      tf_error_code,
+    output logic [1:0]      tf_error_lane
+);
+
+    // task control
+    logic task_live;
+    logic eot_taken;
+    logic eot_pending;
+    logic parse_stop;
+    logic load_busy;
+    logic en;
+    logic take;
+    logic inject;
+    logic push;
+    logic last_push;
+    logic init;
+
+    logic r0_valid;
+    logic hq_valid;
+    logic s1_valid;
+    logic t_valid;
+    logic s2_valid;
+    logic u_valid;
+    logic s3_valid;
+    logic s4_valid;
+    logic s5_valid;
+
+    assign init = task_open || task_abort;
+
+    // descriptor and constant tables
+    logic [7:0]      sep_char;
+    logic [7:0]      term_char;
+    logic [7:0]      quote_char;
+    logic            quoting;
+    logic [7:0][5:0] slot_col;
+    logic [7:0][1:0] slot_kind;
+    logic [7:0][2:0] slot_opmask;
+    logic [7:0][5:0] slot_len;
+    logic [7:0][4:0] slot_scale;
+    logic [7:0][4:0] slot_maxint;
+    logic [7:0][4:0] slot_lc;
+    logic [7:0][1:0] slot_lead;
+    logic [7:0][1:0] slot_zero;
+    logic [7:0][1:0] slot_c7;
+    logic [7:0][1:0] slot_c8;
+    logic [7:0]      slot_is7;
+    logic [7:0]      slot_is8;
+    logic [7:0]      slot_hinz;
+    logic [7:0]      tab_we;
+    logic [3:0]      tab_addr;
+    logic [15:0]     tab_data;
+
+    text_cfg cfg (
+        .clk         (clk),
+        .rst         (rst),
+        .cfg_we      (cfg_we),
+        .cfg_addr    (cfg_addr),
+        .cfg_data    (cfg_data),
+        .idle        (!task_live),
+        .load_start  (task_open),
+        .load_stop   (task_abort),
+        .load_busy   (load_busy),
+        .sep_char    (sep_char),
+        .term_char   (term_char),
+        .quote_char  (quote_char),
+        .quoting     (quoting),
+        .slot_col    (slot_col),
+        .slot_kind   (slot_kind),
+        .slot_opmask (slot_opmask),
+        .slot_len    (slot_len),
+        .slot_scale  (slot_scale),
+        .slot_maxint (slot_maxint),
+        .slot_lc     (slot_lc),
+        .slot_lead   (slot_lead),
+        .slot_zero   (slot_zero),
+        .slot_c7     (slot_c7),
+        .slot_c8     (slot_c8),
+        .slot_is7    (slot_is7),
+        .slot_is8    (slot_is8),
+        .slot_hinz   (slot_hinz),
+        .tab_we      (tab_we),
+        .tab_addr    (tab_addr),
+        .tab_data    (tab_data)
+    );
+
+    // input stage
+    // An eot beat that still carries bytes is split, and the bare eot beat follows it.
+    logic [3:0] lf_keep;
+
+    always_comb begin
+        case (lf_bytes)
+            3'd0:    lf_keep = 4'b0000;
+            3'd1:    lf_keep = 4'b0001;
+            3'd2:    lf_keep = 4'b0011;
+            3'd3:    lf_keep = 4'b0111;
+            default: lf_keep = 4'b1111;
+        endcase
+    end
+
+    assign lf_ready = en && task_live && !load_busy && !eot_taken && !eot_pending && !parse_stop;
+    assign take     = lf_valid && lf_ready;
+    assign inject   = en && task_live && eot_pending;
+
+    logic [31:0] r0_data;
+    logic [3:0]  r0_keep;
+    logic        r0_eot;
+    logic [3:0]  r0_sepc;
+    logic [3:0]  r0_termc;
+    logic [3:0]  r0_quotec;
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            r0_data <= lf_data;
+            r0_keep <= lf_keep;
+            r0_eot  <= lf_eot && lf_bytes == 3'd0;
+            for (int l = 0; l < 4; l++) begin
+                r0_sepc[l]   <= lf_keep[l] && lf_data[8 * l +: 8] == sep_char;
+                r0_termc[l]  <= lf_keep[l] && lf_data[8 * l +: 8] == term_char;
+                r0_quotec[l] <= lf_keep[l] && quoting && lf_data[8 * l +: 8] == quote_char;
+            end
+        end else if (inject) begin
+            r0_keep   <= 4'b0000;
+            r0_eot    <= 1'b1;
+            r0_sepc   <= 4'b0000;
+            r0_termc  <= 4'b0000;
+            r0_quotec <= 4'b0000;
+        end
+    end
+
+    // parity hypotheses
+    // Both values of the carried quote parity are evaluated a stage early, so the carried
+    // loop of the structure stage closes through a select and a short add.
+    logic [7:0]      h_pb;
+    logic [7:0]      h_usep;
+    logic [7:0]      h_uterm;
+    logic [7:0]      h_first;
+    logic [7:0]      h_tb;
+    logic [15:0]     h_rel;
+    logic [1:0]      h_tb_out;
+    logic [1:0][2:0] h_rel_out;
+    logic [1:0][2:0] h_cnt_out;
+    logic [1:0]      h_end_last;
+    logic [3:1]      h_prevq;
+    logic            h_quote_last;
+    logic [2:0]      h_nbytes;
+
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            logic       p;
+            logic       tb;
+            logic [2:0] rel;
+            logic [2:0] cnt;
+            logic       fs;
+            p   = h[0];
+            tb  = 1'b0;
+            rel = '0;
+            cnt = '0;
+            fs  = 1'b0;
+            for (int l = 0; l < 4; l++) begin
+                logic us;
+                logic ut;
+                us = r0_sepc[l] && !p;
+                ut = r0_termc[l] && !p;
+                h_pb[4 * h + l]           = p;
+                h_usep[4 * h + l]         = us;
+                h_uterm[4 * h + l]        = ut;
+                h_first[4 * h + l]        = fs;
+                h_tb[4 * h + l]           = tb;
+                h_rel[8 * h + 2 * l +: 2] = rel[1:0];
+                if (r0_keep[l]) begin
+                    if (r0_quotec[l])
+                        p = !p;
+                    fs = us || ut;
+                    if (ut) begin
+                        tb  = 1'b1;
+                        rel = '0;
+                        cnt = '0;
+                    end else begin
+                        if (us)
+                            rel = rel + 3'd1;
+                        cnt = cnt + 3'd1;
+                    end
+                end
+            end
+            h_tb_out[h]   = tb;
+            h_rel_out[h]  = rel;
+            h_cnt_out[h]  = cnt;
+            h_end_last[h] = fs;
+        end
+
+        h_prevq      = '0;
+        h_quote_last = 1'b0;
+        h_nbytes     = '0;
+        for (int l = 0; l < 4; l++) begin
+            if (l > 0)
+                h_prevq[l] = r0_quotec[l - 1];
+            if (r0_keep[l]) begin
+                h_quote_last = r0_quotec[l];
+                h_nbytes     = h_nbytes + 3'd1;
+            end
+        end
+    end
+
+    logic [31:0]     hq_data;
+    logic [3:0]      hq_keep;
+    logic            hq_eot;
+    logic [3:0]      hq_quotec;
+    logic [7:0]      hq_pb;
+    logic [7:0]      hq_usep;
+    logic [7:0]      hq_uterm;
+    logic [7:0]      hq_first;
+    logic [7:0]      hq_tb;
+    logic [15:0]     hq_rel;
+    logic [1:0]      hq_tb_out;
+    logic [1:0][2:0] hq_rel_out;
+    logic [1:0][2:0] hq_cnt_out;
+    logic [1:0]      hq_end_last;
+    logic [3:1]      hq_prevq;
+    logic            hq_quote_last;
+    logic [2:0]      hq_nbytes;
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            hq_data       <= r0_data;
+            hq_keep       <= r0_keep;
+            hq_eot        <= r0_eot;
+            hq_quotec     <= r0_quotec;
+            hq_pb         <= h_pb;
+            hq_usep       <= h_usep;
+            hq_uterm      <= h_uterm;
+            hq_first      <= h_first;
+            hq_tb         <= h_tb;
+            hq_rel        <= h_rel;
+            hq_tb_out     <= h_tb_out;
+            hq_rel_out    <= h_rel_out;
+            hq_cnt_out    <= h_cnt_out;
+            hq_end_last   <= h_end_last;
+            hq_prevq      <= h_prevq;
+            hq_quote_last <= h_quote_last;
+            hq_nbytes     <= h_nbytes;
+        end
+    end
+
+    // structure stage: quotes, fields and rows
+    logic        c1_par;
+    logic [5:0]  c1_fidx;
+    logic [10:0] c1_rlen;
+    logic        c1_fstart;
+    logic        c1_prevq;
+
+    logic [3:0]      a_pb;
+    logic [3:0]      a_usep;
+    logic [3:0]      a_uterm;
+    logic [3:0]      a_first;
+    logic [3:0]      a_tb;
+    logic [3:0]      a_prevq;
+    logic            a_vterm;
+    logic [3:0]      a_term;
+    logic [3:0]      a_end;
+    logic [3:0]      a_active;
+    logic [3:0]      a_content;
+    logic [3:0][5:0] a_fidx;
+    logic [3:0][4:0] a_eflag;
+    logic [3:0]      rlen_near;
+    logic [3:0]      fidx_near;
+    logic [7:0]      a_rel;
+    logic            c1_par_next;
+    logic [5:0]      c1_fidx_next;
+    logic [10:0]     c1_rlen_next;
+    logic            c1_fstart_next;
+    logic            c1_prevq_next;
+
+    // limits against the carried counts, ahead of the per-lane offsets
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            rlen_near[l] = c1_rlen >= 11'(1024 - l);
+            fidx_near[l] = c1_fidx == 6'(63 - l);
+        end
+    end
+
+    always_comb begin
+        a_pb    = hq_pb[4 * c1_par +: 4];
+        a_usep  = hq_usep[4 * c1_par +: 4];
+        a_uterm = hq_uterm[4 * c1_par +: 4];
+        a_first = {hq_first[4 * c1_par + 1 +: 3], c1_fstart};
+        a_tb    = hq_tb[4 * c1_par +: 4];
+        a_rel   = hq_rel[8 * c1_par +: 8];
+        a_prevq = {hq_prevq[3:1], c1_prevq};
+        a_vterm = hq_eot && c1_rlen != 11'd0;
+
+        a_term   = a_uterm | {3'b000, a_vterm};
+        a_end    = a_usep | a_term;
+        a_active = hq_keep | {3'b000, a_vterm};
+
+        for (int l = 0; l < 4; l++) begin
+            logic e1;
+            logic e2;
+            logic e3;
+            logic e4;
+            logic e5;
+
+            if (a_tb[l])
+                a_fidx[l] = {4'b0000, a_rel[2 * l +: 2]};
+            else
+                a_fidx[l] = c1_fidx + {4'b0000, a_rel[2 * l +: 2]};
+
+            // a quote is content only as the second of a doubled pair
+            a_content[l] = hq_keep[l] && !a_end[l]
+                           && !(hq_quotec[l] && (a_pb[l] || a_first[l]));
+
+            // field 63 is reached only without a row end earlier in the word
+            e1 = hq_quotec[l] && !a_pb[l] && !a_first[l] && !a_prevq[l];
+            e2 = hq_keep[l] && !hq_quotec[l] && !a_pb[l] && a_prevq[l] && !a_end[l];
+            e3 = (l == 0) && hq_eot && c1_par;
+            e4 = a_active[l] && !a_tb[l] && rlen_near[l];
+            e5 = a_usep[l] && !a_tb[l] && fidx_near[a_rel[2 * l +: 2]];
+
+            a_eflag[l] = {e5, e4, e3, e2, e1};
+        end
+
+        c1_par_next = c1_par ^ (^hq_quotec);
+        if (hq_tb_out[c1_par]) begin
+            c1_fidx_next = {3'b000, hq_rel_out[c1_par]};
+            c1_rlen_next = {8'b0, hq_cnt_out[c1_par]};
+        end else begin
+            c1_fidx_next = c1_fidx + {3'b000, hq_rel_out[c1_par]};
+            c1_rlen_next = c1_rlen + {8'b0, hq_nbytes};
+        end
+        if (hq_nbytes == 3'd0) begin
+            c1_fstart_next = c1_fstart;
+            c1_prevq_next  = c1_prevq;
+        end else begin
+            c1_fstart_next = hq_end_last[c1_par];
+            c1_prevq_next  = hq_quote_last;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            c1_par    <= 1'b0;
+            c1_fidx   <= '0;
+            c1_rlen   <= '0;
+            c1_fstart <= 1'b1;
+            c1_prevq  <= 1'b0;
+        end else if (init) begin
+            c1_par    <= 1'b0;
+            c1_fidx   <= '0;
+            c1_rlen   <= '0;
+            c1_fstart <= 1'b1;
+            c1_prevq  <= 1'b0;
+        end else if (en && hq_valid) begin
+            c1_par    <= c1_par_next;
+            c1_fidx   <= c1_fidx_next;
+            c1_rlen   <= c1_rlen_next;
+            c1_fstart <= c1_fstart_next;
+            c1_prevq  <= c1_prevq_next;
+        end
+    end
+
+    logic [31:0]     s1_data;
+    logic [3:0]      s1_keep;
+    logic            s1_eot;
+    logic [3:0]      s1_sep;
+    logic [3:0]      s1_term;
+    logic [3:0]      s1_end;
+    logic [3:0]      s1_first;
+    logic [3:0]      s1_content;
+    logic [3:0][5:0] s1_fidx;
+    logic [3:0][4:0] s1_eflag;
+    logic [3:0]      s1_quote;
+    logic [3:0]      s1_dig;
+    logic [3:0]      s1_nzd;
+    logic [3:0]      s1_dot;
+    logic [3:0]      s1_plus;
+    logic [3:0]      s1_minus;
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            s1_data    <= hq_data;
+            s1_keep    <= hq_keep;
+            s1_eot     <= hq_eot;
+            s1_sep     <= a_usep;
+            s1_term    <= a_term;
+            s1_end     <= a_end;
+            s1_first   <= a_first;
+            s1_content <= a_content;
+            s1_fidx    <= a_fidx;
+            s1_eflag   <= a_eflag;
+            s1_quote   <= hq_quotec;
+            for (int l = 0; l < 4; l++) begin
+                logic [7:0] c;
+                c = hq_data[8 * l +: 8];
+                s1_dig[l]   <= c[7:4] == 4'h3 && c[3:0] <= 4'd9;
+                s1_nzd[l]   <= c[7:4] == 4'h3 && c[3:0] <= 4'd9 && c[3:0] != 4'd0;
+                s1_dot[l]   <= c == 8'h2e;
+                s1_plus[l]  <= c == 8'h2b;
+                s1_minus[l] <= c == 8'h2d;
+            end
+        end
+    end
+
+    // input stops one beat after a structure error; the lane fifo discards the rest
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            parse_stop <= 1'b0;
+        else if (init)
+            parse_stop <= 1'b0;
+        else if (s1_valid && s1_eflag != '0)
+            parse_stop <= 1'b1;
+    end
+
+    // field parse stage: content position, decimal shape and digits, date check
+    // Every value seen by a lane is a prefix over the lanes since its field start, so no lane
+    // waits on the one before it.
+    logic [5:0] c2_rpos;
+    logic [5:0] c2_cpos;
+    logic       c2_dbad;
+    logic       c2_dot;
+    logic       c2_neg;
+    logic       c2_nz;
+    logic       c2_ndig;
+    logic [4:0] c2_nint;
+    logic [4:0] c2_nsig;
+    logic [4:0] c2_nfrac;
+    logic [3:0] c2_nsd;
+    logic       c2_tbad;
+    logic       c2_y3odd;
+    logic       c2_hi4;
+    logic       c2_y1odd;
+    logic       c2_y1zero;
+    logic       c2_leap;
+    logic       c2_m1;
+    logic [1:0] c2_mclass;
+    logic [1:0] c2_d1;
+
+    localparam logic [1:0] MONTH_31  = 2'd0;
+    localparam logic [1:0] MONTH_30  = 2'd1;
+    localparam logic [1:0] MONTH_FEB = 2'd2;
+
+    // bit 5j+i is set when lane j counts for the state seen by lane i (j = 4: carried state)
+    logic [24:0] reach;
+
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            for (int j = 0; j < 5; j++) begin
+                logic r;
+                r = (j == 4) || (j < i);
+                for (int k = 0; k < 4; k++) begin
+                    if (k >= ((j == 4) ? 0 : j + 1) && k <= ((i < 4) ? i : 3) && s1_first[k])
+                        r = 1'b0;
+                end
+                reach[5 * j + i] = r;
+            end
+        end
+    end
+
+    function automatic logic prefix_or(input logic [24:0] rch, input logic [3:0] f,
+                                       input logic carried, input logic [2:0] i);
+        logic r;
+        r = carried && rch[20 + int'(i)];
+        for (int j = 0; j < 4; j++)
+            r = r || (f[j] && rch[5 * j + int'(i)]);
+        return r;
+    endfunction
+
+    // one small popcount and a single add, saturated at the limit
+    function automatic logic [5:0] prefix_count(input logic [24:0] rch, input logic [3:0] f,
+                                                input logic [5:0] carried, input logic [5:0] limit,
+                                                input logic [2:0] i);
+        logic [2:0] k;
+        logic [6:0] n;
+        k = '0;
+        for (int j = 0; j < 4; j++)
+            k = k + {2'b00, f[j] && rch[5 * j + int'(i)]};
+        n = (rch[20 + int'(i)] ? {1'b0, carried} : 7'd0) + {4'd0, k};
+        return (n > {1'b0, limit}) ? limit : n[5:0];
+    endfunction
+
+    logic [3:0]      p_proc;
+    logic [3:0]      p_dig;
+    logic [3:0]      p_nzd;
+    logic [3:0]      p_dot;
+    logic [3:0]      p_sign;
+    logic [3:0]      p_minus;
+    logic [3:0]      p_dash;
+    logic [3:0][3:0] p_d;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            p_d[l]     = s1_data[8 * l +: 4];
+            p_proc[l]  = s1_keep[l] && !s1_end[l];
+            p_dig[l]   = s1_dig[l];
+            p_nzd[l]   = s1_nzd[l];
+            p_dot[l]   = s1_dot[l];
+            p_minus[l] = s1_minus[l];
+            p_sign[l]  = s1_plus[l] || s1_minus[l];
+            p_dash[l]  = s1_minus[l];
+        end
+    end
+
+    logic [4:0]      dot_before;
+    logic [4:0]      nz_before;
+    logic [3:0]      sig;
+    logic [3:0]      f_int;
+    logic [3:0]      f_sig;
+    logic [3:0]      f_frac;
+    logic [3:0]      f_sd;
+    logic [3:0]      f_bad;
+    logic [3:0]      f_neg;
+    logic [4:0][5:0] rpos_at;
+    logic [4:0][5:0] cpos_at;
+
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            dot_before[i] = prefix_or(reach, p_proc & p_dot, c2_dot, 3'(i));
+            nz_before[i]  = prefix_or(reach, p_proc & p_nzd, c2_nz, 3'(i));
+            rpos_at[i]    = prefix_count(reach, p_proc, c2_rpos, 6'd63, 3'(i));
+            cpos_at[i]    = prefix_count(reach, s1_content, c2_cpos, 6'd63, 3'(i));
+        end
+        for (int l = 0; l < 4; l++) begin
+            sig[l]    = p_dig[l] && (dot_before[l] || nz_before[l] || p_nzd[l]);
+            f_int[l]  = p_proc[l] && p_dig[l] && !dot_before[l];
+            f_sig[l]  = p_proc[l] && sig[l] && !dot_before[l];
+            f_frac[l] = p_proc[l] && p_dig[l] && dot_before[l];
+            f_sd[l]   = p_proc[l] && sig[l];
+            // a sign is allowed only as the first byte, and a quoted field is never a decimal
+            f_bad[l]  = p_proc[l] && (!(p_dig[l] || p_dot[l] || p_sign[l])
+                                      || (p_sign[l] && !s1_first[l])
+                                      || (p_dot[l] && dot_before[l])
+                                      || (s1_quote[l] && s1_first[l]));
+            f_neg[l]  = p_proc[l] && p_minus[l] && s1_first[l];
+        end
+    end
+
+    // positions and digit flags are registered before the counts and the date check
+    logic [31:0]     t_data;
+    logic [3:0]      t_keep;
+    logic            t_eot;
+    logic [3:0]      t_sep;
+    logic [3:0]      t_term;
+    logic [3:0]      t_end;
+    logic [3:0]      t_first;
+    logic [3:0]      t_content;
+    logic [3:0][5:0] t_fidx;
+    logic [3:0][4:0] t_code;
+    logic [3:0]      t_proc;
+    logic [3:0]      t_dig;
+    logic [3:0]      t_dash;
+    logic [3:0][3:0] t_d;
+    logic [3:0]      t_sig;
+    logic [3:0]      t_nzb;
+    logic [3:0]      t_fint;
+    logic [3:0]      t_fsig;
+    logic [3:0]      t_ffrac;
+    logic [3:0]      t_fsd;
+    logic [3:0]      t_fbad;
+    logic [3:0]      t_fneg;
+    logic [3:0][5:0] t_rpos;
+    logic [3:0][5:0] t_cpos;
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            t_data    <= s1_data;
+            t_keep    <= s1_keep;
+            t_eot     <= s1_eot;
+            t_sep     <= s1_sep;
+            t_term    <= s1_term;
+            t_end     <= s1_end;
+            t_first   <= s1_first;
+            t_content <= s1_content;
+            t_fidx    <= s1_fidx;
+            t_code    <= s1_eflag;
+            t_proc    <= p_proc;
+            t_dig     <= p_dig;
+            t_dash    <= p_dash;
+            t_d       <= p_d;
+            t_sig     <= sig;
+            t_nzb     <= nz_before[3:0];
+            t_fint    <= f_int;
+            t_fsig    <= f_sig;
+            t_ffrac   <= f_frac;
+            t_fsd     <= f_sd;
+            t_fbad    <= f_bad;
+            t_fneg    <= f_neg;
+            for (int l = 0; l < 4; l++) begin
+                t_rpos[l] <= rpos_at[l];
+                t_cpos[l] <= cpos_at[l];
+            end
+        end
+    end
+
+    logic [24:0] reach2;
+
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            for (int j = 0; j < 5; j++) begin
+                logic r;
+                r = (j == 4) || (j < i);
+                for (int k = 0; k < 4; k++) begin
+                    if (k >= ((j == 4) ? 0 : j + 1) && k <= ((i < 4) ? i : 3) && t_first[k])
+                        r = 1'b0;
+                end
+                reach2[5 * j + i] = r;
+            end
+        end
+    end
+
+    // date YYYY-MM-DD, checked at each byte position from the byte before it
+    logic [3:0]      y3odd_at;
+    logic [3:0]      hi4_at;
+    logic [3:0]      y1odd_at;
+    logic [3:0]      y1zero_at;
+    logic [3:0]      leap_at;
+    logic [3:0]      m1_at;
+    logic [3:0][1:0] mclass_at;
+    logic [3:0][1:0] d1_at;
+    logic [3:0]      hi4_own;
+    logic [3:0]      leap_own;
+    logic [3:0][1:0] mclass_own;
+    logic [3:0]      f_tbad;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            logic [3:0] d;
+            logic [3:0] dp;
+            d  = t_d[l];
+            dp = t_d[(l + 3) % 4];
+
+            // values of earlier positions: the previous lanes, or the carried ones
+            y3odd_at[l]  = (l >= 1) ? dp[0] : c2_y3odd;
+            y1odd_at[l]  = (l >= 1) ? dp[0] : c2_y1odd;
+            y1zero_at[l] = (l >= 1) ? dp == 4'd0 : c2_y1zero;
+            m1_at[l]     = (l >= 1) ? dp[0] : c2_m1;
+            d1_at[l]     = (l >= 1) ? dp[1:0] : c2_d1;
+
+            hi4_own[l] = !d[0] && (d[1] == y3odd_at[l]);
+            if (!m1_at[l] && d == 4'd2)
+                mclass_own[l] = MONTH_FEB;
+            else if ((!m1_at[l] && (d == 4'd4 || d == 4'd6 || d == 4'd9)) || (m1_at[l] && d == 4'd1))
+                mclass_own[l] = MONTH_30;
+            else
+                mclass_own[l] = MONTH_31;
+        end
+
+        for (int l = 0; l < 4; l++) begin
+            logic [3:0] d;
+            d = t_d[l];
+            hi4_at[l]    = (l >= 2) ? hi4_own[l - 2] : c2_hi4;
+            mclass_at[l] = (l >= 3) ? mclass_own[l - 3] : c2_mclass;
+            if (y1zero_at[l] && d == 4'd0)
+                leap_own[l] = hi4_at[l];
+            else
+                leap_own[l] = !d[0] && (d[1] == y1odd_at[l]);
+            leap_at[l] = c2_leap;
+        end
+
+        for (int l = 0; l < 4; l++) begin
+            logic [3:0] d;
+            logic       dig;
+            logic       bad;
+            d   = t_d[l];
+            dig = t_dig[l];
+            case (t_rpos[l])
+                6'd0, 6'd1, 6'd2, 6'd3: bad = !dig;
+                6'd4, 6'd7: bad = !t_dash[l];
+                6'd5:       bad = !dig || d > 4'd1;
+                6'd6:       bad = !dig || (m1_at[l] ? d > 4'd2 : d == 4'd0);
+                6'd8:       bad = !dig || d > 4'd3;
+                6'd9: begin
+                    bad = !dig;
+                    case (d1_at[l])
+                        2'd0: bad = bad || d == 4'd0;
+                        2'd1: ;
+                        2'd2: bad = bad || (mclass_at[l] == MONTH_FEB && d == 4'd9 && !leap_at[l]);
+                        2'd3: bad = bad || mclass_at[l] == MONTH_FEB
+                                    || (mclass_at[l] == MONTH_30 && d != 4'd0)
+                                    || (mclass_at[l] == MONTH_31 && d > 4'd1);
+                    endcase
+                end
+                default:    bad = 1'b1;
+            endcase
+            f_tbad[l] = t_proc[l] && bad;
+        end
+    end
+
+    logic [3:0][5:0] b_cpos;
+    logic [3:0][3:0] b_sidx;
+    logic [3:0][4:0] b_nsig;
+    logic [3:0][4:0] b_nint;
+    logic [3:0][4:0] b_nfrac;
+    logic [3:0]      b_sig;
+    logic [3:0]      b_empty;
+    logic [3:0]      b_dbad;
+    logic [3:0]      b_neg;
+    logic [3:0]      b_nz;
+    logic [3:0]      b_dok;
+    logic [4:0][3:0] sd_at;
+    logic [4:0][4:0] nsig_at;
+    logic [4:0][4:0] nint_at;
+    logic [4:0][4:0] nfrac_at;
+    logic [4:0]      dbad_at;
+    logic [4:0]      ndig_at;
+    logic [4:0]      neg_at;
+    logic [4:0]      tbad_at;
+
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            sd_at[i]    = 4'(prefix_count(reach2, t_fsd, {2'b0, c2_nsd}, 6'd15, 3'(i)));
+            nsig_at[i]  = 5'(prefix_count(reach2, t_fsig, {1'b0, c2_nsig}, 6'd31, 3'(i)));
+            nint_at[i]  = 5'(prefix_count(reach2, t_fint, {1'b0, c2_nint}, 6'd31, 3'(i)));
+            nfrac_at[i] = 5'(prefix_count(reach2, t_ffrac, {1'b0, c2_nfrac}, 6'd31, 3'(i)));
+            dbad_at[i]  = prefix_or(reach2, t_fbad, c2_dbad, 3'(i));
+            ndig_at[i]  = prefix_or(reach2, t_proc & t_dig, c2_ndig, 3'(i));
+            neg_at[i]   = prefix_or(reach2, t_fneg, c2_neg, 3'(i));
+            tbad_at[i]  = prefix_or(reach2, f_tbad, c2_tbad, 3'(i));
+        end
+        for (int l = 0; l < 4; l++) begin
+            b_cpos[l]  = t_cpos[l];
+            b_sidx[l]  = sd_at[l];
+            b_nsig[l]  = nsig_at[l];
+            b_nint[l]  = nint_at[l];
+            b_nfrac[l] = nfrac_at[l];
+            b_sig[l]   = t_sig[l];
+            b_empty[l] = t_rpos[l] == 6'd0;
+            b_dbad[l]  = dbad_at[l] || !ndig_at[l];
+            b_neg[l]   = neg_at[l];
+            b_nz[l]    = t_nzb[l];
+            b_dok[l]   = !tbad_at[l] && t_rpos[l] == 6'd10;
+        end
+    end
+
+    // date values carried from the last lane holding each position
+    logic       n_y3odd;
+    logic       n_hi4;
+    logic       n_y1odd;
+    logic       n_y1zero;
+    logic       n_leap;
+    logic       n_m1;
+    logic [1:0] n_mclass;
+    logic [1:0] n_d1;
+
+    always_comb begin
+        n_y3odd  = c2_y3odd;
+        n_hi4    = c2_hi4;
+        n_y1odd  = c2_y1odd;
+        n_y1zero = c2_y1zero;
+        n_leap   = c2_leap;
+        n_m1     = c2_m1;
+        n_mclass = c2_mclass;
+        n_d1     = c2_d1;
+        for (int l = 0; l < 4; l++) begin
+            logic [3:0] d;
+            d = t_d[l];
+            if (t_proc[l]) begin
+                case (t_rpos[l])
+                    6'd0: n_y3odd = d[0];
+                    6'd1: n_hi4 = hi4_own[l];
+                    6'd2: begin
+                        n_y1odd  = d[0];
+                        n_y1zero = d == 4'd0;
+                    end
+                    6'd3: n_leap = leap_own[l];
+                    6'd5: n_m1 = d[0];
+                    6'd6: n_mclass = mclass_own[l];
+                    6'd8: n_d1 = d[1:0];
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            c2_rpos  <= '0;
+            c2_cpos  <= '0;
+            c2_dbad  <= 1'b0;
+            c2_dot   <= 1'b0;
+            c2_neg   <= 1'b0;
+            c2_nz    <= 1'b0;
+            c2_ndig  <= 1'b0;
+            c2_nint  <= '0;
+            c2_nsig  <= '0;
+            c2_nfrac <= '0;
+            c2_nsd   <= '0;
+            c2_tbad  <= 1'b0;
+        end else if (init) begin
+            c2_rpos  <= '0;
+            c2_cpos  <= '0;
+            c2_dbad  <= 1'b0;
+            c2_dot   <= 1'b0;
+            c2_neg   <= 1'b0;
+            c2_nz    <= 1'b0;
+            c2_ndig  <= 1'b0;
+            c2_nint  <= '0;
+            c2_nsig  <= '0;
+            c2_nfrac <= '0;
+            c2_nsd   <= '0;
+            c2_tbad  <= 1'b0;
+        end else begin
+            if (en && s1_valid) begin
+                c2_rpos <= rpos_at[4];
+                c2_cpos <= cpos_at[4];
+                c2_dot  <= dot_before[4];
+                c2_nz   <= nz_before[4];
+            end
+            if (en && t_valid) begin
+                c2_dbad  <= dbad_at[4];
+                c2_neg   <= neg_at[4];
+                c2_ndig  <= ndig_at[4];
+                c2_nint  <= nint_at[4];
+                c2_nsig  <= nsig_at[4];
+                c2_nfrac <= nfrac_at[4];
+                c2_nsd   <= sd_at[4];
+                c2_tbad  <= tbad_at[4];
+            end
+        end
+    end
+
+    // date digits are rewritten at their positions before use, so they need no reset
+    always_ff @(posedge clk) begin
+        if (en && t_valid) begin
+            c2_y3odd  <= n_y3odd;
+            c2_hi4    <= n_hi4;
+            c2_y1odd  <= n_y1odd;
+            c2_y1zero <= n_y1zero;
+            c2_leap   <= n_leap;
+            c2_m1     <= n_m1;
+            c2_mclass <= n_mclass;
+            c2_d1     <= n_d1;
+        end
+    end
+
+    logic [31:0]     s2_data;
+    logic [3:0]      s2_keep;
+    logic            s2_eot;
+    logic [3:0]      s2_sep;
+    logic [3:0]      s2_term;
+    logic [3:0]      s2_end;
+    logic [3:0]      s2_first;
+    logic [3:0]      s2_content;
+    logic [3:0]      s2_sig;
+    logic [3:0][5:0] s2_fidx;
+    logic [3:0][5:0] s2_cpos;
+    logic [3:0][3:0] s2_sidx;
+    logic [3:0][4:0] s2_nsig;
+    logic [3:0][4:0] s2_nint;
+    logic [3:0][4:0] s2_nfrac;
+    logic [3:0]      s2_empty;
+    logic [3:0]      s2_dbad;
+    logic [3:0]      s2_neg;
+    logic [3:0]      s2_nz;
+    logic [3:0]      s2_dok;
+    logic [3:0][4:0] s2_code;
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            s2_data    <= t_data;
+            s2_keep    <= t_keep;
+            s2_eot     <= t_eot;
+            s2_sep     <= t_sep;
+            s2_term    <= t_term;
+            s2_end     <= t_end;
+            s2_first   <= t_first;
+            s2_content <= t_content;
+            s2_sig     <= b_sig;
+            s2_fidx    <= t_fidx;
+            s2_cpos    <= b_cpos;
+            s2_sidx    <= b_sidx;
+            s2_nsig    <= b_nsig;
+            s2_nint    <= b_nint;
+            s2_nfrac   <= b_nfrac;
+            s2_empty   <= b_empty;
+            s2_dbad    <= b_dbad;
+            s2_neg     <= b_neg;
+            s2_nz      <= b_nz;
+            s2_dok     <= b_dok;
+            s2_code    <= t_code;
+        end
+    end
+
+    // the slots take their table address from s2 and compare one stage later
+    logic [31:0]     u_data;
+    logic [3:0]      u_keep;
+    logic            u_eot;
+    logic [3:0]      u_sep;
+    logic [3:0]      u_term;
+    logic [3:0]      u_end;
+    logic [3:0]      u_first;
+    logic [3:0][5:0] u_fidx;
+    logic [3:0]      u_empty;
+    logic [3:0]      u_dbad;
+    logic [3:0]      u_neg;
+    logic [3:0]      u_nz;
+    logic [3:0]      u_dok;
+    logic [3:0][4:0] u_code;
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            u_data    <= s2_data;
+            u_keep    <= s2_keep;
+            u_eot     <= s2_eot;
+            u_sep     <= s2_sep;
+            u_term    <= s2_term;
+            u_end     <= s2_end;
+            u_first   <= s2_first;
+            u_fidx    <= s2_fidx;
+            u_empty   <= s2_empty;
+            u_dbad    <= s2_dbad;
+            u_neg     <= s2_neg;
+            u_nz      <= s2_nz;
+            u_dok     <= s2_dok;
+            u_code    <= s2_code;
+        end
+    end
+
+    // shared fields alongside the result stages of the slots
+    logic [31:0]     s3_data;
+    logic [3:0]      s3_keep;
+    logic            s3_eot;
+    logic [3:0]      s3_sep;
+    logic [3:0]      s3_term;
+    logic [3:0]      s3_first;
+    logic [3:0][5:0] s3_fidx;
+    logic [3:0][4:0] s3_code;
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            s3_data  <= u_data;
+            s3_keep  <= u_keep;
+            s3_eot   <= u_eot;
+            s3_sep   <= u_sep;
+            s3_term  <= u_term;
+            s3_first <= u_first;
+            s3_fidx  <= u_fidx;
+            s3_code  <= u_code;
+        end
+    end
+
+    logic [31:0]     s4_data;
+    logic [3:0]      s4_keep;
+    logic            s4_eot;
+    logic [3:0]      s4_sep;
+    logic [3:0]      s4_term;
+    logic [3:0][5:0] s4_fidx;
+    logic [3:0][4:0] s4_code;
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            s4_data <= s3_data;
+            s4_keep <= s3_keep;
+            s4_eot  <= s3_eot;
+            s4_sep  <= s3_sep;
+            s4_term <= s3_term;
+            s4_fidx <= s3_fidx;
+            s4_code <= s3_code;
+        end
+    end
+
+    // predicate slots
+    logic [7:0][3:0] slot_pred;
+    logic [7:0][3:0] slot_err6;
+    logic [7:0][3:0] slot_err7;
+    logic [7:0][3:0] slot_err8;
+
+    for (genvar s = 0; s < 8; s++) begin : g_slot
+        text_slot slot (
+            .clk       (clk),
+            .rst       (rst),
+            .init      (init),
+            .en        (en),
+            .col_in    (slot_col[s]),
+            .kind_in   (slot_kind[s]),
+            .opmask_in (slot_opmask[s]),
+            .len_in    (slot_len[s]),
+            .scale_in  (slot_scale[s]),
+            .maxint_in (slot_maxint[s]),
+            .lc_in     (slot_lc[s]),
+            .lead_in   (slot_lead[s]),
+            .zero_in   (slot_zero[s]),
+            .c7_in     (slot_c7[s]),
+            .c8_in     (slot_c8[s]),
+            .is7_in    (slot_is7[s]),
+            .is8_in    (slot_is8[s]),
+            .hinz_in   (slot_hinz[s]),
+            .tab_we    (tab_we[s]),
+            .tab_addr  (tab_addr),
+            .tab_data  (tab_data),
+            .q_fidx    (s2_fidx),
+            .q_cpos    (s2_cpos),
+            .q_sidx    (s2_sidx),
+            .q_nsig    (s2_nsig),
+            .q_nint    (s2_nint),
+            .q_nfrac   (s2_nfrac),
+            .q_keep    (s2_keep),
+            .q_end     (s2_end),
+            .q_sig     (s2_sig),
+            .q_content (s2_content),
+            .a_valid   (u_valid),
+            .a_data    (u_data),
+            .a_end     (u_end),
+            .a_empty   (u_empty),
+            .a_dbad    (u_dbad),
+            .a_neg     (u_neg),
+            .a_nz      (u_nz),
+            .a_dok     (u_dok),
+            .b_valid   (s3_valid),
+            .b_first   (s3_first),
+            .c_valid   (s4_valid),
+            .c_term    (s4_term),
+            .b_err6    (slot_err6[s]),
+            .b_err7    (slot_err7[s]),
+            .b_err8    (slot_err8[s]),
+            .c_pred    (slot_pred[s])
+        );
+    end
+
+    // key errors in slot order, resolved one stage ahead of the merge
+    logic [3:0][7:0] key_code;
+    logic [3:0][7:0] s4_kcode;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            key_code[l] = 8'd0;
+            for (int s = 7; s >= 0; s--) begin
+                logic [3:0] v6;
+                logic [3:0] v7;
+                logic [3:0] v8;
+                v6 = slot_err6[s];
+                v7 = slot_err7[s];
+                v8 = slot_err8[s];
+                if (v6[l])
+                    key_code[l] = 8'd6;
+                else if (v7[l])
+                    key_code[l] = 8'd7;
+                else if (v8[l])
+                    key_code[l] = 8'd8;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (en)
+            s4_kcode <= key_code;
+    end
+
+    // error merge
+    // The earliest lane wins. On one byte a quote error comes first, then the key error of
+    // the field the byte closes (the lowest slot first), then too many fields, then the row
+    // length.
+    logic [3:0][7:0] lane_code;
+    logic            any_err;
+    logic [1:0]      err_lane;
+    logic [7:0]      err_code;
+    logic [3:0]      lane_ok;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            logic [4:0] e;
+            e = s4_code[l];
+            if (e[0])
+                lane_code[l] = 8'd1;
+            else if (e[1])
+                lane_code[l] = 8'd2;
+            else if (e[2])
+                lane_code[l] = 8'd3;
+            else if (s4_kcode[l] != 8'd0)
+                lane_code[l] = s4_kcode[l];
+            else if (e[4])
+                lane_code[l] = 8'd5;
+            else if (e[3])
+                lane_code[l] = 8'd4;
+            else
+                lane_code[l] = 8'd0;
+        end
+
+        any_err  = 1'b0;
+        err_lane = '0;
+        err_code = '0;
+        lane_ok  = 4'b1111;
+        for (int l = 3; l >= 0; l--) begin
+            if (lane_code[l] != 8'd0) begin
+                any_err  = 1'b1;
+                err_lane = 2'(l);
+                err_code = lane_code[l];
+            end
+        end
+        if (any_err) begin
+            for (int l = 0; l < 4; l++)
+                lane_ok[l] = 2'(l) < err_lane;
+        end
+    end
+
+    // merged beat, registered ahead of the output mask
+    logic [3:0][7:0] lane_pred;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            logic [7:0] v;
+            for (int s = 0; s < 8; s++) begin
+                logic [3:0] sp;
+                sp   = slot_pred[s];
+                v[s] = sp[l];
+            end
+            lane_pred[l] = v;
+        end
+    end
+
+    logic [31:0]     s5_data;
+    logic [3:0]      s5_keep;
+    logic [3:0][5:0] s5_fidx;
+    logic [3:0]      s5_sep;
+    logic [3:0]      s5_term;
+    logic [3:0][7:0] s5_pred;
+    logic            s5_eot;
+    logic            s5_err;
+    logic [7:0]      s5_code;
+    logic [1:0]      s5_lane;
+    logic [3:0]      s5_ok;
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            s5_data <= s4_data;
+            s5_keep <= s4_keep;
+            s5_fidx <= s4_fidx;
+            s5_sep  <= s4_sep;
+            s5_term <= s4_term;
+            s5_pred <= lane_pred;
+            s5_eot  <= s4_eot;
+            s5_err  <= any_err;
+            s5_code <= err_code;
+            s5_lane <= err_lane;
+            s5_ok   <= lane_ok;
+        end
+    end
+
+    // output beat
+    logic [31:0]     ob_data;
+    logic [3:0]      ob_keep;
+    logic [3:0][5:0] ob_field;
+    logic [3:0]      ob_sep;
+    logic [3:0]      ob_term;
+    logic [3:0][7:0] ob_pred;
+
+    always_comb begin
+        ob_data = s5_data;
+        ob_keep = s5_keep & s5_ok;
+        ob_sep  = s5_sep & s5_ok;
+        ob_term = s5_term & s5_ok;
+        for (int l = 0; l < 4; l++) begin
+            ob_field[l] = (ob_keep[l] || ob_term[l]) ? s5_fidx[l] : 6'd0;
+            ob_pred[l]  = ob_term[l] ? s5_pred[l] : 8'd0;
+        end
+    end
+
+    assign push      = en && s5_valid;
+    assign last_push = push && (s5_eot || s5_err);
+
+    // output register with a skid entry, so the pipeline enable is a register
+    logic            sk_valid;
+    logic [31:0]     sk_data;
+    logic [3:0]      sk_keep;
+    logic [3:0][5:0] sk_field;
+    logic [3:0]      sk_sep;
+    logic [3:0]      sk_term;
+    logic [3:0][7:0] sk_pred;
+    logic            sk_eot;
+    logic            sk_error;
+    logic [7:0]      sk_code;
+    logic [1:0]      sk_lane;
+
+    assign en = !sk_valid;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tf_valid      <= 1'b0;
+            tf_data       <= '0;
+            tf_keep       <= '0;
+            tf_field      <= '0;
+            tf_sep        <= '0;
+            tf_term       <= '0;
+            tf_pred       <= '0;
+            tf_eot        <= 1'b0;
+            tf_error      <= 1'b0;
+            tf_error_code <= '0;
+            tf_error_lane <= '0;
+            sk_valid      <= 1'b0;
+        end else if (task_abort) begin
+            tf_valid <= 1'b0;
+            sk_valid <= 1'b0;
+        end else if (tf_valid && !tf_ready) begin
+            if (push)
+                sk_valid <= 1'b1;
+        end else if (sk_valid) begin
+            tf_valid      <= 1'b1;
+            tf_data       <= sk_data;
+            tf_keep       <= sk_keep;
+            tf_field      <= sk_field;
+            tf_sep        <= sk_sep;
+            tf_term       <= sk_term;
+            tf_pred       <= sk_pred;
+            tf_eot        <= sk_eot;
+            tf_error      <= sk_error;
+            tf_error_code <= sk_code;
+            tf_error_lane <= sk_lane;
+            sk_valid      <= 1'b0;
+        end else begin
+            tf_valid <= push;
+            if (push) begin
+                tf_data       <= ob_data;
+                tf_keep       <= ob_keep;
+                tf_field      <= ob_field;
+                tf_sep        <= ob_sep;
+                tf_term       <= ob_term;
+                tf_pred       <= ob_pred;
+                tf_eot        <= s5_eot || s5_err;
+                tf_error      <= s5_err;
+                tf_error_code <= s5_code;
+                tf_error_lane <= s5_lane;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push && tf_valid && !tf_ready) begin
+            sk_data  <= ob_data;
+            sk_keep  <= ob_keep;
+            sk_field <= ob_field;
+            sk_sep   <= ob_sep;
+            sk_term  <= ob_term;
+            sk_pred  <= ob_pred;
+            sk_eot   <= s5_eot || s5_err;
+            sk_error <= s5_err;
+            sk_code  <= s5_code;
+            sk_lane  <= s5_lane;
+        end
+    end
+
+    // pipeline valids and task state
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            task_live   <= 1'b0;
+            eot_taken   <= 1'b0;
+            eot_pending <= 1'b0;
+            r0_valid    <= 1'b0;
+            hq_valid    <= 1'b0;
+            s1_valid    <= 1'b0;
+            t_valid     <= 1'b0;
+            s2_valid    <= 1'b0;
+            u_valid     <= 1'b0;
+            s3_valid    <= 1'b0;
+            s4_valid    <= 1'b0;
+            s5_valid    <= 1'b0;
+            lf_flush    <= 1'b0;
+        end else begin
+            lf_flush <= 1'b0;
+            if (init) begin
+                task_live   <= task_open && !task_abort;
+                eot_taken   <= 1'b0;
+                eot_pending <= 1'b0;
+                r0_valid    <= 1'b0;
+                hq_valid    <= 1'b0;
+                s1_valid    <= 1'b0;
+                t_valid     <= 1'b0;
+                s2_valid    <= 1'b0;
+                u_valid     <= 1'b0;
+                s3_valid    <= 1'b0;
+                s4_valid    <= 1'b0;
+                s5_valid    <= 1'b0;
+            end else if (last_push) begin
+                // input after the error is discarded by the lane fifo up to its eot
+                task_live   <= 1'b0;
+                eot_pending <= 1'b0;
+                lf_flush    <= !eot_taken && !(take && lf_eot);
+                r0_valid    <= 1'b0;
+                hq_valid    <= 1'b0;
+                s1_valid    <= 1'b0;
+                t_valid     <= 1'b0;
+                s2_valid    <= 1'b0;
+                u_valid     <= 1'b0;
+                s3_valid    <= 1'b0;
+                s4_valid    <= 1'b0;
+                s5_valid    <= 1'b0;
+            end else begin
+                if (take) begin
+                    eot_taken <= lf_eot;
+                    if (lf_eot && lf_bytes != 3'd0)
+                        eot_pending <= 1'b1;
+                end else if (inject) begin
+                    eot_pending <= 1'b0;
+                end
+                if (en) begin
+                    r0_valid <= take || inject;
+                    hq_valid <= r0_valid;
+                    s1_valid <= hq_valid;
+                    t_valid  <= s1_valid;
+                    s2_valid <= t_valid;
+                    u_valid  <= s2_valid;
+                    s3_valid <= u_valid;
+                    s4_valid <= s3_valid;
+                    s5_valid <= s4_valid;
+                end
+            end
+        end
+    end
+
+endmodule
