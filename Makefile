@@ -68,7 +68,7 @@ mutants:
 # outside ci: model check, full place and route, out-of-context timing
 model:
 	bash flow/install_full_deps.sh
-	$(MAKE) -C formal/murphi
+	formal/murphi/run_models.sh $(BUILD)/murphi
 
 full: $(BUILD)/synth/$(TOP).json
 	bash flow/install_full_deps.sh
