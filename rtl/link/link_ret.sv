@@ -7,6 +7,8 @@ module link_ret (
     input  logic        nak,
     input  logic        up,
     input  logic        clear,
+    input  logic        rst_state,
+    input  logic        clear_state,
 
     input  logic        rq_valid,
     output logic        rq_ready,
@@ -33,11 +35,14 @@ module link_ret (
     assign {rq_kind, rq_lane, rq_units, rq_tag, rq_state, rq_cause, rq_epoch} = req;
 
     // Lane tables as seen by this link, {cause, state, tag, units} per lane in LUT RAM.
-    // A new epoch only clears the live bits, and an entry that is not live reads as zero.
+    // A new epoch clears the units, and a core reset also clears the lane states. Lane
+    // states survive a link loss, so the controller still sees its aborted task released.
     localparam int ENTRY = 40;
 
     logic [ENTRY-1:0] lane_table [LANES];
     logic [LANES-1:0] live;
+    logic [LANES-1:0] live_state;
+    logic             state_live;
     logic [2:0]       read_lane;
     logic [ENTRY-1:0] entry;
     logic [ENTRY-1:0] held_entry;
@@ -50,8 +55,12 @@ module link_ret (
     // every other cycle. The table has one read port, and a read waits while the
     // message is snapshot.
     assign rq_ready  = ~req_valid | write_phase;
-    assign entry     = live[read_lane] ? lane_table[read_lane] : '0;
-    assign apply     = write_phase & ~clear & (rq_epoch == epoch);
+    assign state_live = live_state[read_lane];
+    assign entry      = {state_live ? lane_table[read_lane][39:16] : 24'd0,
+                         live[read_lane] ? lane_table[read_lane][15:0] : 16'd0};
+
+    // only credit returns of an older epoch are stale
+    assign apply      = write_phase & ~clear & (rq_kind | (rq_epoch == epoch));
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -99,6 +108,16 @@ module link_ret (
             live <= '0;
         else if (apply)
             live[rq_lane] <= 1'b1;
+    end
+
+    // the state bits are reset by power-on only, because a link loss resets the link domain
+    always_ff @(posedge clk or posedge rst_state) begin
+        if (rst_state)
+            live_state <= '0;
+        else if (clear_state)
+            live_state <= '0;
+        else if (apply)
+            live_state[rq_lane] <= 1'b1;
     end
 
     // 96-bit messages, two bits per clock, lanes in rotation

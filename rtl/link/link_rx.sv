@@ -501,6 +501,8 @@ module link_rx #(
         .nak      (nak),
         .up       (up),
         .clear    (new_epoch),
+        .rst_state   (rst_keep),
+        .clear_state (bump_sclk),
         .rq_valid (ret_valid),
         .rq_ready (ret_ready),
         .rq_data  (ret_data),
