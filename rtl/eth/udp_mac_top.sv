@@ -28,13 +28,23 @@ module udp_mac_top #(
     output logic [PORTS*4-1:0]          eth_txd,
     input  logic [PORTS-1:0]            eth_rxc,
     input  logic [PORTS-1:0]            eth_rx_ctl,
-    input  logic [PORTS*4-1:0]          eth_rxd
+    input  logic [PORTS*4-1:0]          eth_rxd,
+
+    output logic [PORTS*32-1:0]         frames_received,
+    output logic [PORTS*32-1:0]         fcs_errors,
+    output logic [PORTS*32-1:0]         pause_received,
+    output logic [PORTS*32-1:0]         arp_answered,
+    output logic [PORTS*32-1:0]         arp_dropped
 );
 
     logic [LANES-1:0] desc_pop [PORTS];
     logic [LANES-1:0] data_pop [PORTS];
+    logic [LANES-1:0] lane_own [PORTS];
+    logic [3:0]       lane_index [PORTS];
+    logic [LANES*2-1:0]  lane_port;
+    logic [LANES*32-1:0] lane_stream;
 
-    // a lane's head descriptor names one port, so only that port ever pops the lane
+    // a lane's head descriptor names one port, so only that port ever pops or reads the lane
     always_comb begin
         rd_desc_pop = '0;
         rd_data_pop = '0;
@@ -44,47 +54,145 @@ module udp_mac_top #(
         end
     end
 
+    // Each lane sends its head descriptor, one 32-bit word per index, and then its row data
+    // to the port that reads it, so every port needs only a 32-bit lane multiplexer.
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+        logic [255:0] desc_words;
+        logic [3:0]   select_next;
+        logic [3:0]   select;
+
+        assign desc_words          = 256'(rd_desc[l*DESC_WIDTH +: DESC_WIDTH]);
+        assign lane_port[2*l +: 2] = rd_desc[l*DESC_WIDTH + 240 +: 2];
+
+        always_comb begin
+            select_next = '0;
+            for (int p = 0; p < PORTS; p++)
+                if (lane_own[p][l])
+                    select_next = select_next | lane_index[p];
+        end
+
+        always_ff @(posedge clk_tx or posedge rst_tx) begin
+            if (rst_tx)
+                select <= '0;
+            else
+                select <= select_next;
+        end
+
+        always_ff @(posedge clk_tx)
+            lane_stream[32*l +: 32] <= select[3] ? rd_data[32*l +: 32] : desc_words[32*select[2:0] +: 32];
+    end
+
     for (genvar p = 0; p < PORTS; p++) begin : g_port
         logic [7:0]  tx_data;
         logic        tx_en;
         logic        down_tx;
         logic        rst_rxc;
-        // only the status nibble is read until the receive path carries PAUSE and ARP
-        /* verilator lint_off UNUSEDSIGNAL */
         logic [7:0]  rx_data;
-        /* verilator lint_on UNUSEDSIGNAL */
         logic        rx_dv;
         logic        rx_er;
         logic [3:0]  status_rxc;
         logic        good_rxc;
         logic        good_core;
-        logic [31:0] frames_tx;
-        logic [47:0] bytes_tx;
 
         sync_bit down_sync (.clk(clk_tx), .rst(rst_tx), .d(port_down[p]), .q(down_tx));
+        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_tx), .rst_out(rst_rxc));
+
+        // receive: PAUSE and ARP requests, then each crosses in its own held handshake
+        logic        rx_good;
+        logic        rx_bad;
+        logic        pause_rxc;
+        logic [15:0] quanta_rxc;
+        logic        pause_tx;
+        logic [15:0] quanta_tx;
+        logic        arp_rxc;
+        logic        arp_free;
+        logic [47:0] arp_mac_rxc;
+        logic [31:0] arp_ip_rxc;
+        logic        arp_tx;
+        logic        arp_done;
+        logic [47:0] arp_mac_tx;
+        logic [31:0] arp_ip_tx;
+
+        eth_rx receiver (
+            .clk          (eth_rxc[p]),
+            .rst          (rst_rxc),
+            .rx_data      (rx_data),
+            .rx_dv        (rx_dv),
+            .rx_er        (rx_er),
+            .station_mac  (station_mac[48*p +: 48]),
+            .card_ip      (card_ip),
+            .frame_good   (rx_good),
+            .frame_bad    (rx_bad),
+            .pause_valid  (pause_rxc),
+            .pause_quanta (quanta_rxc),
+            .arp_valid    (arp_rxc),
+            .arp_mac      (arp_mac_rxc),
+            .arp_ip       (arp_ip_rxc)
+        );
+
+        // The handshake turns round in a few cycles, far less than a minimum frame, so a
+        // PAUSE is never refused in practice and needs no retry.
+        /* verilator lint_off PINCONNECTEMPTY */
+        hold_cross #(.WIDTH(16)) pause_cross (
+            .src_clk   (eth_rxc[p]),
+            .src_rst   (rst_rxc),
+            .src_valid (pause_rxc),
+            .src_ready (),
+            .src_data  (quanta_rxc),
+            .dst_clk   (clk_tx),
+            .dst_rst   (rst_tx),
+            .dst_valid (pause_tx),
+            .dst_ready (1'b1),
+            .dst_data  (quanta_tx)
+        );
+        /* verilator lint_on PINCONNECTEMPTY */
+
+        // the ARP handshake is acknowledged only once the reply has gone out
+        hold_cross #(.WIDTH(80)) arp_cross (
+            .src_clk   (eth_rxc[p]),
+            .src_rst   (rst_rxc),
+            .src_valid (arp_rxc),
+            .src_ready (arp_free),
+            .src_data  ({arp_ip_rxc, arp_mac_rxc}),
+            .dst_clk   (clk_tx),
+            .dst_rst   (rst_tx),
+            .dst_valid (arp_tx),
+            .dst_ready (arp_done),
+            .dst_data  ({arp_ip_tx, arp_mac_tx})
+        );
+
+        logic [31:0] frames_tx;
+        logic [47:0] bytes_tx;
+        logic [31:0] arp_sent_tx;
 
         udp_mac #(
-            .LANES      (LANES),
-            .PORT_ID    (p),
-            .DESC_WIDTH (DESC_WIDTH)
+            .LANES   (LANES),
+            .PORT_ID (p)
         ) mac (
             .clk_tx        (clk_tx),
             .rst_tx        (rst_tx),
             .rd_desc_valid (rd_desc_valid),
-            .rd_desc       (rd_desc),
+            .lane_port     (lane_port),
             .rd_desc_pop   (desc_pop[p]),
-            .rd_data       (rd_data),
             .rd_data_pop   (data_pop[p]),
+            .lane_own      (lane_own[p]),
+            .lane_index    (lane_index[p]),
+            .lane_stream   (lane_stream),
             .station_mac   (station_mac[48*p +: 48]),
             .card_ip       (card_ip),
             .port_down     (down_tx),
+            .pause_valid   (pause_tx),
+            .pause_quanta  (quanta_tx),
+            .arp_valid     (arp_tx),
+            .arp_mac       (arp_mac_tx),
+            .arp_ip        (arp_ip_tx),
+            .arp_done      (arp_done),
             .tx_data       (tx_data),
             .tx_en         (tx_en),
             .frames_sent   (frames_tx),
-            .bytes_sent    (bytes_tx)
+            .bytes_sent    (bytes_tx),
+            .arp_sent      (arp_sent_tx)
         );
-
-        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_tx), .rst_out(rst_rxc));
 
         rgmii_io io (
             .clk_tx   (clk_tx),
@@ -121,38 +229,77 @@ module udp_mac_top #(
 
         assign port_down[p] = ~good_core | rxc_fault[p];
 
-        // counters reach clk_core as snapshots held until the core side has taken them
-        logic        snap_req;
-        logic        snap_ack;
-        logic        req_core;
-        logic        ack_tx;
-        logic [79:0] snapshot;
+        // receive counters, where a request that finds a reply still pending is dropped
+        logic [31:0] good_count;
+        logic [31:0] bad_count;
+        logic [31:0] pause_count;
+        logic [31:0] drop_count;
 
-        always_ff @(posedge clk_tx or posedge rst_tx) begin
-            if (rst_tx) begin
-                snap_req <= 1'b0;
-                snapshot <= '0;
-            end else if (ack_tx == snap_req) begin
-                snap_req <= ~snap_req;
-                snapshot <= {bytes_tx, frames_tx};
+        always_ff @(posedge eth_rxc[p] or posedge rst_rxc) begin
+            if (rst_rxc) begin
+                good_count  <= '0;
+                bad_count   <= '0;
+                pause_count <= '0;
+                drop_count  <= '0;
+            end else begin
+                good_count  <= good_count + 32'(rx_good);
+                bad_count   <= bad_count + 32'(rx_bad);
+                pause_count <= pause_count + 32'(pause_rxc);
+                drop_count  <= drop_count + 32'(arp_rxc && !arp_free);
             end
         end
 
-        sync_bit req_sync (.clk(clk_core), .rst(rst_core), .d(snap_req), .q(req_core));
+        // counters reach clk_core as snapshots held until the core side has taken them
+        logic         tx_snapshot;
+        logic [111:0] tx_counts;
+        logic         rx_snapshot;
+        logic [127:0] rx_counts;
+
+        /* verilator lint_off PINCONNECTEMPTY */
+        hold_cross #(.WIDTH(112)) tx_counters (
+            .src_clk   (clk_tx),
+            .src_rst   (rst_tx),
+            .src_valid (1'b1),
+            .src_ready (),
+            .src_data  ({arp_sent_tx, bytes_tx, frames_tx}),
+            .dst_clk   (clk_core),
+            .dst_rst   (rst_core),
+            .dst_valid (tx_snapshot),
+            .dst_ready (1'b1),
+            .dst_data  (tx_counts)
+        );
+
+        hold_cross #(.WIDTH(128)) rx_counters (
+            .src_clk   (eth_rxc[p]),
+            .src_rst   (rst_rxc),
+            .src_valid (1'b1),
+            .src_ready (),
+            .src_data  ({drop_count, pause_count, bad_count, good_count}),
+            .dst_clk   (clk_core),
+            .dst_rst   (rst_core),
+            .dst_valid (rx_snapshot),
+            .dst_ready (1'b1),
+            .dst_data  (rx_counts)
+        );
+        /* verilator lint_on PINCONNECTEMPTY */
 
         always_ff @(posedge clk_core or posedge rst_core) begin
             if (rst_core) begin
-                snap_ack                 <= 1'b0;
-                frames_sent[32*p +: 32] <= '0;
-                bytes_sent[48*p +: 48]  <= '0;
-            end else if (req_core != snap_ack) begin
-                snap_ack                 <= ~snap_ack;
-                frames_sent[32*p +: 32] <= snapshot[31:0];
-                bytes_sent[48*p +: 48]  <= snapshot[79:32];
+                frames_sent[32*p +: 32]     <= '0;
+                bytes_sent[48*p +: 48]      <= '0;
+                arp_answered[32*p +: 32]    <= '0;
+                frames_received[32*p +: 32] <= '0;
+                fcs_errors[32*p +: 32]      <= '0;
+                pause_received[32*p +: 32]  <= '0;
+                arp_dropped[32*p +: 32]     <= '0;
+            end else begin
+                if (tx_snapshot)
+                    {arp_answered[32*p +: 32], bytes_sent[48*p +: 48], frames_sent[32*p +: 32]} <= tx_counts;
+                if (rx_snapshot)
+                    {arp_dropped[32*p +: 32], pause_received[32*p +: 32], fcs_errors[32*p +: 32],
+                     frames_received[32*p +: 32]} <= rx_counts;
             end
         end
-
-        sync_bit ack_sync (.clk(clk_tx), .rst(rst_tx), .d(snap_ack), .q(ack_tx));
     end
 
 endmodule

@@ -206,6 +206,11 @@ module qf_lane #(
     );
 
     // egress descriptor: result header, destination MAC, IP, UDP ports, egress port
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [5:0] desc_spare;
+    assign desc_spare = result_desc[135:130];
+    /* verilator lint_on UNUSEDSIGNAL */
+
     assign rd_desc = {result_desc[129:128], result_desc[247:232], result_desc[231:216],
                       result_desc[215:184], result_desc[183:136], result_desc[127:0]};
 

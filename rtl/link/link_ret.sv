@@ -125,14 +125,14 @@ module link_ret (
     logic [95:0] shift;
 
     function automatic logic [7:0] crc8(input logic [71:0] bits);
-        logic [7:0] crc;
-        crc = '0;
+        logic [7:0] state;
+        state = '0;
         for (int b = 0; b < 9; b++) begin
-            crc = crc ^ bits[8*b +: 8];
+            state = state ^ bits[8*b +: 8];
             for (int i = 0; i < 8; i++)
-                crc = crc[7] ? ((crc << 1) ^ 8'h07) : (crc << 1);
+                state = state[7] ? ((state << 1) ^ 8'h07) : (state << 1);
         end
-        return crc;
+        return state;
     endfunction
 
     // The crc is linear in the body, so each crc bit is the parity of a fixed set of

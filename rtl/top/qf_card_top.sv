@@ -41,7 +41,9 @@ module qf_card_top (
     logic clk_core;
     logic clk_tx;
     logic clk_tx90;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic pll_lock;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic rst_ref;
     logic rst_core;
     logic rst_tx;
@@ -61,8 +63,18 @@ module qf_card_top (
         .rst_tx       (rst_tx)
     );
 
-    // link 0 input cells
+    // signals kept only as named nets or status without a register yet
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [8:0] link0_cflag;
+    logic [8:0] link1_cflag;
+    logic       link0_ready;
+    logic       link1_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // link 0 input cells; the edge clock is named for its constraint and never reaches fabric
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        link0_eclk;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        link0_sclk;
     logic        link0_sclk_rst;
     logic [35:0] link0_rx_q;
@@ -86,14 +98,16 @@ module qf_card_top (
         .delay_move   (link0_delay_move),
         .delay_dir    (link0_delay_dir),
         .delay_load_n (link0_delay_load_n),
-        .delay_cflag  (),
+        .delay_cflag  (link0_cflag),
         .ret_bits     (link0_ret_bits),
         .relock       (link0_relock),
-        .ready_ref    ()
+        .ready_ref    (link0_ready)
     );
 
     // link 1 input cells
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        link1_eclk;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        link1_sclk;
     logic        link1_sclk_rst;
     logic [35:0] link1_rx_q;
@@ -117,10 +131,10 @@ module qf_card_top (
         .delay_move   (link1_delay_move),
         .delay_dir    (link1_delay_dir),
         .delay_load_n (link1_delay_load_n),
-        .delay_cflag  (),
+        .delay_cflag  (link1_cflag),
         .ret_bits     (link1_ret_bits),
         .relock       (link1_relock),
-        .ready_ref    ()
+        .ready_ref    (link1_ready)
     );
 
     // clock monitors, clk_ref
@@ -407,6 +421,13 @@ module qf_card_top (
     logic [PORTS*4-1:0]  inband_status;
     logic [PORTS*32-1:0] frames_sent;
     logic [PORTS*48-1:0] bytes_sent;
+    logic [PORTS*32-1:0] frames_received;
+    logic [PORTS*32-1:0] pause_received;
+    logic [PORTS*32-1:0] arp_answered;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [PORTS*32-1:0] fcs_errors;
+    logic [PORTS*32-1:0] arp_dropped;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     udp_mac_top #(.LANES(LANES), .PORTS(PORTS), .DESC_WIDTH(DESC_WIDTH)) ports (
         .clk_tx        (clk_tx),
@@ -426,6 +447,11 @@ module qf_card_top (
         .inband_status (inband_status),
         .frames_sent   (frames_sent),
         .bytes_sent    (bytes_sent),
+        .frames_received (frames_received),
+        .fcs_errors      (fcs_errors),
+        .pause_received  (pause_received),
+        .arp_answered    (arp_answered),
+        .arp_dropped     (arp_dropped),
         .eth_txc       (eth_txc),
         .eth_tx_ctl    (eth_tx_ctl),
         .eth_txd       (eth_txd),
@@ -445,7 +471,11 @@ module qf_card_top (
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port_status
         assign port_status[6*p +: 6] = {~port_down[p], ~rxc_fault[p], inband_status[4*p +: 4]};
-        assign port_counter_bus[384*p +: 384] = {256'd0, 16'd0, bytes_sent[48*p +: 48],
+        assign port_counter_bus[384*p +: 384] = {64'd0,
+                                                 32'd0, arp_answered[32*p +: 32],
+                                                 32'd0, pause_received[32*p +: 32],
+                                                 32'd0, frames_received[32*p +: 32],
+                                                 16'd0, bytes_sent[48*p +: 48],
                                                  32'd0, frames_sent[32*p +: 32]};
     end
 

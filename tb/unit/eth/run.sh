@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/io/unit
+out=build/mac/unit
 mkdir -p "$out"
 prims=(sim/ecp5/*.v)
 common=(rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/sync_pulse.sv rtl/common/crc32_step.sv)

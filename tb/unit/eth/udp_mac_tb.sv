@@ -5,7 +5,7 @@ module udp_mac_tb;
     localparam int LANES      = 8;
     localparam int PORTS      = 4;
     localparam int DESC_WIDTH = 242;
-    localparam int MAX_DG     = 48;
+    localparam int MAX_DG     = 80;
     localparam int MAX_BYTES  = 1456;
 
     int errors = 0;
@@ -16,11 +16,10 @@ module udp_mac_tb;
             $display("FAIL: %s", what);
     endtask
 
-    // clocks: clk_tx 125 MHz, clk_tx90 2 ns later, clk_core 100 MHz, phy rxc 125 MHz
+    // clocks: clk_tx 125 MHz, clk_tx90 2 ns later, clk_core 100 MHz, each phy rxc drifts around 125 MHz
     logic clk_tx = 1'b0;
     logic clk_tx90 = 1'b0;
     logic clk_core = 1'b0;
-    logic rxc = 1'b0;
     logic rst_tx = 1'b1;
     logic rst_core = 1'b1;
 
@@ -30,7 +29,6 @@ module udp_mac_tb;
         forever #4 clk_tx90 = ~clk_tx90;
     end
     always #5 clk_core = ~clk_core;
-    always #4.01 rxc = ~rxc;
 
     // datagrams queued in the lanes
     int          dg_count = 0;
@@ -48,6 +46,7 @@ module udp_mac_tb;
 
     int lane_head [LANES];
     int lane_word [LANES];
+    bit lane_hold [LANES];
 
     function automatic logic [DESC_WIDTH-1:0] pack(input int n);
         return {2'(dg_port[n]), dg_src_port[n], dg_dst_port[n], dg_ip[n], dg_mac[n], dg_header[n]};
@@ -96,25 +95,26 @@ module udp_mac_tb;
             int n;
             logic [31:0] word;
             n = lane_head[l];
-            rd_desc_valid[l] = !rst_tx && n >= 0;
+            rd_desc_valid[l] = !rst_tx && n >= 0 && !lane_hold[l];
             rd_desc[l*DESC_WIDTH +: DESC_WIDTH] = n >= 0 ? pack(n) : '0;
             word = '0;
             if (n >= 0)
                 for (int b = 0; b < 4; b++)
                     if (4 * lane_word[l] + b < dg_bytes[n])
                         word[8*b +: 8] = dg_data[n][4*lane_word[l] + b];
-            rd_data[l*32 +: 32] = word;
+            rd_data[l*32 +: 32] = lane_hold[l] ? 32'hDEAD_BEEF : word;
         end
     end
 
     always @(posedge clk_tx) begin
         for (int l = 0; l < LANES; l++) begin
-            if (rd_data_pop[l]) begin
+            // a lane being flushed ignores its pops, like the result FIFO
+            if (rd_data_pop[l] && !lane_hold[l]) begin
                 if (lane_head[l] < 0 || 4 * lane_word[l] >= dg_bytes[lane_head[l]])
                     fail($sformatf("lane %0d data popped past the datagram", l));
                 lane_word[l] <= lane_word[l] + 1;
             end
-            if (rd_desc_pop[l]) begin
+            if (rd_desc_pop[l] && !lane_hold[l]) begin
                 if (lane_head[l] < 0) begin
                     fail($sformatf("lane %0d descriptor popped while empty", l));
                 end else begin
@@ -141,9 +141,83 @@ module udp_mac_tb;
     logic [127:0] frames_sent;
     logic [191:0] bytes_sent;
 
-    assign eth_rxc = {4{rxc}};
-    assign eth_rx_ctl = '0;
-    assign eth_rxd = {status[3], status[2], status[1], status[0]};
+    logic [127:0] frames_received;
+    logic [127:0] fcs_errors;
+    logic [127:0] pause_received;
+    logic [127:0] arp_answered;
+    logic [127:0] arp_dropped;
+
+    // phy receive side: frames queued by the test, in-band status in between
+    logic [7:0] rx_frame [PORTS][128];
+    int         rx_length [PORTS];
+    bit         rx_pending [PORTS];
+    realtime    rx_end [PORTS];
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_rx
+        logic    clock;
+        realtime half;
+        realtime step;
+        logic [3:0] nibble;
+        logic       control;
+        logic [7:0] current;
+        int         index;
+        int         idle;
+
+        // the half period sweeps between 3.966 and 4.034 ns, inside 125 MHz +/- 1 %
+        initial begin
+            clock = 1'b0;
+            half = 4.0 + 0.01 * p;
+            step = p % 2 == 1 ? 0.0003 : -0.0003;
+            forever begin
+                #(half) clock = ~clock;
+                half = half + step;
+                if (half > 4.034 || half < 3.966)
+                    step = -step;
+            end
+        end
+
+        // data changes midway between RXC edges, as from a phy that delays RXC itself
+        initial begin
+            nibble = 4'b0;
+            control = 1'b0;
+            index = -1;
+            idle = 0;
+            forever begin
+                @(negedge clock);
+                #(half / 2);
+                if (index < 0 && rx_pending[p] && idle >= 12) begin
+                    index = 0;
+                end
+                if (index >= 0) begin
+                    current = index < 8 ? (index == 7 ? 8'hD5 : 8'h55) : rx_frame[p][index - 8];
+                    nibble = current[3:0];
+                    control = 1'b1;
+                end else begin
+                    nibble = status[p];
+                    control = 1'b0;
+                    idle++;
+                end
+                @(posedge clock);
+                #(half / 2);
+                if (index >= 0) begin
+                    nibble = current[7:4];
+                    index++;
+                    if (index == rx_length[p] + 8) begin
+                        index = -1;
+                        idle = 0;
+                        rx_end[p] = $realtime;
+                        rx_pending[p] = 1'b0;
+                    end
+                end else begin
+                    nibble = status[p];
+                end
+            end
+        end
+
+        assign eth_rxc[p] = clock;
+        assign eth_rx_ctl[p] = control;
+        assign eth_rxd[4*p +: 4] = nibble;
+    end
 
     logic [PORTS*48-1:0] station_mac;
     localparam logic [31:0] CARD_IP = 32'h0A000002;
@@ -179,7 +253,12 @@ module udp_mac_tb;
         .eth_txd       (eth_txd),
         .eth_rxc       (eth_rxc),
         .eth_rx_ctl    (eth_rx_ctl),
-        .eth_rxd       (eth_rxd)
+        .eth_rxd       (eth_rxd),
+        .frames_received (frames_received),
+        .fcs_errors      (fcs_errors),
+        .pause_received  (pause_received),
+        .arp_answered    (arp_answered),
+        .arp_dropped     (arp_dropped)
     );
 
     // phy receiver models
@@ -210,6 +289,38 @@ module udp_mac_tb;
         return sum[15:0];
     endfunction
 
+    // transmitted frames in order: start time and kind (1 is an ARP reply)
+    realtime frame_start [PORTS];
+    realtime tx_start [PORTS][64];
+    bit      tx_kind [PORTS][64];
+    int      tx_frames [PORTS];
+    int      arp_replies [PORTS];
+    logic [47:0] arp_expect_mac [PORTS];
+    logic [31:0] arp_expect_ip [PORTS];
+
+    task automatic check_arp(input int port, input logic [7:0] frame [1600], input int size);
+        logic [47:0] station;
+        station = 48'h0200_0000_0000 + 48'(port);
+        arp_replies[port]++;
+        if (size != 64)
+            fail($sformatf("port %0d ARP reply of %0d bytes", port, size));
+        if ({frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} !== arp_expect_mac[port])
+            fail($sformatf("port %0d ARP reply destination MAC", port));
+        if ({frame[14], frame[15], frame[16], frame[17], frame[18], frame[19], frame[20], frame[21]} !== 64'h0001_0800_0604_0002)
+            fail($sformatf("port %0d ARP reply fixed fields", port));
+        if ({frame[22], frame[23], frame[24], frame[25], frame[26], frame[27]} !== station)
+            fail($sformatf("port %0d ARP reply sender MAC", port));
+        if ({frame[28], frame[29], frame[30], frame[31]} !== CARD_IP)
+            fail($sformatf("port %0d ARP reply sender IP", port));
+        if ({frame[32], frame[33], frame[34], frame[35], frame[36], frame[37]} !== arp_expect_mac[port])
+            fail($sformatf("port %0d ARP reply target MAC", port));
+        if ({frame[38], frame[39], frame[40], frame[41]} !== arp_expect_ip[port])
+            fail($sformatf("port %0d ARP reply target IP", port));
+        for (int i = 42; i < 60; i++)
+            if (frame[i] !== 8'h00)
+                fail($sformatf("port %0d ARP reply pad byte %0d", port, i));
+    endtask
+
     task automatic check_frame(input int port, input logic [7:0] raw [1600], input int length);
         logic [7:0]  frame [1600];
         int          size;
@@ -233,6 +344,13 @@ module udp_mac_tb;
 
         if ({frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} !== 48'h0200_0000_0000 + 48'(port))
             fail($sformatf("port %0d source MAC", port));
+        tx_kind[port][tx_frames[port]] = {frame[12], frame[13]} == 16'h0806;
+        tx_start[port][tx_frames[port]] = frame_start[port];
+        tx_frames[port]++;
+        if ({frame[12], frame[13]} == 16'h0806) begin
+            check_arp(port, frame, size);
+            return;
+        end
         if ({frame[12], frame[13]} !== 16'h0800)
             fail($sformatf("port %0d EtherType", port));
         if (frame[14] !== 8'h45 || frame[15] !== 8'h00 || {frame[20], frame[21]} !== 16'h4000
@@ -285,7 +403,7 @@ module udp_mac_tb;
                 fail($sformatf("lane %0d result header byte %0d", lane, i));
         for (int i = 0; i < dg_bytes[n] && i < udp_len - 24; i++)
             if (frame[58 + i] !== dg_data[n][i]) begin
-                fail($sformatf("lane %0d row data byte %0d", lane, i));
+                fail($sformatf("lane %0d row data byte %0d of %0d: %02x expected %02x (dg %0d)", lane, i, dg_bytes[n], frame[58 + i], dg_data[n][i], n));
                 break;
             end
         for (int i = 58 + dg_bytes[n]; i < size - 4; i++)
@@ -311,6 +429,8 @@ module udp_mac_tb;
                 en_rise = eth_tx_ctl[p];
                 @(negedge eth_txc[p]);
                 if (en_rise) begin
+                    if (length == 0)
+                        frame_start[p] = $realtime;
                     if (length == 0 && gap < 12)
                         fail($sformatf("port %0d inter-frame gap of %0d bytes", p, gap));
                     if (eth_tx_ctl[p] !== 1'b1)
@@ -329,6 +449,81 @@ module udp_mac_tb;
         end
     end
 
+    // frames for the phy to send: destination, source and type, then the body, padded to 60
+    logic [7:0] build [1600];
+
+    task automatic build_header(input logic [47:0] dest, input logic [47:0] source, input logic [15:0] kind);
+        for (int i = 0; i < 1600; i++)
+            build[i] = 8'h00;
+        for (int i = 0; i < 6; i++) begin
+            build[i] = dest[8*(5-i) +: 8];
+            build[6 + i] = source[8*(5-i) +: 8];
+        end
+        build[12] = kind[15:8];
+        build[13] = kind[7:0];
+    endtask
+
+    task automatic send_rx(input int port, input bit bad_fcs);
+        logic [31:0] fcs;
+        fcs = crc32(build, 60);
+        if (bad_fcs)
+            fcs = fcs ^ 32'h0000_0100;
+        wait (!rx_pending[port]);
+        for (int i = 0; i < 60; i++)
+            rx_frame[port][i] = build[i];
+        for (int k = 0; k < 4; k++)
+            rx_frame[port][60 + k] = fcs[8*k +: 8];
+        rx_length[port] = 64;
+        rx_pending[port] = 1'b1;
+        wait (!rx_pending[port]);
+    endtask
+
+    task automatic send_pause(input int port, input logic [47:0] dest, input logic [15:0] quanta, input bit bad_fcs);
+        build_header(dest, 48'h0210_2030_4050, 16'h8808);
+        build[15] = 8'h01;
+        build[16] = quanta[15:8];
+        build[17] = quanta[7:0];
+        send_rx(port, bad_fcs);
+    endtask
+
+    task automatic send_arp(input int port, input logic [47:0] sender, input logic [31:0] sender_ip,
+                            input logic [31:0] target_ip);
+        build_header(48'hFFFF_FFFF_FFFF, sender, 16'h0806);
+        {build[14], build[15], build[16], build[17], build[18], build[19], build[20], build[21]} = 64'h0001_0800_0604_0001;
+        for (int i = 0; i < 6; i++)
+            build[22 + i] = sender[8*(5-i) +: 8];
+        for (int i = 0; i < 4; i++) begin
+            build[28 + i] = sender_ip[8*(3-i) +: 8];
+            build[38 + i] = target_ip[8*(3-i) +: 8];
+        end
+        send_rx(port, 1'b0);
+    endtask
+
+    task automatic queue(input int lane, input int port, input int bytes);
+        int n;
+        n = dg_count;
+        add_datagram(lane, port, bytes, 100 + n);
+        @(negedge clk_tx);
+        if (lane_head[lane] < 0)
+            lane_head[lane] = n;
+    endtask
+
+    // time of the first frame on a port after frame number 'after', or 0 when none has started
+    function automatic realtime start_after(input int port, input int after);
+        return tx_frames[port] > after ? tx_start[port][after] : 0.0;
+    endfunction
+
+    task automatic expect_start(input string what, input realtime start, input realtime reference,
+                                input realtime delay, input realtime window);
+        $display("%s: next frame %0.1f ns after the PAUSE frame, %0.1f ns expected", what, start - reference, delay);
+        if (start < reference + delay || start > reference + delay + window)
+            fail($sformatf("%s: frame started %0.1f ns after the PAUSE frame, expected %0.1f to %0.1f ns", what,
+                           start - reference, delay, delay + window));
+    endtask
+
+    localparam realtime QUANTUM = 512.0;
+    localparam logic [47:0] PAUSE_MAC = 48'h0180_C200_0001;
+
     int expect_port [PORTS];
 
     initial begin
@@ -338,10 +533,15 @@ module udp_mac_tb;
             wire_bytes[p] = 0;
             next_ident[p] = 0;
             expect_port[p] = 0;
+            rx_pending[p] = 1'b0;
+            rx_length[p] = 0;
+            tx_frames[p] = 0;
+            arp_replies[p] = 0;
         end
         for (int l = 0; l < LANES; l++) begin
             lane_head[l] = -1;
             lane_word[l] = 0;
+            lane_hold[l] = 1'b0;
         end
 
         // port 3 reports 100 Mb/s, so it is down and its lanes are not served
@@ -396,6 +596,140 @@ module udp_mac_tb;
                 fail($sformatf("port %0d frames_sent %0d, expected %0d", p, frames_sent[32*p +: 32], expect_port[p]));
             if (bytes_sent[48*p +: 48] !== 48'(wire_bytes[p]))
                 fail($sformatf("port %0d bytes_sent %0d, expected %0d", p, bytes_sent[48*p +: 48], wire_bytes[p]));
+        end
+
+        // PAUSE arriving during a long frame: the frame completes and the next waits 300 quanta
+        begin
+            int mark;
+            mark = tx_frames[0];
+            queue(0, 0, MAX_BYTES);
+            wait (tx_frames[0] > mark || eth_tx_ctl[0] === 1'b1);
+            queue(3, 0, 200);
+            send_pause(0, PAUSE_MAC, 16'd300, 1'b0);
+            wait (tx_frames[0] >= mark + 2);
+            expect_start("port 0 after a pause of 300 quanta", start_after(0, mark + 1), rx_end[0], 300 * QUANTUM, 300.0);
+        end
+
+        // a quanta of 0 to the station MAC ends a long pause
+        begin
+            int mark;
+            mark = tx_frames[1];
+            send_pause(1, 48'h0200_0000_0001, 16'hFFFF, 1'b0);
+            queue(1, 1, 64);
+            #20000;
+            if (tx_frames[1] != mark)
+                fail("port 1 sent a frame while paused");
+            send_pause(1, 48'h0200_0000_0001, 16'd0, 1'b0);
+            wait (tx_frames[1] > mark);
+            expect_start("port 1 after a quanta of 0", start_after(1, mark), rx_end[1], 0.0, 500.0);
+        end
+
+        // a PAUSE with a bad FCS is ignored
+        begin
+            int mark;
+            mark = tx_frames[2];
+            send_pause(2, PAUSE_MAC, 16'hFFFF, 1'b1);
+            queue(2, 2, 300);
+            #6000;
+            if (tx_frames[2] != mark + 1)
+                fail("port 2 held back by a PAUSE with a bad FCS");
+        end
+
+        // an ARP request during a datagram is answered mark the next datagram
+        begin
+            int mark;
+            mark = tx_frames[2];
+            queue(2, 2, MAX_BYTES);
+            queue(2, 2, MAX_BYTES);
+            queue(5, 2, 500);
+            wait (eth_tx_ctl[2] === 1'b1);
+            arp_expect_mac[2] = 48'h0233_4455_6677;
+            arp_expect_ip[2] = 32'h0A00_0009;
+            send_arp(2, arp_expect_mac[2], arp_expect_ip[2], CARD_IP);
+            wait (tx_frames[2] >= mark + 4);
+            if (tx_kind[2][mark] || !tx_kind[2][mark + 1] || tx_kind[2][mark + 2] || tx_kind[2][mark + 3])
+                fail("port 2 ARP reply not sent between the first and the second datagram");
+        end
+
+        // an ARP request for another address is counted and ignored
+        begin
+            int mark;
+            mark = arp_replies[1];
+            send_arp(1, 48'h0233_4455_6688, 32'h0A00_0009, CARD_IP + 1);
+            #5000;
+            if (arp_replies[1] != mark)
+                fail("port 1 answered an ARP request for another IP");
+        end
+
+        // a paused port holds its ARP reply, and a second request meanwhile is dropped
+        begin
+            int mark;
+            mark = tx_frames[0];
+            send_pause(0, PAUSE_MAC, 16'd100, 1'b0);
+            arp_expect_mac[0] = 48'h0244_5566_7788;
+            arp_expect_ip[0] = 32'h0A00_0011;
+            send_arp(0, arp_expect_mac[0], arp_expect_ip[0], CARD_IP);
+            send_arp(0, 48'h0244_5566_7799, 32'h0A00_0012, CARD_IP);
+            wait (tx_frames[0] > mark);
+            #5000;
+            if (tx_frames[0] != mark + 1 || !tx_kind[0][mark])
+                fail("port 0 should have sent exactly one ARP reply");
+            if (start_after(0, mark) < rx_end[0])
+                fail("port 0 ARP reply sent during the pause");
+        end
+
+        // a lane flushed while its datagram is being staged: the partial frame is dropped and
+        // the next lane is staged at once
+        begin
+            int mark;
+            int n;
+            mark = received[1];
+            queue(4, 1, MAX_BYTES);
+            n = lane_head[4];
+            wait (rd_data_pop[4] === 1'b1);
+            queue(1, 1, 301);
+            repeat (20) @(posedge clk_tx);
+            @(negedge clk_tx);
+            lane_hold[4] = 1'b1;
+            dg_dropped[n] = 1'b1;
+            lane_head[4] = next_of(4, n + 1);
+            lane_word[4] = 0;
+            repeat (40) @(posedge clk_tx);
+            @(negedge clk_tx);
+            lane_hold[4] = 1'b0;
+            queue(4, 1, 100);
+            #20000;
+            if (received[1] != mark + 2)
+                fail($sformatf("port 1 sent %0d frames around a lane flush, expected 2", received[1] - mark));
+        end
+
+        // receive counters reach clk_core
+        #3000;
+        begin
+            int pauses [PORTS] = '{2, 2, 0, 0};
+            int answers [PORTS] = '{1, 0, 1, 0};
+            int drops [PORTS] = '{1, 0, 0, 0};
+            int bad [PORTS] = '{0, 0, 1, 0};
+            int good [PORTS] = '{4, 3, 1, 0};
+            for (int p = 0; p < PORTS; p++) begin
+                if (pause_received[32*p +: 32] !== 32'(pauses[p]))
+                    fail($sformatf("port %0d pause_received %0d, expected %0d", p, pause_received[32*p +: 32], pauses[p]));
+                if (arp_answered[32*p +: 32] !== 32'(answers[p]) || arp_replies[p] != answers[p])
+                    fail($sformatf("port %0d arp_answered %0d, %0d seen, expected %0d", p, arp_answered[32*p +: 32],
+                                   arp_replies[p], answers[p]));
+                if (arp_dropped[32*p +: 32] !== 32'(drops[p]))
+                    fail($sformatf("port %0d arp_dropped %0d, expected %0d", p, arp_dropped[32*p +: 32], drops[p]));
+                if (fcs_errors[32*p +: 32] !== 32'(bad[p]))
+                    fail($sformatf("port %0d fcs_errors %0d, expected %0d", p, fcs_errors[32*p +: 32], bad[p]));
+                if (frames_received[32*p +: 32] !== 32'(good[p]))
+                    fail($sformatf("port %0d frames_received %0d, expected %0d", p, frames_received[32*p +: 32], good[p]));
+            end
+        end
+        for (int n = 0; n < dg_count; n++) begin
+            if (dg_port[n] != 3 && !dg_sent[n] && !dg_dropped[n])
+                fail($sformatf("datagram %0d of lane %0d never sent", n, dg_lane[n]));
+            if (dg_dropped[n] && dg_sent[n])
+                fail($sformatf("flushed datagram %0d of lane %0d was sent", n, dg_lane[n]));
         end
 
         if (errors == 0)
