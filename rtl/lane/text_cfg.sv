@@ -17,22 +17,26 @@ module text_cfg (
 
     output logic [7:0][5:0] slot_col,
     output logic [7:0][1:0] slot_kind,
-    output logic [7:0][2:0] slot_opmask,
-    output logic [7:0][5:0] slot_len,
-    output logic [7:0][4:0] slot_scale,
-    output logic [7:0][4:0] slot_maxint,
-    output logic [7:0][4:0] slot_lc,
-    output logic [7:0][1:0] slot_lead,
-    output logic [7:0][1:0] slot_zero,
-    output logic [7:0][1:0] slot_c7,
-    output logic [7:0][1:0] slot_c8,
+    output logic [7:0][3:0] slot_scale,
+    output logic [7:0][3:0] slot_maxint,
+    output logic [7:0][3:0] slot_lc,
     output logic [7:0]      slot_is7,
     output logic [7:0]      slot_is8,
     output logic [7:0]      slot_hinz,
+    output logic [7:0]      slot_res_lt,
+    output logic [7:0]      slot_res_gt,
+    output logic [7:0]      slot_res_zero,
+    output logic [7:0]      slot_res_neg,
+    output logic [7:0]      slot_res_pos,
+    output logic [7:0]      slot_res_sig,
+    output logic [7:0]      slot_res_same,
 
+    output logic            tab_set,
+    output logic [4:0]      tab_addr_a,
+    output logic [4:0]      tab_addr_b,
     output logic [7:0]      tab_we,
-    output logic [3:0]      tab_addr,
-    output logic [15:0]     tab_data
+    output logic [9:0]      tab_data_a,
+    output logic [9:0]      tab_data_b
 );
 
     localparam logic [1:0] KIND_OFF  = 2'd0;
@@ -117,6 +121,9 @@ module text_cfg (
         endcase
     end
 
+    logic [7:0][2:0] slot_opmask;
+    logic [7:0][5:0] slot_len;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             slot_col    <= '0;
@@ -135,8 +142,8 @@ module text_cfg (
                 slot_len[word_slot] <= 6'd32;
             else
                 slot_len[word_slot] <= p_sl[5:0];
-            slot_scale[word_slot]  <= {1'b0, p_sl[3:0]};
-            slot_maxint[word_slot] <= 5'd15 - {1'b0, p_sl[3:0]};
+            slot_scale[word_slot]  <= p_sl[3:0];
+            slot_maxint[word_slot] <= 4'd15 - p_sl[3:0];
         end
     end
 
@@ -166,33 +173,33 @@ module text_cfg (
     end
 
     // loader sequence
-    // Steps per slot: 0 reads the key, 1 classifies its digits, 2 and 3 find the first
-    // significant digit, 4 stores the key constants, 6..21 write the sixteen table entries.
-    // String words are read from the staging store one step ahead of their write.
+    // Steps per slot: 0 reads the key and the slot parameters, 1 classifies the key digits,
+    // 2 and 3 find the first significant digit, 4 stores the slot results, 5..20 write the
+    // table, two entries a step.
     logic [2:0]  ld_slot;
     logic [4:0]  ld_step;
     logic [1:0]  ld_kind;
+    logic [3:0]  ld_pair;
+    logic        ld_write;
     logic [1:0]  kind_r;
-    logic [1:0]  read_part;
-    logic [3:0]  ld_entry;
-    logic [63:0] word_r;
+    logic [2:0]  mask_r;
+    logic [5:0]  len_r;
     logic [4:0]  stage_raddr;
     logic [63:0] stage_rdata;
+    logic [63:0] word_r;
     logic [63:0] key;
     logic [4:0]  int_digits;
 
-    assign ld_kind   = slot_kind[ld_slot];
-    assign read_part = 2'((ld_step - 5'd5) >> 2);
-    assign ld_entry  = 4'(ld_step - 5'd6);
+    assign ld_kind  = slot_kind[ld_slot];
+    assign ld_pair  = 4'(ld_step - 5'd5);
+    assign ld_write = load_busy && !load_stop && ld_step >= 5'd5 && kind_r != KIND_OFF;
 
-    always_comb begin
-        if (ld_step >= 5'd5)
-            stage_raddr = {ld_slot, read_part};
-        else
-            stage_raddr = {ld_slot, 2'b00};
-    end
-
+    // string words are read from the staging store a step ahead of their write
+    assign stage_raddr = {ld_slot, (ld_step >= 5'd4) ? 2'((ld_step - 5'd4) >> 2) : 2'b00};
     assign stage_rdata = stage_mem[stage_raddr];
+
+    always_ff @(posedge clk)
+        word_r <= stage_rdata;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -206,7 +213,7 @@ module text_cfg (
             ld_slot   <= '0;
             ld_step   <= '0;
         end else if (load_busy) begin
-            if (ld_step == 5'd21 || (ld_step == 5'd0 && ld_kind == KIND_OFF)) begin
+            if (ld_step == 5'd20 || (ld_step == 5'd0 && ld_kind == KIND_OFF)) begin
                 ld_step <= '0;
                 ld_slot <= ld_slot + 3'd1;
                 if (ld_slot == 3'd7)
@@ -218,28 +225,39 @@ module text_cfg (
     end
 
     always_ff @(posedge clk) begin
-        word_r <= stage_rdata;
         if (load_busy && ld_step == 5'd0) begin
             kind_r     <= ld_kind;
+            mask_r     <= slot_opmask[ld_slot];
+            len_r      <= slot_len[ld_slot];
             key        <= stage_rdata;
-            int_digits <= slot_maxint[ld_slot];
+            int_digits <= {1'b0, slot_maxint[ld_slot]};
         end
     end
+
+    function automatic logic op_result(input logic [2:0] mask, input logic [1:0] c);
+        case (c)
+            CMP_LT:  return mask[0];
+            CMP_GT:  return mask[2];
+            default: return mask[1];
+        endcase
+    endfunction
 
     // key digits in magnitude order
     // Digit p (1..15, most significant first) of a negative constant is compared as 9 - C,
     // and a non-BCD digit there as -1, so a field digit always compares above it.
     logic [3:0]  key_top;
+    logic        key_neg;
     logic [15:1] mag_nonzero;
     logic [15:1] mag_below;
 
     assign key_top = key[63:60];
+    assign key_neg = key_top == 4'h7;
 
     always_comb begin
         for (int p = 1; p < 16; p++) begin
             logic [3:0] c;
             c = key[63 - 4 * p -: 4];
-            if (key_top == 4'h7) begin
+            if (key_neg) begin
                 mag_nonzero[p] = c != 4'd9;
                 mag_below[p]   = c > 4'd9;
             end else begin
@@ -291,6 +309,7 @@ module text_cfg (
     logic [1:0] zero_cmp;
     logic [1:0] c7;
     logic [1:0] c8;
+    logic [2:0] dec_mask;
 
     always_comb begin
         if (key == 64'h8000_0000_0000_0000)
@@ -302,29 +321,36 @@ module text_cfg (
 
         c7 = (key_top > 4'h7) ? CMP_LT : (key_top < 4'h7) ? CMP_GT : CMP_EQ;
         c8 = (key_top > 4'h8) ? CMP_LT : (key_top < 4'h8) ? CMP_GT : CMP_EQ;
-    end
 
-    logic [4:0] dec_pos;
+        // a negative decimal constant compares magnitudes the other way round
+        dec_mask = key_neg ? {mask_r[0], mask_r[1], mask_r[2]} : mask_r;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            slot_lc   <= '0;
-            slot_lead <= '0;
-            slot_zero <= '0;
-            slot_c7   <= '0;
-            slot_c8   <= '0;
-            slot_is7  <= '0;
-            slot_is8  <= '0;
-            slot_hinz <= '0;
+            slot_lc       <= '0;
+            slot_is7      <= '0;
+            slot_is8      <= '0;
+            slot_hinz     <= '0;
+            slot_res_lt   <= '0;
+            slot_res_gt   <= '0;
+            slot_res_zero <= '0;
+            slot_res_neg  <= '0;
+            slot_res_pos  <= '0;
+            slot_res_sig  <= '0;
+            slot_res_same <= '0;
         end else if (load_busy && ld_step == 5'd4) begin
-            slot_lc[ld_slot]   <= int_digits + 5'd1 - jstar_r;
-            slot_lead[ld_slot] <= lead_r;
-            slot_zero[ld_slot] <= zero_cmp;
-            slot_c7[ld_slot]   <= c7;
-            slot_c8[ld_slot]   <= c8;
-            slot_is7[ld_slot]  <= key_top == 4'h7;
-            slot_is8[ld_slot]  <= key_top == 4'h8;
-            slot_hinz[ld_slot] <= key[63:32] != 32'h0;
+            slot_lc[ld_slot]       <= 4'(int_digits + 5'd1 - jstar_r);
+            slot_is7[ld_slot]      <= key_neg;
+            slot_is8[ld_slot]      <= key_top == 4'h8;
+            slot_hinz[ld_slot]     <= key[63:32] != 32'h0;
+            slot_res_lt[ld_slot]   <= (kind_r == KIND_DEC) ? dec_mask[0] : mask_r[0];
+            slot_res_gt[ld_slot]   <= (kind_r == KIND_DEC) ? dec_mask[2] : mask_r[2];
+            slot_res_zero[ld_slot] <= op_result(mask_r, zero_cmp);
+            slot_res_neg[ld_slot]  <= op_result(mask_r, c7);
+            slot_res_pos[ld_slot]  <= op_result(mask_r, c8);
+            slot_res_sig[ld_slot]  <= op_result(dec_mask, lead_r);
+            slot_res_same[ld_slot] <= mask_r[1];
         end
     end
 
@@ -332,20 +358,19 @@ module text_cfg (
     // The positions are walked downward, so the digits leave a shift register one nibble per
     // step and the compare of the remaining digits (tail) accumulates.
     logic [59:0] digits;
-    logic [3:0]  dec_entry;
+    logic [4:0]  dec_pos;
     logic [3:0]  dec_nibble;
     logic [7:0]  dec_char;
     logic [1:0]  dec_tail;
     logic [1:0]  tail;
 
-    assign dec_entry  = 4'd15 - ld_entry;
     assign dec_nibble = digits[3:0];
 
     always_comb begin
         dec_char = 8'h30;
-        dec_tail = (ld_entry == 4'd0) ? CMP_EQ : tail;
+        dec_tail = (ld_pair == 4'd0) ? CMP_EQ : tail;
         if (dec_pos <= 5'd15) begin
-            if (key_top == 4'h7)
+            if (key_neg)
                 dec_char = (dec_nibble > 4'd9) ? 8'h2f : 8'h39 - {4'h0, dec_nibble};
             else
                 dec_char = 8'h30 + {4'h0, dec_nibble};
@@ -358,7 +383,7 @@ module text_cfg (
         if (load_busy && ld_step == 5'd4) begin
             digits  <= key[59:0];
             dec_pos <= jstar_r + 5'd15;
-        end else if (load_busy && ld_step >= 5'd6) begin
+        end else if (load_busy && ld_step >= 5'd5) begin
             tail    <= dec_tail;
             dec_pos <= dec_pos - 5'd1;
             if (dec_pos <= 5'd15)
@@ -366,42 +391,45 @@ module text_cfg (
         end
     end
 
-    // date table holds the constant as the text YYYY-MM-DD
+    // string and date bytes, two positions a step
+    // The date table holds the constant as the text YYYY-MM-DD.
     function automatic logic [7:0] digit_char(input logic [3:0] d);
         return 8'h30 + {4'h0, d};
     endfunction
 
-    logic [15:0] date_word;
+    logic [15:0] date_pair;
+    logic [15:0] text_pair;
+    logic [4:0]  pos_a;
+    logic [4:0]  pos_b;
+    logic        past_a;
+    logic        past_b;
 
     always_comb begin
-        case (ld_entry[2:0])
-            3'd0:    date_word = {digit_char(key[27:24]), digit_char(key[31:28])};
-            3'd1:    date_word = {digit_char(key[19:16]), digit_char(key[23:20])};
-            3'd2:    date_word = {digit_char(key[15:12]), 8'h2d};
-            3'd3:    date_word = {8'h2d, digit_char(key[11:8])};
-            default: date_word = {digit_char(key[3:0]), digit_char(key[7:4])};
+        case (ld_pair[2:0])
+            3'd0:    date_pair = {digit_char(key[27:24]), digit_char(key[31:28])};
+            3'd1:    date_pair = {digit_char(key[19:16]), digit_char(key[23:20])};
+            3'd2:    date_pair = {digit_char(key[15:12]), 8'h2d};
+            3'd3:    date_pair = {8'h2d, digit_char(key[11:8])};
+            default: date_pair = {digit_char(key[3:0]), digit_char(key[7:4])};
         endcase
+        text_pair = (kind_r == KIND_DATE) ? date_pair : word_r[16 * ld_pair[1:0] +: 16];
+        pos_a     = {ld_pair, 1'b0};
+        pos_b     = {ld_pair, 1'b1};
+        past_a    = {1'b0, pos_a} >= len_r;
+        past_b    = {1'b0, pos_b} >= len_r;
     end
 
     // table write port, registered
-    logic [15:0] ld_word;
-    logic [3:0]  ld_addr;
-
+    // The addresses go out a cycle early, so the lane positions can carry them to the tables.
     always_comb begin
-        case (kind_r)
-            KIND_DEC:  begin
-                ld_word = {6'b0, dec_tail, dec_char};
-                ld_addr = dec_entry;
-            end
-            KIND_DATE: begin
-                ld_word = date_word;
-                ld_addr = ld_entry;
-            end
-            default:   begin
-                ld_word = word_r[16 * ld_entry[1:0] +: 16];
-                ld_addr = ld_entry;
-            end
-        endcase
+        tab_set = ld_write;
+        if (kind_r == KIND_DEC) begin
+            tab_addr_a = {1'b0, 4'd15 - ld_pair};
+            tab_addr_b = {1'b1, 4'd15 - ld_pair};
+        end else begin
+            tab_addr_a = pos_a;
+            tab_addr_b = pos_b;
+        end
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -409,14 +437,19 @@ module text_cfg (
             tab_we <= '0;
         end else begin
             tab_we <= '0;
-            if (load_busy && !load_stop && ld_step >= 5'd6 && kind_r != KIND_OFF)
+            if (ld_write)
                 tab_we[ld_slot] <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        tab_addr <= ld_addr;
-        tab_data <= ld_word;
+        if (kind_r == KIND_DEC) begin
+            tab_data_a <= {op_result(dec_mask, dec_tail), 1'b0, dec_char};
+            tab_data_b <= {op_result(dec_mask, dec_tail), 1'b0, dec_char};
+        end else begin
+            tab_data_a <= {past_a ? mask_r[1] : mask_r[0], past_a, text_pair[7:0]};
+            tab_data_b <= {past_b ? mask_r[1] : mask_r[0], past_b, text_pair[15:8]};
+        end
     end
 
 endmodule

@@ -48,6 +48,7 @@ module text_fe (
     logic t_valid;
     logic s2_valid;
     logic u_valid;
+    logic v_valid;
     logic s3_valid;
     logic s4_valid;
     logic s5_valid;
@@ -61,21 +62,25 @@ module text_fe (
     logic            quoting;
     logic [7:0][5:0] slot_col;
     logic [7:0][1:0] slot_kind;
-    logic [7:0][2:0] slot_opmask;
-    logic [7:0][5:0] slot_len;
-    logic [7:0][4:0] slot_scale;
-    logic [7:0][4:0] slot_maxint;
-    logic [7:0][4:0] slot_lc;
-    logic [7:0][1:0] slot_lead;
-    logic [7:0][1:0] slot_zero;
-    logic [7:0][1:0] slot_c7;
-    logic [7:0][1:0] slot_c8;
+    logic [7:0][3:0] slot_scale;
+    logic [7:0][3:0] slot_maxint;
+    logic [7:0][3:0] slot_lc;
     logic [7:0]      slot_is7;
     logic [7:0]      slot_is8;
     logic [7:0]      slot_hinz;
+    logic [7:0]      slot_res_lt;
+    logic [7:0]      slot_res_gt;
+    logic [7:0]      slot_res_zero;
+    logic [7:0]      slot_res_neg;
+    logic [7:0]      slot_res_pos;
+    logic [7:0]      slot_res_sig;
+    logic [7:0]      slot_res_same;
+    logic            tab_set;
+    logic [4:0]      tab_addr_a;
+    logic [4:0]      tab_addr_b;
     logic [7:0]      tab_we;
-    logic [3:0]      tab_addr;
-    logic [15:0]     tab_data;
+    logic [9:0]      tab_data_a;
+    logic [9:0]      tab_data_b;
 
     text_cfg cfg (
         .clk         (clk),
@@ -91,23 +96,27 @@ module text_fe (
         .term_char   (term_char),
         .quote_char  (quote_char),
         .quoting     (quoting),
-        .slot_col    (slot_col),
-        .slot_kind   (slot_kind),
-        .slot_opmask (slot_opmask),
-        .slot_len    (slot_len),
-        .slot_scale  (slot_scale),
-        .slot_maxint (slot_maxint),
-        .slot_lc     (slot_lc),
-        .slot_lead   (slot_lead),
-        .slot_zero   (slot_zero),
-        .slot_c7     (slot_c7),
-        .slot_c8     (slot_c8),
-        .slot_is7    (slot_is7),
-        .slot_is8    (slot_is8),
-        .slot_hinz   (slot_hinz),
-        .tab_we      (tab_we),
-        .tab_addr    (tab_addr),
-        .tab_data    (tab_data)
+        .slot_col      (slot_col),
+        .slot_kind     (slot_kind),
+        .slot_scale    (slot_scale),
+        .slot_maxint   (slot_maxint),
+        .slot_lc       (slot_lc),
+        .slot_is7      (slot_is7),
+        .slot_is8      (slot_is8),
+        .slot_hinz     (slot_hinz),
+        .slot_res_lt   (slot_res_lt),
+        .slot_res_gt   (slot_res_gt),
+        .slot_res_zero (slot_res_zero),
+        .slot_res_neg  (slot_res_neg),
+        .slot_res_pos  (slot_res_pos),
+        .slot_res_sig  (slot_res_sig),
+        .slot_res_same (slot_res_same),
+        .tab_set       (tab_set),
+        .tab_addr_a    (tab_addr_a),
+        .tab_addr_b    (tab_addr_b),
+        .tab_we        (tab_we),
+        .tab_data_a    (tab_data_a),
+        .tab_data_b    (tab_data_b)
     );
 
     // input stage
@@ -300,7 +309,8 @@ module text_fe (
     // limits against the carried counts, ahead of the per-lane offsets
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            rlen_near[l] = c1_rlen >= 11'(1024 - l);
+            rlen_near[l] = c1_rlen[10] || (&c1_rlen[9:2] && (l == 0 ? 1'b0 : l == 1 ? &c1_rlen[1:0]
+                                                             : l == 2 ? c1_rlen[1] : |c1_rlen[1:0]));
             fidx_near[l] = c1_fidx == 6'(63 - l);
         end
     end
@@ -500,7 +510,8 @@ module text_fe (
         for (int j = 0; j < 4; j++)
             k = k + {2'b00, f[j] && rch[5 * j + int'(i)]};
         n = (rch[20 + int'(i)] ? {1'b0, carried} : 7'd0) + {4'd0, k};
-        return (n > {1'b0, limit}) ? limit : n[5:0];
+        // the limits are all ones, so the count is past one when a higher bit is set
+        return (|(n & ~{1'b0, limit})) ? limit : n[5:0];
     endfunction
 
     logic [3:0]      p_proc;
@@ -891,7 +902,6 @@ module text_fe (
             s2_content <= t_content;
             s2_sig     <= b_sig;
             s2_fidx    <= t_fidx;
-            s2_cpos    <= b_cpos;
             s2_sidx    <= b_sidx;
             s2_nsig    <= b_nsig;
             s2_nint    <= b_nint;
@@ -905,13 +915,23 @@ module text_fe (
         end
     end
 
-    // the slots take their table address from s2 and compare one stage later
+    // The loader writes the slot tables through the lane positions, so the table address
+    // needs no load mux in the slots.
+    always_ff @(posedge clk) begin
+        if (tab_set) begin
+            for (int l = 0; l < 4; l++)
+                s2_cpos[l] <= {1'b0, l[0] ? tab_addr_b : tab_addr_a};
+        end else if (en) begin
+            s2_cpos <= b_cpos;
+        end
+    end
+
+    // the slots take their table address from s2 and compare two stages later
     logic [31:0]     u_data;
     logic [3:0]      u_keep;
     logic            u_eot;
     logic [3:0]      u_sep;
     logic [3:0]      u_term;
-    logic [3:0]      u_end;
     logic [3:0]      u_first;
     logic [3:0][5:0] u_fidx;
     logic [3:0]      u_empty;
@@ -928,7 +948,6 @@ module text_fe (
             u_eot     <= s2_eot;
             u_sep     <= s2_sep;
             u_term    <= s2_term;
-            u_end     <= s2_end;
             u_first   <= s2_first;
             u_fidx    <= s2_fidx;
             u_empty   <= s2_empty;
@@ -940,7 +959,29 @@ module text_fe (
         end
     end
 
-    // shared fields alongside the result stages of the slots
+    // shared fields alongside the table output and the result stages of the slots
+    logic [31:0]     v_data;
+    logic [3:0]      v_keep;
+    logic            v_eot;
+    logic [3:0]      v_sep;
+    logic [3:0]      v_term;
+    logic [3:0]      v_first;
+    logic [3:0][5:0] v_fidx;
+    logic [3:0][4:0] v_code;
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            v_data  <= u_data;
+            v_keep  <= u_keep;
+            v_eot   <= u_eot;
+            v_sep   <= u_sep;
+            v_term  <= u_term;
+            v_first <= u_first;
+            v_fidx  <= u_fidx;
+            v_code  <= u_code;
+        end
+    end
+
     logic [31:0]     s3_data;
     logic [3:0]      s3_keep;
     logic            s3_eot;
@@ -952,14 +993,14 @@ module text_fe (
 
     always_ff @(posedge clk) begin
         if (en) begin
-            s3_data  <= u_data;
-            s3_keep  <= u_keep;
-            s3_eot   <= u_eot;
-            s3_sep   <= u_sep;
-            s3_term  <= u_term;
-            s3_first <= u_first;
-            s3_fidx  <= u_fidx;
-            s3_code  <= u_code;
+            s3_data  <= v_data;
+            s3_keep  <= v_keep;
+            s3_eot   <= v_eot;
+            s3_sep   <= v_sep;
+            s3_term  <= v_term;
+            s3_first <= v_first;
+            s3_fidx  <= v_fidx;
+            s3_code  <= v_code;
         end
     end
 
@@ -995,23 +1036,24 @@ module text_fe (
             .rst       (rst),
             .init      (init),
             .en        (en),
-            .col_in    (slot_col[s]),
-            .kind_in   (slot_kind[s]),
-            .opmask_in (slot_opmask[s]),
-            .len_in    (slot_len[s]),
-            .scale_in  (slot_scale[s]),
-            .maxint_in (slot_maxint[s]),
-            .lc_in     (slot_lc[s]),
-            .lead_in   (slot_lead[s]),
-            .zero_in   (slot_zero[s]),
-            .c7_in     (slot_c7[s]),
-            .c8_in     (slot_c8[s]),
-            .is7_in    (slot_is7[s]),
-            .is8_in    (slot_is8[s]),
-            .hinz_in   (slot_hinz[s]),
+            .col       (slot_col[s]),
+            .kind      (slot_kind[s]),
+            .lc        (slot_lc[s]),
+            .maxint    (slot_maxint[s]),
+            .scale     (slot_scale[s]),
+            .is7       (slot_is7[s]),
+            .is8       (slot_is8[s]),
+            .hinz      (slot_hinz[s]),
+            .res_lt    (slot_res_lt[s]),
+            .res_gt    (slot_res_gt[s]),
+            .res_zero  (slot_res_zero[s]),
+            .res_neg   (slot_res_neg[s]),
+            .res_pos   (slot_res_pos[s]),
+            .res_sig   (slot_res_sig[s]),
+            .res_same  (slot_res_same[s]),
             .tab_we    (tab_we[s]),
-            .tab_addr  (tab_addr),
-            .tab_data  (tab_data),
+            .tab_data_a(tab_data_a),
+            .tab_data_b(tab_data_b),
             .q_fidx    (s2_fidx),
             .q_cpos    (s2_cpos),
             .q_sidx    (s2_sidx),
@@ -1023,26 +1065,26 @@ module text_fe (
             .q_sig     (s2_sig),
             .q_content (s2_content),
             .a_valid   (u_valid),
-            .a_data    (u_data),
-            .a_end     (u_end),
             .a_empty   (u_empty),
             .a_dbad    (u_dbad),
             .a_neg     (u_neg),
             .a_nz      (u_nz),
             .a_dok     (u_dok),
+            .v_data    (v_data),
             .b_valid   (s3_valid),
             .b_first   (s3_first),
             .c_valid   (s4_valid),
             .c_term    (s4_term),
-            .b_err6    (slot_err6[s]),
-            .b_err7    (slot_err7[s]),
-            .b_err8    (slot_err8[s]),
+            .v_err6    (slot_err6[s]),
+            .v_err7    (slot_err7[s]),
+            .v_err8    (slot_err8[s]),
             .c_pred    (slot_pred[s])
         );
     end
 
-    // key errors in slot order, resolved one stage ahead of the merge
+    // key errors in slot order, resolved two stages ahead of the merge
     logic [3:0][7:0] key_code;
+    logic [3:0][7:0] s3_kcode;
     logic [3:0][7:0] s4_kcode;
 
     always_comb begin
@@ -1066,8 +1108,10 @@ module text_fe (
     end
 
     always_ff @(posedge clk) begin
-        if (en)
-            s4_kcode <= key_code;
+        if (en) begin
+            s3_kcode <= key_code;
+            s4_kcode <= s3_kcode;
+        end
     end
 
     // error merge
@@ -1274,6 +1318,7 @@ module text_fe (
             t_valid     <= 1'b0;
             s2_valid    <= 1'b0;
             u_valid     <= 1'b0;
+            v_valid     <= 1'b0;
             s3_valid    <= 1'b0;
             s4_valid    <= 1'b0;
             s5_valid    <= 1'b0;
@@ -1290,6 +1335,7 @@ module text_fe (
                 t_valid     <= 1'b0;
                 s2_valid    <= 1'b0;
                 u_valid     <= 1'b0;
+            v_valid     <= 1'b0;
                 s3_valid    <= 1'b0;
                 s4_valid    <= 1'b0;
                 s5_valid    <= 1'b0;
@@ -1304,6 +1350,7 @@ module text_fe (
                 t_valid     <= 1'b0;
                 s2_valid    <= 1'b0;
                 u_valid     <= 1'b0;
+            v_valid     <= 1'b0;
                 s3_valid    <= 1'b0;
                 s4_valid    <= 1'b0;
                 s5_valid    <= 1'b0;
@@ -1322,7 +1369,8 @@ module text_fe (
                     t_valid  <= s1_valid;
                     s2_valid <= t_valid;
                     u_valid  <= s2_valid;
-                    s3_valid <= u_valid;
+                    v_valid  <= u_valid;
+                    s3_valid <= v_valid;
                     s4_valid <= s3_valid;
                     s5_valid <= s4_valid;
                 end

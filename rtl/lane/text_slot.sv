@@ -4,26 +4,27 @@ module text_slot (
     input  logic            init,
     input  logic            en,
 
-    input  logic [5:0]      col_in,
-    input  logic [1:0]      kind_in,
-    input  logic [2:0]      opmask_in,
-    input  logic [5:0]      len_in,
-    input  logic [4:0]      scale_in,
-    input  logic [4:0]      maxint_in,
-    input  logic [4:0]      lc_in,
-    input  logic [1:0]      lead_in,
-    input  logic [1:0]      zero_in,
-    input  logic [1:0]      c7_in,
-    input  logic [1:0]      c8_in,
-    input  logic            is7_in,
-    input  logic            is8_in,
-    input  logic            hinz_in,
+    input  logic [5:0]      col,
+    input  logic [1:0]      kind,
+    input  logic [3:0]      lc,
+    input  logic [3:0]      maxint,
+    input  logic [3:0]      scale,
+    input  logic            is7,
+    input  logic            is8,
+    input  logic            hinz,
+    input  logic            res_lt,
+    input  logic            res_gt,
+    input  logic            res_zero,
+    input  logic            res_neg,
+    input  logic            res_pos,
+    input  logic            res_sig,
+    input  logic            res_same,
 
     input  logic            tab_we,
-    input  logic [3:0]      tab_addr,
-    input  logic [15:0]     tab_data,
+    input  logic [9:0]      tab_data_a,
+    input  logic [9:0]      tab_data_b,
 
-    // table address and count compares, one stage ahead of the compare stage
+    // table address and count compares, one stage ahead of the table output
     input  logic [3:0][5:0] q_fidx,
     input  logic [3:0][5:0] q_cpos,
     input  logic [3:0][3:0] q_sidx,
@@ -35,30 +36,32 @@ module text_slot (
     input  logic [3:0]      q_sig,
     input  logic [3:0]      q_content,
 
-    // compare stage, from the field parse registers
+    // field class stage, alongside the table output
     input  logic            a_valid,
-    input  logic [31:0]     a_data,
-    input  logic [3:0]      a_end,
     input  logic [3:0]      a_empty,
     input  logic [3:0]      a_dbad,
     input  logic [3:0]      a_neg,
     input  logic [3:0]      a_nz,
     input  logic [3:0]      a_dok,
 
-    // result stage, one stage later
+    // compare stage, from the registered table output
+    input  logic [31:0]     v_data,
+
+    // result stage
     input  logic            b_valid,
     input  logic [3:0]      b_first,
 
-    // row stage, one stage later
+    // row stage
     input  logic            c_valid,
     input  logic [3:0]      c_term,
 
-    output logic [3:0]      b_err6,
-    output logic [3:0]      b_err7,
-    output logic [3:0]      b_err8,
+    output logic [3:0]      v_err6,
+    output logic [3:0]      v_err7,
+    output logic [3:0]      v_err8,
     output logic [3:0]      c_pred
 );
 
+    localparam logic [1:0] KIND_STR  = 2'd1;
     localparam logic [1:0] KIND_DEC  = 2'd2;
     localparam logic [1:0] KIND_DATE = 2'd3;
 
@@ -66,207 +69,189 @@ module text_slot (
     localparam logic [1:0] CMP_LT = 2'b01;
     localparam logic [1:0] CMP_GT = 2'b10;
 
-    function automatic logic [1:0] cmp_byte(input logic [7:0] a, input logic [7:0] b);
-        if (a < b)
-            return CMP_LT;
-        else if (a > b)
-            return CMP_GT;
-        else
-            return CMP_EQ;
+    // Compares are written bitwise so that they map to LUTs. Short carry chains cost more
+    // cells than the LUTs they replace.
+    function automatic logic [1:0] cmp8(input logic [7:0] a, input logic [7:0] b);
+        logic [3:0] gt;
+        logic [3:0] eq;
+        logic       any_gt;
+        logic       all_eq;
+        for (int i = 0; i < 4; i++) begin
+            gt[i] = (a[2 * i + 1] && !b[2 * i + 1])
+                    || (a[2 * i + 1] == b[2 * i + 1] && a[2 * i] && !b[2 * i]);
+            eq[i] = a[2 * i +: 2] == b[2 * i +: 2];
+        end
+        any_gt = gt[3] || (eq[3] && gt[2]) || (eq[3] && eq[2] && gt[1])
+                 || (eq[3] && eq[2] && eq[1] && gt[0]);
+        all_eq = &eq;
+        return {any_gt, !any_gt && !all_eq};
     endfunction
 
-    function automatic logic [1:0] cmp_flip(input logic [1:0] c);
-        return {c[0], c[1]};
+    function automatic logic [1:0] cmp4(input logic [3:0] a, input logic [3:0] b);
+        logic gt;
+        logic eq;
+        gt = (a[3] && !b[3]) || (a[3] == b[3] && a[2] && !b[2])
+             || (a[3:2] == b[3:2] && ((a[1] && !b[1]) || (a[1] == b[1] && a[0] && !b[0])));
+        eq = a == b;
+        return {gt, !gt && !eq};
     endfunction
-
-    // local copies of the task constants, placed next to the slot logic
-    // They are static while a task runs, so the copy delay is never seen.
-    logic [5:0] col;
-    logic [1:0] kind;
-    logic [2:0] opmask;
-    logic [5:0] len;
-    logic [4:0] scale;
-    logic [4:0] maxint;
-    logic [4:0] lc;
-    logic [1:0] lead;
-    logic [1:0] zero;
-    logic [1:0] c7;
-    logic [1:0] c8;
-    logic       is7;
-    logic       is8;
-    logic       hinz;
-
-    always_ff @(posedge clk) begin
-        col    <= col_in;
-        kind   <= kind_in;
-        opmask <= opmask_in;
-        len    <= len_in;
-        scale  <= scale_in;
-        maxint <= maxint_in;
-        lc     <= lc_in;
-        lead   <= lead_in;
-        zero   <= zero_in;
-        c7     <= c7_in;
-        c8     <= c8_in;
-        is7    <= is7_in;
-        is8    <= is8_in;
-        hinz   <= hinz_in;
-    end
 
     logic is_dec;
     assign is_dec = kind == KIND_DEC;
 
-    // constant table, one copy per byte lane
-    // The read address and the compares of the counts against the slot constants are
-    // registered a stage early, so the compare stage starts at the table output.
-    logic [3:0][15:0] rd;
-    logic [3:0][3:0]  rd_addr;
-    logic [3:0]       a_in_col;
-    logic [3:0]       a_inc;
-    logic [3:0]       a_part;
-    logic [3:0]       a_hi;
-    logic [3:0]       a_beyond;
-    logic [3:0]       a_short;
-    logic [3:0][1:0]  a_sigc;
-    logic [3:0]       a_wide;
+    // constant table, one block RAM for two byte lanes
+    // An entry holds the constant byte at a content position (string, date) or significant
+    // digit index (decimal), a flag for positions past the constant, and the field result
+    // when the field ends at that position with every byte equal.
+    logic [3:0][4:0] tab_addr;
+    logic [3:0][9:0] tab_rd;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++)
+            tab_addr[l] = (is_dec && !tab_we) ? {1'b0, q_sidx[l]} : 5'(q_cpos[l]);
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_table
+        (* ram_style = "block" *)
+        logic [9:0] mem [32];
+
+        // Each port sits in its own process and never reads while the loader writes, so the
+        // two ports have no collision order to keep.
+        always_ff @(posedge clk) begin
+            if (tab_we)
+                mem[tab_addr[2 * h]] <= tab_data_a;
+            if (en && !tab_we)
+                tab_rd[2 * h] <= mem[tab_addr[2 * h]];
+        end
+
+        always_ff @(posedge clk) begin
+            if (tab_we)
+                mem[tab_addr[2 * h + 1]] <= tab_data_b;
+            if (en && !tab_we)
+                tab_rd[2 * h + 1] <= mem[tab_addr[2 * h + 1]];
+        end
+    end
+
+    // column match and count compares
+    logic [3:0]      a_endc;
+    logic [3:0]      a_part;
+    logic [3:0]      a_far;
+    logic [3:0][1:0] a_sigc;
+    logic [3:0]      a_wide;
 
     always_ff @(posedge clk) begin
         if (en) begin
             for (int l = 0; l < 4; l++) begin
-                logic [5:0] cpos;
                 logic       in_col;
-                logic       inc;
-                cpos   = q_cpos[l];
+                logic [4:0] nsig;
+                logic [4:0] nint;
+                logic [4:0] nfrac;
                 in_col = q_fidx[l] == col;
-                inc    = in_col && q_keep[l] && !q_end[l];
-                rd_addr[l]  <= is_dec ? q_sidx[l] : cpos[4:1];
-                a_in_col[l] <= in_col;
-                a_inc[l]    <= inc;
-                a_part[l]   <= inc && (is_dec ? q_sig[l] : q_content[l]);
-                a_hi[l]     <= !is_dec && cpos[0];
-                a_beyond[l] <= !is_dec && cpos >= len;
-                a_short[l]  <= cpos < len;
-                a_sigc[l]   <= (q_nsig[l] < lc) ? CMP_LT : (q_nsig[l] > lc) ? CMP_GT : CMP_EQ;
-                a_wide[l]   <= q_nint[l] > maxint || q_nfrac[l] > scale;
+                nsig   = q_nsig[l];
+                nint   = q_nint[l];
+                nfrac  = q_nfrac[l];
+                a_endc[l] <= in_col && q_end[l];
+                a_part[l] <= in_col && q_keep[l] && !q_end[l] && (is_dec ? q_sig[l] : q_content[l]);
+                a_far[l]  <= !is_dec && q_cpos[l] >= 6'd32;
+                // counts saturate, and a count of 16 or more is always past the limits
+                a_sigc[l] <= nsig[4] ? CMP_GT : cmp4(nsig[3:0], lc);
+                a_wide[l] <= nint[4] || nfrac[4] || cmp4(nint[3:0], maxint) == CMP_GT
+                             || cmp4(nfrac[3:0], scale) == CMP_GT;
             end
         end
     end
 
-    for (genvar l = 0; l < 4; l++) begin : g_lane_mem
-        logic [15:0] mem [16];
-
-        always_ff @(posedge clk) begin
-            if (tab_we)
-                mem[tab_addr] <= tab_data;
-        end
-
-        assign rd[l] = mem[rd_addr[l]];
-    end
-
-    function automatic logic op_result(input logic [2:0] mask, input logic [1:0] c);
-        case (c)
-            CMP_LT:  return mask[0];
-            CMP_GT:  return mask[2];
-            default: return mask[1];
-        endcase
-    endfunction
-
-    // a negative decimal constant compares magnitudes the other way round
-    logic [2:0] dec_mask;
-
-    assign dec_mask = is7 ? {opmask[0], opmask[1], opmask[2]} : opmask;
-
-    // per-lane compare, and the field result when the bytes before the lane compare equal
-    // A result marked fixed does not depend on those bytes (null field, sign or length decide).
-    logic [3:0]      inc;
-    logic [3:0]      endc;
-    logic [3:0][1:0] lcmp;
-    logic [3:0]      res_eq;
-    logic [3:0]      fixed;
-    logic [3:0]      err6;
-    logic [3:0]      err7;
-    logic [3:0]      err8;
+    // field results that do not depend on the table, and the key errors
+    logic [3:0] fixed;
+    logic [3:0] fixed_res;
+    logic [3:0] endc;
+    logic [3:0] err6;
+    logic [3:0] err7;
+    logic [3:0] err8;
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            logic [15:0] word;
-            logic [7:0]  cbyte;
-            logic [1:0]  tail;
-            logic        null_field;
-            logic        use_tail;
-            logic [1:0]  c_other;
-
-            word   = rd[l];
-            cbyte  = a_hi[l] ? word[15:8] : word[7:0];
-            tail   = word[9:8];
-            inc[l]  = a_inc[l];
-            endc[l] = a_in_col[l] && a_end[l] && a_valid;
-
-            if (!a_part[l])
-                lcmp[l] = CMP_EQ;
-            else if (a_beyond[l])
-                lcmp[l] = CMP_GT;
-            else
-                lcmp[l] = cmp_byte(a_data[8 * l +: 8], cbyte);
-
-            // every part except the tail compare is known before the table is read
-            null_field = 1'b0;
-            use_tail   = 1'b0;
-            fixed[l]   = 1'b0;
-            err6[l]    = 1'b0;
-            err7[l]    = 1'b0;
-            err8[l]    = 1'b0;
-            c_other    = a_short[l] ? CMP_LT : CMP_EQ;
-
+            endc[l]      = a_endc[l] && a_valid;
+            fixed[l]     = 1'b1;
+            fixed_res[l] = 1'b0;
+            err6[l]      = 1'b0;
+            err7[l]      = 1'b0;
+            err8[l]      = 1'b0;
             case (kind)
+                KIND_STR: fixed[l] = 1'b0;
                 KIND_DATE: begin
-                    null_field = a_empty[l];
-                    err8[l]    = !a_empty[l] && !a_dok[l];
-                    if (hinz) begin
-                        c_other  = CMP_LT;
-                        fixed[l] = 1'b1;
+                    err8[l] = !a_empty[l] && !a_dok[l];
+                    if (!a_empty[l]) begin
+                        fixed[l]     = hinz;
+                        fixed_res[l] = res_lt;
                     end
                 end
                 KIND_DEC: begin
-                    null_field = a_empty[l];
-                    err6[l]    = !a_empty[l] && a_dbad[l];
-                    err7[l]    = !a_empty[l] && !a_dbad[l] && a_wide[l];
-                    fixed[l]   = 1'b1;
-                    if (!a_nz[l])
-                        c_other = zero;
+                    err6[l] = !a_empty[l] && a_dbad[l];
+                    err7[l] = !a_empty[l] && !a_dbad[l] && a_wide[l];
+                    if (a_empty[l])
+                        fixed_res[l] = 1'b0;
+                    else if (!a_nz[l])
+                        fixed_res[l] = res_zero;
                     else if (a_neg[l] && !is7)
-                        c_other = c7;
+                        fixed_res[l] = res_neg;
                     else if (!a_neg[l] && !is8)
-                        c_other = c8;
-                    else if (a_sigc[l] == CMP_EQ) begin
-                        use_tail = 1'b1;
+                        fixed_res[l] = res_pos;
+                    else if (a_sigc[l] == CMP_LT)
+                        fixed_res[l] = res_sig;
+                    else if (a_sigc[l] == CMP_GT)
+                        fixed_res[l] = res_gt;
+                    else
                         fixed[l] = 1'b0;
-                    end else begin
-                        c_other = (a_sigc[l] == CMP_LT) ? lead : CMP_GT;
-                        if (is7)
-                            c_other = cmp_flip(c_other);
-                    end
                 end
                 default: ;
             endcase
-
-            if (null_field) begin
-                res_eq[l] = 1'b0;
-                fixed[l]  = 1'b1;
-            end else if (use_tail) begin
-                res_eq[l] = op_result(dec_mask, tail);
-            end else begin
-                res_eq[l] = op_result(opmask, c_other);
-            end
         end
     end
 
-    // results for an unequal byte before the lane; a negative decimal constant flips them
-    logic res_lt;
-    logic res_gt;
+    logic [3:0]      v_endc;
+    logic [3:0]      v_part;
+    logic [3:0]      v_far;
+    logic [3:0]      v_fixed;
+    logic [3:0]      v_fres;
+    logic [3:0][9:0] v_tab;
 
-    assign res_lt = is_dec ? dec_mask[0] : opmask[0];
-    assign res_gt = is_dec ? dec_mask[2] : opmask[2];
+    always_ff @(posedge clk) begin
+        if (en) begin
+            v_endc  <= endc;
+            v_part  <= a_part;
+            v_far   <= a_far;
+            v_fixed <= fixed;
+            v_fres  <= fixed_res;
+            v_tab   <= tab_rd;
+            v_err6  <= err6 & endc;
+            v_err7  <= err7 & endc;
+            v_err8  <= err8 & endc;
+        end
+    end
+
+    // per-lane compare against the table byte
+    logic [3:0][1:0] lcmp;
+    logic [3:0]      res_eq;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            logic [9:0] entry;
+            entry = v_tab[l];
+            if (!v_part[l])
+                lcmp[l] = CMP_EQ;
+            else if (v_far[l] || entry[8])
+                lcmp[l] = CMP_GT;
+            else
+                lcmp[l] = cmp8(v_data[8 * l +: 8], entry[7:0]);
+            if (v_fixed[l])
+                res_eq[l] = v_fres[l];
+            else if (v_far[l])
+                res_eq[l] = res_same;
+            else
+                res_eq[l] = entry[9];
+        end
+    end
 
     logic [3:0]      b_inc;
     logic [3:0]      b_endc;
@@ -276,14 +261,11 @@ module text_slot (
 
     always_ff @(posedge clk) begin
         if (en) begin
-            b_inc   <= inc;
-            b_endc  <= endc;
+            b_inc   <= v_part;
+            b_endc  <= v_endc;
             b_lcmp  <= lcmp;
             b_eq    <= res_eq;
-            b_fixed <= fixed;
-            b_err6  <= err6 & endc;
-            b_err7  <= err7 & endc;
-            b_err8  <= err8 & endc;
+            b_fixed <= v_fixed;
         end
     end
 

@@ -1,7 +1,7 @@
 ROOT  := ../../..
 BUILD := $(ROOT)/build/text_fe
 RTL   := $(ROOT)/rtl/lane/text_cfg.sv $(ROOT)/rtl/lane/text_slot.sv $(ROOT)/rtl/lane/text_fe.sv
-FREQ  ?= 133
+FREQ  ?= 135
 SEED  ?= 1
 TASKS ?= 400
 

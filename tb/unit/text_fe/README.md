@@ -12,7 +12,7 @@ is also run through the `qfmodel` package, and the run fails where the two refer
 |---|---|
 | `make lint` | Verilator lint of the three sources with `-Wall` |
 | `make sim` | Builds the testbench with Verilator and runs directed and random tasks, checked against both references |
-| `make timing` | Out-of-context synthesis and place and route at 133 MHz (grade 8) |
+| `make timing` | Out-of-context synthesis and place and route at 135 MHz (grade 8) |
 | `python3 run.py --icarus --tasks 60` | Four-state run in Icarus Verilog |
 
 `run.py` takes `--tasks`, `--seed`, `--model` and `--rtl DIR` (sources from another folder,
@@ -39,9 +39,15 @@ form (non-BCD digits, other top nibbles) and several errors on one byte.
 
 ## Behaviour checked
 
-A beat accepted on `lf` at clock edge n can be accepted on `tf` at edge n + 10 at the
+A beat accepted on `lf` at clock edge n can be accepted on `tf` at edge n + 11 at the
 earliest. After `task_open` the constant tables are loaded, and `lf_ready` stays low for at
-most 177 cycles (22 for each slot whose op is set, 1 for each other slot).
+most 169 cycles (21 for each slot whose op is set, 1 for each other slot).
+
+Each slot keeps its constant in two block RAMs, one for byte lanes 0 and 1 and one for
+lanes 2 and 3. An entry holds the constant byte at a content position (string, date) or at
+a significant digit index (decimal), a flag for positions past the constant, and the slot
+result for a field that ends there with every byte equal. The loader writes two entries a
+cycle through the lane position registers, so the slots need no load address mux.
 
 | Case | Behaviour |
 |---|---|
