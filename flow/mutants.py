@@ -29,6 +29,7 @@ SV_OPERATORS = {
     "or_to_and": (r"(?<=[\w)\]] )\|(?= [\w(~!])", lambda m: "&"),
     "plus_to_minus": (r"(?<=[\w)\]] )\+(?= [\w(])", lambda m: "-"),
     "minus_to_plus": (r"(?<=[\w)\]] )-(?= [\w(])", lambda m: "+"),
+    "xor_to_or": (r"(?<=[\w)\]] )\^(?= [\w(])", lambda m: "|"),
     "flip_bit": (r"1'b[01]", lambda m: "1'b0" if m.group(0) == "1'b1" else "1'b1"),
     "drop_not": (r"[~!](?=[\w(])", lambda m: ""),
 }
