@@ -136,10 +136,13 @@ def run(table, wanted):
             continue
         log_path = os.path.join(base, row["id"] + ".log")
         with open(log_path, "w") as log:
-            result = subprocess.run(["bash", "-c", row["check"]], cwd=work,
-                                    stdout=log, stderr=subprocess.STDOUT)
-        verdict = "caught" if result.returncode != 0 else "NOT caught"
-        caught += result.returncode != 0
+            try:
+                code = subprocess.run(["bash", "-c", row["check"]], cwd=work, stdout=log,
+                                      stderr=subprocess.STDOUT, timeout=900).returncode
+            except subprocess.TimeoutExpired:
+                code = "time-out"
+        verdict = "NOT caught" if code == 0 else f"caught (exit {code})"
+        caught += code != 0
         print(f"{row['id']} {row['file']}:{row['line']} {row['operator']}: {verdict} by `{row['check']}`")
     print(f"{caught} of {len(rows)} planted faults caught")
     return 0 if caught == len(rows) else 1
