@@ -54,16 +54,48 @@ module pred_check #(
 );
 
     localparam logic [12:0] DG_BYTES  = 13'd1456;
+    localparam logic [12:0] DG_LESS   = -DG_BYTES;
     localparam logic [10:0] DG_WORDS  = 11'd364;
-    // the ring holds an open datagram (1,455 bytes), the longest undecided columnar row
-    // (4,088 bytes) and the eight-word margin of the room check, which is 1,395 words, so
-    // a row never waits for room that only its own commit could free
-    localparam logic [10:0] RAM_WORDS = 11'd1536;
     localparam logic [7:0]  CODE_PORT_DOWN = 8'd18;
 
     localparam logic [2:0] STATUS_DONE    = 3'd2;
     localparam logic [2:0] STATUS_ERROR   = 3'd3;
     localparam logic [2:0] STATUS_ABORTED = 3'd4;
+
+    // short increments and decrements as plain logic, because a carry chain costs
+    // more cells here
+    function automatic logic [5:0] count_up(input logic [5:0] value);
+        logic [5:0] result;
+        logic       carry;
+        carry = 1'b1;
+        for (int i = 0; i < 6; i++) begin
+            result[i] = value[i] ^ carry;
+            carry     = carry && value[i];
+        end
+        return result;
+    endfunction
+
+    function automatic logic [9:0] back_four(input logic [9:0] value);
+        logic [9:0] result;
+        logic       borrow;
+        result[1:0] = value[1:0];
+        borrow      = 1'b1;
+        for (int i = 2; i < 10; i++) begin
+            result[i] = value[i] ^ borrow;
+            borrow    = borrow && !value[i];
+        end
+        return result;
+    endfunction
+
+    // compare with a constant as plain logic, because synthesis would spend a carry
+    // chain on it
+    function automatic logic at_least(input logic [12:0] value, input logic [12:0] limit);
+        logic result;
+        result = 1'b1;
+        for (int i = 0; i < 13; i++)
+            result = limit[i] ? value[i] && result : value[i] || result;
+        return result;
+    endfunction
 
     function automatic logic empty_row_result(input logic [31:0] slot);
         logic [7:0] column;
@@ -91,8 +123,7 @@ module pred_check #(
     logic [31:0]  cfg_ip;
     logic [15:0]  cfg_dport;
     logic [15:0]  cfg_sport;
-    logic [255:0] cfg_truth;
-    logic [63:0]  cfg_mask;
+    logic [4:0]   mask_head;
     logic [7:0]   cfg_empty_vec;
     logic [15:0]  cfg_tag;
     logic         cfg_columnar;
@@ -116,8 +147,7 @@ module pred_check #(
             cfg_ip        <= '0;
             cfg_dport     <= '0;
             cfg_sport     <= '0;
-            cfg_truth     <= '0;
-            cfg_mask      <= '0;
+            mask_head     <= '0;
             cfg_empty_vec <= '0;
             cfg_tag       <= '0;
             cfg_columnar  <= 1'b0;
@@ -132,11 +162,7 @@ module pred_check #(
                     end
                     6'd1: cfg_mac <= cfg_data[47:0];
                     6'd2: {cfg_sport, cfg_dport, cfg_ip} <= cfg_data;
-                    6'd3: cfg_truth[63:0]    <= cfg_data;
-                    6'd4: cfg_truth[127:64]  <= cfg_data;
-                    6'd5: cfg_truth[191:128] <= cfg_data;
-                    6'd6: cfg_truth[255:192] <= cfg_data;
-                    6'd7: cfg_mask <= cfg_data;
+                    6'd7: mask_head <= cfg_data[4:0];
                     default: ;
                 endcase
                 for (int s = 0; s < 8; s++)
@@ -148,35 +174,20 @@ module pred_check #(
         end
     end
 
-    // per-task constants, two stages behind the descriptor words
-    logic [5:0] mask_count_low;
-    logic [5:0] mask_count_high;
+    // per-task constants, settled before the load sequence ends
     logic [6:0] mask_total;
     logic [6:0] rem_start;
-    logic       empty_keep;
     logic       col_bytes;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            mask_count_low  <= '0;
-            mask_count_high <= '0;
-            mask_total      <= '0;
-            rem_start       <= '0;
-            empty_keep      <= 1'b0;
-            col_bytes       <= 1'b0;
+            rem_start <= '0;
+            col_bytes <= 1'b0;
         end else begin
-            mask_count_low  <= 6'($countones(cfg_mask[31:0]));
-            mask_count_high <= 6'($countones(cfg_mask[63:32]));
-            mask_total      <= 7'(mask_count_low) + 7'(mask_count_high);
-            rem_start       <= 7'(mask_count_low) + 7'(mask_count_high) - 7'(cfg_mask[0]);
-            empty_keep      <= cfg_truth[cfg_empty_vec];
-            col_bytes       <= cfg_mask != '0;
+            rem_start <= mask_total + 7'(!mask_head[0]);
+            col_bytes <= mask_total != 7'd0;
         end
     end
-
-    function automatic logic [10:0] word_next(input logic [10:0] word);
-        return (word == RAM_WORDS - 11'd1) ? 11'd0 : word + 11'd1;
-    endfunction
 
     // task control
     logic        fifo_ready;
@@ -192,6 +203,7 @@ module pred_check #(
     logic        abort_now;
     logic        abort_flush;
     logic [4:0]  queue_used;
+    logic        truth_loaded;
 
     wire running = (state == ST_RUN);
 
@@ -199,7 +211,9 @@ module pred_check #(
     assign abort_flush = abort_now && (abort_code == CODE_PORT_DOWN || state == ST_DISCARD);
 
     // input handshake. Ready is a register, so the queue in front of the output stages
-    // keeps room for every beat that can be in flight behind it.
+    // keeps room for every beat that can be in flight behind it. Nine cycles pass from
+    // the count that lets a beat in to the count that includes it, so a limit of six
+    // uses at most 15 entries.
     logic        ready_q;
     logic        taken;
     logic        split_now;
@@ -224,13 +238,23 @@ module pred_check #(
         if (rst_core)
             ready_q <= 1'b0;
         else if (running)
-            ready_q <= fifo_ready && !abort_now && warm == 2'd0 && queue_used <= 5'd7
+            ready_q <= fifo_ready && !abort_now && warm == 2'd0 && truth_loaded
+                       && queue_used[4:3] == 2'd0 && queue_used[2:0] != 3'd7
                        && !(taken && split_now);
         else
             ready_q <= fifo_ready && !task_open;
     end
 
-    logic eot_taken;
+    logic       eot_taken;
+    logic [7:0] error_code;
+
+    // the error code is kept here, because only the last beat of a task carries one
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            error_code <= '0;
+        else if (taken && tf_error)
+            error_code <= tf_error_code;
+    end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core)
@@ -250,7 +274,6 @@ module pred_check #(
     logic [31:0] r1_pred;
     logic        r1_eot;
     logic        r1_error;
-    logic [7:0]  r1_code;
     logic [1:0]  r1_lane;
     logic [3:0]  r1_lanes;
     logic [3:0]  r1_rest;
@@ -266,7 +289,6 @@ module pred_check #(
             r1_pred  <= '0;
             r1_eot   <= 1'b0;
             r1_error <= 1'b0;
-            r1_code  <= '0;
             r1_lane  <= '0;
             r1_lanes <= '0;
             r1_rest  <= '0;
@@ -282,7 +304,6 @@ module pred_check #(
             r1_pred  <= tf_pred;
             r1_eot   <= tf_eot;
             r1_error <= tf_error;
-            r1_code  <= tf_error_code;
             r1_lane  <= tf_error_lane;
             r1_lanes <= split_now ? split_first : 4'b1111;
             r1_rest  <= split_now ? ~split_first : 4'b0000;
@@ -359,7 +380,6 @@ module pred_check #(
     logic [31:0] s_pred;
     logic        s_eot;
     logic        s_error;
-    logic [7:0]  s_code;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -379,7 +399,6 @@ module pred_check #(
             s_pred     <= '0;
             s_eot      <= 1'b0;
             s_error    <= 1'b0;
-            s_code     <= '0;
         end else begin
             s_valid    <= r1_valid && running;
             s_term     <= c_term;
@@ -396,25 +415,27 @@ module pred_check #(
             s_pred     <= r1_pred;
             s_eot      <= r1_eot && r1_last;
             s_error    <= r1_error && r1_last;
-            s_code     <= r1_code;
         end
     end
 
-    // projection state carried between beats. mask_now is the mask shifted to the
-    // current field, rem_now counts the projected fields after it, and row_seen is
-    // set once a projected field is present in the row.
-    logic [63:0] mask_now;
+    // projection state carried between beats. mask_window holds the mask from the
+    // current field on, rem_now counts the projected fields after it plus one for the
+    // terminator, and row_seen is set once a projected field is present in the row.
+    logic [6:0]  field_now;
+    logic [6:0]  field_next;
+    logic [4:0]  mask_window;
+    logic [4:0]  mask_next;
     logic [6:0]  rem_now;
     logic        row_seen;
     logic        row_fresh;
     logic        row_open;
-    logic [6:0]  total_less;
+    logic [6:0]  unseen_length;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core)
-            total_less <= '0;
+            unseen_length <= 7'd1;
         else
-            total_less <= (mask_total == 7'd0) ? 7'd0 : mask_total - 7'd1;
+            unseen_length <= (mask_total == 7'd0) ? 7'd1 : mask_total;
     end
 
     function automatic logic [2:0] skipped_count(input logic [4:1] mask, input logic [2:0] seps);
@@ -443,9 +464,9 @@ module pred_check #(
         for (int b = 0; b < 4; b++) begin
             new_row    = s_new[b] || row_fresh;
             seps       = 3'(s_seps[b]);
-            mask_local = new_row ? cfg_mask[4:0] : mask_now[4:0];
+            mask_local = new_row ? mask_head : mask_window;
             rem_local  = (new_row ? rem_start : rem_now) - 7'(skipped_count(mask_local[4:1], seps));
-            seen       = (new_row ? cfg_mask[0] : row_seen)
+            seen       = (new_row ? mask_head[0] : row_seen)
                          || (mask_local[1] && seps >= 3'd1) || (mask_local[2] && seps >= 3'd2)
                          || (mask_local[3] && seps >= 3'd3);
 
@@ -460,10 +481,11 @@ module pred_check #(
             else
                 p1_emit[b] = 1'b0;
 
-            // a row with no projected field yet has one separator fewer
-            p1_extra[b] = seen ? rem_local : total_less;
+            // bytes out at a terminator, and a row with no projected field yet has one
+            // separator fewer
+            p1_extra[b] = seen ? rem_local : unseen_length;
             if (cfg_columnar)
-                p1_extra[b] = '0;
+                p1_extra[b] = 7'd1;
 
             // columnar rows are all read, text rows without data take the constant
             p1_rank[b] = rank;
@@ -474,28 +496,41 @@ module pred_check #(
         end
     end
 
+    // bit 6 of the field index stays set once the row is past field 63, where the
+    // mask reads zero
+    always_comb begin
+        logic [6:0] field_sum;
+        field_sum = {1'b0, field_now[5:0]} + 7'(s_seps_end);
+        if (s_new_end || row_fresh)
+            field_next = 7'(s_seps_end);
+        else
+            field_next = {field_now[6] || field_sum[6], field_sum[5:0]};
+    end
+
     always_ff @(posedge clk_core or posedge rst_core) begin
-        logic [63:0] mask_base;
-        logic        new_row;
+        logic [4:1] mask_base;
+        logic       new_row;
         if (rst_core) begin
-            mask_now  <= '0;
-            rem_now   <= '0;
-            row_seen  <= 1'b0;
-            row_fresh <= 1'b1;
-            row_open  <= 1'b0;
+            field_now   <= '0;
+            mask_window <= '0;
+            rem_now     <= '0;
+            row_seen    <= 1'b0;
+            row_fresh   <= 1'b1;
+            row_open    <= 1'b0;
         end else if (!running) begin
             row_fresh <= 1'b1;
             row_open  <= 1'b0;
         end else if (s_valid) begin
-            new_row   = s_new_end || row_fresh;
-            mask_base = new_row ? cfg_mask : mask_now;
-            mask_now  <= mask_base >> s_seps_end;
-            rem_now   <= (new_row ? rem_start : rem_now)
-                         - 7'(skipped_count(mask_base[4:1], s_seps_end));
-            row_seen  <= (new_row ? cfg_mask[0] : row_seen)
-                         || skipped_count(mask_base[4:1], s_seps_end) != 3'd0;
-            row_fresh <= 1'b0;
-            row_open  <= s_open_end || (!s_new_end && row_open);
+            new_row     = s_new_end || row_fresh;
+            mask_base   = new_row ? mask_head[4:1] : mask_window[4:1];
+            field_now   <= field_next;
+            mask_window <= mask_next;
+            rem_now     <= (new_row ? rem_start : rem_now)
+                           - 7'(skipped_count(mask_base, s_seps_end));
+            row_seen    <= (new_row ? mask_head[0] : row_seen)
+                           || skipped_count(mask_base, s_seps_end) != 3'd0;
+            row_fresh   <= 1'b0;
+            row_open    <= s_open_end || (!s_new_end && row_open);
         end
     end
 
@@ -506,10 +541,10 @@ module pred_check #(
     logic [3:0]  r2_rank;
     logic [3:0][6:0] r2_extra;
     logic [3:0][7:0] r2_byte;
-    logic [1:0][7:0] r2_vector;
+    logic [1:0][3:0] r2_high;
+    logic [1:0][3:0] r2_low;
     logic        r2_eot;
     logic        r2_error;
-    logic [7:0]  r2_code;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -523,10 +558,11 @@ module pred_check #(
             for (int i = 0; i < 4; i++)
                 r2_byte[i] <= '0;
             for (int i = 0; i < 2; i++)
-                r2_vector[i] <= '0;
+                r2_high[i] <= '0;
+            for (int i = 0; i < 2; i++)
+                r2_low[i] <= '0;
             r2_eot    <= 1'b0;
             r2_error  <= 1'b0;
-            r2_code   <= '0;
         end else begin
             r2_valid  <= s_valid && running;
             r2_term   <= p1_term;
@@ -535,15 +571,75 @@ module pred_check #(
             r2_rank   <= p1_rank;
             r2_extra  <= p1_extra;
             r2_byte   <= s_byte;
-            r2_vector <= p1_vector;
+            r2_high   <= {p1_vector[1][7:4], p1_vector[0][7:4]};
+            r2_low    <= {p1_vector[1][3:0], p1_vector[0][3:0]};
             r2_eot    <= s_eot;
             r2_error  <= s_error;
-            r2_code   <= s_code;
         end
     end
 
-    // truth table reads for the two rows that need one. Each read is split into two
-    // sixteen-way steps to keep the mux tree short.
+    // truth table in block ram, addressed from r2. The ram output is slow, so it is
+    // registered in u and a stage m carries the rest of the beat meanwhile.
+    logic [1:0][15:0] truth_bits;
+    logic             empty_keep;
+
+    pred_tables tables (
+        .clk_core    (clk_core),
+        .rst_core    (rst_core),
+        .cfg_we      (cfg_we),
+        .cfg_addr    (cfg_addr),
+        .cfg_data    (cfg_data),
+        .load        (task_open && state == ST_IDLE),
+        .empty_vec   (cfg_empty_vec),
+        .loaded      (truth_loaded),
+        .empty_keep  (empty_keep),
+        .mask_total  (mask_total),
+        .read_high   (r2_high),
+        .read_bits   (truth_bits),
+        .mask_field  (field_next),
+        .mask_window (mask_next)
+    );
+
+    logic        m_valid;
+    logic [3:0]  m_term;
+    logic [3:0]  m_emit;
+    logic [3:0]  m_filled;
+    logic [3:0]  m_rank;
+    logic [3:0][6:0] m_extra;
+    logic [3:0][7:0] m_byte;
+    logic [1:0][3:0] m_low;
+    logic        m_eot;
+    logic        m_error;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            m_valid  <= 1'b0;
+            m_term   <= '0;
+            m_emit   <= '0;
+            m_filled <= '0;
+            m_rank   <= '0;
+            for (int i = 0; i < 4; i++)
+                m_extra[i] <= '0;
+            for (int i = 0; i < 4; i++)
+                m_byte[i] <= '0;
+            for (int i = 0; i < 2; i++)
+                m_low[i] <= '0;
+            m_eot    <= 1'b0;
+            m_error  <= 1'b0;
+        end else begin
+            m_valid  <= r2_valid && running;
+            m_term   <= r2_term;
+            m_emit   <= r2_emit;
+            m_filled <= r2_filled;
+            m_rank   <= r2_rank;
+            m_extra  <= r2_extra;
+            m_byte   <= r2_byte;
+            m_low    <= r2_low;
+            m_eot    <= r2_eot;
+            m_error  <= r2_error;
+        end
+    end
+
     logic        u_valid;
     logic [3:0]  u_term;
     logic [3:0]  u_emit;
@@ -555,7 +651,6 @@ module pred_check #(
     logic [1:0][3:0] u_low;
     logic        u_eot;
     logic        u_error;
-    logic [7:0]  u_code;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -574,21 +669,18 @@ module pred_check #(
                 u_low[i] <= '0;
             u_eot    <= 1'b0;
             u_error  <= 1'b0;
-            u_code   <= '0;
         end else begin
-            u_valid  <= r2_valid && running;
-            u_term   <= r2_term;
-            u_emit   <= r2_emit;
-            u_filled <= r2_filled;
-            u_rank   <= r2_rank;
-            u_extra  <= r2_extra;
-            u_byte   <= r2_byte;
-            u_truth  <= {cfg_truth[16 * r2_vector[1][7:4] +: 16],
-                         cfg_truth[16 * r2_vector[0][7:4] +: 16]};
-            u_low    <= {r2_vector[1][3:0], r2_vector[0][3:0]};
-            u_eot    <= r2_eot;
-            u_error  <= r2_error;
-            u_code   <= r2_code;
+            u_valid  <= m_valid && running;
+            u_term   <= m_term;
+            u_emit   <= m_emit;
+            u_filled <= m_filled;
+            u_rank   <= m_rank;
+            u_extra  <= m_extra;
+            u_byte   <= m_byte;
+            u_truth  <= truth_bits;
+            u_low    <= m_low;
+            u_eot    <= m_eot;
+            u_error  <= m_error;
         end
     end
 
@@ -615,7 +707,6 @@ module pred_check #(
     logic [3:0][7:0] r3_byte;
     logic        r3_eot;
     logic        r3_error;
-    logic [7:0]  r3_code;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -629,7 +720,6 @@ module pred_check #(
                 r3_byte[i] <= '0;
             r3_eot   <= 1'b0;
             r3_error <= 1'b0;
-            r3_code  <= '0;
         end else begin
             r3_valid <= u_valid && running;
             r3_term  <= u_term;
@@ -639,7 +729,6 @@ module pred_check #(
             r3_byte  <= u_byte;
             r3_eot   <= u_eot;
             r3_error <= u_error;
-            r3_code  <= u_code;
         end
     end
 
@@ -679,13 +768,13 @@ module pred_check #(
             if (!live[b])
                 p3_length[b] = '0;
             else if (r3_term[b])
-                p3_length[b] = cfg_columnar ? 7'd0 : r3_extra[b] + 7'd1;
+                p3_length[b] = cfg_columnar ? 7'd0 : r3_extra[b];
             else
                 p3_length[b] = 7'(r3_emit[b]);
         end
         p3_small = 1'b1;
         for (int b = 0; b < 4; b++)
-            if (p3_live_term[b] && r3_extra[b] != 7'd0)
+            if (p3_live_term[b] && r3_extra[b] != 7'd1)
                 p3_small = 1'b0;
         p3_rows    = 3'($countones(r3_term));
         p3_matched = 3'($countones(p3_live_term));
@@ -700,7 +789,6 @@ module pred_check #(
     logic        q_small;
     logic        q_eot;
     logic        q_error;
-    logic [7:0]  q_code;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -715,7 +803,6 @@ module pred_check #(
             q_small      <= 1'b0;
             q_eot        <= 1'b0;
             q_error      <= 1'b0;
-            q_code       <= '0;
         end else begin
             q_valid      <= r3_valid && running;
             q_term       <= p3_live_term;
@@ -726,24 +813,23 @@ module pred_check #(
             q_small      <= p3_small;
             q_eot        <= r3_eot;
             q_error      <= r3_error;
-            q_code       <= r3_code;
         end
     end
 
     // output positions per lane, as the end of each lane in the beat's output
-    logic [3:0][9:0] q_edge;
+    logic [3:0][8:0] q_edge;
 
     always_comb begin
-        logic [9:0] pair;
-        pair      = 10'(q_length[0]) + 10'(q_length[1]);
-        q_edge[0] = 10'(q_length[0]);
+        logic [8:0] pair;
+        pair      = 9'(q_length[0]) + 9'(q_length[1]);
+        q_edge[0] = 9'(q_length[0]);
         q_edge[1] = pair;
-        q_edge[2] = pair + 10'(q_length[2]);
-        q_edge[3] = pair + (10'(q_length[2]) + 10'(q_length[3]));
+        q_edge[2] = pair + 9'(q_length[2]);
+        q_edge[3] = pair + (9'(q_length[2]) + 9'(q_length[3]));
     end
 
     // beat queue in front of the output stages
-    localparam int ENTRY_BITS = 92;
+    localparam int ENTRY_BITS = 80;
 
     logic [ENTRY_BITS-1:0] queue_mem [16];
     logic [ENTRY_BITS-1:0] queue_in;
@@ -754,8 +840,7 @@ module pred_check #(
     logic        queue_read;
 
     assign queue_write = q_valid && running;
-    assign queue_in    = {q_term, q_used, q_edge, q_byte, q_drop_first, q_small, q_eot, q_error,
-                          q_code};
+    assign queue_in    = {q_term, q_used, q_edge, q_byte, q_drop_first, q_small, q_eot, q_error};
 
     always_ff @(posedge clk_core) begin
         if (queue_write)
@@ -775,49 +860,41 @@ module pred_check #(
             queue_used <= '0;
         end else begin
             if (queue_write)
-                queue_wp <= queue_wp + 4'd1;
+                queue_wp <= 4'(count_up(6'(queue_wp)));
             if (queue_read)
-                queue_rp <= queue_rp + 4'd1;
-            case ({queue_write, queue_read})
-                2'b10:   queue_used <= queue_used + 5'd1;
-                2'b01:   queue_used <= queue_used - 5'd1;
-                default: ;
-            endcase
+                queue_rp <= 4'(count_up(6'(queue_rp)));
+            if (queue_write != queue_read)
+                queue_used <= queue_used + (queue_write ? 5'd1 : 5'h1F);
         end
     end
 
     logic [3:0]      e_term;
     logic [3:0]      e_used;
-    logic [3:0][9:0] e_edge;
+    logic [3:0][8:0] e_edge;
     logic [3:0][7:0] e_byte;
     logic            e_drop_first;
     logic            e_small;
     logic            e_eot;
     logic            e_error;
-    logic [7:0]      e_code;
     logic [4:0][9:0] p4_edge;
 
-    assign {e_term, e_used, e_edge, e_byte, e_drop_first, e_small, e_eot, e_error, e_code}
-        = queue_out;
-    assign p4_edge = {e_edge, 10'd0};
+    assign {e_term, e_used, e_edge, e_byte, e_drop_first, e_small, e_eot, e_error} = queue_out;
+    assign p4_edge = {10'(e_edge[3]), 10'(e_edge[2]), 10'(e_edge[1]), 10'(e_edge[0]), 10'd0};
 
     // output windows of four bytes
     logic        r4_valid;
     logic [3:0]  r4_term;
     logic [3:0]  r4_used;
-    logic [3:0][9:0] r4_first;
-    logic [3:0][9:0] r4_stop;
+    logic [3:0][9:0] r4_end;
     logic [3:0][7:0] r4_byte;
     logic [15:0] r4_cover;
     logic [15:0] r4_at_last;
     logic [19:0] r4_end_at;
-    logic [8:0]  r4_left;
     logic        r4_final;
     logic        r4_start;
     logic        r4_drop_first;
     logic        r4_eot;
     logic        r4_error;
-    logic [7:0]  r4_code;
 
     logic        r5_valid;
     logic        r5_free;
@@ -826,6 +903,7 @@ module pred_check #(
     logic [3:0][7:0] gen_byte;
     logic [4:0]  gen_end;
     logic [2:0]  gen_count;
+    logic [3:0]  gen_take;
     logic [2:0]  gen_last_end;
     logic [4:0]  gen_last_hot;
     logic        cut_busy;
@@ -842,24 +920,51 @@ module pred_check #(
     logic [15:0] step_at_last;
     logic [19:0] step_end_at;
 
+    function automatic logic at_or_below(input logic [9:0] position, input int limit);
+        logic [7:0] below;
+        for (int i = 0; i < 8; i++)
+            below[i] = i <= limit;
+        return position[9] || (position[8:3] == 6'd0 && below[position[2:0]]);
+    endfunction
+
+    // lane b ends at r4_end[b] and starts where lane b - 1 ends; lane 0 never starts
+    // after the window
+    logic [3:0][9:0] step_start;
+
+    assign step_start = {r4_end[2:0], 10'h3FC};
+
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             for (int j = 0; j < 4; j++) begin
-                load_cover[4 * b + j]   = e_used[b] && p4_edge[b] <= 10'(j) && p4_edge[b + 1] > 10'(j);
+                load_cover[4 * b + j]   = e_used[b] && at_or_below(p4_edge[b], j)
+                                          && !at_or_below(p4_edge[b + 1], j);
                 load_at_last[4 * b + j] = p4_edge[b + 1] == 10'(j + 1);
-                step_cover[4 * b + j]   = r4_used[b] && $signed(r4_first[b]) <= $signed(10'(j + 4))
-                                     && $signed(r4_stop[b]) > $signed(10'(j + 4));
-                step_at_last[4 * b + j] = r4_stop[b] == 10'(j + 5);
+                step_cover[4 * b + j]   = r4_used[b] && at_or_below(step_start[b], j + 4)
+                                          && !at_or_below(r4_end[b], j + 4);
+                step_at_last[4 * b + j] = r4_end[b] == 10'(j + 5);
             end
             for (int k = 0; k <= 4; k++) begin
                 load_end_at[5 * b + k] = e_used[b] && e_term[b] && p4_edge[b + 1] == 10'(k);
-                step_end_at[5 * b + k] = r4_used[b] && r4_term[b] && k != 0 && r4_stop[b] == 10'(k + 4);
+                step_end_at[5 * b + k] = r4_used[b] && r4_term[b] && k != 0 && r4_end[b] == 10'(k + 4);
             end
         end
     end
 
     always_comb begin
-        gen_count = (r4_left[8:2] != 7'd0) ? 3'd4 : 3'(r4_left);
+        // the bytes left are the end of lane 3, none once it is behind the window
+        if (r4_end[3][9])
+            gen_count = 3'd0;
+        else if (r4_end[3][8:2] != 7'd0)
+            gen_count = 3'd4;
+        else
+            gen_count = 3'(r4_end[3][1:0]);
+
+        // the window bytes that are taken, and so the word is filled from offset o
+        // when byte 3 - o is taken
+        gen_take[3] = gen_count[2];
+        gen_take[2] = gen_count[2] || gen_count[1:0] == 2'd3;
+        gen_take[1] = gen_count[2] || gen_count[1];
+        gen_take[0] = gen_count != 3'd0;
         for (int j = 0; j < 4; j++) begin
             gen_byte[j] = 8'd0;
             for (int b = 0; b < 4; b++)
@@ -889,54 +994,43 @@ module pred_check #(
             r4_term       <= '0;
             r4_used       <= '0;
             for (int i = 0; i < 4; i++)
-                r4_first[i] <= '0;
-            for (int i = 0; i < 4; i++)
-                r4_stop[i] <= '0;
+                r4_end[i] <= '0;
             for (int i = 0; i < 4; i++)
                 r4_byte[i] <= '0;
             r4_cover      <= '0;
             r4_at_last    <= '0;
             r4_end_at     <= '0;
-            r4_left       <= '0;
             r4_final      <= 1'b0;
             r4_start      <= 1'b0;
             r4_drop_first <= 1'b0;
             r4_eot        <= 1'b0;
             r4_error      <= 1'b0;
-            r4_code       <= '0;
         end else if (!running) begin
             r4_valid <= 1'b0;
         end else if (r4_load) begin
             r4_valid      <= 1'b1;
             r4_term       <= e_term;
             r4_used       <= e_used;
-            for (int b = 0; b < 4; b++) begin
-                r4_first[b] <= p4_edge[b];
-                r4_stop[b]  <= p4_edge[b + 1];
-            end
+            r4_end        <= p4_edge[4:1];
             r4_byte       <= e_byte;
             r4_cover      <= load_cover;
             r4_at_last    <= load_at_last;
             r4_end_at     <= load_end_at;
-            r4_left       <= 9'(p4_edge[4]);
             r4_final      <= e_small;
             r4_start      <= 1'b1;
             r4_drop_first <= e_drop_first;
             r4_eot        <= e_eot;
             r4_error      <= e_error;
-            r4_code       <= e_code;
         end else if (gen_fire) begin
             r4_valid <= !r4_final;
-            for (int b = 0; b < 4; b++) begin
-                r4_first[b] <= r4_first[b] - 10'd4;
-                r4_stop[b]  <= r4_stop[b] - 10'd4;
-            end
+            for (int b = 0; b < 4; b++)
+                r4_end[b] <= back_four(r4_end[b]);
             r4_cover   <= step_cover;
             r4_at_last <= step_at_last;
             r4_end_at  <= step_end_at;
             // a beat with separators added may end on an empty window
-            r4_left  <= (r4_left[8:2] != 7'd0) ? r4_left - 9'd4 : 9'd0;
-            r4_final <= r4_left <= 9'd8;
+            r4_final <= r4_end[3][9] || (r4_end[3][8:4] == 5'd0
+                                         && (!r4_end[3][3] || r4_end[3][2:0] == 3'd0));
             r4_start <= 1'b0;
         end
     end
@@ -945,13 +1039,13 @@ module pred_check #(
     logic [2:0]  r5_count;
     logic [4:0]  r5_last_hot;
     logic [4:0]  r5_other;
-    logic [1:0]  r5_last_end;
+    logic [2:0]  r5_last_end;
     logic [2:0]  r5_ends;
     logic [3:0]  r5_fills;
+    logic [3:0]  r5_take;
     logic        r5_any_end;
     logic        r5_final;
     logic        r5_error;
-    logic [7:0]  r5_code;
     logic        rollback;
 
     assign r5_free  = !cut_busy && (!r5_valid || p5_go);
@@ -968,10 +1062,10 @@ module pred_check #(
             r5_last_end <= '0;
             r5_ends     <= '0;
             r5_fills    <= '0;
+            r5_take     <= '0;
             r5_any_end  <= 1'b0;
             r5_final    <= 1'b0;
             r5_error    <= 1'b0;
-            r5_code     <= '0;
         end else if (!running) begin
             r5_valid <= 1'b0;
         end else if (r5_free) begin
@@ -980,28 +1074,27 @@ module pred_check #(
             r5_count    <= gen_count;
             r5_last_hot <= gen_last_hot;
             r5_other    <= gen_end & ~gen_last_hot;
-            r5_last_end <= gen_last_end[1:0];
+            r5_last_end <= gen_last_end;
             r5_ends     <= 3'($countones(gen_end));
+            r5_take     <= gen_take;
             for (int o = 0; o < 4; o++)
-                r5_fills[o] <= 3'(o) + gen_count >= 3'd4;
+                r5_fills[o] <= gen_take[3 - o];
             r5_any_end  <= gen_end != 5'd0;
             r5_final    <= r4_eot && r4_final;
             r5_error    <= r4_error;
-            r5_code     <= r4_code;
         end
     end
 
     // placement, commit and datagram cut. The window is always placed at the write
     // pointer; a window that drops its first row has the pointer moved back to the
-    // commit point as it enters r5.
+    // commit point as it enters r5. Every byte is written to its own byte lane of the
+    // ring at once, so a partial word is never held back.
     logic [10:0] write_word;
     logic [1:0]  write_off;
-    logic [31:0] tail_word;
     logic [12:0] write_fill;
     logic        write_over;
     logic [10:0] commit_word;
     logic [1:0]  commit_off;
-    logic [31:0] commit_tail;
     logic [12:0] commit_fill;
     logic        commit_over;
     logic [10:0] rows_open;
@@ -1022,14 +1115,13 @@ module pred_check #(
     // boundary flags, fill + k >= 1456. Only equality tests are used because a
     // carry chain here limits the clock; write_over holds write_fill >= 1456.
     logic [4:0]  near;
-    logic [63:0] window;
     logic        word_full;
     logic        dg_close;
     logic [4:0]  other_near;
     logic [2:0]  rows_here;
     logic [2:0]  rows_next;
-    logic [4:0][12:0] fill_plus;
-    logic [4:0][12:0] fill_less;
+    logic [12:0] fill_less;
+    logic [2:0]  first_end;
     logic [12:0] end_plus;
     logic [12:0] end_less;
     logic [12:0] count_plus;
@@ -1047,42 +1139,30 @@ module pred_check #(
         for (int k = 1; k <= 4; k++)
             near[k] = write_over || (write_fill[12:2] == 11'd363 && 3'(write_fill[1:0]) + 3'(k) >= 3'd4);
 
-        for (int i = 0; i < 8; i++) begin
-            if (i < 32'(write_off))
-                window[8*i +: 8] = tail_word[8*i +: 8];
-            else if (i - 32'(write_off) < 4)
-                window[8*i +: 8] = r5_byte[i - 32'(write_off)];
-            else
-                window[8*i +: 8] = 8'd0;
-        end
         word_full      = r5_fills[write_off];
-        write_word_inc = word_next(write_word);
+        write_word_inc = write_word + 11'd1;
 
         dg_close   = (r5_last_hot & near) != 5'd0;
         other_near = r5_other & near;
         rows_here  = 3'd1 + 3'($countones(r5_other & ~near));
         rows_next  = 3'($countones(other_near));
 
-        // each candidate is one adder from a register, the row ends only select
-        for (int k = 0; k <= 4; k++) begin
-            fill_plus[k] = write_fill + 13'(k);
-            fill_less[k] = write_fill + (13'(k) - DG_BYTES);
-        end
+        // positions after the window and after its row ends, in this datagram or in
+        // the next. The low four bits of -1456 are zero, so each offset below is
+        // wired, not added, and every position is one adder from a register.
+        fill_less  = write_fill + DG_LESS;
         count_plus = write_fill + 13'(r5_count);
-        count_less = fill_less[0] + 13'(r5_count);
-        end_plus   = '0;
-        end_less   = '0;
-        for (int k = 0; k <= 4; k++) begin
-            end_plus = end_plus | (r5_last_hot[k] ? fill_plus[k] : 13'd0);
-            end_less = end_less | (r5_last_hot[k] ? fill_less[k] : 13'd0);
-        end
-        first_next = '0;
+        count_less = write_fill + (DG_LESS | 13'(r5_count));
+        end_plus   = write_fill + 13'(r5_last_end);
+        end_less   = write_fill + (DG_LESS | 13'(r5_last_end));
+        first_end  = '0;
         found      = 1'b0;
         for (int k = 0; k <= 4; k++) begin
             if (other_near[k] && !found)
-                first_next = 11'(fill_less[k]);
+                first_end = 3'(k);
             found = found || other_near[k];
         end
+        first_next = 11'(write_fill + (DG_LESS | 13'(first_end)));
 
         // the commit point moves to the next word
         word_cross = {1'b1, write_off != 2'd0, write_off[1], write_off == 2'd3, 1'b0};
@@ -1096,12 +1176,15 @@ module pred_check #(
     assign final_go = running && final_pending && out_ready && desc_ok && !cut_busy;
 
     // room is judged a cycle late against a pointer that moves one word a cycle
-    logic [11:0] used_words;
+    logic [10:0] used_words;
     logic        room;
 
-    // a negative difference has wrapped, so the ring holds 1536 words more
-    assign used_words = {1'b0, write_word} - {1'b0, rd_word};
-    assign room       = used_words[11] ? $signed(used_words) <= -12'sd8 : used_words <= 12'd1528;
+    // The ring of 2,048 words has room while at most 2,040 are in use. It must hold an
+    // open datagram (1,455 bytes), the longest undecided columnar row (4,088 bytes) and
+    // this margin, 1,395 words, so a row never waits for room that only its own commit
+    // could free.
+    assign used_words = write_word - rd_word;
+    assign room       = !(used_words[10:3] == 8'hFF && used_words[2:0] != 3'd0);
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -1111,23 +1194,20 @@ module pred_check #(
             commit_over <= 1'b0;
             vis_ahead   <= DG_WORDS;
         end else begin
-            desc_ok     <= desc_used < 4'd5;
+            desc_ok     <= !at_least(13'(desc_used), 13'd5);
             out_ready   <= fifo_ready;
-            place_ok    <= fifo_ready && room && desc_used < 4'd5;
-            commit_over <= commit_fill >= DG_BYTES;
-            vis_ahead   <= (vis_word >= RAM_WORDS - DG_WORDS) ? vis_word - (RAM_WORDS - DG_WORDS)
-                                                              : vis_word + DG_WORDS;
+            place_ok    <= fifo_ready && room && !at_least(13'(desc_used), 13'd5);
+            commit_over <= at_least(commit_fill, DG_BYTES);
+            vis_ahead   <= vis_word + DG_WORDS;
         end
     end
 
     // next commit and write state
     logic [10:0] next_commit_word;
     logic [1:0]  next_commit_off;
-    logic [31:0] next_commit_tail;
     logic [12:0] next_commit_fill;
     logic [10:0] next_write_word;
     logic [1:0]  next_write_off;
-    logic [31:0] next_write_tail;
     logic [12:0] next_write_fill;
     logic        next_write_over;
     logic [10:0] next_rows;
@@ -1136,30 +1216,26 @@ module pred_check #(
     always_comb begin
         next_commit_word = commit_word;
         next_commit_off  = commit_off;
-        next_commit_tail = commit_tail;
         next_commit_fill = commit_fill;
         next_write_word  = write_word;
         next_write_off   = write_off;
-        next_write_tail  = tail_word;
         next_write_fill  = write_fill;
-        next_write_over  = cut_busy ? write_fill >= DG_BYTES : write_over;
+        next_write_over  = cut_busy ? at_least(write_fill, DG_BYTES) : write_over;
         next_rows        = rows_open;
         next_first       = first_open;
 
         if (cut_close) begin
             next_commit_fill = commit_fill - DG_BYTES;
-            next_write_fill  = write_fill - DG_BYTES;
+            next_write_fill  = fill_less;
         end else if (p5_go) begin
             next_write_word = word_full ? write_word_inc : write_word;
             next_write_off  = write_off + 2'(r5_count);
-            next_write_tail = word_full ? window[63:32] : window[31:0];
             next_write_fill = dg_close ? count_less : count_plus;
             next_write_over = !dg_close && (write_over
                               || (write_fill[12:2] == 11'd363 && r5_fills[write_fill[1:0]]));
             if (r5_any_end) begin
                 next_commit_word = carry ? write_word_inc : write_word;
-                next_commit_off  = write_off + r5_last_end;
-                next_commit_tail = carry ? window[63:32] : window[31:0];
+                next_commit_off  = write_off + r5_last_end[1:0];
                 next_commit_fill = dg_close ? end_less : end_plus;
                 if (dg_close) begin
                     next_rows  = 11'(rows_next);
@@ -1173,10 +1249,11 @@ module pred_check #(
         end
     end
 
-    // result fifo writes, one cycle after the decision
-    logic        data_we;
-    logic [10:0] data_addr;
-    logic [31:0] data_word;
+    // result fifo writes, one cycle after the decision. Byte lane k takes window byte
+    // k - write_off, in the next word for the lanes below write_off.
+    logic [3:0]       lane_we;
+    logic [3:0][10:0] lane_addr;
+    logic [3:0][7:0]  lane_byte;
     logic        close_now;
     logic [42:0] close_now_desc;
     logic [2:0]  close_now_add;
@@ -1185,12 +1262,6 @@ module pred_check #(
     logic [2:0]  close_next_add;
     logic        close_en;
     logic [42:0] close_desc;
-    logic [31:0] final_word;
-
-    always_comb begin
-        for (int i = 0; i < 4; i++)
-            final_word[8*i +: 8] = (i < 32'(commit_off)) ? commit_tail[8*i +: 8] : 8'd0;
-    end
 
     // the row count of a cut in r5 is added in the cycle after the decision
     always_comb begin
@@ -1223,9 +1294,11 @@ module pred_check #(
             close_next_add  <= '0;
             close_en   <= 1'b0;
             close_desc <= '0;
-            data_we    <= 1'b0;
-            data_addr  <= '0;
-            data_word  <= '0;
+            lane_we    <= '0;
+            for (int k = 0; k < 4; k++)
+                lane_addr[k] <= '0;
+            for (int k = 0; k < 4; k++)
+                lane_byte[k] <= '0;
         end else begin
             close_next      <= close_now;
             close_next_desc <= close_now_desc;
@@ -1233,9 +1306,11 @@ module pred_check #(
             close_en   <= close_next;
             close_desc <= {close_next_desc[42:22], close_next_desc[21:11] + 11'(close_next_add),
                            close_next_desc[10:0]};
-            data_we    <= !abort_now && (final_go ? commit_off != 2'd0 : p5_go && word_full);
-            data_addr  <= final_go ? commit_word : write_word;
-            data_word  <= final_go ? final_word : window[31:0];
+            for (int k = 0; k < 4; k++) begin
+                lane_we[k]   <= !abort_now && p5_go && r5_take[2'(k) - write_off];
+                lane_addr[k] <= (2'(k) < write_off) ? write_word_inc : write_word;
+                lane_byte[k] <= r5_byte[2'(k) - write_off];
+            end
         end
     end
 
@@ -1244,12 +1319,10 @@ module pred_check #(
         if (rst_core) begin
             write_word    <= '0;
             write_off     <= '0;
-            tail_word     <= '0;
             write_fill    <= '0;
             write_over    <= 1'b0;
             commit_word   <= '0;
             commit_off    <= '0;
-            commit_tail   <= '0;
             commit_fill   <= '0;
             rows_open     <= '0;
             first_open    <= '0;
@@ -1270,7 +1343,7 @@ module pred_check #(
             cut_state     <= '0;
             final_pending <= 1'b0;
         end else if (final_go) begin
-            aligned = (commit_off != 2'd0) ? word_next(commit_word) : commit_word;
+            aligned = commit_word + 11'(commit_off != 2'd0);
             write_word    <= aligned;
             write_off     <= '0;
             write_fill    <= '0;
@@ -1284,20 +1357,17 @@ module pred_check #(
         end else begin
             commit_word <= next_commit_word;
             commit_off  <= next_commit_off;
-            commit_tail <= next_commit_tail;
             commit_fill <= next_commit_fill;
             rows_open   <= next_rows;
             first_open  <= next_first;
             if (rollback) begin
                 write_word <= next_commit_word;
                 write_off  <= next_commit_off;
-                tail_word  <= next_commit_tail;
                 write_fill <= next_commit_fill;
                 write_over <= 1'b0;
             end else begin
                 write_word <= next_write_word;
                 write_off  <= next_write_off;
-                tail_word  <= next_write_tail;
                 write_fill <= next_write_fill;
                 write_over <= next_write_over;
             end
@@ -1316,7 +1386,7 @@ module pred_check #(
             if (p5_go && r5_final) begin
                 final_pending <= 1'b1;
                 final_error   <= r5_error;
-                final_code    <= r5_code;
+                final_code    <= error_code;
             end
         end
     end
@@ -1396,7 +1466,10 @@ module pred_check #(
         end
     end
 
-    // lane counters, one cycle behind the events
+    // lane counters, one cycle behind the events. They wrap at 16 bits and the upper
+    // port bits are zero, so a reader must sample each one at least once a wrap.
+    localparam int COUNT_BITS = 16;
+
     logic        count_row_valid;
     logic [2:0]  count_rows;
     logic [2:0]  count_matched;
@@ -1404,6 +1477,11 @@ module pred_check #(
     logic        count_full;
     logic [10:0] count_fill;
     logic        count_error;
+    logic [COUNT_BITS-1:0] rows_total;
+    logic [COUNT_BITS-1:0] matched_total;
+    logic [COUNT_BITS-1:0] bytes_total;
+    logic [COUNT_BITS-1:0] datagrams_total;
+    logic [COUNT_BITS-1:0] errors_total;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -1414,11 +1492,11 @@ module pred_check #(
             count_full      <= 1'b0;
             count_fill      <= '0;
             count_error     <= 1'b0;
-            cnt_rows        <= '0;
-            cnt_matched     <= '0;
-            cnt_bytes       <= '0;
-            cnt_datagrams   <= '0;
-            cnt_errors      <= '0;
+            rows_total      <= '0;
+            matched_total   <= '0;
+            bytes_total     <= '0;
+            datagrams_total <= '0;
+            errors_total    <= '0;
         end else begin
             count_row_valid <= r3_valid && running;
             count_rows      <= p3_rows;
@@ -1430,17 +1508,24 @@ module pred_check #(
                                || (state == ST_RUN && fifo_tx_lost);
 
             if (count_row_valid) begin
-                cnt_rows    <= cnt_rows + 48'(count_rows);
-                cnt_matched <= cnt_matched + 48'(count_matched);
+                rows_total    <= rows_total + COUNT_BITS'(count_rows);
+                matched_total <= matched_total + COUNT_BITS'(count_matched);
             end
             if (count_close) begin
-                cnt_bytes     <= cnt_bytes + (count_full ? 48'(DG_BYTES) : 48'(count_fill));
-                cnt_datagrams <= cnt_datagrams + 48'd1;
+                bytes_total     <= bytes_total
+                                   + (count_full ? COUNT_BITS'(DG_BYTES) : COUNT_BITS'(count_fill));
+                datagrams_total <= datagrams_total + 1'b1;
             end
             if (count_error)
-                cnt_errors <= cnt_errors + 48'd1;
+                errors_total <= errors_total + 1'b1;
         end
     end
+
+    assign cnt_rows      = 48'(rows_total);
+    assign cnt_matched   = 48'(matched_total);
+    assign cnt_bytes     = 48'(bytes_total);
+    assign cnt_datagrams = 48'(datagrams_total);
+    assign cnt_errors    = 48'(errors_total);
 
     // result fifo
     logic [42:0] rd_fields;
@@ -1451,9 +1536,9 @@ module pred_check #(
         .rst_core       (rst_core),
         .clk_tx         (clk_tx),
         .rst_tx         (rst_tx),
-        .wr_en          (data_we),
-        .wr_addr        (data_addr),
-        .wr_word        (data_word),
+        .wr_en          (lane_we),
+        .wr_addr        (lane_addr),
+        .wr_byte        (lane_byte),
         .close_en       (close_en),
         .close_desc     (close_desc),
         .vis_word       (vis_word),

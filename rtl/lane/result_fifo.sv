@@ -6,10 +6,10 @@ module result_fifo #(
     input  logic                  clk_tx,
     input  logic                  rst_tx,
 
-    // core side
-    input  logic                  wr_en,
-    input  logic [10:0]           wr_addr,
-    input  logic [31:0]           wr_word,
+    // core side, one byte lane each
+    input  logic [3:0]            wr_en,
+    input  logic [43:0]           wr_addr,
+    input  logic [31:0]           wr_byte,
     input  logic                  close_en,
     input  logic [DESC_WIDTH-1:0] close_desc,
     input  logic [10:0]           vis_word,
@@ -28,8 +28,6 @@ module result_fifo #(
     output logic [31:0]           rd_data,
     input  logic                  rd_data_pop
 );
-
-    localparam logic [10:0] WORDS = 11'd1536;
 
     function automatic logic [10:0] gray11(input logic [10:0] b);
         return b ^ (b >> 1);
@@ -63,13 +61,33 @@ module result_fifo #(
         return {g[3], g[3] ^ g[2], g[3] ^ g[2] ^ g[1], g[3] ^ g[2] ^ g[1] ^ g[0]};
     endfunction
 
-    // storage
-    logic [31:0]           data_mem [1536];
-    logic [DESC_WIDTH-1:0] desc_mem [8];
+    // a short increment as plain logic, because a carry chain costs more cells here
+    function automatic logic [5:0] count_up(input logic [5:0] value);
+        logic [5:0] result;
+        logic       carry;
+        carry = 1'b1;
+        for (int i = 0; i < 6; i++) begin
+            result[i] = value[i] ^ carry;
+            carry     = carry && value[i];
+        end
+        return result;
+    endfunction
 
-    always_ff @(posedge clk_core) begin
-        if (wr_en)
-            data_mem[wr_addr] <= wr_word;
+    // storage, a ring of 2,048 words in four byte lanes with their own addresses
+    logic [DESC_WIDTH-1:0] desc_mem [8];
+    logic [11:0]           read_count_next;
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+        logic [7:0] lane_mem [2048];
+
+        always_ff @(posedge clk_core) begin
+            if (wr_en[k])
+                lane_mem[wr_addr[11*k +: 11]] <= wr_byte[8*k +: 8];
+        end
+
+        always_ff @(posedge clk_tx) begin
+            rd_data[8*k +: 8] <= lane_mem[read_count_next[10:0]];
+        end
     end
 
     logic [3:0] desc_wp;
@@ -90,8 +108,8 @@ module result_fifo #(
             vis_gray     <= '0;
         end else begin
             if (close_en) begin
-                desc_wp      <= desc_wp + 4'd1;
-                desc_wp_gray <= gray4(desc_wp + 4'd1);
+                desc_wp      <= 4'(count_up(6'(desc_wp)));
+                desc_wp_gray <= gray4(4'(count_up(6'(desc_wp))));
             end
             vis_gray <= gray11(vis_word);
         end
@@ -130,17 +148,17 @@ module result_fifo #(
     end
 
     logic [3:0]  desc_rd_core;
-    logic [11:0] read_count_core;
+    logic [10:0] read_count_core;
 
-    // the read count runs from 512 to 3583, twice the ring, so its Gray code changes
-    // one bit also where it wraps
-    assign read_count_core = bin12(data_rd_gray_core);
+    // the read count runs over twice the ring, so its Gray code changes one bit also
+    // where the ring wraps
+    assign read_count_core = 11'(bin12(data_rd_gray_core));
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core)
             rd_word <= '0;
         else
-            rd_word <= read_count_core[11] ? read_count_core[10:0] : read_count_core[10:0] - 11'd512;
+            rd_word <= read_count_core;
     end
 
     assign desc_rd_core = bin4(desc_rd_gray_core);
@@ -182,7 +200,7 @@ module result_fifo #(
                 // the lane can still close a datagram for a cycle, and its descriptor
                 // is written two cycles later, so the request waits four cycles
                 FL_LOST: begin
-                    wait_count <= wait_count + 5'd1;
+                    wait_count <= 5'(count_up(6'(wait_count)));
                     if (wait_count == 5'd3) begin
                         flush_state <= FL_REQ;
                         flush_req   <= 1'b1;
@@ -196,7 +214,7 @@ module result_fifo #(
                     end
                 end
                 FL_WAIT: begin
-                    wait_count <= wait_count + 5'd1;
+                    wait_count <= 5'(count_up(6'(wait_count)));
                     if (!ack_core) begin
                         flush_state <= FL_RUN;
                         flush_done  <= 1'b1;
@@ -255,11 +273,8 @@ module result_fifo #(
 
     // read side
     logic [3:0]  desc_rd;
-    logic [10:0] data_rd;
-    logic [10:0] data_rd_next;
-    logic [10:0] data_rd_plus;
     logic [11:0] read_count;
-    logic [11:0] read_count_next;
+    logic [11:0] read_count_plus;
     logic        flush_seen;
     logic        following;
     logic        rd_desc_last;
@@ -267,17 +282,14 @@ module result_fifo #(
     // ack comes out of reset high, so the core sees every read-side reset
     assign following = flush_ack || req_tx;
 
+    // the increment is kept ready, so no adder sits in front of the ram address
     always_comb begin
-        if (following) begin
-            data_rd_next    = vis_tx;
-            read_count_next = 12'(vis_tx) + 12'd512;
-        end else if (rd_data_pop) begin
-            data_rd_next    = data_rd_plus;
-            read_count_next = (read_count == 12'd3583) ? 12'd512 : read_count + 12'd1;
-        end else begin
-            data_rd_next    = data_rd;
+        if (following)
+            read_count_next = {1'b0, vis_tx};
+        else if (rd_data_pop)
+            read_count_next = read_count_plus;
+        else
             read_count_next = read_count;
-        end
     end
 
     assign rd_desc_valid  = !following && (desc_rd != desc_wp_tx);
@@ -285,15 +297,14 @@ module result_fifo #(
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            flush_ack    <= 1'b1;
-            flush_seen   <= 1'b0;
-            desc_rd      <= '0;
-            data_rd      <= '0;
-            data_rd_plus <= 11'd1;
-            read_count   <= 12'd512;
-            desc_rd_gray <= '0;
-            data_rd_gray <= gray12(12'd512);
-            rd_seq       <= '0;
+            flush_ack       <= 1'b1;
+            flush_seen      <= 1'b0;
+            desc_rd         <= '0;
+            read_count      <= '0;
+            read_count_plus <= 12'd1;
+            desc_rd_gray    <= '0;
+            data_rd_gray    <= '0;
+            rd_seq          <= '0;
         end else begin
             if (req_tx) begin
                 flush_ack  <= 1'b1;
@@ -303,11 +314,7 @@ module result_fifo #(
                 flush_seen <= 1'b0;
             end
 
-            data_rd      <= data_rd_next;
-            if (following)
-                data_rd_plus <= (vis_tx == WORDS - 11'd1) ? 11'd0 : vis_tx + 11'd1;
-            else if (rd_data_pop)
-                data_rd_plus <= (data_rd_plus == WORDS - 11'd1) ? 11'd0 : data_rd_plus + 11'd1;
+            read_count_plus <= read_count_next + 12'd1;
             read_count   <= read_count_next;
             data_rd_gray <= gray12(read_count_next);
 
@@ -316,15 +323,11 @@ module result_fifo #(
                 desc_rd_gray <= gray4(desc_wp_tx);
                 rd_seq       <= '0;
             end else if (rd_desc_pop && rd_desc_valid) begin
-                desc_rd      <= desc_rd + 4'd1;
-                desc_rd_gray <= gray4(desc_rd + 4'd1);
+                desc_rd      <= 4'(count_up(6'(desc_rd)));
+                desc_rd_gray <= gray4(4'(count_up(6'(desc_rd))));
                 rd_seq       <= rd_desc_last ? 32'd0 : rd_seq + 32'd1;
             end
         end
-    end
-
-    always_ff @(posedge clk_tx) begin
-        rd_data <= data_mem[data_rd_next];
     end
 
     // the top descriptor bit marks the last datagram of a task

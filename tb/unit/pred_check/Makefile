@@ -1,15 +1,17 @@
 ROOT   := $(abspath ../../..)
 BUILD  ?= $(ROOT)/build/pred_check
-RTL    := $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/lane/result_fifo.sv $(ROOT)/rtl/lane/pred_check.sv
-SEEDS  ?= 1 2 3
+PARTS  := $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/lane/result_fifo.sv \
+          $(filter-out %/pred_check.sv,$(wildcard $(ROOT)/rtl/lane/pred_*.sv))
+RTL    := $(PARTS) $(ROOT)/rtl/lane/pred_check.sv
+SEEDS  ?= 1 2 3 4
 COLUMNAR_SEEDS ?= 31 32 33
 TASKS  ?= 40
 SEED   ?= 1
 export TMPDIR := /tmp
 
-.PHONY: all lint sim icarus mutant mutant_columnar synth timing clean
+.PHONY: all lint sim icarus mutant mutant_columnar mutant_counter synth timing clean
 
-all: lint sim icarus mutant mutant_columnar
+all: lint sim icarus mutant mutant_columnar mutant_counter
 
 lint:
 	verilator --lint-only -Wall --top-module pred_check $(RTL)
@@ -46,11 +48,11 @@ icarus:
 MUTANT := $(BUILD)/mutant
 mutant:
 	mkdir -p $(MUTANT)
-	sed 's/p1_extra\[b\] = seen ? rem_local : total_less;/p1_extra[b] = rem_local;/' \
+	sed 's/p1_extra\[b\] = seen ? rem_local : unseen_length;/p1_extra[b] = rem_local;/' \
 		$(ROOT)/rtl/lane/pred_check.sv > $(MUTANT)/pred_check.sv
 	! cmp -s $(ROOT)/rtl/lane/pred_check.sv $(MUTANT)/pred_check.sv
 	verilator --binary --timing -Wno-fatal -O2 -j 2 --top-module tb_pred_check -Mdir $(MUTANT)/obj \
-		$(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/lane/result_fifo.sv $(MUTANT)/pred_check.sv \
+		$(PARTS) $(MUTANT)/pred_check.sv \
 		tb_pred_check.sv > $(MUTANT)/build.log 2>&1
 	python3 gen_cases.py --seed 1 --tasks $(TASKS) $(MUTANT)/stim.txt $(MUTANT)/expect.txt
 	$(MUTANT)/obj/Vtb_pred_check +stim=$(MUTANT)/stim.txt +out=$(MUTANT)/out.txt > $(MUTANT)/sim.log
@@ -66,12 +68,29 @@ mutant_columnar:
 		$(ROOT)/rtl/lane/pred_check.sv > $(COLUMNAR_MUTANT)/pred_check.sv
 	! cmp -s $(ROOT)/rtl/lane/pred_check.sv $(COLUMNAR_MUTANT)/pred_check.sv
 	verilator --binary --timing -Wno-fatal -O2 -j 2 --top-module tb_pred_check -Mdir $(COLUMNAR_MUTANT)/obj \
-		$(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/lane/result_fifo.sv $(COLUMNAR_MUTANT)/pred_check.sv \
+		$(PARTS) $(COLUMNAR_MUTANT)/pred_check.sv \
 		tb_pred_check.sv > $(COLUMNAR_MUTANT)/build.log 2>&1
 	python3 gen_cases.py --columnar --seed 31 --tasks $(TASKS) $(COLUMNAR_MUTANT)/stim.txt $(COLUMNAR_MUTANT)/expect.txt
 	-$(COLUMNAR_MUTANT)/obj/Vtb_pred_check +stim=$(COLUMNAR_MUTANT)/stim.txt +out=$(COLUMNAR_MUTANT)/out.txt \
 		> $(COLUMNAR_MUTANT)/sim.log
 	if python3 compare.py $(COLUMNAR_MUTANT)/expect.txt $(COLUMNAR_MUTANT)/out.txt; then \
+		echo "FAIL planted fault not detected"; exit 1; \
+	else echo "PASS planted fault detected"; fi
+
+# a planted fault (lane counters one bit wider, so they do not wrap where the register
+# map expects) must fail; seed 4 counts more than 65,535 bytes
+COUNTER_MUTANT := $(BUILD)/mutant_counter
+mutant_counter:
+	mkdir -p $(COUNTER_MUTANT)
+	sed 's/localparam int COUNT_BITS = 16;/localparam int COUNT_BITS = 17;/' \
+		$(ROOT)/rtl/lane/pred_check.sv > $(COUNTER_MUTANT)/pred_check.sv
+	! cmp -s $(ROOT)/rtl/lane/pred_check.sv $(COUNTER_MUTANT)/pred_check.sv
+	verilator --binary --timing -Wno-fatal -O2 -j 2 --top-module tb_pred_check -Mdir $(COUNTER_MUTANT)/obj \
+		$(PARTS) $(COUNTER_MUTANT)/pred_check.sv tb_pred_check.sv > $(COUNTER_MUTANT)/build.log 2>&1
+	python3 gen_cases.py --seed 4 --tasks $(TASKS) $(COUNTER_MUTANT)/stim.txt $(COUNTER_MUTANT)/expect.txt
+	$(COUNTER_MUTANT)/obj/Vtb_pred_check +stim=$(COUNTER_MUTANT)/stim.txt +out=$(COUNTER_MUTANT)/out.txt \
+		> $(COUNTER_MUTANT)/sim.log
+	if python3 compare.py $(COUNTER_MUTANT)/expect.txt $(COUNTER_MUTANT)/out.txt; then \
 		echo "FAIL planted fault not detected"; exit 1; \
 	else echo "PASS planted fault detected"; fi
 

@@ -1,2 +1,2 @@
-ctx.addClock("clk_core", 133)
+ctx.addClock("clk_core", 135)
 ctx.addClock("clk_tx", 166)

@@ -25,6 +25,8 @@ STATUS_DONE = 2
 STATUS_ERROR = 3
 STATUS_ABORTED = 4
 PORT_DOWN = 18
+# the lane counters are 16 bits wide and wrap
+COUNT_WRAP = 1 << 16
 
 DELIMITERS = [(",", "\n"), ("|", ";"), ("\t", "\r"), (",", "\r")]
 ALPHABET = b"abcdefghijklmnopqrstuvwxyz0123456789 ._-ABCXYZ"
@@ -558,8 +560,8 @@ def build(seed, tasks, stim_path, expect_path, with_columnar=False):
         counters.errors += 1 if result.error else 0
 
     stim.append("E")
-    expect.append("K %d %d %d %d %d" % (counters.rows, counters.matched, counters.bytes,
-                                         counters.datagrams, counters.errors))
+    expect.append("K %d %d %d %d %d" % tuple(value % COUNT_WRAP for value in (
+        counters.rows, counters.matched, counters.bytes, counters.datagrams, counters.errors)))
     Path(stim_path).write_text("\n".join(stim) + "\n")
     Path(expect_path).write_text("\n".join(expect) + "\n")
 
