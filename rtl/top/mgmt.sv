@@ -296,8 +296,10 @@ module mgmt #(
         .lane_counters (lane_counters)
     );
 
-    // read mux
-    logic [31:0] register_value;
+    // register words by address, 0x0000 to 0x0047 in groups of eight
+    localparam int GROUPS = 9;
+
+    logic [31:0] word [GROUPS][8];
     logic [5:0]  port_word [4];
     logic [31:0] link_word [2];
     logic [31:0] lane_word [8];
@@ -316,46 +318,82 @@ module mgmt #(
     end
 
     always_comb begin
-        register_value = '0;
-        if (rd_addr[15:8] == 8'h00) begin
-            case (rd_addr[7:0])
-                8'h00: register_value = ID_VALUE;
-                8'h01: register_value = {22'd0, mdio_busy, flash_busy, port_up, link_lost, link_up};
-                8'h02: register_value = {19'd0, alert};
-                8'h03: register_value = {19'd0, alert_mask};
-                8'h04: register_value = card_ip;
-                8'h05: register_value = {28'd0, port_enable};
-                8'h08, 8'h0A, 8'h0C, 8'h0E: register_value = mac_lo[rd_addr[2:1]];
-                8'h09, 8'h0B, 8'h0D, 8'h0F: register_value = {16'd0, mac_hi[rd_addr[2:1]]};
-                8'h10, 8'h11, 8'h12, 8'h13: register_value = {26'd0, port_word[rd_addr[1:0]]};
-                8'h18, 8'h19: register_value = link_word[rd_addr[0]];
-                8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27: register_value = lane_word[rd_addr[2:0]];
-                8'h30: register_value = {mdio_busy, 4'd0, mdio_read, mdio_phy, mdio_register, mdio_write_data};
-                8'h31: register_value = {15'd0, mdio_read_valid, mdio_read_data};
-                8'h40: register_value = {28'd0, flash_last_command};
-                8'h41: register_value = {8'd0, flash_addr};
-                8'h42: register_value = {7'd0, flash_length};
-                8'h43: register_value = {27'd0, flash_timeout, jump_pass, jump_done, flash_refused, flash_busy};
-                8'h44: register_value = region_crc;
-                8'h45: register_value = jump_crc;
-                default: ;
-            endcase
+        for (int g = 0; g < GROUPS; g++)
+            for (int i = 0; i < 8; i++)
+                word[g][i] = '0;
+
+        word[0][0] = ID_VALUE;
+        word[0][1] = {22'd0, mdio_busy, flash_busy, port_up, link_lost, link_up};
+        word[0][2] = {19'd0, alert};
+        word[0][3] = {19'd0, alert_mask};
+        word[0][4] = card_ip;
+        word[0][5] = {28'd0, port_enable};
+        for (int p = 0; p < 4; p++) begin
+            word[1][2*p]     = mac_lo[p];
+            word[1][2*p + 1] = {16'd0, mac_hi[p]};
+            word[2][p]       = {26'd0, port_word[p]};
+        end
+        word[3][0] = link_word[0];
+        word[3][1] = link_word[1];
+        for (int l = 0; l < 8; l++)
+            word[4][l] = lane_word[l];
+        word[6][0] = {mdio_busy, 4'd0, mdio_read, mdio_phy, mdio_register, mdio_write_data};
+        word[6][1] = {15'd0, mdio_read_valid, mdio_read_data};
+        word[8][0] = {28'd0, flash_last_command};
+        word[8][1] = {8'd0, flash_addr};
+        word[8][2] = {7'd0, flash_length};
+        word[8][3] = {27'd0, flash_timeout, jump_pass, jump_done, flash_refused, flash_busy};
+        word[8][4] = region_crc;
+        word[8][5] = jump_crc;
+    end
+
+    // read select, group and word apart
+    logic [GROUPS-1:0] group_select;
+    logic [7:0]        word_select;
+    logic [2:0]        read_stage;
+    logic              read_page;
+    logic              read_counter;
+    logic [31:0]       held;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            group_select <= '0;
+            word_select  <= '0;
+        end else begin
+            for (int g = 0; g < GROUPS; g++)
+                group_select[g] <= rd_req && rd_addr[15:7] == 9'd0 && rd_addr[6:3] == 4'(g);
+            for (int i = 0; i < 8; i++)
+                word_select[i] <= rd_addr[2:0] == 3'(i);
         end
     end
 
-    // read pipeline, four cycles to match the counter snapshot
-    logic [2:0]  read_stage;
-    logic        read_page;
-    logic        read_counter;
-    logic [31:0] register_q;
-    logic [31:0] held;
+    // The word copies have no reset, so the group select drives their synchronous reset
+    // and the word select their clock enable, and the read mux reduces to an OR.
+    logic [31:0] gated [GROUPS][8];
+    logic [31:0] register_value;
 
+    always_ff @(posedge clk_core) begin
+        for (int g = 0; g < GROUPS; g++)
+            for (int i = 0; i < 8; i++)
+                if (!group_select[g])
+                    gated[g][i] <= '0;
+                else if (word_select[i])
+                    gated[g][i] <= word[g][i];
+    end
+
+    always_comb begin
+        register_value = '0;
+        for (int g = 0; g < GROUPS; g++)
+            for (int i = 0; i < 8; i++)
+                register_value = register_value | gated[g][i];
+    end
+
+    // read pipeline, four cycles to match the counter snapshot
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             read_stage   <= '0;
             read_page    <= 1'b0;
             read_counter <= 1'b0;
-            register_q   <= '0;
             held         <= '0;
             rd_valid     <= 1'b0;
             rd_data      <= '0;
@@ -364,12 +402,11 @@ module mgmt #(
             if (rd_req) begin
                 read_page    <= rd_addr[15:6] == 10'h002;
                 read_counter <= rd_addr[15:10] == 6'd0 && rd_addr[9:8] != 2'b00;
-                register_q   <= register_value;
             end
 
             // the page buffer output is only valid in the second cycle after the read
             if (read_stage[1])
-                held <= read_page ? page_rdata : register_q;
+                held <= read_page ? page_rdata : register_value;
 
             rd_valid <= read_stage[2];
             if (read_stage[2])

@@ -19,93 +19,106 @@ module mgmt_counters #(
     input  logic [LANES*7*64-1:0]  lane_counters
 );
 
+    localparam int BLOCKS = LINKS + PORTS + LANES;
     localparam int COUNT  = LINKS * 6 + PORTS * 6 + LANES * 7;
-    localparam int GROUP  = 8;
-    localparam int GROUPS = (COUNT + GROUP - 1) / GROUP;
+
+    // block of every counter (link n, port p, lane l), its base address and size
+    function automatic int block_base(input int b);
+        if (b < LINKS)
+            return 'h10 + b;
+        if (b < LINKS + PORTS)
+            return 'h14 + b - LINKS;
+        return 'h20 + b - LINKS - PORTS;
+    endfunction
+
+    function automatic int block_size(input int b);
+        return b < LINKS + PORTS ? 6 : 7;
+    endfunction
+
+    function automatic int first_counter(input int b);
+        return b < LINKS + PORTS ? 6 * b : 6 * (LINKS + PORTS) + 7 * (b - LINKS - PORTS);
+    endfunction
 
     logic [COUNT*64-1:0] values;
 
     assign values = {lane_counters, port_counters, link_counters};
 
-    // address of every counter pair, from its block (link n, port p, lane l) and kind k
-    logic [COUNT-1:0] hit;
-    logic             in_map;
+    // address decode, block and kind apart
+    logic [BLOCKS-1:0] block_hit;
+    logic [6:0]        kind_hit;
+    logic              in_map;
+    logic              counter_hit;
 
     assign in_map = rd_addr[15:10] == 6'd0;
 
-    for (genvar n = 0; n < LINKS; n++) begin : g_link
-        for (genvar k = 0; k < 6; k++) begin : g_kind
-            assign hit[6*n + k] = in_map && rd_addr[9:4] == 6'(8'h10 + n) && rd_addr[3:1] == 3'(k);
-        end
+    for (genvar b = 0; b < BLOCKS; b++) begin : g_block_hit
+        assign block_hit[b] = in_map && rd_addr[9:4] == 6'(block_base(b)) && rd_addr[3:1] < 3'(block_size(b));
     end
 
-    for (genvar p = 0; p < PORTS; p++) begin : g_port
-        for (genvar k = 0; k < 6; k++) begin : g_kind
-            assign hit[6*LINKS + 6*p + k] = in_map && rd_addr[9:4] == 6'(8'h14 + p) && rd_addr[3:1] == 3'(k);
-        end
+    for (genvar k = 0; k < 7; k++) begin : g_kind_hit
+        assign kind_hit[k] = rd_addr[3:1] == 3'(k);
     end
 
-    for (genvar l = 0; l < LANES; l++) begin : g_lane
-        for (genvar k = 0; k < 7; k++) begin : g_kind
-            assign hit[6*LINKS + 6*PORTS + 7*l + k] = in_map && rd_addr[9:4] == 6'(8'h20 + l) && rd_addr[3:1] == 3'(k);
-        end
-    end
+    assign counter_hit = |block_hit;
 
-    // stage 1: decode
-    logic [COUNT-1:0] select;
-    logic             read_low;
-    logic             read_high;
-    logic             read_first;
-    logic [15:0]      read_addr;
+    // stage 1: select
+    logic [BLOCKS-1:0] block_select;
+    logic [6:0]        kind_select;
+    logic              read_low;
+    logic              read_high;
+    logic              read_first;
+    logic [15:0]       read_addr;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            select     <= '0;
-            read_low   <= 1'b0;
-            read_high  <= 1'b0;
-            read_first <= 1'b0;
-            read_addr  <= '0;
+            block_select <= '0;
+            kind_select  <= '0;
+            read_low     <= 1'b0;
+            read_high    <= 1'b0;
+            read_first   <= 1'b0;
+            read_addr    <= '0;
         end else begin
-            select     <= hit & {COUNT{rd_req && !rd_addr[0]}};
-            read_low   <= rd_req && !rd_addr[0] && |hit;
-            read_high  <= rd_req && rd_addr[0] && |hit;
-            read_first <= rd_first;
-            read_addr  <= rd_addr;
+            block_select <= block_hit & {BLOCKS{rd_req && !rd_addr[0]}};
+            kind_select  <= kind_hit;
+            read_low     <= rd_req && !rd_addr[0] && counter_hit;
+            read_high    <= rd_req && rd_addr[0] && counter_hit;
+            read_first   <= rd_first;
+            read_addr    <= rd_addr;
         end
     end
 
-    // stage 2: every counter of a group gated by its select, the snapshot instant
-    logic [63:0] group_gated [GROUPS];
-    logic [63:0] group_value [GROUPS];
-    logic        group_low;
-    logic        group_high;
-    logic        group_first;
-    logic [15:0] group_addr;
+    // stage 2: the selected counter alone is loaded, the snapshot instant
+    // These flops have no reset, so the block select drives their synchronous reset and
+    // the kind select their clock enable, and the gating takes no logic. Every block is
+    // cleared in the cycles between reads, so only the selected counter is nonzero.
+    logic [63:0] gated [COUNT];
+    logic        gated_low;
+    logic        gated_high;
+    logic        gated_first;
+    logic [15:0] gated_addr;
 
-    always_comb begin
-        for (int g = 0; g < GROUPS; g++) begin
-            group_gated[g] = '0;
-            for (int j = 0; j < GROUP; j++)
-                if (g * GROUP + j < COUNT)
-                    group_gated[g] = group_gated[g] | (values[64*(g*GROUP + j) +: 64] & {64{select[g*GROUP + j]}});
+    for (genvar b = 0; b < BLOCKS; b++) begin : g_gate
+        for (genvar k = 0; k < block_size(b); k++) begin : g_kind
+            always_ff @(posedge clk) begin
+                if (!block_select[b])
+                    gated[first_counter(b) + k] <= '0;
+                else if (kind_select[k])
+                    gated[first_counter(b) + k] <= values[64*(first_counter(b) + k) +: 64];
+            end
         end
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (int g = 0; g < GROUPS; g++)
-                group_value[g] <= '0;
-            group_low   <= 1'b0;
-            group_high  <= 1'b0;
-            group_first <= 1'b0;
-            group_addr  <= '0;
+            gated_low   <= 1'b0;
+            gated_high  <= 1'b0;
+            gated_first <= 1'b0;
+            gated_addr  <= '0;
         end else begin
-            for (int g = 0; g < GROUPS; g++)
-                group_value[g] <= group_gated[g];
-            group_low   <= read_low;
-            group_high  <= read_high;
-            group_first <= read_first;
-            group_addr  <= read_addr;
+            gated_low   <= read_low;
+            gated_high  <= read_high;
+            gated_first <= read_first;
+            gated_addr  <= read_addr;
         end
     end
 
@@ -117,8 +130,8 @@ module mgmt_counters #(
 
     always_comb begin
         snapshot = '0;
-        for (int g = 0; g < GROUPS; g++)
-            snapshot = snapshot | group_value[g];
+        for (int c = 0; c < COUNT; c++)
+            snapshot = snapshot | gated[c];
     end
 
     // A prefetched low word only moves into the shadow once the bmc has begun to read it,
@@ -130,12 +143,12 @@ module mgmt_counters #(
             pending_addr <= '0;
             shadow       <= '0;
         end else begin
-            if (group_low) begin
+            if (gated_low) begin
                 rd_data      <= snapshot[31:0];
                 pending      <= snapshot[63:32];
-                pending_addr <= group_addr;
-            end else if (group_high) begin
-                rd_data <= group_first ? shadow : pending;
+                pending_addr <= gated_addr;
+            end else if (gated_high) begin
+                rd_data <= gated_first ? shadow : pending;
             end else begin
                 rd_data <= '0;
             end

@@ -2,7 +2,7 @@
 # management unit: lint, testbench in verilator, and the runs that must fail
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/mgmt/unit
+out=${MGMT_BUILD:-$root/build/mgmt}/unit
 mkdir -p "$out"
 cd "$root"
 

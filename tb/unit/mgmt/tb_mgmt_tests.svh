@@ -179,7 +179,7 @@
             counter[race_index] <= counter[race_index] + race_step;
 
     always @(posedge clk_core)
-        if (dut.counters.read_low && dut.counters.select[race_index])
+        if (dut.counters.read_low && dut.counters.block_select[6 + (race_index - 36) / 7] && dut.counters.kind_select[(race_index - 36) % 7])
             snap_expect = counter[race_index];
 
     task automatic test_counters();

@@ -2,7 +2,7 @@
 # management unit alone: synthesis and out-of-context place and route, a third above 100 MHz
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/mgmt/timing
+out=${MGMT_BUILD:-$root/build/mgmt}/timing
 speed=${SPEED:-8}
 mkdir -p "$out"
 cd "$root"

@@ -2,13 +2,13 @@
 # builds and runs the task manager and lane buffer testbench in verilator
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${OUT:-$root/build/link}/tb_task_mgr
+out=${OUT:-$root/build/task_mgr3}/tb_task_mgr
 seed=${SEED:-1}
 mkdir -p "$out"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --Mdir "$out/obj" --top-module tb_task_mgr -o tb \
-    "$root/rtl/core/task_mgr.sv" "$root/rtl/core/lane_fifo.sv" \
+    "$root/rtl/core/task_mgr.sv" "$root/rtl/core/task_ret.sv" "$root/rtl/core/lane_fifo.sv" \
     "$root/tb/unit/task_mgr/tb_task_mgr.sv" > "$out/build.log"
 
 "$out/obj/tb" +verilator+seed+"$seed" | tee "$out/run.log"

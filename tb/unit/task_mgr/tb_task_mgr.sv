@@ -100,8 +100,11 @@ module tb_task_mgr;
     int           lane_aborts [8];
     logic [7:0]   lane_last_abort [8];
     logic [63:0]  lane_cfg [8][56];
+    logic [15:0]  lane_tag [8];
     int           lane_stall = 30;
     int           release_delay = 20;
+    bit           hold_release = 0;
+    int           error_at [8] = '{default: -1};
 
     initial begin
         for (int l = 0; l < 8; l++) begin
@@ -112,6 +115,8 @@ module tb_task_mgr;
 
     for (genvar l = 0; l < 8; l++) begin : g_lane
         logic       aborted;
+        logic       errored;
+        int         task_read;
         int         release_count;
         logic [2:0] status_r = '0;
         logic [7:0] code_r = '0;
@@ -123,16 +128,21 @@ module tb_task_mgr;
             lane_ended[l]   <= 1'b0;
             lane_release[l] <= 1'b0;
             lf_flush[l]     <= 1'b0;
-            lf_ready[l]     <= ($urandom_range(99) >= lane_stall);
+            lf_ready[l]     <= ($urandom_range(99) >= lane_stall) && !errored;
             if (rst) begin
                 aborted       <= 1'b0;
+                errored       <= 1'b0;
+                task_read     <= 0;
                 release_count <= 0;
             end else begin
                 if (cfg_we[l])
                     lane_cfg[l][cfg_addr[6*l +: 6]] <= cfg_data[64*l +: 64];
                 if (task_open[l]) begin
                     lane_opens[l] <= lane_opens[l] + 1;
+                    lane_tag[l]   <= task_tag[16*l +: 16];
                     aborted       <= 1'b0;
+                    errored       <= 1'b0;
+                    task_read     <= 0;
                 end
                 if (task_abort[l]) begin
                     lane_aborts[l]     <= lane_aborts[l] + 1;
@@ -142,7 +152,16 @@ module tb_task_mgr;
                     lane_ended[l]      <= 1'b1;
                     release_count      <= release_delay;
                 end
-                if (lf_valid[l] && lf_ready[l]) begin
+                // malformed input: end the task at byte error_at and flush the rest
+                if (lf_valid[l] && lf_ready[l] && !lf_eot[l] && error_at[l] >= 0 && !errored
+                    && task_read + int'(lf_bytes[3*l +: 3]) > error_at[l]) begin
+                    lf_flush[l]   <= 1'b1;
+                    lf_ready[l]   <= 1'b0;
+                    errored       <= 1'b1;
+                    lane_ended[l] <= 1'b1;
+                    release_count <= release_delay;
+                end else if (lf_valid[l] && lf_ready[l]) begin
+                    task_read <= task_read + int'(lf_bytes[3*l +: 3]);
                     for (int b = 0; b < int'(lf_bytes[3*l +: 3]); b++)
                         lane_bytes[l].push_back(lf_data[32*l + 8*b +: 8]);
                     if (lf_eot[l]) begin
@@ -150,13 +169,14 @@ module tb_task_mgr;
                         release_count <= release_delay;
                     end
                 end
-                if (release_count > 0) begin
+                // hold_release lets every waiting lane release in one cycle
+                if (release_count > 1) begin
                     release_count <= release_count - 1;
-                    if (release_count == 1) begin
-                        lane_release[l]         <= 1'b1;
-                        status_r <= aborted ? 3'd4 : 3'd2;
-                        code_r   <= aborted ? lane_last_abort[l] : 8'd0;
-                    end
+                end else if (release_count == 1 && !hold_release) begin
+                    release_count   <= 0;
+                    lane_release[l] <= 1'b1;
+                    status_r        <= aborted ? 3'd4 : errored ? 3'd3 : 3'd2;
+                    code_r          <= aborted ? lane_last_abort[l] : errored ? 8'd6 : 8'd0;
                 end
             end
         end
@@ -339,6 +359,7 @@ module tb_task_mgr;
 
     byte unsigned desc[$];
     byte unsigned none[$];
+    int           lane_list[5] = '{0, 2, 3, 4, 5};
     logic [7:0]   epoch0;
     logic [7:0]   epoch1;
     int           bumps;
@@ -372,6 +393,20 @@ module tb_task_mgr;
         repeat (5) @(posedge clk);
         if (bumps != 1)
             fail($sformatf("epoch_bump pulsed %0d times after reset", bumps));
+
+        // an OPEN of the epoch before the bump must be dropped
+        make_desc(desc, 2, 0, -1);
+        send_frame(0, 2, 1, 16'h0999, desc, epoch0);
+        repeat (80) @(posedge clk);
+        if (lane_opens[1] != 0)
+            fail("OPEN taken before the links answered the epoch bump");
+
+        // the links answer the bump with a new epoch
+        epoch0     = epoch0 + 8'd1;
+        epoch1     = epoch1 + 8'd1;
+        link_epoch = {epoch1, epoch0};
+        repeat (3) @(posedge clk);
+
 
         // open, data, end on both links, lanes 1 and 2
         make_desc(desc, 2, 0, -1);
@@ -515,7 +550,8 @@ module tb_task_mgr;
         if (lane_aborts[0] != 1 || lane_last_abort[0] != 8'd16)
             fail("epoch change abort");
         check_credits("epoch change");
-        check_state(0, 0, 16'h0000, 3'd0, 5'd0, "epoch change");
+        // the lane report outlives the epoch: the aborted task is seen released
+        check_state(0, 0, 16'h0d0d, 3'd4, 5'd16, "epoch change");
         lane_bytes[0]   = {};
         expect_bytes[0] = {};
 
@@ -532,6 +568,110 @@ module tb_task_mgr;
         check_lane_bytes(6);
         check_credits("return stall");
         check_state(1, 6, 16'h0e0e, 3'd2, 5'd0, "return stall");
+
+        // both links finish an OPEN in the same cycle, each lane gets its own tag
+        src_stall = 0;
+        make_desc(desc, 0, 0, -1);
+        send_frame(0, 2, 3, 16'h1313, desc, epoch0);
+        send_frame(1, 2, 5, 16'h1515, desc, epoch1);
+        wait_idle(100);
+        src_stall = 20;
+        if (lane_opens[3] != 2 || lane_opens[5] != 1)
+            fail("task_open count after opens in one cycle");
+        if (lane_tag[3] != 16'h1313 || lane_tag[5] != 16'h1515)
+            fail($sformatf("task_tag at open: lane 3 %h, lane 5 %h", lane_tag[3], lane_tag[5]));
+        check_state(0, 3, 16'h1313, 3'd1, 5'd0, "open together link 0");
+        check_state(1, 5, 16'h1515, 3'd1, 5'd0, "open together link 1");
+
+        // five releases in one cycle while both links report refusals every other cycle
+        hold_release = 1;
+        make_desc(desc, 0, 0, -1);
+        send_frame(0, 2, 0, 16'h1010, desc, epoch0);
+        send_frame(0, 2, 2, 16'h1212, desc, epoch0);
+        send_frame(1, 2, 4, 16'h1414, desc, epoch1);
+        for (int i = 0; i < 3; i++) begin
+            send_data(0, 0, 16'h1010, $urandom_range(1, 200), epoch0, 1);
+            send_data(0, 2, 16'h1212, $urandom_range(1, 200), epoch0, 1);
+            send_data(0, 3, 16'h1313, $urandom_range(1, 200), epoch0, 1);
+            send_data(1, 4, 16'h1414, $urandom_range(1, 200), epoch1, 1);
+            send_data(1, 5, 16'h1515, $urandom_range(1, 200), epoch1, 1);
+        end
+        foreach (lane_list[i])
+            send_frame(lane_list[i] >= 4, 3, lane_list[i], 16'h1010 + 16'h0101 * 16'(lane_list[i]),
+                       none, lane_list[i] >= 4 ? epoch1 : epoch0);
+        wait_idle(200);
+        src_stall = 0;
+        for (int i = 0; i < 40; i++) begin
+            send_frame(0, 2, 4, 16'h2424, none, epoch0);
+            send_frame(1, 2, 0, 16'h2020, none, epoch1);
+        end
+        repeat (30) @(posedge clk);
+        hold_release = 0;
+        wait_idle(200);
+        src_stall = 20;
+        foreach (lane_list[i])
+            check_lane_bytes(lane_list[i]);
+        check_credits("releases in one cycle");
+        check_state(0, 0, 16'h1010, 3'd2, 5'd0, "release together lane 0");
+        check_state(0, 2, 16'h1212, 3'd2, 5'd0, "release together lane 2");
+        check_state(0, 3, 16'h1313, 3'd2, 5'd0, "release together lane 3");
+        check_state(1, 4, 16'h1414, 3'd2, 5'd0, "release together lane 4");
+        check_state(1, 5, 16'h1515, 3'd2, 5'd0, "release together lane 5");
+        // the lane was owned, then free with a bad length, so the cause is 0 or 17
+        if (ret_tag[0][4] != 16'h2424 || ret_state[0][4] != 3'd5 || ret_tag[1][0] != 16'h2020
+            || ret_state[1][0] != 3'd5)
+            fail("refusals during the releases");
+
+        // dropped frames of a lane whose flush returns units in every cycle
+        make_desc(desc, 0, 0, -1);
+        send_frame(1, 2, 6, 16'h1616, desc, epoch1);
+        lane_stall = 100;
+        for (int i = 0; i < 40; i++)
+            send_data(1, 6, 16'h1616, $urandom_range(1, 8), epoch1, 0);
+        wait_idle(50);
+        src_stall = 0;
+        for (int i = 0; i < 60; i++)
+            send_data(1, 6, 16'h6666, 0, epoch1, 0);
+        repeat (20) @(posedge clk);
+        port_down[0] = 1'b1;
+        repeat (5) @(posedge clk);
+        port_down[0] = 1'b0;
+        lane_stall = 30;
+        wait_idle(200);
+        src_stall = 20;
+        check_credits("drops during a flush");
+        check_state(1, 6, 16'h1616, 3'd4, 5'd18, "drops during a flush");
+        lane_bytes[6]   = {};
+        expect_bytes[6] = {};
+
+        // malformed input near the end of the data, so the lane may end in the cycle in
+        // which the EOT of the END frame is written
+        lane_stall    = 0;
+        release_delay = 3;
+        for (int i = 0; i < 60; i++) begin
+            int len;
+            len = $urandom_range(1, 40);
+            make_desc(desc, 0, 0, -1);
+            send_frame(0, 2, 1, 16'h3000 + 16'(i), desc, epoch0);
+            send_data(0, 1, 16'h3000 + 16'(i), len, epoch0, 0);
+            send_frame(0, 3, 1, 16'h3000 + 16'(i), none, epoch0);
+            error_at[1] = $urandom_range(0, len - 1);
+            wait_idle(40);
+            check_state(0, 1, 16'h3000 + 16'(i), 3'd3, 5'd6, "malformed input");
+        end
+        error_at[1] = -1;
+        lane_bytes[1] = {};
+        make_desc(desc, 0, 0, -1);
+        send_frame(0, 2, 1, 16'h3100, desc, epoch0);
+        for (int i = 0; i < 4; i++)
+            send_data(0, 1, 16'h3100, $urandom_range(1, 300), epoch0, 1);
+        send_frame(0, 3, 1, 16'h3100, none, epoch0);
+        wait_idle(200);
+        lane_stall    = 30;
+        release_delay = 20;
+        check_lane_bytes(1);
+        check_credits("malformed input");
+        check_state(0, 1, 16'h3100, 3'd2, 5'd0, "after malformed input");
 
         if (errors == 0)
             $display("PASS tb_task_mgr");

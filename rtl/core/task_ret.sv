@@ -1,0 +1,215 @@
+module task_ret #(
+    parameter bit LINK = 1'b0
+) (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic [7:0]  epoch,
+    input  logic [7:0]  epoch_next,
+    input  logic        new_epoch,
+
+    // credit returns of the lane buffers, lane l in slice l
+    input  logic [7:0]  cr_valid,
+    input  logic [7:0]  cr_link,
+    input  logic [31:0] cr_units,
+    input  logic [63:0] cr_epoch,
+
+    // charge of a DATA frame the distributor dropped
+    input  logic        drop_valid,
+    input  logic [2:0]  drop_lane,
+    input  logic [3:0]  drop_units,
+    input  logic [7:0]  drop_epoch,
+    output logic        drop_busy,
+
+    // lane state as this link sees it
+    input  logic        view_we,
+    input  logic [2:0]  view_lane,
+    input  logic [15:0] view_tag,
+    input  logic [2:0]  view_state,
+    input  logic [4:0]  view_cause,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]  view_epoch,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output logic        rq_valid,
+    input  logic        rq_ready,
+    output logic        rq_kind,
+    output logic [2:0]  rq_lane,
+    output logic [3:0]  rq_units,
+    output logic [15:0] rq_tag,
+    output logic [2:0]  rq_state,
+    output logic [4:0]  rq_cause,
+    output logic [7:0]  rq_epoch
+);
+
+    localparam int LANES = 8;
+
+    // Lane credits are checked against the epoch the link will have in the next cycle,
+    // so what is added in the cycle of new_epoch already belongs to the new epoch.
+    // Drops and views are checked against the present epoch, and what is taken in the
+    // cycle of new_epoch wins over the clear.
+    logic [LANES-1:0] add_valid;
+    logic [3:0]       add_units [LANES];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            add_valid <= '0;
+        end else begin
+            for (int l = 0; l < LANES; l++)
+                add_valid[l] <= cr_valid[l] && cr_link[l] == LINK && cr_epoch[8*l +: 8] == epoch_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++)
+            add_units[l] <= cr_units[4*l +: 4];
+    end
+
+    // A dropped frame's charge is held until its lane has no lane credit to add in the
+    // same cycle, so each counter takes one addend. The distributor takes no header
+    // while a charge is held.
+    logic       held;
+    logic [2:0] held_lane;
+    logic [3:0] held_units;
+    logic       held_apply;
+
+    assign held_apply = held & ~new_epoch & ~add_valid[held_lane];
+    assign drop_busy  = held;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            held <= 1'b0;
+        end else if (drop_valid && drop_epoch == epoch) begin
+            held <= 1'b1;
+        end else if (new_epoch || held_apply) begin
+            held <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (drop_valid) begin
+            held_lane  <= drop_lane;
+            held_units <= drop_units;
+        end
+    end
+
+    // lane views, written by the task manager, read by the scanner
+    logic [23:0]      view [LANES];
+    logic             view_write;
+    logic [LANES-1:0] dirty;
+
+    // lane states outlive a link-loss epoch, so the controller sees its aborted task released
+    assign view_write = view_we;
+
+    always_ff @(posedge clk) begin
+        if (view_write)
+            view[view_lane] <= {view_cause, view_state, view_tag};
+    end
+
+    // Pending units per lane. The credit window bounds them to 64, so 7 bits are
+    // enough.
+    logic [6:0]       pending [LANES];
+    logic [LANES-1:0] wanted;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++)
+            wanted[l] = dirty[l] | (pending[l] != 7'd0);
+    end
+
+    // The scan looks at one lane per cycle and holds what it found until it is loaded.
+    // The lane cannot come up again before its load has taken effect, and what it has
+    // to report can only grow in between.
+    logic       found;
+    logic [2:0] found_lane;
+    logic       found_state;
+    logic [2:0] scan_lane;
+    logic       load;
+
+    assign load = found & (~rq_valid | rq_ready) & ~new_epoch;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            found       <= 1'b0;
+            found_lane  <= '0;
+            found_state <= 1'b0;
+            scan_lane   <= '0;
+            rq_valid    <= 1'b0;
+            rq_kind     <= 1'b0;
+            rq_lane     <= '0;
+            rq_units    <= '0;
+            rq_tag      <= '0;
+            rq_state    <= '0;
+            rq_cause    <= '0;
+            rq_epoch    <= '0;
+        end else begin
+            if (new_epoch) begin
+                found <= 1'b0;
+            end else if (!found || load) begin
+                found       <= wanted[scan_lane];
+                found_lane  <= scan_lane;
+                found_state <= dirty[scan_lane];
+                scan_lane   <= scan_lane + 3'd1;
+            end
+
+            if (load) begin
+                rq_valid <= 1'b1;
+                rq_kind  <= found_state;
+                rq_lane  <= found_lane;
+                rq_units <= (pending[found_lane][6:3] != 4'd0) ? 4'd8 : {1'b0, pending[found_lane][2:0]};
+                if (found_state)
+                    {rq_cause, rq_state, rq_tag} <= view[found_lane];
+                rq_epoch <= epoch;
+            end else if (rq_ready) begin
+                rq_valid <= 1'b0;
+            end
+        end
+    end
+
+    // counters and dirty flags
+    logic [6:0] pending_next [LANES];
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            logic       sent;
+            logic [6:0] left;
+            logic [3:0] add;
+
+            sent = load && !found_state && found_lane == 3'(l);
+            if (new_epoch)
+                left = '0;
+            else if (!sent)
+                left = pending[l];
+            else if (pending[l][6:3] != 4'd0)
+                left = {pending[l][6:3] - 4'd1, pending[l][2:0]};
+            else
+                left = '0;
+
+            if (add_valid[l])
+                add = add_units[l];
+            else if (held_apply && held_lane == 3'(l))
+                add = held_units;
+            else
+                add = '0;
+
+            pending_next[l] = left + 7'(add);
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int l = 0; l < LANES; l++) begin
+                pending[l] <= '0;
+                dirty[l]   <= 1'b0;
+            end
+        end else begin
+            for (int l = 0; l < LANES; l++) begin
+                pending[l] <= pending_next[l];
+                if (load && found_state && found_lane == 3'(l))
+                    dirty[l] <= 1'b0;
+                if (view_write && view_lane == 3'(l))
+                    dirty[l] <= 1'b1;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,111 @@
+module mgmt_card (
+    input  logic          clk_core,
+    input  logic          rst_core,
+    input  logic          clk_ref,
+    input  logic          rst_ref,
+
+    input  logic          bmc_sck,
+    input  logic          bmc_csn,
+    input  logic          bmc_mosi,
+    output logic          bmc_miso,
+    output logic          bmc_alert_n,
+
+    output logic          mdc,
+    output logic          mdio_o,
+    output logic          mdio_oe,
+    input  logic          mdio_i,
+    output logic          phy_rst_n,
+
+    output logic          flash_csn,
+    output logic          flash_mosi,
+    input  logic          flash_miso,
+
+    output logic [31:0]   card_ip,
+    output logic [3:0]    port_enable,
+    output logic [191:0]  station_mac,
+
+    input  logic [1:0]    link_up,
+    input  logic [1:0]    link_lost,
+    input  logic [15:0]   link_epoch,
+    input  logic [23:0]   port_status,
+
+    // counters at the widths of their sources in qf_card_top
+    input  logic [127:0]  link_counters,
+    input  logic [127:0]  frames_sent,
+    input  logic [191:0]  bytes_sent,
+    input  logic [127:0]  frames_received,
+    input  logic [127:0]  pause_received,
+    input  logic [127:0]  arp_answered,
+    input  logic [1919:0] lane_counters
+);
+
+    logic [767:0]  link_counter_bus;
+    logic [1535:0] port_counter_bus;
+    logic [3583:0] lane_counter_bus;
+
+    for (genvar p = 0; p < 4; p++) begin : g_port
+        assign port_counter_bus[384*p +: 384] = {64'd0,
+                                                 32'd0, arp_answered[32*p +: 32],
+                                                 32'd0, pause_received[32*p +: 32],
+                                                 32'd0, frames_received[32*p +: 32],
+                                                 16'd0, bytes_sent[48*p +: 48],
+                                                 32'd0, frames_sent[32*p +: 32]};
+    end
+
+    for (genvar n = 0; n < 2; n++) begin : g_link
+        assign link_counter_bus[384*n +: 384] = {64'd0,
+                                                 48'd0, link_counters[64*n + 48 +: 16],
+                                                 48'd0, link_counters[64*n + 16 +: 16],
+                                                 48'd0, link_counters[64*n +: 16],
+                                                 64'd0,
+                                                 48'd0, link_counters[64*n + 32 +: 16]};
+    end
+
+    for (genvar l = 0; l < 8; l++) begin : g_lane
+        assign lane_counter_bus[448*l +: 448] = {64'd0,
+                                                 16'd0, lane_counters[240*l + 192 +: 48],
+                                                 16'd0, lane_counters[240*l + 144 +: 48],
+                                                 16'd0, lane_counters[240*l + 96 +: 48],
+                                                 16'd0, lane_counters[240*l + 48 +: 48],
+                                                 16'd0, lane_counters[240*l +: 48],
+                                                 64'd0};
+    end
+
+    mgmt management (
+        .clk_core        (clk_core),
+        .rst_core        (rst_core),
+        .clk_ref         (clk_ref),
+        .rst_ref         (rst_ref),
+        .bmc_sck         (bmc_sck),
+        .bmc_csn         (bmc_csn),
+        .bmc_mosi        (bmc_mosi),
+        .bmc_miso        (bmc_miso),
+        .bmc_alert_n     (bmc_alert_n),
+        .mdc             (mdc),
+        .mdio_o          (mdio_o),
+        .mdio_oe         (mdio_oe),
+        .mdio_i          (mdio_i),
+        .phy_rst_n       (phy_rst_n),
+        .flash_csn       (flash_csn),
+        .flash_mosi      (flash_mosi),
+        .flash_miso      (flash_miso),
+        .card_ip         (card_ip),
+        .port_enable     (port_enable),
+        .station_mac     (station_mac),
+        .link_up         (link_up),
+        .link_lost       (link_lost),
+        .link_epoch      (link_epoch),
+        .link_ack        (32'd0),
+        .port_status     (port_status),
+        .lane_owned      (8'd0),
+        .lane_owner_link (8'd0),
+        .lane_task_ended (8'd0),
+        .lane_port       (16'd0),
+        .lane_owner_tag  (128'd0),
+        .task_error      (8'd0),
+        .link_counters   (link_counter_bus),
+        .port_counters   (port_counter_bus),
+        .lane_counters   (lane_counter_bus)
+    );
+
+endmodule

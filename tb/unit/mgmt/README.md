@@ -39,6 +39,13 @@ the read-back CRC must reveal. Output goes to `build/mgmt/unit/`.
 with `clk_core` at 133.3 MHz and `clk_ref` at 33.3 MHz (`SPEED=7` for grade 7). Output goes
 to `build/mgmt/timing/`.
 
+`bash tb/unit/mgmt/area.sh` does the same for `mgmt_card`, which connects `mgmt` as
+`qf_card_top` does. The counters have the widths of their sources there (16 bits per link
+counter, 32 or 48 per port counter, 48 per lane counter) and the lane status inputs are 0,
+so synthesis prunes the unused bits. It writes `stat` of the flat netlist and places and
+routes it with `clk_core` at 135 MHz. Output goes to `build/mgmt/area/`. Every script takes
+another output folder from `MGMT_BUILD`.
+
 | Run | Result |
 |---|---|
 | Seeds 1 and 2 | pass |
@@ -56,7 +63,9 @@ These points are not stated in the interface document and are checked here:
   it returns the high half of the low word just before it.
 - Unused counter slots (0x010C to 0x010F of each link, for example) read 0, high words too.
 - The counter snapshot is taken three `clk_core` cycles after the last address bit or the
-  first bit of the previous word is sampled.
+  first bit of the previous word is sampled. The testbench takes its expected value from
+  the counter in the cycle in which the selected counter's gated copy is loaded, and a
+  high half taken one cycle late fails the racing reads with step 0x7FFFFFFF.
 - A command code that is not 0x02 or 0x0B is ignored until `bmc_csn` rises, and MISO stays
   low throughout.
 - `ALERT` bits 0 to 7 count edges of the status inputs only from the second cycle after a
@@ -73,3 +82,24 @@ These points are not stated in the interface document and are checked here:
 - A timeout ends the command with bit 4 set and `ALERT` bit 8, and the next command is
   accepted.
 - The page buffer is a block RAM that is not cleared by a core reset.
+
+## Read path
+
+Every readable register and counter has a gated copy without a reset. A read loads the
+copy of its address while every other copy is held at 0, so the read multiplexer becomes
+an OR of the copies. The address is split into a block (counters) or group of eight words
+(registers), which drives the copies' synchronous reset, and a position within it, which
+drives their clock enable, so the selection itself takes no LUTs.
+
+| Build | Before | After |
+|---|---|---|
+| `area.sh`, TRELLIS_COMB | 3,608 | 2,341 |
+| `area.sh`, TRELLIS_FF | 1,832 | 4,450 |
+| `area.sh`, `clk_core` | 157.4 MHz | 148.3 MHz |
+| `timing.sh`, TRELLIS_COMB | 5,986 | 3,535 |
+| `timing.sh`, TRELLIS_FF | 2,112 | 7,820 |
+| `timing.sh`, `clk_core` | 128.2 MHz | 135.7 MHz |
+
+The 2,341 cells in the card stay above the 2,000 that were aimed for. The OR of the
+2,752 counter bits that the card drives needs at least (2,752 − 48) / 3 = 901 LUT4 on its
+own, and the rest of the unit (SPI port, registers, MDIO, flash update) takes about 1,390.
