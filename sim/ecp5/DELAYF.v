@@ -39,8 +39,24 @@ module DELAYF #(
     end
 
     // transport delay, so pulses shorter than the delay still pass
-    always @(A)
-        Z <= #(taps * TAP_NS) A;
+    real  due [$];
+    logic level [$];
+    event queued;
+
+    always @(A) begin
+        due.push_back($realtime + taps * TAP_NS);
+        level.push_back(A);
+        ->queued;
+    end
+
+    initial forever begin
+        if (due.size() == 0)
+            @queued;
+        if (due[0] > $realtime)
+            #(due[0] - $realtime);
+        Z = level.pop_front();
+        void'(due.pop_front());
+    end
 
     assign CFLAG = DIRECTION ? (taps == 0) : (taps == LAST_TAP);
 
