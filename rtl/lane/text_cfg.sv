@@ -19,24 +19,16 @@ module text_cfg (
     output logic [7:0][1:0] slot_kind,
     output logic [7:0][3:0] slot_scale,
     output logic [7:0][3:0] slot_maxint,
-    output logic [7:0][3:0] slot_lc,
-    output logic [7:0]      slot_is7,
-    output logic [7:0]      slot_is8,
-    output logic [7:0]      slot_hinz,
     output logic [7:0]      slot_res_lt,
     output logic [7:0]      slot_res_gt,
-    output logic [7:0]      slot_res_zero,
-    output logic [7:0]      slot_res_neg,
-    output logic [7:0]      slot_res_pos,
-    output logic [7:0]      slot_res_sig,
     output logic [7:0]      slot_res_same,
 
     output logic            tab_set,
-    output logic [4:0]      tab_addr_a,
-    output logic [4:0]      tab_addr_b,
+    output logic [8:0]      tab_addr_a,
+    output logic [8:0]      tab_addr_b,
     output logic [7:0]      tab_we,
-    output logic [9:0]      tab_data_a,
-    output logic [9:0]      tab_data_b
+    output logic [12:0]     tab_data_a,
+    output logic [12:0]     tab_data_b
 );
 
     localparam logic [1:0] KIND_OFF  = 2'd0;
@@ -175,7 +167,10 @@ module text_cfg (
     // loader sequence
     // Steps per slot: 0 reads the key and the slot parameters, 1 classifies the key digits,
     // 2 and 3 find the first significant digit, 4 stores the slot results, 5..20 write the
-    // table, two entries a step.
+    // table, two entries a step. A decimal slot stays in step 21 to write its field-end
+    // entries, one row of fraction digit counts per significant integer digit count, then the
+    // entries of an empty field. The null entries go last, because the spare entry past the
+    // last fraction digit count of a row can wrap onto them.
     logic [2:0]  ld_slot;
     logic [4:0]  ld_step;
     logic [1:0]  ld_kind;
@@ -184,6 +179,10 @@ module text_cfg (
     logic [1:0]  kind_r;
     logic [2:0]  mask_r;
     logic [5:0]  len_r;
+    logic [3:0]  scale_r;
+    logic [3:0]  end_row;
+    logic [2:0]  end_pair;
+    logic        end_null;
     logic [4:0]  stage_raddr;
     logic [63:0] stage_rdata;
     logic [63:0] word_r;
@@ -213,14 +212,31 @@ module text_cfg (
             ld_slot   <= '0;
             ld_step   <= '0;
         end else if (load_busy) begin
-            if (ld_step == 5'd20 || (ld_step == 5'd0 && ld_kind == KIND_OFF)) begin
+            if ((ld_step == 5'd20 && kind_r != KIND_DEC) || (ld_step == 5'd21 && end_null)
+                || (ld_step == 5'd0 && ld_kind == KIND_OFF)) begin
                 ld_step <= '0;
                 ld_slot <= ld_slot + 3'd1;
                 if (ld_slot == 3'd7)
                     load_busy <= 1'b0;
-            end else begin
+            end else if (ld_step != 5'd21) begin
                 ld_step <= ld_step + 5'd1;
             end
+        end
+    end
+
+    // field-end rows, two fraction digit counts a step
+    always_ff @(posedge clk) begin
+        if (ld_step != 5'd21) begin
+            end_row  <= '0;
+            end_pair <= '0;
+            end_null <= 1'b0;
+        end else if ({end_pair, 1'b1} >= scale_r) begin
+            end_pair <= '0;
+            end_row  <= end_row + 4'd1;
+            if (end_row == int_digits[3:0])
+                end_null <= 1'b1;
+        end else begin
+            end_pair <= end_pair + 3'd1;
         end
     end
 
@@ -229,8 +245,9 @@ module text_cfg (
             kind_r     <= ld_kind;
             mask_r     <= slot_opmask[ld_slot];
             len_r      <= slot_len[ld_slot];
+            scale_r    <= slot_scale[ld_slot];
             key        <= stage_rdata;
-            int_digits <= {1'b0, slot_maxint[ld_slot]};
+            int_digits <= {1'b0, 4'd15 - slot_scale[ld_slot]};
         end
     end
 
@@ -306,19 +323,11 @@ module text_cfg (
         end
     end
 
-    logic [1:0] zero_cmp;
     logic [1:0] c7;
     logic [1:0] c8;
     logic [2:0] dec_mask;
 
     always_comb begin
-        if (key == 64'h8000_0000_0000_0000)
-            zero_cmp = CMP_EQ;
-        else if (key[63] && key[62:0] != 63'h0)
-            zero_cmp = CMP_LT;
-        else
-            zero_cmp = CMP_GT;
-
         c7 = (key_top > 4'h7) ? CMP_LT : (key_top < 4'h7) ? CMP_GT : CMP_EQ;
         c8 = (key_top > 4'h8) ? CMP_LT : (key_top < 4'h8) ? CMP_GT : CMP_EQ;
 
@@ -328,29 +337,36 @@ module text_cfg (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            slot_lc       <= '0;
-            slot_is7      <= '0;
-            slot_is8      <= '0;
-            slot_hinz     <= '0;
             slot_res_lt   <= '0;
             slot_res_gt   <= '0;
-            slot_res_zero <= '0;
-            slot_res_neg  <= '0;
-            slot_res_pos  <= '0;
-            slot_res_sig  <= '0;
             slot_res_same <= '0;
         end else if (load_busy && ld_step == 5'd4) begin
-            slot_lc[ld_slot]       <= 4'(int_digits + 5'd1 - jstar_r);
-            slot_is7[ld_slot]      <= key_neg;
-            slot_is8[ld_slot]      <= key_top == 4'h8;
-            slot_hinz[ld_slot]     <= key[63:32] != 32'h0;
             slot_res_lt[ld_slot]   <= (kind_r == KIND_DEC) ? dec_mask[0] : mask_r[0];
             slot_res_gt[ld_slot]   <= (kind_r == KIND_DEC) ? dec_mask[2] : mask_r[2];
-            slot_res_zero[ld_slot] <= op_result(mask_r, zero_cmp);
-            slot_res_neg[ld_slot]  <= op_result(mask_r, c7);
-            slot_res_pos[ld_slot]  <= op_result(mask_r, c8);
-            slot_res_sig[ld_slot]  <= op_result(dec_mask, lead_r);
             slot_res_same[ld_slot] <= mask_r[1];
+        end
+    end
+
+    // results of the slot being loaded
+    logic [3:0] lc;
+    logic       is7;
+    logic       is8;
+    logic       hinz;
+    logic       res_neg;
+    logic       res_pos;
+    logic       res_sig;
+    logic       res_gt;
+
+    always_ff @(posedge clk) begin
+        if (load_busy && ld_step == 5'd4) begin
+            lc      <= 4'(int_digits + 5'd1 - jstar_r);
+            is7     <= key_neg;
+            is8     <= key_top == 4'h8;
+            hinz    <= key[63:32] != 32'h0;
+            res_neg <= op_result(mask_r, c7);
+            res_pos <= op_result(mask_r, c8);
+            res_sig <= op_result(dec_mask, lead_r);
+            res_gt  <= dec_mask[2];
         end
     end
 
@@ -377,6 +393,14 @@ module text_cfg (
             if (dec_char != 8'h30)
                 dec_tail = (dec_char == 8'h2f) ? CMP_GT : CMP_LT;
         end
+    end
+
+    // slot results of a field that ends at each significant digit index
+    logic [15:0] tail_res;
+
+    always_ff @(posedge clk) begin
+        if (ld_write && ld_step <= 5'd20)
+            tail_res[4'd15 - ld_pair] <= op_result(dec_mask, dec_tail);
     end
 
     always_ff @(posedge clk) begin
@@ -419,16 +443,55 @@ module text_cfg (
         past_b    = {1'b0, pos_b} >= len_r;
     end
 
+    // field-end entries
+    // A field whose sign differs from the constant, or whose significant integer digit count
+    // differs, has a fixed result. Otherwise the result is that of its last digit index.
+    logic [3:0] frac_a;
+    logic [3:0] frac_b;
+    logic [1:0] mag_a;
+    logic [1:0] mag_b;
+    logic [3:0] end_a;
+    logic [3:0] end_b;
+
+    function automatic logic [1:0] magnitude(input logic [3:0] row, input logic [3:0] digits_int,
+                                             input logic [3:0] frac, input logic [15:0] tails,
+                                             input logic sig, input logic gt);
+        if (row < digits_int)
+            return {1'b1, sig};
+        else if (row > digits_int)
+            return {1'b1, gt};
+        else
+            return {1'b0, tails[4'(digits_int + frac)]};
+    endfunction
+
+    assign frac_a = {end_pair, 1'b0};
+    assign frac_b = {end_pair, 1'b1};
+
+    always_comb begin
+        mag_a = magnitude(end_row, lc, frac_a, tail_res, res_sig, res_gt);
+        mag_b = magnitude(end_row, lc, frac_b, tail_res, res_sig, res_gt);
+        // bits: negative fixed, negative result, positive fixed, positive result
+        end_a = {is7 ? mag_a : {1'b1, res_neg}, is8 ? mag_a : {1'b1, res_pos}};
+        end_b = {is7 ? mag_b : {1'b1, res_neg}, is8 ? mag_b : {1'b1, res_pos}};
+        if (end_null) begin
+            end_a = 4'b1010;
+            end_b = 4'b1010;
+        end
+    end
+
     // table write port, registered
     // The addresses go out a cycle early, so the lane positions can carry them to the tables.
     always_comb begin
         tab_set = ld_write;
-        if (kind_r == KIND_DEC) begin
-            tab_addr_a = {1'b0, 4'd15 - ld_pair};
-            tab_addr_b = {1'b1, 4'd15 - ld_pair};
+        if (ld_step == 5'd21) begin
+            tab_addr_a = end_null ? 9'h10f : {1'b1, end_row + frac_a, frac_a};
+            tab_addr_b = end_null ? 9'h10e : {1'b1, end_row + frac_b, frac_b};
+        end else if (kind_r == KIND_DEC) begin
+            tab_addr_a = {5'b00000, 4'd15 - ld_pair};
+            tab_addr_b = {5'b00001, 4'd15 - ld_pair};
         end else begin
-            tab_addr_a = pos_a;
-            tab_addr_b = pos_b;
+            tab_addr_a = {4'b0000, pos_a};
+            tab_addr_b = {4'b0000, pos_b};
         end
     end
 
@@ -442,13 +505,38 @@ module text_cfg (
         end
     end
 
+    // An empty date reads the entry of position 0, so its result there is null. A date key
+    // with bits above the date sorts above every date, so its bytes are written as 0xff.
+    logic       text_res_a;
+    logic       text_res_b;
+    logic [7:0] text_a;
+    logic [7:0] text_b;
+
+    always_comb begin
+        text_res_a = past_a ? mask_r[1] : mask_r[0];
+        text_res_b = past_b ? mask_r[1] : mask_r[0];
+        text_a     = text_pair[7:0];
+        text_b     = text_pair[15:8];
+        if (kind_r == KIND_DATE) begin
+            if (pos_a == 5'd0)
+                text_res_a = 1'b0;
+            if (hinz) begin
+                text_a = 8'hff;
+                text_b = 8'hff;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (kind_r == KIND_DEC) begin
-            tab_data_a <= {op_result(dec_mask, dec_tail), 1'b0, dec_char};
-            tab_data_b <= {op_result(dec_mask, dec_tail), 1'b0, dec_char};
+        if (ld_step == 5'd21) begin
+            tab_data_a <= {end_a, 9'h000};
+            tab_data_b <= {end_b, 9'h000};
+        end else if (kind_r == KIND_DEC) begin
+            tab_data_a <= {5'b00000, dec_char};
+            tab_data_b <= {5'b00000, dec_char};
         end else begin
-            tab_data_a <= {past_a ? mask_r[1] : mask_r[0], past_a, text_pair[7:0]};
-            tab_data_b <= {past_b ? mask_r[1] : mask_r[0], past_b, text_pair[15:8]};
+            tab_data_a <= {1'b0, text_res_a, 1'b0, text_res_a, past_a, text_a};
+            tab_data_b <= {1'b0, text_res_b, 1'b0, text_res_b, past_b, text_b};
         end
     end
 

@@ -64,23 +64,15 @@ module text_fe (
     logic [7:0][1:0] slot_kind;
     logic [7:0][3:0] slot_scale;
     logic [7:0][3:0] slot_maxint;
-    logic [7:0][3:0] slot_lc;
-    logic [7:0]      slot_is7;
-    logic [7:0]      slot_is8;
-    logic [7:0]      slot_hinz;
     logic [7:0]      slot_res_lt;
     logic [7:0]      slot_res_gt;
-    logic [7:0]      slot_res_zero;
-    logic [7:0]      slot_res_neg;
-    logic [7:0]      slot_res_pos;
-    logic [7:0]      slot_res_sig;
     logic [7:0]      slot_res_same;
     logic            tab_set;
-    logic [4:0]      tab_addr_a;
-    logic [4:0]      tab_addr_b;
+    logic [8:0]      tab_addr_a;
+    logic [8:0]      tab_addr_b;
     logic [7:0]      tab_we;
-    logic [9:0]      tab_data_a;
-    logic [9:0]      tab_data_b;
+    logic [12:0]     tab_data_a;
+    logic [12:0]     tab_data_b;
 
     text_cfg cfg (
         .clk         (clk),
@@ -100,16 +92,8 @@ module text_fe (
         .slot_kind     (slot_kind),
         .slot_scale    (slot_scale),
         .slot_maxint   (slot_maxint),
-        .slot_lc       (slot_lc),
-        .slot_is7      (slot_is7),
-        .slot_is8      (slot_is8),
-        .slot_hinz     (slot_hinz),
         .slot_res_lt   (slot_res_lt),
         .slot_res_gt   (slot_res_gt),
-        .slot_res_zero (slot_res_zero),
-        .slot_res_neg  (slot_res_neg),
-        .slot_res_pos  (slot_res_pos),
-        .slot_res_sig  (slot_res_sig),
         .slot_res_same (slot_res_same),
         .tab_set       (tab_set),
         .tab_addr_a    (tab_addr_a),
@@ -457,7 +441,6 @@ module text_fe (
     logic       c2_nz;
     logic       c2_ndig;
     logic [4:0] c2_nint;
-    logic [4:0] c2_nsig;
     logic [4:0] c2_nfrac;
     logic [3:0] c2_nsd;
     logic       c2_tbad;
@@ -540,7 +523,6 @@ module text_fe (
     logic [4:0]      nz_before;
     logic [3:0]      sig;
     logic [3:0]      f_int;
-    logic [3:0]      f_sig;
     logic [3:0]      f_frac;
     logic [3:0]      f_sd;
     logic [3:0]      f_bad;
@@ -558,7 +540,6 @@ module text_fe (
         for (int l = 0; l < 4; l++) begin
             sig[l]    = p_dig[l] && (dot_before[l] || nz_before[l] || p_nzd[l]);
             f_int[l]  = p_proc[l] && p_dig[l] && !dot_before[l];
-            f_sig[l]  = p_proc[l] && sig[l] && !dot_before[l];
             f_frac[l] = p_proc[l] && p_dig[l] && dot_before[l];
             f_sd[l]   = p_proc[l] && sig[l];
             // a sign is allowed only as the first byte, and a quoted field is never a decimal
@@ -588,7 +569,6 @@ module text_fe (
     logic [3:0]      t_sig;
     logic [3:0]      t_nzb;
     logic [3:0]      t_fint;
-    logic [3:0]      t_fsig;
     logic [3:0]      t_ffrac;
     logic [3:0]      t_fsd;
     logic [3:0]      t_fbad;
@@ -615,7 +595,6 @@ module text_fe (
             t_sig     <= sig;
             t_nzb     <= nz_before[3:0];
             t_fint    <= f_int;
-            t_fsig    <= f_sig;
             t_ffrac   <= f_frac;
             t_fsd     <= f_sd;
             t_fbad    <= f_bad;
@@ -723,7 +702,6 @@ module text_fe (
 
     logic [3:0][5:0] b_cpos;
     logic [3:0][3:0] b_sidx;
-    logic [3:0][4:0] b_nsig;
     logic [3:0][4:0] b_nint;
     logic [3:0][4:0] b_nfrac;
     logic [3:0]      b_sig;
@@ -733,7 +711,6 @@ module text_fe (
     logic [3:0]      b_nz;
     logic [3:0]      b_dok;
     logic [4:0][3:0] sd_at;
-    logic [4:0][4:0] nsig_at;
     logic [4:0][4:0] nint_at;
     logic [4:0][4:0] nfrac_at;
     logic [4:0]      dbad_at;
@@ -744,7 +721,6 @@ module text_fe (
     always_comb begin
         for (int i = 0; i < 5; i++) begin
             sd_at[i]    = 4'(prefix_count(reach2, t_fsd, {2'b0, c2_nsd}, 6'd15, 3'(i)));
-            nsig_at[i]  = 5'(prefix_count(reach2, t_fsig, {1'b0, c2_nsig}, 6'd31, 3'(i)));
             nint_at[i]  = 5'(prefix_count(reach2, t_fint, {1'b0, c2_nint}, 6'd31, 3'(i)));
             nfrac_at[i] = 5'(prefix_count(reach2, t_ffrac, {1'b0, c2_nfrac}, 6'd31, 3'(i)));
             dbad_at[i]  = prefix_or(reach2, t_fbad, c2_dbad, 3'(i));
@@ -755,7 +731,6 @@ module text_fe (
         for (int l = 0; l < 4; l++) begin
             b_cpos[l]  = t_cpos[l];
             b_sidx[l]  = sd_at[l];
-            b_nsig[l]  = nsig_at[l];
             b_nint[l]  = nint_at[l];
             b_nfrac[l] = nfrac_at[l];
             b_sig[l]   = t_sig[l];
@@ -817,7 +792,6 @@ module text_fe (
             c2_nz    <= 1'b0;
             c2_ndig  <= 1'b0;
             c2_nint  <= '0;
-            c2_nsig  <= '0;
             c2_nfrac <= '0;
             c2_nsd   <= '0;
             c2_tbad  <= 1'b0;
@@ -830,7 +804,6 @@ module text_fe (
             c2_nz    <= 1'b0;
             c2_ndig  <= 1'b0;
             c2_nint  <= '0;
-            c2_nsig  <= '0;
             c2_nfrac <= '0;
             c2_nsd   <= '0;
             c2_tbad  <= 1'b0;
@@ -846,7 +819,6 @@ module text_fe (
                 c2_neg   <= neg_at[4];
                 c2_ndig  <= ndig_at[4];
                 c2_nint  <= nint_at[4];
-                c2_nsig  <= nsig_at[4];
                 c2_nfrac <= nfrac_at[4];
                 c2_nsd   <= sd_at[4];
                 c2_tbad  <= tbad_at[4];
@@ -879,14 +851,12 @@ module text_fe (
     logic [3:0]      s2_sig;
     logic [3:0][5:0] s2_fidx;
     logic [3:0][5:0] s2_cpos;
-    logic [3:0][3:0] s2_sidx;
-    logic [3:0][4:0] s2_nsig;
+    logic [3:0][8:0] s2_daddr;
     logic [3:0][4:0] s2_nint;
     logic [3:0][4:0] s2_nfrac;
     logic [3:0]      s2_empty;
     logic [3:0]      s2_dbad;
     logic [3:0]      s2_neg;
-    logic [3:0]      s2_nz;
     logic [3:0]      s2_dok;
     logic [3:0][4:0] s2_code;
 
@@ -902,16 +872,30 @@ module text_fe (
             s2_content <= t_content;
             s2_sig     <= b_sig;
             s2_fidx    <= t_fidx;
-            s2_sidx    <= b_sidx;
-            s2_nsig    <= b_nsig;
             s2_nint    <= b_nint;
             s2_nfrac   <= b_nfrac;
             s2_empty   <= b_empty;
             s2_dbad    <= b_dbad;
-            s2_neg     <= b_neg;
-            s2_nz      <= b_nz;
+            s2_neg     <= b_neg & b_nz;
             s2_dok     <= b_dok;
             s2_code    <= t_code;
+        end
+    end
+
+    // decimal table address: the significant digit index, or at a field end that index with
+    // the fraction digit count
+    // An empty field goes to an entry that no field with digits reaches, and a count that
+    // saturates is always too many digits.
+    logic [3:0][8:0] b_daddr;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            if (!t_end[l])
+                b_daddr[l] = {5'b00000, b_sidx[l]};
+            else if (b_empty[l])
+                b_daddr[l] = 9'h10f;
+            else
+                b_daddr[l] = {1'b1, b_sidx[l], 4'(b_nfrac[l])};
         end
     end
 
@@ -919,10 +903,13 @@ module text_fe (
     // needs no load mux in the slots.
     always_ff @(posedge clk) begin
         if (tab_set) begin
-            for (int l = 0; l < 4; l++)
-                s2_cpos[l] <= {1'b0, l[0] ? tab_addr_b : tab_addr_a};
+            for (int l = 0; l < 4; l++) begin
+                s2_daddr[l] <= l[0] ? tab_addr_b : tab_addr_a;
+                s2_cpos[l]  <= {1'b0, 5'(l[0] ? tab_addr_b : tab_addr_a)};
+            end
         end else if (en) begin
-            s2_cpos <= b_cpos;
+            s2_cpos  <= b_cpos;
+            s2_daddr <= b_daddr;
         end
     end
 
@@ -937,7 +924,6 @@ module text_fe (
     logic [3:0]      u_empty;
     logic [3:0]      u_dbad;
     logic [3:0]      u_neg;
-    logic [3:0]      u_nz;
     logic [3:0]      u_dok;
     logic [3:0][4:0] u_code;
 
@@ -953,7 +939,6 @@ module text_fe (
             u_empty   <= s2_empty;
             u_dbad    <= s2_dbad;
             u_neg     <= s2_neg;
-            u_nz      <= s2_nz;
             u_dok     <= s2_dok;
             u_code    <= s2_code;
         end
@@ -1038,26 +1023,17 @@ module text_fe (
             .en        (en),
             .col       (slot_col[s]),
             .kind      (slot_kind[s]),
-            .lc        (slot_lc[s]),
             .maxint    (slot_maxint[s]),
             .scale     (slot_scale[s]),
-            .is7       (slot_is7[s]),
-            .is8       (slot_is8[s]),
-            .hinz      (slot_hinz[s]),
             .res_lt    (slot_res_lt[s]),
             .res_gt    (slot_res_gt[s]),
-            .res_zero  (slot_res_zero[s]),
-            .res_neg   (slot_res_neg[s]),
-            .res_pos   (slot_res_pos[s]),
-            .res_sig   (slot_res_sig[s]),
             .res_same  (slot_res_same[s]),
             .tab_we    (tab_we[s]),
             .tab_data_a(tab_data_a),
             .tab_data_b(tab_data_b),
             .q_fidx    (s2_fidx),
             .q_cpos    (s2_cpos),
-            .q_sidx    (s2_sidx),
-            .q_nsig    (s2_nsig),
+            .q_daddr   (s2_daddr),
             .q_nint    (s2_nint),
             .q_nfrac   (s2_nfrac),
             .q_keep    (s2_keep),
@@ -1068,7 +1044,6 @@ module text_fe (
             .a_empty   (u_empty),
             .a_dbad    (u_dbad),
             .a_neg     (u_neg),
-            .a_nz      (u_nz),
             .a_dok     (u_dok),
             .v_data    (v_data),
             .b_valid   (s3_valid),

@@ -6,29 +6,20 @@ module text_slot (
 
     input  logic [5:0]      col,
     input  logic [1:0]      kind,
-    input  logic [3:0]      lc,
     input  logic [3:0]      maxint,
     input  logic [3:0]      scale,
-    input  logic            is7,
-    input  logic            is8,
-    input  logic            hinz,
     input  logic            res_lt,
     input  logic            res_gt,
-    input  logic            res_zero,
-    input  logic            res_neg,
-    input  logic            res_pos,
-    input  logic            res_sig,
     input  logic            res_same,
 
     input  logic            tab_we,
-    input  logic [9:0]      tab_data_a,
-    input  logic [9:0]      tab_data_b,
+    input  logic [12:0]     tab_data_a,
+    input  logic [12:0]     tab_data_b,
 
     // table address and count compares, one stage ahead of the table output
     input  logic [3:0][5:0] q_fidx,
     input  logic [3:0][5:0] q_cpos,
-    input  logic [3:0][3:0] q_sidx,
-    input  logic [3:0][4:0] q_nsig,
+    input  logic [3:0][8:0] q_daddr,
     input  logic [3:0][4:0] q_nint,
     input  logic [3:0][4:0] q_nfrac,
     input  logic [3:0]      q_keep,
@@ -41,7 +32,6 @@ module text_slot (
     input  logic [3:0]      a_empty,
     input  logic [3:0]      a_dbad,
     input  logic [3:0]      a_neg,
-    input  logic [3:0]      a_nz,
     input  logic [3:0]      a_dok,
 
     // compare stage, from the registered table output
@@ -61,7 +51,7 @@ module text_slot (
     output logic [3:0]      c_pred
 );
 
-    localparam logic [1:0] KIND_STR  = 2'd1;
+    localparam logic [1:0] KIND_OFF  = 2'd0;
     localparam logic [1:0] KIND_DEC  = 2'd2;
     localparam logic [1:0] KIND_DATE = 2'd3;
 
@@ -100,20 +90,22 @@ module text_slot (
     assign is_dec = kind == KIND_DEC;
 
     // constant table, one block RAM for two byte lanes
-    // An entry holds the constant byte at a content position (string, date) or significant
-    // digit index (decimal), a flag for positions past the constant, and the field result
-    // when the field ends at that position with every byte equal.
-    logic [3:0][4:0] tab_addr;
-    logic [3:0][9:0] tab_rd;
+    // String and date entries sit at content positions, decimal digits at significant digit
+    // indices (0..15) and decimal field ends at 256 + 16 * significant digits + fraction
+    // digits. An entry holds the constant byte, a flag for positions past the
+    // constant, and for a field that ends there the result and a fixed flag, one pair for a
+    // positive and one for a negative field.
+    logic [3:0][8:0]  tab_addr;
+    logic [3:0][12:0] tab_rd;
 
     always_comb begin
         for (int l = 0; l < 4; l++)
-            tab_addr[l] = (is_dec && !tab_we) ? {1'b0, q_sidx[l]} : 5'(q_cpos[l]);
+            tab_addr[l] = is_dec ? q_daddr[l] : {4'b0000, 5'(q_cpos[l])};
     end
 
     for (genvar h = 0; h < 2; h++) begin : g_table
         (* ram_style = "block" *)
-        logic [9:0] mem [32];
+        logic [12:0] mem [512];
 
         // Each port sits in its own process and never reads while the loader writes, so the
         // two ports have no collision order to keep.
@@ -136,34 +128,28 @@ module text_slot (
     logic [3:0]      a_endc;
     logic [3:0]      a_part;
     logic [3:0]      a_far;
-    logic [3:0][1:0] a_sigc;
     logic [3:0]      a_wide;
 
     always_ff @(posedge clk) begin
         if (en) begin
             for (int l = 0; l < 4; l++) begin
                 logic       in_col;
-                logic [4:0] nsig;
                 logic [4:0] nint;
                 logic [4:0] nfrac;
                 in_col = q_fidx[l] == col;
-                nsig   = q_nsig[l];
                 nint   = q_nint[l];
                 nfrac  = q_nfrac[l];
-                a_endc[l] <= in_col && q_end[l];
+                a_endc[l] <= in_col && q_end[l] && kind != KIND_OFF;
                 a_part[l] <= in_col && q_keep[l] && !q_end[l] && (is_dec ? q_sig[l] : q_content[l]);
                 a_far[l]  <= !is_dec && q_cpos[l] >= 6'd32;
                 // counts saturate, and a count of 16 or more is always past the limits
-                a_sigc[l] <= nsig[4] ? CMP_GT : cmp4(nsig[3:0], lc);
                 a_wide[l] <= nint[4] || nfrac[4] || cmp4(nint[3:0], maxint) == CMP_GT
                              || cmp4(nfrac[3:0], scale) == CMP_GT;
             end
         end
     end
 
-    // field results that do not depend on the table, and the key errors
-    logic [3:0] fixed;
-    logic [3:0] fixed_res;
+    // key errors
     logic [3:0] endc;
     logic [3:0] err6;
     logic [3:0] err7;
@@ -171,58 +157,25 @@ module text_slot (
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            endc[l]      = a_endc[l] && a_valid;
-            fixed[l]     = 1'b1;
-            fixed_res[l] = 1'b0;
-            err6[l]      = 1'b0;
-            err7[l]      = 1'b0;
-            err8[l]      = 1'b0;
-            case (kind)
-                KIND_STR: fixed[l] = 1'b0;
-                KIND_DATE: begin
-                    err8[l] = !a_empty[l] && !a_dok[l];
-                    if (!a_empty[l]) begin
-                        fixed[l]     = hinz;
-                        fixed_res[l] = res_lt;
-                    end
-                end
-                KIND_DEC: begin
-                    err6[l] = !a_empty[l] && a_dbad[l];
-                    err7[l] = !a_empty[l] && !a_dbad[l] && a_wide[l];
-                    if (a_empty[l])
-                        fixed_res[l] = 1'b0;
-                    else if (!a_nz[l])
-                        fixed_res[l] = res_zero;
-                    else if (a_neg[l] && !is7)
-                        fixed_res[l] = res_neg;
-                    else if (!a_neg[l] && !is8)
-                        fixed_res[l] = res_pos;
-                    else if (a_sigc[l] == CMP_LT)
-                        fixed_res[l] = res_sig;
-                    else if (a_sigc[l] == CMP_GT)
-                        fixed_res[l] = res_gt;
-                    else
-                        fixed[l] = 1'b0;
-                end
-                default: ;
-            endcase
+            endc[l] = a_endc[l] && a_valid;
+            err6[l] = kind == KIND_DEC && !a_empty[l] && a_dbad[l];
+            err7[l] = kind == KIND_DEC && !a_empty[l] && !a_dbad[l] && a_wide[l];
+            err8[l] = kind == KIND_DATE && !a_empty[l] && !a_dok[l];
         end
     end
 
     logic [3:0]      v_endc;
     logic [3:0]      v_part;
     logic [3:0]      v_far;
-    logic [3:0]      v_fixed;
-    logic [3:0]      v_fres;
-    logic [3:0][9:0] v_tab;
+    logic [3:0]      v_neg;
+    logic [3:0][12:0] v_tab;
 
     always_ff @(posedge clk) begin
         if (en) begin
             v_endc  <= endc;
             v_part  <= a_part;
             v_far   <= a_far;
-            v_fixed <= fixed;
-            v_fres  <= fixed_res;
+            v_neg   <= a_neg;
             v_tab   <= tab_rd;
             v_err6  <= err6 & endc;
             v_err7  <= err7 & endc;
@@ -233,10 +186,11 @@ module text_slot (
     // per-lane compare against the table byte
     logic [3:0][1:0] lcmp;
     logic [3:0]      res_eq;
+    logic [3:0]      fixed;
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            logic [9:0] entry;
+            logic [12:0] entry;
             entry = v_tab[l];
             if (!v_part[l])
                 lcmp[l] = CMP_EQ;
@@ -244,12 +198,11 @@ module text_slot (
                 lcmp[l] = CMP_GT;
             else
                 lcmp[l] = cmp8(v_data[8 * l +: 8], entry[7:0]);
-            if (v_fixed[l])
-                res_eq[l] = v_fres[l];
-            else if (v_far[l])
+            fixed[l] = v_neg[l] ? entry[12] : entry[10];
+            if (v_far[l])
                 res_eq[l] = res_same;
             else
-                res_eq[l] = entry[9];
+                res_eq[l] = v_neg[l] ? entry[11] : entry[9];
         end
     end
 
@@ -265,7 +218,7 @@ module text_slot (
             b_endc  <= v_endc;
             b_lcmp  <= lcmp;
             b_eq    <= res_eq;
-            b_fixed <= v_fixed;
+            b_fixed <= fixed;
         end
     end
 

@@ -423,6 +423,20 @@ def directed_tasks():
     return out
 
 
+def load_bound(task):
+    # cycles from task_open to the first beat taken, with the input always valid
+    cycles = 1
+    for slot in task.slots:
+        if not slot.enabled():
+            cycles += 1
+        elif slot.kind == 1:
+            scale = slot.scale & 15
+            cycles += 22 + (16 - scale) * (scale // 2 + 1)
+        else:
+            cycles += 21
+    return cycles
+
+
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument('--tasks', type=int, default=300)
@@ -502,11 +516,13 @@ def main():
         print('FAIL: unknown values on outputs: %s' % unknown[:3])
         return 1
     groups = []
+    opens = []
     cur = None
     for line in log:
         if line.startswith('O '):
             cur = []
             groups.append(cur)
+            opens.append(int(line.split()[1]))
         elif cur is not None and line:
             cur.append(line)
     if len(groups) != len(jobs):
@@ -521,6 +537,19 @@ def main():
             latency.add(outs[0] - ins[0])
     failed = 0
     bubbles = 0
+
+    # input must be taken within the load time after task_open
+    worst_load = 0
+    for n, ((task, data, abort, stall_in, _, _), lines, start) in enumerate(zip(jobs, groups, opens)):
+        ins = [int(x.split()[1]) for x in lines if x.startswith('I ')]
+        if stall_in != 0 or abort is not None or not ins:
+            continue
+        wait = ins[0] - start
+        worst_load = max(worst_load, wait)
+        if wait > load_bound(task):
+            failed += 1
+            print('task %d: first input beat %d cycles after task_open, bound %d'
+                  % (n, wait, load_bound(task)))
     codes = {}
     nrows = 0
     ones = [0, 0, 0]
@@ -556,6 +585,7 @@ def main():
           % (ones[0], bits[0], ones[1], bits[1], ones[2], bits[2]))
     print('latency from the first accepted beat to the first output beat: %s cycles'
           % sorted(latency))
+    print('longest wait from task_open to the first input beat: %d cycles' % worst_load)
     print('%d tasks, %d failed, %d bubbles in unstalled tasks' % (len(jobs), failed, bubbles))
     return 1 if failed or bubbles else 0
 

@@ -40,14 +40,31 @@ form (non-BCD digits, other top nibbles) and several errors on one byte.
 ## Behaviour checked
 
 A beat accepted on `lf` at clock edge n can be accepted on `tf` at edge n + 11 at the
-earliest. After `task_open` the constant tables are loaded, and `lf_ready` stays low for at
-most 169 cycles (21 for each slot whose op is set, 1 for each other slot).
+earliest. After `task_open` the constant tables are loaded before any input is taken. With
+the input always valid, the first beat is accepted at most this many cycles after the cycle
+in which `task_open` is asserted, and `run.py` fails a task that waits longer:
+
+| Slot | Cycles |
+|---|---|
+| Base | 1 |
+| Op off, or a type other than string, decimal and date | 1 |
+| String or date | 21 |
+| Decimal of scale s | 22 + (16 - s) * (floor(s / 2) + 1) |
+
+The longest load is 497 cycles, with eight decimal slots of scale 6 or 8.
 
 Each slot keeps its constant in two block RAMs, one for byte lanes 0 and 1 and one for
-lanes 2 and 3. An entry holds the constant byte at a content position (string, date) or at
-a significant digit index (decimal), a flag for positions past the constant, and the slot
-result for a field that ends there with every byte equal. The loader writes two entries a
-cycle through the lane position registers, so the slots need no load address mux.
+lanes 2 and 3, both with the same contents. An entry holds the constant byte at a content
+position (string, date) or at a significant digit index (decimal), a flag for positions past
+the constant, and for a field that ends there a result and a fixed flag, each for a positive
+and a negative field. A decimal field end reads its own entry, at 256 + 16 * significant
+digits + fraction digits, which gives the result for a field whose digits all equal those
+of the constant, or a fixed result when the signs or the counts of significant integer
+digits differ. The loader writes only the entries that a field within the digit limits can
+reach, and a field past them always has error 7, so its result is never used. An empty
+decimal field reads entry 256 + 15, and an empty date entry 0, both null. The loader writes
+two entries a cycle through the lane position registers, so the slots need no load address
+mux.
 
 | Case | Behaviour |
 |---|---|
