@@ -1,0 +1,63 @@
+`timescale 1ns/1ps
+module bmc_spi (
+    output logic sck,
+    output logic csn,
+    output logic mosi,
+    input  logic miso
+);
+    import tb_pkg::*;
+
+    // 6.25 MHz, 40 % high
+    real period_ns = 160;
+
+    initial begin
+        sck = 0;
+        csn = 1;
+        mosi = 0;
+        void'($value$plusargs("bmc_period_ns=%f", period_ns));
+    end
+
+    // MOSI changes after the falling edge, MISO is taken on the rising edge
+    task automatic shift(input logic [7:0] out_bits[$], output logic [7:0] in_bits[$]);
+        in_bits.delete();
+        csn = 0;
+        #(period_ns / 2);
+        foreach (out_bits[b]) begin
+            logic [7:0] value;
+            for (int i = 7; i >= 0; i--) begin
+                mosi = out_bits[b][i];
+                #(period_ns * 0.6);
+                value[i] = miso;
+                sck = 1;
+                #(period_ns * 0.4);
+                sck = 0;
+            end
+            in_bits.push_back(value);
+        end
+        #(period_ns / 2);
+        csn = 1;
+        mosi = 0;
+        #(period_ns);
+    endtask
+
+    task automatic read(input int address, input int count, output logic [31:0] words[$]);
+        logic [7:0] out_bytes[$], in_bytes[$];
+        out_bytes = '{8'h0B, address[15:8], address[7:0], 8'h00};
+        repeat (4 * count)
+            out_bytes.push_back(8'h00);
+        shift(out_bytes, in_bytes);
+        words.delete();
+        for (int w = 0; w < count; w++)
+            words.push_back({in_bytes[4 + 4*w], in_bytes[5 + 4*w], in_bytes[6 + 4*w], in_bytes[7 + 4*w]});
+        for (int b = 0; b < 4; b++)
+            if (in_bytes[b] != 0)
+                fail($sformatf("bmc: MISO byte %0d of the read header is %02x, not 0", b, in_bytes[b]));
+    endtask
+
+    task automatic write(input int address, input logic [31:0] value);
+        logic [7:0] out_bytes[$], in_bytes[$];
+        out_bytes = '{8'h02, address[15:8], address[7:0], value[31:24], value[23:16], value[15:8], value[7:0]};
+        shift(out_bytes, in_bytes);
+    endtask
+
+endmodule

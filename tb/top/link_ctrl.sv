@@ -1,0 +1,800 @@
+`timescale 1ns/1ps
+module link_ctrl #(
+    parameter int LINK = 0
+) (
+    output logic       clk_p,
+    output logic       frame_p,
+    output logic [7:0] data_p,
+    input  logic       ret_p
+);
+    import tb_pkg::*;
+
+    localparam int TYPE_DATA = 1;
+    localparam int TYPE_OPEN = 2;
+
+    class link_frame;
+        int kind, lane, tag, units;
+        byte_queue_t payload;
+    endclass
+
+    class link_task;
+        int index, lane, tag, info;
+        link_frame frames[$];
+        int next = 0;
+        // 0 waiting, 1 sending, 2 every frame sent, 3 finished
+        int phase = 0;
+        int final_state = -1;
+        int final_code = 0;
+        bit open_sent = 0;
+        bit open_acked = 0;
+        bit open_accepted = 0;
+        int open_messages = 0;
+        real retry_time = 0;
+        int refusals = 0;
+    endclass
+
+    class sent_frame;
+        int seq, kind, lane, units;
+        link_task owner;
+        logic [31:0] words[$];
+    endclass
+
+    // knobs
+    string prefix;
+    real ppm = 0, wander_ppm = 0, wander_us = 20;
+    real skew_ns[9];
+    real start_ns = 200;
+    int idle_gap = 1;
+    int pace = 0;
+    real rate_limit = 0;
+    real paced_bytes = 0;
+    real pace_start = -1;
+    int crc_errors[$];
+    int sof_errors[$];
+    int junk_at[$];
+    bit junk_sent[int];
+    int crc_rate = 0;
+    bit crc_any = 0;
+    int ret_drop = 0;
+    real timeout_ns = 10000;
+    bit open_wait = 0;
+    real retry_ns = 2000;
+    int hold_from = -1;
+    int max_active = 0;
+    bit early_open = 0;
+    real stop_at_ns = -1, stop_for_ns = 0;
+    int rate_lanes[$];
+    int steady_lanes[$];
+    int credit_waits[8];
+    real min_rate = 0;
+    int min_replays = 0;
+    int min_timeouts = 0;
+    int max_outstanding = 256;
+    bit idle_random = 1;
+
+    // protocol state
+    link_task tasks[$];
+    sent_frame outstanding[$];
+    int resend_index = 0;
+    int next_seq = 0;
+    int cur_epoch = 0;
+    bit have_epoch = 0;
+    bit up = 0;
+    bit was_up_in_epoch = 0;
+    real last_message_time = -1e9;
+    real last_progress = 0;
+    bit replay_armed = 0;
+    int nak_ack = 0;
+    int charged[8];
+    int returned[8];
+    int lane_tag[8], lane_state[8], lane_cause[8];
+    int rr_next = 0;
+    int gap_left = 0;
+    int corrupt_run = 0;
+    logic [31:0] pending_words[$];
+    bit drop_sof = 0;
+    bit pending_sof = 0;
+    bit stopped = 0;
+
+    // rate samples per lane: time and unwrapped returned units
+    real sample_time[8][$];
+    int sample_units[8][$];
+    int units_unwrapped[8];
+
+    // counters
+    int messages = 0, messages_dropped = 0, message_misses = 0;
+    int frames_new = 0, frames_replayed = 0, frames_corrupted = 0, frames_hidden = 0, frames_junk = 0;
+    int naks = 0, timeouts = 0, epochs = 0, trainings = 0;
+    int words_sent = 0, frame_words_sent = 0, acked_total = 0;
+
+    function automatic string name();
+        return $sformatf("link%0d", LINK);
+    endfunction
+
+    // frames file
+    function automatic void load_frames(string path);
+        int fd, number, kind, lane, tag, count;
+        string line, payload;
+        link_task current[8];
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            fail($sformatf("%s: cannot open %s", name(), path));
+            return;
+        end
+        number = 0;
+        while ($fgets(line, fd)) begin
+            link_frame frame;
+            number++;
+            count = $sscanf(line, "%d %d %h %s", kind, lane, tag, payload);
+            if (count == 0 || count == -1)
+                continue;
+            if (count != 4 || lane < 0 || lane > 7) begin
+                fail($sformatf("%s line %0d unreadable", path, number));
+                continue;
+            end
+            frame = new;
+            frame.kind = kind;
+            frame.lane = lane;
+            frame.tag = tag;
+            frame.payload = bytes_of_hex(payload);
+            frame.units = 0;
+            if (kind == TYPE_DATA)
+                frame.units = frame.payload.size() == 0 ? 1 : (frame.payload.size() + 63) / 64;
+
+            // an OPEN starts the next task of its lane
+            if (kind == TYPE_OPEN || current[lane] == null) begin
+                link_task item = new;
+                item.index = tasks.size();
+                item.lane = lane;
+                item.tag = tag;
+                item.info = find_task(LINK, lane, tag);
+                tasks.push_back(item);
+                current[lane] = item;
+            end
+            current[lane].frames.push_back(frame);
+        end
+        $fclose(fd);
+        note($sformatf("%s: %0d tasks from %s", name(), tasks.size(), path));
+    endfunction
+
+    function automatic void read_knobs();
+        string text;
+        int value;
+        real number;
+        real skews[$];
+        int seed;
+        real skew_max;
+
+        prefix = $sformatf("l%0d_", LINK);
+        void'($value$plusargs({prefix, "ppm=%f"}, ppm));
+        void'($value$plusargs({prefix, "wander_ppm=%f"}, wander_ppm));
+        void'($value$plusargs({prefix, "wander_us=%f"}, wander_us));
+        void'($value$plusargs({prefix, "start_ns=%f"}, start_ns));
+        void'($value$plusargs({prefix, "idle_gap=%d"}, idle_gap));
+        void'($value$plusargs({prefix, "pace=%d"}, pace));
+        void'($value$plusargs({prefix, "rate_mbs=%f"}, rate_limit));
+        void'($value$plusargs({prefix, "crc_rate=%d"}, crc_rate));
+        if ($value$plusargs({prefix, "crc_any=%d"}, value)) crc_any = value != 0;
+        void'($value$plusargs({prefix, "ret_drop=%d"}, ret_drop));
+        if ($value$plusargs({prefix, "timeout_us=%f"}, number)) timeout_ns = number * 1000;
+        if ($value$plusargs({prefix, "open_wait=%d"}, value)) open_wait = value != 0;
+        if ($value$plusargs({prefix, "retry_us=%f"}, number)) retry_ns = number * 1000;
+        void'($value$plusargs({prefix, "hold_from=%d"}, hold_from));
+        void'($value$plusargs({prefix, "max_active=%d"}, max_active));
+        if ($value$plusargs({prefix, "early_open=%d"}, value)) early_open = value != 0;
+        if ($value$plusargs({prefix, "stop_at_us=%f"}, number)) stop_at_ns = number * 1000;
+        if ($value$plusargs({prefix, "stop_for_us=%f"}, number)) stop_for_ns = number * 1000;
+        void'($value$plusargs({prefix, "min_rate=%f"}, min_rate));
+        void'($value$plusargs({prefix, "min_replays=%d"}, min_replays));
+        void'($value$plusargs({prefix, "min_timeouts=%d"}, min_timeouts));
+        if ($value$plusargs({prefix, "idle_random=%d"}, value)) idle_random = value != 0;
+        if ($value$plusargs({prefix, "crc_err=%s"}, text)) parse_ints(text, crc_errors);
+        if ($value$plusargs({prefix, "sof_err=%s"}, text)) parse_ints(text, sof_errors);
+        if ($value$plusargs({prefix, "junk_at=%s"}, text)) parse_ints(text, junk_at);
+        if ($value$plusargs({prefix, "rate_lanes=%s"}, text)) parse_ints(text, rate_lanes);
+        if ($value$plusargs({prefix, "steady_lanes=%s"}, text)) parse_ints(text, steady_lanes);
+
+        // fixed per-pair skew, explicit or drawn from a seed
+        foreach (skew_ns[k])
+            skew_ns[k] = 0;
+        if ($value$plusargs({prefix, "skew_ps=%s"}, text)) begin
+            parse_reals(text, skews);
+            foreach (skews[k])
+                if (k < 9)
+                    skew_ns[k] = skews[k] / 1000.0;
+        end else if ($value$plusargs({prefix, "skew_max_ps=%f"}, skew_max)) begin
+            seed = 17 + LINK;
+            void'($value$plusargs("seed=%d", seed));
+            seed = seed * 2 + LINK;
+            for (int k = 0; k < 9; k++)
+                skew_ns[k] = (real'($dist_uniform(seed, -1000, 1000)) / 1000.0) * skew_max / 1000.0;
+        end
+        foreach (skew_ns[k])
+            if (skew_ns[k] > 0.8 || skew_ns[k] < -0.8)
+                fail($sformatf("%s: skew of pair %0d out of range", name(), k));
+    endfunction
+
+    // link clock, center-aligned data, skew per pair and drift against clk_ref
+    real bit_start;
+    int order[9];
+
+    function automatic real bit_period();
+        real offset;
+        offset = ppm;
+        if (wander_ppm != 0)
+            offset += wander_ppm * $sin(6.283185307 * $realtime / (wander_us * 1000.0));
+        return 2.0 * (1.0 + offset * 1.0e-6);
+    endfunction
+
+    task automatic wait_until(real when);
+        if (when > $realtime)
+            #(when - $realtime);
+    endtask
+
+    task automatic drive_bit(logic [7:0] value, logic frame_bit);
+        real period;
+        period = bit_period();
+        for (int i = 0; i < 9; i++) begin
+            int k;
+            k = order[i];
+            wait_until(bit_start + skew_ns[k]);
+            if (k == 8)
+                frame_p = frame_bit;
+            else
+                data_p[k] = value[k];
+        end
+        wait_until(bit_start + period / 2);
+        clk_p = ~clk_p;
+        bit_start += period;
+    endtask
+
+    initial begin
+        logic [31:0] word;
+        bit sof;
+
+        clk_p = 0;
+        frame_p = 0;
+        data_p = 0;
+        read_knobs();
+        for (int k = 0; k < 9; k++)
+            order[k] = k;
+        for (int i = 0; i < 9; i++)
+            for (int j = i + 1; j < 9; j++)
+                if (skew_ns[order[j]] < skew_ns[order[i]]) begin
+                    int swap;
+                    swap = order[i];
+                    order[i] = order[j];
+                    order[j] = swap;
+                end
+        wait_until(start_ns);
+        bit_start = $realtime + 1.0;
+        forever begin
+            if (stop_at_ns >= 0 && !stopped && $realtime >= stop_at_ns) begin
+                stopped = 1;
+                note($sformatf("%s: clock stopped for %0.1f us", name(), stop_for_ns / 1000.0));
+                wait_until($realtime + stop_for_ns);
+                note($sformatf("%s: clock restarted", name()));
+                up = 0;
+                bit_start = $realtime + 1.0;
+            end
+            next_word(word, sof);
+            words_sent++;
+            for (int t = 0; t < 4; t++)
+                drive_bit(word[8*t +: 8], t < 2 || (t == 2 && sof));
+        end
+    end
+
+    // return pair, sampled on both clock edges so that one phase is mid-bit
+    logic [95:0] shift[2];
+    int since[2];
+    int misses[2];
+    bit locked[2];
+    int active = -1;
+
+    always @(negedge clk_p) receive(0, ret_p);
+    always @(posedge clk_p) receive(1, ret_p);
+
+    function automatic bit message_ok(logic [95:0] message);
+        return message[15:0] == 16'h5AC3 && message[95:88] == ret_crc8(message)
+               && !message[43] && !message[47];
+    endfunction
+
+    function automatic void receive(int phase, logic value);
+        shift[phase] = {value === 1'b1, shift[phase][95:1]};
+        since[phase]++;
+        if (locked[phase] && since[phase] < 96)
+            return;
+        if (message_ok(shift[phase])) begin
+            locked[phase] = 1;
+            since[phase] = 0;
+            misses[phase] = 0;
+            if (active < 0 || !locked[active])
+                active = phase;
+            if (active == phase) begin
+                if (ret_drop > 0 && $urandom_range(999) < ret_drop)
+                    messages_dropped++;
+                else
+                    handle_message(shift[phase]);
+            end
+        end else if (locked[phase]) begin
+            since[phase] = 0;
+            misses[phase]++;
+            if (active == phase)
+                message_misses++;
+            if (misses[phase] >= 2)
+                locked[phase] = 0;
+        end
+    endfunction
+
+    function automatic void handle_message(logic [95:0] message);
+        int epoch, ack, lane, units, tag, state, cause, advance, base, outstanding_units;
+        bit nak, link_up;
+
+        epoch = message[23:16];
+        ack = message[39:24];
+        nak = message[40];
+        link_up = message[42:41] == 1;
+        lane = message[46:44];
+        units = message[63:48];
+        tag = message[79:64];
+        state = message[82:80];
+        cause = message[87:83];
+        messages++;
+        last_message_time = $realtime;
+
+        if (message[42:41] > 1)
+            fail($sformatf("%s: return message with link state %0d", name(), message[42:41]));
+        if (!link_up) begin
+            if (up) begin
+                note($sformatf("%s: training (epoch %0d)", name(), epoch));
+                trainings++;
+            end
+            up = 0;
+            return;
+        end
+        if (!have_epoch || epoch != cur_epoch)
+            new_epoch(epoch);
+        else if (!up && was_up_in_epoch)
+            fail($sformatf("%s: link up again after training without a new epoch (%0d)", name(), epoch));
+        if (!up)
+            note($sformatf("%s: up, epoch %0d", name(), epoch));
+        up = 1;
+        was_up_in_epoch = 1;
+
+        // cumulative ack
+        base = outstanding.size() > 0 ? outstanding[0].seq : next_seq;
+        advance = (ack - base) & 16'hFFFF;
+        if (advance > outstanding.size()) begin
+            fail($sformatf("%s: ack %0d outside the window %0d..%0d", name(), ack, base, next_seq));
+        end else if (advance > 0) begin
+            repeat (advance) begin
+                sent_frame done;
+                done = outstanding.pop_front();
+                if (done.kind == TYPE_OPEN && done.owner != null && done.owner.open_sent) begin
+                    done.owner.open_acked = 1;
+                    done.owner.open_messages = 0;
+                end
+            end
+            resend_index = resend_index > advance ? resend_index - advance : 0;
+            last_progress = $realtime;
+            acked_total += advance;
+        end
+
+        // go-back-N, once per NAK at one ack
+        if (!nak)
+            replay_armed = 0;
+        else if (outstanding.size() > 0 && !(replay_armed && nak_ack == ack)) begin
+            replay_armed = 1;
+            nak_ack = ack;
+            resend_index = 0;
+            naks++;
+        end
+
+        // lane report
+        if ((units - returned[lane]) & 16'h8000)
+            fail($sformatf("%s lane %0d: returned units went back from %0d to %0d", name(), lane, returned[lane], units));
+        units_unwrapped[lane] += (units - returned[lane]) & 16'hFFFF;
+        returned[lane] = units;
+        outstanding_units = (charged[lane] - units) & 16'hFFFF;
+        if (outstanding_units > 64)
+            fail($sformatf("%s lane %0d: %0d units returned of %0d charged", name(), lane, units, charged[lane]));
+        sample_time[lane].push_back($realtime);
+        sample_units[lane].push_back(units_unwrapped[lane]);
+        lane_tag[lane] = tag;
+        lane_state[lane] = state;
+        lane_cause[lane] = cause;
+        lane_report(lane, tag, state, cause);
+    endfunction
+
+    function automatic void new_epoch(int epoch);
+        if (have_epoch) begin
+            note($sformatf("%s: new epoch %0d after %0d", name(), epoch, cur_epoch));
+            epochs++;
+        end
+        cur_epoch = epoch;
+        have_epoch = 1;
+        was_up_in_epoch = 0;
+        next_seq = 0;
+        outstanding.delete();
+        resend_index = 0;
+        replay_armed = 0;
+        last_progress = $realtime;
+        for (int lane = 0; lane < 8; lane++) begin
+            charged[lane] = 0;
+            returned[lane] = 0;
+        end
+
+        // tasks the card knew in the old epoch are gone
+        foreach (tasks[i]) begin
+            link_task item;
+            item = tasks[i];
+            if (item.phase == 1 || item.phase == 2) begin
+                item.phase = 3;
+                item.final_state = LANE_LOST;
+                if (item.info >= 0) begin
+                    tb_pkg::tasks[item.info].final_state = LANE_LOST;
+                    tb_pkg::tasks[item.info].final_time = $realtime;
+                    if (!tb_pkg::tasks[item.info].may_abort)
+                        fail($sformatf("%s: task %04x on lane %0d lost in the new epoch", name(), item.tag, item.lane));
+                end
+                note($sformatf("%s: task %04x on lane %0d ended by the new epoch", name(), item.tag, item.lane));
+            end
+        end
+    endfunction
+
+    function automatic void finish_task(link_task item, int state, int code);
+        item.phase = 3;
+        item.final_state = state;
+        item.final_code = code;
+        if (item.info >= 0) begin
+            tb_pkg::tasks[item.info].final_state = state;
+            tb_pkg::tasks[item.info].final_code = code;
+            tb_pkg::tasks[item.info].final_time = $realtime;
+            tb_pkg::tasks[item.info].refusals = item.refusals;
+        end
+    endfunction
+
+    function automatic void lane_report(int lane, int tag, int state, int cause);
+        foreach (tasks[i]) begin
+            link_task item;
+            item = tasks[i];
+            if (item.lane != lane || item.phase == 0 || item.phase == 3 || !item.open_sent)
+                continue;
+            if (item.tag != tag) begin
+                // a later task of this lane was accepted, so this one was released
+                for (int j = i + 1; j < tasks.size(); j++)
+                    if (tasks[j].lane == lane && tasks[j].tag == tag && tasks[j].open_accepted && item.phase == 2)
+                        finish_task(item, -2, 0);
+                continue;
+            end
+
+            // decide an OPEN two reports after its ack
+            if (!item.open_accepted && item.open_acked) begin
+                item.open_messages++;
+                if (item.open_messages >= 2) begin
+                    if (state == LANE_REFUSED && cause != 17) begin
+                        item.refusals++;
+                        item.open_acked = 0;
+                        item.open_sent = 0;
+                        if (open_wait) begin
+                            item.next = 0;
+                            item.retry_time = $realtime + retry_ns;
+                            note($sformatf("%s: OPEN %04x on lane %0d refused (cause %0d), retry", name(), tag, lane, cause));
+                        end else begin
+                            fail($sformatf("%s: OPEN %04x on lane %0d refused (cause %0d)", name(), tag, lane, cause));
+                            finish_task(item, state, cause);
+                        end
+                        continue;
+                    end
+                    if (state == LANE_IDLE) begin
+                        fail($sformatf("%s: lane %0d still IDLE after the OPEN of %04x", name(), lane, tag));
+                        continue;
+                    end
+                    item.open_accepted = 1;
+                    if (item.info >= 0)
+                        tb_pkg::tasks[item.info].open_time = $realtime;
+                end
+            end
+
+            if (state == LANE_DONE || state == LANE_ERROR || state == LANE_ABORTED
+                || (state == LANE_REFUSED && cause == 17)) begin
+                if (item.final_state < 0 && item.phase == 2)
+                    finish_task(item, state, cause);
+                else if (item.final_state < 0 && state != LANE_DONE) begin
+                    // the card ended the task early; the rest of its frames are discarded there
+                    item.final_state = state;
+                    item.final_code = cause;
+                end else if (item.phase == 2)
+                    finish_task(item, item.final_state, item.final_code);
+            end
+        end
+    endfunction
+
+    // the word for the next four bit times
+    function automatic void next_word(output logic [31:0] word, output bit sof);
+        sof = 0;
+        word = idle_random ? $urandom : 32'h0;
+        if (pending_words.size() > 0) begin
+            word = pending_words.pop_front();
+            sof = pending_sof;
+            pending_sof = 0;
+            frame_words_sent++;
+            return;
+        end
+        if (!up || $realtime - last_message_time > 2000.0) begin
+            word = 32'h0000FFFF;
+            return;
+        end
+        if (gap_left > 0) begin
+            gap_left--;
+            return;
+        end
+        if (pace > 0 && $urandom_range(999) < pace)
+            return;
+
+        if (outstanding.size() > 0 && resend_index >= outstanding.size()
+            && $realtime - last_progress > timeout_ns) begin
+            resend_index = 0;
+            last_progress = $realtime;
+            timeouts++;
+            note($sformatf("%s: no ack progress for %0.1f us, resend from %0d", name(),
+                           timeout_ns / 1000.0, outstanding[0].seq));
+        end
+        if (frames_new inside {junk_at} && !junk_sent.exists(frames_new)) begin
+            junk_sent[frames_new] = 1;
+            junk_frame(junk_sent.size() % 2 == 1);
+        end else if (resend_index < outstanding.size()) begin
+            load_frame(outstanding[resend_index], 0);
+            resend_index++;
+            frames_replayed++;
+        end else if (!new_frame())
+            return;
+        word = pending_words.pop_front();
+        sof = !drop_sof;
+        drop_sof = 0;
+        pending_sof = 0;
+        frame_words_sent++;
+        gap_left = idle_gap;
+    endfunction
+
+    // a frame the card must drop: an invalid type (dropped with a NAK) or an old epoch
+    // (dropped silently); it takes no sequence number and is never replayed
+    function automatic void junk_frame(bit bad_type);
+        byte_queue_t raw;
+        logic [31:0] header0, header1;
+        header0 = bad_type ? 32'h0000_0407 | (cur_epoch << 24) : 32'h0000_0401 | (((cur_epoch - 1) & 8'hFF) << 24);
+        header1 = next_seq | (16'hDEAD << 16);
+        for (int b = 0; b < 4; b++)
+            raw.push_back(header0[8*b +: 8]);
+        for (int b = 0; b < 4; b++)
+            raw.push_back(header1[8*b +: 8]);
+        repeat (4)
+            raw.push_back(8'h5A);
+        pending_words.delete();
+        for (int w = 0; w < raw.size(); w += 4)
+            pending_words.push_back({raw[w + 3], raw[w + 2], raw[w + 1], raw[w]});
+        pending_words.push_back(crc32_of(raw, 0, raw.size()));
+        frames_junk++;
+    endfunction
+
+    function automatic void load_frame(sent_frame frame, bit first);
+        bit corrupt;
+        pending_words = frame.words;
+        corrupt = first && (frames_new - 1) inside {crc_errors};
+        if (first && (frames_new - 1) inside {sof_errors}) begin
+            drop_sof = 1;
+            frames_hidden++;
+        end
+        if (crc_rate > 0 && corrupt_run < 8 && $urandom_range(999) < crc_rate)
+            corrupt = 1;
+        if (corrupt) begin
+            int index, position;
+            index = crc_any ? $urandom_range(pending_words.size() - 1) : 2 + $urandom_range(pending_words.size() - 3);
+            position = $urandom_range(31);
+            pending_words[index][position] ^= 1'b1;
+            frames_corrupted++;
+            corrupt_run++;
+        end else
+            corrupt_run = 0;
+    endfunction
+
+    function automatic bit can_start(link_task item);
+        int active_count = 0;
+        if (hold_from >= 0 && item.index >= hold_from && !hold_release)
+            return 0;
+        foreach (tasks[i]) begin
+            if (tasks[i].phase == 1 || tasks[i].phase == 2)
+                active_count++;
+            if (i < item.index && tasks[i].lane == item.lane && tasks[i].phase != 3
+                && !(early_open && tasks[i].phase == 2))
+                return 0;
+        end
+        return max_active == 0 || active_count < max_active;
+    endfunction
+
+    function automatic bit new_frame();
+        if (outstanding.size() >= max_outstanding)
+            return 0;
+
+        // payload rate cap, one frame of burst
+        if (rate_limit > 0 && pace_start >= 0 && paced_bytes > rate_limit * ($realtime - pace_start) / 1000.0 + 512)
+            return 0;
+        foreach (tasks[i])
+            if (tasks[i].phase == 0 && can_start(tasks[i])) begin
+                tasks[i].phase = 1;
+                note($sformatf("%s: task %04x starts on lane %0d", name(), tasks[i].tag, tasks[i].lane));
+            end
+        for (int step = 0; step < tasks.size(); step++) begin
+            link_task item;
+            link_frame frame;
+            int index;
+            index = (rr_next + step) % tasks.size();
+            item = tasks[index];
+            if (item.phase != 1)
+                continue;
+            frame = item.frames[item.next];
+            if (frame.kind == TYPE_OPEN && $realtime < item.retry_time)
+                continue;
+            if (open_wait && frame.kind != TYPE_OPEN && !item.open_accepted && item.final_state < 0)
+                continue;
+            if (frame.kind == TYPE_DATA && ((charged[frame.lane] - returned[frame.lane]) & 16'hFFFF) + frame.units > 64) begin
+                credit_waits[frame.lane]++;
+                continue;
+            end
+            send(item, frame);
+            rr_next = (index + 1) % tasks.size();
+            return 1;
+        end
+        return 0;
+    endfunction
+
+    function automatic void send(link_task item, link_frame frame);
+        sent_frame sent;
+        byte_queue_t raw;
+        logic [31:0] header0, header1, crc;
+
+        header0 = frame.kind | (frame.lane << 4) | (frame.payload.size() << 8) | (cur_epoch << 24);
+        header1 = next_seq | (frame.tag << 16);
+        for (int b = 0; b < 4; b++)
+            raw.push_back(header0[8*b +: 8]);
+        for (int b = 0; b < 4; b++)
+            raw.push_back(header1[8*b +: 8]);
+        foreach (frame.payload[b])
+            raw.push_back(frame.payload[b]);
+        while (raw.size() % 4 != 0)
+            raw.push_back(0);
+        crc = crc32_of(raw, 0, raw.size());
+
+        sent = new;
+        sent.seq = next_seq;
+        sent.kind = frame.kind;
+        sent.lane = frame.lane;
+        sent.units = frame.units;
+        sent.owner = item;
+        for (int w = 0; w < raw.size(); w += 4)
+            sent.words.push_back({raw[w + 3], raw[w + 2], raw[w + 1], raw[w]});
+        sent.words.push_back(crc);
+        if (outstanding.size() == 0)
+            last_progress = $realtime;
+        outstanding.push_back(sent);
+        resend_index = outstanding.size();
+        next_seq = (next_seq + 1) & 16'hFFFF;
+        charged[frame.lane] = (charged[frame.lane] + frame.units) & 16'hFFFF;
+        frames_new++;
+        if (pace_start < 0)
+            pace_start = $realtime;
+        paced_bytes += frame.payload.size();
+        load_frame(sent, 1);
+
+        if (frame.kind == TYPE_OPEN) begin
+            item.open_sent = 1;
+            item.open_acked = 0;
+            item.open_messages = 0;
+        end
+        item.next++;
+        if (item.next == item.frames.size()) begin
+            item.phase = 2;
+            end_sent[item.tag] = 1;
+            if (item.info >= 0)
+                tb_pkg::tasks[item.info].end_time = $realtime;
+            // the card may have ended it already
+            if (item.final_state >= 0)
+                finish_task(item, item.final_state, item.final_code);
+        end
+    endfunction
+
+    // end of test
+    function automatic bit quiet();
+        if (!up || outstanding.size() > 0 || pending_words.size() > 0)
+            return 0;
+        foreach (tasks[i])
+            if (tasks[i].phase != 3)
+                return 0;
+        for (int lane = 0; lane < 8; lane++)
+            if (charged[lane] != returned[lane])
+                return 0;
+        return 1;
+    endfunction
+
+    function automatic real lane_rate(link_task item, output real span_ns);
+        int total, first_units, low, high, u_low, u_high;
+        real t_low, t_high;
+        span_ns = 0;
+        if (item.info < 0)
+            return -1;
+        total = tb_pkg::tasks[item.info].credit_units;
+        // units returned before the task's first report
+        first_units = -1;
+        t_low = -1;
+        t_high = -1;
+        foreach (sample_time[item.lane][i]) begin
+            if (sample_time[item.lane][i] < tb_pkg::tasks[item.info].open_time)
+                continue;
+            if (first_units < 0)
+                first_units = sample_units[item.lane][i];
+            if (t_low < 0 && sample_units[item.lane][i] - first_units >= total / 5) begin
+                t_low = sample_time[item.lane][i];
+                u_low = sample_units[item.lane][i];
+            end
+            if (t_high < 0 && sample_units[item.lane][i] - first_units >= total * 4 / 5) begin
+                t_high = sample_time[item.lane][i];
+                u_high = sample_units[item.lane][i];
+            end
+        end
+        if (t_low < 0 || t_high <= t_low)
+            return -1;
+        span_ns = t_high - t_low;
+        return real'(u_high - u_low) * 64.0 / span_ns * 1000.0;
+    endfunction
+
+    function automatic void final_check();
+        note($sformatf("%s: %0d words, %0d frame words, %0d new frames, %0d replayed, %0d corrupted, %0d without start marker, %0d to be dropped, %0d NAKs, %0d timeouts",
+                       name(), words_sent, frame_words_sent, frames_new, frames_replayed, frames_corrupted, frames_hidden,
+                       frames_junk, naks, timeouts));
+        note($sformatf("%s: %0d return messages, %0d dropped on purpose, %0d missed, %0d new epochs, %0d trainings",
+                       name(), messages, messages_dropped, message_misses, epochs, trainings));
+        if (messages == 0)
+            fail($sformatf("%s: no return message received", name()));
+        if (!up)
+            fail($sformatf("%s: link not up at the end", name()));
+        if (outstanding.size() > 0)
+            fail($sformatf("%s: %0d frames never acknowledged (first seq %0d)", name(), outstanding.size(), outstanding[0].seq));
+        for (int lane = 0; lane < 8; lane++)
+            if (charged[lane] != returned[lane])
+                fail($sformatf("%s lane %0d: %0d units charged, %0d returned", name(), lane, charged[lane], returned[lane]));
+        foreach (tasks[i])
+            if (tasks[i].phase != 3)
+                fail($sformatf("%s: task %04x on lane %0d not finished (phase %0d, %0d of %0d frames sent, lane shows %04x %s)",
+                               name(), tasks[i].tag, tasks[i].lane, tasks[i].phase, tasks[i].next, tasks[i].frames.size(),
+                               lane_tag[tasks[i].lane], state_name(lane_state[tasks[i].lane])));
+        if (timeouts < min_timeouts)
+            fail($sformatf("%s: %0d replays after a time-out, at least %0d expected", name(), timeouts, min_timeouts));
+        if (frames_replayed < min_replays)
+            fail($sformatf("%s: %0d frames replayed, at least %0d expected", name(), frames_replayed, min_replays));
+
+        // lanes that must take the offered rate without running out of credits
+        foreach (steady_lanes[i]) begin
+            note($sformatf("%s lane %0d: %0d word slots waiting for credits", name(), steady_lanes[i], credit_waits[steady_lanes[i]]));
+            if (credit_waits[steady_lanes[i]] > 0)
+                fail($sformatf("%s lane %0d: the controller waited for credits in %0d word slots", name(),
+                               steady_lanes[i], credit_waits[steady_lanes[i]]));
+        end
+
+        // front end rate from the credit returns
+        foreach (tasks[i])
+            if (tasks[i].lane inside {rate_lanes}) begin
+                real rate, span;
+                rate = lane_rate(tasks[i], span);
+                if (rate < 0)
+                    fail($sformatf("%s: task %04x lane %0d: too few credit reports to measure a rate", name(), tasks[i].tag, tasks[i].lane));
+                else begin
+                    note($sformatf("%s: task %04x lane %0d: %0.1f MB/s from credit returns over %0.1f us",
+                                   name(), tasks[i].tag, tasks[i].lane, rate, span / 1000.0));
+                    if (rate < min_rate)
+                        fail($sformatf("%s: task %04x lane %0d: %0.1f MB/s is below %0.1f MB/s", name(),
+                                       tasks[i].tag, tasks[i].lane, rate, min_rate));
+                end
+            end
+    endfunction
+
+endmodule

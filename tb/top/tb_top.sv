@@ -1,0 +1,460 @@
+`timescale 1ns/1ps
+module tb_top;
+    import tb_pkg::*;
+
+    logic clk_ref = 0;
+    logic link0_clk_p, link1_clk_p, link0_frame_p, link1_frame_p;
+    logic [7:0] link0_data_p, link1_data_p;
+    logic link0_ret_p, link1_ret_p;
+    logic [3:0] eth_txc, eth_tx_ctl, eth_rxc, eth_rx_ctl;
+    logic [15:0] eth_txd, eth_rxd;
+    logic mdc, phy_rst_n;
+    wire mdio;
+    logic flash_csn, flash_mosi;
+    logic flash_miso = 1'b1;
+    logic bmc_sck, bmc_csn, bmc_mosi;
+    logic bmc_miso, bmc_alert_n;
+
+    // board oscillator, 25 MHz
+    real ref_ppm = 0;
+    initial begin
+        void'($value$plusargs("ref_ppm=%f", ref_ppm));
+        forever #(20.0 * (1.0 + ref_ppm * 1.0e-6)) clk_ref = ~clk_ref;
+    end
+
+    assign (weak1, weak0) mdio = 1'b1;
+
+    mdio_phy phy_management (
+        .mdc  (mdc),
+        .mdio (mdio)
+    );
+
+    qf_card_top dut (
+        .clk_ref       (clk_ref),
+        .link0_clk_p   (link0_clk_p),
+        .link1_clk_p   (link1_clk_p),
+        .link0_frame_p (link0_frame_p),
+        .link1_frame_p (link1_frame_p),
+        .link0_data_p  (link0_data_p),
+        .link1_data_p  (link1_data_p),
+        .link0_ret_p   (link0_ret_p),
+        .link1_ret_p   (link1_ret_p),
+        .eth_txc       (eth_txc),
+        .eth_tx_ctl    (eth_tx_ctl),
+        .eth_txd       (eth_txd),
+        .eth_rxc       (eth_rxc),
+        .eth_rx_ctl    (eth_rx_ctl),
+        .eth_rxd       (eth_rxd),
+        .mdc           (mdc),
+        .mdio          (mdio),
+        .phy_rst_n     (phy_rst_n),
+        .flash_csn     (flash_csn),
+        .flash_mosi    (flash_mosi),
+        .flash_miso    (flash_miso),
+        .bmc_sck       (bmc_sck),
+        .bmc_csn       (bmc_csn),
+        .bmc_mosi      (bmc_mosi),
+        .bmc_miso      (bmc_miso),
+        .bmc_alert_n   (bmc_alert_n)
+    );
+
+    link_ctrl #(.LINK(0)) link0 (
+        .clk_p   (link0_clk_p),
+        .frame_p (link0_frame_p),
+        .data_p  (link0_data_p),
+        .ret_p   (link0_ret_p)
+    );
+
+    link_ctrl #(.LINK(1)) link1 (
+        .clk_p   (link1_clk_p),
+        .frame_p (link1_frame_p),
+        .data_p  (link1_data_p),
+        .ret_p   (link1_ret_p)
+    );
+
+    rgmii_phy #(.PORT(0)) phy0 (
+        .txc(eth_txc[0]), .tx_ctl(eth_tx_ctl[0]), .txd(eth_txd[3:0]),
+        .rxc(eth_rxc[0]), .rx_ctl(eth_rx_ctl[0]), .rxd(eth_rxd[3:0])
+    );
+    rgmii_phy #(.PORT(1)) phy1 (
+        .txc(eth_txc[1]), .tx_ctl(eth_tx_ctl[1]), .txd(eth_txd[7:4]),
+        .rxc(eth_rxc[1]), .rx_ctl(eth_rx_ctl[1]), .rxd(eth_rxd[7:4])
+    );
+    rgmii_phy #(.PORT(2)) phy2 (
+        .txc(eth_txc[2]), .tx_ctl(eth_tx_ctl[2]), .txd(eth_txd[11:8]),
+        .rxc(eth_rxc[2]), .rx_ctl(eth_rx_ctl[2]), .rxd(eth_rxd[11:8])
+    );
+    rgmii_phy #(.PORT(3)) phy3 (
+        .txc(eth_txc[3]), .tx_ctl(eth_tx_ctl[3]), .txd(eth_txd[15:12]),
+        .rxc(eth_rxc[3]), .rx_ctl(eth_rx_ctl[3]), .rxd(eth_rxd[15:12])
+    );
+
+    bmc_spi bmc (
+        .sck  (bmc_sck),
+        .csn  (bmc_csn),
+        .mosi (bmc_mosi),
+        .miso (bmc_miso)
+    );
+
+`ifdef TB_PROBES
+    `include "tb_probes.svh"
+`endif
+
+    // case files and run control
+    string case_dir = "";
+    string capture_path = "";
+    real timeout_ns = 2.0e6;
+    real settle_ns = 20000;
+    real drain_ns = 100000;
+    real linger_ns = 30000;
+    real release_ns = -1;
+    int release_epochs = 0;
+    real min_port_rate = 0;
+    real abort_limit_ns = -1;
+    real fault_ns = -1;
+    int refused_tags[$];
+    bit bmc_check = 1;
+    bit bmc_counters = 0;
+    bit bmc_mdio = 0;
+
+    function automatic void read_knobs();
+        string text;
+        real number;
+        int value;
+        void'($value$plusargs("case=%s", case_dir));
+        void'($value$plusargs("capture=%s", capture_path));
+        if ($value$plusargs("timeout_us=%f", number)) timeout_ns = number * 1000;
+        if ($value$plusargs("settle_us=%f", number)) settle_ns = number * 1000;
+        if ($value$plusargs("drain_us=%f", number)) drain_ns = number * 1000;
+        if ($value$plusargs("linger_us=%f", number)) linger_ns = number * 1000;
+        if ($value$plusargs("release_after_us=%f", number)) release_ns = number * 1000;
+        void'($value$plusargs("release_epochs=%d", release_epochs));
+        if ($value$plusargs("no_ip_id=%d", value)) check_ip_id = value == 0;
+        if ($value$plusargs("cut_from_us=%f", number)) cut_from_ns = number * 1000;
+        if ($value$plusargs("cut_to_us=%f", number)) cut_to_ns = number * 1000;
+        if ($value$plusargs("flip_byte=%d", value)) flip_byte = value != 0;
+        if ($value$plusargs("drop_frame=%d", value)) drop_frame = value != 0;
+        if ($value$plusargs("dup_frame=%d", value)) dup_frame = value != 0;
+        void'($value$plusargs("min_port_rate=%f", min_port_rate));
+        if ($value$plusargs("abort_within_us=%f", number)) abort_limit_ns = number * 1000;
+        if ($value$plusargs("fault_at_us=%f", number)) fault_ns = number * 1000;
+        if ($value$plusargs("bmc_check=%d", value)) bmc_check = value != 0;
+        if ($value$plusargs("bmc_counters=%d", value)) bmc_counters = value != 0;
+        if ($value$plusargs("bmc_mdio=%d", value)) bmc_mdio = value != 0;
+        if ($value$plusargs("expect_refused=%s", text))
+            parse_hex(text, refused_tags);
+    endfunction
+
+    // aborts that send no datagram: port down (18), and a core reset (19), which leaves no
+    // state to build one; the task may stop after any of its datagrams
+    function automatic bit port_aborted(task_info info);
+        return ((info.abort_code == 18 && info.final_state == LANE_ABORTED)
+                || (info.abort_code == 19 && info.final_state == LANE_LOST))
+               && expected.exists(key_of(info.port, info.tag, info.lane));
+    endfunction
+
+    function automatic int datagrams_due();
+        int count;
+        count = datagrams_outstanding();
+        foreach (tasks[i])
+            if (port_aborted(tasks[i]))
+                count -= expected[key_of(tasks[i].port, tasks[i].tag, tasks[i].lane)].size();
+        return count;
+    endfunction
+
+    function automatic void drop_expected(int key);
+        if (expected[key].size() == 0)
+            return;
+        note($sformatf("port %0d tag %04x lane %0d: %0d datagrams not sent after the abort",
+                       key >> 24, key & 16'hFFFF, (key >> 16) & 8'hFF, expected[key].size()));
+        expected[key].delete();
+    endfunction
+
+    // registers at the end of a case, read over the BMC port
+    task automatic check_registers();
+        logic [31:0] words[$];
+        int epochs[2], acks[2];
+
+        bmc.read(16'h0000, 2, words);
+        if (words[0] != 32'h52514601)
+            fail($sformatf("bmc: ID reads %08x", words[0]));
+        if (words[1][3:0] != 4'b0011 || words[1][7:4] != 4'hF)
+            fail($sformatf("bmc: STATUS reads %08x, links up, none lost and every port up expected", words[1]));
+
+        epochs[0] = link0.cur_epoch;
+        epochs[1] = link1.cur_epoch;
+        acks[0] = link0.next_seq;
+        acks[1] = link1.next_seq;
+        bmc.read(16'h0018, 16, words);
+        for (int n = 0; n < 2; n++) begin
+            if (words[n][1:0] != 2'b01 || words[n][15:8] != epochs[n])
+                fail($sformatf("bmc: LINK_STATUS%0d reads %08x, expected UP and epoch %0d", n, words[n], epochs[n]));
+            if (bmc_counters && words[n][31:16] != acks[n])
+                fail($sformatf("bmc: LINK_STATUS%0d reads ack %0d, the controller's next sequence number is %0d",
+                               n, words[n][31:16], acks[n]));
+        end
+        for (int l = 0; l < 8; l++)
+            if (words[8 + l][0])
+                fail($sformatf("bmc: LANE_STATUS%0d reads %08x, the lane is still owned", l, words[8 + l]));
+        note("bmc: ID, STATUS, LINK_STATUS and LANE_STATUS checked");
+        if (bmc_counters)
+            check_counters();
+        if (bmc_mdio)
+            check_mdio();
+    endtask
+
+    // one write and one read through MDIO_CMD, polled until the start bit clears
+    task automatic mdio_command(input logic [31:0] command, output logic [31:0] data);
+        logic [31:0] words[$];
+        bmc.write(16'h0030, command);
+        for (int poll = 0; poll < 20; poll++) begin
+            bmc.read(16'h0030, 2, words);
+            if (!words[0][31])
+                break;
+        end
+        if (words[0][31])
+            fail("bmc: MDIO command still busy after 20 polls");
+        data = words[1];
+    endtask
+
+    task automatic check_mdio();
+        logic [31:0] data;
+        mdio_command({1'b1, 4'b0, 1'b0, 5'd2, 5'd4, 16'h01E1}, data);
+        if (phy_management.writes != 1 || phy_management.last_phy != 2 || phy_management.last_register != 4
+            || phy_management.last_data != 16'h01E1)
+            fail($sformatf("mdio: write seen as phy %0d register %0d data %04x (%0d writes)", phy_management.last_phy,
+                           phy_management.last_register, phy_management.last_data, phy_management.writes));
+        mdio_command({1'b1, 4'b0, 1'b1, 5'd3, 5'd1, 16'h0000}, data);
+        if (phy_management.reads != 1 || data[16:0] != {1'b1, phy_management.register_value(3, 1)})
+            fail($sformatf("mdio: MDIO_DATA reads %08x after reading phy 3 register 1, %05x expected", data,
+                           {1'b1, phy_management.register_value(3, 1)}));
+        note("bmc: MDIO write and read checked");
+    endtask
+
+    function automatic longint counter(input logic [31:0] words[$], input int index);
+        return {words[2 * index + 1], words[2 * index]};
+    endfunction
+
+    task automatic check_counters();
+        logic [31:0] words[$];
+        longint expect_value;
+        int opened, seen, matched, datagrams;
+
+        // links: frames accepted, payload bytes, bad CRC, NAKed, epochs, discarded
+        for (int n = 0; n < 2; n++) begin
+            bmc.read(16'h0100 + 16'h10 * n, 12, words);
+            note($sformatf("bmc: link %0d counters: %0d accepted, %0d payload bytes, %0d bad CRC, %0d NAKed, %0d epochs, %0d discarded",
+                           n, counter(words, 0), counter(words, 1), counter(words, 2), counter(words, 3),
+                           counter(words, 4), counter(words, 5)));
+            expect_value = n == 0 ? link0.acked_total : link1.acked_total;
+            if ((n == 0 ? link0.epochs : link1.epochs) == 0 && counter(words, 0) != expect_value)
+                fail($sformatf("bmc: link %0d frames accepted %0d, the controller saw %0d acknowledged", n, counter(words, 0), expect_value));
+            expect_value = n == 0 ? link0.frames_corrupted : link1.frames_corrupted;
+            if (counter(words, 2) != expect_value)
+                fail($sformatf("bmc: link %0d bad CRC count %0d, %0d frames were corrupted", n, counter(words, 2), expect_value));
+        end
+
+        // ports: frames sent, payload bytes
+        for (int p = 0; p < 4; p++) begin
+            int frames;
+            longint bytes;
+            bmc.read(16'h0140 + 16'h10 * p, 4, words);
+            case (p)
+                0: begin frames = phy0.frames; bytes = phy0.payload_bytes; end
+                1: begin frames = phy1.frames; bytes = phy1.payload_bytes; end
+                2: begin frames = phy2.frames; bytes = phy2.payload_bytes; end
+                default: begin frames = phy3.frames; bytes = phy3.payload_bytes; end
+            endcase
+            note($sformatf("bmc: port %0d counters: %0d frames, %0d payload bytes", p, counter(words, 0), counter(words, 1)));
+            if (counter(words, 0) != frames || counter(words, 1) != bytes)
+                fail($sformatf("bmc: port %0d counts %0d frames and %0d bytes, the phy saw %0d and %0d", p,
+                               counter(words, 0), counter(words, 1), frames, bytes));
+        end
+
+        // lanes: tasks opened, rows seen, rows matched, datagrams closed
+        for (int l = 0; l < 8; l++) begin
+            bmc.read(16'h0200 + 16'h10 * l, 10, words);
+            opened = 0;
+            seen = 0;
+            matched = 0;
+            datagrams = 0;
+            foreach (tasks[i])
+                if (tasks[i].lane == l && tasks[i].expect_state != LANE_REFUSED) begin
+                    opened++;
+                    seen += tasks[i].rows_seen;
+                    matched += tasks[i].rows_matched;
+                    datagrams += tasks[i].datagrams;
+                end
+            if (counter(words, 0) != opened || counter(words, 1) != seen || counter(words, 2) != matched
+                || counter(words, 4) != datagrams)
+                fail($sformatf("bmc: lane %0d counts %0d tasks, %0d rows, %0d matched, %0d datagrams; the model says %0d, %0d, %0d, %0d",
+                               l, counter(words, 0), counter(words, 1), counter(words, 2), counter(words, 4),
+                               opened, seen, matched, datagrams));
+        end
+        note("bmc: counters checked");
+    endtask
+
+    function automatic bit all_quiet();
+        return link0.quiet() && link1.quiet() && datagrams_due() == 0;
+    endfunction
+
+    function automatic void final_report();
+        int missing;
+        link0.final_check();
+        link1.final_check();
+        phy0.report();
+        phy1.report();
+        phy2.report();
+        phy3.report();
+
+        // lane states against the model summary
+        foreach (tasks[i]) begin
+            task_info info;
+            info = tasks[i];
+            if (info.final_state == -2)
+                note($sformatf("task %s (%04x): lane reopened after it, final state not reported", info.name, info.tag));
+            else if (info.final_state == LANE_LOST || info.final_state == LANE_ABORTED) begin
+                if (!info.may_abort)
+                    fail($sformatf("task %s (%04x) on link %0d lane %0d ended %s code %0d, model says %s code %0d",
+                                   info.name, info.tag, info.link, info.lane, state_name(info.final_state),
+                                   info.final_code, state_name(info.expect_state), info.expect_code));
+            end else if (info.final_state != info.expect_state || info.final_code != info.expect_code)
+                fail($sformatf("task %s (%04x) on link %0d lane %0d ended %s code %0d, model says %s code %0d",
+                               info.name, info.tag, info.link, info.lane, state_name(info.final_state),
+                               info.final_code, state_name(info.expect_state), info.expect_code));
+            if (info.refusals > 0) begin
+                note($sformatf("task %s (%04x): OPEN refused %0d times, accepted at %0.3f us", info.name, info.tag,
+                               info.refusals, info.open_time / 1000.0));
+                foreach (tasks[j]) begin
+                    int key;
+                    key = key_of(tasks[j].port, tasks[j].tag, tasks[j].lane);
+                    if (j < i && tasks[j].link == info.link && tasks[j].lane == info.lane && end_datagram_time.exists(key))
+                        note($sformatf("task %s (%04x) before it on the lane: END datagram received at %0.3f us",
+                                       tasks[j].name, tasks[j].tag, end_datagram_time[key] / 1000.0));
+                end
+            end
+            if (info.tag inside {refused_tags} && info.refusals == 0)
+                fail($sformatf("task %s (%04x): OPEN was never refused, so the reopen window was not hit", info.name, info.tag));
+        end
+
+        // datagrams never seen; a port-down abort sends none and may cut the task anywhere
+        foreach (tasks[i])
+            if (port_aborted(tasks[i]))
+                drop_expected(key_of(tasks[i].port, tasks[i].tag, tasks[i].lane));
+        missing = 0;
+        foreach (expected[key])
+            if (expected[key].size() > 0) begin
+                missing += expected[key].size();
+                fail($sformatf("port %0d tag %04x lane %0d: %0d of %0d datagrams missing, next is expect line %0d (%s)",
+                               key >> 24, key & 16'hFFFF, (key >> 16) & 8'hFF, expected[key].size(),
+                               expected[key].size() + (received_count.exists(key) ? received_count[key] : 0),
+                               expected[key][0].line, describe_header(expected[key][0].payload, 0)));
+            end
+
+        // aborts against the fault time
+        if (abort_limit_ns > 0 && fault_ns >= 0)
+            foreach (tasks[i])
+                if (tasks[i].may_abort) begin
+                    int key;
+                    key = key_of(tasks[i].port, tasks[i].tag, tasks[i].lane);
+                    if (abort_seen_time.exists(key))
+                        note($sformatf("task %s (%04x): abort datagram %0.1f us after the fault", tasks[i].name, tasks[i].tag,
+                                       (abort_seen_time[key] - fault_ns) / 1000.0));
+                    if (tasks[i].final_state == LANE_ABORTED)
+                        note($sformatf("task %s (%04x): reported ABORTED code %0d %0.1f us after the fault", tasks[i].name,
+                                       tasks[i].tag, tasks[i].final_code, (tasks[i].final_time - fault_ns) / 1000.0));
+                    if (tasks[i].final_state == LANE_ABORTED && tasks[i].final_time - fault_ns > abort_limit_ns)
+                        fail($sformatf("task %s (%04x): reported ABORTED %0.1f us after the fault", tasks[i].name, tasks[i].tag,
+                                       (tasks[i].final_time - fault_ns) / 1000.0));
+                    if (abort_seen_time.exists(key) && abort_seen_time[key] - fault_ns > abort_limit_ns)
+                        fail($sformatf("task %s (%04x): abort datagram %0.1f us after the fault", tasks[i].name, tasks[i].tag,
+                                       (abort_seen_time[key] - fault_ns) / 1000.0));
+                end
+
+        if (min_port_rate > 0) begin
+            real rates[4];
+            rates[0] = phy0.port_rate();
+            rates[1] = phy1.port_rate();
+            rates[2] = phy2.port_rate();
+            rates[3] = phy3.port_rate();
+            foreach (rates[p])
+                if (rates[p] >= 0 && rates[p] < min_port_rate)
+                    fail($sformatf("port %0d carried %0.1f MB/s of payload, below %0.1f MB/s", p, rates[p], min_port_rate));
+        end
+`ifdef TB_PROBES
+        probe_report();
+`endif
+        note($sformatf("%0d frames checked, %0d datagrams expected", frames_checked, expected_total));
+    endfunction
+
+    initial begin
+        real start, quiet_since;
+        bit drained;
+        read_knobs();
+        if (case_dir == "")
+            fail("no +case=DIR given");
+        load_tasks({case_dir, "/tasks.txt"});
+        load_expect({case_dir, "/expect.txt"});
+        link0.load_frames({case_dir, "/link0.frames"});
+        link1.load_frames({case_dir, "/link1.frames"});
+        if (capture_path != "") begin
+            capture_fd = $fopen(capture_path, "w");
+            if (capture_fd == 0)
+                fail($sformatf("cannot write %s", capture_path));
+        end
+        if (errors > 0) begin
+            $display("TB FAIL: case could not be loaded");
+            $fatal(1);
+        end
+
+        // run until both controllers are quiet and every datagram is in
+        start = $realtime;
+        quiet_since = -1;
+        drained = 0;
+        while (!all_quiet() && !drained && $realtime - start < timeout_ns
+               && !(errors > 0 && $realtime - first_error_time > linger_ns)) begin
+            #1000;
+
+            // once both links are idle only a bounded drain remains
+            if (!link0.quiet() || !link1.quiet())
+                quiet_since = -1;
+            else if (quiet_since < 0)
+                quiet_since = $realtime;
+            else
+                drained = $realtime - quiet_since > drain_ns;
+            if (release_ns >= 0 && !hold_release && $realtime >= release_ns && link0.up && link1.up
+                && link0.epochs + link1.epochs >= release_epochs) begin
+                hold_release = 1;
+                note("held tasks released");
+            end
+        end
+        if (!all_quiet() && drained)
+            fail($sformatf("links idle for %0.1f us with %0d datagrams outstanding", drain_ns / 1000.0, datagrams_due()));
+        else if (!all_quiet() && errors > 0)
+            note("stopped early after the first error");
+        else if (!all_quiet())
+            fail($sformatf("time-out after %0.1f us: %0d datagrams outstanding, link0 %s, link1 %s", timeout_ns / 1000.0,
+                           datagrams_due(), link0.quiet() ? "quiet" : "busy", link1.quiet() ? "quiet" : "busy"));
+        else
+            note("all tasks finished, waiting for stray datagrams");
+        #(settle_ns);
+        if (bmc_check && errors == 0)
+            check_registers();
+        final_report();
+        if (capture_fd != 0)
+            $fclose(capture_fd);
+        if (errors == 0) begin
+            $display("TB PASS %0.1f us", $realtime / 1000.0);
+            $finish;
+        end else begin
+            $display("TB FAIL %0d errors at %0.1f us", errors, $realtime / 1000.0);
+
+            // a coverage run ends normally so that the failing case's coverage is written
+            if ($test$plusargs("finish_on_fail"))
+                $finish;
+            else
+                $fatal(1);
+        end
+    end
+
+endmodule
