@@ -1,7 +1,7 @@
 import json
 import os
 
-from qfmodel.datagram import ERR_ABORT_PORT, abort_datagram, decode_header, describe_header
+from qfmodel.datagram import ERR_ABORT_PORT, ERR_ABORT_RESET, abort_datagram, decode_header, describe_header
 from qfmodel.ether import parse_frame
 
 
@@ -132,8 +132,10 @@ class Checker:
 
     def finish(self):
         for key, queue in self.queues.items():
-            # an aborted task may stop after any of its datagrams
-            if key in self.aborted or (queue and self.aborts.get(key) == ERR_ABORT_PORT):
+            # an aborted task may stop after any of its datagrams; a port-down abort and a
+            # core reset send no abort datagram
+            silent = self.aborts.get(key) in (ERR_ABORT_PORT, ERR_ABORT_RESET)
+            if key in self.aborted or (queue and silent):
                 queue.clear()
             for entry in queue:
                 self.failed.add(key)

@@ -105,7 +105,7 @@ make malformed files.
 A task with `abort` is expected to lose its lane to a fault the testbench injects. For it,
 `check-frames` accepts any leading part of the normal datagrams followed by the header-only
 abort datagram (END and ERROR, the abort code, the next sequence number), or the complete normal
-set. For code 18 no abort datagram is sent, so any leading part is accepted. `check-frames`
+set. For code 18 (port down) and code 19 (core reset) no abort datagram is sent, so any leading part is accepted. `check-frames`
 finds these tasks in the `summary.json` next to the expect file.
 
 ## Checking captured frames
