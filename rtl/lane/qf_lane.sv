@@ -56,17 +56,12 @@ module qf_lane #(
 
     // format of the task being opened
     logic columnar_cfg;
-    logic columnar_abort;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            columnar_cfg   <= 1'b0;
-            columnar_abort <= 1'b0;
-        end else begin
-            if (cfg_we && cfg_addr == 6'd0)
-                columnar_cfg <= cfg_data[7:0] == 8'd1;
-            columnar_abort <= task_open && columnar_cfg;
-        end
+        if (rst_core)
+            columnar_cfg <= 1'b0;
+        else if (cfg_we && cfg_addr == 6'd0)
+            columnar_cfg <= cfg_data[7:0] == 8'd1;
     end
 
     // input buffer
@@ -102,37 +97,50 @@ module qf_lane #(
         .cr_epoch      (cr_epoch)
     );
 
-    // an aborted task's input is flushed up to its end marker, which the task manager
+    // The columnar front end is not in this image: a columnar task ends at once as
+    // malformed input with code 15, through the same path as a text error.
+    logic tf_ready;
+    logic stub_pending;
+    logic stub_taken;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            stub_pending <= 1'b0;
+        else if (task_open)
+            stub_pending <= columnar_cfg;
+        else if (task_abort || stub_taken)
+            stub_pending <= 1'b0;
+    end
+
+    assign stub_taken = stub_pending & tf_ready;
+
+    // an ended task's input is flushed up to its end marker, which the task manager
     // always writes; a stream whose end marker has already gone needs no flush
     logic stream_open;
-    logic abort_any;
-
-    assign abort_any = task_abort | columnar_abort;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core)
             stream_open <= 1'b0;
         else if (task_open)
             stream_open <= 1'b1;
-        else if (abort_any || text_flush || (lf_valid && lf_ready && lf_eot))
+        else if (task_abort || text_flush || stub_taken || (lf_valid && lf_ready && lf_eot))
             stream_open <= 1'b0;
     end
 
-    assign lf_flush = text_flush | (abort_any & stream_open & ~task_open);
+    assign lf_flush = text_flush | ((task_abort | stub_taken) & stream_open & ~task_open);
 
     // text front end
-    logic        tf_valid;
-    logic        tf_ready;
-    logic [31:0] tf_data;
-    logic [3:0]  tf_keep;
-    logic [23:0] tf_field;
-    logic [3:0]  tf_sep;
-    logic [3:0]  tf_term;
-    logic [31:0] tf_pred;
-    logic        tf_eot;
-    logic        tf_error;
-    logic [7:0]  tf_error_code;
-    logic [1:0]  tf_error_lane;
+    logic        text_valid;
+    logic [31:0] text_data;
+    logic [3:0]  text_keep;
+    logic [23:0] text_field;
+    logic [3:0]  text_sep;
+    logic [3:0]  text_term;
+    logic [31:0] text_pred;
+    logic        text_eot;
+    logic        text_error;
+    logic [7:0]  text_error_code;
+    logic [1:0]  text_error_lane;
 
     text_fe text_front_end (
         .clk           (clk_core),
@@ -140,26 +148,26 @@ module qf_lane #(
         .cfg_we        (cfg_we),
         .cfg_addr      (cfg_addr),
         .cfg_data      (cfg_data),
-        .task_open     (task_open),
-        .task_abort    (abort_any),
+        .task_open     (task_open & ~columnar_cfg),
+        .task_abort    (task_abort),
         .lf_valid      (lf_valid),
         .lf_ready      (lf_ready),
         .lf_data       (lf_data),
         .lf_bytes      (lf_bytes),
         .lf_eot        (lf_eot),
         .lf_flush      (text_flush),
-        .tf_valid      (tf_valid),
-        .tf_ready      (tf_ready),
-        .tf_data       (tf_data),
-        .tf_keep       (tf_keep),
-        .tf_field      (tf_field),
-        .tf_sep        (tf_sep),
-        .tf_term       (tf_term),
-        .tf_pred       (tf_pred),
-        .tf_eot        (tf_eot),
-        .tf_error      (tf_error),
-        .tf_error_code (tf_error_code),
-        .tf_error_lane (tf_error_lane)
+        .tf_valid      (text_valid),
+        .tf_ready      (tf_ready & ~stub_pending),
+        .tf_data       (text_data),
+        .tf_keep       (text_keep),
+        .tf_field      (text_field),
+        .tf_sep        (text_sep),
+        .tf_term       (text_term),
+        .tf_pred       (text_pred),
+        .tf_eot        (text_eot),
+        .tf_error      (text_error),
+        .tf_error_code (text_error_code),
+        .tf_error_lane (text_error_lane)
     );
 
     // predicate checker and result buffer
@@ -175,20 +183,20 @@ module qf_lane #(
         .cfg_data      (cfg_data),
         .task_open     (task_open),
         .task_tag      (task_tag),
-        .task_abort    (abort_any),
-        .abort_code    (columnar_abort ? CODE_COLUMNAR : abort_code),
-        .tf_valid      (tf_valid),
+        .task_abort    (task_abort),
+        .abort_code    (abort_code),
+        .tf_valid      (stub_pending | text_valid),
         .tf_ready      (tf_ready),
-        .tf_data       (tf_data),
-        .tf_keep       (tf_keep),
-        .tf_field      (tf_field),
-        .tf_sep        (tf_sep),
-        .tf_term       (tf_term),
-        .tf_pred       (tf_pred),
-        .tf_eot        (tf_eot),
-        .tf_error      (tf_error),
-        .tf_error_code (tf_error_code),
-        .tf_error_lane (tf_error_lane),
+        .tf_data       (stub_pending ? 32'd0 : text_data),
+        .tf_keep       (stub_pending ? 4'd0 : text_keep),
+        .tf_field      (stub_pending ? 24'd0 : text_field),
+        .tf_sep        (stub_pending ? 4'd0 : text_sep),
+        .tf_term       (stub_pending ? 4'd0 : text_term),
+        .tf_pred       (stub_pending ? 32'd0 : text_pred),
+        .tf_eot        (stub_pending | text_eot),
+        .tf_error      (stub_pending | text_error),
+        .tf_error_code (stub_pending ? CODE_COLUMNAR : text_error_code),
+        .tf_error_lane (stub_pending ? 2'd0 : text_error_lane),
         .lane_ended    (lane_ended),
         .lane_release  (lane_release),
         .lane_status   (lane_status),
