@@ -99,6 +99,7 @@ module qf_lane #(
 
     // The columnar front end is not in this image: a columnar task ends at once as
     // malformed input with code 15, through the same path as a text error.
+    logic tf_valid;
     logic tf_ready;
     logic stub_pending;
     logic stub_taken;
@@ -173,6 +174,8 @@ module qf_lane #(
     // predicate checker and result buffer
     logic [247:0] result_desc;
 
+    assign tf_valid = stub_pending | text_valid;
+
     pred_check #(.LANE(LANE)) predicate_checker (
         .clk_core      (clk_core),
         .rst_core      (rst_core),
@@ -185,7 +188,7 @@ module qf_lane #(
         .task_tag      (task_tag),
         .task_abort    (task_abort),
         .abort_code    (abort_code),
-        .tf_valid      (stub_pending | text_valid),
+        .tf_valid      (tf_valid),
         .tf_ready      (tf_ready),
         .tf_data       (stub_pending ? 32'd0 : text_data),
         .tf_keep       (stub_pending ? 4'd0 : text_keep),
