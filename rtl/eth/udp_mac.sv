@@ -1,17 +1,18 @@
-module udp_mac #(
-    parameter int LANES   = 8,
-    parameter int PORT_ID = 0
-) (
+module udp_mac (
     input  logic                 clk_tx,
     input  logic                 rst_tx,
 
-    input  logic [LANES-1:0]     rd_desc_valid,
-    input  logic [LANES*2-1:0]   lane_port,
-    output logic [LANES-1:0]     rd_desc_pop,
-    output logic [LANES-1:0]     rd_data_pop,
-    output logic [LANES-1:0]     lane_own,
-    output logic [3:0]           lane_index,
-    input  logic [LANES*32-1:0]  lane_stream,
+    output logic                 stage_ready,
+    input  logic                 stage_we,
+    input  logic [8:0]           stage_word,
+    input  logic [31:0]          stage_data,
+    input  logic                 stage_close,
+    input  logic [10:0]          desc_bytes,
+    input  logic [25:0]          stage_sum,
+    input  logic [47:0]          desc_mac,
+    input  logic [31:0]          desc_ip,
+    input  logic [15:0]          desc_dst_port,
+    input  logic [15:0]          desc_src_port,
 
     input  logic [47:0]          station_mac,
     input  logic [31:0]          card_ip,
@@ -32,7 +33,6 @@ module udp_mac #(
     output logic [31:0]          arp_sent
 );
 
-    localparam int LANE_BITS  = $clog2(LANES);
     localparam int WORDS_LOG2 = 9;
 
     // Staging memory, two buffers of 512 words, kept as two 16-bit halves so that each half
@@ -40,273 +40,73 @@ module udp_mac #(
     // read-during-write bypass is built and nothing follows the block RAM outputs.
     (* no_rw_check *) logic [15:0] stage_low [2**(WORDS_LOG2+1)];
     (* no_rw_check *) logic [15:0] stage_high [2**(WORDS_LOG2+1)];
-    logic        ram_we;
-    logic [WORDS_LOG2:0] ram_waddr;
-    logic [31:0] ram_wdata;
+    logic        stage_buf;
     logic [WORDS_LOG2:0] ram_raddr;
     logic [31:0] ram_q;
     logic [31:0] ram_out;
 
     always_ff @(posedge clk_tx) begin
-        if (ram_we) begin
-            stage_low[ram_waddr]  <= ram_wdata[15:0];
-            stage_high[ram_waddr] <= ram_wdata[31:16];
+        if (stage_we) begin
+            stage_low[{stage_buf, stage_word}]  <= stage_data[15:0];
+            stage_high[{stage_buf, stage_word}] <= stage_data[31:16];
         end
         ram_q   <= {stage_high[ram_raddr], stage_low[ram_raddr]};
         ram_out <= ram_q;
     end
 
-    // per-buffer frame records
+    // The record of the last closed buffer waits in record_* until the sender copies it,
+    // and the port takes no new datagram before that, so one waiting record is enough.
     logic [1:0]  buf_full;
-    logic [10:0] rec_bytes [2];
-    logic [25:0] rec_sum [2];
-    logic [47:0] rec_mac [2];
-    logic [31:0] rec_ip [2];
-    logic [15:0] rec_dst_port [2];
-    logic [15:0] rec_src_port [2];
+    logic        record_full;
+    logic        record_take;
+    logic        send_loaded;
     logic        buf_release;
     logic        send_buf;
 
-    typedef enum logic [2:0] {
-        STAGE_PICK,
-        STAGE_READ,
-        STAGE_SUM,
-        STAGE_CLOSE,
-        STAGE_SETTLE,
-        STAGE_SETTLE2
-    } stage_state_t;
+    logic [10:0] record_bytes;
+    logic [25:0] record_sum;
+    logic [47:0] record_mac;
+    logic [31:0] record_ip;
+    logic [15:0] record_dst_port;
+    logic [15:0] record_src_port;
 
-    // eligible lanes and the round-robin choice, both registered
-    stage_state_t         stage_state;
-    logic [LANES-1:0]     eligible;
-    logic [LANE_BITS-1:0] last_lane;
-    logic [LANES-1:0]     above;
-    logic [LANES-1:0]     waiting;
-    logic [LANE_BITS-1:0] choice;
-    logic                 choice_valid;
-    logic                 lane_valid;
+    assign stage_ready = !port_down && !buf_full[stage_buf] && !record_full;
 
-    function automatic logic [LANE_BITS-1:0] first_set(input logic [LANES-1:0] mask);
-        first_set = '0;
-        for (int l = LANES - 1; l >= 0; l--)
-            if (mask[l])
-                first_set = LANE_BITS'(l);
-    endfunction
-
-    // A lane popped here still looks eligible for one cycle, so it is masked in that cycle.
-    // The choice takes two more stages, covered by STAGE_SETTLE and STAGE_SETTLE2.
-    always_ff @(posedge clk_tx or posedge rst_tx) begin
-        if (rst_tx) begin
-            eligible     <= '0;
-            above        <= '0;
-            waiting      <= '0;
-            choice       <= '0;
-            choice_valid <= 1'b0;
-            lane_valid   <= 1'b0;
-        end else begin
-            for (int l = 0; l < LANES; l++) begin
-                eligible[l] <= rd_desc_valid[l] && lane_port[2*l +: 2] == 2'(PORT_ID) && !rd_desc_pop[l];
-                above[l]    <= eligible[l] && LANE_BITS'(l) > last_lane;
-            end
-            waiting      <= eligible;
-            choice       <= above != '0 ? first_set(above) : first_set(waiting);
-            choice_valid <= waiting != '0;
-            lane_valid   <= |(lane_own & rd_desc_valid);
-        end
-    end
-
-    // staging: descriptor words 0..7 and then the row data come in on the lane stream
-    logic                  stage_buf;
-    logic [3:0]            beat;
-    logic [WORDS_LOG2-1:0] write_word;
-    logic [8:0]            pops_left;
-    logic                  pop_more;
-    logic [1:0]            tail_bytes;
-    logic                  pop;
-    logic                  pop_last;
-    logic [1:0]            take;
-    logic [1:0]            take_last;
-    logic [25:0]           stage_sum;
-    logic                  sum_valid;
-    logic [31:0]           sum_word;
-    logic [31:0]           stream_or;
-    logic [31:0]           stream_word;
-    logic [10:0]           desc_bytes;
-    logic [47:0]           desc_mac;
-    logic [31:0]           desc_ip;
-    logic [15:0]           desc_dst_port;
-    logic [15:0]           desc_src_port;
-    logic [1:0]            drain;
-    logic                  port_ready;
-    logic                  header_take;
-
-    assign port_ready  = !port_down && !buf_full[stage_buf];
-    assign header_take = stage_state == STAGE_READ && beat >= 4'd3 && beat <= 4'd6;
-
-    always_comb begin
-        stream_or = '0;
-        for (int l = 0; l < LANES; l++)
-            if (lane_own[l])
-                stream_or = stream_or | lane_stream[32*l +: 32];
-    end
-
-    assign rd_desc_pop = stage_state == STAGE_CLOSE ? lane_own : '0;
-
-    // bytes past the end of the last word are zeroed, so the checksum and padding see zeros
-    function automatic logic [31:0] keep_bytes(input logic [31:0] word, input logic [1:0] bytes);
-        case (bytes)
-            2'd1:    return {24'b0, word[7:0]};
-            2'd2:    return {16'b0, word[15:0]};
-            2'd3:    return {8'b0, word[23:0]};
-            default: return word;
-        endcase
-    endfunction
-
-    // Descriptor word k reaches stream_word three cycles after lane_index is set to k, at
-    // beat k + 3. Data pops start at beat 9 and each popped word follows two cycles later.
     always_ff @(posedge clk_tx) begin
-        stream_word <= stream_or;
-        ram_wdata   <= take_last[1] ? keep_bytes(stream_word, tail_bytes) : stream_word;
-        sum_word    <= ram_wdata;
-        if (stage_state == STAGE_READ) begin
-            if (beat == 4'd6)
-                desc_bytes <= stream_word[26:16];
-            if (beat == 4'd7)
-                desc_mac[31:0] <= stream_word;
-            if (beat == 4'd8)
-                {desc_ip[15:0], desc_mac[47:32]} <= stream_word;
-            if (beat == 4'd9)
-                {desc_dst_port, desc_ip[31:16]} <= stream_word;
-            if (beat == 4'd10)
-                desc_src_port <= stream_word[15:0];
+        if (stage_close) begin
+            record_bytes    <= desc_bytes;
+            record_sum      <= stage_sum;
+            record_mac      <= desc_mac;
+            record_ip       <= desc_ip;
+            record_dst_port <= desc_dst_port;
+            record_src_port <= desc_src_port;
         end
     end
 
+    // Buffers are closed and sent in turn, so the pending record always belongs to the
+    // oldest full buffer whose record the sender does not hold yet.
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            stage_state <= STAGE_PICK;
             stage_buf   <= 1'b0;
-            lane_own    <= '0;
-            lane_index  <= '0;
-            last_lane   <= LANE_BITS'(LANES - 1);
-            beat        <= '0;
-            write_word  <= '0;
-            pops_left   <= '0;
-            pop_more    <= 1'b0;
-            tail_bytes  <= '0;
-            pop         <= 1'b0;
-            pop_last    <= 1'b0;
-            rd_data_pop <= '0;
-            take        <= '0;
-            take_last   <= '0;
-            ram_we      <= 1'b0;
-            ram_waddr   <= '0;
-            sum_valid   <= 1'b0;
-            stage_sum   <= '0;
-            drain       <= '0;
+            buf_full    <= '0;
+            record_full <= 1'b0;
+            record_take <= 1'b0;
+            send_loaded <= 1'b0;
         end else begin
-            pop         <= 1'b0;
-            pop_last    <= 1'b0;
-            rd_data_pop <= '0;
-            take        <= {take[0], pop};
-            take_last   <= {take_last[0], pop_last};
-            ram_we      <= header_take || take[1];
-            ram_waddr   <= {stage_buf, write_word};
-            if (header_take || take[1])
-                write_word <= write_word + 1'b1;
-            sum_valid   <= ram_we;
-            if (sum_valid)
-                stage_sum <= stage_sum + 26'({sum_word[7:0], sum_word[15:8]})
-                                       + 26'({sum_word[23:16], sum_word[31:24]});
-
-            case (stage_state)
-                STAGE_PICK: begin
-                    beat       <= '0;
-                    pop_more   <= 1'b0;
-                    write_word <= '0;
-                    stage_sum  <= '0;
-                    // after an abandoned lane the write and sum pipeline drains first
-                    if (port_ready && choice_valid && !pop && take == 2'b00 && !ram_we && !sum_valid) begin
-                        lane_own    <= LANES'(1) << choice;
-                        lane_index  <= '0;
-                        last_lane   <= choice;
-                        stage_state <= STAGE_READ;
-                    end
-                end
-                STAGE_READ: begin
-                    if (beat != 4'd15)
-                        beat <= beat + 1'b1;
-                    if (lane_index != 4'd8)
-                        lane_index <= lane_index + 1'b1;
-                    if (beat == 4'd6) begin
-                        pops_left  <= 9'((stream_word[26:16] + 11'd3) >> 2);
-                        pop_more   <= stream_word[26:16] != 11'd0;
-                        tail_bytes <= stream_word[17:16];
-                    end
-                    if (beat >= 4'd8 && pop_more) begin
-                        pop         <= 1'b1;
-                        rd_data_pop <= lane_own;
-                        pops_left   <= pops_left - 1'b1;
-                        pop_more    <= pops_left != 9'd1;
-                        pop_last    <= pops_left == 9'd1;
-                    end
-                    if (beat >= 4'd1 && !lane_valid) begin
-                        lane_own    <= '0;
-                        pop_more    <= 1'b0;
-                        stage_state <= STAGE_SETTLE;
-                    end else if (beat >= 4'd11 && !pop_more && !pop && take == 2'b00) begin
-                        drain       <= '0;
-                        stage_state <= STAGE_SUM;
-                    end
-                end
-                STAGE_SUM: begin
-                    drain <= drain + 1'b1;
-                    if (drain == 2'd3)
-                        stage_state <= STAGE_CLOSE;
-                end
-                STAGE_CLOSE: begin
-                    lane_own    <= '0;
-                    stage_state <= STAGE_SETTLE;
-                    if (lane_valid)
-                        stage_buf <= ~stage_buf;
-                end
-                STAGE_SETTLE:
-                    stage_state <= STAGE_SETTLE2;
-                default:
-                    stage_state <= STAGE_PICK;
-            endcase
-        end
-    end
-
-    always_ff @(posedge clk_tx or posedge rst_tx) begin
-        if (rst_tx) begin
-            buf_full <= '0;
-        end else begin
-            if (stage_state == STAGE_CLOSE && lane_valid)
+            if (stage_close) begin
+                stage_buf           <= ~stage_buf;
                 buf_full[stage_buf] <= 1'b1;
+                record_full         <= 1'b1;
+            end
             if (buf_release)
                 buf_full[send_buf] <= 1'b0;
-        end
-    end
-
-    // the record strobe is decoded a cycle early, so the wide record enables come from flops
-    logic [1:0] record_write;
-
-    always_ff @(posedge clk_tx) begin
-        record_write[0] <= stage_state == STAGE_SUM && drain == 2'd3 && !stage_buf;
-        record_write[1] <= stage_state == STAGE_SUM && drain == 2'd3 && stage_buf;
-    end
-
-    for (genvar b = 0; b < 2; b++) begin : g_record
-        always_ff @(posedge clk_tx) begin
-            if (record_write[b]) begin
-                rec_bytes[b]    <= desc_bytes;
-                rec_sum[b]      <= stage_sum;
-                rec_mac[b]      <= desc_mac;
-                rec_ip[b]       <= desc_ip;
-                rec_dst_port[b] <= desc_dst_port;
-                rec_src_port[b] <= desc_src_port;
+            record_take <= record_full && !send_loaded && !record_take;
+            if (record_take) begin
+                record_full <= 1'b0;
+                send_loaded <= 1'b1;
             end
+            if (buf_release)
+                send_loaded <= 1'b0;
         end
     end
 
@@ -343,11 +143,6 @@ module udp_mac #(
     // sending: preamble, headers, staged payload, padding, fcs, gap
     typedef enum logic [3:0] {
         SEND_IDLE,
-        SEND_SUM,
-        SEND_SUM2,
-        SEND_SUM3,
-        SEND_FOLD,
-        SEND_FOLD2,
         SEND_BUILD,
         SEND_PREAMBLE,
         SEND_HEADER,
@@ -359,25 +154,14 @@ module udp_mac #(
 
     send_state_t  send_state;
     logic         send_arp;
-    logic [15:0]  ident;
     logic [10:0]  payload_bytes;
     logic [15:0]  ip_length;
     logic [15:0]  udp_length;
-    logic [17:0]  ip_base;
-    logic [27:0]  udp_base;
-    logic [17:0]  ip_part [3];
-    logic [17:0]  address_part;
-    logic [27:0]  udp_part [2];
-    logic [19:0]  ip_sum;
-    logic [27:0]  udp_sum;
-    logic [17:0]  ip_last;
-    logic [19:0]  ip_total;
-    logic [27:0]  udp_total;
-    logic [16:0]  ip_once;
-    logic [16:0]  udp_once;
-    logic [15:0]  ip_check;
-    logic [15:0]  udp_check;
     logic [335:0] header;
+    logic         header_load;
+    logic         word_load;
+    logic         check_out;
+    logic [15:0]  check_word;
     logic [31:0]  word;
     logic [10:0]  send_count;
     logic [10:0]  frame_bytes;
@@ -416,7 +200,7 @@ module udp_mac #(
                 out_en   = 1'b1;
             end
             SEND_HEADER: begin
-                out_byte = header[7:0];
+                out_byte = check_out ? check_word[15:8] : header[7:0];
                 out_en   = 1'b1;
                 out_crc  = 1'b1;
             end
@@ -470,8 +254,7 @@ module udp_mac #(
         .crc_out     (crc_next)
     );
 
-    // Checksums in short adder stages. The staged record of send_buf and the identification
-    // hold still from SEND_IDLE to the end of the frame, so the stages run without enables.
+    // the record is copied once per buffer, and the lengths follow it
     logic [10:0] send_bytes;
     logic [25:0] send_sum;
     logic [47:0] send_mac;
@@ -480,38 +263,81 @@ module udp_mac #(
     logic [15:0] send_src_port;
 
     always_ff @(posedge clk_tx) begin
-        send_bytes    <= rec_bytes[send_buf];
-        send_sum      <= rec_sum[send_buf];
-        send_mac      <= rec_mac[send_buf];
-        send_ip       <= rec_ip[send_buf];
-        send_dst_port <= rec_dst_port[send_buf];
-        send_src_port <= rec_src_port[send_buf];
-
+        if (record_take) begin
+            send_bytes    <= record_bytes;
+            send_sum      <= record_sum;
+            send_mac      <= record_mac;
+            send_ip       <= record_ip;
+            send_dst_port <= record_dst_port;
+            send_src_port <= record_src_port;
+        end
         payload_bytes <= send_bytes + 11'd16;
         ip_length     <= 16'(send_bytes) + 16'd44;
         udp_length    <= 16'(send_bytes) + 16'd24;
-        ip_base       <= 18'(send_bytes) + 18'h0C53D;
-        udp_base      <= 28'({send_bytes, 1'b0}) + 28'd65;
+    end
 
-        ip_part[0]    <= ip_base + 18'(ident);
-        ip_part[1]    <= 18'(card_ip[31:16]) + 18'(card_ip[15:0]);
-        ip_part[2]    <= 18'(swap(send_ip[15:0])) + 18'(swap(send_ip[31:16]));
-        udp_part[0]   <= 28'(send_sum) + udp_base;
-        udp_part[1]   <= 28'(send_src_port) + 28'(send_dst_port);
+    // Both checksums are summed from the header as it goes out, two bytes at a time from
+    // byte 14, so the IP sum is ready before byte 24 and the UDP sum before byte 40. Both
+    // fields are zero in the header register and are put into the byte stream instead.
+    // The zero operands after the last pair fold each sum twice, which clears bit 16.
+    logic [15:0] header_pair;
+    logic [16:0] ip_sum;
+    logic [16:0] udp_sum;
+    // the end-around carry enters below bit 0, so each update is one carry chain
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] ip_next;
+    logic [17:0] udp_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0] ip_operand;
+    logic [15:0] udp_operand;
+    logic [15:0] ip_term;
+    logic [15:0] udp_term;
+    logic        ip_add;
+    logic        udp_add;
+    logic        check_load_ip;
+    logic        check_load_udp;
 
-        ip_sum        <= 20'(ip_part[0]) + 20'(ip_part[1]);
-        udp_sum       <= udp_part[0] + udp_part[1];
-        address_part  <= ip_part[1] + ip_part[2];
-        ip_last       <= ip_part[2];
+    assign header_pair = {header[119:112], header[127:120]};
+    assign ip_operand  = ip_add ? header_pair : 16'h0000;
 
-        ip_total      <= ip_sum + 20'(ip_last);
-        udp_total     <= udp_sum + 28'(address_part);
+    assign ip_next     = {1'b0, ip_sum[15:0], 1'b1} + {1'b0, ip_term, ip_sum[16]};
+    assign udp_next    = {1'b0, udp_sum[15:0], 1'b1} + {1'b0, udp_term, udp_sum[16]};
 
-        ip_once       <= 17'(ip_total[15:0]) + 17'(ip_total[19:16]);
-        udp_once      <= 17'(udp_total[15:0]) + 17'(udp_total[27:16]);
+    // the UDP sum starts from the staged payload sum, then takes the pseudo-header length
+    always_comb begin
+        udp_operand = 16'h0000;
+        if (udp_add)
+            udp_operand = header_pair;
+        else if (send_state == SEND_PREAMBLE && send_count == 11'd0)
+            udp_operand = 16'(send_sum[25:16]);
+        else if (send_state == SEND_PREAMBLE && send_count == 11'd1)
+            udp_operand = udp_length;
+    end
 
-        ip_check      <= ~(ip_once[15:0] + 16'(ip_once[16]));
-        udp_check     <= ~(udp_once[15:0] + 16'(udp_once[16]));
+    always_ff @(posedge clk_tx) begin
+        ip_add         <= header_load || send_state == SEND_HEADER && send_count[0] && send_count < 11'd18;
+        udp_add        <= send_state == SEND_HEADER && send_count[0] && send_count >= 11'd11 && send_count < 11'd24;
+        check_load_ip  <= send_state == SEND_HEADER && send_count == 11'd22;
+        check_load_udp <= send_state == SEND_HEADER && send_count == 11'd38;
+        check_out      <= send_state == SEND_HEADER && !send_arp
+                       && (send_count == 11'd23 || send_count == 11'd24 || send_count == 11'd39 || send_count == 11'd40);
+
+        ip_term  <= ip_operand;
+        udp_term <= udp_operand;
+        if (send_state == SEND_BUILD) begin
+            ip_sum  <= '0;
+            udp_sum <= {1'b0, send_sum[15:0]};
+        end else begin
+            ip_sum  <= ip_next[17:1];
+            udp_sum <= udp_next[17:1];
+        end
+
+        if (check_load_ip)
+            check_word <= ~ip_sum[15:0];
+        else if (check_load_udp)
+            check_word <= &udp_sum[15:0] ? 16'hFFFF : ~udp_sum[15:0];
+        else
+            check_word <= {check_word[7:0], 8'h00};
     end
 
     logic [335:0] arp_header;
@@ -537,12 +363,12 @@ module udp_mac #(
     };
 
     assign udp_header = {
-        udp_check == 16'h0000 ? 16'hFFFF : swap(udp_check), swap(udp_length),
+        16'h0000, swap(udp_length),
         swap(send_dst_port), swap(send_src_port),
         send_ip,
         ip_octets(card_ip),
-        swap(ip_check), 8'h11, 8'h40, 16'h0040,
-        swap(ident), swap(ip_length), 8'h00, 8'h45,
+        16'h0000, 8'h11, 8'h40, 16'h0040,
+        swap(frames_sent[15:0]), swap(ip_length), 8'h00, 8'h45,
         16'h0008,
         octets(station_mac),
         send_mac
@@ -551,9 +377,6 @@ module udp_mac #(
     // The header is loaded in the last preamble cycle and the payload word in the cycle
     // after its read. Both strobes come straight from flops, because each drives a wide
     // register, and both registers shift in every other cycle.
-    logic header_load;
-    logic word_load;
-
     always_ff @(posedge clk_tx) begin
         header_load <= send_state == SEND_PREAMBLE && send_count == 11'd6;
         word_load   <= send_state == SEND_HEADER && send_count == 11'd40
@@ -569,13 +392,12 @@ module udp_mac #(
         at_pad_end      <= send_count == pad_end;
     end
 
-    assign buf_release = frame_done || send_state == SEND_IDLE && buf_full[send_buf] && port_down;
+    assign buf_release = frame_done || send_state == SEND_IDLE && send_loaded && port_down;
     assign arp_done    = reply_done || send_state == SEND_IDLE && arp_valid && port_down;
 
-    // counters and the identification step on their own registered strobes
+    // counters on their own registered strobes, and the identification is the frame count
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            ident       <= '0;
             frames_sent <= '0;
             bytes_sent  <= '0;
             arp_sent    <= '0;
@@ -583,7 +405,6 @@ module udp_mac #(
             if (frame_done) begin
                 frames_sent <= frames_sent + 1'b1;
                 bytes_sent  <= bytes_sent + 48'(frame_bytes);
-                ident       <= ident + 1'b1;
             end
             if (reply_done)
                 arp_sent <= arp_sent + 1'b1;
@@ -609,24 +430,18 @@ module udp_mac #(
                 SEND_IDLE: begin
                     send_count <= '0;
                     if (port_down) begin
-                        if (buf_full[send_buf])
+                        if (send_loaded)
                             send_buf <= ~send_buf;
                     end else if (arp_valid) begin
                         send_arp   <= 1'b1;
                         send_state <= SEND_BUILD;
-                    end else if (buf_full[send_buf]) begin
+                    end else if (send_loaded) begin
                         send_arp   <= 1'b0;
                         ram_raddr  <= {send_buf, 9'd0};
-                        send_state <= SEND_SUM;
+                        send_state <= SEND_BUILD;
                     end
                 end
-                // the checksum pipeline below settles while these states pass
-                SEND_SUM:   send_state <= SEND_SUM2;
-                SEND_SUM2:  send_state <= SEND_SUM3;
-                SEND_SUM3:  send_state <= SEND_FOLD;
-                SEND_FOLD:  send_state <= SEND_FOLD2;
-                SEND_FOLD2: send_state <= SEND_BUILD;
-                // the header is loaded again every cycle while a pause holds the frame back
+                // a pause holds the frame here, before its preamble
                 SEND_BUILD: begin
                     if (send_arp) begin
                         frame_bytes <= 11'd64;

@@ -37,49 +37,88 @@ module udp_mac_top #(
     output logic [PORTS*32-1:0]         arp_dropped
 );
 
-    logic [LANES-1:0] desc_pop [PORTS];
-    logic [LANES-1:0] data_pop [PORTS];
-    logic [LANES-1:0] lane_own [PORTS];
-    logic [3:0]       lane_index [PORTS];
+    logic [LANES-1:0]    lane_own;
+    logic [3:0]          lane_index;
     logic [LANES*2-1:0]  lane_port;
     logic [LANES*32-1:0] lane_stream;
+    logic [PORTS-1:0]    stage_ready;
+    logic [PORTS-1:0]    stage_we;
+    logic [8:0]          stage_word;
+    logic [31:0]         stage_data;
+    logic [PORTS-1:0]    stage_close;
+    logic [10:0]         desc_bytes;
+    logic [25:0]         stage_sum;
+    logic [47:0]         desc_mac;
+    logic [31:0]         desc_ip;
+    logic [15:0]         desc_dst_port;
+    logic [15:0]         desc_src_port;
 
-    // a lane's head descriptor names one port, so only that port ever pops or reads the lane
-    always_comb begin
-        rd_desc_pop = '0;
-        rd_data_pop = '0;
-        for (int p = 0; p < PORTS; p++) begin
-            rd_desc_pop = rd_desc_pop | desc_pop[p];
-            rd_data_pop = rd_data_pop | data_pop[p];
-        end
-    end
+    // One stager fills the buffers of every port. It moves a 32-bit word per cycle, which
+    // covers four ports that each send a byte per cycle, but only just, so its per-datagram
+    // overhead must not grow.
+    udp_stage #(
+        .LANES (LANES),
+        .PORTS (PORTS)
+    ) stager (
+        .clk_tx        (clk_tx),
+        .rst_tx        (rst_tx),
+        .rd_desc_valid (rd_desc_valid),
+        .lane_port     (lane_port),
+        .rd_desc_pop   (rd_desc_pop),
+        .rd_data_pop   (rd_data_pop),
+        .lane_own      (lane_own),
+        .lane_index    (lane_index),
+        .lane_stream   (lane_stream),
+        .port_ready    (stage_ready),
+        .stage_we      (stage_we),
+        .stage_word    (stage_word),
+        .stage_data    (stage_data),
+        .stage_close   (stage_close),
+        .desc_bytes    (desc_bytes),
+        .stage_sum     (stage_sum),
+        .desc_mac      (desc_mac),
+        .desc_ip       (desc_ip),
+        .desc_dst_port (desc_dst_port),
+        .desc_src_port (desc_src_port)
+    );
 
     // Each lane sends its head descriptor, one 32-bit word per index, and then its row data
-    // to the port that reads it, so every port needs only a 32-bit lane multiplexer.
+    // to the stager, so the stager needs only a 32-bit lane multiplexer.
+    // Header bits that are fixed by the datagram format are not multiplexed: the lane
+    // number is the lane's own, byte 13 and the unused flag bits are zero, the counts and
+    // byte totals fit 11 bits, and an offset above 11 bits can only be 0xFFFF.
     for (genvar l = 0; l < LANES; l++) begin : g_lane
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [DESC_WIDTH-1:0] desc;
+        /* verilator lint_on UNUSEDSIGNAL */
         logic [255:0] desc_words;
-        logic [3:0]   select_next;
-        logic [3:0]   select;
+        logic [8:0]   select;
+        logic [31:0]  lane_word;
 
-        assign desc_words          = 256'(rd_desc[l*DESC_WIDTH +: DESC_WIDTH]);
+        assign desc       = rd_desc[l*DESC_WIDTH +: DESC_WIDTH];
+        assign desc_words = {16'h0000, desc[239:128],
+                             5'd0, desc[122:112], 8'h00, desc[103:96],
+                             5'd0, desc[90:80], {5{desc[79]}}, desc[74:64],
+                             desc[63:32],
+                             6'd0, desc[25:24], 8'(l), desc[15:0]};
         assign lane_port[2*l +: 2] = rd_desc[l*DESC_WIDTH + 240 +: 2];
 
-        always_comb begin
-            select_next = '0;
-            for (int p = 0; p < PORTS; p++)
-                if (lane_own[p][l])
-                    select_next = select_next | lane_index[p];
-        end
-
+        // the select is kept one-hot, so the word multiplexer maps to and-or pairs
         always_ff @(posedge clk_tx or posedge rst_tx) begin
             if (rst_tx)
-                select <= '0;
+                select <= 9'd1;
             else
-                select <= select_next;
+                select <= lane_own[l] ? 9'd1 << lane_index : 9'd1;
+        end
+
+        always_comb begin
+            lane_word = rd_data[32*l +: 32] & {32{select[8]}};
+            for (int k = 0; k < 8; k++)
+                lane_word = lane_word | desc_words[32*k +: 32] & {32{select[k]}};
         end
 
         always_ff @(posedge clk_tx)
-            lane_stream[32*l +: 32] <= select[3] ? rd_data[32*l +: 32] : desc_words[32*select[2:0] +: 32];
+            lane_stream[32*l +: 32] <= lane_word;
     end
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -165,19 +204,20 @@ module udp_mac_top #(
         logic [47:0] bytes_tx;
         logic [31:0] arp_sent_tx;
 
-        udp_mac #(
-            .LANES   (LANES),
-            .PORT_ID (p)
-        ) mac (
+        udp_mac mac (
             .clk_tx        (clk_tx),
             .rst_tx        (rst_tx),
-            .rd_desc_valid (rd_desc_valid),
-            .lane_port     (lane_port),
-            .rd_desc_pop   (desc_pop[p]),
-            .rd_data_pop   (data_pop[p]),
-            .lane_own      (lane_own[p]),
-            .lane_index    (lane_index[p]),
-            .lane_stream   (lane_stream),
+            .stage_ready   (stage_ready[p]),
+            .stage_we      (stage_we[p]),
+            .stage_word    (stage_word),
+            .stage_data    (stage_data),
+            .stage_close   (stage_close[p]),
+            .desc_bytes    (desc_bytes),
+            .stage_sum     (stage_sum),
+            .desc_mac      (desc_mac),
+            .desc_ip       (desc_ip),
+            .desc_dst_port (desc_dst_port),
+            .desc_src_port (desc_src_port),
             .station_mac   (station_mac[48*p +: 48]),
             .card_ip       (card_ip),
             .port_down     (down_tx),

@@ -725,6 +725,37 @@ module udp_mac_tb;
                     fail($sformatf("port %0d frames_received %0d, expected %0d", p, frames_received[32*p +: 32], good[p]));
             end
         end
+        // All four ports busy with full datagrams, two lanes each. One stager fills every
+        // port's buffers, so in steady state each port must start a frame every 1,538 bytes
+        // of line time plus its own few cycles between frames.
+        begin
+            int      mark [PORTS];
+            realtime interval;
+            status[3] = 4'b1101;
+            wait (tx_frames[3] >= 1);
+            for (int p = 0; p < PORTS; p++)
+                mark[p] = tx_frames[p];
+            for (int k = 0; k < 6; k++)
+                for (int p = 0; p < PORTS; p++)
+                    queue(2 * p + k % 2, p, MAX_BYTES);
+            for (int t = 0; t < 200 && !(tx_frames[0] >= mark[0] + 6 && tx_frames[1] >= mark[1] + 6
+                    && tx_frames[2] >= mark[2] + 6 && tx_frames[3] >= mark[3] + 6); t++)
+                #1000;
+            #20000;
+            for (int p = 0; p < PORTS; p++) begin
+                if (tx_frames[p] != mark[p] + 6)
+                    fail($sformatf("port %0d sent %0d of 6 full datagrams", p, tx_frames[p] - mark[p]));
+                for (int k = mark[p] + 2; k < mark[p] + 6 && k < tx_frames[p]; k++) begin
+                    interval = tx_start[p][k] - tx_start[p][k - 1];
+                    if (interval > (1538 + 16) * 8.0)
+                        fail($sformatf("port %0d frame %0d started %0.1f ns after the previous one", p, k, interval));
+                end
+            end
+            $display("full load: frame intervals %0.1f %0.1f %0.1f %0.1f ns", tx_start[0][mark[0] + 5] - tx_start[0][mark[0] + 4],
+                     tx_start[1][mark[1] + 5] - tx_start[1][mark[1] + 4], tx_start[2][mark[2] + 5] - tx_start[2][mark[2] + 4],
+                     tx_start[3][mark[3] + 5] - tx_start[3][mark[3] + 4]);
+        end
+
         for (int n = 0; n < dg_count; n++) begin
             if (dg_port[n] != 3 && !dg_sent[n] && !dg_dropped[n])
                 fail($sformatf("datagram %0d of lane %0d never sent", n, dg_lane[n]));
