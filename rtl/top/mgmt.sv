@@ -45,7 +45,14 @@ module mgmt #(
     input  logic [127:0]  lane_owner_tag,
     input  logic [7:0]    task_error,
 
+    // task events of lane l, its status at the release in slice 3l
+    input  logic [7:0]    task_open,
+    input  logic [7:0]    lane_release,
+    input  logic [23:0]   lane_status,
+
     // counters in table order, counter k of link n, port p or lane l in slice 6n+k, 6p+k or 7l+k
+    // Link and lane counters wrap at 16 bits and only their bits [15:0] are read. Lane
+    // counters 0 and 6 are counted from the task events, so their slices are not read.
     input  logic [767:0]  link_counters,
     input  logic [1535:0] port_counters,
     input  logic [3583:0] lane_counters
@@ -280,6 +287,7 @@ module mgmt #(
     );
 
     // counters
+    logic        counter_valid;
     logic [31:0] counter_data;
 
     mgmt_counters counters (
@@ -288,9 +296,13 @@ module mgmt #(
         .rd_req        (rd_req),
         .rd_addr       (rd_addr),
         .rd_first      (rd_first),
+        .rd_valid      (counter_valid),
         .rd_data       (counter_data),
         .rd_commit     (rd_commit),
         .commit_addr   (commit_addr),
+        .task_open     (task_open),
+        .lane_release  (lane_release),
+        .lane_status   (lane_status),
         .link_counters (link_counters),
         .port_counters (port_counters),
         .lane_counters (lane_counters)
@@ -388,7 +400,7 @@ module mgmt #(
                 register_value = register_value | gated[g][i];
     end
 
-    // read pipeline, four cycles to match the counter snapshot
+    // read pipeline, a fixed three cycles for registers, counters when their value is ready
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             read_stage   <= '0;
@@ -408,8 +420,8 @@ module mgmt #(
             if (read_stage[1])
                 held <= read_page ? page_rdata : register_value;
 
-            rd_valid <= read_stage[2];
-            if (read_stage[2])
+            rd_valid <= read_counter ? counter_valid : read_stage[2];
+            if (read_counter ? counter_valid : read_stage[2])
                 rd_data <= read_counter ? counter_data : held;
         end
     end

@@ -9,148 +9,338 @@ module mgmt_counters #(
     input  logic                   rd_req,
     input  logic [15:0]            rd_addr,
     input  logic                   rd_first,
+    output logic                   rd_valid,
     output logic [31:0]            rd_data,
 
     input  logic                   rd_commit,
     input  logic [15:0]            commit_addr,
 
+    input  logic [LANES-1:0]       task_open,
+    input  logic [LANES-1:0]       lane_release,
+    input  logic [LANES*3-1:0]     lane_status,
+
+    // only bits [15:0] of the link and lane counters are read
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [LINKS*6*64-1:0]  link_counters,
     input  logic [PORTS*6*64-1:0]  port_counters,
     input  logic [LANES*7*64-1:0]  lane_counters
+    /* verilator lint_on UNUSEDSIGNAL */
 );
 
-    localparam int BLOCKS = LINKS + PORTS + LANES;
-    localparam int COUNT  = LINKS * 6 + PORTS * 6 + LANES * 7;
+    // blocks: links, then lanes, then ports; slot = {block, kind}
+    localparam int RAM_BLOCKS = LINKS + LANES;
+    localparam int BLOCKS     = RAM_BLOCKS + PORTS;
+    localparam int LAST_SCAN  = 8 * RAM_BLOCKS - 1;
 
-    // block of every counter (link n, port p, lane l), its base address and size
-    function automatic int block_base(input int b);
-        if (b < LINKS)
-            return 'h10 + b;
-        if (b < LINKS + PORTS)
-            return 'h14 + b - LINKS;
-        return 'h20 + b - LINKS - PORTS;
-    endfunction
+    localparam logic [3:0] NO_BLOCK       = 4'hF;
+    localparam logic [2:0] STATUS_ABORTED = 3'd4;
 
-    function automatic int block_size(input int b);
-        return b < LINKS + PORTS ? 6 : 7;
-    endfunction
-
-    function automatic int first_counter(input int b);
-        return b < LINKS + PORTS ? 6 * b : 6 * (LINKS + PORTS) + 7 * (b - LINKS - PORTS);
-    endfunction
-
-    logic [COUNT*64-1:0] values;
-
-    assign values = {lane_counters, port_counters, link_counters};
-
-    // address decode, block and kind apart
-    logic [BLOCKS-1:0] block_hit;
-    logic [6:0]        kind_hit;
-    logic              in_map;
-    logic              counter_hit;
-
-    assign in_map = rd_addr[15:10] == 6'd0;
-
-    for (genvar b = 0; b < BLOCKS; b++) begin : g_block_hit
-        assign block_hit[b] = in_map && rd_addr[9:4] == 6'(block_base(b)) && rd_addr[3:1] < 3'(block_size(b));
-    end
-
-    for (genvar k = 0; k < 7; k++) begin : g_kind_hit
-        assign kind_hit[k] = rd_addr[3:1] == 3'(k);
-    end
-
-    assign counter_hit = |block_hit;
-
-    // stage 1: select
-    logic [BLOCKS-1:0] block_select;
-    logic [6:0]        kind_select;
-    logic              read_low;
-    logic              read_high;
-    logic              read_first;
-    logic [15:0]       read_addr;
+    // task events, eight bits are enough because every slot is visited within 256 cycles
+    logic [7:0] opened  [LANES];
+    logic [7:0] aborted [LANES];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            block_select <= '0;
-            kind_select  <= '0;
-            read_low     <= 1'b0;
-            read_high    <= 1'b0;
-            read_first   <= 1'b0;
-            read_addr    <= '0;
+            for (int l = 0; l < LANES; l++) begin
+                opened[l]  <= '0;
+                aborted[l] <= '0;
+            end
         end else begin
-            block_select <= block_hit & {BLOCKS{rd_req && !rd_addr[0]}};
-            kind_select  <= kind_hit;
-            read_low     <= rd_req && !rd_addr[0] && counter_hit;
-            read_high    <= rd_req && rd_addr[0] && counter_hit;
-            read_first   <= rd_first;
-            read_addr    <= rd_addr;
+            for (int l = 0; l < LANES; l++) begin
+                opened[l]  <= opened[l] + 8'(task_open[l]);
+                aborted[l] <= aborted[l] + 8'(lane_release[l] && lane_status[3*l +: 3] == STATUS_ABORTED);
+            end
         end
     end
 
-    // stage 2: the selected counter alone is loaded, the snapshot instant
-    // These flops have no reset, so the block select drives their synchronous reset and
-    // the kind select their clock enable, and the gating takes no logic. Every block is
-    // cleared in the cycles between reads, so only the selected counter is nonzero.
-    logic [63:0] gated [COUNT];
-    logic        gated_low;
-    logic        gated_high;
-    logic        gated_first;
-    logic [15:0] gated_addr;
+    // counter values by slot
+    logic [63:0] value [BLOCKS][8];
 
-    for (genvar b = 0; b < BLOCKS; b++) begin : g_gate
-        for (genvar k = 0; k < block_size(b); k++) begin : g_kind
-            always_ff @(posedge clk) begin
-                if (!block_select[b])
-                    gated[first_counter(b) + k] <= '0;
-                else if (kind_select[k])
-                    gated[first_counter(b) + k] <= values[64*(first_counter(b) + k) +: 64];
+    always_comb begin
+        for (int b = 0; b < BLOCKS; b++)
+            for (int k = 0; k < 8; k++)
+                value[b][k] = '0;
+
+        for (int n = 0; n < LINKS; n++)
+            for (int k = 0; k < 6; k++)
+                value[n][k] = 64'(link_counters[64*(6*n + k) +: 16]);
+
+        for (int l = 0; l < LANES; l++) begin
+            value[LINKS + l][0] = 64'(opened[l]);
+            for (int k = 1; k < 6; k++)
+                value[LINKS + l][k] = 64'(lane_counters[64*(7*l + k) +: 16]);
+            value[LINKS + l][6] = 64'(aborted[l]);
+        end
+
+        for (int p = 0; p < PORTS; p++)
+            for (int k = 0; k < 6; k++)
+                value[RAM_BLOCKS + p][k] = port_counters[64*(6*p + k) +: 64];
+    end
+
+    // request decode
+    logic       in_range;
+    logic [3:0] hit_block;
+    logic       hit_kind;
+
+    assign in_range = rd_addr[15:10] == 6'd0 && rd_addr[9:8] != 2'b00;
+
+    always_comb begin
+        hit_block = NO_BLOCK;
+        hit_kind  = 1'b0;
+        for (int n = 0; n < LINKS; n++)
+            if (rd_addr[9:4] == 6'('h10 + n)) begin
+                hit_block = 4'(n);
+                hit_kind  = rd_addr[3:1] < 3'd6;
+            end
+        for (int l = 0; l < LANES; l++)
+            if (rd_addr[9:4] == 6'('h20 + l)) begin
+                hit_block = 4'(LINKS + l);
+                hit_kind  = rd_addr[3:1] < 3'd7;
+            end
+        for (int p = 0; p < PORTS; p++)
+            if (rd_addr[9:4] == 6'('h14 + p)) begin
+                hit_block = 4'(RAM_BLOCKS + p);
+                hit_kind  = rd_addr[3:1] < 3'd6;
+            end
+    end
+
+    // one read in flight, the port issues the next one many cycles later
+    logic        request;
+    logic        request_wait;
+    logic [6:0]  request_slot;
+    logic        request_low;
+    logic        request_high;
+    logic        request_first;
+    logic [15:0] request_addr;
+
+    // visit pipeline, one visit every second cycle at most
+    logic       clearing;
+    logic [6:0] scan_slot;
+    logic [6:0] next_slot;
+    logic       hazard;
+    logic       issue;
+    logic       issue_read;
+    logic       s1_valid, s2_valid, s3_valid, s4_valid;
+    logic       s1_read,  s2_read,  s3_read,  s4_read;
+    logic       s1_ram,   s2_ram,   s3_ram,   s4_ram;
+    logic       s1_mask,  s2_mask,  s3_mask;
+    logic       s1_wide,  s2_wide,  s3_wide;
+    logic [6:0] s1_slot,  s2_slot;
+
+    assign next_slot  = request_wait && !clearing ? request_slot : scan_slot;
+    assign hazard     = s2_valid && s2_ram && s2_slot == next_slot;
+    assign issue      = !s1_valid && !hazard;
+    assign issue_read = issue && request_wait && !clearing;
+
+    // After a core reset the scan starts at the first lane and the first pass clears
+    // the lane words. The link words keep their values because the link counters are
+    // only cleared by configuration, and the links are first visited once their
+    // synchronizers have settled.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            clearing  <= 1'b1;
+            scan_slot <= 7'(8 * LINKS);
+        end else if (issue && !issue_read) begin
+            if (scan_slot == 7'(LAST_SCAN)) begin
+                clearing  <= 1'b0;
+                scan_slot <= '0;
+            end else begin
+                scan_slot <= scan_slot + 7'd1;
             end
         end
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            gated_low   <= 1'b0;
-            gated_high  <= 1'b0;
-            gated_first <= 1'b0;
-            gated_addr  <= '0;
+            {s1_valid, s2_valid, s3_valid, s4_valid} <= '0;
+            {s1_read, s2_read, s3_read, s4_read}     <= '0;
         end else begin
-            gated_low   <= read_low;
-            gated_high  <= read_high;
-            gated_first <= read_first;
-            gated_addr  <= read_addr;
+            {s1_valid, s2_valid, s3_valid, s4_valid} <= {issue, s1_valid, s2_valid, s3_valid};
+            {s1_read, s2_read, s3_read, s4_read}     <= {issue_read, s1_read, s2_read, s3_read};
         end
     end
 
-    // stage 3: low word out, high word into the pending shadow
-    logic [63:0] snapshot;
+    always_ff @(posedge clk) begin
+        s1_slot <= next_slot;
+        s1_ram  <= next_slot[6:3] < 4'(RAM_BLOCKS);
+        s1_mask <= next_slot[6:3] >= 4'(RAM_BLOCKS) || (clearing && next_slot[6:3] >= 4'(LINKS));
+        s1_wide <= next_slot[6:3] < 4'(LINKS) || next_slot[6:3] >= 4'(RAM_BLOCKS)
+                   || (next_slot[2:0] != 3'd0 && next_slot[2:0] != 3'd6);
+
+        s2_slot <= s1_slot;
+        s2_ram  <= s1_ram;
+        s2_mask <= s1_mask;
+        s2_wide <= s1_wide;
+
+        s3_ram  <= s2_ram;
+        s3_mask <= s2_mask;
+        s3_wide <= s2_wide;
+
+        s4_ram  <= s3_ram;
+    end
+
+    // selects, registered apart by block and kind
+    logic [BLOCKS-1:0] block_select;
+    logic [7:0]        kind_select;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            block_select <= '0;
+            kind_select  <= '0;
+        end else begin
+            for (int b = 0; b < BLOCKS; b++)
+                block_select[b] <= issue && next_slot[6:3] == 4'(b);
+            for (int k = 0; k < 8; k++)
+                kind_select[k] <= next_slot[2:0] == 3'(k);
+        end
+    end
+
+    // sample: the selected counter alone is loaded, the snapshot instant
+    // These flops have no reset, so the block select drives their synchronous reset and
+    // the kind select their clock enable, and the gating takes no logic. Every copy is
+    // cleared in the cycle after its load, so only the selected counter is nonzero.
+    logic [63:0] copy [BLOCKS][8];
+    logic [63:0] gathered;
+    logic [63:0] sample;
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < BLOCKS; b++)
+            for (int k = 0; k < 8; k++)
+                if (!block_select[b])
+                    copy[b][k] <= '0;
+                else if (kind_select[k])
+                    copy[b][k] <= value[b][k];
+    end
+
+    always_comb begin
+        gathered = '0;
+        for (int b = 0; b < BLOCKS; b++)
+            for (int k = 0; k < 8; k++)
+                gathered = gathered | copy[b][k];
+    end
+
+    always_ff @(posedge clk)
+        sample <= gathered;
+
+    // stored values, word 0 holds bits [31:0] and word 1 bits [63:32] of each slot
+    // Bits [15:0] of word 0 are the counter as last sampled. The memory starts at 0
+    // from configuration and a core reset leaves the link words alone.
+    logic [31:0] memory [256];
+    logic [6:0]  read_slot;
+    logic [6:0]  write_slot;
+    logic [31:0] read_word;
+    logic [31:0] stored;
+    logic        write_enable;
+    logic [31:0] result;
+
+    initial
+        for (int i = 0; i < 256; i++)
+            memory[i] = '0;
+
+    always_ff @(posedge clk) begin
+        if (issue)
+            read_slot <= next_slot;
+        if (s2_valid)
+            write_slot <= s2_slot;
+    end
+
+    assign write_enable = (s3_valid && s3_ram) || (s4_valid && s4_ram);
+
+    always_ff @(posedge clk) begin
+        if (write_enable)
+            memory[{write_slot, s4_valid}] <= result;
+        read_word <= memory[{read_slot, !s1_valid}];
+    end
+
+    // A masked word reads as 0, for the port slots, for reads that hit no counter and
+    // for the lane words in the clearing pass.
+    always_ff @(posedge clk) begin
+        if ((s2_valid && s2_mask) || (s3_valid && s3_mask))
+            stored <= '0;
+        else
+            stored <= read_word;
+    end
+
+    // update
+    // Word 0 adds the inverted sample, so the carry out of the counter's top bit is set
+    // exactly when it has wrapped since its last visit, and goes on into the bits above.
+    // The task event counters are eight bits wide, so their carry enters bit 8. Word 1
+    // takes the carry out of word 0 a cycle later. A port value passes through unchanged.
+    logic [32:0] sum;
+    logic [15:0] invert;
+    logic        carry;
+
+    assign invert = {{8{s3_valid && s3_wide}}, {8{s3_valid}}};
+    assign sum    = 33'(stored) + 33'({sample[31:16], sample[15:0] ^ invert}) + 33'(carry);
+    assign result = {sum[31:16], (invert & sample[15:0]) | (~invert & sum[15:0])};
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            carry <= 1'b0;
+        else
+            carry <= s3_valid && sum[32];
+    end
+
+    // request and reply
+    logic [31:0] low_word;
+    logic [31:0] high_port;
     logic [31:0] pending;
     logic [15:0] pending_addr;
     logic [31:0] shadow;
 
-    always_comb begin
-        snapshot = '0;
-        for (int c = 0; c < COUNT; c++)
-            snapshot = snapshot | gated[c];
+    always_ff @(posedge clk) begin
+        if (s3_valid && s3_read)
+            low_word <= result;
+        high_port <= sample[63:32];
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            request       <= 1'b0;
+            request_wait  <= 1'b0;
+            request_slot  <= '0;
+            request_low   <= 1'b0;
+            request_high  <= 1'b0;
+            request_first <= 1'b0;
+            request_addr  <= '0;
+        end else begin
+            if (rd_req && in_range && !request) begin
+                request       <= 1'b1;
+                request_wait  <= 1'b1;
+                request_slot  <= !rd_addr[0] && hit_kind ? {hit_block, rd_addr[3:1]} : {NO_BLOCK, 3'd0};
+                request_low   <= !rd_addr[0] && hit_kind;
+                request_high  <= rd_addr[0] && hit_kind;
+                request_first <= rd_first;
+                request_addr  <= rd_addr;
+            end
+            if (issue_read)
+                request_wait <= 1'b0;
+            if (s4_valid && s4_read)
+                request <= 1'b0;
+        end
     end
 
     // A prefetched low word only moves into the shadow once the bmc has begun to read it,
     // so a word fetched ahead of a transaction's end leaves the shadow alone.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            rd_valid     <= 1'b0;
             rd_data      <= '0;
             pending      <= '0;
             pending_addr <= '0;
             shadow       <= '0;
         end else begin
-            if (gated_low) begin
-                rd_data      <= snapshot[31:0];
-                pending      <= snapshot[63:32];
-                pending_addr <= gated_addr;
-            end else if (gated_high) begin
-                rd_data <= gated_first ? shadow : pending;
-            end else begin
-                rd_data <= '0;
+            rd_valid <= s4_valid && s4_read;
+            if (s4_valid && s4_read) begin
+                if (request_low) begin
+                    rd_data      <= low_word;
+                    pending      <= result | high_port;
+                    pending_addr <= request_addr;
+                end else if (request_high) begin
+                    rd_data <= request_first ? shadow : pending;
+                end else begin
+                    rd_data <= '0;
+                end
             end
 
             if (rd_commit && commit_addr == pending_addr)

@@ -530,6 +530,9 @@ module qf_card_top (
         .lane_port       (16'd0),
         .lane_owner_tag  (128'd0),
         .task_error      (8'd0),
+        .task_open       (task_open),
+        .lane_release    (lane_release),
+        .lane_status     (lane_status),
         .link_counters   (link_counter_bus),
         .port_counters   (port_counter_bus),
         .lane_counters   (lane_counter_bus)

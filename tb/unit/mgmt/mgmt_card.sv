@@ -36,7 +36,10 @@ module mgmt_card (
     input  logic [127:0]  frames_received,
     input  logic [127:0]  pause_received,
     input  logic [127:0]  arp_answered,
-    input  logic [1919:0] lane_counters
+    input  logic [639:0]  lane_counters,
+    input  logic [7:0]    task_open,
+    input  logic [7:0]    lane_release,
+    input  logic [23:0]   lane_status
 );
 
     logic [767:0]  link_counter_bus;
@@ -63,11 +66,11 @@ module mgmt_card (
 
     for (genvar l = 0; l < 8; l++) begin : g_lane
         assign lane_counter_bus[448*l +: 448] = {64'd0,
-                                                 16'd0, lane_counters[240*l + 192 +: 48],
-                                                 16'd0, lane_counters[240*l + 144 +: 48],
-                                                 16'd0, lane_counters[240*l + 96 +: 48],
-                                                 16'd0, lane_counters[240*l + 48 +: 48],
-                                                 16'd0, lane_counters[240*l +: 48],
+                                                 48'd0, lane_counters[80*l + 64 +: 16],
+                                                 48'd0, lane_counters[80*l + 48 +: 16],
+                                                 48'd0, lane_counters[80*l + 32 +: 16],
+                                                 48'd0, lane_counters[80*l + 16 +: 16],
+                                                 48'd0, lane_counters[80*l +: 16],
                                                  64'd0};
     end
 
@@ -103,6 +106,9 @@ module mgmt_card (
         .lane_port       (16'd0),
         .lane_owner_tag  (128'd0),
         .task_error      (8'd0),
+        .task_open       (task_open),
+        .lane_release    (lane_release),
+        .lane_status     (lane_status),
         .link_counters   (link_counter_bus),
         .port_counters   (port_counter_bus),
         .lane_counters   (lane_counter_bus)

@@ -43,4 +43,5 @@ run seed1 pass +verilator+seed+1
 run seed2 pass +verilator+seed+2
 run late_miso "miso changed" +verilator+seed+1 +late_miso
 run corrupt_program "read-back CRC" +verilator+seed+1 +corrupt_program
+run corrupt_upper "wrapping counter" +verilator+seed+1 +corrupt_upper
 exit $status

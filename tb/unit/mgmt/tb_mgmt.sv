@@ -76,14 +76,26 @@ module tb_mgmt;
     logic [7:0]    task_error;
     bit            collide = 1'b0;
 
+    logic [7:0]    task_open = '0;
+    logic [7:0]    lane_release = '0;
+    logic [23:0]   lane_status = '0;
+
     logic [63:0]   counter [COUNTERS];
     logic [767:0]  link_counters;
     logic [1535:0] port_counters;
     logic [3583:0] lane_counters;
+    logic [1:0]    link_settled;
+
+    // the link counters cross through synchronizers that read 0 until two cycles after a core reset
+    always @(posedge clk_core or posedge rst_core)
+        if (rst_core)
+            link_settled <= '0;
+        else
+            link_settled <= {link_settled[0], 1'b1};
 
     always_comb begin
         for (int i = 0; i < 12; i++)
-            link_counters[64*i +: 64] = counter[i];
+            link_counters[64*i +: 64] = link_settled[1] ? counter[i] : '0;
         for (int i = 0; i < 24; i++)
             port_counters[64*i +: 64] = counter[12 + i];
         for (int i = 0; i < 56; i++)
@@ -133,6 +145,9 @@ module tb_mgmt;
         .lane_port       (lane_port),
         .lane_owner_tag  (lane_owner_tag),
         .task_error      (task_error),
+        .task_open       (task_open),
+        .lane_release    (lane_release),
+        .lane_status     (lane_status),
         .link_counters   (link_counters),
         .port_counters   (port_counters),
         .lane_counters   (lane_counters)
@@ -344,6 +359,8 @@ module tb_mgmt;
         test_registers();
         test_status_alerts();
         test_counters();
+        test_counter_wraps();
+        test_counter_reset();
         test_reset_release();
         test_mdio();
         test_flash();

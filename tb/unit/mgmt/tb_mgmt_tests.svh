@@ -165,9 +165,61 @@
         return 'h200 + 'h10 * ((index - 36) / 7) + 2 * ((index - 36) % 7);
     endfunction
 
+    // slot in the unit: links in blocks 0 and 1, lanes in 2 to 9, ports in 10 to 13
+    function automatic logic [6:0] counter_slot(input int index);
+        if (index < 12)
+            return 7'(8 * (index / 6) + index % 6);
+        if (index < 36)
+            return 7'(8 * (10 + (index - 12) / 6) + (index - 12) % 6);
+        return 7'(8 * (2 + (index - 36) / 7) + (index - 36) % 7);
+    endfunction
+
+    // link and lane counters are extended from their low 16 bits in the unit
+    function automatic bit extended(input int index);
+        return index < 12 || index >= 36;
+    endfunction
+
+    // lane counters 0 and 6 count the task events
+    function automatic bit task_event(input int index);
+        return index >= 36 && ((index - 36) % 7 == 0 || (index - 36) % 7 == 6);
+    endfunction
+
     function automatic logic [63:0] static_value(input int index);
         return {32'hC000_0000 + 32'(index), 32'h5A00_0000 + 32'(index * 7)};
     endfunction
+
+    // a core reset clears the lane counters and the task event counts
+    always @(posedge rst_core)
+        for (int i = 36; i < COUNTERS; i++)
+            counter[i] = '0;
+
+    // An extended counter is set through its stored words, at a cycle in which no visit
+    // of its slot has sampled it without having written them back. The low bits of a task
+    // event count follow the unit's own counter.
+    task automatic preload(input int index, input logic [63:0] value);
+        logic [6:0] slot;
+        if (!extended(index)) begin
+            counter[index] = value;
+            return;
+        end
+        slot = counter_slot(index);
+        wait_for_slot(slot);
+        if (task_event(index))
+            value[7:0] = (index - 36) % 7 == 0 ? dut.counters.opened[(index - 36) / 7]
+                                                : dut.counters.aborted[(index - 36) / 7];
+        dut.counters.memory[{slot, 1'b0}] = value[31:0];
+        dut.counters.memory[{slot, 1'b1}] = value[63:32];
+        counter[index] = value;
+    endtask
+
+    task automatic wait_for_slot(input logic [6:0] slot);
+        forever begin
+            @(negedge clk_core);
+            if (!(dut.counters.s2_valid && dut.counters.s2_slot == slot) &&
+                !((dut.counters.s3_valid || dut.counters.s4_valid) && dut.counters.write_slot == slot))
+                break;
+        end
+    endtask
 
     int          race_index;
     bit          race_on;
@@ -178,26 +230,48 @@
         if (race_on)
             counter[race_index] <= counter[race_index] + race_step;
 
+    // the value at the edge on which a read loads the counter's copy
     always @(posedge clk_core)
-        if (dut.counters.read_low && dut.counters.block_select[6 + (race_index - 36) / 7] && dut.counters.kind_select[(race_index - 36) % 7])
+        if (dut.counters.s1_valid && dut.counters.s1_read && dut.counters.s1_slot == counter_slot(race_index))
             snap_expect = counter[race_index];
+
+    task automatic read_counter(input int index, input bit burst, output logic [63:0] value);
+        logic [31:0] words [$];
+        logic [31:0] low;
+        logic [31:0] high;
+        if (burst) begin
+            read_regs(16'(counter_address(index)), 2, words);
+            value = {words[1], words[0]};
+        end else begin
+            read_reg(16'(counter_address(index)), low);
+            read_reg(16'(counter_address(index) + 1), high);
+            value = {high, low};
+        end
+    endtask
+
+    task automatic check_all_counters(input string what);
+        logic [63:0] value;
+        for (int i = 0; i < COUNTERS; i++) begin
+            read_counter(i, 1'b1, value);
+            check(value == counter[i], $sformatf("%s: counter %0d at 0x%03x reads 0x%016x, expected 0x%016x",
+                                                 what, i, counter_address(i), value, counter[i]));
+        end
+    endtask
 
     task automatic test_counters();
         logic [31:0] words [$];
         logic [31:0] low;
         logic [31:0] high;
+        logic [63:0] value;
         int          unused [13] = '{'h10C, 'h10D, 'h11E, 'h120, 'h13F, 'h14C, 'h14D, 'h17E, 'h20E, 'h20F, 'h27E, 'h280, 'h2FF};
-        logic [63:0] steps [4] = '{64'd1, 64'd3, 64'h10000, 64'h7FFF_FFFF};
+        int          race_counters [2] = '{12 + 6 * 2 + 1, 36 + 7 * 3 + 1};
+        logic [63:0] steps [2][4] = '{'{64'd1, 64'd3, 64'h10000, 64'h7FFF_FFFF}, '{64'd1, 64'd3, 64'h80, 64'h100}};
 
         for (int i = 0; i < COUNTERS; i++)
-            counter[i] = static_value(i);
+            preload(i, static_value(i));
 
         // every counter at its address, low and high word in one burst
-        for (int i = 0; i < COUNTERS; i++) begin
-            read_regs(16'(counter_address(i)), 2, words);
-            check({words[1], words[0]} == static_value(i),
-                  $sformatf("counter %0d at 0x%03x reads 0x%08x_%08x", i, counter_address(i), words[1], words[0]));
-        end
+        check_all_counters("preloaded");
 
         // unused slots of the table
         foreach (unused[i])
@@ -207,39 +281,132 @@
         read_reg(16'h0102, low);
         read_reg(16'h0204, low);
         read_reg(16'h0103, high);
-        check(high == static_value(36 + 2)[63:32], "high word after two low words");
+        check(high == counter[36 + 2][63:32], "high word after two low words");
 
         // a low word fetched ahead but never sent leaves the shadow alone
-        read_reg(16'h0100, low);
-        read_reg(16'h0101, high);
-        check({high, low} == static_value(0), "low and high word in two transactions");
+        read_counter(0, 1'b0, value);
+        check(value == counter[0], "low and high word in two transactions");
         read_regs(16'h0100, 2, words);
         read_reg(16'h0101, high);
-        check(high == static_value(0)[63:32], "high word after a burst that ended on it");
+        check(high == counter[0][63:32], "high word after a burst that ended on it");
         read_regs(16'h0103, 3, words);
-        check(words[0] == static_value(0)[63:32], "burst starting on a high word returns the shadow");
-        check({words[2], words[1]} == static_value(2), "burst continuing to the next counter");
+        check(words[0] == counter[0][63:32], "burst starting on a high word returns the shadow");
+        check({words[2], words[1]} == counter[2], "burst continuing to the next counter");
 
-        // a read racing an increment, across the carry into the high word
-        foreach (steps[s]) begin
-            race_index = 36 + 7 * 3 + 1;
-            race_step  = steps[s];
-            counter[race_index] = 64'h0000_0005_FFFF_FF00 - 64'(race_step * 30);
-            race_on = 1'b1;
-            for (int n = 0; n < 6; n++) begin
-                read_regs(16'(counter_address(race_index)), 2, words);
-                check({words[1], words[0]} == snap_expect,
-                      $sformatf("racing counter, burst, step 0x%0x: read 0x%08x_%08x, snapshot 0x%016x",
-                                race_step, words[1], words[0], snap_expect));
-                read_reg(16'(counter_address(race_index)), low);
-                read_reg(16'(counter_address(race_index) + 1), high);
-                check({high, low} == snap_expect,
-                      $sformatf("racing counter, two reads, step 0x%0x: read 0x%08x_%08x, snapshot 0x%016x",
-                                race_step, high, low, snap_expect));
+        // A read racing an increment, across the carry into the high word. The port counter
+        // is taken whole, the lane counter is extended from its low 16 bits.
+        foreach (race_counters[c])
+            foreach (steps[c][s]) begin
+                race_index = race_counters[c];
+                race_step  = steps[c][s];
+                preload(race_index, 64'h0000_0005_FFFF_FF00 - 64'(race_step * 30));
+                race_on = 1'b1;
+                for (int n = 0; n < 6; n++) begin
+                    read_counter(race_index, 1'b1, value);
+                    check(value == snap_expect,
+                          $sformatf("racing counter %0d, burst, step 0x%0x: read 0x%016x, snapshot 0x%016x",
+                                    race_index, race_step, value, snap_expect));
+                    read_counter(race_index, 1'b0, value);
+                    check(value == snap_expect,
+                          $sformatf("racing counter %0d, two reads, step 0x%0x: read 0x%016x, snapshot 0x%016x",
+                                    race_index, race_step, value, snap_expect));
+                end
+                race_on = 1'b0;
+                @(posedge clk_core);
+                preload(race_index, static_value(race_index));
             end
-            race_on = 1'b0;
-            counter[race_index] = static_value(race_index);
+    endtask
+
+    // every link and lane counter wraps many times at its own rate, the task events at random
+    bit churn_on;
+
+    function automatic int churn_rate(input int index);
+        case (index % 4)
+            0:       return 255;
+            1:       return 31;
+            2:       return 3;
+            default: return 1;
+        endcase
+    endfunction
+
+    always @(posedge clk_core) begin
+        task_open    <= '0;
+        lane_release <= '0;
+        if (churn_on) begin
+            for (int i = 0; i < COUNTERS; i++)
+                if (extended(i) && !task_event(i) && !(race_on && i == race_index))
+                    counter[i] <= counter[i] + 64'($urandom_range(0, churn_rate(i)));
+            for (int l = 0; l < 8; l++) begin
+                logic       open;
+                logic       release_lane;
+                logic [2:0] status;
+                open         = 1'($urandom_range(0, 1));
+                release_lane = 1'($urandom_range(0, 1));
+                status       = 3'($urandom_range(0, 7));
+                task_open[l]           <= open;
+                lane_release[l]        <= release_lane;
+                lane_status[3*l +: 3]  <= status;
+                counter[36 + 7 * l]     <= counter[36 + 7 * l] + 64'(open);
+                counter[36 + 7 * l + 6] <= counter[36 + 7 * l + 6] + 64'(release_lane && status == 3'd4);
+            end
         end
+    end
+
+    task automatic test_counter_wraps();
+        logic [63:0] value;
+        logic [63:0] start;
+        logic [63:0] last;
+        logic [63:0] opened_start;
+        bit          corrupt;
+
+        // lane 5 row data bytes, read by the bmc while it wraps and carries into the high word
+        corrupt    = $test$plusargs("corrupt_upper");
+        race_index = 36 + 7 * 5 + 3;
+        race_step  = 64'd97;
+        start      = 64'h0000_0001_FFF8_0000;
+        preload(race_index, start);
+        last = start;
+        opened_start = counter[36];
+        churn_on = 1'b1;
+        race_on  = 1'b1;
+
+        for (int n = 0; n < 24; n++) begin
+            read_counter(race_index, n % 2 == 0, value);
+            check(value == snap_expect && value >= last,
+                  $sformatf("wrapping counter, read %0d: 0x%016x, snapshot 0x%016x, previous read 0x%016x",
+                            n, value, snap_expect, last));
+            last = value;
+
+            // a lost wrap, planted in the stored words
+            if (corrupt && n == 8) begin
+                wait_for_slot(counter_slot(race_index));
+                dut.counters.memory[{counter_slot(race_index), 1'b0}] ^= 32'h0001_0000;
+            end
+        end
+
+        churn_on = 1'b0;
+        race_on  = 1'b0;
+        repeat (4) @(posedge clk_core);
+        check(counter[race_index] - start > 64'h0005_0000 && counter[race_index][63:32] != start[63:32],
+              $sformatf("watched counter wrapped only %0d times", (counter[race_index] - start) >> 16));
+        check(counter[36] - opened_start > 64'd1024, "lane 0 opened too few tasks to wrap its event counter");
+        check_all_counters("after the wraps");
+    endtask
+
+    // A core reset clears the lane counters and task counts, the link counters go on.
+    task automatic test_counter_reset();
+        @(posedge clk_core);
+        rst_core = 1'b1;
+        for (int n = 0; n < 12; n++)
+            counter[n] = counter[n] + 64'(1000 * n);
+        #1us;
+        release_core();
+        #2us;
+        for (int i = 36; i < COUNTERS; i++)
+            if (!task_event(i))
+                counter[i] = 64'(i * 11);
+        #2us;
+        check_all_counters("after a core reset");
     endtask
 
     task automatic test_reset_release();

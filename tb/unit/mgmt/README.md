@@ -16,10 +16,17 @@ The testbench checks the following:
   unknown commands, and words cut short by `bmc_csn`
 - the status registers, every `ALERT` event, W1C clears, an event in the cycle of its clear,
   and `bmc_alert_n` against `ALERT_MASK`
-- every counter at its address, the unused slots of the counter table, the shadow after two
-  low words, after a burst and after a prefetched low word that was never sent, and a
-  counter read racing an increment of 1, 3, 0x10000 and 0x7FFFFFFF per cycle against the
-  value at the snapshot cycle
+- every counter at its address after its stored words are preloaded, the unused slots of
+  the counter table, the shadow after two low words, after a burst and after a prefetched
+  low word that was never sent
+- a counter read racing an increment, against the value at the snapshot edge, for a port
+  counter at 1, 3, 0x10000 and 0x7FFFFFFF per cycle and for a lane counter at 1, 3, 0x80
+  and 0x100 per cycle, both across the carry into the high word
+- every link and lane counter wrapping at its own rate (up to 255 per cycle) and random
+  task events on every lane, while the BMC reads the row data bytes of lane 5 24 times
+  through more than five wraps and the carry into the high word, then every counter
+- a core reset during which the link counters go on counting and read 0 until two cycles
+  after the release, while the lane counters and task counts restart from 0
 - a transaction across the release of the core reset, one that starts in the first cycle
   after the release, the outputs during each reset, and the PHY reset time
 - MDIO write and read frames, the MDC period, and a command written while one runs
@@ -31,9 +38,11 @@ The testbench checks the following:
 ## Running
 
 `bash tb/unit/mgmt/run.sh` lints the unit, builds the testbench in Verilator and runs it
-with two seeds. Two more runs must fail: `+late_miso` delays MISO by a further 120 ns at
-the BMC, and `+corrupt_program` makes the flash model flip a bit of a programmed page, which
-the read-back CRC must reveal. Output goes to `build/mgmt/unit/`.
+with two seeds. Three more runs must fail: `+late_miso` delays MISO by a further 120 ns at
+the BMC, `+corrupt_program` makes the flash model flip a bit of a programmed page, which
+the read-back CRC must reveal, and `+corrupt_upper` flips bit 16 of the stored low word of
+the watched counter in the wrap test, as a lost wrap would. Output goes to
+`build/mgmt/unit/`.
 
 `bash tb/unit/mgmt/timing.sh` synthesizes the unit and places and routes it out of context
 with `clk_core` at 133.3 MHz and `clk_ref` at 33.3 MHz (`SPEED=7` for grade 7). Output goes
@@ -41,8 +50,8 @@ to `build/mgmt/timing/`.
 
 `bash tb/unit/mgmt/area.sh` does the same for `mgmt_card`, which connects `mgmt` as
 `qf_card_top` does. The counters have the widths of their sources there (16 bits per link
-counter, 32 or 48 per port counter, 48 per lane counter) and the lane status inputs are 0,
-so synthesis prunes the unused bits. It writes `stat` of the flat netlist and places and
+and lane counter, 32 or 48 per port counter), the task events are inputs and the lane
+status inputs are 0, so synthesis prunes the unused bits. It writes `stat` of the flat netlist and places and
 routes it with `clk_core` at 135 MHz. Output goes to `build/mgmt/area/`. Every script takes
 another output folder from `MGMT_BUILD`.
 
@@ -51,6 +60,7 @@ another output folder from `MGMT_BUILD`.
 | Seeds 1 and 2 | pass |
 | `+late_miso` | fails on the MISO setup check |
 | `+corrupt_program` | fails on the read-back CRC |
+| `+corrupt_upper` | fails on the wrapping counter |
 
 ## Behaviour fixed by the RTL
 
@@ -62,10 +72,13 @@ These points are not stated in the interface document and are checked here:
 - A high word that is the first word of a transaction returns the shadow. Later in a burst
   it returns the high half of the low word just before it.
 - Unused counter slots (0x010C to 0x010F of each link, for example) read 0, high words too.
-- The counter snapshot is taken three `clk_core` cycles after the last address bit or the
-  first bit of the previous word is sampled. The testbench takes its expected value from
-  the counter in the cycle in which the selected counter's gated copy is loaded, and a
-  high half taken one cycle late fails the racing reads with step 0x7FFFFFFF.
+- The counter snapshot is taken on the second clock edge after the read is issued to the
+  visit pipeline, which is one to three cycles after `rd_req`, depending on the visit
+  already in flight. The testbench takes its expected value from the counter at the edge
+  on which the read's copy is loaded.
+- A core reset clears the stored words of the lane counters and task counts but not those
+  of the link counters, which only configuration clears.
+- A task counts as aborted when its lane is released with status 4 (aborted).
 - A command code that is not 0x02 or 0x0B is ignored until `bmc_csn` rises, and MISO stays
   low throughout.
 - `ALERT` bits 0 to 7 count edges of the status inputs only from the second cycle after a
@@ -103,3 +116,56 @@ drives their clock enable, so the selection itself takes no LUTs.
 The 2,341 cells in the card stay above the 2,000 that were aimed for. The OR of the
 2,752 counter bits that the card drives needs at least (2,752 − 48) / 3 = 901 LUT4 on its
 own, and the rest of the unit (SPI port, registers, MDIO, flash update) takes about 1,390.
+
+## Counter extension
+
+The link and lane counters wrap at 16 bits in their units. The management unit keeps the
+64-bit value of each of them in one DP16KD, as two 32-bit words per slot, so the block
+holds the counter's last sample in bits [15:0] of word 0 and the bits above it in the rest.
+A scan visits the 80 slots of the two links and eight lanes in turn, one every second
+cycle. A visit loads the counter's gated copy, reads both words and adds the counter's
+advance since the last visit. That advance is the carry out of the old low bits plus the
+inverted sample, which is set exactly when the counter has wrapped, so the sum needs no
+comparator. A counter is extended exactly while it advances by less than 2^16 between two
+visits. A pass takes 160 cycles and a read delays it by at most three more, so the fastest
+counter (row data bytes, about 3 bytes per cycle) advances by less than 500 between visits.
+
+A low-word read takes the place of the next scan visit for its own slot, so the low bits
+come from the live counter and the high bits from the same visit, and a wrap since the last
+scan is carried. A visit to the slot that the visit before was still writing waits one
+cycle. No test forces that case, and the testbench also passes without the wait, because
+the stale words then only move the counter's baseline back by one visit. Port counters are
+wider and cleared by their own resets, so a read still takes them whole from their copies.
+
+The tasks opened and aborted per lane are counted from `task_open` and from `lane_release`
+with status 4 in eight-bit counters, which the same visits extend with their carry into
+bit 8. At one event per cycle, eight bits hold the events of a whole pass.
+
+The memory starts at 0 from configuration. After a core reset the scan starts at lane 0
+and its first pass writes the lane slots from 0, so reads wait until it ends (128 cycles).
+The link slots keep their words, because the link counters are only cleared by
+configuration, and they are first visited after their synchronizers have settled. A link
+counter that advances by 2^16 or more while `clk_core` is held in reset loses those wraps.
+
+| Port | Width | Meaning |
+|---|---|---|
+| `task_open` | 8 | Pulse, a task is opened on lane l |
+| `lane_release` | 8 | Pulse, lane l is released |
+| `lane_status` | 24 | Final status of lane l in bits [3l+2:3l], valid with `lane_release` |
+| `link_counters`, `lane_counters` | as before | Bits [15:0] of each slot are read, the rest is unused. Lane slots 0 and 6 are not read |
+
+| Build | Before | After |
+|---|---|---|
+| `area.sh`, TRELLIS_COMB | 2,341 | 2,373 |
+| `area.sh`, TRELLIS_FF | 4,450 | 3,707 |
+| `area.sh`, DP16KD | 1 | 2 |
+| `area.sh`, `clk_core` | 160.1 MHz | 164.6 MHz |
+| `timing.sh`, TRELLIS_COMB | 3,535 | 2,792 |
+| `timing.sh`, `clk_core` | 135.7 MHz | 161.0 MHz |
+
+The card column before had 48-bit lane counters in `mgmt_card`, and the `timing.sh`
+column before is the one of the read path table above. With 16-bit lane counters
+and without the extension, the unit took 1,905 cells and 1 DP16KD at 167.8 MHz in the same
+build, so the extension and the task counters cost 468 cells and one DP16KD. Of these, the
+sixteen task counters with their copies take about 210 and the update adder, the scan and
+the read reply the rest.
