@@ -73,18 +73,36 @@ module link_rx #(
 
     assign sclk_div = div_count[4];
 
-    // core requests and clock monitor into sclk
+    // Epoch bump from the core. Both ends of the toggle are reset by power-on only,
+    // because a core or link reset that cleared one end would make a bump of its own.
+    logic rst_por_core;
+    logic bump_toggle;
+    logic bump_toggle_sclk;
+    logic bump_seen;
     logic bump_sclk;
-    logic clock_bad_sclk;
 
-    sync_pulse bump_sync (
-        .src_clk   (clk_core),
-        .src_rst   (rst_core),
-        .src_pulse (epoch_bump),
-        .dst_clk   (sclk),
-        .dst_rst   (rst_link),
-        .dst_pulse (bump_sclk)
-    );
+    reset_sync por_core_reset (.clk(clk_core), .rst_in(rst_por), .rst_out(rst_por_core));
+
+    always_ff @(posedge clk_core or posedge rst_por_core) begin
+        if (rst_por_core)
+            bump_toggle <= 1'b0;
+        else if (epoch_bump)
+            bump_toggle <= ~bump_toggle;
+    end
+
+    sync_bit bump_sync (.clk(sclk), .rst(rst_keep), .d(bump_toggle), .q(bump_toggle_sclk));
+
+    always_ff @(posedge sclk or posedge rst_keep) begin
+        if (rst_keep)
+            bump_seen <= 1'b0;
+        else
+            bump_seen <= bump_toggle_sclk;
+    end
+
+    assign bump_sclk = bump_toggle_sclk ^ bump_seen;
+
+    // clock monitor into sclk
+    logic clock_bad_sclk;
 
     sync_bit clock_bad_sync (.clk(sclk), .rst(rst_link), .d(clock_bad), .q(clock_bad_sclk));
 
@@ -116,7 +134,9 @@ module link_rx #(
     // link state
     logic        up;
     logic        lost;
+    logic        started;
     logic        start_pending;
+    logic        epoch_used;
     logic        clock_was_bad;
     logic [7:0]  epoch;
     logic [15:0] ack;
@@ -134,18 +154,36 @@ module link_rx #(
     assign retrain_now = up & ~retrain & ((align_bad == 2'd3 & frame_d != FRAME_IDLE & frame_d != FRAME_SOF)
                                           | (crc_bad == 4'd15 & bad_event) | ctrl_retrain);
     assign train_start = start_pending | retrain | (clock_was_bad & ~clock_bad_sclk);
-    assign new_epoch = train_start | bump_sclk;
+
+    // A training that restarts before the link came up keeps its epoch, so a link loss
+    // moves the epoch by exactly one however often the clock recovery restarts it.
+    assign new_epoch = (train_start & epoch_used) | bump_sclk;
 
     always_ff @(posedge sclk or posedge rst_keep) begin
-        if (rst_keep)
-            epoch <= '0;
-        else if (new_epoch)
-            epoch <= epoch + 8'd1;
+        if (rst_keep) begin
+            epoch      <= '0;
+            epoch_used <= 1'b0;
+        end else if (new_epoch) begin
+            epoch      <= epoch + 8'd1;
+            epoch_used <= 1'b0;
+        end else if (up) begin
+            epoch_used <= 1'b1;
+        end
+    end
+
+    // the start pulse follows the release of the link reset, never during it
+    always_ff @(posedge sclk or posedge rst_link) begin
+        if (rst_link) begin
+            started       <= 1'b0;
+            start_pending <= 1'b0;
+        end else begin
+            started       <= 1'b1;
+            start_pending <= ~started;
+        end
     end
 
     always_ff @(posedge sclk or posedge rst_link) begin
         if (rst_link) begin
-            start_pending <= 1'b1;
             retrain       <= 1'b0;
             clock_was_bad <= 1'b0;
             up            <= 1'b0;
@@ -153,7 +191,6 @@ module link_rx #(
             relock        <= 1'b0;
             align_bad     <= '0;
         end else begin
-            start_pending <= 1'b0;
             retrain       <= retrain_now;
             clock_was_bad <= clock_bad_sclk;
             relock        <= clock_was_bad & ~clock_bad_sclk;
@@ -437,7 +474,7 @@ module link_rx #(
             ack     <= '0;
             nak     <= 1'b0;
             crc_bad <= '0;
-        end else if (new_epoch) begin
+        end else if (train_start | new_epoch) begin
             ack     <= '0;
             nak     <= 1'b0;
             crc_bad <= '0;

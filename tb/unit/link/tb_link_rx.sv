@@ -78,10 +78,12 @@ module tb_link_rx;
         return crc;
     endfunction
 
-    // delay lines: a clean eye per pair, noise outside it
+    // delay lines: a clean eye per pair, noise outside it; with a period the eye
+    // repeats, and each later eye holds the bit before
     int tap     [9];
     int eye_lo  [9];
     int eye_hi  [9];
+    int period  [9];
     int skew    [9];
     int bit_offset = 1;
     logic [8:0] move_seen;
@@ -164,7 +166,8 @@ module tb_link_rx;
         if ((msg_phase < 0 && good) || msg_phase == 47) begin
             int l;
             if (!good) begin
-                bad_msgs <= bad_msgs + 1;
+                bad_msgs  <= bad_msgs + 1;
+                msg_phase <= -1;
             end else begin
                 msg_count  <= msg_count + 1;
                 c_epoch    <= m[23:16];
@@ -261,10 +264,24 @@ module tb_link_rx;
         end
     end
 
+    function automatic int eye_of(input int k, input int t);
+        int first;
+        if (period[k] == 0)
+            return (t >= eye_lo[k] && t <= eye_hi[k]) ? 0 : -1;
+        first = eye_lo[k];
+        while (first > 0)
+            first -= period[k];
+        if ((t - first) % period[k] > eye_hi[k] - eye_lo[k])
+            return -1;
+        return (t - first) / period[k];
+    endfunction
+
     always_comb begin
         for (int k = 0; k < 9; k++) begin
-            if (tap[k] >= eye_lo[k] && tap[k] <= eye_hi[k])
-                rx_data_q[4*k +: 4] = hist[k][60 - bit_offset - skew[k] +: 4];
+            int e;
+            e = eye_of(k, tap[k]);
+            if (e >= 0)
+                rx_data_q[4*k +: 4] = hist[k][56 - bit_offset - skew[k] - e +: 4];
             else
                 rx_data_q[4*k +: 4] = 4'($urandom);
         end
@@ -394,13 +411,38 @@ module tb_link_rx;
             fail("link did not go to training");
     endtask
 
+    // center of the widest run of good taps, the later one of equal runs
     task automatic check_parked();
         for (int k = 0; k < 9; k++) begin
+            int best_len;
+            int best_end;
+            int len;
             int center;
-            center = eye_lo[k] + (eye_hi[k] - eye_lo[k] + 1) / 2;
+            best_len = 0;
+            best_end = 0;
+            len = 0;
+            for (int t = 0; t < 128; t++) begin
+                if (eye_of(k, t) >= 0 && (len == 0 || eye_of(k, t) == eye_of(k, t - 1)))
+                    len++;
+                else
+                    len = (eye_of(k, t) >= 0) ? 1 : 0;
+                if (len > 0 && len >= best_len) begin
+                    best_len = len;
+                    best_end = t;
+                end
+            end
+            center = best_end - (best_len - 1) / 2;
             if (tap[k] != center)
-                fail($sformatf("pair %0d parked at tap %0d, eye center %0d", k, tap[k], center));
+                fail($sformatf("pair %0d parked at tap %0d, window center %0d", k, tap[k], center));
         end
+    endtask
+
+    // link domain reset alone, as the input cells' restart would give
+    task automatic pulse_link_reset(input int cycles);
+        @(posedge sclk);
+        sclk_rst <= 1'b1;
+        repeat (cycles) @(posedge sclk);
+        sclk_rst <= 1'b0;
     endtask
 
     logic [7:0] epoch_before;
@@ -411,6 +453,7 @@ module tb_link_rx;
             tap[k]    = 0;
             eye_lo[k] = 10 + 7 * k;
             eye_hi[k] = eye_lo[k] + 30 + k;
+            period[k] = 0;
             skew[k]   = (k == 2) ? -2 : (k == 5) ? -1 : (k == 7) ? 1 : 0;
             hist[k]   = '0;
         end
@@ -497,6 +540,29 @@ module tb_link_rx;
         add_frames(20, 300);
         wait_delivered(400);
 
+        // A link reset alone moves the epoch by one, also when a second one hits the
+        // training, keeps the lane states and brings back no bump of the core.
+        push_rq(1'b1, 5, 0, 16'h1234, 3'd2, 5'd0, link_epoch);
+        push_rq(1'b1, 6, 0, 16'h5678, 3'd4, 5'd16, link_epoch);
+        repeat (1200) @(posedge sclk);
+        epoch_before = c_epoch;
+        pulse_link_reset(300);
+        wait_train();
+        repeat (2000) @(posedge sclk);
+        pulse_link_reset(50);
+        wait_up(400);
+        repeat (1200) @(posedge sclk);
+        if (c_epoch != epoch_before + 8'd1)
+            fail($sformatf("link reset: epoch %0d after %0d", c_epoch, epoch_before));
+        if (c_tag[5] != 16'h1234 || c_lstate[5] != 3'd2 || c_tag[6] != 16'h5678 || c_lstate[6] != 3'd4)
+            fail("lane states lost in a link reset");
+        for (int l = 0; l < 8; l++)
+            if (c_units[l] != 0)
+                fail("units kept over a new epoch");
+        repeat (20) @(posedge clk_core);
+        if (link_epoch != c_epoch)
+            fail("link_epoch in the core after a link reset");
+
         // loss of alignment retrains in a new epoch
         epoch_before = c_epoch;
         align_break = 1'b1;
@@ -560,6 +626,25 @@ module tb_link_rx;
         repeat (20) @(posedge clk_core);
         if (link_lost)
             fail("link_lost after retraining");
+
+        // Repeating eyes, two in the sweep for some pairs and clipped at the last tap
+        // for others, so that pairs park one bit time apart.
+        epoch_before = c_epoch;
+        for (int k = 0; k < 9; k++) begin
+            period[k] = 80;
+            eye_lo[k] = 25 + 7 * k;
+            eye_hi[k] = eye_lo[k] + 69;
+        end
+        align_break = 1'b1;
+        repeat (8) @(posedge sclk);
+        align_break = 1'b0;
+        wait_train();
+        wait_up(400);
+        check_parked();
+        if (c_epoch != epoch_before + 8'd1)
+            fail("alignment loss with repeating eyes");
+        add_frames(20, 300);
+        wait_delivered(400);
 
         $display("crc_errors %0d nak_frames %0d frames_accepted %0d retrains %0d epoch %0d",
                  crc_errors, nak_frames, frames_accepted, retrains, link_epoch);
