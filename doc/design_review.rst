@@ -5,9 +5,12 @@ Design review
 The plan was reviewed before any design work by working concrete cases through
 it: rates, buffer depths, clock crossings, resources and pins. Every finding below
 comes with the case that fails on the plan. R1 to R11 are the findings of the first
-review and S1 to S5 the cases of a second one. Each row gives the fix now in the
-design, or the reason for none, and the test or run that covers it. A test that
-does not exist yet is marked as not yet written.
+review and S1 to S5 the cases of a second one. A1 and A2 come from the review of the
+first synthesis and pack of the whole card, which changed the content of this
+release. Each row gives the fix now in the design, or the reason for none, and the
+test or run that covers it. Top-level cases are those of ``tb/top``, and unit
+testbenches those of ``tb/unit``. A test that does not exist yet is marked as not
+yet written.
 
 Two smaller points were taken into the design without a row. The flash chip select
 is on the CSSPIN ball and not on the slave SPI chip select, and the columnar ring
@@ -31,8 +34,11 @@ uses two ports of its block RAMs, not three.
      - Two short-field evaluators per slot, two truth-table reads per cycle and a
        row stage that commits up to four rows per word. The front end never stalls
        on row shape.
-     - Top-level lane-rate case at 250 MB/s on 1-, 2- and 3-byte rows and mixed
-       shapes, checking that no stall occurs: not yet written.
+     - Top-level ``r1_rate``: 1-, 2- and 3-byte rows at 1.000 word per core cycle
+       (400 MB/s) with no refused cycle, mixed rows at 0.916 (366 MB/s).
+       ``r1_paced``: rows offered at 255 MB/s, the controller never waits for
+       credits. The ``text_fe`` unit testbench checks that output beats of
+       unstalled tasks leave on consecutive cycles.
    * - R2
      - A legal columnar group of one row with an int64 and a 3,000-byte string
        projects a 3,012-byte row, which no 1,472-byte payload can hold. The plan
@@ -41,9 +47,10 @@ uses two ports of its block RAMs, not three.
      - Rows continue across the datagrams of their task. The result header gives
        the offset of the first row that starts in each datagram and the number of
        rows that start in it.
-     - Model tests of a row continued over several datagrams: not yet written.
-       Top-level case with a columnar row of nearly 4 KiB: not yet written (the
-       columnar front end is not built).
+     - Model test ``test_row_continues_over_several_datagrams``. Top-level
+       ``columnar`` carries two 3,012-byte rows across datagrams and fails in this
+       image, because the columnar front end is not in it (A2). The ``col_fe``
+       unit testbench runs model-generated groups up to 4 KiB.
    * - R3
      - Projected rows of 729 bytes close every datagram after one row (811 bytes
        on the wire), so four ports carry 449 MB/s of rows and the links are
@@ -51,8 +58,9 @@ uses two ports of its block RAMs, not three.
      - medium
      - Every datagram is filled to 1,472 bytes and only the last datagram of a
        task is short.
-     - Top-level egress-rate case with 729-byte rows, all matching: not yet
-       written.
+     - Top-level ``r3_egress``: 729-byte rows, all matching, on four ports,
+       full 1,472-byte payloads at 118.5 MB/s per port (113 MB/s required by the
+       case).
    * - R4
      - The row-group buffer needed one write and two read ports on two-port block
        RAMs. Duplicating it costs 16 more block RAMs, and a naive share gives
@@ -62,9 +70,9 @@ uses two ports of its block RAMs, not three.
      - A 12 KiB ring in six block RAMs with three group slots. The writer uses
        port A, the prefetcher and projector share port B, and a worst-case group
        needs 1,533 reads in 15.33 µs against 16.38 µs of arrival.
-     - Lane-rate cases on 4 KiB groups of 4-byte rows, all matching and
-       projected, and on runs of minimum-size groups: not yet written (the
-       columnar front end is not built).
+     - ``col_fe`` unit testbench against the model. Top-level lane-rate cases on
+       4 KiB groups of 4-byte rows and on runs of minimum-size groups: not yet
+       written, because the columnar front end is not in this image (A2).
    * - R5
      - PAUSE quanta and ARP requests are received in ``rxcN`` and used in
        ``clk_tx`` with no listed crossing. A torn 16-bit quanta gives a wrong
@@ -73,9 +81,11 @@ uses two ports of its block RAMs, not three.
      - A handshake per port that holds the values until they are acknowledged.
        Station settings written from ``clk_core`` are loaded only when the port is
        enabled.
-     - Crossing table of the specification. Routed-delay check of every
-       crossing: not yet written. Top-level PAUSE and ARP cases with drifting
-       ``RXC``: not yet written (PAUSE and ARP are not built).
+     - ``udp_mac_top`` unit testbench (PAUSE, ARP replies and a second request
+       while one is pending). ``flow/signoff/crossings.py`` checks the handshake
+       structure of both crossings against ``flow/signoff/crossings.csv``. Routed
+       delays: not yet measured, because the card does not fit (A1). Top-level
+       PAUSE and ARP cases with drifting ``RXC``: not yet written.
    * - R6
      - With SCK at 12.5 MHz, synchronizer and register delay put MISO up to 38 ns
        after its launching edge, against a half period of 40 ns, before the BMC's
@@ -84,8 +94,11 @@ uses two ports of its block RAMs, not three.
      - SCK up to 6.25 MHz in mode 0, with MISO launched on the detected sampling
        edge. The interface document derives 97 ns of setup margin and 17 ns of
        hold margin.
-     - MISO budget in the interface document. BMC model that samples MISO at the
-       latest legal point: not yet written (the management block is not built).
+     - ``mgmt`` unit testbench. Its BMC model runs at 6.25 MHz with three SCK
+       shapes at random phase and fails on MISO closer than 10 ns before or 5 ns
+       after the sampling edge. The run with MISO delayed by a further 120 ns
+       (``+late_miso``) must fail, and does. Top-level ``registers`` reads the
+       counters through the pins.
    * - R7
      - A PHY that relinks at 100 Mb/s keeps in-band link up and ``RXC`` toggling,
        so its port is never declared down and every datagram of its tasks is lost.
@@ -96,9 +109,11 @@ uses two ports of its block RAMs, not three.
        link down, a speed other than 1,000 Mb/s, half duplex, ``RXC`` outside
        125 MHz ± 1 %, or a disabled port. MDIO polling is a backup outside the
        budget.
-     - Top-level cases for link down, relink at 100 Mb/s, and a stopped and a
-       slow ``RXC``, each aborting only the tasks of its port within 100 µs: not
-       yet written.
+     - Top-level ``port_down`` (in-band link down, aborts at 34.7 and 37.8 µs)
+       and ``rxc_stop`` (``RXC`` stopped for 25 µs), each aborting only the tasks
+       of its port. ``link_monitor`` unit testbench: ``RXC`` 0.5 % off passes,
+       1.5 % off is flagged. Top-level cases for a relink at 100 Mb/s and a slow
+       ``RXC``: not yet written.
    * - R8
      - Task A ends on lane 5 while its last datagram waits behind three others on
        port 1 (up to 36.9 µs, or 33.6 ms under PAUSE). Task B is opened on lane 5
@@ -109,8 +124,9 @@ uses two ports of its block RAMs, not three.
        is closed. A lane is released, and its task reported done, only when the
        final datagram has left. An OPEN of an owned lane is refused. A port-down
        abort flushes the lanes of that port.
-     - Top-level case reopening a lane while the previous task's last datagram is
-       queued, expecting REFUSED until DONE and then acceptance: not yet written.
+     - Top-level ``r8_reopen``: the reopening OPEN is refused 8 times with cause 0,
+       then accepted, and every datagram leaves with its own task's destination.
+       ``port_down`` and ``flush_units`` for the flush of a port's lanes.
    * - R9
      - The jump command to the golden image sits in the last 256 bytes of the
        flash. An update that erases the top sector removes it, the region CRC still
@@ -119,9 +135,11 @@ uses two ports of its block RAMs, not three.
      - The protected region covers the golden image and the last sector, and
        every update ends with a read-back check of the jump command and its
        golden address.
-     - Flash model test refusing an erase and a program of the protected region
-       and checking the jump command after an update: not yet written (the flash
-       update is not built).
+     - ``mgmt`` unit testbench: eleven refused commands, among them erases and
+       programs of the protected region, leave the flash untouched. A two-page
+       update ends with a region CRC and its jump check, failed jump checks are
+       flagged, and a flipped bit of a programmed page (``+corrupt_program``)
+       must fail the read-back CRC, and does.
    * - R10
      - The parts of the predicate checker (32-byte constants, byte alignment,
        64-bit compares, two truth-table reads) come to about 1,800 LUTs against an
@@ -130,14 +148,18 @@ uses two ports of its block RAMs, not three.
      - None to the design. The specification carries a derived figure beside the
        estimate for every unit, and prefix matching is to be measured against the
        real comparator size.
-     - Out-of-context run of each unit: figures pending.
+     - ``make ooc`` at speed grade 8: ``pred_check`` 2,440 cells. The
+       specification's budget gives every unit's figure beside its estimate.
    * - R11
      - CI synthesizes and packs without reading a constraint, so a planted fault
        such as ``clk_ref`` at 12.5 MHz or a data pair as LVCMOS25 passes.
      - medium
      - CI checks the LPF against the generated pin plan and the clock table.
-     - ``tests/flow/test_check_lpf.py`` on planted LPF faults, and the LPF rows
-       of the planted-fault table run by ``flow/mutants.py``.
+     - ``flow/check_lpf.py`` in CI (``lpf-check``) against the pin plan, the clock
+       table and the netlist's ports, ``tests/flow/test_check_lpf.py`` on planted
+       LPF faults, and planted fault M1 of ``flow/mutants.tsv``, which moves
+       ``link1_data_p[4]`` to another ball and must be caught by
+       ``flow/check_lpf.py``.
    * - S1
      - The return pair carried one-off events. A bit error on the single "task
        done" message of lane 3 leaves the lane busy for ever, a lost credit message
@@ -149,8 +171,10 @@ uses two ports of its block RAMs, not three.
        returned units, tag, state and cause. Every piece is repeated every
        3.072 µs. The controller replays after 10 µs without progress of ``ack``.
      - Murphi message model with loss and corruption of return messages
-       (``formal/murphi/link_protocol.m``). Top-level case corrupting return
-       messages: not yet written.
+       (``proto_one_lane``, ``proto_core_reset``). Top-level ``crc_replay`` ignores
+       3 % of the good return messages on both links and requires replays on NAK
+       and on time-out. The ``link_rx`` unit testbench checks the CRC-8 against
+       the model.
    * - S2
      - A 65-byte frame charges two units. Returning one unit per 64 bytes read
        leaks one unit per such frame until the lane hangs. A flush of 4 KiB on a
@@ -160,10 +184,13 @@ uses two ports of its block RAMs, not three.
      - The charge of every frame is recorded with it and returned exactly once,
        when its last byte is read, when it is flushed, or when the distributor
        discards it. A core reset starts a new epoch on both links.
-     - Murphi message model (credits returned once, window never exceeded).
-       Cycle model of the credit pipeline: not yet written. Top-level end-of-test
-       check that every credit came back, and ``lane_fifo`` unit test with
-       65-byte frames and a flush of a full buffer: not yet written.
+     - Murphi message and pipeline models, with planted faults
+       ``proto_double_credit``, ``proto_flush_no_credit`` and
+       ``pipe_table_clear``. Every top-level case ends by checking that the units
+       returned equal the units charged on every lane. Top-level
+       ``flush_units`` (frames of 1, 63, 64, 65 and 512 bytes flushed by a port
+       down), ``table_events``, ``loss_units`` and ``reset_core``. ``task_mgr``
+       unit testbench with ``lane_fifo`` (flush returns in every cycle).
    * - S3
      - Task A on lane 3 from link 0 ends on malformed input and the lane is
        released. Task B is opened on lane 3 through link 1. Replayed DATA frames of
@@ -173,10 +200,10 @@ uses two ports of its block RAMs, not three.
      - The distributor writes a frame only if the lane is owned by the frame's
        link and tag and still accepts data. Any other frame is discarded and its
        units are returned on the link that sent it.
-     - Murphi message model, lane reopened by the other link while frames of the
-       old task are in flight. ``task_mgr`` unit testbench
-       (``tb/unit/task_mgr``). Top-level case of the same sequence: not yet
-       written.
+     - Murphi models, with planted faults ``proto_no_owner_check``,
+       ``proto_tag_only`` and ``pipe_per_frame``. ``task_mgr`` unit testbench
+       (ownership by link and tag). Top-level ``late_frames``, ``inflight`` and
+       ``leftover``.
    * - S4
      - A lane's result FIFO is full behind a paused port (33.6 ms), or behind
        eight lanes on one port (98.4 µs). Its link clock stops. The planned abort
@@ -186,7 +213,8 @@ uses two ports of its block RAMs, not three.
      - Each lane has a reserved slot for its abort datagram. The abort completes
        when the slot is written, and link recovery starts at once. The abort
        datagram is sent later in order.
-     - Top-level case stopping a link clock while its lane waits behind a full
+     - Top-level ``link_loss`` (aborts at 17.8 and 25.9 µs) and ``reopen_loss``.
+       Top-level case stopping a link clock while its lane waits behind a full
        port: not yet written.
    * - S5
      - A link clock that chatters on noise, or drops to a few MHz, still toggles
@@ -197,5 +225,30 @@ uses two ports of its block RAMs, not three.
        link lost outside 125 MHz ± 5 %, with a measuring window of at most 49 µs
        inside the 100 µs budget. Every retrain starts a new epoch, which aborts
        the link's tasks.
-     - Top-level cases with a slowed and a noisy link clock: not yet written.
-       ``link_monitor`` unit test: not yet written.
+     - ``link_monitor`` unit testbench: 4 % fast passes, 6 % fast and slow, noise
+       at 385 MHz and a stopped clock are flagged. ``link_rx`` unit testbench:
+       retrain on lost alignment, 16 bad CRCs, a CTRL request and a monitor
+       fault. Top-level cases with a slowed and a noisy link
+       clock: not yet written.
+   * - A1
+     - The first synthesis and pack of the whole card needs 83,901 logic cells of
+       the 83,640 in the device (100.3 %), with 197 of 208 block RAMs. The text
+       front end alone is 23,232 cells over its estimate (4,804 against 1,900 per
+       lane), and the card cannot be placed.
+     - high
+     - One descriptor loader shared by the eight text front ends and a cut of the
+       MAC, expected to bring the card to about 75,000 cells. Both are in
+       progress, and the card does not fit yet.
+     - ``synth`` and ``pack`` in CI, ``make ooc`` for each unit. Full-card place
+       and route on four seeds: not yet run, because the card does not fit.
+   * - A2
+     - Eight columnar front ends at 7,357 cells and 5 block RAMs each add 58,856
+       cells and 40 block RAMs, against 11 free block RAMs.
+     - high
+     - The columnar front end is left out of this image, so the columnar format
+       is not filtered and that requirement is not met. A columnar task ends as
+       malformed input with error 15. Sharing the slot comparators between the two
+       front ends is the planned way in.
+     - ``col_fe`` unit testbench against the model. Top-level ``malformed``
+       (columnar task ending with error 15). Top-level ``columnar`` fails as
+       expected.

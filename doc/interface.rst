@@ -9,8 +9,7 @@ rancor-qf ports and registers
 
 This document gives what is seen at the card's ports and registers. The link
 protocol, the task and data formats, the datagrams, the clocks and resets and the
-balls of every port are in the specification. The management block, the flash
-update, PAUSE and ARP are specified here and are not part of this release's RTL.
+balls of every port are in the specification.
 
 Top-level ports
 ===============
@@ -167,9 +166,10 @@ Link ports
 The link pairs follow the specification's link physical layer and frames. Their
 capture needs no static timing budget, because the receiver trains a DELAYF per
 pair on the training pattern and parks it in the center of the widest stable
-window. At 500 Mb/s the unit interval is 2 ns and a DELAYF tap is about 25 ps. The
-minimum window that a pair must show before the link reports UP, and a register
-that reports the window found for each pair, are |pending|.
+window. At 500 Mb/s the unit interval is 2 ns and a DELAYF tap is about 25 ps. Every
+pair must show a window of at least 12 taps (about 300 ps) before the link reports
+UP, and training starts again otherwise. No register reports the window found for
+each pair in this release.
 
 The return pair is launched by an ODDRX1F on ``linkN_sclk``. Its unit interval is
 4 ns, and the controller finds the bit phase itself, so the card adds no budget
@@ -178,9 +178,9 @@ beyond the ODDRX1F's output timing.
 RGMII ports
 ===========
 
-Each port is a gigabit RGMII port. The transmit side sends datagram frames and,
-later, ARP replies. The receive side reads in-band status and, later, PAUSE frames
-and ARP requests. Frames are sent only while the port is enabled and up.
+Each port is a gigabit RGMII port. The transmit side sends datagram frames and ARP
+replies. The receive side reads in-band status, PAUSE frames and ARP requests.
+Frames are sent only while the port is enabled and up.
 
 Transmit timing
 ---------------
@@ -240,20 +240,23 @@ PAUSE and ARP
 -------------
 
 A received MAC control frame with EtherType 0x8808, opcode 0x0001 and a good FCS
-sets the port's pause timer to its 16-bit quanta. While the timer is nonzero the
-port starts no frame, and it counts down by one every 512 ns. A frame in progress
-is completed. A quanta of 0 ends the pause.
+sets the port's pause timer to its 16-bit quanta. The frame in progress is
+completed, and the port then starts no frame for quanta × 512 bit times (512 ns
+per quantum at 1,000 Mb/s). A quanta of 0 ends the pause.
 
 A received ARP request (EtherType 0x0806, hardware type 1, protocol type 0x0800,
 operation 1) whose target IP is the card IP is answered with an ARP reply from
-the port's station MAC. The reply is sent at the next frame boundary, ahead of
-the next datagram. A second request that arrives before the reply has been sent
-replaces the first. Every other received frame is counted and dropped. The card
-does not resolve destination addresses itself, because each task carries its
-destination MAC.
+the port's station MAC. The reply is sent between datagrams, ahead of the next
+one. A second request that arrives while a reply is still pending is dropped and
+counted, and the pending reply is sent unchanged. Every other received frame is
+dropped. The card does not resolve destination addresses itself, because each task
+carries its destination MAC.
+
+When a port goes down, its pause ends and a pending ARP reply is dropped.
 
 The pause quanta and the ARP request cross from ``rxcN`` to ``clk_tx`` in a
-handshake that holds them until they are acknowledged.
+handshake that holds them until they are acknowledged, about 110 ns from request
+to acknowledge.
 
 MDIO and PHY reset
 ==================
@@ -270,9 +273,10 @@ delay and no transmit delay at start-up (the PHY's own registers, a board
 assumption). MDIO polling of the PHY status by the BMC is a backup outside the
 abort budget.
 
-``phy_rst_n`` is driven low from configuration until 10 ms after the power-on
-counter expires (assumed PHY requirement) and high afterwards. It is driven from
-``clk_ref``, so a later reset of ``clk_core`` does not reset the PHYs.
+``phy_rst_n`` is driven low from configuration until 250,000 ``clk_ref`` cycles
+(10 ms) after the power-on counter expires (assumed PHY requirement) and high
+afterwards. It is driven from ``clk_ref``, so a later reset of ``clk_core`` does
+not reset the PHYs.
 
 BMC register port
 =================
@@ -389,7 +393,11 @@ of margin on either side. At 12.5 MHz the setup margin would be 17 ns, and at
 Registers
 =========
 
-Registers are 32 bits wide at word addresses. RO registers ignore writes. W1C bits
+Registers are 32 bits wide at word addresses. Every readable register and counter
+is read through a copy that only its own address loads, while every other copy is
+held at 0, so the read multiplexer is an OR of the copies. A register read takes a
+fixed three cycles, and a counter read waits for its value (section `Counters`_).
+RO registers ignore writes. W1C bits
 are cleared by writing 1 and set by their event, and an event in the same cycle as
 the clear leaves the bit set.
 
@@ -473,7 +481,8 @@ the clear leaves the bit set.
      - ``MDIO_DATA``
      - RO
      - 0
-     - [16] read data valid, [15:0] read data of the last read
+     - [16] read data valid, cleared when a read starts and set when it ends,
+       [15:0] read data of the last read
    * - 0x0040
      - ``FLASH_CMD``
      - RW
@@ -523,86 +532,128 @@ at the next enable.
 Counters
 --------
 
-Every counter is 64 bits wide, counts up by one per event or by the stated amount,
-and wraps at 2\ :sup:`64`. The counters of a link are cleared only by
-configuration, like its epoch, so they count across link resets. Every other
-counter is cleared by the reset of its own domain. Its low word
-is at an even address and its high word at the next odd address. Reading a low
-word returns bits [31:0] and copies bits [63:32] of the same counter, taken at the
-same instant, into a shadow register. Reading any high-word address returns the
-shadow. The BMC reads the low word first and the high word next, so a carry between
-the two words is never seen torn. A counter in another clock domain is copied into
-``clk_core`` by a held handshake when its low word is read, within the turnaround
-byte of the read.
+Every counter reads as 64 bits. Its low word is at an even address and its high
+word at the next odd address, and unused addresses of the counter blocks read 0,
+high words too.
+
+The link and lane counters are 16 bits wide in their units and wrap there. The
+management block extends each of them to 64 bits in a block RAM. A scan visits the
+80 link and lane slots in turn, one every second cycle, and adds each counter's
+advance since its last visit, so a counter is extended exactly while it advances
+by less than 2\ :sup:`16` in one pass of 160 cycles. The fastest, row data bytes
+at about 3 bytes per cycle, leaves a margin of about 130. The port counters are 32
+or 48 bits wide, as the table gives, wrap at that width and read 0 above it.
+
+The link counters are cleared only by configuration, like the epoch, so they count
+across link and core resets. A link counter that advances by 2\ :sup:`16` or more
+while ``clk_core`` is held in reset loses those wraps. The lane counters restart
+from 0 at a core reset, and a counter read waits for the first scan pass after the
+release (128 cycles). The port counters are cleared by the reset of their own
+domain.
+
+A low word counts as read once the BMC has sampled the first bit of its data. Its
+bits [31:0] are then sent, and bits [63:32] of the same counter, taken at the same
+instant, are copied into a shadow register. A high word that is the first word of a
+transaction returns the shadow. Later in a burst, a high word returns the high half
+of the low word just before it. The BMC reads the low word first and the high word
+next, so a carry between the two words is never seen torn. The value is taken one
+to three cycles after the read reaches the register block, from a copy in
+``clk_core`` that follows the counter's own domain (Gray-coded for the link
+counters, a held handshake for the port counters).
 
 .. list-table:: Counters
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 20 12 8 60
 
    * - Low-word address
      - Domain
+     - Width
      - Counter
    * - 0x0100 + 0x10 *N*
      - SCLK
+     - 16
      - Link *N* frames accepted
    * - 0x0102 + 0x10 *N*
-     - SCLK
-     - Link *N* payload bytes accepted
+     -
+     -
+     - Reads 0 (link payload bytes are not counted in this release)
    * - 0x0104 + 0x10 *N*
      - SCLK
-     - Link *N* frames with a bad CRC
+     - 16
+     - Link *N* frames with a bad CRC, a length above 512 or a start of frame
+       inside the frame
    * - 0x0106 + 0x10 *N*
      - SCLK
+     - 16
      - Link *N* frames dropped with NAK set
    * - 0x0108 + 0x10 *N*
      - SCLK
-     - Link *N* epochs started
+     - 16
+     - Link *N* retrains, each of which starts an epoch
    * - 0x010A + 0x10 *N*
-     - core
-     - Link *N* frames discarded by the distributor
+     -
+     -
+     - Reads 0 (frames discarded by the distributor are not counted in this
+       release)
    * - 0x0140 + 0x10 *p*
      - ``clk_tx``
+     - 32
      - Port *p* frames sent
    * - 0x0142 + 0x10 *p*
      - ``clk_tx``
-     - Port *p* UDP payload bytes sent
+     - 48
+     - Port *p* bytes sent, every frame byte from the destination MAC to the FCS
    * - 0x0144 + 0x10 *p*
      - RXC
+     - 32
      - Port *p* frames received with a good FCS
    * - 0x0146 + 0x10 *p*
      - RXC
+     - 32
      - Port *p* PAUSE frames received
    * - 0x0148 + 0x10 *p*
      - ``clk_tx``
+     - 32
      - Port *p* ARP replies sent
    * - 0x014A + 0x10 *p*
-     - core
-     - Port *p* transitions to down
+     -
+     -
+     - Reads 0 (transitions to down are not counted in this release)
    * - 0x0200 + 0x10 *l*
      - core
+     - 8
      - Lane *l* tasks opened
    * - 0x0202 + 0x10 *l*
      - core
-     - Lane *l* rows seen
+     - 16
+     - Lane *l* rows seen, empty rows included, rows at or after an error
+       excluded
    * - 0x0204 + 0x10 *l*
      - core
+     - 16
      - Lane *l* rows matched
    * - 0x0206 + 0x10 *l*
      - core
-     - Lane *l* row data bytes out
+     - 16
+     - Lane *l* row data bytes
    * - 0x0208 + 0x10 *l*
      - core
-     - Lane *l* datagrams closed
+     - 16
+     - Lane *l* datagrams closed, abort datagrams included
    * - 0x020A + 0x10 *l*
      - core
-     - Lane *l* tasks ended with ERROR
+     - 16
+     - Lane *l* tasks ended with ERROR or ABORTED
    * - 0x020C + 0x10 *l*
      - core
-     - Lane *l* tasks aborted
+     - 8
+     - Lane *l* tasks aborted, counted when the lane is released with state
+       ABORTED
 
-The events counted by each unit's RTL, and the mapping of its counter outputs to
-these addresses, are |pending| confirmation from the link receiver, the MAC and the
-predicate checker.
+The width is that of the count in its unit. Every 8- and 16-bit count is extended
+to 64 bits as described above. Each port also counts ARP requests dropped while a
+reply was pending and frames received with a bad FCS, but these two counts have no
+register address in this release.
 
 Flash update
 ============
@@ -638,7 +689,8 @@ refuses to erase or program any byte in it.
        aligned
    * - 3
      - Read page
-     - Read the page at ``FLASH_ADDR`` into ``FLASH_PAGE``
+     - Read the page at ``FLASH_ADDR``, which must be page aligned, into
+       ``FLASH_PAGE``
    * - 4
      - Region CRC
      - CRC-32 (IEEE 802.3) of ``FLASH_LENGTH`` bytes from ``FLASH_ADDR`` into
@@ -650,9 +702,19 @@ refuses to erase or program any byte in it.
 A command is refused, and ``FLASH_STATUS`` bit 1 and ``ALERT`` bit 9 are set, when
 the controller is busy, the code is unknown, the address is not aligned, or an
 erase or program touches the protected region. A refused command does not touch
-the flash. After each erase and program the controller polls the flash status until
-the write is finished, and sets the timeout bit if that takes longer than 3 s
-(assumed part figure).
+the flash. An accepted command clears ``FLASH_STATUS`` bits 1 to 4. Region CRC and
+jump check take any address, and a region that runs past the end of the flash
+wraps to address 0, as the part's READ command does. While the controller is busy,
+writes to ``FLASH_ADDR``, ``FLASH_LENGTH``, ``FLASH_JUMP_CRC`` and ``FLASH_PAGE``
+are ignored. The page buffer is a block RAM and keeps its contents over a core
+reset.
+
+The controller uses the part's commands WREN (0x06), SE (0xD8), PP (0x02), READ
+(0x03) and RDSR (0x05), and holds ``flash_csn`` high for at least 160 ns between
+two commands. After each erase and program it polls the flash status until the
+write is finished. If that takes longer than 3 s (assumed part figure), the
+command ends with ``FLASH_STATUS`` bit 4 and ``ALERT`` bit 8 set, and the next
+command is accepted.
 
 An update is a sequence of erases and programs of the update region, followed by a
 region CRC over the written image, which the BMC compares with its own. Every
@@ -691,14 +753,17 @@ Where requests meet
        reported on the return pair before an OPEN of the same lane through the
        same link can be accepted
    * - An OPEN and the release of the same lane in one cycle
-     - The release takes effect first, so the OPEN is accepted
-   * - Two links open the same lane in one cycle
-     - The OPEN of link 0 is handled first and accepted if the lane is free. The
-       OPEN of link 1 is refused with cause 0
-   * - Two links end tasks, or two lanes are released, in one cycle
-     - Each lane's event is reported on its owner's link. Events of different
-       lanes on one link are queued in a free order, because each updates only
-       its own lane's entry
+     - The OPEN still sees the lane owned and is refused with cause 0, because
+       the owner table takes the release one cycle later
+   * - Two links open the same free lane in one cycle
+     - The OPEN of link 0 is accepted if its header has been at the head of its
+       stream for a cycle. Otherwise the order is free. The other OPEN is refused
+       with cause 0
+   * - Two lanes are ready for release in one cycle
+     - Releases are granted one at a time, the lowest lane first
+   * - Two links end tasks in one cycle
+     - Each lane's state is reported on its owner's link through that link's
+       lane table, which a scanner visits one lane per cycle
    * - A credit return and a distributor discard for one link in one cycle
      - Both are returned, each exactly once, in a free order. The reported counts
        are cumulative, so the order does not change them
@@ -713,4 +778,12 @@ Where requests meet
        accepted
    * - A frame arrives in the first cycle after a link or core reset ends
      - It is handled like any other frame. Frames of the older epoch are dropped
-       without NAK
+       without NAK. After a core reset no OPEN of a link is accepted until that
+       link's epoch has moved on
+   * - A second ARP request arrives while a reply is pending
+     - The second request is dropped and counted, and the pending reply is sent
+   * - A PAUSE frame arrives while a frame is being sent
+     - The frame is completed, and the pause starts after it
+   * - A port goes down while a pause runs or an ARP reply is pending
+     - The pause ends and the pending reply is dropped
+

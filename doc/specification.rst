@@ -54,19 +54,25 @@ in network order. Byte 0 of a word is bits [7:0].
    * - ``task_mgr``
      - 1
      - ``clk_core``
-     - Task open and end, lane ownership, the 2-to-8 distributor, aborts
+     - Task open and end, lane ownership, the 2-to-8 distributor, aborts, the
+       per-link return tables (``task_ret``)
    * - ``lane_fifo``
      - 8
      - ``clk_core``
      - 4 KiB lane input buffer with the per-frame charge record
+   * - ``text_loader``
+     - 1
+     - ``clk_core``
+     - Descriptor store and slot table loads for the text front ends of all lanes
    * - ``text_fe``
      - 8
      - ``clk_core``
      - Separators, terminators, quotes, field index, keys, steering, slot results
    * - ``col_fe``
-     - 8
+     - none
      - ``clk_core``
-     - Columnar header and metadata, row-group ring, column streams
+     - Columnar header and metadata, row-group ring, column streams. Built and
+       tested as a unit, not instantiated in this release
    * - ``pred_check``
      - 8
      - ``clk_core``, ``clk_tx``
@@ -80,10 +86,16 @@ in network order. Byte 0 of a word is bits [7:0].
      - ``clk_core``
      - SPI register port, registers and counters, MDIO master, flash update
 
-A lane is one ``lane_fifo``, one ``text_fe``, one ``col_fe`` and one
-``pred_check``. A task uses the front end of its format. The columnar front end,
-the management block, PAUSE and ARP are specified here and are not part of this
-release's RTL. In this release every columnar task ends with error 15.
+A lane is one ``lane_fifo``, one ``text_fe`` and one ``pred_check``. A task uses
+the front end of its format.
+
+The columnar front end is not in this release's image, so the requirement to
+filter the columnar format is not met. A columnar task is accepted and ends as
+malformed input with error 15, in one datagram with END and ERROR set and no row
+data. ``col_fe`` exists as a unit and matches the reference model, but at 7,357
+logic cells and 5 block RAMs per lane it does not fit beside the text front end
+(section `Resource budget`_). The planned way in is to share the slot comparators
+between the two front ends.
 
 Link physical layer
 ===================
@@ -130,6 +142,28 @@ parks the pair at the center of that window. It then aligns the word and reports
 link state UP. The tap step is about 25 ps (ECP5 and ECP5-5G Family Data Sheet,
 section on the input delay), so 128 taps span 3.2 ns, more than the 2 ns unit interval.
 
+The nine pairs of a link are trained together in these steps:
+
+#. Every delay is held at tap 0 for 2,048 SCLK cycles, which gives the controller
+   time to see the TRAINING state and send the pattern.
+#. For each tap from 0 to 127 the receiver waits 8 SCLK cycles and then samples
+   the nibble of each pair for 64 cycles. A tap is good for a pair when the nibble
+   is the same in all 64 samples and is a rotation of 1, 1, 0, 0.
+#. Each pair keeps the widest run of consecutive good taps with the same nibble.
+   Of two runs of equal width the later one is kept. A run ends at tap 127, so a
+   window never wraps the tap range.
+#. If the widest run of any pair is shorter than 12 taps, the whole sequence
+   starts again at step 1.
+#. Every delay is reloaded to tap 0 and moved up one tap every 4 SCLK cycles
+   until it reaches the center of its run, the last tap of the run less
+   floor((width - 1) / 2). Only upward moves are used.
+#. The frame pair takes the bit offset, 2 to 5 in a window of 12 bits, at which
+   it shows 1, 1, 0, 0, the lowest one if several match. Each data pair takes the
+   matching offset from two bit times ahead of the frame pair to one bit time
+   behind it, so a pair parked one bit time away still lines up. If a pair finds
+   no offset, the sequence starts again at step 1.
+#. When the offsets have held for 64 words in a row, the link reports UP.
+
 .. list-table:: Training figures
    :header-rows: 1
    :widths: 60 40
@@ -137,14 +171,15 @@ section on the input delay), so 128 taps span 3.2 ns, more than the 2 ns unit in
    * - Figure
      - Value
    * - Samples per tap and stability criterion
-     - |pending|
-   * - Minimum window accepted per pair (taps)
-     - |pending|
-   * - Training time, clock present to link UP
-     - |pending|
+     - 64 samples after 8 cycles of settling, all equal and a rotation of 1100
+   * - Minimum window accepted per pair
+     - 12 taps, about 300 ps
+   * - One training attempt, pattern present to link UP
+     - about 96 µs
 
-The procedure in detail (order of the sweep, handling of a window that wraps the
-tap range, behaviour when a pair finds no window) is |pending|.
+One attempt takes 2,048 cycles of hold, 128 × 73 = 9,344 cycles of sweep, at most
+4 × 127 = 508 cycles of parking and 64 words of alignment, about 12,000 SCLK
+cycles or 96 µs.
 
 Retraining
 ----------
@@ -156,10 +191,10 @@ The receiver retrains on any of these events:
 * link clock loss (section `Link loss and port down`_),
 * a CTRL frame whose payload byte 0 is 1.
 
-Every retrain starts a new epoch. The epoch is the previous epoch plus one,
-modulo 256. The epoch register is initialized to 0 by configuration and is not
-cleared by the link domain reset, so the epoch after a link reset always differs
-from the one before it.
+Every retrain starts a new epoch and is a link loss for the tasks of that link.
+The epoch is the previous epoch plus one, modulo 256. The epoch register is
+initialized to 0 by configuration and is not cleared by the link domain reset, so
+the epoch after a link reset always differs from the one before it.
 
 Link frames
 ===========
@@ -230,7 +265,9 @@ bytes 0 to 7 and the padded payload. It is stored little-endian. The CRC of the
 nine ASCII bytes ``123456789`` is 0xCBF43926.
 
 A frame whose header has a length above 512 cannot be delimited. The receiver
-treats it as a frame with a bad CRC and looks for the next start of frame. A frame
+treats it as a frame with a bad CRC and looks for the next start of frame. A start
+of frame inside a frame is treated the same way, and both set NAK. CTRL frames are
+accepted and acknowledged but are not passed to the task manager. A frame
 with a good CRC and an invalid type or a nonzero reserved header bit is discarded
 as a sequence error. Payload bytes of an END frame, and payload bytes after byte 0
 of a CTRL frame, are ignored.
@@ -252,7 +289,9 @@ frame is dropped. A dropped frame sets NAK if it has a bad CRC, or if it has a g
 CRC and the current epoch but a wrong sequence number, an invalid type or no room.
 A frame with a wrong epoch is dropped without setting NAK. Only accepted frames are
 passed to the task manager, and a frame is passed only after its CRC word has been
-checked, so the core never sees a frame that could still be rejected.
+checked, so the core never sees a frame that could still be rejected. The task
+manager drops, in addition, every frame whose header epoch is not the current
+epoch of its link as seen in ``clk_core``.
 
 Controller rules
 ----------------
@@ -263,7 +302,9 @@ testbench's link controller model follows these rules.
 * Sequence numbers start at 0 in every epoch and increment by one per frame sent
   for the first time.
 * A frame is kept until it is acknowledged cumulatively (a return message carries
-  an ``ack`` beyond it). Fewer than 32,768 frames may be unacknowledged.
+  an ``ack`` beyond it). Fewer than 65,536 frames of a link may be
+  unacknowledged, because with a full window of 16-bit sequence numbers a replay
+  after the wrap is taken as new.
 * On a NAK, or after 10 µs without progress of ``ack`` while frames are
   outstanding, the controller resends every unacknowledged frame in order,
   starting at ``ack``. It starts at most one replay per value of ``ack`` reported
@@ -273,12 +314,17 @@ testbench's link controller model follows these rules.
   (section `Credits`_), and only for a task that the controller opened on lane *L*
   through link *N*.
 * An OPEN for lane *L* is sent only after the previous task on *L* has reported a
-  final state (DONE, ERROR or ABORTED) or the lane reports IDLE in the current
-  epoch. An OPEN may still be refused (REFUSED, cause 0) while a task of an older
-  epoch drains, and the controller then retries it.
+  final state (DONE, ERROR or ABORTED) or the lane reports IDLE. An OPEN may still
+  be refused (REFUSED, cause 0) while a task of an older epoch drains, and the
+  controller then retries it.
+* A new task on (link, lane) gets a tag other than the one that the lane report of
+  that link shows.
 * On a new epoch the controller discards every frame of the older epoch, counts
-  the new epoch's credits from zero and treats every task of that link that has not
-  reported a final state as aborted.
+  the new epoch's credits from zero and sends nothing more for the tasks of that
+  link. For each such task it waits for a report of its lane with the task's tag.
+  DONE, ERROR or ABORTED ends the task with that state, and OPEN means that the
+  lane is still flushing. IDLE or another tag means that the card dropped the
+  task's OPEN with the old epoch, and the task is lost.
 
 Every return message carries ``ack``, so an acknowledgement reaches the
 controller within a 1,048 ns frame, the commit time of the frame buffer, two
@@ -312,10 +358,18 @@ units of a frame of an older epoch in a newer epoch. A credit return is never
 dropped except when it belongs to an older epoch. Its producer waits while the
 return queue of its link is full.
 
+In ``task_mgr`` the returns of each (link, lane) collect in a pending count of
+7 bits, tagged with the epoch of the frames they belong to. A drain of an entry
+leaves the units of the same cycle in it, because clearing the entry on drain
+loses them and stops the links. Units of another epoch are dropped at this table
+and again in ``link_rx``.
+
 A frame occupies ceil(length / 8) 64-bit words of the lane input buffer, and
 ceil(length / 8) is at most 8 × ceil(length / 64), so the units charged always
 cover the space a frame takes. Every frame in the buffer holds at least one unit,
-so the charge record needs at most 64 entries per lane.
+so the charge record needs at most 64 entries per lane. The lane buffer holds
+64 units of data and one more entry for the end of the task, because END charges
+no credit and must still find room.
 
 Return pair
 -----------
@@ -367,7 +421,7 @@ pair carries back-to-back 96-bit messages, least significant bit first.
      - Meaning
    * - 0
      - IDLE
-     - No OPEN for this lane through this link in the current epoch
+     - No OPEN for this lane through this link since the last core reset
    * - 1
      - OPEN
      - The task with this tag owns the lane
@@ -380,17 +434,24 @@ pair carries back-to-back 96-bit messages, least significant bit first.
        datagram has left
    * - 4
      - ABORTED
-     - The task was aborted (cause 18) and the lane is released
+     - The task was aborted (cause 16 or 18) and the lane is released
    * - 5
      - REFUSED
      - The OPEN with this tag was refused. Cause 17 means the descriptor was
        invalid, cause 0 that the lane was owned
 
 The tag and state of lane *L* on link *N* belong to the last OPEN received for *L*
-through *N* in the current epoch. The CRC-8 uses polynomial 0x07, initial value 0,
-no reflection and no final exclusive-or (CRC-8/SMBUS). It covers bits [87:16] as
-nine bytes taken in ascending order (bits [23:16] first), each byte entering the
-CRC most significant bit first. The CRC of ``123456789`` is 0xF4. The controller
+through *N* since the last core reset. They survive a link-loss epoch, so that the
+controller can see the end of a task that the loss aborted. The report keeps the
+old tag with OPEN while the lane flushes and shows ABORTED with cause 16 once the
+lane is released. A core reset clears every report to IDLE, because the lanes are
+then idle. Only credit returns of an older epoch are stale. The states reach the
+return queue through a table per link, which a scanner visits one lane per cycle.
+
+The CRC-8 uses polynomial 0x07, initial value 0, no reflection and no final
+exclusive-or (CRC-8/SMBUS). It covers bits [87:16] as nine bytes taken in
+ascending order (bits [23:16] first), each byte entering the CRC most significant
+bit first. The CRC of ``123456789`` is 0xF4. The controller
 ignores a message whose sync word, CRC or reserved bits are wrong.
 
 Messages report lanes 0 to 7 in rotation, and every message carries the current
@@ -404,12 +465,101 @@ Protocol model check
 --------------------
 
 The frame and return protocol of this section was model-checked in Murphi at
-small sizes. One model covers the messages of controller and card, including
-corruption and loss in both directions, replay, credits, task open and end,
-ownership by link and tag, aborts and new epochs. A second model follows the
-sequence and credit pipeline of ``link_rx`` and ``task_mgr`` cycle by cycle. The
-sizes, the state counts, what the models leave out, their findings and the
-decisions they forced are |pending|. Each counterexample is a testbench case.
+small sizes before the RTL of ``link_rx`` and ``task_mgr`` was written. The
+message model (``formal/murphi/link_protocol.m``) covers the messages of
+controller and card, including corruption and loss in both directions, replay,
+credits, task open and end, ownership by link and tag, port down, link loss and
+core reset. The pipeline model (``formal/murphi/credit_pipeline.m``) follows the
+sequence and credit pipeline of ``link_rx`` and ``task_mgr`` cycle by cycle, with
+the frame buffer and the return queue as its only stalls. ``make model`` runs
+both. Each run checks ownership, order, the lane buffer and credit bounds, and that
+every task can end with every unit returned.
+
+.. list-table:: Model-check runs (Rumur 2025.02.02)
+   :header-rows: 1
+   :widths: 22 12 14 28 12 12
+
+   * - Run
+     - Links, lanes
+     - Sequence, window
+     - Faults
+     - States
+     - Time
+   * - ``proto_one_lane``
+     - 1, 1
+     - 2 bits, 3
+     - corruption, loss, time-out, message loss, port down, one link loss
+     - 2,778,314
+     - 77 s
+   * - ``proto_core_reset``
+     - 1, 1
+     - 2 bits, 3
+     - as above, one link loss or core reset, no port down
+     - 1,807,897
+     - 51 s
+   * - ``proto_two_links``
+     - 2, 1
+     - 3 values, 2
+     - none, frames may be delayed
+     - 583,003
+     - 28 s
+   * - ``proto_two_links_loss``
+     - 2, 1
+     - 3 values, 2
+     - link 0 corruption, loss, time-out, one link loss
+     - 4,198,104
+     - 150 s
+   * - ``proto_two_lanes``
+     - 1, 2
+     - 2 bits, 3
+     - corruption, loss, time-out
+     - 2,958,221
+     - 127 s
+   * - ``pipe_one_lane``
+     - 2, 1
+     - 2 bits, 2
+     - none
+     - 180,799
+     - 67 s
+   * - ``pipe_link_loss``
+     - 2, 1
+     - 2 bits, 2
+     - one link loss
+     - 195,696
+     - 74 s
+
+Every run passes, and each of 13 planted faults is caught with its expected
+error. The models forced these rules, which are stated in their sections:
+
+* Lane reports survive a link-loss epoch and a core reset clears them
+  (section `Return pair`_). Cleared at the new epoch, as first written, the
+  controller cannot tell when the aborted task's lane is released, and its next
+  OPEN is refused.
+* After a core reset the task manager accepts no OPEN of a link until that link's
+  epoch has moved on, and always drops a frame of another epoch. Otherwise an OPEN
+  accepted just before the reset opens a lane that the controller then opens again.
+* Fewer than 65,536 frames of a link are unacknowledged (section
+  `Controller rules`_).
+* Once a lane has ended, the distributor discards later frames of its task and
+  returns their units, and the lane is released without waiting for END
+  (section `Task lifecycle`_).
+* Ownership is checked on every beat against the owner table as it stood at the
+  start of the cycle, not once per frame at its header.
+* The units of a frame are returned by whichever stage disposes of its last beat,
+  also for a frame that is partly written and partly discarded.
+* The credit table keeps the units that arrive in the cycle of a drain, and drops
+  units of another epoch (section `Credits`_).
+* The lane buffer has one entry beyond its 64 units for the end of the task.
+
+The models leave out the CTRL retrain and the retrain on bad CRCs (both covered as
+a link loss), the refusal of an invalid descriptor, more than one link loss or core
+reset per run (so the epoch never wraps), and training started by a lack of valid
+messages. Frames carry units and an index instead of bytes, and the sizes are cut
+to those in the table. The pipeline model has one clock, one-cycle crossings, no
+frame corruption and an immediate return path. Each counterexample is a case of
+the top-level testbench (``reopen_loss``, ``reset_open``, ``late_frames``,
+``inflight``, ``table_events``, ``loss_units``, ``seq_wrap``, ``flush_units``,
+``leftover``). The record of the runs is ``runs/model-check.md``.
 
 Tasks
 =====
@@ -514,10 +664,13 @@ task on lane *L* through link *N* is:
 #. END marks the end of the task's data. The lane accepts no further data.
 #. The lane processes its input. The task ends when the front end has processed
    the end of the data, or at the first malformed byte (the rest of the input is
-   flushed, its credits are returned, and data that still arrives is discarded).
+   flushed, its credits are returned, and frames of the task that still arrive
+   are discarded by the distributor with their units returned).
 #. The final datagram (END, possibly ERROR) is closed and queued.
-#. When the final datagram has left the result FIFO, the lane is released and the
-   link's view becomes (tag, DONE) or (tag, ERROR, code).
+#. When the lane input buffer is empty and the final datagram has left the result
+   FIFO, the lane is released and the link's view becomes (tag, DONE) or (tag,
+   ERROR, code). A task that ended on an error or an abort does not wait for its
+   END frame.
 
 An abort (section `Link loss and port down`_) replaces steps 3 to 6 and ends with
 (tag, ABORTED, cause). Frames of one task arrive in sequence order through one link,
@@ -534,14 +687,29 @@ Distributor
 -----------
 
 The task manager reads both links' frame streams at 64 bits per core cycle each.
-Frames of one link are handled in order. Because a lane is owned by one link, the
-two links never write the same lane, and the distributor is a switch without
-contention for data. The task table is the one shared resource. Its updates in
-one cycle are made in a fixed order: lane events (release, end, abort) first, then
-the frame of link 0, then the frame of link 1. When both links present an OPEN for
-the same lane in the same cycle, the OPEN of link 0 is therefore accepted if the
-lane is free and the descriptor valid, and the OPEN of link 1 is refused with
-cause 0. An OPEN in the cycle in which the lane is released sees the lane free.
+Frames of one link are handled in order. Each lane takes the bus of the link that
+owns it, a 2-to-1 choice per lane, so the two links never write the same lane and
+the distributor is a switch without contention for data. The ownership check is
+made on every beat against the owner table as it stood at the start of the cycle.
+
+The owner table is the one shared resource, and these rules decide between
+requests that meet on it:
+
+* When both links present an OPEN for the same free lane, the OPEN of link 0 is
+  accepted if its header has been at the head of its stream for a cycle. Otherwise
+  the order is free. The OPEN that loses is refused with cause 0.
+* Releases are granted one at a time, the lowest lane first.
+* An OPEN decided in the cycle in which its lane is released still sees the lane
+  owned and is refused with cause 0, because the owner table takes the release one
+  cycle later. The controller opens a lane only after its release has been
+  reported, so this does not happen in service.
+* An OPEN is refused with cause 0 when the lane is owned and with cause 17 when
+  the descriptor is invalid or its payload is not 448 bytes.
+
+After a core reset the distributor accepts no OPEN from a link until that link's
+epoch has moved on, and it drops every frame whose header epoch is not the link's
+current epoch. Frames of the old epoch may still wait in the frame buffer after the
+reset, and they are dropped when they reach the head.
 
 Keys
 ====
@@ -691,9 +859,12 @@ byte are not inspected.
 Decimal and date errors are detected only in non-empty fields that an enabled slot
 of that type references. Quote, row-length and field-count errors are always
 detected. When two slots of different types reference one field, the lowest-numbered
-enabled slot that finds the field malformed gives the code. When errors meet on one
-byte, a field error (6, 7 or 8) or a quote error is reported first, then error 5,
-then error 4.
+enabled slot that finds the field malformed decides between 6, 7 and 8. When errors
+meet on one byte, a quote error (1, 2 or 3) is reported first, then the key error
+(6, 7 or 8) of the field that the byte closes, then error 5, then error 4. A
+separator or terminator belongs to the field it closes and carries that field's
+index. Among errors on different bytes of one word, the earliest byte is
+reported.
 
 Columnar format
 ===============
@@ -872,9 +1043,9 @@ Each datagram is sent as one Ethernet II frame.
    * - FCS
      - CRC-32 of IEEE 802.3
 
-Every frame starts with seven 0x55 bytes and 0xD5, and frames are at least 12 byte
-times apart. A header-only datagram makes a 58-byte frame, which gets two padding
-bytes.
+Every frame starts with seven 0x55 bytes and 0xD5, and frames are 19 byte times
+apart (section `Egress`_). A header-only datagram makes a 58-byte frame, which
+gets two padding bytes.
 
 Each port serves the lanes whose head datagram names it, round robin per datagram.
 Datagrams of one task therefore leave in order on one port.
@@ -1004,6 +1175,54 @@ two fields of one byte (the word ``a``, terminator, ``b``, terminator on column 
 or one field of up to three bytes, so two short-field evaluators per slot decide
 every word in one cycle.
 
+The ``r1_rate`` case of the top-level testbench measures the lane rate at the
+text front end's input. Rows of 1, 2 and 3 bytes are taken at 1.000 word per core
+cycle (400 MB/s) with no refused cycle, and mixed row shapes at 0.916 word per
+cycle (366 MB/s), both above the required 250 MB/s.
+
+Text front end
+--------------
+
+``text_fe`` keeps, for every slot, the constant bytes, a flag for positions past
+the constant and the results of a field that ends at each position in two block
+RAMs with the same contents, one for byte lanes 0 and 1 and one for lanes 2 and 3,
+16 block RAMs per lane. A decimal field end reads an entry of the same tables
+addressed by its counts of significant and fraction digits. The entry gives the
+result when every digit equals the constant's, or a fixed result when the signs or
+the integer digit counts differ. A beat taken on the input at core clock edge *n*
+can leave at edge *n* + 11 at the earliest.
+
+One ``text_loader`` serves the eight lanes. It stores each descriptor in one of
+two banks of block RAM, so the two descriptors that the task manager can write at
+once (one per link) never share a bank, and it writes each slot's table entries
+after ``task_open``. With the loader free, a lane takes its first input beat at
+most this many cycles after ``task_open``:
+
+.. list-table:: Table load after task open
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the descriptor
+     - Core cycles
+   * - Base
+     - 6
+   * - Slot off, or a type other than string, decimal and date
+     - 3
+   * - String or date slot
+     - 24
+   * - Decimal slot of scale *s*
+     - 25 + (16 - *s*)(floor(*s* / 2) + 1)
+
+The longest load is 526 cycles (eight decimal slots of scale 6 or 8). The loader
+serves waiting lanes round robin, so when eight tasks are opened at once a lane
+waits at most 8 × 526 = 4,208 cycles (42 µs) before its input starts. The wait
+delays only the start of a task, while its lane buffer fills and the credits hold
+the controller back.
+These bounds are checked by the ``text_fe`` unit testbench.
+
+``pred_check`` loads the task's truth table and projection mask into one block
+RAM at task open and holds ``tf_ready`` low meanwhile, for about 38 cycles.
+
 Columnar ring
 -------------
 
@@ -1033,7 +1252,7 @@ to the arrival in the lane buffer of a frame that uses the units it freed.
    * - Step
      - Time
    * - Charge record to return queue, crossing to SCLK, table update
-     - |pending|
+     - see below
    * - Wait for the lane's turn in the rotation and the message itself
      - at most 8 × 384 ns + 384 ns = 3.456 µs
    * - Controller reaction (assumed)
@@ -1041,15 +1260,18 @@ to the arrival in the lane buffer of a frame that uses the units it freed.
    * - Frame on the link, 524 bytes
      - 1.048 µs
    * - CRC check, frame buffer commit, crossing to the core, distributor
-     - |pending|
-   * - Total without the pending terms
+     - see below
+   * - Total without the two core-side terms
      - 5.5 µs
 
 To keep a lane busy at rate *R*, the controller needs *R* × 5.5 µs of credits in
 flight. At the required 250 MB/s that is 1,375 bytes (22 units), and at the front
 end's full 400 MB/s it is 2,200 bytes (35 units). The 64-unit window covers the
-front end's full rate 1.8 times over, so the pending terms may add up to 4.7 µs
-before a lane at 400 MB/s waits for credits.
+front end's full rate 1.8 times over, so the two core-side terms may add up to
+4.7 µs before a lane at 400 MB/s waits for credits. Each of them includes a clock
+crossing, and their routed figures are |pending| with the crossing delays (section
+`Clock crossings`_). The ``r1_paced`` case offers rows at 255 MB/s per lane and
+fails if the controller ever waits for credits.
 
 Return queue
 ------------
@@ -1058,7 +1280,9 @@ Every DATA frame gives one credit return, and the shortest DATA frame is three l
 words (24 ns), so a link produces at most one return per 24 ns on average. The
 return queue is drained at one entry per SCLK cycle (8 ns). A flush can release up
 to 64 frames' charges of one lane at once, one per core cycle, which the queue
-absorbs or holds back. Depth |pending|.
+absorbs or holds back. The queue holds 16 entries of 40 bits in distributed RAM.
+Its producers wait while it is full, and returns of the same (link, lane)
+meanwhile collect in the pending count of the credit table.
 
 Link frame buffer
 -----------------
@@ -1069,30 +1293,66 @@ sequence checks pass, so the buffer must hold at least one maximum frame (524
 bytes) while it is checked, in addition to frames that wait for the distributor.
 The distributor waits only when a lane input buffer is full, which credits allow
 only for the END marker beat, or while an OPEN's descriptor is written. A frame
-that finds no room is dropped and NAKed, and its replay costs one round trip. Depth
-about 4 KiB (2 block RAMs), exact figure |pending|.
+that finds no room is dropped and NAKed, and its replay costs one round trip. The
+buffer holds 512 words of 64 bits (4 KiB, 2 block RAMs), room for about seven
+maximum frames.
 
 Result FIFO
 -----------
 
 A lane builds a 1,456-byte datagram in 3.64 µs at 400 MB/s and a port sends one in
-12.3 µs (next section), so the result FIFO must hold one datagram being filled and
+12.36 µs (next section), so the result FIFO must hold one datagram being filled and
 at least one closed datagram waiting, 2,912 bytes of row data, plus one descriptor
-per datagram. Data depth and descriptor depth |pending|.
+per datagram. A row is written before its match is known, so the FIFO must also
+hold a whole undecided row, up to 4 KiB for a columnar row.
+
+The row data FIFO is a ring of four byte-wide block RAMs, 2,048 words of 32 bits
+(8 KiB), which holds an open datagram and a whole undecided 4 KiB row. A queue of
+16 beats sits in front of the output stages that write it. The descriptor FIFO
+holds 8 entries, of which one is always kept free for an abort datagram, the
+reserved slot of section `Abort sequence`_. Datagram sequence numbers are counted
+on the read side.
+
+.. list-table:: Egress descriptor, 242 bits
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [127:0]
+     - Result header as sent
+   * - [175:128]
+     - Destination MAC
+   * - [207:176]
+     - Destination IPv4 address
+   * - [223:208]
+     - Destination UDP port
+   * - [239:224]
+     - Source UDP port
+   * - [241:240]
+     - Egress port
 
 Egress
 ------
 
 A full datagram is 1,472 bytes of UDP payload, 1,518 bytes of Ethernet frame with
-the UDP, IPv4 and Ethernet headers and the FCS, and 1,538 byte times with preamble,
-start of frame delimiter and inter-frame gap. One gigabit port at 125 MB/s
-therefore carries 125 × 1,472 / 1,538 = 119.6 MB/s of UDP payload, and four ports
-478.5 MB/s. Of that, the result headers take 1.1 %, leaving 473.3 MB/s of row data.
-One full datagram takes 12.30 µs on the wire.
+the UDP, IPv4 and Ethernet headers and the FCS, and 1,545 byte times with preamble,
+start of frame delimiter and the card's inter-frame gap of 19 byte times. The gap
+is the standard 12 byte times plus the 7 cycles in which the port computes the UDP
+checksum of the next frame. One gigabit port at 125 MB/s therefore carries
+125 × 1,472 / 1,545 = 119.1 MB/s of UDP payload, and four ports 476.4 MB/s. Of
+that, the result headers take 1.1 %, leaving 471.2 MB/s of row data. One full
+datagram takes 12.36 µs on the wire. The ``r3_egress`` case measures 118.5 MB/s
+of UDP payload per port with full payloads.
+
+Each lane hands its descriptor to its port one 32-bit word at a time, then its row
+data. The port stages the whole frame in block RAM, computes the UDP checksum and
+then sends the frame.
 
 Both links therefore run at full rate while the row data stay below 48 % of the
-link payload. Above that, result FIFOs fill, lanes stall, lane input buffers fill
-and credits stop the controller. No row is lost or reordered within a task.
+link payload (471.2 of 977 MB/s). Above that, result FIFOs fill, lanes stall, lane
+input buffers fill and credits stop the controller. No row is lost or reordered
+within a task.
 
 Link loss and port down
 =======================
@@ -1130,10 +1390,31 @@ and for each port a toggle divided down from RXC. Each toggle is brought into
      - RGMII in-band status, read between received frames
 
 A frequency error that begins inside a window may leave that window's count in
-range, so detection takes at most two windows. The window lengths, the division
-ratios and the count limits are |pending|. Every PHY must be set to send in-band
-status. A port whose PHY sends none stays down. MDIO polling is a backup outside
-the abort budget, because polling four PHYs at 2.5 MHz takes 102.4 µs.
+range, so detection takes at most two windows.
+
+.. list-table:: Monitor settings
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Setting
+     - Link clock
+     - RXC
+   * - Toggle
+     - SCLK divided by 32
+     - RXC divided by 32
+   * - Window *W*
+     - 512 ``clk_ref`` cycles, 20.48 µs
+     - 1,024 ``clk_ref`` cycles, 40.96 µs
+   * - Toggle edges in range
+     - 152 to 168 (nominal 160)
+     - 317 to 323 (nominal 320)
+   * - Stopped
+     - 50 ``clk_ref`` cycles (2 µs) without an edge
+     - 50 ``clk_ref`` cycles (2 µs) without an edge
+
+The limits are the nominal count ± 5 % and ± 1 %, rounded inward. Every PHY must be
+set to send in-band status. A port whose PHY sends none stays down. MDIO polling
+is a backup outside the abort budget, because polling four PHYs at 2.5 MHz takes 102.4 µs.
 
 A link is lost while its clock is stopped or off frequency, and while it retrains
 after such a loss. A retrain for any reason starts a new epoch, and the task
@@ -1157,8 +1438,9 @@ The abort is complete when step 2 has finished on every affected lane. The abort
 datagram then follows the task's closed datagrams, which may wait on a paused or
 busy port. Its transmission is outside the 100 µs, because the lane's input and
 credits no longer depend on it. The lane is released when the abort datagram has
-left. Release events of an older epoch are not reported on the new epoch's return
-pair, so the controller learns of the abort from the new epoch.
+left. The controller learns of the abort from the new epoch, and of the release
+from the lane report, which keeps the task's tag with OPEN while the lane flushes
+and shows ABORTED with cause 16 once it is released.
 
 On port *p* going down:
 
@@ -1172,38 +1454,80 @@ A port counts as down for as long as its fault lasts and while it is disabled. A
 task opened for a port that is down is accepted and aborted at once with code 18.
 
 The flush returns the units of up to 64 frames through the return queue of the
-owner's link. On a lost link that queue does not drain, so credit returns and lane
-events for a link whose epoch has changed, or that is lost, are dropped on the core
-side without waiting. An abort therefore never waits for the link it aborts.
+owner's link. On a lost link that queue does not drain, so credit returns for a
+link whose epoch has changed, or that is lost, are dropped on the core side without
+waiting. Lane states are kept in the link's lane table and reach the return pair
+once the link is up again. An abort therefore never waits for the link it aborts.
 
 Abort time
 ----------
 
+The steps after detection are the same for every fault. The monitor's output
+crosses into ``clk_core`` in 30 ns, and ``task_mgr`` pulses ``task_abort`` to every
+affected lane in the same cycle (10 ns). The flush of a lane input buffer does not
+wait for the data to be read or for the link. It takes one 64-bit entry per cycle,
+at most 512 cycles (5.12 µs), and the lanes flush side by side.
+
 .. list-table:: Abort time, worst case
    :header-rows: 1
-   :widths: 55 45
+   :widths: 40 20 20 20
 
    * - Step
-     - Time
-   * - Link frequency fault, two windows
-     - 2 × *W*\ :sub:`link`
-   * - Port frequency fault, two windows
-     - 2 × *W*\ :sub:`rxc`
-   * - Stopped clock
-     - 2 µs + 2 cycles of ``clk_ref`` (80 ns)
-   * - Synchronization into ``clk_core``
-     - 3 cycles, 30 ns
-   * - ``task_mgr`` issuing aborts to up to 8 lanes
-     - |pending|
-   * - Lane flush and abort datagram written
-     - |pending|
+     - Link frequency fault
+     - RXC frequency fault
+     - Stopped clock
+   * - Detection
+     - 2 × 20.48 µs
+     - 2 × 40.96 µs
+     - 2 µs
+   * - Synchronizer into ``clk_ref``, two cycles
+     - 0.08 µs
+     - 0.08 µs
+     - 0.08 µs
+   * - Crossing into ``clk_core`` and ``task_abort``
+     - 0.04 µs
+     - 0.04 µs
+     - 0.04 µs
+   * - Lane flush
+     - 5.12 µs
+     - 5.12 µs
+     - 5.12 µs
+   * - Total
+     - 46.2 µs
+     - 87.2 µs
+     - 7.2 µs
 
-The flush of a lane input buffer does not wait for the data to be read, so it
-takes at most one cycle per frame held (64 cycles) and does not wait for the link.
-The steps after detection take about 1 µs, so two measuring windows may take
-99 µs, and each measuring window must not exceed 49 µs. With windows of that length or shorter, a
-slow or noisy clock, a stopped clock and corrupted data are all detected and their
-tasks aborted within 100 µs. The measured figure for each fault is |pending|.
+Corrupted data on a running link clock is found as lost alignment (32 ns) or as
+16 bad CRCs in a row (at most 16.8 µs), and the new epoch then aborts the link's
+tasks in the same steps, within 22 µs. Every total stays within the 100 µs of the
+requirement, the RXC window with the least margin (12.8 µs).
+
+.. list-table:: Abort times measured in the top-level testbench
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Fault
+     - Cases
+     - Fault to abort seen at the pins
+   * - Link clock stopped
+     - ``link_loss``
+     - 17.8 and 25.9 µs
+   * - Port down
+     - ``port_down``, ``rxc_stop``
+     - 34.7 and 37.8 µs
+   * - TX reset in mid-traffic, every port down
+     - ``tx_reset``
+     - 41 to 46 µs
+
+The measured times run to the abort datagram at the PHY model for a link loss and
+to the ABORTED report for a port down. They include the wait for datagrams queued
+ahead and for the lane's turn on the return pair, which the derived totals leave
+out.
+
+The ``link_monitor`` unit testbench checks that fast, slow, noisy and stopped
+clocks are flagged and that clocks just inside the limits are not. No top-level
+case places a frequency fault at its worst phase against the window, so the two
+frequency totals above are derived and not measured.
 
 Reset of each clock domain
 ==========================
@@ -1234,7 +1558,10 @@ states in the table below. A dual-clock FIFO is reset on both sides together.
        FIFOs are reset on both sides. A frame that a port has already staged is
        sent, a frame being staged is dropped. ``task_mgr`` pulses ``epoch_bump``
        to both links after the release, so both links start a new epoch with all
-       credits returned and every lane IDLE. Registers return to their defaults.
+       credits returned and every lane report IDLE. Until a link's epoch has moved
+       on, the distributor accepts no OPEN from it. Registers return to their
+       defaults. The lane counters restart from 0 and the link counters keep
+       their values.
        The SPI port ignores a transaction that was in progress at the release and
        accepts the next one.
    * - ``rst_tx``
@@ -1249,22 +1576,36 @@ states in the table below. A dual-clock FIFO is reset on both sides together.
      - The link retrains and starts a new epoch. The frame buffer is reset on both
        sides, and a frame that the core side was reading is cut short, which is
        harmless because the new epoch aborts every task of the link. The return
-       pair sends no valid message. The epoch register keeps its value.
+       pair sends no valid message. The epoch register, the lane reports and the
+       link counters keep their values.
    * - ``rst_rxcN``
      - Power-on counter, RXC fault of that port
      - The port's in-band status reads link down until the first status is
        received after the release, so the port is down meanwhile.
 
-A reset of ``clk_core`` alone cannot send the abort datagram of code 19, because
-the state that would build it is reset. The controller learns of the abort from
-the new epoch on both links, and the compute node receives no END for the task.
+A reset of ``clk_core`` alone sends no abort datagram of code 19, because the state
+that would build it is reset. The controller learns of the abort from the new epoch
+on both links and the IDLE lane reports, and the compute node receives no END for
+the task. The message model and the ``reset_core`` case check this.
+
+One core reset must move the epoch of each link exactly once. The ``reset_early``
+case, which opens new tasks as soon as the first new epoch is reported, fails
+because one core reset gives two epochs on a link, so a task opened in the first
+of them is lost. This is a known issue of this release.
 
 While a domain is in reset its top-level outputs are driven as follows: the return
 pair is held at 0 (no sync word, so the controller sends training), RGMII ``TX_CTL``
 is low, ``bmc_miso`` is low, ``bmc_alert_n`` and ``flash_csn`` are high and
-``mdc`` is low. After a reset ends, the first cycle of
-the domain may already carry a transfer, and it is accepted. The testbench checks
-each reset alone, in mid-traffic, and an access in the first cycle after it ends.
+``mdc`` is low. After a reset ends, the first cycle of the domain may already carry
+a transfer, and it is accepted. The one exception is ``ALERT`` bits 0 to 7, which
+count edges of their status inputs only from the second cycle after a core reset,
+so that the release itself raises no alert.
+
+The ``reset_core`` and ``tx_reset`` cases of the top-level testbench reset
+``clk_core`` and ``clk_tx`` alone in mid-traffic. The ``link_rx`` unit testbench
+resets the link domain alone, also during training. The ``mgmt`` unit testbench
+starts an SPI transaction in the first cycle after a core reset, and the
+``text_fe`` unit testbench writes a descriptor in that cycle.
 
 Clock plan
 ==========
@@ -1378,12 +1719,13 @@ routed delay from the last source flop to the first destination flop.
    * - Link status: ``link_up``, ``link_epoch``
      - SCLK, core
      - Two flops
-     - The epoch changes by one per retrain and crosses Gray-coded (mechanism
-       |pending|)
+     - The epoch changes by one per retrain. It is Gray-coded in SCLK, passes
+       two flops per bit and is decoded in the core
    * - Link counters
      - SCLK, core
-     - Two flops, Gray-coded, or held handshake
-     - |pending|
+     - Two flops, Gray-coded
+     - Four 16-bit counters (bad CRCs, NAKed frames, frames accepted,
+       retrains), each Gray-coded in SCLK and changing by at most one per cycle
    * - Link clock monitor toggle, per link
      - SCLK, ``clk_ref``
      - Two flops
@@ -1416,10 +1758,11 @@ routed delay from the last source flop to the first destination flop.
      - RXC, core
      - Two flops
      - Link, speed and duplex bits, levels
-   * - TX counters, per port
-     - ``clk_tx``, core
+   * - Port counters, per port
+     - ``clk_tx`` and RXC, core
      - Held handshake
-     - Snapshot on a counter read
+     - Snapshots taken in the counters' own domain and held until the core has
+       taken them
    * - Station MAC, card IP, port enable
      - core, ``clk_tx``
      - Two flops on the enable, values quasi-static
@@ -1427,7 +1770,8 @@ routed delay from the last source flop to the first destination flop.
    * - PAUSE quanta, ARP request, per port
      - RXC, ``clk_tx``
      - Held handshake
-     - 16-bit quanta, sender MAC and IP held until acknowledged
+     - 16-bit quanta, sender MAC and IP held until acknowledged, about 110 ns
+       from request to acknowledge
    * - BMC SPI inputs
      - pins, core
      - Two flops
@@ -1440,8 +1784,14 @@ routed delay from the last source flop to the first destination flop.
 
 Every Gray FIFO here joins ``clk_core`` to a 125 MHz clock, so its pointer bound
 is 8 ns. A destination period is 10 ns into ``clk_core``, 8 ns into SCLK and
-``clk_tx``, and 40 ns into ``clk_ref``. The routed delays of every crossing, and the
-check that reads them, are |pending|.
+``clk_tx``, and 40 ns into ``clk_ref``.
+
+``flow/signoff/crossings.py`` finds every crossing in the synthesized netlist,
+matches it against the table ``flow/signoff/crossings.csv``, checks that it has the
+structure of its synchronizer and, given a routed timing report, that it meets its
+bound. A crossing that matches no row fails, and so does a row that matches
+nothing. The routed delays of the full card are |pending|, because the card has
+not yet been placed and routed (section `Resource budget`_).
 
 Pins and banks
 ==============
@@ -1486,9 +1836,9 @@ pins in one bank at 2.5 V. The four PHYs sit on the top side in banks 0 and 1 at
        configuration MOSI and MISO balls, the BMC SPI port and ``bmc_alert_n``
 
 Every link input pair is a true differential pair (A/B or C/D) with the 100 Ω
-input termination on. The return pair is on an A/B pair, because only A/B pairs
-drive true LVDS. Only the P side of a pair is named in the design. The flash clock
-has no ball of its own. It leaves on the dedicated configuration clock pin through
+input termination on (``DIFFRESISTOR=100``). The return pair is on an A/B pair,
+because only A/B pairs drive true LVDS. Only the P side of a pair is named in the
+design. The flash clock has no ball of its own. It leaves on the dedicated configuration clock pin through
 the USRMCLK primitive (ECP5 and ECP5-5G sysCONFIG Usage Guide, section on user
 access to the SPI flash). The configuration flash voltage sets bank 8 to 3.3 V.
 
@@ -1641,87 +1991,206 @@ generated table.
 Resource budget
 ===============
 
-The LFE5U-85F has 83,640 LUTs and 208 block RAMs of 18 kbit. The design uses no
-multiplier. The product estimate is about 52,200 LUTs and 128 block RAMs, 62 %
-of each. The derived figures come from out-of-context runs of each unit and from
-the memory sizes of this document. Neither the design nor the estimate is adjusted
+The LFE5U-85F has 83,640 logic cells (LUT4) and 208 block RAMs of 18 kbit. The
+design uses no multiplier. The product estimate is about 52,200 LUTs and 128 block
+RAMs, 62 % of each. The measured figures come from out-of-context runs of each
+unit (``make ooc``, ``flow/ooc.py``), synthesized with ``synth_ecp5`` and placed
+and routed alone by nextpnr-ecp5 at speed grade 8 on seeds 1 and 2, each clock
+constrained about a third above its frequency in the card. A logic cell is a
+TRELLIS_COMB as nextpnr counts it. Neither the design nor the estimate is adjusted
 to meet the other.
 
-.. list-table:: Budget per unit
+.. list-table:: Budget per unit, out of context, speed grade 8
    :header-rows: 1
-   :widths: 30 6 12 12 10 30
+   :widths: 24 7 11 11 9 9 29
 
    * - Unit
      - Count
      - LUTs each, estimate
-     - LUTs each, derived
+     - Cells each, measured
      - RAMs each, estimate
-     - RAMs each, derived
-   * - Link receiver (``link_io``, ``link_rx``)
+     - RAMs each, measured
+     - Fmax, seed 1 / seed 2
+   * - Link receiver (``link_rx``)
      - 2
      - 1,800
-     - |pending|
+     - about 2,870
      - 4
-     - Frame buffer 2, return queue |pending|
-   * - Task manager and distributor (``task_mgr``)
+     - 2
+     - SCLK 169.2 / 159.9 MHz, core 158.8 / 151.4 MHz
+   * - Task manager and distributor (``task_mgr`` with ``task_ret``)
      - 1
      - 2,000
-     - |pending|
+     - 2,932
      - 6
-     - |pending|
-   * - Text front end (``text_fe``, ``lane_fifo``)
+     - 0
+     - 150.1 / 145.2 MHz
+   * - Text front end (``text_fe``)
      - 8
      - 1,900
-     - |pending|
+     - 4,804
      - 2
-     - Lane input buffer 2, ``text_fe`` |pending|
+     - 16
+     - 150.2 / 146.0 MHz
+   * - Lane input buffer (``lane_fifo``)
+     - 8
+     - in the front ends
+     - about 200
+     - in the front ends
+     - 2
+     - not run alone
    * - Columnar front end (``col_fe``)
      - 8
      - 1,200
-     - not built
+     - 7,357
      - 7
-     - Ring 6, column FIFOs and metadata |pending|
+     - 5
+     - 76.7 MHz, not in this image
    * - Predicate checker, projector, result FIFO, counters (``pred_check``)
      - 8
      - 1,400
-     - |pending| (about 1,800 by count of its parts)
+     - 2,440
      - 3
-     - |pending|
-   * - UDP/IPv4 framer and gigabit MAC (``udp_mac``)
+     - 5
+     - core 144.0 / 150.4 MHz, ``clk_tx`` 178.4 / 187.8 MHz
+   * - UDP/IPv4 framer and gigabit MAC (``udp_mac_top``, four ports)
      - 4
      - 2,300
-     - |pending|
+     - 2,964 (11,854 for four)
      - 4
-     - |pending|
-   * - Management (``mgmt``)
+     - 2 (8 for four)
+     - ``clk_tx`` 186.8 MHz, grade 7 165.3 MHz
+   * - Management (``mgmt`` in the card's context)
      - 1
      - 1,400
-     - not built
+     - 2,341
      - 2
-     - Flash page buffer and register shadow |pending|
-   * - Total
+     - 1
+     - 148.3 MHz
+   * - Card, first pack (without ``col_fe``)
      -
      - 52,200
-     - |pending|
+     - 83,901
      - 128
-     - |pending|
+     - 197
+     - not placed
 
-The predicate checker is expected above its estimate, because eight slots with
+The card figure is the nextpnr pack of the whole committed design after
+``synth_ecp5``: 83,901 of 83,640 logic cells (100.3 %), 60,569 flip-flops (72 %)
+and 197 of 208 block RAMs (94.7 %). The out-of-context figures of the units add up
+to 82,419 cells and exactly 197 block RAMs. The management figure comes from
+``tb/unit/mgmt/area.sh``, which places ``mgmt`` with the counter widths of the
+card. Its 64-bit extension of the link and lane counters, measured by the same
+script, takes 2,373 cells and 2 block RAMs.
+
+The card does not fit yet. Its first pack needs 261 logic cells more than the
+device has, so it cannot be placed, and no full-card place and route, Fmax or
+routed crossing figure exists for this release. The excess over the estimate comes
+from every unit, and most of it from the text front end, 8 × (4,804 − 1,900) =
+23,232 cells. The predicate checker adds 8 × 1,040 = 8,320, the MAC 2,656 and the
+lane input buffers 1,600. The text front end also holds its slot tables in 16
+block RAMs per lane, 128 of the card's 197. Two changes are in progress: one
+descriptor loader shared by the eight text front ends (``text_loader``), and a cut
+of the MAC. They are expected to bring the card to about 75,000 cells. That figure
+is an estimate, not the result of a run. The text front end and MAC figures after
+these changes, and the full-card place and route on four seeds, are |pending|.
+
+The MAC misses its grade 7 target out of context (165.3 MHz against 166.7 MHz),
+which the second release must close.
+
+The columnar front end is left out of this image. Eight of them would add 58,856
+cells and 40 block RAMs, and only 11 block RAMs are free. Sharing the slot
+comparators between the two front ends is the planned way to bring it in.
+
+The predicate checker was expected above its estimate, because eight slots with
 32-byte string constants, 64-bit keys and two truth-table reads per cycle take about
-1,800 LUTs by a count of their parts. Prefix matching on string fields, planned for
-a later release, is to be measured against the comparator's real size.
+1,800 LUTs by a count of their parts. It measures 2,440. Prefix matching on string
+fields, planned for a later release, is to be measured against the comparator's
+real size.
 
 Verification
 ============
 
 The Python package ``qfmodel`` in ``model/`` is the bit-exact reference for both
 formats, the keys and predicates, the truth table, projection, the datagrams, the
-link frames and the return messages. Its unit tests in ``tests/model/`` are written
-from this document. The top-level testbench in ``tb/top/`` drives both links at
-the pins through a controller model that follows the controller rules above,
-receives the four ports through PHY models that check every FCS, and compares every
-datagram with the model. The Murphi models of the link protocol are in
-``formal/murphi/`` and run with ``make model``.
+link frames and the return messages. Its 304 unit tests in ``tests/model/`` are
+written from this document, and each of five planted faults in a copy of the model
+fails at least one of them. The top-level testbench in ``tb/top/`` drives both
+links at the pins through a controller model that follows the controller rules
+above, receives the four ports through PHY models that check every FCS, and
+compares every datagram with the model. The ECP5 primitives come from
+``sim/ecp5/``, so the link receivers train on modelled input delays and gearing.
+The DELAYF model is a transport delay, so that it passes every edge of its input. The Murphi models of the link protocol are
+in ``formal/murphi/`` and run with ``make model`` (section `Protocol model
+check`_).
 
-The runs behind the figures marked pending in this document, and the list of what
-was run and what was not for this release, are |pending|.
+Every unit has its own testbench in ``tb/unit/``, run by ``tb/unit/run.sh``:
+``cdc_fifo``, ``udp_mac_top`` with the ECP5 I/O primitives, ``link_rx`` and
+``link_monitor``, ``task_mgr`` with ``lane_fifo``, ``text_fe`` with
+``text_loader``, ``pred_check``, ``col_fe`` and ``mgmt``. The ``text_fe`` testbench
+compares with an independent reference and with ``qfmodel``, and the ``col_fe``
+testbench with ``qfmodel``.
+
+.. list-table:: Top-level testbench results on this image
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Result
+   * - ``smoke``, ``malformed``, ``reset_core``
+     - pass
+   * - ``r1_rate``
+     - 1-, 2- and 3-byte rows at 1.000 word per cycle (400 MB/s) with no refused
+       cycle, mixed rows at 0.916 word per cycle (366 MB/s)
+   * - ``r3_egress``
+     - 118.5 MB/s of UDP payload per port with full payloads
+   * - ``r8_reopen``
+     - the reopening OPEN refused 8 times, then accepted
+   * - ``link_loss``, ``port_down``, ``rxc_stop``, ``tx_reset``
+     - every abort within 100 µs (section `Abort time`_)
+   * - ``reset_early``
+     - fails, one core reset gives two epochs on a link
+   * - ``columnar``
+     - fails as expected, every columnar task ends with error 15
+   * - ``short``, ``multi``, ``crc_replay``, ``stall``, ``r1_paced``,
+       ``registers``, ``open_down`` and the cases of the model-check
+       counterexamples
+     - |pending|
+
+CI (``make test``) runs the lint, the model tests, every unit testbench, the smoke
+list of the top-level testbench, the synthesis and pack of the card, the LPF check
+(``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
+which must be caught by its check. Fault M1 moves a link data pair to another ball
+in the LPF and must be caught by the LPF check. No result of the sign-off
+flows in ``flow/signoff/`` (netlist smoke test, four-state run, line coverage and
+crossings) is recorded for this image, and the routed part of the crossing check
+needs a card that fits.
+
+Known issues
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Issue
+     - Reason
+   * - The card does not fit the device (100.3 % of the logic cells at the first
+       pack)
+     - The text front end, predicate checker and MAC are above their estimates
+       (section `Resource budget`_). A shared descriptor loader and a cut of the
+       MAC are in progress.
+   * - The columnar format is not filtered
+     - ``col_fe`` does not fit beside the text front end. Every columnar task ends
+       with error 15.
+   * - No full-card place and route, Fmax, hold or routed crossing delays
+     - They need a card that fits.
+   * - ``udp_mac_top`` at grade 7 reaches 165.3 MHz against 166.7 MHz out of
+       context
+     - To be closed for the second release.
+   * - ``reset_early`` fails
+     - One core reset moves a link's epoch twice.
+   * - Port counter of transitions to down (``0x014A``), link payload bytes
+       (``0x0102``) and distributor discards (``0x010A``) read 0. ARP requests
+       dropped and frames with a bad FCS are counted but have no address
+     - Not yet connected (interface document, section on counters).
