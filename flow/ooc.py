@@ -38,7 +38,8 @@ def run_unit(row, out_root, speed):
     with open(script, "w") as handle:
         primitives = os.path.join(subprocess.run(["yosys-config", "--datdir"], capture_output=True,
                                                  text=True, check=True).stdout.strip(), "ecp5", "cells_bb.v")
-        handle.write(f"read_slang --empty-blackboxes -v {primitives} {' '.join(files)} --top {unit}\n")
+        stubs = " ".join(os.path.join(ROOT, name) for name in (row.get("stubs") or "").split())
+        handle.write(f"read_slang --empty-blackboxes -v {primitives} {stubs} {' '.join(files)} --top {unit}\n")
         handle.write(f"synth_ecp5 -nowidelut -top {unit} -json {out}/{unit}.json\n")
         handle.write(f"tee -o {out}/stat.txt stat\n")
     stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py")]
@@ -48,7 +49,7 @@ def run_unit(row, out_root, speed):
     if synth.returncode != 0:
         return unit, "synthesis failed", {}
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(speed),
-               "--json", f"{out}/{unit}.json", "--out-of-context", "--placer", "static",
+               "--json", f"{out}/{unit}.json", "--out-of-context", "--placer", row.get("placer") or "static",
                "--pre-pack", pre_pack, "--log", f"{out}/nextpnr.log", "-q",
                "--timing-allow-fail"]
     pnr = subprocess.run(stage + [f"ooc-pnr-{unit}-s{speed}", os.path.join(out_root, "stamps"),

@@ -2,11 +2,31 @@ module text_fe (
     input  logic            clk,
     input  logic            rst,
 
-    input  logic            cfg_we,
-    input  logic [5:0]      cfg_addr,
-    input  logic [63:0]     cfg_data,
+    output logic            cfg_open,
     input  logic            task_open,
     input  logic            task_abort,
+
+    input  logic            ld_sel,
+    input  logic            ld_done,
+    input  logic            ld_global,
+    input  logic [7:0]      ld_sep,
+    input  logic [7:0]      ld_term,
+    input  logic [7:0]      ld_quote,
+    input  logic            ld_quoting,
+    input  logic [7:0]      ld_slot,
+    input  logic [5:0]      ld_col,
+    input  logic [1:0]      ld_kind,
+    input  logic [3:0]      ld_scale,
+    input  logic [3:0]      ld_maxint,
+    input  logic            ld_res_lt,
+    input  logic            ld_res_gt,
+    input  logic            ld_res_same,
+    input  logic            ld_tab_set,
+    input  logic [8:0]      ld_tab_addr_a,
+    input  logic [8:0]      ld_tab_addr_b,
+    input  logic [7:0]      ld_tab_we,
+    input  logic [12:0]     ld_tab_data_a,
+    input  logic [12:0]     ld_tab_data_b,
 
     input  logic            lf_valid,
     output logic            lf_ready,
@@ -55,7 +75,7 @@ module text_fe (
 
     assign init = task_open || task_abort;
 
-    // descriptor and constant tables
+    // descriptor fields and constant tables
     logic [7:0]      sep_char;
     logic [7:0]      term_char;
     logic [7:0]      quote_char;
@@ -74,34 +94,111 @@ module text_fe (
     logic [12:0]     tab_data_a;
     logic [12:0]     tab_data_b;
 
-    text_cfg cfg (
-        .clk         (clk),
-        .rst         (rst),
-        .cfg_we      (cfg_we),
-        .cfg_addr    (cfg_addr),
-        .cfg_data    (cfg_data),
-        .idle        (!task_live),
-        .load_start  (task_open),
-        .load_stop   (task_abort),
-        .load_busy   (load_busy),
-        .sep_char    (sep_char),
-        .term_char   (term_char),
-        .quote_char  (quote_char),
-        .quoting     (quoting),
-        .slot_col      (slot_col),
-        .slot_kind     (slot_kind),
-        .slot_scale    (slot_scale),
-        .slot_maxint   (slot_maxint),
-        .slot_res_lt   (slot_res_lt),
-        .slot_res_gt   (slot_res_gt),
-        .slot_res_same (slot_res_same),
-        .tab_set       (tab_set),
-        .tab_addr_a    (tab_addr_a),
-        .tab_addr_b    (tab_addr_b),
-        .tab_we        (tab_we),
-        .tab_data_a    (tab_data_a),
-        .tab_data_b    (tab_data_b)
-    );
+    // loader bus, registered at the lane
+    logic            load_done;
+    logic            global_we;
+    logic [7:0]      slot_we;
+    logic [7:0]      bus_sep;
+    logic [7:0]      bus_term;
+    logic [7:0]      bus_quote;
+    logic            bus_quoting;
+    logic [5:0]      bus_col;
+    logic [1:0]      bus_kind;
+    logic [3:0]      bus_scale;
+    logic [3:0]      bus_maxint;
+    logic            bus_res_lt;
+    logic            bus_res_gt;
+    logic            bus_res_same;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            load_done <= 1'b0;
+            global_we <= 1'b0;
+            slot_we   <= '0;
+            tab_set   <= 1'b0;
+            tab_we    <= '0;
+        end else if (init) begin
+            load_done <= 1'b0;
+            global_we <= 1'b0;
+            slot_we   <= '0;
+            tab_set   <= 1'b0;
+            tab_we    <= '0;
+        end else begin
+            load_done <= ld_sel && ld_done;
+            global_we <= ld_sel && ld_global;
+            slot_we   <= ld_sel ? ld_slot : 8'h00;
+            tab_set   <= ld_sel && ld_tab_set;
+            tab_we    <= ld_sel ? ld_tab_we : 8'h00;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        tab_addr_a   <= ld_tab_addr_a;
+        tab_addr_b   <= ld_tab_addr_b;
+        tab_data_a   <= ld_tab_data_a;
+        tab_data_b   <= ld_tab_data_b;
+        bus_sep      <= ld_sep;
+        bus_term     <= ld_term;
+        bus_quote    <= ld_quote;
+        bus_quoting  <= ld_quoting;
+        bus_col      <= ld_col;
+        bus_kind     <= ld_kind;
+        bus_scale    <= ld_scale;
+        bus_maxint   <= ld_maxint;
+        bus_res_lt   <= ld_res_lt;
+        bus_res_gt   <= ld_res_gt;
+        bus_res_same <= ld_res_same;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            sep_char   <= 8'h2c;
+            term_char  <= 8'h0a;
+            quote_char <= 8'h22;
+            quoting    <= 1'b0;
+        end else if (global_we) begin
+            sep_char   <= bus_sep;
+            term_char  <= bus_term;
+            quote_char <= bus_quote;
+            quoting    <= bus_quoting;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            slot_col      <= '0;
+            slot_kind     <= '0;
+            slot_scale    <= '0;
+            slot_maxint   <= '0;
+            slot_res_lt   <= '0;
+            slot_res_gt   <= '0;
+            slot_res_same <= '0;
+        end else begin
+            for (int s = 0; s < 8; s++) begin
+                if (slot_we[s]) begin
+                    slot_col[s]      <= bus_col;
+                    slot_kind[s]     <= bus_kind;
+                    slot_scale[s]    <= bus_scale;
+                    slot_maxint[s]   <= bus_maxint;
+                    slot_res_lt[s]   <= bus_res_lt;
+                    slot_res_gt[s]   <= bus_res_gt;
+                    slot_res_same[s] <= bus_res_same;
+                end
+            end
+        end
+    end
+
+    // the tables are loaded from task_open until the loader reports the end of the load
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            load_busy <= 1'b0;
+        else if (init)
+            load_busy <= task_open && !task_abort;
+        else if (load_done)
+            load_busy <= 1'b0;
+    end
+
+    assign cfg_open = !task_live;
 
     // input stage
     // An eot beat that still carries bytes is split, and the bare eot beat follows it.

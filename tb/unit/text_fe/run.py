@@ -14,7 +14,8 @@ from text_ref import Slot, Task, decimal_key, date_key, Malformed  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
-RTL = [os.path.join(ROOT, 'rtl', 'lane', f) for f in ('text_cfg.sv', 'text_slot.sv', 'text_fe.sv')]
+RTL = [os.path.join(ROOT, 'rtl', 'lane', f) for f in ('text_loader.sv', 'text_slot.sv', 'text_fe.sv')]
+RTL.append(os.path.join(HERE, 'text_fe_wrap.sv'))
 
 
 # field values
@@ -423,17 +424,21 @@ def directed_tasks():
     return out
 
 
+# longest load of the second lane: eight decimal slots of scale 6
+OTHER_LOAD = 6 + 8 * 65
+
+
 def load_bound(task):
     # cycles from task_open to the first beat taken, with the input always valid
-    cycles = 1
+    cycles = 6
     for slot in task.slots:
         if not slot.enabled():
-            cycles += 1
+            cycles += 3
         elif slot.kind == 1:
             scale = slot.scale & 15
-            cycles += 22 + (16 - scale) * (scale // 2 + 1)
+            cycles += 25 + (16 - scale) * (scale // 2 + 1)
         else:
-            cycles += 21
+            cycles += 24
     return cycles
 
 
@@ -443,28 +448,34 @@ def main():
     ap.add_argument('--seed', type=int, default=1)
     ap.add_argument('--build', default=os.path.join(ROOT, 'build', 'text_fe', 'sim'))
     ap.add_argument('--no-build', action='store_true')
-    ap.add_argument('--rtl', help='folder holding the three text_fe sources, for planted faults')
+    ap.add_argument('--rtl', help='folder holding the three lane sources, for planted faults')
     ap.add_argument('--icarus', action='store_true', help='four-state run with Icarus Verilog')
+    ap.add_argument('--shared', action='store_true',
+                    help='a second lane on the same loader takes a descriptor alongside every task')
     ap.add_argument('--model', action='store_true',
                     help='also check text_ref against the qfmodel package on every task')
     args = ap.parse_args()
 
+    if args.shared:
+        args.build += '_shared'
     os.makedirs(args.build, exist_ok=True)
     binary = os.path.join(args.build, 'Vtb_text_fe')
+    param = ['-GSHARED=%d' % args.shared]
     rtl = RTL
     if args.rtl:
-        rtl = [os.path.join(args.rtl, os.path.basename(f)) for f in RTL]
+        rtl = [os.path.join(args.rtl, os.path.basename(f)) for f in RTL[:-1]] + RTL[-1:]
     if args.icarus:
         binary = os.path.join(args.build, 'tb_text_fe.vvp')
         if not args.no_build:
-            subprocess.run(['iverilog', '-g2012', '-o', binary, '-s', 'tb_text_fe'] + rtl
+            subprocess.run(['iverilog', '-g2012', '-o', binary, '-s', 'tb_text_fe',
+                            '-Ptb_text_fe.SHARED=%d' % args.shared] + rtl
                            + [os.path.join(HERE, 'tb_text_fe.sv')], check=True,
                            stderr=subprocess.DEVNULL)
     elif not args.no_build:
         cmd = ['verilator', '--binary', '-j', '2', '--timing', '-Wno-fatal', '-Wno-lint',
                '-Wno-TIMESCALEMOD',
                '-Wno-style', '--top-module', 'tb_text_fe', '--Mdir', args.build,
-               '-O2', '-CFLAGS', '-O2'] + rtl + [os.path.join(HERE, 'tb_text_fe.sv')]
+               '-O2', '-CFLAGS', '-O2'] + param + rtl + [os.path.join(HERE, 'tb_text_fe.sv')]
         subprocess.run(cmd, check=True, stdout=subprocess.DEVNULL)
 
     rng = random.Random(args.seed)
@@ -546,10 +557,11 @@ def main():
             continue
         wait = ins[0] - start
         worst_load = max(worst_load, wait)
-        if wait > load_bound(task):
+        bound = load_bound(task) + (OTHER_LOAD if args.shared else 0)
+        if wait > bound:
             failed += 1
             print('task %d: first input beat %d cycles after task_open, bound %d'
-                  % (n, wait, load_bound(task)))
+                  % (n, wait, bound))
     codes = {}
     nrows = 0
     ones = [0, 0, 0]

@@ -1,22 +1,33 @@
 # text_fe unit testbench
 
 The testbench drives `text_fe` with whole tasks: the 56 descriptor words, `task_open`, and
-the task's bytes as lane FIFO beats. A Python reference (`text_ref.py`) applies the delimited
-text rules byte by byte, and `run.py` compares every output beat with it. The reference is
-written independently of the RTL and shares none of its structure. With `--model`, every task
-is also run through the `qfmodel` package, and the run fails where the two references differ.
+the task's bytes as lane FIFO beats. In the card one `text_loader` serves every lane, so the
+testbench reaches `text_fe` through `text_fe_wrap`, which puts a loader of one lane behind the
+descriptor ports that a lane receives from the task manager. A Python reference
+(`text_ref.py`) applies the delimited text rules byte by byte, and `run.py` compares every
+output beat with it. The reference is written independently of the RTL and shares none of
+its structure. With `--model`, every task is also run through the `qfmodel` package, and the
+run fails where the two references differ.
 
 ## Running
 
 | Command | What it does |
 |---|---|
-| `make lint` | Verilator lint of the three sources with `-Wall` |
-| `make sim` | Builds the testbench with Verilator and runs directed and random tasks, checked against both references |
-| `make timing` | Out-of-context synthesis and place and route at 135 MHz (grade 8) |
+| `make lint` | Verilator lint of `text_fe` and of `text_loader` for one and for eight lanes, with `-Wall` |
+| `make sim` | Builds the testbench with Verilator and runs directed and random tasks, checked against both references, first with one lane on the loader and then with two |
+| `make timing` | Out-of-context synthesis and place and route of `text_fe` at 135 MHz (grade 8) |
+| `make timing-loader` | The same for `text_loader` with eight lanes |
 | `python3 run.py --icarus --tasks 60` | Four-state run in Icarus Verilog |
 
-`run.py` takes `--tasks`, `--seed`, `--model` and `--rtl DIR` (sources from another folder,
-used to plant faults). Generated files go to `build/text_fe/`.
+`run.py` takes `--tasks`, `--seed`, `--model`, `--shared` and `--rtl DIR` (sources from
+another folder, used to plant faults). Generated files go to `build/text_fe/`.
+
+With `--shared` the loader serves a second lane. Every descriptor of the lane under test is
+accompanied by one for the second lane, eight decimal slots of scale 6 with random keys,
+written in the same cycles or up to three cycles later, so the two banks of the descriptor
+store are written at once. The lane under test is opened up to ten cycles late, and the second lane is opened in most
+tasks, from nine cycles before it to seven cycles after it, and aborted before its next descriptor, which
+stops its load whether it is waiting, running or done. Only the lane under test is checked.
 
 ## Checks
 
@@ -41,17 +52,34 @@ form (non-BCD digits, other top nibbles) and several errors on one byte.
 
 A beat accepted on `lf` at clock edge n can be accepted on `tf` at edge n + 11 at the
 earliest. After `task_open` the constant tables are loaded before any input is taken. With
-the input always valid, the first beat is accepted at most this many cycles after the cycle
-in which `task_open` is asserted, and `run.py` fails a task that waits longer:
+the input always valid and the loader free, the first beat is accepted at most this many
+cycles after the cycle in which `task_open` is asserted, and `run.py` fails a task that waits
+longer:
 
 | Slot | Cycles |
 |---|---|
-| Base | 1 |
-| Op off, or a type other than string, decimal and date | 1 |
-| String or date | 21 |
-| Decimal of scale s | 22 + (16 - s) * (floor(s / 2) + 1) |
+| Base | 6 |
+| Op off, or a type other than string, decimal and date | 3 |
+| String or date | 24 |
+| Decimal of scale s | 25 + (16 - s) * (floor(s / 2) + 1) |
 
-The longest load is 497 cycles, with eight decimal slots of scale 6 or 8.
+The longest load is 526 cycles, with eight decimal slots of scale 6 or 8. With `--shared` the
+bound grows by that figure, because the lane under test can wait for one whole load of the
+other lane. In the card the loader serves waiting lanes round robin, so a lane waits at most
+for one load of every other lane that is waiting when its turn is passed, 8 x 526 = 4,208
+cycles in all when eight tasks are opened at once, and 2 x 526 = 1,052 cycles when at most
+one other task is opened at a time.
+
+The loader keeps the descriptors in two banks of block RAM, 64 words a lane. A lane takes the
+bank that no other descriptor in flight holds when its word 0 arrives, and keeps it until its
+word 55, its `task_open` or its `task_abort`. Two descriptors can be written in the same
+cycles in this way, which is the most the task manager produces (one a link). A third one
+written alongside them would share a bank and corrupt one of them. A word reaches its bank
+three cycles after it is written. A load reads word 0, then for each slot its first word and
+its key, and generates the table entries. A word arrives two cycles after its read. Every
+signal towards the lanes leaves the loader from a register and is registered again in the
+lane, and a start or stop of a lane drops whatever is still on its way to it. A `task_open`
+for the lane being loaded restarts its load, and a `task_abort` ends it.
 
 Each slot keeps its constant in two block RAMs, one for byte lanes 0 and 1 and one for
 lanes 2 and 3, both with the same contents. An entry holds the constant byte at a content
@@ -83,5 +111,5 @@ mux.
 | Quoted decimal or date field | Error 6 or 8 |
 | Constants outside the key form | Compared as 64-bit unsigned keys, exactly as any other constant |
 | Descriptor words while a task is open | Ignored |
-| Slot word order | The slot's first word (column, op, type, scale) must be written before its key and string words |
+| Descriptor word order | Free: every word is stored as written, and a word written twice keeps its last value |
 | `task_open` while a task is open | The old task is dropped and the new one starts |
