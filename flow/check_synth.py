@@ -12,8 +12,9 @@ LOG_PATTERNS = [
     (re.compile(r"multiple conflicting drivers"), "conflicting drivers"),
     (re.compile(r"^ERROR", re.M), "error"),
 ]
-# every cell of the mapped netlist must be an ECP5 primitive
-PRIMITIVES = re.compile(r"^(TRELLIS_\w+|LUT4|CCU2C|L6MUX21|PFUMX|DP16KD|PDPW16KD|MULT18X18D|ALU54B|"
+# every cell of the mapped netlist must be an ECP5 primitive; a tristate buffer on a top-level
+# inout is left to nextpnr, which folds it into the pin's I/O cell
+PRIMITIVES = re.compile(r"^(\$_TBUF_|TRELLIS_\w+|LUT4|CCU2C|L6MUX21|PFUMX|DP16KD|PDPW16KD|MULT18X18D|ALU54B|"
                         r"EHXPLLL|ECLKSYNCB|CLKDIVF|DELAYF|DELAYG|IDDRX1F|IDDRX2F|ODDRX1F|ODDRX2F|"
                         r"USRMCLK|DCCA|DCSC|GSR|SGSR|OSCG|BB|IB|OB|OBZ)$")
 

@@ -39,7 +39,9 @@ def run_unit(row, out_root, speed):
         primitives = os.path.join(subprocess.run(["yosys-config", "--datdir"], capture_output=True,
                                                  text=True, check=True).stdout.strip(), "ecp5", "cells_bb.v")
         stubs = " ".join(os.path.join(ROOT, name) for name in (row.get("stubs") or "").split())
-        handle.write(f"read_slang --empty-blackboxes -v {primitives} {stubs} {' '.join(files)} --top {unit}\n")
+        # a unit measured with stand-ins for its I/O cells takes them instead of the black boxes
+        library = stubs if stubs else f"--empty-blackboxes -v {primitives}"
+        handle.write(f"read_slang {library} {' '.join(files)} --top {unit}\n")
         handle.write(f"synth_ecp5 -nowidelut -top {unit} -json {out}/{unit}.json\n")
         handle.write(f"tee -o {out}/stat.txt stat\n")
     stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py")]
