@@ -15,7 +15,8 @@ SEEDS    := $(SEED) 2 3 4
 STAGE    := python3 flow/stage.py
 VERSIONS := $(BUILD)/tool_versions.txt
 
-.PHONY: test lint pytest unit tb-smoke synth pack lpf-check mutants model full ooc clean
+.PHONY: test lint pytest unit tb-smoke synth pack lpf-check mutants model full pnr ooc clean \
+        tb-full signoff signoff-netlist signoff-xprop signoff-coverage signoff-crossings signoff-delays
 
 # ci: everything that runs on a clean checkout in about twenty minutes
 test:
@@ -70,12 +71,36 @@ model:
 	bash flow/install_full_deps.sh
 	formal/murphi/run_models.sh $(BUILD)/murphi
 
-full: $(BUILD)/synth/$(TOP).json
+# the full-size runs of a release, in one target
+full: model pnr ooc tb-full signoff signoff-delays
+
+pnr: $(BUILD)/synth/$(TOP).json $(VERSIONS)
 	bash flow/install_full_deps.sh
 	python3 flow/pnr.py --speed $(SPEED) --seeds $(SEEDS) --json $< --lpf $(LPF) --out $(BUILD)/pnr
 
+tb-full:
+	bash tb/top/run.sh full
+
+signoff: signoff-crossings signoff-xprop signoff-coverage signoff-netlist
+
+signoff-netlist: $(BUILD)/synth/$(TOP).json
+	bash flow/signoff/netlist_smoke.sh $<
+
+signoff-xprop:
+	bash flow/signoff/xprop.sh
+
+signoff-coverage:
+	bash flow/signoff/coverage.sh full
+
+signoff-crossings: $(BUILD)/synth/$(TOP).json
+	python3 flow/signoff/crossings.py --netlist $< --table flow/signoff/crossings.csv --out $(BUILD)/signoff/crossings.txt
+
+signoff-delays: $(BUILD)/synth/$(TOP).json
+	python3 flow/signoff/crossings.py --netlist $< --table flow/signoff/crossings.csv \
+	  --routed $(BUILD)/pnr/seed$(SEED)/report.json --out $(BUILD)/signoff/crossings.txt
+
 ooc:
-	python3 flow/ooc.py --out $(BUILD)/ooc
+	python3 flow/ooc.py --out $(BUILD)/ooc --speed $(SPEED)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -19,7 +19,7 @@ def run_seed(args, seed):
     os.makedirs(out, exist_ok=True)
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(args.speed),
                "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
-               "--placer", args.placer, "--report", f"{out}/report.json",
+               "--placer", args.placer, "--report", f"{out}/report.json", "--detailed-timing-report",
                "--placed-svg", f"{out}/placed.svg", "--textcfg", f"{out}/design.config",
                "--log", f"{out}/nextpnr.log", "-q"]
     stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py"), f"pnr-s{args.speed}-seed{seed}",

@@ -78,7 +78,13 @@ module link_monitor #(
             end
         end
 
-        assign clock_bad[c] = window_bad | stopped;
+        // registered, so the synchronizers behind it never see a glitch
+        always_ff @(posedge clk_ref or posedge rst_ref) begin
+            if (rst_ref)
+                clock_bad[c] <= 1'b1;
+            else
+                clock_bad[c] <= window_bad | stopped;
+        end
     end
 
 endmodule

@@ -267,7 +267,13 @@ module udp_mac_top #(
         sync_bit good_sync (.clk(clk_core), .rst(rst_core), .d(good_rxc), .q(good_core));
         sync_bit #(.WIDTH(4)) status_sync (.clk(clk_core), .rst(rst_core), .d(status_rxc), .q(inband_status[4*p +: 4]));
 
-        assign port_down[p] = ~good_core | rxc_fault[p];
+        // registered, so the clk_tx synchronizer behind it never sees a glitch
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core)
+                port_down[p] <= 1'b1;
+            else
+                port_down[p] <= ~good_core | rxc_fault[p];
+        end
 
         // receive counters, where a request that finds a reply still pending is dropped
         logic [31:0] good_count;
