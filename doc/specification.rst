@@ -1688,8 +1688,9 @@ routed delay from the last source flop to the first destination flop.
      - Single bits, levels that change slowly, quasi-static settings, Gray-coded
        counts that change by one
      - One destination period
-   * - Toggle (``sync_pulse``)
-     - Single events, at least four destination cycles apart
+   * - Toggle through two flops
+     - Single events, at least four destination cycles apart (the core's epoch
+       bump); both ends of the toggle are reset by power-on only
      - One destination period
    * - Held handshake
      - Multi-bit values held stable from the request until the acknowledge

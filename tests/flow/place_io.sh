@@ -9,7 +9,7 @@ mkdir -p "$out"
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 yosys -q -l "$out/yosys.log" -p "read_slang --empty-blackboxes -v $cells \
-    rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/sync_pulse.sv \
+    rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
     rtl/top/clk_gen.sv rtl/top/link_io.sv rtl/eth/rgmii_io.sv tests/flow/io_place_top.sv \
     --top io_place_top; synth_ecp5 -nowidelut -top io_place_top -json $out/io_place_top.json"
 
