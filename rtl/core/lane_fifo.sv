@@ -97,33 +97,43 @@ module lane_fifo #(
         end
     end
 
-    // read side, one entry register in front of the memory
+    // Read side. The block RAM's output register feeds a fabric register before any
+    // decision is taken from an entry, because the RAM's clock-to-output alone is about
+    // 4 ns of the 10 ns cycle.
+    entry_t raw;
+    logic   raw_valid;
     entry_t entry;
     logic   entry_valid;
+    logic   two_halves;
     logic   half;
     logic   flushing;
     logic   mem_empty;
-    logic   two_halves;
     logic   beat_fire;
     logic   entry_done;
+    logic   advance;
     logic   fetch;
 
     assign mem_empty  = wr_ptr == rd_ptr;
-    assign two_halves = ~entry.eot & (entry.bytes > 4'd4);
 
     // a flush eats one whole entry per cycle
     assign beat_fire  = entry_valid & ~flushing & lf_ready;
     assign entry_done = entry_valid & (flushing | (beat_fire & (half | ~two_halves)));
-    assign fetch      = ~mem_empty & (~entry_valid | entry_done);
+    assign advance    = raw_valid & (~entry_valid | entry_done);
+    assign fetch      = ~mem_empty & (~raw_valid | advance);
 
     always_ff @(posedge clk) begin
         if (fetch)
-            entry <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+            raw <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+        if (advance) begin
+            entry      <= raw;
+            two_halves <= ~raw.eot & (raw.bytes > 4'd4);
+        end
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             rd_ptr      <= '0;
+            raw_valid   <= 1'b0;
             entry_valid <= 1'b0;
             half        <= 1'b0;
             flushing    <= 1'b0;
@@ -132,6 +142,11 @@ module lane_fifo #(
                 rd_ptr <= rd_ptr + 1'b1;
 
             if (fetch)
+                raw_valid <= 1'b1;
+            else if (advance)
+                raw_valid <= 1'b0;
+
+            if (advance)
                 entry_valid <= 1'b1;
             else if (entry_done)
                 entry_valid <= 1'b0;
