@@ -1,0 +1,39 @@
+# Units alone, out of context
+
+`make ooc` (flow/ooc.py) on commit 4f38b6e: each unit synthesized alone with
+`synth_ecp5 -nowidelut` and placed and routed by nextpnr-ecp5 with `--out-of-context`,
+seed 1, against a clock a third above its own (135 MHz for `clk_core` units, 166 MHz for the
+125 MHz clocks). `pred_check` uses the heap placer, because the static placer left a block
+RAM overlapping on it; `udp_mac_top` is measured with the stand-ins of
+`flow/ooc_ddr_stub.v` for its DDR cells, which nextpnr cannot pack away from a pin.
+
+| Unit | Cells | FF | DP16KD | Grade 8 | Grade 7 |
+|---|---|---|---|---|---|
+| text_fe | 3,742 | 2,791 | 16 | 154.3 | 135.2 |
+| text_loader (once) | 1,679 | 1,260 | 4 | 149.0 | 134.8 short |
+| pred_check | 2,440 | 2,019 | 5 | core 148.1, tx 202.4 | core 124.9 short, tx 165.4 short |
+| lane_fifo | 364 | 204 | 2 | 118.2 short | 105.6 short |
+| task_mgr | 2,894 | 984 | 0 | 153.4 | 123.2 short |
+| link_rx | 3,305 | 1,930 | 2 | sclk 176.7, core 157.2 | sclk 146.2 short, core 139.5 |
+| udp_mac_top (4 ports) | 8,511 | 9,476 | 8 | tx 186.3, rxc 199.1 to 226.2, core 379.5 | tx 160.9 short, rxc 187.6 to 205.0 |
+| mgmt | 2,792 | 4,836 | 2 | core 173.3, ref 275.4 | core 142.1 |
+
+Cells are TRELLIS_COMB as nextpnr counts them; frequencies in MHz after routing.
+
+## lane_fifo
+
+Its critical path ran from the block RAM's output (4.10 ns clock-to-output) through four
+LUTs into the clock enable of the charge records:
+
+    Info:   clk-to-q  4.10  4.10 Source mem.0.0.DOA5
+    Info:      logic  0.18  6.62 Source rec_pop_LUT4_Z_D_LUT4_Z.F
+    Info:    routing  0.60  8.46 Net rec_pop (61,51) -> (61,50)
+
+Commit 9265788 puts a fabric register between the RAM and every decision. Run alone the same
+way afterwards: 161.9 MHz at grade 8 (was 118.2).
+
+## Grade 7
+
+The grade-7 column is for the second release and was not a target of this one. Six units
+fall short of a third above their clock there; the MAC's limit is the block RAM's
+clock-to-output into the next register, as at grade 8.
