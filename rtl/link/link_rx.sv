@@ -41,6 +41,7 @@ module link_rx #(
 
     output logic        link_up,
     output logic [7:0]  link_epoch,
+    output logic [15:0] link_ack,
     output logic        link_lost,
     output logic [15:0] crc_errors,
     output logic [15:0] nak_frames,
@@ -588,6 +589,20 @@ module link_rx #(
     end
 
     sync_bit #(.WIDTH(8)) epoch_sync (.clk(clk_core), .rst(rst_core), .d(epoch_gray), .q(epoch_gray_core));
+
+    // ack for the status register only: it steps by one, except when a training start
+    // clears it, where a read in that moment may see a value in between
+    logic [15:0] ack_gray;
+    logic [15:0] ack_gray_core;
+
+    always_ff @(posedge sclk or posedge rst_keep) begin
+        if (rst_keep)
+            ack_gray <= '0;
+        else
+            ack_gray <= ack ^ (ack >> 1);
+    end
+
+    sync_bit #(.WIDTH(16)) ack_sync (.clk(clk_core), .rst(rst_core), .d(ack_gray), .q(ack_gray_core));
     sync_bit #(.WIDTH(64)) count_sync (
         .clk (clk_core),
         .rst (rst_core),
@@ -613,6 +628,7 @@ module link_rx #(
         assign link_epoch[i] = ^epoch_gray_core[7:i];
     end
 
+    assign link_ack        = gray_to_bin(ack_gray_core);
     assign link_up         = up_core;
     assign link_lost       = lost_core | clock_bad_core;
     assign crc_errors      = gray_to_bin(count_gray_core[15:0]);

@@ -208,6 +208,7 @@ module qf_card_top (
     logic [1:0]   link_up;
     logic [1:0]   link_lost;
     logic [15:0]  link_epoch;
+    logic [31:0]  link_ack;
     logic [63:0]  link_counters [2];
 
     link_rx link0_rx (
@@ -242,6 +243,7 @@ module qf_card_top (
         .epoch_bump      (epoch_bump),
         .link_up         (link_up[0]),
         .link_epoch      (link_epoch[7:0]),
+        .link_ack        (link_ack[15:0]),
         .link_lost       (link_lost[0]),
         .crc_errors      (link_counters[0][15:0]),
         .nak_frames      (link_counters[0][31:16]),
@@ -281,6 +283,7 @@ module qf_card_top (
         .epoch_bump      (epoch_bump),
         .link_up         (link_up[1]),
         .link_epoch      (link_epoch[15:8]),
+        .link_ack        (link_ack[31:16]),
         .link_lost       (link_lost[1]),
         .crc_errors      (link_counters[1][15:0]),
         .nak_frames      (link_counters[1][31:16]),
@@ -602,7 +605,7 @@ module qf_card_top (
         .link_up         (link_up),
         .link_lost       (link_lost),
         .link_epoch      (link_epoch),
-        .link_ack        (32'd0),
+        .link_ack        (link_ack),
         .port_status     (port_status),
         .lane_owned      (8'd0),
         .lane_owner_link (8'd0),

@@ -11,6 +11,7 @@ module link_ctrl #(
 
     localparam int TYPE_DATA = 1;
     localparam int TYPE_OPEN = 2;
+    localparam int TYPE_END = 3;
 
     class link_frame;
         int kind, lane, tag, units;
@@ -21,7 +22,8 @@ module link_ctrl #(
         int index, lane, tag, info;
         link_frame frames[$];
         int next = 0;
-        // 0 waiting, 1 sending, 2 every frame sent, 3 finished
+        // 0 waiting, 1 sending, 2 every frame sent, 3 finished, 4 cut by a new epoch and
+        // waiting for its final report
         int phase = 0;
         int final_state = -1;
         int final_code = 0;
@@ -30,11 +32,14 @@ module link_ctrl #(
         bit open_accepted = 0;
         int open_messages = 0;
         real retry_time = 0;
+        real ack_time = 0;
+        int final_epochs = -1;
+        int other_reports = 0;
         int refusals = 0;
     endclass
 
     class sent_frame;
-        int seq, kind, lane, units;
+        int seq, kind, lane, units, index;
         link_task owner;
         logic [31:0] words[$];
     endclass
@@ -71,6 +76,18 @@ module link_ctrl #(
     int min_timeouts = 0;
     int max_outstanding = 256;
     bit idle_random = 1;
+    task_wait after_waits[$];
+    task_wait late_waits[$];
+    task_wait stop_waits[$];
+    int cut_tag = -1;
+    int cut_sizes[$];
+    int idle_lanes[$];
+    int pending_lane = -1;
+    int pending_min = 0;
+    real pending_at_ns = -1;
+    int pending_seen = -1;
+    bit late_held[int];
+    int late_final[$];
 
     // protocol state
     link_task tasks[$];
@@ -87,6 +104,7 @@ module link_ctrl #(
     int nak_ack = 0;
     int charged[8];
     int returned[8];
+    bit opened_in_epoch[8];
     int lane_tag[8], lane_state[8], lane_cause[8];
     int rr_next = 0;
     int gap_left = 0;
@@ -154,7 +172,70 @@ module link_ctrl #(
             current[lane].frames.push_back(frame);
         end
         $fclose(fd);
+        if (cut_tag >= 0)
+            cut_task();
         note($sformatf("%s: %0d tasks from %s", name(), tasks.size(), path));
+    endfunction
+
+    // cut a task's data again into frames of the listed sizes, in turn
+    function automatic void cut_task();
+        foreach (tasks[i])
+            if (tasks[i].tag == cut_tag) begin
+                link_task item;
+                link_frame frames[$];
+                byte_queue_t data;
+                int position, turn, units;
+                item = tasks[i];
+                foreach (item.frames[f])
+                    if (item.frames[f].kind == TYPE_DATA)
+                        foreach (item.frames[f].payload[b])
+                            data.push_back(item.frames[f].payload[b]);
+                frames.push_back(item.frames[0]);
+                position = 0;
+                turn = 0;
+                units = 0;
+                while (position < data.size()) begin
+                    link_frame frame;
+                    int size;
+                    size = cut_sizes[turn % cut_sizes.size()];
+                    turn++;
+                    if (size == 0 || size > data.size() - position)
+                        size = data.size() - position;
+                    frame = new;
+                    frame.kind = TYPE_DATA;
+                    frame.lane = item.lane;
+                    frame.tag = item.tag;
+                    for (int b = 0; b < size; b++)
+                        frame.payload.push_back(data[position + b]);
+                    frame.units = (size + 63) / 64;
+                    units += frame.units;
+                    position += size;
+                    frames.push_back(frame);
+                end
+                frames.push_back(item.frames[item.frames.size() - 1]);
+                item.frames = frames;
+                if (item.info >= 0)
+                    tb_pkg::tasks[item.info].credit_units = units;
+                note($sformatf("%s: task %04x cut again into %0d DATA frames, %0d units", name(), item.tag,
+                               frames.size() - 2, units));
+                return;
+            end
+        fail($sformatf("%s: no task %04x to cut", name(), cut_tag));
+    endfunction
+
+    function automatic bit waits_met(task_wait waits[$], int index);
+        foreach (waits[i])
+            if ((index < 0 || waits[i].index == index) && !event_seen(waits[i].link, waits[i].tag, waits[i].kind))
+                return 0;
+        return 1;
+    endfunction
+
+    // a frame held back until its wait is met
+    function automatic bit frame_late(int index);
+        foreach (late_waits[i])
+            if (late_waits[i].index == index && !event_seen(late_waits[i].link, late_waits[i].tag, late_waits[i].kind))
+                return 1;
+        return 0;
     endfunction
 
     function automatic void read_knobs();
@@ -193,6 +274,29 @@ module link_ctrl #(
         if ($value$plusargs({prefix, "junk_at=%s"}, text)) parse_ints(text, junk_at);
         if ($value$plusargs({prefix, "rate_lanes=%s"}, text)) parse_ints(text, rate_lanes);
         if ($value$plusargs({prefix, "steady_lanes=%s"}, text)) parse_ints(text, steady_lanes);
+        if ($value$plusargs({prefix, "after=%s"}, text)) parse_waits(text, 1, after_waits);
+        if ($value$plusargs({prefix, "late_frame=%s"}, text)) parse_waits(text, 1, late_waits);
+        if ($value$plusargs({prefix, "stop_on=%s"}, text)) parse_waits(text, 0, stop_waits);
+        if ($value$plusargs({prefix, "idle_lanes=%s"}, text)) parse_ints(text, idle_lanes);
+        if ($value$plusargs({prefix, "late_final=%s"}, text)) parse_hex(text, late_final);
+        if ($value$plusargs({prefix, "cut=%s"}, text)) begin
+            int colon;
+            colon = 0;
+            while (colon < text.len() && text[colon] != ":")
+                colon++;
+            if (colon == text.len())
+                fail($sformatf("%s: cut '%s' is not TAG:SIZE,SIZE,...", name(), text));
+            else begin
+                cut_tag = text.substr(0, colon - 1).atohex();
+                parse_ints(text.substr(colon + 1, text.len() - 1), cut_sizes);
+                foreach (cut_sizes[i])
+                    if (cut_sizes[i] < 0 || cut_sizes[i] > 512)
+                        fail($sformatf("%s: cut size %0d out of range", name(), cut_sizes[i]));
+            end
+        end
+        void'($value$plusargs({prefix, "pending_lane=%d"}, pending_lane));
+        void'($value$plusargs({prefix, "pending_min=%d"}, pending_min));
+        if ($value$plusargs("fault_at_us=%f", number)) pending_at_ns = number * 1000;
 
         // fixed per-pair skew, explicit or drawn from a seed
         foreach (skew_ns[k])
@@ -269,8 +373,11 @@ module link_ctrl #(
         wait_until(start_ns);
         bit_start = $realtime + 1.0;
         forever begin
+            if (stop_waits.size() > 0 && stop_at_ns < 0 && waits_met(stop_waits, -1))
+                stop_at_ns = $realtime;
             if (stop_at_ns >= 0 && !stopped && $realtime >= stop_at_ns) begin
                 stopped = 1;
+                link_stopped[LINK] = 1;
                 note($sformatf("%s: clock stopped for %0.1f us", name(), stop_for_ns / 1000.0));
                 wait_until($realtime + stop_for_ns);
                 note($sformatf("%s: clock restarted", name()));
@@ -281,6 +388,16 @@ module link_ctrl #(
             words_sent++;
             for (int t = 0; t < 4; t++)
                 drive_bit(word[8*t +: 8], t < 2 || (t == 2 && sof));
+        end
+    end
+
+    // units the lane holds at the fault, as this controller sees them
+    initial begin
+        #1;
+        if (pending_lane >= 0 && pending_at_ns >= 0) begin
+            wait_until(pending_at_ns);
+            pending_seen = (charged[pending_lane] - returned[pending_lane]) & 16'hFFFF;
+            note($sformatf("%s lane %0d: %0d units charged and not returned at the fault", name(), pending_lane, pending_seen));
         end
     end
 
@@ -373,7 +490,12 @@ module link_ctrl #(
                 if (done.kind == TYPE_OPEN && done.owner != null && done.owner.open_sent) begin
                     done.owner.open_acked = 1;
                     done.owner.open_messages = 0;
+                    done.owner.other_reports = 0;
+                    done.owner.ack_time = $realtime;
+                    task_event(LINK, done.owner.tag, EVENT_ACKED);
                 end
+                if (done.kind == TYPE_END && done.owner != null)
+                    task_event(LINK, done.owner.tag, EVENT_END_ACKED);
             end
             resend_index = resend_index > advance ? resend_index - advance : 0;
             last_progress = $realtime;
@@ -403,6 +525,11 @@ module link_ctrl #(
         lane_tag[lane] = tag;
         lane_state[lane] = state;
         lane_cause[lane] = cause;
+
+        // a core reset leaves every lane IDLE until this link opens it again
+        if (epochs > 0 && lane inside {idle_lanes} && !opened_in_epoch[lane] && state != LANE_IDLE)
+            fail($sformatf("%s lane %0d: reports %04x %s cause %0d in epoch %0d before any OPEN, IDLE expected",
+                           name(), lane, tag, state_name(state), cause, epoch));
         lane_report(lane, tag, state, cause);
     endfunction
 
@@ -422,28 +549,37 @@ module link_ctrl #(
         for (int lane = 0; lane < 8; lane++) begin
             charged[lane] = 0;
             returned[lane] = 0;
+            opened_in_epoch[lane] = 0;
         end
 
-        // tasks the card knew in the old epoch are gone
+        // Open tasks of the old epoch send nothing more. Lane reports outlive a link-loss
+        // epoch, so each one waits for a final report with its own tag; an IDLE report
+        // (core reset) or another tag means the card dropped it.
         foreach (tasks[i]) begin
             link_task item;
             item = tasks[i];
-            if (item.phase == 1 || item.phase == 2) begin
-                item.phase = 3;
-                item.final_state = LANE_LOST;
-                if (item.info >= 0) begin
-                    tb_pkg::tasks[item.info].final_state = LANE_LOST;
-                    tb_pkg::tasks[item.info].final_time = $realtime;
-                    if (!tb_pkg::tasks[item.info].may_abort)
-                        fail($sformatf("%s: task %04x on lane %0d lost in the new epoch", name(), item.tag, item.lane));
-                end
-                note($sformatf("%s: task %04x on lane %0d ended by the new epoch", name(), item.tag, item.lane));
+            if (item.phase == 1 && !item.open_sent) begin
+                item.phase = 0;
+                item.next = 0;
+            end else if (item.phase == 1 || item.phase == 2) begin
+                item.phase = 4;
+                item.open_messages = 0;
+                note($sformatf("%s: task %04x on lane %0d cut by the new epoch, waiting for its final report",
+                               name(), item.tag, item.lane));
             end
         end
     endfunction
 
+    function automatic void lose_task(link_task item, string why);
+        note($sformatf("%s: task %04x on lane %0d lost in the new epoch (%s)", name(), item.tag, item.lane, why));
+        finish_task(item, LANE_LOST, 0);
+    endfunction
+
     function automatic void finish_task(link_task item, int state, int code);
+        if (state >= 0 && state != LANE_LOST)
+            task_event(LINK, item.tag, EVENT_FINAL);
         item.phase = 3;
+        item.final_epochs = epochs;
         item.final_state = state;
         item.final_code = code;
         if (item.info >= 0) begin
@@ -460,7 +596,39 @@ module link_ctrl #(
             item = tasks[i];
             if (item.lane != lane || item.phase == 0 || item.phase == 3 || !item.open_sent)
                 continue;
+
+            // a task cut by a new epoch
+            if (item.phase == 4) begin
+                bit accepted;
+                accepted = item.open_accepted;
+                if (item.final_state >= 0 && item.final_state != LANE_LOST)
+                    finish_task(item, item.final_state, item.final_code);
+                else if (state == LANE_IDLE)
+                    lose_task(item, "lane IDLE");
+                else if (tag != item.tag)
+                    lose_task(item, $sformatf("lane shows %04x", tag));
+                else if (state == LANE_DONE || state == LANE_ERROR || state == LANE_ABORTED
+                         || (state == LANE_REFUSED && cause == 17))
+                    finish_task(item, state, cause);
+                else if (state == LANE_REFUSED)
+                    lose_task(item, "OPEN refused in the old epoch");
+                else if (item.info >= 0 && tb_pkg::tasks[item.info].abort_code == 19)
+                    fail($sformatf("%s lane %0d: task %04x still OPEN after the core reset", name(), lane, tag));
+                if (item.phase == 3 && item.final_state == LANE_LOST && accepted && item.info >= 0
+                    && tb_pkg::tasks[item.info].abort_code == 16)
+                    fail($sformatf("%s lane %0d: the report of task %04x, accepted before the link loss, was replaced by %04x %s",
+                                   name(), lane, item.tag, tag, state_name(state)));
+                continue;
+            end
             if (item.tag != tag) begin
+                // an acknowledged OPEN must show up in the lane report
+                if (item.open_acked && !item.open_accepted && item.phase != 4) begin
+                    item.other_reports++;
+                    if (item.other_reports == 8)
+                        fail($sformatf("%s lane %0d: OPEN %04x acknowledged at %0.3f us, the lane still reports %04x %s cause %0d",
+                                       name(), lane, item.tag, item.ack_time / 1000.0, tag, state_name(state), cause));
+                end
+
                 // a later task of this lane was accepted, so this one was released
                 for (int j = i + 1; j < tasks.size(); j++)
                     if (tasks[j].lane == lane && tasks[j].tag == tag && tasks[j].open_accepted && item.phase == 2)
@@ -473,6 +641,9 @@ module link_ctrl #(
                 item.open_messages++;
                 if (item.open_messages >= 2) begin
                     if (state == LANE_REFUSED && cause != 17) begin
+                        if (cause != 0)
+                            fail($sformatf("%s: OPEN %04x on lane %0d refused with cause %0d, 0 or 17 expected",
+                                           name(), tag, lane, cause));
                         item.refusals++;
                         item.open_acked = 0;
                         item.open_sent = 0;
@@ -491,6 +662,7 @@ module link_ctrl #(
                         continue;
                     end
                     item.open_accepted = 1;
+                    task_event(LINK, item.tag, EVENT_ACCEPTED);
                     if (item.info >= 0)
                         tb_pkg::tasks[item.info].open_time = $realtime;
                 end
@@ -504,6 +676,7 @@ module link_ctrl #(
                     // the card ended the task early; the rest of its frames are discarded there
                     item.final_state = state;
                     item.final_code = cause;
+                    task_event(LINK, item.tag, EVENT_FINAL);
                 end else if (item.phase == 2)
                     finish_task(item, item.final_state, item.final_code);
             end
@@ -544,6 +717,18 @@ module link_ctrl #(
             junk_sent[frames_new] = 1;
             junk_frame(junk_sent.size() % 2 == 1);
         end else if (resend_index < outstanding.size()) begin
+            if (frame_late(outstanding[resend_index].index)) begin
+                if (!late_held.exists(outstanding[resend_index].index))
+                    note($sformatf("%s: frame %0d (seq %0d) held back", name(), outstanding[resend_index].index,
+                                   outstanding[resend_index].seq));
+                late_held[outstanding[resend_index].index] = 1;
+                return;
+            end
+            if (late_held.exists(outstanding[resend_index].index) && late_held[outstanding[resend_index].index]) begin
+                late_held[outstanding[resend_index].index] = 0;
+                note($sformatf("%s: frame %0d (seq %0d) sent again after its wait", name(), outstanding[resend_index].index,
+                               outstanding[resend_index].seq));
+            end
             load_frame(outstanding[resend_index], 0);
             resend_index++;
             frames_replayed++;
@@ -580,7 +765,7 @@ module link_ctrl #(
     function automatic void load_frame(sent_frame frame, bit first);
         bit corrupt;
         pending_words = frame.words;
-        corrupt = first && (frames_new - 1) inside {crc_errors};
+        corrupt = first && ((frames_new - 1) inside {crc_errors} || frame_late(frames_new - 1));
         if (first && (frames_new - 1) inside {sof_errors}) begin
             drop_sof = 1;
             frames_hidden++;
@@ -601,6 +786,8 @@ module link_ctrl #(
     function automatic bit can_start(link_task item);
         int active_count = 0;
         if (hold_from >= 0 && item.index >= hold_from && !hold_release)
+            return 0;
+        if (!waits_met(after_waits, item.index))
             return 0;
         foreach (tasks[i]) begin
             if (tasks[i].phase == 1 || tasks[i].phase == 2)
@@ -666,6 +853,7 @@ module link_ctrl #(
         crc = crc32_of(raw, 0, raw.size());
 
         sent = new;
+        sent.index = frames_new;
         sent.seq = next_seq;
         sent.kind = frame.kind;
         sent.lane = frame.lane;
@@ -687,6 +875,8 @@ module link_ctrl #(
         load_frame(sent, 1);
 
         if (frame.kind == TYPE_OPEN) begin
+            task_event(LINK, item.tag, EVENT_SENT);
+            opened_in_epoch[frame.lane] = 1;
             item.open_sent = 1;
             item.open_acked = 0;
             item.open_messages = 0;
@@ -769,6 +959,13 @@ module link_ctrl #(
                                lane_tag[tasks[i].lane], state_name(lane_state[tasks[i].lane])));
         if (timeouts < min_timeouts)
             fail($sformatf("%s: %0d replays after a time-out, at least %0d expected", name(), timeouts, min_timeouts));
+        foreach (tasks[i])
+            if (tasks[i].tag inside {late_final} && tasks[i].final_epochs == 0)
+                fail($sformatf("%s: the final report of %04x came before the first new epoch, so the case missed its window",
+                               name(), tasks[i].tag));
+        if (pending_lane >= 0 && pending_seen < pending_min)
+            fail($sformatf("%s lane %0d: %0d units pending at the fault, at least %0d expected", name(), pending_lane,
+                           pending_seen, pending_min));
         if (frames_replayed < min_replays)
             fail($sformatf("%s: %0d frames replayed, at least %0d expected", name(), frames_replayed, min_replays));
 

@@ -26,6 +26,7 @@ module rgmii_phy #(
     int frames = 0, bad_frames = 0, dropped_down = 0, cut_frames = 0, min_gap = 1 << 30;
     real frame_start, first_end = -1, last_end = -1;
     longint payload_bytes = 0;
+    longint frame_bytes = 0;
     int payload_after_first = 0;
 
     always @(posedge txc) begin
@@ -132,6 +133,7 @@ module rgmii_phy #(
         last_end = $realtime;
         if (length >= 42)
             payload_bytes += (int'(body[38]) << 8 | int'(body[39])) - 8;
+        frame_bytes += body.size();
         check_frame(PORT, body);
         if (dup_frame && frames_received == 2) begin
             note($sformatf("port %0d: second frame delivered twice for the self-test", PORT));

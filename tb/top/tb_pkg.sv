@@ -42,6 +42,93 @@ package tb_pkg;
         endcase
     endfunction
 
+    // events shared by the two controllers and the top
+    bit hold_release = 0;
+    bit end_sent[int];
+    bit link_stopped[2];
+
+    // task events by link and tag, for knobs that wait on another task
+    localparam int EVENT_ACKED = 1;
+    localparam int EVENT_ACCEPTED = 2;
+    localparam int EVENT_FINAL = 4;
+    localparam int EVENT_SENT = 8;
+    localparam int EVENT_DELIVERED = 16;
+    localparam int EVENT_END_ACKED = 32;
+    int task_events[int];
+
+    function automatic int event_key(int link, int tag);
+        return (link << 16) | (tag & 16'hFFFF);
+    endfunction
+
+    function automatic void task_event(int link, int tag, int kind);
+        int key;
+        key = event_key(link, tag);
+        if (!task_events.exists(key))
+            task_events[key] = 0;
+        task_events[key] |= kind;
+    endfunction
+
+    function automatic bit event_seen(int link, int tag, int kind);
+        int key;
+        key = event_key(link, tag);
+        return task_events.exists(key) && (task_events[key] & kind) != 0;
+    endfunction
+
+    // a wait is written LINK:TAG:EVENT, with EVENT acked, accepted or final
+    class task_wait;
+        int index, link, tag, kind;
+    endclass
+
+    function automatic int event_kind(string text);
+        case (text)
+            "acked": return EVENT_ACKED;
+            "accepted": return EVENT_ACCEPTED;
+            "final": return EVENT_FINAL;
+            "delivered": return EVENT_DELIVERED;
+            "end_acked": return EVENT_END_ACKED;
+            default: return 0;
+        endcase
+    endfunction
+
+    // entries are separated by commas, fields by colons; with_index takes a leading index
+    function automatic void parse_waits(string text, bit with_index, ref task_wait waits[$]);
+        string fields[$];
+        string entry;
+        int start;
+        waits.delete();
+        text = {text, ","};
+        start = 0;
+        for (int i = 0; i < text.len(); i++)
+            if (text[i] == ",") begin
+                task_wait item;
+                int first;
+                entry = text.substr(start, i - 1);
+                start = i + 1;
+                if (entry.len() == 0)
+                    continue;
+                fields.delete();
+                first = 0;
+                for (int j = 0; j <= entry.len(); j++)
+                    if (j == entry.len() || entry[j] == ":") begin
+                        fields.push_back(j > first ? entry.substr(first, j - 1) : "");
+                        first = j + 1;
+                    end
+                item = new;
+                if (fields.size() != (with_index ? 4 : 3)) begin
+                    fail($sformatf("wait '%s' is not %sLINK:TAG:EVENT", entry, with_index ? "INDEX:" : ""));
+                    continue;
+                end
+                if (with_index)
+                    item.index = fields.pop_front().atoi();
+                item.link = fields[0].atoi();
+                item.tag = fields[1].atohex();
+                item.kind = event_kind(fields[2]);
+                if (item.kind == 0)
+                    fail($sformatf("wait '%s': event must be acked, accepted or final", entry));
+                waits.push_back(item);
+            end
+    endfunction
+
     function automatic logic [31:0] crc32_byte(logic [31:0] crc, logic [7:0] value);
         crc ^= {24'h0, value};
         for (int i = 0; i < 8; i++)
@@ -332,11 +419,15 @@ package tb_pkg;
             && u16be(frame, 36) == entry.dst_port && u16be(frame, 34) == entry.src_port) begin
             void'(expected[key].pop_front());
             received_count[key]++;
+            if (payload[3] & 8'h01)
+                foreach (tasks[i])
+                    if (tasks[i].tag == tag && tasks[i].lane == lane && tasks[i].port == port)
+                        task_event(tasks[i].link, tag, EVENT_DELIVERED);
             return;
         end
 
-        // abort datagram in place of the rest of the task
-        if (key_abort_code.exists(key) && payload[3] == 3 && payload[12] == key_abort_code[key]
+        // abort datagram in place of the rest of the task; only a link loss sends one
+        if (key_abort_code.exists(key) && key_abort_code[key] == 16 && payload[3] == 3 && payload[12] == key_abort_code[key]
             && u16le(payload, 14) == 0 && payload.size() == 16) begin
             accept_abort(key, where, payload);
             return;
@@ -421,9 +512,5 @@ package tb_pkg;
                 start = i + 1;
             end
     endfunction
-
-    // events shared by the two controllers and the top
-    bit hold_release = 0;
-    bit end_sent[int];
 
 endpackage

@@ -16,6 +16,45 @@
         end
     end
 
+    // Core reset around an OPEN of link 0. Without a delay both sides of the frame port
+    // are forced idle from the OPEN's first transmission, so the OPEN is accepted by
+    // link_rx and stays in its buffer until the reset is asserted.
+    int reset_open_tag = -1;
+    real reset_open_delay_ns = -1;
+
+    initial begin
+        void'($value$plusargs("reset_open_delay_ns=%f", reset_open_delay_ns));
+        if ($value$plusargs("reset_open_tag=%h", reset_open_tag) && reset_open_delay_ns >= 0) begin
+            // the reset request at a fixed time after the OPEN's first word, so that the
+            // reset ends while the OPEN is still on the wire
+            while (!event_seen(0, reset_open_tag, EVENT_SENT))
+                @(posedge dut.clk_core);
+            #(reset_open_delay_ns);
+            note($sformatf("core reset requested %0.0f ns after the OPEN %04x started", reset_open_delay_ns, reset_open_tag));
+            force dut.soft_rst_core = 1'b1;
+            #(core_reset_ns);
+            release dut.soft_rst_core;
+            note("core reset request released");
+        end else if (reset_open_tag >= 0) begin
+            while (!event_seen(0, reset_open_tag, EVENT_SENT))
+                @(posedge dut.clk_core);
+            force dut.fr_valid[0] = 1'b0;
+            force dut.fr_ready[0] = 1'b0;
+            note($sformatf("link0 frame port held for OPEN %04x", reset_open_tag));
+            while (!event_seen(0, reset_open_tag, EVENT_ACKED))
+                @(posedge dut.clk_core);
+            note("OPEN acknowledged by link0, core reset requested");
+            force dut.soft_rst_core = 1'b1;
+            while (!dut.rst_core)
+                @(posedge dut.clk_core);
+            release dut.fr_valid[0];
+            release dut.fr_ready[0];
+            #(core_reset_ns);
+            release dut.soft_rst_core;
+            note("core reset request released");
+        end
+    end
+
     initial begin
         real number;
         if ($value$plusargs("tx_reset_at_us=%f", number)) tx_reset_at_ns = number * 1000;
@@ -159,6 +198,19 @@
         else if (link_first[1]) begin
             link_first[1] = 0;
             note($sformatf("link1 reset ends, first cycle captures %09h", dut.link1_rx_q));
+        end
+    end
+
+    // link 0 stopped shortly after a lane's release, before the controller can have seen it
+    int stop_release_lane = -1;
+    real stop_release_ns = 300;
+
+    initial begin
+        void'($value$plusargs("stop_release_ns=%f", stop_release_ns));
+        if ($value$plusargs("stop_release_lane=%d", stop_release_lane)) begin
+            @(posedge dut.clk_core iff !dut.rst_core && dut.lane_release[stop_release_lane]);
+            link0.stop_at_ns = $realtime + stop_release_ns;
+            note($sformatf("lane %0d released, link0 clock stops in %0.0f ns", stop_release_lane, stop_release_ns));
         end
     end
 

@@ -170,6 +170,23 @@ module tb_top;
         expected[key].delete();
     endfunction
 
+    // A link-loss abort always sends its datagram, and the lane reports ABORTED only
+    // once it has left. The margin covers the frame time at the phy, which records a
+    // frame at its end.
+    function automatic void check_link_abort(task_info info);
+        int key;
+        key = key_of(info.port, info.tag, info.lane);
+        if (!abort_seen_time.exists(key))
+            fail($sformatf("task %s (%04x): reported ABORTED cause 16 at %0.3f us, no abort datagram arrived",
+                           info.name, info.tag, info.final_time / 1000.0));
+        else if (info.final_time < abort_seen_time[key] - 1000.0)
+            fail($sformatf("task %s (%04x): reported ABORTED at %0.3f us, before its abort datagram at %0.3f us",
+                           info.name, info.tag, info.final_time / 1000.0, abort_seen_time[key] / 1000.0));
+        else
+            note($sformatf("task %s (%04x): abort datagram at %0.3f us, ABORTED reported at %0.3f us",
+                           info.name, info.tag, abort_seen_time[key] / 1000.0, info.final_time / 1000.0));
+    endfunction
+
     // registers at the end of a case, read over the BMC port
     task automatic check_registers();
         logic [31:0] words[$];
@@ -254,18 +271,18 @@ module tb_top;
                 fail($sformatf("bmc: link %0d bad CRC count %0d, %0d frames were corrupted", n, counter(words, 2), expect_value));
         end
 
-        // ports: frames sent, payload bytes
+        // ports: frames sent, bytes sent from the destination MAC to the FCS
         for (int p = 0; p < 4; p++) begin
             int frames;
             longint bytes;
             bmc.read(16'h0140 + 16'h10 * p, 4, words);
             case (p)
-                0: begin frames = phy0.frames; bytes = phy0.payload_bytes; end
-                1: begin frames = phy1.frames; bytes = phy1.payload_bytes; end
-                2: begin frames = phy2.frames; bytes = phy2.payload_bytes; end
-                default: begin frames = phy3.frames; bytes = phy3.payload_bytes; end
+                0: begin frames = phy0.frames; bytes = phy0.frame_bytes; end
+                1: begin frames = phy1.frames; bytes = phy1.frame_bytes; end
+                2: begin frames = phy2.frames; bytes = phy2.frame_bytes; end
+                default: begin frames = phy3.frames; bytes = phy3.frame_bytes; end
             endcase
-            note($sformatf("bmc: port %0d counters: %0d frames, %0d payload bytes", p, counter(words, 0), counter(words, 1)));
+            note($sformatf("bmc: port %0d counters: %0d frames, %0d frame bytes", p, counter(words, 0), counter(words, 1)));
             if (counter(words, 0) != frames || counter(words, 1) != bytes)
                 fail($sformatf("bmc: port %0d counts %0d frames and %0d bytes, the phy saw %0d and %0d", p,
                                counter(words, 0), counter(words, 1), frames, bytes));
@@ -318,6 +335,11 @@ module tb_top;
                     fail($sformatf("task %s (%04x) on link %0d lane %0d ended %s code %0d, model says %s code %0d",
                                    info.name, info.tag, info.link, info.lane, state_name(info.final_state),
                                    info.final_code, state_name(info.expect_state), info.expect_code));
+                else if (info.final_state == LANE_ABORTED && info.final_code != info.abort_code)
+                    fail($sformatf("task %s (%04x) on link %0d lane %0d ended ABORTED cause %0d, the fault gives %0d",
+                                   info.name, info.tag, info.link, info.lane, info.final_code, info.abort_code));
+                else if (info.final_state == LANE_ABORTED && info.final_code == 16)
+                    check_link_abort(info);
             end else if (info.final_state != info.expect_state || info.final_code != info.expect_code)
                 fail($sformatf("task %s (%04x) on link %0d lane %0d ended %s code %0d, model says %s code %0d",
                                info.name, info.tag, info.link, info.lane, state_name(info.final_state),
@@ -363,7 +385,9 @@ module tb_top;
                     if (tasks[i].final_state == LANE_ABORTED)
                         note($sformatf("task %s (%04x): reported ABORTED code %0d %0.1f us after the fault", tasks[i].name,
                                        tasks[i].tag, tasks[i].final_code, (tasks[i].final_time - fault_ns) / 1000.0));
-                    if (tasks[i].final_state == LANE_ABORTED && tasks[i].final_time - fault_ns > abort_limit_ns)
+                    // a link-loss abort is reported only in the new epoch, after retraining
+                    if (tasks[i].final_state == LANE_ABORTED && tasks[i].final_code != 16
+                        && tasks[i].final_time - fault_ns > abort_limit_ns)
                         fail($sformatf("task %s (%04x): reported ABORTED %0.1f us after the fault", tasks[i].name, tasks[i].tag,
                                        (tasks[i].final_time - fault_ns) / 1000.0));
                     if (abort_seen_time.exists(key) && abort_seen_time[key] - fault_ns > abort_limit_ns)

@@ -42,8 +42,13 @@ sequence numbers, epoch and CRC-32 filled in, and one idle word between frames. 
 every frame until it is acknowledged and resends from the acknowledged sequence number on a
 NAK or after 10 us without progress. DATA frames are sent only within the 64 credit units of
 their lane. Return messages are sampled on both clock edges, locked on their sync word and
-accepted only with a good CRC-8. A new epoch clears the sequence and credit counts and ends
-every task the controller had open.
+accepted only with a good CRC-8. A new epoch clears the sequence and credit counts, and the
+tasks the controller had open send nothing more. Lane reports outlive a link-loss epoch, so
+each such task then waits for a report with its own tag. DONE, ERROR or ABORTED ends it with
+that state, OPEN means the lane is still flushing, and IDLE (after a core reset) or another
+tag means the card dropped its OPEN with the old epoch. The task is then recorded as lost. A
+task of a link-loss abort whose OPEN had been accepted must not be reported lost, and one cut
+by a core reset must not be reported OPEN again.
 
 Tasks are taken from the frames file in the order of their OPEN frames. Tasks of different
 lanes run at once and share the link round robin. A task waits until the previous task of
@@ -67,13 +72,18 @@ checksum, identification counting from 0 per port, UDP length and checksum, zero
 and then the UDP payload, destination MAC, IP and ports against the next expected datagram
 of its port, tag and lane. A task marked with `abort` in its scenario may stop after any of
 its datagrams with the header-only abort datagram (END and ERROR, its code, the next
-sequence number). For code 18 (port down) no abort datagram is expected, and for code 19
-(core reset) none is required, because the reset clears the state that would build it.
+sequence number). Only a link loss (code 16) sends an abort datagram. For code 18 (port
+down) and code 19 (core reset) none is sent, and one that arrives fails the case. A task
+reported ABORTED with code 16 must have sent its abort datagram, and the report may not come
+more than 1 us before the datagram's end at the PHY model, which covers the frame time.
 
 At the end of a case every expected datagram must have arrived, no further datagram may
 arrive for `settle_us`, every frame must be acknowledged, and for each lane the units
 returned must equal the units charged. Each task's final lane state and cause must equal
-the model's summary. The run stops 30 us after the first error.
+the model's summary, and an aborted task's cause must equal the fault's code. The controller
+also fails a case when a refused OPEN carries a cause other than 0 or 17, and when the lane
+report still shows another tag eight reports (about 25 us) after an OPEN was acknowledged.
+The run stops 30 us after the first error.
 
 The rate of a lane is measured two ways. The controller records the cumulative units
 returned for the lane from the return messages and divides the units returned between 20 %
@@ -116,6 +126,15 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `min_port_rate` | lower bound of each busy port's payload rate in MB/s |
 | `model_no_ip_id` | run `check-frames` with `--no-ip-id` |
 | `bmc_check`, `bmc_counters`, `bmc_mdio` | register check at the end (on), counters and ack, an MDIO write and read |
+| `lN_after` | `INDEX:LINK:TAG:EVENT,...`: the task of this index waits for an event of task (LINK, TAG), `acked` (its OPEN acknowledged), `accepted` (its OPEN reported), `end_acked` (its END acknowledged), `delivered` (its END datagram at the PHY model) or `final` (DONE, ERROR or ABORTED reported) |
+| `lN_late_frame` | `INDEX:LINK:TAG:EVENT,...`: the new frame of this index is corrupted on its first transmission and not replayed until the event |
+| `lN_stop_on` | `LINK:TAG:EVENT`: stop the link clock (for `lN_stop_for_us`) at the event instead of at a fixed time |
+| `lN_late_final` | tags whose final report must come in a later epoch than the first |
+| `lN_cut` | `TAG:SIZE,SIZE,...`: cut the task's data again into DATA frames of these sizes, in turn |
+| `lN_idle_lanes` | lanes that must report IDLE after a new epoch until this link opens them |
+| `lN_pending_lane`, `lN_pending_min` | lane whose units charged and not returned at `fault_at_us` must be at least the minimum |
+| `stop_release_lane`, `stop_release_ns` | stop link 0's clock this long (300 ns) after the first release of the lane (probes only) |
+| `reset_open_tag`, `reset_open_delay_ns` | hold link 0's frame port from the first transmission of this OPEN and request a core reset once it is acknowledged, or with a delay request the reset that long after the OPEN's first word and leave the port alone (probes only) |
 | `lN_junk_at` | new-frame indices before which a frame the card must drop is sent, alternately an invalid type and an old epoch |
 | `flip_byte`, `drop_frame`, `dup_frame` | self-tests: corrupt, lose or repeat the second frame |
 
@@ -142,4 +161,32 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `rxc_stop` | `tb_port_down.json` | RXC of port 1 stopped for 25 us, the same checks |
 | `open_down` | `tb_open_down.json` | as `rxc_stop`, with the next tasks opened while the port is still down (completed or aborted with 18) |
 | `columnar` | `tb_columnar.json` | columnar tasks of every type, and two 3,012-byte rows carried across datagrams |
+| `reopen_loss` | `tb_reopen_loss.json` | link 0 stopped as soon as the OPEN of 0000 is reported, before any DATA. After retraining lane 0 reports 0000 ABORTED 16, never IDLE or another tag, and not before its abort datagram. Link 0's next OPEN waits for that report. An OPEN of 0001 for lane 0 through link 1 while 0000 owns it is REFUSED with cause 0 and retried |
+| `reset_open` | `tb_reset_open.json` | core reset while the OPEN of 0100 waits in link 0's frame buffer, then lane 0 reports IDLE on both links and the next OPEN on lane 0 is accepted and runs to DONE |
+| `reset_wire` | `tb_reset_open.json` | as `reset_open`, with the core reset requested 900 ns after the OPEN's first word, so that it ends while link 0 commits the OPEN |
+| `late_frames` | `tb_late_frames.json` | task 0000 on link 0 ends in error in DATA 0, and its DATA 1 is corrupted once and replayed only after task 0000 of link 1 owns lane 0. The replay is discarded, its units come back on link 0, and link 1's task gets only its own bytes |
+| `inflight` | `tb_inflight.json` | the error is on the last byte of DATA 0, DATA 1 follows with no idle word, and the same tag then opens lane 0 through link 1 and gets none of DATA 1 |
+| `table_events` | `tb_table_events.json` | an error meets a full lane buffer (at least 48 units held at 290 us) while link 0 keeps sending the task's 64-byte frames, so flush returns, discards and table drains fall together, and the units returned end equal to the units charged |
+| `loss_units` | `tb_loss_units.json` | link 0 stopped with at least 32 units held in lane 0, the new epoch's unit counts start from 0 and cover only new frames, and the next task on lane 0 completes |
+| `seq_wrap` | `tb_seq_wrap.json` | 65,540 frames on link 0 with the frames of sequence numbers 0xFFFF and 0x0000 corrupted, so the replay crosses the wrap. Every row arrives once, and the frame, row and datagram counters must match |
+| `flush_units` | `tb_flush_units.json` | port 1 down while lane 0 holds at least 13 units in DATA frames of 1, 63, 64, 65 and 512 bytes. Every held unit comes back once, and the next task on the lane has the whole window |
+| `loss_done` | `tb_loss_done.json` | link 0 stopped 300 ns after lane 1 is released by 0003, before its DONE reaches the controller. After retraining the lane still reports 0003 DONE, so the task is not lost and the next task on the lane opens |
+| `leftover` | `tb_leftover.json` | an error with the lane buffer full (at least 48 units held at 290 us), then lane 0 opened through link 1, whose datagrams hold no byte of the old task |
 | `selftest_*` | `tb_smoke.json` | a flipped byte, a lost and a repeated frame must each fail both checks |
+
+The cases from `reopen_loss` to `leftover` replay the counterexamples of the link-protocol
+model check (`runs/model-check.md`) at the pins, and `loss_done` adds the lost-report case
+for a task that ends normally. Where the model needs an exact cycle, the case reaches the
+same state with a wider margin. `reset_open` and `reset_wire` need the probes. Neither
+reaches a frame of the old epoch in the task manager, because the core reset empties the core
+side of the frame buffer and no frame is committed between the end of the reset and the
+epoch bump, so the task manager's own epoch check is covered only by a unit testbench.
+`inflight` cannot place the distributor's header read in the cycle in which the lane flags
+its error, `flush_units` holds whatever the lane buffer has at the fault rather than exactly
+the five frames of 13 units, and `table_events` cannot make the credit table's drain and its
+two kinds of returns meet in one named cycle. Those exact alignments need unit testbenches of
+`task_mgr` and `task_ret`.
+
+`columnar` is expected to fail in this image, because the columnar front end is not in it
+and every columnar task ends as ERROR with code 15, while the scenario expects the full
+columnar results.
