@@ -37,6 +37,7 @@ module tb_link_rx;
     logic        epoch_bump = 1'b0;
     logic        link_up;
     logic [7:0]  link_epoch;
+    logic [15:0] link_ack;
     logic        link_lost;
     logic [15:0] crc_errors;
     logic [15:0] nak_frames;
