@@ -78,8 +78,8 @@ def main():
 
     first = os.path.join(args.out, f"seed{args.seeds[0]}")
     if os.path.isfile(f"{first}/placed.svg"):
-        subprocess.run(["rsvg-convert", "--width", "800", "--background-color", "white",
-                        "-o", f"{first}/placed.png", f"{first}/placed.svg"], check=True)
+        subprocess.run([sys.executable, os.path.join(ROOT, "flow", "placement_png.py"),
+                        f"{first}/placed.svg", f"{first}/placed.png"], check=True)
     if os.path.isfile(f"{first}/design.config"):
         subprocess.run(["ecppack", "--compress", f"{first}/design.config", f"{first}/qf_card.bit"], check=True)
         print(f"bitstream: {first}/qf_card.bit")

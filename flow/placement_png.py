@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Draw a small placement density picture from nextpnr's --placed-svg render.
+
+usage: placement_png.py PLACED_SVG OUT_PNG [ZOOM]
+Each tile of the device is one square of ZOOM pixels, shaded by the share of its sites that
+hold a placed cell (red in the render), white for none and dark red for all; tiles without
+sites stay light grey.
+"""
+import re
+import struct
+import sys
+import zlib
+
+RECT = re.compile(r'<rect x="([0-9.]+)" y="([0-9.]+)" width="([0-9.]+)" height="([0-9.]+)" stroke="(#[0-9A-Fa-f]+)"')
+
+
+def write_png(path, width, height, rows):
+    raw = b"".join(b"\x00" + bytes(row) for row in rows)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    svg_path, png_path = sys.argv[1], sys.argv[2]
+    zoom = int(sys.argv[3]) if len(sys.argv) > 3 else 3
+    text = open(svg_path).read()
+    view = re.search(r'viewBox="0 0 ([0-9.]+) ([0-9.]+)"', text)
+    if not view:
+        sys.exit("placement_png: no viewBox in the render")
+    # nextpnr draws one tile every 50 units
+    scale = 1 / 50.0
+    width = max(1, int(float(view.group(1)) * scale))
+    height = max(1, int(float(view.group(2)) * scale))
+    used = [[0] * width for _ in range(height)]
+    total = [[0] * width for _ in range(height)]
+    count = 0
+    for match in RECT.finditer(text):
+        x, y, w, h, stroke = match.groups()
+        if stroke.lower() == "#fff":
+            continue
+        column = min(width - 1, int((float(x) + float(w) / 2) * scale))
+        row = min(height - 1, int((float(y) + float(h) / 2) * scale))
+        total[row][column] += 1
+        if stroke.upper() == "#FF3030":
+            used[row][column] += 1
+            count += 1
+    if count == 0:
+        sys.exit("placement_png: no placed cell in the render")
+    rows = []
+    for row in range(height):
+        pixels = []
+        for column in range(width):
+            if total[row][column] == 0:
+                colour = [235, 235, 235]
+            else:
+                share = used[row][column] / total[row][column]
+                colour = [255 - int(115 * share), 255 - int(255 * share), 255 - int(255 * share)]
+            pixels += colour * zoom
+        rows += [pixels] * zoom
+    write_png(png_path, width * zoom, height * zoom, rows)
+    print(f"{count} placed cells drawn into {width} x {height} tiles")
+
+
+if __name__ == "__main__":
+    main()
