@@ -84,7 +84,7 @@ uses two ports of its block RAMs, not three.
      - ``udp_mac_top`` unit testbench (PAUSE, ARP replies and a second request
        while one is pending). ``flow/signoff/crossings.py`` checks the handshake
        structure of both crossings against ``flow/signoff/crossings.csv``. Routed
-       delays: not yet measured, because the card does not fit (A1). Top-level
+       delays: not yet measured, because the card is not routed yet (A1). Top-level
        PAUSE and ARP cases with drifting ``RXC``: not yet written.
    * - R6
      - With SCK at 12.5 MHz, synchronizer and register delay put MISO up to 38 ns
@@ -234,13 +234,18 @@ uses two ports of its block RAMs, not three.
      - The first synthesis and pack of the whole card needs 83,901 logic cells of
        the 83,640 in the device (100.3 %), with 197 of 208 block RAMs. The text
        front end alone is 23,232 cells over its estimate (4,804 against 1,900 per
-       lane), and the card cannot be placed.
+       lane), and the card cannot be placed at that size.
      - high
-     - One descriptor loader shared by the eight text front ends and a cut of the
-       MAC, expected to bring the card to about 75,000 cells. Both are in
-       progress, and the card does not fit yet.
-     - ``synth`` and ``pack`` in CI, ``make ooc`` for each unit. Full-card place
-       and route on four seeds: not yet run, because the card does not fit.
+     - Slot tables in block RAM, one descriptor loader shared by the eight text
+       front ends, the truth table and mask in block RAM, a table-and-scanner
+       return path in the task manager, one stager for the four MACs and a cheaper
+       management read path. The card packs into 74,244 cells (88.8 %) and 202 of
+       208 block RAMs, and places, but the placer estimates ``clk_core`` at 59 to
+       64 MHz, so closure at grade 8 is still open.
+     - ``synth`` and ``pack`` in CI, ``make ooc`` for each unit
+       (``runs/2026-12-21-ooc.md``), and the first full-card place and route on four
+       seeds (``runs/2026-12-21-full-grade8.md``), which placed every seed but did
+       not finish routing.
    * - A2
      - Eight columnar front ends at 7,357 cells and 5 block RAMs each add 58,856
        cells and 40 block RAMs, against 11 free block RAMs.

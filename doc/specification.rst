@@ -1588,10 +1588,10 @@ that would build it is reset. The controller learns of the abort from the new ep
 on both links and the IDLE lane reports, and the compute node receives no END for
 the task. The message model and the ``reset_core`` case check this.
 
-One core reset must move the epoch of each link exactly once. The ``reset_early``
-case, which opens new tasks as soon as the first new epoch is reported, fails
-because one core reset gives two epochs on a link, so a task opened in the first
-of them is lost. This is a known issue of this release.
+One core reset moves the epoch of each link exactly once. The ``reset_early``
+case opens new tasks as soon as the first new epoch is reported and checks that no
+second epoch follows; the ``link_rx`` unit testbench resets a link twice and checks
+that its epoch moved by one.
 
 While a domain is in reset its top-level outputs are driven as follows: the return
 pair is held at 0 (no sync word, so the controller sends training), RGMII ``TX_CTL``
@@ -2001,7 +2001,7 @@ constrained about a third above its frequency in the card. A logic cell is a
 TRELLIS_COMB as nextpnr counts it. Neither the design nor the estimate is adjusted
 to meet the other.
 
-.. list-table:: Budget per unit, out of context, speed grade 8
+.. list-table:: Budget per unit, out of context, speed grade 8, seed 1
    :header-rows: 1
    :widths: 24 7 11 11 9 9 29
 
@@ -2011,35 +2011,42 @@ to meet the other.
      - Cells each, measured
      - RAMs each, estimate
      - RAMs each, measured
-     - Fmax, seed 1 / seed 2
+     - Fmax after routing
    * - Link receiver (``link_rx``)
      - 2
      - 1,800
-     - about 2,870
+     - 3,305
      - 4
      - 2
-     - SCLK 169.2 / 159.9 MHz, core 158.8 / 151.4 MHz
+     - SCLK 176.7 MHz, core 157.2 MHz
    * - Task manager and distributor (``task_mgr`` with ``task_ret``)
      - 1
      - 2,000
-     - 2,932
+     - 2,894
      - 6
      - 0
-     - 150.1 / 145.2 MHz
+     - 153.4 MHz
    * - Text front end (``text_fe``)
      - 8
      - 1,900
-     - 4,804
+     - 3,742
      - 2
      - 16
-     - 150.2 / 146.0 MHz
+     - 154.3 MHz
+   * - Shared slot-table loader (``text_loader``)
+     - 1
+     - in the front ends
+     - 1,679
+     - in the front ends
+     - 4
+     - 149.0 MHz
    * - Lane input buffer (``lane_fifo``)
      - 8
      - in the front ends
-     - about 200
+     - 364
      - in the front ends
      - 2
-     - not run alone
+     - 161.9 MHz (118.2 MHz before its entry register)
    * - Columnar front end (``col_fe``)
      - 8
      - 1,200
@@ -2053,48 +2060,44 @@ to meet the other.
      - 2,440
      - 3
      - 5
-     - core 144.0 / 150.4 MHz, ``clk_tx`` 178.4 / 187.8 MHz
+     - core 148.1 MHz, ``clk_tx`` 202.4 MHz
    * - UDP/IPv4 framer and gigabit MAC (``udp_mac_top``, four ports)
      - 4
      - 2,300
-     - 2,964 (11,854 for four)
+     - 2,128 (8,511 for four)
      - 4
      - 2 (8 for four)
-     - ``clk_tx`` 186.8 MHz, grade 7 165.3 MHz
-   * - Management (``mgmt`` in the card's context)
+     - ``clk_tx`` 186.3 MHz, RXC 199.1 MHz or more
+   * - Management (``mgmt``)
      - 1
      - 1,400
-     - 2,341
+     - 2,792
      - 2
-     - 1
-     - 148.3 MHz
-   * - Card, first pack (without ``col_fe``)
+     - 2
+     - 173.3 MHz
+   * - Card (without ``col_fe``)
      -
      - 52,200
-     - 83,901
+     - 74,244
      - 128
-     - 197
-     - not placed
+     - 202
+     - placed, not routed; see below
 
-The card figure is the nextpnr pack of the whole committed design after
-``synth_ecp5``: 83,901 of 83,640 logic cells (100.3 %), 60,569 flip-flops (72 %)
-and 197 of 208 block RAMs (94.7 %). The out-of-context figures of the units add up
-to 82,419 cells and exactly 197 block RAMs. The management figure comes from
-``tb/unit/mgmt/area.sh``, which places ``mgmt`` with the counter widths of the
-card. Its 64-bit extension of the link and lane counters, measured by the same
-script, takes 2,373 cells and 2 block RAMs.
+The unit figures come from ``make ooc`` on commit 4f38b6e, and the lane input buffer's
+second figure from the same run on commit 9265788. The MAC is measured with stand-ins
+for its DDR cells. The card figure is the nextpnr pack of the whole design at commit
+585ddbf after ``synth_ecp5``: 74,244 of 83,640 logic cells (88.8 %), 56,291
+flip-flops (67 %) and 202 of 208 block RAMs (97 %). The first pack of the card, before
+the area work, needed 83,901 cells (100.3 %) and did not fit.
 
-The card does not fit yet. Its first pack needs 261 logic cells more than the
-device has, so it cannot be placed, and no full-card place and route, Fmax or
-routed crossing figure exists for this release. The excess over the estimate comes
-from every unit, and most of it from the text front end, 8 × (4,804 − 1,900) =
-23,232 cells. The predicate checker adds 8 × 1,040 = 8,320, the MAC 2,656 and the
-lane input buffers 1,600. The text front end also holds its slot tables in 16
-block RAMs per lane, 128 of the card's 197. Two changes are in progress: one
-descriptor loader shared by the eight text front ends (``text_loader``), and a cut
-of the MAC. They are expected to bring the card to about 75,000 cells. That figure
-is an estimate, not the result of a run. The text front end and MAC figures after
-these changes, and the full-card place and route on four seeds, are |pending|.
+The card fits, but with little room. The excess over the estimate comes mostly from
+the text front end, 8 × (3,742 − 1,900) + 1,679 = 16,415 cells, and the predicate
+checker, 8 × 1,040 = 8,320. The text front end holds its slot tables in 16 block
+RAMs per lane, 128 of the card's 202, which leaves no block RAM for the columnar
+front end. The first full-card place and route on four seeds placed every seed; the
+placer's estimate gave ``clk_core`` 59 to 64 MHz against 100 MHz, and routing had not
+converged when this release was recorded (the run record names the figures). The
+card therefore does not close at grade 8 yet.
 
 The MAC misses its grade 7 target out of context (165.3 MHz against 166.7 MHz),
 which the second release must close.
@@ -2132,40 +2135,43 @@ Every unit has its own testbench in ``tb/unit/``, run by ``tb/unit/run.sh``:
 compares with an independent reference and with ``qfmodel``, and the ``col_fe``
 testbench with ``qfmodel``.
 
-.. list-table:: Top-level testbench results on this image
+.. list-table:: Top-level testbench results, full list on commit 082ad92
    :header-rows: 1
    :widths: 20 80
 
    * - Case
      - Result
-   * - ``smoke``, ``malformed``, ``reset_core``
+   * - ``smoke``, ``short``, ``multi``, ``crc_replay``, ``stall``, ``malformed``,
+       ``reset_core``, ``reset_early``, ``tx_reset``, ``open_down``, ``registers``,
+       ``r1_paced`` and the three self-tests
      - pass
    * - ``r1_rate``
-     - 1-, 2- and 3-byte rows at 1.000 word per cycle (400 MB/s) with no refused
-       cycle, mixed rows at 0.916 word per cycle (366 MB/s)
+     - pass: 1-, 2- and 3-byte rows at 1.000 word per cycle (400 MB/s) with no
+       refused cycle, mixed rows at 0.916 word per cycle (366 MB/s)
    * - ``r3_egress``
-     - 118.5 MB/s of UDP payload per port with full payloads
+     - pass: 118.5 MB/s of UDP payload per port with full payloads
    * - ``r8_reopen``
-     - the reopening OPEN refused 8 times, then accepted
-   * - ``link_loss``, ``port_down``, ``rxc_stop``, ``tx_reset``
-     - every abort within 100 µs (section `Abort time`_)
-   * - ``reset_early``
-     - fails, one core reset gives two epochs on a link
+     - pass: the reopening OPEN refused 8 times, then accepted
+   * - ``link_loss``, ``port_down``, ``rxc_stop``
+     - pass: every abort within 100 µs (section `Abort time`_)
+   * - ``reopen_loss``, ``reset_open``, ``reset_wire``, ``late_frames``,
+       ``inflight``, ``table_events``, ``loss_units``, ``seq_wrap``,
+       ``flush_units``, ``leftover``, ``loss_done`` (the model-check
+       counterexamples and two more)
+     - pass; four of them reach their hazard only near its exact cycle from the
+       pins (``tb/top/README.md``)
    * - ``columnar``
      - fails as expected, every columnar task ends with error 15
-   * - ``short``, ``multi``, ``crc_replay``, ``stall``, ``r1_paced``,
-       ``registers``, ``open_down`` and the cases of the model-check
-       counterexamples
-     - |pending|
 
 CI (``make test``) runs the lint, the model tests, every unit testbench, the smoke
 list of the top-level testbench, the synthesis and pack of the card, the LPF check
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
-in the LPF and must be caught by the LPF check. No result of the sign-off
-flows in ``flow/signoff/`` (netlist smoke test, four-state run, line coverage and
-crossings) is recorded for this image, and the routed part of the crossing check
-needs a card that fits.
+in the LPF and must be caught by the LPF check. Of the sign-off flows in ``flow/signoff/``, the crossing
+check passes on the netlist of commit 082ad92 (261 crossings, each listed with its
+synchronizer), and line coverage over 31 cases was 91.2 % on an earlier image. The
+netlist smoke test and the four-state run are recorded in the README, and the
+routed part of the crossing check needs a routed card.
 
 Known issues
 ------------
@@ -2176,21 +2182,17 @@ Known issues
 
    * - Issue
      - Reason
-   * - The card does not fit the device (100.3 % of the logic cells at the first
-       pack)
-     - The text front end, predicate checker and MAC are above their estimates
-       (section `Resource budget`_). A shared descriptor loader and a cut of the
-       MAC are in progress.
+   * - The card is not routed at grade 8
+     - It fits (88.8 % of the logic cells, 97 % of the block RAMs), every seed
+       places, but the placer estimates ``clk_core`` at 59 to 64 MHz and routing
+       had not converged when this release was recorded.
    * - The columnar format is not filtered
      - ``col_fe`` does not fit beside the text front end. Every columnar task ends
        with error 15.
-   * - No full-card place and route, Fmax, hold or routed crossing delays
-     - They need a card that fits.
-   * - ``udp_mac_top`` at grade 7 reaches 165.3 MHz against 166.7 MHz out of
-       context
+   * - No full-card Fmax, hold or routed crossing delays
+     - They need a routed card.
+   * - Six units miss a third above their clock at grade 7 out of context
      - To be closed for the second release.
-   * - ``reset_early`` fails
-     - One core reset moves a link's epoch twice.
    * - Port counter of transitions to down (``0x014A``), link payload bytes
        (``0x0102``) and distributor discards (``0x010A``) read 0. ARP requests
        dropped and frames with a bad FCS are counted but have no address
