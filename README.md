@@ -66,14 +66,18 @@ On a clean clone of commit 082ad92 with an empty HOME, `.ci/run` passed all nine
 
 ## Status
 
-Figures below name the run that made them; `runs/` keeps the records.
+Figures name the run that made them; `runs/` keeps the records. The figures below come from
+commits 585ddbf (full-size run), 4f38b6e (units alone) and 082ad92 (testbench, CI and
+sign-off flows).
 
 ### Met
 
 - The main path runs end to end at full width: both links, the task manager, eight lanes
-  with the text front end and the predicate checker, and four MACs, under the self-checking
-  top-level testbench against the reference model (`tb/top`). The smoke list passes, with
-  drifting link clocks, per-pair skew, CRC errors with replay and drifting RXC.
+  with the text front end and the predicate checker, four MACs and management, under the
+  self-checking top-level testbench against the reference model (`tb/top`). The full list
+  passes 32 of 33 cases on 082ad92, with drifting link clocks, per-pair skew, CRC errors with
+  replay, lost return messages, resets in mid-traffic, link loss, port down and the
+  model-check counterexamples; the one failure is `columnar` (issue 2 below).
 - Lane rate (R1): 1-, 2- and 3-byte rows at one word per core cycle (400 MB/s) with no
   refused cycle; mixed shapes at 366 MB/s (case `r1_rate`).
 - Egress (R3): 118.5 MB/s of UDP payload per port with full 1,472-byte payloads (`r3_egress`).
@@ -81,41 +85,45 @@ Figures below name the run that made them; `runs/` keeps the records.
 - Aborts within 100 us: link loss 17.8 and 25.9 us, port down 34.7 and 37.8 us (`link_loss`,
   `port_down`, `rxc_stop`).
 - The link protocol is model-checked in Murphi (`make model`, `runs/model-check.md`), and its
-  findings are in the RTL.
+  findings are in the RTL and the testbench.
 - The reference model is bit-exact for both formats and has 304 unit tests.
-- Every unit alone, out of context at speed grade 8, meets a clock a third above its own
-  except `lane_fifo` (118 MHz against 135): see `runs/2026-12-21-ooc.md`.
-- The LPF is generated from the Trellis database and checked against the pin plan, the
-  clock table and the netlist's ports; a planted constraint fault fails CI.
+- Every unit alone, out of context at grade 8, meets a clock a third above its own
+  (`runs/2026-12-21-ooc.md`).
+- The LPF is generated from the Trellis database and checked against the pin plan, the clock
+  table and the netlist's ports; a planted constraint fault fails CI, as do planted faults in
+  three RTL files (`flow/mutants.tsv`).
+- The card fits the device: 74,244 of 83,640 logic cells and 202 of 208 block RAMs.
+- Sign-off flows (`runs/2026-12-21-signoff.md`): every one of 261 clock crossings is listed
+  and synchronized; the four-state run shows no unknown control signal after reset.
 
 ### Open (known issues)
 
-1. **Full-size place and route not yet completed.** The first full-card run
-   (commit 585ddbf, `runs/2026-12-21-full-grade8.md`) packs into 74,244 of 83,640 logic
-   cells (89 %) and 202 of 208 block RAMs and places on four seeds, but routing had not
-   converged when this commit was made. No clock figure of the whole card exists yet, so
-   timing closure at grade 8 is open.
+1. **Grade 8 is not closed.** The first full-size run (`runs/2026-12-21-full-grade8.md`)
+   places on four seeds, but the placer estimates `clk_core` at 59 to 64 MHz against 100,
+   and routing did not converge in the session, so there is no routed clock figure, hold
+   check, routed crossing delay or bitstream yet. The card must come down well below 80 % of
+   the logic cells, and the buses between shared units and the eight lanes need register
+   stages at the lanes.
 2. **The columnar front end is not in the image.** `col_fe` exists and matches the model on
    its unit testbench, but at 7,357 cells and 5 block RAMs per lane it does not fit beside the
-   text front end (the card uses 202 of 208 block RAMs). A columnar task ends as malformed
-   input with code 15. The top-level case `columnar` fails for this reason and stays listed.
-3. **Every lane unit is above the customer's estimate** (table in the specification's
-   budget section and `runs/2026-12-21-first-pack.md`): text front end 3,742 cells per lane
-   plus 1,679 for the shared loader against 1,900, predicate checker 2,440 against 1,400.
-4. **Grade 7 is not met out of context** by six units (`runs/2026-12-21-ooc.md`); the second
-   release has not started. Prefix matching has not started.
-5. **Counters:** link payload bytes (0x0102), distributor discards (0x010A) and port
+   text front end. A columnar task ends as malformed input with code 15; the case `columnar`
+   fails for this reason and stays listed.
+3. **The smoke case fails on the synthesized netlist** (`make signoff-netlist`): a lane's
+   OPEN is acknowledged but its lane report stays IDLE. It passes on the RTL. The cause is
+   not found; LUT-RAM tables on the lane-report path are the first suspect.
+4. **Every lane unit is above the customer's estimate** (the specification's budget
+   section): text front end 3,742 cells per lane plus 1,679 for the shared loader against
+   1,900, predicate checker 2,440 against 1,400.
+5. **Grade 7 is not met out of context** by six units; the second release and prefix
+   matching have not started.
+6. **Counters:** link payload bytes (0x0102), distributor discards (0x010A) and port
    transitions to down (0x014A) read 0; FCS errors and ARP drops are counted but have no
    address; port counters are 32 or 48 bits and wrap.
-6. **Sign-off flows** (`make signoff`) were last run before the latest RTL changes: line
-   coverage 91.2 % over 31 cases (passes 90 %), the four-state run and the netlist smoke test
-   must be rerun on a fresh synthesis, and the crossing check found two signals feeding
-   synchronizers from logic, since registered. Routed crossing delays need a routed run.
-7. **Out of context at grade 8** every unit meets a third above its clock; `lane_fifo` was
-   short (118.2 MHz) until commit 9265788 (161.9 MHz, run alone).
+7. **Coverage** was last measured on an earlier image (91.2 % of lines over 31 cases), when
+   five cases failed; it has not been rerun on 082ad92.
 8. **Top-level cases that reach their hazard only approximately:** four model-check cases
    (reset with an OPEN in the frame buffer, a frame in the distributor when its lane ends,
-   exact units of flushed frames, credit events on one table entry) cannot place the event
-   in its exact cycle from the pins; the unit testbenches of `task_mgr` cover the first.
-9. **RGMII receive timing budget** rests on assumed PHY figures; no data sheet was read.
+   exact units of flushed frames, credit events on one table entry) cannot place the event in
+   its exact cycle from the pins; the `task_mgr` unit testbench covers the first.
+9. **The RGMII receive timing budget** rests on assumed PHY figures; no data sheet was read.
 10. **No soft-reset register:** the reset cases force the domain resets from the testbench.
