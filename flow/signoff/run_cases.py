@@ -110,7 +110,9 @@ def run_case(args, binary, case):
         if os.path.isfile(capture):
             check_log = os.path.join(directory, "check.log")
             with open(check_log, "w") as log:
-                check = subprocess.run([sys.executable, "-m", "qfmodel", "check-frames", capture,
+                # the same check options as tb/top/run.sh gives the case
+                options = ["--no-ip-id"] if "+model_no_ip_id=1" in case["plusargs"] else []
+                check = subprocess.run([sys.executable, "-m", "qfmodel", "check-frames", *options, capture,
                                         os.path.join(case_dir, "expect.txt")], cwd=ROOT, env=env, stdout=log,
                                        stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
             check_reason = "" if check.returncode == 0 else \
