@@ -540,13 +540,24 @@ The link and lane counters are 16 bits wide in their units and wrap there. The
 management block extends each of them to 64 bits in a block RAM. A scan visits the
 80 link and lane slots in turn, one every second cycle, and adds each counter's
 advance since its last visit, so a counter is extended exactly while it advances
-by less than 2\ :sup:`16` in one pass of 160 cycles. The fastest, row data bytes
-at about 3 bytes per cycle, leaves a margin of about 130. The port counters are 32
-or 48 bits wide, as the table gives, wrap at that width and read 0 above it.
+by less than 2\ :sup:`16` between two visits. A pass takes 160 cycles, and a read
+delays it by at most three more. The port counters are 32 or 48 bits wide, as the
+table gives, wrap at that width and read 0 above it.
 
-The link counters are cleared only by configuration, like the epoch, so they count
-across link and core resets. A link counter that advances by 2\ :sup:`16` or more
-while ``clk_core`` is held in reset loses those wraps. The lane counters restart
+The fastest counter is the link payload byte count. A frame adds its length when it
+is accepted, up to 512 bytes at once, and a link brings at most 4 payload bytes per
+SCLK cycle. A Gray code can only carry a count that steps by one, so this count
+crosses to ``clk_core`` in a held handshake instead, whose copy is between about 20
+and 120 ns old when it is read. The values seen by two consecutive visits were
+therefore taken at most 1.73 µs apart (163 cycles of ``clk_core`` and 10 cycles of
+difference in age), which is 228 SCLK cycles at the 131.25 MHz that the clock
+monitor still accepts. The count advances by at most 4 × 228 + 512 = 1,424 between
+two visits, so the margin against 2\ :sup:`16` is 46.
+
+The link counters kept in SCLK are cleared only by configuration, like the epoch,
+so they count across link and core resets. A link counter that advances by
+2\ :sup:`16` or more while ``clk_core`` is held in reset loses those wraps. The
+lane counters and the link discard counts, which are kept in ``clk_core``, restart
 from 0 at a core reset, and a counter read waits for the first scan pass after the
 release (128 cycles). The port counters are cleared by the reset of their own
 domain.
@@ -559,7 +570,7 @@ of the low word just before it. The BMC reads the low word first and the high wo
 next, so a carry between the two words is never seen torn. The value is taken one
 to three cycles after the read reaches the register block, from a copy in
 ``clk_core`` that follows the counter's own domain (Gray-coded for the link
-counters, a held handshake for the port counters).
+counters, a held handshake for the link payload bytes and the port counters).
 
 .. list-table:: Counters
    :header-rows: 1
@@ -574,9 +585,10 @@ counters, a held handshake for the port counters).
      - 16
      - Link *N* frames accepted
    * - 0x0102 + 0x10 *N*
-     -
-     -
-     - Reads 0 (link payload bytes are not counted in this release)
+     - SCLK
+     - 16
+     - Link *N* payload bytes of the frames counted at 0x0100, from their length
+       fields, so header, padding and CRC are excluded
    * - 0x0104 + 0x10 *N*
      - SCLK
      - 16
@@ -591,18 +603,21 @@ counters, a held handshake for the port counters).
      - 16
      - Link *N* retrains, each of which starts an epoch
    * - 0x010A + 0x10 *N*
-     -
-     -
-     - Reads 0 (frames discarded by the distributor are not counted in this
-       release)
+     - core
+     - 16
+     - Link *N* DATA frames discarded by the distributor because their lane was
+       not open, was owned by another link, tag or epoch, or had ended. An empty
+       DATA frame for a lane that accepts data is not counted
    * - 0x0140 + 0x10 *p*
      - ``clk_tx``
      - 32
-     - Port *p* frames sent
+     - Port *p* datagram frames sent. ARP replies are counted at 0x0148 only,
+       because this count also gives the IPv4 identification of the next datagram
    * - 0x0142 + 0x10 *p*
      - ``clk_tx``
      - 48
-     - Port *p* bytes sent, every frame byte from the destination MAC to the FCS
+     - Port *p* bytes of the datagram frames sent, every byte from the
+       destination MAC to the FCS
    * - 0x0144 + 0x10 *p*
      - RXC
      - 32
@@ -616,9 +631,21 @@ counters, a held handshake for the port counters).
      - 32
      - Port *p* ARP replies sent
    * - 0x014A + 0x10 *p*
-     -
-     -
-     - Reads 0 (transitions to down are not counted in this release)
+     - core
+     - 32
+     - Port *p* transitions from up to down, the events that set ``ALERT`` bit
+       4 + *p*, whether the in-band status, a stopped ``RXC`` or an ``RXC`` out
+       of range took the port down. Disabling the port in ``PORT_ENABLE`` is not
+       counted
+   * - 0x014C + 0x10 *p*
+     - RXC
+     - 32
+     - Port *p* frames received with a bad FCS, with ``RX_ER`` or shorter than
+       64 bytes
+   * - 0x014E + 0x10 *p*
+     - RXC
+     - 32
+     - Port *p* ARP requests dropped because a reply was still pending
    * - 0x0200 + 0x10 *l*
      - core
      - 8
@@ -651,9 +678,7 @@ counters, a held handshake for the port counters).
        ABORTED
 
 The width is that of the count in its unit. Every 8- and 16-bit count is extended
-to 64 bits as described above. Each port also counts ARP requests dropped while a
-reply was pending and frames received with a bad FCS, but these two counts have no
-register address in this release.
+to 64 bits as described above.
 
 Flash update
 ============

@@ -55,7 +55,10 @@ module task_mgr (
     input  logic [7:0]   cr_valid,
     input  logic [7:0]   cr_link,
     input  logic [31:0]  cr_units,
-    input  logic [63:0]  cr_epoch
+    input  logic [63:0]  cr_epoch,
+
+    // DATA frames discarded, link k in slice k
+    output logic [1:0]   frame_discard
 );
 
     localparam int LINKS = 2;
@@ -372,6 +375,7 @@ module task_mgr (
     logic             cfg_pop    [LINKS];
     logic             open_done  [LINKS];
     logic             open_ok    [LINKS];
+    logic             discard    [LINKS];
     logic             claim0;
 
     // State events are registered on their way to the views. Lane, tag and epoch are
@@ -416,6 +420,9 @@ module task_mgr (
         assign drop_lane[k]  = head_data[k][6:4];
         assign drop_units[k] = charge[k];
         assign drop_epoch[k] = head_data[k][31:24];
+
+        // an empty DATA frame for a lane that accepts it is not a discard
+        assign discard[k] = header_pop[k] && ftype == TYPE_DATA && !accepting;
 
         assign word_ok = desc_word_ok(count[k], head_data[k][40:0],
                                       count[k] == 6'd0 ? (head_data[k][7:0] != 8'd0) : desc_columnar[k]);
@@ -470,6 +477,14 @@ module task_mgr (
             st_open[k]    <= open_done[k] & open_ok[k];
             st_invalid[k] <= open_done[k] ? ~open_ok[k] : lane_free;
         end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            frame_discard <= '0;
+        else
+            for (int k = 0; k < LINKS; k++)
+                frame_discard[k] <= discard[k];
     end
 
     // A release is granted to one lane at a time and waits in a register for a cycle

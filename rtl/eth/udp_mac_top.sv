@@ -34,7 +34,8 @@ module udp_mac_top #(
     output logic [PORTS*32-1:0]         fcs_errors,
     output logic [PORTS*32-1:0]         pause_received,
     output logic [PORTS*32-1:0]         arp_answered,
-    output logic [PORTS*32-1:0]         arp_dropped
+    output logic [PORTS*32-1:0]         arp_dropped,
+    output logic [PORTS*32-1:0]         down_transitions
 );
 
     logic [LANES-1:0]    lane_own;
@@ -268,11 +269,23 @@ module udp_mac_top #(
         sync_bit #(.WIDTH(4)) status_sync (.clk(clk_core), .rst(rst_core), .d(status_rxc), .q(inband_status[4*p +: 4]));
 
         // registered, so the clk_tx synchronizer behind it never sees a glitch
+        logic down_next;
+
+        assign down_next = ~good_core | rxc_fault[p];
+
         always_ff @(posedge clk_core or posedge rst_core) begin
             if (rst_core)
                 port_down[p] <= 1'b1;
             else
-                port_down[p] <= ~good_core | rxc_fault[p];
+                port_down[p] <= down_next;
+        end
+
+        // transitions from up to down
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core)
+                down_transitions[32*p +: 32] <= '0;
+            else if (down_next && !port_down[p])
+                down_transitions[32*p +: 32] <= down_transitions[32*p +: 32] + 32'd1;
         end
 
         // receive counters, where a request that finds a reply still pending is dropped

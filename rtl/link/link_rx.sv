@@ -46,6 +46,7 @@ module link_rx #(
     output logic [15:0] crc_errors,
     output logic [15:0] nak_frames,
     output logic [15:0] frames_accepted,
+    output logic [15:0] payload_bytes,
     output logic [15:0] retrains
 );
 
@@ -342,6 +343,7 @@ module link_rx #(
     logic        abort_seen;
     logic        dec_crc_ok;
     logic [3:0]  dec_type;
+    logic [9:0]  dec_length;
     logic [7:0]  dec_epoch;
     logic [15:0] dec_seq;
     logic [7:0]  dec_byte0;
@@ -368,6 +370,7 @@ module link_rx #(
             abort_seen   <= 1'b0;
             dec_crc_ok   <= 1'b0;
             dec_type     <= '0;
+            dec_length   <= '0;
             dec_epoch    <= '0;
             dec_seq      <= '0;
             dec_byte0    <= '0;
@@ -423,6 +426,7 @@ module link_rx #(
                         end
                         dec_crc_ok <= crc_ok;
                         dec_type   <= hdr0[3:0];
+                        dec_length <= hdr0[17:8];
                         dec_epoch  <= hdr0[31:24];
                         dec_seq    <= seq;
                         dec_byte0  <= byte0;
@@ -570,6 +574,49 @@ module link_rx #(
                 count[i]      <= count[i] + 16'(count_inc[i]);
                 count_gray[i] <= count[i] ^ (count[i] >> 1);
             end
+        end
+    end
+
+    // Payload bytes of accepted frames. A frame adds up to 512 at once, which a Gray code
+    // cannot carry, so the count crosses as a snapshot in a held handshake instead.
+    logic [9:0]  byte_step;
+    logic [15:0] byte_count;
+    logic [15:0] bytes_held;
+    logic        bytes_request;
+    logic        bytes_request_core;
+    logic        bytes_acknowledge;
+    logic        bytes_acknowledge_sclk;
+
+    always_ff @(posedge sclk or posedge rst_keep) begin
+        if (rst_keep) begin
+            byte_step  <= '0;
+            byte_count <= '0;
+        end else begin
+            byte_step  <= accept ? dec_length : '0;
+            byte_count <= byte_count + 16'(byte_step);
+        end
+    end
+
+    always_ff @(posedge sclk or posedge rst_keep) begin
+        if (rst_keep) begin
+            bytes_request <= 1'b0;
+            bytes_held    <= '0;
+        end else if (bytes_request == bytes_acknowledge_sclk) begin
+            bytes_request <= ~bytes_request;
+            bytes_held    <= byte_count;
+        end
+    end
+
+    sync_bit bytes_request_sync (.clk(clk_core), .rst(rst_core), .d(bytes_request), .q(bytes_request_core));
+    sync_bit bytes_acknowledge_sync (.clk(sclk), .rst(rst_keep), .d(bytes_acknowledge), .q(bytes_acknowledge_sclk));
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            bytes_acknowledge <= 1'b0;
+            payload_bytes     <= '0;
+        end else if (bytes_request_core != bytes_acknowledge) begin
+            bytes_acknowledge <= ~bytes_acknowledge;
+            payload_bytes     <= bytes_held;
         end
     end
 

@@ -50,11 +50,15 @@ module mgmt #(
     input  logic [7:0]    lane_release,
     input  logic [23:0]   lane_status,
 
-    // counters in table order, counter k of link n, port p or lane l in slice 6n+k, 6p+k or 7l+k
-    // Link and lane counters wrap at 16 bits and only their bits [15:0] are read. Lane
-    // counters 0 and 6 are counted from the task events, so their slices are not read.
+    // DATA frames discarded, link n in slice n
+    input  logic [1:0]    frame_discard,
+
+    // counters in table order, counter k of link n, port p or lane l in slice 6n+k, 8p+k or 7l+k
+    // Link and lane counters wrap at 16 bits and only their bits [15:0] are read. Link
+    // counter 5 and lane counters 0 and 6 are counted here from events, so their slices
+    // are not read.
     input  logic [767:0]  link_counters,
-    input  logic [1535:0] port_counters,
+    input  logic [2047:0] port_counters,
     input  logic [3583:0] lane_counters
 );
 
@@ -303,6 +307,7 @@ module mgmt #(
         .task_open     (task_open),
         .lane_release  (lane_release),
         .lane_status   (lane_status),
+        .frame_discard (frame_discard),
         .link_counters (link_counters),
         .port_counters (port_counters),
         .lane_counters (lane_counters)

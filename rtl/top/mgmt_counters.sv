@@ -18,11 +18,12 @@ module mgmt_counters #(
     input  logic [LANES-1:0]       task_open,
     input  logic [LANES-1:0]       lane_release,
     input  logic [LANES*3-1:0]     lane_status,
+    input  logic [LINKS-1:0]       frame_discard,
 
     // only bits [15:0] of the link and lane counters are read
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [LINKS*6*64-1:0]  link_counters,
-    input  logic [PORTS*6*64-1:0]  port_counters,
+    input  logic [PORTS*8*64-1:0]  port_counters,
     input  logic [LANES*7*64-1:0]  lane_counters
     /* verilator lint_on UNUSEDSIGNAL */
 );
@@ -53,7 +54,22 @@ module mgmt_counters #(
         end
     end
 
+    // discarded DATA frames
+    logic [15:0] discarded [LINKS];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int n = 0; n < LINKS; n++)
+                discarded[n] <= '0;
+        end else begin
+            for (int n = 0; n < LINKS; n++)
+                discarded[n] <= discarded[n] + 16'(frame_discard[n]);
+        end
+    end
+
     // counter values by slot
+    // The discard count of link n is kept in the eighth slot of lane n, which is free,
+    // so the clearing pass after a core reset restarts it with the lane counters.
     logic [63:0] value [BLOCKS][8];
 
     always_comb begin
@@ -61,9 +77,11 @@ module mgmt_counters #(
             for (int k = 0; k < 8; k++)
                 value[b][k] = '0;
 
-        for (int n = 0; n < LINKS; n++)
-            for (int k = 0; k < 6; k++)
+        for (int n = 0; n < LINKS; n++) begin
+            for (int k = 0; k < 5; k++)
                 value[n][k] = 64'(link_counters[64*(6*n + k) +: 16]);
+            value[LINKS + n][7] = 64'(discarded[n]);
+        end
 
         for (int l = 0; l < LANES; l++) begin
             value[LINKS + l][0] = 64'(opened[l]);
@@ -73,34 +91,34 @@ module mgmt_counters #(
         end
 
         for (int p = 0; p < PORTS; p++)
-            for (int k = 0; k < 6; k++)
-                value[RAM_BLOCKS + p][k] = port_counters[64*(6*p + k) +: 64];
+            for (int k = 0; k < 8; k++)
+                value[RAM_BLOCKS + p][k] = port_counters[64*(8*p + k) +: 64];
     end
 
     // request decode
     logic       in_range;
-    logic [3:0] hit_block;
+    logic [6:0] hit_slot;
     logic       hit_kind;
 
     assign in_range = rd_addr[15:10] == 6'd0 && rd_addr[9:8] != 2'b00;
 
     always_comb begin
-        hit_block = NO_BLOCK;
-        hit_kind  = 1'b0;
+        hit_slot = {NO_BLOCK, 3'd0};
+        hit_kind = 1'b0;
         for (int n = 0; n < LINKS; n++)
             if (rd_addr[9:4] == 6'('h10 + n)) begin
-                hit_block = 4'(n);
-                hit_kind  = rd_addr[3:1] < 3'd6;
+                hit_slot = rd_addr[3:1] == 3'd5 ? {4'(LINKS + n), 3'd7} : {4'(n), rd_addr[3:1]};
+                hit_kind = rd_addr[3:1] < 3'd6;
             end
         for (int l = 0; l < LANES; l++)
             if (rd_addr[9:4] == 6'('h20 + l)) begin
-                hit_block = 4'(LINKS + l);
-                hit_kind  = rd_addr[3:1] < 3'd7;
+                hit_slot = {4'(LINKS + l), rd_addr[3:1]};
+                hit_kind = rd_addr[3:1] < 3'd7;
             end
         for (int p = 0; p < PORTS; p++)
             if (rd_addr[9:4] == 6'('h14 + p)) begin
-                hit_block = 4'(RAM_BLOCKS + p);
-                hit_kind  = rd_addr[3:1] < 3'd6;
+                hit_slot = {4'(RAM_BLOCKS + p), rd_addr[3:1]};
+                hit_kind = 1'b1;
             end
     end
 
@@ -307,7 +325,7 @@ module mgmt_counters #(
             if (rd_req && in_range && !request) begin
                 request       <= 1'b1;
                 request_wait  <= 1'b1;
-                request_slot  <= !rd_addr[0] && hit_kind ? {hit_block, rd_addr[3:1]} : {NO_BLOCK, 3'd0};
+                request_slot  <= !rd_addr[0] && hit_kind ? hit_slot : {NO_BLOCK, 3'd0};
                 request_low   <= !rd_addr[0] && hit_kind;
                 request_high  <= rd_addr[0] && hit_kind;
                 request_first <= rd_first;

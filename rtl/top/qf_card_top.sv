@@ -210,6 +210,7 @@ module qf_card_top (
     logic [15:0]  link_epoch;
     logic [31:0]  link_ack;
     logic [63:0]  link_counters [2];
+    logic [15:0]  link_bytes [2];
 
     link_rx link0_rx (
         .sclk            (link0_sclk),
@@ -248,6 +249,7 @@ module qf_card_top (
         .crc_errors      (link_counters[0][15:0]),
         .nak_frames      (link_counters[0][31:16]),
         .frames_accepted (link_counters[0][47:32]),
+        .payload_bytes   (link_bytes[0]),
         .retrains        (link_counters[0][63:48])
     );
 
@@ -288,6 +290,7 @@ module qf_card_top (
         .crc_errors      (link_counters[1][15:0]),
         .nak_frames      (link_counters[1][31:16]),
         .frames_accepted (link_counters[1][47:32]),
+        .payload_bytes   (link_bytes[1]),
         .retrains        (link_counters[1][63:48])
     );
 
@@ -318,6 +321,7 @@ module qf_card_top (
     logic [LANES-1:0]        cr_link;
     logic [LANES*4-1:0]      cr_units;
     logic [LANES*8-1:0]      cr_epoch;
+    logic [1:0]              frame_discard;
 
     task_mgr tasks (
         .clk           (clk_core),
@@ -364,7 +368,8 @@ module qf_card_top (
         .cr_valid      (cr_valid),
         .cr_link       (cr_link),
         .cr_units      (cr_units),
-        .cr_epoch      (cr_epoch)
+        .cr_epoch      (cr_epoch),
+        .frame_discard (frame_discard)
     );
 
     // filter lanes
@@ -507,10 +512,9 @@ module qf_card_top (
     logic [PORTS*32-1:0] frames_received;
     logic [PORTS*32-1:0] pause_received;
     logic [PORTS*32-1:0] arp_answered;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [PORTS*32-1:0] fcs_errors;
     logic [PORTS*32-1:0] arp_dropped;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [PORTS*32-1:0] down_transitions;
 
     udp_mac_top #(.LANES(LANES), .PORTS(PORTS), .DESC_WIDTH(DESC_WIDTH)) ports (
         .clk_tx        (clk_tx),
@@ -535,6 +539,7 @@ module qf_card_top (
         .pause_received  (pause_received),
         .arp_answered    (arp_answered),
         .arp_dropped     (arp_dropped),
+        .down_transitions (down_transitions),
         .eth_txc       (eth_txc),
         .eth_tx_ctl    (eth_tx_ctl),
         .eth_txd       (eth_txd),
@@ -549,12 +554,14 @@ module qf_card_top (
     logic          mdio_o;
     logic          mdio_oe;
     logic [767:0]  link_counter_bus;
-    logic [1535:0] port_counter_bus;
+    logic [2047:0] port_counter_bus;
     logic [3583:0] lane_counter_bus;
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port_status
         assign port_status[6*p +: 6] = {~port_down[p], ~rxc_fault[p], inband_status[4*p +: 4]};
-        assign port_counter_bus[384*p +: 384] = {64'd0,
+        assign port_counter_bus[512*p +: 512] = {32'd0, arp_dropped[32*p +: 32],
+                                                 32'd0, fcs_errors[32*p +: 32],
+                                                 32'd0, down_transitions[32*p +: 32],
                                                  32'd0, arp_answered[32*p +: 32],
                                                  32'd0, pause_received[32*p +: 32],
                                                  32'd0, frames_received[32*p +: 32],
@@ -567,7 +574,7 @@ module qf_card_top (
                                                  48'd0, link_counters[n][63:48],
                                                  48'd0, link_counters[n][31:16],
                                                  48'd0, link_counters[n][15:0],
-                                                 64'd0,
+                                                 48'd0, link_bytes[n],
                                                  48'd0, link_counters[n][47:32]};
     end
 
@@ -616,6 +623,7 @@ module qf_card_top (
         .task_open       (task_open),
         .lane_release    (lane_release),
         .lane_status     (lane_status),
+        .frame_discard   (frame_discard),
         .link_counters   (link_counter_bus),
         .port_counters   (port_counter_bus),
         .lane_counters   (lane_counter_bus)

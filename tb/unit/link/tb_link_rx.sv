@@ -43,6 +43,7 @@ module tb_link_rx;
     logic [15:0] nak_frames;
     logic [15:0] frames_accepted;
     logic [15:0] retrains;
+    logic [15:0] payload_bytes;
 
     link_rx #(
         .GUARD_CYCLES  (64),

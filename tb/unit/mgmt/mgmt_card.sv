@@ -31,23 +31,30 @@ module mgmt_card (
 
     // counters at the widths of their sources in qf_card_top
     input  logic [127:0]  link_counters,
+    input  logic [31:0]   link_bytes,
     input  logic [127:0]  frames_sent,
     input  logic [191:0]  bytes_sent,
     input  logic [127:0]  frames_received,
     input  logic [127:0]  pause_received,
     input  logic [127:0]  arp_answered,
+    input  logic [127:0]  down_transitions,
+    input  logic [127:0]  fcs_errors,
+    input  logic [127:0]  arp_dropped,
     input  logic [639:0]  lane_counters,
     input  logic [7:0]    task_open,
     input  logic [7:0]    lane_release,
-    input  logic [23:0]   lane_status
+    input  logic [23:0]   lane_status,
+    input  logic [1:0]    frame_discard
 );
 
     logic [767:0]  link_counter_bus;
-    logic [1535:0] port_counter_bus;
+    logic [2047:0] port_counter_bus;
     logic [3583:0] lane_counter_bus;
 
     for (genvar p = 0; p < 4; p++) begin : g_port
-        assign port_counter_bus[384*p +: 384] = {64'd0,
+        assign port_counter_bus[512*p +: 512] = {32'd0, arp_dropped[32*p +: 32],
+                                                 32'd0, fcs_errors[32*p +: 32],
+                                                 32'd0, down_transitions[32*p +: 32],
                                                  32'd0, arp_answered[32*p +: 32],
                                                  32'd0, pause_received[32*p +: 32],
                                                  32'd0, frames_received[32*p +: 32],
@@ -60,7 +67,7 @@ module mgmt_card (
                                                  48'd0, link_counters[64*n + 48 +: 16],
                                                  48'd0, link_counters[64*n + 16 +: 16],
                                                  48'd0, link_counters[64*n +: 16],
-                                                 64'd0,
+                                                 48'd0, link_bytes[16*n +: 16],
                                                  48'd0, link_counters[64*n + 32 +: 16]};
     end
 
@@ -109,6 +116,7 @@ module mgmt_card (
         .task_open       (task_open),
         .lane_release    (lane_release),
         .lane_status     (lane_status),
+        .frame_discard   (frame_discard),
         .link_counters   (link_counter_bus),
         .port_counters   (port_counter_bus),
         .lane_counters   (lane_counter_bus)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# management unit: lint, testbench in verilator, and the runs that must fail
+# management unit: lint, testbenches in verilator, and the runs that must fail
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${MGMT_BUILD:-$root/build/mgmt}/unit
@@ -16,13 +16,22 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
     sim/ecp5/USRMCLK.v "${rtl[@]}" tb/unit/mgmt/spi_flash_model.sv tb/unit/mgmt/mdio_phy_model.sv \
     tb/unit/mgmt/tb_mgmt.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL tb_mgmt: build"; exit 1; }
 
+# the units that produce the link, distributor and port counts
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    -Mdir "$out/sources" --top-module tb_counter_sources -o tb_counter_sources \
+    sim/ecp5/*.v rtl/common/*.sv rtl/link/*.sv rtl/core/task_mgr.sv rtl/core/task_ret.sv rtl/eth/*.sv \
+    tb/unit/mgmt/tb_counter_sources.sv > "$out/sources_build.log" 2>&1 \
+    || { tail -30 "$out/sources_build.log"; echo "FAIL tb_counter_sources: build"; exit 1; }
+
 status=0
+bench=tb_mgmt
+binary=$out/obj/tb_mgmt
 run() {
     local name=$1 expect=$2
     shift 2
-    timeout 900 "$out/obj/tb_mgmt" "$@" > "$out/$name.log" 2>&1 || true
+    timeout 900 "$binary" "$@" > "$out/$name.log" 2>&1 || true
     if [ "$expect" = pass ]; then
-        if grep -q '^PASS tb_mgmt' "$out/$name.log"; then
+        if grep -q "^PASS $bench" "$out/$name.log"; then
             echo "PASS $name"
         else
             grep -m 20 'ERROR\|FAIL' "$out/$name.log" || tail -5 "$out/$name.log"
@@ -30,7 +39,7 @@ run() {
             status=1
         fi
     else
-        if grep -q '^FAIL tb_mgmt' "$out/$name.log" && grep -q "$expect" "$out/$name.log"; then
+        if grep -q "^FAIL $bench" "$out/$name.log" && grep -q "$expect" "$out/$name.log"; then
             echo "PASS $name (caught: $expect)"
         else
             echo "FAIL $name: the planted fault was not caught"
@@ -44,4 +53,13 @@ run seed2 pass +verilator+seed+2
 run late_miso "miso changed" +verilator+seed+1 +late_miso
 run corrupt_program "read-back CRC" +verilator+seed+1 +corrupt_program
 run corrupt_upper "wrapping counter" +verilator+seed+1 +corrupt_upper
+run miss_discard "new counter at 0x10a" +verilator+seed+1 +miss_discard
+
+bench=tb_counter_sources
+binary=$out/sources/tb_counter_sources
+run sources_seed1 pass +verilator+seed+1
+run sources_seed2 pass +verilator+seed+2
+run lose_bytes "link payload bytes" +verilator+seed+1 +lose_bytes
+run count_drops "link 0: .* discard pulses" +verilator+seed+1 +count_drops
+run ignore_fault "port 1: down count .* the port was taken down" +verilator+seed+1 +ignore_fault
 exit $status

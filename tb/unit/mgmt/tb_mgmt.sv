@@ -4,7 +4,7 @@ module tb_mgmt;
 
     localparam int PHY_RESET_CYCLES = 1000;
     localparam int TIMEOUT_CYCLES   = 100_000;
-    localparam int COUNTERS         = 92;
+    localparam int COUNTERS         = 100;
 
     // bmc timing, the latest the interface allows
     localparam realtime SCK_PERIOD = 160ns;
@@ -79,10 +79,11 @@ module tb_mgmt;
     logic [7:0]    task_open = '0;
     logic [7:0]    lane_release = '0;
     logic [23:0]   lane_status = '0;
+    logic [1:0]    frame_discard = '0;
 
     logic [63:0]   counter [COUNTERS];
     logic [767:0]  link_counters;
-    logic [1535:0] port_counters;
+    logic [2047:0] port_counters;
     logic [3583:0] lane_counters;
     logic [1:0]    link_settled;
 
@@ -96,10 +97,10 @@ module tb_mgmt;
     always_comb begin
         for (int i = 0; i < 12; i++)
             link_counters[64*i +: 64] = link_settled[1] ? counter[i] : '0;
-        for (int i = 0; i < 24; i++)
+        for (int i = 0; i < 32; i++)
             port_counters[64*i +: 64] = counter[12 + i];
         for (int i = 0; i < 56; i++)
-            lane_counters[64*i +: 64] = counter[36 + i];
+            lane_counters[64*i +: 64] = counter[44 + i];
     end
 
     assign #(PIN_IN) sck_at_card  = bmc_sck;
@@ -148,6 +149,7 @@ module tb_mgmt;
         .task_open       (task_open),
         .lane_release    (lane_release),
         .lane_status     (lane_status),
+        .frame_discard   (frame_discard),
         .link_counters   (link_counters),
         .port_counters   (port_counters),
         .lane_counters   (lane_counters)
@@ -359,6 +361,7 @@ module tb_mgmt;
         test_registers();
         test_status_alerts();
         test_counters();
+        test_new_counters();
         test_counter_wraps();
         test_counter_reset();
         test_reset_release();

@@ -156,46 +156,55 @@
         write_reg(16'h0002, 32'h1FFF);
     endtask
 
-    // counters: k of link n is 6n + k, of port p 12 + 6p + k, of lane l 36 + 7l + k
+    // counters: k of link n is 6n + k, of port p 12 + 8p + k, of lane l 44 + 7l + k
+    localparam int LANE_BASE = 44;
+
     function automatic int counter_address(input int index);
         if (index < 12)
             return 'h100 + 'h10 * (index / 6) + 2 * (index % 6);
-        if (index < 36)
-            return 'h140 + 'h10 * ((index - 12) / 6) + 2 * ((index - 12) % 6);
-        return 'h200 + 'h10 * ((index - 36) / 7) + 2 * ((index - 36) % 7);
+        if (index < LANE_BASE)
+            return 'h140 + 'h10 * ((index - 12) / 8) + 2 * ((index - 12) % 8);
+        return 'h200 + 'h10 * ((index - LANE_BASE) / 7) + 2 * ((index - LANE_BASE) % 7);
     endfunction
 
-    // slot in the unit: links in blocks 0 and 1, lanes in 2 to 9, ports in 10 to 13
+    // Slot in the unit: links in blocks 0 and 1, lanes in 2 to 9, ports in 10 to 13. The
+    // discards of link n take the eighth slot of lane n.
     function automatic logic [6:0] counter_slot(input int index);
         if (index < 12)
-            return 7'(8 * (index / 6) + index % 6);
-        if (index < 36)
-            return 7'(8 * (10 + (index - 12) / 6) + (index - 12) % 6);
-        return 7'(8 * (2 + (index - 36) / 7) + (index - 36) % 7);
+            return index % 6 == 5 ? 7'(8 * (2 + index / 6) + 7) : 7'(8 * (index / 6) + index % 6);
+        if (index < LANE_BASE)
+            return 7'(8 * (10 + (index - 12) / 8) + (index - 12) % 8);
+        return 7'(8 * (2 + (index - LANE_BASE) / 7) + (index - LANE_BASE) % 7);
     endfunction
 
     // link and lane counters are extended from their low 16 bits in the unit
     function automatic bit extended(input int index);
-        return index < 12 || index >= 36;
+        return index < 12 || index >= LANE_BASE;
     endfunction
 
     // lane counters 0 and 6 count the task events
     function automatic bit task_event(input int index);
-        return index >= 36 && ((index - 36) % 7 == 0 || (index - 36) % 7 == 6);
+        return index >= LANE_BASE && ((index - LANE_BASE) % 7 == 0 || (index - LANE_BASE) % 7 == 6);
+    endfunction
+
+    // link counter 5 counts the discard pulses
+    function automatic bit link_discard(input int index);
+        return index < 12 && index % 6 == 5;
     endfunction
 
     function automatic logic [63:0] static_value(input int index);
         return {32'hC000_0000 + 32'(index), 32'h5A00_0000 + 32'(index * 7)};
     endfunction
 
-    // a core reset clears the lane counters and the task event counts
+    // a core reset clears the lane counters, the task event counts and the link discards
     always @(posedge rst_core)
-        for (int i = 36; i < COUNTERS; i++)
-            counter[i] = '0;
+        for (int i = 0; i < COUNTERS; i++)
+            if (i >= LANE_BASE || link_discard(i))
+                counter[i] = '0;
 
     // An extended counter is set through its stored words, at a cycle in which no visit
     // of its slot has sampled it without having written them back. The low bits of a task
-    // event count follow the unit's own counter.
+    // event or discard count follow the unit's own counter.
     task automatic preload(input int index, input logic [63:0] value);
         logic [6:0] slot;
         if (!extended(index)) begin
@@ -205,8 +214,10 @@
         slot = counter_slot(index);
         wait_for_slot(slot);
         if (task_event(index))
-            value[7:0] = (index - 36) % 7 == 0 ? dut.counters.opened[(index - 36) / 7]
-                                                : dut.counters.aborted[(index - 36) / 7];
+            value[7:0] = (index - LANE_BASE) % 7 == 0 ? dut.counters.opened[(index - LANE_BASE) / 7]
+                                                       : dut.counters.aborted[(index - LANE_BASE) / 7];
+        if (link_discard(index))
+            value[15:0] = dut.counters.discarded[index / 6];
         dut.counters.memory[{slot, 1'b0}] = value[31:0];
         dut.counters.memory[{slot, 1'b1}] = value[63:32];
         counter[index] = value;
@@ -263,8 +274,8 @@
         logic [31:0] low;
         logic [31:0] high;
         logic [63:0] value;
-        int          unused [13] = '{'h10C, 'h10D, 'h11E, 'h120, 'h13F, 'h14C, 'h14D, 'h17E, 'h20E, 'h20F, 'h27E, 'h280, 'h2FF};
-        int          race_counters [2] = '{12 + 6 * 2 + 1, 36 + 7 * 3 + 1};
+        int          unused [13] = '{'h10C, 'h10D, 'h11E, 'h120, 'h13F, 'h180, 'h181, 'h1BE, 'h20E, 'h20F, 'h27E, 'h280, 'h2FF};
+        int          race_counters [2] = '{12 + 8 * 2 + 1, LANE_BASE + 7 * 3 + 1};
         logic [63:0] steps [2][4] = '{'{64'd1, 64'd3, 64'h10000, 64'h7FFF_FFFF}, '{64'd1, 64'd3, 64'h80, 64'h100}};
 
         for (int i = 0; i < COUNTERS; i++)
@@ -281,7 +292,7 @@
         read_reg(16'h0102, low);
         read_reg(16'h0204, low);
         read_reg(16'h0103, high);
-        check(high == counter[36 + 2][63:32], "high word after two low words");
+        check(high == counter[LANE_BASE + 2][63:32], "high word after two low words");
 
         // a low word fetched ahead but never sent leaves the shadow alone
         read_counter(0, 1'b0, value);
@@ -317,8 +328,10 @@
             end
     endtask
 
-    // every link and lane counter wraps many times at its own rate, the task events at random
+    // every link and lane counter wraps many times at its own rate, the task events and
+    // discards at random
     bit churn_on;
+    int discard_left [2] = '{0, 0};
 
     function automatic int churn_rate(input int index);
         case (index % 4)
@@ -330,12 +343,19 @@
     endfunction
 
     always @(posedge clk_core) begin
-        task_open    <= '0;
-        lane_release <= '0;
+        task_open     <= '0;
+        lane_release  <= '0;
+        frame_discard <= '0;
         if (churn_on) begin
             for (int i = 0; i < COUNTERS; i++)
-                if (extended(i) && !task_event(i) && !(race_on && i == race_index))
+                if (extended(i) && !task_event(i) && !link_discard(i) && !(race_on && i == race_index))
                     counter[i] <= counter[i] + 64'($urandom_range(0, churn_rate(i)));
+            for (int n = 0; n < 2; n++) begin
+                logic pulse;
+                pulse = 1'($urandom_range(0, 1));
+                frame_discard[n]  <= pulse;
+                counter[6 * n + 5] <= counter[6 * n + 5] + 64'(pulse);
+            end
             for (int l = 0; l < 8; l++) begin
                 logic       open;
                 logic       release_lane;
@@ -346,11 +366,64 @@
                 task_open[l]           <= open;
                 lane_release[l]        <= release_lane;
                 lane_status[3*l +: 3]  <= status;
-                counter[36 + 7 * l]     <= counter[36 + 7 * l] + 64'(open);
-                counter[36 + 7 * l + 6] <= counter[36 + 7 * l + 6] + 64'(release_lane && status == 3'd4);
+                counter[LANE_BASE + 7 * l]     <= counter[LANE_BASE + 7 * l] + 64'(open);
+                counter[LANE_BASE + 7 * l + 6] <= counter[LANE_BASE + 7 * l + 6] + 64'(release_lane && status == 3'd4);
             end
         end
+
+        // a requested number of discards, the last one lost on the way when planted
+        for (int n = 0; n < 2; n++)
+            if (discard_left[n] > 0 && $urandom_range(0, 2) == 0) begin
+                frame_discard[n]   <= !($test$plusargs("miss_discard") && discard_left[n] == 1);
+                counter[6 * n + 5] <= counter[6 * n + 5] + 64'd1;
+                discard_left[n]    <= discard_left[n] - 1;
+            end
     end
+
+    // Each new counter read after a known number of events. Link payload bytes advance
+    // by 512 every 105 cycles, which is a full link, and go through a wrap of the low bits.
+    task automatic test_new_counters();
+        int          indices [$];
+        int          events;
+        logic [63:0] start_value;
+        logic [63:0] end_value;
+
+        for (int n = 0; n < 2; n++) begin
+            indices.push_back(6 * n + 1);
+            indices.push_back(6 * n + 5);
+        end
+        for (int p = 0; p < 4; p++)
+            for (int k = 5; k < 8; k++)
+                indices.push_back(12 + 8 * p + k);
+
+        foreach (indices[i]) begin
+            int index;
+            index = indices[i];
+            read_counter(index, 1'b1, start_value);
+            if (index % 6 == 1 && index < 12) begin
+                events = 130 * 512;
+                for (int f = 0; f < 130; f++) begin
+                    repeat (105) @(posedge clk_core);
+                    counter[index] = counter[index] + 64'd512;
+                end
+            end else if (link_discard(index)) begin
+                events = 300 + 7 * index;
+                discard_left[index / 6] = events;
+                wait (discard_left[index / 6] == 0);
+            end else begin
+                events = 3 + index % 11;
+                for (int e = 0; e < events; e++) begin
+                    repeat ($urandom_range(1, 20)) @(posedge clk_core);
+                    counter[index] = counter[index] + 64'd1;
+                end
+            end
+            repeat (4) @(posedge clk_core);
+            read_counter(index, i % 2 == 0, end_value);
+            check(end_value - start_value == 64'(events) && end_value == counter[index],
+                  $sformatf("new counter at 0x%03x: 0x%016x before and 0x%016x after %0d events, model 0x%016x",
+                            counter_address(index), start_value, end_value, events, counter[index]));
+        end
+    endtask
 
     task automatic test_counter_wraps();
         logic [63:0] value;
@@ -361,12 +434,12 @@
 
         // lane 5 row data bytes, read by the bmc while it wraps and carries into the high word
         corrupt    = $test$plusargs("corrupt_upper");
-        race_index = 36 + 7 * 5 + 3;
+        race_index = LANE_BASE + 7 * 5 + 3;
         race_step  = 64'd97;
         start      = 64'h0000_0001_FFF8_0000;
         preload(race_index, start);
         last = start;
-        opened_start = counter[36];
+        opened_start = counter[LANE_BASE];
         churn_on = 1'b1;
         race_on  = 1'b1;
 
@@ -389,20 +462,22 @@
         repeat (4) @(posedge clk_core);
         check(counter[race_index] - start > 64'h0005_0000 && counter[race_index][63:32] != start[63:32],
               $sformatf("watched counter wrapped only %0d times", (counter[race_index] - start) >> 16));
-        check(counter[36] - opened_start > 64'd1024, "lane 0 opened too few tasks to wrap its event counter");
+        check(counter[LANE_BASE] - opened_start > 64'd1024, "lane 0 opened too few tasks to wrap its event counter");
         check_all_counters("after the wraps");
     endtask
 
-    // A core reset clears the lane counters and task counts, the link counters go on.
+    // A core reset clears the lane counters, task counts and link discards, the other
+    // link counters go on.
     task automatic test_counter_reset();
         @(posedge clk_core);
         rst_core = 1'b1;
         for (int n = 0; n < 12; n++)
-            counter[n] = counter[n] + 64'(1000 * n);
+            if (!link_discard(n))
+                counter[n] = counter[n] + 64'(1000 * n);
         #1us;
         release_core();
         #2us;
-        for (int i = 36; i < COUNTERS; i++)
+        for (int i = LANE_BASE; i < COUNTERS; i++)
             if (!task_event(i))
                 counter[i] = 64'(i * 11);
         #2us;

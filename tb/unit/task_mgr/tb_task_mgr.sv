@@ -44,6 +44,7 @@ module tb_task_mgr;
     logic [63:0]  in_epoch;
     logic [7:0]   lane_ended;
     logic [7:0]   lane_release;
+    logic [1:0]   frame_discard;
     logic [23:0]  lane_status;
     logic [63:0]  lane_code;
     logic [7:0]   cr_valid;

@@ -22,11 +22,31 @@ The testbench checks the following:
 - a counter read racing an increment, against the value at the snapshot edge, for a port
   counter at 1, 3, 0x10000 and 0x7FFFFFFF per cycle and for a lane counter at 1, 3, 0x80
   and 0x100 per cycle, both across the carry into the high word
+- each of the link payload bytes, link discards, port transitions to down, port FCS errors
+  and port ARP drops read before and after a known number of events, the payload bytes at
+  512 bytes every 105 cycles (a full link) through a wrap of the low bits, the discards as
+  pulses on `frame_discard`
 - every link and lane counter wrapping at its own rate (up to 255 per cycle) and random
-  task events on every lane, while the BMC reads the row data bytes of lane 5 24 times
+  task events and discards, while the BMC reads the row data bytes of lane 5 24 times
   through more than five wraps and the carry into the high word, then every counter
 - a core reset during which the link counters go on counting and read 0 until two cycles
-  after the release, while the lane counters and task counts restart from 0
+  after the release, while the lane counters, task counts and link discards restart from 0
+
+`tb_counter_sources` checks the counts where they are made, in `link_rx`, `task_mgr` and
+`udp_mac_top`:
+
+- the payload bytes of 200 link frames (130 of 512 bytes, then random lengths, with CTRL
+  and END frames), against the sum of their lengths, with bad CRCs and frames out of
+  sequence in between that must not count. The training of `link_rx` is bypassed by forcing
+  its word, frame nibble and training-done signals. The `clk_core` copy of the count must
+  never step back or jump by more than 1,024, and must come back to the same value after a
+  core reset
+- the discard pulses of `task_mgr` for DATA frames to lanes that are not open, to an open
+  lane with another tag, from the other link and after the lane has ended, and none for an
+  END frame, for the owner's own DATA or for an empty DATA frame of the owner
+- the transitions to down of the four ports over 120 random changes of the in-band status
+  and the RXC fault input, against the changes made and against the rising edges of
+  `port_down`
 - a transaction across the release of the core reset, one that starts in the first cycle
   after the release, the outputs during each reset, and the PHY reset time
 - MDIO write and read frames, the MDC period, and a command written while one runs
@@ -37,12 +57,16 @@ The testbench checks the following:
 
 ## Running
 
-`bash tb/unit/mgmt/run.sh` lints the unit, builds the testbench in Verilator and runs it
-with two seeds. Three more runs must fail: `+late_miso` delays MISO by a further 120 ns at
-the BMC, `+corrupt_program` makes the flash model flip a bit of a programmed page, which
-the read-back CRC must reveal, and `+corrupt_upper` flips bit 16 of the stored low word of
-the watched counter in the wrap test, as a lost wrap would. Output goes to
-`build/mgmt/unit/`.
+`bash tb/unit/mgmt/run.sh` lints the unit, builds both testbenches in Verilator and runs
+each with two seeds. Seven more runs must fail: `+late_miso` delays MISO by a further 120 ns
+at the BMC, `+corrupt_program` makes the flash model flip a bit of a programmed page, which
+the read-back CRC must reveal, `+corrupt_upper` flips bit 16 of the stored low word of
+the watched counter in the wrap test, as a lost wrap would, and `+miss_discard` loses the
+last of the requested discard pulses of link 0 on its way to the unit. In
+`tb_counter_sources`, `+lose_bytes` forces one accepted frame's byte step to 0,
+`+count_drops` counts every DATA frame that the distributor drops, the empty frame for an
+open lane included, and `+ignore_fault` cuts the RXC fault of port 1 off from the unit.
+Output goes to `build/mgmt/unit/`.
 
 `bash tb/unit/mgmt/timing.sh` synthesizes the unit and places and routes it out of context
 with `clk_core` at 133.3 MHz and `clk_ref` at 33.3 MHz (`SPEED=7` for grade 7). Output goes
@@ -61,6 +85,11 @@ another output folder from `MGMT_BUILD`.
 | `+late_miso` | fails on the MISO setup check |
 | `+corrupt_program` | fails on the read-back CRC |
 | `+corrupt_upper` | fails on the wrapping counter |
+| `+miss_discard` | fails on the discards of link 0 |
+| `tb_counter_sources`, seeds 1 and 2 | pass |
+| `+lose_bytes` | fails on the link payload bytes |
+| `+count_drops` | fails on the discard pulses of link 0 |
+| `+ignore_fault` | fails on the transitions to down of port 1 |
 
 ## Behaviour fixed by the RTL
 
@@ -79,6 +108,8 @@ These points are not stated in the interface document and are checked here:
 - A core reset clears the stored words of the lane counters and task counts but not those
   of the link counters, which only configuration clears.
 - A task counts as aborted when its lane is released with status 4 (aborted).
+- The discard count of link n is kept in the eighth slot of lane n, so the clearing pass
+  after a core reset restarts it with the lane counters.
 - A command code that is not 0x02 or 0x0B is ignored until `bmc_csn` rises, and MISO stays
   low throughout.
 - `ALERT` bits 0 to 7 count edges of the status inputs only from the second cycle after a
@@ -127,8 +158,9 @@ cycle. A visit loads the counter's gated copy, reads both words and adds the cou
 advance since the last visit. That advance is the carry out of the old low bits plus the
 inverted sample, which is set exactly when the counter has wrapped, so the sum needs no
 comparator. A counter is extended exactly while it advances by less than 2^16 between two
-visits. A pass takes 160 cycles and a read delays it by at most three more, so the fastest
-counter (row data bytes, about 3 bytes per cycle) advances by less than 500 between visits.
+visits. A pass takes 160 cycles and a read delays it by at most three more. The fastest
+counter, the link payload bytes, advances by at most 1,424 between visits, as the
+interface document derives in its section on counters.
 
 A low-word read takes the place of the next scan visit for its own slot, so the low bits
 come from the live counter and the high bits from the same visit, and a wrap since the last
@@ -139,7 +171,8 @@ wider and cleared by their own resets, so a read still takes them whole from the
 
 The tasks opened and aborted per lane are counted from `task_open` and from `lane_release`
 with status 4 in eight-bit counters, which the same visits extend with their carry into
-bit 8. At one event per cycle, eight bits hold the events of a whole pass.
+bit 8. At one event per cycle, eight bits hold the events of a whole pass. The DATA frames
+discarded per link are counted from `frame_discard` in 16-bit counters.
 
 The memory starts at 0 from configuration. After a core reset the scan starts at lane 0
 and its first pass writes the lane slots from 0, so reads wait until it ends (128 cycles).
@@ -152,7 +185,9 @@ counter that advances by 2^16 or more while `clk_core` is held in reset loses th
 | `task_open` | 8 | Pulse, a task is opened on lane l |
 | `lane_release` | 8 | Pulse, lane l is released |
 | `lane_status` | 24 | Final status of lane l in bits [3l+2:3l], valid with `lane_release` |
-| `link_counters`, `lane_counters` | as before | Bits [15:0] of each slot are read, the rest is unused. Lane slots 0 and 6 are not read |
+| `frame_discard` | 2 | Pulse, a DATA frame of link n is discarded by the distributor |
+| `link_counters`, `lane_counters` | as before | Bits [15:0] of each slot are read, the rest is unused. Link slot 5 and lane slots 0 and 6 are not read |
+| `port_counters` | 2,048 | Eight 64-bit slots per port, read whole |
 
 | Build | Before | After |
 |---|---|---|
@@ -169,3 +204,14 @@ and without the extension, the unit took 1,905 cells and 1 DP16KD at 167.8 MHz i
 build, so the extension and the task counters cost 468 cells and one DP16KD. Of these, the
 sixteen task counters with their copies take about 210 and the update adder, the scan and
 the read reply the rest.
+
+The link payload bytes and discards and the three further counters of each port
+(transitions to down, bad FCS, ARP requests dropped) cost 201 cells and 481 flops in the
+card build, most of them the gated copies of the twelve 32-bit port counters.
+
+| Build | Before | After |
+|---|---|---|
+| `area.sh`, TRELLIS_COMB | 2,373 | 2,574 |
+| `area.sh`, TRELLIS_FF | 3,707 | 4,188 |
+| `area.sh`, DP16KD | 2 | 2 |
+| `area.sh`, `clk_core` | 164.6 MHz | 159.7 MHz |
