@@ -270,7 +270,7 @@ of frame inside a frame is treated the same way, and both set NAK. CTRL frames a
 accepted and acknowledged but are not passed to the task manager. A frame
 with a good CRC and an invalid type or a nonzero reserved header bit is discarded
 as a sequence error. Payload bytes of an END frame, and payload bytes after byte 0
-of a CTRL frame, are ignored.
+of a CTRL frame, are ignored. A CTRL frame without payload requests nothing.
 
 Acceptance and go-back-N
 ------------------------
@@ -1392,6 +1392,17 @@ and for each port a toggle divided down from RXC. Each toggle is brought into
 A frequency error that begins inside a window may leave that window's count in
 range, so detection takes at most two windows.
 
+A window of a link in which the ECLK stop and divider reset sequence runs again,
+after the link has once been ready, is not judged, and the monitor keeps its last
+verdict for it. The sequence stops SCLK and resets the link's dividers, which costs
+about five toggle edges, and that would fail a clock that is 3 % slow, inside the
+range, every time it relocks, so such a link could never retrain. The sequence runs
+again only on a relock after a loss and when SCLK stops, and each of these resets
+the link domain, which starts a new epoch and aborts the link's tasks in any case, so
+the skipped window never delays an abort. The window of the power-on sequence is
+judged. A clock more than about 1 % slow fails it, and the link then trains after the
+next window, through a relock whose window is skipped.
+
 .. list-table:: Monitor settings
    :header-rows: 1
    :widths: 28 36 36
@@ -1548,8 +1559,8 @@ states in the table below. A dual-clock FIFO is reset on both sides together.
    * - ``rst_ref``
      - Configuration
      - A power-on counter in ``clk_ref`` holds the PLL and every other domain in
-       reset until it expires. The monitors restart their windows and report no
-       fault until one full window has been measured.
+       reset until it expires. The monitors restart their windows and report every
+       clock as bad until one full window has been measured.
    * - ``rst_core``
      - Power-on counter, PLL lock lost
      - Every task ends without a datagram, because the lane and task state that

@@ -8,6 +8,7 @@ module link_monitor #(
     input  logic                clk_ref,
     input  logic                rst_ref,
     input  logic [CHANNELS-1:0] toggle,
+    input  logic [CHANNELS-1:0] hold,
     output logic [CHANNELS-1:0] clock_bad
 );
 
@@ -43,18 +44,23 @@ module link_monitor #(
         logic [IDLE_BITS-1:0]  idle;
         logic                  stopped;
         logic                  stopped_in_window;
+        logic                  held_in_window;
         logic                  window_bad;
 
         assign edge_seen = toggle_sync[c] ^ last;
         assign stopped   = idle == IDLE_BITS'(IDLE_CYCLES);
 
         // a stop is flagged at once, a frequency error at the end of a window
+        // A window in which the clock's restart sequence ran keeps the last verdict, because
+        // the sequence stops the clock and resets its divider, which costs a few edges and
+        // would fail a clock that is slow but in range.
         always_ff @(posedge clk_ref or posedge rst_ref) begin
             if (rst_ref) begin
                 last              <= 1'b0;
                 edges             <= '0;
                 idle              <= '0;
                 stopped_in_window <= 1'b0;
+                held_in_window    <= 1'b0;
                 window_bad        <= 1'b1;
             end else begin
                 last <= toggle_sync[c];
@@ -67,13 +73,17 @@ module link_monitor #(
                 if (window_end) begin
                     edges             <= COUNT_BITS'(edge_seen);
                     stopped_in_window <= stopped;
-                    window_bad        <= stopped_in_window | stopped
-                                         | (edges < COUNT_BITS'(COUNT_MIN))
-                                         | (edges > COUNT_BITS'(COUNT_MAX));
+                    held_in_window    <= hold[c];
+                    if (!(held_in_window || hold[c]))
+                        window_bad <= stopped_in_window | stopped
+                                      | (edges < COUNT_BITS'(COUNT_MIN))
+                                      | (edges > COUNT_BITS'(COUNT_MAX));
                 end else begin
                     edges <= edges + COUNT_BITS'(edge_seen);
                     if (stopped)
                         stopped_in_window <= 1'b1;
+                    if (hold[c])
+                        held_in_window <= 1'b1;
                 end
             end
         end

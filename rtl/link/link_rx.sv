@@ -429,7 +429,7 @@ module link_rx #(
                         dec_length <= hdr0[17:8];
                         dec_epoch  <= hdr0[31:24];
                         dec_seq    <= seq;
-                        dec_byte0  <= byte0;
+                        dec_byte0  <= hdr0[17:8] == 10'd0 ? 8'd0 : byte0;
                         fstate     <= F_IDLE;
                     end
 

@@ -140,11 +140,24 @@ module qf_card_top (
     // clock monitors, clk_ref
     logic [1:0] link_toggle;
     logic [1:0] link_clock_bad;
+    logic [1:0] link_was_ready;
+    logic [1:0] link_restart;
+
+    // a restart after the first is not judged by the monitor; the power-on one is
+    always_ff @(posedge clk_ref or posedge rst_ref) begin
+        if (rst_ref)
+            link_was_ready <= '0;
+        else
+            link_was_ready <= link_was_ready | {link1_ready, link0_ready};
+    end
+
+    assign link_restart = link_was_ready & ~{link1_ready, link0_ready};
 
     link_monitor link_clock_monitor (
         .clk_ref   (clk_ref),
         .rst_ref   (rst_ref),
         .toggle    (link_toggle),
+        .hold      (link_restart),
         .clock_bad (link_clock_bad)
     );
 
@@ -178,6 +191,7 @@ module qf_card_top (
         .clk_ref   (clk_ref),
         .rst_ref   (rst_ref),
         .toggle    (rxc_toggle),
+        .hold      ('0),
         .clock_bad (rxc_clock_bad)
     );
 

@@ -36,10 +36,13 @@ module link_ctrl #(
         int final_epochs = -1;
         int other_reports = 0;
         int refusals = 0;
+        int data_acked = 0;
     endclass
 
     class sent_frame;
-        int seq, kind, lane, units, index;
+        int seq, kind, lane, units, index, length;
+        // a clean copy was sent before the task was reported ended
+        bit sent_early = 0;
         link_task owner;
         logic [31:0] words[$];
     endclass
@@ -68,6 +71,11 @@ module link_ctrl #(
     int max_active = 0;
     bit early_open = 0;
     real stop_at_ns = -1, stop_for_ns = 0;
+    real noise_at_ns = -1, noise_for_ns = 0;
+    real noise_min_ns = 0.5, noise_max_ns = 6.0;
+    int noise_seed;
+    real slow_at_ns = -1, slow_for_ns = 0, slow_mhz = 4;
+    bit slow_lost = 0;
     int rate_lanes[$];
     int steady_lanes[$];
     int credit_waits[8];
@@ -113,6 +121,10 @@ module link_ctrl #(
     bit drop_sof = 0;
     bit pending_sof = 0;
     bit stopped = 0;
+    bit noisy = 0;
+    bit noise_done = 0;
+    bit slow_started = 0;
+    bit slow_done = 0;
 
     // rate samples per lane: time and unwrapped returned units
     real sample_time[8][$];
@@ -124,6 +136,13 @@ module link_ctrl #(
     int frames_new = 0, frames_replayed = 0, frames_corrupted = 0, frames_hidden = 0, frames_junk = 0;
     int naks = 0, timeouts = 0, epochs = 0, trainings = 0;
     int words_sent = 0, frame_words_sent = 0, acked_total = 0;
+
+    // Accepted frames, payload bytes and distributor discards as far as this side can tell.
+    // Frames still unacknowledged when an epoch ends may or may not have been accepted.
+    longint acked_bytes = 0;
+    int frames_unsure = 0, data_unsure = 0;
+    longint bytes_unsure = 0;
+    int discards_due = 0;
 
     function automatic string name();
         return $sformatf("link%0d", LINK);
@@ -265,6 +284,21 @@ module link_ctrl #(
         if ($value$plusargs({prefix, "early_open=%d"}, value)) early_open = value != 0;
         if ($value$plusargs({prefix, "stop_at_us=%f"}, number)) stop_at_ns = number * 1000;
         if ($value$plusargs({prefix, "stop_for_us=%f"}, number)) stop_for_ns = number * 1000;
+        if ($value$plusargs({prefix, "noise_at_us=%f"}, number)) noise_at_ns = number * 1000;
+        if ($value$plusargs({prefix, "noise_for_us=%f"}, number)) noise_for_ns = number * 1000;
+        void'($value$plusargs({prefix, "noise_min_ns=%f"}, noise_min_ns));
+        void'($value$plusargs({prefix, "noise_max_ns=%f"}, noise_max_ns));
+        if ($value$plusargs({prefix, "slow_at_us=%f"}, number)) slow_at_ns = number * 1000;
+        if ($value$plusargs({prefix, "slow_for_us=%f"}, number)) slow_for_ns = number * 1000;
+        void'($value$plusargs({prefix, "slow_mhz=%f"}, slow_mhz));
+        if ($value$plusargs({prefix, "slow_lost=%d"}, value)) slow_lost = value != 0;
+        if (noise_min_ns < 0.1 || noise_max_ns < noise_min_ns)
+            fail($sformatf("%s: noise intervals %0.3f to %0.3f ns", name(), noise_min_ns, noise_max_ns));
+        if (slow_mhz <= 0)
+            fail($sformatf("%s: slow clock of %0.3f MHz", name(), slow_mhz));
+        noise_seed = 101 + LINK;
+        void'($value$plusargs("seed=%d", noise_seed));
+        noise_seed = noise_seed * 3 + LINK;
         void'($value$plusargs({prefix, "min_rate=%f"}, min_rate));
         void'($value$plusargs({prefix, "min_replays=%d"}, min_replays));
         void'($value$plusargs({prefix, "min_timeouts=%d"}, min_timeouts));
@@ -322,8 +356,14 @@ module link_ctrl #(
     real bit_start;
     int order[9];
 
+    function automatic bit slow_now();
+        return slow_at_ns >= 0 && $realtime >= slow_at_ns && $realtime < slow_at_ns + slow_for_ns;
+    endfunction
+
     function automatic real bit_period();
         real offset;
+        if (slow_now())
+            return 500.0 / slow_mhz;
         offset = ppm;
         if (wander_ppm != 0)
             offset += wander_ppm * $sin(6.283185307 * $realtime / (wander_us * 1000.0));
@@ -384,12 +424,53 @@ module link_ctrl #(
                 up = 0;
                 bit_start = $realtime + 1.0;
             end
+            if (noise_at_ns >= 0 && !noise_done && $realtime >= noise_at_ns) begin
+                noise_done = 1;
+                make_noise();
+                up = 0;
+                bit_start = $realtime + 1.0;
+            end
+
+            // the whole controller runs on the slow clock and learns of a loss from the card
+            if (slow_at_ns >= 0 && !slow_started && $realtime >= slow_at_ns) begin
+                slow_started = 1;
+                note($sformatf("%s: clock at %0.3f MHz for %0.1f us", name(), slow_mhz, slow_for_ns / 1000.0));
+            end
+            if (slow_started && !slow_done && $realtime >= slow_at_ns + slow_for_ns) begin
+                slow_done = 1;
+                note($sformatf("%s: clock back at 250 MHz", name()));
+            end
             next_word(word, sof);
             words_sent++;
             for (int t = 0; t < 4; t++)
                 drive_bit(word[8*t +: 8], t < 2 || (t == 2 && sof));
         end
     end
+
+    // Clock pair toggled at random intervals, data and frame pairs redrawn once between
+    // two clock edges. The controller's own clock keeps running, so it sends nothing and
+    // its return receiver ignores the pair meanwhile.
+    task automatic make_noise();
+        real noise_end;
+        int edges;
+        noisy = 1;
+        edges = 0;
+        note($sformatf("%s: clock and data pairs carry noise for %0.1f us", name(), noise_for_ns / 1000.0));
+        noise_end = $realtime + noise_for_ns;
+        while ($realtime < noise_end) begin
+            real step, split;
+            step = real'($dist_uniform(noise_seed, int'(noise_min_ns * 1000), int'(noise_max_ns * 1000))) / 1000.0;
+            split = step * real'($dist_uniform(noise_seed, 0, 1000)) / 1000.0;
+            #(split);
+            data_p = 8'($dist_uniform(noise_seed, 0, 255));
+            frame_p = 1'($dist_uniform(noise_seed, 0, 1));
+            #(step - split);
+            clk_p = ~clk_p;
+            edges++;
+        end
+        noisy = 0;
+        note($sformatf("%s: noise ends after %0d clock edges", name(), edges));
+    endtask
 
     // units the lane holds at the fault, as this controller sees them
     initial begin
@@ -417,6 +498,8 @@ module link_ctrl #(
     endfunction
 
     function automatic void receive(int phase, logic value);
+        if (noisy)
+            return;
         shift[phase] = {value === 1'b1, shift[phase][95:1]};
         since[phase]++;
         if (locked[phase] && since[phase] < 96)
@@ -469,8 +552,11 @@ module link_ctrl #(
             up = 0;
             return;
         end
-        if (!have_epoch || epoch != cur_epoch)
+        if (!have_epoch || epoch != cur_epoch) begin
+            if (have_epoch && slow_lost && slow_now())
+                fail($sformatf("%s: up in epoch %0d while the clock runs at %0.3f MHz", name(), epoch, slow_mhz));
             new_epoch(epoch);
+        end
         else if (!up && was_up_in_epoch)
             fail($sformatf("%s: link up again after training without a new epoch (%0d)", name(), epoch));
         if (!up)
@@ -496,6 +582,13 @@ module link_ctrl #(
                 end
                 if (done.kind == TYPE_END && done.owner != null)
                     task_event(LINK, done.owner.tag, EVENT_END_ACKED);
+                acked_bytes += done.length;
+                if (done.kind == TYPE_DATA) begin
+                    if (done.owner != null)
+                        done.owner.data_acked++;
+                    if (!done.sent_early)
+                        discards_due++;
+                end
             end
             resend_index = resend_index > advance ? resend_index - advance : 0;
             last_progress = $realtime;
@@ -542,6 +635,12 @@ module link_ctrl #(
         have_epoch = 1;
         was_up_in_epoch = 0;
         next_seq = 0;
+        foreach (outstanding[i]) begin
+            frames_unsure++;
+            bytes_unsure += outstanding[i].length;
+            if (outstanding[i].kind == TYPE_DATA)
+                data_unsure++;
+        end
         outstanding.delete();
         resend_index = 0;
         replay_armed = 0;
@@ -772,6 +871,8 @@ module link_ctrl #(
         end
         if (crc_rate > 0 && corrupt_run < 8 && $urandom_range(999) < crc_rate)
             corrupt = 1;
+        if (!corrupt && !drop_sof && frame.owner != null && frame.owner.phase != 3 && frame.owner.final_state < 0)
+            frame.sent_early = 1;
         if (corrupt) begin
             int index, position;
             index = crc_any ? $urandom_range(pending_words.size() - 1) : 2 + $urandom_range(pending_words.size() - 3);
@@ -858,6 +959,7 @@ module link_ctrl #(
         sent.kind = frame.kind;
         sent.lane = frame.lane;
         sent.units = frame.units;
+        sent.length = frame.payload.size();
         sent.owner = item;
         for (int w = 0; w < raw.size(); w += 4)
             sent.words.push_back({raw[w + 3], raw[w + 2], raw[w + 1], raw[w]});
@@ -891,6 +993,17 @@ module link_ctrl #(
             if (item.final_state >= 0)
                 finish_task(item, item.final_state, item.final_code);
         end
+    endfunction
+
+    // DATA frames the distributor may have discarded: those of every task that did not end
+    // DONE, and those that may have been accepted just before an epoch ended
+    function automatic int discards_possible();
+        int count;
+        count = data_unsure;
+        foreach (tasks[i])
+            if (tasks[i].final_state != LANE_DONE)
+                count += tasks[i].data_acked;
+        return count;
     endfunction
 
     // end of test

@@ -17,6 +17,13 @@ module rgmii_phy #(
     real down_at_ns = -1, up_at_ns = -1;
     real rxc_stop_ns = -1, rxc_stop_for_ns = 0;
 
+    // frames sent to the card: ARP requests for the card IP, some of them with a bad FCS
+    real rx_at_ns = -1;
+    int arp_count = 0, bad_fcs_count = 0;
+    int rx_nibbles[$];
+    bit rx_second = 0;
+    int rx_good = 0, rx_bad = 0, arp_requests = 0, arp_replies = 0;
+
     // card transmit side, low nibble and TX_EN on the rising edge of TXC
     logic [3:0] low_nibble;
     logic tx_en;
@@ -27,6 +34,8 @@ module rgmii_phy #(
     real frame_start, first_end = -1, last_end = -1;
     longint payload_bytes = 0;
     longint frame_bytes = 0;
+    int     arp_frames = 0;
+    longint arp_bytes = 0;
     int payload_after_first = 0;
 
     always @(posedge txc) begin
@@ -91,6 +100,14 @@ module rgmii_phy #(
             body.push_back(frame[i]);
         length = body.size() - 4;
 
+        // the card counts every frame it sends, delivered or not, and its datagram counts
+        // leave out the ARP replies, which have a count of their own
+        frame_bytes += body.size();
+        if (length >= 14 && u16be(body, 12) == 16'h0806) begin
+            arp_frames++;
+            arp_bytes += body.size();
+        end
+
         // self-test knobs: the checks below must catch these
         if (flip_byte && frames_received == 2) begin
             body[50] ^= 8'h01;
@@ -124,6 +141,10 @@ module rgmii_phy #(
                            body[length + 2], body[length + 1], body[length], fcs));
             bad_frames++;
         end
+        if (length >= 14 && u16be(body, 12) == 16'h0806) begin
+            check_arp_reply(body);
+            return;
+        end
 
         // egress rate counted from the end of the first frame
         if (first_end < 0)
@@ -133,12 +154,121 @@ module rgmii_phy #(
         last_end = $realtime;
         if (length >= 42)
             payload_bytes += (int'(body[38]) << 8 | int'(body[39])) - 8;
-        frame_bytes += body.size();
         check_frame(PORT, body);
         if (dup_frame && frames_received == 2) begin
             note($sformatf("port %0d: second frame delivered twice for the self-test", PORT));
             check_frame(PORT, body);
         end
+    endfunction
+
+    // ARP reply to the requests this model sent, from the station MAC and the card IP
+    function automatic void check_arp_reply(byte_queue_t body);
+        string station, requester;
+        station = $sformatf("02000000000%0d", PORT);
+        requester = $sformatf("02990000000%0d", PORT);
+        arp_replies++;
+        if (hex_of(body, 0, 6) != requester || hex_of(body, 6, 6) != station
+            || hex_of(body, 14, 8) != "0001080006040002" || hex_of(body, 22, 6) != station
+            || hex_of(body, 28, 4) != "0a000002" || hex_of(body, 32, 6) != requester
+            || hex_of(body, 38, 4) != $sformatf("0a00090%0d", PORT))
+            fail($sformatf("port %0d: ARP reply %s", PORT, hex_of(body, 0, 42)));
+        else
+            note($sformatf("port %0d: ARP reply %0d received", PORT, arp_replies));
+        if (arp_replies > arp_requests)
+            fail($sformatf("port %0d: %0d ARP replies to %0d requests with a good FCS", PORT, arp_replies, arp_requests));
+    endfunction
+
+    // one frame to the card: preamble, SFD, body padded to 60 bytes and FCS, then the gap
+    function automatic void queue_frame(byte_queue_t body, bit bad_fcs);
+        byte_queue_t line;
+        logic [31:0] fcs;
+        while (body.size() < 60)
+            body.push_back(0);
+        fcs = crc32_of(body, 0, body.size());
+        if (bad_fcs)
+            fcs ^= 32'h0000_0100;
+        repeat (7)
+            line.push_back(8'h55);
+        line.push_back(8'hD5);
+        foreach (body[i])
+            line.push_back(body[i]);
+        for (int b = 0; b < 4; b++)
+            line.push_back(fcs[8*b +: 8]);
+        foreach (line[i]) begin
+            rx_nibbles.push_back(line[i][3:0]);
+            rx_nibbles.push_back(line[i][7:4]);
+        end
+        repeat (2 * 12)
+            rx_nibbles.push_back(-1);
+    endfunction
+
+    function automatic byte_queue_t arp_request();
+        byte_queue_t body;
+        body = bytes_of_hex({"ffffffffffff", $sformatf("02990000000%0d", PORT), "0806", "0001080006040001",
+                             $sformatf("02990000000%0d", PORT), $sformatf("0a00090%0d", PORT),
+                             "000000000000", "0a000002"});
+        return body;
+    endfunction
+
+    initial begin
+        real number;
+        #1;
+        if ($value$plusargs({prefix, "rx_at_us=%f"}, number)) rx_at_ns = number * 1000;
+        void'($value$plusargs({prefix, "arp=%d"}, arp_count));
+        void'($value$plusargs({prefix, "bad_fcs=%d"}, bad_fcs_count));
+        if (rx_at_ns >= 0 && arp_count + bad_fcs_count > 0) begin
+            #(rx_at_ns - $realtime);
+            note($sformatf("port %0d: %0d ARP requests with a bad FCS, then %0d back to back", PORT, bad_fcs_count,
+                           arp_count));
+            repeat (bad_fcs_count) begin
+                queue_frame(arp_request(), 1);
+                rx_bad++;
+            end
+            repeat (arp_count) begin
+                queue_frame(arp_request(), 0);
+                rx_good++;
+                arp_requests++;
+            end
+        end
+    end
+
+    // Port counters against what this model sent and saw. A second fault on the port may
+    // overlap the first, so the down count is then only a bound.
+    function automatic void check_counters(input logic [31:0] words[$]);
+        longint value[8];
+        int downs;
+        for (int i = 0; i < 8; i++)
+            value[i] = {words[2 * i + 1], words[2 * i]};
+        downs = down_events();
+        note($sformatf("bmc: port %0d counters: %0d frames, %0d frame bytes, %0d good FCS, %0d PAUSE, %0d ARP replies, %0d down, %0d bad FCS, %0d ARP dropped",
+                       PORT, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]));
+        if (value[0] != frames - arp_frames || value[1] != frame_bytes - arp_bytes)
+            fail($sformatf("bmc: port %0d counts %0d datagram frames and %0d bytes, the phy saw %0d and %0d", PORT,
+                           value[0], value[1], frames - arp_frames, frame_bytes - arp_bytes));
+        if (value[2] != rx_good || value[6] != rx_bad)
+            fail($sformatf("bmc: port %0d counts %0d frames with a good FCS and %0d with a bad one, %0d and %0d were sent",
+                           PORT, value[2], value[6], rx_good, rx_bad));
+        if (value[3] != 0)
+            fail($sformatf("bmc: port %0d counts %0d PAUSE frames, none was sent", PORT, value[3]));
+        if (value[4] != arp_replies)
+            fail($sformatf("bmc: port %0d counts %0d ARP replies, the phy saw %0d", PORT, value[4], arp_replies));
+        if (downs <= 1 ? value[5] != downs : (value[5] < 1 || value[5] > downs))
+            fail($sformatf("bmc: port %0d counts %0d transitions to down, the phy caused %0d", PORT, value[5], downs));
+
+        // every request is answered or dropped, unless the port went down with a reply pending
+        if (downs == 0 ? value[7] != arp_requests - arp_replies : value[7] > arp_requests - arp_replies)
+            fail($sformatf("bmc: port %0d counts %0d ARP requests dropped, %0d sent and %0d answered", PORT,
+                           value[7], arp_requests, arp_replies));
+    endfunction
+
+    // faults this model put on the port, each of which takes it from up to down once
+    function automatic int down_events();
+        int count = 0;
+        if (down_at_ns >= 0 && $realtime > down_at_ns)
+            count++;
+        if (rxc_stop_ns >= 0 && rxc_stop_for_ns > 2000 && $realtime > rxc_stop_ns + 2000)
+            count++;
+        return count;
     endfunction
 
     function automatic bit link_down_at(real when);
@@ -176,10 +306,21 @@ module rgmii_phy #(
         #(1.0 + phase_ns + PORT * 1.3);
         forever begin
             half = 4.0 * (1.0 + ppm * 1.0e-6);
-            rxd[0] = !link_down_at($realtime);
             if (rxc_stop_ns >= 0 && $realtime >= rxc_stop_ns && $realtime < rxc_stop_ns + rxc_stop_for_ns) begin
                 #(half);
                 continue;
+            end
+
+            // a frame starts on a rising edge with its low nibble, and in-band status fills the gaps
+            if (rx_nibbles.size() > 0 && (rxc == 0 || rx_second)) begin
+                int nibble;
+                nibble = rx_nibbles.pop_front();
+                rx_second = !rx_second;
+                rx_ctl = nibble >= 0;
+                rxd = nibble >= 0 ? 4'(nibble) : {3'b110, !link_down_at($realtime)};
+            end else begin
+                rx_ctl = 0;
+                rxd = {3'b110, !link_down_at($realtime)};
             end
             #(half / 2) rxc = ~rxc;
             #(half / 2);

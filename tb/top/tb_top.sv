@@ -116,6 +116,9 @@ module tb_top;
     bit bmc_check = 1;
     bit bmc_counters = 0;
     bit bmc_mdio = 0;
+    int expect_lost = -1;
+    real alert_cleared_ns = -1;
+    bit abort_required = 0;
 
     function automatic void read_knobs();
         string text;
@@ -141,6 +144,8 @@ module tb_top;
         if ($value$plusargs("bmc_check=%d", value)) bmc_check = value != 0;
         if ($value$plusargs("bmc_counters=%d", value)) bmc_counters = value != 0;
         if ($value$plusargs("bmc_mdio=%d", value)) bmc_mdio = value != 0;
+        void'($value$plusargs("expect_lost=%d", expect_lost));
+        if ($value$plusargs("abort_required=%d", value)) abort_required = value != 0;
         if ($value$plusargs("expect_refused=%s", text))
             parse_hex(text, refused_tags);
     endfunction
@@ -187,16 +192,38 @@ module tb_top;
                            info.name, info.tag, abort_seen_time[key] / 1000.0, info.final_time / 1000.0));
     endfunction
 
+    // The lost bits of ALERT are set by the first training, so they are cleared once both
+    // links are up, before any fault of the case.
+    initial begin
+        #1;
+        if (expect_lost >= 0) begin
+            wait (link0.up && link1.up);
+            bmc.write(16'h0002, 32'h3);
+            alert_cleared_ns = $realtime;
+            note("bmc: ALERT link lost bits cleared");
+            if (fault_ns >= 0 && alert_cleared_ns > fault_ns)
+                fail($sformatf("bmc: ALERT cleared at %0.3f us, after the fault", alert_cleared_ns / 1000.0));
+        end
+    end
+
     // registers at the end of a case, read over the BMC port
     task automatic check_registers();
         logic [31:0] words[$];
         int epochs[2], acks[2];
 
-        bmc.read(16'h0000, 2, words);
+        bmc.read(16'h0000, 3, words);
         if (words[0] != 32'h52514601)
             fail($sformatf("bmc: ID reads %08x", words[0]));
         if (words[1][3:0] != 4'b0011 || words[1][7:4] != 4'hF)
             fail($sformatf("bmc: STATUS reads %08x, links up, none lost and every port up expected", words[1]));
+        if (expect_lost >= 0) begin
+            if (alert_cleared_ns < 0)
+                fail("bmc: ALERT was never cleared");
+            else if (words[2][1:0] != expect_lost[1:0])
+                fail($sformatf("bmc: ALERT reads %08x, link lost bits %02b expected", words[2], expect_lost[1:0]));
+            else
+                note($sformatf("bmc: ALERT reads %08x, link lost bits as expected", words[2]));
+        end
 
         epochs[0] = link0.cur_epoch;
         epochs[1] = link1.cur_epoch;
@@ -252,61 +279,123 @@ module tb_top;
         return {words[2 * index + 1], words[2 * index]};
     endfunction
 
+    function automatic bit error_or_abort(int state);
+        return state == LANE_ERROR || state == LANE_ABORTED;
+    endfunction
+
     task automatic check_counters();
         logic [31:0] words[$];
-        longint expect_value;
-        int opened, seen, matched, datagrams;
+        longint low[7], high[7];
+        bit core_reset;
 
-        // links: frames accepted, payload bytes, bad CRC, NAKed, epochs, discarded
+        // lane counters and distributor discards restart at a core reset
+        core_reset = $test$plusargs("core_reset_at_us") || $test$plusargs("reset_open_tag");
+
+        // Links: frames accepted, payload bytes, bad CRC, NAKed, epochs, discarded. Frames
+        // still unacknowledged when an epoch ended may or may not have been accepted, and
+        // which late DATA frames the distributor discards rather than the lane flushes
+        // depends on the lane's timing, so those counts are bounds.
         for (int n = 0; n < 2; n++) begin
+            longint accepted, bytes, bad_crc, discarded;
+            int epochs;
             bmc.read(16'h0100 + 16'h10 * n, 12, words);
+            accepted = counter(words, 0);
+            bytes = counter(words, 1);
+            bad_crc = counter(words, 2);
+            discarded = counter(words, 5);
             note($sformatf("bmc: link %0d counters: %0d accepted, %0d payload bytes, %0d bad CRC, %0d NAKed, %0d epochs, %0d discarded",
-                           n, counter(words, 0), counter(words, 1), counter(words, 2), counter(words, 3),
-                           counter(words, 4), counter(words, 5)));
-            expect_value = n == 0 ? link0.acked_total : link1.acked_total;
-            if ((n == 0 ? link0.epochs : link1.epochs) == 0 && counter(words, 0) != expect_value)
-                fail($sformatf("bmc: link %0d frames accepted %0d, the controller saw %0d acknowledged", n, counter(words, 0), expect_value));
-            expect_value = n == 0 ? link0.frames_corrupted : link1.frames_corrupted;
-            if (counter(words, 2) != expect_value)
-                fail($sformatf("bmc: link %0d bad CRC count %0d, %0d frames were corrupted", n, counter(words, 2), expect_value));
+                           n, accepted, bytes, bad_crc, counter(words, 3), counter(words, 4), discarded));
+            epochs = n == 0 ? link0.epochs : link1.epochs;
+            low[0] = n == 0 ? link0.acked_total : link1.acked_total;
+            high[0] = low[0] + (n == 0 ? link0.frames_unsure : link1.frames_unsure);
+            low[1] = n == 0 ? link0.acked_bytes : link1.acked_bytes;
+            high[1] = low[1] + (n == 0 ? link0.bytes_unsure : link1.bytes_unsure);
+            low[2] = n == 0 ? link0.frames_corrupted : link1.frames_corrupted;
+            low[5] = core_reset ? 0 : (n == 0 ? link0.discards_due : link1.discards_due);
+            high[5] = n == 0 ? link0.discards_possible() : link1.discards_possible();
+            if (accepted < low[0] || accepted > high[0])
+                fail($sformatf("bmc: link %0d frames accepted %0d, the controller saw %0d acknowledged and %0d more unsure",
+                               n, accepted, low[0], high[0] - low[0]));
+            if (bytes < low[1] || bytes > high[1])
+                fail($sformatf("bmc: link %0d payload bytes %0d, the controller saw %0d acknowledged and %0d more unsure",
+                               n, bytes, low[1], high[1] - low[1]));
+
+            // a lost link may cut a frame, which then may or may not count as bad
+            if (epochs == 0 && bad_crc != low[2])
+                fail($sformatf("bmc: link %0d bad CRC count %0d, %0d frames were corrupted", n, bad_crc, low[2]));
+            if (discarded < low[5] || discarded > high[5])
+                fail($sformatf("bmc: link %0d DATA frames discarded %0d, between %0d and %0d expected", n, discarded,
+                               low[5], high[5]));
         end
 
-        // ports: frames sent, bytes sent from the destination MAC to the FCS
+        // ports: frames and bytes sent, received with a good FCS, PAUSE, ARP replies, down,
+        // bad FCS, ARP requests dropped
         for (int p = 0; p < 4; p++) begin
-            int frames;
-            longint bytes;
-            bmc.read(16'h0140 + 16'h10 * p, 4, words);
+            bmc.read(16'h0140 + 16'h10 * p, 16, words);
             case (p)
-                0: begin frames = phy0.frames; bytes = phy0.frame_bytes; end
-                1: begin frames = phy1.frames; bytes = phy1.frame_bytes; end
-                2: begin frames = phy2.frames; bytes = phy2.frame_bytes; end
-                default: begin frames = phy3.frames; bytes = phy3.frame_bytes; end
+                0: phy0.check_counters(words);
+                1: phy1.check_counters(words);
+                2: phy2.check_counters(words);
+                default: phy3.check_counters(words);
             endcase
-            note($sformatf("bmc: port %0d counters: %0d frames, %0d frame bytes", p, counter(words, 0), counter(words, 1)));
-            if (counter(words, 0) != frames || counter(words, 1) != bytes)
-                fail($sformatf("bmc: port %0d counts %0d frames and %0d bytes, the phy saw %0d and %0d", p,
-                               counter(words, 0), counter(words, 1), frames, bytes));
         end
 
-        // lanes: tasks opened, rows seen, rows matched, datagrams closed
+        // Lanes: tasks opened, rows seen, rows matched, row data bytes, datagrams closed,
+        // tasks ended with ERROR or ABORTED, tasks aborted. An aborted task stops at a
+        // point the lane's timing decides, so its rows and datagrams are bounded by the
+        // model's whole task, and its datagrams from below by those that arrived.
+        if (core_reset) begin
+            note("bmc: lane counters restarted at the core reset, not checked");
+            return;
+        end
         for (int l = 0; l < 8; l++) begin
-            bmc.read(16'h0200 + 16'h10 * l, 10, words);
-            opened = 0;
-            seen = 0;
-            matched = 0;
-            datagrams = 0;
+            longint value[7];
+            bmc.read(16'h0200 + 16'h10 * l, 14, words);
+            foreach (value[i]) begin
+                value[i] = counter(words, i);
+                low[i] = 0;
+                high[i] = 0;
+            end
             foreach (tasks[i])
                 if (tasks[i].lane == l && tasks[i].expect_state != LANE_REFUSED) begin
-                    opened++;
-                    seen += tasks[i].rows_seen;
-                    matched += tasks[i].rows_matched;
-                    datagrams += tasks[i].datagrams;
+                    int key, state;
+                    key = key_of(tasks[i].port, tasks[i].tag, tasks[i].lane);
+                    state = tasks[i].final_state;
+                    if (state == -2 && !tasks[i].may_abort)
+                        state = tasks[i].expect_state;
+                    low[0]++;
+                    high[0]++;
+                    if (tasks[i].may_abort && state != LANE_DONE && state != LANE_ERROR) begin
+                        high[1] += tasks[i].rows_seen;
+                        high[2] += tasks[i].rows_matched;
+                        low[4] += (received_count.exists(key) ? received_count[key] : 0)
+                                  + (abort_seen_time.exists(key) ? 1 : 0);
+                        high[4] += tasks[i].datagrams + 1;
+                    end else begin
+                        low[1] += tasks[i].rows_seen;
+                        high[1] += tasks[i].rows_seen;
+                        low[2] += tasks[i].rows_matched;
+                        high[2] += tasks[i].rows_matched;
+                        low[4] += tasks[i].datagrams;
+                        high[4] += tasks[i].datagrams;
+                    end
+                    if (error_or_abort(state)) begin
+                        low[5]++;
+                        high[5]++;
+                    end else if (state != LANE_DONE)
+                        high[5]++;
+                    if (state == LANE_ABORTED) begin
+                        low[6]++;
+                        high[6]++;
+                    end else if (!error_or_abort(state) && state != LANE_DONE)
+                        high[6]++;
                 end
-            if (counter(words, 0) != opened || counter(words, 1) != seen || counter(words, 2) != matched
-                || counter(words, 4) != datagrams)
-                fail($sformatf("bmc: lane %0d counts %0d tasks, %0d rows, %0d matched, %0d datagrams; the model says %0d, %0d, %0d, %0d",
-                               l, counter(words, 0), counter(words, 1), counter(words, 2), counter(words, 4),
-                               opened, seen, matched, datagrams));
+            foreach (value[i])
+                if (i != 3 && (value[i] < low[i] || value[i] > high[i]))
+                    fail($sformatf("bmc: lane %0d counter %04x reads %0d, between %0d and %0d expected", l,
+                                   16'h0200 + 16'h10 * l + 2 * i, value[i], low[i], high[i]));
+            note($sformatf("bmc: lane %0d counters: %0d tasks, %0d rows, %0d matched, %0d row bytes, %0d datagrams, %0d ended in error or abort, %0d aborted",
+                           l, value[0], value[1], value[2], value[3], value[4], value[5], value[6]));
         end
         note("bmc: counters checked");
     endtask
@@ -372,6 +461,13 @@ module tb_top;
                                expected[key].size() + (received_count.exists(key) ? received_count[key] : 0),
                                expected[key][0].line, describe_header(expected[key][0].payload, 0)));
             end
+
+        // with abort_required every task marked to abort must have been aborted by the fault
+        if (abort_required)
+            foreach (tasks[i])
+                if (tasks[i].may_abort && (tasks[i].final_state != LANE_ABORTED || tasks[i].final_code != tasks[i].abort_code))
+                    fail($sformatf("task %s (%04x) ended %s code %0d, ABORTED code %0d required", tasks[i].name, tasks[i].tag,
+                                   state_name(tasks[i].final_state), tasks[i].final_code, tasks[i].abort_code));
 
         // aborts against the fault time
         if (abort_limit_ns > 0 && fault_ns >= 0)

@@ -11,6 +11,8 @@ module tb_link_monitor;
     real  sclk_half = 4.0;
     real  rxc_half  = 4.0;
     logic run_sclk  = 1'b1;
+    logic divider_reset = 1'b0;
+    logic [1:0] link_hold = '0;
     logic sclk = 1'b0;
     logic rxc  = 1'b0;
     logic [4:0] sclk_count = '0;
@@ -31,10 +33,15 @@ module tb_link_monitor;
         rxc = ~rxc;
     end
 
-    always @(posedge sclk) begin
-        sclk_count <= sclk_count + 5'd1;
-        if (sclk_count == 5'd15 || sclk_count == 5'd31)
-            link_toggle[0] <= ~link_toggle[0];
+    always @(posedge sclk or posedge divider_reset) begin
+        if (divider_reset) begin
+            sclk_count     <= '0;
+            link_toggle[0] <= 1'b0;
+        end else begin
+            sclk_count <= sclk_count + 5'd1;
+            if (sclk_count == 5'd15 || sclk_count == 5'd31)
+                link_toggle[0] <= ~link_toggle[0];
+        end
     end
 
     always @(posedge rxc) begin
@@ -47,6 +54,7 @@ module tb_link_monitor;
         .clk_ref   (clk_ref),
         .rst_ref   (rst_ref),
         .toggle    (link_toggle),
+        .hold      (link_hold),
         .clock_bad (link_bad)
     );
 
@@ -59,6 +67,7 @@ module tb_link_monitor;
         .clk_ref   (clk_ref),
         .rst_ref   (rst_ref),
         .toggle    (rxc_toggle),
+        .hold      ('0),
         .clock_bad (port_clock_bad)
     );
 
@@ -78,6 +87,40 @@ module tb_link_monitor;
                 $display("FAIL %0t: rxc %s: clock_bad %b", $time, what, port_clock_bad[2]);
                 errors++;
             end
+    endtask
+
+    // the first miss is reported, and the wait runs its full length either way
+    task automatic expect_link_for(input logic bad, input int cycles, input string what);
+        logic missed;
+        missed = 1'b0;
+        for (int i = 0; i < cycles; i++) begin
+            @(posedge clk_ref);
+            if (link_bad[0] !== bad && !missed) begin
+                $display("FAIL %0t: link clock %s: clock_bad %b", $time, what, link_bad[0]);
+                errors++;
+                missed = 1'b1;
+            end
+        end
+    endtask
+
+    // returns on the falling edge after a window end, clear of the edge that judges it
+    task automatic wait_window_end();
+        do @(posedge clk_ref); while (!link_check.window_end);
+        @(negedge clk_ref);
+    endtask
+
+    // restart of link 0 as the top level runs it: clock stopped, divider reset
+    task automatic restart_link(input realtime stop_time, input logic held);
+        link_hold[0] = held;
+        #1us;
+        run_sclk = 1'b0;
+        #(stop_time);
+        divider_reset = 1'b1;
+        #10ns;
+        divider_reset = 1'b0;
+        run_sclk = 1'b1;
+        #1us;
+        link_hold[0] = 1'b0;
     endtask
 
     initial begin
@@ -129,6 +172,71 @@ module tb_link_monitor;
         run_sclk = 1'b1;
         #90us;
         expect_link(1'b0, "restarted");
+
+        // A restart in mid-window costs about five edges, which takes a clock 3 % slow
+        // below the range unless hold skips the window.
+        sclk_half = 4.0 / 0.97;
+        #45us;
+        expect_link(1'b0, "3 % slow");
+        wait_window_end();
+        fork
+            begin
+                #8us;
+                restart_link(800ns, 1'b1);
+            end
+            expect_link_for(1'b0, 3 * 512, "3 % slow, restart under hold");
+        join
+
+        wait_window_end();
+        #8us;
+        restart_link(800ns, 1'b0);
+        wait_window_end();
+        repeat (3) @(posedge clk_ref);
+        expect_link(1'b1, "3 % slow, restart without hold");
+        wait_window_end();
+        repeat (3) @(posedge clk_ref);
+        expect_link(1'b0, "3 % slow, window after the restart");
+
+        // a hold across a window end skips both windows
+        wait_window_end();
+        fork
+            begin
+                #18.78us;
+                restart_link(1400ns, 1'b1);
+            end
+            expect_link_for(1'b0, 3 * 512, "3 % slow, restart under hold across a window end");
+        join
+
+        // A bad verdict is kept through a held window, although the clock is back in
+        // range for all of it.
+        sclk_half = 4.0 / 0.94;
+        #45us;
+        expect_link(1'b1, "6 % slow");
+        wait_window_end();
+        link_hold[0] = 1'b1;
+        sclk_half = 4.0;
+        fork
+            begin
+                #30us;
+                link_hold[0] = 1'b0;
+            end
+            expect_link_for(1'b1, 2 * 512 + 4, "held windows after 6 % slow");
+        join
+        wait_window_end();
+        repeat (3) @(posedge clk_ref);
+        expect_link(1'b0, "first window judged after the hold");
+
+        // hold never masks a stop
+        link_hold[0] = 1'b1;
+        #1us;
+        run_sclk = 1'b0;
+        #2300ns;
+        expect_link(1'b1, "stopped under hold");
+        run_sclk = 1'b1;
+        #1us;
+        link_hold[0] = 1'b0;
+        #45us;
+        expect_link(1'b0, "restarted after a stop under hold");
 
         if (errors == 0)
             $display("PASS tb_link_monitor");

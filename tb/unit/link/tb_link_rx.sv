@@ -313,6 +313,8 @@ module tb_link_rx;
             end
             if (fr_last) begin
                 frame_t f;
+                while (rx_index < frames.size() && frames[rx_index].ftype == 4)
+                    rx_index++;
                 if (rx_index >= frames.size()) begin
                     fail("frame beyond the list");
                 end else begin
@@ -374,15 +376,25 @@ module tb_link_rx;
         end
     endtask
 
+    // control frames stay in the receiver
+    function automatic int undelivered();
+        int count;
+        count = 0;
+        for (int i = rx_index; i < frames.size(); i++)
+            if (frames[i].ftype != 4)
+                count++;
+        return count;
+    endfunction
+
     task automatic wait_delivered(input int limit_us);
         int t;
         t = 0;
-        while (rx_index < frames.size() && t < limit_us * 125) begin
+        while (undelivered() > 0 && t < limit_us * 125) begin
             @(posedge sclk);
             t++;
         end
-        if (rx_index != frames.size())
-            fail($sformatf("delivered %0d of %0d frames", rx_index, frames.size()));
+        if (undelivered() != 0)
+            fail($sformatf("%0d of %0d frames not delivered", undelivered(), frames.size()));
         while (base < frames.size() && t < limit_us * 125) begin
             @(posedge sclk);
             t++;
@@ -447,8 +459,19 @@ module tb_link_rx;
         sclk_rst <= 1'b0;
     endtask
 
-    logic [7:0] epoch_before;
+    // the link must stay up through a case
+    logic watch_up = 1'b0;
+    logic up_dropped = 1'b0;
+
+    always @(posedge sclk)
+        if (watch_up && (c_state != 2'd1 || !link_up || link_lost))
+            up_dropped <= 1'b1;
+
+    logic [7:0]  epoch_before;
     logic [15:0] crc_before;
+    logic [15:0] ack_before;
+    logic [15:0] accepted_before;
+    logic [15:0] retrains_before;
 
     initial begin
         for (int k = 0; k < 9; k++) begin
@@ -589,8 +612,46 @@ module tb_link_rx;
             fail("crc retrain");
         wait_delivered(400);
 
+        // A control frame without payload requests nothing. The frame before it has a
+        // byte 0 of 1, which the receiver must not take for the control byte.
+        epoch_before    = c_epoch;
+        ack_before      = c_ack;
+        accepted_before = frames_accepted;
+        retrains_before = retrains;
+        begin
+            frame_t f;
+            f.ftype = 1;
+            f.lane = 3;
+            f.tag = 16'h2c3b;
+            f.payload = {8'd1, 8'd0, 8'd0, 8'd0, 8'd1, 8'd1};
+            frames.push_back(f);
+            f.ftype = 4;
+            f.lane = 0;
+            f.tag = 0;
+            f.payload = {};
+            frames.push_back(f);
+        end
+        up_dropped = 1'b0;
+        watch_up = 1'b1;
+        wait_delivered(400);
+        repeat (1200) @(posedge sclk);
+        watch_up = 1'b0;
+        if (up_dropped)
+            fail("link went down on a control frame without payload");
+        if (c_epoch != epoch_before)
+            fail($sformatf("control frame without payload: epoch %0d after %0d", c_epoch, epoch_before));
+        if (c_ack != ack_before + 16'd2)
+            fail($sformatf("control frame without payload: ack %0d after %0d", c_ack, ack_before));
+        if (frames_accepted != accepted_before + 16'd2)
+            fail($sformatf("control frame without payload: frames_accepted %0d after %0d",
+                           frames_accepted, accepted_before));
+        if (retrains != retrains_before)
+            fail($sformatf("control frame without payload: retrains %0d after %0d", retrains,
+                           retrains_before));
+
         // control frame asks for a retrain
-        epoch_before = c_epoch;
+        epoch_before    = c_epoch;
+        retrains_before = retrains;
         begin
             frame_t f;
             f.ftype = 4;
@@ -603,8 +664,11 @@ module tb_link_rx;
         void'(frames.pop_back());
         next_send = base;
         wait_up(400);
+        repeat (20) @(posedge clk_core);
         if (c_epoch != epoch_before + 8'd1)
             fail("control retrain");
+        if (retrains != retrains_before + 16'd1)
+            fail($sformatf("control retrain: retrains %0d after %0d", retrains, retrains_before));
 
         // clock monitor says bad: lost, then relock when it clears
         clock_bad = 1'b1;

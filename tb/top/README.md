@@ -36,7 +36,12 @@ starts with `!` is a self-test: it passes only when both the simulation and
 
 The link controller (`link_ctrl.sv`) forwards a 250 MHz DDR clock with data centered in the
 eye. Every data and frame pair has its own fixed skew, and the bit period carries a ppm
-offset and a slow sinusoidal wander against `clk_ref`. The controller sends the training
+offset and a slow sinusoidal wander against `clk_ref`. For a set interval the clock can stop,
+run at another frequency, or be replaced by noise. On a slow clock the whole controller runs
+slower and learns of the loss only from the card. Noise toggles the clock pair at seeded
+random intervals (0.5 to 6 ns by default) and redraws the data and frame pairs once between
+two edges, while the controller sends nothing and ignores the return pair. After noise or a
+stop the controller trains again, and an UP report in the old epoch then fails the case. The controller sends the training
 pattern until the return messages report the link up, then the frames of the case with
 sequence numbers, epoch and CRC-32 filled in, and one idle word between frames. It keeps
 every frame until it is acknowledged and resends from the acknowledged sequence number on a
@@ -63,7 +68,10 @@ decodes clause 22 frames on MDC and MDIO and answers reads with register value
 The PHY model (`rgmii_phy.sv`) samples TXD and TX_CTL on both TXC edges, checks the
 preamble, SFD, TX_ER, FCS and the 12-byte inter-frame gap, and writes each frame to the
 capture file. Between frames it sends in-band status (link up, 1,000 Mb/s, full duplex)
-with its own RXC. A frame sent while the model's link is down is not delivered.
+with its own RXC. A frame sent while the model's link is down is not delivered. On request
+it sends ARP requests for the card IP to the card, back to back and some with a bad FCS, and
+checks every ARP reply (station MAC, card IP, the requester's addresses). ARP replies are
+counted but not passed to the datagram checks.
 
 ## Checks
 
@@ -84,6 +92,32 @@ the model's summary, and an aborted task's cause must equal the fault's code. Th
 also fails a case when a refused OPEN carries a cause other than 0 or 17, and when the lane
 report still shows another tag eight reports (about 25 us) after an OPEN was acknowledged.
 The run stops 30 us after the first error.
+
+With `abort_required` every task marked with `abort` must end ABORTED with its code, so a
+fault that the card misses cannot pass as a task that ran to the end. With `expect_lost` the
+testbench clears the link lost bits of `ALERT` once both links are first up (the first
+training sets them) and, at the end, requires them to equal the given mask. The clear must
+be done before `fault_at_us`. With `lN_slow_lost` a new epoch reported UP while link N's
+clock is slow fails the case, because a link is lost as long as its clock is off frequency.
+
+With `bmc_counters` every counter of the link, port and lane blocks is read at the end and
+compared with what the case did:
+
+| Counters | Expected |
+|---|---|
+| Link frames accepted, payload bytes | frames acknowledged to the controller and their payload lengths, plus at most the frames still unacknowledged when an epoch ended |
+| Link bad CRC | frames the controller corrupted, checked only in a case without a new epoch |
+| Link DATA frames discarded | at least the DATA frames whose every clean copy was sent after their task was reported ended, at most the DATA frames of tasks that did not end DONE plus those unacknowledged at an epoch change |
+| Port frames and bytes sent | every frame the PHY model saw, ARP replies and frames sent while its link was down included |
+| Port good and bad FCS, PAUSE | frames the PHY model sent, none of them PAUSE |
+| Port ARP replies and requests dropped | replies the PHY model saw, and the requests left unanswered (a bound if the port went down) |
+| Port transitions to down | faults the PHY model put on the port, a bound if there were two |
+| Lane tasks, rows, matched rows, datagrams, tasks ended with ERROR or ABORTED, tasks aborted | the model's summary and the reported final states. An aborted task counts at most the model's whole task and at least its datagrams that arrived |
+
+The split of late DATA frames between distributor discards and a lane's flush, and the frames
+accepted just before a link loss, depend on the design's timing, so those counts are bounds.
+Row data bytes are only reported. A core reset restarts the lane counters and the discard
+count, so the lane counters are then not checked and the discards only from above.
 
 The rate of a lane is measured two ways. The controller records the cumulative units
 returned for the lane from the return messages and divides the units returned between 20 %
@@ -111,21 +145,26 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `lN_hold_from`, `release_after_us`, `release_epochs` | tasks from this index wait until the given time and number of new epochs with both links up |
 | `lN_max_active`, `lN_early_open` | tasks open at once, open a lane's next task right after the END of the previous one |
 | `lN_stop_at_us`, `lN_stop_for_us` | stop the link clock |
+| `lN_noise_at_us`, `lN_noise_for_us`, `lN_noise_min_ns`, `lN_noise_max_ns` | replace the clock, data and frame pairs by noise, with clock edges 0.5 to 6 ns apart |
+| `lN_slow_at_us`, `lN_slow_for_us`, `lN_slow_mhz`, `lN_slow_lost` | run the link clock at this frequency (4 MHz) for the interval, and fail on a new epoch reported UP meanwhile |
 | `lN_rate_lanes`, `lN_min_rate` | lanes whose credit rate is reported, and its lower bound in MB/s |
 | `lN_steady_lanes` | lanes for which the controller must never wait for credits |
 | `lN_min_replays`, `lN_min_timeouts` | replays and time-outs that must have happened |
 | `pP_ppm`, `pP_phase_ns` | RXC offset and phase |
 | `pP_down_at_us`, `pP_up_at_us` | in-band link down and up again |
 | `pP_rxc_stop_at_us`, `pP_rxc_stop_for_us` | stop RXC |
+| `pP_rx_at_us`, `pP_bad_fcs`, `pP_arp` | send this many ARP requests with a bad FCS to the card, then this many good ones back to back |
 | `cut_from_us`, `cut_to_us` | window in which frames cut by a reset are dropped without an error |
 | `no_ip_id` | skip the IPv4 identification check |
 | `core_reset_at_us`, `core_reset_ns`, `tx_reset_at_us`, `tx_reset_ns` | force the core or TX reset request (probes only) |
 | `probe_lanes`, `probe_strict` | lanes reported by the front-end probes, fail on any refused cycle |
 | `fault_at_us`, `abort_within_us` | fault time and the limit for abort datagrams and ABORTED reports |
+| `abort_required` | every task marked with `abort` must end ABORTED with its code |
+| `expect_lost` | mask of the link lost bits that `ALERT` must show at the end |
 | `expect_refused` | tags whose OPEN must have been refused at least once |
 | `min_port_rate` | lower bound of each busy port's payload rate in MB/s |
 | `model_no_ip_id` | run `check-frames` with `--no-ip-id` |
-| `bmc_check`, `bmc_counters`, `bmc_mdio` | register check at the end (on), counters and ack, an MDIO write and read |
+| `bmc_check`, `bmc_counters`, `bmc_mdio` | register check at the end (on), every counter and the ack, an MDIO write and read |
 | `lN_after` | `INDEX:LINK:TAG:EVENT,...`: the task of this index waits for an event of task (LINK, TAG), `acked` (its OPEN acknowledged), `accepted` (its OPEN reported), `end_acked` (its END acknowledged), `delivered` (its END datagram at the PHY model) or `final` (DONE, ERROR or ABORTED reported) |
 | `lN_late_frame` | `INDEX:LINK:TAG:EVENT,...`: the new frame of this index is corrupted on its first transmission and not replayed until the event |
 | `lN_stop_on` | `LINK:TAG:EVENT`: stop the link clock (for `lN_stop_for_us`) at the event instead of at a fixed time |
@@ -145,7 +184,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `smoke` | `tb_smoke.json` | four text tasks on both links, drift, wander, skew, one CRC error per link with replay |
 | `short` | `tb_short.json` | frames of 1 to 8 payload bytes, an empty task, a final unterminated row, no idle between frames, random pacing |
 | `multi` | `tb_multi.json` | eight tasks on eight lanes and four ports at once, multi-datagram results, drift and skew |
-| `registers` | `tb_multi.json` | as `multi`, then the counters, the ack in `LINK_STATUS`, and an MDIO write and read |
+| `registers` | `tb_multi.json` | as `multi` with three ARP requests back to back on port 0, and two with a bad FCS and two good ones on port 2, then the counters, the ack in `LINK_STATUS`, and an MDIO write and read |
 | `crc_replay` | `tb_multi.json` | listed and random CRC errors, lost start markers, invalid-type and old-epoch frames, dropped return messages, replays on NAK and on time-out |
 | `stall` | `tb_stall.json` | four lanes of matching rows into one port, result FIFOs full, credits throttling the links |
 | `malformed` | `tb_malformed.json` | every text error (1 to 8) at two alignments, the row-length limit, a refused descriptor, the columnar stub |
@@ -157,7 +196,14 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `reset_early` | `tb_reset.json` | as `reset_core`, new tasks sent as soon as the first new epoch is reported |
 | `tx_reset` | `tb_tx_reset.json` | TX reset in mid-traffic, frames cut in the reset window, every task aborted (18), new tasks afterwards |
 | `link_loss` | `tb_link_loss.json` | link 0 clock stopped for 5 us, abort datagrams (16) within 100 us, link 1 untouched, retraining |
+| `link_noise` | `tb_link_loss.json` | link 0 clock, data and frame pairs carry noise for 60 us. Link 0 lost in `ALERT`, both tasks ABORTED (16) with abort datagrams within 100 us, link 1 untouched, retraining |
+| `link_slow` | `tb_link_loss.json` | link 0 clock at 4 MHz for 60 us, then 250 MHz again, the same checks |
+| `link_drift` | `tb_link_loss.json` | link 0 clock 7 % slow (232.5 MHz, 148.8 toggle edges per window) for 200 us, the same checks, and no new epoch while the clock is slow |
+| `drift_inside` | `tb_multi.json` | link 0 clock 4 % slow (240 MHz, 153.6 edges) for 60 us, inside the specification's range. No loss in `ALERT`, every task ends as the model says |
+| `drift_retrain` | `tb_link_loss.json` | link 0 clock 4 % slow from 140 us to the end, stopped for 5 us at 150 us. The link must retrain on the slow clock, which is inside the specification's range, and the held tasks must complete |
+| `loss_counters` | `tb_link_loss.json` | as `link_loss`, with the counters |
 | `port_down` | `tb_port_down.json` | in-band link down on port 1, ABORTED (18) within 100 us, other ports untouched, new tasks after link up |
+| `down_counters` | `tb_port_down.json` | as `port_down`, with the counters (one transition to down on port 1, the discarded late DATA frames of the aborted tasks) |
 | `rxc_stop` | `tb_port_down.json` | RXC of port 1 stopped for 25 us, the same checks |
 | `open_down` | `tb_open_down.json` | as `rxc_stop`, with the next tasks opened while the port is still down (completed or aborted with 18) |
 | `columnar` | `tb_columnar.json` | columnar tasks of every type, and two 3,012-byte rows carried across datagrams |
@@ -165,6 +211,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `reset_open` | `tb_reset_open.json` | core reset while the OPEN of 0100 waits in link 0's frame buffer, then lane 0 reports IDLE on both links and the next OPEN on lane 0 is accepted and runs to DONE |
 | `reset_wire` | `tb_reset_open.json` | as `reset_open`, with the core reset requested 900 ns after the OPEN's first word, so that it ends while link 0 commits the OPEN |
 | `late_frames` | `tb_late_frames.json` | task 0000 on link 0 ends in error in DATA 0, and its DATA 1 is corrupted once and replayed only after task 0000 of link 1 owns lane 0. The replay is discarded, its units come back on link 0, and link 1's task gets only its own bytes |
+| `late_counters` | `tb_late_frames.json` | as `late_frames`, with the counters (the discarded replay on link 0) |
 | `inflight` | `tb_inflight.json` | the error is on the last byte of DATA 0, DATA 1 follows with no idle word, and the same tag then opens lane 0 through link 1 and gets none of DATA 1 |
 | `table_events` | `tb_table_events.json` | an error meets a full lane buffer (at least 48 units held at 290 us) while link 0 keeps sending the task's 64-byte frames, so flush returns, discards and table drains fall together, and the units returned end equal to the units charged |
 | `loss_units` | `tb_loss_units.json` | link 0 stopped with at least 32 units held in lane 0, the new epoch's unit counts start from 0 and cover only new frames, and the next task on lane 0 completes |
@@ -190,3 +237,21 @@ two kinds of returns meet in one named cycle. Those exact alignments need unit t
 `columnar` is expected to fail in this image, because the columnar front end is not in it
 and every columnar task ends as ERROR with code 15, while the scenario expects the full
 columnar results.
+
+`registers` fails in this image on the port frame and byte counts, which leave out the ARP
+replies. The PHY model sees two replies of 64 bytes on port 0 and one on port 2, and the
+register map counts every frame sent. Every other counter of the case matches.
+
+`drift_retrain` fails in this image. After the stop, link 0 is reset every 40.96 us for as
+long as its clock runs at 240 MHz, and it never trains. Each time the monitor reports the
+clock good, the relock sequence runs, and the window that contains it counts about 4 edges
+fewer (149 instead of 153 or 154), which is below the limit of 152, so the link is lost again.
+At 250 MHz the same window stays in range, which is why `link_loss` recovers. By the same
+count a lost link whose clock is more than about 2.5 % slow cannot retrain, although the
+specification's range is ± 5 %.
+
+The abort times measured by the new link cases, from the fault to the abort datagram at the
+PHY model, are 25.9 us for `link_noise` and `link_slow` (both tasks), and 50.5 and 75.3 us for
+`link_drift`, which include the datagrams queued ahead. The probe on `link_lost` shows link 0
+lost 3.8 us after the noise starts, 1.4 us after the clock drops to 4 MHz and 24.2 us after it
+drops to 232.5 MHz, within the two windows (41 us) that the specification allows.
