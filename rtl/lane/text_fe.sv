@@ -530,7 +530,7 @@ module text_fe (
     // field parse stage: content position, decimal shape and digits, date check
     // Every value seen by a lane is a prefix over the lanes since its field start, so no lane
     // waits on the one before it.
-    logic [5:0] c2_rpos;
+    logic [3:0] c2_rpos;
     logic [5:0] c2_cpos;
     logic       c2_dbad;
     logic       c2_dot;
@@ -624,14 +624,15 @@ module text_fe (
     logic [3:0]      f_sd;
     logic [3:0]      f_bad;
     logic [3:0]      f_neg;
-    logic [4:0][5:0] rpos_at;
+    logic [4:0][3:0] rpos_at;
     logic [4:0][5:0] cpos_at;
 
     always_comb begin
         for (int i = 0; i < 5; i++) begin
             dot_before[i] = prefix_or(reach, p_proc & p_dot, c2_dot, 3'(i));
             nz_before[i]  = prefix_or(reach, p_proc & p_nzd, c2_nz, 3'(i));
-            rpos_at[i]    = prefix_count(reach, p_proc, c2_rpos, 6'd63, 3'(i));
+            // a date is ten bytes long, so the byte position saturates at 15
+            rpos_at[i]    = 4'(prefix_count(reach, p_proc, {2'b00, c2_rpos}, 6'd15, 3'(i)));
             cpos_at[i]    = prefix_count(reach, s1_content, c2_cpos, 6'd63, 3'(i));
         end
         for (int l = 0; l < 4; l++) begin
@@ -670,7 +671,7 @@ module text_fe (
     logic [3:0]      t_fsd;
     logic [3:0]      t_fbad;
     logic [3:0]      t_fneg;
-    logic [3:0][5:0] t_rpos;
+    logic [3:0][3:0] t_rpos;
     logic [3:0][5:0] t_cpos;
 
     always_ff @(posedge clk) begin
@@ -775,12 +776,12 @@ module text_fe (
             d   = t_d[l];
             dig = t_dig[l];
             case (t_rpos[l])
-                6'd0, 6'd1, 6'd2, 6'd3: bad = !dig;
-                6'd4, 6'd7: bad = !t_dash[l];
-                6'd5:       bad = !dig || d > 4'd1;
-                6'd6:       bad = !dig || (m1_at[l] ? d > 4'd2 : d == 4'd0);
-                6'd8:       bad = !dig || d > 4'd3;
-                6'd9: begin
+                4'd0, 4'd1, 4'd2, 4'd3: bad = !dig;
+                4'd4, 4'd7: bad = !t_dash[l];
+                4'd5:       bad = !dig || d > 4'd1;
+                4'd6:       bad = !dig || (m1_at[l] ? d > 4'd2 : d == 4'd0);
+                4'd8:       bad = !dig || d > 4'd3;
+                4'd9: begin
                     bad = !dig;
                     case (d1_at[l])
                         2'd0: bad = bad || d == 4'd0;
@@ -831,11 +832,11 @@ module text_fe (
             b_nint[l]  = nint_at[l];
             b_nfrac[l] = nfrac_at[l];
             b_sig[l]   = t_sig[l];
-            b_empty[l] = t_rpos[l] == 6'd0;
+            b_empty[l] = t_rpos[l] == 4'd0;
             b_dbad[l]  = dbad_at[l] || !ndig_at[l];
             b_neg[l]   = neg_at[l];
             b_nz[l]    = t_nzb[l];
-            b_dok[l]   = !tbad_at[l] && t_rpos[l] == 6'd10;
+            b_dok[l]   = !tbad_at[l] && t_rpos[l] == 4'd10;
         end
     end
 
@@ -863,16 +864,16 @@ module text_fe (
             d = t_d[l];
             if (t_proc[l]) begin
                 case (t_rpos[l])
-                    6'd0: n_y3odd = d[0];
-                    6'd1: n_hi4 = hi4_own[l];
-                    6'd2: begin
+                    4'd0: n_y3odd = d[0];
+                    4'd1: n_hi4 = hi4_own[l];
+                    4'd2: begin
                         n_y1odd  = d[0];
                         n_y1zero = d == 4'd0;
                     end
-                    6'd3: n_leap = leap_own[l];
-                    6'd5: n_m1 = d[0];
-                    6'd6: n_mclass = mclass_own[l];
-                    6'd8: n_d1 = d[1:0];
+                    4'd3: n_leap = leap_own[l];
+                    4'd5: n_m1 = d[0];
+                    4'd6: n_mclass = mclass_own[l];
+                    4'd8: n_d1 = d[1:0];
                     default: ;
                 endcase
             end
@@ -944,13 +945,14 @@ module text_fe (
     logic [3:0]      s2_term;
     logic [3:0]      s2_end;
     logic [3:0]      s2_first;
-    logic [3:0]      s2_content;
-    logic [3:0]      s2_sig;
+    logic [3:0]      s2_part_content;
+    logic [3:0]      s2_part_sig;
     logic [3:0][5:0] s2_fidx;
-    logic [3:0][5:0] s2_cpos;
+    logic [3:0][4:0] s2_cpos;
+    logic [3:0]      s2_far;
     logic [3:0][8:0] s2_daddr;
-    logic [3:0][4:0] s2_nint;
-    logic [3:0][4:0] s2_nfrac;
+    logic [1:0][4:0] s2_nint;
+    logic [1:0][4:0] s2_nfrac;
     logic [3:0]      s2_empty;
     logic [3:0]      s2_dbad;
     logic [3:0]      s2_neg;
@@ -966,11 +968,14 @@ module text_fe (
             s2_term    <= t_term;
             s2_end     <= t_end;
             s2_first   <= t_first;
-            s2_content <= t_content;
-            s2_sig     <= b_sig;
+            s2_part_content <= t_content;
+            s2_part_sig     <= t_proc & b_sig;
             s2_fidx    <= t_fidx;
-            s2_nint    <= b_nint;
-            s2_nfrac   <= b_nfrac;
+            // a non-empty field end in lane 1 or 3 follows a lane that is no field end
+            for (int h = 0; h < 2; h++) begin
+                s2_nint[h]  <= t_end[2 * h] ? b_nint[2 * h] : b_nint[2 * h + 1];
+                s2_nfrac[h] <= t_end[2 * h] ? b_nfrac[2 * h] : b_nfrac[2 * h + 1];
+            end
             s2_empty   <= b_empty;
             s2_dbad    <= b_dbad;
             s2_neg     <= b_neg & b_nz;
@@ -1000,13 +1005,21 @@ module text_fe (
     // needs no load mux in the slots.
     always_ff @(posedge clk) begin
         if (tab_set) begin
-            for (int l = 0; l < 4; l++) begin
+            for (int l = 0; l < 4; l++)
                 s2_daddr[l] <= l[0] ? tab_addr_b : tab_addr_a;
-                s2_cpos[l]  <= {1'b0, 5'(l[0] ? tab_addr_b : tab_addr_a)};
-            end
         end else if (en) begin
-            s2_cpos  <= b_cpos;
             s2_daddr <= b_daddr;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (en) begin
+            for (int l = 0; l < 4; l++) begin
+                logic [5:0] cpos;
+                cpos = b_cpos[l];
+                s2_cpos[l] <= cpos[4:0];
+                s2_far[l]  <= cpos[5];
+            end
         end
     end
 
@@ -1108,9 +1121,7 @@ module text_fe (
 
     // predicate slots
     logic [7:0][3:0] slot_pred;
-    logic [7:0][3:0] slot_err6;
-    logic [7:0][3:0] slot_err7;
-    logic [7:0][3:0] slot_err8;
+    logic [7:0][3:0][1:0] slot_key_err;
 
     for (genvar s = 0; s < 8; s++) begin : g_slot
         text_slot slot (
@@ -1130,13 +1141,13 @@ module text_fe (
             .tab_data_b(tab_data_b),
             .q_fidx    (s2_fidx),
             .q_cpos    (s2_cpos),
+            .q_far     (s2_far),
             .q_daddr   (s2_daddr),
             .q_nint    (s2_nint),
             .q_nfrac   (s2_nfrac),
-            .q_keep    (s2_keep),
             .q_end     (s2_end),
-            .q_sig     (s2_sig),
-            .q_content (s2_content),
+            .q_part_sig(s2_part_sig),
+            .q_part_content(s2_part_content),
             .a_valid   (u_valid),
             .a_empty   (u_empty),
             .a_dbad    (u_dbad),
@@ -1147,34 +1158,25 @@ module text_fe (
             .b_first   (s3_first),
             .c_valid   (s4_valid),
             .c_term    (s4_term),
-            .v_err6    (slot_err6[s]),
-            .v_err7    (slot_err7[s]),
-            .v_err8    (slot_err8[s]),
+            .v_key_err (slot_key_err[s]),
             .c_pred    (slot_pred[s])
         );
     end
 
     // key errors in slot order, resolved two stages ahead of the merge
-    logic [3:0][7:0] key_code;
-    logic [3:0][7:0] s3_kcode;
-    logic [3:0][7:0] s4_kcode;
+    // codes 1, 2 and 3 stand for errors 6, 7 and 8
+    logic [3:0][1:0] key_code;
+    logic [3:0][1:0] s3_kcode;
+    logic [3:0][1:0] s4_kcode;
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            key_code[l] = 8'd0;
+            key_code[l] = 2'd0;
             for (int s = 7; s >= 0; s--) begin
-                logic [3:0] v6;
-                logic [3:0] v7;
-                logic [3:0] v8;
-                v6 = slot_err6[s];
-                v7 = slot_err7[s];
-                v8 = slot_err8[s];
-                if (v6[l])
-                    key_code[l] = 8'd6;
-                else if (v7[l])
-                    key_code[l] = 8'd7;
-                else if (v8[l])
-                    key_code[l] = 8'd8;
+                logic [3:0][1:0] e;
+                e = slot_key_err[s];
+                if (e[l] != 2'd0)
+                    key_code[l] = e[l];
             end
         end
     end
@@ -1206,8 +1208,8 @@ module text_fe (
                 lane_code[l] = 8'd2;
             else if (e[2])
                 lane_code[l] = 8'd3;
-            else if (s4_kcode[l] != 8'd0)
-                lane_code[l] = s4_kcode[l];
+            else if (s4_kcode[l] != 2'd0)
+                lane_code[l] = 8'd5 + {6'd0, s4_kcode[l]};
             else if (e[4])
                 lane_code[l] = 8'd5;
             else if (e[3])

@@ -17,15 +17,16 @@ module text_slot (
     input  logic [12:0]     tab_data_b,
 
     // table address and count compares, one stage ahead of the table output
+    // The digit counts are those of the field end in lanes 0 and 1 and in lanes 2 and 3.
     input  logic [3:0][5:0] q_fidx,
-    input  logic [3:0][5:0] q_cpos,
+    input  logic [3:0][4:0] q_cpos,
+    input  logic [3:0]      q_far,
     input  logic [3:0][8:0] q_daddr,
-    input  logic [3:0][4:0] q_nint,
-    input  logic [3:0][4:0] q_nfrac,
-    input  logic [3:0]      q_keep,
+    input  logic [1:0][4:0] q_nint,
+    input  logic [1:0][4:0] q_nfrac,
     input  logic [3:0]      q_end,
-    input  logic [3:0]      q_sig,
-    input  logic [3:0]      q_content,
+    input  logic [3:0]      q_part_sig,
+    input  logic [3:0]      q_part_content,
 
     // field class stage, alongside the table output
     input  logic            a_valid,
@@ -45,9 +46,7 @@ module text_slot (
     input  logic            c_valid,
     input  logic [3:0]      c_term,
 
-    output logic [3:0]      v_err6,
-    output logic [3:0]      v_err7,
-    output logic [3:0]      v_err8,
+    output logic [3:0][1:0] v_key_err,
     output logic [3:0]      c_pred
 );
 
@@ -87,7 +86,12 @@ module text_slot (
     endfunction
 
     logic is_dec;
+    logic dec_addr;
+
     assign is_dec = kind == KIND_DEC;
+
+    // the loader writes through the decimal address
+    assign dec_addr = is_dec || tab_we;
 
     // constant table, one block RAM for two byte lanes
     // String and date entries sit at content positions, decimal digits at significant digit
@@ -100,7 +104,7 @@ module text_slot (
 
     always_comb begin
         for (int l = 0; l < 4; l++)
-            tab_addr[l] = is_dec ? q_daddr[l] : {4'b0000, 5'(q_cpos[l])};
+            tab_addr[l] = dec_addr ? q_daddr[l] : {4'b0000, q_cpos[l]};
     end
 
     for (genvar h = 0; h < 2; h++) begin : g_table
@@ -125,42 +129,51 @@ module text_slot (
     end
 
     // column match and count compares
-    logic [3:0]      a_endc;
-    logic [3:0]      a_part;
-    logic [3:0]      a_far;
-    logic [3:0]      a_wide;
+    // Positions past 31 are taken as past the constant for decimal slots too. Such a field
+    // has at least 30 digits and ends with error 6 or 7 before its row result is used.
+    logic [3:0] a_endc;
+    logic [3:0] a_part;
+    logic [3:0] a_far;
+    logic [1:0] a_wide;
 
     always_ff @(posedge clk) begin
         if (en) begin
             for (int l = 0; l < 4; l++) begin
-                logic       in_col;
+                logic in_col;
+                in_col = q_fidx[l] == col;
+                a_endc[l] <= in_col && q_end[l] && kind != KIND_OFF;
+                a_part[l] <= in_col && (is_dec ? q_part_sig[l] : q_part_content[l]);
+            end
+            a_far <= q_far;
+            // counts saturate, and a count of 16 or more is always past the limits
+            for (int h = 0; h < 2; h++) begin
                 logic [4:0] nint;
                 logic [4:0] nfrac;
-                in_col = q_fidx[l] == col;
-                nint   = q_nint[l];
-                nfrac  = q_nfrac[l];
-                a_endc[l] <= in_col && q_end[l] && kind != KIND_OFF;
-                a_part[l] <= in_col && q_keep[l] && !q_end[l] && (is_dec ? q_sig[l] : q_content[l]);
-                a_far[l]  <= !is_dec && q_cpos[l] >= 6'd32;
-                // counts saturate, and a count of 16 or more is always past the limits
-                a_wide[l] <= nint[4] || nfrac[4] || cmp4(nint[3:0], maxint) == CMP_GT
+                nint  = q_nint[h];
+                nfrac = q_nfrac[h];
+                a_wide[h] <= nint[4] || nfrac[4] || cmp4(nint[3:0], maxint) == CMP_GT
                              || cmp4(nfrac[3:0], scale) == CMP_GT;
             end
         end
     end
 
-    // key errors
-    logic [3:0] endc;
-    logic [3:0] err6;
-    logic [3:0] err7;
-    logic [3:0] err8;
+    // key errors: 1 for error 6, 2 for error 7, 3 for error 8
+    // A non-empty field end in lane 1 or 3 has no field end in the lane before it, so each
+    // lane pair needs the digit counts of one field end only.
+    logic [3:0]      endc;
+    logic [3:0][1:0] key_err;
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
             endc[l] = a_endc[l] && a_valid;
-            err6[l] = kind == KIND_DEC && !a_empty[l] && a_dbad[l];
-            err7[l] = kind == KIND_DEC && !a_empty[l] && !a_dbad[l] && a_wide[l];
-            err8[l] = kind == KIND_DATE && !a_empty[l] && !a_dok[l];
+            if (!endc[l] || a_empty[l])
+                key_err[l] = 2'd0;
+            else if (kind == KIND_DEC)
+                key_err[l] = a_dbad[l] ? 2'd1 : a_wide[l / 2] ? 2'd2 : 2'd0;
+            else if (kind == KIND_DATE)
+                key_err[l] = a_dok[l] ? 2'd0 : 2'd3;
+            else
+                key_err[l] = 2'd0;
         end
     end
 
@@ -177,9 +190,7 @@ module text_slot (
             v_far   <= a_far;
             v_neg   <= a_neg;
             v_tab   <= tab_rd;
-            v_err6  <= err6 & endc;
-            v_err7  <= err7 & endc;
-            v_err8  <= err8 & endc;
+            v_key_err <= key_err;
         end
     end
 
@@ -206,7 +217,6 @@ module text_slot (
         end
     end
 
-    logic [3:0]      b_inc;
     logic [3:0]      b_endc;
     logic [3:0][1:0] b_lcmp;
     logic [3:0]      b_eq;
@@ -214,7 +224,6 @@ module text_slot (
 
     always_ff @(posedge clk) begin
         if (en) begin
-            b_inc   <= v_part;
             b_endc  <= v_endc;
             b_lcmp  <= lcmp;
             b_eq    <= res_eq;
@@ -239,7 +248,7 @@ module text_slot (
                 for (int k = 0; k < 4; k++)
                     if (k > j && k <= l && k < 4 && b_first[k])
                         same = 1'b0;
-                if (same && b_inc[j] && b_lcmp[j] != CMP_EQ)
+                if (same && b_lcmp[j] != CMP_EQ)
                     p = b_lcmp[j];
             end
             open = 1'b1;
