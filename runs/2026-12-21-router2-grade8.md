@@ -45,7 +45,7 @@ Overused wires after each router2 iteration:
 | 9 | | 69,241 | |
 
     Info:     iter=5 wires=1530371 overused=57153 overuse=59456 archfail=NA
-Info:     iter=9 wires=1589746 overused=69241 overuse=72235 archfail=NA
+    Info:     iter=9 wires=1589746 overused=69241 overuse=72235 archfail=NA
 
 Each run reached its fewest overused wires after four or five iterations and then rose
 again, so the router was stopped there (about an hour of routing each). The earlier router1
