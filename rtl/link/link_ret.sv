@@ -3,6 +3,7 @@ module link_ret (
     input  logic        rst,
 
     input  logic [7:0]  epoch,
+    input  logic [7:0]  epoch_next,
     input  logic [15:0] ack,
     input  logic        nak,
     input  logic        up,
@@ -49,6 +50,7 @@ module link_ret (
     logic [ENTRY-1:0] entry_next;
     logic             write_phase;
     logic             snapshot;
+    logic             epoch_match;
     logic             apply;
 
     // A request is read in one cycle and written in the next, so the queue is served
@@ -59,8 +61,9 @@ module link_ret (
     assign entry      = {state_live ? lane_table[read_lane][39:16] : 24'd0,
                          live[read_lane] ? lane_table[read_lane][15:0] : 16'd0};
 
-    // only credit returns of an older epoch are stale
-    assign apply      = write_phase & ~clear & (rq_kind | (rq_epoch == epoch));
+    // Only credit returns of an older epoch are stale. The epoch compare is taken in
+    // the read cycle against the epoch that the write cycle will have.
+    assign apply      = write_phase & ~clear & (rq_kind | epoch_match);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -68,6 +71,7 @@ module link_ret (
             req         <= '0;
             read_lane   <= '0;
             write_phase <= 1'b0;
+            epoch_match <= 1'b0;
             held_entry  <= '0;
         end else begin
             if (rq_ready) begin
@@ -83,6 +87,7 @@ module link_ret (
             else
                 read_lane <= rq_lane;
             write_phase <= req_valid & ~write_phase & ~snapshot;
+            epoch_match <= rq_epoch == epoch_next;
             if (!write_phase)
                 held_entry <= entry;
         end

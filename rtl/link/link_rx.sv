@@ -248,25 +248,44 @@ module link_rx #(
     logic [31:0] init_term;
     logic        frame_sof;
 
-    // the data term is split by halves of the word to keep the xor trees shallow
+    // The data term is split by halves of the word and built, like the state term
+    // below, from kept groups of four bits. Left to the mapper, the halves share
+    // terms between bits and come out six LUTs deep instead of two.
     logic [31:0] data_term_low;
     logic [31:0] data_term_high;
     logic [31:0] data_low_d;
     logic [31:0] data_high_d;
 
-    crc32_step #(.BYTES(4)) crc_data_low (
-        .crc_in      (32'd0),
-        .data        ({16'd0, word[15:0]}),
-        .valid_bytes (4'hF),
-        .crc_out     (data_term_low)
-    );
+    function automatic logic [31:0] data_step(input logic [31:0] value);
+        logic [31:0] state;
+        state = '0;
+        for (int i = 0; i < 32; i++)
+            state = (state[0] ^ value[i]) ? ((state >> 1) ^ 32'hEDB88320) : (state >> 1);
+        return state;
+    endfunction
 
-    crc32_step #(.BYTES(4)) crc_data_high (
-        .crc_in      (32'd0),
-        .data        ({word[31:16], 16'd0}),
-        .valid_bytes (4'hF),
-        .crc_out     (data_term_high)
-    );
+    function automatic logic [31:0] data_mask(input logic [4:0] j);
+        logic [31:0] mask;
+        for (int i = 0; i < 32; i++) begin
+            logic [31:0] column;
+            column  = data_step(32'd1 << i);
+            mask[i] = column[j];
+        end
+        return mask;
+    endfunction
+
+    for (genvar j = 0; j < 32; j++) begin : g_data
+        localparam logic [31:0] MASK = data_mask(5'(j));
+
+        (* keep *) logic [7:0] partial;
+
+        for (genvar g = 0; g < 8; g++) begin : g_partial
+            assign partial[g] = ^(word[4*g +: 4] & MASK[4*g +: 4]);
+        end
+
+        assign data_term_low[j]  = ^partial[3:0];
+        assign data_term_high[j] = ^partial[7:4];
+    end
 
     assign data_term_d = data_low_d ^ data_high_d;
 
@@ -342,7 +361,8 @@ module link_rx #(
     logic        dec_valid;
     logic        abort_seen;
     logic        dec_crc_ok;
-    logic [3:0]  dec_type;
+    logic        dec_type_ok;
+    logic        dec_ctrl;
     logic [9:0]  dec_length;
     logic [7:0]  dec_epoch;
     logic [15:0] dec_seq;
@@ -369,7 +389,8 @@ module link_rx #(
             dec_valid    <= 1'b0;
             abort_seen   <= 1'b0;
             dec_crc_ok   <= 1'b0;
-            dec_type     <= '0;
+            dec_type_ok  <= 1'b0;
+            dec_ctrl     <= 1'b0;
             dec_length   <= '0;
             dec_epoch    <= '0;
             dec_seq      <= '0;
@@ -424,13 +445,14 @@ module link_rx #(
                             wr_en   <= 1'b1;
                             wr_data <= {32'd0, half_word};
                         end
-                        dec_crc_ok <= crc_ok;
-                        dec_type   <= hdr0[3:0];
-                        dec_length <= hdr0[17:8];
-                        dec_epoch  <= hdr0[31:24];
-                        dec_seq    <= seq;
-                        dec_byte0  <= hdr0[17:8] == 10'd0 ? 8'd0 : byte0;
-                        fstate     <= F_IDLE;
+                        dec_crc_ok  <= crc_ok;
+                        dec_type_ok <= (hdr0[3:0] >= TYPE_DATA) && (hdr0[3:0] <= TYPE_CTRL);
+                        dec_ctrl    <= hdr0[3:0] == TYPE_CTRL;
+                        dec_length  <= hdr0[17:8];
+                        dec_epoch   <= hdr0[31:24];
+                        dec_seq     <= seq;
+                        dec_byte0   <= hdr0[17:8] == 10'd0 ? 8'd0 : byte0;
+                        fstate      <= F_IDLE;
                     end
 
                     default: fstate <= F_IDLE;
@@ -441,15 +463,24 @@ module link_rx #(
 
     // acceptance, go-back-N
 
-    // The sequence compare is registered. The ack of the frame before is final two
-    // cycles ahead, and a new epoch that clears it also fails the live epoch compare.
-    logic dec_seq_ok;
+    // The compares are registered a cycle ahead of the decision, because the decoded
+    // fields hold for three cycles after the crc word. The ack of the frame before is
+    // final two cycles ahead, and a new epoch that clears it also fails the epoch
+    // compare, which is taken against the epoch of the decision cycle.
+    logic [7:0] epoch_next;
+    logic       dec_current;
+    logic       dec_in_order;
+
+    assign epoch_next = new_epoch ? epoch + 8'd1 : epoch;
 
     always_ff @(posedge sclk or posedge rst_link) begin
-        if (rst_link)
-            dec_seq_ok <= 1'b0;
-        else
-            dec_seq_ok <= dec_seq == ack;
+        if (rst_link) begin
+            dec_current  <= 1'b0;
+            dec_in_order <= 1'b0;
+        end else begin
+            dec_current  <= dec_crc_ok & (dec_epoch == epoch_next);
+            dec_in_order <= dec_type_ok & (dec_seq == ack);
+        end
     end
 
     logic fb_overflow;
@@ -458,20 +489,12 @@ module link_rx #(
     logic accept;
     logic seq_error;
 
-    always_comb begin
-        accept    = 1'b0;
-        seq_error = 1'b0;
-        bad_event = abort_seen | (dec_valid & ~dec_crc_ok);
-        if (dec_valid && dec_crc_ok && dec_epoch == epoch) begin
-            if (dec_type < TYPE_DATA || dec_type > TYPE_CTRL || !dec_seq_ok || fb_overflow)
-                seq_error = 1'b1;
-            else
-                accept = 1'b1;
-        end
-    end
+    assign bad_event = abort_seen | (dec_valid & ~dec_crc_ok);
+    assign accept    = dec_valid & dec_current & dec_in_order & ~fb_overflow;
+    assign seq_error = dec_valid & dec_current & ~(dec_in_order & ~fb_overflow);
 
-    assign ctrl_retrain = accept & (dec_type == TYPE_CTRL) & (dec_byte0 == 8'd1);
-    assign commit = accept & (dec_type != TYPE_CTRL);
+    assign ctrl_retrain = accept & dec_ctrl & (dec_byte0 == 8'd1);
+    assign commit = accept & ~dec_ctrl;
     assign rewind = (dec_valid & ~commit) | abort_seen | ~up;
 
     always_ff @(posedge sclk or posedge rst_link) begin
@@ -539,6 +562,7 @@ module link_rx #(
         .clk      (sclk),
         .rst      (rst_link),
         .epoch    (epoch),
+        .epoch_next (epoch_next),
         .ack      (ack),
         .nak      (nak),
         .up       (up),
@@ -579,6 +603,8 @@ module link_rx #(
 
     // Payload bytes of accepted frames. A frame adds up to 512 at once, which a Gray code
     // cannot carry, so the count crosses as a snapshot in a held handshake instead.
+    logic        byte_accept;
+    logic [9:0]  byte_length;
     logic [9:0]  byte_step;
     logic [15:0] byte_count;
     logic [15:0] bytes_held;
@@ -587,15 +613,21 @@ module link_rx #(
     logic        bytes_acknowledge;
     logic        bytes_acknowledge_sclk;
 
+    // The counter keeps its own copies of accept and of the length, so that its step
+    // does not load the acceptance path.
     always_ff @(posedge sclk or posedge rst_keep) begin
         if (rst_keep) begin
-            byte_step  <= '0;
-            byte_count <= '0;
+            byte_accept <= 1'b0;
+            byte_length <= '0;
+            byte_count  <= '0;
         end else begin
-            byte_step  <= accept ? dec_length : '0;
-            byte_count <= byte_count + 16'(byte_step);
+            byte_accept <= accept;
+            byte_length <= dec_length;
+            byte_count  <= byte_count + 16'(byte_step);
         end
     end
+
+    assign byte_step = byte_accept ? byte_length : '0;
 
     always_ff @(posedge sclk or posedge rst_keep) begin
         if (rst_keep) begin
