@@ -438,6 +438,20 @@ module pred_check #(
             unseen_length <= (mask_total == 7'd0) ? 7'd1 : mask_total;
     end
 
+    // a short decrement as plain logic, because a carry chain costs more cells here
+    function automatic logic [6:0] less_small(input logic [6:0] value, input logic [2:0] amount);
+        logic [6:0] result;
+        logic       borrow;
+        borrow = 1'b0;
+        for (int i = 0; i < 7; i++) begin
+            logic take;
+            take      = i < 3 && amount[i];
+            result[i] = value[i] ^ take ^ borrow;
+            borrow    = (!value[i] && (take || borrow)) || (take && borrow);
+        end
+        return result;
+    endfunction
+
     function automatic logic [2:0] skipped_count(input logic [4:1] mask, input logic [2:0] seps);
         return 3'(mask[1] && seps >= 3'd1) + 3'(mask[2] && seps >= 3'd2)
              + 3'(mask[3] && seps >= 3'd3) + 3'(mask[4] && seps >= 3'd4);
@@ -465,7 +479,7 @@ module pred_check #(
             new_row    = s_new[b] || row_fresh;
             seps       = 3'(s_seps[b]);
             mask_local = new_row ? mask_head : mask_window;
-            rem_local  = (new_row ? rem_start : rem_now) - 7'(skipped_count(mask_local[4:1], seps));
+            rem_local  = less_small(new_row ? rem_start : rem_now, skipped_count(mask_local[4:1], seps));
             seen       = (new_row ? mask_head[0] : row_seen)
                          || (mask_local[1] && seps >= 3'd1) || (mask_local[2] && seps >= 3'd2)
                          || (mask_local[3] && seps >= 3'd3);
@@ -484,8 +498,6 @@ module pred_check #(
             // bytes out at a terminator, and a row with no projected field yet has one
             // separator fewer
             p1_extra[b] = seen ? rem_local : unseen_length;
-            if (cfg_columnar)
-                p1_extra[b] = 7'd1;
 
             // columnar rows are all read, text rows without data take the constant
             p1_rank[b] = rank;
@@ -525,8 +537,8 @@ module pred_check #(
             mask_base   = new_row ? mask_head[4:1] : mask_window[4:1];
             field_now   <= field_next;
             mask_window <= mask_next;
-            rem_now     <= (new_row ? rem_start : rem_now)
-                           - 7'(skipped_count(mask_base, s_seps_end));
+            rem_now     <= less_small(new_row ? rem_start : rem_now,
+                                        skipped_count(mask_base, s_seps_end));
             row_seen    <= (new_row ? mask_head[0] : row_seen)
                            || skipped_count(mask_base, s_seps_end) != 3'd0;
             row_fresh   <= 1'b0;
@@ -735,7 +747,7 @@ module pred_check #(
     // kept output lengths. A columnar row end takes no byte, and it marks a commit
     // point only when the rows have bytes at all.
     logic [3:0] p3_live_term;
-    logic [3:0] p3_used;
+    logic [3:0] p3_end;
     logic [3:0][6:0] p3_length;
     logic       p3_drop_first;
     logic       p3_small;
@@ -764,7 +776,7 @@ module pred_check #(
 
         for (int b = 0; b < 4; b++) begin
             p3_live_term[b] = r3_term[b] && live[b];
-            p3_used[b]      = live[b] && (r3_emit[b] || (r3_term[b] && (!cfg_columnar || col_bytes)));
+            p3_end[b]       = p3_live_term[b] && (!cfg_columnar || col_bytes);
             if (!live[b])
                 p3_length[b] = '0;
             else if (r3_term[b])
@@ -774,7 +786,7 @@ module pred_check #(
         end
         p3_small = 1'b1;
         for (int b = 0; b < 4; b++)
-            if (p3_live_term[b] && r3_extra[b] != 7'd1)
+            if (p3_live_term[b] && r3_extra[b] != 7'd1 && !cfg_columnar)
                 p3_small = 1'b0;
         p3_rows    = 3'($countones(r3_term));
         p3_matched = 3'($countones(p3_live_term));
@@ -782,7 +794,6 @@ module pred_check #(
 
     logic        q_valid;
     logic [3:0]  q_term;
-    logic [3:0]  q_used;
     logic [3:0][6:0] q_length;
     logic [3:0][7:0] q_byte;
     logic        q_drop_first;
@@ -794,7 +805,6 @@ module pred_check #(
         if (rst_core) begin
             q_valid      <= 1'b0;
             q_term       <= '0;
-            q_used       <= '0;
             for (int i = 0; i < 4; i++)
                 q_length[i] <= '0;
             for (int i = 0; i < 4; i++)
@@ -805,8 +815,7 @@ module pred_check #(
             q_error      <= 1'b0;
         end else begin
             q_valid      <= r3_valid && running;
-            q_term       <= p3_live_term;
-            q_used       <= p3_used;
+            q_term       <= p3_end;
             q_length     <= p3_length;
             q_byte       <= r3_byte;
             q_drop_first <= p3_drop_first;
@@ -825,11 +834,11 @@ module pred_check #(
         q_edge[0] = 9'(q_length[0]);
         q_edge[1] = pair;
         q_edge[2] = pair + 9'(q_length[2]);
-        q_edge[3] = pair + (9'(q_length[2]) + 9'(q_length[3]));
+        q_edge[3] = q_edge[2] + 9'(q_length[3]);
     end
 
     // beat queue in front of the output stages
-    localparam int ENTRY_BITS = 80;
+    localparam int ENTRY_BITS = 72;
 
     logic [ENTRY_BITS-1:0] queue_mem [16];
     logic [ENTRY_BITS-1:0] queue_in;
@@ -840,7 +849,11 @@ module pred_check #(
     logic        queue_read;
 
     assign queue_write = q_valid && running;
-    assign queue_in    = {q_term, q_used, q_edge, q_byte, q_drop_first, q_small, q_eot, q_error};
+
+    // a row end takes at most 65 bytes (64 fields and the terminator), so the ends
+    // of lanes 0 to 2 fit in 7, 8 and 8 bits
+    assign queue_in    = {q_term, q_edge[3], 8'(q_edge[2]), 8'(q_edge[1]), 7'(q_edge[0]),
+                          q_byte, q_drop_first, q_small, q_eot, q_error};
 
     always_ff @(posedge clk_core) begin
         if (queue_write)
@@ -869,27 +882,24 @@ module pred_check #(
     end
 
     logic [3:0]      e_term;
-    logic [3:0]      e_used;
-    logic [3:0][8:0] e_edge;
+    logic [8:0]      e_edge_3;
+    logic [7:0]      e_edge_2;
+    logic [7:0]      e_edge_1;
+    logic [6:0]      e_edge_0;
     logic [3:0][7:0] e_byte;
     logic            e_drop_first;
     logic            e_small;
     logic            e_eot;
     logic            e_error;
-    logic [4:0][9:0] p4_edge;
 
-    assign {e_term, e_used, e_edge, e_byte, e_drop_first, e_small, e_eot, e_error} = queue_out;
-    assign p4_edge = {10'(e_edge[3]), 10'(e_edge[2]), 10'(e_edge[1]), 10'(e_edge[0]), 10'd0};
+    assign {e_term, e_edge_3, e_edge_2, e_edge_1, e_edge_0, e_byte, e_drop_first, e_small,
+            e_eot, e_error} = queue_out;
 
     // output windows of four bytes
     logic        r4_valid;
     logic [3:0]  r4_term;
-    logic [3:0]  r4_used;
     logic [3:0][9:0] r4_end;
     logic [3:0][7:0] r4_byte;
-    logic [15:0] r4_cover;
-    logic [15:0] r4_at_last;
-    logic [19:0] r4_end_at;
     logic        r4_final;
     logic        r4_start;
     logic        r4_drop_first;
@@ -911,42 +921,25 @@ module pred_check #(
     // positions are kept relative to the current window, so a lane that began in
     // an earlier window has a negative first position. gen_end[k] marks a row end
     // after k bytes of the window.
-    // lane coverage of a window is registered with the window, from the positions
-    // of the window that comes next
-    logic [15:0] load_cover;
-    logic [15:0] load_at_last;
-    logic [19:0] load_end_at;
-    logic [15:0] step_cover;
-    logic [15:0] step_at_last;
-    logic [19:0] step_end_at;
+    logic [15:0] gen_at_last;
+    logic [15:0] gen_last;
+    logic [19:0] gen_end_at;
 
-    function automatic logic at_or_below(input logic [9:0] position, input int limit);
-        logic [7:0] below;
-        for (int i = 0; i < 8; i++)
-            below[i] = i <= limit;
-        return position[9] || (position[8:3] == 6'd0 && below[position[2:0]]);
-    endfunction
-
-    // lane b ends at r4_end[b] and starts where lane b - 1 ends; lane 0 never starts
-    // after the window
-    logic [3:0][9:0] step_start;
-
-    assign step_start = {r4_end[2:0], 10'h3FC};
-
+    // lane b ends at r4_end[b] and starts where lane b - 1 ends, so a lane without
+    // bytes ends where the one before it does. Byte j is the last byte of the lane
+    // that ends just after it, and a byte that is no lane's last is a separator before
+    // a terminator. An end at 0 belongs to the previous window, except in the first
+    // window of a beat.
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            for (int j = 0; j < 4; j++) begin
-                load_cover[4 * b + j]   = e_used[b] && at_or_below(p4_edge[b], j)
-                                          && !at_or_below(p4_edge[b + 1], j);
-                load_at_last[4 * b + j] = p4_edge[b + 1] == 10'(j + 1);
-                step_cover[4 * b + j]   = r4_used[b] && at_or_below(step_start[b], j + 4)
-                                          && !at_or_below(r4_end[b], j + 4);
-                step_at_last[4 * b + j] = r4_end[b] == 10'(j + 5);
-            end
-            for (int k = 0; k <= 4; k++) begin
-                load_end_at[5 * b + k] = e_used[b] && e_term[b] && p4_edge[b + 1] == 10'(k);
-                step_end_at[5 * b + k] = r4_used[b] && r4_term[b] && k != 0 && r4_end[b] == 10'(k + 4);
-            end
+            for (int j = 0; j < 4; j++)
+                gen_at_last[4 * b + j] = r4_end[b] == 10'(j + 1);
+            for (int j = 0; j < 4; j++)
+                gen_last[4 * b + j] = gen_at_last[4 * b + j]
+                                      && (b == 0 || !gen_at_last[4 * ((b + 3) % 4) + j]);
+            for (int k = 0; k <= 4; k++)
+                gen_end_at[5 * b + k] = r4_term[b] && (k != 0 || r4_start)
+                                        && r4_end[b] == 10'(k);
         end
     end
 
@@ -965,17 +958,24 @@ module pred_check #(
         gen_take[2] = gen_count[2] || gen_count[1:0] == 2'd3;
         gen_take[1] = gen_count[2] || gen_count[1];
         gen_take[0] = gen_count != 3'd0;
+
+        // bytes after the last one taken are not written
         for (int j = 0; j < 4; j++) begin
+            logic any_last;
+            any_last    = 1'b0;
             gen_byte[j] = 8'd0;
-            for (int b = 0; b < 4; b++)
-                if (r4_cover[4 * b + j])
-                    gen_byte[j] = gen_byte[j]
-                                  | ((r4_term[b] && !r4_at_last[4 * b + j]) ? cfg_sep : r4_byte[b]);
+            for (int b = 0; b < 4; b++) begin
+                if (gen_last[4 * b + j])
+                    gen_byte[j] = gen_byte[j] | r4_byte[b];
+                any_last = any_last || gen_at_last[4 * b + j];
+            end
+            if (!any_last)
+                gen_byte[j] = cfg_sep;
         end
         for (int k = 0; k <= 4; k++) begin
             gen_end[k] = 1'b0;
             for (int b = 0; b < 4; b++)
-                gen_end[k] = gen_end[k] | r4_end_at[5 * b + k];
+                gen_end[k] = gen_end[k] | gen_end_at[5 * b + k];
         end
         gen_last_end = '0;
         for (int k = 0; k <= 4; k++)
@@ -992,14 +992,10 @@ module pred_check #(
         if (rst_core) begin
             r4_valid      <= 1'b0;
             r4_term       <= '0;
-            r4_used       <= '0;
             for (int i = 0; i < 4; i++)
                 r4_end[i] <= '0;
             for (int i = 0; i < 4; i++)
                 r4_byte[i] <= '0;
-            r4_cover      <= '0;
-            r4_at_last    <= '0;
-            r4_end_at     <= '0;
             r4_final      <= 1'b0;
             r4_start      <= 1'b0;
             r4_drop_first <= 1'b0;
@@ -1010,12 +1006,8 @@ module pred_check #(
         end else if (r4_load) begin
             r4_valid      <= 1'b1;
             r4_term       <= e_term;
-            r4_used       <= e_used;
-            r4_end        <= p4_edge[4:1];
+            r4_end        <= {10'(e_edge_3), 10'(e_edge_2), 10'(e_edge_1), 10'(e_edge_0)};
             r4_byte       <= e_byte;
-            r4_cover      <= load_cover;
-            r4_at_last    <= load_at_last;
-            r4_end_at     <= load_end_at;
             r4_final      <= e_small;
             r4_start      <= 1'b1;
             r4_drop_first <= e_drop_first;
@@ -1025,9 +1017,6 @@ module pred_check #(
             r4_valid <= !r4_final;
             for (int b = 0; b < 4; b++)
                 r4_end[b] <= back_four(r4_end[b]);
-            r4_cover   <= step_cover;
-            r4_at_last <= step_at_last;
-            r4_end_at  <= step_end_at;
             // a beat with separators added may end on an empty window
             r4_final <= r4_end[3][9] || (r4_end[3][8:4] == 5'd0
                                          && (!r4_end[3][3] || r4_end[3][2:0] == 3'd0));
@@ -1120,7 +1109,6 @@ module pred_check #(
     logic [4:0]  other_near;
     logic [2:0]  rows_here;
     logic [2:0]  rows_next;
-    logic [12:0] fill_less;
     logic [2:0]  first_end;
     logic [12:0] end_plus;
     logic [12:0] end_less;
@@ -1149,9 +1137,9 @@ module pred_check #(
 
         // positions after the window and after its row ends, in this datagram or in
         // the next. The low four bits of -1456 are zero, so each offset below is
-        // wired, not added, and every position is one adder from a register.
-        fill_less  = write_fill + DG_LESS;
-        count_plus = write_fill + 13'(r5_count);
+        // wired, not added, and every position is one adder from a register. A cut
+        // places no window, so it shares the first adder.
+        count_plus = write_fill + (cut_busy ? DG_LESS : 13'(r5_count));
         count_less = write_fill + (DG_LESS | 13'(r5_count));
         end_plus   = write_fill + 13'(r5_last_end);
         end_less   = write_fill + (DG_LESS | 13'(r5_last_end));
@@ -1226,7 +1214,7 @@ module pred_check #(
 
         if (cut_close) begin
             next_commit_fill = commit_fill - DG_BYTES;
-            next_write_fill  = fill_less;
+            next_write_fill  = count_plus;
         end else if (p5_go) begin
             next_write_word = word_full ? write_word_inc : write_word;
             next_write_off  = write_off + 2'(r5_count);
@@ -1263,28 +1251,23 @@ module pred_check #(
     logic        close_en;
     logic [42:0] close_desc;
 
-    // the row count of a cut in r5 is added in the cycle after the decision
+    // the row count of a cut in r5 is added in the cycle after the decision. Final,
+    // cut and placement exclude each other, and an abort overrides them. The first
+    // row offset is read only when the datagram has a row, so each close takes the
+    // same one.
     always_comb begin
-        close_now      = 1'b0;
-        close_now_desc = '0;
-        close_now_add  = '0;
-        if (abort_now) begin
-            close_now      = !abort_flush;
-            close_now_desc = {1'b1, 1'b1, abort_code, 11'd0, 11'd0, 11'd0};
-        end else if (final_go) begin
-            close_now      = 1'b1;
-            close_now_desc = {1'b1, final_error, final_error ? final_code : 8'd0, first_open,
-                              rows_open, 11'(commit_fill)};
-        end else if (cut_close) begin
-            close_now      = 1'b1;
-            close_now_desc = {1'b0, 1'b0, 8'd0, 11'd0, 11'd0, 11'(DG_BYTES)};
-        end else if (p5_go) begin
-            close_now      = dg_close;
-            close_now_desc = {1'b0, 1'b0, 8'd0,
-                              (rows_open == 11'd0) ? 11'(commit_fill) : first_open,
-                              rows_open, 11'(DG_BYTES)};
-            close_now_add  = rows_here;
-        end
+        logic error;
+        error = abort_now || (final_go && final_error);
+        if (abort_now)
+            close_now = !abort_flush;
+        else
+            close_now = final_go || cut_close || (p5_go && dg_close);
+        close_now_desc = {abort_now || final_go, error,
+                          abort_now ? abort_code : (error ? final_code : 8'd0),
+                          (rows_open == 11'd0) ? 11'(commit_fill) : first_open,
+                          (abort_now || cut_close) ? 11'd0 : rows_open,
+                          abort_now ? 11'd0 : (final_go ? 11'(commit_fill) : 11'(DG_BYTES))};
+        close_now_add  = (p5_go && !abort_now) ? rows_here : 3'd0;
     end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
@@ -1474,7 +1457,6 @@ module pred_check #(
     logic [2:0]  count_rows;
     logic [2:0]  count_matched;
     logic        count_close;
-    logic        count_full;
     logic [10:0] count_fill;
     logic        count_error;
     logic [COUNT_BITS-1:0] rows_total;
@@ -1489,7 +1471,6 @@ module pred_check #(
             count_rows      <= '0;
             count_matched   <= '0;
             count_close     <= 1'b0;
-            count_full      <= 1'b0;
             count_fill      <= '0;
             count_error     <= 1'b0;
             rows_total      <= '0;
@@ -1502,8 +1483,7 @@ module pred_check #(
             count_rows      <= p3_rows;
             count_matched   <= p3_matched;
             count_close     <= close_now;
-            count_full      <= !abort_now && !final_go;
-            count_fill      <= (abort_now || !final_go) ? 11'd0 : 11'(commit_fill);
+            count_fill      <= abort_now ? 11'd0 : final_go ? 11'(commit_fill) : 11'(DG_BYTES);
             count_error     <= (abort_now && state == ST_RUN) || (final_go && final_error)
                                || (state == ST_RUN && fifo_tx_lost);
 
@@ -1512,8 +1492,7 @@ module pred_check #(
                 matched_total <= matched_total + COUNT_BITS'(count_matched);
             end
             if (count_close) begin
-                bytes_total     <= bytes_total
-                                   + (count_full ? COUNT_BITS'(DG_BYTES) : COUNT_BITS'(count_fill));
+                bytes_total     <= bytes_total + COUNT_BITS'(count_fill);
                 datagrams_total <= datagrams_total + 1'b1;
             end
             if (count_error)

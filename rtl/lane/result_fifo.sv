@@ -304,7 +304,6 @@ module result_fifo #(
             read_count_plus <= 12'd1;
             desc_rd_gray    <= '0;
             data_rd_gray    <= '0;
-            rd_seq          <= '0;
         end else begin
             if (req_tx) begin
                 flush_ack  <= 1'b1;
@@ -321,13 +320,21 @@ module result_fifo #(
             if (following) begin
                 desc_rd      <= desc_wp_tx;
                 desc_rd_gray <= gray4(desc_wp_tx);
-                rd_seq       <= '0;
             end else if (rd_desc_pop && rd_desc_valid) begin
                 desc_rd      <= 4'(count_up(6'(desc_rd)));
                 desc_rd_gray <= gray4(4'(count_up(6'(desc_rd))));
-                rd_seq       <= rd_desc_last ? 32'd0 : rd_seq + 32'd1;
             end
         end
+    end
+
+    // the sequence number has a synchronous clear and no reset, so the clear needs no
+    // logic in front of the counter. A reset raises the flush acknowledge, which
+    // clears it before any descriptor is valid.
+    always_ff @(posedge clk_tx) begin
+        if (following || (rd_desc_pop && rd_desc_valid && rd_desc_last))
+            rd_seq <= '0;
+        else if (rd_desc_pop && rd_desc_valid)
+            rd_seq <= rd_seq + 32'd1;
     end
 
     // the top descriptor bit marks the last datagram of a task
