@@ -228,8 +228,11 @@ uses two ports of its block RAMs, not three.
      - ``link_monitor`` unit testbench: 4 % fast passes, 6 % fast and slow, noise
        at 385 MHz and a stopped clock are flagged. ``link_rx`` unit testbench:
        retrain on lost alignment, 16 bad CRCs, a CTRL request and a monitor
-       fault. Top-level cases with a slowed and a noisy link
-       clock: not yet written.
+       fault. Top-level ``link_noise``, ``link_slow`` (4 MHz), ``link_drift``
+       (7 % slow) and ``drift_inside`` (4 % slow, no loss). ``drift_retrain``
+       found that a relock cost a window about five toggle edges, so a link 3 to
+       5 % slow never retrained; a window with a restart after the first is now
+       not judged (``link_monitor`` unit testbench, held windows).
    * - A1
      - The first synthesis and pack of the whole card needs 83,901 logic cells of
        the 83,640 in the device (100.3 %), with 197 of 208 block RAMs. The text

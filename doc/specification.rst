@@ -2026,24 +2026,24 @@ to meet the other.
    * - Link receiver (``link_rx``)
      - 2
      - 1,800
-     - 3,305
+     - 3,362
      - 4
      - 2
-     - SCLK 176.7 MHz, core 157.2 MHz
+     - SCLK 191.9 MHz, core 150.2 MHz
    * - Task manager and distributor (``task_mgr`` with ``task_ret``)
      - 1
      - 2,000
-     - 2,894
+     - 2,893
      - 6
      - 0
-     - 153.4 MHz
+     - 147.2 MHz
    * - Text front end (``text_fe``)
      - 8
      - 1,900
-     - 3,742
+     - 3,417
      - 2
      - 16
-     - 154.3 MHz
+     - 152.7 MHz
    * - Shared slot-table loader (``text_loader``)
      - 1
      - in the front ends
@@ -2054,10 +2054,10 @@ to meet the other.
    * - Lane input buffer (``lane_fifo``)
      - 8
      - in the front ends
-     - 364
+     - 368
      - in the front ends
      - 2
-     - 161.9 MHz (118.2 MHz before its entry register)
+     - 161.9 MHz
    * - Columnar front end (``col_fe``)
      - 8
      - 1,200
@@ -2068,58 +2068,59 @@ to meet the other.
    * - Predicate checker, projector, result FIFO, counters (``pred_check``)
      - 8
      - 1,400
-     - 2,440
+     - 2,109
      - 3
      - 5
-     - core 148.1 MHz, ``clk_tx`` 202.4 MHz
+     - core 144.1 MHz, ``clk_tx`` 191.5 MHz
    * - UDP/IPv4 framer and gigabit MAC (``udp_mac_top``, four ports)
      - 4
      - 2,300
-     - 2,128 (8,511 for four)
+     - 2,165 (8,660 for four)
      - 4
      - 2 (8 for four)
-     - ``clk_tx`` 186.3 MHz, RXC 199.1 MHz or more
+     - ``clk_tx`` 188.3 MHz, RXC 212.4 MHz or more
    * - Management (``mgmt``)
      - 1
      - 1,400
-     - 2,792
+     - 3,025
      - 2
      - 2
-     - 173.3 MHz
+     - 170.3 MHz
    * - Card (without ``col_fe``)
      -
      - 52,200
-     - 74,244
+     - 70,066
      - 128
      - 202
      - placed, not routed; see below
 
-The unit figures come from ``make ooc`` on commit 4f38b6e, and the lane input buffer's
-second figure from the same run on commit 9265788. The MAC is measured with stand-ins
-for its DDR cells. The card figure is the nextpnr pack of the whole design at commit
-585ddbf after ``synth_ecp5``: 74,244 of 83,640 logic cells (88.8 %), 56,291
-flip-flops (67 %) and 202 of 208 block RAMs (97 %). The first pack of the card, before
-the area work, needed 83,901 cells (100.3 %) and did not fit.
+The unit figures come from ``make ooc`` on commit 3086249. The MAC is measured with
+stand-ins for its DDR cells. The card figure is the nextpnr pack of the whole design
+at the same commit after ``synth_ecp5``: 70,066 of 83,640 logic cells (83.8 %),
+56,564 flip-flops (67 %) and 202 of 208 block RAMs (97 %). The first pack of the
+card, before the area work, needed 83,901 cells (100.3 %) and did not fit, and commit
+585ddbf packed into 74,244.
 
 The card fits, but with little room. The excess over the estimate comes mostly from
-the text front end, 8 × (3,742 − 1,900) + 1,679 = 16,415 cells, and the predicate
-checker, 8 × 1,040 = 8,320. The text front end holds its slot tables in 16 block
+the text front end, 8 × (3,417 − 1,900) + 1,679 = 13,815 cells, and the predicate
+checker, 8 × 709 = 5,672. The text front end holds its slot tables in 16 block
 RAMs per lane, 128 of the card's 202, which leaves no block RAM for the columnar
-front end. The first full-card place and route on four seeds placed every seed; the
-placer's estimate gave ``clk_core`` 59 to 64 MHz against 100 MHz, and routing had not
-converged when this release was recorded (the run record names the figures). The
-card therefore does not close at grade 8 yet.
+front end. Full-card runs on commits 585ddbf and 3153a10 placed every seed, with a
+placer estimate of 56 to 69 MHz for ``clk_core`` against 100 MHz, but neither router
+converged: router2 kept about 60,000 wires overused on every placement (the run
+records name the figures). The card therefore does not close at grade 8 yet, and it
+must come down well below 80 % of the logic cells before it can route.
 
 The MAC misses its grade 7 target out of context (165.3 MHz against 166.7 MHz),
 which the second release must close.
 
 The columnar front end is left out of this image. Eight of them would add 58,856
-cells and 40 block RAMs, and only 11 block RAMs are free. Sharing the slot
+cells and 40 block RAMs, and only 6 block RAMs are free. Sharing the slot
 comparators between the two front ends is the planned way to bring it in.
 
 The predicate checker was expected above its estimate, because eight slots with
 32-byte string constants, 64-bit keys and two truth-table reads per cycle take about
-1,800 LUTs by a count of their parts. It measures 2,440. Prefix matching on string
+1,800 LUTs by a count of their parts. It measures 2,109. Prefix matching on string
 fields, planned for a later release, is to be measured against the comparator's
 real size.
 
@@ -2194,9 +2195,11 @@ Known issues
    * - Issue
      - Reason
    * - The card is not routed at grade 8
-     - It fits (88.8 % of the logic cells, 97 % of the block RAMs), every seed
-       places, but the placer estimates ``clk_core`` at 59 to 64 MHz and routing
-       had not converged when this release was recorded.
+     - It fits (89 % of the logic cells, 97 % of the block RAMs) and every seed
+       places, but the placer estimates ``clk_core`` at 56 to 69 MHz, and neither
+       router converges: router2 keeps about 60,000 of 1.5 million wires overused
+       on every placement. The card must come down well below 80 % of the logic
+       cells.
    * - The columnar format is not filtered
      - ``col_fe`` does not fit beside the text front end. Every columnar task ends
        with error 15.
@@ -2204,7 +2207,6 @@ Known issues
      - They need a routed card.
    * - Six units miss a third above their clock at grade 7 out of context
      - To be closed for the second release.
-   * - Port counter of transitions to down (``0x014A``), link payload bytes
-       (``0x0102``) and distributor discards (``0x010A``) read 0. ARP requests
-       dropped and frames with a bad FCS are counted but have no address
-     - Not yet connected (interface document, section on counters).
+   * - Port counters of 32 and 48 bits wrap at their width
+     - They are read as they are kept in the MAC (interface document, section
+       on counters).

@@ -37,3 +37,32 @@ way afterwards: 161.9 MHz at grade 8 (was 118.2).
 The grade-7 column is for the second release and was not a target of this one. Six units
 fall short of a third above their clock there; the MAC's limit is the block RAM's
 clock-to-output into the next register, as at grade 8.
+
+## After the area and timing work, commit 3086249
+
+The same flow on commit 3086249, after the text front end and the predicate checker
+were cut down (adaccaa, 3086249), the counters were connected (20cc24a) and link
+acceptance was precomputed (e9e6d4a), at grade 8:
+
+| Unit | Cells before | Cells after | FF after | MHz after (target) |
+|---|---|---|---|---|
+| text_fe | 3,742 | 3,417 | 2,617 | 152.7 (135) |
+| pred_check | 2,440 | 2,109 | 1,947 | core 144.1 (135), tx 191.5 (166) |
+| lane_fifo | 364 | 368 | 275 | 161.9 (135) |
+| task_mgr | 2,894 | 2,893 | 986 | 147.2 (135) |
+| link_rx | 3,305 | 3,362 | 2,052 | sclk 191.9 (166), core 150.2 (135) |
+| udp_mac_top | 8,511 | 8,660 | 9,604 | tx 188.3 (166), rxc 212.4 or more (166) |
+| mgmt | 2,792 | 3,025 | 5,381 | core 170.3 (135) |
+| text_loader | 1,679 | 1,679 | 1,260 | 149.0 (135) |
+
+Every unit meets a clock a third above its own. Between the two, link_rx had fallen to
+142.3 MHz on SCLK (seed 1, commit adaccaa): acceptance was mapped as one cone five LUTs
+deep into the clock enable of the ack, and the new payload-byte counter loaded it further.
+
+    Info:      logic  0.18  4.55 Source accept_LUT4_Z.F
+    Info:    routing  0.97  6.27 Net ack_gray_..._CE_LUT4_Z_C[1] (66,52) -> (68,57)
+    Info:      setup  0.00  7.03 Source ack_LUT4_D_1_Z_LUT4_Z_C_TRELLIS_FF_Q.CE
+
+Commit e9e6d4a registers the terms of acceptance a cycle ahead; seeds 1 to 4 then give
+182.1 to 194.5 MHz on SCLK. Management grew by 233 cells with the new counters. Grade 7
+was not rerun.
