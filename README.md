@@ -61,29 +61,36 @@ Outside CI:
     make full     # all of the above with the full testbench list
 
 `build/` holds every generated file. A stage reruns when the content of its inputs changes.
-On a clean clone of commit 082ad92 with an empty HOME, `.ci/run` passed all nine checks in
-14 min 32 s on this machine; synthesis of the whole card takes most of it.
+On a clean clone of commit 03cdeb6 with an empty HOME, `.ci/run` passed all nine checks in
+16 min 39 s on this machine while place and route ran beside it; synthesis of the whole
+card takes most of it.
 
 ## Status
 
-Figures name the run that made them; `runs/` keeps the records. The figures below come from
-commits 585ddbf (full-size run), 4f38b6e (units alone) and 082ad92 (testbench, CI and
-sign-off flows).
+Figures name the run that made them; `runs/` keeps the records. Unless a line says
+otherwise, the figures below come from commit 3086249: units alone (`make ooc`), the card's
+pack, the full top-level list under the coverage flow, the clock-crossing check and the
+netlist smoke case.
 
 ### Met
 
 - The main path runs end to end at full width: both links, the task manager, eight lanes
   with the text front end and the predicate checker, four MACs and management, under the
   self-checking top-level testbench against the reference model (`tb/top`). The full list
-  passes 32 of 33 cases on 082ad92, with drifting link clocks, per-pair skew, CRC errors with
-  replay, lost return messages, resets in mid-traffic, link loss, port down and the
-  model-check counterexamples; the one failure is `columnar` (issue 2 below).
+  passes 40 of 41 cases, with drifting link clocks, per-pair skew, CRC errors with replay,
+  lost return messages, resets in mid-traffic, link loss, noisy, slow and off-frequency
+  link clocks, port down, counter checks and the model-check counterexamples; the one
+  failure is `columnar` (issue 2 below).
 - Lane rate (R1): 1-, 2- and 3-byte rows at one word per core cycle (400 MB/s) with no
   refused cycle; mixed shapes at 366 MB/s (case `r1_rate`).
 - Egress (R3): 118.5 MB/s of UDP payload per port with full 1,472-byte payloads (`r3_egress`).
 - Lane reopened while its last datagram waits (R8): refused until released (`r8_reopen`).
-- Aborts within 100 us: link loss 17.8 and 25.9 us, port down 34.7 and 37.8 us (`link_loss`,
-  `port_down`, `rxc_stop`).
+- Aborts within 100 us: link loss 17.8 and 25.9 us, noisy or 4 MHz link clock 25.9 us, a
+  link clock 7 % slow 75.3 us, port down 34.7 and 37.8 us (`link_loss`, `link_noise`,
+  `link_slow`, `link_drift`, `port_down`, `rxc_stop`).
+- Every counter of the register map counts, including link payload bytes, distributor
+  discards and port transitions to down (cases `registers`, `loss_counters`,
+  `down_counters`, `late_counters`, and the management unit testbenches).
 - The link protocol is model-checked in Murphi (`make model`, `runs/model-check.md`), and its
   findings are in the RTL and the testbench.
 - The reference model is bit-exact for both formats and has 304 unit tests.
@@ -92,38 +99,42 @@ sign-off flows).
 - The LPF is generated from the Trellis database and checked against the pin plan, the clock
   table and the netlist's ports; a planted constraint fault fails CI, as do planted faults in
   three RTL files (`flow/mutants.tsv`).
-- The card fits the device: 74,244 of 83,640 logic cells and 202 of 208 block RAMs.
-- Sign-off flows (`runs/2026-12-21-signoff.md`): every one of 261 clock crossings is listed
-  and synchronized; the four-state run shows no unknown control signal after reset.
+- Line coverage of the RTL over the full list is 93.1 % (`make signoff-coverage`), with the
+  columnar front end excluded because it is not in the image.
+- Sign-off flows (`runs/2026-12-21-signoff.md`): every one of 275 clock crossings is listed
+  and synchronized; the four-state run shows no unknown control signal after reset; the
+  smoke case passes on the synthesized netlist, with a block RAM model of the flow's own
+  because the installed one is an empty black box.
 
 ### Open (known issues)
 
-1. **Grade 8 is not closed.** The first full-size run (`runs/2026-12-21-full-grade8.md`)
-   places on four seeds, but the placer estimates `clk_core` at 59 to 64 MHz against 100,
-   and routing did not converge in the session, so there is no routed clock figure, hold
-   check, routed crossing delay or bitstream yet. The card must come down well below 80 % of
-   the logic cells, and the buses between shared units and the eight lanes need register
-   stages at the lanes.
+1. **Grade 8 is not closed and the card does not route.** It packs into 70,066 of 83,640
+   logic cells (83.8 %) and 202 of 208 block RAMs. Runs on commits 585ddbf and 3153a10
+   placed every seed, with a placer estimate of 56 to 69 MHz for `clk_core` against 100,
+   but neither router converged: router2 kept about 60,000 of 1.5 million wires overused on
+   every placement (`runs/2026-12-21-full-grade8.md`, `runs/2026-12-21-router2-grade8.md`).
+   There is no routed clock figure, hold check, routed crossing delay or bitstream. The
+   card must come down well below 80 % of the logic cells, which needs a change of
+   structure in the lanes, and the buses between shared units and the eight lanes need
+   register stages at the lanes.
 2. **The columnar front end is not in the image.** `col_fe` exists and matches the model on
    its unit testbench, but at 7,357 cells and 5 block RAMs per lane it does not fit beside the
    text front end. A columnar task ends as malformed input with code 15; the case `columnar`
    fails for this reason and stays listed.
-3. **The smoke case fails on the synthesized netlist** (`make signoff-netlist`): a lane's
-   OPEN is acknowledged but its lane report stays IDLE. It passes on the RTL. The cause is
-   not found; LUT-RAM tables on the lane-report path are the first suspect.
-4. **Every lane unit is above the customer's estimate** (the specification's budget
-   section): text front end 3,742 cells per lane plus 1,679 for the shared loader against
-   1,900, predicate checker 2,440 against 1,400.
-5. **Grade 7 is not met out of context** by six units; the second release and prefix
-   matching have not started.
-6. **Counters:** link payload bytes (0x0102), distributor discards (0x010A) and port
-   transitions to down (0x014A) read 0; FCS errors and ARP drops are counted but have no
-   address; port counters are 32 or 48 bits and wrap.
-7. **Coverage** was last measured on an earlier image (91.2 % of lines over 31 cases), when
-   five cases failed; it has not been rerun on 082ad92.
-8. **Top-level cases that reach their hazard only approximately:** four model-check cases
+3. **Every lane unit is above the customer's estimate** (the specification's budget
+   section): text front end 3,417 cells per lane plus 1,679 for the shared loader against
+   1,900, predicate checker 2,109 against 1,400. Cutting each by a fifth without a change of
+   structure was tried and reached 8.7 % and 13.6 %.
+4. **Grade 7 is not met out of context** by six units (measured on 4f38b6e and not rerun);
+   the second release and prefix matching have not started.
+5. **Port counters** are 32 or 48 bits wide and wrap.
+6. **Top-level cases that reach their hazard only approximately:** four model-check cases
    (reset with an OPEN in the frame buffer, a frame in the distributor when its lane ends,
    exact units of flushed frames, credit events on one table entry) cannot place the event in
-   its exact cycle from the pins; the `task_mgr` unit testbench covers the first.
-9. **The RGMII receive timing budget** rests on assumed PHY figures; no data sheet was read.
-10. **No soft-reset register:** the reset cases force the domain resets from the testbench.
+   its exact cycle from the pins; the `task_mgr` unit testbench covers the first. A link
+   clock stopped while its lane waits behind a full port has no top-level case.
+7. **The RGMII receive timing budget** rests on assumed PHY figures; no data sheet was read.
+8. **No soft-reset register:** the reset cases force the domain resets from the testbench.
+9. **Planted fault M3** (`crc32_step`) is no longer reached by the link unit testbench,
+   because the link receiver now uses that module only with zero data; it is checked by the
+   management testbench instead.

@@ -37,3 +37,28 @@ return pair never shows it. The path runs through two LUT-RAM tables, the task m
 per-link lane views and `link_ret`'s lane table, so a difference between the RTL's and the
 mapped LUT RAM's behaviour is the first suspect. The cause was not found in this session;
 the failure is a known issue.
+
+## Second pass, commit 3086249
+
+The same flows on commit 3086249, with the synthesized netlist of that commit:
+
+| Flow | Time | Result |
+|---|---|---|
+| Crossings | 1 min | pass: 275 crossings (the new counter handshakes added 14) |
+| Netlist smoke | 19.5 min | pass: TB PASS at 268.2 us, as on the RTL |
+| Four-state | 21 min | pass: 965,863 pin changes replayed over 152 us, 48 probes clean |
+| Coverage | 20 min, four cases at a time | 93.1 % of the RTL's lines (4,422 of 4,752) against 90 %; the flow fails because `columnar` fails, as listed |
+
+The netlist smoke failure above had a cause outside the design. The installed cell
+library declares DP16KD only as an empty black box, so every block RAM of the netlist read
+zero: link 1's frame buffer handed the task manager empty headers, and the lane never
+opened. `flow/signoff/netlist_smoke.sh` now renames the block RAMs to a model of its own
+for the settings `synth_ecp5` uses on the card and stops on any other setting (commit
+2c322cb). With it the smoke case passed on the netlist of 3153a10 and of 3086249, and a
+netlist with one planted CRC fault still fails.
+
+The coverage flow had also failed `port_down` and `flush_units`, because it ran their frame
+checks without the option that leaves the IPv4 identification to the port, which
+`tb/top/run.sh` gives them (commit 3e88e34). Both pass under it now.
+
+Routed crossing delays still need a routed card and were not measured.
