@@ -19,7 +19,8 @@ def run_seed(args, seed):
     os.makedirs(out, exist_ok=True)
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(args.speed),
                "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
-               "--placer", args.placer, "--report", f"{out}/report.json", "--detailed-timing-report",
+               "--placer", args.placer, "--router", args.router,
+               "--report", f"{out}/report.json", "--detailed-timing-report",
                "--placed-svg", f"{out}/placed.svg", "--textcfg", f"{out}/design.config",
                "--log", f"{out}/nextpnr.log", "-q"]
     stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py"), f"pnr-s{args.speed}-seed{seed}",
@@ -49,6 +50,9 @@ def main():
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--placer", default="static")
+    # router1 and router2 both failed to converge at 89 % of the logic cells, router2 by a
+    # smaller margin
+    parser.add_argument("--router", default="router2")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
