@@ -2205,7 +2205,7 @@ Known issues
        with error 15.
    * - No full-card Fmax, hold or routed crossing delays
      - They need a routed card.
-   * - Six units miss a third above their clock at grade 7 out of context
+   * - Five units miss a third above their clock at grade 7 out of context
      - To be closed for the second release.
    * - Port counters of 32 and 48 bits wrap at their width
      - They are read as they are kept in the MAC (interface document, section

@@ -56,7 +56,7 @@ Outside CI:
 
     make model    # Murphi model check of the link protocol (installs rumur)
     make ooc      # each unit alone, out of context, a third above its clock
-    make pnr      # synthesis, place and route on four seeds side by side, bitstream
+    make pnr      # synthesis, place and route (router2) on four seeds side by side, bitstream
     make signoff  # netlist smoke test, four-state run, coverage, clock crossings
     make full     # all of the above with the full testbench list
 
@@ -125,8 +125,9 @@ netlist smoke case.
    section): text front end 3,417 cells per lane plus 1,679 for the shared loader against
    1,900, predicate checker 2,109 against 1,400. Cutting each by a fifth without a change of
    structure was tried and reached 8.7 % and 13.6 %.
-4. **Grade 7 is not met out of context** by six units (measured on 4f38b6e and not rerun);
-   the second release and prefix matching have not started.
+4. **Grade 7 is not met out of context** by five units (`pred_check`, `task_mgr`,
+   `link_rx`, `text_loader` and the MAC's `clk_tx`); the second release and prefix matching
+   have not started.
 5. **Port counters** are 32 or 48 bits wide and wrap.
 6. **Top-level cases that reach their hazard only approximately:** four model-check cases
    (reset with an OPEN in the frame buffer, a frame in the distributor when its lane ends,

@@ -66,3 +66,8 @@ deep into the clock enable of the ack, and the new payload-byte counter loaded i
 Commit e9e6d4a registers the terms of acceptance a cycle ahead; seeds 1 to 4 then give
 182.1 to 194.5 MHz on SCLK. Management grew by 233 cells with the new counters. Grade 7
 was not rerun.
+
+Grade 7 on the same commit (`flow/ooc.py --speed 7`), for the second release: text_fe
+146.4, lane_fifo 139.7 and mgmt 143.6 MHz meet 135 MHz; pred_check (core 121.4), task_mgr
+(123.6), link_rx (core 130.9, sclk 147.5 against 166), text_loader (134.8) and the MAC's
+clk_tx (162.9 against 166) fall short. Five units miss grade 7, one fewer than on 4f38b6e.
