@@ -213,9 +213,11 @@ uses two ports of its block RAMs, not three.
      - Each lane has a reserved slot for its abort datagram. The abort completes
        when the slot is written, and link recovery starts at once. The abort
        datagram is sent later in order.
-     - Top-level ``link_loss`` (aborts at 17.8 and 25.9 µs) and ``reopen_loss``.
-       Top-level case stopping a link clock while its lane waits behind a full
-       port: not yet written.
+     - Top-level ``link_loss`` (aborts at 17.8 and 25.9 µs), ``reopen_loss`` and
+       ``loss_full_port``, in which PAUSE holds the lane's result FIFO full when
+       its link clock stops: the abort datagram is in the reserved slot 1.4 µs
+       after the fault, the link retrains during the pause, and the abort
+       datagram follows the seven queued datagrams in order.
    * - S5
      - A link clock that chatters on noise, or drops to a few MHz, still toggles
        within every 2 µs, so the link is never declared lost. Retraining on bad

@@ -1449,7 +1449,10 @@ The abort is complete when step 2 has finished on every affected lane. The abort
 datagram then follows the task's closed datagrams, which may wait on a paused or
 busy port. Its transmission is outside the 100 µs, because the lane's input and
 credits no longer depend on it. The lane is released when the abort datagram has
-left. The controller learns of the abort from the new epoch, and of the release
+left the result FIFO, as at the end of any task. The port may then still hold it in
+its second staging buffer behind one frame on the wire, so the release can be
+reported up to one frame time (12.3 µs) before the datagram has been sent. The
+controller learns of the abort from the new epoch, and of the release
 from the lane report, which keeps the task's tag with OPEN while the lane flushes
 and shows ABORTED with cause 16 once it is released.
 

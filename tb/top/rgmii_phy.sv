@@ -24,6 +24,14 @@ module rgmii_phy #(
     bit rx_second = 0;
     int rx_good = 0, rx_bad = 0, arp_requests = 0, arp_replies = 0;
 
+    // PAUSE to the station MAC, and the window in which the card must start no frame
+    real pause_at_ns = -1;
+    int pause_quanta = 0;
+    bit pause_bad_fcs = 0;
+    int pause_frames = 0;
+    int rx_frames_queued = 0, rx_frames_sent = 0, pause_frame_index = -1;
+    real pause_from_ns = -1, pause_until_ns = -1;
+
     // card transmit side, low nibble and TX_EN on the rising edge of TXC
     logic [3:0] low_nibble;
     logic tx_en;
@@ -57,6 +65,7 @@ module rgmii_phy #(
                     fail($sformatf("port %0d: inter-frame gap of %0d bytes", PORT, gap));
                 if (frames > 0 && gap < min_gap)
                     min_gap = gap;
+                check_pause_start();
             end
             if (tx_er && !(cut_from_ns >= 0 && $realtime >= cut_from_ns && $realtime <= cut_to_ns))
                 fail($sformatf("port %0d: TX_ER asserted in a frame", PORT));
@@ -161,6 +170,16 @@ module rgmii_phy #(
         end
     endfunction
 
+    // A frame already started when the PAUSE arrives is completed, and the quanta cross
+    // into clk_tx in about 110 ns, so only a frame started 1 us into the pause counts. The
+    // margin is a bound on the card's timing, not a figure from the specification.
+    function automatic void check_pause_start();
+        if (pause_from_ns < 0 || $realtime < pause_from_ns + 1000 || $realtime >= pause_until_ns)
+            return;
+        fail($sformatf("port %0d: frame started at %0.3f us, in the pause from %0.3f to %0.3f us", PORT,
+                       $realtime / 1000.0, pause_from_ns / 1000.0, pause_until_ns / 1000.0));
+    endfunction
+
     // ARP reply to the requests this model sent, from the station MAC and the card IP
     function automatic void check_arp_reply(byte_queue_t body);
         string station, requester;
@@ -200,6 +219,7 @@ module rgmii_phy #(
         end
         repeat (2 * 12)
             rx_nibbles.push_back(-1);
+        rx_frames_queued++;
     endfunction
 
     function automatic byte_queue_t arp_request();
@@ -209,6 +229,35 @@ module rgmii_phy #(
                              "000000000000", "0a000002"});
         return body;
     endfunction
+
+    // MAC control frame, opcode 1, with its quanta
+    function automatic byte_queue_t pause_frame(int quanta);
+        return bytes_of_hex({$sformatf("02000000000%0d", PORT), $sformatf("02990000000%0d", PORT), "8808", "0001",
+                             $sformatf("%04x", quanta)});
+    endfunction
+
+    initial begin
+        real number;
+        #1;
+        if ($value$plusargs({prefix, "pause_at_us=%f"}, number)) pause_at_ns = number * 1000;
+        void'($value$plusargs({prefix, "pause_quanta=%d"}, pause_quanta));
+        void'($value$plusargs({prefix, "pause_bad_fcs=%d"}, pause_bad_fcs));
+        if (pause_at_ns >= 0) begin
+            #(pause_at_ns - $realtime);
+            note($sformatf("port %0d: PAUSE with %0d quanta (%0.3f us)%s", PORT, pause_quanta, pause_quanta * 0.512,
+                           pause_bad_fcs ? " and a bad FCS" : ""));
+            pause_frame_index = rx_frames_queued;
+            queue_frame(pause_frame(pause_quanta), pause_bad_fcs);
+
+            // self-test: the card drops this PAUSE, so the pause check must see its frames
+            if (pause_bad_fcs)
+                rx_bad++;
+            else begin
+                rx_good++;
+                pause_frames++;
+            end
+        end
+    end
 
     initial begin
         real number;
@@ -248,8 +297,8 @@ module rgmii_phy #(
         if (value[2] != rx_good || value[6] != rx_bad)
             fail($sformatf("bmc: port %0d counts %0d frames with a good FCS and %0d with a bad one, %0d and %0d were sent",
                            PORT, value[2], value[6], rx_good, rx_bad));
-        if (value[3] != 0)
-            fail($sformatf("bmc: port %0d counts %0d PAUSE frames, none was sent", PORT, value[3]));
+        if (value[3] != pause_frames)
+            fail($sformatf("bmc: port %0d counts %0d PAUSE frames, %0d were sent", PORT, value[3], pause_frames));
         if (value[4] != arp_replies)
             fail($sformatf("bmc: port %0d counts %0d ARP replies, the phy saw %0d", PORT, value[4], arp_replies));
         if (downs <= 1 ? value[5] != downs : (value[5] < 1 || value[5] > downs))
@@ -316,6 +365,17 @@ module rgmii_phy #(
                 int nibble;
                 nibble = rx_nibbles.pop_front();
                 rx_second = !rx_second;
+
+                // the pause runs from the end of the PAUSE frame, 512 ns per quantum
+                if (nibble < 0 && rx_ctl) begin
+                    rx_frames_sent++;
+                    if (rx_frames_sent == pause_frame_index + 1) begin
+                        pause_from_ns = $realtime;
+                        pause_until_ns = $realtime + pause_quanta * 512.0;
+                        note($sformatf("port %0d: PAUSE received by %0.3f us, port paused until %0.3f us", PORT,
+                                       pause_from_ns / 1000.0, pause_until_ns / 1000.0));
+                    end
+                end
                 rx_ctl = nibble >= 0;
                 rxd = nibble >= 0 ? 4'(nibble) : {3'b110, !link_down_at($realtime)};
             end else begin

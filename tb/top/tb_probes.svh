@@ -237,3 +237,63 @@
             end
         end
     end
+
+    // a lane whose result FIFO must be full at the fault, and the time of each lane's
+    // first abort datagram (code 16) written into its reserved slot after the fault
+    int full_lane = -1;
+    real slot_fault_ns = -1, slot_limit_ns = -1;
+    real abort_slot_ns[8];
+    int fault_desc_used[8];
+    bit fault_room[8], fault_held[8], fault_seen[8];
+
+    initial begin
+        real number;
+        void'($value$plusargs("full_lane=%d", full_lane));
+        if ($value$plusargs("fault_at_us=%f", number)) slot_fault_ns = number * 1000;
+        if ($value$plusargs("abort_within_us=%f", number)) slot_limit_ns = number * 1000;
+        foreach (abort_slot_ns[l])
+            abort_slot_ns[l] = -1;
+    end
+
+    for (genvar l = 0; l < 8; l++) begin : g_slot_probe
+        always @(posedge dut.clk_core) begin
+            if (slot_fault_ns >= 0 && !fault_seen[l] && $realtime >= slot_fault_ns) begin
+                fault_seen[l] = 1;
+                fault_desc_used[l] = dut.g_lane[l].lane.predicate_checker.desc_used;
+                fault_room[l] = dut.g_lane[l].lane.predicate_checker.room;
+                fault_held[l] = dut.g_lane[l].lane.tf_valid && !dut.g_lane[l].lane.tf_ready;
+            end
+            if (!dut.rst_core && slot_fault_ns >= 0 && $realtime >= slot_fault_ns && abort_slot_ns[l] < 0
+                && dut.g_lane[l].lane.predicate_checker.close_en
+                && dut.g_lane[l].lane.predicate_checker.close_desc[42:41] == 2'b11
+                && dut.g_lane[l].lane.predicate_checker.close_desc[40:33] == 8'd16)
+                abort_slot_ns[l] = $realtime;
+        end
+    end
+
+    // The lane holds its input once five descriptors are in use or the row data ring is
+    // full, so either counts as a full result FIFO.
+    function automatic void check_full_lane();
+        int l;
+        if (full_lane < 0)
+            return;
+        l = full_lane;
+        if (!fault_seen[l]) begin
+            fail($sformatf("lane %0d: no fault time given, result FIFO not sampled", l));
+            return;
+        end
+        if ((fault_room[l] && fault_desc_used[l] < 5) || !fault_held[l])
+            fail($sformatf("lane %0d: result FIFO not full at the fault (%0d descriptors, room %0d, input held %0d)", l,
+                           fault_desc_used[l], fault_room[l], fault_held[l]));
+        else
+            note($sformatf("lane %0d: result FIFO full at the fault (%0d descriptors, room %0d), input held", l,
+                           fault_desc_used[l], fault_room[l]));
+        if (abort_slot_ns[l] < 0)
+            fail($sformatf("lane %0d: no abort datagram written into the reserved slot after the fault", l));
+        else if (slot_limit_ns > 0 && abort_slot_ns[l] - slot_fault_ns > slot_limit_ns)
+            fail($sformatf("lane %0d: abort datagram written into the reserved slot %0.1f us after the fault", l,
+                           (abort_slot_ns[l] - slot_fault_ns) / 1000.0));
+        else
+            note($sformatf("lane %0d: abort datagram written into the reserved slot %0.1f us after the fault", l,
+                           (abort_slot_ns[l] - slot_fault_ns) / 1000.0));
+    endfunction

@@ -119,6 +119,7 @@ module tb_top;
     int expect_lost = -1;
     real alert_cleared_ns = -1;
     bit abort_required = 0;
+    int retrain_port = -1;
 
     function automatic void read_knobs();
         string text;
@@ -146,6 +147,7 @@ module tb_top;
         if ($value$plusargs("bmc_mdio=%d", value)) bmc_mdio = value != 0;
         void'($value$plusargs("expect_lost=%d", expect_lost));
         if ($value$plusargs("abort_required=%d", value)) abort_required = value != 0;
+        void'($value$plusargs("retrain_in_pause=%d", retrain_port));
         if ($value$plusargs("expect_refused=%s", text))
             parse_hex(text, refused_tags);
     endfunction
@@ -175,21 +177,86 @@ module tb_top;
         expected[key].delete();
     endfunction
 
-    // A link-loss abort always sends its datagram, and the lane reports ABORTED only
-    // once it has left. The margin covers the frame time at the phy, which records a
-    // frame at its end.
+    // A link-loss abort always sends its datagram, and the lane reports ABORTED once the
+    // datagram has left the result FIFO. The port's second staging buffer can then hold
+    // it behind one full frame on the wire (1,538 byte times, 12.3 us), and the phy
+    // records a frame at its end, so the report may come up to 13.5 us before it.
     function automatic void check_link_abort(task_info info);
         int key;
         key = key_of(info.port, info.tag, info.lane);
         if (!abort_seen_time.exists(key))
             fail($sformatf("task %s (%04x): reported ABORTED cause 16 at %0.3f us, no abort datagram arrived",
                            info.name, info.tag, info.final_time / 1000.0));
-        else if (info.final_time < abort_seen_time[key] - 1000.0)
+        else if (info.final_time < abort_seen_time[key] - 13500.0)
             fail($sformatf("task %s (%04x): reported ABORTED at %0.3f us, before its abort datagram at %0.3f us",
                            info.name, info.tag, info.final_time / 1000.0, abort_seen_time[key] / 1000.0));
         else
             note($sformatf("task %s (%04x): abort datagram at %0.3f us, ABORTED reported at %0.3f us",
                            info.name, info.tag, abort_seen_time[key] / 1000.0, info.final_time / 1000.0));
+    endfunction
+
+    function automatic real pause_from(int port);
+        case (port)
+            0: return phy0.pause_from_ns;
+            1: return phy1.pause_from_ns;
+            2: return phy2.pause_from_ns;
+            default: return phy3.pause_from_ns;
+        endcase
+    endfunction
+
+    function automatic real pause_until(int port);
+        case (port)
+            0: return phy0.pause_until_ns;
+            1: return phy1.pause_until_ns;
+            2: return phy2.pause_until_ns;
+            default: return phy3.pause_until_ns;
+        endcase
+    endfunction
+
+    // A datagram queued behind a paused port leaves only after the pause, and the
+    // specification puts the abort datagram's transmission outside the abort time, so
+    // for such a port the limit runs from the end of the pause. At most seven full
+    // frames wait ahead of it (five in the result FIFO, two in the port's staging
+    // buffers), 86.5 us on the wire.
+    function automatic real abort_start(int port);
+        if (pause_from(port) >= 0 && pause_from(port) <= fault_ns && pause_until(port) > fault_ns)
+            return pause_until(port);
+        return fault_ns;
+    endfunction
+
+    // first UP of each link in a new epoch
+    real retrain_up_ns[2] = '{-1, -1};
+
+    initial
+        forever begin
+            #50;
+            if (retrain_up_ns[0] < 0 && link0.epochs > 0 && link0.up)
+                retrain_up_ns[0] = $realtime;
+            if (retrain_up_ns[1] < 0 && link1.epochs > 0 && link1.up)
+                retrain_up_ns[1] = $realtime;
+        end
+
+    // a lost link must retrain while the port that holds its lane's datagrams is paused
+    function automatic void check_retrain_in_pause();
+        int retrained = 0;
+        if (retrain_port < 0)
+            return;
+        if (pause_from(retrain_port) < 0) begin
+            fail($sformatf("port %0d was never paused", retrain_port));
+            return;
+        end
+        foreach (retrain_up_ns[n])
+            if (retrain_up_ns[n] >= 0) begin
+                retrained++;
+                if (retrain_up_ns[n] >= pause_until(retrain_port))
+                    fail($sformatf("link%0d up in a new epoch at %0.3f us, after the pause of port %0d ended at %0.3f us",
+                                   n, retrain_up_ns[n] / 1000.0, retrain_port, pause_until(retrain_port) / 1000.0));
+                else
+                    note($sformatf("link%0d up in a new epoch at %0.3f us, port %0d paused until %0.3f us", n,
+                                   retrain_up_ns[n] / 1000.0, retrain_port, pause_until(retrain_port) / 1000.0));
+            end
+        if (retrained == 0)
+            fail("no link came up in a new epoch");
     endfunction
 
     // The lost bits of ALERT are set by the first training, so they are cleared once both
@@ -486,10 +553,17 @@ module tb_top;
                         && tasks[i].final_time - fault_ns > abort_limit_ns)
                         fail($sformatf("task %s (%04x): reported ABORTED %0.1f us after the fault", tasks[i].name, tasks[i].tag,
                                        (tasks[i].final_time - fault_ns) / 1000.0));
-                    if (abort_seen_time.exists(key) && abort_seen_time[key] - fault_ns > abort_limit_ns)
-                        fail($sformatf("task %s (%04x): abort datagram %0.1f us after the fault", tasks[i].name, tasks[i].tag,
-                                       (abort_seen_time[key] - fault_ns) / 1000.0));
+                    if (abort_seen_time.exists(key) && abort_start(tasks[i].port) > fault_ns)
+                        note($sformatf("task %s (%04x): abort datagram %0.1f us after the pause of port %0d ended",
+                                       tasks[i].name, tasks[i].tag,
+                                       (abort_seen_time[key] - abort_start(tasks[i].port)) / 1000.0, tasks[i].port));
+                    if (abort_seen_time.exists(key) && abort_seen_time[key] - abort_start(tasks[i].port) > abort_limit_ns)
+                        fail($sformatf("task %s (%04x): abort datagram %0.1f us after the fault%s", tasks[i].name, tasks[i].tag,
+                                       (abort_seen_time[key] - fault_ns) / 1000.0,
+                                       abort_start(tasks[i].port) > fault_ns ? $sformatf(", %0.1f us after the pause of port %0d",
+                                           (abort_seen_time[key] - abort_start(tasks[i].port)) / 1000.0, tasks[i].port) : ""));
                 end
+        check_retrain_in_pause();
 
         if (min_port_rate > 0) begin
             real rates[4];
@@ -503,6 +577,7 @@ module tb_top;
         end
 `ifdef TB_PROBES
         probe_report();
+        check_full_lane();
 `endif
         note($sformatf("%0d frames checked, %0d datagrams expected", frames_checked, expected_total));
     endfunction

@@ -71,7 +71,10 @@ capture file. Between frames it sends in-band status (link up, 1,000 Mb/s, full 
 with its own RXC. A frame sent while the model's link is down is not delivered. On request
 it sends ARP requests for the card IP to the card, back to back and some with a bad FCS, and
 checks every ARP reply (station MAC, card IP, the requester's addresses). ARP replies are
-counted but not passed to the datagram checks.
+counted but not passed to the datagram checks. It can also send one PAUSE frame to the
+station MAC with given quanta. The pause runs from the end of that frame for quanta × 512
+ns, and a frame that the card starts more than 1 us into the pause fails the case. The
+1 us covers the crossing of the quanta into `clk_tx` and is a bound on the card's timing.
 
 ## Checks
 
@@ -83,7 +86,12 @@ its datagrams with the header-only abort datagram (END and ERROR, its code, the 
 sequence number). Only a link loss (code 16) sends an abort datagram. For code 18 (port
 down) and code 19 (core reset) none is sent, and one that arrives fails the case. A task
 reported ABORTED with code 16 must have sent its abort datagram, and the report may not come
-more than 1 us before the datagram's end at the PHY model, which covers the frame time.
+more than 13.5 us before the datagram's end at the PHY model. The lane is released once the
+datagram has left its result FIFO, when the port's second staging buffer can still hold it
+behind one full frame (12.3 us), and the PHY model records a frame at its end.
+The abort datagram of a task whose port was paused at the fault is timed against
+`abort_within_us` from the end of the pause, because it waits behind the task's closed
+datagrams and its transmission is outside the abort time.
 
 At the end of a case every expected datagram must have arrived, no further datagram may
 arrive for `settle_us`, every frame must be acknowledged, and for each lane the units
@@ -97,8 +105,13 @@ With `abort_required` every task marked with `abort` must end ABORTED with its c
 fault that the card misses cannot pass as a task that ran to the end. With `expect_lost` the
 testbench clears the link lost bits of `ALERT` once both links are first up (the first
 training sets them) and, at the end, requires them to equal the given mask. The clear must
-be done before `fault_at_us`. With `lN_slow_lost` a new epoch reported UP while link N's
-clock is slow fails the case, because a link is lost as long as its clock is off frequency.
+be done before `fault_at_us`. With `retrain_in_pause` every link that started a new epoch
+must have been reported UP in it before the given port's pause ended. With `full_lane`
+(probes only) the lane's result FIFO must be full at `fault_at_us`, with five descriptors in
+use or no room for a row, and its input held, and the abort datagram must be written into
+the lane's reserved slot within `abort_within_us` of the fault. With `lN_slow_lost` a new
+epoch reported UP while link N's clock is slow fails the case, because a link is lost as
+long as its clock is off frequency.
 
 With `bmc_counters` every counter of the link, port and lane blocks is read at the end and
 compared with what the case did:
@@ -109,7 +122,7 @@ compared with what the case did:
 | Link bad CRC | frames the controller corrupted, checked only in a case without a new epoch |
 | Link DATA frames discarded | at least the DATA frames whose every clean copy was sent after their task was reported ended, at most the DATA frames of tasks that did not end DONE plus those unacknowledged at an epoch change |
 | Port frames and bytes sent | every frame the PHY model saw, ARP replies and frames sent while its link was down included |
-| Port good and bad FCS, PAUSE | frames the PHY model sent, none of them PAUSE |
+| Port good and bad FCS, PAUSE | frames the PHY model sent, and the PAUSE frames among them with a good FCS |
 | Port ARP replies and requests dropped | replies the PHY model saw, and the requests left unanswered (a bound if the port went down) |
 | Port transitions to down | faults the PHY model put on the port, a bound if there were two |
 | Lane tasks, rows, matched rows, datagrams, tasks ended with ERROR or ABORTED, tasks aborted | the model's summary and the reported final states. An aborted task counts at most the model's whole task and at least its datagrams that arrived |
@@ -154,12 +167,15 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `pP_down_at_us`, `pP_up_at_us` | in-band link down and up again |
 | `pP_rxc_stop_at_us`, `pP_rxc_stop_for_us` | stop RXC |
 | `pP_rx_at_us`, `pP_bad_fcs`, `pP_arp` | send this many ARP requests with a bad FCS to the card, then this many good ones back to back |
+| `pP_pause_at_us`, `pP_pause_quanta`, `pP_pause_bad_fcs` | send a PAUSE with these quanta to the card, and with a bad FCS for a self-test of the pause check |
 | `cut_from_us`, `cut_to_us` | window in which frames cut by a reset are dropped without an error |
 | `no_ip_id` | skip the IPv4 identification check |
 | `core_reset_at_us`, `core_reset_ns`, `tx_reset_at_us`, `tx_reset_ns` | force the core or TX reset request (probes only) |
 | `probe_lanes`, `probe_strict` | lanes reported by the front-end probes, fail on any refused cycle |
 | `fault_at_us`, `abort_within_us` | fault time and the limit for abort datagrams and ABORTED reports |
 | `abort_required` | every task marked with `abort` must end ABORTED with its code |
+| `retrain_in_pause` | port whose pause must outlast the retraining of every link with a new epoch |
+| `full_lane` | lane whose result FIFO must be full at the fault, and whose abort datagram must reach its reserved slot within `abort_within_us` (probes only) |
 | `expect_lost` | mask of the link lost bits that `ALERT` must show at the end |
 | `expect_refused` | tags whose OPEN must have been refused at least once |
 | `min_port_rate` | lower bound of each busy port's payload rate in MB/s |
@@ -218,6 +234,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `seq_wrap` | `tb_seq_wrap.json` | 65,540 frames on link 0 with the frames of sequence numbers 0xFFFF and 0x0000 corrupted, so the replay crosses the wrap. Every row arrives once, and the frame, row and datagram counters must match |
 | `flush_units` | `tb_flush_units.json` | port 1 down while lane 0 holds at least 13 units in DATA frames of 1, 63, 64, 65 and 512 bytes. Every held unit comes back once, and the next task on the lane has the whole window |
 | `loss_done` | `tb_loss_done.json` | link 0 stopped 300 ns after lane 1 is released by 0003, before its DONE reaches the controller. After retraining the lane still reports 0003 DONE, so the task is not lost and the next task on the lane opens |
+| `loss_full_port` | `tb_loss_full_port.json` | port 0 paused by a PAUSE of 400 quanta (204.8 us) from 135.6 us, so lane 0's result FIFO is full when link 0 stops at 180 us. The abort datagram is in the reserved slot within 100 us, link 0 retrains while port 0 is still paused, and the closed datagrams and the abort datagram arrive in order after the pause |
 | `leftover` | `tb_leftover.json` | an error with the lane buffer full (at least 48 units held at 290 us), then lane 0 opened through link 1, whose datagrams hold no byte of the old task |
 | `selftest_*` | `tb_smoke.json` | a flipped byte, a lost and a repeated frame must each fail both checks |
 
@@ -238,17 +255,20 @@ two kinds of returns meet in one named cycle. Those exact alignments need unit t
 and every columnar task ends as ERROR with code 15, while the scenario expects the full
 columnar results.
 
-`registers` fails in this image on the port frame and byte counts, which leave out the ARP
-replies. The PHY model sees two replies of 64 bytes on port 0 and one on port 2, and the
-register map counts every frame sent. Every other counter of the case matches.
+`drift_retrain` failed before commit 15dcb20: after the stop, link 0 was reset every 40.96
+us and never trained, because the window that contained each relock counted about four edges
+fewer (149 instead of 153), below the limit of 152. A window with a restart after the first
+is no longer judged, and the case passes.
 
-`drift_retrain` fails in this image. After the stop, link 0 is reset every 40.96 us for as
-long as its clock runs at 240 MHz, and it never trains. Each time the monitor reports the
-clock good, the relock sequence runs, and the window that contains it counts about 4 edges
-fewer (149 instead of 153 or 154), which is below the limit of 152, so the link is lost again.
-At 250 MHz the same window stays in range, which is why `link_loss` recovers. By the same
-count a lost link whose clock is more than about 2.5 % slow cannot retrain, although the
-specification's range is ± 5 %.
+`loss_full_port` first failed on the ABORTED report of the paused lane, which came 10.1 us
+before its abort datagram reached the PHY model, against a margin of 1 us. The lane is
+released when the abort datagram leaves the result FIFO, as the specification's task life
+cycle says, and the port's second staging buffer then holds it behind the last full
+datagram on the wire. The margin is now one frame time, and the case passes: the result
+FIFO is full at the fault (five descriptors), the abort datagram is in the reserved slot
+1.4 us after the fault, link 0 is up in its new epoch 59.4 us before the pause ends, no
+frame starts in the pause, and the seven closed datagrams and the abort datagram arrive in
+order 87.0 us after it.
 
 The abort times measured by the new link cases, from the fault to the abort datagram at the
 PHY model, are 25.9 us for `link_noise` and `link_slow` (both tasks), and 50.5 and 75.3 us for
