@@ -77,9 +77,10 @@ netlist smoke case.
 - The main path runs end to end at full width: both links, the task manager, eight lanes
   with the text front end and the predicate checker, four MACs and management, under the
   self-checking top-level testbench against the reference model (`tb/top`). The full list
-  passes 40 of 41 cases, with drifting link clocks, per-pair skew, CRC errors with replay,
+  passes 41 of 42 cases on commit 7654232 (the RTL of 3086249), with drifting link clocks, per-pair skew, CRC errors with replay,
   lost return messages, resets in mid-traffic, link loss, noisy, slow and off-frequency
-  link clocks, port down, counter checks and the model-check counterexamples; the one
+  link clocks, a link loss behind a paused port, port down, counter checks and the
+  model-check counterexamples; the one
   failure is `columnar` (issue 2 below).
 - Lane rate (R1): 1-, 2- and 3-byte rows at one word per core cycle (400 MB/s) with no
   refused cycle; mixed shapes at 366 MB/s (case `r1_rate`).
@@ -132,8 +133,7 @@ netlist smoke case.
 6. **Top-level cases that reach their hazard only approximately:** four model-check cases
    (reset with an OPEN in the frame buffer, a frame in the distributor when its lane ends,
    exact units of flushed frames, credit events on one table entry) cannot place the event in
-   its exact cycle from the pins; the `task_mgr` unit testbench covers the first. A link
-   clock stopped while its lane waits behind a full port has no top-level case.
+   its exact cycle from the pins; the `task_mgr` unit testbench covers the first.
 7. **The RGMII receive timing budget** rests on assumed PHY figures; no data sheet was read.
 8. **No soft-reset register:** the reset cases force the domain resets from the testbench.
 9. **Planted fault M3** (`crc32_step`) is no longer reached by the link unit testbench,
