@@ -64,3 +64,40 @@ specification's resource budget names what remains.
 No routed figure, hold check or bitstream exists. The run with placement alone and a timing
 report (`--no-route`) on seed 2 wrote no critical path, so the paths that limit the
 placer's estimate are not named.
+
+## Second attempt, commit 3086249
+
+After the text front end and the predicate checker were cut down, the card packs into
+70,066 logic cells (83.8 %). Three runs were started side by side on its netlist: the
+static placer with router2 on seed 1, the static placer without timing-driven placement
+(`--no-tmdriv`) with router2 on seed 2, and the static placer with router1 on seed 3.
+
+The two timing-driven runs (seeds 1 and 3) stayed in the static placer's final strict
+legalisation of 88,049 cells for 54 minutes, against about two minutes on every earlier
+netlist, and were stopped there. The cause was not looked into.
+
+The run without timing-driven placement placed in 13 minutes. Its placer estimate gave
+`clk_core` 44.9 MHz, `clk_tx` 73.5 MHz and the link SCLKs 100.4 and 103.0 MHz. Overused
+wires after each router2 iteration:
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Overused | 118,172 | 75,867 | 56,474 | 48,642 | 46,886 | 47,746 | 50,422 | 54,939 | 60,977 | 66,965 |
+
+The 5 % fewer cells and the wirelength-driven placement lowered the minimum from 57,153 to
+46,886, but the run turned at the same iteration and rose again.
+
+![placement, 3086249, seed 2, no timing-driven placement](2026-12-21-router2-3086249-seed2.png)
+
+A repeat of the same run with `--router2-heatmap` gives where the overuse sits at iteration
+5. By net, the text front ends carry 48 % of it, the predicate checkers 17 %, the shared
+slot-table loader 7 %, top-level nets (resets among them) 6 %, management and the task
+manager 5 % each, the lane input buffers 5 % and the MACs 5 %. The nets with most overuse
+are the loader's write strobes, the task manager's lane-open enables and each lane's
+slot-table write data, each of which fans out to every slot of a lane or to every lane. By
+position the overuse is spread over the whole width of the device and is about twice as
+dense in the lower third as in the upper third.
+
+So the lanes themselves, not only the buses between shared units and lanes, must shrink:
+the text front end's eight slots, each with two block RAMs and four byte lanes of compare
+logic, are where the routing runs out.
