@@ -2108,10 +2108,10 @@ The card fits, but with little room. The excess over the estimate comes mostly f
 the text front end, 8 × (3,417 − 1,900) + 1,679 = 13,815 cells, and the predicate
 checker, 8 × 709 = 5,672. The text front end holds its slot tables in 16 block
 RAMs per lane, 128 of the card's 202, which leaves no block RAM for the columnar
-front end. Full-card runs on commits 585ddbf and 3153a10 placed every seed, with a
-placer estimate of 56 to 69 MHz for ``clk_core`` against 100 MHz, but neither router
-converged: router2 kept about 60,000 wires overused on every placement (the run
-records name the figures). The card therefore does not close at grade 8 yet, and it
+front end. Full-card runs on commits 585ddbf, 3153a10 and 3086249 placed, with
+placer estimates of 45 to 69 MHz for ``clk_core`` against 100 MHz, but neither router
+converged: router2 kept 47,000 or more wires overused and then diverged, with about
+half of the overuse in the text front ends (the run records name the figures). The card therefore does not close at grade 8 yet, and it
 must come down well below 80 % of the logic cells before it can route.
 
 The MAC misses its grade 7 target out of context (165.3 MHz against 166.7 MHz),
@@ -2198,11 +2198,11 @@ Known issues
    * - Issue
      - Reason
    * - The card is not routed at grade 8
-     - It fits (89 % of the logic cells, 97 % of the block RAMs) and every seed
-       places, but the placer estimates ``clk_core`` at 56 to 69 MHz, and neither
-       router converges: router2 keeps about 60,000 of 1.5 million wires overused
-       on every placement. The card must come down well below 80 % of the logic
-       cells.
+     - It fits (84 % of the logic cells, 97 % of the block RAMs) and places, but
+       the placer estimates ``clk_core`` at 45 to 69 MHz, and neither router
+       converges: router2 keeps 47,000 or more of 1.5 million wires overused and
+       then diverges, most of them in the text front ends. The card must come down
+       well below 80 % of the logic cells.
    * - The columnar format is not filtered
      - ``col_fe`` does not fit beside the text front end. Every columnar task ends
        with error 15.

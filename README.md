@@ -110,14 +110,16 @@ netlist smoke case.
 ### Open (known issues)
 
 1. **Grade 8 is not closed and the card does not route.** It packs into 70,066 of 83,640
-   logic cells (83.8 %) and 202 of 208 block RAMs. Runs on commits 585ddbf and 3153a10
-   placed every seed, with a placer estimate of 56 to 69 MHz for `clk_core` against 100,
-   but neither router converged: router2 kept about 60,000 of 1.5 million wires overused on
-   every placement (`runs/2026-12-21-full-grade8.md`, `runs/2026-12-21-router2-grade8.md`).
+   logic cells (83.8 %) and 202 of 208 block RAMs. Runs on commits 585ddbf, 3153a10 and
+   3086249 placed, with placer estimates of 45 to 69 MHz for `clk_core` against 100, but
+   neither router converged: router2 kept 47,000 to 77,000 of 1.5 million wires overused
+   and then diverged (`runs/2026-12-21-full-grade8.md`, `runs/2026-12-21-router2-grade8.md`).
+   Two timing-driven placements of 3086249 did not leave the static placer's legalisation
+   within 54 minutes.
    There is no routed clock figure, hold check, routed crossing delay or bitstream. The
    card must come down well below 80 % of the logic cells, which needs a change of
-   structure in the lanes, and the buses between shared units and the eight lanes need
-   register stages at the lanes.
+   structure in the lanes: a router2 heatmap puts 48 % of the overuse in the text front ends
+   and 17 % in the predicate checkers.
 2. **The columnar front end is not in the image.** `col_fe` exists and matches the model on
    its unit testbench, but at 7,357 cells and 5 block RAMs per lane it does not fit beside the
    text front end. A columnar task ends as malformed input with code 15; the case `columnar`
