@@ -114,8 +114,9 @@ netlist smoke case.
    3086249 placed, with placer estimates of 45 to 69 MHz for `clk_core` against 100, but
    neither router converged: router2 kept 47,000 to 77,000 of 1.5 million wires overused
    and then diverged (`runs/2026-12-21-full-grade8.md`, `runs/2026-12-21-router2-grade8.md`).
-   Two timing-driven placements of 3086249 did not leave the static placer's legalisation
-   within 54 minutes.
+   On 3086249 no timing-driven placement completed: the static placer did not leave its
+   legalisation on three seeds, and the heap placer found no legal slice for a flip-flop;
+   only the wirelength-driven static placement placed.
    There is no routed clock figure, hold check, routed crossing delay or bitstream. The
    card must come down well below 80 % of the logic cells, which needs a change of
    structure in the lanes: a router2 heatmap puts 48 % of the overuse in the text front ends

@@ -74,7 +74,18 @@ static placer with router2 on seed 1, the static placer without timing-driven pl
 
 The two timing-driven runs (seeds 1 and 3) stayed in the static placer's final strict
 legalisation of 88,049 cells for 54 minutes, against about two minutes on every earlier
-netlist, and were stopped there. The cause was not looked into.
+netlist, and were stopped there. Two more timing-driven runs on the same netlist did no
+better: the static placer on seed 4 stayed in the same step for 14 minutes before it was
+stopped, and the heap placer on seed 1 stopped with an error:
+
+    ERROR: Unable to find legal placement for cell 'g_lane[2].lane.predicate_checker.tables.held_TRELLIS_FF_Q_99'
+    of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+
+A flip-flop can share a slice only with flip-flops of the same clock, clock enable and
+set or reset. The netlist of 3086249 has 2,586 such control sets, of which 1,486 hold one
+or two flip-flops (1,873 flip-flops in all), against 2,457, 1,339 and 1,463 for 3153a10,
+so at this density the legaliser runs short of slices that a small control set can use.
+This is a reading of the netlists, not a proven cause.
 
 The run without timing-driven placement placed in 13 minutes. Its placer estimate gave
 `clk_core` 44.9 MHz, `clk_tx` 73.5 MHz and the link SCLKs 100.4 and 103.0 MHz. Overused
