@@ -77,11 +77,11 @@ netlist smoke case.
 - The main path runs end to end at full width: both links, the task manager, eight lanes
   with the text front end and the predicate checker, four MACs and management, under the
   self-checking top-level testbench against the reference model (`tb/top`). The full list
-  passes 41 of 42 cases on commit 7654232 (the RTL of 3086249), with drifting link clocks, per-pair skew, CRC errors with replay,
-  lost return messages, resets in mid-traffic, link loss, noisy, slow and off-frequency
-  link clocks, a link loss behind a paused port, port down, counter checks and the
-  model-check counterexamples; the one
-  failure is `columnar` (issue 2 below).
+  passes 41 of 42 cases on commit 7654232 (the RTL of 3086249), with drifting link clocks,
+  per-pair skew, CRC errors with replay, lost return messages, resets in mid-traffic, link
+  loss, noisy, slow and off-frequency link clocks, a link loss behind a paused port, port
+  down, counter checks and the model-check counterexamples; the one failure is `columnar`
+  (issue 2 below).
 - Lane rate (R1): 1-, 2- and 3-byte rows at one word per core cycle (400 MB/s) with no
   refused cycle; mixed shapes at 366 MB/s (case `r1_rate`).
 - Egress (R3): 118.5 MB/s of UDP payload per port with full 1,472-byte payloads (`r3_egress`).
@@ -116,8 +116,7 @@ netlist smoke case.
    and then diverged (`runs/2026-12-21-full-grade8.md`, `runs/2026-12-21-router2-grade8.md`).
    On 3086249 no timing-driven placement completed: the static placer did not leave its
    legalisation on three seeds, and the heap placer found no legal slice for a flip-flop;
-   only the wirelength-driven static placement placed.
-   There is no routed clock figure, hold check, routed crossing delay or bitstream. The
+   only the wirelength-driven static placement placed. There is no routed clock figure, hold check, routed crossing delay or bitstream. The
    card must come down well below 80 % of the logic cells, which needs a change of
    structure in the lanes: a router2 heatmap puts 48 % of the overuse in the text front ends
    and 17 % in the predicate checkers.
