@@ -1680,6 +1680,16 @@ every clock, and nextpnr must meet every clock, hold included. nextpnr does not
 apply false-path constraints, so each crossing is checked in the routed timing
 report against its bound.
 
+Every clock runs on a primary clock net. Only eight of the sixteen primary clock nets
+reach logic inputs other than flip-flop and I/O register clocks, such as the clock of a
+block RAM, and nextpnr gives each clock that it buffers itself the lowest free net, in
+reverse order of fanout, before any DCCA of the design. ``clk_core``, ``clk_tx``, the two
+``linkN_sclk`` and ``clk_ref`` feed block RAMs or the PLL and are left to nextpnr, while
+``clk_tx90`` and the four ``rxcN``, which reach only register clocks, pass through a DCCA
+of their own and are placed after them. Without these buffers ``clk_core`` and
+``clk_tx`` were left without a primary clock net and unrouted. ``flow/pnr.py`` fails a
+run in which any promoted clock has no primary clock net.
+
 Clock crossings
 ---------------
 

@@ -31,6 +31,15 @@ def run_seed(args, seed):
     return seed, result.returncode, out
 
 
+def unrouted_globals(text):
+    """Clock nets that were promoted to a primary clock net but never routed on one.
+
+    nextpnr leaves such a net out of general routing too, so its loads get no clock."""
+    promoted = re.findall(r"promoting clock net (\S+) to global network", text)
+    routed = set(re.findall(r"routing clock net (\S+) using global \d+", text))
+    return [net for net in promoted if net not in routed and f"$glbnet${net}" not in routed]
+
+
 def parse_log(path):
     text = open(path, errors="replace").read() if os.path.isfile(path) else ""
     clocks = {}
@@ -38,8 +47,9 @@ def parse_log(path):
         clocks[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     utilisation = re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%", text)
     complete = "Program finished normally" in text or bool(re.search(r"Info: Program finished", text))
-    hold = re.findall(r"(hold .*violat.*)", text, re.I)
-    return clocks, utilisation, complete, hold
+    problems = re.findall(r"(hold .*violat.*)", text, re.I)
+    problems += [f"clock net {net} has no primary clock net" for net in unrouted_globals(text)]
+    return clocks, utilisation, complete, problems
 
 
 def main():
@@ -62,15 +72,15 @@ def main():
     lines = [f"# speed grade {args.speed}, placer {args.placer}", ""]
     all_met = True
     for seed, code, out in results:
-        clocks, utilisation, complete, hold = parse_log(f"{out}/nextpnr.log")
-        met = code == 0 and complete and clocks and all(v[1] == "PASS" for v in clocks.values())
+        clocks, utilisation, complete, problems = parse_log(f"{out}/nextpnr.log")
+        met = code == 0 and complete and clocks and all(v[1] == "PASS" for v in clocks.values()) and not problems
         all_met &= bool(met)
         lines.append(f"## seed {seed}: {'met' if met else 'NOT met'} (nextpnr exit {code})")
         for name, (fmax, verdict, target) in sorted(clocks.items()):
             lines.append(f"    {name:40s} {fmax:8.2f} MHz  target {target:7.2f}  {verdict}")
         if not clocks:
             lines.append("    no timing figures in the log")
-        for line in hold:
+        for line in problems:
             lines.append(f"    {line}")
         if seed == args.seeds[0]:
             for name, used, total, percent in utilisation:

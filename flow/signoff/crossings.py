@@ -17,6 +17,7 @@ COMBINATIONAL = {
     "INV": {"Z": ["A"]},
     "PFUMX": {"Z": ["ALUT", "BLUT", "C0"]},
     "L6MUX21": {"Z": ["D0", "D1", "SD"]},
+    "DCCA": {"CLKO": ["CLKI", "CE"]},
     "CCU2C": {
         "S0": ["A0", "B0", "C0", "D0", "CIN"],
         "S1": ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"],
@@ -121,6 +122,9 @@ class Domains:
             if pin in CLOCK_OUTPUTS.get(cell["type"], []):
                 domain = netlist.net_name(bit)
                 break
+            if cell["type"] == "DCCA":
+                bit = bits(cell, "CLKI")[0]
+                continue
             if cell["type"] in ("LUT4", "LUT2", "INV"):
                 inputs = [b for p in COMBINATIONAL[cell["type"]]["Z"] for b in bits(cell, p) if not isinstance(b, str)]
                 if len(inputs) == 1:

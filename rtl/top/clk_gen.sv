@@ -33,6 +33,8 @@ module clk_gen #(
 
     reset_sync ref_reset (.clk(clk_ref), .rst_in(~por_done), .rst_out(rst_ref));
 
+    logic clk_tx90_pll;
+
     // pll: vco 500 MHz, clkop 100 MHz, clkos 125 MHz, clkos2 125 MHz lagging by one vco cycle (90 degrees)
     // clkos3, intlock, refclk and clkintfb are not used
     /* verilator lint_off PINMISSING */
@@ -77,10 +79,16 @@ module clk_gen #(
         .ENCLKOS3     (1'b0),
         .CLKOP        (clk_core),
         .CLKOS        (clk_tx),
-        .CLKOS2       (clk_tx90),
+        .CLKOS2       (clk_tx90_pll),
         .LOCK         (pll_lock)
     );
     /* verilator lint_on PINMISSING */
+
+    // nextpnr gives each clock net that it buffers itself the lowest free primary clock
+    // net, but only the first eight can reach logic inputs such as a block RAM clock. The
+    // clocks that reach only flip-flop and I/O register clocks are therefore buffered here,
+    // so that nextpnr takes them after the clocks that feed block RAMs.
+    DCCA tx90_buffer (.CLKI(clk_tx90_pll), .CE(1'b1), .CLKO(clk_tx90));
 
     // domain resets, asserted while the pll is out of lock
     reset_sync core_reset (.clk(clk_core), .rst_in(~pll_lock | rst_ref | rst_core_req), .rst_out(rst_core));

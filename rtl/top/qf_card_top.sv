@@ -166,13 +166,21 @@ module qf_card_top (
     logic [PORTS-1:0] rxc_clock_bad;
     logic [PORTS-1:0] rxc_fault;
 
+    // Each RXC reaches only flip-flop and I/O register clocks, so it is buffered here and
+    // nextpnr places its primary clock net after those of the clocks that feed block RAMs.
+    logic [PORTS-1:0] rxc;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_rxc_buffer
+        DCCA buffer (.CLKI(eth_rxc[p]), .CE(1'b1), .CLKO(rxc[p]));
+    end
+
     for (genvar p = 0; p < PORTS; p++) begin : g_rxc_divider
         logic       rxc_rst;
         logic [4:0] count;
 
-        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_ref), .rst_out(rxc_rst));
+        reset_sync rxc_reset (.clk(rxc[p]), .rst_in(rst_ref), .rst_out(rxc_rst));
 
-        always_ff @(posedge eth_rxc[p] or posedge rxc_rst) begin
+        always_ff @(posedge rxc[p] or posedge rxc_rst) begin
             if (rxc_rst)
                 count <= '0;
             else
@@ -557,7 +565,7 @@ module qf_card_top (
         .eth_txc       (eth_txc),
         .eth_tx_ctl    (eth_tx_ctl),
         .eth_txd       (eth_txd),
-        .eth_rxc       (eth_rxc),
+        .eth_rxc       (rxc),
         .eth_rx_ctl    (eth_rx_ctl),
         .eth_rxd       (eth_rxd)
     );
