@@ -145,6 +145,8 @@ module dp16kd_model (
 
     reg [35:0] out_a = 36'd0;
     reg [35:0] out_b = 36'd0;
+    reg [17:0] reg_a = 18'd0;
+    reg [17:0] reg_b = 18'd0;
     integer byte_a;
     integer byte_b;
 
@@ -184,17 +186,36 @@ module dp16kd_model (
             endcase
     end
 
+    // output registers (REGMODE OUTREG), enabled by OCE and cleared with the read data
+    always @(posedge clock_a or posedge reset_a) begin
+        if (reset_a || RSTA)
+            reg_a <= 18'd0;
+        else if (OCEA)
+            reg_a <= out_a[17:0];
+    end
+
+    always @(posedge clock_b or posedge reset_b) begin
+        if (reset_b || RSTB)
+            reg_b <= 18'd0;
+        else if (OCEB)
+            reg_b <= out_b[17:0];
+    end
+
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = (DATA_WIDTH_B == 36) ? out_b[17:0] : out_a[17:0];
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = (DATA_WIDTH_B == 36) ? out_b[17:0]
+                                                                    : (REGMODE_A == "OUTREG") ? reg_a : out_a[17:0];
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = (DATA_WIDTH_B == 36) ? out_b[35:18] : out_b[17:0];
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = (DATA_WIDTH_B == 36) ? out_b[35:18]
+                                                                    : (REGMODE_B == "OUTREG") ? reg_b : out_b[17:0];
 
     // settings that synth_ecp5 did not use on this card are not modelled
     initial begin
         if (!((DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36) && DATA_WIDTH_A == DATA_WIDTH_B))
             $fatal(1, "dp16kd_model %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-            $fatal(1, "dp16kd_model %m: output registers are not modelled");
+        if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+            $fatal(1, "dp16kd_model %m: register modes %0s and %0s are not modelled", REGMODE_A, REGMODE_B);
+        if (DATA_WIDTH_A == 36 && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
+            $fatal(1, "dp16kd_model %m: output registers in the 36-bit mode are not modelled");
         if ((WRITEMODE_A != "NORMAL" && WRITEMODE_A != "READBEFOREWRITE")
             || (WRITEMODE_B != "NORMAL" && WRITEMODE_B != "READBEFOREWRITE"))
             $fatal(1, "dp16kd_model %m: write modes %0s and %0s are not modelled", WRITEMODE_A, WRITEMODE_B);

@@ -17,7 +17,10 @@ module text_fe (
     input  logic [5:0]      ld_col,
     input  logic [1:0]      ld_kind,
     input  logic [3:0]      ld_scale,
+    // the integer digit limit is 15 minus the scale, so the lane derives it
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]      ld_maxint,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic            ld_res_lt,
     input  logic            ld_res_gt,
     input  logic            ld_res_same,
@@ -25,8 +28,11 @@ module text_fe (
     input  logic [8:0]      ld_tab_addr_a,
     input  logic [8:0]      ld_tab_addr_b,
     input  logic [7:0]      ld_tab_we,
+    // table entries are ten bits wide, the top three bits are zero
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [12:0]     ld_tab_data_a,
     input  logic [12:0]     ld_tab_data_b,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic            lf_valid,
     output logic            lf_ready,
@@ -83,7 +89,6 @@ module text_fe (
     logic [7:0][5:0] slot_col;
     logic [7:0][1:0] slot_kind;
     logic [7:0][3:0] slot_scale;
-    logic [7:0][3:0] slot_maxint;
     logic [7:0]      slot_res_lt;
     logic [7:0]      slot_res_gt;
     logic [7:0]      slot_res_same;
@@ -91,8 +96,8 @@ module text_fe (
     logic [8:0]      tab_addr_a;
     logic [8:0]      tab_addr_b;
     logic [7:0]      tab_we;
-    logic [12:0]     tab_data_a;
-    logic [12:0]     tab_data_b;
+    logic [9:0]      tab_data_a;
+    logic [9:0]      tab_data_b;
 
     // loader bus, registered at the lane
     logic            load_done;
@@ -105,7 +110,6 @@ module text_fe (
     logic [5:0]      bus_col;
     logic [1:0]      bus_kind;
     logic [3:0]      bus_scale;
-    logic [3:0]      bus_maxint;
     logic            bus_res_lt;
     logic            bus_res_gt;
     logic            bus_res_same;
@@ -135,8 +139,8 @@ module text_fe (
     always_ff @(posedge clk) begin
         tab_addr_a   <= ld_tab_addr_a;
         tab_addr_b   <= ld_tab_addr_b;
-        tab_data_a   <= ld_tab_data_a;
-        tab_data_b   <= ld_tab_data_b;
+        tab_data_a   <= ld_tab_data_a[9:0];
+        tab_data_b   <= ld_tab_data_b[9:0];
         bus_sep      <= ld_sep;
         bus_term     <= ld_term;
         bus_quote    <= ld_quote;
@@ -144,7 +148,6 @@ module text_fe (
         bus_col      <= ld_col;
         bus_kind     <= ld_kind;
         bus_scale    <= ld_scale;
-        bus_maxint   <= ld_maxint;
         bus_res_lt   <= ld_res_lt;
         bus_res_gt   <= ld_res_gt;
         bus_res_same <= ld_res_same;
@@ -169,7 +172,6 @@ module text_fe (
             slot_col      <= '0;
             slot_kind     <= '0;
             slot_scale    <= '0;
-            slot_maxint   <= '0;
             slot_res_lt   <= '0;
             slot_res_gt   <= '0;
             slot_res_same <= '0;
@@ -179,7 +181,6 @@ module text_fe (
                     slot_col[s]      <= bus_col;
                     slot_kind[s]     <= bus_kind;
                     slot_scale[s]    <= bus_scale;
-                    slot_maxint[s]   <= bus_maxint;
                     slot_res_lt[s]   <= bus_res_lt;
                     slot_res_gt[s]   <= bus_res_gt;
                     slot_res_same[s] <= bus_res_same;
@@ -1034,6 +1035,7 @@ module text_fe (
     logic [3:0]      u_empty;
     logic [3:0]      u_dbad;
     logic [3:0]      u_neg;
+    logic [3:0]      u_far;
     logic [3:0]      u_dok;
     logic [3:0][4:0] u_code;
 
@@ -1049,6 +1051,7 @@ module text_fe (
             u_empty   <= s2_empty;
             u_dbad    <= s2_dbad;
             u_neg     <= s2_neg;
+            u_far     <= s2_far;
             u_dok     <= s2_dok;
             u_code    <= s2_code;
         end
@@ -1056,6 +1059,8 @@ module text_fe (
 
     // shared fields alongside the table output and the result stages of the slots
     logic [31:0]     v_data;
+    logic [3:0]      v_far;
+    logic [3:0]      v_neg;
     logic [3:0]      v_keep;
     logic            v_eot;
     logic [3:0]      v_sep;
@@ -1067,6 +1072,8 @@ module text_fe (
     always_ff @(posedge clk) begin
         if (en) begin
             v_data  <= u_data;
+            v_far   <= u_far;
+            v_neg   <= u_neg;
             v_keep  <= u_keep;
             v_eot   <= u_eot;
             v_sep   <= u_sep;
@@ -1131,7 +1138,6 @@ module text_fe (
             .en        (en),
             .col       (slot_col[s]),
             .kind      (slot_kind[s]),
-            .maxint    (slot_maxint[s]),
             .scale     (slot_scale[s]),
             .res_lt    (slot_res_lt[s]),
             .res_gt    (slot_res_gt[s]),
@@ -1141,7 +1147,6 @@ module text_fe (
             .tab_data_b(tab_data_b),
             .q_fidx    (s2_fidx),
             .q_cpos    (s2_cpos),
-            .q_far     (s2_far),
             .q_daddr   (s2_daddr),
             .q_nint    (s2_nint),
             .q_nfrac   (s2_nfrac),
@@ -1151,9 +1156,10 @@ module text_fe (
             .a_valid   (u_valid),
             .a_empty   (u_empty),
             .a_dbad    (u_dbad),
-            .a_neg     (u_neg),
             .a_dok     (u_dok),
             .v_data    (v_data),
+            .v_far     (v_far),
+            .v_neg     (v_neg),
             .b_valid   (s3_valid),
             .b_first   (s3_first),
             .c_valid   (s4_valid),

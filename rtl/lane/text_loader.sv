@@ -669,8 +669,8 @@ module text_loader #(
 
     // entries, slot words and the end of the load, registered
     logic             tab_we_r;
-    logic [12:0]      tab_data_a_r;
-    logic [12:0]      tab_data_b_r;
+    logic [9:0]       tab_data_a_r;
+    logic [9:0]       tab_data_b_r;
     logic             done_r;
     logic             global_r;
     logic             slot_we_r;
@@ -697,15 +697,16 @@ module text_loader #(
     always_ff @(posedge clk) begin
         index_r     <= ld_index;
         slot_full_r <= phase == PH_STEP;
+        // a field-end entry keeps the positive result in bit 9 and the other flags in bits 2..0
         if (ld_step == 5'd21) begin
-            tab_data_a_r <= {end_a, 9'h000};
-            tab_data_b_r <= {end_b, 9'h000};
+            tab_data_a_r <= {end_a[0], 6'b000000, end_a[3:1]};
+            tab_data_b_r <= {end_b[0], 6'b000000, end_b[3:1]};
         end else if (kind_r == KIND_DEC) begin
-            tab_data_a_r <= {5'b00000, dec_char};
-            tab_data_b_r <= {5'b00000, dec_char};
+            tab_data_a_r <= {2'b00, dec_char};
+            tab_data_b_r <= {2'b00, dec_char};
         end else begin
-            tab_data_a_r <= {1'b0, text_res_a, 1'b0, text_res_a, past_a, text_a};
-            tab_data_b_r <= {1'b0, text_res_b, 1'b0, text_res_b, past_b, text_b};
+            tab_data_a_r <= {text_res_a, past_a, text_a};
+            tab_data_b_r <= {text_res_b, past_b, text_b};
         end
     end
 
@@ -771,8 +772,8 @@ module text_loader #(
     always_ff @(posedge clk) begin
         tab_addr_a  <= tab_addr_a_c;
         tab_addr_b  <= tab_addr_b_c;
-        tab_data_a  <= tab_data_a_r;
-        tab_data_b  <= tab_data_b_r;
+        tab_data_a  <= {3'b000, tab_data_a_r};
+        tab_data_b  <= {3'b000, tab_data_b_r};
         ld_sep      <= global_sep_r;
         ld_term     <= global_term_r;
         ld_quote    <= global_quote_r;

@@ -6,21 +6,19 @@ module text_slot (
 
     input  logic [5:0]      col,
     input  logic [1:0]      kind,
-    input  logic [3:0]      maxint,
     input  logic [3:0]      scale,
     input  logic            res_lt,
     input  logic            res_gt,
     input  logic            res_same,
 
     input  logic            tab_we,
-    input  logic [12:0]     tab_data_a,
-    input  logic [12:0]     tab_data_b,
+    input  logic [9:0]      tab_data_a,
+    input  logic [9:0]      tab_data_b,
 
     // table address and count compares, one stage ahead of the table output
     // The digit counts are those of the field end in lanes 0 and 1 and in lanes 2 and 3.
     input  logic [3:0][5:0] q_fidx,
     input  logic [3:0][4:0] q_cpos,
-    input  logic [3:0]      q_far,
     input  logic [3:0][8:0] q_daddr,
     input  logic [1:0][4:0] q_nint,
     input  logic [1:0][4:0] q_nfrac,
@@ -32,11 +30,12 @@ module text_slot (
     input  logic            a_valid,
     input  logic [3:0]      a_empty,
     input  logic [3:0]      a_dbad,
-    input  logic [3:0]      a_neg,
     input  logic [3:0]      a_dok,
 
     // compare stage, from the registered table output
     input  logic [31:0]     v_data,
+    input  logic [3:0]      v_far,
+    input  logic [3:0]      v_neg,
 
     // result stage
     input  logic            b_valid,
@@ -96,44 +95,94 @@ module text_slot (
     // constant table, one block RAM for two byte lanes
     // String and date entries sit at content positions, decimal digits at significant digit
     // indices (0..15) and decimal field ends at 256 + 16 * significant digits + fraction
-    // digits. An entry holds the constant byte, a flag for positions past the
-    // constant, and for a field that ends there the result and a fixed flag, one pair for a
-    // positive and one for a negative field.
-    logic [3:0][8:0]  tab_addr;
-    logic [3:0][12:0] tab_rd;
+    // digits. A string or date entry holds the constant byte (bits 7..0), a flag for
+    // positions past the constant (bit 8) and the result of a field that ends there (bit 9).
+    // A decimal field-end entry holds the result of a positive field in bit 9, and in bits 2,
+    // 1 and 0 the fixed flag and result of a negative field and the fixed flag of a positive
+    // one.
+    logic [3:0][8:0] tab_addr;
+    logic [3:0][9:0] tab_rd;
 
     always_comb begin
         for (int l = 0; l < 4; l++)
             tab_addr[l] = dec_addr ? q_daddr[l] : {4'b0000, q_cpos[l]};
     end
 
+    // The tables are instantiated, because synthesis never puts the output register into the
+    // block RAM (REGMODE OUTREG). A write in NORMAL mode leaves the read data unchanged, so with
+    // CE set for writes and reads a port reads only when en is set without a write, and OCE
+    // holds the output register with the pipeline. The loader never writes while a port
+    // reads, so the two ports have no collision order to keep. In the 18-bit organization
+    // AD[13:4] is the word address and AD[1:0] are the byte write enables.
+    logic read_enable;
+
+    assign read_enable = en || tab_we;
+
     for (genvar h = 0; h < 2; h++) begin : g_table
-        (* ram_style = "block" *)
-        logic [12:0] mem [512];
+        logic [13:0] addr_a;
+        logic [13:0] addr_b;
+        logic [17:0] wdata_a;
+        logic [17:0] wdata_b;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [17:0] rdata_a;
+        logic [17:0] rdata_b;
+        /* verilator lint_on UNUSEDSIGNAL */
 
-        // Each port sits in its own process and never reads while the loader writes, so the
-        // two ports have no collision order to keep.
-        always_ff @(posedge clk) begin
-            if (tab_we)
-                mem[tab_addr[2 * h]] <= tab_data_a;
-            if (en && !tab_we)
-                tab_rd[2 * h] <= mem[tab_addr[2 * h]];
-        end
+        assign addr_a  = {1'b0, tab_addr[2 * h], 4'b0011};
+        assign addr_b  = {1'b0, tab_addr[2 * h + 1], 4'b0011};
+        assign wdata_a = {8'h00, tab_data_a};
+        assign wdata_b = {8'h00, tab_data_b};
 
-        always_ff @(posedge clk) begin
-            if (tab_we)
-                mem[tab_addr[2 * h + 1]] <= tab_data_b;
-            if (en && !tab_we)
-                tab_rd[2 * h + 1] <= mem[tab_addr[2 * h + 1]];
-        end
+        DP16KD #(
+            .DATA_WIDTH_A(18),
+            .DATA_WIDTH_B(18),
+            .REGMODE_A   ("OUTREG"),
+            .REGMODE_B   ("OUTREG"),
+            .RESETMODE   ("SYNC"),
+            .WRITEMODE_A ("NORMAL"),
+            .WRITEMODE_B ("NORMAL"),
+            .CSDECODE_A  ("0b000"),
+            .CSDECODE_B  ("0b000")
+        ) ram (
+            .CLKA(clk), .CEA(read_enable), .OCEA(en), .WEA(tab_we), .RSTA(1'b0),
+            .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+            .ADA13(addr_a[13]), .ADA12(addr_a[12]), .ADA11(addr_a[11]), .ADA10(addr_a[10]),
+            .ADA9(addr_a[9]), .ADA8(addr_a[8]), .ADA7(addr_a[7]), .ADA6(addr_a[6]), .ADA5(addr_a[5]),
+            .ADA4(addr_a[4]), .ADA3(addr_a[3]), .ADA2(addr_a[2]), .ADA1(addr_a[1]), .ADA0(addr_a[0]),
+            .DIA17(wdata_a[17]), .DIA16(wdata_a[16]), .DIA15(wdata_a[15]), .DIA14(wdata_a[14]),
+            .DIA13(wdata_a[13]), .DIA12(wdata_a[12]), .DIA11(wdata_a[11]), .DIA10(wdata_a[10]),
+            .DIA9(wdata_a[9]), .DIA8(wdata_a[8]), .DIA7(wdata_a[7]), .DIA6(wdata_a[6]),
+            .DIA5(wdata_a[5]), .DIA4(wdata_a[4]), .DIA3(wdata_a[3]), .DIA2(wdata_a[2]),
+            .DIA1(wdata_a[1]), .DIA0(wdata_a[0]),
+            .DOA17(rdata_a[17]), .DOA16(rdata_a[16]), .DOA15(rdata_a[15]), .DOA14(rdata_a[14]),
+            .DOA13(rdata_a[13]), .DOA12(rdata_a[12]), .DOA11(rdata_a[11]), .DOA10(rdata_a[10]),
+            .DOA9(rdata_a[9]), .DOA8(rdata_a[8]), .DOA7(rdata_a[7]), .DOA6(rdata_a[6]),
+            .DOA5(rdata_a[5]), .DOA4(rdata_a[4]), .DOA3(rdata_a[3]), .DOA2(rdata_a[2]),
+            .DOA1(rdata_a[1]), .DOA0(rdata_a[0]),
+            .CLKB(clk), .CEB(read_enable), .OCEB(en), .WEB(tab_we), .RSTB(1'b0),
+            .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+            .ADB13(addr_b[13]), .ADB12(addr_b[12]), .ADB11(addr_b[11]), .ADB10(addr_b[10]),
+            .ADB9(addr_b[9]), .ADB8(addr_b[8]), .ADB7(addr_b[7]), .ADB6(addr_b[6]), .ADB5(addr_b[5]),
+            .ADB4(addr_b[4]), .ADB3(addr_b[3]), .ADB2(addr_b[2]), .ADB1(addr_b[1]), .ADB0(addr_b[0]),
+            .DIB17(wdata_b[17]), .DIB16(wdata_b[16]), .DIB15(wdata_b[15]), .DIB14(wdata_b[14]),
+            .DIB13(wdata_b[13]), .DIB12(wdata_b[12]), .DIB11(wdata_b[11]), .DIB10(wdata_b[10]),
+            .DIB9(wdata_b[9]), .DIB8(wdata_b[8]), .DIB7(wdata_b[7]), .DIB6(wdata_b[6]),
+            .DIB5(wdata_b[5]), .DIB4(wdata_b[4]), .DIB3(wdata_b[3]), .DIB2(wdata_b[2]),
+            .DIB1(wdata_b[1]), .DIB0(wdata_b[0]),
+            .DOB17(rdata_b[17]), .DOB16(rdata_b[16]), .DOB15(rdata_b[15]), .DOB14(rdata_b[14]),
+            .DOB13(rdata_b[13]), .DOB12(rdata_b[12]), .DOB11(rdata_b[11]), .DOB10(rdata_b[10]),
+            .DOB9(rdata_b[9]), .DOB8(rdata_b[8]), .DOB7(rdata_b[7]), .DOB6(rdata_b[6]),
+            .DOB5(rdata_b[5]), .DOB4(rdata_b[4]), .DOB3(rdata_b[3]), .DOB2(rdata_b[2]),
+            .DOB1(rdata_b[1]), .DOB0(rdata_b[0])
+        );
+
+        assign tab_rd[2 * h]     = rdata_a[9:0];
+        assign tab_rd[2 * h + 1] = rdata_b[9:0];
     end
 
     // column match and count compares
-    // Positions past 31 are taken as past the constant for decimal slots too. Such a field
-    // has at least 30 digits and ends with error 6 or 7 before its row result is used.
     logic [3:0] a_endc;
     logic [3:0] a_part;
-    logic [3:0] a_far;
     logic [1:0] a_wide;
 
     always_ff @(posedge clk) begin
@@ -144,14 +193,14 @@ module text_slot (
                 a_endc[l] <= in_col && q_end[l] && kind != KIND_OFF;
                 a_part[l] <= in_col && (is_dec ? q_part_sig[l] : q_part_content[l]);
             end
-            a_far <= q_far;
             // counts saturate, and a count of 16 or more is always past the limits
+            // the integer digit limit is 15 - scale, which is ~scale
             for (int h = 0; h < 2; h++) begin
                 logic [4:0] nint;
                 logic [4:0] nfrac;
                 nint  = q_nint[h];
                 nfrac = q_nfrac[h];
-                a_wide[h] <= nint[4] || nfrac[4] || cmp4(nint[3:0], maxint) == CMP_GT
+                a_wide[h] <= nint[4] || nfrac[4] || cmp4(nint[3:0], ~scale) == CMP_GT
                              || cmp4(nfrac[3:0], scale) == CMP_GT;
             end
         end
@@ -179,41 +228,39 @@ module text_slot (
 
     logic [3:0]      v_endc;
     logic [3:0]      v_part;
-    logic [3:0]      v_far;
-    logic [3:0]      v_neg;
-    logic [3:0][12:0] v_tab;
 
     always_ff @(posedge clk) begin
         if (en) begin
             v_endc  <= endc;
             v_part  <= a_part;
-            v_far   <= a_far;
-            v_neg   <= a_neg;
-            v_tab   <= tab_rd;
             v_key_err <= key_err;
         end
     end
 
     // per-lane compare against the table byte
+    // Positions past 31 are taken as past the constant for decimal slots too. Such a field
+    // has at least 30 digits and ends with error 6 or 7 before its row result is used.
+    // Bits 2..0 of a decimal digit entry belong to the digit, so the negative and fixed bits
+    // are taken in decimal slots only, where just the field ends use them.
     logic [3:0][1:0] lcmp;
     logic [3:0]      res_eq;
     logic [3:0]      fixed;
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            logic [12:0] entry;
-            entry = v_tab[l];
+            logic [9:0] entry;
+            entry = tab_rd[l];
             if (!v_part[l])
                 lcmp[l] = CMP_EQ;
             else if (v_far[l] || entry[8])
                 lcmp[l] = CMP_GT;
             else
                 lcmp[l] = cmp8(v_data[8 * l +: 8], entry[7:0]);
-            fixed[l] = v_neg[l] ? entry[12] : entry[10];
+            fixed[l] = is_dec && (v_neg[l] ? entry[2] : entry[0]);
             if (v_far[l])
                 res_eq[l] = res_same;
             else
-                res_eq[l] = v_neg[l] ? entry[11] : entry[9];
+                res_eq[l] = (is_dec && v_neg[l]) ? entry[1] : entry[9];
         end
     end
 
@@ -330,3 +377,37 @@ module text_slot (
     end
 
 endmodule
+
+`ifdef SYNTHESIS
+// The installed black box list of the ECP5 cells has no DP16KD, so synthesis takes this one.
+(* blackbox *)
+module DP16KD #(
+    parameter DATA_WIDTH_A        = 18,
+    parameter DATA_WIDTH_B        = 18,
+    parameter REGMODE_A           = "NOREG",
+    parameter REGMODE_B           = "NOREG",
+    parameter RESETMODE           = "SYNC",
+    parameter ASYNC_RESET_RELEASE = "SYNC",
+    parameter CSDECODE_A          = "0b000",
+    parameter CSDECODE_B          = "0b000",
+    parameter WRITEMODE_A         = "NORMAL",
+    parameter WRITEMODE_B         = "NORMAL",
+    parameter CLKAMUX             = "CLKA",
+    parameter CLKBMUX             = "CLKB",
+    parameter GSR                 = "ENABLED"
+) (
+    input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+           DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+    input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+    input  CEA, OCEA, CLKA, WEA, RSTA, CSA2, CSA1, CSA0,
+    output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+           DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+    input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+           DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+    input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+    input  CEB, OCEB, CLKB, WEB, RSTB, CSB2, CSB1, CSB0,
+    output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+endmodule
+`endif

@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 all: lint sim
 
 lint:
-	verilator --lint-only -Wall --top-module text_fe $(ROOT)/rtl/lane/text_slot.sv $(ROOT)/rtl/lane/text_fe.sv
+	verilator --lint-only -Wall --top-module text_fe $(ROOT)/sim/ecp5/DP16KD.v $(ROOT)/rtl/lane/text_slot.sv $(ROOT)/rtl/lane/text_fe.sv
 	verilator --lint-only -Wall --top-module text_loader -GLANES=1 $(ROOT)/rtl/lane/text_loader.sv
 	verilator --lint-only -Wall --top-module text_loader -GLANES=8 $(ROOT)/rtl/lane/text_loader.sv
 

@@ -16,6 +16,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 RTL = [os.path.join(ROOT, 'rtl', 'lane', f) for f in ('text_loader.sv', 'text_slot.sv', 'text_fe.sv')]
 RTL.append(os.path.join(HERE, 'text_fe_wrap.sv'))
+PRIMITIVES = [os.path.join(ROOT, 'sim', 'ecp5', 'DP16KD.v')]
 
 
 # field values
@@ -464,6 +465,7 @@ def main():
     rtl = RTL
     if args.rtl:
         rtl = [os.path.join(args.rtl, os.path.basename(f)) for f in RTL[:-1]] + RTL[-1:]
+    rtl = PRIMITIVES + rtl
     if args.icarus:
         binary = os.path.join(args.build, 'tb_text_fe.vvp')
         if not args.no_build:
