@@ -211,9 +211,9 @@ module pred_check #(
     assign abort_flush = abort_now && (abort_code == CODE_PORT_DOWN || state == ST_DISCARD);
 
     // input handshake. Ready is a register, so the queue in front of the output stages
-    // keeps room for every beat that can be in flight behind it. Nine cycles pass from
+    // keeps room for every beat that can be in flight behind it. Eight cycles pass from
     // the count that lets a beat in to the count that includes it, so a limit of six
-    // uses at most 15 entries.
+    // uses at most 14 entries.
     logic        ready_q;
     logic        taken;
     logic        split_now;
@@ -376,7 +376,6 @@ module pred_check #(
     logic [2:0]  s_seps_end;
     logic        s_new_end;
     logic        s_open_end;
-    logic [3:0][7:0] s_byte;
     logic [31:0] s_pred;
     logic        s_eot;
     logic        s_error;
@@ -394,8 +393,6 @@ module pred_check #(
             s_seps_end <= '0;
             s_new_end  <= 1'b0;
             s_open_end <= 1'b0;
-            for (int i = 0; i < 4; i++)
-                s_byte[i] <= '0;
             s_pred     <= '0;
             s_eot      <= 1'b0;
             s_error    <= 1'b0;
@@ -410,8 +407,6 @@ module pred_check #(
             s_seps_end <= c_seps_end;
             s_new_end  <= c_new_end;
             s_open_end <= c_open_end;
-            for (int b = 0; b < 4; b++)
-                s_byte[b] <= (c_term[b] && !cfg_columnar) ? cfg_term : r1_data[8*b +: 8];
             s_pred     <= r1_pred;
             s_eot      <= r1_eot && r1_last;
             s_error    <= r1_error && r1_last;
@@ -552,8 +547,6 @@ module pred_check #(
     logic [3:0]  r2_filled;
     logic [3:0]  r2_rank;
     logic [3:0][6:0] r2_extra;
-    logic [3:0][7:0] r2_byte;
-    logic [1:0][3:0] r2_high;
     logic [1:0][3:0] r2_low;
     logic        r2_eot;
     logic        r2_error;
@@ -567,10 +560,6 @@ module pred_check #(
             r2_rank   <= '0;
             for (int i = 0; i < 4; i++)
                 r2_extra[i] <= '0;
-            for (int i = 0; i < 4; i++)
-                r2_byte[i] <= '0;
-            for (int i = 0; i < 2; i++)
-                r2_high[i] <= '0;
             for (int i = 0; i < 2; i++)
                 r2_low[i] <= '0;
             r2_eot    <= 1'b0;
@@ -582,16 +571,14 @@ module pred_check #(
             r2_filled <= p1_filled;
             r2_rank   <= p1_rank;
             r2_extra  <= p1_extra;
-            r2_byte   <= s_byte;
-            r2_high   <= {p1_vector[1][7:4], p1_vector[0][7:4]};
             r2_low    <= {p1_vector[1][3:0], p1_vector[0][3:0]};
             r2_eot    <= s_eot;
             r2_error  <= s_error;
         end
     end
 
-    // truth table in block ram, addressed from r2. The ram output is slow, so it is
-    // registered in u and a stage m carries the rest of the beat meanwhile.
+    // truth table in block ram, addressed from p1 as the beat enters r2. The ram
+    // output is slow, so it is registered once more in u.
     logic [1:0][15:0] truth_bits;
     logic             empty_keep;
 
@@ -606,51 +593,11 @@ module pred_check #(
         .loaded      (truth_loaded),
         .empty_keep  (empty_keep),
         .mask_total  (mask_total),
-        .read_high   (r2_high),
+        .read_high   ({p1_vector[1][7:4], p1_vector[0][7:4]}),
         .read_bits   (truth_bits),
         .mask_field  (field_next),
         .mask_window (mask_next)
     );
-
-    logic        m_valid;
-    logic [3:0]  m_term;
-    logic [3:0]  m_emit;
-    logic [3:0]  m_filled;
-    logic [3:0]  m_rank;
-    logic [3:0][6:0] m_extra;
-    logic [3:0][7:0] m_byte;
-    logic [1:0][3:0] m_low;
-    logic        m_eot;
-    logic        m_error;
-
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            m_valid  <= 1'b0;
-            m_term   <= '0;
-            m_emit   <= '0;
-            m_filled <= '0;
-            m_rank   <= '0;
-            for (int i = 0; i < 4; i++)
-                m_extra[i] <= '0;
-            for (int i = 0; i < 4; i++)
-                m_byte[i] <= '0;
-            for (int i = 0; i < 2; i++)
-                m_low[i] <= '0;
-            m_eot    <= 1'b0;
-            m_error  <= 1'b0;
-        end else begin
-            m_valid  <= r2_valid && running;
-            m_term   <= r2_term;
-            m_emit   <= r2_emit;
-            m_filled <= r2_filled;
-            m_rank   <= r2_rank;
-            m_extra  <= r2_extra;
-            m_byte   <= r2_byte;
-            m_low    <= r2_low;
-            m_eot    <= r2_eot;
-            m_error  <= r2_error;
-        end
-    end
 
     logic        u_valid;
     logic [3:0]  u_term;
@@ -658,7 +605,6 @@ module pred_check #(
     logic [3:0]  u_filled;
     logic [3:0]  u_rank;
     logic [3:0][6:0] u_extra;
-    logic [3:0][7:0] u_byte;
     logic [1:0][15:0] u_truth;
     logic [1:0][3:0] u_low;
     logic        u_eot;
@@ -673,8 +619,6 @@ module pred_check #(
             u_rank   <= '0;
             for (int i = 0; i < 4; i++)
                 u_extra[i] <= '0;
-            for (int i = 0; i < 4; i++)
-                u_byte[i] <= '0;
             for (int i = 0; i < 2; i++)
                 u_truth[i] <= '0;
             for (int i = 0; i < 2; i++)
@@ -682,17 +626,16 @@ module pred_check #(
             u_eot    <= 1'b0;
             u_error  <= 1'b0;
         end else begin
-            u_valid  <= m_valid && running;
-            u_term   <= m_term;
-            u_emit   <= m_emit;
-            u_filled <= m_filled;
-            u_rank   <= m_rank;
-            u_extra  <= m_extra;
-            u_byte   <= m_byte;
+            u_valid  <= r2_valid && running;
+            u_term   <= r2_term;
+            u_emit   <= r2_emit;
+            u_filled <= r2_filled;
+            u_rank   <= r2_rank;
+            u_extra  <= r2_extra;
             u_truth  <= truth_bits;
-            u_low    <= m_low;
-            u_eot    <= m_eot;
-            u_error  <= m_error;
+            u_low    <= r2_low;
+            u_eot    <= r2_eot;
+            u_error  <= r2_error;
         end
     end
 
@@ -716,7 +659,6 @@ module pred_check #(
     logic [3:0]  r3_emit;
     logic [3:0]  r3_keep;
     logic [3:0][6:0] r3_extra;
-    logic [3:0][7:0] r3_byte;
     logic        r3_eot;
     logic        r3_error;
 
@@ -728,8 +670,6 @@ module pred_check #(
             r3_keep  <= '0;
             for (int i = 0; i < 4; i++)
                 r3_extra[i] <= '0;
-            for (int i = 0; i < 4; i++)
-                r3_byte[i] <= '0;
             r3_eot   <= 1'b0;
             r3_error <= 1'b0;
         end else begin
@@ -738,7 +678,6 @@ module pred_check #(
             r3_emit  <= u_emit;
             r3_keep  <= p2_keep;
             r3_extra <= u_extra;
-            r3_byte  <= u_byte;
             r3_eot   <= u_eot;
             r3_error <= u_error;
         end
@@ -795,7 +734,6 @@ module pred_check #(
     logic        q_valid;
     logic [3:0]  q_term;
     logic [3:0][6:0] q_length;
-    logic [3:0][7:0] q_byte;
     logic        q_drop_first;
     logic        q_small;
     logic        q_eot;
@@ -807,8 +745,6 @@ module pred_check #(
             q_term       <= '0;
             for (int i = 0; i < 4; i++)
                 q_length[i] <= '0;
-            for (int i = 0; i < 4; i++)
-                q_byte[i] <= '0;
             q_drop_first <= 1'b0;
             q_small      <= 1'b0;
             q_eot        <= 1'b0;
@@ -817,7 +753,6 @@ module pred_check #(
             q_valid      <= r3_valid && running;
             q_term       <= p3_end;
             q_length     <= p3_length;
-            q_byte       <= r3_byte;
             q_drop_first <= p3_drop_first;
             q_small      <= p3_small;
             q_eot        <= r3_eot;
@@ -838,7 +773,7 @@ module pred_check #(
     end
 
     // beat queue in front of the output stages
-    localparam int ENTRY_BITS = 72;
+    localparam int ENTRY_BITS = 40;
 
     logic [ENTRY_BITS-1:0] queue_mem [16];
     logic [ENTRY_BITS-1:0] queue_in;
@@ -850,10 +785,39 @@ module pred_check #(
 
     assign queue_write = q_valid && running;
 
+    // The beat's bytes enter the queue from r1, five stages ahead of the rest of the
+    // entry, because nothing between changes them. Every beat that leaves r1 while
+    // running reaches the queue in order, so both write pointers name the same entry.
+    logic [3:0][7:0] byte_mem [16];
+    logic [3:0][7:0] byte_in;
+    logic [3:0]      byte_wp;
+    logic            byte_write;
+
+    assign byte_write = r1_valid && running;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++)
+            byte_in[b] = (c_term[b] && !cfg_columnar) ? cfg_term : r1_data[8*b +: 8];
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (byte_write)
+            byte_mem[byte_wp] <= byte_in;
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            byte_wp <= '0;
+        else if (!running)
+            byte_wp <= '0;
+        else if (byte_write)
+            byte_wp <= 4'(count_up(6'(byte_wp)));
+    end
+
     // a row end takes at most 65 bytes (64 fields and the terminator), so the ends
     // of lanes 0 to 2 fit in 7, 8 and 8 bits
     assign queue_in    = {q_term, q_edge[3], 8'(q_edge[2]), 8'(q_edge[1]), 7'(q_edge[0]),
-                          q_byte, q_drop_first, q_small, q_eot, q_error};
+                          q_drop_first, q_small, q_eot, q_error};
 
     always_ff @(posedge clk_core) begin
         if (queue_write)
@@ -892,8 +856,9 @@ module pred_check #(
     logic            e_eot;
     logic            e_error;
 
-    assign {e_term, e_edge_3, e_edge_2, e_edge_1, e_edge_0, e_byte, e_drop_first, e_small,
+    assign {e_term, e_edge_3, e_edge_2, e_edge_1, e_edge_0, e_drop_first, e_small,
             e_eot, e_error} = queue_out;
+    assign e_byte = byte_mem[queue_rp];
 
     // output windows of four bytes
     logic        r4_valid;
@@ -910,7 +875,7 @@ module pred_check #(
     logic        r5_free;
     logic        r4_load;
     logic        gen_fire;
-    logic [3:0][7:0] gen_byte;
+    logic [3:0]      gen_any;
     logic [4:0]  gen_end;
     logic [2:0]  gen_count;
     logic [3:0]  gen_take;
@@ -959,18 +924,10 @@ module pred_check #(
         gen_take[1] = gen_count[2] || gen_count[1];
         gen_take[0] = gen_count != 3'd0;
 
-        // bytes after the last one taken are not written
         for (int j = 0; j < 4; j++) begin
-            logic any_last;
-            any_last    = 1'b0;
-            gen_byte[j] = 8'd0;
-            for (int b = 0; b < 4; b++) begin
-                if (gen_last[4 * b + j])
-                    gen_byte[j] = gen_byte[j] | r4_byte[b];
-                any_last = any_last || gen_at_last[4 * b + j];
-            end
-            if (!any_last)
-                gen_byte[j] = cfg_sep;
+            gen_any[j] = 1'b0;
+            for (int b = 0; b < 4; b++)
+                gen_any[j] = gen_any[j] || gen_at_last[4 * b + j];
         end
         for (int k = 0; k <= 4; k++) begin
             gen_end[k] = 1'b0;
@@ -1025,6 +982,8 @@ module pred_check #(
     end
 
     logic [3:0][7:0] r5_byte;
+    logic [15:0] r5_last;
+    logic [3:0]  r5_any;
     logic [2:0]  r5_count;
     logic [4:0]  r5_last_hot;
     logic [4:0]  r5_other;
@@ -1045,6 +1004,8 @@ module pred_check #(
             r5_valid    <= 1'b0;
             for (int i = 0; i < 4; i++)
                 r5_byte[i] <= '0;
+            r5_last     <= '0;
+            r5_any      <= '0;
             r5_count    <= '0;
             r5_last_hot <= '0;
             r5_other    <= '0;
@@ -1059,7 +1020,9 @@ module pred_check #(
             r5_valid <= 1'b0;
         end else if (r5_free) begin
             r5_valid    <= r4_valid;
-            r5_byte     <= gen_byte;
+            r5_byte     <= r4_byte;
+            r5_last     <= gen_last;
+            r5_any      <= gen_any;
             r5_count    <= gen_count;
             r5_last_hot <= gen_last_hot;
             r5_other    <= gen_end & ~gen_last_hot;
@@ -1237,24 +1200,25 @@ module pred_check #(
         end
     end
 
-    // result fifo writes, one cycle after the decision. Byte lane k takes window byte
-    // k - write_off, in the next word for the lanes below write_off.
+    // result fifo writes, in the cycle of the decision. Byte lane k takes window byte
+    // k - write_off, in the next word for the lanes below write_off. The window byte
+    // is picked from the beat here, so one level of selection serves both steps, and
+    // bytes after the last one taken are not written.
     logic [3:0]       lane_we;
     logic [3:0][10:0] lane_addr;
     logic [3:0][7:0]  lane_byte;
     logic        close_now;
     logic [42:0] close_now_desc;
     logic [2:0]  close_now_add;
-    logic        close_next;
-    logic [42:0] close_next_desc;
-    logic [2:0]  close_next_add;
     logic        close_en;
+    logic [42:0] close_fields;
+    logic [2:0]  close_add;
     logic [42:0] close_desc;
 
-    // the row count of a cut in r5 is added in the cycle after the decision. Final,
-    // cut and placement exclude each other, and an abort overrides them. The first
-    // row offset is read only when the datagram has a row, so each close takes the
-    // same one.
+    // the row count of a cut in r5 is added in the cycle after the decision, on the
+    // way into the descriptor fifo. Final, cut and placement exclude each other, and an
+    // abort overrides them. The first row offset is read only when the datagram has a
+    // row, so each close takes the same one.
     always_comb begin
         logic error;
         error = abort_now || (final_go && final_error);
@@ -1272,30 +1236,31 @@ module pred_check #(
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            close_next      <= 1'b0;
-            close_next_desc <= '0;
-            close_next_add  <= '0;
-            close_en   <= 1'b0;
-            close_desc <= '0;
-            lane_we    <= '0;
-            for (int k = 0; k < 4; k++)
-                lane_addr[k] <= '0;
-            for (int k = 0; k < 4; k++)
-                lane_byte[k] <= '0;
+            close_en     <= 1'b0;
+            close_fields <= '0;
+            close_add    <= '0;
         end else begin
-            close_next      <= close_now;
-            close_next_desc <= close_now_desc;
-            close_next_add  <= close_now_add;
-            close_en   <= close_next;
-            close_desc <= {close_next_desc[42:22], close_next_desc[21:11] + 11'(close_next_add),
-                           close_next_desc[10:0]};
-            for (int k = 0; k < 4; k++) begin
-                lane_we[k]   <= !abort_now && p5_go && r5_take[2'(k) - write_off];
-                lane_addr[k] <= (2'(k) < write_off) ? write_word_inc : write_word;
-                lane_byte[k] <= r5_byte[2'(k) - write_off];
-            end
+            close_en     <= close_now;
+            close_fields <= close_now_desc;
+            close_add    <= close_now_add;
         end
     end
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            logic [1:0] j;
+            j            = 2'(k) - write_off;
+            lane_we[k]   = !abort_now && p5_go && r5_take[j];
+            lane_addr[k] = (2'(k) < write_off) ? write_word_inc : write_word;
+            lane_byte[k] = r5_any[j] ? 8'd0 : cfg_sep;
+            for (int b = 0; b < 4; b++)
+                if (r5_last[4 * b + 32'(j)])
+                    lane_byte[k] = lane_byte[k] | r5_byte[b];
+        end
+    end
+
+    assign close_desc = {close_fields[42:22], close_fields[21:11] + 11'(close_add),
+                         close_fields[10:0]};
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         logic [10:0] aligned;
@@ -1433,7 +1398,7 @@ module pred_check #(
                         lane_status <= STATUS_ABORTED;
                         lane_code   <= CODE_PORT_DOWN;
                         flush_start <= 1'b1;
-                    end else if (fifo_ready && !close_next && !close_en && desc_used == 4'd0) begin
+                    end else if (fifo_ready && !close_en && desc_used == 4'd0) begin
                         state        <= ST_IDLE;
                         lane_release <= 1'b1;
                     end

@@ -32,22 +32,28 @@ module pred_tables (
         return result;
     endfunction
 
-    // descriptor words 3 to 7 in write order, with their word index
-    logic [4:0][63:0] held;
+    // Descriptor words 3 to 7 arrive one a cycle, twice as fast as the two 16-bit
+    // ports can take them. The lower half of each word is written as it arrives and
+    // the upper half waits here, with its word index, until the load sequence.
+    logic [4:0][31:0] held;
     logic [4:0][2:0]  held_word;
+    logic [2:0]       entry_word;
     logic             table_we;
+    logic             direct;
     logic [5:0]       step;
     logic             busy;
     logic             shift;
 
-    assign table_we = cfg_we && cfg_addr[5:3] == 3'd0 && (cfg_addr[2] || cfg_addr[1:0] == 2'd3);
-    assign shift    = table_we || (busy && step[0]);
+    assign table_we   = cfg_we && cfg_addr[5:3] == 3'd0 && (cfg_addr[2] || cfg_addr[1:0] == 2'd3);
+    assign entry_word = 3'(cfg_addr - 6'd3);
+    assign direct     = table_we && !busy;
+    assign shift      = table_we || (busy && step[0]);
 
     // a plain shift chain, so no register needs a load multiplexer
     always_ff @(posedge clk_core) begin
         if (shift) begin
-            held[4]      <= cfg_data;
-            held_word[4] <= 3'(cfg_addr - 6'd3);
+            held[4]      <= cfg_data[63:32];
+            held_word[4] <= entry_word;
             for (int i = 0; i < 4; i++) begin
                 held[i]      <= held[i + 1];
                 held_word[i] <= held_word[i + 1];
@@ -56,7 +62,7 @@ module pred_tables (
     end
 
     // load sequence after task open, by step:
-    //   0 to 9    five words into the ram, 32 bits a cycle
+    //   1 to 9    upper halves into the ram on odd steps
     //   10 to 12  entry of the empty row
     //   16 to 33  mask words back out of the ram, a nibble a cycle into the lut rams
     //   36        loaded
@@ -85,23 +91,34 @@ module pred_tables (
     logic [15:0] write_a;
     logic [15:0] write_b;
 
-    assign write_en  = busy && step[5:4] == 2'd0 && !(step[3] && step[2:1] != 2'd0);
+    assign write_en  = direct || (busy && step[0] && step[5:4] == 2'd0
+                                  && !(step[3] && step[2:1] != 2'd0));
     assign mask_read = busy && step[5:4] == 2'd1;
 
     always_comb begin
-        if (!busy)
+        if (direct)
+            address_a = {entry_word, 2'b00};
+        else if (!busy)
             address_a = {1'b0, read_high[0]};
         else if (mask_read)
             address_a = {3'b100, step[3:2]};
         else if (write_en)
-            address_a = {held_word[0], step[0], 1'b0};
+            address_a = {held_word[0], 2'b10};
         else
             address_a = {1'b0, empty_vec[7:4]};
     end
 
-    assign address_b = !busy ? {1'b0, read_high[1]} : {held_word[0], step[0], 1'b1};
-    assign write_a   = step[0] ? held[0][47:32] : held[0][15:0];
-    assign write_b   = step[0] ? held[0][63:48] : held[0][31:16];
+    always_comb begin
+        if (direct)
+            address_b = {entry_word, 2'b01};
+        else if (!busy)
+            address_b = {1'b0, read_high[1]};
+        else
+            address_b = {held_word[0], 2'b11};
+    end
+
+    assign write_a = busy ? held[0][15:0] : cfg_data[15:0];
+    assign write_b = busy ? held[0][31:16] : cfg_data[31:16];
 
     (* ram_style = "block" *)
     logic [15:0] table_mem [32];

@@ -198,7 +198,7 @@ module result_fifo #(
                     end
                 end
                 // the lane can still close a datagram for a cycle, and its descriptor
-                // is written two cycles later, so the request waits four cycles
+                // is written a cycle later, so the request waits four cycles
                 FL_LOST: begin
                     wait_count <= 5'(count_up(6'(wait_count)));
                     if (wait_count == 5'd3) begin
