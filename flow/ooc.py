@@ -42,7 +42,12 @@ def run_unit(row, out_root, speed):
         # a unit measured with stand-ins for its I/O cells takes them instead of the black boxes
         library = stubs if stubs else f"--empty-blackboxes -v {primitives}"
         handle.write(f"read_slang {library} {' '.join(files)} --top {unit}\n")
-        handle.write(f"synth_ecp5 -nowidelut -top {unit} -json {out}/{unit}.json\n")
+        # the same flip-flop mapping as the card (flow/synth.tcl)
+        handle.write(f"synth_ecp5 -nowidelut -top {unit} -run begin:map_ffs\n")
+        handle.write("opt_clean\n")
+        handle.write("dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 "
+                     "-cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x -mince 4 -minsrst 8\n")
+        handle.write(f"synth_ecp5 -nowidelut -top {unit} -run map_ffs: -json {out}/{unit}.json\n")
         handle.write(f"tee -o {out}/stat.txt stat\n")
     stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py")]
     synth = subprocess.run(stage + [f"ooc-synth-{unit}", os.path.join(out_root, "stamps"),

@@ -11,5 +11,16 @@ foreach dir {rtl/common rtl/link rtl/core rtl/lane rtl/eth rtl/top} {
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 read_slang --empty-blackboxes -v $primitives {*}$sources --top $top
 hierarchy -check -top $top
-synth_ecp5 -nowidelut -top $top -json $out/$top.json
+synth_ecp5 -nowidelut -top $top -run begin:map_ffs
+
+# An ECP5 slice shares one clock enable and one set/reset between its two flip-flops, and a
+# logic tile offers two set/reset nets to its four slices. Enables of fewer than four and
+# synchronous resets of fewer than eight flip-flops go into the LUTs, because left on the
+# control pins (about a thousand reset nets of one or two flip-flops) they kept nextpnr's
+# final legalisation from finishing.
+opt_clean
+dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFF_?P?_} r -cell {$_SDFF_?P?_} r \
+    -cell {$_DFFE_??_} 01 -cell {$_DFFE_?P??_} r -cell {$_SDFFE_?P??_} r \
+    -cell {$_DLATCH_?_} x -mince 4 -minsrst 8
+synth_ecp5 -nowidelut -top $top -run map_ffs: -json $out/$top.json
 tee -o $out/stat.txt stat
