@@ -393,10 +393,12 @@ of margin on either side. At 12.5 MHz the setup margin would be 17 ns, and at
 Registers
 =========
 
-Registers are 32 bits wide at word addresses. Every readable register and counter
-is read through a copy that only its own address loads, while every other copy is
-held at 0, so the read multiplexer is an OR of the copies. A register read takes a
-fixed three cycles, and a counter read waits for its value (section `Counters`_).
+Registers are 32 bits wide at word addresses. Every readable register is read
+through a copy that only its own address loads, while every other copy is held at 0,
+and every counter through a tap of its block that holds 0 unless the block is
+selected, so the read multiplexer is an OR of the copies and taps. A register read
+takes a fixed three cycles, and a counter read waits for its value (section
+`Counters`_).
 RO registers ignore writes. W1C bits
 are cleared by writing 1 and set by their event, and an event in the same cycle as
 the clear leaves the bit set.
@@ -571,6 +573,9 @@ next, so a carry between the two words is never seen torn. The value is taken on
 to three cycles after the read reaches the register block, from a copy in
 ``clk_core`` that follows the counter's own domain (Gray-coded for the link
 counters, a held handshake for the link payload bytes and the port counters).
+Each link, lane and port has one tap beside it, which the management block selects
+by block and counter, so only 16 wires per link and lane and 48 per port reach the
+management block.
 
 .. list-table:: Counters
    :header-rows: 1

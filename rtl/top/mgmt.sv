@@ -53,13 +53,17 @@ module mgmt #(
     // DATA frames discarded, link n in slice n
     input  logic [1:0]    frame_discard,
 
-    // counters in table order, counter k of link n, port p or lane l in slice 6n+k, 8p+k or 7l+k
-    // Link and lane counters wrap at 16 bits and only their bits [15:0] are read. Link
-    // counter 5 and lane counters 0 and 6 are counted here from events, so their slices
-    // are not read.
-    input  logic [767:0]  link_counters,
-    input  logic [2047:0] port_counters,
-    input  logic [3583:0] lane_counters
+    // counter taps, link n, lane l and port p in slice n, l and p
+    // A tap holds counter k of its block in the cycle after its select and kind_select[k]
+    // and is 0 otherwise. Link counter 5 and lane counters 0 and 6 are counted here from
+    // events, so no tap carries them.
+    output logic [1:0]    link_select,
+    output logic [7:0]    lane_select,
+    output logic [3:0]    port_select,
+    output logic [7:0]    kind_select,
+    input  logic [31:0]   link_taps,
+    input  logic [127:0]  lane_taps,
+    input  logic [255:0]  port_taps
 );
 
     localparam logic [31:0] ID_VALUE = 32'h52514601;
@@ -308,9 +312,13 @@ module mgmt #(
         .lane_release  (lane_release),
         .lane_status   (lane_status),
         .frame_discard (frame_discard),
-        .link_counters (link_counters),
-        .port_counters (port_counters),
-        .lane_counters (lane_counters)
+        .link_select   (link_select),
+        .lane_select   (lane_select),
+        .port_select   (port_select),
+        .kind_select   (kind_select),
+        .link_taps     (link_taps),
+        .lane_taps     (lane_taps),
+        .port_taps     (port_taps)
     );
 
     // register words by address, 0x0000 to 0x0047 in groups of eight

@@ -20,12 +20,14 @@ module mgmt_counters #(
     input  logic [LANES*3-1:0]     lane_status,
     input  logic [LINKS-1:0]       frame_discard,
 
-    // only bits [15:0] of the link and lane counters are read
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [LINKS*6*64-1:0]  link_counters,
-    input  logic [PORTS*8*64-1:0]  port_counters,
-    input  logic [LANES*7*64-1:0]  lane_counters
-    /* verilator lint_on UNUSEDSIGNAL */
+    // counter taps, each beside its block
+    output logic [LINKS-1:0]       link_select,
+    output logic [LANES-1:0]       lane_select,
+    output logic [PORTS-1:0]       port_select,
+    output logic [7:0]             kind_select,
+    input  logic [LINKS*16-1:0]    link_taps,
+    input  logic [LANES*16-1:0]    lane_taps,
+    input  logic [PORTS*64-1:0]    port_taps
 );
 
     // blocks: links, then lanes, then ports; slot = {block, kind}
@@ -65,34 +67,6 @@ module mgmt_counters #(
             for (int n = 0; n < LINKS; n++)
                 discarded[n] <= discarded[n] + 16'(frame_discard[n]);
         end
-    end
-
-    // counter values by slot
-    // The discard count of link n is kept in the eighth slot of lane n, which is free,
-    // so the clearing pass after a core reset restarts it with the lane counters.
-    logic [63:0] value [BLOCKS][8];
-
-    always_comb begin
-        for (int b = 0; b < BLOCKS; b++)
-            for (int k = 0; k < 8; k++)
-                value[b][k] = '0;
-
-        for (int n = 0; n < LINKS; n++) begin
-            for (int k = 0; k < 5; k++)
-                value[n][k] = 64'(link_counters[64*(6*n + k) +: 16]);
-            value[LINKS + n][7] = 64'(discarded[n]);
-        end
-
-        for (int l = 0; l < LANES; l++) begin
-            value[LINKS + l][0] = 64'(opened[l]);
-            for (int k = 1; k < 6; k++)
-                value[LINKS + l][k] = 64'(lane_counters[64*(7*l + k) +: 16]);
-            value[LINKS + l][6] = 64'(aborted[l]);
-        end
-
-        for (int p = 0; p < PORTS; p++)
-            for (int k = 0; k < 8; k++)
-                value[RAM_BLOCKS + p][k] = port_counters[64*(8*p + k) +: 64];
     end
 
     // request decode
@@ -199,7 +173,6 @@ module mgmt_counters #(
 
     // selects, registered apart by block and kind
     logic [BLOCKS-1:0] block_select;
-    logic [7:0]        kind_select;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -213,28 +186,46 @@ module mgmt_counters #(
         end
     end
 
+    assign link_select = block_select[LINKS-1:0];
+    assign lane_select = block_select[RAM_BLOCKS-1:LINKS];
+    assign port_select = block_select[BLOCKS-1:RAM_BLOCKS];
+
     // sample: the selected counter alone is loaded, the snapshot instant
-    // These flops have no reset, so the block select drives their synchronous reset and
-    // the kind select their clock enable, and the gating takes no logic. Every copy is
-    // cleared in the cycle after its load, so only the selected counter is nonzero.
-    logic [63:0] copy [BLOCKS][8];
+    // The counters of the links, lanes and ports are tapped beside their blocks, and the
+    // task and discard counts here, each tap in the cycle after its select. A tap is 0
+    // unless its block is selected, so the taps are simply ORed. The discard count of link
+    // n is kept in the eighth slot of lane n, which is free, so the clearing pass after a
+    // core reset restarts it with the lane counters.
+    logic [15:0] event_value;
+    logic [15:0] event_tap;
     logic [63:0] gathered;
     logic [63:0] sample;
 
-    always_ff @(posedge clk) begin
-        for (int b = 0; b < BLOCKS; b++)
-            for (int k = 0; k < 8; k++)
-                if (!block_select[b])
-                    copy[b][k] <= '0;
-                else if (kind_select[k])
-                    copy[b][k] <= value[b][k];
+    // an OR rather than a priority chain, because one block at most is selected
+    always_comb begin
+        event_value = '0;
+        for (int l = 0; l < LANES; l++) begin
+            if (block_select[LINKS + l] && kind_select[0])
+                event_value = event_value | 16'(opened[l]);
+            if (block_select[LINKS + l] && kind_select[6])
+                event_value = event_value | 16'(aborted[l]);
+        end
+        for (int n = 0; n < LINKS; n++)
+            if (block_select[LINKS + n] && kind_select[7])
+                event_value = event_value | discarded[n];
     end
 
+    always_ff @(posedge clk)
+        event_tap <= event_value;
+
     always_comb begin
-        gathered = '0;
-        for (int b = 0; b < BLOCKS; b++)
-            for (int k = 0; k < 8; k++)
-                gathered = gathered | copy[b][k];
+        gathered = 64'(event_tap);
+        for (int n = 0; n < LINKS; n++)
+            gathered = gathered | 64'(link_taps[16*n +: 16]);
+        for (int l = 0; l < LANES; l++)
+            gathered = gathered | 64'(lane_taps[16*l +: 16]);
+        for (int p = 0; p < PORTS; p++)
+            gathered = gathered | port_taps[64*p +: 64];
     end
 
     always_ff @(posedge clk)

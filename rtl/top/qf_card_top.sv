@@ -575,39 +575,61 @@ module qf_card_top (
     logic [23:0]   port_status;
     logic          mdio_o;
     logic          mdio_oe;
-    logic [767:0]  link_counter_bus;
-    logic [2047:0] port_counter_bus;
-    logic [3583:0] lane_counter_bus;
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port_status
         assign port_status[6*p +: 6] = {~port_down[p], ~rxc_fault[p], inband_status[4*p +: 4]};
-        assign port_counter_bus[512*p +: 512] = {32'd0, arp_dropped[32*p +: 32],
-                                                 32'd0, fcs_errors[32*p +: 32],
-                                                 32'd0, down_transitions[32*p +: 32],
-                                                 32'd0, arp_answered[32*p +: 32],
-                                                 32'd0, pause_received[32*p +: 32],
-                                                 32'd0, frames_received[32*p +: 32],
-                                                 16'd0, bytes_sent[48*p +: 48],
-                                                 32'd0, frames_sent[32*p +: 32]};
     end
 
-    for (genvar n = 0; n < 2; n++) begin : g_link_counters
-        assign link_counter_bus[384*n +: 384] = {64'd0,
-                                                 48'd0, link_counters[n][63:48],
-                                                 48'd0, link_counters[n][31:16],
-                                                 48'd0, link_counters[n][15:0],
-                                                 48'd0, link_bytes[n],
-                                                 48'd0, link_counters[n][47:32]};
+    // counter taps, kind k in slice k
+    // Each block hands the management block only the counter it asks for, so 16 or 48
+    // wires per block cross the device instead of all its counters.
+    logic [1:0]          link_select;
+    logic [LANES-1:0]    lane_select;
+    logic [PORTS-1:0]    port_select;
+    logic [7:0]          kind_select;
+    logic [31:0]         link_taps;
+    logic [LANES*16-1:0] lane_taps;
+    logic [PORTS*64-1:0] port_taps;
+
+    for (genvar n = 0; n < 2; n++) begin : g_link_tap
+        counter_tap #(.WIDTH(16)) tap (
+            .clk      (clk_core),
+            .select   (link_select[n]),
+            .kind     (kind_select),
+            .counters ({48'd0, link_counters[n][63:48], link_counters[n][31:16], link_counters[n][15:0],
+                        link_bytes[n], link_counters[n][47:32]}),
+            .selected (link_taps[16*n +: 16])
+        );
     end
 
-    for (genvar l = 0; l < LANES; l++) begin : g_lane_counters
-        assign lane_counter_bus[448*l +: 448] = {64'd0,
-                                                 16'd0, lane_counters[l][4],
-                                                 16'd0, lane_counters[l][3],
-                                                 16'd0, lane_counters[l][2],
-                                                 16'd0, lane_counters[l][1],
-                                                 16'd0, lane_counters[l][0],
-                                                 64'd0};
+    for (genvar l = 0; l < LANES; l++) begin : g_lane_tap
+        counter_tap #(.WIDTH(16)) tap (
+            .clk      (clk_core),
+            .select   (lane_select[l]),
+            .kind     (kind_select),
+            .counters ({32'd0, lane_counters[l][4][15:0], lane_counters[l][3][15:0], lane_counters[l][2][15:0],
+                        lane_counters[l][1][15:0], lane_counters[l][0][15:0], 16'd0}),
+            .selected (lane_taps[16*l +: 16])
+        );
+    end
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_port_tap
+        counter_tap #(.WIDTH(48)) tap (
+            .clk      (clk_core),
+            .select   (port_select[p]),
+            .kind     (kind_select),
+            .counters ({16'd0, arp_dropped[32*p +: 32],
+                        16'd0, fcs_errors[32*p +: 32],
+                        16'd0, down_transitions[32*p +: 32],
+                        16'd0, arp_answered[32*p +: 32],
+                        16'd0, pause_received[32*p +: 32],
+                        16'd0, frames_received[32*p +: 32],
+                        bytes_sent[48*p +: 48],
+                        16'd0, frames_sent[32*p +: 32]}),
+            .selected (port_taps[64*p +: 48])
+        );
+
+        assign port_taps[64*p + 48 +: 16] = '0;
     end
 
     mgmt management (
@@ -646,9 +668,13 @@ module qf_card_top (
         .lane_release    (lane_release),
         .lane_status     (lane_status),
         .frame_discard   (frame_discard),
-        .link_counters   (link_counter_bus),
-        .port_counters   (port_counter_bus),
-        .lane_counters   (lane_counter_bus)
+        .link_select     (link_select),
+        .lane_select     (lane_select),
+        .port_select     (port_select),
+        .kind_select     (kind_select),
+        .link_taps       (link_taps),
+        .lane_taps       (lane_taps),
+        .port_taps       (port_taps)
     );
 
     assign mdio = mdio_oe ? mdio_o : 1'bz;

@@ -9,7 +9,7 @@ cd "$root"
 export TMPDIR=/tmp
 
 rtl=(rtl/common/sync_bit.sv rtl/common/crc32_step.sv rtl/top/mgmt_spi.sv rtl/top/mgmt_counters.sv
-     rtl/top/mgmt_mdio.sv rtl/top/mgmt_flash.sv rtl/top/mgmt.sv tb/unit/mgmt/mgmt_card.sv)
+     rtl/top/mgmt_mdio.sv rtl/top/mgmt_flash.sv rtl/top/mgmt.sv rtl/top/counter_tap.sv tb/unit/mgmt/mgmt_card.sv)
 
 yosys -q -l "$out/hier.log" -p "read_verilog -lib -specify +/ecp5/cells_bb.v; read_slang ${rtl[*]} --top mgmt_card; \
     synth_ecp5 -nowidelut -noflatten -top mgmt_card; tee -o $out/hier.txt stat"

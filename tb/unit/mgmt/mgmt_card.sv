@@ -47,38 +47,54 @@ module mgmt_card (
     input  logic [1:0]    frame_discard
 );
 
-    logic [767:0]  link_counter_bus;
-    logic [2047:0] port_counter_bus;
-    logic [3583:0] lane_counter_bus;
+    logic [1:0]   link_select;
+    logic [7:0]   lane_select;
+    logic [3:0]   port_select;
+    logic [7:0]   kind_select;
+    logic [31:0]  link_taps;
+    logic [127:0] lane_taps;
+    logic [255:0] port_taps;
 
     for (genvar p = 0; p < 4; p++) begin : g_port
-        assign port_counter_bus[512*p +: 512] = {32'd0, arp_dropped[32*p +: 32],
-                                                 32'd0, fcs_errors[32*p +: 32],
-                                                 32'd0, down_transitions[32*p +: 32],
-                                                 32'd0, arp_answered[32*p +: 32],
-                                                 32'd0, pause_received[32*p +: 32],
-                                                 32'd0, frames_received[32*p +: 32],
-                                                 16'd0, bytes_sent[48*p +: 48],
-                                                 32'd0, frames_sent[32*p +: 32]};
+        counter_tap #(.WIDTH(48)) tap (
+            .clk      (clk_core),
+            .select   (port_select[p]),
+            .kind     (kind_select),
+            .counters ({16'd0, arp_dropped[32*p +: 32],
+                        16'd0, fcs_errors[32*p +: 32],
+                        16'd0, down_transitions[32*p +: 32],
+                        16'd0, arp_answered[32*p +: 32],
+                        16'd0, pause_received[32*p +: 32],
+                        16'd0, frames_received[32*p +: 32],
+                        bytes_sent[48*p +: 48],
+                        16'd0, frames_sent[32*p +: 32]}),
+            .selected (port_taps[64*p +: 48])
+        );
+
+        assign port_taps[64*p + 48 +: 16] = '0;
     end
 
     for (genvar n = 0; n < 2; n++) begin : g_link
-        assign link_counter_bus[384*n +: 384] = {64'd0,
-                                                 48'd0, link_counters[64*n + 48 +: 16],
-                                                 48'd0, link_counters[64*n + 16 +: 16],
-                                                 48'd0, link_counters[64*n +: 16],
-                                                 48'd0, link_bytes[16*n +: 16],
-                                                 48'd0, link_counters[64*n + 32 +: 16]};
+        counter_tap #(.WIDTH(16)) tap (
+            .clk      (clk_core),
+            .select   (link_select[n]),
+            .kind     (kind_select),
+            .counters ({48'd0, link_counters[64*n + 48 +: 16], link_counters[64*n + 16 +: 16],
+                        link_counters[64*n +: 16], link_bytes[16*n +: 16], link_counters[64*n + 32 +: 16]}),
+            .selected (link_taps[16*n +: 16])
+        );
     end
 
     for (genvar l = 0; l < 8; l++) begin : g_lane
-        assign lane_counter_bus[448*l +: 448] = {64'd0,
-                                                 48'd0, lane_counters[80*l + 64 +: 16],
-                                                 48'd0, lane_counters[80*l + 48 +: 16],
-                                                 48'd0, lane_counters[80*l + 32 +: 16],
-                                                 48'd0, lane_counters[80*l + 16 +: 16],
-                                                 48'd0, lane_counters[80*l +: 16],
-                                                 64'd0};
+        counter_tap #(.WIDTH(16)) tap (
+            .clk      (clk_core),
+            .select   (lane_select[l]),
+            .kind     (kind_select),
+            .counters ({32'd0, lane_counters[80*l + 64 +: 16], lane_counters[80*l + 48 +: 16],
+                        lane_counters[80*l + 32 +: 16], lane_counters[80*l + 16 +: 16],
+                        lane_counters[80*l +: 16], 16'd0}),
+            .selected (lane_taps[16*l +: 16])
+        );
     end
 
     mgmt management (
@@ -117,9 +133,13 @@ module mgmt_card (
         .lane_release    (lane_release),
         .lane_status     (lane_status),
         .frame_discard   (frame_discard),
-        .link_counters   (link_counter_bus),
-        .port_counters   (port_counter_bus),
-        .lane_counters   (lane_counter_bus)
+        .link_select     (link_select),
+        .lane_select     (lane_select),
+        .port_select     (port_select),
+        .kind_select     (kind_select),
+        .link_taps       (link_taps),
+        .lane_taps       (lane_taps),
+        .port_taps       (port_taps)
     );
 
 endmodule

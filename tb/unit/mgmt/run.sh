@@ -7,7 +7,7 @@ mkdir -p "$out"
 cd "$root"
 
 rtl=(rtl/common/sync_bit.sv rtl/common/crc32_step.sv rtl/top/mgmt_spi.sv rtl/top/mgmt_counters.sv
-     rtl/top/mgmt_mdio.sv rtl/top/mgmt_flash.sv rtl/top/mgmt.sv)
+     rtl/top/mgmt_mdio.sv rtl/top/mgmt_flash.sv rtl/top/mgmt.sv rtl/top/counter_tap.sv)
 
 verilator --lint-only -Wall sim/ecp5/USRMCLK.v "${rtl[@]}" --top-module mgmt
 

@@ -103,6 +103,60 @@ module tb_mgmt;
             lane_counters[64*i +: 64] = counter[44 + i];
     end
 
+    // counter taps as the card places them beside the blocks, from the slots above
+    logic [1:0]   link_select;
+    logic [7:0]   lane_select;
+    logic [3:0]   port_select;
+    logic [7:0]   kind_select;
+    logic [31:0]  link_taps;
+    logic [127:0] lane_taps;
+    logic [255:0] port_taps;
+    logic [127:0] link_kinds [2];
+    logic [127:0] lane_kinds [8];
+
+    always_comb begin
+        for (int n = 0; n < 2; n++) begin
+            link_kinds[n] = '0;
+            for (int k = 0; k < 5; k++)
+                link_kinds[n][16*k +: 16] = link_counters[64*(6*n + k) +: 16];
+        end
+        for (int l = 0; l < 8; l++) begin
+            lane_kinds[l] = '0;
+            for (int k = 1; k < 6; k++)
+                lane_kinds[l][16*k +: 16] = lane_counters[64*(7*l + k) +: 16];
+        end
+    end
+
+    for (genvar n = 0; n < 2; n++) begin : g_link_tap
+        counter_tap #(.WIDTH(16)) tap (
+            .clk      (clk_core),
+            .select   (link_select[n]),
+            .kind     (kind_select),
+            .counters (link_kinds[n]),
+            .selected (link_taps[16*n +: 16])
+        );
+    end
+
+    for (genvar l = 0; l < 8; l++) begin : g_lane_tap
+        counter_tap #(.WIDTH(16)) tap (
+            .clk      (clk_core),
+            .select   (lane_select[l]),
+            .kind     (kind_select),
+            .counters (lane_kinds[l]),
+            .selected (lane_taps[16*l +: 16])
+        );
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_port_tap
+        counter_tap #(.WIDTH(64)) tap (
+            .clk      (clk_core),
+            .select   (port_select[p]),
+            .kind     (kind_select),
+            .counters (port_counters[512*p +: 512]),
+            .selected (port_taps[64*p +: 64])
+        );
+    end
+
     assign #(PIN_IN) sck_at_card  = bmc_sck;
     assign #(PIN_IN) csn_at_card  = bmc_csn;
     assign #(PIN_IN) mosi_at_card = bmc_mosi;
@@ -150,9 +204,13 @@ module tb_mgmt;
         .lane_release    (lane_release),
         .lane_status     (lane_status),
         .frame_discard   (frame_discard),
-        .link_counters   (link_counters),
-        .port_counters   (port_counters),
-        .lane_counters   (lane_counters)
+        .link_select     (link_select),
+        .lane_select     (lane_select),
+        .port_select     (port_select),
+        .kind_select     (kind_select),
+        .link_taps       (link_taps),
+        .lane_taps       (lane_taps),
+        .port_taps       (port_taps)
     );
 
     // flash behind USRMCLK

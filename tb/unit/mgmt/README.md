@@ -135,6 +135,13 @@ an OR of the copies. The address is split into a block (counters) or group of ei
 (registers), which drives the copies' synchronous reset, and a position within it, which
 drives their clock enable, so the selection itself takes no LUTs.
 
+The counters of the links, lanes and ports are not copied inside the unit. `mgmt_counters`
+exports a registered select per block and a one-hot kind select, and the top level places a
+tap (`counter_tap`) beside each block, which loads the selected counter in the next cycle
+and holds 0 otherwise. The unit ORs the taps, so 352 counter wires run from the blocks to
+the unit instead of 1,888, and the copy registers are gone (out of context, 2,389 flops
+and 2,140 cells against 5,381 and 3,025 before).
+
 | Build | Before | After |
 |---|---|---|
 | `area.sh`, TRELLIS_COMB | 3,608 | 2,341 |
@@ -154,7 +161,7 @@ The link and lane counters wrap at 16 bits in their units. The management unit k
 64-bit value of each of them in one DP16KD, as two 32-bit words per slot, so the block
 holds the counter's last sample in bits [15:0] of word 0 and the bits above it in the rest.
 A scan visits the 80 slots of the two links and eight lanes in turn, one every second
-cycle. A visit loads the counter's gated copy, reads both words and adds the counter's
+cycle. A visit loads the counter's tap, reads both words and adds the counter's
 advance since the last visit. That advance is the carry out of the old low bits plus the
 inverted sample, which is set exactly when the counter has wrapped, so the sum needs no
 comparator. A counter is extended exactly while it advances by less than 2^16 between two
@@ -167,7 +174,7 @@ come from the live counter and the high bits from the same visit, and a wrap sin
 scan is carried. A visit to the slot that the visit before was still writing waits one
 cycle. No test forces that case, and the testbench also passes without the wait, because
 the stale words then only move the counter's baseline back by one visit. Port counters are
-wider and cleared by their own resets, so a read still takes them whole from their copies.
+wider and cleared by their own resets, so a read still takes them whole from their taps.
 
 The tasks opened and aborted per lane are counted from `task_open` and from `lane_release`
 with status 4 in eight-bit counters, which the same visits extend with their carry into
@@ -186,8 +193,10 @@ counter that advances by 2^16 or more while `clk_core` is held in reset loses th
 | `lane_release` | 8 | Pulse, lane l is released |
 | `lane_status` | 24 | Final status of lane l in bits [3l+2:3l], valid with `lane_release` |
 | `frame_discard` | 2 | Pulse, a DATA frame of link n is discarded by the distributor |
-| `link_counters`, `lane_counters` | as before | Bits [15:0] of each slot are read, the rest is unused. Link slot 5 and lane slots 0 and 6 are not read |
-| `port_counters` | 2,048 | Eight 64-bit slots per port, read whole |
+| `link_select`, `lane_select`, `port_select` | 2, 8, 4 | Output, loads the tap of link n, lane l or port p |
+| `kind_select` | 8 | Output, one-hot counter within the selected block |
+| `link_taps`, `lane_taps` | 32, 128 | 16-bit taps. Link counter 5 and lane counters 0 and 6 are counted in the unit and have no tap |
+| `port_taps` | 256 | 64-bit taps, the counter zero-extended, read whole |
 
 | Build | Before | After |
 |---|---|---|
