@@ -32,6 +32,8 @@ module task_mgr (
     output logic [7:0]   cfg_we,
     output logic [47:0]  cfg_addr,
     output logic [511:0] cfg_data,
+    output logic [127:0] cfg_head,
+    output logic [7:0]   cfg_link,
     output logic [7:0]   task_open,
     output logic [127:0] task_tag,
     output logic [7:0]   task_abort,
@@ -685,7 +687,11 @@ module task_mgr (
     end
 
     // A lane is written only by its owner's link, so each lane picks one of the two
-    // heads by own_link.
+    // heads by own_link. The loader takes the two heads and the choice, not the eight
+    // copies.
+    assign cfg_head = {head_data[1], head_data[0]};
+    assign cfg_link = own_link;
+
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
             logic sel;

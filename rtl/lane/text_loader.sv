@@ -6,7 +6,8 @@ module text_loader #(
 
     input  logic [LANES-1:0]   cfg_we,
     input  logic [LANES*6-1:0] cfg_addr,
-    input  logic [LANES*64-1:0] cfg_data,
+    input  logic [127:0]        cfg_head,
+    input  logic [LANES-1:0]    cfg_link,
     input  logic [LANES-1:0]   cfg_open,
     input  logic [LANES-1:0]   load_start,
     input  logic [LANES-1:0]   load_stop,
@@ -91,17 +92,21 @@ module text_loader #(
     end
 
     // bank write ports
-    // The lane selects and the words are registered ahead of the select, which keeps the
-    // bank choice out of the data path and gives an and-or of two lanes a LUT.
+    // A lane is written only from the head of its owner's link, so the loader takes the
+    // two heads and each lane's link instead of a word per lane. The lane selects and the
+    // heads are registered ahead of the select, which keeps the bank choice out of the
+    // data path and leaves an and-or of the two heads per bit.
     logic [LANES*6-1:0]          write_addr;
-    logic [LANES*64-1:0]         write_data;
+    logic [1:0][63:0]            write_head;
+    logic [LANES-1:0]            write_link;
     logic [1:0]                  store_we;
     logic [1:0][LANE_BITS+5:0]   store_waddr;
     logic [1:0][63:0]            store_wdata;
 
     always_ff @(posedge clk) begin
         write_addr <= cfg_addr;
-        write_data <= cfg_data;
+        write_head <= cfg_head;
+        write_link <= cfg_link;
     end
 
     for (genvar b = 0; b < 2; b++) begin : g_write
@@ -123,17 +128,18 @@ module text_loader #(
 
         always_ff @(posedge clk) begin
             logic [LANE_BITS+5:0] addr;
-            logic [63:0]          data;
-            addr = '0;
-            data = '0;
+            logic [1:0]           link_used;
+            addr      = '0;
+            link_used = '0;
             for (int l = 0; l < LANES; l++) begin
                 if (write_sel[l]) begin
-                    addr = addr | {LANE_BITS'(l), write_addr[6 * l +: 6]};
-                    data = data | write_data[64 * l +: 64];
+                    addr      = addr | {LANE_BITS'(l), write_addr[6 * l +: 6]};
+                    link_used = link_used | (write_link[l] ? 2'b10 : 2'b01);
                 end
             end
             store_waddr[b] <= addr;
-            store_wdata[b] <= data;
+            store_wdata[b] <= (link_used[0] ? write_head[0] : 64'd0)
+                              | (link_used[1] ? write_head[1] : 64'd0);
         end
     end
 

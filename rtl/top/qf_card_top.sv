@@ -322,6 +322,8 @@ module qf_card_top (
     logic [LANES-1:0]        cfg_we;
     logic [LANES*6-1:0]      cfg_addr;
     logic [LANES*64-1:0]     cfg_data;
+    logic [127:0]            cfg_head;
+    logic [LANES-1:0]        cfg_link;
     logic [LANES-1:0]        task_open;
     logic [LANES*16-1:0]     task_tag;
     logic [LANES-1:0]        task_abort;
@@ -370,6 +372,8 @@ module qf_card_top (
         .cfg_we        (cfg_we),
         .cfg_addr      (cfg_addr),
         .cfg_data      (cfg_data),
+        .cfg_head      (cfg_head),
+        .cfg_link      (cfg_link),
         .task_open     (task_open),
         .task_tag      (task_tag),
         .task_abort    (task_abort),
@@ -432,7 +436,8 @@ module qf_card_top (
         .rst         (rst_core),
         .cfg_we      (cfg_we),
         .cfg_addr    (cfg_addr),
-        .cfg_data    (cfg_data),
+        .cfg_head    (cfg_head),
+        .cfg_link    (cfg_link),
         .cfg_open    (text_cfg_open),
         .load_start  (text_open),
         .load_stop   (task_abort),

@@ -29,6 +29,8 @@ module tb_task_mgr;
     logic [7:0]   cfg_we;
     logic [47:0]  cfg_addr;
     logic [511:0] cfg_data;
+    logic [127:0] cfg_head;
+    logic [7:0]   cfg_link;
     logic [7:0]   task_open;
     logic [127:0] task_tag;
     logic [7:0]   task_abort;

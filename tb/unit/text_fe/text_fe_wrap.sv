@@ -64,20 +64,23 @@ module text_fe_wrap #(
     logic [12:0]      tab_data_b;
     logic [LANES-1:0] all_we;
     logic [LANES*6-1:0]  all_addr;
-    logic [LANES*64-1:0] all_data;
+    logic [127:0]        all_head;
+    logic [LANES-1:0]    all_link;
     logic [LANES-1:0] all_open;
     logic [LANES-1:0] all_abort;
 
     if (SHARED) begin : g_two
         assign all_we    = {cfg1_we, cfg_we};
         assign all_addr  = {cfg1_addr, cfg_addr};
-        assign all_data  = {cfg1_data, cfg_data};
+        assign all_head  = {cfg1_data, cfg_data};
+        assign all_link  = 2'b10;
         assign all_open  = {open1, task_open};
         assign all_abort = {abort1, task_abort};
     end else begin : g_one
         assign all_we    = cfg_we;
         assign all_addr  = cfg_addr;
-        assign all_data  = cfg_data;
+        assign all_head  = {64'd0, cfg_data};
+        assign all_link  = 1'b0;
         assign all_open  = task_open;
         assign all_abort = task_abort;
     end
@@ -87,7 +90,8 @@ module text_fe_wrap #(
         .rst         (rst),
         .cfg_we      (all_we),
         .cfg_addr    (all_addr),
-        .cfg_data    (all_data),
+        .cfg_head    (all_head),
+        .cfg_link    (all_link),
         .cfg_open    (cfg_open),
         .load_start  (all_open),
         .load_stop   (all_abort),
