@@ -34,8 +34,9 @@ uses two ports of its block RAMs, not three.
      - Two short-field evaluators per slot, two truth-table reads per cycle and a
        row stage that commits up to four rows per word. The front end never stalls
        on row shape.
-     - Top-level ``r1_rate``: 1-, 2- and 3-byte rows at 1.000 word per core cycle
-       (400 MB/s) with no refused cycle, mixed rows at 0.916 (366 MB/s).
+     - Top-level ``r1_rate`` on commit 5cd97ed: 1-, 2- and 3-byte rows at 1.000
+       word per core cycle (400 MB/s), mixed rows at 0.924 (369.6 MB/s). Lanes 1
+       and 2 refused 62 and 15 offered cycles, counted from the first offer.
        ``r1_paced``: rows offered at 255 MB/s, the controller never waits for
        credits. The ``text_fe`` unit testbench checks that output beats of
        unstalled tasks leave on consecutive cycles.

@@ -1177,8 +1177,8 @@ every word in one cycle.
 
 The ``r1_rate`` case of the top-level testbench measures the lane rate at the
 text front end's input. Rows of 1, 2 and 3 bytes are taken at 1.000 word per core
-cycle (400 MB/s) with no refused cycle, and mixed row shapes at 0.916 word per
-cycle (366 MB/s), both above the required 250 MB/s.
+cycle (400 MB/s), and mixed row shapes at 0.924 word per cycle (369.6 MB/s), both
+above the required 250 MB/s.
 
 Text front end
 --------------
@@ -2039,93 +2039,105 @@ to meet the other.
    * - Link receiver (``link_rx``)
      - 2
      - 1,800
-     - 3,362
+     - 3,350
      - 4
      - 2
-     - SCLK 191.9 MHz, core 150.2 MHz
+     - SCLK 190.5 MHz, core 164.7 MHz
    * - Task manager and distributor (``task_mgr`` with ``task_ret``)
      - 1
      - 2,000
-     - 2,893
+     - 2,915
      - 6
      - 0
-     - 147.2 MHz
+     - 148.1 MHz
    * - Text front end (``text_fe``)
      - 8
      - 1,900
-     - 3,417
+     - 3,477
      - 2
      - 16
-     - 152.7 MHz
+     - 157.1 MHz
    * - Shared slot-table loader (``text_loader``)
      - 1
      - in the front ends
-     - 1,679
+     - 1,207
      - in the front ends
      - 4
-     - 149.0 MHz
+     - 142.7 MHz
    * - Lane input buffer (``lane_fifo``)
      - 8
      - in the front ends
-     - 368
+     - 367
      - in the front ends
      - 2
-     - 161.9 MHz
+     - 159.4 MHz
    * - Columnar front end (``col_fe``)
      - 8
      - 1,200
      - 7,357
      - 7
      - 5
-     - 76.7 MHz, not in this image
+     - 76.7 MHz on commit 3086249, not in this image
    * - Predicate checker, projector, result FIFO, counters (``pred_check``)
      - 8
      - 1,400
-     - 2,109
+     - 2,142
      - 3
      - 5
-     - core 144.1 MHz, ``clk_tx`` 191.5 MHz
+     - core 146.5 MHz, ``clk_tx`` 192.8 MHz
    * - UDP/IPv4 framer and gigabit MAC (``udp_mac_top``, four ports)
      - 4
      - 2,300
-     - 2,165 (8,660 for four)
+     - 2,166 (8,664 for four)
      - 4
      - 2 (8 for four)
-     - ``clk_tx`` 188.3 MHz, RXC 212.4 MHz or more
+     - ``clk_tx`` 186.3 MHz, RXC 215.9 MHz or more
    * - Management (``mgmt``)
      - 1
      - 1,400
-     - 3,025
+     - 2,192
      - 2
      - 2
-     - 170.3 MHz
+     - 174.6 MHz
    * - Card (without ``col_fe``)
      -
      - 52,200
-     - 70,066
+     - 70,765
      - 128
      - 202
      - placed, not routed; see below
 
-The unit figures come from ``make ooc`` on commit 3086249. The MAC is measured with
-stand-ins for its DDR cells. The card figure is the nextpnr pack of the whole design
-at the same commit after ``synth_ecp5``: 70,066 of 83,640 logic cells (83.8 %),
-56,564 flip-flops (67 %) and 202 of 208 block RAMs (97 %). The first pack of the
-card, before the area work, needed 83,901 cells (100.3 %) and did not fit, and commit
-585ddbf packed into 74,244.
+The unit figures come from ``make ooc`` on commit 5cd97ed, with the flip-flop mapping of
+the card flow, in which enables of fewer than four and synchronous resets of fewer than
+eight flip-flops go into the LUTs. The MAC is measured with stand-ins for its DDR cells.
+The card figure is the nextpnr pack of the whole design at the same commit: 70,765 of
+83,640 logic cells (84.6 %), 47,328 flip-flops (57 %) and 202 of 208 block RAMs (97 %).
+The first pack of the card, before the area work, needed 83,901 cells (100.3 %) and did
+not fit, commit 585ddbf packed into 74,244 and commit 3086249 into 70,066 with 56,564
+flip-flops.
 
-The card fits, but with little room. The excess over the estimate comes mostly from
-the text front end, 8 × (3,417 − 1,900) + 1,679 = 13,815 cells, and the predicate
-checker, 8 × 709 = 5,672. The text front end holds its slot tables in 16 block
-RAMs per lane, 128 of the card's 202, which leaves no block RAM for the columnar
-front end. Full-card runs on commits 585ddbf, 3153a10 and 3086249 placed, with
-placer estimates of 45 to 69 MHz for ``clk_core`` against 100 MHz, but neither router
-converged: router2 kept 47,000 or more wires overused and then diverged, with about
-half of the overuse in the text front ends (the run records name the figures). The card therefore does not close at grade 8 yet, and it
-must come down well below 80 % of the logic cells before it can route.
+The excess over the estimate comes mostly from the text front end, 8 × (3,477 − 1,900)
++ 1,207 = 13,823 cells, and the predicate checker, 8 × (2,142 − 1,400) = 5,936. The
+text front end holds its slot tables in 16 block RAMs per lane, 128 of the card's 202,
+which leaves no block RAM for the columnar front end.
 
-The MAC misses its grade 7 target out of context (165.3 MHz against 166.7 MHz),
-which the second release must close.
+No full-card run has routed, so the card does not close at grade 8 yet. Runs on commits
+585ddbf, 3153a10 and 3086249 placed, but router2 kept 47,000 or more of 1.5 million wires
+overused and then diverged. In those runs ``clk_core`` and ``clk_tx`` had no primary clock
+net, and the placer could not legalise most timing-driven placements because of about a
+thousand set/reset nets of one or two flip-flops. With both fixed and the lanes, the
+loader bus and the counter path cut down, router2's fewest overused wires fell to about
+28,000 and still do not reach zero (section `Known issues`_). A copy with six lanes, at
+about 64 % of the logic cells, also stopped at about 9,400 overused wires. The card
+therefore needs fewer long nets per lane, not only fewer cells: most of the remaining
+overuse is in the broadcast of each word and its table addresses from the text front end
+to its eight slots, in the slot tables' block RAM ports, and in the buses from the shared
+units to every lane.
+
+Six units miss their grade 7 target out of context on commit 5cd97ed (the predicate
+checker, the lane input buffer, the task manager, the link receiver's SCLK, the loader
+and the MAC's ``clk_tx`` at 161.0 MHz against 166 MHz), which the second release must
+close.
 
 The columnar front end is left out of this image. Eight of them would add 58,856
 cells and 40 block RAMs, and only 6 block RAMs are free. Sharing the slot
@@ -2133,7 +2145,7 @@ comparators between the two front ends is the planned way to bring it in.
 
 The predicate checker was expected above its estimate, because eight slots with
 32-byte string constants, 64-bit keys and two truth-table reads per cycle take about
-1,800 LUTs by a count of their parts. It measures 2,109. Prefix matching on string
+1,800 LUTs by a count of their parts. It measures 2,142. Prefix matching on string
 fields, planned for a later release, is to be measured against the comparator's
 real size.
 
@@ -2160,7 +2172,7 @@ Every unit has its own testbench in ``tb/unit/``, run by ``tb/unit/run.sh``:
 compares with an independent reference and with ``qfmodel``, and the ``col_fe``
 testbench with ``qfmodel``.
 
-.. list-table:: Top-level testbench results, full list on commit 082ad92
+.. list-table:: Top-level testbench results, full list on commit 5cd97ed
    :header-rows: 1
    :widths: 20 80
 
@@ -2171,10 +2183,10 @@ testbench with ``qfmodel``.
        ``r1_paced`` and the three self-tests
      - pass
    * - ``r1_rate``
-     - pass: 1-, 2- and 3-byte rows at 1.000 word per cycle (400 MB/s) with no
-       refused cycle, mixed rows at 0.916 word per cycle (366 MB/s)
+     - pass: 1-, 2- and 3-byte rows at 1.000 word per cycle (400 MB/s), mixed
+       rows at 0.924 word per cycle (369.6 MB/s)
    * - ``r3_egress``
-     - pass: 118.5 MB/s of UDP payload per port with full payloads
+     - pass: 118.7 MB/s of UDP payload per port with full payloads
    * - ``r8_reopen``
      - pass: the reopening OPEN refused 8 times, then accepted
    * - ``link_loss``, ``port_down``, ``rxc_stop``
@@ -2193,7 +2205,7 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in ``flow/signoff/``, the crossing
-check passes on the netlist of commit 082ad92 (261 crossings, each listed with its
+check passes on the netlist of commit 5cd97ed (264 crossings, each listed with its
 synchronizer), and line coverage over 31 cases was 91.2 % on an earlier image. The
 netlist smoke test and the four-state run are recorded in the README, and the
 routed part of the crossing check needs a routed card.
@@ -2208,17 +2220,17 @@ Known issues
    * - Issue
      - Reason
    * - The card is not routed at grade 8
-     - It fits (84 % of the logic cells, 97 % of the block RAMs) and places, but
-       the placer estimates ``clk_core`` at 45 to 69 MHz, and neither router
-       converges: router2 keeps 47,000 or more of 1.5 million wires overused and
-       then diverges, most of them in the text front ends. The card must come down
-       well below 80 % of the logic cells.
+     - It fits (85 % of the logic cells, 97 % of the block RAMs) and places, but
+       router2 still keeps about 28,000 of 1.5 million wires overused at best and
+       then diverges, and router1 stalls with most of its arcs unrouted. The
+       timing-driven placer estimates ``clk_core`` at about 63 MHz. The lanes need
+       fewer long nets (section `Resource budget`_).
    * - The columnar format is not filtered
      - ``col_fe`` does not fit beside the text front end. Every columnar task ends
        with error 15.
    * - No full-card Fmax, hold or routed crossing delays
      - They need a routed card.
-   * - Five units miss a third above their clock at grade 7 out of context
+   * - Six units miss a third above their clock at grade 7 out of context
      - To be closed for the second release.
    * - Port counters of 32 and 48 bits wrap at their width
      - They are read as they are kept in the MAC (interface document, section

@@ -68,69 +68,76 @@ card takes most of it.
 ## Status
 
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
-otherwise, the figures below come from commit 3086249: units alone (`make ooc`), the card's
-pack, the full top-level list under the coverage flow, the clock-crossing check and the
-netlist smoke case.
+otherwise, the figures below come from commit 5cd97ed: units alone (`make ooc`), the card's
+pack, the full top-level list, the clock-crossing check, the four-state run and the netlist
+smoke case.
 
 ### Met
 
 - The main path runs end to end at full width: both links, the task manager, eight lanes
   with the text front end and the predicate checker, four MACs and management, under the
   self-checking top-level testbench against the reference model (`tb/top`). The full list
-  passes 41 of 42 cases on commit 7654232 (the RTL of 3086249), with drifting link clocks,
-  per-pair skew, CRC errors with replay, lost return messages, resets in mid-traffic, link
-  loss, noisy, slow and off-frequency link clocks, a link loss behind a paused port, port
-  down, counter checks and the model-check counterexamples; the one failure is `columnar`
-  (issue 2 below).
-- Lane rate (R1): 1-, 2- and 3-byte rows at one word per core cycle (400 MB/s) with no
-  refused cycle; mixed shapes at 366 MB/s (case `r1_rate`).
-- Egress (R3): 118.5 MB/s of UDP payload per port with full 1,472-byte payloads (`r3_egress`).
+  passes 41 of 42 cases, with drifting link clocks, per-pair skew, CRC errors with replay,
+  lost return messages, resets in mid-traffic, link loss, noisy, slow and off-frequency link
+  clocks, a link loss behind a paused port, port down, counter checks and the model-check
+  counterexamples; the one failure is `columnar` (issue 2 below). Every unit testbench
+  passes.
+- Lane rate (R1): 1-, 2- and 3-byte rows at one word per core cycle (400 MB/s); mixed
+  shapes at 0.924 word per cycle, 369.6 MB/s (case `r1_rate`).
+- Egress (R3): 118.7 MB/s of UDP payload per port with full 1,472-byte payloads (`r3_egress`).
 - Lane reopened while its last datagram waits (R8): refused until released (`r8_reopen`).
-- Aborts within 100 us: link loss 17.8 and 25.9 us, noisy or 4 MHz link clock 25.9 us, a
-  link clock 7 % slow 75.3 us, port down 34.7 and 37.8 us (`link_loss`, `link_noise`,
-  `link_slow`, `link_drift`, `port_down`, `rxc_stop`).
+- Aborts within 100 us: link loss, noisy or 4 MHz link clock 25.9 us, a link clock 7 % slow
+  75.2 and 50.5 us, port down 34.8 and 37.8 us (`link_loss`, `link_noise`, `link_slow`,
+  `link_drift`, `port_down`, `rxc_stop`).
 - Every counter of the register map counts, including link payload bytes, distributor
   discards and port transitions to down (cases `registers`, `loss_counters`,
   `down_counters`, `late_counters`, and the management unit testbenches).
 - The link protocol is model-checked in Murphi (`make model`, `runs/model-check.md`), and its
   findings are in the RTL and the testbench.
 - The reference model is bit-exact for both formats and has 304 unit tests.
-- Every unit alone, out of context at grade 8, meets a clock a third above its own
-  (`runs/2026-12-21-ooc.md`).
+- Every unit alone, out of context at grade 8, meets a clock a third above its own on
+  seed 1 (`runs/2026-12-21-ooc.md`).
+- Every clock has a primary clock net on the full card, and `flow/pnr.py` fails a run in
+  which one has none (`runs/2026-12-21-clock-nets-control-sets.md`).
 - The LPF is generated from the Trellis database and checked against the pin plan, the clock
   table and the netlist's ports; a planted constraint fault fails CI, as do planted faults in
   three RTL files (`flow/mutants.tsv`).
-- Line coverage of the RTL over the full list is 93.1 % (`make signoff-coverage`), with the
-  columnar front end excluded because it is not in the image.
-- Sign-off flows (`runs/2026-12-21-signoff.md`): every one of 275 clock crossings is listed
-  and synchronized; the four-state run shows no unknown control signal after reset; the
-  smoke case passes on the synthesized netlist, with a block RAM model of the flow's own
-  because the installed one is an empty black box.
+- Sign-off flows: every one of 264 clock crossings is listed and synchronized; the four-state
+  run shows no unknown control signal after reset; the smoke case passes on the synthesized
+  netlist, with a block RAM model of the flow's own because the installed one is an empty
+  black box. Line coverage of the RTL over the full list was 93.1 % on commit 3086249
+  (`make signoff-coverage`, columnar front end excluded); it was not rerun since.
 
 ### Open (known issues)
 
-1. **Grade 8 is not closed and the card does not route.** It packs into 70,066 of 83,640
-   logic cells (83.8 %) and 202 of 208 block RAMs. Runs on commits 585ddbf, 3153a10 and
-   3086249 placed, with placer estimates of 45 to 69 MHz for `clk_core` against 100, but
-   neither router converged: router2 kept 47,000 to 77,000 of 1.5 million wires overused
-   and then diverged (`runs/2026-12-21-full-grade8.md`, `runs/2026-12-21-router2-grade8.md`).
-   On 3086249 no timing-driven placement completed: the static placer did not leave its
-   legalisation on three seeds, and the heap placer found no legal slice for a flip-flop;
-   only the wirelength-driven static placement placed. There is no routed clock figure, hold check, routed crossing delay or bitstream. The
-   card must come down well below 80 % of the logic cells, which needs a change of
-   structure in the lanes: a router2 heatmap puts 48 % of the overuse in the text front ends
-   and 17 % in the predicate checkers.
+1. **Grade 8 is not closed and the card does not route.** It packs into 70,765 of 83,640
+   logic cells (84.6 %), 47,328 flip-flops and 202 of 208 block RAMs. No full-size run has
+   completed: router2 reaches its fewest overused wires after six to eight iterations and
+   then diverges, and router1 stalls with most of its arcs unrouted, so there is no routed
+   clock figure, hold check, routed crossing delay or bitstream. The earlier runs on
+   585ddbf, 3153a10 and 3086249 turned at 47,000 to 77,000 overused wires
+   (`runs/2026-12-21-full-grade8.md`, `runs/2026-12-21-router2-grade8.md`); in them
+   `clk_core` and `clk_tx` had no primary clock net, and about a thousand set/reset nets
+   of one or two flip-flops kept most timing-driven placements from legalising. Both are
+   fixed, the lanes, the loader bus and the counter path are cut down, and the fewest
+   overused wires fell to about 28,000 (`runs/2026-12-21-clock-nets-control-sets.md`,
+   `runs/2026-12-21-full-grade8-5cd97ed.md`). A copy with six lanes at about 64 % of the
+   logic cells also turned, at about 9,400, so the lanes need fewer long nets, not only
+   fewer cells: most of the remaining overuse is in the broadcast of each word and its
+   table addresses from the text front end to its eight slots, the slot tables' block RAM
+   ports and the buses from the shared units to every lane.
 2. **The columnar front end is not in the image.** `col_fe` exists and matches the model on
    its unit testbench, but at 7,357 cells and 5 block RAMs per lane it does not fit beside the
    text front end. A columnar task ends as malformed input with code 15; the case `columnar`
    fails for this reason and stays listed.
 3. **Every lane unit is above the customer's estimate** (the specification's budget
-   section): text front end 3,417 cells per lane plus 1,679 for the shared loader against
-   1,900, predicate checker 2,109 against 1,400. Cutting each by a fifth without a change of
-   structure was tried and reached 8.7 % and 13.6 %.
-4. **Grade 7 is not met out of context** by five units (`pred_check`, `task_mgr`,
-   `link_rx`, `text_loader` and the MAC's `clk_tx`); the second release and prefix matching
-   have not started.
+   section): text front end 3,477 cells per lane plus 1,207 for the shared loader against
+   1,900, predicate checker 2,142 against 1,400. The work since 3086249 removed about 9,200
+   flip-flops from the card and added about 700 cells, because the flip-flop mapping that
+   lets the placer legalise moves small enables and resets into the LUTs.
+4. **Grade 7 is not met out of context** by six units on seed 1 (`pred_check`, `lane_fifo`,
+   `task_mgr`, `link_rx`, `text_loader` and the MAC's `clk_tx`, `runs/2026-12-21-ooc.md`);
+   the second release and prefix matching have not started.
 5. **Port counters** are 32 or 48 bits wide and wrap.
 6. **Top-level cases that reach their hazard only approximately:** four model-check cases
    (reset with an OPEN in the frame buffer, a frame in the distributor when its lane ends,

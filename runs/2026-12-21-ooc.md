@@ -71,3 +71,26 @@ Grade 7 on the same commit (`flow/ooc.py --speed 7`), for the second release: te
 146.4, lane_fifo 139.7 and mgmt 143.6 MHz meet 135 MHz; pred_check (core 121.4), task_mgr
 (123.6), link_rx (core 130.9, sclk 147.5 against 166), text_loader (134.8) and the MAC's
 clk_tx (162.9 against 166) fall short. Five units miss grade 7, one fewer than on 4f38b6e.
+
+## Commit 5cd97ed
+
+With the slot tables' output register in the block RAM, the shorter byte pipeline of the
+predicate checker, the counter taps, the narrower loader input, and the flip-flop mapping
+of the card flow (enables of fewer than four and synchronous resets of fewer than eight
+flip-flops in the LUTs), seed 1:
+
+| Unit | Cells | FF | DP16KD | Grade 8 | Grade 7 |
+|---|---|---|---|---|---|
+| text_fe | 3,477 | 2,159 | 16 | 157.1 | 140.3 |
+| text_loader (once) | 1,207 | 876 | 4 | 142.7 | 120.3 short |
+| pred_check | 2,142 | 1,433 | 5 | core 146.5, tx 192.8 | core 126.7 short, tx 164.0 short |
+| lane_fifo | 367 | 275 | 2 | 159.4 | 132.8 short |
+| task_mgr | 2,915 | 986 | 0 | 148.1 | 130.9 short |
+| link_rx | 3,350 | 2,052 | 2 | sclk 190.5, core 164.7 | sclk 160.3 short, core 136.5 |
+| udp_mac_top (4 ports) | 8,664 | 9,604 | 8 | tx 186.3, rxc 215.9 to 221.2, core 271.2 | tx 161.0 short, rxc 170.0 to 200.3 |
+| mgmt | 2,192 | 2,389 | 2 | core 174.6, ref 317.7 | core 143.4 |
+
+Every unit meets grade 8 a third above its clock. At grade 7 six units fall short, one
+more than on 3086249: lane_fifo, which met at 139.7 MHz there, and text_loader, whose
+142.7 MHz at grade 8 drops to 120.3 MHz. Only seed 1 was run, so part of these changes
+may be placement noise.

@@ -62,3 +62,15 @@ checks without the option that leaves the IPv4 identification to the port, which
 `tb/top/run.sh` gives them (commit 3e88e34). Both pass under it now.
 
 Routed crossing delays still need a routed card and were not measured.
+
+## Commit 5cd97ed
+
+| Flow | Time | Result |
+|---|---|---|
+| Crossings | 1 min | pass: 264 crossings; the counter taps leave the transmit counters' handshake registers under their own names, and the table row follows them |
+| Netlist smoke | 17.7 min | pass, with the block RAM model now covering the slot tables' output register |
+| Four-state | 15 min | pass: 965,864 pin changes replayed over 152 us, 48 probes clean |
+| Coverage | not run | the 93.1 % above is from 3086249 |
+
+The three ran on the synthesized netlist of 5cd97ed from a copy of the tree, while place
+and route ran beside them. Routed crossing delays still need a routed card.

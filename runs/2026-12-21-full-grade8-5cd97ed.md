@@ -1,0 +1,55 @@
+# Full-size place and route of 5cd97ed, speed grade 8
+
+nextpnr-ecp5 on the card synthesized from commit 5cd97ed with `flow/synth.tcl`: 70,765 of
+83,640 logic cells (84.6 %), 47,328 flip-flops (57 %), 202 of 208 block RAMs and ten
+DCCAs. The runs used the options of `flow/pnr.py` (static placer, timing-driven placement,
+router2) on seeds 1, 2 and 3 side by side, with `--timing-allow-fail` added so that a
+routed result is written even with timing missed. Two earlier states of this session were
+run the same way, 0b04bca (before the loader's narrower input) and a tree with the lane
+changes but before the counter taps.
+
+## Placement
+
+Every clock is on a primary clock net, and the strict legalisation finished on every
+seed. The placer's estimate in MHz:
+
+| Clock | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| clk_core (100) | 72.2 | 61.0 | 68.8 |
+| clk_tx (125) | 98.7 | 94.1 | 102.7 |
+| link SCLKs (125) | | 137.9, 149.6 | |
+| RXC, worst (125) | | 119.5 | |
+
+![placement, 5cd97ed, seed 2](2026-12-21-full-grade8-5cd97ed-seed2.png)
+
+## Routing
+
+Overused wires after each router2 iteration:
+
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 5cd97ed, seed 1 | 105,258 | 67,914 | 49,018 | 38,178 | 32,913 | 31,232 | | | | |
+| 5cd97ed, seed 2 | 102,165 | 63,971 | 42,743 | 30,544 | 23,879 | 20,319 | 17,857 | 16,566 | 16,103 | |
+| 5cd97ed, seed 3 | 103,344 | 64,275 | 43,261 | 31,699 | 25,609 | 22,707 | 20,936 | | | |
+| 0b04bca, seed 1 | 105,462 | 67,225 | 46,987 | 36,565 | 31,568 | 29,479 | 28,606 | 28,004 | 29,106 | 30,031 |
+| lanes cut, seed 2, wirelength-driven | 106,668 | 64,803 | 44,493 | 34,720 | 31,022 | 29,887 | 30,035 | 31,359 | 33,336 | 35,322 |
+
+router1 was tried on three netlists of this session and stalled each time: on the netlist
+with only the clock and control-set fixes, 207,660 of 324,446 arcs were still queued after
+154,000 iterations and 20 minutes, at 90 to 170 seconds per thousand iterations by then;
+on the later netlists about 297,000 to 308,000 arcs stayed queued. These runs were stopped.
+
+A router2 heat map at iteration 6 of the run before the counter taps puts 28 % of the
+overuse in the text front ends, 21 % in the predicate checkers, 10 % in the loader, 8 % each
+in management and the MACs, 7 % in the task manager and 5 % in the lane input buffers
+(against 48 % in the text front ends on 3086249). By net, the most overuse was on the
+loader's 512-bit input register (2,969), the text front end's word broadcast to its slots
+and the slots' compare results (1,979 and 1,897), the task manager's link heads and
+per-lane descriptor words (1,887 and 1,858), the MACs' per-lane result words (1,769), the
+slot tables' outputs and addresses (1,454 and 1,273) and the management counter copies
+(1,053). Commits 0b04bca and 5cd97ed removed the counter copies and the loader register.
+
+## Not checked
+
+At the time of this record no run had completed, so there is no routed timing, hold check,
+routed crossing delay or bitstream.
