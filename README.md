@@ -61,8 +61,8 @@ Outside CI:
     make full     # all of the above with the full testbench list
 
 `build/` holds every generated file. A stage reruns when the content of its inputs changes.
-On a clean clone of commit 03cdeb6 with an empty HOME, `.ci/run` passed all nine checks in
-16 min 39 s on this machine while place and route ran beside it; synthesis of the whole
+On a clean clone of commit 5cd97ed with an empty HOME, `.ci/run` passed all nine checks in
+12 min 16 s on this machine while place and route ran beside it; synthesis of the whole
 card takes most of it.
 
 ## Status
@@ -112,7 +112,7 @@ smoke case.
 
 1. **Grade 8 is not closed and the card does not route.** It packs into 70,765 of 83,640
    logic cells (84.6 %), 47,328 flip-flops and 202 of 208 block RAMs. No full-size run has
-   completed: router2 reaches its fewest overused wires after six to eight iterations and
+   completed: router2 reaches its fewest overused wires after seven to ten iterations and
    then diverges, and router1 stalls with most of its arcs unrouted, so there is no routed
    clock figure, hold check, routed crossing delay or bitstream. The earlier runs on
    585ddbf, 3153a10 and 3086249 turned at 47,000 to 77,000 overused wires
@@ -120,8 +120,8 @@ smoke case.
    `clk_core` and `clk_tx` had no primary clock net, and about a thousand set/reset nets
    of one or two flip-flops kept most timing-driven placements from legalising. Both are
    fixed, the lanes, the loader bus and the counter path are cut down, and the fewest
-   overused wires fell to about 28,000 (`runs/2026-12-21-clock-nets-control-sets.md`,
-   `runs/2026-12-21-full-grade8-5cd97ed.md`). A copy with six lanes at about 64 % of the
+   overused wires fell to 15,864, 20,376 and 31,178 on seeds 2, 3 and 1
+   (`runs/2026-12-21-clock-nets-control-sets.md`, `runs/2026-12-21-full-grade8-5cd97ed.md`). A copy with six lanes at about 64 % of the
    logic cells also turned, at about 9,400, so the lanes need fewer long nets, not only
    fewer cells: most of the remaining overuse is in the broadcast of each word and its
    table addresses from the text front end to its eight slots, the slot tables' block RAM

@@ -26,13 +26,19 @@ seed. The placer's estimate in MHz:
 
 Overused wires after each router2 iteration:
 
-| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 |
-|---|---|---|---|---|---|---|---|---|---|---|
-| 5cd97ed, seed 1 | 105,258 | 67,914 | 49,018 | 38,178 | 32,913 | 31,232 | | | | |
-| 5cd97ed, seed 2 | 102,165 | 63,971 | 42,743 | 30,544 | 23,879 | 20,319 | 17,857 | 16,566 | 16,103 | |
-| 5cd97ed, seed 3 | 103,344 | 64,275 | 43,261 | 31,699 | 25,609 | 22,707 | 20,936 | | | |
-| 0b04bca, seed 1 | 105,462 | 67,225 | 46,987 | 36,565 | 31,568 | 29,479 | 28,606 | 28,004 | 29,106 | 30,031 |
-| lanes cut, seed 2, wirelength-driven | 106,668 | 64,803 | 44,493 | 34,720 | 31,022 | 29,887 | 30,035 | 31,359 | 33,336 | 35,322 |
+| Iteration | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 13 | 14 | 15 | 16 | 17 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 5cd97ed, seed 1 | 105,258 | 67,914 | 49,018 | 38,178 | 32,913 | 31,232 | 31,178 | 32,413 | | | | | | | | | |
+| 5cd97ed, seed 2 | 102,165 | 63,971 | 42,743 | 30,544 | 23,879 | 20,319 | 17,857 | 16,566 | 16,103 | 15,864 | 15,931 | 16,033 | 16,649 | 18,439 | 19,931 | 21,828 | 24,414 |
+| 5cd97ed, seed 3 | 103,344 | 64,275 | 43,261 | 31,699 | 25,609 | 22,707 | 20,936 | 20,376 | 20,524 | 21,077 | 21,963 | 23,606 | 25,122 | | | | |
+| 0b04bca, seed 1 | 105,462 | 67,225 | 46,987 | 36,565 | 31,568 | 29,479 | 28,606 | 28,004 | 29,106 | 30,031 | 31,677 | 34,076 | | | | | |
+| lanes cut, seed 2, wirelength-driven | 106,668 | 64,803 | 44,493 | 34,720 | 31,022 | 29,887 | 30,035 | 31,359 | 33,336 | 35,322 | | | | | | | |
+
+Each run was stopped once its overuse had risen for several iterations. Seed 2 came
+lowest, 15,864 overused wires at iteration 10 against 46,886 on 3086249, and then turned
+like every run before it. The spread between seeds (15,864 to 31,178) is as large as the
+gain of the last two commits, so the placement decides as much as the netlist at this
+density.
 
 router1 was tried on three netlists of this session and stalled each time: on the netlist
 with only the clock and control-set fixes, 207,660 of 324,446 arcs were still queued after
@@ -51,5 +57,5 @@ slot tables' outputs and addresses (1,454 and 1,273) and the management counter 
 
 ## Not checked
 
-At the time of this record no run had completed, so there is no routed timing, hold check,
-routed crossing delay or bitstream.
+No run completed, so there is no routed timing, hold check, routed crossing delay or
+bitstream.
