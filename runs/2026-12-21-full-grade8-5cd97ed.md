@@ -4,7 +4,7 @@ nextpnr-ecp5 on the card synthesized from commit 5cd97ed with `flow/synth.tcl`: 
 83,640 logic cells (84.6 %), 47,328 flip-flops (57 %), 202 of 208 block RAMs and ten
 DCCAs. The runs used the options of `flow/pnr.py` (static placer, timing-driven placement,
 router2) on seeds 1, 2 and 3 side by side, with `--timing-allow-fail` added so that a
-routed result is written even with timing missed. Two earlier states of this session were
+routed result is written even with timing missed. Two earlier states of the design were
 run the same way, 0b04bca (before the loader's narrower input) and a tree with the lane
 changes but before the counter taps.
 
@@ -40,10 +40,11 @@ like every run before it. The spread between seeds (15,864 to 31,178) is as larg
 gain of the last two commits, so the placement decides as much as the netlist at this
 density.
 
-router1 was tried on three netlists of this session and stalled each time: on the netlist
-with only the clock and control-set fixes, 207,660 of 324,446 arcs were still queued after
-154,000 iterations and 20 minutes, at 90 to 170 seconds per thousand iterations by then;
-on the later netlists about 297,000 to 308,000 arcs stayed queued. These runs were stopped.
+router1 was tried on three netlists (the clock and control-set fixes alone, the lane cuts,
+0b04bca) and stalled each time. On the first, 207,660 of 324,446 arcs were still queued
+after 154,000 iterations and 20 minutes, at 90 to 170 seconds per thousand iterations by
+then. On the later two about 297,000 to 308,000 arcs stayed queued. These runs were
+stopped.
 
 A router2 heat map at iteration 6 of the run before the counter taps puts 28 % of the
 overuse in the text front ends, 21 % in the predicate checkers, 10 % in the loader, 8 % each
