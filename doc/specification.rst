@@ -2127,7 +2127,8 @@ overused and then diverged. In those runs ``clk_core`` and ``clk_tx`` had no pri
 net, and the placer could not legalise most timing-driven placements because of about a
 thousand set/reset nets of one or two flip-flops. With both fixed and the lanes, the
 loader bus and the counter path cut down, router2's fewest overused wires fell to 15,864
-on the best of three seeds and still do not reach zero (section `Known issues`_). A copy with six lanes, at
+on the best of three seeds, and to about 13,100 with its alternate weights, and still do
+not reach zero (section `Known issues`_). A copy with six lanes, at
 about 64 % of the logic cells, also stopped at about 9,400 overused wires. The card
 therefore needs fewer long nets per lane, not only fewer cells: most of the remaining
 overuse is in the broadcast of each word and its table addresses from the text front end
@@ -2221,8 +2222,8 @@ Known issues
      - Reason
    * - The card is not routed at grade 8
      - It fits (85 % of the logic cells, 97 % of the block RAMs) and places, but
-       router2 still keeps 15,864 of 1.5 million wires overused at best and then
-       diverges, and router1 stalls with most of its arcs unrouted. The
+       router2 still keeps about 13,100 of 1.4 million wires overused at best and
+       stops improving, and router1 stalls with most of its arcs unrouted. The
        timing-driven placer estimates ``clk_core`` at 61 to 72 MHz. The lanes need
        fewer long nets (section `Resource budget`_).
    * - The columnar format is not filtered

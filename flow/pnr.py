@@ -19,7 +19,7 @@ def run_seed(args, seed):
     os.makedirs(out, exist_ok=True)
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(args.speed),
                "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
-               "--placer", args.placer, "--router", args.router,
+               "--placer", args.placer, "--router", args.router, "--router2-alt-weights",
                "--report", f"{out}/report.json", "--detailed-timing-report",
                "--placed-svg", f"{out}/placed.svg", "--textcfg", f"{out}/design.config",
                "--log", f"{out}/nextpnr.log", "-q"]
@@ -60,8 +60,9 @@ def main():
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--placer", default="static")
-    # router1 and router2 both failed to converge at 89 % of the logic cells, router2 by a
-    # smaller margin
+    # router1 stalls on the card. router2 with its default weights turned and diverged after
+    # seven to ten iterations on every seed of 5cd97ed, and with the alternate weights kept
+    # falling for about forty iterations on the same placement.
     parser.add_argument("--router", default="router2")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

@@ -56,7 +56,7 @@ Outside CI:
 
     make model    # Murphi model check of the link protocol (installs rumur)
     make ooc      # each unit alone, out of context, a third above its clock
-    make pnr      # synthesis, place and route (router2) on four seeds side by side, bitstream
+    make pnr      # synthesis, place and route (router2, alternate weights) on four seeds side by side, bitstream
     make signoff  # netlist smoke test, four-state run, coverage, clock crossings
     make full     # all of the above with the full testbench list
 
@@ -120,7 +120,9 @@ smoke case.
    `clk_core` and `clk_tx` had no primary clock net, and about a thousand set/reset nets
    of one or two flip-flops kept most timing-driven placements from legalising. Both are
    fixed, the lanes, the loader bus and the counter path are cut down, and the fewest
-   overused wires fell to 15,864, 20,376 and 31,178 on seeds 2, 3 and 1
+   overused wires fell to 15,864, 20,376 and 31,178 on seeds 2, 3 and 1, and to about
+   13,100 on seed 2 with router2's alternate weights, which `make pnr` now uses and which
+   stopped falling after about 35 iterations
    (`runs/2026-12-21-clock-nets-control-sets.md`, `runs/2026-12-21-full-grade8-5cd97ed.md`). A copy with six lanes at about 64 % of the
    logic cells also turned, at about 9,400, so the lanes need fewer long nets, not only
    fewer cells: most of the remaining overuse is in the broadcast of each word and its

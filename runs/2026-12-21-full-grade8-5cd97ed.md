@@ -40,6 +40,21 @@ like every run before it. The spread between seeds (15,864 to 31,178) is as larg
 gain of the last two commits, so the placement decides as much as the netlist at this
 density.
 
+The seed 2 placement was then routed again with router2's alternate weights
+(`--router2-alt-weights`). Each iteration took about a minute instead of two to three, the
+first left far fewer wires overused, and the count kept falling where the default weights
+had turned:
+
+| Iteration | 1 | 5 | 10 | 15 | 20 | 25 | 30 | 35 | 39 | 42 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Seed 2, alternate weights | 60,916 | 30,194 | 21,248 | 18,631 | 16,941 | 15,241 | 14,093 | 13,355 | 13,101 | 13,241 |
+
+    Info:     iter=39 wires=1400441 overused=13101 overuse=13177 archfail=NA
+
+From iteration 35 on it stayed between 13,101 and 13,359, so it too has stopped
+converging, at a lower level. `flow/pnr.py` now passes the alternate weights. The run was
+still going when this record was written and was not followed further.
+
 router1 was tried on three netlists (the clock and control-set fixes alone, the lane cuts,
 0b04bca) and stalled each time. On the first, 207,660 of 324,446 arcs were still queued
 after 154,000 iterations and 20 minutes, at 90 to 170 seconds per thousand iterations by
