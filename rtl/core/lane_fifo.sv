@@ -68,17 +68,19 @@ module lane_fifo #(
     assign wr_ptr_next     = wr_ptr + (DEPTH_LOG2 + 1)'(wr_fire);
     assign rec_wr_ptr_next = rec_wr_ptr + (RECORD_LOG2 + 1)'(rec_push);
 
+    // Both flags are set in reset, so in_ready needs no term of the reset net, which reaches
+    // every lane over general routing.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            data_full   <= 1'b0;
-            record_full <= 1'b0;
+            data_full   <= 1'b1;
+            record_full <= 1'b1;
         end else begin
             data_full   <= (wr_ptr_next - rd_ptr) == DEPTH[DEPTH_LOG2:0];
             record_full <= (rec_wr_ptr_next - rec_rd_ptr) == RECORDS[RECORD_LOG2:0];
         end
     end
 
-    assign in_ready = ~data_full & ~record_full & ~rst;
+    assign in_ready = ~data_full & ~record_full;
 
     always_ff @(posedge clk) begin
         if (wr_fire)
