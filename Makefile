@@ -53,9 +53,9 @@ lpf-check: $(BUILD)/synth/$(TOP).json
 
 synth: $(BUILD)/synth/$(TOP).json
 
-$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl $(VERSIONS)
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl flow/ecp5_alu.v flow/trim_carry.py $(VERSIONS)
 	@mkdir -p $(BUILD)/synth
-	$(STAGE) synth $(BUILD)/stamps --in $(RTL) flow/synth.tcl $(VERSIONS) --out $@ -- \
+	$(STAGE) synth $(BUILD)/stamps --in $(RTL) flow/synth.tcl flow/ecp5_alu.v flow/trim_carry.py $(VERSIONS) --out $@ -- \
 	  yosys -c flow/synth.tcl -l $(BUILD)/synth/yosys.log
 	python3 flow/check_synth.py $(BUILD)/synth/yosys.log $(BUILD)/synth/stat.txt
 

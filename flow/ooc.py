@@ -42,8 +42,10 @@ def run_unit(row, out_root, speed):
         # a unit measured with stand-ins for its I/O cells takes them instead of the black boxes
         library = stubs if stubs else f"--empty-blackboxes -v {primitives}"
         handle.write(f"read_slang {library} {' '.join(files)} --top {unit}\n")
-        # the same flip-flop mapping as the card (flow/synth.tcl)
-        handle.write(f"synth_ecp5 -nowidelut -top {unit} -run begin:map_ffs\n")
+        # the same adder and flip-flop mapping as the card (flow/synth.tcl)
+        handle.write(f"synth_ecp5 -nowidelut -top {unit} -run begin:map_gates\n")
+        handle.write(f"techmap -map {os.path.join(ROOT, 'flow', 'ecp5_alu.v')}\n")
+        handle.write(f"synth_ecp5 -nowidelut -top {unit} -run map_gates:map_ffs\n")
         handle.write("opt_clean\n")
         handle.write("dfflegalize -cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 "
                      "-cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x -mince 4 -minsrst 8\n")
@@ -51,10 +53,15 @@ def run_unit(row, out_root, speed):
         handle.write(f"tee -o {out}/stat.txt stat\n")
     stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py")]
     synth = subprocess.run(stage + [f"ooc-synth-{unit}", os.path.join(out_root, "stamps"),
-                                    "--in", *files, script, "--out", f"{out}/{unit}.json", "--",
+                                    "--in", *files, script, os.path.join(ROOT, "flow", "ecp5_alu.v"),
+                                    "--out", f"{out}/{unit}.json", "--",
                                     "yosys", "-q", "-l", f"{out}/yosys.log", "-s", script])
     if synth.returncode != 0:
         return unit, "synthesis failed", {}
+    trim = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "trim_carry.py"), f"{out}/{unit}.json"],
+                          capture_output=True, text=True)
+    if trim.returncode != 0:
+        return unit, "carry trim failed", {}
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(speed),
                "--json", f"{out}/{unit}.json", "--out-of-context", "--placer", row.get("placer") or "static",
                "--pre-pack", pre_pack, "--log", f"{out}/nextpnr.log", "-q",

@@ -11,7 +11,11 @@ foreach dir {rtl/common rtl/link rtl/core rtl/lane rtl/eth rtl/top} {
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 read_slang --empty-blackboxes -v $primitives {*}$sources --top $top
 hierarchy -check -top $top
-synth_ecp5 -nowidelut -top $top -run begin:map_ffs
+synth_ecp5 -nowidelut -top $top -run begin:map_gates
+
+# odd-width adders make their own carry-in, ahead of the Yosys arithmetic map
+techmap -map flow/ecp5_alu.v
+synth_ecp5 -nowidelut -top $top -run map_gates:map_ffs
 
 # An ECP5 slice shares one clock enable and one set/reset between its two flip-flops, and a
 # logic tile offers two set/reset nets to its four slices. Enables of fewer than four and
@@ -24,3 +28,7 @@ dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFF_?P?_} r -cell {$_SDFF_?P?_} r \
     -cell {$_DLATCH_?_} x -mince 4 -minsrst 8
 synth_ecp5 -nowidelut -top $top -run map_ffs: -json $out/$top.json
 tee -o $out/stat.txt stat
+
+# nextpnr puts a pass-out cell after every connected carry-out and a feed-in cell ahead of
+# every connected carry-in, so unread carry-outs and the carry-ins of flow/ecp5_alu.v are cut
+log [exec python3 flow/trim_carry.py $out/$top.json]
