@@ -54,8 +54,8 @@ module pred_check #(
 );
 
     localparam logic [12:0] DG_BYTES  = 13'd1456;
-    localparam logic [12:0] DG_LESS   = -DG_BYTES;
     localparam logic [10:0] DG_WORDS  = 11'd364;
+    localparam logic [10:0] DG_LAST   = 11'd363;
     localparam logic [7:0]  CODE_PORT_DOWN = 8'd18;
 
     localparam logic [2:0] STATUS_DONE    = 3'd2;
@@ -328,6 +328,9 @@ module pred_check #(
     logic [2:0]  c_seps_end;
     logic        c_new_end;
     logic        c_open_end;
+    logic [3:0]  c_filled;
+    logic [3:0]  c_rank;
+    logic [1:0][7:0] c_vector;
 
     always_comb begin
         logic [2:0] seps;
@@ -371,12 +374,13 @@ module pred_check #(
     logic [3:0]  s_sep;
     logic [3:0]  s_data;
     logic [3:0]  s_new;
-    logic [3:0]  s_open;
     logic [3:0][1:0] s_seps;
     logic [2:0]  s_seps_end;
     logic        s_new_end;
     logic        s_open_end;
-    logic [31:0] s_pred;
+    logic [3:0]  s_filled;
+    logic [3:0]  s_rank;
+    logic [1:0][7:0] s_vector;
     logic        s_eot;
     logic        s_error;
 
@@ -387,13 +391,15 @@ module pred_check #(
             s_sep      <= '0;
             s_data     <= '0;
             s_new      <= '0;
-            s_open     <= '0;
             for (int i = 0; i < 4; i++)
                 s_seps[i] <= '0;
             s_seps_end <= '0;
             s_new_end  <= 1'b0;
             s_open_end <= 1'b0;
-            s_pred     <= '0;
+            s_filled   <= '0;
+            s_rank     <= '0;
+            for (int i = 0; i < 2; i++)
+                s_vector[i] <= '0;
             s_eot      <= 1'b0;
             s_error    <= 1'b0;
         end else begin
@@ -402,12 +408,13 @@ module pred_check #(
             s_sep      <= c_sep;
             s_data     <= c_data;
             s_new      <= c_new;
-            s_open     <= c_open;
             s_seps     <= c_seps;
             s_seps_end <= c_seps_end;
             s_new_end  <= c_new_end;
             s_open_end <= c_open_end;
-            s_pred     <= r1_pred;
+            s_filled   <= c_filled;
+            s_rank     <= c_rank;
+            s_vector   <= c_vector;
             s_eot      <= r1_eot && r1_last;
             s_error    <= r1_error && r1_last;
         end
@@ -457,7 +464,6 @@ module pred_check #(
     logic [3:0]  p1_filled;
     logic [3:0]  p1_rank;
     logic [3:0][6:0] p1_extra;
-    logic [1:0][7:0] p1_vector;
 
     always_comb begin
         logic       new_row;
@@ -465,11 +471,7 @@ module pred_check #(
         logic [6:0] rem_local;
         logic       seen;
         logic [2:0] seps;
-        logic       rank;
 
-        rank = 1'b0;
-        p1_vector[0] = '0;
-        p1_vector[1] = '0;
         for (int b = 0; b < 4; b++) begin
             new_row    = s_new[b] || row_fresh;
             seps       = 3'(s_seps[b]);
@@ -480,7 +482,7 @@ module pred_check #(
                          || (mask_local[3] && seps >= 3'd3);
 
             p1_term[b]   = s_term[b];
-            p1_filled[b] = s_open[b] || (!s_new[b] && row_open);
+            p1_filled[b] = s_filled[b];
             if (cfg_columnar)
                 p1_emit[b] = s_data[b];
             else if (s_data[b])
@@ -493,13 +495,7 @@ module pred_check #(
             // bytes out at a terminator, and a row with no projected field yet has one
             // separator fewer
             p1_extra[b] = seen ? rem_local : unseen_length;
-
-            // columnar rows are all read, text rows without data take the constant
-            p1_rank[b] = rank;
-            if (s_term[b] && (p1_filled[b] || cfg_columnar)) begin
-                p1_vector[rank] = s_pred[8*b +: 8];
-                rank = 1'b1;
-            end
+            p1_rank[b]   = s_rank[b];
         end
     end
 
@@ -541,6 +537,34 @@ module pred_check #(
         end
     end
 
+    // The rows that end in the beat are ranked and their predicate results picked a
+    // stage early, from the row state that p1 will see, so the truth table is
+    // addressed from a register. Columnar rows are all read, text rows without data
+    // take the constant.
+    always_comb begin
+        logic row_open_next;
+        logic rank;
+
+        if (!running)
+            row_open_next = 1'b0;
+        else if (s_valid)
+            row_open_next = s_open_end || (!s_new_end && row_open);
+        else
+            row_open_next = row_open;
+
+        rank = 1'b0;
+        c_vector[0] = '0;
+        c_vector[1] = '0;
+        for (int b = 0; b < 4; b++) begin
+            c_filled[b] = c_open[b] || (!c_new[b] && row_open_next);
+            c_rank[b]   = rank;
+            if (c_term[b] && (c_filled[b] || cfg_columnar)) begin
+                c_vector[rank] = r1_pred[8*b +: 8];
+                rank = 1'b1;
+            end
+        end
+    end
+
     logic        r2_valid;
     logic [3:0]  r2_term;
     logic [3:0]  r2_emit;
@@ -571,7 +595,7 @@ module pred_check #(
             r2_filled <= p1_filled;
             r2_rank   <= p1_rank;
             r2_extra  <= p1_extra;
-            r2_low    <= {p1_vector[1][3:0], p1_vector[0][3:0]};
+            r2_low    <= {s_vector[1][3:0], s_vector[0][3:0]};
             r2_eot    <= s_eot;
             r2_error  <= s_error;
         end
@@ -593,7 +617,7 @@ module pred_check #(
         .loaded      (truth_loaded),
         .empty_keep  (empty_keep),
         .mask_total  (mask_total),
-        .read_high   ({p1_vector[1][7:4], p1_vector[0][7:4]}),
+        .read_high   ({s_vector[1][7:4], s_vector[0][7:4]}),
         .read_bits   (truth_bits),
         .mask_field  (field_next),
         .mask_window (mask_next)
@@ -879,7 +903,7 @@ module pred_check #(
     logic [4:0]  gen_end;
     logic [2:0]  gen_count;
     logic [3:0]  gen_take;
-    logic [2:0]  gen_last_end;
+    logic [1:0]  gen_last_end;
     logic [4:0]  gen_last_hot;
     logic        cut_busy;
 
@@ -934,11 +958,9 @@ module pred_check #(
             for (int b = 0; b < 4; b++)
                 gen_end[k] = gen_end[k] | gen_end_at[5 * b + k];
         end
-        gen_last_end = '0;
         for (int k = 0; k <= 4; k++)
-            if (gen_end[k])
-                gen_last_end = 3'(k);
-        gen_last_hot = (gen_end != 5'd0) ? 5'(5'd1 << gen_last_end) : 5'd0;
+            gen_last_hot[k] = gen_end[k] && (gen_end >> (k + 1)) == 5'd0;
+        gen_last_end = {gen_last_hot[3] || gen_last_hot[2], gen_last_hot[3] || gen_last_hot[1]};
     end
 
     assign gen_fire = r4_valid && r5_free;
@@ -984,10 +1006,10 @@ module pred_check #(
     logic [3:0][7:0] r5_byte;
     logic [15:0] r5_last;
     logic [3:0]  r5_any;
-    logic [2:0]  r5_count;
+    logic [1:0]  r5_count;
     logic [4:0]  r5_last_hot;
     logic [4:0]  r5_other;
-    logic [2:0]  r5_last_end;
+    logic [1:0]  r5_last_end;
     logic [2:0]  r5_ends;
     logic [3:0]  r5_fills;
     logic [3:0]  r5_take;
@@ -1023,7 +1045,7 @@ module pred_check #(
             r5_byte     <= r4_byte;
             r5_last     <= gen_last;
             r5_any      <= gen_any;
-            r5_count    <= gen_count;
+            r5_count    <= gen_count[1:0];
             r5_last_hot <= gen_last_hot;
             r5_other    <= gen_end & ~gen_last_hot;
             r5_last_end <= gen_last_end;
@@ -1043,7 +1065,6 @@ module pred_check #(
     // ring at once, so a partial word is never held back.
     logic [10:0] write_word;
     logic [1:0]  write_off;
-    logic [12:0] write_fill;
     logic        write_over;
     logic [10:0] commit_word;
     logic [1:0]  commit_off;
@@ -1053,6 +1074,7 @@ module pred_check #(
     logic [10:0] first_open;
     logic [10:0] vis_word;
     logic [10:0] vis_ahead;
+    logic [10:0] vis_last;
     logic        final_error;
     logic [7:0]  final_code;
     logic        desc_ok;
@@ -1064,8 +1086,17 @@ module pred_check #(
     assign cut_busy  = cut_state != 2'd0;
     assign cut_close = cut_state == 2'd1 && commit_over && desc_ok && out_ready;
 
-    // boundary flags, fill + k >= 1456. Only equality tests are used because a
-    // carry chain here limits the clock; write_over holds write_fill >= 1456.
+    // Fills within the datagram are measured from vis_word, which is where the open
+    // datagram starts, so the ring pointers are the only copy of them. Datagrams are
+    // whole words, so a fill's low two bits are the pointer's offset.
+    logic [10:0] write_past;
+    logic        last_word;
+
+    assign commit_fill = {commit_word - vis_word, commit_off};
+    assign write_past  = write_word - vis_ahead;
+
+    // boundary flags, fill + k >= 1456. Only an equality test is used because a
+    // carry chain here limits the clock; write_over holds write fill >= 1456.
     logic [4:0]  near;
     logic        word_full;
     logic        dg_close;
@@ -1073,10 +1104,6 @@ module pred_check #(
     logic [2:0]  rows_here;
     logic [2:0]  rows_next;
     logic [2:0]  first_end;
-    logic [12:0] end_plus;
-    logic [12:0] end_less;
-    logic [12:0] count_plus;
-    logic [12:0] count_less;
     logic [4:0]  word_cross;
     logic        carry;
     logic [10:0] first_next;
@@ -1086,9 +1113,13 @@ module pred_check #(
     always_comb begin
         logic found;
 
-        near[0] = write_over;
+        // vis_last lags a close by a cycle. A text window in that cycle is well short
+        // of the new last word and already past the old one, and a columnar close
+        // holds placement for two cycles.
+        last_word = write_word == vis_last;
+        near[0]   = write_over;
         for (int k = 1; k <= 4; k++)
-            near[k] = write_over || (write_fill[12:2] == 11'd363 && 3'(write_fill[1:0]) + 3'(k) >= 3'd4);
+            near[k] = write_over || (last_word && 3'(write_off) + 3'(k) >= 3'd4);
 
         word_full      = r5_fills[write_off];
         write_word_inc = write_word + 11'd1;
@@ -1098,14 +1129,7 @@ module pred_check #(
         rows_here  = 3'd1 + 3'($countones(r5_other & ~near));
         rows_next  = 3'($countones(other_near));
 
-        // positions after the window and after its row ends, in this datagram or in
-        // the next. The low four bits of -1456 are zero, so each offset below is
-        // wired, not added, and every position is one adder from a register. A cut
-        // places no window, so it shares the first adder.
-        count_plus = write_fill + (cut_busy ? DG_LESS : 13'(r5_count));
-        count_less = write_fill + (DG_LESS | 13'(r5_count));
-        end_plus   = write_fill + 13'(r5_last_end);
-        end_less   = write_fill + (DG_LESS | 13'(r5_last_end));
+        // first row start in the next datagram
         first_end  = '0;
         found      = 1'b0;
         for (int k = 0; k <= 4; k++) begin
@@ -1113,7 +1137,7 @@ module pred_check #(
                 first_end = 3'(k);
             found = found || other_near[k];
         end
-        first_next = 11'(write_fill + (DG_LESS | 13'(first_end)));
+        first_next = 11'({write_past, write_off} + 13'(first_end));
 
         // the commit point moves to the next word
         word_cross = {1'b1, write_off != 2'd0, write_off[1], write_off == 2'd3, 1'b0};
@@ -1144,22 +1168,22 @@ module pred_check #(
             place_ok    <= 1'b0;
             commit_over <= 1'b0;
             vis_ahead   <= DG_WORDS;
+            vis_last    <= DG_LAST;
         end else begin
             desc_ok     <= !at_least(13'(desc_used), 13'd5);
             out_ready   <= fifo_ready;
             place_ok    <= fifo_ready && room && !at_least(13'(desc_used), 13'd5);
             commit_over <= at_least(commit_fill, DG_BYTES);
             vis_ahead   <= vis_word + DG_WORDS;
+            vis_last    <= vis_word + DG_LAST;
         end
     end
 
     // next commit and write state
     logic [10:0] next_commit_word;
     logic [1:0]  next_commit_off;
-    logic [12:0] next_commit_fill;
     logic [10:0] next_write_word;
     logic [1:0]  next_write_off;
-    logic [12:0] next_write_fill;
     logic        next_write_over;
     logic [10:0] next_rows;
     logic [10:0] next_first;
@@ -1167,27 +1191,19 @@ module pred_check #(
     always_comb begin
         next_commit_word = commit_word;
         next_commit_off  = commit_off;
-        next_commit_fill = commit_fill;
         next_write_word  = write_word;
         next_write_off   = write_off;
-        next_write_fill  = write_fill;
-        next_write_over  = cut_busy ? at_least(write_fill, DG_BYTES) : write_over;
+        next_write_over  = cut_busy ? !write_past[10] : write_over;
         next_rows        = rows_open;
         next_first       = first_open;
 
-        if (cut_close) begin
-            next_commit_fill = commit_fill - DG_BYTES;
-            next_write_fill  = count_plus;
-        end else if (p5_go) begin
+        if (p5_go) begin
             next_write_word = word_full ? write_word_inc : write_word;
-            next_write_off  = write_off + 2'(r5_count);
-            next_write_fill = dg_close ? count_less : count_plus;
-            next_write_over = !dg_close && (write_over
-                              || (write_fill[12:2] == 11'd363 && r5_fills[write_fill[1:0]]));
+            next_write_off  = write_off + r5_count;
+            next_write_over = !dg_close && (write_over || (last_word && word_full));
             if (r5_any_end) begin
                 next_commit_word = carry ? write_word_inc : write_word;
-                next_commit_off  = write_off + r5_last_end[1:0];
-                next_commit_fill = dg_close ? end_less : end_plus;
+                next_commit_off  = write_off + r5_last_end;
                 if (dg_close) begin
                     next_rows  = 11'(rows_next);
                     next_first = first_next;
@@ -1208,29 +1224,28 @@ module pred_check #(
     logic [3:0][10:0] lane_addr;
     logic [3:0][7:0]  lane_byte;
     logic        close_now;
-    logic [42:0] close_now_desc;
+    logic [22:0] close_now_desc;
     logic [2:0]  close_now_add;
     logic        close_en;
-    logic [42:0] close_fields;
+    logic [22:0] close_fields;
     logic [2:0]  close_add;
-    logic [42:0] close_desc;
+    logic [22:0] close_desc;
+    logic        last_error;
+    logic [7:0]  last_code;
+    logic [10:0] last_bytes;
 
     // the row count of a cut in r5 is added in the cycle after the decision, on the
     // way into the descriptor fifo. Final, cut and placement exclude each other, and an
     // abort overrides them. The first row offset is read only when the datagram has a
     // row, so each close takes the same one.
     always_comb begin
-        logic error;
-        error = abort_now || (final_go && final_error);
         if (abort_now)
             close_now = !abort_flush;
         else
             close_now = final_go || cut_close || (p5_go && dg_close);
-        close_now_desc = {abort_now || final_go, error,
-                          abort_now ? abort_code : (error ? final_code : 8'd0),
+        close_now_desc = {abort_now || final_go,
                           (rows_open == 11'd0) ? 11'(commit_fill) : first_open,
-                          (abort_now || cut_close) ? 11'd0 : rows_open,
-                          abort_now ? 11'd0 : (final_go ? 11'(commit_fill) : 11'(DG_BYTES))};
+                          (abort_now || cut_close) ? 11'd0 : rows_open};
         close_now_add  = (p5_go && !abort_now) ? rows_here : 3'd0;
     end
 
@@ -1246,32 +1261,41 @@ module pred_check #(
         end
     end
 
+    // Only the last datagram of a task has an error, a code or other than 1,456
+    // bytes, so these are kept once per lane instead of in every descriptor.
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            last_error <= 1'b0;
+            last_code  <= '0;
+            last_bytes <= '0;
+        end else if (abort_now ? !abort_flush : final_go) begin
+            last_error <= abort_now || final_error;
+            last_code  <= abort_now ? abort_code : (final_error ? final_code : 8'd0);
+            last_bytes <= abort_now ? 11'd0 : 11'(commit_fill);
+        end
+    end
+
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             logic [1:0] j;
             j            = 2'(k) - write_off;
             lane_we[k]   = !abort_now && p5_go && r5_take[j];
             lane_addr[k] = (2'(k) < write_off) ? write_word_inc : write_word;
-            lane_byte[k] = r5_any[j] ? 8'd0 : cfg_sep;
+            lane_byte[k] = {8{!r5_any[j]}} & cfg_sep;
             for (int b = 0; b < 4; b++)
-                if (r5_last[4 * b + 32'(j)])
-                    lane_byte[k] = lane_byte[k] | r5_byte[b];
+                lane_byte[k] = lane_byte[k] | ({8{r5_last[4 * b + 32'(j)]}} & r5_byte[b]);
         end
     end
 
-    assign close_desc = {close_fields[42:22], close_fields[21:11] + 11'(close_add),
-                         close_fields[10:0]};
+    assign close_desc = {close_fields[22:11], close_fields[10:0] + 11'(close_add)};
 
     always_ff @(posedge clk_core or posedge rst_core) begin
-        logic [10:0] aligned;
         if (rst_core) begin
             write_word    <= '0;
             write_off     <= '0;
-            write_fill    <= '0;
             write_over    <= 1'b0;
             commit_word   <= '0;
             commit_off    <= '0;
-            commit_fill   <= '0;
             rows_open     <= '0;
             first_open    <= '0;
             vis_word      <= '0;
@@ -1282,41 +1306,29 @@ module pred_check #(
         end else if (abort_now || !running) begin
             write_word    <= vis_word;
             write_off     <= '0;
-            write_fill    <= '0;
             write_over    <= 1'b0;
             commit_word   <= vis_word;
             commit_off    <= '0;
-            commit_fill   <= '0;
             rows_open     <= '0;
             cut_state     <= '0;
             final_pending <= 1'b0;
         end else if (final_go) begin
-            aligned = commit_word + 11'(commit_off != 2'd0);
-            write_word    <= aligned;
-            write_off     <= '0;
-            write_fill    <= '0;
-            write_over    <= 1'b0;
-            commit_word   <= aligned;
-            commit_off    <= '0;
-            commit_fill   <= '0;
-            vis_word      <= aligned;
-            rows_open     <= '0;
+            // the lane leaves ST_RUN here, so the cycle after resets the pointers to
+            // the new vis_word
+            vis_word      <= commit_word + 11'(commit_off != 2'd0);
             final_pending <= 1'b0;
         end else begin
             commit_word <= next_commit_word;
             commit_off  <= next_commit_off;
-            commit_fill <= next_commit_fill;
             rows_open   <= next_rows;
             first_open  <= next_first;
             if (rollback) begin
                 write_word <= next_commit_word;
                 write_off  <= next_commit_off;
-                write_fill <= next_commit_fill;
                 write_over <= 1'b0;
             end else begin
                 write_word <= next_write_word;
                 write_off  <= next_write_off;
-                write_fill <= next_write_fill;
                 write_over <= next_write_over;
             end
 
@@ -1415,14 +1427,14 @@ module pred_check #(
     end
 
     // lane counters, one cycle behind the events. They wrap at 16 bits and the upper
-    // port bits are zero, so a reader must sample each one at least once a wrap.
+    // port bits are zero, so a reader must sample each one at least once a wrap. A
+    // close is counted from the descriptor register, and a last datagram takes its
+    // byte count from last_bytes.
     localparam int COUNT_BITS = 16;
 
     logic        count_row_valid;
     logic [2:0]  count_rows;
     logic [2:0]  count_matched;
-    logic        count_close;
-    logic [10:0] count_fill;
     logic        count_error;
     logic [COUNT_BITS-1:0] rows_total;
     logic [COUNT_BITS-1:0] matched_total;
@@ -1435,8 +1447,6 @@ module pred_check #(
             count_row_valid <= 1'b0;
             count_rows      <= '0;
             count_matched   <= '0;
-            count_close     <= 1'b0;
-            count_fill      <= '0;
             count_error     <= 1'b0;
             rows_total      <= '0;
             matched_total   <= '0;
@@ -1447,8 +1457,6 @@ module pred_check #(
             count_row_valid <= r3_valid && running;
             count_rows      <= p3_rows;
             count_matched   <= p3_matched;
-            count_close     <= close_now;
-            count_fill      <= abort_now ? 11'd0 : final_go ? 11'(commit_fill) : 11'(DG_BYTES);
             count_error     <= (abort_now && state == ST_RUN) || (final_go && final_error)
                                || (state == ST_RUN && fifo_tx_lost);
 
@@ -1456,8 +1464,8 @@ module pred_check #(
                 rows_total    <= rows_total + COUNT_BITS'(count_rows);
                 matched_total <= matched_total + COUNT_BITS'(count_matched);
             end
-            if (count_close) begin
-                bytes_total     <= bytes_total + COUNT_BITS'(count_fill);
+            if (close_en) begin
+                bytes_total     <= bytes_total + COUNT_BITS'(close_fields[22] ? last_bytes : DG_BYTES[10:0]);
                 datagrams_total <= datagrams_total + 1'b1;
             end
             if (count_error)
@@ -1472,10 +1480,10 @@ module pred_check #(
     assign cnt_errors    = 48'(errors_total);
 
     // result fifo
-    logic [42:0] rd_fields;
+    logic [22:0] rd_fields;
     logic [31:0] rd_seq;
 
-    result_fifo #(.DESC_WIDTH(43)) results (
+    result_fifo #(.DESC_WIDTH(23)) results (
         .clk_core       (clk_core),
         .rst_core       (rst_core),
         .clk_tx         (clk_tx),
@@ -1508,10 +1516,16 @@ module pred_check #(
     logic [10:0] rd_rows;
     logic [10:0] rd_bytes;
 
-    assign {rd_last, rd_error, rd_code, rd_first, rd_rows, rd_bytes} = rd_fields;
+    assign {rd_last, rd_first, rd_rows} = rd_fields;
 
     // task fields are quasi-static: a lane is reopened only after its last
-    // datagram has been popped, so they are read in clk_tx without a synchronizer
+    // datagram has been popped, so they are read in clk_tx without a synchronizer.
+    // The fields of the last datagram are written before its descriptor, so they
+    // have settled once the descriptor pointer has crossed.
+    assign rd_error = rd_last && last_error;
+    assign rd_code  = rd_last ? last_code : 8'd0;
+    assign rd_bytes = rd_last ? last_bytes : DG_BYTES[10:0];
+
     assign rd_desc = {cfg_sport, cfg_dport, cfg_ip, cfg_mac, 6'd0, cfg_port,
                       5'd0, rd_bytes, 8'd0, rd_code,
                       5'd0, rd_rows,

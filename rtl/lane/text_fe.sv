@@ -81,6 +81,8 @@ module text_fe (
 
     assign init = task_open || task_abort;
 
+    localparam logic [1:0] KIND_DEC = 2'd2;
+
     // descriptor fields and constant tables
     logic [7:0]      sep_char;
     logic [7:0]      term_char;
@@ -418,7 +420,10 @@ module text_fe (
             logic e4;
             logic e5;
 
-            if (a_tb[l])
+            // lanes without a byte or a row end carry field index 0 to the output
+            if (!a_active[l])
+                a_fidx[l] = '0;
+            else if (a_tb[l])
                 a_fidx[l] = {4'b0000, a_rel[2 * l +: 2]};
             else
                 a_fidx[l] = c1_fidx + {4'b0000, a_rel[2 * l +: 2]};
@@ -531,7 +536,7 @@ module text_fe (
     // field parse stage: content position, decimal shape and digits, date check
     // Every value seen by a lane is a prefix over the lanes since its field start, so no lane
     // waits on the one before it.
-    logic [3:0] c2_rpos;
+    logic       c2_seen;
     logic [5:0] c2_cpos;
     logic       c2_dbad;
     logic       c2_dot;
@@ -548,12 +553,9 @@ module text_fe (
     logic       c2_y1zero;
     logic       c2_leap;
     logic       c2_m1;
-    logic [1:0] c2_mclass;
+    logic [3:0] c2_m0;
     logic [1:0] c2_d1;
-
-    localparam logic [1:0] MONTH_31  = 2'd0;
-    localparam logic [1:0] MONTH_30  = 2'd1;
-    localparam logic [1:0] MONTH_FEB = 2'd2;
+    logic [3:0] c2_d0;
 
     // bit 5j+i is set when lane j counts for the state seen by lane i (j = 4: carried state)
     logic [24:0] reach;
@@ -625,15 +627,14 @@ module text_fe (
     logic [3:0]      f_sd;
     logic [3:0]      f_bad;
     logic [3:0]      f_neg;
-    logic [4:0][3:0] rpos_at;
+    logic [4:0]      seen_at;
     logic [4:0][5:0] cpos_at;
 
     always_comb begin
         for (int i = 0; i < 5; i++) begin
             dot_before[i] = prefix_or(reach, p_proc & p_dot, c2_dot, 3'(i));
             nz_before[i]  = prefix_or(reach, p_proc & p_nzd, c2_nz, 3'(i));
-            // a date is ten bytes long, so the byte position saturates at 15
-            rpos_at[i]    = 4'(prefix_count(reach, p_proc, {2'b00, c2_rpos}, 6'd15, 3'(i)));
+            seen_at[i]    = prefix_or(reach, p_proc, c2_seen, 3'(i));
             cpos_at[i]    = prefix_count(reach, s1_content, c2_cpos, 6'd63, 3'(i));
         end
         for (int l = 0; l < 4; l++) begin
@@ -650,6 +651,32 @@ module text_fe (
         end
     end
 
+    // earliest structure error of the word, as {found, lane, code}
+    // Codes 1, 2 and 3 are the quote errors, 4 the row length and 5 the field count. Key errors
+    // join at the merge, so the lanes before this one are still checked for them.
+    logic [5:0] s1_error;
+
+    always_comb begin
+        s1_error = '0;
+        for (int l = 3; l >= 0; l--) begin
+            logic [4:0] e;
+            logic [2:0] code;
+            e = s1_eflag[l];
+            if (e[0])
+                code = 3'd1;
+            else if (e[1])
+                code = 3'd2;
+            else if (e[2])
+                code = 3'd3;
+            else if (e[4])
+                code = 3'd5;
+            else
+                code = 3'd4;
+            if (e != '0)
+                s1_error = {1'b1, 2'(l), code};
+        end
+    end
+
     // positions and digit flags are registered before the counts and the date check
     logic [31:0]     t_data;
     logic [3:0]      t_keep;
@@ -660,7 +687,7 @@ module text_fe (
     logic [3:0]      t_first;
     logic [3:0]      t_content;
     logic [3:0][5:0] t_fidx;
-    logic [3:0][4:0] t_code;
+    logic [5:0]      t_code;
     logic [3:0]      t_proc;
     logic [3:0]      t_dig;
     logic [3:0]      t_dash;
@@ -672,7 +699,7 @@ module text_fe (
     logic [3:0]      t_fsd;
     logic [3:0]      t_fbad;
     logic [3:0]      t_fneg;
-    logic [3:0][3:0] t_rpos;
+    logic [3:0]      t_seen;
     logic [3:0][5:0] t_cpos;
 
     always_ff @(posedge clk) begin
@@ -686,7 +713,7 @@ module text_fe (
             t_first   <= s1_first;
             t_content <= s1_content;
             t_fidx    <= s1_fidx;
-            t_code    <= s1_eflag;
+            t_code    <= s1_error;
             t_proc    <= p_proc;
             t_dig     <= p_dig;
             t_dash    <= p_dash;
@@ -698,8 +725,8 @@ module text_fe (
             t_fsd     <= f_sd;
             t_fbad    <= f_bad;
             t_fneg    <= f_neg;
+            t_seen    <= seen_at[3:0];
             for (int l = 0; l < 4; l++) begin
-                t_rpos[l] <= rpos_at[l];
                 t_cpos[l] <= cpos_at[l];
             end
         end
@@ -721,53 +748,40 @@ module text_fe (
         end
     end
 
-    // date YYYY-MM-DD, checked at each byte position from the byte before it
-    logic [3:0]      y3odd_at;
-    logic [3:0]      hi4_at;
-    logic [3:0]      y1odd_at;
-    logic [3:0]      y1zero_at;
-    logic [3:0]      leap_at;
-    logic [3:0]      m1_at;
-    logic [3:0][1:0] mclass_at;
-    logic [3:0][1:0] d1_at;
-    logic [3:0]      hi4_own;
-    logic [3:0]      leap_own;
-    logic [3:0][1:0] mclass_own;
-    logic [3:0]      f_tbad;
+    // date YYYY-MM-DD: shape and leap year at each byte position, month and day once a word
+    // A date field is unquoted when it passes the shape check, so its content position is its
+    // byte position.
+    logic [3:0] y3odd_at;
+    logic [3:0] hi4_at;
+    logic [3:0] y1odd_at;
+    logic [3:0] y1zero_at;
+    logic [3:0] hi4_own;
+    logic [3:0] leap_own;
+    logic [3:0] f_tbad;
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            logic [3:0] d;
+            logic [1:0] d;
             logic [3:0] dp;
-            d  = t_d[l];
+            d  = 2'(t_d[l]);
             dp = t_d[(l + 3) % 4];
 
             // values of earlier positions: the previous lanes, or the carried ones
             y3odd_at[l]  = (l >= 1) ? dp[0] : c2_y3odd;
             y1odd_at[l]  = (l >= 1) ? dp[0] : c2_y1odd;
             y1zero_at[l] = (l >= 1) ? dp == 4'd0 : c2_y1zero;
-            m1_at[l]     = (l >= 1) ? dp[0] : c2_m1;
-            d1_at[l]     = (l >= 1) ? dp[1:0] : c2_d1;
 
             hi4_own[l] = !d[0] && (d[1] == y3odd_at[l]);
-            if (!m1_at[l] && d == 4'd2)
-                mclass_own[l] = MONTH_FEB;
-            else if ((!m1_at[l] && (d == 4'd4 || d == 4'd6 || d == 4'd9)) || (m1_at[l] && d == 4'd1))
-                mclass_own[l] = MONTH_30;
-            else
-                mclass_own[l] = MONTH_31;
         end
 
         for (int l = 0; l < 4; l++) begin
             logic [3:0] d;
             d = t_d[l];
-            hi4_at[l]    = (l >= 2) ? hi4_own[l - 2] : c2_hi4;
-            mclass_at[l] = (l >= 3) ? mclass_own[l - 3] : c2_mclass;
+            hi4_at[l] = (l >= 2) ? hi4_own[l - 2] : c2_hi4;
             if (y1zero_at[l] && d == 4'd0)
                 leap_own[l] = hi4_at[l];
             else
                 leap_own[l] = !d[0] && (d[1] == y1odd_at[l]);
-            leap_at[l] = c2_leap;
         end
 
         for (int l = 0; l < 4; l++) begin
@@ -776,23 +790,11 @@ module text_fe (
             logic       bad;
             d   = t_d[l];
             dig = t_dig[l];
-            case (t_rpos[l])
-                4'd0, 4'd1, 4'd2, 4'd3: bad = !dig;
-                4'd4, 4'd7: bad = !t_dash[l];
-                4'd5:       bad = !dig || d > 4'd1;
-                4'd6:       bad = !dig || (m1_at[l] ? d > 4'd2 : d == 4'd0);
-                4'd8:       bad = !dig || d > 4'd3;
-                4'd9: begin
-                    bad = !dig;
-                    case (d1_at[l])
-                        2'd0: bad = bad || d == 4'd0;
-                        2'd1: ;
-                        2'd2: bad = bad || (mclass_at[l] == MONTH_FEB && d == 4'd9 && !leap_at[l]);
-                        2'd3: bad = bad || mclass_at[l] == MONTH_FEB
-                                    || (mclass_at[l] == MONTH_30 && d != 4'd0)
-                                    || (mclass_at[l] == MONTH_31 && d > 4'd1);
-                    endcase
-                end
+            case (t_cpos[l])
+                6'd0, 6'd1, 6'd2, 6'd3, 6'd6, 6'd9: bad = !dig;
+                6'd4, 6'd7: bad = !t_dash[l];
+                6'd5:       bad = !dig || d > 4'd1;
+                6'd8:       bad = !dig || d > 4'd3;
                 default:    bad = 1'b1;
             endcase
             f_tbad[l] = t_proc[l] && bad;
@@ -801,8 +803,7 @@ module text_fe (
 
     logic [3:0][5:0] b_cpos;
     logic [3:0][3:0] b_sidx;
-    logic [3:0][4:0] b_nint;
-    logic [3:0][4:0] b_nfrac;
+    logic [3:0][3:0] b_nfrac;
     logic [3:0]      b_sig;
     logic [3:0]      b_empty;
     logic [3:0]      b_dbad;
@@ -810,34 +811,60 @@ module text_fe (
     logic [3:0]      b_nz;
     logic [3:0]      b_dok;
     logic [4:0][3:0] sd_at;
-    logic [4:0][4:0] nint_at;
-    logic [4:0][4:0] nfrac_at;
     logic [4:0]      dbad_at;
     logic [4:0]      ndig_at;
     logic [4:0]      neg_at;
     logic [4:0]      tbad_at;
+    logic [4:0]      nint_out;
+    logic [4:0]      nfrac_out;
+    logic [1:0][4:0] nint_pair;
+    logic [1:0][4:0] nfrac_pair;
+
+    // digit counts through lane 2h, which are those of a non-empty field end in lane 2h or 2h + 1
+    function automatic logic [4:0] count_through(input logic [3:0] first, input logic [3:0] f,
+                                                 input logic [4:0] carried, input int k);
+        logic [2:0] n;
+        logic [5:0] sum;
+        logic       open;
+        n    = '0;
+        open = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+            if (j <= k) begin
+                if (first[j]) begin
+                    n    = '0;
+                    open = 1'b0;
+                end
+                n = n + {2'b00, f[j]};
+            end
+        end
+        sum = (open ? {1'b0, carried} : 6'd0) + {3'd0, n};
+        return sum[5] ? 5'd31 : sum[4:0];
+    endfunction
 
     always_comb begin
         for (int i = 0; i < 5; i++) begin
             sd_at[i]    = 4'(prefix_count(reach2, t_fsd, {2'b0, c2_nsd}, 6'd15, 3'(i)));
-            nint_at[i]  = 5'(prefix_count(reach2, t_fint, {1'b0, c2_nint}, 6'd31, 3'(i)));
-            nfrac_at[i] = 5'(prefix_count(reach2, t_ffrac, {1'b0, c2_nfrac}, 6'd31, 3'(i)));
             dbad_at[i]  = prefix_or(reach2, t_fbad, c2_dbad, 3'(i));
             ndig_at[i]  = prefix_or(reach2, t_proc & t_dig, c2_ndig, 3'(i));
             neg_at[i]   = prefix_or(reach2, t_fneg, c2_neg, 3'(i));
             tbad_at[i]  = prefix_or(reach2, f_tbad, c2_tbad, 3'(i));
         end
+        nint_out  = 5'(prefix_count(reach2, t_fint, {1'b0, c2_nint}, 6'd31, 3'd4));
+        nfrac_out = 5'(prefix_count(reach2, t_ffrac, {1'b0, c2_nfrac}, 6'd31, 3'd4));
+        for (int h = 0; h < 2; h++) begin
+            nint_pair[h]  = count_through(t_first, t_fint, c2_nint, 2 * h);
+            nfrac_pair[h] = count_through(t_first, t_ffrac, c2_nfrac, 2 * h);
+        end
         for (int l = 0; l < 4; l++) begin
             b_cpos[l]  = t_cpos[l];
             b_sidx[l]  = sd_at[l];
-            b_nint[l]  = nint_at[l];
-            b_nfrac[l] = nfrac_at[l];
+            b_nfrac[l] = 4'(nfrac_pair[l / 2]);
             b_sig[l]   = t_sig[l];
-            b_empty[l] = t_rpos[l] == 4'd0;
+            b_empty[l] = !t_seen[l];
             b_dbad[l]  = dbad_at[l] || !ndig_at[l];
             b_neg[l]   = neg_at[l];
             b_nz[l]    = t_nzb[l];
-            b_dok[l]   = !tbad_at[l] && t_rpos[l] == 4'd10;
+            b_dok[l]   = !tbad_at[l] && t_cpos[l] == 6'd10;
         end
     end
 
@@ -848,8 +875,9 @@ module text_fe (
     logic       n_y1zero;
     logic       n_leap;
     logic       n_m1;
-    logic [1:0] n_mclass;
+    logic [3:0] n_m0;
     logic [1:0] n_d1;
+    logic [3:0] n_d0;
 
     always_comb begin
         n_y3odd  = c2_y3odd;
@@ -858,23 +886,25 @@ module text_fe (
         n_y1zero = c2_y1zero;
         n_leap   = c2_leap;
         n_m1     = c2_m1;
-        n_mclass = c2_mclass;
+        n_m0     = c2_m0;
         n_d1     = c2_d1;
+        n_d0     = c2_d0;
         for (int l = 0; l < 4; l++) begin
             logic [3:0] d;
             d = t_d[l];
             if (t_proc[l]) begin
-                case (t_rpos[l])
-                    4'd0: n_y3odd = d[0];
-                    4'd1: n_hi4 = hi4_own[l];
-                    4'd2: begin
+                case (t_cpos[l])
+                    6'd0: n_y3odd = d[0];
+                    6'd1: n_hi4 = hi4_own[l];
+                    6'd2: begin
                         n_y1odd  = d[0];
                         n_y1zero = d == 4'd0;
                     end
-                    4'd3: n_leap = leap_own[l];
-                    4'd5: n_m1 = d[0];
-                    4'd6: n_mclass = mclass_own[l];
-                    4'd8: n_d1 = d[1:0];
+                    6'd3: n_leap = leap_own[l];
+                    6'd5: n_m1 = d[0];
+                    6'd6: n_m0 = d;
+                    6'd8: n_d1 = d[1:0];
+                    6'd9: n_d0 = d;
                     default: ;
                 endcase
             end
@@ -883,7 +913,7 @@ module text_fe (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            c2_rpos  <= '0;
+            c2_seen  <= 1'b0;
             c2_cpos  <= '0;
             c2_dbad  <= 1'b0;
             c2_dot   <= 1'b0;
@@ -895,7 +925,7 @@ module text_fe (
             c2_nsd   <= '0;
             c2_tbad  <= 1'b0;
         end else if (init) begin
-            c2_rpos  <= '0;
+            c2_seen  <= 1'b0;
             c2_cpos  <= '0;
             c2_dbad  <= 1'b0;
             c2_dot   <= 1'b0;
@@ -908,7 +938,7 @@ module text_fe (
             c2_tbad  <= 1'b0;
         end else begin
             if (en && s1_valid) begin
-                c2_rpos <= rpos_at[4];
+                c2_seen <= seen_at[4];
                 c2_cpos <= cpos_at[4];
                 c2_dot  <= dot_before[4];
                 c2_nz   <= nz_before[4];
@@ -917,8 +947,8 @@ module text_fe (
                 c2_dbad  <= dbad_at[4];
                 c2_neg   <= neg_at[4];
                 c2_ndig  <= ndig_at[4];
-                c2_nint  <= nint_at[4];
-                c2_nfrac <= nfrac_at[4];
+                c2_nint  <= nint_out;
+                c2_nfrac <= nfrac_out;
                 c2_nsd   <= sd_at[4];
                 c2_tbad  <= tbad_at[4];
             end
@@ -934,9 +964,31 @@ module text_fe (
             c2_y1zero <= n_y1zero;
             c2_leap   <= n_leap;
             c2_m1     <= n_m1;
-            c2_mclass <= n_mclass;
+            c2_m0     <= n_m0;
             c2_d1     <= n_d1;
+            c2_d0     <= n_d0;
         end
+    end
+
+    // month and day of the date that ends in the word now in s2
+    // At most one lane of a word can be ten bytes into a date, and no byte after it in that word
+    // reaches position 3 or above, so the carried digits are still those of that date.
+    logic date_bad;
+
+    always_comb begin
+        logic feb;
+        logic short_month;
+        feb         = !c2_m1 && c2_m0 == 4'd2;
+        short_month = (!c2_m1 && (c2_m0 == 4'd4 || c2_m0 == 4'd6 || c2_m0 == 4'd9))
+                      || (c2_m1 && c2_m0 == 4'd1);
+        date_bad    = c2_m1 ? c2_m0 > 4'd2 : c2_m0 == 4'd0;
+        case (c2_d1)
+            2'd0: date_bad = date_bad || c2_d0 == 4'd0;
+            2'd1: ;
+            2'd2: date_bad = date_bad || (feb && c2_d0 == 4'd9 && !c2_leap);
+            2'd3: date_bad = date_bad || feb || (short_month && c2_d0 != 4'd0)
+                             || (!short_month && c2_d0 > 4'd1);
+        endcase
     end
 
     logic [31:0]     s2_data;
@@ -952,13 +1004,14 @@ module text_fe (
     logic [3:0][4:0] s2_cpos;
     logic [3:0]      s2_far;
     logic [3:0][8:0] s2_daddr;
-    logic [1:0][4:0] s2_nint;
-    logic [1:0][4:0] s2_nfrac;
+    logic [1:0][3:0] s2_nint;
+    logic [1:0][3:0] s2_nfrac;
     logic [3:0]      s2_empty;
-    logic [3:0]      s2_dbad;
+    logic [1:0]      s2_dbad;
+    logic [1:0]      s2_odd;
     logic [3:0]      s2_neg;
-    logic [3:0]      s2_dok;
-    logic [3:0][4:0] s2_code;
+    logic [1:0]      s2_dok;
+    logic [5:0]      s2_code;
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -972,15 +1025,25 @@ module text_fe (
             s2_part_content <= t_content;
             s2_part_sig     <= t_proc & b_sig;
             s2_fidx    <= t_fidx;
-            // a non-empty field end in lane 1 or 3 follows a lane that is no field end
+            // a count of 16 or more sets both counts to 15, which is past the limits at any scale
             for (int h = 0; h < 2; h++) begin
-                s2_nint[h]  <= t_end[2 * h] ? b_nint[2 * h] : b_nint[2 * h + 1];
-                s2_nfrac[h] <= t_end[2 * h] ? b_nfrac[2 * h] : b_nfrac[2 * h + 1];
+                logic [4:0] nint;
+                logic [4:0] nfrac;
+                nint  = nint_pair[h];
+                nfrac = nfrac_pair[h];
+                s2_nint[h]  <= (nint[4] || nfrac[4]) ? 4'hf : nint[3:0];
+                s2_nfrac[h] <= (nint[4] || nfrac[4]) ? 4'hf : nfrac[3:0];
             end
             s2_empty   <= b_empty;
-            s2_dbad    <= b_dbad;
+            // the decimal and date checks of the one non-empty field end of each lane pair
+            for (int h = 0; h < 2; h++) begin
+                logic odd;
+                odd = !(t_end[2 * h] && !b_empty[2 * h]);
+                s2_odd[h]  <= odd;
+                s2_dbad[h] <= odd ? b_dbad[2 * h + 1] : b_dbad[2 * h];
+                s2_dok[h]  <= odd ? b_dok[2 * h + 1] : b_dok[2 * h];
+            end
             s2_neg     <= b_neg & b_nz;
-            s2_dok     <= b_dok;
             s2_code    <= t_code;
         end
     end
@@ -998,7 +1061,7 @@ module text_fe (
             else if (b_empty[l])
                 b_daddr[l] = 9'h10f;
             else
-                b_daddr[l] = {1'b1, b_sidx[l], 4'(b_nfrac[l])};
+                b_daddr[l] = {1'b1, b_sidx[l], b_nfrac[l]};
         end
     end
 
@@ -1033,11 +1096,12 @@ module text_fe (
     logic [3:0]      u_first;
     logic [3:0][5:0] u_fidx;
     logic [3:0]      u_empty;
-    logic [3:0]      u_dbad;
+    logic [1:0]      u_dbad;
+    logic [1:0]      u_odd;
     logic [3:0]      u_neg;
     logic [3:0]      u_far;
-    logic [3:0]      u_dok;
-    logic [3:0][4:0] u_code;
+    logic [1:0]      u_dok;
+    logic [5:0]      u_code;
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -1050,9 +1114,10 @@ module text_fe (
             u_fidx    <= s2_fidx;
             u_empty   <= s2_empty;
             u_dbad    <= s2_dbad;
+            u_odd     <= s2_odd;
             u_neg     <= s2_neg;
             u_far     <= s2_far;
-            u_dok     <= s2_dok;
+            u_dok     <= s2_dok & {2{!date_bad}};
             u_code    <= s2_code;
         end
     end
@@ -1067,7 +1132,7 @@ module text_fe (
     logic [3:0]      v_term;
     logic [3:0]      v_first;
     logic [3:0][5:0] v_fidx;
-    logic [3:0][4:0] v_code;
+    logic [5:0]      v_code;
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -1091,7 +1156,7 @@ module text_fe (
     logic [3:0]      s3_term;
     logic [3:0]      s3_first;
     logic [3:0][5:0] s3_fidx;
-    logic [3:0][4:0] s3_code;
+    logic [5:0]      s3_code;
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -1112,7 +1177,7 @@ module text_fe (
     logic [3:0]      s4_sep;
     logic [3:0]      s4_term;
     logic [3:0][5:0] s4_fidx;
-    logic [3:0][4:0] s4_code;
+    logic [5:0]      s4_code;
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -1128,7 +1193,7 @@ module text_fe (
 
     // predicate slots
     logic [7:0][3:0] slot_pred;
-    logic [7:0][3:0][1:0] slot_key_err;
+    logic [7:0][1:0] slot_key_err;
 
     for (genvar s = 0; s < 8; s++) begin : g_slot
         text_slot slot (
@@ -1164,33 +1229,57 @@ module text_fe (
             .b_first   (s3_first),
             .c_valid   (s4_valid),
             .c_term    (s4_term),
-            .v_key_err (slot_key_err[s]),
+            .a_key_err (slot_key_err[s]),
             .c_pred    (slot_pred[s])
         );
     end
 
-    // key errors in slot order, resolved two stages ahead of the merge
-    // codes 1, 2 and 3 stand for errors 6, 7 and 8
-    logic [3:0][1:0] key_code;
-    logic [3:0][1:0] s3_kcode;
-    logic [3:0][1:0] s4_kcode;
+    // key errors in slot order, then the earliest lane, as {found, lane, code}
+    // Codes 1, 2 and 3 stand for errors 6, 7 and 8. A decimal slot that finds an error gives 6
+    // for a malformed field and 7 otherwise, a date slot gives 8. Each lane pair has at most
+    // one non-empty field end, and the slots report their errors for it.
+    logic [1:0][1:0] key_code;
+    logic [1:0][1:0] v_kcode;
+    logic [1:0]      v_kodd;
+    logic [4:0]      key_error;
+    logic [4:0]      s3_kerror;
+    logic [4:0]      s4_kerror;
 
     always_comb begin
-        for (int l = 0; l < 4; l++) begin
-            key_code[l] = 2'd0;
+        for (int h = 0; h < 2; h++) begin
+            logic found;
+            logic decimal;
+            found   = 1'b0;
+            decimal = 1'b0;
             for (int s = 7; s >= 0; s--) begin
-                logic [3:0][1:0] e;
+                logic [1:0] e;
                 e = slot_key_err[s];
-                if (e[l] != 2'd0)
-                    key_code[l] = e[l];
+                if (e[h]) begin
+                    found   = 1'b1;
+                    decimal = slot_kind[s] == KIND_DEC;
+                end
             end
+            if (!found)
+                key_code[h] = 2'd0;
+            else if (!decimal)
+                key_code[h] = 2'd3;
+            else
+                key_code[h] = u_dbad[h] ? 2'd1 : 2'd2;
+        end
+
+        key_error = '0;
+        for (int h = 1; h >= 0; h--) begin
+            if (v_kcode[h] != 2'd0)
+                key_error = {1'b1, h[0], v_kodd[h], v_kcode[h]};
         end
     end
 
     always_ff @(posedge clk) begin
         if (en) begin
-            s3_kcode <= key_code;
-            s4_kcode <= s3_kcode;
+            v_kcode   <= key_code;
+            v_kodd    <= u_odd;
+            s3_kerror <= key_error;
+            s4_kerror <= s3_kerror;
         end
     end
 
@@ -1198,47 +1287,28 @@ module text_fe (
     // The earliest lane wins. On one byte a quote error comes first, then the key error of
     // the field the byte closes (the lowest slot first), then too many fields, then the row
     // length.
-    logic [3:0][7:0] lane_code;
     logic            any_err;
     logic [1:0]      err_lane;
     logic [7:0]      err_code;
     logic [3:0]      lane_ok;
 
     always_comb begin
-        for (int l = 0; l < 4; l++) begin
-            logic [4:0] e;
-            e = s4_code[l];
-            if (e[0])
-                lane_code[l] = 8'd1;
-            else if (e[1])
-                lane_code[l] = 8'd2;
-            else if (e[2])
-                lane_code[l] = 8'd3;
-            else if (s4_kcode[l] != 2'd0)
-                lane_code[l] = 8'd5 + {6'd0, s4_kcode[l]};
-            else if (e[4])
-                lane_code[l] = 8'd5;
-            else if (e[3])
-                lane_code[l] = 8'd4;
-            else
-                lane_code[l] = 8'd0;
+        logic struct_first;
+        struct_first = s4_code[5] && (!s4_kerror[4] || s4_code[4:3] < s4_kerror[3:2]
+                                      || (s4_code[4:3] == s4_kerror[3:2] && s4_code[2:0] <= 3'd3));
+        any_err = s4_code[5] || s4_kerror[4];
+        if (struct_first) begin
+            err_lane = s4_code[4:3];
+            err_code = {5'd0, s4_code[2:0]};
+        end else if (s4_kerror[4]) begin
+            err_lane = s4_kerror[3:2];
+            err_code = 8'd5 + {6'd0, s4_kerror[1:0]};
+        end else begin
+            err_lane = '0;
+            err_code = '0;
         end
-
-        any_err  = 1'b0;
-        err_lane = '0;
-        err_code = '0;
-        lane_ok  = 4'b1111;
-        for (int l = 3; l >= 0; l--) begin
-            if (lane_code[l] != 8'd0) begin
-                any_err  = 1'b1;
-                err_lane = 2'(l);
-                err_code = lane_code[l];
-            end
-        end
-        if (any_err) begin
-            for (int l = 0; l < 4; l++)
-                lane_ok[l] = 2'(l) < err_lane;
-        end
+        for (int l = 0; l < 4; l++)
+            lane_ok[l] = !any_err || 2'(l) < err_lane;
     end
 
     // merged beat, registered ahead of the output mask
@@ -1284,33 +1354,13 @@ module text_fe (
         end
     end
 
-    // output beat
-    logic [31:0]     ob_data;
-    logic [3:0]      ob_keep;
-    logic [3:0][5:0] ob_field;
-    logic [3:0]      ob_sep;
-    logic [3:0]      ob_term;
-    logic [3:0][7:0] ob_pred;
-
-    always_comb begin
-        ob_data = s5_data;
-        ob_keep = s5_keep & s5_ok;
-        ob_sep  = s5_sep & s5_ok;
-        ob_term = s5_term & s5_ok;
-        for (int l = 0; l < 4; l++) begin
-            ob_field[l] = (ob_keep[l] || ob_term[l]) ? s5_fidx[l] : 6'd0;
-            ob_pred[l]  = ob_term[l] ? s5_pred[l] : 8'd0;
-        end
-    end
-
-    assign push      = en && s5_valid;
-    assign last_push = push && (s5_eot || s5_err);
-
     // output register with a skid entry, so the pipeline enable is a register
+    // The skid entry keeps the beat as it leaves s5, and the error lanes are masked on the way
+    // into the output register. Predicate bits are already clear in lanes without a row end.
     logic            sk_valid;
     logic [31:0]     sk_data;
     logic [3:0]      sk_keep;
-    logic [3:0][5:0] sk_field;
+    logic [3:0][5:0] sk_fidx;
     logic [3:0]      sk_sep;
     logic [3:0]      sk_term;
     logic [3:0][7:0] sk_pred;
@@ -1318,8 +1368,39 @@ module text_fe (
     logic            sk_error;
     logic [7:0]      sk_code;
     logic [1:0]      sk_lane;
+    logic [3:0]      sk_ok;
 
-    assign en = !sk_valid;
+    logic [3:0]      ob_ok;
+    logic [31:0]     ob_data;
+    logic [3:0]      ob_keep;
+    logic [3:0][5:0] ob_field;
+    logic [3:0]      ob_sep;
+    logic [3:0]      ob_term;
+    logic [3:0][7:0] ob_pred;
+    logic            ob_eot;
+    logic            ob_error;
+    logic [7:0]      ob_code;
+    logic [1:0]      ob_lane;
+
+    always_comb begin
+        ob_ok    = sk_valid ? sk_ok : s5_ok;
+        ob_data  = sk_valid ? sk_data : s5_data;
+        ob_keep  = ob_ok & (sk_valid ? sk_keep : s5_keep);
+        ob_sep   = ob_ok & (sk_valid ? sk_sep : s5_sep);
+        ob_term  = ob_ok & (sk_valid ? sk_term : s5_term);
+        for (int l = 0; l < 4; l++) begin
+            ob_field[l] = ob_ok[l] ? (sk_valid ? sk_fidx[l] : s5_fidx[l]) : 6'd0;
+            ob_pred[l]  = ob_ok[l] ? (sk_valid ? sk_pred[l] : s5_pred[l]) : 8'd0;
+        end
+        ob_eot   = sk_valid ? sk_eot : s5_eot || s5_err;
+        ob_error = sk_valid ? sk_error : s5_err;
+        ob_code  = sk_valid ? sk_code : s5_code;
+        ob_lane  = sk_valid ? sk_lane : s5_lane;
+    end
+
+    assign push      = en && s5_valid;
+    assign last_push = push && (s5_eot || s5_err);
+    assign en        = !sk_valid;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -1341,48 +1422,37 @@ module text_fe (
         end else if (tf_valid && !tf_ready) begin
             if (push)
                 sk_valid <= 1'b1;
-        end else if (sk_valid) begin
-            tf_valid      <= 1'b1;
-            tf_data       <= sk_data;
-            tf_keep       <= sk_keep;
-            tf_field      <= sk_field;
-            tf_sep        <= sk_sep;
-            tf_term       <= sk_term;
-            tf_pred       <= sk_pred;
-            tf_eot        <= sk_eot;
-            tf_error      <= sk_error;
-            tf_error_code <= sk_code;
-            tf_error_lane <= sk_lane;
-            sk_valid      <= 1'b0;
         end else begin
-            tf_valid <= push;
-            if (push) begin
+            tf_valid <= sk_valid || push;
+            sk_valid <= 1'b0;
+            if (sk_valid || push) begin
                 tf_data       <= ob_data;
                 tf_keep       <= ob_keep;
                 tf_field      <= ob_field;
                 tf_sep        <= ob_sep;
                 tf_term       <= ob_term;
                 tf_pred       <= ob_pred;
-                tf_eot        <= s5_eot || s5_err;
-                tf_error      <= s5_err;
-                tf_error_code <= s5_code;
-                tf_error_lane <= s5_lane;
+                tf_eot        <= ob_eot;
+                tf_error      <= ob_error;
+                tf_error_code <= ob_code;
+                tf_error_lane <= ob_lane;
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (push && tf_valid && !tf_ready) begin
-            sk_data  <= ob_data;
-            sk_keep  <= ob_keep;
-            sk_field <= ob_field;
-            sk_sep   <= ob_sep;
-            sk_term  <= ob_term;
-            sk_pred  <= ob_pred;
+            sk_data  <= s5_data;
+            sk_keep  <= s5_keep;
+            sk_fidx  <= s5_fidx;
+            sk_sep   <= s5_sep;
+            sk_term  <= s5_term;
+            sk_pred  <= s5_pred;
             sk_eot   <= s5_eot || s5_err;
             sk_error <= s5_err;
             sk_code  <= s5_code;
             sk_lane  <= s5_lane;
+            sk_ok    <= s5_ok;
         end
     end
 

@@ -16,12 +16,13 @@ module text_slot (
     input  logic [9:0]      tab_data_b,
 
     // table address and count compares, one stage ahead of the table output
-    // The digit counts are those of the field end in lanes 0 and 1 and in lanes 2 and 3.
+    // The digit counts, and below the decimal and date checks, are those of the non-empty
+    // field end in lanes 0 and 1 and in lanes 2 and 3.
     input  logic [3:0][5:0] q_fidx,
     input  logic [3:0][4:0] q_cpos,
     input  logic [3:0][8:0] q_daddr,
-    input  logic [1:0][4:0] q_nint,
-    input  logic [1:0][4:0] q_nfrac,
+    input  logic [1:0][3:0] q_nint,
+    input  logic [1:0][3:0] q_nfrac,
     input  logic [3:0]      q_end,
     input  logic [3:0]      q_part_sig,
     input  logic [3:0]      q_part_content,
@@ -29,8 +30,8 @@ module text_slot (
     // field class stage, alongside the table output
     input  logic            a_valid,
     input  logic [3:0]      a_empty,
-    input  logic [3:0]      a_dbad,
-    input  logic [3:0]      a_dok,
+    input  logic [1:0]      a_dbad,
+    input  logic [1:0]      a_dok,
 
     // compare stage, from the registered table output
     input  logic [31:0]     v_data,
@@ -45,7 +46,7 @@ module text_slot (
     input  logic            c_valid,
     input  logic [3:0]      c_term,
 
-    output logic [3:0][1:0] v_key_err,
+    output logic [1:0]      a_key_err,
     output logic [3:0]      c_pred
 );
 
@@ -193,36 +194,31 @@ module text_slot (
                 a_endc[l] <= in_col && q_end[l] && kind != KIND_OFF;
                 a_part[l] <= in_col && (is_dec ? q_part_sig[l] : q_part_content[l]);
             end
-            // counts saturate, and a count of 16 or more is always past the limits
             // the integer digit limit is 15 - scale, which is ~scale
-            for (int h = 0; h < 2; h++) begin
-                logic [4:0] nint;
-                logic [4:0] nfrac;
-                nint  = q_nint[h];
-                nfrac = q_nfrac[h];
-                a_wide[h] <= nint[4] || nfrac[4] || cmp4(nint[3:0], ~scale) == CMP_GT
-                             || cmp4(nfrac[3:0], scale) == CMP_GT;
-            end
+            for (int h = 0; h < 2; h++)
+                a_wide[h] <= cmp4(q_nint[h], ~scale) == CMP_GT || cmp4(q_nfrac[h], scale) == CMP_GT;
         end
     end
 
-    // key errors: 1 for error 6, 2 for error 7, 3 for error 8
+    // key errors of the non-empty field end of each lane pair, decided between 6, 7 and 8 in
+    // the lane
     // A non-empty field end in lane 1 or 3 has no field end in the lane before it, so each
-    // lane pair needs the digit counts of one field end only.
-    logic [3:0]      endc;
-    logic [3:0][1:0] key_err;
+    // lane pair holds at most one, and needs the digit counts and checks of that end only.
+    logic [3:0] endc;
 
     always_comb begin
-        for (int l = 0; l < 4; l++) begin
-            endc[l] = a_endc[l] && a_valid;
-            if (!endc[l] || a_empty[l])
-                key_err[l] = 2'd0;
+        endc = a_endc & {4{a_valid}};
+        for (int h = 0; h < 2; h++) begin
+            logic hit;
+            hit = (endc[2 * h] && !a_empty[2 * h]) || (endc[2 * h + 1] && !a_empty[2 * h + 1]);
+            if (!hit)
+                a_key_err[h] = 1'b0;
             else if (kind == KIND_DEC)
-                key_err[l] = a_dbad[l] ? 2'd1 : a_wide[l / 2] ? 2'd2 : 2'd0;
+                a_key_err[h] = a_dbad[h] || a_wide[h];
             else if (kind == KIND_DATE)
-                key_err[l] = a_dok[l] ? 2'd0 : 2'd3;
+                a_key_err[h] = !a_dok[h];
             else
-                key_err[l] = 2'd0;
+                a_key_err[h] = 1'b0;
         end
     end
 
@@ -231,9 +227,8 @@ module text_slot (
 
     always_ff @(posedge clk) begin
         if (en) begin
-            v_endc  <= endc;
-            v_part  <= a_part;
-            v_key_err <= key_err;
+            v_endc <= endc;
+            v_part <= a_part;
         end
     end
 
@@ -249,13 +244,12 @@ module text_slot (
     always_comb begin
         for (int l = 0; l < 4; l++) begin
             logic [9:0] entry;
-            entry = tab_rd[l];
-            if (!v_part[l])
-                lcmp[l] = CMP_EQ;
-            else if (v_far[l] || entry[8])
-                lcmp[l] = CMP_GT;
-            else
-                lcmp[l] = cmp8(v_data[8 * l +: 8], entry[7:0]);
+            logic [1:0] byte_cmp;
+            entry    = tab_rd[l];
+            byte_cmp = cmp8(v_data[8 * l +: 8], entry[7:0]);
+            // greater past the constant, equal outside the compared bytes
+            lcmp[l]  = {v_part[l] && (v_far[l] || entry[8] || byte_cmp[1]),
+                        v_part[l] && !v_far[l] && !entry[8] && byte_cmp[0]};
             fixed[l] = is_dec && (v_neg[l] ? entry[2] : entry[0]);
             if (v_far[l])
                 res_eq[l] = res_same;
@@ -279,31 +273,18 @@ module text_slot (
     end
 
     // first difference across the field, carried between words
-    // prior[l] is the first unequal byte of the field before lane l; the carried value wins
-    // while the field continues from the previous word.
+    // prior[l] is the first unequal byte of the field up to lane l; the carried value wins
+    // while the field continues from the previous word. A field end compares as equal, so at
+    // a field end this is the first difference of the field it closes.
     logic [1:0]      carry_cmp;
-    logic [4:0][1:0] prior;
+    logic [3:0][1:0] prior;
 
     always_comb begin
-        for (int l = 0; l < 5; l++) begin
-            logic [1:0] p;
-            logic       open;
-            p = CMP_EQ;
-            for (int j = 3; j >= 0; j--) begin
-                logic same;
-                same = j < l;
-                for (int k = 0; k < 4; k++)
-                    if (k > j && k <= l && k < 4 && b_first[k])
-                        same = 1'b0;
-                if (same && b_lcmp[j] != CMP_EQ)
-                    p = b_lcmp[j];
-            end
-            open = 1'b1;
-            for (int k = 0; k < 4; k++)
-                if (k <= l && b_first[k])
-                    open = 1'b0;
-            if (open && carry_cmp != CMP_EQ)
-                p = carry_cmp;
+        logic [1:0] p;
+        p = carry_cmp;
+        for (int l = 0; l < 4; l++) begin
+            if (b_first[l] || p == CMP_EQ)
+                p = b_lcmp[l];
             prior[l] = p;
         end
     end
@@ -314,7 +295,7 @@ module text_slot (
         else if (init)
             carry_cmp <= CMP_EQ;
         else if (en && b_valid)
-            carry_cmp <= prior[4];
+            carry_cmp <= prior[3];
     end
 
     // field results at the field ends
@@ -329,51 +310,39 @@ module text_slot (
         end
     end
 
-    logic [3:0] c_res;
-    logic [3:0] c_endc;
+    // a field end of the slot's column with a true result
+    logic [3:0] c_true;
 
     always_ff @(posedge clk) begin
-        if (en) begin
-            c_res  <= res;
-            c_endc <= b_endc;
-        end
+        if (en)
+            c_true <= b_endc & res;
     end
 
-    // row results: the latest field result of the row, or null when the row is short
-    logic row_seen;
-    logic row_res;
-    logic row_seen_next;
-    logic row_res_next;
+    // row results: true when the row's field of this column ended with a true result
+    // A row closes the column's field at most once, so the field ends of a row are or-ed. A
+    // short row never sets it, which gives the null result.
+    logic row_true;
+    logic row_true_next;
 
     always_comb begin
-        logic seen;
-        logic value;
-        seen  = row_seen;
-        value = row_res;
+        logic hit;
+        hit = row_true;
         for (int l = 0; l < 4; l++) begin
-            if (c_endc[l]) begin
-                seen  = 1'b1;
-                value = c_res[l];
-            end
-            c_pred[l] = c_term[l] && seen && value;
+            hit       = hit || c_true[l];
+            c_pred[l] = c_term[l] && hit;
             if (c_term[l])
-                seen = 1'b0;
+                hit = 1'b0;
         end
-        row_seen_next = seen;
-        row_res_next  = value;
+        row_true_next = hit;
     end
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            row_seen <= 1'b0;
-            row_res  <= 1'b0;
-        end else if (init) begin
-            row_seen <= 1'b0;
-            row_res  <= 1'b0;
-        end else if (en && c_valid) begin
-            row_seen <= row_seen_next;
-            row_res  <= row_res_next;
-        end
+        if (rst)
+            row_true <= 1'b0;
+        else if (init)
+            row_true <= 1'b0;
+        else if (en && c_valid)
+            row_true <= row_true_next;
     end
 
 endmodule

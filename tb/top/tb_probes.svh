@@ -265,8 +265,9 @@
             end
             if (!dut.rst_core && slot_fault_ns >= 0 && $realtime >= slot_fault_ns && abort_slot_ns[l] < 0
                 && dut.g_lane[l].lane.predicate_checker.close_en
-                && dut.g_lane[l].lane.predicate_checker.close_desc[42:41] == 2'b11
-                && dut.g_lane[l].lane.predicate_checker.close_desc[40:33] == 8'd16)
+                && dut.g_lane[l].lane.predicate_checker.close_desc[22]
+                && dut.g_lane[l].lane.predicate_checker.last_error
+                && dut.g_lane[l].lane.predicate_checker.last_code == 8'd16)
                 abort_slot_ns[l] = $realtime;
         end
     end
