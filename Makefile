@@ -55,12 +55,13 @@ synth: $(BUILD)/synth/$(TOP).json
 
 $(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl flow/ecp5_alu.v flow/trim_carry.py $(VERSIONS)
 	@mkdir -p $(BUILD)/synth
-	$(STAGE) synth $(BUILD)/stamps --in $(RTL) flow/synth.tcl flow/ecp5_alu.v flow/trim_carry.py $(VERSIONS) --out $@ -- \
+	$(STAGE) synth $(BUILD)/stamps --in $(RTL) flow/synth.tcl flow/ecp5_alu.v flow/trim_carry.py $(VERSIONS) \
+	  --out $@ $(BUILD)/synth/$(TOP).pnr.json -- \
 	  yosys -c flow/synth.tcl -l $(BUILD)/synth/yosys.log
 	python3 flow/check_synth.py $(BUILD)/synth/yosys.log $(BUILD)/synth/stat.txt
 
 pack: $(BUILD)/synth/$(TOP).json
-	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $< --lpf $(LPF) --pack-only \
+	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $(BUILD)/synth/$(TOP).pnr.json --lpf $(LPF) --pack-only \
 	  --log $(BUILD)/pack.log
 
 mutants:
@@ -76,7 +77,7 @@ full: model pnr ooc tb-full signoff signoff-delays
 
 pnr: $(BUILD)/synth/$(TOP).json $(VERSIONS)
 	bash flow/install_full_deps.sh
-	python3 flow/pnr.py --speed $(SPEED) --seeds $(SEEDS) --json $< --lpf $(LPF) --out $(BUILD)/pnr
+	python3 flow/pnr.py --speed $(SPEED) --seeds $(SEEDS) --json $(BUILD)/synth/$(TOP).pnr.json --lpf $(LPF) --out $(BUILD)/pnr
 
 tb-full:
 	bash tb/top/run.sh full

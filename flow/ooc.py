@@ -58,16 +58,16 @@ def run_unit(row, out_root, speed):
                                     "yosys", "-q", "-l", f"{out}/yosys.log", "-s", script])
     if synth.returncode != 0:
         return unit, "synthesis failed", {}
-    trim = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "trim_carry.py"), f"{out}/{unit}.json"],
-                          capture_output=True, text=True)
+    trim = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "trim_carry.py"), f"{out}/{unit}.json",
+                           f"{out}/{unit}.pnr.json"], capture_output=True, text=True)
     if trim.returncode != 0:
         return unit, "carry trim failed", {}
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(speed),
-               "--json", f"{out}/{unit}.json", "--out-of-context", "--placer", row.get("placer") or "static",
+               "--json", f"{out}/{unit}.pnr.json", "--out-of-context", "--placer", row.get("placer") or "static",
                "--pre-pack", pre_pack, "--log", f"{out}/nextpnr.log", "-q",
                "--timing-allow-fail"]
     pnr = subprocess.run(stage + [f"ooc-pnr-{unit}-s{speed}", os.path.join(out_root, "stamps"),
-                                  "--in", f"{out}/{unit}.json", pre_pack,
+                                  "--in", f"{out}/{unit}.pnr.json", pre_pack,
                                   "--out", f"{out}/nextpnr.log", "--"] + command)
     text = open(f"{out}/nextpnr.log", errors="replace").read() if os.path.isfile(f"{out}/nextpnr.log") else ""
     figures = {m.group(1): (float(m.group(2)), float(m.group(4)))

@@ -30,5 +30,6 @@ synth_ecp5 -nowidelut -top $top -run map_ffs: -json $out/$top.json
 tee -o $out/stat.txt stat
 
 # nextpnr puts a pass-out cell after every connected carry-out and a feed-in cell ahead of
-# every connected carry-in, so unread carry-outs and the carry-ins of flow/ecp5_alu.v are cut
-log [exec python3 flow/trim_carry.py $out/$top.json]
+# every connected carry-in, so its copy of the netlist has unread carry-outs and the
+# carry-ins of flow/ecp5_alu.v cut
+log [exec python3 flow/trim_carry.py $out/$top.json $out/$top.pnr.json]

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Disconnect unread carry-outs and marked carry-ins of the CCU2C cells.
 
-usage: trim_carry.py NETLIST_JSON
+usage: trim_carry.py NETLIST_JSON PNR_JSON
 
-The netlist is rewritten in place. nextpnr-ecp5 ends each carry chain whose last carry-out
+The trimmed copy for nextpnr is written to PNR_JSON; the netlist itself stays as Yosys
+wrote it for the simulations and checks that read it, because Yosys rejects an output
+connected to "x". nextpnr-ecp5 ends each carry chain whose last carry-out
 is connected to a net with a pass-out CCU2C, two logic cells, even when nothing reads that
 net, and Yosys leaves the carry-out of every adder connected. An unread carry-out is set to
 "x", which nextpnr reads as unconnected. The same is done to the carry-in of a CCU2C with the
@@ -16,9 +18,9 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) != 3:
         sys.exit(__doc__.strip().splitlines()[2])
-    path = sys.argv[1]
+    path, out_path = sys.argv[1], sys.argv[2]
     with open(path) as handle:
         netlist = json.load(handle)
 
@@ -54,7 +56,7 @@ def main():
                 cell["connections"]["COUT"] = ["x"]
                 trimmed += 1
 
-    with open(path, "w") as handle:
+    with open(out_path, "w") as handle:
         json.dump(netlist, handle)
     print(f"trim_carry: {trimmed} unread carry-outs and {starts} marked carry-ins of {carries} CCU2C "
           "disconnected")

@@ -31,9 +31,11 @@ def netlist():
 
 def run(tmp_path, design):
     path = tmp_path / "netlist.json"
+    out = tmp_path / "netlist.pnr.json"
     path.write_text(json.dumps(design))
-    result = subprocess.run([sys.executable, TRIM, str(path)], capture_output=True, text=True)
-    return result, json.loads(path.read_text())
+    result = subprocess.run([sys.executable, TRIM, str(path), str(out)], capture_output=True, text=True)
+    assert json.loads(path.read_text()) == design
+    return result, json.loads(out.read_text()) if out.exists() else None
 
 
 def test_only_unread_carry_out_is_cut(tmp_path):
