@@ -279,20 +279,29 @@ module task_mgr (
         same_lane <= head_data[0][6:4] == head_data[1][6:4];
 
     // descriptor checks of one 64-bit descriptor word
+    // The limits are tested bit by bit, because Yosys maps a comparison with a constant
+    // to a carry chain, which takes several times the cells.
     function automatic logic desc_word_ok(input logic [5:0] index, input logic [40:0] word,
                                           input logic columnar);
         logic ok;
-        logic [7:0] column;
         logic [7:0] op;
         logic [7:0] kind;
         logic [7:0] scale;
+        logic       op_above_6;
+        logic       kind_above_6;
+        logic       kind_numeric;
         ok     = 1'b1;
-        column = word[7:0];
         op     = word[15:8];
         kind   = word[23:16];
         scale  = word[31:24];
+
+        op_above_6   = |op[7:3] || &op[2:0];
+        kind_above_6 = |kind[7:3] || &kind[2:0];
+        // kinds 3 to 6
+        kind_numeric = kind[7:3] == 5'd0 && (kind[2] ? ~&kind[1:0] : &kind[1:0]);
+
         if (index == 6'd0) begin
-            if (word[7:0] > 8'd1 || word[15:8] > 8'd3)
+            if (|word[7:1] || |word[15:10])
                 ok = 1'b0;
             // separator, terminator and quote matter only for text
             if (word[7:0] == 8'd0) begin
@@ -303,15 +312,16 @@ module task_mgr (
             end
         end else if (index == 6'd8 || index == 6'd14 || index == 6'd20 || index == 6'd26
                      || index == 6'd32 || index == 6'd38 || index == 6'd44 || index == 6'd50) begin
-            if (column > 8'd63 || op > 8'd6 || kind > 8'd6)
+            // column above 63
+            if (|word[7:6] || op_above_6 || kind_above_6)
                 ok = 1'b0;
-            if (!columnar && kind >= 8'd3 && kind <= 8'd6)
+            if (!columnar && kind_numeric)
                 ok = 1'b0;
             if (columnar && (kind == 8'd1 || kind == 8'd2))
                 ok = 1'b0;
-            if (kind == 8'd1 && scale > 8'd15)
+            if (kind == 8'd1 && |scale[7:4])
                 ok = 1'b0;
-            if (kind == 8'd0 && scale > 8'd32)
+            if (kind == 8'd0 && (|scale[7:6] || (scale[5] && |scale[4:0])))
                 ok = 1'b0;
         end
         return ok;
@@ -525,12 +535,19 @@ module task_mgr (
             rel_held <= (|grant) | (rel_held & ~rel_write);
     end
 
+    // the grant is one-hot, so the granted lane's entries need no index
     always_ff @(posedge clk) begin
         if (|grant) begin
-            rel_link  <= own_link[grant_lane];
+            rel_link  <= |(grant & own_link);
             rel_lane  <= grant_lane;
-            rel_state <= rel_status[grant_lane];
-            rel_code  <= rel_cause[grant_lane];
+            rel_state <= '0;
+            rel_code  <= '0;
+            for (int l = 0; l < LANES; l++) begin
+                if (grant[l]) begin
+                    rel_state <= rel_status[l];
+                    rel_code  <= rel_cause[l];
+                end
+            end
         end
     end
 

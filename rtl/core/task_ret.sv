@@ -108,12 +108,16 @@ module task_ret #(
 
     // Pending units per lane. The credit window bounds them to 64, so 7 bits are
     // enough.
-    logic [6:0]       pending [LANES];
+    logic [6:0]       pending      [LANES];
+    logic [3:0]       pending_low  [LANES];
+    logic [2:0]       pending_high [LANES];
     logic [LANES-1:0] wanted;
 
     always_comb begin
-        for (int l = 0; l < LANES; l++)
-            wanted[l] = dirty[l] | (pending[l] != 7'd0);
+        for (int l = 0; l < LANES; l++) begin
+            pending[l] = {pending_high[l], pending_low[l]};
+            wanted[l]  = dirty[l] | (pending[l] != 7'd0);
+        end
     end
 
     // The scan looks at one lane per cycle and holds what it found until it is loaded.
@@ -168,21 +172,27 @@ module task_ret #(
     // counters and dirty flags
     logic [6:0] pending_next [LANES];
 
+    // A message takes eight units, or all that is left below eight. Taking eight is folded
+    // into the addend as minus eight, so each counter has one adder and no decrementer.
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
             logic       sent;
+            logic       take_eight;
+            logic       take_rest;
             logic [6:0] left;
             logic [3:0] add;
+            logic [6:0] addend;
 
-            sent = load && !found_state && found_lane == 3'(l);
-            if (new_epoch)
-                left = '0;
-            else if (!sent)
-                left = pending[l];
-            else if (pending[l][6:3] != 4'd0)
-                left = {pending[l][6:3] - 4'd1, pending[l][2:0]};
+            sent       = load && !found_state && found_lane == 3'(l);
+            take_eight = sent && pending[l][6:3] != 4'd0;
+            take_rest  = sent && pending[l][6:3] == 4'd0;
+
+            if (take_rest)
+                left = {pending[l][6:3], 3'd0};
             else
-                left = '0;
+                left = pending[l];
+            if (new_epoch)
+                left[3:0] = '0;
 
             if (add_valid[l])
                 add = add_units[l];
@@ -191,24 +201,49 @@ module task_ret #(
             else
                 add = '0;
 
-            pending_next[l] = left + 7'(add);
+            addend = {{3{take_eight & ~add[3]}}, add[3] ^ take_eight, add[2:0]};
+
+            pending_next[l] = left + addend;
         end
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             for (int l = 0; l < LANES; l++) begin
-                pending[l] <= '0;
-                dirty[l]   <= 1'b0;
+                pending_low[l] <= '0;
+                dirty[l]       <= 1'b0;
             end
         end else begin
             for (int l = 0; l < LANES; l++) begin
-                pending[l] <= pending_next[l];
+                pending_low[l] <= pending_next[l][3:0];
                 if (load && found_state && found_lane == 3'(l))
                     dirty[l] <= 1'b0;
                 if (view_write && view_lane == 3'(l))
                     dirty[l] <= 1'b1;
             end
+        end
+    end
+
+    // A new epoch leaves at most one addend of four bits, so the upper three bits of a
+    // counter take new_epoch as a synchronous clear instead of a mask ahead of the adder.
+    // The core reset reaches them through a flop that it sets, which is still set in the
+    // first cycle after the release, when every counter stays at 0 anyway. The release
+    // passes three flops, so the clock has at least two edges in reset.
+    logic clearing;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            clearing <= 1'b1;
+        else
+            clearing <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++) begin
+            if (clearing || new_epoch)
+                pending_high[l] <= '0;
+            else
+                pending_high[l] <= pending_next[l][6:4];
         end
     end
 

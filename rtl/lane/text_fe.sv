@@ -83,6 +83,21 @@ module text_fe (
 
     localparam logic [1:0] KIND_DEC = 2'd2;
 
+    // Short sums are written as gates, because a carry chain of two or three CCU2C costs
+    // more logic cells than the LUTs it replaces.
+    function automatic logic [5:0] add_small(input logic [5:0] a, input logic [2:0] b);
+        logic [5:0] s;
+        logic       c;
+        c = 1'b0;
+        for (int i = 0; i < 6; i++) begin
+            logic bi;
+            bi   = (i < 3) ? b[i] : 1'b0;
+            s[i] = a[i] ^ bi ^ c;
+            c    = (a[i] && bi) || (c && (a[i] ^ bi));
+        end
+        return s;
+    endfunction
+
     // descriptor fields and constant tables
     logic [7:0]      sep_char;
     logic [7:0]      term_char;
@@ -296,9 +311,8 @@ module text_fe (
                         rel = '0;
                         cnt = '0;
                     end else begin
-                        if (us)
-                            rel = rel + 3'd1;
-                        cnt = cnt + 3'd1;
+                        rel = 3'(add_small({3'b000, rel}, {2'b00, us}));
+                        cnt = 3'(add_small({3'b000, cnt}, 3'd1));
                     end
                 end
             end
@@ -316,7 +330,7 @@ module text_fe (
                 h_prevq[l] = r0_quotec[l - 1];
             if (r0_keep[l]) begin
                 h_quote_last = r0_quotec[l];
-                h_nbytes     = h_nbytes + 3'd1;
+                h_nbytes     = 3'(add_small({3'b000, h_nbytes}, 3'd1));
             end
         end
     end
@@ -426,7 +440,7 @@ module text_fe (
             else if (a_tb[l])
                 a_fidx[l] = {4'b0000, a_rel[2 * l +: 2]};
             else
-                a_fidx[l] = c1_fidx + {4'b0000, a_rel[2 * l +: 2]};
+                a_fidx[l] = add_small(c1_fidx, {1'b0, a_rel[2 * l +: 2]});
 
             // a quote is content only as the second of a doubled pair
             a_content[l] = hq_keep[l] && !a_end[l]
@@ -447,7 +461,7 @@ module text_fe (
             c1_fidx_next = {3'b000, hq_rel_out[c1_par]};
             c1_rlen_next = {8'b0, hq_cnt_out[c1_par]};
         end else begin
-            c1_fidx_next = c1_fidx + {3'b000, hq_rel_out[c1_par]};
+            c1_fidx_next = add_small(c1_fidx, hq_rel_out[c1_par]);
             c1_rlen_next = c1_rlen + {8'b0, hq_nbytes};
         end
         if (hq_nbytes == 3'd0) begin
@@ -583,18 +597,21 @@ module text_fe (
         return r;
     endfunction
 
-    // one small popcount and a single add, saturated at the limit
+    // one small popcount and a single add, with a sticky top bit
+    // The bits below the top bit run on once it is set and are then never used, so the count
+    // needs no saturation.
     function automatic logic [5:0] prefix_count(input logic [24:0] rch, input logic [3:0] f,
-                                                input logic [5:0] carried, input logic [5:0] limit,
+                                                input logic [5:0] carried, input logic [5:0] top,
                                                 input logic [2:0] i);
         logic [2:0] k;
-        logic [6:0] n;
+        logic [5:0] n;
+        logic       over;
         k = '0;
         for (int j = 0; j < 4; j++)
-            k = k + {2'b00, f[j] && rch[5 * j + int'(i)]};
-        n = (rch[20 + int'(i)] ? {1'b0, carried} : 7'd0) + {4'd0, k};
-        // the limits are all ones, so the count is past one when a higher bit is set
-        return (|(n & ~{1'b0, limit})) ? limit : n[5:0];
+            k = 3'(add_small({3'b000, k}, {2'b00, f[j] && rch[5 * j + int'(i)]}));
+        n    = add_small(rch[20 + int'(i)] ? carried & (top - 6'd1) : 6'd0, k);
+        over = (rch[20 + int'(i)] && |(carried & top)) || |(n & top);
+        return (over ? top : 6'd0) | (n & (top - 6'd1));
     endfunction
 
     logic [3:0]      p_proc;
@@ -635,7 +652,7 @@ module text_fe (
             dot_before[i] = prefix_or(reach, p_proc & p_dot, c2_dot, 3'(i));
             nz_before[i]  = prefix_or(reach, p_proc & p_nzd, c2_nz, 3'(i));
             seen_at[i]    = prefix_or(reach, p_proc, c2_seen, 3'(i));
-            cpos_at[i]    = prefix_count(reach, s1_content, c2_cpos, 6'd63, 3'(i));
+            cpos_at[i]    = prefix_count(reach, s1_content, c2_cpos, 6'd32, 3'(i));
         end
         for (int l = 0; l < 4; l++) begin
             sig[l]    = p_dig[l] && (dot_before[l] || nz_before[l] || p_nzd[l]);
@@ -806,25 +823,40 @@ module text_fe (
     logic [3:0][3:0] b_nfrac;
     logic [3:0]      b_sig;
     logic [3:0]      b_empty;
-    logic [3:0]      b_dbad;
-    logic [3:0]      b_neg;
-    logic [3:0]      b_nz;
-    logic [3:0]      b_dok;
+    logic [1:0]      b_dbad;
+    logic [1:0]      b_neg;
+    logic [1:0]      b_tbad;
     logic [4:0][3:0] sd_at;
-    logic [4:0]      dbad_at;
-    logic [4:0]      ndig_at;
-    logic [4:0]      neg_at;
-    logic [4:0]      tbad_at;
+    logic            dbad_out;
+    logic            ndig_out;
+    logic            neg_out;
+    logic            tbad_out;
     logic [4:0]      nint_out;
     logic [4:0]      nfrac_out;
     logic [1:0][4:0] nint_pair;
     logic [1:0][4:0] nfrac_pair;
 
+    // flags through lane k, which at k = 2h are those of a non-empty field end in lane 2h or
+    // 2h + 1
+    function automatic logic flag_through(input logic [3:0] first, input logic [3:0] f,
+                                          input logic carried, input int k);
+        logic r;
+        r = carried;
+        for (int j = 0; j < 4; j++) begin
+            if (j <= k) begin
+                if (first[j])
+                    r = 1'b0;
+                r = r || f[j];
+            end
+        end
+        return r;
+    endfunction
+
     // digit counts through lane 2h, which are those of a non-empty field end in lane 2h or 2h + 1
     function automatic logic [4:0] count_through(input logic [3:0] first, input logic [3:0] f,
                                                  input logic [4:0] carried, input int k);
         logic [2:0] n;
-        logic [5:0] sum;
+        logic [4:0] sum;
         logic       open;
         n    = '0;
         open = 1'b1;
@@ -834,26 +866,30 @@ module text_fe (
                     n    = '0;
                     open = 1'b0;
                 end
-                n = n + {2'b00, f[j]};
+                n = 3'(add_small({3'b000, n}, {2'b00, f[j]}));
             end
         end
-        sum = (open ? {1'b0, carried} : 6'd0) + {3'd0, n};
-        return sum[5] ? 5'd31 : sum[4:0];
+        sum = 5'(add_small(open ? {2'b00, carried[3:0]} : 6'd0, n));
+        return {(open && carried[4]) || sum[4], sum[3:0]};
     endfunction
 
     always_comb begin
-        for (int i = 0; i < 5; i++) begin
-            sd_at[i]    = 4'(prefix_count(reach2, t_fsd, {2'b0, c2_nsd}, 6'd15, 3'(i)));
-            dbad_at[i]  = prefix_or(reach2, t_fbad, c2_dbad, 3'(i));
-            ndig_at[i]  = prefix_or(reach2, t_proc & t_dig, c2_ndig, 3'(i));
-            neg_at[i]   = prefix_or(reach2, t_fneg, c2_neg, 3'(i));
-            tbad_at[i]  = prefix_or(reach2, f_tbad, c2_tbad, 3'(i));
-        end
-        nint_out  = 5'(prefix_count(reach2, t_fint, {1'b0, c2_nint}, 6'd31, 3'd4));
-        nfrac_out = 5'(prefix_count(reach2, t_ffrac, {1'b0, c2_nfrac}, 6'd31, 3'd4));
+        // the significant digit index wraps past 15 only in a field with too many digits
+        for (int i = 0; i < 5; i++)
+            sd_at[i] = 4'(prefix_count(reach2, t_fsd, {2'b0, c2_nsd}, 6'd16, 3'(i)));
+        dbad_out = prefix_or(reach2, t_fbad, c2_dbad, 3'd4);
+        ndig_out = prefix_or(reach2, t_proc & t_dig, c2_ndig, 3'd4);
+        neg_out  = prefix_or(reach2, t_fneg, c2_neg, 3'd4);
+        tbad_out = prefix_or(reach2, f_tbad, c2_tbad, 3'd4);
+        nint_out  = 5'(prefix_count(reach2, t_fint, {1'b0, c2_nint}, 6'd16, 3'd4));
+        nfrac_out = 5'(prefix_count(reach2, t_ffrac, {1'b0, c2_nfrac}, 6'd16, 3'd4));
         for (int h = 0; h < 2; h++) begin
             nint_pair[h]  = count_through(t_first, t_fint, c2_nint, 2 * h);
             nfrac_pair[h] = count_through(t_first, t_ffrac, c2_nfrac, 2 * h);
+            b_dbad[h]     = flag_through(t_first, t_fbad, c2_dbad, 2 * h)
+                            || !flag_through(t_first, t_proc & t_dig, c2_ndig, 2 * h);
+            b_neg[h]      = flag_through(t_first, t_fneg, c2_neg, 2 * h);
+            b_tbad[h]     = flag_through(t_first, f_tbad, c2_tbad, 2 * h);
         end
         for (int l = 0; l < 4; l++) begin
             b_cpos[l]  = t_cpos[l];
@@ -861,10 +897,6 @@ module text_fe (
             b_nfrac[l] = 4'(nfrac_pair[l / 2]);
             b_sig[l]   = t_sig[l];
             b_empty[l] = !t_seen[l];
-            b_dbad[l]  = dbad_at[l] || !ndig_at[l];
-            b_neg[l]   = neg_at[l];
-            b_nz[l]    = t_nzb[l];
-            b_dok[l]   = !tbad_at[l] && t_cpos[l] == 6'd10;
         end
     end
 
@@ -944,13 +976,13 @@ module text_fe (
                 c2_nz   <= nz_before[4];
             end
             if (en && t_valid) begin
-                c2_dbad  <= dbad_at[4];
-                c2_neg   <= neg_at[4];
-                c2_ndig  <= ndig_at[4];
+                c2_dbad  <= dbad_out;
+                c2_neg   <= neg_out;
+                c2_ndig  <= ndig_out;
                 c2_nint  <= nint_out;
                 c2_nfrac <= nfrac_out;
                 c2_nsd   <= sd_at[4];
-                c2_tbad  <= tbad_at[4];
+                c2_tbad  <= tbad_out;
             end
         end
     end
@@ -1009,7 +1041,7 @@ module text_fe (
     logic [3:0]      s2_empty;
     logic [1:0]      s2_dbad;
     logic [1:0]      s2_odd;
-    logic [3:0]      s2_neg;
+    logic [1:0]      s2_neg;
     logic [1:0]      s2_dok;
     logic [5:0]      s2_code;
 
@@ -1020,7 +1052,8 @@ module text_fe (
             s2_eot     <= t_eot;
             s2_sep     <= t_sep;
             s2_term    <= t_term;
-            s2_end     <= t_end;
+            // the slots take the field ends without a valid, so they are cleared here
+            s2_end     <= t_end & {4{t_valid}};
             s2_first   <= t_first;
             s2_part_content <= t_content;
             s2_part_sig     <= t_proc & b_sig;
@@ -1040,18 +1073,18 @@ module text_fe (
                 logic odd;
                 odd = !(t_end[2 * h] && !b_empty[2 * h]);
                 s2_odd[h]  <= odd;
-                s2_dbad[h] <= odd ? b_dbad[2 * h + 1] : b_dbad[2 * h];
-                s2_dok[h]  <= odd ? b_dok[2 * h + 1] : b_dok[2 * h];
+                s2_dbad[h] <= b_dbad[h];
+                s2_dok[h]  <= !b_tbad[h] && (odd ? t_cpos[2 * h + 1] : t_cpos[2 * h]) == 6'd10;
+                s2_neg[h]  <= b_neg[h] && (odd ? t_nzb[2 * h + 1] : t_nzb[2 * h]);
             end
-            s2_neg     <= b_neg & b_nz;
             s2_code    <= t_code;
         end
     end
 
     // decimal table address: the significant digit index, or at a field end that index with
     // the fraction digit count
-    // An empty field goes to an entry that no field with digits reaches, and a count that
-    // saturates is always too many digits.
+    // An empty field goes to an entry that no field with digits reaches. A digit index or
+    // count past 15 comes only with too many digits, so its low bits may wrap.
     logic [3:0][8:0] b_daddr;
 
     always_comb begin
@@ -1098,10 +1131,12 @@ module text_fe (
     logic [3:0]      u_empty;
     logic [1:0]      u_dbad;
     logic [1:0]      u_odd;
-    logic [3:0]      u_neg;
+    logic [1:0]      u_neg;
     logic [3:0]      u_far;
     logic [1:0]      u_dok;
     logic [5:0]      u_code;
+    logic [3:0]      u_part_sig;
+    logic [3:0]      u_part_content;
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -1119,13 +1154,15 @@ module text_fe (
             u_far     <= s2_far;
             u_dok     <= s2_dok & {2{!date_bad}};
             u_code    <= s2_code;
+            u_part_sig     <= s2_part_sig;
+            u_part_content <= s2_part_content;
         end
     end
 
     // shared fields alongside the table output and the result stages of the slots
     logic [31:0]     v_data;
     logic [3:0]      v_far;
-    logic [3:0]      v_neg;
+    logic [1:0]      v_neg;
     logic [3:0]      v_keep;
     logic            v_eot;
     logic [3:0]      v_sep;
@@ -1133,6 +1170,8 @@ module text_fe (
     logic [3:0]      v_first;
     logic [3:0][5:0] v_fidx;
     logic [5:0]      v_code;
+    logic [3:0]      v_part_sig;
+    logic [3:0]      v_part_content;
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -1146,6 +1185,8 @@ module text_fe (
             v_first <= u_first;
             v_fidx  <= u_fidx;
             v_code  <= u_code;
+            v_part_sig     <= u_part_sig;
+            v_part_content <= u_part_content;
         end
     end
 
@@ -1216,15 +1257,14 @@ module text_fe (
             .q_nint    (s2_nint),
             .q_nfrac   (s2_nfrac),
             .q_end     (s2_end),
-            .q_part_sig(s2_part_sig),
-            .q_part_content(s2_part_content),
-            .a_valid   (u_valid),
             .a_empty   (u_empty),
             .a_dbad    (u_dbad),
             .a_dok     (u_dok),
             .v_data    (v_data),
             .v_far     (v_far),
             .v_neg     (v_neg),
+            .v_part_sig(v_part_sig),
+            .v_part_content(v_part_content),
             .b_valid   (s3_valid),
             .b_first   (s3_first),
             .c_valid   (s4_valid),

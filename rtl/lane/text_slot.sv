@@ -16,19 +16,17 @@ module text_slot (
     input  logic [9:0]      tab_data_b,
 
     // table address and count compares, one stage ahead of the table output
-    // The digit counts, and below the decimal and date checks, are those of the non-empty
-    // field end in lanes 0 and 1 and in lanes 2 and 3.
+    // The digit counts, and below the decimal and date checks and the sign, are those of the
+    // non-empty field end in lanes 0 and 1 and in lanes 2 and 3. The field ends come clear in
+    // beats that are not valid.
     input  logic [3:0][5:0] q_fidx,
     input  logic [3:0][4:0] q_cpos,
     input  logic [3:0][8:0] q_daddr,
     input  logic [1:0][3:0] q_nint,
     input  logic [1:0][3:0] q_nfrac,
     input  logic [3:0]      q_end,
-    input  logic [3:0]      q_part_sig,
-    input  logic [3:0]      q_part_content,
 
     // field class stage, alongside the table output
-    input  logic            a_valid,
     input  logic [3:0]      a_empty,
     input  logic [1:0]      a_dbad,
     input  logic [1:0]      a_dok,
@@ -36,7 +34,9 @@ module text_slot (
     // compare stage, from the registered table output
     input  logic [31:0]     v_data,
     input  logic [3:0]      v_far,
-    input  logic [3:0]      v_neg,
+    input  logic [1:0]      v_neg,
+    input  logic [3:0]      v_part_sig,
+    input  logic [3:0]      v_part_content,
 
     // result stage
     input  logic            b_valid,
@@ -183,7 +183,6 @@ module text_slot (
 
     // column match and count compares
     logic [3:0] a_endc;
-    logic [3:0] a_part;
     logic [1:0] a_wide;
 
     always_ff @(posedge clk) begin
@@ -192,7 +191,6 @@ module text_slot (
                 logic in_col;
                 in_col = q_fidx[l] == col;
                 a_endc[l] <= in_col && q_end[l] && kind != KIND_OFF;
-                a_part[l] <= in_col && (is_dec ? q_part_sig[l] : q_part_content[l]);
             end
             // the integer digit limit is 15 - scale, which is ~scale
             for (int h = 0; h < 2; h++)
@@ -204,13 +202,10 @@ module text_slot (
     // the lane
     // A non-empty field end in lane 1 or 3 has no field end in the lane before it, so each
     // lane pair holds at most one, and needs the digit counts and checks of that end only.
-    logic [3:0] endc;
-
     always_comb begin
-        endc = a_endc & {4{a_valid}};
         for (int h = 0; h < 2; h++) begin
             logic hit;
-            hit = (endc[2 * h] && !a_empty[2 * h]) || (endc[2 * h + 1] && !a_empty[2 * h + 1]);
+            hit = (a_endc[2 * h] && !a_empty[2 * h]) || (a_endc[2 * h + 1] && !a_empty[2 * h + 1]);
             if (!hit)
                 a_key_err[h] = 1'b0;
             else if (kind == KIND_DEC)
@@ -226,11 +221,13 @@ module text_slot (
     logic [3:0]      v_part;
 
     always_ff @(posedge clk) begin
-        if (en) begin
-            v_endc <= endc;
-            v_part <= a_part;
-        end
+        if (en)
+            v_endc <= a_endc;
     end
+
+    // Bytes of other columns are compared too. The first difference restarts at the first lane
+    // of every field, so only the bytes of the field that ends reach its result.
+    assign v_part = is_dec ? v_part_sig : v_part_content;
 
     // per-lane compare against the table byte
     // Positions past 31 are taken as past the constant for decimal slots too. Such a field
@@ -250,11 +247,11 @@ module text_slot (
             // greater past the constant, equal outside the compared bytes
             lcmp[l]  = {v_part[l] && (v_far[l] || entry[8] || byte_cmp[1]),
                         v_part[l] && !v_far[l] && !entry[8] && byte_cmp[0]};
-            fixed[l] = is_dec && (v_neg[l] ? entry[2] : entry[0]);
+            fixed[l] = is_dec && (v_neg[l / 2] ? entry[2] : entry[0]);
             if (v_far[l])
                 res_eq[l] = res_same;
             else
-                res_eq[l] = (is_dec && v_neg[l]) ? entry[1] : entry[9];
+                res_eq[l] = (is_dec && v_neg[l / 2]) ? entry[1] : entry[9];
         end
     end
 

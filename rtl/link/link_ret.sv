@@ -126,37 +126,19 @@ module link_ret (
     end
 
     // 96-bit messages, two bits per clock, lanes in rotation
-    logic [71:0] body;
     logic [95:0] shift;
+    logic [7:0]  body_crc;
+    logic [1:0]  crc_bits;
+    logic [7:0]  crc_next;
 
-    function automatic logic [7:0] crc8(input logic [71:0] bits);
-        logic [7:0] state;
-        state = '0;
-        for (int b = 0; b < 9; b++) begin
-            state = state ^ bits[8*b +: 8];
-            for (int i = 0; i < 8; i++)
-                state = state[7] ? ((state << 1) ^ 8'h07) : (state << 1);
-        end
-        return state;
-    endfunction
-
-    // The crc is linear in the body, so each crc bit is the parity of a fixed set of
-    // body bits. Written that way it maps to a balanced xor tree instead of a chain.
-    function automatic logic [71:0] crc8_mask(input logic [2:0] j);
-        logic [71:0] mask;
-        for (int i = 0; i < 72; i++) begin
-            logic [7:0] column;
-            column  = crc8(72'd1 << i);
-            mask[i] = column[j];
-        end
-        return mask;
-    endfunction
-
-    logic [7:0] body_crc;
-
-    for (genvar j = 0; j < 8; j++) begin : g_crc
-        localparam logic [71:0] MASK = crc8_mask(3'(j));
-        assign body_crc[j] = ^(body & MASK);
+    // The crc-8 is taken serially from the message while it leaves, two bits a clock
+    // and each byte most significant bit first. Those two bits of byte m sit at the
+    // same place in every clock of its four, 23 - 4r and 22 - 4r for clock 4m + r.
+    always_comb begin
+        crc_bits = {shift[23 - 4 * slot[1:0]], shift[22 - 4 * slot[1:0]]};
+        crc_next = body_crc;
+        for (int i = 1; i >= 0; i--)
+            crc_next = (crc_next[7] ^ crc_bits[i]) ? ((crc_next << 1) ^ 8'h07) : (crc_next << 1);
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -164,23 +146,30 @@ module link_ret (
             slot     <= '0;
             snapshot <= 1'b0;
             lane     <= '0;
-            body     <= '0;
             shift    <= '0;
+            body_crc <= '0;
         end else begin
             slot     <= (slot == 6'd47) ? 6'd0 : slot + 6'd1;
             snapshot <= slot == 6'd45;
             shift    <= {2'b00, shift[95:2]};
+            body_crc <= (slot == 6'd47) ? 8'd0 : crc_next;
 
-            // snapshot one cycle ahead so the crc has a cycle of its own
+            // The body is loaded two bit places above where it starts, a clock before
+            // the sync word, while the last crc bits of the message before still leave.
             if (snapshot) begin
                 if (up)
-                    body <= {entry, 1'b0, lane, 1'b0, 2'd1, nak, ack, epoch};
+                    shift[89:18] <= {entry, 1'b0, lane, 1'b0, 2'd1, nak, ack, epoch};
                 else
-                    body <= {64'd0, epoch};
+                    shift[89:18] <= {64'd0, epoch};
             end
+
+            // all 72 body bits have passed the crc by clock 35
+            if (slot == 6'd36)
+                shift[21:14] <= body_crc;
+
             if (slot == 6'd47) begin
-                shift <= {body_crc, body, 16'h5AC3};
-                lane  <= lane + 3'd1;
+                shift[15:0] <= 16'h5AC3;
+                lane        <= lane + 3'd1;
             end
         end
     end

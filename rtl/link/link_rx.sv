@@ -223,100 +223,32 @@ module link_rx #(
     } fstate_t;
 
     fstate_t     fstate;
-    logic [31:0] crc;
-    logic [31:0] hdr0;
+    logic [3:0]  hdr_type;
+    logic [9:0]  hdr_length;
+    logic [7:0]  hdr_epoch;
     logic [15:0] seq;
-    logic [7:0]  byte0;
+    logic        byte0_one;
+    logic        pay_first;
     logic [7:0]  words_left;
     logic        half_pending;
     logic [31:0] half_word;
     logic        wr_en;
-    logic [63:0] wr_data;
+    logic [31:0] wr_high;
     logic        sof;
     logic        abort_frame;
     logic        frame_end;
     logic        crc_ok;
 
-    // The crc is linear, so the data term is computed two stages ahead of the framer.
-    // The register is zeroed a cycle before a start-of-frame word and the initial
-    // value enters through the data term, so the loop is a plain xor tree.
-    logic [31:0] data_term_d;
-    logic [31:0] crc_term;
-    logic [31:0] word_early;
-    logic [3:0]  frame_early;
-    logic [31:0] state_term;
-    logic [31:0] init_term;
+    // The register holds the crc of the frame up to the word in word_d, xor that word.
+    // With 32-bit words the crc step of a word is the plain step of the state xor the
+    // word, so one matrix serves, and the register is all ones at the crc word of a
+    // good frame. A start of frame loads the inverted header word, because the initial
+    // value is all ones.
     logic        frame_sof;
+    logic [31:0] crc_sum;
+    logic [31:0] crc_sum_next;
 
-    // The data term is split by halves of the word and built, like the state term
-    // below, from kept groups of four bits. Left to the mapper, the halves share
-    // terms between bits and come out six LUTs deep instead of two.
-    logic [31:0] data_term_low;
-    logic [31:0] data_term_high;
-    logic [31:0] data_low_d;
-    logic [31:0] data_high_d;
-
-    function automatic logic [31:0] data_step(input logic [31:0] value);
-        logic [31:0] state;
-        state = '0;
-        for (int i = 0; i < 32; i++)
-            state = (state[0] ^ value[i]) ? ((state >> 1) ^ 32'hEDB88320) : (state >> 1);
-        return state;
-    endfunction
-
-    function automatic logic [31:0] data_mask(input logic [4:0] j);
-        logic [31:0] mask;
-        for (int i = 0; i < 32; i++) begin
-            logic [31:0] column;
-            column  = data_step(32'd1 << i);
-            mask[i] = column[j];
-        end
-        return mask;
-    endfunction
-
-    for (genvar j = 0; j < 32; j++) begin : g_data
-        localparam logic [31:0] MASK = data_mask(5'(j));
-
-        (* keep *) logic [7:0] partial;
-
-        for (genvar g = 0; g < 8; g++) begin : g_partial
-            assign partial[g] = ^(word[4*g +: 4] & MASK[4*g +: 4]);
-        end
-
-        assign data_term_low[j]  = ^partial[3:0];
-        assign data_term_high[j] = ^partial[7:4];
-    end
-
-    assign data_term_d = data_low_d ^ data_high_d;
-
-    always_ff @(posedge sclk or posedge rst_link) begin
-        if (rst_link) begin
-            word_early  <= '0;
-            frame_early <= '0;
-            word_d      <= '0;
-            frame_d     <= '0;
-            frame_sof   <= 1'b0;
-            data_low_d  <= '0;
-            data_high_d <= '0;
-            crc_term    <= '0;
-            crc         <= '0;
-        end else begin
-            word_early  <= word;
-            frame_early <= frame;
-            word_d      <= word_early;
-            frame_d     <= frame_early;
-            frame_sof   <= frame_early == FRAME_SOF;
-            data_low_d  <= data_term_low;
-            data_high_d <= data_term_high;
-            crc_term    <= (frame_early == FRAME_SOF) ? data_term_d ^ init_term : data_term_d;
-            crc         <= (frame_early == FRAME_SOF) ? '0 : state_term ^ crc_term;
-        end
-    end
-
-    // The state term is built as explicit trees of at most four inputs per LUT, kept
-    // apart, because the mapper otherwise shares terms between bits and lengthens
-    // the loop.
-    function automatic logic [31:0] state_step(input logic [31:0] value);
+    function automatic logic [31:0] crc_step(input logic [31:0] value);
         logic [31:0] state;
         state = value;
         for (int i = 0; i < 32; i++)
@@ -324,34 +256,50 @@ module link_rx #(
         return state;
     endfunction
 
-    function automatic logic [31:0] state_mask(input logic [4:0] j);
+    // bits of crc_sum that feed bit j, in groups of four
+    function automatic logic [31:0] crc_group(input logic [4:0] j, input int g);
+        logic [31:0] column;
         logic [31:0] mask;
+        int          count;
+        mask  = '0;
+        count = 0;
         for (int i = 0; i < 32; i++) begin
-            logic [31:0] column;
-            column  = state_step(32'd1 << i);
-            mask[i] = column[j];
+            column = crc_step(32'd1 << i);
+            if (column[j]) begin
+                if (count / 4 == g)
+                    mask[i] = 1'b1;
+                count++;
+            end
         end
         return mask;
     endfunction
 
-    for (genvar j = 0; j < 32; j++) begin : g_state
-        localparam logic [31:0] MASK = state_mask(5'(j));
+    // The step is built as explicit trees of at most four inputs per LUT, kept apart,
+    // because the mapper otherwise shares terms between bits and lengthens the loop.
+    for (genvar j = 0; j < 32; j++) begin : g_crc
+        (* keep *) logic [4:0] partial;
 
-        (* keep *) logic [7:0] partial;
-
-        for (genvar g = 0; g < 8; g++) begin : g_partial
-            assign partial[g] = ^(crc[4*g +: 4] & MASK[4*g +: 4]);
+        for (genvar g = 0; g < 5; g++) begin : g_partial
+            localparam logic [31:0] MASK = crc_group(5'(j), g);
+            assign partial[g] = ^(crc_sum & MASK);
         end
 
-        assign state_term[j] = ^partial;
+        assign crc_sum_next[j] = (frame == FRAME_SOF) ? ~word[j] : ^partial ^ word[j];
     end
 
-    crc32_step #(.BYTES(4)) crc_init (
-        .crc_in      (32'hFFFFFFFF),
-        .data        (32'd0),
-        .valid_bytes (4'hF),
-        .crc_out     (init_term)
-    );
+    always_ff @(posedge sclk or posedge rst_link) begin
+        if (rst_link) begin
+            word_d      <= '0;
+            frame_d     <= '0;
+            frame_sof   <= 1'b0;
+            crc_sum     <= '0;
+        end else begin
+            word_d      <= word;
+            frame_d     <= frame;
+            frame_sof   <= frame == FRAME_SOF;
+            crc_sum     <= crc_sum_next;
+        end
+    end
 
     assign sof = up & frame_sof;
 
@@ -364,12 +312,10 @@ module link_rx #(
     logic        dec_type_ok;
     logic        dec_ctrl;
     logic [9:0]  dec_length;
-    logic [7:0]  dec_epoch;
-    logic [15:0] dec_seq;
-    logic [7:0]  dec_byte0;
+    logic        dec_retrain;
 
     always_comb begin
-        crc_ok      = ~crc == word_d;
+        crc_ok      = &crc_sum;
         abort_frame = up & sof & ((fstate != F_IDLE) | (word_d[17:8] > 10'd512));
         frame_end   = up & ~sof & (fstate == F_CRC);
     end
@@ -377,14 +323,17 @@ module link_rx #(
     always_ff @(posedge sclk or posedge rst_link) begin
         if (rst_link) begin
             fstate       <= F_IDLE;
-            hdr0         <= '0;
+            hdr_type     <= '0;
+            hdr_length   <= '0;
+            hdr_epoch    <= '0;
             seq          <= '0;
-            byte0        <= '0;
+            byte0_one    <= 1'b0;
+            pay_first    <= 1'b0;
             words_left   <= '0;
             half_pending <= 1'b0;
             half_word    <= '0;
             wr_en        <= 1'b0;
-            wr_data      <= '0;
+            wr_high      <= '0;
             end_seen     <= 1'b0;
             dec_valid    <= 1'b0;
             abort_seen   <= 1'b0;
@@ -392,11 +341,10 @@ module link_rx #(
             dec_type_ok  <= 1'b0;
             dec_ctrl     <= 1'b0;
             dec_length   <= '0;
-            dec_epoch    <= '0;
-            dec_seq      <= '0;
-            dec_byte0    <= '0;
+            dec_retrain  <= 1'b0;
         end else begin
             wr_en      <= 1'b0;
+            wr_high    <= (fstate == F_CRC) ? 32'd0 : word_d;
             end_seen   <= frame_end;
             dec_valid  <= end_seen;
             abort_seen <= abort_frame;
@@ -404,7 +352,10 @@ module link_rx #(
             if (!up) begin
                 fstate <= F_IDLE;
             end else if (sof) begin
-                hdr0   <= word_d;
+                hdr_type   <= word_d[3:0];
+                hdr_length <= word_d[17:8];
+                hdr_epoch  <= word_d[31:24];
+                half_word  <= word_d;
                 if (word_d[17:8] > 10'd512)
                     fstate <= F_IDLE;
                 else
@@ -416,10 +367,10 @@ module link_rx #(
                     F_HDR1: begin
                         seq          <= word_d[15:0];
                         wr_en        <= 1'b1;
-                        wr_data      <= {word_d, hdr0};
                         half_pending <= 1'b0;
-                        words_left   <= 8'((hdr0[17:8] + 10'd3) >> 2);
-                        if (hdr0[17:8] == 10'd0)
+                        pay_first    <= 1'b1;
+                        words_left   <= 8'((hdr_length + 10'd3) >> 2);
+                        if (hdr_length == 10'd0)
                             fstate <= F_CRC;
                         else
                             fstate <= F_PAY;
@@ -428,30 +379,25 @@ module link_rx #(
                     F_PAY: begin
                         if (!half_pending)
                             half_word <= word_d;
-                        else begin
-                            wr_en   <= 1'b1;
-                            wr_data <= {word_d, half_word};
-                        end
+                        else
+                            wr_en <= 1'b1;
                         half_pending <= ~half_pending;
-                        if (words_left == 8'((hdr0[17:8] + 10'd3) >> 2))
-                            byte0 <= word_d[7:0];
+                        pay_first <= 1'b0;
+                        if (pay_first)
+                            byte0_one <= word_d[7:0] == 8'd1;
                         words_left <= words_left - 8'd1;
                         if (words_left == 8'd1)
                             fstate <= F_CRC;
                     end
 
                     F_CRC: begin
-                        if (half_pending) begin
-                            wr_en   <= 1'b1;
-                            wr_data <= {32'd0, half_word};
-                        end
+                        if (half_pending)
+                            wr_en <= 1'b1;
                         dec_crc_ok  <= crc_ok;
-                        dec_type_ok <= (hdr0[3:0] >= TYPE_DATA) && (hdr0[3:0] <= TYPE_CTRL);
-                        dec_ctrl    <= hdr0[3:0] == TYPE_CTRL;
-                        dec_length  <= hdr0[17:8];
-                        dec_epoch   <= hdr0[31:24];
-                        dec_seq     <= seq;
-                        dec_byte0   <= hdr0[17:8] == 10'd0 ? 8'd0 : byte0;
+                        dec_type_ok <= (hdr_type >= TYPE_DATA) && (hdr_type <= TYPE_CTRL);
+                        dec_ctrl    <= hdr_type == TYPE_CTRL;
+                        dec_length  <= hdr_length;
+                        dec_retrain <= hdr_length != 10'd0 && byte0_one;
                         fstate      <= F_IDLE;
                     end
 
@@ -463,10 +409,11 @@ module link_rx #(
 
     // acceptance, go-back-N
 
-    // The compares are registered a cycle ahead of the decision, because the decoded
-    // fields hold for three cycles after the crc word. The ack of the frame before is
-    // final two cycles ahead, and a new epoch that clears it also fails the epoch
-    // compare, which is taken against the epoch of the decision cycle.
+    // The compares are registered a cycle ahead of the decision. They use the header
+    // fields and seq, which a following frame replaces at the end of the clock after
+    // the crc word at the earliest. The ack of the frame before is final two cycles
+    // ahead, and a new epoch that clears it also fails the epoch compare, which is
+    // taken against the epoch of the decision cycle.
     logic [7:0] epoch_next;
     logic       dec_current;
     logic       dec_in_order;
@@ -478,8 +425,8 @@ module link_rx #(
             dec_current  <= 1'b0;
             dec_in_order <= 1'b0;
         end else begin
-            dec_current  <= dec_crc_ok & (dec_epoch == epoch_next);
-            dec_in_order <= dec_type_ok & (dec_seq == ack);
+            dec_current  <= dec_crc_ok & (hdr_epoch == epoch_next);
+            dec_in_order <= dec_type_ok & (seq == ack);
         end
     end
 
@@ -493,7 +440,7 @@ module link_rx #(
     assign accept    = dec_valid & dec_current & dec_in_order & ~fb_overflow;
     assign seq_error = dec_valid & dec_current & ~(dec_in_order & ~fb_overflow);
 
-    assign ctrl_retrain = accept & dec_ctrl & (dec_byte0 == 8'd1);
+    assign ctrl_retrain = accept & dec_ctrl & dec_retrain;
     assign commit = accept & ~dec_ctrl;
     assign rewind = (dec_valid & ~commit) | abort_seen | ~up;
 
@@ -526,7 +473,7 @@ module link_rx #(
         .wr_clk   (sclk),
         .wr_rst   (rst_link),
         .wr_en    (wr_en),
-        .wr_data  (wr_data),
+        .wr_data  ({wr_high, half_word}),
         .commit   (commit),
         .rewind   (rewind),
         .overflow (fb_overflow),

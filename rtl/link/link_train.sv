@@ -72,14 +72,16 @@ module link_train #(
 
     assign timer_end = timer[TIMER_WIDTH-1];
 
-    // per pair sweep state; best_end holds the last tap of the widest run and is then
-    // turned into the count of moves still needed to reach the window center
+    // Per pair sweep state. Run and best widths are kept less one, and best_some tells
+    // a best run of width 1 from none. best_end holds the last tap of the widest run
+    // and then the window center, which the shared tap count reaches while parking.
     logic [3:0] ref_nibble [PAIRS];
     logic       stable     [PAIRS];
     logic       run_active [PAIRS];
-    logic [7:0] run_len    [PAIRS];
+    logic [6:0] run_len    [PAIRS];
     logic [3:0] run_nibble [PAIRS];
-    logic [7:0] best_len   [PAIRS];
+    logic       best_some  [PAIRS];
+    logic [6:0] best_len   [PAIRS];
     logic [6:0] best_end   [PAIRS];
     logic       extend     [PAIRS];
     logic       beats_best [PAIRS];
@@ -89,7 +91,18 @@ module link_train #(
     logic [2:0] found      [PAIRS];
     logic       found_ok   [PAIRS];
 
-    // flags taken a cycle ahead, every input is steady by the time they are used
+    // value >= limit bit by bit, so that a constant limit maps to LUTs and not a carry chain
+    function automatic logic at_least(input logic [6:0] value, input logic [6:0] limit);
+        logic result;
+        result = 1'b1;
+        for (int n = 0; n < 7; n++)
+            result = limit[n] ? value[n] & result : value[n] | result;
+        return result;
+    endfunction
+
+    // Flags taken a cycle ahead, every input is steady by the time they are used. An
+    // active run is never wider than the best one, because the best follows it as soon
+    // as it is as wide, so an equal compare tells whether it beats the best.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             last_tap <= 1'b0;
@@ -103,10 +116,10 @@ module link_train #(
             last_tap <= tap == 7'(TAPS - 1);
             for (int k = 0; k < PAIRS; k++) begin
                 extend[k]     <= run_active[k] && ref_nibble[k] == run_nibble[k];
-                beats_best[k] <= run_active[k] && ref_nibble[k] == run_nibble[k]
-                                 ? run_len[k] >= best_len[k] : best_len[k] == 8'd0;
-                wide[k]       <= best_len[k] >= 8'(MIN_WINDOW);
-                parked[k]     <= best_end[k] == 7'd0;
+                beats_best[k] <= ~best_some[k] | (run_active[k] && ref_nibble[k] == run_nibble[k]
+                                                  && run_len[k] == best_len[k]);
+                wide[k]       <= best_some[k] && at_least(best_len[k], 7'(MIN_WINDOW - 1));
+                parked[k]     <= state == S_PARK && (parked[k] || tap == best_end[k]);
             end
         end
     end
@@ -227,6 +240,7 @@ module link_train #(
                 run_active[k] <= 1'b0;
                 run_len[k]    <= '0;
                 run_nibble[k] <= '0;
+                best_some[k]  <= 1'b0;
                 best_len[k]   <= '0;
                 best_end[k]   <= '0;
                 offset[k]     <= '0;
@@ -247,8 +261,7 @@ module link_train #(
                     tap          <= '0;
                     for (int k = 0; k < PAIRS; k++) begin
                         run_active[k] <= 1'b0;
-                        best_len[k]   <= '0;
-                        best_end[k]   <= '0;
+                        best_some[k]  <= 1'b0;
                     end
                     if (timer_end) begin
                         delay_load_n <= '1;
@@ -281,10 +294,11 @@ module link_train #(
                     for (int k = 0; k < PAIRS; k++) begin
                         run_active[k] <= stable[k];
                         run_nibble[k] <= ref_nibble[k];
-                        run_len[k]    <= extend[k] ? run_len[k] + 8'd1 : 8'd1;
+                        run_len[k]    <= extend[k] ? run_len[k] + 7'd1 : 7'd0;
                         if (stable[k] && beats_best[k]) begin
-                            best_len[k] <= extend[k] ? run_len[k] + 8'd1 : 8'd1;
-                            best_end[k] <= tap;
+                            best_some[k] <= 1'b1;
+                            best_len[k]  <= extend[k] ? run_len[k] + 7'd1 : 7'd0;
+                            best_end[k]  <= tap;
                         end
                     end
                     timer <= SETTLE_LOAD;
@@ -300,9 +314,10 @@ module link_train #(
                 // park every pair in the middle of its window, counting up from tap 0
                 S_PICK: begin
                     timer <= GUARD_LOAD;
+                    tap   <= '0;
                     if (all_wide) begin
                         for (int k = 0; k < PAIRS; k++)
-                            best_end[k] <= best_end[k] - 7'((best_len[k] - 8'd1) >> 1);
+                            best_end[k] <= best_end[k] - (best_len[k] >> 1);
                         delay_load_n <= '0;
                         cadence      <= '0;
                         state        <= S_PARK;
@@ -315,11 +330,10 @@ module link_train #(
                     delay_load_n <= '1;
                     timer        <= SAMPLE_LOAD;
                     if (cadence == 2'd3) begin
+                        tap <= tap + 7'd1;
                         for (int k = 0; k < PAIRS; k++)
-                            if (!parked[k]) begin
+                            if (!parked[k])
                                 delay_move[k] <= 1'b1;
-                                best_end[k]   <= best_end[k] - 7'd1;
-                            end
                         if (all_parked)
                             state <= S_ALIGN;
                     end
@@ -356,17 +370,37 @@ module link_train #(
     // only increasing moves are used, the way back is a reload to tap 0
     assign delay_dir = '0;
 
-    // aligned word, byte t carries bit time t
+    // Aligned word, byte t carries bit time t, two clocks behind the window. Offsets
+    // 4 to 7 are the same bit places a clock later, so the lower offset bits pick from
+    // the window and the top bit picks between that pick and its delayed copy. The
+    // offsets hold for SAMPLE_CYCLES words before the link is up, so the clock in
+    // which the two picks disagree after an offset change is never used.
+    logic [31:0] near;
+    logic [31:0] near_d;
+    logic [3:0]  frame_near;
+    logic [3:0]  frame_near_d;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            word  <= '0;
-            frame <= '0;
+            near         <= '0;
+            near_d       <= '0;
+            frame_near   <= '0;
+            frame_near_d <= '0;
         end else begin
             for (int k = 0; k < FRAME; k++)
                 for (int t = 0; t < 4; t++)
-                    word[8*t + k] <= window[k][32'(offset[k]) + t];
-            frame <= window[FRAME][{1'b0, offset[FRAME]} +: 4];
+                    near[8*t + k] <= window[k][32'(offset[k][1:0]) + t];
+            frame_near   <= window[FRAME][{2'b0, offset[FRAME][1:0]} +: 4];
+            near_d       <= near;
+            frame_near_d <= frame_near;
         end
+    end
+
+    always_comb begin
+        for (int k = 0; k < FRAME; k++)
+            for (int t = 0; t < 4; t++)
+                word[8*t + k] = offset[k][2] ? near[8*t + k] : near_d[8*t + k];
+        frame = offset[FRAME][2] ? frame_near : frame_near_d;
     end
 
 endmodule

@@ -378,7 +378,6 @@ module mgmt #(
     logic [2:0]        read_stage;
     logic              read_page;
     logic              read_counter;
-    logic [31:0]       held;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -419,7 +418,6 @@ module mgmt #(
             read_stage   <= '0;
             read_page    <= 1'b0;
             read_counter <= 1'b0;
-            held         <= '0;
             rd_valid     <= 1'b0;
             rd_data      <= '0;
         end else begin
@@ -429,13 +427,14 @@ module mgmt #(
                 read_counter <= rd_addr[15:10] == 6'd0 && rd_addr[9:8] != 2'b00;
             end
 
-            // the page buffer output is only valid in the second cycle after the read
-            if (read_stage[1])
-                held <= read_page ? page_rdata : register_value;
+            // The page buffer output is only valid in the second cycle after the read. Page and
+            // counter reads select no register group, so the sources are ORed. A register word
+            // is taken a cycle ahead of rd_valid, which the port reads only with rd_valid.
+            if (read_counter ? counter_valid : read_stage[1])
+                rd_data <= register_value | (read_page ? page_rdata : '0)
+                           | (read_counter ? counter_data : '0);
 
             rd_valid <= read_counter ? counter_valid : read_stage[2];
-            if (read_counter ? counter_valid : read_stage[2])
-                rd_data <= read_counter ? counter_data : held;
         end
     end
 

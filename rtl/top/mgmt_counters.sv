@@ -196,32 +196,41 @@ module mgmt_counters #(
     // unless its block is selected, so the taps are simply ORed. The discard count of link
     // n is kept in the eighth slot of lane n, which is free, so the clearing pass after a
     // core reset restarts it with the lane counters.
-    logic [15:0] event_value;
-    logic [15:0] event_tap;
+    logic [7:0]  opened_tap    [LANES];
+    logic [7:0]  aborted_tap   [LANES];
+    logic [15:0] discarded_tap [LINKS];
     logic [63:0] gathered;
     logic [63:0] sample;
 
-    // an OR rather than a priority chain, because one block at most is selected
-    always_comb begin
-        event_value = '0;
+    // The event taps take the block select as synchronous reset and the kind select as
+    // enable, like the taps beside the blocks. A tap holds 0 when its block is selected,
+    // because no block is selected in two consecutive cycles.
+    always_ff @(posedge clk) begin
         for (int l = 0; l < LANES; l++) begin
-            if (block_select[LINKS + l] && kind_select[0])
-                event_value = event_value | 16'(opened[l]);
-            if (block_select[LINKS + l] && kind_select[6])
-                event_value = event_value | 16'(aborted[l]);
+            if (!block_select[LINKS + l]) begin
+                opened_tap[l]  <= '0;
+                aborted_tap[l] <= '0;
+            end else begin
+                if (kind_select[0])
+                    opened_tap[l] <= opened[l];
+                if (kind_select[6])
+                    aborted_tap[l] <= aborted[l];
+            end
         end
-        for (int n = 0; n < LINKS; n++)
-            if (block_select[LINKS + n] && kind_select[7])
-                event_value = event_value | discarded[n];
+        for (int n = 0; n < LINKS; n++) begin
+            if (!block_select[LINKS + n])
+                discarded_tap[n] <= '0;
+            else if (kind_select[7])
+                discarded_tap[n] <= discarded[n];
+        end
     end
 
-    always_ff @(posedge clk)
-        event_tap <= event_value;
-
     always_comb begin
-        gathered = 64'(event_tap);
+        gathered = '0;
+        for (int l = 0; l < LANES; l++)
+            gathered = gathered | 64'(opened_tap[l]) | 64'(aborted_tap[l]);
         for (int n = 0; n < LINKS; n++)
-            gathered = gathered | 64'(link_taps[16*n +: 16]);
+            gathered = gathered | 64'(discarded_tap[n]) | 64'(link_taps[16*n +: 16]);
         for (int l = 0; l < LANES; l++)
             gathered = gathered | 64'(lane_taps[16*l +: 16]);
         for (int p = 0; p < PORTS; p++)
@@ -234,7 +243,9 @@ module mgmt_counters #(
     // stored values, word 0 holds bits [31:0] and word 1 bits [63:32] of each slot
     // Bits [15:0] of word 0 are the counter as last sampled. The memory starts at 0
     // from configuration and a core reset leaves the link words alone.
-    logic [31:0] memory [256];
+    // A word is never read in the cycle it is written, because the hazard check holds
+    // back a visit to the slot in the write stages, so no read-during-write bypass is built.
+    (* no_rw_check *) logic [31:0] memory [256];
     logic [6:0]  read_slot;
     logic [6:0]  write_slot;
     logic [31:0] read_word;
@@ -291,17 +302,13 @@ module mgmt_counters #(
     end
 
     // request and reply
-    logic [31:0] low_word;
     logic [31:0] high_port;
     logic [31:0] pending;
     logic [15:0] pending_addr;
     logic [31:0] shadow;
 
-    always_ff @(posedge clk) begin
-        if (s3_valid && s3_read)
-            low_word <= result;
+    always_ff @(posedge clk)
         high_port <= sample[63:32];
-    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -334,27 +341,28 @@ module mgmt_counters #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             rd_valid     <= 1'b0;
-            rd_data      <= '0;
             pending      <= '0;
             pending_addr <= '0;
             shadow       <= '0;
         end else begin
             rd_valid <= s4_valid && s4_read;
-            if (s4_valid && s4_read) begin
-                if (request_low) begin
-                    rd_data      <= low_word;
-                    pending      <= result | high_port;
-                    pending_addr <= request_addr;
-                end else if (request_high) begin
-                    rd_data <= request_first ? shadow : pending;
-                end else begin
-                    rd_data <= '0;
-                end
+            if (s4_valid && s4_read && request_low) begin
+                pending      <= result | high_port;
+                pending_addr <= request_addr;
             end
 
             if (rd_commit && commit_addr == pending_addr)
                 shadow <= pending;
         end
+    end
+
+    // The reply is read only with rd_valid, so it needs no reset, and a low word goes
+    // into it from the update a cycle ahead.
+    always_ff @(posedge clk) begin
+        if (s3_valid && s3_read && request_low)
+            rd_data <= result;
+        if (s4_valid && s4_read && !request_low)
+            rd_data <= request_high ? (request_first ? shadow : pending) : '0;
     end
 
 endmodule

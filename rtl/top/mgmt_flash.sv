@@ -211,13 +211,13 @@ module mgmt_flash #(
     logic [24:0]              remaining;
     logic [7:0]               byte_index;
     logic [31:0]              word;
-    logic [31:0]              crc;
+    logic [31:0]              crc_final;
     logic [31:0]              crc_next;
     logic [TIMEOUT_WIDTH-1:0] poll_time;
     logic [1:0]               fetched;
 
     crc32_step #(.BYTES(1)) crc_step (
-        .crc_in      (crc),
+        .crc_in      (~crc_final),
         .data        (rx_shift),
         .valid_bytes (1'b1),
         .crc_out     (crc_next)
@@ -256,13 +256,9 @@ module mgmt_flash #(
             flash_csn       <= 1'b1;
             engine_start    <= 1'b0;
             engine_tx       <= '0;
-            gap_count       <= '0;
             addr_byte       <= '0;
             remaining       <= '0;
-            byte_index      <= '0;
             word            <= '0;
-            crc             <= '1;
-            poll_time       <= '0;
             fetched         <= '0;
         end else begin
             done_event      <= 1'b0;
@@ -283,7 +279,6 @@ module mgmt_flash #(
                     timeout      <= 1'b0;
                     jump_done    <= 1'b0;
                     jump_pass    <= 1'b0;
-                    gap_count    <= '0;
                     state        <= S_GAP;
                     case (cmd_code)
                         CODE_ERASE,
@@ -295,15 +290,11 @@ module mgmt_flash #(
                 end
             end
 
-            if (step == STEP_POLL && poll_time != TIMEOUT_WIDTH'(TIMEOUT_CYCLES))
-                poll_time <= poll_time + 1'b1;
-
             case (state)
                 S_IDLE: ;
 
                 S_GAP: begin
                     flash_csn <= 1'b1;
-                    gap_count <= gap_count + 1'b1;
                     if (gap_count == GAP_WIDTH'(GAP_CYCLES - 1)) begin
                         flash_csn <= 1'b0;
                         state     <= S_SELECT;
@@ -313,9 +304,6 @@ module mgmt_flash #(
                 S_SELECT: begin
                     engine_start <= 1'b1;
                     engine_tx    <= opcode;
-                    byte_index   <= '0;
-                    poll_time    <= '0;
-                    crc          <= '1;
                     remaining    <= step == STEP_CRC ? flash_length : 25'd256;
                     state        <= S_OPCODE;
                 end
@@ -376,9 +364,7 @@ module mgmt_flash #(
                         end
                     end else begin
                         remaining  <= remaining - 25'd1;
-                        byte_index <= byte_index + 8'd1;
                         word       <= {rx_shift, word[31:8]};
-                        crc        <= crc_next;
                         if (step == STEP_READ && byte_index[1:0] == 2'd3) begin
                             state <= S_STORE;
                         end else if (remaining == 25'd1) begin
@@ -405,13 +391,12 @@ module mgmt_flash #(
 
                 S_DESELECT: begin
                     flash_csn <= 1'b1;
-                    gap_count <= '0;
                     if (step == STEP_CRC)
-                        region_crc <= ~crc;
+                        region_crc <= crc_final;
                     if (step == STEP_JUMP) begin
                         jump_done       <= 1'b1;
-                        jump_pass       <= ~crc == jump_crc;
-                        jump_fail_event <= ~crc != jump_crc;
+                        jump_pass       <= crc_final == jump_crc;
+                        jump_fail_event <= crc_final != jump_crc;
                     end
                     step <= next_step;
                     if (next_step == STEP_END) begin
@@ -425,6 +410,36 @@ module mgmt_flash #(
 
                 default: state <= S_IDLE;
             endcase
+        end
+    end
+
+    // The gap counter, byte index, poll timer and CRC have no reset, because a command
+    // clears each of them before it is read, so the clears can use the flip-flops' own
+    // reset. The CRC is kept with its final inversion applied.
+    logic data_byte;
+
+    assign data_byte = state == S_DATA && engine_done && step != STEP_POLL;
+
+    always_ff @(posedge clk) begin
+        if (cmd_write && !busy && command_ok)
+            gap_count <= '0;
+        if (state == S_GAP)
+            gap_count <= gap_count + 1'b1;
+        if (state == S_DESELECT)
+            gap_count <= '0;
+
+        if (step == STEP_POLL && poll_time != TIMEOUT_WIDTH'(TIMEOUT_CYCLES))
+            poll_time <= poll_time + 1'b1;
+
+        if (state == S_SELECT) begin
+            byte_index <= '0;
+            poll_time  <= '0;
+            crc_final  <= '0;
+        end
+
+        if (data_byte) begin
+            byte_index <= byte_index + 8'd1;
+            crc_final  <= ~crc_next;
         end
     end
 

@@ -31,8 +31,12 @@ module mgmt_mdio #(
 
     logic [TICK_WIDTH-1:0] tick;
     logic [5:0]            bit_index;
-    logic [63:0]           frame;
+    logic [31:0]           frame;
     logic                  reading;
+    logic                  past_46;
+
+    // bit index 46 or above
+    assign past_46 = bit_index[5] && (bit_index[4] || &bit_index[3:1]);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -56,8 +60,8 @@ module mgmt_mdio #(
                     reading   <= read;
                     tick      <= '0;
                     bit_index <= '0;
-                    frame     <= {32'hFFFFFFFF, 2'b01, read ? 2'b10 : 2'b01, phy, register,
-                                  2'b10, read ? 16'h0000 : write_data};
+                    frame     <= {2'b01, read ? 2'b10 : 2'b01, phy, register, 2'b10,
+                                  read ? 16'h0000 : write_data};
                     if (read)
                         read_valid <= 1'b0;
                 end
@@ -65,17 +69,20 @@ module mgmt_mdio #(
                 tick <= tick + 1'b1;
 
                 // falling edge: next bit out, released from the turnaround of a read on
+                // The 32 preamble ones come from the bit index, so the frame holds only the
+                // 32 bits after them.
                 if (tick == '0) begin
                     mdc     <= 1'b0;
-                    mdio_o  <= frame[63];
-                    mdio_oe <= !(reading && bit_index >= 6'd46);
-                    frame   <= {frame[62:0], 1'b0};
+                    mdio_o  <= !bit_index[5] || frame[31];
+                    mdio_oe <= !(reading && past_46);
+                    if (bit_index[5])
+                        frame <= {frame[30:0], 1'b0};
                 end
 
                 if (tick == TICK_WIDTH'(HALF_PERIOD))
                     mdc <= 1'b1;
 
-                if (tick == TICK_WIDTH'(HALF_PERIOD + 2) && reading && bit_index >= 6'd48)
+                if (tick == TICK_WIDTH'(HALF_PERIOD + 2) && reading && bit_index[5] && bit_index[4])
                     read_data <= {read_data[14:0], mdio_sync};
 
                 if (tick == TICK_WIDTH'(2 * HALF_PERIOD - 1)) begin
