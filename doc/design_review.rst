@@ -34,7 +34,7 @@ uses two ports of its block RAMs, not three.
      - Two short-field evaluators per slot, two truth-table reads per cycle and a
        row stage that commits up to four rows per word. The front end never stalls
        on row shape.
-     - Top-level ``r1_rate`` on commit 5cd97ed: 1-, 2- and 3-byte rows at 1.000
+     - Top-level ``r1_rate`` on commit c72434d: 1-, 2- and 3-byte rows at 1.000
        word per core cycle (400 MB/s), mixed rows at 0.924 (369.6 MB/s). Lanes 1
        and 2 refused 62 and 15 offered cycles, counted from the first offer.
        ``r1_paced``: rows offered at 255 MB/s, the controller never waits for
@@ -245,13 +245,15 @@ uses two ports of its block RAMs, not three.
      - Slot tables in block RAM, one descriptor loader shared by the eight text
        front ends, the truth table and mask in block RAM, a table-and-scanner
        return path in the task manager, one stager for the four MACs and a cheaper
-       management read path. The card packs into 74,244 cells (88.8 %) and 202 of
-       208 block RAMs, and places, but the placer estimates ``clk_core`` at 59 to
-       64 MHz, so closure at grade 8 is still open.
+       management read path, then a carry mapping without nextpnr's feed-in and
+       pass-out cells and cuts in every large unit. The card packs into 59,899
+       cells (71.6 %) and 202 of 208 block RAMs on commit c72434d and places, but
+       has not finished routing, and a routed six-lane copy reaches 68 MHz on
+       ``clk_core``, so closure at grade 8 is still open.
      - ``synth`` and ``pack`` in CI, ``make ooc`` for each unit
-       (``runs/2026-12-21-ooc.md``), and the first full-card place and route on four
-       seeds (``runs/2026-12-21-full-grade8.md``), which placed every seed but did
-       not finish routing.
+       (``runs/2026-12-21-ooc.md``), and the full-card place and route runs
+       (``runs/2026-12-21-full-grade8.md``, ``runs/2026-12-21-routability.md``),
+       which placed every seed but did not finish routing.
    * - A2
      - Eight columnar front ends at 7,357 cells and 5 block RAMs each add 58,856
        cells and 40 block RAMs, against 11 free block RAMs.

@@ -1311,7 +1311,10 @@ The row data FIFO is a ring of four byte-wide block RAMs, 2,048 words of 32 bits
 16 beats sits in front of the output stages that write it. The descriptor FIFO
 holds 8 entries, of which one is always kept free for an abort datagram, the
 reserved slot of section `Abort sequence`_. Datagram sequence numbers are counted
-on the read side.
+on the read side. An entry holds the END flag, the first row offset and the row
+count. Every datagram before the last of a task has no error, code 0 and 1,456
+bytes, so the error flag, error code and byte count of the last datagram are held
+once per lane and read with its entry.
 
 .. list-table:: Egress descriptor, 242 bits
    :header-rows: 1
@@ -1613,7 +1616,9 @@ is low, ``bmc_miso`` is low, ``bmc_alert_n`` and ``flash_csn`` are high and
 ``mdc`` is low. After a reset ends, the first cycle of the domain may already carry
 a transfer, and it is accepted. The one exception is ``ALERT`` bits 0 to 7, which
 count edges of their status inputs only from the second cycle after a core reset,
-so that the release itself raises no alert.
+so that the release itself raises no alert. Inside the card, a lane input buffer
+also takes its first word from the distributor only in the second cycle, because
+its full flags are held set in reset and ``in_ready`` is not gated by the reset net.
 
 The ``reset_core`` and ``tx_reset`` cases of the top-level testbench reset
 ``clk_core`` and ``clk_tx`` alone in mid-traffic. The ``link_rx`` unit testbench
@@ -1770,7 +1775,9 @@ routed delay from the last source flop to the first destination flop.
    * - Result FIFO and descriptor FIFO, per lane
      - core, ``clk_tx``
      - Gray FIFO
-     - Datagram row data and descriptors
+     - Datagram row data and descriptors. The error flag, code and byte count of a
+       task's last datagram are one register per lane, written a cycle before its
+       descriptor and read like the descriptor memory.
    * - Lane release, per lane
      - ``clk_tx``, core
      - Toggle
@@ -2039,38 +2046,38 @@ to meet the other.
    * - Link receiver (``link_rx``)
      - 2
      - 1,800
-     - 3,350
+     - 2,276
      - 4
      - 2
-     - SCLK 190.5 MHz, core 164.7 MHz
+     - SCLK 194.1 MHz, core 160.9 MHz
    * - Task manager and distributor (``task_mgr`` with ``task_ret``)
      - 1
      - 2,000
-     - 2,915
+     - 2,656
      - 6
      - 0
-     - 148.1 MHz
+     - 151.9 MHz
    * - Text front end (``text_fe``)
      - 8
      - 1,900
-     - 3,477
+     - 2,738
      - 2
      - 16
-     - 157.1 MHz
+     - 161.6 MHz
    * - Shared slot-table loader (``text_loader``)
      - 1
      - in the front ends
-     - 1,207
+     - 1,172
      - in the front ends
      - 4
-     - 142.7 MHz
+     - 136.4 MHz
    * - Lane input buffer (``lane_fifo``)
      - 8
      - in the front ends
-     - 367
+     - 348
      - in the front ends
      - 2
-     - 159.4 MHz
+     - 158.9 MHz
    * - Columnar front end (``col_fe``)
      - 8
      - 1,200
@@ -2081,59 +2088,64 @@ to meet the other.
    * - Predicate checker, projector, result FIFO, counters (``pred_check``)
      - 8
      - 1,400
-     - 2,142
+     - 1,889
      - 3
      - 5
-     - core 146.5 MHz, ``clk_tx`` 192.8 MHz
+     - core 147.2 MHz, ``clk_tx`` 174.5 MHz
    * - UDP/IPv4 framer and gigabit MAC (``udp_mac_top``, four ports)
      - 4
      - 2,300
-     - 2,166 (8,664 for four)
+     - 2,116 (8,462 for four)
      - 4
      - 2 (8 for four)
-     - ``clk_tx`` 186.3 MHz, RXC 215.9 MHz or more
+     - ``clk_tx`` 189.9 MHz, RXC 199.4 MHz or more
    * - Management (``mgmt``)
      - 1
      - 1,400
-     - 2,192
+     - 1,879
      - 2
      - 2
-     - 174.6 MHz
+     - 160.2 MHz
    * - Card (without ``col_fe``)
      -
      - 52,200
-     - 70,765
+     - 59,899
      - 128
      - 202
      - placed, not routed; see below
 
-The unit figures come from ``make ooc`` on commit 5cd97ed, with the flip-flop mapping of
-the card flow, in which enables of fewer than four and synchronous resets of fewer than
-eight flip-flops go into the LUTs. The MAC is measured with stand-ins for its DDR cells.
-The card figure is the nextpnr pack of the whole design at the same commit: 70,765 of
-83,640 logic cells (84.6 %), 47,328 flip-flops (57 %) and 202 of 208 block RAMs (97 %).
-The first pack of the card, before the area work, needed 83,901 cells (100.3 %) and did
-not fit, commit 585ddbf packed into 74,244 and commit 3086249 into 70,066 with 56,564
-flip-flops.
+The unit figures come from ``make ooc`` on commit c72434d with the card's mapping:
+odd-width adders make their own carry-in (``flow/ecp5_alu.v``), carry-outs that nothing
+reads are cut before nextpnr (``flow/trim_carry.py``), and enables of fewer than four and
+synchronous resets of fewer than eight flip-flops go into the LUTs. The MAC is measured
+with stand-ins for its DDR cells. The card figure is the nextpnr pack of the whole design
+at the same commit: 59,899 of 83,640 logic cells (71.6 %), 44,655 flip-flops (53 %) and
+202 of 208 block RAMs (97 %). The first pack of the card, before the area work, needed
+83,901 cells (100.3 %) and did not fit, commit 3086249 packed into 70,066 and commit
+5cd97ed into 70,765. Of the 10,866 cells gone since 5cd97ed, the carry mapping took 2,078
+(on 5cd97ed, 1,654 cells were feed-in and pass-out cells that nextpnr adds to carry
+chains), and the cuts in the text front end, the predicate checker, the link receivers,
+the task manager and management took the rest.
 
-The excess over the estimate comes mostly from the text front end, 8 × (3,477 − 1,900)
-+ 1,207 = 13,823 cells, and the predicate checker, 8 × (2,142 − 1,400) = 5,936. The
-text front end holds its slot tables in 16 block RAMs per lane, 128 of the card's 202,
-which leaves no block RAM for the columnar front end.
+The excess over the estimate comes mostly from the text front end, 8 × (2,738 − 1,900)
++ 1,172 = 7,876 cells, the predicate checker, 8 × (1,889 − 1,400) = 3,912, and the link
+receivers, 2 × (2,276 − 1,800) = 952. The text front end holds its slot tables in 16
+block RAMs per lane, 128 of the card's 202, which leaves no block RAM for the columnar
+front end.
 
-No full-card run has routed, so the card does not close at grade 8 yet. Runs on commits
-585ddbf, 3153a10 and 3086249 placed, but router2 kept 47,000 or more of 1.5 million wires
-overused and then diverged. In those runs ``clk_core`` and ``clk_tx`` had no primary clock
-net, and the placer could not legalise most timing-driven placements because of about a
-thousand set/reset nets of one or two flip-flops. With both fixed and the lanes, the
-loader bus and the counter path cut down, router2's fewest overused wires fell to 15,864
-on the best of three seeds, and to about 13,100 with its alternate weights, and still do
-not reach zero (section `Known issues`_). A copy with six lanes, at
-about 64 % of the logic cells, also stopped at about 9,400 overused wires. The card
-therefore needs fewer long nets per lane, not only fewer cells: most of the remaining
-overuse is in the broadcast of each word and its table addresses from the text front end
-to its eight slots, in the slot tables' block RAM ports, and in the buses from the shared
-units to every lane.
+No full-card run has completed, so the card does not close at grade 8 yet. The limit is
+the fill of the device: a copy of the card with lanes 6 and 7 tied off, at 69.5 % of the
+logic cells, routed completely, while the eight-lane card of commit 5cd97ed, at 84.6 %,
+stalled at 12,700 or more overused wires on every seed, placer, LUT mapping and router
+weight tried, with the overuse spread evenly over the device. On commit c72434d, at
+71.6 %, router2 keeps converging, but slowly (``runs/2026-12-21-routability.md``). The
+routed six-lane copy reached 68.3 MHz on ``clk_core`` and 115.0 MHz on ``clk_tx``. Its
+slowest ``clk_core`` path is the distributor's pop, which depends on the ``in_ready`` of
+eight lanes across the device in the cycle it drives the clock enable of the task
+manager's head register, and its slowest ``clk_tx`` path is the stager's enable fanout.
+Earlier runs had no primary clock net for ``clk_core`` and ``clk_tx`` and about a thousand
+set/reset nets of one or two flip-flops that kept the placer from legalising; both are
+fixed (section `Known issues`_).
 
 Six units miss their grade 7 target out of context on commit 5cd97ed (the predicate
 checker, the lane input buffer, the task manager, the link receiver's SCLK, the loader
@@ -2173,7 +2185,7 @@ Every unit has its own testbench in ``tb/unit/``, run by ``tb/unit/run.sh``:
 compares with an independent reference and with ``qfmodel``, and the ``col_fe``
 testbench with ``qfmodel``.
 
-.. list-table:: Top-level testbench results, full list on commit 5cd97ed
+.. list-table:: Top-level testbench results, full list on commit c72434d
    :header-rows: 1
    :widths: 20 80
 
@@ -2206,7 +2218,7 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in ``flow/signoff/``, the crossing
-check passes on the netlist of commit 5cd97ed (264 crossings, each listed with its
+check passes on the netlist of commit c72434d (264 crossings, each listed with its
 synchronizer), and line coverage over 31 cases was 91.2 % on an earlier image. The
 netlist smoke test and the four-state run are recorded in the README, and the
 routed part of the crossing check needs a routed card.
@@ -2221,11 +2233,14 @@ Known issues
    * - Issue
      - Reason
    * - The card is not routed at grade 8
-     - It fits (85 % of the logic cells, 97 % of the block RAMs) and places, but
-       router2 still keeps about 13,100 of 1.4 million wires overused at best and
-       stops improving, and router1 stalls with most of its arcs unrouted. The
-       timing-driven placer estimates ``clk_core`` at 61 to 72 MHz. The lanes need
-       fewer long nets (section `Resource budget`_).
+     - It fits (72 % of the logic cells, 97 % of the block RAMs) and places, and
+       router2 converges, but too slowly to finish; a six-lane copy at 69.5 %
+       routes. The routed six-lane copy reached 68 MHz on ``clk_core`` (section
+       `Resource budget`_).
+   * - The link receiver differs from this document in three places
+     - A good-CRC frame with non-zero reserved header bits is accepted, the earlier
+       of two equal eye runs is kept, and a state request read as a new epoch starts
+       can report units of the older epoch.
    * - The columnar format is not filtered
      - ``col_fe`` does not fit beside the text front end. Every columnar task ends
        with error 15.

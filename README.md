@@ -44,7 +44,7 @@ with a line `N passed, M failed`:
 |---|---|
 | `tools` | Every tool and the Trellis database are present |
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
-| `pytest` | Reference model unit tests, LPF checker tests |
+| `pytest` | Reference model unit tests, flow tests (LPF checker, clock nets, carry trim, adder map proven against its RTL) |
 | `unit` | Every unit testbench (`tb/unit/run.sh`) |
 | `tb-smoke` | Top-level testbench, smoke list, against the reference model |
 | `synth` | `synth_ecp5` of the whole design, rejecting latches and non-primitive cells |
@@ -61,16 +61,16 @@ Outside CI:
     make full     # all of the above with the full testbench list
 
 `build/` holds every generated file. A stage reruns when the content of its inputs changes.
-On a clean clone of commit 5cd97ed with an empty HOME, `.ci/run` passed all nine checks in
-12 min 16 s on this machine while place and route ran beside it; synthesis of the whole
+On a clean clone of commit c72434d with an empty HOME, `.ci/run` passed all nine checks in
+11 min 45 s on this machine while place and route ran beside it; synthesis of the whole
 card takes most of it.
 
 ## Status
 
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
-otherwise, the figures below come from commit 5cd97ed: units alone (`make ooc`), the card's
-pack, the full top-level list, the clock-crossing check, the four-state run and the netlist
-smoke case.
+otherwise, the figures below come from commit c72434d: units alone (`make ooc`), the card's
+pack, the full top-level list, the unit testbenches, the clock-crossing check, the
+four-state run and the netlist smoke case.
 
 ### Met
 
@@ -110,33 +110,29 @@ smoke case.
 
 ### Open (known issues)
 
-1. **Grade 8 is not closed and the card does not route.** It packs into 70,765 of 83,640
-   logic cells (84.6 %), 47,328 flip-flops and 202 of 208 block RAMs. No full-size run has
-   completed: router2 reaches its fewest overused wires after seven to ten iterations and
-   then diverges, and router1 stalls with most of its arcs unrouted, so there is no routed
-   clock figure, hold check, routed crossing delay or bitstream. The earlier runs on
-   585ddbf, 3153a10 and 3086249 turned at 47,000 to 77,000 overused wires
-   (`runs/2026-12-21-full-grade8.md`, `runs/2026-12-21-router2-grade8.md`); in them
-   `clk_core` and `clk_tx` had no primary clock net, and about a thousand set/reset nets
-   of one or two flip-flops kept most timing-driven placements from legalising. Both are
-   fixed, the lanes, the loader bus and the counter path are cut down, and the fewest
-   overused wires fell to 15,864, 20,376 and 31,178 on seeds 2, 3 and 1, and to about
-   13,100 on seed 2 with router2's alternate weights, which `make pnr` now uses and which
-   stopped falling after about 35 iterations
-   (`runs/2026-12-21-clock-nets-control-sets.md`, `runs/2026-12-21-full-grade8-5cd97ed.md`). A copy with six lanes at about 64 % of the
-   logic cells also turned, at about 9,400, so the lanes need fewer long nets, not only
-   fewer cells: most of the remaining overuse is in the broadcast of each word and its
-   table addresses from the text front end to its eight slots, the slot tables' block RAM
-   ports and the buses from the shared units to every lane.
+1. **Grade 8 is not closed and no full-size run has completed.** The card packs into
+   59,899 of 83,640 logic cells (71.6 %), 44,655 flip-flops and 202 of 208 block RAMs. At
+   84.6 % (5cd97ed) router2 stalled at 12,700 or more overused wires on every seed, placer,
+   LUT mapping and weight tried, with the overuse spread over the whole device, while a
+   copy with lanes 6 and 7 tied off, at 69.5 %, routed completely
+   (`runs/2026-12-21-routability.md`). The limit is fill. The carry mapping and the unit
+   cuts have since taken 10,866 cells off; on c72434d router2 keeps converging, but slowly
+   (4,327 overused wires after 69 iterations on seed 2, against 140 after 100 for the
+   six-lane copy), so there is no routed clock figure, hold check, routed crossing delay or
+   bitstream for the card. The routed six-lane copy reached 68.3 MHz on `clk_core`
+   against 100 MHz and 115.0 MHz on `clk_tx` against 125 MHz, limited by the distributor's
+   pop across eight lanes into the task manager's head register, the stager's enable
+   fanout and the placement of one port's receive path.
 2. **The columnar front end is not in the image.** `col_fe` exists and matches the model on
    its unit testbench, but at 7,357 cells and 5 block RAMs per lane it does not fit beside the
    text front end. A columnar task ends as malformed input with code 15; the case `columnar`
    fails for this reason and stays listed.
-3. **Every lane unit is above the customer's estimate** (the specification's budget
-   section): text front end 3,477 cells per lane plus 1,207 for the shared loader against
-   1,900, predicate checker 2,142 against 1,400. The work since 3086249 removed about 9,200
-   flip-flops from the card and added about 700 cells, because the flip-flop mapping that
-   lets the placer legalise moves small enables and resets into the LUTs.
+3. **Most units are above the customer's estimate** (the specification's budget section):
+   text front end 2,738 cells per lane plus 1,172 for the shared loader against 1,900,
+   predicate checker 1,889 against 1,400, link receiver 2,276 against 1,800, task manager
+   2,656 against 2,000, management 1,879 against 1,400. The remaining large parts of a
+   text slot are its table address select (about 42 LUTs) and its four byte compares
+   (about 60), eight slots per lane.
 4. **Grade 7 is not met out of context** by six units on seed 1 (`pred_check`, `lane_fifo`,
    `task_mgr`, `link_rx`, `text_loader` and the MAC's `clk_tx`, `runs/2026-12-21-ooc.md`);
    the second release and prefix matching have not started.
@@ -147,6 +143,14 @@ smoke case.
    its exact cycle from the pins; the `task_mgr` unit testbench covers the first.
 7. **The RGMII receive timing budget** rests on assumed PHY figures; no data sheet was read.
 8. **No soft-reset register:** the reset cases force the domain resets from the testbench.
-9. **Planted fault M3** (`crc32_step`) is no longer reached by the link unit testbench,
-   because the link receiver now uses that module only with zero data; it is checked by the
-   management testbench instead.
+9. **Planted fault M3** (`crc32_step`) is not reached by the link unit testbench, because
+   the link receiver no longer uses that module; it is checked by the management testbench
+   instead.
+10. **Link receiver against the specification.** Three differences were found by reading
+    the RTL against the specification and are not fixed: a frame with a good CRC and
+    non-zero reserved header bits (word 0 bit 7 and bits 23:18) is accepted instead of being
+    dropped as a sequence error with a NAK; of two equal-width eye runs in training the
+    earlier is kept, where the specification keeps the later; and in `link_ret` a state
+    request read in the same clock as a new epoch is written a clock later with the units
+    read before the clear, which would report units of the older epoch in the newer one.
+    No testbench case reaches the third.

@@ -94,3 +94,28 @@ Every unit meets grade 8 a third above its clock. At grade 7 six units fall shor
 more than on 3086249: lane_fifo, which met at 139.7 MHz there, and text_loader, whose
 142.7 MHz at grade 8 drops to 120.3 MHz. Only seed 1 was run, so part of these changes
 may be placement noise.
+
+## Commit c72434d
+
+The flow now maps odd-width adders with their own carry-in (`flow/ecp5_alu.v`) and cuts
+unread carry-outs before nextpnr (`flow/trim_carry.py`), which removes the feed-in and
+pass-out cells that nextpnr adds to carry chains. The text front end, predicate checker,
+link receiver, task manager and management were cut down (commits 8ae12e4 and c72434d).
+Grade 8, seed 1, with "before" measured by the same flow:
+
+| Unit | Cells before | Cells | FF | DP16KD | Grade 8 (target) |
+|---|---|---|---|---|---|
+| text_fe | 2,898 | 2,738 | 1,921 | 16 | 161.6 (135) |
+| text_loader (once) | 1,172 | 1,172 | 876 | 4 | 136.4 (135) |
+| pred_check | 2,090 | 1,889 | 1,403 | 5 | core 147.2 (135), tx 174.5 (166) |
+| lane_fifo | 348 | 348 | 275 | 2 | 158.9 (135) |
+| task_mgr | 2,862 | 2,656 | 984 | 0 | 151.9 (135) |
+| link_rx | 3,179 | 2,276 | 1,801 | 2 | sclk 194.1 (166), core 160.9 (135) |
+| udp_mac_top (4 ports) | 8,462 | 8,462 | 9,604 | 8 | tx 189.9 (166), rxc 199.4 to 247.3 (166), core 286.4 |
+| mgmt | 2,115 | 1,879 | 2,364 | 2 | core 160.2 (135), ref 302.8 |
+
+The "before" column is commit 8ae12e4, which for every unit but text_fe and pred_check
+holds the RTL of 5cd97ed (lane_fifo that of 748549e); for text_fe it is the first of this
+session's two cuts, and for pred_check the RTL of 5cd97ed.
+Every unit meets grade 8 a third above its clock. The loader's margin is 1 %. Grade 7 was
+not rerun on this commit.
