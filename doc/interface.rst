@@ -561,8 +561,9 @@ so they count across link and core resets. A link counter that advances by
 2\ :sup:`16` or more while ``clk_core`` is held in reset loses those wraps. The
 lane counters and the link discard counts, which are kept in ``clk_core``, restart
 from 0 at a core reset, and a counter read waits for the first scan pass after the
-release (128 cycles). The port counters are cleared by the reset of their own
-domain.
+release (128 cycles). The port counters are kept in ``clk_core`` and cleared by the
+TX reset, which also resets the receive side of every port. A core reset alone leaves
+them unchanged.
 
 A low word counts as read once the BMC has sampled the first bit of its data. Its
 bits [31:0] are then sent, and bits [63:32] of the same counter, taken at the same
@@ -572,7 +573,9 @@ of the low word just before it. The BMC reads the low word first and the high wo
 next, so a carry between the two words is never seen torn. The value is taken one
 to three cycles after the read reaches the register block, from a copy in
 ``clk_core`` that follows the counter's own domain (Gray-coded for the link
-counters, a held handshake for the link payload bytes and the port counters).
+counters, a held handshake for the link payload bytes). A port counter is kept in
+``clk_core`` itself. Each of its events crosses as a toggle and is counted at most 14
+cycles of ``clk_core`` after the toggle changes.
 Each link, lane and port has one tap beside it, which the management block selects
 by block and counter, so only 16 wires per link and lane and 48 per port reach the
 management block.
@@ -763,9 +766,12 @@ Where requests meet
    * - A counter's low word is read in the cycle in which the counter increments
      - The snapshot holds the value before the increment. The increment is kept
        and appears in the next read
-   * - A counter in another domain increments while its snapshot is in flight
+   * - A link counter increments while its snapshot is in flight
      - The snapshot is taken in the counter's own domain at one instant. Later
        increments appear in the next read
+   * - A port event happens while its toggle crosses
+     - It is counted once, at most 14 cycles of ``clk_core`` later. A read before
+       that returns the value without it
    * - Two low words are read before a high word
      - The high word is that of the counter read last
    * - A station MAC, the card IP or a port enable is written while the port sends

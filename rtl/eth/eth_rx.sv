@@ -44,7 +44,6 @@ module eth_rx (
     logic        crc_match;
     logic        long_enough;
     logic [47:0] station_left;
-    logic [47:0] pause_left;
     logic [31:0] ip_left;
 
     logic        to_station;
@@ -61,6 +60,12 @@ module eth_rx (
     logic [47:0] sender_mac;
     logic [31:0] sender_ip;
 
+    // The PAUSE and ARP fields go out straight from their capture registers, because they
+    // are taken in the cycle of the event and the next frame changes them at byte 17 at the earliest.
+    assign pause_quanta = quanta;
+    assign arp_mac      = sender_mac;
+    assign arp_ip       = sender_ip;
+
     crc32_step #(.BYTES(1)) fcs_check (
         .crc_in      (crc),
         .data        (rx_data),
@@ -69,6 +74,18 @@ module eth_rx (
     );
 
     assign pair = {previous, rx_data};
+
+    // destination byte n is compared while offset is n
+    function automatic logic [7:0] pause_byte(input logic [2:0] index);
+        case (index)
+            3'd0:    return PAUSE_MAC[47:40];
+            3'd1:    return PAUSE_MAC[39:32];
+            3'd2:    return PAUSE_MAC[31:24];
+            3'd3:    return PAUSE_MAC[23:16];
+            3'd4:    return PAUSE_MAC[15:8];
+            default: return PAUSE_MAC[7:0];
+        endcase
+    endfunction
 
     // Frame end: FCS and length checked one cycle after the last byte, then at most one event.
     // A runt, a frame with RX_ER and a frame with a bad FCS all count as bad frames.
@@ -83,34 +100,23 @@ module eth_rx (
             frame_good   <= 1'b0;
             frame_bad    <= 1'b0;
             pause_valid  <= 1'b0;
-            pause_quanta <= '0;
             arp_valid    <= 1'b0;
-            arp_mac      <= '0;
-            arp_ip       <= '0;
         end else begin
             frame_good  <= frame_end && frame_ok;
             frame_bad   <= frame_end && !frame_ok;
             pause_valid <= frame_end && frame_ok && (to_pause || to_station) && type_pause && word14_one;
             arp_valid   <= frame_end && frame_ok && (to_broadcast || to_station) && type_arp && word14_one
                         && ptype_ip && lengths_ok && request_op && target_ok;
-            if (frame_end) begin
-                pause_quanta <= quanta;
-                arp_mac      <= sender_mac;
-                arp_ip       <= sender_ip;
-            end
         end
     end
 
     // Addresses to compare and fields to keep shift under their window flags alone. A frame
     // that ends inside a window is too short to be used, so stray shifts do no harm.
     always_ff @(posedge clk) begin
-        if (state == RX_PREAMBLE) begin
+        if (state == RX_PREAMBLE)
             station_left <= station_mac;
-            pause_left   <= PAUSE_MAC;
-        end else if (in_destination) begin
+        else if (in_destination)
             station_left <= station_left << 8;
-            pause_left   <= pause_left << 8;
-        end
         if (state == RX_PREAMBLE)
             ip_left <= card_ip;
         else if (in_target_ip)
@@ -204,7 +210,7 @@ module eth_rx (
 
                         if (in_destination) begin
                             to_station   <= to_station && rx_data == station_left[47:40];
-                            to_pause     <= to_pause && rx_data == pause_left[47:40];
+                            to_pause     <= to_pause && rx_data == pause_byte(offset[2:0]);
                             to_broadcast <= to_broadcast && rx_data == 8'hFF;
                         end
                         if (offset == 6'd13) begin

@@ -28,9 +28,9 @@ module udp_mac (
     output logic [7:0]           tx_data,
     output logic                 tx_en,
 
-    output logic [31:0]          frames_sent,
-    output logic [47:0]          bytes_sent,
-    output logic [31:0]          arp_sent
+    output logic                 sent_toggle,
+    output logic [10:0]          sent_bytes,
+    output logic                 reply_toggle
 );
 
     localparam int WORDS_LOG2 = 9;
@@ -342,6 +342,7 @@ module udp_mac (
 
     logic [335:0] arp_header;
     logic [335:0] udp_header;
+    logic [15:0]  identification;
     logic [10:0]  payload_end;
     logic [10:0]  pad_end;
     logic         no_pad;
@@ -368,7 +369,7 @@ module udp_mac (
         send_ip,
         ip_octets(card_ip),
         16'h0000, 8'h11, 8'h40, 16'h0040,
-        swap(frames_sent[15:0]), swap(ip_length), 8'h00, 8'h45,
+        swap(identification), swap(ip_length), 8'h00, 8'h45,
         16'h0008,
         octets(station_mac),
         send_mac
@@ -395,19 +396,23 @@ module udp_mac (
     assign buf_release = frame_done || send_state == SEND_IDLE && send_loaded && port_down;
     assign arp_done    = reply_done || send_state == SEND_IDLE && arp_valid && port_down;
 
-    // counters on their own registered strobes, and the identification is the frame count
+    // The counters are kept in clk_core. Each sent frame toggles sent_toggle, and its length
+    // waits in sent_bytes until the next frame is done, a minimum frame and gap later.
+    // The identification is the low half of the frame count.
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            frames_sent <= '0;
-            bytes_sent  <= '0;
-            arp_sent    <= '0;
+            identification <= '0;
+            sent_toggle    <= 1'b0;
+            sent_bytes     <= '0;
+            reply_toggle   <= 1'b0;
         end else begin
             if (frame_done) begin
-                frames_sent <= frames_sent + 1'b1;
-                bytes_sent  <= bytes_sent + 48'(frame_bytes);
+                identification <= identification + 1'b1;
+                sent_toggle    <= ~sent_toggle;
+                sent_bytes     <= frame_bytes;
             end
             if (reply_done)
-                arp_sent <= arp_sent + 1'b1;
+                reply_toggle <= ~reply_toggle;
         end
     end
 

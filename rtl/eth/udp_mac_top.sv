@@ -104,12 +104,13 @@ module udp_mac_top #(
                              6'd0, desc[25:24], 8'(l), desc[15:0]};
         assign lane_port[2*l +: 2] = rd_desc[l*DESC_WIDTH + 240 +: 2];
 
-        // the select is kept one-hot, so the word multiplexer maps to and-or pairs
+        // The select is kept one-hot, so the word multiplexer maps to and-or pairs. It is zero
+        // while the lane is not owned, so the stager can simply OR the lane streams together.
         always_ff @(posedge clk_tx or posedge rst_tx) begin
             if (rst_tx)
-                select <= 9'd1;
+                select <= 9'd0;
             else
-                select <= lane_own[l] ? 9'd1 << lane_index : 9'd1;
+                select <= lane_own[l] ? 9'd1 << lane_index : 9'd0;
         end
 
         always_comb begin
@@ -121,6 +122,12 @@ module udp_mac_top #(
         always_ff @(posedge clk_tx)
             lane_stream[32*l +: 32] <= lane_word;
     end
+
+    // The port counters are kept in clk_core and cleared by the TX reset, which also clears
+    // the receive side, so a core reset alone leaves them counting.
+    logic rst_count;
+
+    reset_sync count_reset (.clk(clk_core), .rst_in(rst_tx), .rst_out(rst_count));
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
         logic [7:0]  tx_data;
@@ -201,9 +208,9 @@ module udp_mac_top #(
             .dst_data  ({arp_ip_tx, arp_mac_tx})
         );
 
-        logic [31:0] frames_tx;
-        logic [47:0] bytes_tx;
-        logic [31:0] arp_sent_tx;
+        logic        sent_toggle;
+        logic [10:0] sent_bytes;
+        logic        reply_toggle;
 
         udp_mac mac (
             .clk_tx        (clk_tx),
@@ -230,9 +237,9 @@ module udp_mac_top #(
             .arp_done      (arp_done),
             .tx_data       (tx_data),
             .tx_en         (tx_en),
-            .frames_sent   (frames_tx),
-            .bytes_sent    (bytes_tx),
-            .arp_sent      (arp_sent_tx)
+            .sent_toggle   (sent_toggle),
+            .sent_bytes    (sent_bytes),
+            .reply_toggle  (reply_toggle)
         );
 
         rgmii_io io (
@@ -288,62 +295,104 @@ module udp_mac_top #(
                 down_transitions[32*p +: 32] <= down_transitions[32*p +: 32] + 32'd1;
         end
 
-        // receive counters, where a request that finds a reply still pending is dropped
-        logic [31:0] good_count;
-        logic [31:0] bad_count;
-        logic [31:0] pause_count;
-        logic [31:0] drop_count;
+        // receive events, where a request that finds a reply still pending is dropped
+        logic good_toggle;
+        logic bad_toggle;
+        logic pause_toggle;
+        logic drop_toggle;
 
         always_ff @(posedge eth_rxc[p] or posedge rst_rxc) begin
             if (rst_rxc) begin
-                good_count  <= '0;
-                bad_count   <= '0;
-                pause_count <= '0;
-                drop_count  <= '0;
+                good_toggle  <= 1'b0;
+                bad_toggle   <= 1'b0;
+                pause_toggle <= 1'b0;
+                drop_toggle  <= 1'b0;
             end else begin
-                good_count  <= good_count + 32'(rx_good);
-                bad_count   <= bad_count + 32'(rx_bad);
-                pause_count <= pause_count + 32'(pause_rxc);
-                drop_count  <= drop_count + 32'(arp_rxc && !arp_free);
+                good_toggle  <= good_toggle ^ rx_good;
+                bad_toggle   <= bad_toggle ^ rx_bad;
+                pause_toggle <= pause_toggle ^ pause_rxc;
+                drop_toggle  <= drop_toggle ^ (arp_rxc && !arp_free);
             end
         end
 
-        // counters reach clk_core as snapshots held until the core side has taken them
-        logic         tx_snapshot;
-        logic [111:0] tx_counts;
-        logic         rx_snapshot;
-        logic [127:0] rx_counts;
+        // Every event crosses to clk_core as a toggle. Events of one kind are at least four
+        // cycles of their own clock apart (a frame end), about three cycles of clk_core, so
+        // the synchronizer sees every level.
+        logic [5:0] toggles_core;
+        logic [5:0] toggles_seen;
+        logic [5:0] events;
 
-        /* verilator lint_off PINCONNECTEMPTY */
-        hold_cross #(.WIDTH(112)) tx_counters (
-            .src_clk   (clk_tx),
-            .src_rst   (rst_tx),
-            .src_valid (1'b1),
-            .src_ready (),
-            .src_data  ({arp_sent_tx, bytes_tx, frames_tx}),
-            .dst_clk   (clk_core),
-            .dst_rst   (rst_core),
-            .dst_valid (tx_snapshot),
-            .dst_ready (1'b1),
-            .dst_data  (tx_counts)
-        );
+        sync_bit sent_sync (.clk(clk_core), .rst(rst_count), .d(sent_toggle), .q(toggles_core[0]));
+        sync_bit reply_sync (.clk(clk_core), .rst(rst_count), .d(reply_toggle), .q(toggles_core[1]));
+        sync_bit received_sync (.clk(clk_core), .rst(rst_count), .d(good_toggle), .q(toggles_core[2]));
+        sync_bit fcs_sync (.clk(clk_core), .rst(rst_count), .d(bad_toggle), .q(toggles_core[3]));
+        sync_bit pause_sync (.clk(clk_core), .rst(rst_count), .d(pause_toggle), .q(toggles_core[4]));
+        sync_bit drop_sync (.clk(clk_core), .rst(rst_count), .d(drop_toggle), .q(toggles_core[5]));
 
-        hold_cross #(.WIDTH(128)) rx_counters (
-            .src_clk   (eth_rxc[p]),
-            .src_rst   (rst_rxc),
-            .src_valid (1'b1),
-            .src_ready (),
-            .src_data  ({drop_count, pause_count, bad_count, good_count}),
-            .dst_clk   (clk_core),
-            .dst_rst   (rst_core),
-            .dst_valid (rx_snapshot),
-            .dst_ready (1'b1),
-            .dst_data  (rx_counts)
-        );
-        /* verilator lint_on PINCONNECTEMPTY */
+        assign events = toggles_core ^ toggles_seen;
 
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
+        // The six 32-bit counters and the low word of the byte count live in a block RAM and
+        // share one adder. Slot k is visited every eight cycles and takes the events that have
+        // waited since its last visit. Four events of one kind span at least nine cycles after
+        // the synchronizer, so at most three wait and two bits hold them.
+        logic [7:0]  arrivals;
+        logic [1:0]  pending [8];
+        logic [2:0]  slot;
+        logic [2:0]  read_slot;
+        logic [1:0]  read_take;
+        logic [2:0]  add_slot;
+        logic [10:0] add_amount;
+        logic        add_valid;
+        logic [7:0]  written;
+        logic [31:0] ram_count;
+        logic [31:0] count;
+        logic [32:0] count_sum;
+
+        (* ram_style = "block", no_rw_check *) logic [31:0] counts [8];
+
+        assign arrivals = {1'b0, events[0], events[5:0]};
+
+        always_ff @(posedge clk_core or posedge rst_count) begin
+            if (rst_count) begin
+                toggles_seen <= '0;
+                pending      <= '{default: '0};
+                slot         <= '0;
+                read_slot    <= '0;
+                read_take    <= '0;
+                add_slot     <= '0;
+                add_amount   <= '0;
+                add_valid    <= 1'b0;
+            end else begin
+                toggles_seen <= toggles_core;
+                slot         <= slot + 1'b1;
+                for (int k = 0; k < 8; k++)
+                    pending[k] <= (slot == 3'(k) ? 2'd0 : pending[k]) + 2'(arrivals[k]);
+                read_slot <= slot;
+                read_take <= pending[slot];
+                add_slot  <= read_slot;
+                add_valid <= read_take != 2'd0;
+                // The frame length is read from sent_bytes a few cycles after its toggle has
+                // passed the synchronizer. It changes only at the next frame, so it is stable then.
+                if (read_slot == 3'd6)
+                    add_amount <= read_take != 2'd0 ? sent_bytes : 11'd0;
+                else
+                    add_amount <= 11'(read_take);
+            end
+        end
+
+        // a slot not written since the counter reset reads as zero, through the sync reset of count
+        always_ff @(posedge clk_core) begin
+            ram_count <= counts[slot];
+            if (add_valid)
+                counts[add_slot] <= count_sum[31:0];
+            count <= written[read_slot] ? ram_count : '0;
+        end
+
+        assign count_sum = {1'b0, count} + 33'(add_amount);
+
+        always_ff @(posedge clk_core or posedge rst_count) begin
+            if (rst_count) begin
+                written                     <= '0;
                 frames_sent[32*p +: 32]     <= '0;
                 bytes_sent[48*p +: 48]      <= '0;
                 arp_answered[32*p +: 32]    <= '0;
@@ -351,12 +400,18 @@ module udp_mac_top #(
                 fcs_errors[32*p +: 32]      <= '0;
                 pause_received[32*p +: 32]  <= '0;
                 arp_dropped[32*p +: 32]     <= '0;
-            end else begin
-                if (tx_snapshot)
-                    {arp_answered[32*p +: 32], bytes_sent[48*p +: 48], frames_sent[32*p +: 32]} <= tx_counts;
-                if (rx_snapshot)
-                    {arp_dropped[32*p +: 32], pause_received[32*p +: 32], fcs_errors[32*p +: 32],
-                     frames_received[32*p +: 32]} <= rx_counts;
+            end else if (add_valid) begin
+                written[add_slot] <= 1'b1;
+                case (add_slot)
+                    3'd0: frames_sent[32*p +: 32]     <= count_sum[31:0];
+                    3'd1: arp_answered[32*p +: 32]    <= count_sum[31:0];
+                    3'd2: frames_received[32*p +: 32] <= count_sum[31:0];
+                    3'd3: fcs_errors[32*p +: 32]      <= count_sum[31:0];
+                    3'd4: pause_received[32*p +: 32]  <= count_sum[31:0];
+                    3'd5: arp_dropped[32*p +: 32]     <= count_sum[31:0];
+                    default: bytes_sent[48*p +: 48]   <= {bytes_sent[48*p + 32 +: 16] + 16'(count_sum[32]),
+                                                         count_sum[31:0]};
+                endcase
             end
         end
     end

@@ -111,11 +111,12 @@ module udp_stage #(
     assign stage_data  = ram_wdata;
     assign stage_close = stage_state == STAGE_CLOSE && lane_valid ? PORTS'(1) << stage_port : '0;
 
+    // A lane that is not owned streams zeros. The last owner's words are gone from its stream
+    // register two cycles after lane_own drops, before the settling states end.
     always_comb begin
         stream_or = '0;
         for (int l = 0; l < LANES; l++)
-            if (lane_own[l])
-                stream_or = stream_or | lane_stream[32*l +: 32];
+            stream_or = stream_or | lane_stream[32*l +: 32];
     end
 
     assign rd_desc_pop = stage_state == STAGE_CLOSE ? lane_own : '0;
