@@ -246,8 +246,8 @@ uses two ports of its block RAMs, not three.
        front ends, the truth table and mask in block RAM, a table-and-scanner
        return path in the task manager, one stager for the four MACs and a cheaper
        management read path, then a carry mapping without nextpnr's feed-in and
-       pass-out cells and cuts in every large unit. The card packs into 59,899
-       cells (71.6 %) and 202 of 208 block RAMs on commit c72434d and places, but
+       pass-out cells and cuts in every large unit. The card packs into 59,378
+       cells (71.0 %) and 206 of 208 block RAMs on commit 05b3575 and places, but
        has not finished routing, and a routed six-lane copy reaches 68 MHz on
        ``clk_core``, so closure at grade 8 is still open.
      - ``synth`` and ``pack`` in CI, ``make ooc`` for each unit

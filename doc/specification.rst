@@ -1577,8 +1577,8 @@ states in the table below. A dual-clock FIFO is reset on both sides together.
        to both links after the release, so both links start a new epoch with all
        credits returned and every lane report IDLE. Until a link's epoch has moved
        on, the distributor accepts no OPEN from it. Registers return to their
-       defaults. The lane counters restart from 0 and the link counters keep
-       their values.
+       defaults. The lane counters restart from 0, and the link counters and the
+       port counters keep their values.
        The SPI port ignores a transaction that was in progress at the release and
        accepts the next one.
    * - ``rst_tx``
@@ -1586,7 +1586,7 @@ states in the table below. A dual-clock FIFO is reset on both sides together.
      - Every port counts as down while the reset is asserted, so every task bound
        to a port is aborted with code 18, and the result FIFOs are reset on both
        sides. A frame being sent is cut short, and the PHY's link partner sees
-       a bad FCS. The IPv4 identification counters restart at 0. Task state in
+       a bad FCS. The IPv4 identification counters and the port counters restart at 0. Task state in
        ``clk_core`` and the links are not affected otherwise.
    * - ``rst_sclkN``
      - Power-on counter, link clock loss, the ECLK and divider sequence
@@ -1718,8 +1718,9 @@ routed delay from the last source flop to the first destination flop.
        counts that change by one
      - One destination period
    * - Toggle through two flops
-     - Single events, at least four destination cycles apart (the core's epoch
-       bump); both ends of the toggle are reset by power-on only
+     - Single events, at least three destination cycles apart (the core's epoch
+       bump, port counter events). The epoch bump's ends are reset by power-on
+       only, and both ends of a port event toggle by the TX reset at the same time
      - One destination period
    * - Held handshake
      - Multi-bit values held stable from the request until the acknowledge
@@ -1790,11 +1791,17 @@ routed delay from the last source flop to the first destination flop.
      - RXC, core
      - Two flops
      - Link, speed and duplex bits, levels
-   * - Port counters, per port
+   * - Port counter events, per port
      - ``clk_tx`` and RXC, core
-     - Held handshake
-     - Snapshots taken in the counters' own domain and held until the core has
-       taken them
+     - Toggle
+     - Frames sent, ARP replies, good frames, FCS errors, PAUSE frames and dropped
+       ARP requests each toggle a flop in their own domain and are counted in the
+       core. Events of one kind are at least four RXC or 84 ``clk_tx`` cycles apart
+   * - Sent frame length, per port
+     - ``clk_tx``, core
+     - Held value qualified by the toggle
+     - 11 bits held from the end of one frame until the next ends, read by the core
+       within 12 cycles of its toggle
    * - Station MAC, card IP, port enable
      - core, ``clk_tx``
      - Two flops on the enable, values quasi-static
@@ -2095,10 +2102,10 @@ to meet the other.
    * - UDP/IPv4 framer and gigabit MAC (``udp_mac_top``, four ports)
      - 4
      - 2,300
-     - 2,116 (8,462 for four)
+     - 1,986 (7,943 for four)
      - 4
-     - 2 (8 for four)
-     - ``clk_tx`` 189.9 MHz, RXC 199.4 MHz or more
+     - 3 (12 for four)
+     - ``clk_tx`` 182.5 MHz, RXC 222.7 MHz or more
    * - Management (``mgmt``)
      - 1
      - 1,400
@@ -2109,28 +2116,29 @@ to meet the other.
    * - Card (without ``col_fe``)
      -
      - 52,200
-     - 59,899
+     - 59,378
      - 128
-     - 202
+     - 206
      - placed, not routed; see below
 
-The unit figures come from ``make ooc`` on commit c72434d with the card's mapping:
+The unit figures come from ``make ooc`` on commit c72434d, and for the MAC on commit
+05b3575, with the card's mapping:
 odd-width adders make their own carry-in (``flow/ecp5_alu.v``), carry-outs that nothing
 reads are cut before nextpnr (``flow/trim_carry.py``), and enables of fewer than four and
 synchronous resets of fewer than eight flip-flops go into the LUTs. The MAC is measured
 with stand-ins for its DDR cells. The card figure is the nextpnr pack of the whole design
-at the same commit: 59,899 of 83,640 logic cells (71.6 %), 44,655 flip-flops (53 %) and
-202 of 208 block RAMs (97 %). The first pack of the card, before the area work, needed
+at commit 05b3575: 59,378 of 83,640 logic cells (71.0 %), 42,786 flip-flops (51 %) and
+206 of 208 block RAMs (99 %). The first pack of the card, before the area work, needed
 83,901 cells (100.3 %) and did not fit, commit 3086249 packed into 70,066 and commit
-5cd97ed into 70,765. Of the 10,866 cells gone since 5cd97ed, the carry mapping took 2,078
+5cd97ed into 70,765. Of the 11,387 cells gone since 5cd97ed, the carry mapping took 2,078
 (on 5cd97ed, 1,654 cells were feed-in and pass-out cells that nextpnr adds to carry
 chains), and the cuts in the text front end, the predicate checker, the link receivers,
-the task manager and management took the rest.
+the task manager, management and the MAC's port counters took the rest.
 
 The excess over the estimate comes mostly from the text front end, 8 × (2,738 − 1,900)
 + 1,172 = 7,876 cells, the predicate checker, 8 × (1,889 − 1,400) = 3,912, and the link
 receivers, 2 × (2,276 − 1,800) = 952. The text front end holds its slot tables in 16
-block RAMs per lane, 128 of the card's 202, which leaves no block RAM for the columnar
+block RAMs per lane, 128 of the card's 206, which leaves no block RAM for the columnar
 front end.
 
 No full-card run has completed, so the card does not close at grade 8 yet. The limit is
@@ -2153,7 +2161,7 @@ and the MAC's ``clk_tx`` at 161.0 MHz against 166 MHz), which the second release
 close.
 
 The columnar front end is left out of this image. Eight of them would add 58,856
-cells and 40 block RAMs, and only 6 block RAMs are free. Sharing the slot
+cells and 40 block RAMs, and only 2 block RAMs are free. Sharing the slot
 comparators between the two front ends is the planned way to bring it in.
 
 The predicate checker was expected above its estimate, because eight slots with
@@ -2185,7 +2193,7 @@ Every unit has its own testbench in ``tb/unit/``, run by ``tb/unit/run.sh``:
 compares with an independent reference and with ``qfmodel``, and the ``col_fe``
 testbench with ``qfmodel``.
 
-.. list-table:: Top-level testbench results, full list on commit c72434d
+.. list-table:: Top-level testbench results, full list on commit 05b3575
    :header-rows: 1
    :widths: 20 80
 
@@ -2218,7 +2226,7 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in ``flow/signoff/``, the crossing
-check passes on the netlist of commit c72434d (264 crossings, each listed with its
+check passes on the netlist of commit 05b3575 (267 crossings, each listed with its
 synchronizer), and line coverage over 31 cases was 91.2 % on an earlier image. The
 netlist smoke test and the four-state run are recorded in the README, and the
 routed part of the crossing check needs a routed card.
@@ -2233,7 +2241,7 @@ Known issues
    * - Issue
      - Reason
    * - The card is not routed at grade 8
-     - It fits (72 % of the logic cells, 97 % of the block RAMs) and places, and
+     - It fits (71 % of the logic cells, 99 % of the block RAMs) and places, and
        router2 converges, but too slowly to finish; a six-lane copy at 69.5 %
        routes. The routed six-lane copy reached 68 MHz on ``clk_core`` (section
        `Resource budget`_).
@@ -2249,5 +2257,5 @@ Known issues
    * - Six units miss a third above their clock at grade 7 out of context
      - To be closed for the second release.
    * - Port counters of 32 and 48 bits wrap at their width
-     - They are read as they are kept in the MAC (interface document, section
-       on counters).
+     - They are read as they are kept beside the MAC in ``clk_core`` (interface
+       document, section on counters).

@@ -68,9 +68,10 @@ card takes most of it.
 ## Status
 
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
-otherwise, the figures below come from commit c72434d: units alone (`make ooc`), the card's
-pack, the full top-level list, the unit testbenches, the clock-crossing check, the
-four-state run and the netlist smoke case.
+otherwise, the figures below come from commit 05b3575: the card's pack, the full top-level
+list, the unit testbenches, the clock-crossing check, the four-state run and the netlist
+smoke case. Units alone (`make ooc`) come from commit c72434d, whose RTL differs only in
+the MAC, and `udp_mac_top` alone from 05b3575.
 
 ### Met
 
@@ -102,7 +103,7 @@ four-state run and the netlist smoke case.
 - The LPF is generated from the Trellis database and checked against the pin plan, the clock
   table and the netlist's ports; a planted constraint fault fails CI, as do planted faults in
   three RTL files (`flow/mutants.tsv`).
-- Sign-off flows: every one of 264 clock crossings is listed and synchronized; the four-state
+- Sign-off flows: every one of 267 clock crossings is listed and synchronized; the four-state
   run shows no unknown control signal after reset; the smoke case passes on the synthesized
   netlist, with a block RAM model of the flow's own because the installed one is an empty
   black box. Line coverage of the RTL over the full list was 93.1 % on commit 3086249
@@ -111,12 +112,12 @@ four-state run and the netlist smoke case.
 ### Open (known issues)
 
 1. **Grade 8 is not closed and no full-size run has completed.** The card packs into
-   59,899 of 83,640 logic cells (71.6 %), 44,655 flip-flops and 202 of 208 block RAMs. At
+   59,378 of 83,640 logic cells (71.0 %), 42,786 flip-flops and 206 of 208 block RAMs. At
    84.6 % (5cd97ed) router2 stalled at 12,700 or more overused wires on every seed, placer,
    LUT mapping and weight tried, with the overuse spread over the whole device, while a
    copy with lanes 6 and 7 tied off, at 69.5 %, routed completely
    (`runs/2026-12-21-routability.md`). The limit is fill. The carry mapping and the unit
-   cuts have since taken 10,866 cells off; on c72434d router2 keeps converging, but slowly
+   cuts have since taken 11,387 cells off; on c72434d (71.6 %) router2 keeps converging, but slowly
    (4,327 overused wires after 69 iterations on seed 2, against 140 after 100 for the
    six-lane copy), so there is no routed clock figure, hold check, routed crossing delay or
    bitstream for the card. The routed six-lane copy reached 68.3 MHz on `clk_core`

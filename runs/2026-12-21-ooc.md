@@ -119,3 +119,8 @@ holds the RTL of 5cd97ed (lane_fifo that of 748549e); for text_fe it is the firs
 session's two cuts, and for pred_check the RTL of 5cd97ed.
 Every unit meets grade 8 a third above its clock. The loader's margin is 1 %. Grade 7 was
 not rerun on this commit.
+
+On commit 05b3575 the port counters are counted in clk_core from event toggles, with one
+block RAM and one adder per port: udp_mac_top 7,943 cells (8,462 before), 7,735 flip-flops
+(9,604), 12 block RAMs (8); clk_tx 182.5 (166), rxc 222.7 to 271.8 (166), core 185.7 (135)
+MHz. The other units are unchanged.
