@@ -61,9 +61,11 @@ Outside CI:
     make full     # all of the above with the full testbench list
 
 `build/` holds every generated file. A stage reruns when the content of its inputs changes.
-On a clean clone of commit c72434d with an empty HOME, `.ci/run` passed all nine checks in
-11 min 45 s on this machine while place and route ran beside it; synthesis of the whole
-card takes most of it.
+On a clean clone of commit 1f734c2 with an empty HOME, `.ci/run` passed all nine checks in
+10 min 58 s on this machine while place and route ran beside it; synthesis of the whole
+card takes most of it. An earlier rehearsal of the same commit, started just after the
+disk had filled and with six place-and-route runs beside it, ended its synthesis without
+a message and failed; c72434d had passed in 11 min 45 s.
 
 ## Status
 
@@ -117,10 +119,10 @@ the MAC, and `udp_mac_top` alone from 05b3575.
    LUT mapping and weight tried, with the overuse spread over the whole device, while a
    copy with lanes 6 and 7 tied off, at 69.5 %, routed completely
    (`runs/2026-12-21-routability.md`). The limit is fill. The carry mapping and the unit
-   cuts have since taken 11,387 cells off; on c72434d (71.6 %) router2 keeps converging, but slowly
-   (4,327 overused wires after 69 iterations on seed 2, against 140 after 100 for the
-   six-lane copy), so there is no routed clock figure, hold check, routed crossing delay or
-   bitstream for the card. The routed six-lane copy reached 68.3 MHz on `clk_core`
+   cuts have since taken 11,387 cells off. On c72434d (71.6 %) router2 keeps converging,
+   but slowly (1,184 overused wires after 318 iterations on seed 2, against 140 after 100
+   for the six-lane copy), and the run had not finished when this was written, so there is
+   no routed clock figure, hold check, routed crossing delay or bitstream for the card. The routed six-lane copy reached 68.3 MHz on `clk_core`
    against 100 MHz and 115.0 MHz on `clk_tx` against 125 MHz, limited by the distributor's
    pop across eight lanes into the task manager's head register, the stager's enable
    fanout and the placement of one port's receive path.

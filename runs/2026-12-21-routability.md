@@ -102,7 +102,20 @@ options, seeds 1 to 3:
 | six lanes | 58,123 (69.5 %) | 39,913 | 2 | 388,990 | 42,611, 12,409, 5,542, 2,101, 665 | 0 (437) |
 
 At 71.6 % router2 keeps converging where it stalled at 84.6 %, but an order of magnitude
-above the six-lane copy at the same iteration.
+above the six-lane copy at the same iteration, and ever more slowly: on seed 2 it had
+3,493 overused wires at iteration 89, 2,713 at 133, 2,388 at 191 and 1,184 at 318, about
+10 to 14 seconds per iteration, and seed 3 had 4,205 at iteration 207. Seeds 5 and 7 of
+the same netlist, started later, reached 5,026 (iteration 102) and 6,761 (82); they and
+seeds 1, 4, 6 and 8 were stopped to give the others the processor. The placer's estimate
+of `clk_core` was 66.5, 67.6 and 60.3 MHz on seeds 1 to 3, and of `clk_tx` 107.6, 90.6
+and 95.4 MHz. Seeds 2 and 3 were still routing when the session's work was committed, so
+their end is not recorded here.
+
+![placement, c72434d, seed 2](2026-12-21-routability-c72434d-seed2.png)
+
+Commit 05b3575 moved the port counters of the MAC into `clk_core` (59,378 cells, 71.0 %,
+42,786 flip-flops). Seeds 2 and 3 of it reached 10,721 overused wires at iteration 25 and
+10,641 at iteration 40, close to c72434d at the same iterations, and were stopped.
 
 ## Not checked
 
