@@ -2122,10 +2122,10 @@ to meet the other.
      - placed, not routed; see below
 
 The unit figures come from ``make ooc`` on commit c72434d, and for the MAC on commit
-05b3575, with the card's mapping:
-odd-width adders make their own carry-in (``flow/ecp5_alu.v``), carry-outs that nothing
-reads are cut before nextpnr (``flow/trim_carry.py``), and enables of fewer than four and
-synchronous resets of fewer than eight flip-flops go into the LUTs. The MAC is measured
+05b3575, with the card's mapping: odd-width adders make their own carry-in
+(``flow/ecp5_alu.v``), carry-outs that nothing reads are cut before nextpnr
+(``flow/trim_carry.py``), and enables of fewer than four and synchronous resets of fewer
+than eight flip-flops go into the LUTs. The MAC is measured
 with stand-ins for its DDR cells. The card figure is the nextpnr pack of the whole design
 at commit 05b3575: 59,378 of 83,640 logic cells (71.0 %), 42,786 flip-flops (51 %) and
 206 of 208 block RAMs (99 %). The first pack of the card, before the area work, needed
@@ -2146,14 +2146,16 @@ the fill of the device: a copy of the card with lanes 6 and 7 tied off, at 69.5 
 logic cells, routed completely, while the eight-lane card of commit 5cd97ed, at 84.6 %,
 stalled at 12,700 or more overused wires on every seed, placer, LUT mapping and router
 weight tried, with the overuse spread evenly over the device. On commit c72434d, at
-71.6 %, router2 keeps converging, but slowly (``runs/2026-12-21-routability.md``). The
+71.6 %, router2 came down to about 1,200 overused wires on the best of its seeds and then
+stopped improving (``runs/2026-12-21-routability.md``), so the card must lose a little
+more. The
 routed six-lane copy reached 68.3 MHz on ``clk_core`` and 115.0 MHz on ``clk_tx``. Its
 slowest ``clk_core`` path is the distributor's pop, which depends on the ``in_ready`` of
 eight lanes across the device in the cycle it drives the clock enable of the task
 manager's head register, and its slowest ``clk_tx`` path is the stager's enable fanout.
 Earlier runs had no primary clock net for ``clk_core`` and ``clk_tx`` and about a thousand
 set/reset nets of one or two flip-flops that kept the placer from legalising; both are
-fixed (section `Known issues`_).
+fixed (``runs/2026-12-21-clock-nets-control-sets.md``).
 
 Six units miss their grade 7 target out of context on commit 5cd97ed (the predicate
 checker, the lane input buffer, the task manager, the link receiver's SCLK, the loader
@@ -2166,7 +2168,7 @@ comparators between the two front ends is the planned way to bring it in.
 
 The predicate checker was expected above its estimate, because eight slots with
 32-byte string constants, 64-bit keys and two truth-table reads per cycle take about
-1,800 LUTs by a count of their parts. It measures 2,142. Prefix matching on string
+1,800 LUTs by a count of their parts. It measures 1,889. Prefix matching on string
 fields, planned for a later release, is to be measured against the comparator's
 real size.
 
@@ -2241,8 +2243,8 @@ Known issues
    * - Issue
      - Reason
    * - The card is not routed at grade 8
-     - It fits (71 % of the logic cells, 99 % of the block RAMs) and places, and
-       router2 converges, but too slowly to finish; a six-lane copy at 69.5 %
+     - It fits (71 % of the logic cells, 99 % of the block RAMs) and places, but
+       router2 levels off at about 1,200 overused wires; a six-lane copy at 69.5 %
        routes. The routed six-lane copy reached 68 MHz on ``clk_core`` (section
        `Resource budget`_).
    * - The link receiver differs from this document in three places

@@ -83,7 +83,7 @@ the MAC, and `udp_mac_top` alone from 05b3575.
   passes 41 of 42 cases, with drifting link clocks, per-pair skew, CRC errors with replay,
   lost return messages, resets in mid-traffic, link loss, noisy, slow and off-frequency link
   clocks, a link loss behind a paused port, port down, counter checks and the model-check
-  counterexamples; the one failure is `columnar` (issue 2 below). Every unit testbench
+  counterexamples; the one failure is `columnar` (known issue 2 below). Every unit testbench
   passes.
 - Lane rate (R1): 1-, 2- and 3-byte rows at one word per core cycle (400 MB/s); mixed
   shapes at 0.924 word per cycle, 369.6 MB/s (case `r1_rate`).
@@ -119,10 +119,11 @@ the MAC, and `udp_mac_top` alone from 05b3575.
    LUT mapping and weight tried, with the overuse spread over the whole device, while a
    copy with lanes 6 and 7 tied off, at 69.5 %, routed completely
    (`runs/2026-12-21-routability.md`). The limit is fill. The carry mapping and the unit
-   cuts have since taken 11,387 cells off. On c72434d (71.6 %) router2 keeps converging,
-   but slowly (1,184 overused wires after 318 iterations on seed 2, against 140 after 100
-   for the six-lane copy), and the run had not finished when this was written, so there is
-   no routed clock figure, hold check, routed crossing delay or bitstream for the card. The routed six-lane copy reached 68.3 MHz on `clk_core`
+   cuts have since taken 11,387 cells off. On c72434d (71.6 %) router2 came down to 1,184
+   overused wires after 318 iterations on seed 2, against 140 after 100 for the six-lane
+   copy, and then moved between about 1,200 and 2,100 without finishing, so the card must
+   lose a little more. There is no routed clock figure, hold check, routed crossing delay
+   or bitstream for the card. The routed six-lane copy reached 68.3 MHz on `clk_core`
    against 100 MHz and 115.0 MHz on `clk_tx` against 125 MHz, limited by the distributor's
    pop across eight lanes into the task manager's head register, the stager's enable
    fanout and the placement of one port's receive path.

@@ -104,7 +104,8 @@ options, seeds 1 to 3:
 At 71.6 % router2 keeps converging where it stalled at 84.6 %, but an order of magnitude
 above the six-lane copy at the same iteration, and ever more slowly: on seed 2 it had
 3,493 overused wires at iteration 89, 2,713 at 133, 2,388 at 191 and 1,184 at 318, about
-10 to 14 seconds per iteration, and seed 3 had 4,205 at iteration 207. Seeds 5 and 7 of
+10 to 14 seconds per iteration, and then moved between about 1,200 and 2,100 up to
+iteration 511 without finishing; seed 3 had 2,827 at iteration 292. Seeds 5 and 7 of
 the same netlist, started later, reached 5,026 (iteration 102) and 6,761 (82); they and
 seeds 1, 4, 6 and 8 were stopped to give the others the processor. The placer's estimate
 of `clk_core` was 66.5, 67.6 and 60.3 MHz on seeds 1 to 3, and of `clk_tx` 107.6, 90.6
