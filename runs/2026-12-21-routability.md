@@ -116,7 +116,10 @@ their end is not recorded here.
 
 Commit 05b3575 moved the port counters of the MAC into `clk_core` (59,378 cells, 71.0 %,
 42,786 flip-flops). Seeds 2 and 3 of it reached 10,721 overused wires at iteration 25 and
-10,641 at iteration 40, close to c72434d at the same iterations, and were stopped.
+10,641 at iteration 40, close to c72434d at the same iterations, and were stopped. Seeds 1
+and 4 to 10, started later, were between 7,263 and 17,077 overused wires after 19 to 43
+iterations when this record was last updated; the best of them (seed 5, 7,263 at
+iteration 43) was a little behind seed 2 of c72434d at the same point.
 
 ## Not checked
 
