@@ -1184,9 +1184,11 @@ Text front end
 --------------
 
 ``text_fe`` keeps, for every slot, the constant bytes, a flag for positions past
-the constant and the results of a field that ends at each position in two block
-RAMs with the same contents, one for byte lanes 0 and 1 and one for lanes 2 and 3,
-16 block RAMs per lane. A decimal field end reads an entry of the same tables
+the constant and the results of a field that ends at and one after each position in
+two block RAMs with the same contents, one for byte lanes 0 and 1 and one for lanes 2
+and 3, 16 block RAMs per lane. A string or date field takes its result from the entry
+of its last content byte, or when it is empty from the entry of position 0, so only a
+decimal field end reads an entry of its own. A decimal field end reads an entry of the same tables
 addressed by its counts of significant and fraction digits. The entry gives the
 result when every digit equals the constant's, or a fixed result when the signs or
 the integer digit counts differ. A beat taken on the input at core clock edge *n*
@@ -1341,16 +1343,17 @@ Egress
 A full datagram is 1,472 bytes of UDP payload, 1,518 bytes of Ethernet frame with
 the UDP, IPv4 and Ethernet headers and the FCS, and 1,545 byte times with preamble,
 start of frame delimiter and the card's inter-frame gap of 19 byte times. The gap
-is the standard 12 byte times plus the 7 cycles in which the port computes the UDP
-checksum of the next frame. One gigabit port at 125 MB/s therefore carries
+is the standard 12 byte times and 7 more of the card's own. One gigabit port at 125 MB/s therefore carries
 125 × 1,472 / 1,545 = 119.1 MB/s of UDP payload, and four ports 476.4 MB/s. Of
 that, the result headers take 1.1 %, leaving 471.2 MB/s of row data. One full
 datagram takes 12.36 µs on the wire. The ``r3_egress`` case measures 118.5 MB/s
 of UDP payload per port with full payloads.
 
-Each lane hands its descriptor to its port one 32-bit word at a time, then its row
-data. The port stages the whole frame in block RAM, computes the UDP checksum and
-then sends the frame.
+Each lane hands its descriptor to the stager one 32-bit word at a time, then its row
+data. The stager writes the UDP payload into the port's block RAM and sums it together
+with the destination IP, the ports and the lengths, once for all four ports. The port
+adds the card IP, and for the IPv4 header the identification, during the first header
+bytes, and then sends the frame.
 
 Both links therefore run at full rate while the row data stay below 48 % of the
 link payload (471.2 of 977 MB/s). Above that, result FIFOs fill, lanes stall, lane

@@ -7,15 +7,20 @@ module udp_mac (
     input  logic [8:0]           stage_word,
     input  logic [31:0]          stage_data,
     input  logic                 stage_close,
-    input  logic [10:0]          desc_bytes,
-    input  logic [25:0]          stage_sum,
     input  logic [47:0]          desc_mac,
     input  logic [31:0]          desc_ip,
-    input  logic [15:0]          desc_dst_port,
-    input  logic [15:0]          desc_src_port,
+    input  logic [31:0]          desc_ports,
+    input  logic [11:0]          desc_ip_length,
+    input  logic [11:0]          desc_udp_length,
+    input  logic [10:0]          desc_payload_end,
+    input  logic [10:0]          desc_frame_bytes,
+    input  logic                 desc_no_pad,
+    input  logic [16:0]          desc_ip_sum,
+    input  logic [16:0]          desc_udp_sum,
 
     input  logic [47:0]          station_mac,
     input  logic [31:0]          card_ip,
+    input  logic [15:0]          card_sum,
     input  logic                 port_down,
 
     input  logic                 pause_valid,
@@ -63,23 +68,31 @@ module udp_mac (
     logic        buf_release;
     logic        send_buf;
 
-    logic [10:0] record_bytes;
-    logic [25:0] record_sum;
     logic [47:0] record_mac;
     logic [31:0] record_ip;
-    logic [15:0] record_dst_port;
-    logic [15:0] record_src_port;
+    logic [31:0] record_ports;
+    logic [11:0] record_ip_length;
+    logic [11:0] record_udp_length;
+    logic [10:0] record_payload_end;
+    logic [10:0] record_frame_bytes;
+    logic        record_no_pad;
+    logic [16:0] record_ip_sum;
+    logic [16:0] record_udp_sum;
 
     assign stage_ready = !port_down && !buf_full[stage_buf] && !record_full;
 
     always_ff @(posedge clk_tx) begin
         if (stage_close) begin
-            record_bytes    <= desc_bytes;
-            record_sum      <= stage_sum;
-            record_mac      <= desc_mac;
-            record_ip       <= desc_ip;
-            record_dst_port <= desc_dst_port;
-            record_src_port <= desc_src_port;
+            record_mac         <= desc_mac;
+            record_ip          <= desc_ip;
+            record_ports       <= desc_ports;
+            record_ip_length   <= desc_ip_length;
+            record_udp_length  <= desc_udp_length;
+            record_payload_end <= desc_payload_end;
+            record_frame_bytes <= desc_frame_bytes;
+            record_no_pad      <= desc_no_pad;
+            record_ip_sum      <= desc_ip_sum;
+            record_udp_sum     <= desc_udp_sum;
         end
     end
 
@@ -152,30 +165,23 @@ module udp_mac (
         SEND_GAP
     } send_state_t;
 
-    send_state_t  send_state;
-    logic         send_arp;
-    logic [10:0]  payload_bytes;
-    logic [15:0]  ip_length;
-    logic [15:0]  udp_length;
-    logic [335:0] header;
-    logic         header_load;
-    logic         word_load;
-    logic         check_out;
-    logic [15:0]  check_word;
-    logic [31:0]  word;
-    logic [10:0]  send_count;
-    logic [10:0]  frame_bytes;
-    logic [31:0]  crc;
-    logic [31:0]  crc_next;
-    logic [7:0]   out_byte;
-    logic         out_en;
-    logic         out_crc;
-    logic         out_fcs;
-    logic [7:0]   line_byte;
-    logic         line_en;
-    logic         line_crc;
-    logic         line_fcs;
-    logic [1:0]   line_index;
+    send_state_t send_state;
+    logic        send_arp;
+    logic [7:0]  header_byte;
+    logic        word_load;
+    logic [31:0] word;
+    logic [10:0] send_count;
+    logic [31:0] crc;
+    logic [31:0] crc_next;
+    logic [7:0]  out_byte;
+    logic        out_en;
+    logic        out_crc;
+    logic        out_fcs;
+    logic [7:0]  line_byte;
+    logic        line_en;
+    logic        line_crc;
+    logic        line_fcs;
+    logic [1:0]  line_index;
 
     function automatic logic [15:0] swap(input logic [15:0] value);
         return {value[7:0], value[15:8]};
@@ -200,7 +206,7 @@ module udp_mac (
                 out_en   = 1'b1;
             end
             SEND_HEADER: begin
-                out_byte = check_out ? check_word[15:8] : header[7:0];
+                out_byte = header_byte;
                 out_en   = 1'b1;
                 out_crc  = 1'b1;
             end
@@ -254,143 +260,168 @@ module udp_mac (
         .crc_out     (crc_next)
     );
 
-    // the record is copied once per buffer, and the lengths follow it
-    logic [10:0] send_bytes;
-    logic [25:0] send_sum;
+    // the record is copied once per buffer
     logic [47:0] send_mac;
     logic [31:0] send_ip;
-    logic [15:0] send_dst_port;
-    logic [15:0] send_src_port;
+    logic [31:0] send_ports;
+    logic [11:0] send_ip_length;
+    logic [11:0] send_udp_length;
+    logic [10:0] send_payload_end;
+    logic [10:0] send_frame_bytes;
+    logic        send_no_pad;
+    logic [16:0] send_ip_sum;
+    logic [16:0] send_udp_sum;
 
     always_ff @(posedge clk_tx) begin
         if (record_take) begin
-            send_bytes    <= record_bytes;
-            send_sum      <= record_sum;
-            send_mac      <= record_mac;
-            send_ip       <= record_ip;
-            send_dst_port <= record_dst_port;
-            send_src_port <= record_src_port;
+            send_mac         <= record_mac;
+            send_ip          <= record_ip;
+            send_ports       <= record_ports;
+            send_ip_length   <= record_ip_length;
+            send_udp_length  <= record_udp_length;
+            send_payload_end <= record_payload_end;
+            send_frame_bytes <= record_frame_bytes;
+            send_no_pad      <= record_no_pad;
+            send_ip_sum      <= record_ip_sum;
+            send_udp_sum     <= record_udp_sum;
         end
-        payload_bytes <= send_bytes + 11'd16;
-        ip_length     <= 16'(send_bytes) + 16'd44;
-        udp_length    <= 16'(send_bytes) + 16'd24;
     end
 
-    // Both checksums are summed from the header as it goes out, two bytes at a time from
-    // byte 14, so the IP sum is ready before byte 24 and the UDP sum before byte 40. Both
-    // fields are zero in the header register and are put into the byte stream instead.
-    // The zero operands after the last pair fold each sum twice, which clears bit 16.
-    logic [15:0] header_pair;
-    logic [16:0] ip_sum;
-    logic [16:0] udp_sum;
-    // the end-around carry enters below bit 0, so each update is one carry chain
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [17:0] ip_next;
-    logic [17:0] udp_next;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [15:0] ip_operand;
-    logic [15:0] udp_operand;
-    logic [15:0] ip_term;
-    logic [15:0] udp_term;
-    logic        ip_add;
-    logic        udp_add;
-    logic        check_load_ip;
-    logic        check_load_udp;
+    // The station MAC, the card IP and its half sum are taken once per frame, in the last
+    // preamble cycle, so a register write never changes a frame in progress. card_ip and
+    // card_sum arrive as one registered pair, so the checksums match the header.
+    logic        header_load;
+    logic        header_udp;
+    logic        header_arp;
+    logic [47:0] frame_station;
+    logic [31:0] frame_card_ip;
+    logic [15:0] frame_card_sum;
+    logic [15:0] identification;
 
-    assign header_pair = {header[119:112], header[127:120]};
-    assign ip_operand  = ip_add ? header_pair : 16'h0000;
+    always_ff @(posedge clk_tx) begin
+        if (header_load) begin
+            frame_station  <= station_mac;
+            frame_card_ip  <= card_ip;
+            frame_card_sum <= card_sum;
+        end
+    end
 
-    assign ip_next     = {1'b0, ip_sum[15:0], 1'b1} + {1'b0, ip_term, ip_sum[16]};
-    assign udp_next    = {1'b0, udp_sum[15:0], 1'b1} + {1'b0, udp_term, udp_sum[16]};
+    // One end-around adder finishes both checksums during the first header bytes. The IP
+    // sum takes the staged part, the identification and the card IP, the UDP sum the staged
+    // part and the card IP. A 17-bit staged part enters its bit 16 as the carry, which is free
+    // because the sum was cleared in the step before. Two zero steps fold each sum.
+    logic [11:0] check_step;
+    logic        card_step;
+    logic [16:0] check_sum;
+    logic [15:0] check_term;
+    logic        check_carry;
+    logic [15:0] ip_folded;
+    logic [15:0] udp_folded;
 
-    // the UDP sum starts from the staged payload sum, then takes the pseudo-header length
     always_comb begin
-        udp_operand = 16'h0000;
-        if (udp_add)
-            udp_operand = header_pair;
-        else if (send_state == SEND_PREAMBLE && send_count == 11'd0)
-            udp_operand = 16'(send_sum[25:16]);
-        else if (send_state == SEND_PREAMBLE && send_count == 11'd1)
-            udp_operand = udp_length;
+        check_term  = 16'h0000;
+        check_carry = check_sum[16];
+        if (check_step[1]) begin
+            check_term  = send_ip_sum[15:0];
+            check_carry = send_ip_sum[16];
+        end
+        if (check_step[2])
+            check_term = identification;
+        if (card_step)
+            check_term = frame_card_sum;
+        if (check_step[7]) begin
+            check_term  = send_udp_sum[15:0];
+            check_carry = send_udp_sum[16];
+        end
     end
 
     always_ff @(posedge clk_tx) begin
-        ip_add         <= header_load || send_state == SEND_HEADER && send_count[0] && send_count < 11'd18;
-        udp_add        <= send_state == SEND_HEADER && send_count[0] && send_count >= 11'd11 && send_count < 11'd24;
-        check_load_ip  <= send_state == SEND_HEADER && send_count == 11'd22;
-        check_load_udp <= send_state == SEND_HEADER && send_count == 11'd38;
-        check_out      <= send_state == SEND_HEADER && !send_arp
-                       && (send_count == 11'd23 || send_count == 11'd24 || send_count == 11'd39 || send_count == 11'd40);
-
-        ip_term  <= ip_operand;
-        udp_term <= udp_operand;
-        if (send_state == SEND_BUILD) begin
-            ip_sum  <= '0;
-            udp_sum <= {1'b0, send_sum[15:0]};
-        end else begin
-            ip_sum  <= ip_next[17:1];
-            udp_sum <= udp_next[17:1];
-        end
-
-        if (check_load_ip)
-            check_word <= ~ip_sum[15:0];
-        else if (check_load_udp)
-            check_word <= &udp_sum[15:0] ? 16'hFFFF : ~udp_sum[15:0];
+        check_step <= {check_step[10:0], header_load};
+        card_step  <= check_step[2] || check_step[7];
+        if (check_step[0] || check_step[6])
+            check_sum <= '0;
         else
-            check_word <= {check_word[7:0], 8'h00};
+            check_sum <= 17'(check_sum[15:0]) + 17'(check_term) + 17'(check_carry);
+        if (check_step[6])
+            ip_folded <= check_sum[15:0];
+        // a computed UDP checksum of 0 goes out as 0xFFFF
+        if (check_step[11])
+            udp_folded <= &check_sum[15:0] ? 16'h0000 : check_sum[15:0];
     end
 
+    // The header goes out through a one-hot byte multiplexer whose sources hold still for the
+    // whole frame. Position p is selected in the cycle before byte p is sent, starting in the
+    // last preamble cycle.
+    logic [41:0]  position_udp;
+    logic [41:0]  position_arp;
     logic [335:0] arp_header;
     logic [335:0] udp_header;
-    logic [15:0]  identification;
-    logic [10:0]  payload_end;
-    logic [10:0]  pad_end;
-    logic         no_pad;
-    logic         at_header_end;
-    logic         at_payload_end;
-    logic         at_pad_end;
-    logic         frame_done;
-    logic         reply_done;
-    logic         at_preamble_end;
-    logic         at_fcs_end;
+
+    assign position_udp[0] = header_udp;
+    assign position_arp[0] = header_arp;
 
     assign arp_header = {
         arp_ip, arp_mac,
-        ip_octets(card_ip), octets(station_mac),
+        ip_octets(frame_card_ip), octets(frame_station),
         16'h0200, 8'h04, 8'h06, 16'h0008, 16'h0100,
         16'h0608,
-        octets(station_mac),
+        octets(frame_station),
         arp_mac
     };
 
     assign udp_header = {
-        16'h0000, swap(udp_length),
-        swap(send_dst_port), swap(send_src_port),
+        ~swap(udp_folded), swap(16'(send_udp_length)),
+        send_ports,
         send_ip,
-        ip_octets(card_ip),
-        16'h0000, 8'h11, 8'h40, 16'h0040,
-        swap(identification), swap(ip_length), 8'h00, 8'h45,
+        ip_octets(frame_card_ip),
+        ~swap(ip_folded), 8'h11, 8'h40, 16'h0040,
+        swap(identification), swap(16'(send_ip_length)), 8'h00, 8'h45,
         16'h0008,
-        octets(station_mac),
+        octets(frame_station),
         send_mac
     };
 
-    // The header is loaded in the last preamble cycle and the payload word in the cycle
-    // after its read. Both strobes come straight from flops, because each drives a wide
-    // register, and both registers shift in every other cycle.
+    always_ff @(posedge clk_tx) begin
+        position_udp[41:1] <= position_udp[40:0];
+        position_arp[41:1] <= position_arp[40:0];
+    end
+
+    logic [7:0] header_next;
+
+    always_comb begin
+        header_next = '0;
+        for (int p = 0; p < 42; p++)
+            header_next = header_next | udp_header[8*p +: 8] & {8{position_udp[p]}}
+                                      | arp_header[8*p +: 8] & {8{position_arp[p]}};
+    end
+
+    always_ff @(posedge clk_tx)
+        header_byte <= header_next;
+
+    logic frame_done;
+    logic reply_done;
+    logic at_preamble_end;
+    logic at_fcs_end;
+    logic at_header_end;
+    logic at_payload_end;
+    logic at_pad_end;
+
+    // The payload word is loaded in the cycle after its read. The strobes come straight from
+    // flops, because each drives a wide fan-out.
     always_ff @(posedge clk_tx) begin
         header_load <= send_state == SEND_PREAMBLE && send_count == 11'd6;
+        header_udp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && !send_arp;
+        header_arp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && send_arp;
         word_load   <= send_state == SEND_HEADER && send_count == 11'd40
                     || send_state == SEND_PAYLOAD && send_count[1:0] == 2'd0;
-        header      <= header_load ? (send_arp ? arp_header : udp_header) : header >> 8;
         word        <= word_load ? ram_out : word >> 8;
         at_preamble_end <= send_count == 11'd6;
         at_fcs_end      <= send_count == 11'd2;
         at_header_end   <= send_count == 11'd40;
         frame_done      <= send_state == SEND_GAP && send_count == 11'd10 && !send_arp;
         reply_done      <= send_state == SEND_GAP && send_count == 11'd10 && send_arp;
-        at_payload_end  <= send_count == payload_end;
-        at_pad_end      <= send_count == pad_end;
+        at_payload_end  <= send_count == send_payload_end;
+        at_pad_end      <= send_count == 11'd58;
     end
 
     assign buf_release = frame_done || send_state == SEND_IDLE && send_loaded && port_down;
@@ -409,7 +440,7 @@ module udp_mac (
             if (frame_done) begin
                 identification <= identification + 1'b1;
                 sent_toggle    <= ~sent_toggle;
-                sent_bytes     <= frame_bytes;
+                sent_bytes     <= send_frame_bytes;
             end
             if (reply_done)
                 reply_toggle <= ~reply_toggle;
@@ -422,10 +453,6 @@ module udp_mac (
             send_arp      <= 1'b0;
             send_buf      <= 1'b0;
             send_count    <= '0;
-            frame_bytes   <= '0;
-            payload_end   <= '0;
-            pad_end       <= '0;
-            no_pad        <= 1'b0;
             ram_raddr     <= '0;
         end else begin
             send_count <= send_count + 1'b1;
@@ -448,17 +475,6 @@ module udp_mac (
                 end
                 // a pause holds the frame here, before its preamble
                 SEND_BUILD: begin
-                    if (send_arp) begin
-                        frame_bytes <= 11'd64;
-                        payload_end <= 11'd40;
-                        pad_end     <= 11'd58;
-                        no_pad      <= 1'b0;
-                    end else begin
-                        frame_bytes <= payload_bytes < 11'd18 ? 11'd64 : payload_bytes + 11'd46;
-                        payload_end <= payload_bytes + 11'd40;
-                        pad_end     <= 11'd58;
-                        no_pad      <= payload_bytes >= 11'd18;
-                    end
                     send_count <= '0;
                     if (port_down)
                         send_state <= SEND_IDLE;
@@ -482,7 +498,7 @@ module udp_mac (
                     if (send_count[1:0] == 2'd1)
                         ram_raddr <= ram_raddr + 1'b1;
                     if (at_payload_end) begin
-                        if (no_pad) begin
+                        if (send_no_pad) begin
                             send_count <= '0;
                             send_state <= SEND_FCS;
                         end else begin

@@ -47,12 +47,16 @@ module udp_mac_top #(
     logic [8:0]          stage_word;
     logic [31:0]         stage_data;
     logic [PORTS-1:0]    stage_close;
-    logic [10:0]         desc_bytes;
-    logic [25:0]         stage_sum;
     logic [47:0]         desc_mac;
     logic [31:0]         desc_ip;
-    logic [15:0]         desc_dst_port;
-    logic [15:0]         desc_src_port;
+    logic [31:0]         desc_ports;
+    logic [11:0]         desc_ip_length;
+    logic [11:0]         desc_udp_length;
+    logic [10:0]         desc_payload_end;
+    logic [10:0]         desc_frame_bytes;
+    logic                desc_no_pad;
+    logic [16:0]         desc_ip_sum;
+    logic [16:0]         desc_udp_sum;
 
     // One stager fills the buffers of every port. It moves a 32-bit word per cycle, which
     // covers four ports that each send a byte per cycle, but only just, so its per-datagram
@@ -61,33 +65,53 @@ module udp_mac_top #(
         .LANES (LANES),
         .PORTS (PORTS)
     ) stager (
-        .clk_tx        (clk_tx),
-        .rst_tx        (rst_tx),
-        .rd_desc_valid (rd_desc_valid),
-        .lane_port     (lane_port),
-        .rd_desc_pop   (rd_desc_pop),
-        .rd_data_pop   (rd_data_pop),
-        .lane_own      (lane_own),
-        .lane_index    (lane_index),
-        .lane_stream   (lane_stream),
-        .port_ready    (stage_ready),
-        .stage_we      (stage_we),
-        .stage_word    (stage_word),
-        .stage_data    (stage_data),
-        .stage_close   (stage_close),
-        .desc_bytes    (desc_bytes),
-        .stage_sum     (stage_sum),
-        .desc_mac      (desc_mac),
-        .desc_ip       (desc_ip),
-        .desc_dst_port (desc_dst_port),
-        .desc_src_port (desc_src_port)
+        .clk_tx           (clk_tx),
+        .rst_tx           (rst_tx),
+        .rd_desc_valid    (rd_desc_valid),
+        .lane_port        (lane_port),
+        .rd_desc_pop      (rd_desc_pop),
+        .rd_data_pop      (rd_data_pop),
+        .lane_own         (lane_own),
+        .lane_index       (lane_index),
+        .lane_stream      (lane_stream),
+        .port_ready       (stage_ready),
+        .stage_we         (stage_we),
+        .stage_word       (stage_word),
+        .stage_data       (stage_data),
+        .stage_close      (stage_close),
+        .desc_mac         (desc_mac),
+        .desc_ip          (desc_ip),
+        .desc_ports       (desc_ports),
+        .desc_ip_length   (desc_ip_length),
+        .desc_udp_length  (desc_udp_length),
+        .desc_payload_end (desc_payload_end),
+        .desc_frame_bytes (desc_frame_bytes),
+        .desc_no_pad      (desc_no_pad),
+        .desc_ip_sum      (desc_ip_sum),
+        .desc_udp_sum     (desc_udp_sum)
     );
+
+    // The card IP and the folded sum of its halves are registered as a pair for every port,
+    // so a frame that takes both in one cycle has a checksum that matches its header.
+    logic [31:0] card_ip_tx;
+    logic [31:0] card_ip_pair;
+    logic [16:0] card_halves;
+    logic [15:0] card_sum;
+
+    always_ff @(posedge clk_tx) begin
+        card_ip_tx   <= card_ip;
+        card_halves  <= 17'(card_ip[31:16]) + 17'(card_ip[15:0]);
+        card_ip_pair <= card_ip_tx;
+        card_sum     <= card_halves[15:0] + 16'(card_halves[16]);
+    end
 
     // Each lane sends its head descriptor, one 32-bit word per index, and then its row data
     // to the stager, so the stager needs only a 32-bit lane multiplexer.
     // Header bits that are fixed by the datagram format are not multiplexed: the lane
     // number is the lane's own, byte 13 and the unused flag bits are zero, the counts and
     // byte totals fit 11 bits, and an offset above 11 bits can only be 0xFFFF.
+    // Words 6 and 7 are laid out so that the stager's payload sum adds the destination IP
+    // and both ports in network order: the ports go in byte-swapped.
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         /* verilator lint_off UNUSEDSIGNAL */
         logic [DESC_WIDTH-1:0] desc;
@@ -97,7 +121,8 @@ module udp_mac_top #(
         logic [31:0]  lane_word;
 
         assign desc       = rd_desc[l*DESC_WIDTH +: DESC_WIDTH];
-        assign desc_words = {16'h0000, desc[239:128],
+        assign desc_words = {desc[215:208], desc[223:216], desc[231:224], desc[239:232],
+                             desc[207:176], 16'h0000, desc[175:128],
                              5'd0, desc[122:112], 8'h00, desc[103:96],
                              5'd0, desc[90:80], {5{desc[79]}}, desc[74:64],
                              desc[63:32],
@@ -213,33 +238,38 @@ module udp_mac_top #(
         logic        reply_toggle;
 
         udp_mac mac (
-            .clk_tx        (clk_tx),
-            .rst_tx        (rst_tx),
-            .stage_ready   (stage_ready[p]),
-            .stage_we      (stage_we[p]),
-            .stage_word    (stage_word),
-            .stage_data    (stage_data),
-            .stage_close   (stage_close[p]),
-            .desc_bytes    (desc_bytes),
-            .stage_sum     (stage_sum),
-            .desc_mac      (desc_mac),
-            .desc_ip       (desc_ip),
-            .desc_dst_port (desc_dst_port),
-            .desc_src_port (desc_src_port),
-            .station_mac   (station_mac[48*p +: 48]),
-            .card_ip       (card_ip),
-            .port_down     (down_tx),
-            .pause_valid   (pause_tx),
-            .pause_quanta  (quanta_tx),
-            .arp_valid     (arp_tx),
-            .arp_mac       (arp_mac_tx),
-            .arp_ip        (arp_ip_tx),
-            .arp_done      (arp_done),
-            .tx_data       (tx_data),
-            .tx_en         (tx_en),
-            .sent_toggle   (sent_toggle),
-            .sent_bytes    (sent_bytes),
-            .reply_toggle  (reply_toggle)
+            .clk_tx           (clk_tx),
+            .rst_tx           (rst_tx),
+            .stage_ready      (stage_ready[p]),
+            .stage_we         (stage_we[p]),
+            .stage_word       (stage_word),
+            .stage_data       (stage_data),
+            .stage_close      (stage_close[p]),
+            .desc_mac         (desc_mac),
+            .desc_ip          (desc_ip),
+            .desc_ports       (desc_ports),
+            .desc_ip_length   (desc_ip_length),
+            .desc_udp_length  (desc_udp_length),
+            .desc_payload_end (desc_payload_end),
+            .desc_frame_bytes (desc_frame_bytes),
+            .desc_no_pad      (desc_no_pad),
+            .desc_ip_sum      (desc_ip_sum),
+            .desc_udp_sum     (desc_udp_sum),
+            .station_mac      (station_mac[48*p +: 48]),
+            .card_ip          (card_ip_pair),
+            .card_sum         (card_sum),
+            .port_down        (down_tx),
+            .pause_valid      (pause_tx),
+            .pause_quanta     (quanta_tx),
+            .arp_valid        (arp_tx),
+            .arp_mac          (arp_mac_tx),
+            .arp_ip           (arp_ip_tx),
+            .arp_done         (arp_done),
+            .tx_data          (tx_data),
+            .tx_en            (tx_en),
+            .sent_toggle      (sent_toggle),
+            .sent_bytes       (sent_bytes),
+            .reply_toggle     (reply_toggle)
         );
 
         rgmii_io io (

@@ -19,12 +19,16 @@ module udp_stage #(
     output logic [31:0]          stage_data,
     output logic [PORTS-1:0]     stage_close,
 
-    output logic [10:0]          desc_bytes,
-    output logic [25:0]          stage_sum,
     output logic [47:0]          desc_mac,
     output logic [31:0]          desc_ip,
-    output logic [15:0]          desc_dst_port,
-    output logic [15:0]          desc_src_port
+    output logic [31:0]          desc_ports,
+    output logic [11:0]          desc_ip_length,
+    output logic [11:0]          desc_udp_length,
+    output logic [10:0]          desc_payload_end,
+    output logic [10:0]          desc_frame_bytes,
+    output logic                 desc_no_pad,
+    output logic [16:0]          desc_ip_sum,
+    output logic [16:0]          desc_udp_sum
 );
 
     localparam int LANE_BITS  = $clog2(LANES);
@@ -98,8 +102,11 @@ module udp_stage #(
     logic                  pop_last;
     logic [1:0]            take;
     logic [1:0]            take_last;
+    logic                  sum_take;
     logic                  sum_valid;
     logic [31:0]           sum_word;
+    logic [25:0]           stage_sum;
+    logic [10:0]           desc_bytes;
     logic [31:0]           stream_or;
     logic [31:0]           stream_word;
     logic [1:0]            drain;
@@ -133,6 +140,8 @@ module udp_stage #(
 
     // Descriptor word k reaches stream_word three cycles after lane_index is set to k, at
     // beat k + 3. Data pops start at beat 9 and each popped word follows two cycles later.
+    // Words 6 and 7 (destination IP and the byte-swapped ports) are summed at beats 9 and
+    // 10 without being written, in the two cycles before the first data word.
     always_ff @(posedge clk_tx) begin
         stream_word <= stream_or;
         ram_wdata   <= take_last[1] ? keep_bytes(stream_word, tail_bytes) : stream_word;
@@ -143,12 +152,43 @@ module udp_stage #(
             if (beat == 4'd7)
                 desc_mac[31:0] <= stream_word;
             if (beat == 4'd8)
-                {desc_ip[15:0], desc_mac[47:32]} <= stream_word;
+                desc_mac[47:32] <= stream_word[15:0];
             if (beat == 4'd9)
-                {desc_dst_port, desc_ip[31:16]} <= stream_word;
+                desc_ip <= stream_word;
             if (beat == 4'd10)
-                desc_src_port <= stream_word[15:0];
+                desc_ports <= stream_word;
         end
+    end
+
+    // Lengths and checksum parts, computed once here for every port. They follow
+    // desc_bytes, desc_ip and stage_sum a few cycles late and settle before STAGE_CLOSE,
+    // also for a datagram without row data, whose stage_sum is final 13 cycles after the
+    // lane is opened and which closes three cycles later.
+    logic [10:0] payload_bytes;
+    logic [15:0] ip_base;
+    logic [16:0] address_sum;
+    logic [15:0] address_fold;
+    logic [26:0] udp_total;
+
+    always_ff @(posedge clk_tx) begin
+        payload_bytes    <= desc_bytes + 11'd16;
+        desc_no_pad      <= payload_bytes >= 11'd18;
+        desc_payload_end <= payload_bytes + 11'd40;
+        desc_frame_bytes <= payload_bytes < 11'd18 ? 11'd64 : payload_bytes + 11'd46;
+        desc_ip_length   <= 12'(desc_bytes) + 12'd44;
+        desc_udp_length  <= 12'(desc_bytes) + 12'd24;
+
+        // IP header without the identification and the card IP: 0x4500 + 0x4000 + 0x4011
+        // and the total length
+        ip_base      <= 16'(desc_bytes) + 16'hC53D;
+        address_sum  <= 17'({desc_ip[7:0], desc_ip[15:8]}) + 17'({desc_ip[23:16], desc_ip[31:24]});
+        address_fold <= address_sum[15:0] + 16'(address_sum[16]);
+        desc_ip_sum  <= 17'(ip_base) + 17'(address_fold);
+
+        // UDP: stage_sum holds the payload, the protocol, the destination IP and the ports,
+        // so the pseudo-header and header lengths are what remains
+        udp_total    <= 27'(stage_sum) + 27'({desc_udp_length, 1'b0});
+        desc_udp_sum <= 17'(udp_total[15:0]) + 17'(udp_total[26:16]);
     end
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
@@ -171,6 +211,7 @@ module udp_stage #(
             ram_we      <= 1'b0;
             stage_we    <= '0;
             stage_word  <= '0;
+            sum_take    <= 1'b0;
             sum_valid   <= 1'b0;
             stage_sum   <= '0;
             drain       <= '0;
@@ -185,7 +226,8 @@ module udp_stage #(
             stage_word  <= write_word;
             if (header_take || take[1])
                 write_word <= write_word + 1'b1;
-            sum_valid   <= ram_we;
+            sum_take    <= header_take || take[1] || stage_state == STAGE_READ && (beat == 4'd9 || beat == 4'd10);
+            sum_valid   <= sum_take;
             if (sum_valid)
                 stage_sum <= stage_sum + 26'({sum_word[7:0], sum_word[15:8]})
                                        + 26'({sum_word[23:16], sum_word[31:24]});

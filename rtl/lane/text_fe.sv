@@ -23,12 +23,15 @@ module text_fe (
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic            ld_res_lt,
     input  logic            ld_res_gt,
+    // the slots take the result of an equal field from their tables
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic            ld_res_same,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic            ld_tab_set,
     input  logic [8:0]      ld_tab_addr_a,
     input  logic [8:0]      ld_tab_addr_b,
     input  logic [7:0]      ld_tab_we,
-    // table entries are ten bits wide, the top three bits are zero
+    // table entries are eleven bits wide, the top two bits are zero
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [12:0]     ld_tab_data_a,
     input  logic [12:0]     ld_tab_data_b,
@@ -108,13 +111,13 @@ module text_fe (
     logic [7:0][3:0] slot_scale;
     logic [7:0]      slot_res_lt;
     logic [7:0]      slot_res_gt;
-    logic [7:0]      slot_res_same;
     logic            tab_set;
     logic [8:0]      tab_addr_a;
     logic [8:0]      tab_addr_b;
     logic [7:0]      tab_we;
-    logic [9:0]      tab_data_a;
-    logic [9:0]      tab_data_b;
+    logic [10:0]     tab_data_a;
+    logic [10:0]     tab_data_b;
+    logic            tab_origin;
 
     // loader bus, registered at the lane
     logic            load_done;
@@ -129,7 +132,6 @@ module text_fe (
     logic [3:0]      bus_scale;
     logic            bus_res_lt;
     logic            bus_res_gt;
-    logic            bus_res_same;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -156,8 +158,8 @@ module text_fe (
     always_ff @(posedge clk) begin
         tab_addr_a   <= ld_tab_addr_a;
         tab_addr_b   <= ld_tab_addr_b;
-        tab_data_a   <= ld_tab_data_a[9:0];
-        tab_data_b   <= ld_tab_data_b[9:0];
+        tab_data_a   <= ld_tab_data_a[10:0];
+        tab_data_b   <= ld_tab_data_b[10:0];
         bus_sep      <= ld_sep;
         bus_term     <= ld_term;
         bus_quote    <= ld_quote;
@@ -167,7 +169,6 @@ module text_fe (
         bus_scale    <= ld_scale;
         bus_res_lt   <= ld_res_lt;
         bus_res_gt   <= ld_res_gt;
-        bus_res_same <= ld_res_same;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -191,7 +192,6 @@ module text_fe (
             slot_scale    <= '0;
             slot_res_lt   <= '0;
             slot_res_gt   <= '0;
-            slot_res_same <= '0;
         end else begin
             for (int s = 0; s < 8; s++) begin
                 if (slot_we[s]) begin
@@ -200,7 +200,6 @@ module text_fe (
                     slot_scale[s]    <= bus_scale;
                     slot_res_lt[s]   <= bus_res_lt;
                     slot_res_gt[s]   <= bus_res_gt;
-                    slot_res_same[s] <= bus_res_same;
                 end
             end
         end
@@ -249,8 +248,8 @@ module text_fe (
             r0_keep <= lf_keep;
             r0_eot  <= lf_eot && lf_bytes == 3'd0;
             for (int l = 0; l < 4; l++) begin
-                r0_sepc[l]   <= lf_keep[l] && lf_data[8 * l +: 8] == sep_char;
-                r0_termc[l]  <= lf_keep[l] && lf_data[8 * l +: 8] == term_char;
+                r0_sepc[l]   <= lf_data[8 * l +: 8] == sep_char;
+                r0_termc[l]  <= lf_data[8 * l +: 8] == term_char;
                 r0_quotec[l] <= lf_keep[l] && quoting && lf_data[8 * l +: 8] == quote_char;
             end
         end else if (inject) begin
@@ -294,8 +293,8 @@ module text_fe (
             for (int l = 0; l < 4; l++) begin
                 logic us;
                 logic ut;
-                us = r0_sepc[l] && !p;
-                ut = r0_termc[l] && !p;
+                us = r0_keep[l] && r0_sepc[l] && !p;
+                ut = r0_keep[l] && r0_termc[l] && !p;
                 h_pb[4 * h + l]           = p;
                 h_usep[4 * h + l]         = us;
                 h_uterm[4 * h + l]        = ut;
@@ -1033,7 +1032,7 @@ module text_fe (
     logic [3:0]      s2_part_content;
     logic [3:0]      s2_part_sig;
     logic [3:0][5:0] s2_fidx;
-    logic [3:0][4:0] s2_cpos;
+    logic [3:0][3:0] s2_cpos;
     logic [3:0]      s2_far;
     logic [3:0][8:0] s2_daddr;
     logic [1:0][3:0] s2_nint;
@@ -1085,12 +1084,27 @@ module text_fe (
     // the fraction digit count
     // An empty field goes to an entry that no field with digits reaches. A digit index or
     // count past 15 comes only with too many digits, so its low bits may wrap.
+    // Away from field ends the upper bits serve string and date slots too. Bit 4 is then bit
+    // 4 of the content position, because the decimal digits are stored twice.
     logic [3:0][8:0] b_daddr;
+    logic [3:0][3:0] b_cpos_low;
+    logic [3:0]      b_cpos_bit4;
+    logic [3:0]      b_far;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            logic [5:0] cpos;
+            cpos           = b_cpos[l];
+            b_cpos_low[l]  = cpos[3:0];
+            b_cpos_bit4[l] = cpos[4];
+            b_far[l]       = cpos[5];
+        end
+    end
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
             if (!t_end[l])
-                b_daddr[l] = {5'b00000, b_sidx[l]};
+                b_daddr[l] = {4'b0000, b_cpos_bit4[l], b_sidx[l]};
             else if (b_empty[l])
                 b_daddr[l] = 9'h10f;
             else
@@ -1109,14 +1123,14 @@ module text_fe (
         end
     end
 
+    // a write of position 0, alongside its entry
+    always_ff @(posedge clk)
+        tab_origin <= tab_addr_a == 9'd0;
+
     always_ff @(posedge clk) begin
         if (en) begin
-            for (int l = 0; l < 4; l++) begin
-                logic [5:0] cpos;
-                cpos = b_cpos[l];
-                s2_cpos[l] <= cpos[4:0];
-                s2_far[l]  <= cpos[5];
-            end
+            s2_cpos <= b_cpos_low;
+            s2_far  <= b_far;
         end
     end
 
@@ -1196,6 +1210,7 @@ module text_fe (
     logic [3:0]      s3_sep;
     logic [3:0]      s3_term;
     logic [3:0]      s3_first;
+    logic [3:0]      s3_content;
     logic [3:0][5:0] s3_fidx;
     logic [5:0]      s3_code;
 
@@ -1207,6 +1222,7 @@ module text_fe (
             s3_sep   <= v_sep;
             s3_term  <= v_term;
             s3_first <= v_first;
+            s3_content <= v_part_content;
             s3_fidx  <= v_fidx;
             s3_code  <= v_code;
         end
@@ -1247,8 +1263,8 @@ module text_fe (
             .scale     (slot_scale[s]),
             .res_lt    (slot_res_lt[s]),
             .res_gt    (slot_res_gt[s]),
-            .res_same  (slot_res_same[s]),
             .tab_we    (tab_we[s]),
+            .tab_origin(tab_origin),
             .tab_data_a(tab_data_a),
             .tab_data_b(tab_data_b),
             .q_fidx    (s2_fidx),
@@ -1267,6 +1283,7 @@ module text_fe (
             .v_part_content(v_part_content),
             .b_valid   (s3_valid),
             .b_first   (s3_first),
+            .b_content (s3_content),
             .c_valid   (s4_valid),
             .c_term    (s4_term),
             .a_key_err (slot_key_err[s]),

@@ -675,7 +675,7 @@ module text_loader #(
 
     // entries, slot words and the end of the load, registered
     logic             tab_we_r;
-    logic [9:0]       tab_data_a_r;
+    logic [10:0]      tab_data_a_r;
     logic [9:0]       tab_data_b_r;
     logic             done_r;
     logic             global_r;
@@ -704,14 +704,16 @@ module text_loader #(
         index_r     <= ld_index;
         slot_full_r <= phase == PH_STEP;
         // a field-end entry keeps the positive result in bit 9 and the other flags in bits 2..0
+        // A string or date entry holds in bit 10 the result of a field that ends one position
+        // later. Entry b takes it from entry a of the next step on its way out.
         if (ld_step == 5'd21) begin
-            tab_data_a_r <= {end_a[0], 6'b000000, end_a[3:1]};
+            tab_data_a_r <= {1'b0, end_a[0], 6'b000000, end_a[3:1]};
             tab_data_b_r <= {end_b[0], 6'b000000, end_b[3:1]};
         end else if (kind_r == KIND_DEC) begin
-            tab_data_a_r <= {2'b00, dec_char};
+            tab_data_a_r <= {3'b000, dec_char};
             tab_data_b_r <= {2'b00, dec_char};
         end else begin
-            tab_data_a_r <= {text_res_a, past_a, text_a};
+            tab_data_a_r <= {text_res_b, text_res_a, past_a, text_a};
             tab_data_b_r <= {text_res_b, past_b, text_b};
         end
     end
@@ -778,8 +780,9 @@ module text_loader #(
     always_ff @(posedge clk) begin
         tab_addr_a  <= tab_addr_a_c;
         tab_addr_b  <= tab_addr_b_c;
-        tab_data_a  <= {3'b000, tab_data_a_r};
-        tab_data_b  <= {3'b000, tab_data_b_r};
+        tab_data_a  <= {2'b00, tab_data_a_r};
+        // position 32 is past every constant
+        tab_data_b  <= {2'b00, kind_r != KIND_DEC && (ld_write ? text_res_a : mask_r[1]), tab_data_b_r};
         ld_sep      <= global_sep_r;
         ld_term     <= global_term_r;
         ld_quote    <= global_quote_r;

@@ -9,18 +9,18 @@ module text_slot (
     input  logic [3:0]      scale,
     input  logic            res_lt,
     input  logic            res_gt,
-    input  logic            res_same,
 
     input  logic            tab_we,
-    input  logic [9:0]      tab_data_a,
-    input  logic [9:0]      tab_data_b,
+    input  logic            tab_origin,
+    input  logic [10:0]     tab_data_a,
+    input  logic [10:0]     tab_data_b,
 
     // table address and count compares, one stage ahead of the table output
     // The digit counts, and below the decimal and date checks and the sign, are those of the
     // non-empty field end in lanes 0 and 1 and in lanes 2 and 3. The field ends come clear in
     // beats that are not valid.
     input  logic [3:0][5:0] q_fidx,
-    input  logic [3:0][4:0] q_cpos,
+    input  logic [3:0][3:0] q_cpos,
     input  logic [3:0][8:0] q_daddr,
     input  logic [1:0][3:0] q_nint,
     input  logic [1:0][3:0] q_nfrac,
@@ -41,6 +41,7 @@ module text_slot (
     // result stage
     input  logic            b_valid,
     input  logic [3:0]      b_first,
+    input  logic [3:0]      b_content,
 
     // row stage
     input  logic            c_valid,
@@ -54,8 +55,6 @@ module text_slot (
     localparam logic [1:0] KIND_DEC  = 2'd2;
     localparam logic [1:0] KIND_DATE = 2'd3;
 
-    localparam logic [1:0] CMP_EQ = 2'b00;
-    localparam logic [1:0] CMP_LT = 2'b01;
     localparam logic [1:0] CMP_GT = 2'b10;
 
     // Compares are written bitwise so that they map to LUTs. Short carry chains cost more
@@ -95,18 +94,24 @@ module text_slot (
 
     // constant table, one block RAM for two byte lanes
     // String and date entries sit at content positions, decimal digits at significant digit
-    // indices (0..15) and decimal field ends at 256 + 16 * significant digits + fraction
-    // digits. A string or date entry holds the constant byte (bits 7..0), a flag for
-    // positions past the constant (bit 8) and the result of a field that ends there (bit 9).
-    // A decimal field-end entry holds the result of a positive field in bit 9, and in bits 2,
-    // 1 and 0 the fixed flag and result of a negative field and the fixed flag of a positive
-    // one.
-    logic [3:0][8:0] tab_addr;
-    logic [3:0][9:0] tab_rd;
+    // indices (0..15, again at 16..31) and decimal field ends at 256 + 16 * significant digits
+    // + fraction digits. A string or date entry holds the constant byte (bits 7..0), a flag
+    // for positions past the constant (bit 8), the result of a field that ends there (bit 9)
+    // and the result of a field that ends after it (bit 10). A decimal field-end entry holds
+    // the result of a positive field in bit 9, and in bits 2, 1 and 0 the fixed flag and
+    // result of a negative field and the fixed flag of a positive one.
+    // Only the low four address bits depend on the slot type. The lane sets the upper ones for
+    // both types, so a string or date slot reads no valid entry at a field end and takes the
+    // result from the last content byte instead.
+    logic [3:0][8:0]  tab_addr;
+    logic [3:0][10:0] tab_rd;
 
     always_comb begin
-        for (int l = 0; l < 4; l++)
-            tab_addr[l] = dec_addr ? q_daddr[l] : {4'b0000, q_cpos[l]};
+        for (int l = 0; l < 4; l++) begin
+            logic [8:0] daddr;
+            daddr       = q_daddr[l];
+            tab_addr[l] = {daddr[8:4], dec_addr ? daddr[3:0] : q_cpos[l]};
+        end
     end
 
     // The tables are instantiated, because synthesis never puts the output register into the
@@ -131,8 +136,8 @@ module text_slot (
 
         assign addr_a  = {1'b0, tab_addr[2 * h], 4'b0011};
         assign addr_b  = {1'b0, tab_addr[2 * h + 1], 4'b0011};
-        assign wdata_a = {8'h00, tab_data_a};
-        assign wdata_b = {8'h00, tab_data_b};
+        assign wdata_a = {7'h00, tab_data_a};
+        assign wdata_b = {7'h00, tab_data_b};
 
         DP16KD #(
             .DATA_WIDTH_A(18),
@@ -177,8 +182,8 @@ module text_slot (
             .DOB1(rdata_b[1]), .DOB0(rdata_b[0])
         );
 
-        assign tab_rd[2 * h]     = rdata_a[9:0];
-        assign tab_rd[2 * h + 1] = rdata_b[9:0];
+        assign tab_rd[2 * h]     = rdata_a[10:0];
+        assign tab_rd[2 * h + 1] = rdata_b[10:0];
     end
 
     // column match and count compares
@@ -231,27 +236,30 @@ module text_slot (
 
     // per-lane compare against the table byte
     // Positions past 31 are taken as past the constant for decimal slots too. Such a field
-    // has at least 30 digits and ends with error 6 or 7 before its row result is used.
+    // has at least 30 digits and ends with error 6 or 7 before its row result is used, which
+    // is also why a decimal field end needs no check for such positions.
     // Bits 2..0 of a decimal digit entry belong to the digit, so the negative and fixed bits
     // are taken in decimal slots only, where just the field ends use them.
     logic [3:0][1:0] lcmp;
     logic [3:0]      res_eq;
     logic [3:0]      fixed;
+    logic [3:0]      after;
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            logic [9:0] entry;
-            logic [1:0] byte_cmp;
+            logic [10:0] entry;
+            logic [1:0]  byte_cmp;
+            logic        above;
             entry    = tab_rd[l];
             byte_cmp = cmp8(v_data[8 * l +: 8], entry[7:0]);
             // greater past the constant, equal outside the compared bytes
-            lcmp[l]  = {v_part[l] && (v_far[l] || entry[8] || byte_cmp[1]),
-                        v_part[l] && !v_far[l] && !entry[8] && byte_cmp[0]};
+            // A byte that differs is kept as the result it gives, so the first difference
+            // needs no decode at the field end.
+            above    = v_far[l] || entry[8] || byte_cmp[1];
+            lcmp[l]  = {v_part[l] && (above || byte_cmp[0]), above ? res_gt : res_lt};
             fixed[l] = is_dec && (v_neg[l / 2] ? entry[2] : entry[0]);
-            if (v_far[l])
-                res_eq[l] = res_same;
-            else
-                res_eq[l] = (is_dec && v_neg[l / 2]) ? entry[1] : entry[9];
+            res_eq[l] = is_dec && (v_neg[l / 2] ? entry[1] : entry[9]);
+            after[l]  = entry[10];
         end
     end
 
@@ -259,6 +267,7 @@ module text_slot (
     logic [3:0][1:0] b_lcmp;
     logic [3:0]      b_eq;
     logic [3:0]      b_fixed;
+    logic [3:0]      b_after;
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -266,10 +275,46 @@ module text_slot (
             b_lcmp  <= lcmp;
             b_eq    <= res_eq;
             b_fixed <= fixed;
+            b_after <= after;
         end
     end
 
-    // first difference across the field, carried between words
+    // result of an empty string or date field, the entry of position 0
+    logic empty_res;
+
+    always_ff @(posedge clk) begin
+        if (tab_we && tab_origin)
+            empty_res <= tab_data_a[9];
+    end
+
+    // string and date results at the field ends, from the last content byte
+    // Decimal entries leave bits 10 and 9 of position 0 clear, so the chain stays 0 in decimal
+    // slots.
+    logic            carry_end;
+    logic [3:0]      end_res;
+
+    always_comb begin
+        logic r;
+        r = carry_end;
+        for (int l = 0; l < 4; l++) begin
+            if (b_content[l])
+                r = b_after[l];
+            else if (b_first[l])
+                r = empty_res;
+            end_res[l] = r;
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            carry_end <= 1'b0;
+        else if (init)
+            carry_end <= 1'b0;
+        else if (en && b_valid)
+            carry_end <= end_res[3];
+    end
+
+    // first difference across the field, carried between words, as {found, result}
     // prior[l] is the first unequal byte of the field up to lane l; the carried value wins
     // while the field continues from the previous word. A field end compares as equal, so at
     // a field end this is the first difference of the field it closes.
@@ -280,7 +325,7 @@ module text_slot (
         logic [1:0] p;
         p = carry_cmp;
         for (int l = 0; l < 4; l++) begin
-            if (b_first[l] || p == CMP_EQ)
+            if (b_first[l] || !p[1])
                 p = b_lcmp[l];
             prior[l] = p;
         end
@@ -288,9 +333,9 @@ module text_slot (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
-            carry_cmp <= CMP_EQ;
+            carry_cmp <= 2'b00;
         else if (init)
-            carry_cmp <= CMP_EQ;
+            carry_cmp <= 2'b00;
         else if (en && b_valid)
             carry_cmp <= prior[3];
     end
@@ -300,10 +345,12 @@ module text_slot (
 
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            if (b_fixed[l] || prior[l] == CMP_EQ)
-                res[l] = b_eq[l];
+            logic [1:0] p;
+            p = prior[l];
+            if (b_fixed[l] || !p[1])
+                res[l] = b_eq[l] || end_res[l];
             else
-                res[l] = (prior[l] == CMP_LT) ? res_lt : res_gt;
+                res[l] = p[0];
         end
     end
 

@@ -85,12 +85,16 @@ Each slot keeps its constant in two block RAMs, one for byte lanes 0 and 1 and o
 lanes 2 and 3, both with the same contents. An entry holds the constant byte at a content
 position (string, date) or at a significant digit index (decimal), a flag for positions past
 the constant, and for a field that ends there a result and a fixed flag, each for a positive
-and a negative field. A decimal field end reads its own entry, at 256 + 16 * significant
+and a negative field. A string or date entry also holds the result of a field that ends
+one position later, and a string or date field end takes its result from the entry of its
+last content byte. A decimal field end reads its own entry, at 256 + 16 * significant
 digits + fraction digits, which gives the result for a field whose digits all equal those
 of the constant, or a fixed result when the signs or the counts of significant integer
 digits differ. The loader writes only the entries that a field within the digit limits can
 reach, and a field past them always has error 7, so its result is never used. An empty
-decimal field reads entry 256 + 15, and an empty date entry 0, both null. The loader writes
+decimal field reads entry 256 + 15, which is null, and an empty string or date field takes
+the result of entry 0, which the slot keeps from the load and which is null for a date. The
+loader writes
 two entries a cycle through the lane position registers, so the slots need no load address
 mux.
 
