@@ -1211,15 +1211,17 @@ most this many cycles after ``task_open``:
    * - Slot off, or a type other than string, decimal and date
      - 3
    * - String or date slot
-     - 24
+     - 40
    * - Decimal slot of scale *s*
-     - 25 + (16 - *s*)(floor(*s* / 2) + 1)
+     - 42 + 2(16 - *s*)(floor(*s* / 2) + 1)
 
-The longest load is 526 cycles (eight decimal slots of scale 6 or 8). The loader
-serves waiting lanes round robin, so when eight tasks are opened at once a lane
-waits at most 8 × 526 = 4,208 cycles (42 µs) before its input starts. The wait
-delays only the start of a task, while its lane buffer fills and the credits hold
-the controller back.
+The loader writes one table entry a cycle, through port A of both block RAMs of the
+slot. Port B only reads, so its data and write enable pins need no routing. The
+longest load is 982 cycles (eight decimal slots of scale 6 or 8). The loader serves
+waiting lanes round robin, so when eight tasks are opened at once a lane waits at
+most 8 × 982 = 7,856 cycles (79 µs) before its input starts. The wait delays only
+the start of a task, while its lane buffer fills and the credits hold the controller
+back.
 These bounds are checked by the ``text_fe`` unit testbench.
 
 ``pred_check`` loads the task's truth table and projection mask into one block
@@ -2070,17 +2072,17 @@ to meet the other.
    * - Text front end (``text_fe``)
      - 8
      - 1,900
-     - 2,738
+     - 2,597
      - 2
      - 16
-     - 161.6 MHz
+     - 152.8 MHz
    * - Shared slot-table loader (``text_loader``)
      - 1
      - in the front ends
-     - 1,172
+     - 1,177
      - in the front ends
      - 4
-     - 136.4 MHz
+     - 138.8 MHz
    * - Lane input buffer (``lane_fifo``)
      - 8
      - in the front ends
@@ -2105,10 +2107,10 @@ to meet the other.
    * - UDP/IPv4 framer and gigabit MAC (``udp_mac_top``, four ports)
      - 4
      - 2,300
-     - 1,986 (7,943 for four)
+     - 1,751 (7,002 for four)
      - 4
      - 3 (12 for four)
-     - ``clk_tx`` 182.5 MHz, RXC 222.7 MHz or more
+     - ``clk_tx`` 188.5 MHz, RXC 222.5 MHz or more
    * - Management (``mgmt``)
      - 1
      - 1,400
@@ -2119,27 +2121,28 @@ to meet the other.
    * - Card (without ``col_fe``)
      -
      - 52,200
-     - 59,378
+     - 57,238
      - 128
      - 206
      - placed, not routed; see below
 
-The unit figures come from ``make ooc`` on commit c72434d, and for the MAC on commit
-05b3575, with the card's mapping: odd-width adders make their own carry-in
+The unit figures come from ``make ooc`` on commit c72434d, and for the text front end,
+the loader and the MAC on commit 2c34c11, with the card's mapping: odd-width adders make their own carry-in
 (``flow/ecp5_alu.v``), carry-outs that nothing reads are cut before nextpnr
 (``flow/trim_carry.py``), and enables of fewer than four and synchronous resets of fewer
 than eight flip-flops go into the LUTs. The MAC is measured
 with stand-ins for its DDR cells. The card figure is the nextpnr pack of the whole design
-at commit 05b3575: 59,378 of 83,640 logic cells (71.0 %), 42,786 flip-flops (51 %) and
+at commit 2c34c11: 57,238 of 83,640 logic cells (68.4 %), 42,794 flip-flops (51 %) and
 206 of 208 block RAMs (99 %). The first pack of the card, before the area work, needed
 83,901 cells (100.3 %) and did not fit, commit 3086249 packed into 70,066 and commit
-5cd97ed into 70,765. Of the 11,387 cells gone since 5cd97ed, the carry mapping took 2,078
+5cd97ed into 70,765. Of the 13,527 cells gone since 5cd97ed, the carry mapping took 2,078
 (on 5cd97ed, 1,654 cells were feed-in and pass-out cells that nextpnr adds to carry
 chains), and the cuts in the text front end, the predicate checker, the link receivers,
-the task manager, management and the MAC's port counters took the rest.
+the task manager, management, the MAC's port counters and its shared header sums took the
+rest.
 
-The excess over the estimate comes mostly from the text front end, 8 × (2,738 − 1,900)
-+ 1,172 = 7,876 cells, the predicate checker, 8 × (1,889 − 1,400) = 3,912, and the link
+The excess over the estimate comes mostly from the text front end, 8 × (2,597 − 1,900)
++ 1,177 = 6,753 cells, the predicate checker, 8 × (1,889 − 1,400) = 3,912, and the link
 receivers, 2 × (2,276 − 1,800) = 952. The text front end holds its slot tables in 16
 block RAMs per lane, 128 of the card's 206, which leaves no block RAM for the columnar
 front end.
@@ -2198,7 +2201,7 @@ Every unit has its own testbench in ``tb/unit/``, run by ``tb/unit/run.sh``:
 compares with an independent reference and with ``qfmodel``, and the ``col_fe``
 testbench with ``qfmodel``.
 
-.. list-table:: Top-level testbench results, full list on commit 05b3575
+.. list-table:: Top-level testbench results, full list on commit 2c34c11
    :header-rows: 1
    :widths: 20 80
 
@@ -2231,7 +2234,7 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in ``flow/signoff/``, the crossing
-check passes on the netlist of commit 05b3575 (267 crossings, each listed with its
+check passes on the netlist of commit 2c34c11 (269 crossings, each listed with its
 synchronizer), and line coverage over 31 cases was 91.2 % on an earlier image. The
 netlist smoke test and the four-state run are recorded in the README, and the
 routed part of the crossing check needs a routed card.

@@ -2,7 +2,8 @@
 """Place and route the synthesized design on several seeds side by side and summarize.
 
 Each seed is its own stage: it reruns only when the netlist, constraints, options or
-tools change. The committed seed is packed into a bitstream when it meets timing.
+tools change. The first seed is packed into a bitstream once it has routed, and the run
+fails unless every clock meets its frequency.
 """
 import argparse
 import os
@@ -17,14 +18,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 def run_seed(args, seed):
     out = os.path.join(args.out, f"seed{seed}")
     os.makedirs(out, exist_ok=True)
+    plan = os.path.join(ROOT, "flow", "ebr_plan.py")
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", str(args.speed),
                "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
                "--placer", args.placer, "--router", args.router, "--router2-alt-weights",
+               "--pre-place", plan, "--timing-allow-fail",
                "--report", f"{out}/report.json", "--detailed-timing-report",
                "--placed-svg", f"{out}/placed.svg", "--textcfg", f"{out}/design.config",
                "--log", f"{out}/nextpnr.log", "-q"]
+    if not args.timing_driven:
+        command.append("--no-tmdriv")
     stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py"), f"pnr-s{args.speed}-seed{seed}",
-             os.path.join(args.out, "stamps"), "--in", args.json, args.lpf,
+             os.path.join(args.out, "stamps"), "--in", args.json, args.lpf, plan,
              os.path.join(ROOT, "build", "tool_versions.txt"),
              "--out", f"{out}/nextpnr.log", "--"] + command
     result = subprocess.run(stage, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -64,13 +69,18 @@ def main():
     # seven to ten iterations on every seed of 5cd97ed, and with the alternate weights kept
     # falling for about forty iterations on the same placement.
     parser.add_argument("--router", default="router2")
+    # Timing-driven placement left about a third more overused wires at every router2
+    # iteration than placement by wirelength alone, so the card is placed by wirelength
+    # until it routes.
+    parser.add_argument("--timing-driven", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     with ThreadPoolExecutor(max_workers=len(args.seeds)) as pool:
         results = list(pool.map(lambda seed: run_seed(args, seed), args.seeds))
 
-    lines = [f"# speed grade {args.speed}, placer {args.placer}", ""]
+    placement = "timing-driven" if args.timing_driven else "by wirelength"
+    lines = [f"# speed grade {args.speed}, placer {args.placer}, {placement}", ""]
     all_met = True
     for seed, code, out in results:
         clocks, utilisation, complete, problems = parse_log(f"{out}/nextpnr.log")

@@ -29,11 +29,12 @@ module text_fe (
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic            ld_tab_set,
     input  logic [8:0]      ld_tab_addr_a,
-    input  logic [8:0]      ld_tab_addr_b,
     input  logic [7:0]      ld_tab_we,
-    // table entries are eleven bits wide, the top two bits are zero
+    // table entries are eleven bits wide, the top two bits are zero, and the tables are
+    // written through port A only
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [12:0]     ld_tab_data_a,
+    input  logic [8:0]      ld_tab_addr_b,
     input  logic [12:0]     ld_tab_data_b,
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -112,11 +113,9 @@ module text_fe (
     logic [7:0]      slot_res_lt;
     logic [7:0]      slot_res_gt;
     logic            tab_set;
-    logic [8:0]      tab_addr_a;
-    logic [8:0]      tab_addr_b;
+    logic [8:0]      tab_addr;
     logic [7:0]      tab_we;
-    logic [10:0]     tab_data_a;
-    logic [10:0]     tab_data_b;
+    logic [10:0]     tab_data;
     logic            tab_origin;
 
     // loader bus, registered at the lane
@@ -156,10 +155,8 @@ module text_fe (
     end
 
     always_ff @(posedge clk) begin
-        tab_addr_a   <= ld_tab_addr_a;
-        tab_addr_b   <= ld_tab_addr_b;
-        tab_data_a   <= ld_tab_data_a[10:0];
-        tab_data_b   <= ld_tab_data_b[10:0];
+        tab_addr     <= ld_tab_addr_a;
+        tab_data     <= ld_tab_data_a[10:0];
         bus_sep      <= ld_sep;
         bus_term     <= ld_term;
         bus_quote    <= ld_quote;
@@ -1112,12 +1109,13 @@ module text_fe (
         end
     end
 
-    // The loader writes the slot tables through the lane positions, so the table address
-    // needs no load mux in the slots.
+    // The loader writes the slot tables through port A, at the address of lanes 0 and 2, so
+    // the table address needs no load mux in the slots. Port B reads on during the load, so
+    // lanes 1 and 3 take the other word of the pair to avoid a collision.
     always_ff @(posedge clk) begin
         if (tab_set) begin
             for (int l = 0; l < 4; l++)
-                s2_daddr[l] <= l[0] ? tab_addr_b : tab_addr_a;
+                s2_daddr[l] <= {tab_addr[8:1], tab_addr[0] ^ l[0]};
         end else if (en) begin
             s2_daddr <= b_daddr;
         end
@@ -1125,7 +1123,7 @@ module text_fe (
 
     // a write of position 0, alongside its entry
     always_ff @(posedge clk)
-        tab_origin <= tab_addr_a == 9'd0;
+        tab_origin <= tab_addr == 9'd0;
 
     always_ff @(posedge clk) begin
         if (en) begin
@@ -1265,8 +1263,7 @@ module text_fe (
             .res_gt    (slot_res_gt[s]),
             .tab_we    (tab_we[s]),
             .tab_origin(tab_origin),
-            .tab_data_a(tab_data_a),
-            .tab_data_b(tab_data_b),
+            .tab_data  (tab_data),
             .q_fidx    (s2_fidx),
             .q_cpos    (s2_cpos),
             .q_daddr   (s2_daddr),

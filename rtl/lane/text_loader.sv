@@ -229,9 +229,12 @@ module text_loader #(
     // fraction digit counts per significant integer digit count, then the entries of an
     // empty field. The null entries go last, because the spare entry past the last fraction
     // digit count of a row can wrap onto them.
+    // The tables have one write port, so a table step takes two cycles, entry a and then
+    // entry b (half set).
     logic [2:0]  ld_index;
     logic [4:0]  ld_step;
     logic [3:0]  ld_pair;
+    logic        half;
     logic        stepping;
     logic        ld_write;
     logic        slot_last;
@@ -250,12 +253,13 @@ module text_loader #(
     assign stepping  = busy && phase == PH_STEP;
     assign ld_pair   = 4'(ld_step - 5'd5);
     assign ld_write  = stepping && !cancel && ld_step >= 5'd5;
-    assign slot_last = (ld_step == 5'd20 && kind_r != KIND_DEC) || (ld_step == 5'd21 && end_null);
+    assign slot_last = half && ((ld_step == 5'd20 && kind_r != KIND_DEC) || (ld_step == 5'd21 && end_null));
     assign word_r    = stage_rdata;
 
     // descriptor word of each fetch
-    // String words are read two steps ahead of their write. The slot base is a table, because
-    // a product here is mapped to a multiplier block.
+    // String words are read one step ahead of their write, and steps 3 and 4 both read the
+    // word of step 5. The slot base is a table, because a product here is mapped to a
+    // multiplier block.
     logic [2:0] part;
     logic [5:0] slot_base;
 
@@ -265,7 +269,7 @@ module text_loader #(
             PH_PARAM:  part = 3'd0;
             PH_KEY:    part = 3'd1;
             PH_DECODE: part = 3'd1;
-            default:   part = 3'(3'd2 + 3'((ld_step - 5'd3) >> 2));
+            default:   part = (ld_step[4:2] == 3'd0) ? 3'd2 : 3'd1 + ld_step[4:2];
         endcase
         case (ld_index)
             3'd0:    slot_base = 6'd8;
@@ -365,12 +369,19 @@ module text_loader #(
                         ld_index <= ld_index + 3'd1;
                         if (ld_index == 3'd7)
                             busy <= 1'b0;
-                    end else if (ld_step != 5'd21) begin
+                    end else if (ld_step < 5'd5 || (half && ld_step != 5'd21)) begin
                         ld_step <= ld_step + 5'd1;
                     end
                 end
             endcase
         end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            half <= 1'b0;
+        else
+            half <= stepping && ld_step >= 5'd5 && !half;
     end
 
     logic finish;
@@ -384,13 +395,15 @@ module text_loader #(
             end_row  <= '0;
             end_pair <= '0;
             end_null <= 1'b0;
-        end else if ({end_pair, 1'b1} >= scale_r) begin
-            end_pair <= '0;
-            end_row  <= end_row + 4'd1;
-            if (end_row == int_digits[3:0])
-                end_null <= 1'b1;
-        end else begin
-            end_pair <= end_pair + 3'd1;
+        end else if (half) begin
+            if ({end_pair, 1'b1} >= scale_r) begin
+                end_pair <= '0;
+                end_row  <= end_row + 4'd1;
+                if (end_row == int_digits[3:0])
+                    end_null <= 1'b1;
+            end else begin
+                end_pair <= end_pair + 3'd1;
+            end
         end
     end
 
@@ -560,7 +573,7 @@ module text_loader #(
         if (stepping && ld_step == 5'd4) begin
             digits  <= key[59:0];
             dec_pos <= jstar_r + 5'd15;
-        end else if (stepping && ld_step >= 5'd5) begin
+        end else if (stepping && ld_step >= 5'd5 && half) begin
             tail    <= dec_tail;
             dec_pos <= dec_pos - 5'd1;
             if (dec_pos <= 5'd15)
@@ -599,12 +612,9 @@ module text_loader #(
     // field-end entries
     // A field whose sign differs from the constant, or whose significant integer digit count
     // differs, has a fixed result. Otherwise the result is that of its last digit index.
-    logic [3:0] frac_a;
-    logic [3:0] frac_b;
-    logic [1:0] mag_a;
-    logic [1:0] mag_b;
-    logic [3:0] end_a;
-    logic [3:0] end_b;
+    logic [3:0] end_frac;
+    logic [1:0] mag;
+    logic [3:0] end_entry;
 
     function automatic logic [1:0] magnitude(input logic [3:0] row, input logic [3:0] digits_int,
                                              input logic [3:0] frac, input logic [15:0] tails,
@@ -617,38 +627,30 @@ module text_loader #(
             return {1'b0, tails[4'(digits_int + frac)]};
     endfunction
 
-    assign frac_a = {end_pair, 1'b0};
-    assign frac_b = {end_pair, 1'b1};
+    assign end_frac = {end_pair, half};
 
     always_comb begin
-        mag_a = magnitude(end_row, lc, frac_a, tail_res, res_sig, res_gt_r);
-        mag_b = magnitude(end_row, lc, frac_b, tail_res, res_sig, res_gt_r);
+        mag = magnitude(end_row, lc, end_frac, tail_res, res_sig, res_gt_r);
         // bits: negative fixed, negative result, positive fixed, positive result
-        end_a = {is7 ? mag_a : {1'b1, res_neg}, is8 ? mag_a : {1'b1, res_pos}};
-        end_b = {is7 ? mag_b : {1'b1, res_neg}, is8 ? mag_b : {1'b1, res_pos}};
-        if (end_null) begin
-            end_a = 4'b1010;
-            end_b = 4'b1010;
-        end
+        end_entry = {is7 ? mag : {1'b1, res_neg}, is8 ? mag : {1'b1, res_pos}};
+        if (end_null)
+            end_entry = 4'b1010;
     end
 
     // table address, a cycle ahead of the entry
+    // Entry a of a pair is the even position, fraction digit count or null entry 0x10f, and
+    // entry b the odd one or 0x10e. A decimal digit goes to index 15 - pair, then 16 above.
     logic       tab_set_c;
-    logic [8:0] tab_addr_a_c;
-    logic [8:0] tab_addr_b_c;
+    logic [8:0] tab_addr_c;
 
     always_comb begin
         tab_set_c = ld_write;
-        if (ld_step == 5'd21) begin
-            tab_addr_a_c = end_null ? 9'h10f : {1'b1, end_row + frac_a, frac_a};
-            tab_addr_b_c = end_null ? 9'h10e : {1'b1, end_row + frac_b, frac_b};
-        end else if (kind_r == KIND_DEC) begin
-            tab_addr_a_c = {5'b00000, 4'd15 - ld_pair};
-            tab_addr_b_c = {5'b00001, 4'd15 - ld_pair};
-        end else begin
-            tab_addr_a_c = {4'b0000, pos_a};
-            tab_addr_b_c = {4'b0000, pos_b};
-        end
+        if (ld_step == 5'd21)
+            tab_addr_c = end_null ? {8'h87, !half} : {1'b1, end_row + end_frac, end_frac};
+        else if (kind_r == KIND_DEC)
+            tab_addr_c = {4'b0000, half, 4'd15 - ld_pair};
+        else
+            tab_addr_c = {4'b0000, ld_pair, half};
     end
 
     // An empty date reads the entry of position 0, so its result there is null. A date key
@@ -675,8 +677,8 @@ module text_loader #(
 
     // entries, slot words and the end of the load, registered
     logic             tab_we_r;
-    logic [10:0]      tab_data_a_r;
-    logic [9:0]       tab_data_b_r;
+    logic             half_r;
+    logic [10:0]      entry_r;
     logic             done_r;
     logic             global_r;
     logic             slot_we_r;
@@ -703,19 +705,18 @@ module text_loader #(
     always_ff @(posedge clk) begin
         index_r     <= ld_index;
         slot_full_r <= phase == PH_STEP;
+        half_r      <= half;
         // a field-end entry keeps the positive result in bit 9 and the other flags in bits 2..0
         // A string or date entry holds in bit 10 the result of a field that ends one position
         // later. Entry b takes it from entry a of the next step on its way out.
-        if (ld_step == 5'd21) begin
-            tab_data_a_r <= {1'b0, end_a[0], 6'b000000, end_a[3:1]};
-            tab_data_b_r <= {end_b[0], 6'b000000, end_b[3:1]};
-        end else if (kind_r == KIND_DEC) begin
-            tab_data_a_r <= {3'b000, dec_char};
-            tab_data_b_r <= {2'b00, dec_char};
-        end else begin
-            tab_data_a_r <= {text_res_b, text_res_a, past_a, text_a};
-            tab_data_b_r <= {text_res_b, past_b, text_b};
-        end
+        if (ld_step == 5'd21)
+            entry_r <= {1'b0, end_entry[0], 6'b000000, end_entry[3:1]};
+        else if (kind_r == KIND_DEC)
+            entry_r <= {3'b000, dec_char};
+        else if (half)
+            entry_r <= {text_res_b, text_res_b, past_b, text_b};
+        else
+            entry_r <= {text_res_b, text_res_a, past_a, text_a};
     end
 
     // slot word: parameters from the fetch, results from step 4
@@ -749,6 +750,10 @@ module text_loader #(
         global_quoting_r <= stage_rdata[40];
     end
 
+    // port B of the slot tables only reads
+    assign tab_addr_b = '0;
+    assign tab_data_b = '0;
+
     // output stage towards the lanes
     // A start or stop of a lane drops whatever is still on its way to that lane, and the
     // lane clears its own input registers in the same cycle.
@@ -778,11 +783,10 @@ module text_loader #(
     end
 
     always_ff @(posedge clk) begin
-        tab_addr_a  <= tab_addr_a_c;
-        tab_addr_b  <= tab_addr_b_c;
-        tab_data_a  <= {2'b00, tab_data_a_r};
+        tab_addr_a  <= tab_addr_c;
         // position 32 is past every constant
-        tab_data_b  <= {2'b00, kind_r != KIND_DEC && (ld_write ? text_res_a : mask_r[1]), tab_data_b_r};
+        tab_data_a  <= {2'b00, half_r ? (kind_r != KIND_DEC && (ld_write ? text_res_a : mask_r[1]))
+                                      : entry_r[10], entry_r[9:0]};
         ld_sep      <= global_sep_r;
         ld_term     <= global_term_r;
         ld_quote    <= global_quote_r;

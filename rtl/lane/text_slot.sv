@@ -12,8 +12,7 @@ module text_slot (
 
     input  logic            tab_we,
     input  logic            tab_origin,
-    input  logic [10:0]     tab_data_a,
-    input  logic [10:0]     tab_data_b,
+    input  logic [10:0]     tab_data,
 
     // table address and count compares, one stage ahead of the table output
     // The digit counts, and below the decimal and date checks and the sign, are those of the
@@ -116,10 +115,11 @@ module text_slot (
 
     // The tables are instantiated, because synthesis never puts the output register into the
     // block RAM (REGMODE OUTREG). A write in NORMAL mode leaves the read data unchanged, so with
-    // CE set for writes and reads a port reads only when en is set without a write, and OCE
-    // holds the output register with the pipeline. The loader never writes while a port
-    // reads, so the two ports have no collision order to keep. In the 18-bit organization
-    // AD[13:4] is the word address and AD[1:0] are the byte write enables.
+    // CE set for writes and reads, port A reads only when en is set without a write, and OCE
+    // holds the output register with the pipeline. Only port A writes. The data and write
+    // enable pins of port B are tied off, so that they need no routing. Port B reads on during
+    // a load, at the other word of the pair, so the ports never collide. In the 18-bit
+    // organization AD[13:4] is the word address and AD[1:0] are the byte write enables.
     logic read_enable;
 
     assign read_enable = en || tab_we;
@@ -127,8 +127,7 @@ module text_slot (
     for (genvar h = 0; h < 2; h++) begin : g_table
         logic [13:0] addr_a;
         logic [13:0] addr_b;
-        logic [17:0] wdata_a;
-        logic [17:0] wdata_b;
+        logic [17:0] wdata;
         /* verilator lint_off UNUSEDSIGNAL */
         logic [17:0] rdata_a;
         logic [17:0] rdata_b;
@@ -136,8 +135,7 @@ module text_slot (
 
         assign addr_a  = {1'b0, tab_addr[2 * h], 4'b0011};
         assign addr_b  = {1'b0, tab_addr[2 * h + 1], 4'b0011};
-        assign wdata_a = {7'h00, tab_data_a};
-        assign wdata_b = {7'h00, tab_data_b};
+        assign wdata   = {7'h00, tab_data};
 
         DP16KD #(
             .DATA_WIDTH_A(18),
@@ -155,26 +153,24 @@ module text_slot (
             .ADA13(addr_a[13]), .ADA12(addr_a[12]), .ADA11(addr_a[11]), .ADA10(addr_a[10]),
             .ADA9(addr_a[9]), .ADA8(addr_a[8]), .ADA7(addr_a[7]), .ADA6(addr_a[6]), .ADA5(addr_a[5]),
             .ADA4(addr_a[4]), .ADA3(addr_a[3]), .ADA2(addr_a[2]), .ADA1(addr_a[1]), .ADA0(addr_a[0]),
-            .DIA17(wdata_a[17]), .DIA16(wdata_a[16]), .DIA15(wdata_a[15]), .DIA14(wdata_a[14]),
-            .DIA13(wdata_a[13]), .DIA12(wdata_a[12]), .DIA11(wdata_a[11]), .DIA10(wdata_a[10]),
-            .DIA9(wdata_a[9]), .DIA8(wdata_a[8]), .DIA7(wdata_a[7]), .DIA6(wdata_a[6]),
-            .DIA5(wdata_a[5]), .DIA4(wdata_a[4]), .DIA3(wdata_a[3]), .DIA2(wdata_a[2]),
-            .DIA1(wdata_a[1]), .DIA0(wdata_a[0]),
+            .DIA17(wdata[17]), .DIA16(wdata[16]), .DIA15(wdata[15]), .DIA14(wdata[14]),
+            .DIA13(wdata[13]), .DIA12(wdata[12]), .DIA11(wdata[11]), .DIA10(wdata[10]),
+            .DIA9(wdata[9]), .DIA8(wdata[8]), .DIA7(wdata[7]), .DIA6(wdata[6]),
+            .DIA5(wdata[5]), .DIA4(wdata[4]), .DIA3(wdata[3]), .DIA2(wdata[2]),
+            .DIA1(wdata[1]), .DIA0(wdata[0]),
             .DOA17(rdata_a[17]), .DOA16(rdata_a[16]), .DOA15(rdata_a[15]), .DOA14(rdata_a[14]),
             .DOA13(rdata_a[13]), .DOA12(rdata_a[12]), .DOA11(rdata_a[11]), .DOA10(rdata_a[10]),
             .DOA9(rdata_a[9]), .DOA8(rdata_a[8]), .DOA7(rdata_a[7]), .DOA6(rdata_a[6]),
             .DOA5(rdata_a[5]), .DOA4(rdata_a[4]), .DOA3(rdata_a[3]), .DOA2(rdata_a[2]),
             .DOA1(rdata_a[1]), .DOA0(rdata_a[0]),
-            .CLKB(clk), .CEB(read_enable), .OCEB(en), .WEB(tab_we), .RSTB(1'b0),
+            .CLKB(clk), .CEB(en), .OCEB(en), .WEB(1'b0), .RSTB(1'b0),
             .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
             .ADB13(addr_b[13]), .ADB12(addr_b[12]), .ADB11(addr_b[11]), .ADB10(addr_b[10]),
             .ADB9(addr_b[9]), .ADB8(addr_b[8]), .ADB7(addr_b[7]), .ADB6(addr_b[6]), .ADB5(addr_b[5]),
             .ADB4(addr_b[4]), .ADB3(addr_b[3]), .ADB2(addr_b[2]), .ADB1(addr_b[1]), .ADB0(addr_b[0]),
-            .DIB17(wdata_b[17]), .DIB16(wdata_b[16]), .DIB15(wdata_b[15]), .DIB14(wdata_b[14]),
-            .DIB13(wdata_b[13]), .DIB12(wdata_b[12]), .DIB11(wdata_b[11]), .DIB10(wdata_b[10]),
-            .DIB9(wdata_b[9]), .DIB8(wdata_b[8]), .DIB7(wdata_b[7]), .DIB6(wdata_b[6]),
-            .DIB5(wdata_b[5]), .DIB4(wdata_b[4]), .DIB3(wdata_b[3]), .DIB2(wdata_b[2]),
-            .DIB1(wdata_b[1]), .DIB0(wdata_b[0]),
+            .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+            .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+            .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
             .DOB17(rdata_b[17]), .DOB16(rdata_b[16]), .DOB15(rdata_b[15]), .DOB14(rdata_b[14]),
             .DOB13(rdata_b[13]), .DOB12(rdata_b[12]), .DOB11(rdata_b[11]), .DOB10(rdata_b[10]),
             .DOB9(rdata_b[9]), .DOB8(rdata_b[8]), .DOB7(rdata_b[7]), .DOB6(rdata_b[6]),
@@ -284,7 +280,7 @@ module text_slot (
 
     always_ff @(posedge clk) begin
         if (tab_we && tab_origin)
-            empty_res <= tab_data_a[9];
+            empty_res <= tab_data[9];
     end
 
     // string and date results at the field ends, from the last content byte

@@ -426,7 +426,7 @@ def directed_tasks():
 
 
 # longest load of the second lane: eight decimal slots of scale 6
-OTHER_LOAD = 6 + 8 * 65
+OTHER_LOAD = 6 + 8 * 122
 
 
 def load_bound(task):
@@ -437,9 +437,9 @@ def load_bound(task):
             cycles += 3
         elif slot.kind == 1:
             scale = slot.scale & 15
-            cycles += 25 + (16 - scale) * (scale // 2 + 1)
+            cycles += 42 + 2 * (16 - scale) * (scale // 2 + 1)
         else:
-            cycles += 24
+            cycles += 40
     return cycles
 
 

@@ -60,14 +60,14 @@ longer:
 |---|---|
 | Base | 6 |
 | Op off, or a type other than string, decimal and date | 3 |
-| String or date | 24 |
-| Decimal of scale s | 25 + (16 - s) * (floor(s / 2) + 1) |
+| String or date | 40 |
+| Decimal of scale s | 42 + 2 * (16 - s) * (floor(s / 2) + 1) |
 
-The longest load is 526 cycles, with eight decimal slots of scale 6 or 8. With `--shared` the
+The longest load is 982 cycles, with eight decimal slots of scale 6 or 8. With `--shared` the
 bound grows by that figure, because the lane under test can wait for one whole load of the
 other lane. In the card the loader serves waiting lanes round robin, so a lane waits at most
-for one load of every other lane that is waiting when its turn is passed, 8 x 526 = 4,208
-cycles in all when eight tasks are opened at once, and 2 x 526 = 1,052 cycles when at most
+for one load of every other lane that is waiting when its turn is passed, 8 x 982 = 7,856
+cycles in all when eight tasks are opened at once, and 2 x 982 = 1,964 cycles when at most
 one other task is opened at a time.
 
 The loader keeps the descriptors in two banks of block RAM, 64 words a lane. A lane takes the
@@ -94,9 +94,10 @@ digits differ. The loader writes only the entries that a field within the digit 
 reach, and a field past them always has error 7, so its result is never used. An empty
 decimal field reads entry 256 + 15, which is null, and an empty string or date field takes
 the result of entry 0, which the slot keeps from the load and which is null for a date. The
-loader writes
-two entries a cycle through the lane position registers, so the slots need no load address
-mux.
+loader writes one entry a cycle through port A of both block RAMs, at the lane position
+registers of lanes 0 and 2, so the slots need no load address mux. Port B only reads, and
+during a load lanes 1 and 3 address the other word of the pair, so the two ports never meet
+on one word.
 
 | Case | Behaviour |
 |---|---|
