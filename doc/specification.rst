@@ -2072,17 +2072,17 @@ to meet the other.
    * - Text front end (``text_fe``)
      - 8
      - 1,900
-     - 2,597
+     - 2,601
      - 2
      - 16
-     - 152.8 MHz
+     - 172.0 MHz
    * - Shared slot-table loader (``text_loader``)
      - 1
      - in the front ends
-     - 1,177
+     - 1,158
      - in the front ends
      - 4
-     - 138.8 MHz
+     - 136.1 MHz
    * - Lane input buffer (``lane_fifo``)
      - 8
      - in the front ends
@@ -2121,40 +2121,42 @@ to meet the other.
    * - Card (without ``col_fe``)
      -
      - 52,200
-     - 57,238
+     - 57,257
      - 128
      - 206
      - placed, not routed; see below
 
-The unit figures come from ``make ooc`` on commit c72434d, and for the text front end,
-the loader and the MAC on commit 2c34c11, with the card's mapping: odd-width adders make their own carry-in
-(``flow/ecp5_alu.v``), carry-outs that nothing reads are cut before nextpnr
-(``flow/trim_carry.py``), and enables of fewer than four and synchronous resets of fewer
-than eight flip-flops go into the LUTs. The MAC is measured
+The unit figures come from ``make ooc`` on commit c72434d, for the MAC on commit 2c34c11
+and for the text front end and the loader on commit cff22ee, with the card's mapping:
+odd-width adders make their own carry-in (``flow/ecp5_alu.v``), carry-outs that nothing
+reads are cut before nextpnr (``flow/trim_carry.py``), and enables of fewer than four and
+synchronous resets of fewer than eight flip-flops go into the LUTs. The MAC is measured
 with stand-ins for its DDR cells. The card figure is the nextpnr pack of the whole design
-at commit 2c34c11: 57,238 of 83,640 logic cells (68.4 %), 42,794 flip-flops (51 %) and
+at commit cff22ee: 57,257 of 83,640 logic cells (68.5 %), 42,754 flip-flops (51 %) and
 206 of 208 block RAMs (99 %). The first pack of the card, before the area work, needed
 83,901 cells (100.3 %) and did not fit, commit 3086249 packed into 70,066 and commit
-5cd97ed into 70,765. Of the 13,527 cells gone since 5cd97ed, the carry mapping took 2,078
+5cd97ed into 70,765. Of the 13,508 cells gone since 5cd97ed, the carry mapping took 2,078
 (on 5cd97ed, 1,654 cells were feed-in and pass-out cells that nextpnr adds to carry
 chains), and the cuts in the text front end, the predicate checker, the link receivers,
 the task manager, management, the MAC's port counters and its shared header sums took the
 rest.
 
-The excess over the estimate comes mostly from the text front end, 8 × (2,597 − 1,900)
-+ 1,177 = 6,753 cells, the predicate checker, 8 × (1,889 − 1,400) = 3,912, and the link
+The excess over the estimate comes mostly from the text front end, 8 × (2,601 − 1,900)
++ 1,158 = 6,766 cells, the predicate checker, 8 × (1,889 − 1,400) = 3,912, and the link
 receivers, 2 × (2,276 − 1,800) = 952. The text front end holds its slot tables in 16
 block RAMs per lane, 128 of the card's 206, which leaves no block RAM for the columnar
 front end.
 
-No full-card run has completed, so the card does not close at grade 8 yet. The limit is
-the fill of the device: a copy of the card with lanes 6 and 7 tied off, at 69.5 % of the
-logic cells, routed completely, while the eight-lane card of commit 5cd97ed, at 84.6 %,
-stalled at 12,700 or more overused wires on every seed, placer, LUT mapping and router
-weight tried, with the overuse spread evenly over the device. On commit c72434d, at
-71.6 %, router2 came down to about 1,200 overused wires on the best of its seeds and then
-stopped improving (``runs/2026-12-21-routability.md``), so the card must lose a little
-more. The
+No full-card run has completed, so the card does not close at grade 8 yet. A copy of the
+card with lanes 6 and 7 tied off, at 69.5 % of the logic cells, routed completely, while
+the eight-lane card of commit 5cd97ed, at 84.6 %, stalled on every seed, placer, LUT
+mapping and router weight tried (``runs/2026-12-21-routability.md``). Below 72 % the
+overuse gathers within a few rows of the four block RAM rows, around the text slots'
+tables. The place and route flow therefore binds the slot tables to sites in all four
+rows (``flow/ebr_plan.py``) and places by wirelength, and the tables are written through
+one port. With the binding, router2 came down to 84 overused wires on the best seed of
+commit 2c34c11 and to between 174 and 199 on three seeds of cff22ee, and none finished.
+Most of what remained at the lowest points was in the MAC next to the RGMII pins (``runs/2026-12-22-routing.md``). The
 routed six-lane copy reached 68.3 MHz on ``clk_core`` and 115.0 MHz on ``clk_tx``. Its
 slowest ``clk_core`` path is the distributor's pop, which depends on the ``in_ready`` of
 eight lanes across the device in the cycle it drives the clock enable of the task
@@ -2201,7 +2203,7 @@ Every unit has its own testbench in ``tb/unit/``, run by ``tb/unit/run.sh``:
 compares with an independent reference and with ``qfmodel``, and the ``col_fe``
 testbench with ``qfmodel``.
 
-.. list-table:: Top-level testbench results, full list on commit 2c34c11
+.. list-table:: Top-level testbench results, full list on commit cff22ee
    :header-rows: 1
    :widths: 20 80
 
@@ -2234,7 +2236,7 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in ``flow/signoff/``, the crossing
-check passes on the netlist of commit 2c34c11 (269 crossings, each listed with its
+check passes on the netlist of commit cff22ee (269 crossings, each listed with its
 synchronizer), and line coverage over 31 cases was 91.2 % on an earlier image. The
 netlist smoke test and the four-state run are recorded in the README, and the
 routed part of the crossing check needs a routed card.

@@ -56,7 +56,7 @@ Outside CI:
 
     make model    # Murphi model check of the link protocol (installs rumur)
     make ooc      # each unit alone, out of context, a third above its clock
-    make pnr      # synthesis, place and route (router2, alternate weights) on four seeds side by side, bitstream
+    make pnr      # synthesis, place (by wirelength, slot tables bound by flow/ebr_plan.py) and route on four seeds side by side, bitstream
     make signoff  # netlist smoke test, four-state run, coverage, clock crossings
     make full     # all of the above with the full testbench list
 
@@ -70,10 +70,10 @@ a message and failed; c72434d had passed in 11 min 45 s.
 ## Status
 
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
-otherwise, the figures below come from commit 05b3575: the card's pack, the full top-level
+otherwise, the figures below come from commit cff22ee: the card's pack, the full top-level
 list, the unit testbenches, the clock-crossing check, the four-state run and the netlist
-smoke case. Units alone (`make ooc`) come from commit c72434d, whose RTL differs only in
-the MAC, and `udp_mac_top` alone from 05b3575.
+smoke case. Units alone (`make ooc`) come from commit c72434d, except `udp_mac_top`
+(2c34c11) and `text_fe` and `text_loader` (cff22ee).
 
 ### Met
 
@@ -105,7 +105,7 @@ the MAC, and `udp_mac_top` alone from 05b3575.
 - The LPF is generated from the Trellis database and checked against the pin plan, the clock
   table and the netlist's ports; a planted constraint fault fails CI, as do planted faults in
   three RTL files (`flow/mutants.tsv`).
-- Sign-off flows: every one of 267 clock crossings is listed and synchronized; the four-state
+- Sign-off flows: every one of 269 clock crossings is listed and synchronized; the four-state
   run shows no unknown control signal after reset; the smoke case passes on the synthesized
   netlist, with a block RAM model of the flow's own because the installed one is an empty
   black box. Line coverage of the RTL over the full list was 93.1 % on commit 3086249
@@ -114,16 +114,19 @@ the MAC, and `udp_mac_top` alone from 05b3575.
 ### Open (known issues)
 
 1. **Grade 8 is not closed and no full-size run has completed.** The card packs into
-   59,378 of 83,640 logic cells (71.0 %), 42,786 flip-flops and 206 of 208 block RAMs. At
-   84.6 % (5cd97ed) router2 stalled at 12,700 or more overused wires on every seed, placer,
-   LUT mapping and weight tried, with the overuse spread over the whole device, while a
-   copy with lanes 6 and 7 tied off, at 69.5 %, routed completely
-   (`runs/2026-12-21-routability.md`). The limit is fill. The carry mapping and the unit
-   cuts have since taken 11,387 cells off. On c72434d (71.6 %) router2 came down to 1,184
-   overused wires after 318 iterations on seed 2, against 140 after 100 for the six-lane
-   copy, and then moved between about 1,200 and 2,100 without finishing, so the card must
-   lose a little more. There is no routed clock figure, hold check, routed crossing delay
-   or bitstream for the card. The routed six-lane copy reached 68.3 MHz on `clk_core`
+   57,257 of 83,640 logic cells (68.5 %), 42,754 flip-flops and 206 of 208 block RAMs. At
+   84.6 % (5cd97ed) router2 stalled on every seed, placer, LUT mapping and weight tried,
+   while a copy with lanes 6 and 7 tied off, at 69.5 %, routed completely
+   (`runs/2026-12-21-routability.md`). Below 72 % the overuse gathered within a few rows of
+   the block RAM rows, around the text slots' tables, most of which the placer had put in
+   the two rows 12 tiles apart (`runs/2026-12-22-routing.md`). `make pnr` now places by
+   wirelength and binds the slot tables to block RAM sites of all four rows
+   (`flow/ebr_plan.py`), and the tables are written through one port. With the binding,
+   router2 came down to 84 overused wires on the best seed of 2c34c11 and to between 174
+   and 199 on three seeds of cff22ee, then moved between about 100 and 800 for hundreds of
+   iterations without finishing; at the lowest points the remaining overuse was mostly in
+   the MAC next to the RGMII pins. There is no routed clock figure,
+   hold check, routed crossing delay or bitstream for the card. The routed six-lane copy reached 68.3 MHz on `clk_core`
    against 100 MHz and 115.0 MHz on `clk_tx` against 125 MHz, limited by the distributor's
    pop across eight lanes into the task manager's head register, the stager's enable
    fanout and the placement of one port's receive path.
@@ -132,11 +135,10 @@ the MAC, and `udp_mac_top` alone from 05b3575.
    text front end. A columnar task ends as malformed input with code 15; the case `columnar`
    fails for this reason and stays listed.
 3. **Most units are above the customer's estimate** (the specification's budget section):
-   text front end 2,738 cells per lane plus 1,172 for the shared loader against 1,900,
+   text front end 2,601 cells per lane plus 1,158 for the shared loader against 1,900,
    predicate checker 1,889 against 1,400, link receiver 2,276 against 1,800, task manager
-   2,656 against 2,000, management 1,879 against 1,400. The remaining large parts of a
-   text slot are its table address select (about 42 LUTs) and its four byte compares
-   (about 60), eight slots per lane.
+   2,656 against 2,000, management 1,879 against 1,400. The largest remaining part of a
+   text slot is its four byte compares (about 56 LUTs), eight slots per lane.
 4. **Grade 7 is not met out of context** by six units on seed 1 (`pred_check`, `lane_fifo`,
    `task_mgr`, `link_rx`, `text_loader` and the MAC's `clk_tx`, `runs/2026-12-21-ooc.md`);
    the second release and prefix matching have not started.
