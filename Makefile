@@ -11,7 +11,7 @@ PINS     := constraints/pin_plan.csv
 DEVICE   := --85k --package CABGA381
 SPEED    ?= 8
 SEED     := $(shell cat flow/seed)
-SEEDS    := $(SEED) 2 3 4
+SEEDS    := $(SEED) $(filter-out $(SEED),1 2 3)
 STAGE    := python3 flow/stage.py
 VERSIONS := $(BUILD)/tool_versions.txt
 

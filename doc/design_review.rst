@@ -85,7 +85,7 @@ uses two ports of its block RAMs, not three.
      - ``udp_mac_top`` unit testbench (PAUSE, ARP replies and a second request
        while one is pending). ``flow/signoff/crossings.py`` checks the handshake
        structure of both crossings against ``flow/signoff/crossings.csv``. Routed
-       delays: not yet measured, because the card is not routed yet (A1). Top-level
+       delays: not yet measured; the card routes (A1) but the routed crossing delays were not run on it. Top-level
        PAUSE and ARP cases with drifting ``RXC``: not yet written.
    * - R6
      - With SCK at 12.5 MHz, synchronizer and register delay put MISO up to 38 ns

@@ -2124,7 +2124,7 @@ to meet the other.
      - 57,257
      - 128
      - 206
-     - placed, not routed; see below
+     - routed; ``clk_core`` 57.9 MHz; see below
 
 The unit figures come from ``make ooc`` on commit c72434d, for the MAC on commit 2c34c11
 and for the text front end and the loader on commit cff22ee, with the card's mapping:
@@ -2147,23 +2147,23 @@ receivers, 2 × (2,276 − 1,800) = 952. The text front end holds its slot table
 block RAMs per lane, 128 of the card's 206, which leaves no block RAM for the columnar
 front end.
 
-No full-card run has completed, so the card does not close at grade 8 yet. A copy of the
-card with lanes 6 and 7 tied off, at 69.5 % of the logic cells, routed completely, while
-the eight-lane card of commit 5cd97ed, at 84.6 %, stalled on every seed, placer, LUT
-mapping and router weight tried (``runs/2026-12-21-routability.md``). Below 72 % the
-overuse gathers within a few rows of the four block RAM rows, around the text slots'
-tables. The place and route flow therefore binds the slot tables to sites in all four
-rows (``flow/ebr_plan.py``) and places by wirelength, and the tables are written through
-one port. With the binding, router2 came down to 84 overused wires on the best seed of
-commit 2c34c11 and to between 174 and 199 on three seeds of cff22ee, and none finished.
-Most of what remained at the lowest points was in the MAC next to the RGMII pins (``runs/2026-12-22-routing.md``). The
-routed six-lane copy reached 68.3 MHz on ``clk_core`` and 115.0 MHz on ``clk_tx``. Its
-slowest ``clk_core`` path is the distributor's pop, which depends on the ``in_ready`` of
-eight lanes across the device in the cycle it drives the clock enable of the task
-manager's head register, and its slowest ``clk_tx`` path is the stager's enable fanout.
-Earlier runs had no primary clock net for ``clk_core`` and ``clk_tx`` and about a thousand
-set/reset nets of one or two flip-flops that kept the placer from legalising; both are
-fixed (``runs/2026-12-21-clock-nets-control-sets.md``).
+The card routes at grade 8 but does not close. On commit cff22ee, seed 4, placed by
+wirelength with the slot tables bound to sites in all four block RAM rows
+(``flow/ebr_plan.py``), router2 reached no overused wire at iteration 3,649 and the
+bitstream packed. Routed maximum frequencies: ``clk_core`` 57.94 MHz against 100 MHz,
+``clk_tx`` 79.70 MHz against 125 MHz, the link clocks 92.4 and 92.6 MHz against
+125 MHz, two of the four RXC clocks below 125 MHz (``runs/2026-12-22-full-grade8.md``).
+Routing is 80 to 90 % of the limiting paths: the distributor's pop across eight lanes
+into the task manager's head register, the result FIFO read ports far from the stager,
+the link frame buffer's write and the first receive registers at the RGMII pins. On
+commit 2c34c11 the single core reset net of 14,111 loads limited ``clk_core`` to
+53.47 MHz. Hold is not analysed by nextpnr for ECP5 and was not checked. Earlier, a copy
+of the card with lanes 6 and 7 tied off, at 69.5 %, had routed while the eight-lane card
+at 84.6 % stalled (``runs/2026-12-21-routability.md``), and below 72 % the overuse
+gathered near the block RAM rows (``runs/2026-12-22-routing.md``). Earlier runs had no primary
+clock net for ``clk_core`` and ``clk_tx`` and about a thousand set/reset nets of one or
+two flip-flops that kept the placer from legalising; both are fixed
+(``runs/2026-12-21-clock-nets-control-sets.md``).
 
 Six units miss their grade 7 target out of context on commit 5cd97ed (the predicate
 checker, the lane input buffer, the task manager, the link receiver's SCLK, the loader
@@ -2250,11 +2250,10 @@ Known issues
 
    * - Issue
      - Reason
-   * - The card is not routed at grade 8
-     - It fits (71 % of the logic cells, 99 % of the block RAMs) and places, but
-       router2 levels off at about 1,200 overused wires; a six-lane copy at 69.5 %
-       routes. The routed six-lane copy reached 68 MHz on ``clk_core`` (section
-       `Resource budget`_).
+   * - The card does not meet its clocks at grade 8
+     - It routes (68 % of the logic cells, 99 % of the block RAMs), but ``clk_core``
+       reaches 57.9 MHz and ``clk_tx`` 79.7 MHz, limited by routing on paths that
+       cross the device (section `Resource budget`_).
    * - The link receiver differs from this document in three places
      - A good-CRC frame with non-zero reserved header bits is accepted, the earlier
        of two equal eye runs is kept, and a state request read as a new epoch starts
@@ -2262,8 +2261,9 @@ Known issues
    * - The columnar format is not filtered
      - ``col_fe`` does not fit beside the text front end. Every columnar task ends
        with error 15.
-   * - No full-card Fmax, hold or routed crossing delays
-     - They need a routed card.
+   * - No hold check or routed crossing delays for the card
+     - nextpnr does not analyse hold for ECP5, and the routed crossing delays were
+       not run on the routed card.
    * - Six units miss a third above their clock at grade 7 out of context
      - To be closed for the second release.
    * - Port counters of 32 and 48 bits wrap at their width

@@ -52,6 +52,9 @@ def parse_log(path):
         clocks[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     utilisation = re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%", text)
     complete = "Program finished normally" in text or bool(re.search(r"Info: Program finished", text))
+    # a run stopped before routing finished has only the placer's estimates
+    if "Routing complete" not in text:
+        complete = False
     problems = re.findall(r"(hold .*violat.*)", text, re.I)
     problems += [f"clock net {net} has no primary clock net" for net in unrouted_globals(text)]
     return clocks, utilisation, complete, problems
@@ -87,6 +90,8 @@ def main():
         met = code == 0 and complete and clocks and all(v[1] == "PASS" for v in clocks.values()) and not problems
         all_met &= bool(met)
         lines.append(f"## seed {seed}: {'met' if met else 'NOT met'} (nextpnr exit {code})")
+        if not complete:
+            lines.append("    routing did not finish: the figures below are the placer's estimates")
         for name, (fmax, verdict, target) in sorted(clocks.items()):
             lines.append(f"    {name:40s} {fmax:8.2f} MHz  target {target:7.2f}  {verdict}")
         if not clocks:

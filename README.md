@@ -100,6 +100,9 @@ smoke case. Units alone (`make ooc`) come from commit c72434d, except `udp_mac_t
 - The reference model is bit-exact for both formats and has 304 unit tests.
 - Every unit alone, out of context at grade 8, meets a clock a third above its own on
   seed 1 (`runs/2026-12-21-ooc.md`).
+- The whole card places and routes at grade 8 and its bitstream packs (commit cff22ee,
+  seed 4, and commit 2c34c11, seed 4; `runs/2026-12-22-full-grade8.md`). Timing is not
+  met (known issue 1).
 - Every clock has a primary clock net on the full card, and `flow/pnr.py` fails a run in
   which one has none (`runs/2026-12-21-clock-nets-control-sets.md`).
 - The LPF is generated from the Trellis database and checked against the pin plan, the clock
@@ -113,23 +116,23 @@ smoke case. Units alone (`make ooc`) come from commit c72434d, except `udp_mac_t
 
 ### Open (known issues)
 
-1. **Grade 8 is not closed and no full-size run has completed.** The card packs into
-   57,257 of 83,640 logic cells (68.5 %), 42,754 flip-flops and 206 of 208 block RAMs. At
-   84.6 % (5cd97ed) router2 stalled on every seed, placer, LUT mapping and weight tried,
-   while a copy with lanes 6 and 7 tied off, at 69.5 %, routed completely
-   (`runs/2026-12-21-routability.md`). Below 72 % the overuse gathered within a few rows of
-   the block RAM rows, around the text slots' tables, most of which the placer had put in
-   the two rows 12 tiles apart (`runs/2026-12-22-routing.md`). `make pnr` now places by
-   wirelength and binds the slot tables to block RAM sites of all four rows
-   (`flow/ebr_plan.py`), and the tables are written through one port. With the binding,
-   router2 came down to 84 overused wires on the best seed of 2c34c11 and to between 174
-   and 199 on three seeds of cff22ee, then moved between about 100 and 800 for hundreds of
-   iterations without finishing; at the lowest points the remaining overuse was mostly in
-   the MAC next to the RGMII pins. There is no routed clock figure,
-   hold check, routed crossing delay or bitstream for the card. The routed six-lane copy reached 68.3 MHz on `clk_core`
-   against 100 MHz and 115.0 MHz on `clk_tx` against 125 MHz, limited by the distributor's
-   pop across eight lanes into the task manager's head register, the stager's enable
-   fanout and the placement of one port's receive path.
+1. **Grade 8 is not closed.** The whole card routes at grade 8, but no clock of the core,
+   the MAC or the links meets its frequency. On cff22ee seed 4 (`make pnr`, placed by
+   wirelength with the slot tables bound by `flow/ebr_plan.py`) router2 reached no overused
+   wire at iteration 3,649 and the bitstream packed; the card uses 57,257 of 83,640 logic
+   cells (68 %), 42,754 flip-flops and 206 of 208 block RAMs. Routed maximum frequencies:
+   `clk_core` 57.94 MHz against 100, `clk_tx` 79.70 against 125, `link0_sclk` 92.42 and
+   `link1_sclk` 92.62 against 125, `rxc[0]` 103.17 and `rxc[1]` 113.64 against 125;
+   `rxc[2]`, `rxc[3]` and `clk_ref` pass. Routing is 80 to 90 % of the limiting paths: the
+   distributor's pop across eight lanes into the task manager's head register on
+   `clk_core`, the result FIFO read ports far from the stager on `clk_tx`, the frame
+   buffer's write on the link clocks and the first receive registers at the RGMII pins. On
+   2c34c11 seed 4 the card also routed (`clk_core` 53.47 MHz, limited by the single core
+   reset net of 14,111 loads, 18.02 ns of routing). Five other seeds of cff22ee were still
+   at 119 to 328 overused wires when stopped. Hold is not analysed by nextpnr for ECP5 and
+   was not checked; the routed crossing delays were not run. Record:
+   `runs/2026-12-22-full-grade8.md`; the earlier routability work is in
+   `runs/2026-12-21-routability.md` and `runs/2026-12-22-routing.md`.
 2. **The columnar front end is not in the image.** `col_fe` exists and matches the model on
    its unit testbench, but at 7,357 cells and 5 block RAMs per lane it does not fit beside the
    text front end. A columnar task ends as malformed input with code 15; the case `columnar`

@@ -83,3 +83,10 @@ region next to the RGMII pins (`ports.g_port[].mac.header_next`, `station_mac`,
 `arp_header`, `card_ip`): commit 2c34c11 replaced each port's header shift register with a
 byte multiplexer, whose every source bit converges on eight outputs in a small area. When
 the count rose again, the added overuse was in the lanes.
+
+## Later: two runs finished
+
+Given more time, two runs finished routing: 2c34c11 with plan B on seed 4 reached no
+overused wire at iteration 2,517, and cff22ee on seed 4 (`make pnr`) at iteration 3,649.
+The other five seeds of cff22ee were still at 119 to 328 when stopped at iterations 1,786
+to 4,840. Their timing and what limited it are in `2026-12-22-full-grade8.md`.
