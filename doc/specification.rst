@@ -1560,6 +1560,14 @@ transfer while the logic behind it is in reset. Every internal valid and ready o
 domain is held low while its reset is asserted, and the top-level ports take the
 states in the table below. A dual-clock FIFO is reset on both sides together.
 
+``rst_core`` and ``rst_tx`` reach their flip-flops through registered copies at two
+levels (``reset_fanout``): one copy for each lane, link receiver, the task manager, the
+table loader, the ports, management and the RXC fault synchronizer, and one copy for each
+part of those. A copy is set as soon as its input is set and clears on the next clock
+edge, so every part of a domain leaves reset two clock edges after the domain's
+synchronizer, and each copy's net stays within its part. Synthesis keeps every copy
+(``flow/keep_resets.tcl``).
+
 .. list-table:: Resets
    :header-rows: 1
    :widths: 14 22 64

@@ -42,6 +42,8 @@ def run_unit(row, out_root, speed):
         # a unit measured with stand-ins for its I/O cells takes them instead of the black boxes
         library = stubs if stubs else f"--empty-blackboxes -v {primitives}"
         handle.write(f"read_slang {library} {' '.join(files)} --top {unit}\n")
+        # the copies of the domain resets are kept as on the card (flow/keep_resets.tcl)
+        handle.write("proc\nsetattr -set keep 1 w:*.rst_copy %ci1 c:* %i\n")
         # the same adder and flip-flop mapping as the card (flow/synth.tcl)
         handle.write(f"synth_ecp5 -nowidelut -top {unit} -run begin:map_gates\n")
         handle.write(f"techmap -map {os.path.join(ROOT, 'flow', 'ecp5_alu.v')}\n")

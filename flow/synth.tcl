@@ -11,6 +11,10 @@ foreach dir {rtl/common rtl/link rtl/core rtl/lane rtl/eth rtl/top} {
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 read_slang --empty-blackboxes -v $primitives {*}$sources --top $top
 hierarchy -check -top $top
+
+# copies of the domain resets: 30 at the top, 4 in each of the 8 lanes and 6 in the ports
+set reset_copies 68
+source flow/keep_resets.tcl
 synth_ecp5 -nowidelut -top $top -run begin:map_gates
 
 # odd-width adders make their own carry-in, ahead of the Yosys arithmetic map

@@ -58,6 +58,25 @@ module udp_mac_top #(
     logic [16:0]         desc_ip_sum;
     logic [16:0]         desc_udp_sum;
 
+    // Second level of the domain resets (reset_fanout): each port takes a copy of the TX
+    // reset, and so do the stager with the lane select registers. The core-side registers of
+    // the ports share one copy of the core reset, because Verilator takes slices of one vector
+    // written under different asynchronous resets as driven from blocks of different clocking.
+    logic [PORTS:0] rst_tx_part;
+    logic           rst_core_ports;
+
+    reset_fanout #(.COPIES(PORTS + 1)) tx_resets (
+        .clk     (clk_tx),
+        .rst_in  (rst_tx),
+        .rst_out (rst_tx_part)
+    );
+
+    reset_fanout core_reset (
+        .clk     (clk_core),
+        .rst_in  (rst_core),
+        .rst_out (rst_core_ports)
+    );
+
     // One stager fills the buffers of every port. It moves a 32-bit word per cycle, which
     // covers four ports that each send a byte per cycle, but only just, so its per-datagram
     // overhead must not grow.
@@ -66,7 +85,7 @@ module udp_mac_top #(
         .PORTS (PORTS)
     ) stager (
         .clk_tx           (clk_tx),
-        .rst_tx           (rst_tx),
+        .rst_tx           (rst_tx_part[PORTS]),
         .rd_desc_valid    (rd_desc_valid),
         .lane_port        (lane_port),
         .rd_desc_pop      (rd_desc_pop),
@@ -131,8 +150,8 @@ module udp_mac_top #(
 
         // The select is kept one-hot, so the word multiplexer maps to and-or pairs. It is zero
         // while the lane is not owned, so the stager can simply OR the lane streams together.
-        always_ff @(posedge clk_tx or posedge rst_tx) begin
-            if (rst_tx)
+        always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
+            if (rst_tx_part[PORTS])
                 select <= 9'd0;
             else
                 select <= lane_own[l] ? 9'd1 << lane_index : 9'd0;
@@ -152,7 +171,8 @@ module udp_mac_top #(
     // the receive side, so a core reset alone leaves them counting.
     logic rst_count;
 
-    reset_sync count_reset (.clk(clk_core), .rst_in(rst_tx), .rst_out(rst_count));
+    reset_sync count_reset (.clk(clk_core), .rst_in(rst_tx_part[PORTS]), .rst_out(rst_count));
+
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
         logic [7:0]  tx_data;
@@ -166,8 +186,8 @@ module udp_mac_top #(
         logic        good_rxc;
         logic        good_core;
 
-        sync_bit down_sync (.clk(clk_tx), .rst(rst_tx), .d(port_down[p]), .q(down_tx));
-        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_tx), .rst_out(rst_rxc));
+        sync_bit down_sync (.clk(clk_tx), .rst(rst_tx_part[p]), .d(port_down[p]), .q(down_tx));
+        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_tx_part[p]), .rst_out(rst_rxc));
 
         // receive: PAUSE and ARP requests, then each crosses in its own held handshake
         logic        rx_good;
@@ -212,7 +232,7 @@ module udp_mac_top #(
             .src_ready (),
             .src_data  (quanta_rxc),
             .dst_clk   (clk_tx),
-            .dst_rst   (rst_tx),
+            .dst_rst   (rst_tx_part[p]),
             .dst_valid (pause_tx),
             .dst_ready (1'b1),
             .dst_data  (quanta_tx)
@@ -227,7 +247,7 @@ module udp_mac_top #(
             .src_ready (arp_free),
             .src_data  ({arp_ip_rxc, arp_mac_rxc}),
             .dst_clk   (clk_tx),
-            .dst_rst   (rst_tx),
+            .dst_rst   (rst_tx_part[p]),
             .dst_valid (arp_tx),
             .dst_ready (arp_done),
             .dst_data  ({arp_ip_tx, arp_mac_tx})
@@ -239,7 +259,7 @@ module udp_mac_top #(
 
         udp_mac mac (
             .clk_tx           (clk_tx),
-            .rst_tx           (rst_tx),
+            .rst_tx           (rst_tx_part[p]),
             .stage_ready      (stage_ready[p]),
             .stage_we         (stage_we[p]),
             .stage_word       (stage_word),
@@ -275,7 +295,7 @@ module udp_mac_top #(
         rgmii_io io (
             .clk_tx   (clk_tx),
             .clk_tx90 (clk_tx90),
-            .rst_tx   (rst_tx),
+            .rst_tx   (rst_tx_part[p]),
             .tx_data  (tx_data),
             .tx_en    (tx_en),
             .tx_er    (1'b0),
@@ -302,24 +322,24 @@ module udp_mac_top #(
             end
         end
 
-        sync_bit good_sync (.clk(clk_core), .rst(rst_core), .d(good_rxc), .q(good_core));
-        sync_bit #(.WIDTH(4)) status_sync (.clk(clk_core), .rst(rst_core), .d(status_rxc), .q(inband_status[4*p +: 4]));
+        sync_bit good_sync (.clk(clk_core), .rst(rst_core_ports), .d(good_rxc), .q(good_core));
+        sync_bit #(.WIDTH(4)) status_sync (.clk(clk_core), .rst(rst_core_ports), .d(status_rxc), .q(inband_status[4*p +: 4]));
 
         // registered, so the clk_tx synchronizer behind it never sees a glitch
         logic down_next;
 
         assign down_next = ~good_core | rxc_fault[p];
 
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core)
+        always_ff @(posedge clk_core or posedge rst_core_ports) begin
+            if (rst_core_ports)
                 port_down[p] <= 1'b1;
             else
                 port_down[p] <= down_next;
         end
 
         // transitions from up to down
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core)
+        always_ff @(posedge clk_core or posedge rst_core_ports) begin
+            if (rst_core_ports)
                 down_transitions[32*p +: 32] <= '0;
             else if (down_next && !port_down[p])
                 down_transitions[32*p +: 32] <= down_transitions[32*p +: 32] + 32'd1;

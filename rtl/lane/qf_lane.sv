@@ -79,11 +79,30 @@ module qf_lane #(
 
     localparam logic [7:0] CODE_COLUMNAR = 8'd15;
 
+    // Second level of the domain resets (reset_fanout): the lane's own registers with its
+    // input buffer, the text front end and the predicate checker each take a copy.
+    logic rst_own;
+    logic rst_text;
+    logic rst_pred;
+    logic rst_pred_tx;
+
+    reset_fanout #(.COPIES(3)) core_resets (
+        .clk     (clk_core),
+        .rst_in  (rst_core),
+        .rst_out ({rst_pred, rst_text, rst_own})
+    );
+
+    reset_fanout tx_reset (
+        .clk     (clk_tx),
+        .rst_in  (rst_tx),
+        .rst_out (rst_pred_tx)
+    );
+
     // format of the task being opened
     logic columnar_cfg;
 
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)
+    always_ff @(posedge clk_core or posedge rst_own) begin
+        if (rst_own)
             columnar_cfg <= 1'b0;
         else if (cfg_we && cfg_addr == 6'd0)
             columnar_cfg <= cfg_data[7:0] == 8'd1;
@@ -100,7 +119,7 @@ module qf_lane #(
 
     lane_fifo input_buffer (
         .clk           (clk_core),
-        .rst           (rst_core),
+        .rst           (rst_own),
         .in_valid      (in_valid),
         .in_ready      (in_ready),
         .in_data       (in_data),
@@ -129,8 +148,8 @@ module qf_lane #(
     logic stub_pending;
     logic stub_taken;
 
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)
+    always_ff @(posedge clk_core or posedge rst_own) begin
+        if (rst_own)
             stub_pending <= 1'b0;
         else if (task_open)
             stub_pending <= columnar_cfg;
@@ -144,8 +163,8 @@ module qf_lane #(
     // always writes; a stream whose end marker has already gone needs no flush
     logic stream_open;
 
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)
+    always_ff @(posedge clk_core or posedge rst_own) begin
+        if (rst_own)
             stream_open <= 1'b0;
         else if (task_open)
             stream_open <= 1'b1;
@@ -172,7 +191,7 @@ module qf_lane #(
 
     text_fe text_front_end (
         .clk           (clk_core),
-        .rst           (rst_core),
+        .rst           (rst_text),
         .cfg_open      (text_cfg_open),
         .task_open     (text_open),
         .task_abort    (task_abort),
@@ -224,9 +243,9 @@ module qf_lane #(
 
     pred_check #(.LANE(LANE)) predicate_checker (
         .clk_core      (clk_core),
-        .rst_core      (rst_core),
+        .rst_core      (rst_pred),
         .clk_tx        (clk_tx),
-        .rst_tx        (rst_tx),
+        .rst_tx        (rst_pred_tx),
         .cfg_we        (cfg_we),
         .cfg_addr      (cfg_addr),
         .cfg_data      (cfg_data),

@@ -63,6 +63,43 @@ module qf_card_top (
         .rst_tx       (rst_tx)
     );
 
+    // Each domain reset reaches its flip-flops through registered copies at two levels
+    // (reset_fanout): a first copy for each lane, link receiver, the task manager, the table
+    // loader, the ports, management and the RXC fault synchronizer, and a second copy for each
+    // part of those. The lanes and the ports make their second level themselves.
+    localparam int R_LINK0    = LANES;
+    localparam int R_LINK1    = LANES + 1;
+    localparam int R_TASKS    = LANES + 2;
+    localparam int R_TABLES   = LANES + 3;
+    localparam int R_MGMT     = LANES + 4;
+    localparam int R_FAULT    = LANES + 5;
+    localparam int R_PORTS    = LANES + 6;
+    localparam int CORE_PARTS = LANES + 7;
+
+    logic [CORE_PARTS-1:0] rst_core_1;
+    logic [R_FAULT:R_LINK0] rst_core_2;
+    logic [LANES:0]        rst_tx_1;
+
+    reset_fanout #(.COPIES(CORE_PARTS)) core_resets (
+        .clk     (clk_core),
+        .rst_in  (rst_core),
+        .rst_out (rst_core_1)
+    );
+
+    for (genvar k = R_LINK0; k <= R_FAULT; k++) begin : g_core_reset
+        reset_fanout second (
+            .clk     (clk_core),
+            .rst_in  (rst_core_1[k]),
+            .rst_out (rst_core_2[k])
+        );
+    end
+
+    reset_fanout #(.COPIES(LANES + 1)) tx_resets (
+        .clk     (clk_tx),
+        .rst_in  (rst_tx),
+        .rst_out (rst_tx_1)
+    );
+
     // signals kept only as named nets or status without a register yet
     /* verilator lint_off UNUSEDSIGNAL */
     logic [8:0] link0_cflag;
@@ -205,7 +242,7 @@ module qf_card_top (
 
     sync_bit #(.WIDTH(PORTS)) rxc_fault_sync (
         .clk (clk_core),
-        .rst (rst_core),
+        .rst (rst_core_2[R_FAULT]),
         .d   (rxc_clock_bad),
         .q   (rxc_fault)
     );
@@ -247,7 +284,7 @@ module qf_card_top (
         .sclk_div        (link_toggle[0]),
         .clock_bad       (link_clock_bad[0]),
         .clk_core        (clk_core),
-        .rst_core        (rst_core),
+        .rst_core        (rst_core_2[R_LINK0]),
         .fr_valid        (fr_valid[0]),
         .fr_ready        (fr_ready[0]),
         .fr_data         (fr_data[63:0]),
@@ -288,7 +325,7 @@ module qf_card_top (
         .sclk_div        (link_toggle[1]),
         .clock_bad       (link_clock_bad[1]),
         .clk_core        (clk_core),
-        .rst_core        (rst_core),
+        .rst_core        (rst_core_2[R_LINK1]),
         .fr_valid        (fr_valid[1]),
         .fr_ready        (fr_ready[1]),
         .fr_data         (fr_data[127:64]),
@@ -349,7 +386,7 @@ module qf_card_top (
 
     task_mgr tasks (
         .clk           (clk_core),
-        .rst           (rst_core),
+        .rst           (rst_core_2[R_TASKS]),
         .fr_valid      (fr_valid),
         .fr_ready      (fr_ready),
         .fr_data       (fr_data),
@@ -433,7 +470,7 @@ module qf_card_top (
 
     text_loader #(.LANES(LANES)) text_tables (
         .clk         (clk_core),
-        .rst         (rst_core),
+        .rst         (rst_core_2[R_TABLES]),
         .cfg_we      (cfg_we),
         .cfg_addr    (cfg_addr),
         .cfg_head    (cfg_head),
@@ -467,9 +504,9 @@ module qf_card_top (
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         qf_lane #(.LANE(l), .DESC_WIDTH(DESC_WIDTH)) lane (
             .clk_core      (clk_core),
-            .rst_core      (rst_core),
+            .rst_core      (rst_core_1[l]),
             .clk_tx        (clk_tx),
-            .rst_tx        (rst_tx),
+            .rst_tx        (rst_tx_1[l]),
             .cfg_we        (cfg_we[l]),
             .cfg_addr      (cfg_addr[6*l +: 6]),
             .cfg_data      (cfg_data[64*l +: 64]),
@@ -546,9 +583,9 @@ module qf_card_top (
     udp_mac_top #(.LANES(LANES), .PORTS(PORTS), .DESC_WIDTH(DESC_WIDTH)) ports (
         .clk_tx        (clk_tx),
         .clk_tx90      (clk_tx90),
-        .rst_tx        (rst_tx),
+        .rst_tx        (rst_tx_1[LANES]),
         .clk_core      (clk_core),
-        .rst_core      (rst_core),
+        .rst_core      (rst_core_1[R_PORTS]),
         .rd_desc_valid (rd_desc_valid),
         .rd_desc       (rd_desc),
         .rd_desc_pop   (rd_desc_pop),
@@ -639,7 +676,7 @@ module qf_card_top (
 
     mgmt management (
         .clk_core        (clk_core),
-        .rst_core        (rst_core),
+        .rst_core        (rst_core_2[R_MGMT]),
         .clk_ref         (clk_ref),
         .rst_ref         (rst_ref),
         .bmc_sck         (bmc_sck),

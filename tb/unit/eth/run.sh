@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../../.."
 out=build/mac/unit
 mkdir -p "$out"
 prims=(sim/ecp5/*.v)
-common=(rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/crc32_step.sv)
+common=(rtl/common/reset_fanout.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/crc32_step.sv)
 status=0
 
 # the mac testbench passes unpacked arrays to functions, which Icarus does not support

@@ -44,7 +44,7 @@ with a line `N passed, M failed`:
 |---|---|
 | `tools` | Every tool and the Trellis database are present |
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
-| `pytest` | Reference model unit tests, flow tests (LPF checker, clock nets, carry trim, adder map proven against its RTL) |
+| `pytest` | Reference model unit tests, flow tests (LPF checker, clock nets, carry trim, adder map proven against its RTL, reset copies kept) |
 | `unit` | Every unit testbench (`tb/unit/run.sh`) |
 | `tb-smoke` | Top-level testbench, smoke list, against the reference model |
 | `synth` | `synth_ecp5` of the whole design, rejecting latches and non-primitive cells |
@@ -133,6 +133,11 @@ smoke case. Units alone (`make ooc`) come from commit c72434d, except `udp_mac_t
    was not checked; the routed crossing delays were not run. Record:
    `runs/2026-12-22-full-grade8.md`; the earlier routability work is in
    `runs/2026-12-21-routability.md` and `runs/2026-12-22-routing.md`.
+   The commit after the record splits both domain resets into registered copies at two
+   levels near their loads (`reset_fanout`; full list 41 of 42, units, lint and smoke
+   pass on it). Its own place and route had not finished when it landed: after about
+   2 h its eight seeds were at about 250 to 1,400 overused wires, so its effect on timing
+   is not measured.
 2. **The columnar front end is not in the image.** `col_fe` exists and matches the model on
    its unit testbench, but at 7,357 cells and 5 block RAMs per lane it does not fit beside the
    text front end. A columnar task ends as malformed input with code 15; the case `columnar`
