@@ -23,7 +23,7 @@ BUDGET = {
 }
 
 # management holds more flip-flops than logic cells (its counters), measured in the card's pack
-FLIP_FLOPS = {"management": 2314}
+FLIP_FLOPS = {"management": 2508}
 
 # device grid: the Trellis database gives its size, nextpnr its sites
 database = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
