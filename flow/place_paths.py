@@ -225,15 +225,18 @@ with open(OUT, "w") as handle:
         period = period_of(clock)
         if period is None:
             continue
-        failing = defaultdict(lambda: [0, 0.0])
+        failing = defaultdict(lambda: [0, 0.0, None])
         for total, net_name, cell, port, wire in items:
             if total > period:
                 key = unit_of(cell)
                 failing[key][0] += 1
-                failing[key][1] = max(failing[key][1], total)
+                if total > failing[key][1]:
+                    failing[key][1] = total
+                    failing[key][2] = (net_name, cell, port)
         handle.write(f"\nclock {clock} at {period} ns: end points over the period by unit\n")
-        for key, (count, worst) in sorted(failing.items(), key=lambda item: -item[1][1]):
-            handle.write(f"  {worst:6.2f} ns {count:6d}  {key}\n")
+        for key, (count, worst, end) in sorted(failing.items(), key=lambda item: -item[1][1]):
+            handle.write(f"  {worst:6.2f} ns {count:6d}  {key}, worst to {end[1]}.{end[2]}\n")
+            handle.write("\n".join(trace(end[0])) + "\n")
     for clock, items in sorted(ends.items(), key=lambda item: str(item[0])):
         items.sort(reverse=True)
         handle.write(f"\nclock {clock}: {len(items)} end points, worst {items[0][0]:.2f} ns\n")
