@@ -520,6 +520,12 @@ module tb_task_mgr;
         end
     endtask
 
+    task automatic wait_state(input int k, input int lane, input logic [15:0] tag, input logic [2:0] state,
+                              input int cycles);
+        for (int i = 0; i < cycles && !(ret_tag[k][lane] == tag && ret_state[k][lane] == state); i++)
+            @(posedge clk);
+    endtask
+
     task automatic check_lane_bytes(input int lane);
         if (lane_bytes[lane].size() != expect_bytes[lane].size()) begin
             fail($sformatf("lane %0d got %0d bytes, expected %0d", lane, lane_bytes[lane].size(),
@@ -879,6 +885,8 @@ module tb_task_mgr;
         wait_idle(100);
         lane_stall = 30;
         send_frame(1, 3, 2, 16'h4141, none, epoch1);
+        // the lane reads the whole window after the END, which takes longer than a quiet wait
+        wait_state(1, 2, 16'h4141, 3'd2, 5000);
         wait_idle(200);
         release_delay = 20;
         check_lane_bytes(2);
