@@ -274,10 +274,25 @@ module tb_task_mgr;
     bit           hold_release = 0;
     int           error_at [8] = '{default: -1};
 
+    // end markers at the lane buffer's input and at its eot_done report
+    int           markers_in [8];
+    int           markers_out [8];
+
     initial begin
         for (int l = 0; l < 8; l++) begin
             lane_opens[l]  = 0;
             lane_aborts[l] = 0;
+            markers_in[l]  = 0;
+            markers_out[l] = 0;
+        end
+    end
+
+    for (genvar l = 0; l < 8; l++) begin : g_marker
+        always @(posedge clk) begin
+            if (!rst && g_fifo[l].in_valid && g_fifo[l].in_eot)
+                markers_in[l] <= markers_in[l] + 1;
+            if (!rst && eot_done[l])
+                markers_out[l] <= markers_out[l] + 1;
         end
     end
 
@@ -373,6 +388,11 @@ module tb_task_mgr;
                                            rq_units[4*k +: 4]));
                         ret_units[k][l] <= ret_units[k][l] + int'(rq_units[4*k +: 4]);
                     end else begin
+                        // a release needs its task's end marker written and out of the buffer
+                        if (rq_state[3*k +: 3] inside {3'd2, 3'd3, 3'd4} && rq_tag[16*k +: 16] == lane_tag[l]
+                            && (markers_in[l] != lane_opens[l] || markers_out[l] != lane_opens[l]))
+                            fail($sformatf("link %0d lane %0d released %h after %0d opens, %0d end markers in, %0d out",
+                                           k, l, lane_tag[l], lane_opens[l], markers_in[l], markers_out[l]));
                         ret_tag[k][l]   <= rq_tag[16*k +: 16];
                         ret_state[k][l] <= rq_state[3*k +: 3];
                         ret_cause[k][l] <= rq_cause[5*k +: 5];
@@ -402,6 +422,7 @@ module tb_task_mgr;
 
     beat_t src [2][$];
     int    src_stall = 20;
+    bit    src_hold [2] = '{0, 0};
     int    charged [2][8];
     bit    overrun = 0;
 
@@ -432,7 +453,8 @@ module tb_task_mgr;
             if (rst) begin
                 fr_valid[k] <= 1'b0;
             end else if (!fr_valid[k] || fr_ready[k]) begin
-                if (src[k].size() > 0 && $urandom_range(99) >= src_stall && window_open(k, src[k][0])) begin
+                if (src[k].size() > 0 && !src_hold[k] && $urandom_range(99) >= src_stall
+                    && window_open(k, src[k][0])) begin
                     beat_t b;
                     b = src[k].pop_front();
                     count_sent(k, b);
@@ -922,6 +944,47 @@ module tb_task_mgr;
         check_lane_bytes(1);
         check_credits("malformed input");
         check_state(0, 1, 16'h3100, 3'd2, 5'd0, "after malformed input");
+
+        // Port-down abort of a lane holding about 480 words, whose last DATA frame is held at
+        // the link source halfway through. The frame's tail and the end marker behind it must
+        // pass the lane buffer before the release, so an OPEN from link 1 is refused until then.
+        lane_stall    = 100;
+        release_delay = 2;
+        lane_bytes[5]   = {};
+        expect_bytes[5] = {};
+        make_desc(desc, 2, 0, -1);
+        send_frame(0, 2, 5, 16'h5050, desc, epoch0);
+        for (int i = 0; i < 8; i++)
+            send_data(0, 5, 16'h5050, 512, epoch0, 0);
+        while (src[0].size() > 30)
+            @(posedge clk);
+        src_hold[0] = 1'b1;
+        repeat (100) @(posedge clk);
+        port_down[2] = 1'b1;
+        repeat (20) @(posedge clk);
+        port_down[2] = 1'b0;
+
+        make_desc(desc, 0, 0, -1);
+        send_frame(1, 2, 5, 16'h5151, desc, epoch1);
+        repeat (150) @(posedge clk);
+        check_state(0, 5, 16'h5050, 3'd1, 5'd0, "release behind a held frame");
+        check_state(1, 5, 16'h5151, 3'd5, 5'd0, "open behind a held frame");
+
+        src_hold[0] = 1'b0;
+        wait_state(0, 5, 16'h5050, 3'd4, 2000);
+        make_desc(desc, 0, 0, -1);
+        send_frame(1, 2, 5, 16'h5252, desc, epoch1);
+        for (int i = 0; i < 4; i++)
+            send_data(1, 5, 16'h5252, $urandom_range(1, 300), epoch1, 1);
+        send_frame(1, 3, 5, 16'h5252, none, epoch1);
+        lane_stall = 30;
+        wait_state(1, 5, 16'h5252, 3'd2, 5000);
+        wait_idle(200);
+        release_delay = 20;
+        check_lane_bytes(5);
+        check_credits("release behind a held frame");
+        check_state(0, 5, 16'h5050, 3'd4, 5'd18, "aborted behind a held frame");
+        check_state(1, 5, 16'h5252, 3'd2, 5'd0, "reopened after the held frame");
 
         if (errors == 0)
             $display("PASS tb_task_mgr");
