@@ -8,7 +8,7 @@ export TMPDIR=/tmp
 
 rtl=${1:-rtl}
 out=${XPROP_OUT:-build/signoff/xprop}
-until_us=${XPROP_UNTIL_US:-150}
+until_us=${XPROP_UNTIL_US:-190}
 start=$(date +%s)
 mkdir -p "$out"
 sources=$(ls "$rtl"/common/*.sv "$rtl"/link/*.sv "$rtl"/core/*.sv "$rtl"/lane/*.sv "$rtl"/eth/*.sv "$rtl"/top/*.sv)
@@ -42,9 +42,11 @@ if ! iverilog -g2012 -o "$out/xprop.vvp" -s xprop_tb tb/gate/xprop_tb.v sim/ecp5
     exit 1
 fi
 
-timeout "${XPROP_TIMEOUT:-1200}" vvp -n "$out/xprop.vvp" +pins="$pins" > "$out/xprop.log" 2>&1
+# RESET is written after the smoke case's traffic, and the recording must outlast the pulse
+reset_at_us=${XPROP_RESET_AT_US:-152}
+timeout "${XPROP_TIMEOUT:-1200}" vvp -n "$out/xprop.vvp" +pins="$pins" +reset_at_us="$reset_at_us" > "$out/xprop.log" 2>&1
 status=$?
-grep -E "^(ok|idle|FAIL|ERROR|XPROP)" "$out/xprop.log" | grep -v "^ok" | head -n 60
+grep -E "^(ok|idle|FAIL|ERROR|XPROP|RESET)" "$out/xprop.log" | grep -v "^ok" | head -n 60
 grep -c "^ok" "$out/xprop.log" | sed 's/$/ probes clean/'
 echo "four-state run $(( $(date +%s) - start )) s"
 if [ $status -ne 0 ] || ! grep -q "^XPROP PASS" "$out/xprop.log"; then

@@ -18,6 +18,8 @@ module x_probe #(
     integer samples = 0;
     integer unknown = 0;
     integer active = 0;
+    integer after_hold = 0;
+    integer after_pulse = 0;
     reg     released = 0;
 
     task sample;
@@ -26,6 +28,10 @@ module x_probe #(
                 released = 1;
                 if (qualify === 1'b1) begin
                     samples = samples + 1;
+                    if (xprop_tb.reset_phase == 1)
+                        after_hold = after_hold + 1;
+                    if (xprop_tb.reset_phase == 2)
+                        after_pulse = after_pulse + 1;
                     if (|value === 1'b1)
                         active = active + 1;
                     if (^value === 1'bx) begin
@@ -54,8 +60,13 @@ module x_probe #(
             end else if (unknown > 0) begin
                 $display("FAIL %-34s %0d of %0d samples unknown", NAME, unknown, samples);
                 failures = failures + 1;
+            end else if (!QUALIFIED && (after_hold == 0 || after_pulse == 0)) begin
+                $display("FAIL %-34s %0d samples after the RESET hold, %0d after the pulse", NAME, after_hold,
+                         after_pulse);
+                failures = failures + 1;
             end else
-                $display("ok   %-34s %0d samples, %0d with a bit high", NAME, samples, active);
+                $display("ok   %-34s %0d samples, %0d with a bit high, %0d and %0d after the RESET hold and pulse",
+                         NAME, samples, active, after_hold, after_pulse);
         end
     endtask
 
@@ -67,7 +78,8 @@ module xprop_tb;
     reg  [7:0]  link0_data_p, link1_data_p;
     reg  [3:0]  eth_rxc, eth_rx_ctl;
     reg  [15:0] eth_rxd;
-    reg         flash_miso, bmc_sck, bmc_csn, bmc_mosi;
+    reg         flash_miso, replay_sck, replay_csn, replay_mosi;
+    wire        bmc_sck, bmc_csn, bmc_mosi;
     wire        link0_ret_p, link1_ret_p;
     wire [3:0]  eth_txc, eth_tx_ctl;
     wire [15:0] eth_txd;
@@ -114,13 +126,15 @@ module xprop_tb;
     x_probe #(.NAME("eth_txd[7:4] while tx_ctl[1]"), .WIDTH(4), .BOTH_EDGES(1), .QUALIFIED(1)) p_txd1 (dut.clk_tx, dut.rst_tx, eth_tx_ctl[1], eth_txd[7:4]);
     x_probe #(.NAME("eth_txd[11:8] while tx_ctl[2]"), .WIDTH(4), .BOTH_EDGES(1), .QUALIFIED(1)) p_txd2 (dut.clk_tx, dut.rst_tx, eth_tx_ctl[2], eth_txd[11:8]);
     x_probe #(.NAME("eth_txd[15:12] while tx_ctl[3]"), .WIDTH(4), .BOTH_EDGES(1), .QUALIFIED(1)) p_txd3 (dut.clk_tx, dut.rst_tx, eth_tx_ctl[3], eth_txd[15:12]);
-    x_probe #(.NAME("mdc")) p_mdc (dut.clk_core, dut.rst_core, 1'b1, mdc);
-    x_probe #(.NAME("mdio")) p_mdio (dut.clk_core, dut.rst_core, 1'b1, mdio);
-    x_probe #(.NAME("phy_rst_n")) p_phy_rst_n (dut.clk_core, dut.rst_core, 1'b1, phy_rst_n);
-    x_probe #(.NAME("flash_csn")) p_flash_csn (dut.clk_core, dut.rst_core, 1'b1, flash_csn);
-    x_probe #(.NAME("flash_mosi while flash_csn low"), .QUALIFIED(1)) p_flash_mosi (dut.clk_core, dut.rst_core, ~flash_csn, flash_mosi);
-    x_probe #(.NAME("bmc_miso while bmc_csn low"), .QUALIFIED(1)) p_bmc_miso (dut.clk_core, dut.rst_core, ~bmc_csn, bmc_miso);
-    x_probe #(.NAME("bmc_alert_n")) p_bmc_alert_n (dut.clk_core, dut.rst_core, 1'b1, bmc_alert_n);
+    // The management ports take the power-on reset only and work on through a core reset,
+    // so they are probed against rst_mgmt.
+    x_probe #(.NAME("mdc")) p_mdc (dut.clk_core, dut.rst_mgmt, 1'b1, mdc);
+    x_probe #(.NAME("mdio")) p_mdio (dut.clk_core, dut.rst_mgmt, 1'b1, mdio);
+    x_probe #(.NAME("phy_rst_n")) p_phy_rst_n (dut.clk_core, dut.rst_mgmt, 1'b1, phy_rst_n);
+    x_probe #(.NAME("flash_csn")) p_flash_csn (dut.clk_core, dut.rst_mgmt, 1'b1, flash_csn);
+    x_probe #(.NAME("flash_mosi while flash_csn low"), .QUALIFIED(1)) p_flash_mosi (dut.clk_core, dut.rst_mgmt, ~flash_csn, flash_mosi);
+    x_probe #(.NAME("bmc_miso while bmc_csn low"), .QUALIFIED(1)) p_bmc_miso (dut.clk_core, dut.rst_mgmt, ~bmc_csn, bmc_miso);
+    x_probe #(.NAME("bmc_alert_n")) p_bmc_alert_n (dut.clk_core, dut.rst_mgmt, 1'b1, bmc_alert_n);
 
     // unit boundaries, clk_core
     x_probe #(.NAME("link_rx fr_valid"), .WIDTH(2)) p_fr_valid (dut.clk_core, dut.rst_core, 1'b1, dut.fr_valid);
@@ -163,19 +177,103 @@ module xprop_tb;
     x_probe #(.NAME("udp_mac_top rd_desc_pop"), .WIDTH(8)) p_rd_desc_pop (dut.clk_tx, dut.rst_tx, 1'b1, dut.rd_desc_pop);
     x_probe #(.NAME("udp_mac_top rd_data_pop"), .WIDTH(8)) p_rd_data_pop (dut.clk_tx, dut.rst_tx, 1'b1, dut.rd_data_pop);
 
+    // RESET writes over the BMC port after the recorded start-up: a hold of the core logic,
+    // its release and a pulse. The port stays with the testbench to the end, because the
+    // recorded BMC starts its final register reads while the writes are still going on.
+    reg     bmc_own, own_sck, own_csn, own_mosi;
+    reg     replay_done;
+    integer failures;
+    real    reset_at_ns;
+    integer reset_phase;
+    integer core_resets;
+    integer pulse_cycles;
+    real    hold_from_ns, hold_to_ns, pulse_from_ns;
+
+    assign bmc_sck  = bmc_own ? own_sck : replay_sck;
+    assign bmc_csn  = bmc_own ? own_csn : replay_csn;
+    assign bmc_mosi = bmc_own ? own_mosi : replay_mosi;
+
+    task spi_write(input [15:0] address, input [31:0] data);
+        reg [55:0] bits;
+        integer    i;
+        begin
+            bits = {8'h02, address, data};
+            #80 own_csn = 1'b0;
+            for (i = 55; i >= 0; i = i - 1) begin
+                own_mosi = bits[i];
+                #96 own_sck = 1'b1;
+                #64 own_sck = 1'b0;
+            end
+            #80 own_csn = 1'b1;
+            own_mosi = 1'b0;
+            #160;
+        end
+    endtask
+
+    initial begin
+        bmc_own      = 1'b0;
+        replay_done  = 1'b0;
+        own_sck      = 1'b0;
+        own_csn      = 1'b1;
+        own_mosi     = 1'b0;
+        reset_phase  = 0;
+        core_resets  = 0;
+        pulse_cycles = 0;
+        if (!$value$plusargs("reset_at_us=%f", reset_at_ns)) begin
+            $display("XPROP FAIL: no +reset_at_us=TIME given");
+            $finish;
+        end
+        reset_at_ns = reset_at_ns * 1000.0;
+        #(reset_at_ns);
+        if (replay_csn !== 1'b1) begin
+            $display("FAIL replay: the recorded BMC is in a transaction at %0.1f us", reset_at_ns / 1000.0);
+            failures = failures + 1;
+        end
+        bmc_own = 1'b1;
+        spi_write(16'h0006, 32'h0000_0001);
+        spi_write(16'h0006, 32'h0000_0000);
+        wait (reset_phase == 1);
+        spi_write(16'h0006, 32'h0000_0100);
+    end
+
+    // Each RESET write must be seen on the core reset. The PLL loses lock once the recorded
+    // clk_ref runs out, so the reset that follows is not counted.
+    always @(posedge dut.rst_core)
+        if ($realtime > reset_at_ns && !replay_done) begin
+            core_resets = core_resets + 1;
+            if (core_resets == 1)
+                hold_from_ns = $realtime;
+            else
+                pulse_from_ns = $realtime;
+            reset_phase = 3;
+        end
+
+    always @(negedge dut.rst_core)
+        if (reset_phase == 3) begin
+            if (core_resets == 1) begin
+                hold_to_ns = $realtime;
+                reset_phase = 1;
+            end else
+                reset_phase = 2;
+        end
+
+    always @(posedge dut.clk_core)
+        if (reset_phase == 3 && core_resets == 2)
+            pulse_cycles = pulse_cycles + 1;
+
     // replay of the recorded input pins
     reg [8*512-1:0] path;
     integer         pin_file;
     integer         count;
     integer         changes;
-    integer         failures;
     reg [63:0]      stamp;
     reg [49:0]      value;
     real            settle_ns;
 
     initial begin
+        failures = 0;
         {clk_ref, link0_clk_p, link0_frame_p, link0_data_p, link1_clk_p, link1_frame_p, link1_data_p,
-         eth_rxc, eth_rx_ctl, eth_rxd, flash_miso, bmc_sck, bmc_csn, bmc_mosi} = 50'bx;
+         eth_rxc, eth_rx_ctl, eth_rxd, flash_miso, replay_sck, replay_csn, replay_mosi} = 50'bx;
         settle_ns = 2000;
         if (!$value$plusargs("pins=%s", path)) begin
             $display("XPROP FAIL: no +pins=FILE given");
@@ -192,14 +290,14 @@ module xprop_tb;
             if (stamp / 1000.0 > $realtime)
                 #(stamp / 1000.0 - $realtime);
             {clk_ref, link0_clk_p, link0_frame_p, link0_data_p, link1_clk_p, link1_frame_p, link1_data_p,
-             eth_rxc, eth_rx_ctl, eth_rxd, flash_miso, bmc_sck, bmc_csn, bmc_mosi} = value;
+             eth_rxc, eth_rx_ctl, eth_rxd, flash_miso, replay_sck, replay_csn, replay_mosi} = value;
             changes = changes + 1;
             count = $fscanf(pin_file, "%d %h\n", stamp, value);
         end
         $fclose(pin_file);
+        replay_done = 1'b1;
         #(settle_ns);
 
-        failures = 0;
         if (changes < 1000) begin
             $display("FAIL replay: only %0d pin changes in %0s", changes, path);
             failures = failures + 1;
@@ -254,6 +352,16 @@ module xprop_tb;
         p_rd_desc_valid.report(failures);
         p_rd_desc_pop.report(failures);
         p_rd_data_pop.report(failures);
+
+        if (core_resets != 2) begin
+            $display("FAIL RESET: %0d core resets after %0.1f us, 2 expected", core_resets, reset_at_ns / 1000.0);
+            failures = failures + 1;
+        end else if (reset_phase != 2) begin
+            $display("FAIL RESET: the core logic is still in reset at the end of the replay");
+            failures = failures + 1;
+        end else
+            $display("RESET core hold %0.3f to %0.3f us, pulse from %0.3f us for %0d clk_core cycles",
+                     hold_from_ns / 1000.0, hold_to_ns / 1000.0, pulse_from_ns / 1000.0, pulse_cycles);
 
         // the window must reach traffic, or it proves nothing about it
         if (p_fr_valid.active == 0) begin
