@@ -181,8 +181,12 @@ c72434d, except `link_rx` (15fc042), `task_mgr`, `lane_fifo` and `result_send` (
    found.
 6. **Top-level cases that reach their hazard only approximately:** four model-check cases
    cannot place their event in its exact cycle from the pins; the `task_mgr` unit testbench
-   covers the first. `r15_abort` and the `task_mgr` reopen case also pass without the rule
-   that releases a lane only after its end marker, so that rule is shown by no test.
+   covers the first. `r15_abort` still passes without the rule that releases a lane only
+   after its end marker, so the rule is shown at unit level only: the `task_mgr` testbench
+   checks at every release report that the task's end marker was written into the lane
+   buffer and has left it, and holds the last frame of a port-down-aborted task at the link
+   source while the other link's OPEN must be refused. Both checks fail when the release
+   does not wait for `eot_done` (commit 14c297d), with a lane model in place of the lane.
 7. **Domain resets from `RESET`.** A link reset retrains the link (about 95 us in the
    testbench), so the ABORTED reports of its tasks come 97 to 130 us after the reset while
    their abort datagrams leave within 26 us. An ARP request in the first `RXC` cycle after a
@@ -203,4 +207,7 @@ c72434d, except `link_rx` (15fc042), `task_mgr`, `lane_fifo` and `result_send` (
     link receiver no longer uses that module. No rows were drawn for the evaluator bank or
     the reworked columnar front end, because neither is in the image.
 11. **Release 1.0 is not made:** no clock is met, the columnar cases fail, and `make full`
-    was not run from a clean checkout. The four-state run's smoke case writes no `RESET`.
+    was not run from a clean checkout. The four-state run writes `RESET` after the smoke
+    case's traffic (a hold and release of the core logic, then a core pulse) and checks
+    every probe after each reset ends, but resets no other domain, and the card runs open
+    loop against the recorded pins after the first reset (commit fb31ee7).
