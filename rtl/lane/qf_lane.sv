@@ -8,10 +8,12 @@ module qf_lane #(
     input  logic                  rst_tx,
 
     // shared table loader
-    output logic                  text_cfg_open,
+    output logic                  text_live,
     output logic                  text_open,
     output logic                  text_abort,
+    output logic                  text_tag,
     input  logic                  ld_sel,
+    input  logic                  ld_tag,
     input  logic                  ld_done,
     input  logic                  ld_global,
     input  logic [7:0]            ld_sep,
@@ -161,8 +163,6 @@ module qf_lane #(
         .eot_done      (eot_done)
     );
 
-    assign text_abort = task_abort;
-
     // The columnar front end is not in this image: a columnar task ends at once as
     // malformed input with code 15, through the same path as a text error.
     logic tf_valid;
@@ -209,15 +209,17 @@ module qf_lane #(
     logic [7:0]  text_error_code;
     logic [1:0]  text_error_lane;
 
-    assign text_open = task_open & ~columnar_cfg;
-
     text_fe text_front_end (
         .clk           (clk_core),
         .rst           (rst_text),
-        .cfg_open      (text_cfg_open),
-        .task_open     (text_open),
+        .task_open     (task_open & ~columnar_cfg),
         .task_abort    (task_abort),
+        .load_live     (text_live),
+        .load_open     (text_open),
+        .load_abort    (text_abort),
+        .load_tag      (text_tag),
         .ld_sel        (ld_sel),
+        .ld_tag        (ld_tag),
         .ld_done       (ld_done),
         .ld_global     (ld_global),
         .ld_sep        (ld_sep),

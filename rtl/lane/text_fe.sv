@@ -2,11 +2,15 @@ module text_fe (
     input  logic            clk,
     input  logic            rst,
 
-    output logic            cfg_open,
     input  logic            task_open,
     input  logic            task_abort,
 
+    output logic            load_live,
+    output logic            load_open,
+    output logic            load_abort,
+    output logic            load_tag,
     input  logic            ld_sel,
+    input  logic            ld_tag,
     input  logic            ld_done,
     input  logic            ld_global,
     input  logic [7:0]      ld_sep,
@@ -118,7 +122,28 @@ module text_fe (
     logic [10:0]     tab_data;
     logic            tab_origin;
 
+    // requests to the loader, registered on their way out
+    // The tag changes with every open, so that items of an earlier load still in the
+    // stages are told apart from those of the new one.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            load_open  <= 1'b0;
+            load_abort <= 1'b0;
+            load_tag   <= 1'b0;
+        end else begin
+            load_open  <= task_open;
+            load_abort <= task_abort;
+            load_tag   <= load_tag ^ task_open;
+        end
+    end
+
+    assign load_live = task_live;
+
     // loader bus, registered at the lane
+    // Only items of the running load are taken. Those still in the stages after an
+    // abort, or left from a load that an open restarted, carry the wrong tag or arrive
+    // with no load running.
+    logic            ld_take;
     logic            load_done;
     logic            global_we;
     logic [7:0]      slot_we;
@@ -146,11 +171,11 @@ module text_fe (
             tab_set   <= 1'b0;
             tab_we    <= '0;
         end else begin
-            load_done <= ld_sel && ld_done;
-            global_we <= ld_sel && ld_global;
-            slot_we   <= ld_sel ? ld_slot : 8'h00;
-            tab_set   <= ld_sel && ld_tab_set;
-            tab_we    <= ld_sel ? ld_tab_we : 8'h00;
+            load_done <= ld_take && ld_done;
+            global_we <= ld_take && ld_global;
+            slot_we   <= ld_take ? ld_slot : 8'h00;
+            tab_set   <= ld_take && ld_tab_set;
+            tab_we    <= ld_take ? ld_tab_we : 8'h00;
         end
     end
 
@@ -212,7 +237,7 @@ module text_fe (
             load_busy <= 1'b0;
     end
 
-    assign cfg_open = !task_live;
+    assign ld_take = ld_sel && load_busy && ld_tag == load_tag;
 
     // input stage
     // An eot beat that still carries bytes is split, and the bare eot beat follows it.

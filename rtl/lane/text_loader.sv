@@ -8,11 +8,13 @@ module text_loader #(
     input  logic [LANES*6-1:0] cfg_addr,
     input  logic [127:0]        cfg_head,
     input  logic [LANES-1:0]    cfg_link,
-    input  logic [LANES-1:0]   cfg_open,
-    input  logic [LANES-1:0]   load_start,
-    input  logic [LANES-1:0]   load_stop,
+    input  logic [LANES-1:0]   lane_live,
+    input  logic [LANES-1:0]   lane_open,
+    input  logic [LANES-1:0]   lane_abort,
+    input  logic [LANES-1:0]   lane_tag,
 
     output logic [LANES-1:0]   ld_lane,
+    output logic               ld_tag,
     output logic               ld_done,
     output logic               ld_global,
     output logic [7:0]         ld_sep,
@@ -47,6 +49,26 @@ module text_loader #(
     localparam logic [1:0] CMP_EQ = 2'b00;
     localparam logic [1:0] CMP_LT = 2'b01;
     localparam logic [1:0] CMP_GT = 2'b10;
+
+    // lane requests, registered on entry
+    logic [LANES-1:0] cfg_open;
+    logic [LANES-1:0] load_start;
+    logic [LANES-1:0] load_stop;
+    logic [LANES-1:0] load_tag;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cfg_open   <= '1;
+            load_start <= '0;
+            load_stop  <= '0;
+            load_tag   <= '0;
+        end else begin
+            cfg_open   <= ~lane_live;
+            load_start <= lane_open;
+            load_stop  <= lane_abort;
+            load_tag   <= lane_tag;
+        end
+    end
 
     // descriptor store
     // Two descriptors can be written in the same cycles, one from each link, so the store
@@ -183,6 +205,7 @@ module text_loader #(
     logic                 pick_valid;
     logic                 cancel;
     logic [LANES-1:0]     cur_hot;
+    logic                 cur_tag;
     logic [2:0]           phase;
 
     assign eligible = pending & ~load_start & ~load_stop;
@@ -334,6 +357,7 @@ module text_loader #(
         if (rst) begin
             busy     <= 1'b0;
             cur      <= '0;
+            cur_tag  <= 1'b0;
             phase    <= PH_GLOBAL;
             ld_index <= '0;
             ld_step  <= '0;
@@ -343,6 +367,7 @@ module text_loader #(
             if (pick_valid) begin
                 busy     <= 1'b1;
                 cur      <= pick;
+                cur_tag  <= load_tag[pick];
                 phase    <= PH_GLOBAL;
                 ld_index <= '0;
                 ld_step  <= '0;
@@ -685,20 +710,23 @@ module text_loader #(
     logic             slot_full_r;
     logic [2:0]       index_r;
     logic [LANES-1:0] target_r;
+    logic             target_tag_r;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            tab_we_r  <= 1'b0;
-            done_r    <= 1'b0;
-            global_r  <= 1'b0;
-            slot_we_r <= 1'b0;
-            target_r  <= '0;
+            tab_we_r     <= 1'b0;
+            done_r       <= 1'b0;
+            global_r     <= 1'b0;
+            slot_we_r    <= 1'b0;
+            target_r     <= '0;
+            target_tag_r <= 1'b0;
         end else begin
-            tab_we_r  <= ld_write;
-            done_r    <= finish;
-            global_r  <= busy && !cancel && phase == PH_KEY && ld_index == 3'd0;
-            slot_we_r <= busy && !cancel && (phase == PH_DECODE || (phase == PH_STEP && ld_step == 5'd4));
-            target_r  <= cur_hot;
+            tab_we_r     <= ld_write;
+            done_r       <= finish;
+            global_r     <= busy && !cancel && phase == PH_KEY && ld_index == 3'd0;
+            slot_we_r    <= busy && !cancel && (phase == PH_DECODE || (phase == PH_STEP && ld_step == 5'd4));
+            target_r     <= cur_hot;
+            target_tag_r <= cur_tag;
         end
     end
 
@@ -755,14 +783,16 @@ module text_loader #(
     assign tab_data_b = '0;
 
     // output stage towards the lanes
-    // A start or stop of a lane drops whatever is still on its way to that lane, and the
-    // lane clears its own input registers in the same cycle.
+    // Every item carries the tag of the open that its load serves. The lane sees its open
+    // and abort 2S + 2 cycles before this stage does, and drops items of another tag or
+    // outside its load on entry. The kill here only shortens that window.
     logic kill;
     assign kill = |(target_r & (load_start | load_stop));
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             ld_lane   <= '0;
+            ld_tag    <= 1'b0;
             ld_done   <= 1'b0;
             ld_global <= 1'b0;
             ld_slot   <= '0;
@@ -770,6 +800,7 @@ module text_loader #(
             tab_we    <= '0;
         end else begin
             ld_lane   <= target_r;
+            ld_tag    <= target_tag_r;
             tab_set   <= tab_set_c;
             ld_done   <= done_r && !kill;
             ld_global <= global_r && !kill;

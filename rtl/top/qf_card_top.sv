@@ -528,11 +528,20 @@ module qf_card_top (
     logic [LANES-1:0]            rd_data_pop;
     logic [15:0]                 lane_counters [LANES][5];
 
-    // text table loader shared by the lanes
-    logic [LANES-1:0] text_cfg_open;
+    // Text table loader shared by the lanes. Its bus leaves through its output register
+    // and a copy of its own for each lane in the lane stages, and the lane's open, abort,
+    // live flag and tag come back through as many stages, all four in one instance so
+    // that the loader sees them in the lane's order.
+    logic [LANES-1:0] text_live;
     logic [LANES-1:0] text_open;
     logic [LANES-1:0] text_abort;
+    logic [LANES-1:0] text_tag;
+    logic [LANES-1:0] staged_live;
+    logic [LANES-1:0] staged_open;
+    logic [LANES-1:0] staged_abort;
+    logic [LANES-1:0] staged_tag;
     logic [LANES-1:0] ld_lane;
+    logic             ld_tag;
     logic             ld_done;
     logic             ld_global;
     logic [7:0]       ld_sep;
@@ -561,10 +570,12 @@ module qf_card_top (
         .cfg_addr    (cfg_addr),
         .cfg_head    (cfg_head),
         .cfg_link    (cfg_link),
-        .cfg_open    (text_cfg_open),
-        .load_start  (text_open),
-        .load_stop   (text_abort),
+        .lane_live   (staged_live),
+        .lane_open   (staged_open),
+        .lane_abort  (staged_abort),
+        .lane_tag    (staged_tag),
         .ld_lane     (ld_lane),
+        .ld_tag      (ld_tag),
         .ld_done     (ld_done),
         .ld_global   (ld_global),
         .ld_sep      (ld_sep),
@@ -586,6 +597,51 @@ module qf_card_top (
         .tab_data_a  (ld_tab_data_a),
         .tab_data_b  (ld_tab_data_b)
     );
+
+    typedef struct packed {
+        logic        sel;
+        logic        tag;
+        logic        done;
+        logic        globals;
+        logic [7:0]  sep;
+        logic [7:0]  term;
+        logic [7:0]  quote;
+        logic        quoting;
+        logic [7:0]  slot;
+        logic [5:0]  col;
+        logic [1:0]  kind;
+        logic [3:0]  scale;
+        logic [3:0]  maxint;
+        logic        res_lt;
+        logic        res_gt;
+        logic        res_same;
+        logic        tab_set;
+        logic [8:0]  tab_addr_a;
+        logic [8:0]  tab_addr_b;
+        logic [7:0]  tab_we;
+        logic [12:0] tab_data_a;
+        logic [12:0] tab_data_b;
+    } load_t;
+
+    load_t lane_load [LANES];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_load_route
+        route_stages #(.WIDTH($bits(load_t)), .STAGES(LANE_STAGES)) forward (
+            .clk (clk_core),
+            .rst (rst_core_1[l]),
+            .d   ({ld_lane[l], ld_tag, ld_done, ld_global, ld_sep, ld_term, ld_quote, ld_quoting,
+                   ld_slot, ld_col, ld_kind, ld_scale, ld_maxint, ld_res_lt, ld_res_gt, ld_res_same,
+                   ld_tab_set, ld_tab_addr_a, ld_tab_addr_b, ld_tab_we, ld_tab_data_a, ld_tab_data_b}),
+            .q   (lane_load[l])
+        );
+
+        route_stages #(.WIDTH(4), .STAGES(LANE_STAGES)) back (
+            .clk (clk_core),
+            .rst (rst_core_1[l]),
+            .d   ({text_live[l], text_open[l], text_abort[l], text_tag[l]}),
+            .q   ({staged_live[l], staged_open[l], staged_abort[l], staged_tag[l]})
+        );
+    end
 
     // lane beats and lane reports, each through its own stages
     localparam int BEAT_BITS   = 117;
@@ -635,30 +691,32 @@ module qf_card_top (
             .rst_core      (rst_core_1[l]),
             .clk_tx        (clk_tx),
             .rst_tx        (rst_tx_1[l]),
-            .text_cfg_open (text_cfg_open[l]),
+            .text_live     (text_live[l]),
             .text_open     (text_open[l]),
             .text_abort    (text_abort[l]),
-            .ld_sel        (ld_lane[l]),
-            .ld_done       (ld_done),
-            .ld_global     (ld_global),
-            .ld_sep        (ld_sep),
-            .ld_term       (ld_term),
-            .ld_quote      (ld_quote),
-            .ld_quoting    (ld_quoting),
-            .ld_slot       (ld_slot),
-            .ld_col        (ld_col),
-            .ld_kind       (ld_kind),
-            .ld_scale      (ld_scale),
-            .ld_maxint     (ld_maxint),
-            .ld_res_lt     (ld_res_lt),
-            .ld_res_gt     (ld_res_gt),
-            .ld_res_same   (ld_res_same),
-            .ld_tab_set    (ld_tab_set),
-            .ld_tab_addr_a (ld_tab_addr_a),
-            .ld_tab_addr_b (ld_tab_addr_b),
-            .ld_tab_we     (ld_tab_we),
-            .ld_tab_data_a (ld_tab_data_a),
-            .ld_tab_data_b (ld_tab_data_b),
+            .text_tag      (text_tag[l]),
+            .ld_sel        (lane_load[l].sel),
+            .ld_tag        (lane_load[l].tag),
+            .ld_done       (lane_load[l].done),
+            .ld_global     (lane_load[l].globals),
+            .ld_sep        (lane_load[l].sep),
+            .ld_term       (lane_load[l].term),
+            .ld_quote      (lane_load[l].quote),
+            .ld_quoting    (lane_load[l].quoting),
+            .ld_slot       (lane_load[l].slot),
+            .ld_col        (lane_load[l].col),
+            .ld_kind       (lane_load[l].kind),
+            .ld_scale      (lane_load[l].scale),
+            .ld_maxint     (lane_load[l].maxint),
+            .ld_res_lt     (lane_load[l].res_lt),
+            .ld_res_gt     (lane_load[l].res_gt),
+            .ld_res_same   (lane_load[l].res_same),
+            .ld_tab_set    (lane_load[l].tab_set),
+            .ld_tab_addr_a (lane_load[l].tab_addr_a),
+            .ld_tab_addr_b (lane_load[l].tab_addr_b),
+            .ld_tab_we     (lane_load[l].tab_we),
+            .ld_tab_data_a (lane_load[l].tab_data_a),
+            .ld_tab_data_b (lane_load[l].tab_data_b),
             .in_valid      (in_valid[l]),
             .in_cfg        (in_cfg[l]),
             .in_eot        (in_eot[l]),

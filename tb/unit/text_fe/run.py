@@ -16,7 +16,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
 RTL = [os.path.join(ROOT, 'rtl', 'lane', f) for f in ('text_loader.sv', 'text_slot.sv', 'text_fe.sv')]
 RTL.append(os.path.join(HERE, 'text_fe_wrap.sv'))
-PRIMITIVES = [os.path.join(ROOT, 'sim', 'ecp5', 'DP16KD.v')]
+PRIMITIVES = [os.path.join(ROOT, 'sim', 'ecp5', 'DP16KD.v'), os.path.join(ROOT, 'rtl', 'common', 'route_stages.sv')]
 
 
 # field values
@@ -429,9 +429,10 @@ def directed_tasks():
 OTHER_LOAD = 6 + 8 * 122
 
 
-def load_bound(task):
-    # cycles from task_open to the first beat taken, with the input always valid
-    cycles = 6
+def load_bound(task, stages):
+    # cycles from task_open to the first beat taken, with the input always valid; the
+    # open goes to the loader and the tables come back through the stages of the boundary
+    cycles = 8 + 2 * stages
     for slot in task.slots:
         if not slot.enabled():
             cycles += 3
@@ -453,15 +454,19 @@ def main():
     ap.add_argument('--icarus', action='store_true', help='four-state run with Icarus Verilog')
     ap.add_argument('--shared', action='store_true',
                     help='a second lane on the same loader takes a descriptor alongside every task')
+    ap.add_argument('--stages', type=int, default=1,
+                    help='register stages in each direction between the loader and the lanes')
     ap.add_argument('--model', action='store_true',
                     help='also check text_ref against the qfmodel package on every task')
     args = ap.parse_args()
 
     if args.shared:
         args.build += '_shared'
+    if args.stages != 1:
+        args.build += '_s%d' % args.stages
     os.makedirs(args.build, exist_ok=True)
     binary = os.path.join(args.build, 'Vtb_text_fe')
-    param = ['-GSHARED=%d' % args.shared]
+    param = ['-GSHARED=%d' % args.shared, '-GSTAGES=%d' % args.stages]
     rtl = RTL
     if args.rtl:
         rtl = [os.path.join(args.rtl, os.path.basename(f)) for f in RTL[:-1]] + RTL[-1:]
@@ -470,7 +475,8 @@ def main():
         binary = os.path.join(args.build, 'tb_text_fe.vvp')
         if not args.no_build:
             subprocess.run(['iverilog', '-g2012', '-o', binary, '-s', 'tb_text_fe',
-                            '-Ptb_text_fe.SHARED=%d' % args.shared] + rtl
+                            '-Ptb_text_fe.SHARED=%d' % args.shared,
+                            '-Ptb_text_fe.STAGES=%d' % args.stages] + rtl
                            + [os.path.join(HERE, 'tb_text_fe.sv')], check=True,
                            stderr=subprocess.DEVNULL)
     elif not args.no_build:
@@ -559,7 +565,7 @@ def main():
             continue
         wait = ins[0] - start
         worst_load = max(worst_load, wait)
-        bound = load_bound(task) + (OTHER_LOAD if args.shared else 0)
+        bound = load_bound(task, args.stages) + (OTHER_LOAD if args.shared else 0)
         if wait > bound:
             failed += 1
             print('task %d: first input beat %d cycles after task_open, bound %d'

@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
 module tb_text_fe #(
-    parameter int SHARED = 0
+    parameter int SHARED = 0,
+    parameter int STAGES = 1
 );
 
     logic clk = 1'b0;
@@ -39,7 +40,7 @@ module tb_text_fe #(
     logic            open1 = 1'b0;
     logic            abort1 = 1'b0;
 
-    text_fe_wrap #(.SHARED(SHARED)) dut (.*);
+    text_fe_wrap #(.SHARED(SHARED), .STAGES(STAGES)) dut (.*);
 
     // second lane: a descriptor of eight decimal slots alongside every descriptor of the
     // lane under test, with a random offset, then an open or not
@@ -85,8 +86,10 @@ module tb_text_fe #(
                 w = {4'h8, w[59:0]};
             other_word.push_back(w);
         end
+        // the loader sees the abort STAGES + 2 cycles after the lane, and no earlier
+        // than that may the lane's next descriptor begin
         other_abort      = 1;
-        other_delay      = $urandom_range(3);
+        other_delay      = STAGES + 1 + $urandom_range(3);
         other_open       = -1;
         other_wants_open = $urandom_range(9) < 8;
     endtask
@@ -201,8 +204,10 @@ module tb_text_fe #(
                 break;
             if (cmd == "C") begin
                 rc = $fscanf(fd, "%d %h", a, word);
-                if (SHARED != 0 && a == 0)
+                if (SHARED != 0 && a == 0) begin
                     other_descriptor();
+                    tick(STAGES + 1);
+                end
                 cfg_we = 1'b1;
                 cfg_addr = a[5:0];
                 cfg_data = word;
@@ -235,7 +240,7 @@ module tb_text_fe #(
                 q_bytes.delete();
                 q_eot.delete();
                 $fdisplay(log_fd, "A %0d", cycle);
-                tick(2);
+                tick(STAGES + 1);
             end else if (cmd == "R") begin
                 // the next command is applied in the first cycle after the release
                 rc = $fscanf(fd, "%d", a);

@@ -1,5 +1,6 @@
 module text_fe_wrap #(
-    parameter int SHARED = 0
+    parameter int SHARED = 0,
+    parameter int STAGES = 1
 ) (
     input  logic            clk,
     input  logic            rst,
@@ -40,8 +41,16 @@ module text_fe_wrap #(
 
     localparam int LANES = SHARED ? 2 : 1;
 
-    logic [LANES-1:0] cfg_open;
+    logic [LANES-1:0] lane_live;
+    logic [LANES-1:0] lane_open;
+    logic [LANES-1:0] lane_abort;
+    logic [LANES-1:0] lane_tag;
+    logic [LANES-1:0] staged_live;
+    logic [LANES-1:0] staged_open;
+    logic [LANES-1:0] staged_abort;
+    logic [LANES-1:0] staged_tag;
     logic [LANES-1:0] ld_lane;
+    logic             ld_tag;
     logic             ld_done;
     logic             ld_global;
     logic [7:0]       ld_sep;
@@ -66,23 +75,17 @@ module text_fe_wrap #(
     logic [LANES*6-1:0]  all_addr;
     logic [127:0]        all_head;
     logic [LANES-1:0]    all_link;
-    logic [LANES-1:0] all_open;
-    logic [LANES-1:0] all_abort;
 
     if (SHARED) begin : g_two
         assign all_we    = {cfg1_we, cfg_we};
         assign all_addr  = {cfg1_addr, cfg_addr};
         assign all_head  = {cfg1_data, cfg_data};
         assign all_link  = 2'b10;
-        assign all_open  = {open1, task_open};
-        assign all_abort = {abort1, task_abort};
     end else begin : g_one
         assign all_we    = cfg_we;
         assign all_addr  = cfg_addr;
         assign all_head  = {64'd0, cfg_data};
         assign all_link  = 1'b0;
-        assign all_open  = task_open;
-        assign all_abort = task_abort;
     end
 
     text_loader #(.LANES(LANES)) loader (
@@ -92,10 +95,12 @@ module text_fe_wrap #(
         .cfg_addr    (all_addr),
         .cfg_head    (all_head),
         .cfg_link    (all_link),
-        .cfg_open    (cfg_open),
-        .load_start  (all_open),
-        .load_stop   (all_abort),
+        .lane_live   (staged_live),
+        .lane_open   (staged_open),
+        .lane_abort  (staged_abort),
+        .lane_tag    (staged_tag),
         .ld_lane     (ld_lane),
+        .ld_tag      (ld_tag),
         .ld_done     (ld_done),
         .ld_global   (ld_global),
         .ld_sep      (ld_sep),
@@ -118,6 +123,52 @@ module text_fe_wrap #(
         .tab_data_b  (tab_data_b)
     );
 
+    // the lane boundary of the card, with a copy of the bus for each lane
+    typedef struct packed {
+        logic        sel;
+        logic        tag;
+        logic        done;
+        logic        globals;
+        logic [7:0]  sep;
+        logic [7:0]  term;
+        logic [7:0]  quote;
+        logic        quoting;
+        logic [7:0]  slot;
+        logic [5:0]  col;
+        logic [1:0]  kind;
+        logic [3:0]  scale;
+        logic [3:0]  maxint;
+        logic        res_lt;
+        logic        res_gt;
+        logic        res_same;
+        logic        tab_set;
+        logic [8:0]  tab_addr_a;
+        logic [8:0]  tab_addr_b;
+        logic [7:0]  tab_we;
+        logic [12:0] tab_data_a;
+        logic [12:0] tab_data_b;
+    } load_t;
+
+    load_t lane_load [LANES];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_route
+        route_stages #(.WIDTH($bits(load_t)), .STAGES(STAGES)) forward (
+            .clk (clk),
+            .rst (rst),
+            .d   ({ld_lane[l], ld_tag, ld_done, ld_global, ld_sep, ld_term, ld_quote, ld_quoting,
+                   ld_slot, ld_col, ld_kind, ld_scale, ld_maxint, ld_res_lt, ld_res_gt, ld_res_same,
+                   tab_set, tab_addr_a, tab_addr_b, tab_we, tab_data_a, tab_data_b}),
+            .q   (lane_load[l])
+        );
+
+        route_stages #(.WIDTH(4), .STAGES(STAGES)) back (
+            .clk (clk),
+            .rst (rst),
+            .d   ({lane_live[l], lane_open[l], lane_abort[l], lane_tag[l]}),
+            .q   ({staged_live[l], staged_open[l], staged_abort[l], staged_tag[l]})
+        );
+    end
+
     if (SHARED) begin : g_other
         logic            lf_ready1;
         logic            lf_flush1;
@@ -136,30 +187,34 @@ module text_fe_wrap #(
         text_fe other (
             .clk           (clk),
             .rst           (rst),
-            .cfg_open      (cfg_open[LANES-1]),
             .task_open     (open1),
             .task_abort    (abort1),
-            .ld_sel        (ld_lane[LANES-1]),
-            .ld_done       (ld_done),
-            .ld_global     (ld_global),
-            .ld_sep        (ld_sep),
-            .ld_term       (ld_term),
-            .ld_quote      (ld_quote),
-            .ld_quoting    (ld_quoting),
-            .ld_slot       (ld_slot),
-            .ld_col        (ld_col),
-            .ld_kind       (ld_kind),
-            .ld_scale      (ld_scale),
-            .ld_maxint     (ld_maxint),
-            .ld_res_lt     (ld_res_lt),
-            .ld_res_gt     (ld_res_gt),
-            .ld_res_same   (ld_res_same),
-            .ld_tab_set    (tab_set),
-            .ld_tab_addr_a (tab_addr_a),
-            .ld_tab_addr_b (tab_addr_b),
-            .ld_tab_we     (tab_we),
-            .ld_tab_data_a (tab_data_a),
-            .ld_tab_data_b (tab_data_b),
+            .load_live     (lane_live[LANES-1]),
+            .load_open     (lane_open[LANES-1]),
+            .load_abort    (lane_abort[LANES-1]),
+            .load_tag      (lane_tag[LANES-1]),
+            .ld_sel        (lane_load[LANES-1].sel),
+            .ld_tag        (lane_load[LANES-1].tag),
+            .ld_done       (lane_load[LANES-1].done),
+            .ld_global     (lane_load[LANES-1].globals),
+            .ld_sep        (lane_load[LANES-1].sep),
+            .ld_term       (lane_load[LANES-1].term),
+            .ld_quote      (lane_load[LANES-1].quote),
+            .ld_quoting    (lane_load[LANES-1].quoting),
+            .ld_slot       (lane_load[LANES-1].slot),
+            .ld_col        (lane_load[LANES-1].col),
+            .ld_kind       (lane_load[LANES-1].kind),
+            .ld_scale      (lane_load[LANES-1].scale),
+            .ld_maxint     (lane_load[LANES-1].maxint),
+            .ld_res_lt     (lane_load[LANES-1].res_lt),
+            .ld_res_gt     (lane_load[LANES-1].res_gt),
+            .ld_res_same   (lane_load[LANES-1].res_same),
+            .ld_tab_set    (lane_load[LANES-1].tab_set),
+            .ld_tab_addr_a (lane_load[LANES-1].tab_addr_a),
+            .ld_tab_addr_b (lane_load[LANES-1].tab_addr_b),
+            .ld_tab_we     (lane_load[LANES-1].tab_we),
+            .ld_tab_data_a (lane_load[LANES-1].tab_data_a),
+            .ld_tab_data_b (lane_load[LANES-1].tab_data_b),
             .lf_valid      (1'b0),
             .lf_ready      (lf_ready1),
             .lf_data       (32'd0),
@@ -184,30 +239,34 @@ module text_fe_wrap #(
     text_fe front_end (
         .clk           (clk),
         .rst           (rst),
-        .cfg_open      (cfg_open[0]),
         .task_open     (task_open),
         .task_abort    (task_abort),
-        .ld_sel        (ld_lane[0]),
-        .ld_done       (ld_done),
-        .ld_global     (ld_global),
-        .ld_sep        (ld_sep),
-        .ld_term       (ld_term),
-        .ld_quote      (ld_quote),
-        .ld_quoting    (ld_quoting),
-        .ld_slot       (ld_slot),
-        .ld_col        (ld_col),
-        .ld_kind       (ld_kind),
-        .ld_scale      (ld_scale),
-        .ld_maxint     (ld_maxint),
-        .ld_res_lt     (ld_res_lt),
-        .ld_res_gt     (ld_res_gt),
-        .ld_res_same   (ld_res_same),
-        .ld_tab_set    (tab_set),
-        .ld_tab_addr_a (tab_addr_a),
-        .ld_tab_addr_b (tab_addr_b),
-        .ld_tab_we     (tab_we),
-        .ld_tab_data_a (tab_data_a),
-        .ld_tab_data_b (tab_data_b),
+        .load_live     (lane_live[0]),
+        .load_open     (lane_open[0]),
+        .load_abort    (lane_abort[0]),
+        .load_tag      (lane_tag[0]),
+        .ld_sel        (lane_load[0].sel),
+        .ld_tag        (lane_load[0].tag),
+        .ld_done       (lane_load[0].done),
+        .ld_global     (lane_load[0].globals),
+        .ld_sep        (lane_load[0].sep),
+        .ld_term       (lane_load[0].term),
+        .ld_quote      (lane_load[0].quote),
+        .ld_quoting    (lane_load[0].quoting),
+        .ld_slot       (lane_load[0].slot),
+        .ld_col        (lane_load[0].col),
+        .ld_kind       (lane_load[0].kind),
+        .ld_scale      (lane_load[0].scale),
+        .ld_maxint     (lane_load[0].maxint),
+        .ld_res_lt     (lane_load[0].res_lt),
+        .ld_res_gt     (lane_load[0].res_gt),
+        .ld_res_same   (lane_load[0].res_same),
+        .ld_tab_set    (lane_load[0].tab_set),
+        .ld_tab_addr_a (lane_load[0].tab_addr_a),
+        .ld_tab_addr_b (lane_load[0].tab_addr_b),
+        .ld_tab_we     (lane_load[0].tab_we),
+        .ld_tab_data_a (lane_load[0].tab_data_a),
+        .ld_tab_data_b (lane_load[0].tab_data_b),
         .lf_valid      (lf_valid),
         .lf_ready      (lf_ready),
         .lf_data       (lf_data),
