@@ -1217,8 +1217,8 @@ most this many cycles after ``task_open``:
 
    * - Part of the descriptor
      - Core cycles
-   * - Base
-     - 6
+   * - Base, with *S* stages at the lane boundary
+     - 8 + 2\ *S*
    * - Slot off, or a type other than string, decimal and date
      - 3
    * - String or date slot
@@ -1226,14 +1226,17 @@ most this many cycles after ``task_open``:
    * - Decimal slot of scale *s*
      - 42 + 2(16 - *s*)(floor(*s* / 2) + 1)
 
-The loader writes one table entry a cycle, through port A of both block RAMs of the
-slot. Port B only reads, so its data and write enable pins need no routing. The
-longest load is 982 cycles (eight decimal slots of scale 6 or 8). The loader serves
-waiting lanes round robin, so when eight tasks are opened at once a lane waits at
-most 8 × 982 = 7,856 cycles (79 µs) before its input starts. The wait delays only
-the start of a task, while its lane buffer fills and the credits hold the controller
-back.
-These bounds are checked by the ``text_fe`` unit testbench.
+The base includes the 2\ *S* + 2 cycles of the lane boundary, so it is 10 cycles
+with the card's one stage (section `Table loader port`_). The loader writes one table
+entry a cycle, through port A of both block RAMs of the slot. Port B only reads, so
+its data and write enable pins need no routing. The longest load is 986 cycles
+(eight decimal slots of scale 6 or 8), of which the loader itself is busy for at most
+982. The loader serves waiting lanes round robin, so when eight tasks are opened at
+once a lane waits at most 7 × 982 + 986 = 7,860 cycles (79 µs) before its input
+starts. The wait delays only the start of a task, while its lane buffer fills and the
+credits hold the controller back.
+These bounds are checked by the ``text_fe`` unit testbench, with one stage in each
+direction between the loader and the lane.
 
 ``pred_check`` loads the task's truth table and projection mask into one block
 RAM at task open and holds ``tf_ready`` low meanwhile, for about 38 cycles.
@@ -1432,6 +1435,14 @@ counters and management is described with the counters.
      - None, every report is taken in its cycle
      - None
      - None
+   * - Text table loader to the lanes, one copy per lane, and the lane's load
+       requests back
+     - ``clk_core``
+     - Output register of ``text_loader``, request registers of ``text_fe``
+     - Bus registers of ``text_fe``, request registers of ``text_loader``
+     - None, every item is taken in its cycle
+     - None
+     - None
    * - Result FIFO read side to the stager, one per lane
      - ``clk_tx``
      - ``result_send`` beside the result FIFO
@@ -1546,10 +1557,62 @@ registers and are registered again when they enter the task manager. They are
 events that the task manager takes in any cycle, so they need no credits. All of
 them take the same stages, so a lane's end always arrives before its release.
 
-The text table loader is not behind this boundary. It takes the descriptor words
-from the task manager's heads as before, and its start and stop come from the lane
-(``text_open``, ``text_abort``), so that the loader sees a task's open and abort in
-the same order as the lane.
+Table loader port
+-----------------
+
+The text table loader sends every lane its table entries, slot words, settings and
+end of load on one bus with a select bit per lane (section `Text front end`_). The
+bus leaves ``text_loader`` from its output register, and each lane gets a copy of
+its own through *S* stages in ``qf_card_top``, which ``text_fe`` registers on entry.
+A copy carries the lane's own select bit, the load tag and the rest of the bus that
+a lane reads, 80 bits in all. The other 29 bits of the port are constant or unread
+and are removed by synthesis. A lane ignores its copy while its select bit is clear.
+
+In the other direction ``text_fe`` registers the lane's open (``text_open``, which
+columnar tasks do not assert), abort (``text_abort``), its ``task_live`` flag
+(``text_live``) and its load tag, and the four bits return through *S* stages of one
+``route_stages`` instance per lane, so the loader sees them in the lane's order. The
+loader registers them on entry. It takes descriptor words only for a lane that it
+sees without a live task. The descriptor words themselves still come straight from
+the task manager's head registers, because both units sit in the ``tasks`` region.
+
+A lane's open or abort at cycle *e* is in the loader's entry registers at
+*e* + *S* + 2, and an item in the loader's output register at cycle *t* is in the
+lane's bus registers at *t* + *S* + 1. Every load therefore takes 2\ *S* + 2 cycles
+more than with the unregistered port, 4 with one stage.
+
+A copy serves one lane. Only vertically adjacent lanes on one side could share one
+(lanes 0 and 2, 1 and 3, 4 and 6, 5 and 7). Their slot tables sit in block RAM rows
+24 or 12 tile rows apart, so a shared copy would save 80 flip-flops per stage and
+pair but would drive the bus registers of two lanes over that distance, on top of
+its route from the loader. The card uses 56 % of its flip-flops (pack of commit
+b00baa8) and is limited by routes between units, so the 320 flip-flops that shared
+copies would save are not worth the longer nets.
+
+After an abort the loader goes on issuing items for the lane until it sees the
+abort, and those items reach the lane's bus registers up to 2\ *S* + 3 cycles
+after the abort, 5 with one stage. The lane therefore takes an item only while its own load runs, from
+its open to the end of the load, and only when the item carries the tag of that
+load. The lane toggles its tag with every open, and the loader reads the tag when it
+picks the lane and sends it with every item of the load. Items that arrive after an
+abort find no load running, and items of a load that a later open restarted carry
+the old tag, so both are dropped on entry and no stale item reaches the tables of a
+new task. One tag bit is enough because two opens of a lane are at least 57 cycles
+apart at the lane (56 descriptor words and the open), while the items of a load
+stop arriving 2\ *S* + 3 cycles after the open or abort that ends it. This holds
+for *S* up to 26.
+
+The first descriptor word of a lane's next task must reach the loader no earlier
+than *S* + 2 cycles after the lane's abort, when the loader has ended the aborted
+load and sees the lane without a live task. Otherwise the word is dropped and the
+descriptor store can give the lane a bank that another descriptor is using. The task
+manager writes that word no earlier than *S* + 5 cycles after the abort, because the
+lane's release leaves the lane at least one cycle after its abort, takes the same
+*S* stages, and is registered, granted and turned into a reservation, one cycle
+each, before word 0 leaves the head. After a normal end the live flag falls before
+the task's last beat reaches the predicate checker, long before the release. The
+``text_fe`` unit testbench writes the next descriptor exactly *S* + 2 cycles after
+an abort.
 
 Credits with stages in flight
 -----------------------------
@@ -1579,6 +1642,14 @@ lengthen the credit round trip and leave the counts unchanged.
      - 1
      - 2 + *S*
      - 3
+   * - Lane's open and abort to the table loader
+     - 0
+     - 2 + *S*
+     - 3
+   * - Table loader's output register to the lane's bus registers
+     - 1
+     - 1 + *S*
+     - 2
 
 The credit round trip grows by 6 + 3\ *S* core cycles, 90 ns with one stage, which
 is taken from the 4.7 µs that the 64-unit window leaves for the two core-side terms
@@ -2972,7 +3043,8 @@ check`_).
 Every unit has its own testbench in ``tb/unit/``, run by ``tb/unit/run.sh``:
 ``cdc_fifo``, ``udp_mac_top`` with the ECP5 I/O primitives and the result senders
 behind two stages, ``link_rx`` and ``link_monitor``, ``task_mgr`` with ``lane_fifo``
-behind two link stages and three lane stages, ``text_fe`` with ``text_loader``,
+behind two link stages and three lane stages, ``text_fe`` with ``text_loader`` behind
+one stage in each direction,
 ``pred_check``, ``col_fe``, ``mgmt``, and ``tb_resets`` for the domain resets from
 ``RESET`` (section `Reset of each clock domain`_). The stage counts of these testbenches
 differ from the card's on purpose, and the ``task_mgr`` testbench runs once more
@@ -3055,9 +3127,10 @@ Known issues
    * - The boundary registers are not placed by region
      - The senders, stages and entry registers of section `Unit boundaries`_ are
        placed by wirelength, since the card has no region constraints yet.
-   * - The table loader is not behind a registered boundary
-     - It still takes the descriptor words from the task manager's two head
-       registers in the cycle they are read, 128 bits to one central unit.
+   * - The table loader takes its descriptor words unregistered
+     - It takes them from the task manager's two head registers in the cycle they
+       are read, 128 bits, which relies on both units staying in the ``tasks``
+       region. Its port to the lanes is staged (section `Table loader port`_).
    * - The columnar format is not filtered
      - ``col_fe`` does not fit beside the text front end. Every columnar task ends
        with error 15. The lane with a shared evaluator bank for both front ends
