@@ -229,6 +229,16 @@ module text_loader #(
 
     assign cancel = busy && ((load_start[cur]) || (load_stop[cur]));
 
+    // The tag of the lane being loaded is read a cycle after the pick. It cannot change
+    // under a running load, because a new open of the lane cancels the load in the cycle
+    // in which its tag arrives.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            cur_tag <= 1'b0;
+        else
+            cur_tag <= load_tag[cur];
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             pending <= '0;
@@ -357,7 +367,6 @@ module text_loader #(
         if (rst) begin
             busy     <= 1'b0;
             cur      <= '0;
-            cur_tag  <= 1'b0;
             phase    <= PH_GLOBAL;
             ld_index <= '0;
             ld_step  <= '0;
@@ -367,7 +376,6 @@ module text_loader #(
             if (pick_valid) begin
                 busy     <= 1'b1;
                 cur      <= pick;
-                cur_tag  <= load_tag[pick];
                 phase    <= PH_GLOBAL;
                 ld_index <= '0;
                 ld_step  <= '0;
@@ -783,9 +791,9 @@ module text_loader #(
     assign tab_data_b = '0;
 
     // output stage towards the lanes
-    // Every item carries the tag of the open that its load serves. The lane sees its open
-    // and abort 2S + 2 cycles before this stage does, and drops items of another tag or
-    // outside its load on entry. The kill here only shortens that window.
+    // Every item carries the tag of its load. The loader sees a lane's open or abort
+    // S + 2 cycles after the lane, so the lane drops items of another tag or outside its
+    // load on entry, and the kill here only shortens that window.
     logic kill;
     assign kill = |(target_r & (load_start | load_stop));
 

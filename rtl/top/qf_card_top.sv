@@ -528,10 +528,7 @@ module qf_card_top (
     logic [LANES-1:0]            rd_data_pop;
     logic [15:0]                 lane_counters [LANES][5];
 
-    // Text table loader shared by the lanes. Its bus leaves through its output register
-    // and a copy of its own for each lane in the lane stages, and the lane's open, abort,
-    // live flag and tag come back through as many stages, all four in one instance so
-    // that the loader sees them in the lane's order.
+    // text table loader shared by the lanes
     logic [LANES-1:0] text_live;
     logic [LANES-1:0] text_open;
     logic [LANES-1:0] text_abort;
@@ -598,6 +595,7 @@ module qf_card_top (
         .tab_data_b  (ld_tab_data_b)
     );
 
+    // a copy of the loader bus for each lane
     typedef struct packed {
         logic        sel;
         logic        tag;
@@ -635,6 +633,8 @@ module qf_card_top (
             .q   (lane_load[l])
         );
 
+        // open, abort, live flag and tag share one instance, so the loader sees them in
+        // the lane's order
         route_stages #(.WIDTH(4), .STAGES(LANE_STAGES)) back (
             .clk (clk_core),
             .rst (rst_core_1[l]),

@@ -3,7 +3,9 @@
 The testbench drives `text_fe` with whole tasks: the 56 descriptor words, `task_open`, and
 the task's bytes as lane FIFO beats. In the card one `text_loader` serves every lane, so the
 testbench reaches `text_fe` through `text_fe_wrap`, which puts a loader of one lane behind the
-descriptor ports that a lane receives from the task manager. A Python reference
+descriptor ports that a lane receives from the task manager, with the card's lane boundary
+between them: a copy of the loader bus through one register stage, and the lane's load requests
+back through one. A Python reference
 (`text_ref.py`) applies the delimited text rules byte by byte, and `run.py` compares every
 output beat with it. The reference is written independently of the RTL and shares none of
 its structure. With `--model`, every task is also run through the `qfmodel` package, and the
@@ -19,15 +21,16 @@ run fails where the two references differ.
 | `make timing-loader` | The same for `text_loader` with eight lanes |
 | `python3 run.py --icarus --tasks 60` | Four-state run in Icarus Verilog |
 
-`run.py` takes `--tasks`, `--seed`, `--model`, `--shared` and `--rtl DIR` (sources from
-another folder, used to plant faults). Generated files go to `build/text_fe/`.
+`run.py` takes `--tasks`, `--seed`, `--model`, `--shared`, `--stages N` (stages in each
+direction of the boundary, 1 as on the card) and `--rtl DIR` (sources from another folder, used
+to plant faults). Generated files go to `build/text_fe/`.
 
 With `--shared` the loader serves a second lane. Every descriptor of the lane under test is
 accompanied by one for the second lane, eight decimal slots of scale 6 with random keys,
-written in the same cycles or up to three cycles later, so the two banks of the descriptor
-store are written at once. The lane under test is opened up to ten cycles late, and the second lane is opened in most
+written a few cycles apart, so the two banks of the descriptor store are written at once. The lane under test is opened up to ten cycles late, and the second lane is opened in most
 tasks, from nine cycles before it to seven cycles after it, and aborted before its next descriptor, which
-stops its load whether it is waiting, running or done. Only the lane under test is checked.
+stops its load whether it is waiting, running or done. A lane's next descriptor begins
+S + 2 cycles after its abort (S stages), the earliest that the loader takes it. Only the lane under test is checked.
 
 ## Checks
 
@@ -58,17 +61,18 @@ longer:
 
 | Slot | Cycles |
 |---|---|
-| Base | 6 |
+| Base, with S stages | 8 + 2 * S |
 | Op off, or a type other than string, decimal and date | 3 |
 | String or date | 40 |
 | Decimal of scale s | 42 + 2 * (16 - s) * (floor(s / 2) + 1) |
 
-The longest load is 982 cycles, with eight decimal slots of scale 6 or 8. With `--shared` the
-bound grows by that figure, because the lane under test can wait for one whole load of the
-other lane. In the card the loader serves waiting lanes round robin, so a lane waits at most
-for one load of every other lane that is waiting when its turn is passed, 8 x 982 = 7,856
-cycles in all when eight tasks are opened at once, and 2 x 982 = 1,964 cycles when at most
-one other task is opened at a time.
+The longest load is 986 cycles with one stage, with eight decimal slots of scale 6 or 8, of
+which the loader is busy for at most 982. With `--shared` the bound grows by 982, because the
+lane under test can wait for one whole load of the other lane. In the card the loader serves
+waiting lanes round robin, so a lane waits at most for one load of every other lane that is
+waiting when its turn is passed, 7 x 982 + 986 = 7,860 cycles in all when eight tasks are
+opened at once, and 982 + 986 = 1,968 cycles when at most one other task is opened at a
+time.
 
 The loader keeps the descriptors in two banks of block RAM, 64 words a lane. A lane takes the
 bank that no other descriptor in flight holds when its word 0 arrives, and keeps it until its
@@ -77,9 +81,11 @@ cycles in this way, which is the most the task manager produces (one a link). A 
 written alongside them would share a bank and corrupt one of them. A word reaches its bank
 three cycles after it is written. A load reads word 0, then for each slot its first word and
 its key, and generates the table entries. A word arrives two cycles after its read. Every
-signal towards the lanes leaves the loader from a register and is registered again in the
-lane, and a start or stop of a lane drops whatever is still on its way to it. A `task_open`
-for the lane being loaded restarts its load, and a `task_abort` ends it.
+signal towards the lanes leaves the loader from a register, passes the stages and is
+registered again in the lane. The lane toggles a tag with every open, the loader sends the tag
+of the load with every item, and the lane takes an item only while its load runs and only with
+its own tag, so items still in the stages after an abort or a restart are dropped. A
+`task_open` for the lane being loaded restarts its load, and a `task_abort` ends it.
 
 Each slot keeps its constant in two block RAMs, one for byte lanes 0 and 1 and one for
 lanes 2 and 3, both with the same contents. An entry holds the constant byte at a content
