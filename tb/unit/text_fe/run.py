@@ -510,14 +510,26 @@ def main():
             print('FAIL: text_ref and qfmodel disagree on %d tasks' % disagree)
             return 1
 
+    # Some tasks are opened twice, the second open a few cycles before the first load would
+    # end, so that items of the first load are still in the stages when the second starts.
+    restart_rng = random.Random(args.seed + 1000)
+    restarts = {}
+    for n, (task, _, _, _, _, _) in enumerate(jobs):
+        if restart_rng.random() < 0.05:
+            late = restart_rng.randint(2, 2 * args.stages + 6)
+            restarts[n] = max(1, load_bound(task, args.stages) - late)
+
     cmd_path = os.path.join(args.build, 'cmd.txt')
     log_path = os.path.join(args.build, 'log.txt')
     with open(cmd_path, 'w') as f:
-        for task, data, abort, stall_in, stall_out, eot_mode in jobs:
+        for n, (task, data, abort, stall_in, stall_out, eot_mode) in enumerate(jobs):
             f.write('S %d %d\n' % (stall_in, stall_out))
             for a, w in enumerate(task.words()):
                 f.write('C %d %016x\n' % (a, w))
-            f.write('O\n')
+            if n in restarts:
+                f.write('P %d\n' % restarts[n])
+            else:
+                f.write('O\n')
             for w, n, e in beats(rng, data, eot_mode):
                 f.write('W %08x %d %d\n' % (w, n, e))
             if abort is not None:
@@ -592,6 +604,8 @@ def main():
         for line in lines:
             if line.startswith('E ') and int(line.split()[2]) != 0:
                 problems.append('lane fifo not drained')
+            if line.startswith('L '):
+                problems.append('input taken while the tables load')
         if stall_in == 0 and stall_out == 0 and abort is None:
             bubbles += gaps
         if problems:
@@ -606,6 +620,7 @@ def main():
     print('latency from the first accepted beat to the first output beat: %s cycles'
           % sorted(latency))
     print('longest wait from task_open to the first input beat: %d cycles' % worst_load)
+    print('%d tasks with a restarted load' % len(restarts))
     print('%d tasks, %d failed, %d bubbles in unstalled tasks' % (len(jobs), failed, bubbles))
     return 1 if failed or bubbles else 0
 

@@ -122,6 +122,12 @@ module tb_text_fe #(
                 $fdisplay(log_fd, "X %0d beat", cycle);
         end
 
+        // input taken while the loader still writes the lane's tables
+        if (lf_valid && lf_ready && dut.loader.busy && dut.loader.cur == '0) begin
+            $fdisplay(log_fd, "L %0d", cycle);
+            $fflush(log_fd);
+        end
+
         if (lf_valid && lf_ready) begin
             $fdisplay(log_fd, "I %0d", cycle);
             void'(q_data.pop_front());
@@ -220,6 +226,18 @@ module tb_text_fe #(
             end else if (cmd == "O") begin
                 if (SHARED != 0)
                     tick($urandom_range(10));
+                final_seen = 0;
+                $fdisplay(log_fd, "O %0d", cycle);
+                task_open = 1'b1;
+                tick(1);
+                task_open = 1'b0;
+            end else if (cmd == "P") begin
+                // an open, and a second one that restarts the load a cycles later
+                rc = $fscanf(fd, "%d", a);
+                task_open = 1'b1;
+                tick(1);
+                task_open = 1'b0;
+                tick(a);
                 final_seen = 0;
                 $fdisplay(log_fd, "O %0d", cycle);
                 task_open = 1'b1;

@@ -149,24 +149,44 @@ module text_fe_wrap #(
         logic [12:0] tab_data_b;
     } load_t;
 
-    load_t lane_load [LANES];
+    load_t lane_load;
+    load_t other_load;
 
-    for (genvar l = 0; l < LANES; l++) begin : g_route
+    route_stages #(.WIDTH($bits(load_t)), .STAGES(STAGES)) forward (
+        .clk (clk),
+        .rst (rst),
+        .d   ({ld_lane[0], ld_tag, ld_done, ld_global, ld_sep, ld_term, ld_quote, ld_quoting,
+               ld_slot, ld_col, ld_kind, ld_scale, ld_maxint, ld_res_lt, ld_res_gt, ld_res_same,
+               tab_set, tab_addr_a, tab_addr_b, tab_we, tab_data_a, tab_data_b}),
+        .q   (lane_load)
+    );
+
+    route_stages #(.WIDTH(4), .STAGES(STAGES)) back (
+        .clk (clk),
+        .rst (rst),
+        .d   ({lane_live[0], lane_open[0], lane_abort[0], lane_tag[0]}),
+        .q   ({staged_live[0], staged_open[0], staged_abort[0], staged_tag[0]})
+    );
+
+    if (SHARED) begin : g_other_route
         route_stages #(.WIDTH($bits(load_t)), .STAGES(STAGES)) forward (
             .clk (clk),
             .rst (rst),
-            .d   ({ld_lane[l], ld_tag, ld_done, ld_global, ld_sep, ld_term, ld_quote, ld_quoting,
-                   ld_slot, ld_col, ld_kind, ld_scale, ld_maxint, ld_res_lt, ld_res_gt, ld_res_same,
-                   tab_set, tab_addr_a, tab_addr_b, tab_we, tab_data_a, tab_data_b}),
-            .q   (lane_load[l])
+            .d   ({ld_lane[LANES-1], ld_tag, ld_done, ld_global, ld_sep, ld_term, ld_quote,
+                   ld_quoting, ld_slot, ld_col, ld_kind, ld_scale, ld_maxint, ld_res_lt, ld_res_gt,
+                   ld_res_same, tab_set, tab_addr_a, tab_addr_b, tab_we, tab_data_a, tab_data_b}),
+            .q   (other_load)
         );
 
         route_stages #(.WIDTH(4), .STAGES(STAGES)) back (
             .clk (clk),
             .rst (rst),
-            .d   ({lane_live[l], lane_open[l], lane_abort[l], lane_tag[l]}),
-            .q   ({staged_live[l], staged_open[l], staged_abort[l], staged_tag[l]})
+            .d   ({lane_live[LANES-1], lane_open[LANES-1], lane_abort[LANES-1], lane_tag[LANES-1]}),
+            .q   ({staged_live[LANES-1], staged_open[LANES-1], staged_abort[LANES-1],
+                   staged_tag[LANES-1]})
         );
+    end else begin : g_no_other
+        assign other_load = '0;
     end
 
     if (SHARED) begin : g_other
@@ -193,28 +213,28 @@ module text_fe_wrap #(
             .load_open     (lane_open[LANES-1]),
             .load_abort    (lane_abort[LANES-1]),
             .load_tag      (lane_tag[LANES-1]),
-            .ld_sel        (lane_load[LANES-1].sel),
-            .ld_tag        (lane_load[LANES-1].tag),
-            .ld_done       (lane_load[LANES-1].done),
-            .ld_global     (lane_load[LANES-1].globals),
-            .ld_sep        (lane_load[LANES-1].sep),
-            .ld_term       (lane_load[LANES-1].term),
-            .ld_quote      (lane_load[LANES-1].quote),
-            .ld_quoting    (lane_load[LANES-1].quoting),
-            .ld_slot       (lane_load[LANES-1].slot),
-            .ld_col        (lane_load[LANES-1].col),
-            .ld_kind       (lane_load[LANES-1].kind),
-            .ld_scale      (lane_load[LANES-1].scale),
-            .ld_maxint     (lane_load[LANES-1].maxint),
-            .ld_res_lt     (lane_load[LANES-1].res_lt),
-            .ld_res_gt     (lane_load[LANES-1].res_gt),
-            .ld_res_same   (lane_load[LANES-1].res_same),
-            .ld_tab_set    (lane_load[LANES-1].tab_set),
-            .ld_tab_addr_a (lane_load[LANES-1].tab_addr_a),
-            .ld_tab_addr_b (lane_load[LANES-1].tab_addr_b),
-            .ld_tab_we     (lane_load[LANES-1].tab_we),
-            .ld_tab_data_a (lane_load[LANES-1].tab_data_a),
-            .ld_tab_data_b (lane_load[LANES-1].tab_data_b),
+            .ld_sel        (other_load.sel),
+            .ld_tag        (other_load.tag),
+            .ld_done       (other_load.done),
+            .ld_global     (other_load.globals),
+            .ld_sep        (other_load.sep),
+            .ld_term       (other_load.term),
+            .ld_quote      (other_load.quote),
+            .ld_quoting    (other_load.quoting),
+            .ld_slot       (other_load.slot),
+            .ld_col        (other_load.col),
+            .ld_kind       (other_load.kind),
+            .ld_scale      (other_load.scale),
+            .ld_maxint     (other_load.maxint),
+            .ld_res_lt     (other_load.res_lt),
+            .ld_res_gt     (other_load.res_gt),
+            .ld_res_same   (other_load.res_same),
+            .ld_tab_set    (other_load.tab_set),
+            .ld_tab_addr_a (other_load.tab_addr_a),
+            .ld_tab_addr_b (other_load.tab_addr_b),
+            .ld_tab_we     (other_load.tab_we),
+            .ld_tab_data_a (other_load.tab_data_a),
+            .ld_tab_data_b (other_load.tab_data_b),
             .lf_valid      (1'b0),
             .lf_ready      (lf_ready1),
             .lf_data       (32'd0),
@@ -245,28 +265,28 @@ module text_fe_wrap #(
         .load_open     (lane_open[0]),
         .load_abort    (lane_abort[0]),
         .load_tag      (lane_tag[0]),
-        .ld_sel        (lane_load[0].sel),
-        .ld_tag        (lane_load[0].tag),
-        .ld_done       (lane_load[0].done),
-        .ld_global     (lane_load[0].globals),
-        .ld_sep        (lane_load[0].sep),
-        .ld_term       (lane_load[0].term),
-        .ld_quote      (lane_load[0].quote),
-        .ld_quoting    (lane_load[0].quoting),
-        .ld_slot       (lane_load[0].slot),
-        .ld_col        (lane_load[0].col),
-        .ld_kind       (lane_load[0].kind),
-        .ld_scale      (lane_load[0].scale),
-        .ld_maxint     (lane_load[0].maxint),
-        .ld_res_lt     (lane_load[0].res_lt),
-        .ld_res_gt     (lane_load[0].res_gt),
-        .ld_res_same   (lane_load[0].res_same),
-        .ld_tab_set    (lane_load[0].tab_set),
-        .ld_tab_addr_a (lane_load[0].tab_addr_a),
-        .ld_tab_addr_b (lane_load[0].tab_addr_b),
-        .ld_tab_we     (lane_load[0].tab_we),
-        .ld_tab_data_a (lane_load[0].tab_data_a),
-        .ld_tab_data_b (lane_load[0].tab_data_b),
+        .ld_sel        (lane_load.sel),
+        .ld_tag        (lane_load.tag),
+        .ld_done       (lane_load.done),
+        .ld_global     (lane_load.globals),
+        .ld_sep        (lane_load.sep),
+        .ld_term       (lane_load.term),
+        .ld_quote      (lane_load.quote),
+        .ld_quoting    (lane_load.quoting),
+        .ld_slot       (lane_load.slot),
+        .ld_col        (lane_load.col),
+        .ld_kind       (lane_load.kind),
+        .ld_scale      (lane_load.scale),
+        .ld_maxint     (lane_load.maxint),
+        .ld_res_lt     (lane_load.res_lt),
+        .ld_res_gt     (lane_load.res_gt),
+        .ld_res_same   (lane_load.res_same),
+        .ld_tab_set    (lane_load.tab_set),
+        .ld_tab_addr_a (lane_load.tab_addr_a),
+        .ld_tab_addr_b (lane_load.tab_addr_b),
+        .ld_tab_we     (lane_load.tab_we),
+        .ld_tab_data_a (lane_load.tab_data_a),
+        .ld_tab_data_b (lane_load.tab_data_b),
         .lf_valid      (lf_valid),
         .lf_ready      (lf_ready),
         .lf_data       (lf_data),
