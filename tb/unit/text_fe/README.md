@@ -40,14 +40,17 @@ a final unterminated row, must carry the reference predicate byte. The last beat
 the reference error code at the reference byte position, and exactly the bytes before that
 position must have been kept. A flush must find the task's eot beat in the lane FIFO model,
 and the FIFO must be empty when the task has ended. In tasks run without stalls, consecutive
-output beats must be on consecutive cycles. The Icarus run also fails on any unknown value of
+output beats must be on consecutive cycles. No input beat may be taken while the loader is
+still loading the lane under test. The Icarus run also fails on any unknown value of
 `lf_ready`, `tf_valid`, `lf_flush` or of a beat field while `tf_valid` is high.
 
 The random tasks mix decimal, date and string columns with quoted fields, doubled quotes,
 separators and terminators inside quotes, empty fields and rows, one- and two-byte rows,
 long rows around the 1,024-byte limit, field counts around 64, injected quote faults,
 unterminated rows and quotes at the end, stalls on both sides, aborts, and resets in
-mid-task followed by a descriptor write in the first cycle after the release. The directed
+mid-task followed by a descriptor write in the first cycle after the release. About one task
+in twenty is opened twice, the second open a few cycles before the first load would end, so
+that items of the first load are still in the stages when the second load starts. The directed
 tasks cover the row shapes listed in `directed_tasks()`, decimal constants outside the key
 form (non-BCD digits, other top nibbles) and several errors on one byte.
 
@@ -85,7 +88,10 @@ signal towards the lanes leaves the loader from a register, passes the stages an
 registered again in the lane. The lane toggles a tag with every open, the loader sends the tag
 of the load with every item, and the lane takes an item only while its load runs and only with
 its own tag, so items still in the stages after an abort or a restart are dropped. A
-`task_open` for the lane being loaded restarts its load, and a `task_abort` ends it.
+`task_open` for the lane being loaded restarts its load, and a `task_abort` ends it. With the
+tag left out of the lane's gate, the run of seed 1 with 200 tasks fails: entries of a first
+load land after its restart, and the block RAM model stops on a port collision. With input
+taken during the load, the check on input during a load fails every task.
 
 Each slot keeps its constant in two block RAMs, one for byte lanes 0 and 1 and one for
 lanes 2 and 3, both with the same contents. An entry holds the constant byte at a content
