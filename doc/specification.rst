@@ -1563,7 +1563,8 @@ Table loader port
 The text table loader sends every lane its table entries, slot words, settings and
 end of load on one bus with a select bit per lane (section `Text front end`_). The
 bus leaves ``text_loader`` from its output register, and each lane gets a copy of
-its own through *S* stages in ``qf_card_top``, which ``text_fe`` registers on entry.
+its own through *S* stages in ``qf_card_top`` (``LANE_STAGES``, as for the lane beats
+and reports), which ``text_fe`` registers on entry.
 A copy carries the lane's own select bit, the load tag and the rest of the bus that
 a lane reads, 80 bits in all. The other 29 bits of the port are constant or unread
 and are removed by synthesis. A lane ignores its copy while its select bit is clear.
@@ -1609,8 +1610,10 @@ descriptor store can give the lane a bank that another descriptor is using. The 
 manager writes that word no earlier than *S* + 5 cycles after the abort, because the
 lane's release leaves the lane at least one cycle after its abort, takes the same
 *S* stages, and is registered, granted and turned into a reservation, one cycle
-each, before word 0 leaves the head. After a normal end the live flag falls before
-the task's last beat reaches the predicate checker, long before the release. The
+each, before word 0 leaves the head. The requests and the reports both take
+``LANE_STAGES``, so this margin of three cycles holds at every stage count. After a
+normal end the live flag falls before the task's last beat reaches the predicate
+checker, long before the release. The
 ``text_fe`` unit testbench writes the next descriptor exactly *S* + 2 cycles after
 an abort.
 
