@@ -86,7 +86,8 @@ On the RTL of fceec0b, which the later commits leave unchanged: `make lint` pass
 `tb/unit/run.sh` passed 9 of 9 units, `tb/top/run.sh smoke` passed 6 of 6 and
 `make lpf-check` passed on the netlist. `TB_PARALLEL=2 tb/top/run.sh full
 r15_abort r8_reopen link_loss port_down reset_core late_frames table_events r1_rate
-inflight` passed 9 of 9 on fceec0b. The `text_fe` testbench passes through one stage in
+inflight` passed 9 of 9 on fceec0b, and the same list with `smoke` passed 10 of 10 on a
+copy of that RTL with `LANE_STAGES` set to 2. The `text_fe` testbench passes through one stage in
 each direction with its new bound (200 tasks, seed 1, with and without the second lane,
 and 60 tasks in Icarus), and with two and four stages (100 tasks, seed 3, both modes).
 On the RTL of 3641a7f with the old base of 6 cycles, 149 of 247 tasks failed the bound,
@@ -98,6 +99,10 @@ tag taken out of the lane's gate (on a copy), seed 1 stops on a block RAM port c
 from a stale entry of the first load. With the gate reduced to the select bit it stops the
 same way, and with input taken during the load every task fails the new check.
 
+The four-state run of the card (`flow/signoff/xprop.sh`) on the same RTL passed: 965,899 pin
+changes replayed over 152.0 us, 48 probes clean. Its probes do not include the new
+registers.
+
 Not run: place and route of the card (so no routed timing for the change), grade 7 out
-of context, the netlist smoke test, the four-state run of the card and the crossing
-check. The change adds no clock crossing.
+of context, the netlist smoke test and the crossing check. The change adds no clock
+crossing.
