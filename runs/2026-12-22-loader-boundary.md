@@ -87,7 +87,10 @@ On the RTL of fceec0b, which the later commits leave unchanged: `make lint` pass
 `make lpf-check` passed on the netlist. `TB_PARALLEL=2 tb/top/run.sh full
 r15_abort r8_reopen link_loss port_down reset_core late_frames table_events r1_rate
 inflight` passed 9 of 9 on fceec0b, and the same list with `smoke` passed 10 of 10 on a
-copy of that RTL with `LANE_STAGES` set to 2. The `text_fe` testbench passes through one stage in
+copy of that RTL with `LANE_STAGES` set to 2. The whole list
+(`TB_PARALLEL=2 tb/top/run.sh full`) passed 50 of 59 cases on fceec0b, as on b00baa8:
+`columnar` and the eight `col_*` cases fail because the columnar front end is not in the
+image. The `text_fe` testbench passes through one stage in
 each direction with its new bound (200 tasks, seed 1, with and without the second lane,
 and 60 tasks in Icarus), and with two and four stages (100 tasks, seed 3, both modes).
 On the RTL of 3641a7f with the old base of 6 cycles, 149 of 247 tasks failed the bound,
@@ -103,6 +106,8 @@ The four-state run of the card (`flow/signoff/xprop.sh`) on the same RTL passed:
 changes replayed over 152.0 us, 48 probes clean. Its probes do not include the new
 registers.
 
+The smoke case passed on the synthesized netlist of fceec0b (`make signoff-netlist`,
+797 s).
+
 Not run: place and route of the card (so no routed timing for the change), grade 7 out
-of context, the netlist smoke test and the crossing check. The change adds no clock
-crossing.
+of context and the crossing check. The change adds no clock crossing.
