@@ -88,7 +88,7 @@ On the RTL of fceec0b, which the later commits leave unchanged: `make lint` pass
 r15_abort r8_reopen link_loss port_down reset_core late_frames table_events r1_rate
 inflight` passed 9 of 9 on fceec0b, and the same list with `smoke` passed 10 of 10 on a
 copy of that RTL with `LANE_STAGES` set to 2. The whole list
-(`TB_PARALLEL=2 tb/top/run.sh full`) passed 50 of 59 cases on fceec0b, as on b00baa8:
+(`TB_PARALLEL=2 tb/top/run.sh full`) passed 50 of 59 cases on fceec0b, the same count as recorded for 88d88e1:
 `columnar` and the eight `col_*` cases fail because the columnar front end is not in the
 image. The `text_fe` testbench passes through one stage in
 each direction with its new bound (200 tasks, seed 1, with and without the second lane,
