@@ -76,38 +76,37 @@ synthesized from a clean export of that commit, after is fceec0b.
 The 1,151 added flip-flops are the eight copies (at most 80 each, because the other 29
 bits of the bus are constant or unread), the lanes' bus registers that are no longer
 merged (about 59 in each of lanes 1 to 7), and the request registers, their stages and the
-tag. Both packs count
-202 block RAMs (23 in each lane, 4 in the loader, 8 in the MACs, 2 in each link and 2 in
-management). The figure of 206 used for earlier commits was not reproduced on b00baa8.
+tag. Both packs count 202 block RAMs (23 in each lane, 4 in the loader, 8 in the MACs, 2
+in each link and 2 in management). The figure of 206 used for earlier commits was not
+reproduced on b00baa8.
 
 ## Tests
 
-On the RTL of fceec0b, which the later commits leave unchanged: `make lint` passed,
-`tb/unit/run.sh` passed 9 of 9 units, `tb/top/run.sh smoke` passed 6 of 6 and
-`make lpf-check` passed on the netlist. `TB_PARALLEL=2 tb/top/run.sh full
-r15_abort r8_reopen link_loss port_down reset_core late_frames table_events r1_rate
-inflight` passed 9 of 9 on fceec0b, and the same list with `smoke` passed 10 of 10 on a
-copy of that RTL with `LANE_STAGES` set to 2. The whole list
-(`TB_PARALLEL=2 tb/top/run.sh full`) passed 50 of 59 cases on fceec0b, the same count as recorded for 88d88e1:
-`columnar` and the eight `col_*` cases fail because the columnar front end is not in the
-image. The `text_fe` testbench passes through one stage in
-each direction with its new bound (200 tasks, seed 1, with and without the second lane,
-and 60 tasks in Icarus), and with two and four stages (100 tasks, seed 3, both modes).
-On the RTL of 3641a7f with the old base of 6 cycles, 149 of 247 tasks failed the bound,
-each by exactly 4 cycles.
+On the RTL of fceec0b, which the later commits leave unchanged:
 
-The testbench now restarts about one load in twenty a few cycles before it would end and
-fails a task whose input is taken while the loader is still loading the lane. With the
-tag taken out of the lane's gate (on a copy), seed 1 stops on a block RAM port collision
-from a stale entry of the first load. With the gate reduced to the select bit it stops the
-same way, and with input taken during the load every task fails the new check.
+- `make lint`, `tb/unit/run.sh` (9 of 9 units), `tb/top/run.sh smoke` (6 of 6) and
+  `make lpf-check` passed.
+- `TB_PARALLEL=2 tb/top/run.sh full r15_abort r8_reopen link_loss port_down reset_core
+  late_frames table_events r1_rate inflight` passed 9 of 9. The same list with `smoke`
+  passed 10 of 10 on a copy of the RTL with `LANE_STAGES` set to 2.
+- The whole list (`TB_PARALLEL=2 tb/top/run.sh full`) passed 50 of 59 cases, the count
+  recorded for 88d88e1. `columnar` and the eight `col_*` cases fail because the columnar
+  front end is not in the image.
+- The smoke case passed on the synthesized netlist (`make signoff-netlist`, 797 s), and
+  the four-state run of the card (`flow/signoff/xprop.sh`) passed with 965,899 pin changes
+  replayed over 152.0 us and 48 probes clean. Its probes do not include the new registers.
 
-The four-state run of the card (`flow/signoff/xprop.sh`) on the same RTL passed: 965,899 pin
-changes replayed over 152.0 us, 48 probes clean. Its probes do not include the new
-registers.
+The `text_fe` testbench now runs through one stage in each direction and checks the new
+bound. On the final testbench it passes 200 tasks of seed 1 with and without the second
+lane, 60 tasks of seed 2 in Icarus, and 100 tasks of seed 3 in both modes with two and
+with four stages. On the RTL of 3641a7f with the old base of 6 cycles, 149 of 247 tasks
+failed the bound, each by exactly 4 cycles.
 
-The smoke case passed on the synthesized netlist of fceec0b (`make signoff-netlist`,
-797 s).
+The testbench also restarts about one load in twenty a few cycles before it would end,
+and fails a task whose input is taken while the loader is still loading the lane. With
+the tag taken out of the lane's gate (on a copy), seed 1 stops on a block RAM port
+collision from a stale entry of the first load. With the gate reduced to the select bit it
+stops the same way, and with input taken during the load every task fails the new check.
 
 Not run: place and route of the card (so no routed timing for the change), grade 7 out
 of context and the crossing check. The change adds no clock crossing.
