@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
 module tb_text_fe #(
-    parameter int SHARED = 0
+    parameter int SHARED = 0,
+    parameter int STAGES = 1
 );
 
     logic clk = 1'b0;
@@ -39,7 +40,7 @@ module tb_text_fe #(
     logic            open1 = 1'b0;
     logic            abort1 = 1'b0;
 
-    text_fe_wrap #(.SHARED(SHARED)) dut (.*);
+    text_fe_wrap #(.SHARED(SHARED), .STAGES(STAGES)) dut (.*);
 
     // second lane: a descriptor of eight decimal slots alongside every descriptor of the
     // lane under test, with a random offset, then an open or not
@@ -85,8 +86,10 @@ module tb_text_fe #(
                 w = {4'h8, w[59:0]};
             other_word.push_back(w);
         end
+        // the loader sees the abort STAGES + 2 cycles after the lane, and no earlier
+        // than that may the lane's next descriptor begin
         other_abort      = 1;
-        other_delay      = $urandom_range(3);
+        other_delay      = STAGES + 1 + $urandom_range(3);
         other_open       = -1;
         other_wants_open = $urandom_range(9) < 8;
     endtask
@@ -117,6 +120,12 @@ module tb_text_fe #(
                 || $isunknown(tf_term) || $isunknown(tf_pred) || $isunknown(tf_eot)
                 || $isunknown(tf_error) || $isunknown(tf_error_code) || $isunknown(tf_error_lane))
                 $fdisplay(log_fd, "X %0d beat", cycle);
+        end
+
+        // input taken while the loader still writes the lane's tables
+        if (lf_valid && lf_ready && dut.loader.busy && dut.loader.cur == '0) begin
+            $fdisplay(log_fd, "L %0d", cycle);
+            $fflush(log_fd);
         end
 
         if (lf_valid && lf_ready) begin
@@ -201,8 +210,10 @@ module tb_text_fe #(
                 break;
             if (cmd == "C") begin
                 rc = $fscanf(fd, "%d %h", a, word);
-                if (SHARED != 0 && a == 0)
+                if (SHARED != 0 && a == 0) begin
                     other_descriptor();
+                    tick(STAGES + 1);
+                end
                 cfg_we = 1'b1;
                 cfg_addr = a[5:0];
                 cfg_data = word;
@@ -215,6 +226,18 @@ module tb_text_fe #(
             end else if (cmd == "O") begin
                 if (SHARED != 0)
                     tick($urandom_range(10));
+                final_seen = 0;
+                $fdisplay(log_fd, "O %0d", cycle);
+                task_open = 1'b1;
+                tick(1);
+                task_open = 1'b0;
+            end else if (cmd == "P") begin
+                // an open, and a second one that restarts the load a cycles later
+                rc = $fscanf(fd, "%d", a);
+                task_open = 1'b1;
+                tick(1);
+                task_open = 1'b0;
+                tick(a);
                 final_seen = 0;
                 $fdisplay(log_fd, "O %0d", cycle);
                 task_open = 1'b1;
@@ -235,7 +258,7 @@ module tb_text_fe #(
                 q_bytes.delete();
                 q_eot.delete();
                 $fdisplay(log_fd, "A %0d", cycle);
-                tick(2);
+                tick(STAGES + 1);
             end else if (cmd == "R") begin
                 // the next command is applied in the first cycle after the release
                 rc = $fscanf(fd, "%d", a);
