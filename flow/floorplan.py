@@ -159,9 +159,12 @@ def role(name):
 
 lane_rams = defaultdict(list)
 link_rams = defaultdict(list)
+loader_rams = []
 for name, cell in cells.items():
     if cell.type != "DP16KD":
         continue
+    if name.startswith("text_tables."):
+        loader_rams.append(name)
     match = re.match(r"^g_lane\[(\d)\]\.", name)
     if match:
         lane_rams[int(match.group(1))].append(name)
@@ -169,14 +172,21 @@ for name, cell in cells.items():
     if match:
         link_rams[int(match.group(1))].append(name)
 
+# The table loader reads its descriptor store next to the task manager. Left to the placer,
+# its block RAMs took the free sites at the device edges, and its logic stretched across half
+# the card, so the two left-half sites nearest the centre in the middle rows are kept for it.
 problems = []
 bound = 0
 link_row = ram_rows[1]
+loader_sites = []
 for lane in range(8):
     row = ram_rows[lane // 2]
     sites = [site for site in ram_sites[row] if (site[0] < middle) == (lane % 2 == 0)]
     if lane % 2 == 0:
         sites.reverse()
+    if lane in (2, 4):
+        loader_sites += sites[:2]
+        sites = sites[2:]
     if row == link_row:
         sites = sites[:-max(2, len(link_rams[lane % 2]))]
     rams = sorted(lane_rams[lane], key=lambda name: (role(name), name))
@@ -184,6 +194,12 @@ for lane in range(8):
         problems.append(f"lane {lane} has {len(rams)} block RAMs for {len(sites)} sites in row {row}")
         continue
     for name, site in zip(rams, sites):
+        ctx.bindBel(site[2], cells[name], STRENGTH_USER)
+        bound += 1
+if len(loader_rams) > len(loader_sites):
+    problems.append(f"the table loader has {len(loader_rams)} block RAMs for {len(loader_sites)} sites")
+else:
+    for name, site in zip(sorted(loader_rams), loader_sites):
         ctx.bindBel(site[2], cells[name], STRENGTH_USER)
         bound += 1
 for link in (0, 1):

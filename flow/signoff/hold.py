@@ -59,6 +59,11 @@ def parameter(cell, name, default=None):
         return default
 
 
+def width_of(cell):
+    value = str(parameter(cell, "DATA_WIDTH_A", "18"))
+    return int(value, 2) if len(value) > 8 and set(value) <= {"0", "1"} else int(value)
+
+
 # port frequencies from the lpf
 periods = {}
 with open(os.environ["HOLD_LPF"]) as handle:
@@ -244,8 +249,11 @@ def launch(name, pin):
             raise Unjudged(f"no clock-to-output figure for {cell.type} {name} ({kind})")
         return "CLK", delay[0]
     if cell.type == "DP16KD" and pin.startswith("DO"):
-        delay = iopath("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", "CLK" + pin[2], pin[:3])
-        return "CLK" + pin[2], delay[0] if delay else 0
+        # In the 36-bit organization port A writes and port B reads, and both halves of the
+        # read word leave on DOA and DOB at the read clock.
+        side = "B" if width_of(cell) == 36 else pin[2]
+        delay = iopath("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", "CLK" + side, "DO" + side)
+        return "CLK" + side, delay[0] if delay else 0
     if cell.type == "TRELLIS_COMB" and str(parameter(cell, "MODE", "")) == "DPRAM" and pin in ("F", "OFX"):
         # the stored word changes at the write clock; no figure is given, so zero is taken
         return "WCK", 0
