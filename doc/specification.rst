@@ -1288,8 +1288,8 @@ end's full 400 MB/s it is 2,200 bytes (35 units). The 64-unit window covers the
 front end's full rate 1.8 times over, so the two core-side terms may add up to
 4.7 µs before a lane at 400 MB/s waits for credits. The registered unit boundaries
 take 90 ns of that (section `Credits with stages in flight`_). Each of the terms
-includes a clock crossing, and their routed figures are |pending| with the crossing
-delays (section `Clock crossings`_). The ``r1_paced`` case offers rows at 255 MB/s per lane and
+includes a clock crossing, whose routed delay is bounded in section `Clock
+crossings`_. The ``r1_paced`` case offers rows at 255 MB/s per lane and
 fails if the controller ever waits for credits.
 
 Return queue
@@ -2344,9 +2344,11 @@ commit 2abd88b) all 54 timed crossings of its 58 meet the bounds of its own tabl
 (``tests/cases/io_place_crossings.csv``). The longest is the wrapper's unsynchronized
 fold of every domain into ``mdc`` at 16.20 ns against 20 ns, and the longest into a
 synchronizer or clock primitive the link 0 ECLK stop at 5.10 ns against 40 ns. The flow tests see the check fail on
-a bound lowered to 0.1 ns and on a report with one destination removed. The
-routed delays of the full card are |pending|: the card of commit 1458378 was still
-routing when this was written.
+a bound lowered to 0.1 ns and on a report with one destination removed. On the
+routed card of commit 3ff636f (HeAP placement, seed 4) 274 of the 324 crossings are
+timed and all meet their bounds. The longest are a result sender's held word at
+10.53 ns against 16 ns, the RXC monitor's toggle at 10.17 ns against 40 ns and the
+ARP reply data held from ``rxc[3]`` into ``header_byte`` at 10.11 ns against 16 ns.
 
 Hold
 ----
@@ -2404,6 +2406,9 @@ pips:
   less the capture clock arrival and the hold time. The data path is the least sum
   of routed pip delays from the launching register, with logic counted as zero, so
   the slack is a lower bound.
+- A block RAM output is launched by the clock of its own port, except in the 36-bit
+  organization, where port A writes and the whole read word leaves on DOA and DOB
+  at the read clock of port B.
 - Clock-to-Q and hold times are the Trellis figures of the speed grade for slices,
   block RAMs, IDDRX1F and IDDRX2F. The database has no hold time for the data
   inputs of ODDRX1F, where nextpnr's zero is taken.
@@ -2443,9 +2448,10 @@ pips:
      - 198 paths judged, least slack +0.416 ns (IDDRX1F to its fabric register on
        ``eth_rxc[3]``), 112 paths into listed crossings; fails on the 18 IDDRX2F
        gearings
-   * - Card
-     - not run: no routed netlist of the card exists, because the runs before commit
-       2abd88b did not write one
+   * - Card, commit 3ff636f, HeAP placement, seed 4
+     - 218 paths judged, least slack +0.524 ns (an RGMII input register into its
+       fabric register on ``rxc[3]``), 5,921 paths into listed crossings; fails on
+       the 18 IDDRX2F gearings
 
 Pins and banks
 ==============
