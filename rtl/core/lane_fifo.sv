@@ -248,6 +248,9 @@ module lane_fifo #(
     assign rec_pop  = entry_done & entry.frame_last;
     assign rec_head = records[rec_rd_ptr[RECORD_LOG2-1:0]];
 
+    // The record fields are loaded while a frame's last word waits in the entry register,
+    // whose record is then at the head, and not only when it leaves. This keeps the read
+    // handshake off their enables, and only cr_valid marks a return.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             rec_rd_ptr <= '0;
@@ -259,11 +262,12 @@ module lane_fifo #(
         end else begin
             cr_valid <= rec_pop;
             eot_done <= entry_done & entry.eot;
-            if (rec_pop) begin
+            if (rec_pop)
                 rec_rd_ptr <= rec_rd_ptr + 1'b1;
-                cr_link    <= rec_head.link;
-                cr_units   <= rec_head.units;
-                cr_epoch   <= rec_head.epoch;
+            if (entry_valid && entry.frame_last) begin
+                cr_link  <= rec_head.link;
+                cr_units <= rec_head.units;
+                cr_epoch <= rec_head.epoch;
             end
         end
     end

@@ -266,30 +266,38 @@ module pred_check #(
     end
 
     // input register
+    // The byte classes are sorted as the beat is taken, with the lanes from an error on
+    // cleared, so that the row ranking behind this register starts from plain masks.
     logic        r1_valid;
     logic [31:0] r1_data;
-    logic [3:0]  r1_keep;
-    logic [3:0]  r1_sep;
     logic [3:0]  r1_term;
+    logic [3:0]  r1_sep;
+    logic [3:0]  r1_byte;
     logic [31:0] r1_pred;
     logic        r1_eot;
     logic        r1_error;
-    logic [1:0]  r1_lane;
     logic [3:0]  r1_lanes;
     logic [3:0]  r1_rest;
     logic        r1_last;
+    logic [3:0]  in_ok;
+    logic [3:0]  in_kept;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++)
+            in_ok[b] = !(tf_error && 2'(b) >= tf_error_lane);
+        in_kept = tf_keep & ~tf_term & in_ok;
+    end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             r1_valid <= 1'b0;
             r1_data  <= '0;
-            r1_keep  <= '0;
-            r1_sep   <= '0;
             r1_term  <= '0;
+            r1_sep   <= '0;
+            r1_byte  <= '0;
             r1_pred  <= '0;
             r1_eot   <= 1'b0;
             r1_error <= 1'b0;
-            r1_lane  <= '0;
             r1_lanes <= '0;
             r1_rest  <= '0;
         end else if (!running) begin
@@ -298,13 +306,12 @@ module pred_check #(
         end else if (taken) begin
             r1_valid <= 1'b1;
             r1_data  <= tf_data;
-            r1_keep  <= tf_keep;
-            r1_sep   <= tf_sep;
-            r1_term  <= tf_term;
+            r1_term  <= tf_term & in_ok;
+            r1_sep   <= cfg_columnar ? 4'b0000 : in_kept & tf_sep;
+            r1_byte  <= cfg_columnar ? in_kept : in_kept & ~tf_sep;
             r1_pred  <= tf_pred;
             r1_eot   <= tf_eot;
             r1_error <= tf_error;
-            r1_lane  <= tf_error_lane;
             r1_lanes <= split_now ? split_first : 4'b1111;
             r1_rest  <= split_now ? ~split_first : 4'b0000;
         end else if (r1_rest != 4'd0) begin
@@ -336,20 +343,14 @@ module pred_check #(
         logic [2:0] seps;
         logic       new_row;
         logic       open;
-        logic       lane_ok;
-        logic       term_in;
-        logic       keep_in;
 
         seps    = '0;
         new_row = 1'b0;
         open    = 1'b0;
         for (int b = 0; b < 4; b++) begin
-            lane_ok   = !(r1_error && 2'(b) >= r1_lane);
-            term_in   = r1_term[b] && r1_lanes[b];
-            keep_in   = r1_keep[b] && r1_lanes[b];
-            c_term[b] = term_in && lane_ok;
-            c_sep[b]  = !cfg_columnar && r1_sep[b] && keep_in && lane_ok && !r1_term[b];
-            c_data[b] = keep_in && lane_ok && !r1_term[b] && (cfg_columnar || !r1_sep[b]);
+            c_term[b] = r1_term[b] && r1_lanes[b];
+            c_sep[b]  = r1_sep[b] && r1_lanes[b];
+            c_data[b] = r1_byte[b] && r1_lanes[b];
             c_seps[b] = 2'(seps);
             c_new[b]  = new_row;
             c_open[b] = open;

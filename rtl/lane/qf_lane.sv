@@ -99,20 +99,73 @@ module qf_lane #(
     // descriptor and task control, from the input buffer
     logic        cfg_we;
     logic [5:0]  cfg_addr;
-    logic [63:0] cfg_data;
     logic        task_open;
-    logic [15:0] task_tag;
     logic        task_abort;
+
+    // the predicate checker takes the descriptor, tag and code from its own copy below
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] cfg_data;
+    logic [15:0] task_tag;
     logic [7:0]  abort_code;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // format of the task being opened
     logic columnar_cfg;
+    logic columnar_next;
+
+    assign columnar_next = (cfg_we && cfg_addr == 6'd0) ? cfg_data[7:0] == 8'd1 : columnar_cfg;
 
     always_ff @(posedge clk_core or posedge rst_own) begin
         if (rst_own)
             columnar_cfg <= 1'b0;
-        else if (cfg_we && cfg_addr == 6'd0)
-            columnar_cfg <= cfg_data[7:0] == 8'd1;
+        else
+            columnar_cfg <= columnar_next;
+    end
+
+    // Copies of the entry register of the boundary for the text front end and the
+    // predicate checker, each under that unit's reset. They are loaded from the same
+    // beat as the input buffer's own entry register, so every unit sees a descriptor
+    // word, an open or an abort in the same cycle as before, and the beat's fanout is
+    // split three ways. The reset keeps Yosys from merging a copy with the original.
+    logic        text_open_q;
+    logic        text_abort_q;
+
+    always_ff @(posedge clk_core or posedge rst_text) begin
+        if (rst_text) begin
+            text_open_q  <= 1'b0;
+            text_abort_q <= 1'b0;
+        end else begin
+            text_open_q  <= in_open && !columnar_next;
+            text_abort_q <= in_abort;
+        end
+    end
+
+    logic        pred_cfg_we;
+    logic [5:0]  pred_cfg_addr;
+    logic [63:0] pred_cfg_data;
+    logic        pred_open;
+    logic [15:0] pred_tag;
+    logic        pred_abort;
+    logic [7:0]  pred_code;
+
+    always_ff @(posedge clk_core or posedge rst_pred) begin
+        if (rst_pred) begin
+            pred_cfg_we   <= 1'b0;
+            pred_cfg_addr <= '0;
+            pred_cfg_data <= '0;
+            pred_open     <= 1'b0;
+            pred_tag      <= '0;
+            pred_abort    <= 1'b0;
+            pred_code     <= '0;
+        end else begin
+            pred_cfg_we   <= in_valid && in_cfg;
+            pred_cfg_addr <= in_addr;
+            pred_cfg_data <= in_data;
+            pred_open     <= in_open;
+            pred_tag      <= in_tag;
+            pred_abort    <= in_abort;
+            pred_code     <= in_code;
+        end
     end
 
     // input buffer
@@ -161,7 +214,7 @@ module qf_lane #(
         .eot_done      (eot_done)
     );
 
-    assign text_abort = task_abort;
+    assign text_abort = text_abort_q;
 
     // The columnar front end is not in this image: a columnar task ends at once as
     // malformed input with code 15, through the same path as a text error.
@@ -209,14 +262,14 @@ module qf_lane #(
     logic [7:0]  text_error_code;
     logic [1:0]  text_error_lane;
 
-    assign text_open = task_open & ~columnar_cfg;
+    assign text_open = text_open_q;
 
     text_fe text_front_end (
         .clk           (clk_core),
         .rst           (rst_text),
         .cfg_open      (text_cfg_open),
-        .task_open     (text_open),
-        .task_abort    (task_abort),
+        .task_open     (text_open_q),
+        .task_abort    (text_abort_q),
         .ld_sel        (ld_sel),
         .ld_done       (ld_done),
         .ld_global     (ld_global),
@@ -268,13 +321,13 @@ module qf_lane #(
         .rst_core      (rst_pred),
         .clk_tx        (clk_tx),
         .rst_tx        (rst_pred_tx),
-        .cfg_we        (cfg_we),
-        .cfg_addr      (cfg_addr),
-        .cfg_data      (cfg_data),
-        .task_open     (task_open),
-        .task_tag      (task_tag),
-        .task_abort    (task_abort),
-        .abort_code    (abort_code),
+        .cfg_we        (pred_cfg_we),
+        .cfg_addr      (pred_cfg_addr),
+        .cfg_data      (pred_cfg_data),
+        .task_open     (pred_open),
+        .task_tag      (pred_tag),
+        .task_abort    (pred_abort),
+        .abort_code    (pred_code),
         .tf_valid      (tf_valid),
         .tf_ready      (tf_ready),
         .tf_data       (stub_pending ? 32'd0 : text_data),
