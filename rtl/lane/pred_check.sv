@@ -541,10 +541,36 @@ module pred_check #(
     // The rows that end in the beat are ranked and their predicate results picked a
     // stage early, from the row state that p1 will see, so the truth table is
     // addressed from a register. Columnar rows are all read, text rows without data
-    // take the constant.
+    // take the constant. The ranking is made for both values of the row state carried
+    // in from s, which arrives late, and that state only selects the result.
+    function automatic logic [23:0] rank_rows(input logic [3:0] open, input logic [3:0] new_row,
+                                              input logic [3:0] term, input logic columnar,
+                                              input logic [31:0] pred, input logic carried);
+        logic [3:0]      filled;
+        logic [3:0]      ranks;
+        logic [1:0][7:0] vector;
+        logic            rank;
+        rank   = 1'b0;
+        vector = '0;
+        for (int b = 0; b < 4; b++) begin
+            filled[b] = open[b] || (!new_row[b] && carried);
+            ranks[b]  = rank;
+            if (term[b] && (filled[b] || columnar)) begin
+                vector[rank] = pred[8*b +: 8];
+                rank = 1'b1;
+            end
+        end
+        return {filled, ranks, vector};
+    endfunction
+
+    logic [23:0] ranked_closed;
+    logic [23:0] ranked_open;
+
+    assign ranked_closed = rank_rows(c_open, c_new, c_term, cfg_columnar, r1_pred, 1'b0);
+    assign ranked_open   = rank_rows(c_open, c_new, c_term, cfg_columnar, r1_pred, 1'b1);
+
     always_comb begin
         logic row_open_next;
-        logic rank;
 
         if (!running)
             row_open_next = 1'b0;
@@ -553,17 +579,7 @@ module pred_check #(
         else
             row_open_next = row_open;
 
-        rank = 1'b0;
-        c_vector[0] = '0;
-        c_vector[1] = '0;
-        for (int b = 0; b < 4; b++) begin
-            c_filled[b] = c_open[b] || (!c_new[b] && row_open_next);
-            c_rank[b]   = rank;
-            if (c_term[b] && (c_filled[b] || cfg_columnar)) begin
-                c_vector[rank] = r1_pred[8*b +: 8];
-                rank = 1'b1;
-            end
-        end
+        {c_filled, c_rank, c_vector} = row_open_next ? ranked_open : ranked_closed;
     end
 
     logic        r2_valid;

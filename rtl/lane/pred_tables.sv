@@ -46,8 +46,25 @@ module pred_tables (
 
     assign table_we   = cfg_we && cfg_addr[5:3] == 3'd0 && (cfg_addr[2] || cfg_addr[1:0] == 2'd3);
     assign entry_word = 3'(cfg_addr - 6'd3);
-    assign direct     = table_we && !busy;
     assign shift      = table_we || (busy && step[0]);
+
+    // The lower half of a word reaches the ram a cycle after it arrives, from registers,
+    // so the descriptor path carries no decode into the ram's address pins. Word 7 comes
+    // at least 48 cycles ahead of the open, so this write never meets the load sequence.
+    logic [2:0]  direct_word;
+    logic [31:0] direct_data;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            direct <= 1'b0;
+        else
+            direct <= table_we && !busy && !load;
+    end
+
+    always_ff @(posedge clk_core) begin
+        direct_word <= entry_word;
+        direct_data <= cfg_data[31:0];
+    end
 
     // a plain shift chain, so no register needs a load multiplexer
     always_ff @(posedge clk_core) begin
@@ -97,7 +114,7 @@ module pred_tables (
 
     always_comb begin
         if (direct)
-            address_a = {entry_word, 2'b00};
+            address_a = {direct_word, 2'b00};
         else if (!busy)
             address_a = {1'b0, read_high[0]};
         else if (mask_read)
@@ -110,15 +127,15 @@ module pred_tables (
 
     always_comb begin
         if (direct)
-            address_b = {entry_word, 2'b01};
+            address_b = {direct_word, 2'b01};
         else if (!busy)
             address_b = {1'b0, read_high[1]};
         else
             address_b = {held_word[0], 2'b11};
     end
 
-    assign write_a = busy ? held[0][15:0] : cfg_data[15:0];
-    assign write_b = busy ? held[0][31:16] : cfg_data[31:16];
+    assign write_a = busy ? held[0][15:0] : direct_data[15:0];
+    assign write_b = busy ? held[0][31:16] : direct_data[31:16];
 
     (* ram_style = "block" *)
     logic [15:0] table_mem [32];
