@@ -1511,6 +1511,14 @@ after the last descriptor word and an abort at the earliest one cycle after the
 open, as it did when these were wires, and everything reaches the lane 2 + *S*
 cycles after the distributor takes it from the head, 3 cycles with one stage.
 
+The entry register has two copies in ``qf_lane``, loaded from the same beat in the
+same cycle. The text front end takes its open and abort from one, with the open of a
+columnar task already masked, and the predicate checker takes the descriptor word, the
+open with its tag and the abort with its code from the other. Each copy is reset with
+the unit that it feeds. The copies only split the beat's fanout across the lane, so
+every unit sees a descriptor word, an open or an abort in the same cycle as the input
+buffer.
+
 The distributor never waits on a lane. A DATA frame enters a lane only if the lane
 is owned by the frame's link and tag and still accepts data, and the controller
 sends it only within the credit window of that link and lane, so its room in the

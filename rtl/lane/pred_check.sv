@@ -1108,6 +1108,7 @@ module pred_check #(
     // whole words, so a fill's low two bits are the pointer's offset.
     logic [10:0] write_past;
     logic        last_word;
+    logic        last_word_next;
 
     assign commit_fill = {commit_word - vis_word, commit_off};
     assign write_past  = write_word - vis_ahead;
@@ -1133,7 +1134,6 @@ module pred_check #(
         // vis_last lags a close by a cycle. A text window in that cycle is well short
         // of the new last word and already past the old one, and a columnar close
         // holds placement for two cycles.
-        last_word = write_word == vis_last;
         near[0]   = write_over;
         for (int k = 1; k <= 4; k++)
             near[k] = write_over || (last_word && 3'(write_off) + 3'(k) >= 3'd4);
@@ -1305,6 +1305,53 @@ module pred_check #(
     end
 
     assign close_desc = {close_fields[22:11], close_fields[10:0] + 11'(close_add)};
+
+    // write_word == vis_last, registered. Each value that write_word can take next is
+    // compared with the next vis_last in parallel, and the pointer's own choice picks the
+    // result, so the 11-bit compare is off the loop through dg_close. vis_word itself is
+    // never 363 words ahead of itself.
+    always_comb begin
+        logic [10:0] vis_last_next;
+        logic        hold_last;
+        logic        inc_last;
+        logic        commit_last;
+        logic        commit_next_last;
+        logic        write_next_last;
+
+        vis_last_next    = vis_word + DG_LAST;
+        hold_last        = write_word == vis_last_next;
+        inc_last         = write_word_inc == vis_last_next;
+        commit_last      = commit_word == vis_last_next;
+        write_next_last  = (p5_go && word_full) ? inc_last : hold_last;
+        commit_next_last = (p5_go && r5_any_end) ? (carry ? inc_last : hold_last) : commit_last;
+
+        if (abort_now || !running)
+            last_word_next = 1'b0;
+        else if (final_go)
+            last_word_next = hold_last;
+        else if (rollback)
+            last_word_next = commit_next_last;
+        else
+            last_word_next = write_next_last;
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            last_word <= 1'b0;
+        else
+            last_word <= last_word_next;
+    end
+
+`ifndef SYNTHESIS
+    logic last_word_checked;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            last_word_checked <= 1'b1;
+        else if (last_word_checked && last_word != (write_word == vis_last))
+            $fatal(1, "pred_check %m: registered last word flag differs from its compare");
+    end
+`endif
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
