@@ -1461,8 +1461,10 @@ module pred_check #(
                     end
                 end
                 // read side lost: input is consumed up to its end, nothing is sent
+                // The end is seen from eot_taken, a cycle after the beat, so that the
+                // front end's output register reaches no state logic.
                 ST_DISCARD: begin
-                    if (abort_now || eot_taken || (taken && tf_eot)) begin
+                    if (abort_now || eot_taken) begin
                         state       <= ST_FLUSH;
                         lane_ended  <= 1'b1;
                         flush_start <= 1'b1;
