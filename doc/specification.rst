@@ -1511,13 +1511,13 @@ after the last descriptor word and an abort at the earliest one cycle after the
 open, as it did when these were wires, and everything reaches the lane 2 + *S*
 cycles after the distributor takes it from the head, 3 cycles with one stage.
 
-The entry register has two copies in ``qf_lane``, loaded from the same beat in the
-same cycle. The text front end takes its open and abort from one, with the open of a
-columnar task already masked, and the predicate checker takes the descriptor word, the
-open with its tag and the abort with its code from the other. Each copy is reset with
-the unit that it feeds. The copies only split the beat's fanout across the lane, so
-every unit sees a descriptor word, an open or an abort in the same cycle as the input
-buffer.
+The input buffer's entry register has two copies in ``qf_lane``, loaded from the
+same beat in the same cycle. The text front end takes its open and abort from one,
+with the open of a columnar task already masked, and the predicate checker takes the
+descriptor word, the open with its tag and the abort with its code from the other.
+Each copy is reset with the unit that it feeds. The copies only split the beat's fanout
+across the lane, so every unit sees a descriptor word, an open or an abort in the same
+cycle as the input buffer.
 
 The distributor never waits on a lane. A DATA frame enters a lane only if the lane
 is owned by the frame's link and tag and still accepts data, and the controller
@@ -3059,7 +3059,15 @@ Known issues
        reaches 57.9 MHz and ``clk_tx`` 79.7 MHz, limited by routing on paths that
        cross the device (section `Resource budget`_). The unit boundaries have been
        registered since (section `Unit boundaries`_), and the card has not been
-       placed and routed with them.
+       placed and routed with them. On the placement estimates of commit 4dd7b8d
+       (seed 4) the lanes' own ``clk_core`` paths leave 9 end points over the period
+       and the table loader's paths from the lanes' open 19
+       (``runs/2026-12-22-clk-core-lanes.md``).
+   * - The placement path report misattributes some end points
+     - ``flow/place_paths.py`` times a DP16KD by the clock of its port A, so a
+       ``clk_tx`` read address of the result FIFO is listed under ``clk_core``, and it
+       groups end points by cell names that Yosys takes from neighbouring nets, so
+       loader registers appear under the lanes' text front ends and input buffers.
    * - The boundary registers are not placed by region
      - The senders, stages and entry registers of section `Unit boundaries`_ are
        placed by wirelength, since the card has no region constraints yet.

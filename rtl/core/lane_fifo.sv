@@ -248,9 +248,9 @@ module lane_fifo #(
     assign rec_pop  = entry_done & entry.frame_last;
     assign rec_head = records[rec_rd_ptr[RECORD_LOG2-1:0]];
 
-    // The record fields are loaded while a frame's last word waits in the entry register,
-    // whose record is then at the head, and not only when it leaves. This keeps the read
-    // handshake off their enables, and only cr_valid marks a return.
+    // The record fields load whenever a frame's last word waits in the entry register,
+    // whose record is then at the head, so the read handshake stays off their enables.
+    // Only cr_valid marks a return.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             rec_rd_ptr <= '0;

@@ -266,8 +266,8 @@ module pred_check #(
     end
 
     // input register
-    // The byte classes are sorted as the beat is taken, with the lanes from an error on
-    // cleared, so that the row ranking behind this register starts from plain masks.
+    // The byte classes are sorted and the lanes from an error on cleared as a beat is
+    // taken, so the row ranking starts from plain masks.
     logic        r1_valid;
     logic [31:0] r1_data;
     logic [3:0]  r1_term;
@@ -542,7 +542,7 @@ module pred_check #(
     // stage early, from the row state that p1 will see, so the truth table is
     // addressed from a register. Columnar rows are all read, text rows without data
     // take the constant. The ranking is made for both values of the row state carried
-    // in from s, which arrives late, and that state only selects the result.
+    // from s, which arrives late and only selects.
     function automatic logic [23:0] rank_rows(input logic [3:0] open, input logic [3:0] new_row,
                                               input logic [3:0] term, input logic columnar,
                                               input logic [31:0] pred, input logic carried);
@@ -1306,10 +1306,10 @@ module pred_check #(
 
     assign close_desc = {close_fields[22:11], close_fields[10:0] + 11'(close_add)};
 
-    // write_word == vis_last, registered. Each value that write_word can take next is
-    // compared with the next vis_last in parallel, and the pointer's own choice picks the
-    // result, so the 11-bit compare is off the loop through dg_close. vis_word itself is
-    // never 363 words ahead of itself.
+    // registered write_word == vis_last
+    // Every value that write_word can take next is compared with the next vis_last, and
+    // the pointer's own choice picks the result, to keep the 11-bit compare out of the
+    // close loop. vis_word is never 363 words past itself.
     always_comb begin
         logic [10:0] vis_last_next;
         logic        hold_last;
@@ -1461,8 +1461,7 @@ module pred_check #(
                     end
                 end
                 // read side lost: input is consumed up to its end, nothing is sent
-                // The end is seen from eot_taken, a cycle after the beat, so that the
-                // front end's output register reaches no state logic.
+                // the end comes from eot_taken, a cycle late, to keep tf_eot out of here
                 ST_DISCARD: begin
                     if (abort_now || eot_taken) begin
                         state       <= ST_FLUSH;

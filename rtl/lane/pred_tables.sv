@@ -48,9 +48,9 @@ module pred_tables (
     assign entry_word = 3'(cfg_addr - 6'd3);
     assign shift      = table_we || (busy && step[0]);
 
-    // The lower half of a word reaches the ram a cycle after it arrives, from registers,
-    // so the descriptor path carries no decode into the ram's address pins. Word 7 comes
-    // at least 48 cycles ahead of the open, so this write never meets the load sequence.
+    // The lower half of a word is written a cycle after it arrives, from registers, to
+    // keep the descriptor decode away from the ram's address pins. Word 7 comes at least
+    // 48 cycles before the open, so this write never meets the load sequence.
     logic [2:0]  direct_word;
     logic [31:0] direct_data;
 

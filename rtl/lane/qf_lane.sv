@@ -122,11 +122,10 @@ module qf_lane #(
             columnar_cfg <= columnar_next;
     end
 
-    // Copies of the entry register of the boundary for the text front end and the
-    // predicate checker, each under that unit's reset. They are loaded from the same
-    // beat as the input buffer's own entry register, so every unit sees a descriptor
-    // word, an open or an abort in the same cycle as before, and the beat's fanout is
-    // split three ways. The reset keeps Yosys from merging a copy with the original.
+    // copies of the boundary's entry register
+    // The text front end and the predicate checker take the beat from copies loaded in the
+    // same cycle as the input buffer's own register, which splits the beat's fanout. Each
+    // copy takes its unit's reset, which also keeps Yosys from merging it with the original.
     logic        text_open_q;
     logic        text_abort_q;
 
