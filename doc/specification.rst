@@ -3061,7 +3061,7 @@ Known issues
        registered since (section `Unit boundaries`_), and the card has not been
        placed and routed with them. On the placement estimates of commit 4dd7b8d
        (seed 4) the lanes' own ``clk_core`` paths leave 9 end points over the period
-       and the table loader's paths from the lanes' open 19
+       (4 on seed 1) and the table loader's paths from the lanes' open 19
        (``runs/2026-12-22-clk-core-lanes.md``).
    * - The placement path report misattributes some end points
      - ``flow/place_paths.py`` times a DP16KD by the clock of its port A, so a

@@ -75,6 +75,16 @@ nextpnr's own estimates on the same placements:
 | `clk_core` | 75.51 MHz | 64.57 MHz | 62.86 MHz | 70.56 MHz | 75.80 MHz |
 | `clk_tx` | 88.67 MHz | 91.69 MHz | 79.11 MHz | 93.84 MHz | 89.66 MHz |
 
+The start and the final netlist were also placed on seed 1, with the same settings:
+
+| Seed 1 | 3ff636f | 4dd7b8d |
+|---|---|---|
+| `pred_check`, all lanes | 12.53 ns, 162 | 10.11 ns, 3 |
+| Entry register and input buffer | 10.25 ns, 12 | none |
+| Columnar stub to `pred_check` ready | none | 10.13 ns, 1 |
+| Units whose worst path ends in the loader | 14.52 ns, 21 | 13.21 ns, 19 |
+| nextpnr `clk_core`, `clk_tx` | 75.19 MHz, 92.17 MHz | 74.50 MHz, 91.18 MHz |
+
 They are limited by the flash and management paths and by `text_tables`, whose worst
 paths in the report run from 15.5 to 18.2 ns and which this work did not touch, and they
 move by several MHz between netlists that differ only inside the lanes.
@@ -107,7 +117,7 @@ and the top-level cases `malformed`, `r1_rate`, `r16_rate`, `r16_quotes`, `r14_k
 `port_reset`, all passing. `r1_rate` still takes 1-, 2- and 3-byte rows at 1.000 word per
 core cycle and mixed rows at 0.924, and `r16_rate` 1.000 in every lane.
 
-Not checked: routing and routed timing of any of these netlists, other seeds, hold, the
-full top-level list, coverage, the netlist smoke test and the four-state run of the card.
-The placement figures are estimates with rough cell delays, and one placement per
-netlist says little about a single end point near 10 ns.
+Not checked: routing and routed timing of any of these netlists, seeds other than 4 and
+1, hold, the full top-level list, coverage, the netlist smoke test and the four-state run
+of the card. The placement figures are estimates with rough cell delays, and one
+placement per netlist says little about a single end point near 10 ns.
