@@ -66,6 +66,13 @@ module pred_tables (
         direct_data <= cfg_data[31:0];
     end
 
+`ifndef SYNTHESIS
+    always_ff @(posedge clk_core) begin
+        if (table_we && load)
+            $fatal(1, "pred_tables %m: truth table word written in the cycle of a task open");
+    end
+`endif
+
     // a plain shift chain, so no register needs a load multiplexer
     always_ff @(posedge clk_core) begin
         if (shift) begin

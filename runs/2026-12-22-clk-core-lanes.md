@@ -50,7 +50,8 @@ are not changed here. The report also times a DP16KD by the clock of its port A,
 Every unit still sees a descriptor word, an open and an abort in the same cycle, and no
 latency, rate or buffer figure of the specification changes. The truth table's delayed
 write cannot meet the load sequence, because word 7 arrives at least 48 cycles before the
-open. The last-word flag has a simulation check against the compare in every cycle, which
+open. A simulation check in `pred_tables` stops on a truth table word written in the cycle
+of an open, and did so at 165 ns when an open was planted on word 4. The last-word flag has a simulation check against the compare in every cycle, which
 stopped the `pred_check` testbench at 20.56 us when the compare of the incremented pointer
 was planted wrong. A lane whose read side is lost now reports its end one cycle later.
 
@@ -109,6 +110,10 @@ task manager (10.30 ns, 1.92 ns on its last wire). The columnar stub path runs f
 `stub_pending` through the multiplexers in front of `pred_check` into `ready_q`.
 
 ## Checks
+
+The check in `pred_tables` was added after the last placement, and with it `make lint`,
+the `pred_check` unit testbench, the smoke list and the cases `malformed`, `r1_rate`,
+`r16_rate`, `r15_abort`, `tx_reset` and `port_down` were run again and passed.
 
 On 4dd7b8d: `make lint`, the `pred_check` unit testbench with its four-state run and
 planted faults, the `text_fe`, `task_mgr` and `resets` unit testbenches, the smoke list,
