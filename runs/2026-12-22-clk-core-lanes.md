@@ -50,10 +50,11 @@ are not changed here. The report also times a DP16KD by the clock of its port A,
 Every unit still sees a descriptor word, an open and an abort in the same cycle, and no
 latency, rate or buffer figure of the specification changes. The truth table's delayed
 write cannot meet the load sequence, because word 7 arrives at least 48 cycles before the
-open. A simulation check in `pred_tables` stops on a truth table word written in the cycle
-of an open, and did so at 165 ns when an open was planted on word 4. The last-word flag has a simulation check against the compare in every cycle, which
-stopped the `pred_check` testbench at 20.56 us when the compare of the incremented pointer
-was planted wrong. A lane whose read side is lost now reports its end one cycle later.
+open. A simulation check in `pred_tables` (f52e728) stops on a truth table word written
+in the cycle of an open, and did so at 165 ns when an open was planted on word 4. The
+last-word flag has a simulation check against the compare in every cycle, which stopped
+the `pred_check` testbench at 20.56 us when the compare of the incremented pointer was
+planted wrong. A lane whose read side is lost now reports its end one cycle later.
 
 ## Results
 
@@ -111,16 +112,14 @@ task manager (10.30 ns, 1.92 ns on its last wire). The columnar stub path runs f
 
 ## Checks
 
-The check in `pred_tables` was added after the last placement, and with it `make lint`,
-the `pred_check` unit testbench, the smoke list and the cases `malformed`, `r1_rate`,
-`r16_rate`, `r15_abort`, `tx_reset` and `port_down` were run again and passed.
-
 On 4dd7b8d: `make lint`, the `pred_check` unit testbench with its four-state run and
 planted faults, the `text_fe`, `task_mgr` and `resets` unit testbenches, the smoke list,
 and the top-level cases `malformed`, `r1_rate`, `r16_rate`, `r16_quotes`, `r14_keys`,
 `align`, `r3_egress`, `r15_abort`, `link_loss`, `port_down`, `reset_core`, `tx_reset` and
 `port_reset`, all passing. `r1_rate` still takes 1-, 2- and 3-byte rows at 1.000 word per
-core cycle and mixed rows at 0.924, and `r16_rate` 1.000 in every lane.
+core cycle and mixed rows at 0.924, and `r16_rate` 1.000 in every lane. With the check of
+f52e728, lint, the `pred_check` unit testbench, the smoke list and the cases `malformed`,
+`r1_rate`, `r16_rate`, `r15_abort`, `tx_reset` and `port_down` were run again and passed.
 
 Not checked: routing and routed timing of any of these netlists, seeds other than 4 and
 1, hold, the full top-level list, coverage, the netlist smoke test and the four-state run
