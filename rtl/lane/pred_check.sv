@@ -266,30 +266,38 @@ module pred_check #(
     end
 
     // input register
+    // The byte classes are sorted and the lanes from an error on cleared as a beat is
+    // taken, so the row ranking starts from plain masks.
     logic        r1_valid;
     logic [31:0] r1_data;
-    logic [3:0]  r1_keep;
-    logic [3:0]  r1_sep;
     logic [3:0]  r1_term;
+    logic [3:0]  r1_sep;
+    logic [3:0]  r1_byte;
     logic [31:0] r1_pred;
     logic        r1_eot;
     logic        r1_error;
-    logic [1:0]  r1_lane;
     logic [3:0]  r1_lanes;
     logic [3:0]  r1_rest;
     logic        r1_last;
+    logic [3:0]  in_ok;
+    logic [3:0]  in_kept;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++)
+            in_ok[b] = !(tf_error && 2'(b) >= tf_error_lane);
+        in_kept = tf_keep & ~tf_term & in_ok;
+    end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             r1_valid <= 1'b0;
             r1_data  <= '0;
-            r1_keep  <= '0;
-            r1_sep   <= '0;
             r1_term  <= '0;
+            r1_sep   <= '0;
+            r1_byte  <= '0;
             r1_pred  <= '0;
             r1_eot   <= 1'b0;
             r1_error <= 1'b0;
-            r1_lane  <= '0;
             r1_lanes <= '0;
             r1_rest  <= '0;
         end else if (!running) begin
@@ -298,13 +306,12 @@ module pred_check #(
         end else if (taken) begin
             r1_valid <= 1'b1;
             r1_data  <= tf_data;
-            r1_keep  <= tf_keep;
-            r1_sep   <= tf_sep;
-            r1_term  <= tf_term;
+            r1_term  <= tf_term & in_ok;
+            r1_sep   <= cfg_columnar ? 4'b0000 : in_kept & tf_sep;
+            r1_byte  <= cfg_columnar ? in_kept : in_kept & ~tf_sep;
             r1_pred  <= tf_pred;
             r1_eot   <= tf_eot;
             r1_error <= tf_error;
-            r1_lane  <= tf_error_lane;
             r1_lanes <= split_now ? split_first : 4'b1111;
             r1_rest  <= split_now ? ~split_first : 4'b0000;
         end else if (r1_rest != 4'd0) begin
@@ -336,20 +343,14 @@ module pred_check #(
         logic [2:0] seps;
         logic       new_row;
         logic       open;
-        logic       lane_ok;
-        logic       term_in;
-        logic       keep_in;
 
         seps    = '0;
         new_row = 1'b0;
         open    = 1'b0;
         for (int b = 0; b < 4; b++) begin
-            lane_ok   = !(r1_error && 2'(b) >= r1_lane);
-            term_in   = r1_term[b] && r1_lanes[b];
-            keep_in   = r1_keep[b] && r1_lanes[b];
-            c_term[b] = term_in && lane_ok;
-            c_sep[b]  = !cfg_columnar && r1_sep[b] && keep_in && lane_ok && !r1_term[b];
-            c_data[b] = keep_in && lane_ok && !r1_term[b] && (cfg_columnar || !r1_sep[b]);
+            c_term[b] = r1_term[b] && r1_lanes[b];
+            c_sep[b]  = r1_sep[b] && r1_lanes[b];
+            c_data[b] = r1_byte[b] && r1_lanes[b];
             c_seps[b] = 2'(seps);
             c_new[b]  = new_row;
             c_open[b] = open;
@@ -540,10 +541,36 @@ module pred_check #(
     // The rows that end in the beat are ranked and their predicate results picked a
     // stage early, from the row state that p1 will see, so the truth table is
     // addressed from a register. Columnar rows are all read, text rows without data
-    // take the constant.
+    // take the constant. The ranking is made for both values of the row state carried
+    // from s, which arrives late and only selects.
+    function automatic logic [23:0] rank_rows(input logic [3:0] open, input logic [3:0] new_row,
+                                              input logic [3:0] term, input logic columnar,
+                                              input logic [31:0] pred, input logic carried);
+        logic [3:0]      filled;
+        logic [3:0]      ranks;
+        logic [1:0][7:0] vector;
+        logic            rank;
+        rank   = 1'b0;
+        vector = '0;
+        for (int b = 0; b < 4; b++) begin
+            filled[b] = open[b] || (!new_row[b] && carried);
+            ranks[b]  = rank;
+            if (term[b] && (filled[b] || columnar)) begin
+                vector[rank] = pred[8*b +: 8];
+                rank = 1'b1;
+            end
+        end
+        return {filled, ranks, vector};
+    endfunction
+
+    logic [23:0] ranked_closed;
+    logic [23:0] ranked_open;
+
+    assign ranked_closed = rank_rows(c_open, c_new, c_term, cfg_columnar, r1_pred, 1'b0);
+    assign ranked_open   = rank_rows(c_open, c_new, c_term, cfg_columnar, r1_pred, 1'b1);
+
     always_comb begin
         logic row_open_next;
-        logic rank;
 
         if (!running)
             row_open_next = 1'b0;
@@ -552,17 +579,7 @@ module pred_check #(
         else
             row_open_next = row_open;
 
-        rank = 1'b0;
-        c_vector[0] = '0;
-        c_vector[1] = '0;
-        for (int b = 0; b < 4; b++) begin
-            c_filled[b] = c_open[b] || (!c_new[b] && row_open_next);
-            c_rank[b]   = rank;
-            if (c_term[b] && (c_filled[b] || cfg_columnar)) begin
-                c_vector[rank] = r1_pred[8*b +: 8];
-                rank = 1'b1;
-            end
-        end
+        {c_filled, c_rank, c_vector} = row_open_next ? ranked_open : ranked_closed;
     end
 
     logic        r2_valid;
@@ -1091,6 +1108,7 @@ module pred_check #(
     // whole words, so a fill's low two bits are the pointer's offset.
     logic [10:0] write_past;
     logic        last_word;
+    logic        last_word_next;
 
     assign commit_fill = {commit_word - vis_word, commit_off};
     assign write_past  = write_word - vis_ahead;
@@ -1116,7 +1134,6 @@ module pred_check #(
         // vis_last lags a close by a cycle. A text window in that cycle is well short
         // of the new last word and already past the old one, and a columnar close
         // holds placement for two cycles.
-        last_word = write_word == vis_last;
         near[0]   = write_over;
         for (int k = 1; k <= 4; k++)
             near[k] = write_over || (last_word && 3'(write_off) + 3'(k) >= 3'd4);
@@ -1289,6 +1306,53 @@ module pred_check #(
 
     assign close_desc = {close_fields[22:11], close_fields[10:0] + 11'(close_add)};
 
+    // registered write_word == vis_last
+    // Every value that write_word can take next is compared with the next vis_last, and
+    // the pointer's own choice picks the result, to keep the 11-bit compare out of the
+    // close loop. vis_word is never 363 words past itself.
+    always_comb begin
+        logic [10:0] vis_last_next;
+        logic        hold_last;
+        logic        inc_last;
+        logic        commit_last;
+        logic        commit_next_last;
+        logic        write_next_last;
+
+        vis_last_next    = vis_word + DG_LAST;
+        hold_last        = write_word == vis_last_next;
+        inc_last         = write_word_inc == vis_last_next;
+        commit_last      = commit_word == vis_last_next;
+        write_next_last  = (p5_go && word_full) ? inc_last : hold_last;
+        commit_next_last = (p5_go && r5_any_end) ? (carry ? inc_last : hold_last) : commit_last;
+
+        if (abort_now || !running)
+            last_word_next = 1'b0;
+        else if (final_go)
+            last_word_next = hold_last;
+        else if (rollback)
+            last_word_next = commit_next_last;
+        else
+            last_word_next = write_next_last;
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            last_word <= 1'b0;
+        else
+            last_word <= last_word_next;
+    end
+
+`ifndef SYNTHESIS
+    logic last_word_checked;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            last_word_checked <= 1'b1;
+        else if (last_word_checked && last_word != (write_word == vis_last))
+            $fatal(1, "pred_check %m: registered last word flag differs from its compare");
+    end
+`endif
+
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             write_word    <= '0;
@@ -1397,8 +1461,9 @@ module pred_check #(
                     end
                 end
                 // read side lost: input is consumed up to its end, nothing is sent
+                // the end comes from eot_taken, a cycle late, to keep tf_eot out of here
                 ST_DISCARD: begin
-                    if (abort_now || eot_taken || (taken && tf_eot)) begin
+                    if (abort_now || eot_taken) begin
                         state       <= ST_FLUSH;
                         lane_ended  <= 1'b1;
                         flush_start <= 1'b1;

@@ -101,20 +101,72 @@ module qf_lane #(
     // descriptor and task control, from the input buffer
     logic        cfg_we;
     logic [5:0]  cfg_addr;
-    logic [63:0] cfg_data;
     logic        task_open;
-    logic [15:0] task_tag;
     logic        task_abort;
+
+    // the predicate checker takes the descriptor, tag and code from its own copy below
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] cfg_data;
+    logic [15:0] task_tag;
     logic [7:0]  abort_code;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // format of the task being opened
     logic columnar_cfg;
+    logic columnar_next;
+
+    assign columnar_next = (cfg_we && cfg_addr == 6'd0) ? cfg_data[7:0] == 8'd1 : columnar_cfg;
 
     always_ff @(posedge clk_core or posedge rst_own) begin
         if (rst_own)
             columnar_cfg <= 1'b0;
-        else if (cfg_we && cfg_addr == 6'd0)
-            columnar_cfg <= cfg_data[7:0] == 8'd1;
+        else
+            columnar_cfg <= columnar_next;
+    end
+
+    // copies of the boundary's entry register
+    // The text front end and the predicate checker take the beat from copies loaded in the
+    // same cycle as the input buffer's own register, which splits the beat's fanout. Each
+    // copy takes its unit's reset, which also keeps Yosys from merging it with the original.
+    logic        text_open_q;
+    logic        text_abort_q;
+
+    always_ff @(posedge clk_core or posedge rst_text) begin
+        if (rst_text) begin
+            text_open_q  <= 1'b0;
+            text_abort_q <= 1'b0;
+        end else begin
+            text_open_q  <= in_open && !columnar_next;
+            text_abort_q <= in_abort;
+        end
+    end
+
+    logic        pred_cfg_we;
+    logic [5:0]  pred_cfg_addr;
+    logic [63:0] pred_cfg_data;
+    logic        pred_open;
+    logic [15:0] pred_tag;
+    logic        pred_abort;
+    logic [7:0]  pred_code;
+
+    always_ff @(posedge clk_core or posedge rst_pred) begin
+        if (rst_pred) begin
+            pred_cfg_we   <= 1'b0;
+            pred_cfg_addr <= '0;
+            pred_cfg_data <= '0;
+            pred_open     <= 1'b0;
+            pred_tag      <= '0;
+            pred_abort    <= 1'b0;
+            pred_code     <= '0;
+        end else begin
+            pred_cfg_we   <= in_valid && in_cfg;
+            pred_cfg_addr <= in_addr;
+            pred_cfg_data <= in_data;
+            pred_open     <= in_open;
+            pred_tag      <= in_tag;
+            pred_abort    <= in_abort;
+            pred_code     <= in_code;
+        end
     end
 
     // input buffer
@@ -212,8 +264,8 @@ module qf_lane #(
     text_fe text_front_end (
         .clk           (clk_core),
         .rst           (rst_text),
-        .task_open     (task_open & ~columnar_cfg),
-        .task_abort    (task_abort),
+        .task_open     (text_open_q),
+        .task_abort    (text_abort_q),
         .load_live     (text_live),
         .load_open     (text_open),
         .load_abort    (text_abort),
@@ -270,13 +322,13 @@ module qf_lane #(
         .rst_core      (rst_pred),
         .clk_tx        (clk_tx),
         .rst_tx        (rst_pred_tx),
-        .cfg_we        (cfg_we),
-        .cfg_addr      (cfg_addr),
-        .cfg_data      (cfg_data),
-        .task_open     (task_open),
-        .task_tag      (task_tag),
-        .task_abort    (task_abort),
-        .abort_code    (abort_code),
+        .cfg_we        (pred_cfg_we),
+        .cfg_addr      (pred_cfg_addr),
+        .cfg_data      (pred_cfg_data),
+        .task_open     (pred_open),
+        .task_tag      (pred_tag),
+        .task_abort    (pred_abort),
+        .abort_code    (pred_code),
         .tf_valid      (tf_valid),
         .tf_ready      (tf_ready),
         .tf_data       (stub_pending ? 32'd0 : text_data),
