@@ -79,8 +79,6 @@ module udp_mac (
     logic [16:0] record_ip_sum;
     logic [16:0] record_udp_sum;
 
-    assign stage_ready = !port_down && !buf_full[stage_buf] && !record_full;
-
     always_ff @(posedge clk_tx) begin
         if (stage_close) begin
             record_mac         <= desc_mac;
@@ -98,6 +96,9 @@ module udp_mac (
 
     // Buffers are closed and sent in turn, so the pending record always belongs to the
     // oldest full buffer whose record the sender does not hold yet.
+    // The readiness leaves from a flop, because the stager that reads it sits far from the
+    // port. The stager masks a port for the cycles after its own close, which this flop
+    // does not show yet.
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
             stage_buf   <= 1'b0;
@@ -105,7 +106,9 @@ module udp_mac (
             record_full <= 1'b0;
             record_take <= 1'b0;
             send_loaded <= 1'b0;
+            stage_ready <= 1'b0;
         end else begin
+            stage_ready <= !port_down && !buf_full[stage_buf] && !record_full;
             if (stage_close) begin
                 stage_buf           <= ~stage_buf;
                 buf_full[stage_buf] <= 1'b1;

@@ -69,17 +69,18 @@ module udp_mac_top #(
     logic [16:0]         desc_ip_sum;
     logic [16:0]         desc_udp_sum;
 
-    // Second level of the domain resets (reset_fanout): each port takes a copy of the TX
-    // reset, and so do the stager with the lane select registers. The core-side registers of
-    // the ports share one copy of the core reset, because Verilator takes slices of one vector
-    // written under different asynchronous resets as driven from blocks of different clocking.
-    logic [PORTS:0] rst_tx_part;
-    logic           rst_core_ports;
+    // Second level of the domain resets (reset_fanout): the stager with the lane queues takes
+    // a copy of the TX reset, and each port makes two of its own below. The core-side
+    // registers of the ports share one copy of the core reset, because Verilator takes slices
+    // of one vector written under different asynchronous resets as driven from blocks of
+    // different clocking.
+    logic rst_stager;
+    logic rst_core_ports;
 
-    reset_fanout #(.COPIES(PORTS + 1)) tx_resets (
+    reset_fanout tx_resets (
         .clk     (clk_tx),
         .rst_in  (rst_tx),
-        .rst_out (rst_tx_part)
+        .rst_out (rst_stager)
     );
 
     reset_fanout core_reset (
@@ -96,7 +97,7 @@ module udp_mac_top #(
         .PORTS (PORTS)
     ) stager (
         .clk_tx           (clk_tx),
-        .rst_tx           (rst_tx_part[PORTS]),
+        .rst_tx           (rst_stager),
         .queue_valid      (queue_valid),
         .queue_port       (queue_port),
         .queue_cancel     (queue_cancel),
@@ -141,7 +142,9 @@ module udp_mac_top #(
     // stager, in 16 entries whose reads go back to the lane as a running count. A cancel
     // clears the queue, and words sent before it are already in it because they take
     // the same stages. The owned lane's queue decides its own pops while the stager is
-    // reading, and stops after the datagram's last word.
+    // reading, and stops after the datagram's last word. A queue holds one datagram at a
+    // time and every word carries the datagram's port, so the port is kept in a register
+    // from the last word written and not in the queue.
     logic [LANES*32-1:0] queue_word;
     logic [LANES-1:0]    queue_pop;
     logic [LANES-1:0]    queue_last;
@@ -149,15 +152,18 @@ module udp_mac_top #(
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         logic        arrived;
         logic        arrived_cancel;
-        logic [34:0] arrived_entry;
-        logic [34:0] queue [16];
+        logic        cancel_seen;
+        logic [32:0] arrived_entry;
+        logic [1:0]  arrived_port;
+        logic [32:0] queue [16];
         logic [4:0]  wr_ptr;
         logic [4:0]  rd_ptr;
-        logic [34:0] head;
+        logic [32:0] head;
+        logic [1:0]  held_port;
         logic        done;
 
-        always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-            if (rst_tx_part[PORTS]) begin
+        always_ff @(posedge clk_tx or posedge rst_stager) begin
+            if (rst_stager) begin
                 arrived        <= 1'b0;
                 arrived_cancel <= 1'b0;
             end else begin
@@ -166,30 +172,44 @@ module udp_mac_top #(
             end
         end
 
-        always_ff @(posedge clk_tx)
-            arrived_entry <= {rs_port[2*l +: 2], rs_last[l], rs_word[32*l +: 32]};
+        // The cancel takes effect a cycle after its entry register, which is left to the long
+        // route from the lane. Every word of its datagram is still in the queue by then.
+        always_ff @(posedge clk_tx or posedge rst_stager) begin
+            if (rst_stager)
+                cancel_seen <= 1'b0;
+            else
+                cancel_seen <= arrived_cancel;
+        end
+
+        always_ff @(posedge clk_tx) begin
+            arrived_entry <= {rs_last[l], rs_word[32*l +: 32]};
+            arrived_port  <= rs_port[2*l +: 2];
+        end
 
         always_ff @(posedge clk_tx) begin
             if (arrived)
                 queue[wr_ptr[3:0]] <= arrived_entry;
         end
 
-        always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-            if (rst_tx_part[PORTS]) begin
-                wr_ptr <= '0;
-                rd_ptr <= '0;
+        always_ff @(posedge clk_tx or posedge rst_stager) begin
+            if (rst_stager) begin
+                wr_ptr    <= '0;
+                rd_ptr    <= '0;
+                held_port <= '0;
             end else begin
-                if (arrived)
-                    wr_ptr <= wr_ptr + 1'b1;
-                if (arrived_cancel)
+                if (arrived) begin
+                    wr_ptr    <= wr_ptr + 1'b1;
+                    held_port <= arrived_port;
+                end
+                if (cancel_seen)
                     rd_ptr <= wr_ptr;
                 else if (queue_pop[l])
                     rd_ptr <= rd_ptr + 1'b1;
             end
         end
 
-        always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-            if (rst_tx_part[PORTS])
+        always_ff @(posedge clk_tx or posedge rst_stager) begin
+            if (rst_stager)
                 done <= 1'b0;
             else if (!reading)
                 done <= 1'b0;
@@ -199,22 +219,22 @@ module udp_mac_top #(
 
         assign head                   = queue[rd_ptr[3:0]];
         assign queue_valid[l]         = wr_ptr != rd_ptr;
-        assign queue_pop[l]           = lane_own[l] & reading & queue_valid[l] & ~done & ~arrived_cancel;
-        assign queue_port[2*l +: 2]   = head[34:33];
+        assign queue_pop[l]           = lane_own[l] & reading & queue_valid[l] & ~done & ~cancel_seen;
+        assign queue_port[2*l +: 2]   = held_port;
         assign queue_last[l]          = queue_pop[l] & head[32];
-        assign queue_cancel[l]        = arrived_cancel;
+        assign queue_cancel[l]        = cancel_seen;
         assign queue_word[32*l +: 32] = head[31:0] & {32{lane_own[l]}};
 
         // returns to the lane, registered where they leave
-        always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-            if (rst_tx_part[PORTS]) begin
+        always_ff @(posedge clk_tx or posedge rst_stager) begin
+            if (rst_stager) begin
                 rs_freed[5*l +: 5] <= '0;
                 rs_taken[l]        <= 1'b0;
                 rs_cleared[l]      <= 1'b0;
             end else begin
                 rs_freed[5*l +: 5] <= rd_ptr;
                 rs_taken[l]        <= lane_taken[l];
-                rs_cleared[l]      <= arrived_cancel;
+                rs_cleared[l]      <= cancel_seen;
             end
         end
 
@@ -235,8 +255,8 @@ module udp_mac_top #(
         pulled_word <= word;
     end
 
-    always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-        if (rst_tx_part[PORTS]) begin
+    always_ff @(posedge clk_tx or posedge rst_stager) begin
+        if (rst_stager) begin
             pulled      <= 1'b0;
             pulled_last <= 1'b0;
         end else begin
@@ -250,7 +270,7 @@ module udp_mac_top #(
     // management block takes the same reset to restart their extensions.
     logic rst_count;
 
-    reset_sync count_reset (.clk(clk_core), .rst_in(rst_tx_part[PORTS]), .rst_out(rst_count));
+    reset_sync count_reset (.clk(clk_core), .rst_in(rst_stager), .rst_out(rst_count));
 
     assign counts_reset = rst_count;
 
@@ -268,25 +288,31 @@ module udp_mac_top #(
         logic        good_rxc;
         logic        good_core;
         logic        rst_request;
-        logic        rst_port;
+        logic [1:0]  rst_port;
         logic        down_synced;
         logic [1:0]  settled;
         logic        rst_events;
 
         // A port reset from management takes the port's share of clk_tx, its RXC domain and
         // both ends of its event toggles. Both inputs of the OR are released on a clk_tx edge.
+        // The port's copies are the second level of the TX reset, one for the MAC and one for
+        // the rest of the port, each placed among its own loads.
         reset_sync request_reset (.clk(clk_tx), .rst_in(port_reset[p]), .rst_out(rst_request));
 
-        assign rst_port = rst_tx_part[p] | rst_request;
+        reset_fanout #(.COPIES(2)) port_resets (
+            .clk     (clk_tx),
+            .rst_in  (rst_tx | rst_request),
+            .rst_out (rst_port)
+        );
 
-        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_port), .rst_out(rst_rxc));
-        reset_sync events_reset (.clk(clk_core), .rst_in(rst_port), .rst_out(rst_events));
+        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_port[1]), .rst_out(rst_rxc));
+        reset_sync events_reset (.clk(clk_core), .rst_in(rst_port[1]), .rst_out(rst_events));
 
         // the mac sees its port down while it is in reset and until the synchronizer has filled
-        sync_bit down_sync (.clk(clk_tx), .rst(rst_port), .d(port_down[p]), .q(down_synced));
+        sync_bit down_sync (.clk(clk_tx), .rst(rst_port[1]), .d(port_down[p]), .q(down_synced));
 
-        always_ff @(posedge clk_tx or posedge rst_port) begin
-            if (rst_port)
+        always_ff @(posedge clk_tx or posedge rst_port[1]) begin
+            if (rst_port[1])
                 settled <= '0;
             else
                 settled <= {settled[0], 1'b1};
@@ -339,7 +365,7 @@ module udp_mac_top #(
             .src_ready (),
             .src_data  (quanta_rxc),
             .dst_clk   (clk_tx),
-            .dst_rst   (rst_port),
+            .dst_rst   (rst_port[1]),
             .dst_valid (pause_tx),
             .dst_ready (1'b1),
             .dst_data  (quanta_tx)
@@ -354,7 +380,7 @@ module udp_mac_top #(
             .src_ready (arp_free),
             .src_data  ({arp_ip_rxc, arp_mac_rxc}),
             .dst_clk   (clk_tx),
-            .dst_rst   (rst_port),
+            .dst_rst   (rst_port[1]),
             .dst_valid (arp_tx),
             .dst_ready (arp_done),
             .dst_data  ({arp_ip_tx, arp_mac_tx})
@@ -366,7 +392,7 @@ module udp_mac_top #(
 
         udp_mac mac (
             .clk_tx           (clk_tx),
-            .rst_tx           (rst_port),
+            .rst_tx           (rst_port[0]),
             .stage_ready      (stage_ready[p]),
             .stage_we         (stage_we[p]),
             .stage_word       (stage_word),
@@ -402,7 +428,7 @@ module udp_mac_top #(
         rgmii_io io (
             .clk_tx   (clk_tx),
             .clk_tx90 (clk_tx90),
-            .rst_tx   (rst_port),
+            .rst_tx   (rst_port[1]),
             .tx_data  (tx_data),
             .tx_en    (tx_en),
             .tx_er    (1'b0),

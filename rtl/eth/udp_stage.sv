@@ -62,11 +62,28 @@ module udp_stage #(
                 first_set = LANE_BITS'(l);
     endfunction
 
+    // Port readiness is registered on entry, because the ports sit at the top edge and the
+    // stager in the middle. It then lags the port's own state by two cycles, so a port is
+    // held closed for the two cycles after the stager's own close to it, which the port has
+    // not shown yet. A port that goes down can still look ready for those cycles, and
+    // a datagram staged into it is dropped there like one that it was taking when it went down.
+    logic [PORTS-1:0] port_open;
+    logic [PORTS-1:0] closed;
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            port_open <= '0;
+            closed    <= '0;
+        end else begin
+            port_open <= port_ready & ~stage_close & ~closed;
+            closed    <= stage_close;
+        end
+    end
+
     // A lane whose queue holds the start of a datagram is eligible when its port can take
-    // one. The choice takes two more stages, covered by STAGE_SETTLE and STAGE_SETTLE2. A
-    // port that has just been given a buffer can still look ready in them, so the
-    // readiness of the chosen lane's port is checked again, from lane_ready, when the lane
-    // is opened.
+    // one. The choice takes two more stages, covered by STAGE_SETTLE and STAGE_SETTLE2, so
+    // the readiness of the chosen lane's port is checked again, from lane_ready, when the
+    // lane is opened.
     logic [LANES-1:0] lane_ready;
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
@@ -79,8 +96,8 @@ module udp_stage #(
             choice_valid <= 1'b0;
         end else begin
             for (int l = 0; l < LANES; l++) begin
-                lane_ready[l] <= port_ready[queue_port[2*l +: 2]];
-                eligible[l]   <= queue_valid[l] && port_ready[queue_port[2*l +: 2]] && !lane_own[l]
+                lane_ready[l] <= port_open[queue_port[2*l +: 2]];
+                eligible[l]   <= queue_valid[l] && port_open[queue_port[2*l +: 2]] && !lane_own[l]
                                  && !queue_cancel[l];
                 above[l]      <= eligible[l] && LANE_BITS'(l) > last_lane;
             end
@@ -104,7 +121,9 @@ module udp_stage #(
     logic [WORDS_LOG2-1:0] write_word;
     logic [1:0]            tail_bytes;
     logic                  sum_take;
+    logic                  sum_first;
     logic                  sum_valid;
+    logic                  sum_restart;
     logic [31:0]           sum_word;
     logic [25:0]           stage_sum;
     logic [10:0]           desc_bytes;
@@ -199,7 +218,9 @@ module udp_stage #(
             stage_word   <= '0;
             write_word   <= '0;
             sum_take     <= 1'b0;
+            sum_first    <= 1'b0;
             sum_valid    <= 1'b0;
+            sum_restart  <= 1'b0;
             stage_sum    <= '0;
             drain        <= '0;
             stage_close  <= '0;
@@ -217,11 +238,17 @@ module udp_stage #(
             stage_word <= write_word;
             if (write_now)
                 write_word <= write_word + 1'b1;
-            sum_take   <= stream_valid && index != 4'd4 && index != 4'd5;
-            sum_valid  <= sum_take;
+            sum_take    <= stream_valid && index != 4'd4 && index != 4'd5;
+            sum_first   <= stream_valid && index == 4'd0;
+            sum_valid   <= sum_take;
+            sum_restart <= sum_first;
+
+            // The sum restarts at the pseudo-header protocol number, 17, with the first word of
+            // a datagram, and not at the pick, so that no control from the middle of the stager
+            // reaches these registers beside the port buffers.
             if (sum_valid)
-                stage_sum <= stage_sum + 26'({sum_word[7:0], sum_word[15:8]})
-                                       + 26'({sum_word[23:16], sum_word[31:24]});
+                stage_sum <= (sum_restart ? 26'd17 : stage_sum) + 26'({sum_word[7:0], sum_word[15:8]})
+                                                                + 26'({sum_word[23:16], sum_word[31:24]});
 
             case (stage_state)
                 STAGE_PICK: begin
@@ -229,8 +256,6 @@ module udp_stage #(
                     write_word <= '0;
                     // after an abandoned lane the write and sum pipeline drains first
                     if (lane_ready[choice] && choice_valid && !pulled && !stream_valid && !ram_we && !sum_valid) begin
-                        // the sum starts at the pseudo-header protocol number, 17
-                        stage_sum   <= 26'd17;
                         lane_own    <= LANES'(1) << choice;
                         last_lane   <= choice;
                         stage_port  <= choice_port;

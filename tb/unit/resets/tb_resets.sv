@@ -484,7 +484,7 @@ module tb_resets;
 
     initial offer_early = $test$plusargs("offer_in_reset");
 
-    assign stager_reset = ports.rst_tx_part[4] && !(offer_early && !tx_1);
+    assign stager_reset = ports.rst_stager && !(offer_early && !tx_1);
     assign credit = 5'(charged - rs_freed[4:0]) != 5'd16;
 
     always_comb begin
@@ -533,7 +533,7 @@ module tb_resets;
 
     always @(posedge clk_tx) begin
         tx_cycle <= tx_cycle + 1;
-        reset_at_edge <= ports.rst_tx_part[4];
+        reset_at_edge <= ports.rst_stager;
     end
 
     for (genvar l = 0; l < 8; l++) begin : g_refuse
@@ -543,7 +543,7 @@ module tb_resets;
     end
 
     always @(negedge clk_tx) begin
-        if (offering && !ports.rst_tx_part[4]) begin
+        if (offering && !ports.rst_stager) begin
             if (release_cycle < 0)
                 release_cycle = tx_cycle;
             if (first_freed < 0 && rs_freed[4:0] != 5'd0)
@@ -729,9 +729,9 @@ module tb_resets;
         fork
             spi_write(16'h0006, 32'h0000_0200);
         join_none
-        wait (ports.rst_tx_part[4]);
+        wait (ports.rst_stager);
         offering = 1'b1;
-        wait (!ports.rst_tx_part[4]);
+        wait (!ports.rst_stager);
         check(port_down[0], "port 0 up right after the TX reset");
         #20000;
         $display("tx reset: datagram presented in cycle %s, in the entry register in %s, first credit back in %s",
