@@ -1367,7 +1367,7 @@ start of frame delimiter and the card's inter-frame gap of 19 byte times. The ga
 is the standard 12 byte times and 7 more of the card's own. One gigabit port at 125 MB/s therefore carries
 125 × 1,472 / 1,545 = 119.1 MB/s of UDP payload, and four ports 476.4 MB/s. Of
 that, the result headers take 1.1 %, leaving 471.2 MB/s of row data. One full
-datagram takes 12.36 µs on the wire. The ``r3_egress`` case measures 118.5 MB/s
+datagram takes 12.36 µs on the wire. The ``r3_egress`` case measures 118.7 MB/s
 of UDP payload per port with full payloads.
 
 Each lane's result sender hands its head datagram to the stager's queue of the lane,
@@ -1376,6 +1376,18 @@ turns to the lane (section `Result ports`_). The stager writes the UDP payload i
 with the destination IP, the ports and the lengths, once for all four ports. The port
 adds the card IP, and for the IPv4 header the identification, during the first header
 bytes, and then sends the frame.
+
+The ports sit under the top banks and the stager in the middle of the device, beside the
+lane queues, so a port's readiness reaches the stager through two registers, one in the
+port and one where it enters the stager. The stager holds a port closed itself for the
+two cycles after its own close to it, which the port cannot show yet, so it never stages
+into a full buffer (checked by an assertion in ``udp_mac``). A port that goes down can still
+be given a datagram up to two cycles after its down state reaches the MAC, and it drops that
+datagram like one that it was taking when it went down. A port becomes ready again two
+cycles later than its buffer frees, which costs no rate, because the stager fills a buffer
+in about 390 cycles while the port sends the other one in 1,545. The per-datagram overhead
+of the stager, ten cycles beyond the datagram's words from one pick to the next, is
+unchanged by these registers.
 
 Both links therefore run at full rate while the row data stay below 48 % of the
 link payload (471.2 of 977 MB/s). Above that, result FIFOs fill, lanes stall, lane
@@ -1598,6 +1610,13 @@ queue holds the start of a datagram and whose port can take one, and pulls the
 words one per cycle whenever the queue holds one. The queue returns its read count,
 registered, and the sender compares it with its own count of words sent.
 
+The queues lie between the lanes and the stager, wherever the placer puts them, so
+every signal between a queue and the stager leaves from a register. The stager marks the
+lane it reads in a register of each queue (``lane_read``), the queue decides its own pops
+from it and registers the word it hands on, and the stager's entry register takes the OR
+of the eight queues' words. The port of a datagram is kept in a register of the queue,
+written with every word, because a queue holds one datagram at a time.
+
 .. list-table:: Descriptor words sent ahead of the row data
    :header-rows: 1
    :widths: 10 90
@@ -1632,8 +1651,10 @@ datagram per port buffer, every 1,545 cycles.
 When the result FIFO is flushed, by a port-down abort or a reset of its read side,
 the sender drops the datagram in progress and sends a cancel. The cancel follows
 every word already sent through the same stages, so it clears them from the queue
-when it arrives, and a stager that is staging the lane abandons the datagram
-without closing it. A report of the datagram as taken may already be on its way
+in the cycle after its entry register, and a stager that is staging the lane abandons
+the datagram a cycle later without closing it. The sender's pops leave the FIFO's
+descriptor valid out, because the FIFO ignores a pop while it follows a flush and the
+head descriptor stays valid otherwise until the sender pops it. A report of the datagram as taken may already be on its way
 back, so the sender sends nothing more until the queue confirms the cancel, which it
 does on the return path behind every earlier report.
 
@@ -1858,9 +1879,12 @@ levels (``reset_fanout``): one copy for each lane, link receiver, the task manag
 table loader, the ports, management and the RXC fault synchronizer, and one copy for each
 part of those. A copy is set as soon as its input is set and clears on the next clock
 edge, so every part of a domain leaves reset two clock edges after the domain's
-synchronizer, and each copy's net stays within its part. Synthesis keeps every copy
-(``flow/keep_resets.tcl``). ``rst_mgmt`` drives the management block straight from its
-synchronizer, without copies.
+synchronizer, and each copy's net stays within its part. In the ports the second level is
+a copy for the stager, one for each lane queue and two for each port, one for its MAC and
+one for the rest of the port. A port reset from ``RESET`` sets the port's two copies
+together with the TX reset, so a port leaves a port reset one ``clk_tx`` edge after the
+request's synchronizer. Synthesis keeps every copy (``flow/keep_resets.tcl``).
+``rst_mgmt`` drives the management block straight from its synchronizer, without copies.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -50,12 +50,26 @@ module udp_mac (
     logic [31:0] ram_q;
     logic [31:0] ram_out;
 
+    // The block RAMs can be placed far from both the stager and the sender, so the write
+    // port and the read address each pass a register on the way. A write then lands a cycle
+    // later, still four cycles ahead of the close. The sender needs no change, because it
+    // loads the payload word in the last cycle that ram_out holds it.
+    logic                write_we;
+    logic [WORDS_LOG2:0] write_address;
+    logic [31:0]         write_data;
+    logic [WORDS_LOG2:0] read_address;
+
     always_ff @(posedge clk_tx) begin
-        if (stage_we) begin
-            stage_low[{stage_buf, stage_word}]  <= stage_data[15:0];
-            stage_high[{stage_buf, stage_word}] <= stage_data[31:16];
+        write_we      <= stage_we;
+        write_address <= {stage_buf, stage_word};
+        write_data    <= stage_data;
+        read_address  <= ram_raddr;
+
+        if (write_we) begin
+            stage_low[write_address]  <= write_data[15:0];
+            stage_high[write_address] <= write_data[31:16];
         end
-        ram_q   <= {stage_high[ram_raddr], stage_low[ram_raddr]};
+        ram_q   <= {stage_high[read_address], stage_low[read_address]};
         ram_out <= ram_q;
     end
 
@@ -126,6 +140,16 @@ module udp_mac (
         end
     end
 
+`ifndef SYNTHESIS
+    // checks of the stager's copy of the readiness
+    always_ff @(posedge clk_tx) begin
+        if (stage_we && buf_full[stage_buf])
+            $fatal(1, "udp_mac %m: a word was staged into a buffer that waits to be sent");
+        if (stage_close && record_full)
+            $fatal(1, "udp_mac %m: a buffer was closed while the last record still waited");
+    end
+`endif
+
     // pause timer in quanta of 512 bit times (64 cycles of clk_tx), cleared while the port is down
     logic [15:0] pause_count;
     logic [5:0]  pause_slot;
@@ -171,6 +195,7 @@ module udp_mac (
     send_state_t send_state;
     logic        send_arp;
     logic [7:0]  header_byte;
+    logic        word_ahead;
     logic        word_load;
     logic [31:0] word;
     logic [10:0] send_count;
@@ -410,13 +435,17 @@ module udp_mac (
     logic at_pad_end;
 
     // The payload word is loaded in the cycle after its read. The strobes come straight from
-    // flops, because each drives a wide fan-out.
+    // flops, because each drives a wide fan-out. The word load is decided a cycle ahead
+    // (count 39 of the header, or the last byte of a payload word that is not the last) and
+    // passes a second flop, which stays beside the word register when the block RAM and
+    // the word are placed far from the sender.
     always_ff @(posedge clk_tx) begin
         header_load <= send_state == SEND_PREAMBLE && send_count == 11'd6;
         header_udp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && !send_arp;
         header_arp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && send_arp;
-        word_load   <= send_state == SEND_HEADER && send_count == 11'd40
-                    || send_state == SEND_PAYLOAD && send_count[1:0] == 2'd0;
+        word_ahead  <= send_state == SEND_HEADER && send_count == 11'd39
+                    || send_state == SEND_PAYLOAD && !at_payload_end && send_count[1:0] == 2'd3;
+        word_load   <= word_ahead;
         word        <= word_load ? ram_out : word >> 8;
         at_preamble_end <= send_count == 11'd6;
         at_fcs_end      <= send_count == 11'd2;

@@ -44,11 +44,10 @@ module udp_mac_top #(
     output logic                        counts_reset
 );
 
-    logic [LANES-1:0]    lane_own;
+    logic [LANES-1:0]    lane_read;
     logic [LANES-1:0]    queue_valid;
     logic [LANES*2-1:0]  queue_port;
     logic [LANES-1:0]    queue_cancel;
-    logic                reading;
     logic                pulled;
     logic                pulled_last;
     logic [31:0]         pulled_word;
@@ -69,18 +68,20 @@ module udp_mac_top #(
     logic [16:0]         desc_ip_sum;
     logic [16:0]         desc_udp_sum;
 
-    // Second level of the domain resets (reset_fanout): the stager with the lane queues takes
+    // Second level of the domain resets (reset_fanout): the stager and each lane queue take
     // a copy of the TX reset, and each port makes two of its own below. The core-side
     // registers of the ports share one copy of the core reset, because Verilator takes slices
     // of one vector written under different asynchronous resets as driven from blocks of
-    // different clocking.
-    logic rst_stager;
-    logic rst_core_ports;
+    // different clocking. For the same reason each lane queue writes its returns into
+    // registers of its own.
+    logic             rst_stager;
+    logic [LANES-1:0] rst_queues;
+    logic             rst_core_ports;
 
-    reset_fanout tx_resets (
+    reset_fanout #(.COPIES(LANES + 1)) tx_resets (
         .clk     (clk_tx),
         .rst_in  (rst_tx),
-        .rst_out (rst_stager)
+        .rst_out ({rst_queues, rst_stager})
     );
 
     reset_fanout core_reset (
@@ -101,8 +102,7 @@ module udp_mac_top #(
         .queue_valid      (queue_valid),
         .queue_port       (queue_port),
         .queue_cancel     (queue_cancel),
-        .lane_own         (lane_own),
-        .reading          (reading),
+        .lane_read        (lane_read),
         .pulled           (pulled),
         .pulled_last      (pulled_last),
         .pulled_word      (pulled_word),
@@ -144,10 +144,13 @@ module udp_mac_top #(
     // the same stages. The owned lane's queue decides its own pops while the stager is
     // reading, and stops after the datagram's last word. A queue holds one datagram at a
     // time and every word carries the datagram's port, so the port is kept in a register
-    // from the last word written and not in the queue.
-    logic [LANES*32-1:0] queue_word;
+    // from the last word written and not in the queue. Each queue registers the word it
+    // hands on beside itself, and the stager's entry register takes the OR of the eight, so
+    // the route from a far queue starts at a flop.
     logic [LANES-1:0]    queue_pop;
-    logic [LANES-1:0]    queue_last;
+    logic [LANES*32-1:0] lane_word;
+    logic [LANES-1:0]    lane_pulled;
+    logic [LANES-1:0]    lane_last;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         logic        arrived;
@@ -161,9 +164,18 @@ module udp_mac_top #(
         logic [32:0] head;
         logic [1:0]  held_port;
         logic        done;
+        logic        rst_queue;
+        logic        pulled_out;
+        logic        last_out;
+        logic [31:0] word_out;
+        logic [4:0]  freed_out;
+        logic        taken_out;
+        logic        cleared_out;
 
-        always_ff @(posedge clk_tx or posedge rst_stager) begin
-            if (rst_stager) begin
+        assign rst_queue = rst_queues[l];
+
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue) begin
                 arrived        <= 1'b0;
                 arrived_cancel <= 1'b0;
             end else begin
@@ -174,8 +186,8 @@ module udp_mac_top #(
 
         // The cancel takes effect a cycle after its entry register, which is left to the long
         // route from the lane. Every word of its datagram is still in the queue by then.
-        always_ff @(posedge clk_tx or posedge rst_stager) begin
-            if (rst_stager)
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue)
                 cancel_seen <= 1'b0;
             else
                 cancel_seen <= arrived_cancel;
@@ -191,8 +203,8 @@ module udp_mac_top #(
                 queue[wr_ptr[3:0]] <= arrived_entry;
         end
 
-        always_ff @(posedge clk_tx or posedge rst_stager) begin
-            if (rst_stager) begin
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue) begin
                 wr_ptr    <= '0;
                 rd_ptr    <= '0;
                 held_port <= '0;
@@ -208,10 +220,10 @@ module udp_mac_top #(
             end
         end
 
-        always_ff @(posedge clk_tx or posedge rst_stager) begin
-            if (rst_stager)
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue)
                 done <= 1'b0;
-            else if (!reading)
+            else if (!lane_read[l])
                 done <= 1'b0;
             else if (queue_pop[l] && head[32])
                 done <= 1'b1;
@@ -219,24 +231,43 @@ module udp_mac_top #(
 
         assign head                   = queue[rd_ptr[3:0]];
         assign queue_valid[l]         = wr_ptr != rd_ptr;
-        assign queue_pop[l]           = lane_own[l] & reading & queue_valid[l] & ~done & ~cancel_seen;
+        assign queue_pop[l]           = lane_read[l] & queue_valid[l] & ~done & ~cancel_seen;
         assign queue_port[2*l +: 2]   = held_port;
-        assign queue_last[l]          = queue_pop[l] & head[32];
         assign queue_cancel[l]        = cancel_seen;
-        assign queue_word[32*l +: 32] = head[31:0] & {32{lane_own[l]}};
 
-        // returns to the lane, registered where they leave
-        always_ff @(posedge clk_tx or posedge rst_stager) begin
-            if (rst_stager) begin
-                rs_freed[5*l +: 5] <= '0;
-                rs_taken[l]        <= 1'b0;
-                rs_cleared[l]      <= 1'b0;
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue) begin
+                pulled_out <= 1'b0;
+                last_out   <= 1'b0;
             end else begin
-                rs_freed[5*l +: 5] <= rd_ptr;
-                rs_taken[l]        <= lane_taken[l];
-                rs_cleared[l]      <= cancel_seen;
+                pulled_out <= queue_pop[l];
+                last_out   <= queue_pop[l] & head[32];
             end
         end
+
+        always_ff @(posedge clk_tx)
+            word_out <= head[31:0] & {32{queue_pop[l]}};
+
+        assign lane_pulled[l]        = pulled_out;
+        assign lane_last[l]          = last_out;
+        assign lane_word[32*l +: 32] = word_out;
+
+        // returns to the lane, registered where they leave
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue) begin
+                freed_out   <= '0;
+                taken_out   <= 1'b0;
+                cleared_out <= 1'b0;
+            end else begin
+                freed_out   <= rd_ptr;
+                taken_out   <= lane_taken[l];
+                cleared_out <= cancel_seen;
+            end
+        end
+
+        assign rs_freed[5*l +: 5] = freed_out;
+        assign rs_taken[l]        = taken_out;
+        assign rs_cleared[l]      = cleared_out;
 
 `ifndef SYNTHESIS
         always_ff @(posedge clk_tx) begin
@@ -246,24 +277,14 @@ module udp_mac_top #(
 `endif
     end
 
-    // the owned lane's head word, registered for the stager
-    always_ff @(posedge clk_tx) begin
-        logic [31:0] word;
-        word = '0;
+    always_comb begin
+        pulled_word = '0;
         for (int l = 0; l < LANES; l++)
-            word = word | queue_word[32*l +: 32];
-        pulled_word <= word;
+            pulled_word = pulled_word | lane_word[32*l +: 32];
     end
 
-    always_ff @(posedge clk_tx or posedge rst_stager) begin
-        if (rst_stager) begin
-            pulled      <= 1'b0;
-            pulled_last <= 1'b0;
-        end else begin
-            pulled      <= |queue_pop;
-            pulled_last <= |queue_last;
-        end
-    end
+    assign pulled      = |lane_pulled;
+    assign pulled_last = |lane_last;
 
     // The port counters are kept in clk_core and cleared by the TX reset, which also clears
     // the receive side, so a core reset or a port reset alone leaves them counting. The

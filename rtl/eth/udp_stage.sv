@@ -9,8 +9,7 @@ module udp_stage #(
     input  logic [LANES-1:0]     queue_valid,
     input  logic [LANES*2-1:0]   queue_port,
     input  logic [LANES-1:0]     queue_cancel,
-    output logic [LANES-1:0]     lane_own,
-    output logic                 reading,
+    output logic [LANES-1:0]     lane_read,
     input  logic                 pulled,
     input  logic                 pulled_last,
     input  logic [31:0]          pulled_word,
@@ -48,6 +47,7 @@ module udp_stage #(
 
     // eligible lanes and the round-robin choice, both registered
     stage_state_t         stage_state;
+    logic [LANES-1:0]     lane_own;
     logic [LANES-1:0]     eligible;
     logic [LANE_BITS-1:0] last_lane;
     logic [LANES-1:0]     above;
@@ -107,9 +107,10 @@ module udp_stage #(
         end
     end
 
-    // Staging: descriptor words 0 to 7 and then the row data. While reading, the owned
-    // lane's queue hands a word on whenever it holds one, up to the datagram's last word,
-    // and the word comes back registered beside the queues.
+    // Staging: descriptor words 0 to 7 and then the row data. While lane_read marks the
+    // owned lane, its queue hands a word on whenever it holds one, up to the datagram's last
+    // word, and the word comes back registered beside the queue. lane_read repeats lane_own
+    // while the lane is read, in registers of its own that are placed beside the queues.
     logic [1:0]            stage_port;
     logic [1:0]            choice_port;
     logic                  stream_valid;
@@ -133,7 +134,14 @@ module udp_stage #(
 
     assign choice_port = queue_port[2*choice +: 2];
 
-    assign abandoned = |(lane_own & queue_cancel);
+    // The abandon is registered, because the cancels come from the eight queues. The owned
+    // queue has stopped its pops by itself in the cycle of its cancel.
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx)
+            abandoned <= 1'b0;
+        else
+            abandoned <= |(lane_own & queue_cancel);
+    end
 
     // header words 0 to 3 and the row data go into the port buffer; words 6 and 7
     // (destination IP and the byte-swapped ports) are summed without being written
@@ -151,7 +159,7 @@ module udp_stage #(
         endcase
     endfunction
 
-    // a pulled word is registered beside the queues and reaches stream_word a cycle later
+    // a pulled word is registered beside its queue and reaches stream_word a cycle later
     always_ff @(posedge clk_tx) begin
         stream_word <= pulled_word;
         ram_wdata   <= stream_valid && stream_last && index[3] ? keep_bytes(stream_word, tail_bytes)
@@ -209,7 +217,7 @@ module udp_stage #(
             stage_port   <= '0;
             lane_own     <= '0;
             last_lane    <= LANE_BITS'(LANES - 1);
-            reading      <= 1'b0;
+            lane_read    <= '0;
             stream_valid <= 1'b0;
             stream_last  <= 1'b0;
             index        <= '0;
@@ -254,23 +262,24 @@ module udp_stage #(
                 STAGE_PICK: begin
                     index      <= '0;
                     write_word <= '0;
-                    // after an abandoned lane the write and sum pipeline drains first
-                    if (lane_ready[choice] && choice_valid && !pulled && !stream_valid && !ram_we && !sum_valid) begin
+                    // After an abandoned lane the write and sum pipeline drains first. Its last
+                    // pull is at least three cycles old here, so pulled is not checked.
+                    if (lane_ready[choice] && choice_valid && !stream_valid && !ram_we && !sum_valid) begin
                         lane_own    <= LANES'(1) << choice;
                         last_lane   <= choice;
                         stage_port  <= choice_port;
-                        reading     <= 1'b1;
+                        lane_read   <= LANES'(1) << choice;
                         stage_state <= STAGE_READ;
                     end
                 end
                 STAGE_READ: begin
                     if (abandoned) begin
                         lane_own    <= '0;
-                        reading     <= 1'b0;
+                        lane_read   <= '0;
                         stage_state <= STAGE_SETTLE;
                     end else if (stream_valid && stream_last) begin
                         drain       <= '0;
-                        reading     <= 1'b0;
+                        lane_read   <= '0;
                         stage_state <= STAGE_SUM;
                     end
                 end

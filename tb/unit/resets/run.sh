@@ -50,7 +50,7 @@ else
 fi
 
 # planted fault: the lane queues' entry registers leave the TX reset a cycle before the stager
-perl -0pe 's/always_ff \@\(posedge clk_tx or posedge rst_stager\) begin\n(\s+)if \(rst_stager\) begin\n(\s+)arrived /always_ff \@(posedge clk_tx or posedge rst_tx) begin\n$1if (rst_tx) begin\n$2arrived /' \
+perl -0pe 's/always_ff \@\(posedge clk_tx or posedge rst_queue\) begin\n(\s+)if \(rst_queue\) begin\n(\s+)arrived /always_ff \@(posedge clk_tx or posedge rst_tx) begin\n$1if (rst_tx) begin\n$2arrived /' \
     rtl/eth/udp_mac_top.sv > "$out/udp_mac_top_early.sv"
 if cmp -s rtl/eth/udp_mac_top.sv "$out/udp_mac_top_early.sv"; then
     echo "FAIL planted fault: the lane queue entry register was not found"
