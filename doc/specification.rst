@@ -1613,9 +1613,12 @@ registered, and the sender compares it with its own count of words sent.
 The queues lie between the lanes and the stager, wherever the placer puts them, so
 every signal between a queue and the stager leaves from a register. The stager marks the
 lane it reads in a register of each queue (``lane_read``), the queue decides its own pops
-from it and registers the word it hands on, and the stager's entry register takes the OR
-of the eight queues' words. The port of a datagram is kept in a register of the queue,
-written with every word, because a queue holds one datagram at a time.
+from it and a register of its fill and registers the word it hands on, and the stager's
+entry register takes the OR of the eight queues' words. The port of a datagram is kept in
+a register of the queue, written with every word, because a queue holds one datagram at a
+time. The sender takes the returned read count straight into a register of its room,
+computed for the counts of the next cycle, so its pops start at flops and the credit
+round trip keeps its length.
 
 .. list-table:: Descriptor words sent ahead of the row data
    :header-rows: 1
@@ -1881,9 +1884,9 @@ part of those. A copy is set as soon as its input is set and clears on the next 
 edge, so every part of a domain leaves reset two clock edges after the domain's
 synchronizer, and each copy's net stays within its part. In the ports the second level is
 a copy for the stager, one for each lane queue and two for each port, one for its MAC and
-one for the rest of the port. A port reset from ``RESET`` sets the port's two copies
-together with the TX reset, so a port leaves a port reset one ``clk_tx`` edge after the
-request's synchronizer. Synthesis keeps every copy (``flow/keep_resets.tcl``).
+one for the rest of the port. A port's copies take the TX reset on their set input and a
+port reset from ``RESET`` from the request's synchronizer on their data input, so the port
+enters and leaves a port reset one ``clk_tx`` edge after that synchronizer. Synthesis keeps every copy (``flow/keep_resets.tcl``).
 ``rst_mgmt`` drives the management block straight from its synchronizer, without copies.
 
 .. list-table:: Resets

@@ -53,17 +53,21 @@ module udp_mac (
     // The block RAMs can be placed far from both the stager and the sender, so the write
     // port and the read address each pass a register on the way. A write then lands a cycle
     // later, still four cycles ahead of the close. The sender needs no change, because it
-    // loads the payload word in the last cycle that ram_out holds it.
+    // loads the payload word in the last cycle that ram_out holds it. The write registers
+    // load only on the port's own write enable, so that synthesis keeps one set per port
+    // instead of sharing the stager's data among the four ports' block RAMs.
     logic                write_we;
     logic [WORDS_LOG2:0] write_address;
     logic [31:0]         write_data;
     logic [WORDS_LOG2:0] read_address;
 
     always_ff @(posedge clk_tx) begin
-        write_we      <= stage_we;
-        write_address <= {stage_buf, stage_word};
-        write_data    <= stage_data;
-        read_address  <= ram_raddr;
+        write_we     <= stage_we;
+        read_address <= ram_raddr;
+        if (stage_we) begin
+            write_address <= {stage_buf, stage_word};
+            write_data    <= stage_data;
+        end
 
         if (write_we) begin
             stage_low[write_address]  <= write_data[15:0];

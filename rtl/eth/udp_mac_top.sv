@@ -163,6 +163,8 @@ module udp_mac_top #(
         logic [4:0]  rd_ptr;
         logic [32:0] head;
         logic [1:0]  held_port;
+        logic        filled;
+        logic        more;
         logic        done;
         logic        rst_queue;
         logic        pulled_out;
@@ -220,6 +222,20 @@ module udp_mac_top #(
             end
         end
 
+        // The queue's fill is kept in a register, so that a pop is one gate from flops
+        // wherever the placer puts it. After a pop the queue stays filled only if it held
+        // more than one word, and a cancel leaves only the word arriving with it.
+        assign more = (wr_ptr - rd_ptr) > 5'd1;
+
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue)
+                filled <= 1'b0;
+            else if (cancel_seen)
+                filled <= arrived;
+            else
+                filled <= arrived || (queue_pop[l] ? more : filled);
+        end
+
         always_ff @(posedge clk_tx or posedge rst_queue) begin
             if (rst_queue)
                 done <= 1'b0;
@@ -230,7 +246,7 @@ module udp_mac_top #(
         end
 
         assign head                   = queue[rd_ptr[3:0]];
-        assign queue_valid[l]         = wr_ptr != rd_ptr;
+        assign queue_valid[l]         = filled;
         assign queue_pop[l]           = lane_read[l] & queue_valid[l] & ~done & ~cancel_seen;
         assign queue_port[2*l +: 2]   = held_port;
         assign queue_cancel[l]        = cancel_seen;
@@ -273,6 +289,8 @@ module udp_mac_top #(
         always_ff @(posedge clk_tx) begin
             if (arrived && (wr_ptr - rd_ptr) == 5'd16)
                 $fatal(1, "udp_mac_top %m: lane %0d wrote into its full queue", l);
+            if (filled != (wr_ptr != rd_ptr))
+                $fatal(1, "udp_mac_top %m: lane %0d fill register disagrees with its pointers", l);
         end
 `endif
     end
@@ -315,16 +333,24 @@ module udp_mac_top #(
         logic        rst_events;
 
         // A port reset from management takes the port's share of clk_tx, its RXC domain and
-        // both ends of its event toggles. Both inputs of the OR are released on a clk_tx edge.
-        // The port's copies are the second level of the TX reset, one for the MAC and one for
-        // the rest of the port, each placed among its own loads.
+        // both ends of its event toggles. The port's copies are the second level of the TX
+        // reset, one for the MAC and one for the rest of the port, each placed among its own
+        // loads. They take the TX reset on their set input and the port reset, which is
+        // already in clk_tx, on their data input, so no gate sits in front of the set.
         reset_sync request_reset (.clk(clk_tx), .rst_in(port_reset[p]), .rst_out(rst_request));
 
-        reset_fanout #(.COPIES(2)) port_resets (
-            .clk     (clk_tx),
-            .rst_in  (rst_tx | rst_request),
-            .rst_out (rst_port)
-        );
+        for (genvar c = 0; c < 2; c++) begin : g_copy
+            logic rst_copy;
+
+            always_ff @(posedge clk_tx or posedge rst_tx) begin
+                if (rst_tx)
+                    rst_copy <= 1'b1;
+                else
+                    rst_copy <= rst_request;
+            end
+
+            assign rst_port[c] = rst_copy;
+        end
 
         reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_port[1]), .rst_out(rst_rxc));
         reset_sync events_reset (.clk(clk_core), .rst_in(rst_port[1]), .rst_out(rst_events));

@@ -117,7 +117,6 @@ module udp_stage #(
     logic                  stream_last;
     logic [31:0]           stream_word;
     logic [3:0]            index;
-    logic                  ram_we;
     logic [31:0]           ram_wdata;
     logic [WORDS_LOG2-1:0] write_word;
     logic [1:0]            tail_bytes;
@@ -131,6 +130,8 @@ module udp_stage #(
     logic [1:0]            drain;
     logic                  abandoned;
     logic                  write_now;
+    logic                  ending;
+    logic                  drained;
 
     assign choice_port = queue_port[2*choice +: 2];
 
@@ -220,8 +221,9 @@ module udp_stage #(
             lane_read    <= '0;
             stream_valid <= 1'b0;
             stream_last  <= 1'b0;
+            ending       <= 1'b0;
+            drained      <= 1'b1;
             index        <= '0;
-            ram_we       <= 1'b0;
             stage_we     <= '0;
             stage_word   <= '0;
             write_word   <= '0;
@@ -238,10 +240,16 @@ module udp_stage #(
             lane_taken   <= '0;
             stream_valid <= pulled;
             stream_last  <= pulled_last;
+
+            // The state machine takes the datagram's end and the drained pipeline from
+            // registers of its own, which equal stream_valid && stream_last and the three
+            // pipeline valids of the next cycle, because the stream registers sit beside
+            // the port buffers.
+            ending  <= pulled_last && stage_state == STAGE_READ;
+            drained <= !pulled && !write_now && !sum_take;
             if (stream_valid && !index[3])
                 index <= index + 1'b1;
 
-            ram_we     <= write_now;
             stage_we   <= write_now ? PORTS'(1) << stage_port : '0;
             stage_word <= write_word;
             if (write_now)
@@ -264,7 +272,7 @@ module udp_stage #(
                     write_word <= '0;
                     // After an abandoned lane the write and sum pipeline drains first. Its last
                     // pull is at least three cycles old here, so pulled is not checked.
-                    if (lane_ready[choice] && choice_valid && !stream_valid && !ram_we && !sum_valid) begin
+                    if (lane_ready[choice] && choice_valid && drained) begin
                         lane_own    <= LANES'(1) << choice;
                         last_lane   <= choice;
                         stage_port  <= choice_port;
@@ -277,7 +285,7 @@ module udp_stage #(
                         lane_own    <= '0;
                         lane_read   <= '0;
                         stage_state <= STAGE_SETTLE;
-                    end else if (stream_valid && stream_last) begin
+                    end else if (ending) begin
                         drain       <= '0;
                         lane_read   <= '0;
                         stage_state <= STAGE_SUM;

@@ -37,18 +37,15 @@ module result_send #(
         SEND_DRAIN
     } send_state_t;
 
-    // returns, registered on entry
-    logic [COUNT_BITS-1:0] freed_in;
+    // returns, registered on entry, the freed count in the room register below
     logic                  taken_in;
     logic                  cleared_in;
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            freed_in   <= '0;
             taken_in   <= 1'b0;
             cleared_in <= 1'b0;
         end else begin
-            freed_in   <= COUNT_BITS'(freed);
             taken_in   <= taken;
             cleared_in <= cleared;
         end
@@ -79,8 +76,15 @@ module result_send #(
     logic                  last;
     logic [31:0]           word;
 
-    // every word is charged against the queue, freed as the stager reads it
-    assign room = COUNT_BITS'(sent - freed_in) != COUNT_BITS'(CREDITS);
+    // Every word is charged against the queue, freed as the stager reads it. The room is
+    // registered from the counts of the next cycle, so the pops start at flops.
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx)
+            room <= 1'b1;
+        else
+            room <= COUNT_BITS'(sent + COUNT_BITS'(send) - COUNT_BITS'(freed)) != COUNT_BITS'(CREDITS);
+    end
+
     assign send = state == SEND_WORDS && rd_desc_valid && room;
     assign word = index[3] ? rd_data : desc_words[32*index[2:0] +: 32];
     assign last = index[3] ? left == 9'd1 : index == 4'd7 && left == 9'd0;
