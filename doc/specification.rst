@@ -1372,8 +1372,9 @@ of UDP payload per port with full payloads.
 
 Each lane's result sender hands its head datagram to the stager's queue of the lane,
 the descriptor one 32-bit word at a time and then the row data, before the stager
-turns to the lane (section `Result ports`_). The stager writes the UDP payload into the port's block RAM and sums it together
-with the destination IP, the ports and the lengths, once for all four ports. The port
+turns to the lane (section `Result ports`_). The stager writes the UDP payload into the
+port's block RAM, through two registers of the port, and sums it together with the
+destination IP, the ports and the lengths, once for all four ports. The port
 adds the card IP, and for the IPv4 header the identification, during the first header
 bytes, and then sends the frame.
 

@@ -51,27 +51,36 @@ module udp_mac (
     logic [31:0] ram_out;
 
     // The block RAMs can be placed far from both the stager and the sender, so the write
-    // port and the read address each pass a register on the way. A write then lands a cycle
-    // later, still four cycles ahead of the close. The sender needs no change, because it
-    // loads the payload word in the last cycle that ram_out holds it. The write registers
-    // load only on the port's own write enable, so that synthesis keeps one set per port
-    // instead of sharing the stager's data among the four ports' block RAMs.
+    // port passes two registers and the read address one on the way. A write then lands two
+    // cycles later, still before the datagram's close, which comes four cycles after the
+    // last write from the stager. The sender needs no change, because it loads the payload
+    // word in the last cycle that ram_out holds it. The write registers load only on the
+    // port's own write enable, so that synthesis keeps one set per port instead of sharing
+    // the stager's data among the four ports' block RAMs.
     logic                write_we;
     logic [WORDS_LOG2:0] write_address;
     logic [31:0]         write_data;
+    logic                ram_we;
+    logic [WORDS_LOG2:0] ram_waddr;
+    logic [31:0]         ram_wdata;
     logic [WORDS_LOG2:0] read_address;
 
     always_ff @(posedge clk_tx) begin
         write_we     <= stage_we;
+        ram_we       <= write_we;
         read_address <= ram_raddr;
         if (stage_we) begin
             write_address <= {stage_buf, stage_word};
             write_data    <= stage_data;
         end
-
         if (write_we) begin
-            stage_low[write_address]  <= write_data[15:0];
-            stage_high[write_address] <= write_data[31:16];
+            ram_waddr <= write_address;
+            ram_wdata <= write_data;
+        end
+
+        if (ram_we) begin
+            stage_low[ram_waddr]  <= ram_wdata[15:0];
+            stage_high[ram_waddr] <= ram_wdata[31:16];
         end
         ram_q   <= {stage_high[read_address], stage_low[read_address]};
         ram_out <= ram_q;

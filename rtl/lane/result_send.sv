@@ -77,12 +77,19 @@ module result_send #(
     logic [31:0]           word;
 
     // Every word is charged against the queue, freed as the stager reads it. The room is
-    // registered from the counts of the next cycle, so the pops start at flops.
+    // registered from the counts of the next cycle, so the pops start at flops, and a word
+    // sent in this cycle only selects between the two compares.
+    logic [COUNT_BITS-1:0] outstanding;
+
+    assign outstanding = COUNT_BITS'(sent - COUNT_BITS'(freed));
+
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx)
             room <= 1'b1;
+        else if (send)
+            room <= outstanding != COUNT_BITS'(CREDITS - 1);
         else
-            room <= COUNT_BITS'(sent + COUNT_BITS'(send) - COUNT_BITS'(freed)) != COUNT_BITS'(CREDITS);
+            room <= outstanding != COUNT_BITS'(CREDITS);
     end
 
     assign send = state == SEND_WORDS && rd_desc_valid && room;
