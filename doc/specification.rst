@@ -1382,13 +1382,13 @@ The ports sit under the top banks and the stager in the middle of the device, be
 lane queues, so a port's readiness reaches the stager through two registers, one in the
 port and one where it enters the stager. The stager holds a port closed itself for the
 two cycles after its own close to it, which the port cannot show yet, so it never stages
-into a full buffer (checked by an assertion in ``udp_mac``). A port that goes down can still
-be given a datagram up to two cycles after its down state reaches the MAC, and it drops that
-datagram like one that it was taking when it went down. A port becomes ready again two
-cycles later than its buffer frees, which costs no rate, because the stager fills a buffer
-in about 390 cycles while the port sends the other one in 1,545. The per-datagram overhead
-of the stager, ten cycles beyond the datagram's words from one pick to the next, is
-unchanged by these registers.
+into a full buffer (checked by an assertion in ``udp_mac``). The stager can still open a
+lane to a port in the three cycles after the port's down state reaches its MAC, and the
+port drops that datagram like one that it was taking when it went down. A port becomes
+ready again two cycles later than its buffer frees, which costs no rate, because the
+stager fills a buffer in about 390 cycles while the port sends the other one in 1,545.
+The per-datagram overhead of the stager, ten cycles beyond the datagram's words from one
+pick to the next, is unchanged by these registers.
 
 Both links therefore run at full rate while the row data stay below 48 % of the
 link payload (471.2 of 977 MB/s). Above that, result FIFOs fill, lanes stall, lane
@@ -1656,11 +1656,13 @@ When the result FIFO is flushed, by a port-down abort or a reset of its read sid
 the sender drops the datagram in progress and sends a cancel. The cancel follows
 every word already sent through the same stages, so it clears them from the queue
 in the cycle after its entry register, and a stager that is staging the lane abandons
-the datagram a cycle later without closing it. The sender's pops leave the FIFO's
-descriptor valid out, because the FIFO ignores a pop while it follows a flush and the
-head descriptor stays valid otherwise until the sender pops it. A report of the datagram as taken may already be on its way
-back, so the sender sends nothing more until the queue confirms the cancel, which it
-does on the return path behind every earlier report.
+the datagram a cycle later without closing it. The sender sends and pops without the
+FIFO's descriptor valid, because the FIFO ignores a pop while it follows a flush and the
+head descriptor stays valid otherwise until the sender pops it. In the first cycle of a
+flush the sender can therefore send one word more, in the same beat as its cancel, and
+the queue clears that word with the others. A report of the datagram as taken may
+already be on its way back, so the sender sends nothing more until the queue confirms the
+cancel, which it does on the return path behind every earlier report.
 
 Link loss and port down
 =======================
@@ -1887,8 +1889,9 @@ synchronizer, and each copy's net stays within its part. In the ports the second
 a copy for the stager, one for each lane queue and two for each port, one for its MAC and
 one for the rest of the port. A port's copies take the TX reset on their set input and a
 port reset from ``RESET`` from the request's synchronizer on their data input, so the port
-enters and leaves a port reset one ``clk_tx`` edge after that synchronizer. Synthesis keeps every copy (``flow/keep_resets.tcl``).
-``rst_mgmt`` drives the management block straight from its synchronizer, without copies.
+enters and leaves a port reset one ``clk_tx`` edge after that synchronizer. Synthesis
+keeps every copy (``flow/keep_resets.tcl``). ``rst_mgmt`` drives the management block
+straight from its synchronizer, without copies.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -469,6 +469,29 @@ module udp_mac (
         at_pad_end      <= send_count == 11'd58;
     end
 
+    // The read address starts a cycle after the frame is taken, in its BUILD cycle, long
+    // before the header needs the first word, and steps at count 41 of the header and at
+    // count 1 of every payload word. Both strobes are decided a cycle ahead, so the
+    // address register can sit by the block RAM, away from the state machine.
+    logic raddr_start;
+    logic raddr_step;
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            raddr_start <= 1'b0;
+            raddr_step  <= 1'b0;
+            ram_raddr   <= '0;
+        end else begin
+            raddr_start <= send_state == SEND_IDLE && !port_down && !arp_valid && send_loaded;
+            raddr_step  <= send_state == SEND_HEADER && send_count == 11'd40
+                        || send_state == SEND_PAYLOAD && !at_payload_end && send_count[1:0] == 2'd0;
+            if (raddr_start)
+                ram_raddr <= {send_buf, 9'd0};
+            else if (raddr_step)
+                ram_raddr <= ram_raddr + 1'b1;
+        end
+    end
+
     assign buf_release = frame_done || send_state == SEND_IDLE && send_loaded && port_down;
     assign arp_done    = reply_done || send_state == SEND_IDLE && arp_valid && port_down;
 
@@ -498,7 +521,6 @@ module udp_mac (
             send_arp      <= 1'b0;
             send_buf      <= 1'b0;
             send_count    <= '0;
-            ram_raddr     <= '0;
         end else begin
             send_count <= send_count + 1'b1;
 
@@ -514,7 +536,6 @@ module udp_mac (
                         send_state <= SEND_BUILD;
                     end else if (send_loaded) begin
                         send_arp   <= 1'b0;
-                        ram_raddr  <= {send_buf, 9'd0};
                         send_state <= SEND_BUILD;
                     end
                 end
@@ -533,15 +554,12 @@ module udp_mac (
                     end
                 SEND_HEADER:
                     if (at_header_end) begin
-                        ram_raddr <= ram_raddr + 1'b1;
                         if (send_arp)
                             send_state <= SEND_PAD;
                         else
                             send_state <= SEND_PAYLOAD;
                     end
                 SEND_PAYLOAD: begin
-                    if (send_count[1:0] == 2'd1)
-                        ram_raddr <= ram_raddr + 1'b1;
                     if (at_payload_end) begin
                         if (send_no_pad) begin
                             send_count <= '0;

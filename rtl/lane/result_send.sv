@@ -92,16 +92,17 @@ module result_send #(
             room <= outstanding != COUNT_BITS'(CREDITS);
     end
 
-    assign send = state == SEND_WORDS && rd_desc_valid && room;
+    assign send = state == SEND_WORDS && room;
     assign word = index[3] ? rd_data : desc_words[32*index[2:0] +: 32];
     assign last = index[3] ? left == 9'd1 : index == 4'd7 && left == 9'd0;
 
     // rd_data shows the head word of the FIFO, and a pop brings the next one a cycle later.
     // In SEND_WORDS and SEND_WAIT the head descriptor stays valid until the sender pops it
-    // or a flush starts, and the FIFO ignores both pops while it follows a flush. The pops
-    // therefore leave rd_desc_valid out, which keeps the flush handshake away from the
-    // FIFO's read address.
-    assign rd_data_pop = state == SEND_WORDS && room && index[3];
+    // or a flush starts, and the FIFO ignores both pops while it follows a flush, so the
+    // sender sends and pops without rd_desc_valid, which keeps the flush handshake away
+    // from its registers and the FIFO's read address. In the first cycle of a flush one
+    // more word can go out, in the same beat as the cancel, which clears it from the queue.
+    assign rd_data_pop = send & index[3];
     assign rd_desc_pop = state == SEND_WAIT && taken_in;
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
