@@ -206,10 +206,10 @@ module udp_mac (
     } send_state_t;
 
     send_state_t send_state;
+    logic        raddr_start;
+    logic        raddr_step;
     logic        send_arp;
     logic [7:0]  header_byte;
-    logic        word_ahead;
-    logic        word_load;
     logic [31:0] word;
     logic [10:0] send_count;
     logic [31:0] crc;
@@ -447,19 +447,12 @@ module udp_mac (
     logic at_payload_end;
     logic at_pad_end;
 
-    // The payload word is loaded in the cycle after its read. The strobes come straight from
-    // flops, because each drives a wide fan-out. The word load is decided a cycle ahead
-    // (count 39 of the header, or the last byte of a payload word that is not the last) and
-    // passes a second flop, which stays beside the word register when the block RAM and
-    // the word are placed far from the sender.
+    // The strobes come straight from flops, because each drives a wide fan-out.
     always_ff @(posedge clk_tx) begin
         header_load <= send_state == SEND_PREAMBLE && send_count == 11'd6;
         header_udp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && !send_arp;
         header_arp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && send_arp;
-        word_ahead  <= send_state == SEND_HEADER && send_count == 11'd39
-                    || send_state == SEND_PAYLOAD && !at_payload_end && send_count[1:0] == 2'd3;
-        word_load   <= word_ahead;
-        word        <= word_load ? ram_out : word >> 8;
+        word        <= raddr_step ? ram_out : word >> 8;
         at_preamble_end <= send_count == 11'd6;
         at_fcs_end      <= send_count == 11'd2;
         at_header_end   <= send_count == 11'd40;
@@ -471,10 +464,10 @@ module udp_mac (
 
     // The read address starts a cycle after the frame is taken, in its BUILD cycle, long
     // before the header needs the first word, and steps at count 41 of the header and at
-    // count 1 of every payload word. Both strobes are decided a cycle ahead, so the
-    // address register can sit by the block RAM, away from the state machine.
-    logic raddr_start;
-    logic raddr_step;
+    // count 1 of every payload word. In those same cycles the payload word is loaded from
+    // ram_out, so one strobe serves both. The strobes are decided a cycle ahead, so that
+    // the address and word registers can sit by a far block RAM, away from the state
+    // machine.
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
