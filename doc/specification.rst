@@ -3082,7 +3082,9 @@ Known issues
        reaches 57.9 MHz and ``clk_tx`` 79.7 MHz, limited by routing on paths that
        cross the device (section `Resource budget`_). The unit boundaries have been
        registered since (section `Unit boundaries`_), and the card has not been
-       placed and routed with them.
+       placed and routed with them. Placed only, on seed 4 with the block RAMs
+       bound, ``clk_tx`` reaches an estimated 127.0 MHz on commit f0c1a07 against
+       88.7 MHz on 3ff636f (``runs/2026-12-22-clk-tx-placement.md``).
    * - The boundary registers are not placed by region
      - The senders, stages and entry registers of section `Unit boundaries`_ are
        placed by wirelength, since the card has no region constraints yet.
