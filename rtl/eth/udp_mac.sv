@@ -122,10 +122,9 @@ module udp_mac (
     end
 
     // Buffers are closed and sent in turn, so the pending record always belongs to the
-    // oldest full buffer whose record the sender does not hold yet.
-    // The readiness leaves from a flop, because the stager that reads it sits far from the
-    // port. The stager masks a port for the cycles after its own close, which this flop
-    // does not show yet.
+    // oldest full buffer whose record the sender does not hold yet. The readiness leaves
+    // from a flop, because the stager that reads it sits far from the port, and the stager
+    // masks a port for the cycles after its own close, which this flop does not show yet.
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
             stage_buf   <= 1'b0;
@@ -468,7 +467,6 @@ module udp_mac (
     // ram_out, so one strobe serves both. The strobes are decided a cycle ahead, so that
     // the address and word registers can sit by a far block RAM, away from the state
     // machine.
-
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
             raddr_start <= 1'b0;
