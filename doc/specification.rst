@@ -1370,15 +1370,28 @@ start of frame delimiter and the card's inter-frame gap of 19 byte times. The ga
 is the standard 12 byte times and 7 more of the card's own. One gigabit port at 125 MB/s therefore carries
 125 × 1,472 / 1,545 = 119.1 MB/s of UDP payload, and four ports 476.4 MB/s. Of
 that, the result headers take 1.1 %, leaving 471.2 MB/s of row data. One full
-datagram takes 12.36 µs on the wire. The ``r3_egress`` case measures 118.5 MB/s
+datagram takes 12.36 µs on the wire. The ``r3_egress`` case measures 118.7 MB/s
 of UDP payload per port with full payloads.
 
 Each lane's result sender hands its head datagram to the stager's queue of the lane,
 the descriptor one 32-bit word at a time and then the row data, before the stager
-turns to the lane (section `Result ports`_). The stager writes the UDP payload into the port's block RAM and sums it together
-with the destination IP, the ports and the lengths, once for all four ports. The port
+turns to the lane (section `Result ports`_). The stager writes the UDP payload into the
+port's block RAM, through two registers of the port, and sums it together with the
+destination IP, the ports and the lengths, once for all four ports. The port
 adds the card IP, and for the IPv4 header the identification, during the first header
 bytes, and then sends the frame.
+
+The ports sit under the top banks and the stager in the middle of the device, beside the
+lane queues, so a port's readiness reaches the stager through two registers, one in the
+port and one where it enters the stager. The stager holds a port closed itself for the
+two cycles after its own close to it, which the port cannot show yet, so it never stages
+into a full buffer (checked by an assertion in ``udp_mac``). The stager can still open a
+lane to a port in the three cycles after the port's down state reaches its MAC, and the
+port drops that datagram like one that it was taking when it went down. A port becomes
+ready again two cycles later than its buffer frees, which costs no rate, because the
+stager fills a buffer in about 390 cycles while the port sends the other one in 1,545.
+The per-datagram overhead of the stager, ten cycles beyond the datagram's words from one
+pick to the next, is unchanged by these registers.
 
 Both links therefore run at full rate while the row data stay below 48 % of the
 link payload (471.2 of 977 MB/s). Above that, result FIFOs fill, lanes stall, lane
@@ -1680,6 +1693,16 @@ queue holds the start of a datagram and whose port can take one, and pulls the
 words one per cycle whenever the queue holds one. The queue returns its read count,
 registered, and the sender compares it with its own count of words sent.
 
+The queues lie between the lanes and the stager, wherever the placer puts them, so
+every signal between a queue and the stager leaves from a register. The stager marks the
+lane it reads in a register of each queue (``lane_read``), the queue decides its own pops
+from it and a register of its fill and registers the word it hands on, and the stager's
+entry register takes the OR of the eight queues' words. The port of a datagram is kept in
+a register of the queue, written with every word, because a queue holds one datagram at a
+time. The sender takes the returned read count straight into a register of its room,
+computed for the counts of the next cycle, so its pops start at flops and the credit
+round trip keeps its length.
+
 .. list-table:: Descriptor words sent ahead of the row data
    :header-rows: 1
    :widths: 10 90
@@ -1714,10 +1737,14 @@ datagram per port buffer, every 1,545 cycles.
 When the result FIFO is flushed, by a port-down abort or a reset of its read side,
 the sender drops the datagram in progress and sends a cancel. The cancel follows
 every word already sent through the same stages, so it clears them from the queue
-when it arrives, and a stager that is staging the lane abandons the datagram
-without closing it. A report of the datagram as taken may already be on its way
-back, so the sender sends nothing more until the queue confirms the cancel, which it
-does on the return path behind every earlier report.
+in the cycle after its entry register, and a stager that is staging the lane abandons
+the datagram a cycle later without closing it. The sender sends and pops without the
+FIFO's descriptor valid, because the FIFO ignores a pop while it follows a flush and the
+head descriptor stays valid otherwise until the sender pops it. In the first cycle of a
+flush the sender can therefore send one word more, in the same beat as its cancel, and
+the queue clears that word with the others. A report of the datagram as taken may
+already be on its way back, so the sender sends nothing more until the queue confirms the
+cancel, which it does on the return path behind every earlier report.
 
 Link loss and port down
 =======================
@@ -1940,9 +1967,13 @@ levels (``reset_fanout``): one copy for each lane, link receiver, the task manag
 table loader, the ports, management and the RXC fault synchronizer, and one copy for each
 part of those. A copy is set as soon as its input is set and clears on the next clock
 edge, so every part of a domain leaves reset two clock edges after the domain's
-synchronizer, and each copy's net stays within its part. Synthesis keeps every copy
-(``flow/keep_resets.tcl``). ``rst_mgmt`` drives the management block straight from its
-synchronizer, without copies.
+synchronizer, and each copy's net stays within its part. In the ports the second level is
+a copy for the stager, one for each lane queue and two for each port, one for its MAC and
+one for the rest of the port. A port's copies take the TX reset on their set input and a
+port reset from ``RESET`` from the request's synchronizer on their data input, so the port
+enters and leaves a port reset one ``clk_tx`` edge after that synchronizer. Synthesis
+keeps every copy (``flow/keep_resets.tcl``). ``rst_mgmt`` drives the management block
+straight from its synchronizer, without copies.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -3136,19 +3167,21 @@ Known issues
    * - Issue
      - Reason
    * - The card does not meet its clocks at grade 8
-     - It routes (68 % of the logic cells, 99 % of the block RAMs), but ``clk_core``
-       reaches 57.9 MHz and ``clk_tx`` 79.7 MHz, limited by routing on paths that
-       cross the device (section `Resource budget`_). The unit boundaries have been
-       registered since (section `Unit boundaries`_), and the card has not been
-       placed and routed with them. On the placement estimates of commit 4dd7b8d
+     - It routes with its registered boundaries (commit 3ff636f, HeAP placement by
+       wirelength, seed 4, 70 % of the logic cells and 97 % of the block RAMs), but
+       ``clk_core`` reaches 58.6 MHz, ``clk_tx`` 74.3 MHz, ``link0_sclk`` 114.0 MHz
+       and ``rxc[0]`` 105.3 MHz, limited by routing on paths that cross the device
+       (``runs/2026-12-22-routed-card-3ff636f.md``). The fixes below have been
+       placed but not routed. On the placement estimates of commit 4dd7b8d
        (seed 4) the lanes' own ``clk_core`` paths leave 9 end points over the period
        (4 on seed 1) and the table loader's paths from the lanes' open 19
-       (``runs/2026-12-22-clk-core-lanes.md``).
+       (``runs/2026-12-22-clk-core-lanes.md``). Placed only, on seed 4 with the block RAMs
+       bound, ``clk_tx`` reaches an estimated 127.0 MHz on commit f0c1a07 against
+       88.7 MHz on 3ff636f (``runs/2026-12-22-clk-tx-placement.md``).
    * - The placement path report misattributes some end points
-     - ``flow/place_paths.py`` times a DP16KD by the clock of its port A, so a
-       ``clk_tx`` read address of the result FIFO is listed under ``clk_core``, and it
-       groups end points by cell names that Yosys takes from neighbouring nets, so
-       loader registers appear under the lanes' text front ends and input buffers.
+     - ``flow/place_paths.py`` groups end points by cell names that Yosys takes from
+       neighbouring nets, so loader registers appear under the lanes' text front
+       ends and input buffers. Its cell delays are fixed rough figures.
    * - The boundary registers are not placed by region
      - The senders, stages and entry registers of section `Unit boundaries`_ are
        placed by wirelength, since the card has no region constraints yet.
@@ -3161,15 +3194,11 @@ Known issues
        with error 15. The lane with a shared evaluator bank for both front ends
        measures 16,422 cells a lane and would bring the card to about 178 % of the
        device (section `Resource budget`_), so it is not in this image.
-   * - The crossing check fails on the registered reset copies
-     - The copies of ``rst_core`` and ``rst_tx`` start 14 reset crossings that the
-       crossing table does not list, and three of its rows match nothing (17 problems
-       on commits 0302575 and a089934).
-   * - No hold result or routed crossing delays for the card
+   * - Hold and crossing delays have one routed card
      - nextpnr analyses hold only within one clock and between clocks related
-       through logic, and the project's hold check needs the routed netlist that
-       ``make pnr`` writes since commit 2abd88b, which no run of the card has yet
-       produced. The routed crossing delays of commit 1458378 are pending its run.
+       through logic. The project's hold check and the routed crossing delays have
+       run on one routed card, commit 3ff636f on seed 4 (section `Hold`_), not on
+       the card of this commit.
    * - The IDDRX2F gearing cannot be judged for hold
      - No installed database gives a delay for the CLKDIVF and the DCCA that SCLK
        passes and ECLK does not, so the hold check fails on every IDDRX2F.

@@ -50,12 +50,39 @@ module udp_mac (
     logic [31:0] ram_q;
     logic [31:0] ram_out;
 
+    // The block RAMs can be placed far from both the stager and the sender, so the write
+    // port passes two registers and the read address one on the way. A write then lands two
+    // cycles later, still before the datagram's close, which comes four cycles after the
+    // last write from the stager. The sender needs no change, because it loads the payload
+    // word in the last cycle that ram_out holds it. The write registers load only on the
+    // port's own write enable, so that synthesis keeps one set per port instead of sharing
+    // the stager's data among the four ports' block RAMs.
+    logic                write_we;
+    logic [WORDS_LOG2:0] write_address;
+    logic [31:0]         write_data;
+    logic                ram_we;
+    logic [WORDS_LOG2:0] ram_waddr;
+    logic [31:0]         ram_wdata;
+    logic [WORDS_LOG2:0] read_address;
+
     always_ff @(posedge clk_tx) begin
+        write_we     <= stage_we;
+        ram_we       <= write_we;
+        read_address <= ram_raddr;
         if (stage_we) begin
-            stage_low[{stage_buf, stage_word}]  <= stage_data[15:0];
-            stage_high[{stage_buf, stage_word}] <= stage_data[31:16];
+            write_address <= {stage_buf, stage_word};
+            write_data    <= stage_data;
         end
-        ram_q   <= {stage_high[ram_raddr], stage_low[ram_raddr]};
+        if (write_we) begin
+            ram_waddr <= write_address;
+            ram_wdata <= write_data;
+        end
+
+        if (ram_we) begin
+            stage_low[ram_waddr]  <= ram_wdata[15:0];
+            stage_high[ram_waddr] <= ram_wdata[31:16];
+        end
+        ram_q   <= {stage_high[read_address], stage_low[read_address]};
         ram_out <= ram_q;
     end
 
@@ -79,8 +106,6 @@ module udp_mac (
     logic [16:0] record_ip_sum;
     logic [16:0] record_udp_sum;
 
-    assign stage_ready = !port_down && !buf_full[stage_buf] && !record_full;
-
     always_ff @(posedge clk_tx) begin
         if (stage_close) begin
             record_mac         <= desc_mac;
@@ -97,7 +122,9 @@ module udp_mac (
     end
 
     // Buffers are closed and sent in turn, so the pending record always belongs to the
-    // oldest full buffer whose record the sender does not hold yet.
+    // oldest full buffer whose record the sender does not hold yet. The readiness leaves
+    // from a flop, because the stager that reads it sits far from the port, and the stager
+    // masks a port for the cycles after its own close, which this flop does not show yet.
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
             stage_buf   <= 1'b0;
@@ -105,7 +132,9 @@ module udp_mac (
             record_full <= 1'b0;
             record_take <= 1'b0;
             send_loaded <= 1'b0;
+            stage_ready <= 1'b0;
         end else begin
+            stage_ready <= !port_down && !buf_full[stage_buf] && !record_full;
             if (stage_close) begin
                 stage_buf           <= ~stage_buf;
                 buf_full[stage_buf] <= 1'b1;
@@ -122,6 +151,16 @@ module udp_mac (
                 send_loaded <= 1'b0;
         end
     end
+
+`ifndef SYNTHESIS
+    // checks of the stager's copy of the readiness
+    always_ff @(posedge clk_tx) begin
+        if (stage_we && buf_full[stage_buf])
+            $fatal(1, "udp_mac %m: a word was staged into a buffer that waits to be sent");
+        if (stage_close && record_full)
+            $fatal(1, "udp_mac %m: a buffer was closed while the last record still waited");
+    end
+`endif
 
     // pause timer in quanta of 512 bit times (64 cycles of clk_tx), cleared while the port is down
     logic [15:0] pause_count;
@@ -166,9 +205,10 @@ module udp_mac (
     } send_state_t;
 
     send_state_t send_state;
+    logic        raddr_start;
+    logic        raddr_step;
     logic        send_arp;
     logic [7:0]  header_byte;
-    logic        word_load;
     logic [31:0] word;
     logic [10:0] send_count;
     logic [31:0] crc;
@@ -406,15 +446,12 @@ module udp_mac (
     logic at_payload_end;
     logic at_pad_end;
 
-    // The payload word is loaded in the cycle after its read. The strobes come straight from
-    // flops, because each drives a wide fan-out.
+    // The strobes come straight from flops, because each drives a wide fan-out.
     always_ff @(posedge clk_tx) begin
         header_load <= send_state == SEND_PREAMBLE && send_count == 11'd6;
         header_udp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && !send_arp;
         header_arp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && send_arp;
-        word_load   <= send_state == SEND_HEADER && send_count == 11'd40
-                    || send_state == SEND_PAYLOAD && send_count[1:0] == 2'd0;
-        word        <= word_load ? ram_out : word >> 8;
+        word        <= raddr_step ? ram_out : word >> 8;
         at_preamble_end <= send_count == 11'd6;
         at_fcs_end      <= send_count == 11'd2;
         at_header_end   <= send_count == 11'd40;
@@ -422,6 +459,28 @@ module udp_mac (
         reply_done      <= send_state == SEND_GAP && send_count == 11'd10 && send_arp;
         at_payload_end  <= send_count == send_payload_end;
         at_pad_end      <= send_count == 11'd58;
+    end
+
+    // The read address starts a cycle after the frame is taken, in its BUILD cycle, long
+    // before the header needs the first word, and steps at count 41 of the header and at
+    // count 1 of every payload word. In those same cycles the payload word is loaded from
+    // ram_out, so one strobe serves both. The strobes are decided a cycle ahead, so that
+    // the address and word registers can sit by a far block RAM, away from the state
+    // machine.
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            raddr_start <= 1'b0;
+            raddr_step  <= 1'b0;
+            ram_raddr   <= '0;
+        end else begin
+            raddr_start <= send_state == SEND_IDLE && !port_down && !arp_valid && send_loaded;
+            raddr_step  <= send_state == SEND_HEADER && send_count == 11'd40
+                        || send_state == SEND_PAYLOAD && !at_payload_end && send_count[1:0] == 2'd0;
+            if (raddr_start)
+                ram_raddr <= {send_buf, 9'd0};
+            else if (raddr_step)
+                ram_raddr <= ram_raddr + 1'b1;
+        end
     end
 
     assign buf_release = frame_done || send_state == SEND_IDLE && send_loaded && port_down;
@@ -453,7 +512,6 @@ module udp_mac (
             send_arp      <= 1'b0;
             send_buf      <= 1'b0;
             send_count    <= '0;
-            ram_raddr     <= '0;
         end else begin
             send_count <= send_count + 1'b1;
 
@@ -469,7 +527,6 @@ module udp_mac (
                         send_state <= SEND_BUILD;
                     end else if (send_loaded) begin
                         send_arp   <= 1'b0;
-                        ram_raddr  <= {send_buf, 9'd0};
                         send_state <= SEND_BUILD;
                     end
                 end
@@ -488,15 +545,12 @@ module udp_mac (
                     end
                 SEND_HEADER:
                     if (at_header_end) begin
-                        ram_raddr <= ram_raddr + 1'b1;
                         if (send_arp)
                             send_state <= SEND_PAD;
                         else
                             send_state <= SEND_PAYLOAD;
                     end
                 SEND_PAYLOAD: begin
-                    if (send_count[1:0] == 2'd1)
-                        ram_raddr <= ram_raddr + 1'b1;
                     if (at_payload_end) begin
                         if (send_no_pad) begin
                             send_count <= '0;

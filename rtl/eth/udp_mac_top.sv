@@ -44,11 +44,10 @@ module udp_mac_top #(
     output logic                        counts_reset
 );
 
-    logic [LANES-1:0]    lane_own;
+    logic [LANES-1:0]    lane_read;
     logic [LANES-1:0]    queue_valid;
     logic [LANES*2-1:0]  queue_port;
     logic [LANES-1:0]    queue_cancel;
-    logic                reading;
     logic                pulled;
     logic                pulled_last;
     logic [31:0]         pulled_word;
@@ -69,17 +68,20 @@ module udp_mac_top #(
     logic [16:0]         desc_ip_sum;
     logic [16:0]         desc_udp_sum;
 
-    // Second level of the domain resets (reset_fanout): each port takes a copy of the TX
-    // reset, and so do the stager with the lane select registers. The core-side registers of
-    // the ports share one copy of the core reset, because Verilator takes slices of one vector
-    // written under different asynchronous resets as driven from blocks of different clocking.
-    logic [PORTS:0] rst_tx_part;
-    logic           rst_core_ports;
+    // Second level of the domain resets (reset_fanout): the stager and each lane queue take
+    // a copy of the TX reset, and each port makes two of its own below. The core-side
+    // registers of the ports share one copy of the core reset, because Verilator takes slices
+    // of one vector written under different asynchronous resets as driven from blocks of
+    // different clocking. For the same reason each lane queue writes its returns into
+    // registers of its own.
+    logic             rst_stager;
+    logic [LANES-1:0] rst_queues;
+    logic             rst_core_ports;
 
-    reset_fanout #(.COPIES(PORTS + 1)) tx_resets (
+    reset_fanout #(.COPIES(LANES + 1)) tx_resets (
         .clk     (clk_tx),
         .rst_in  (rst_tx),
-        .rst_out (rst_tx_part)
+        .rst_out ({rst_queues, rst_stager})
     );
 
     reset_fanout core_reset (
@@ -96,12 +98,11 @@ module udp_mac_top #(
         .PORTS (PORTS)
     ) stager (
         .clk_tx           (clk_tx),
-        .rst_tx           (rst_tx_part[PORTS]),
+        .rst_tx           (rst_stager),
         .queue_valid      (queue_valid),
         .queue_port       (queue_port),
         .queue_cancel     (queue_cancel),
-        .lane_own         (lane_own),
-        .reading          (reading),
+        .lane_read        (lane_read),
         .pulled           (pulled),
         .pulled_last      (pulled_last),
         .pulled_word      (pulled_word),
@@ -141,23 +142,42 @@ module udp_mac_top #(
     // stager, in 16 entries whose reads go back to the lane as a running count. A cancel
     // clears the queue, and words sent before it are already in it because they take
     // the same stages. The owned lane's queue decides its own pops while the stager is
-    // reading, and stops after the datagram's last word.
-    logic [LANES*32-1:0] queue_word;
+    // reading, and stops after the datagram's last word. A queue holds one datagram at a
+    // time and every word carries the datagram's port, so the port is kept in a register
+    // from the last word written and not in the queue. Each queue registers the word it
+    // hands on beside itself, and the stager's entry register takes the OR of the eight, so
+    // the route from a far queue starts at a flop.
     logic [LANES-1:0]    queue_pop;
-    logic [LANES-1:0]    queue_last;
+    logic [LANES*32-1:0] lane_word;
+    logic [LANES-1:0]    lane_pulled;
+    logic [LANES-1:0]    lane_last;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         logic        arrived;
         logic        arrived_cancel;
-        logic [34:0] arrived_entry;
-        logic [34:0] queue [16];
+        logic        cancel_seen;
+        logic [32:0] arrived_entry;
+        logic [1:0]  arrived_port;
+        logic [32:0] queue [16];
         logic [4:0]  wr_ptr;
         logic [4:0]  rd_ptr;
-        logic [34:0] head;
+        logic [32:0] head;
+        logic [1:0]  held_port;
+        logic        filled;
+        logic        more;
         logic        done;
+        logic        rst_queue;
+        logic        pulled_out;
+        logic        last_out;
+        logic [31:0] word_out;
+        logic [4:0]  freed_out;
+        logic        taken_out;
+        logic        cleared_out;
 
-        always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-            if (rst_tx_part[PORTS]) begin
+        assign rst_queue = rst_queues[l];
+
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue) begin
                 arrived        <= 1'b0;
                 arrived_cancel <= 1'b0;
             end else begin
@@ -166,91 +186,130 @@ module udp_mac_top #(
             end
         end
 
-        always_ff @(posedge clk_tx)
-            arrived_entry <= {rs_port[2*l +: 2], rs_last[l], rs_word[32*l +: 32]};
+        // The cancel takes effect a cycle after its entry register, which is left to the long
+        // route from the lane. Every word of its datagram is still in the queue by then.
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue)
+                cancel_seen <= 1'b0;
+            else
+                cancel_seen <= arrived_cancel;
+        end
+
+        always_ff @(posedge clk_tx) begin
+            arrived_entry <= {rs_last[l], rs_word[32*l +: 32]};
+            arrived_port  <= rs_port[2*l +: 2];
+        end
 
         always_ff @(posedge clk_tx) begin
             if (arrived)
                 queue[wr_ptr[3:0]] <= arrived_entry;
         end
 
-        always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-            if (rst_tx_part[PORTS]) begin
-                wr_ptr <= '0;
-                rd_ptr <= '0;
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue) begin
+                wr_ptr    <= '0;
+                rd_ptr    <= '0;
+                held_port <= '0;
             end else begin
-                if (arrived)
-                    wr_ptr <= wr_ptr + 1'b1;
-                if (arrived_cancel)
+                if (arrived) begin
+                    wr_ptr    <= wr_ptr + 1'b1;
+                    held_port <= arrived_port;
+                end
+                if (cancel_seen)
                     rd_ptr <= wr_ptr;
                 else if (queue_pop[l])
                     rd_ptr <= rd_ptr + 1'b1;
             end
         end
 
-        always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-            if (rst_tx_part[PORTS])
+        // The queue's fill is kept in a register, so that a pop is one gate from flops
+        // wherever the placer puts it. After a pop the queue stays filled only if it held
+        // more than one word, and a cancel leaves only the word arriving with it.
+        assign more = (wr_ptr - rd_ptr) > 5'd1;
+
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue)
+                filled <= 1'b0;
+            else if (cancel_seen)
+                filled <= arrived;
+            else
+                filled <= arrived || (queue_pop[l] ? more : filled);
+        end
+
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue)
                 done <= 1'b0;
-            else if (!reading)
+            else if (!lane_read[l])
                 done <= 1'b0;
             else if (queue_pop[l] && head[32])
                 done <= 1'b1;
         end
 
         assign head                   = queue[rd_ptr[3:0]];
-        assign queue_valid[l]         = wr_ptr != rd_ptr;
-        assign queue_pop[l]           = lane_own[l] & reading & queue_valid[l] & ~done & ~arrived_cancel;
-        assign queue_port[2*l +: 2]   = head[34:33];
-        assign queue_last[l]          = queue_pop[l] & head[32];
-        assign queue_cancel[l]        = arrived_cancel;
-        assign queue_word[32*l +: 32] = head[31:0] & {32{lane_own[l]}};
+        assign queue_valid[l]         = filled;
+        assign queue_pop[l]           = lane_read[l] & queue_valid[l] & ~done & ~cancel_seen;
+        assign queue_port[2*l +: 2]   = held_port;
+        assign queue_cancel[l]        = cancel_seen;
 
-        // returns to the lane, registered where they leave
-        always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-            if (rst_tx_part[PORTS]) begin
-                rs_freed[5*l +: 5] <= '0;
-                rs_taken[l]        <= 1'b0;
-                rs_cleared[l]      <= 1'b0;
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue) begin
+                pulled_out <= 1'b0;
+                last_out   <= 1'b0;
             end else begin
-                rs_freed[5*l +: 5] <= rd_ptr;
-                rs_taken[l]        <= lane_taken[l];
-                rs_cleared[l]      <= arrived_cancel;
+                pulled_out <= queue_pop[l];
+                last_out   <= queue_pop[l] & head[32];
             end
         end
+
+        always_ff @(posedge clk_tx)
+            word_out <= head[31:0] & {32{queue_pop[l]}};
+
+        assign lane_pulled[l]        = pulled_out;
+        assign lane_last[l]          = last_out;
+        assign lane_word[32*l +: 32] = word_out;
+
+        // returns to the lane, registered where they leave
+        always_ff @(posedge clk_tx or posedge rst_queue) begin
+            if (rst_queue) begin
+                freed_out   <= '0;
+                taken_out   <= 1'b0;
+                cleared_out <= 1'b0;
+            end else begin
+                freed_out   <= rd_ptr;
+                taken_out   <= lane_taken[l];
+                cleared_out <= cancel_seen;
+            end
+        end
+
+        assign rs_freed[5*l +: 5] = freed_out;
+        assign rs_taken[l]        = taken_out;
+        assign rs_cleared[l]      = cleared_out;
 
 `ifndef SYNTHESIS
         always_ff @(posedge clk_tx) begin
             if (arrived && (wr_ptr - rd_ptr) == 5'd16)
                 $fatal(1, "udp_mac_top %m: lane %0d wrote into its full queue", l);
+            if (filled != (wr_ptr != rd_ptr))
+                $fatal(1, "udp_mac_top %m: lane %0d fill register disagrees with its pointers", l);
         end
 `endif
     end
 
-    // the owned lane's head word, registered for the stager
-    always_ff @(posedge clk_tx) begin
-        logic [31:0] word;
-        word = '0;
+    always_comb begin
+        pulled_word = '0;
         for (int l = 0; l < LANES; l++)
-            word = word | queue_word[32*l +: 32];
-        pulled_word <= word;
+            pulled_word = pulled_word | lane_word[32*l +: 32];
     end
 
-    always_ff @(posedge clk_tx or posedge rst_tx_part[PORTS]) begin
-        if (rst_tx_part[PORTS]) begin
-            pulled      <= 1'b0;
-            pulled_last <= 1'b0;
-        end else begin
-            pulled      <= |queue_pop;
-            pulled_last <= |queue_last;
-        end
-    end
+    assign pulled      = |lane_pulled;
+    assign pulled_last = |lane_last;
 
     // The port counters are kept in clk_core and cleared by the TX reset, which also clears
     // the receive side, so a core reset or a port reset alone leaves them counting. The
     // management block takes the same reset to restart their extensions.
     logic rst_count;
 
-    reset_sync count_reset (.clk(clk_core), .rst_in(rst_tx_part[PORTS]), .rst_out(rst_count));
+    reset_sync count_reset (.clk(clk_core), .rst_in(rst_stager), .rst_out(rst_count));
 
     assign counts_reset = rst_count;
 
@@ -268,25 +327,39 @@ module udp_mac_top #(
         logic        good_rxc;
         logic        good_core;
         logic        rst_request;
-        logic        rst_port;
+        logic [1:0]  rst_port;
         logic        down_synced;
         logic [1:0]  settled;
         logic        rst_events;
 
         // A port reset from management takes the port's share of clk_tx, its RXC domain and
-        // both ends of its event toggles. Both inputs of the OR are released on a clk_tx edge.
+        // both ends of its event toggles. The port's copies are the second level of the TX
+        // reset, one for the MAC and one for the rest of the port, each placed among its own
+        // loads. They take the TX reset on their set input and the port reset, which is
+        // already in clk_tx, on their data input, so no gate sits in front of the set.
         reset_sync request_reset (.clk(clk_tx), .rst_in(port_reset[p]), .rst_out(rst_request));
 
-        assign rst_port = rst_tx_part[p] | rst_request;
+        for (genvar c = 0; c < 2; c++) begin : g_copy
+            logic rst_copy;
 
-        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_port), .rst_out(rst_rxc));
-        reset_sync events_reset (.clk(clk_core), .rst_in(rst_port), .rst_out(rst_events));
+            always_ff @(posedge clk_tx or posedge rst_tx) begin
+                if (rst_tx)
+                    rst_copy <= 1'b1;
+                else
+                    rst_copy <= rst_request;
+            end
+
+            assign rst_port[c] = rst_copy;
+        end
+
+        reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_port[1]), .rst_out(rst_rxc));
+        reset_sync events_reset (.clk(clk_core), .rst_in(rst_port[1]), .rst_out(rst_events));
 
         // the mac sees its port down while it is in reset and until the synchronizer has filled
-        sync_bit down_sync (.clk(clk_tx), .rst(rst_port), .d(port_down[p]), .q(down_synced));
+        sync_bit down_sync (.clk(clk_tx), .rst(rst_port[1]), .d(port_down[p]), .q(down_synced));
 
-        always_ff @(posedge clk_tx or posedge rst_port) begin
-            if (rst_port)
+        always_ff @(posedge clk_tx or posedge rst_port[1]) begin
+            if (rst_port[1])
                 settled <= '0;
             else
                 settled <= {settled[0], 1'b1};
@@ -339,7 +412,7 @@ module udp_mac_top #(
             .src_ready (),
             .src_data  (quanta_rxc),
             .dst_clk   (clk_tx),
-            .dst_rst   (rst_port),
+            .dst_rst   (rst_port[1]),
             .dst_valid (pause_tx),
             .dst_ready (1'b1),
             .dst_data  (quanta_tx)
@@ -354,7 +427,7 @@ module udp_mac_top #(
             .src_ready (arp_free),
             .src_data  ({arp_ip_rxc, arp_mac_rxc}),
             .dst_clk   (clk_tx),
-            .dst_rst   (rst_port),
+            .dst_rst   (rst_port[1]),
             .dst_valid (arp_tx),
             .dst_ready (arp_done),
             .dst_data  ({arp_ip_tx, arp_mac_tx})
@@ -366,7 +439,7 @@ module udp_mac_top #(
 
         udp_mac mac (
             .clk_tx           (clk_tx),
-            .rst_tx           (rst_port),
+            .rst_tx           (rst_port[0]),
             .stage_ready      (stage_ready[p]),
             .stage_we         (stage_we[p]),
             .stage_word       (stage_word),
@@ -402,7 +475,7 @@ module udp_mac_top #(
         rgmii_io io (
             .clk_tx   (clk_tx),
             .clk_tx90 (clk_tx90),
-            .rst_tx   (rst_port),
+            .rst_tx   (rst_port[1]),
             .tx_data  (tx_data),
             .tx_en    (tx_en),
             .tx_er    (1'b0),

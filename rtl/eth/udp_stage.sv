@@ -9,8 +9,7 @@ module udp_stage #(
     input  logic [LANES-1:0]     queue_valid,
     input  logic [LANES*2-1:0]   queue_port,
     input  logic [LANES-1:0]     queue_cancel,
-    output logic [LANES-1:0]     lane_own,
-    output logic                 reading,
+    output logic [LANES-1:0]     lane_read,
     input  logic                 pulled,
     input  logic                 pulled_last,
     input  logic [31:0]          pulled_word,
@@ -48,6 +47,7 @@ module udp_stage #(
 
     // eligible lanes and the round-robin choice, both registered
     stage_state_t         stage_state;
+    logic [LANES-1:0]     lane_own;
     logic [LANES-1:0]     eligible;
     logic [LANE_BITS-1:0] last_lane;
     logic [LANES-1:0]     above;
@@ -62,11 +62,28 @@ module udp_stage #(
                 first_set = LANE_BITS'(l);
     endfunction
 
+    // Port readiness is registered on entry, because the ports sit at the top edge and the
+    // stager in the middle. It then lags the port's own state by two cycles, so a port is
+    // held closed for the two cycles after the stager's own close to it, which the port has
+    // not shown yet. A port that goes down can still look ready for those cycles, and
+    // a datagram staged into it is dropped there like one that it was taking when it went down.
+    logic [PORTS-1:0] port_open;
+    logic [PORTS-1:0] closed;
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            port_open <= '0;
+            closed    <= '0;
+        end else begin
+            port_open <= port_ready & ~stage_close & ~closed;
+            closed    <= stage_close;
+        end
+    end
+
     // A lane whose queue holds the start of a datagram is eligible when its port can take
-    // one. The choice takes two more stages, covered by STAGE_SETTLE and STAGE_SETTLE2. A
-    // port that has just been given a buffer can still look ready in them, so the
-    // readiness of the chosen lane's port is checked again, from lane_ready, when the lane
-    // is opened.
+    // one. The choice takes two more stages, covered by STAGE_SETTLE and STAGE_SETTLE2, so
+    // the readiness of the chosen lane's port is checked again, from lane_ready, when the
+    // lane is opened.
     logic [LANES-1:0] lane_ready;
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
@@ -79,8 +96,8 @@ module udp_stage #(
             choice_valid <= 1'b0;
         end else begin
             for (int l = 0; l < LANES; l++) begin
-                lane_ready[l] <= port_ready[queue_port[2*l +: 2]];
-                eligible[l]   <= queue_valid[l] && port_ready[queue_port[2*l +: 2]] && !lane_own[l]
+                lane_ready[l] <= port_open[queue_port[2*l +: 2]];
+                eligible[l]   <= queue_valid[l] && port_open[queue_port[2*l +: 2]] && !lane_own[l]
                                  && !queue_cancel[l];
                 above[l]      <= eligible[l] && LANE_BITS'(l) > last_lane;
             end
@@ -90,31 +107,42 @@ module udp_stage #(
         end
     end
 
-    // Staging: descriptor words 0 to 7 and then the row data. While reading, the owned
-    // lane's queue hands a word on whenever it holds one, up to the datagram's last word,
-    // and the word comes back registered beside the queues.
+    // Staging: descriptor words 0 to 7 and then the row data. While lane_read marks the
+    // owned lane, its queue hands a word on whenever it holds one, up to the datagram's last
+    // word, and the word comes back registered beside the queue. lane_read repeats lane_own
+    // while the lane is read, in registers of its own that are placed beside the queues.
     logic [1:0]            stage_port;
     logic [1:0]            choice_port;
     logic                  stream_valid;
     logic                  stream_last;
     logic [31:0]           stream_word;
     logic [3:0]            index;
-    logic                  ram_we;
     logic [31:0]           ram_wdata;
     logic [WORDS_LOG2-1:0] write_word;
     logic [1:0]            tail_bytes;
     logic                  sum_take;
+    logic                  sum_first;
     logic                  sum_valid;
+    logic                  sum_restart;
     logic [31:0]           sum_word;
     logic [25:0]           stage_sum;
     logic [10:0]           desc_bytes;
     logic [1:0]            drain;
     logic                  abandoned;
     logic                  write_now;
+    logic                  ending;
+    logic                  drained;
 
     assign choice_port = queue_port[2*choice +: 2];
 
-    assign abandoned = |(lane_own & queue_cancel);
+    // The abandon is registered, because the cancels come from the eight queues. The owned
+    // queue has stopped its pops by itself in the cycle of its cancel.
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx)
+            abandoned <= 1'b0;
+        else
+            abandoned <= |(lane_own & queue_cancel);
+    end
 
     // header words 0 to 3 and the row data go into the port buffer; words 6 and 7
     // (destination IP and the byte-swapped ports) are summed without being written
@@ -132,7 +160,7 @@ module udp_stage #(
         endcase
     endfunction
 
-    // a pulled word is registered beside the queues and reaches stream_word a cycle later
+    // a pulled word is registered beside its queue and reaches stream_word a cycle later
     always_ff @(posedge clk_tx) begin
         stream_word <= pulled_word;
         ram_wdata   <= stream_valid && stream_last && index[3] ? keep_bytes(stream_word, tail_bytes)
@@ -190,16 +218,19 @@ module udp_stage #(
             stage_port   <= '0;
             lane_own     <= '0;
             last_lane    <= LANE_BITS'(LANES - 1);
-            reading      <= 1'b0;
+            lane_read    <= '0;
             stream_valid <= 1'b0;
             stream_last  <= 1'b0;
+            ending       <= 1'b0;
+            drained      <= 1'b1;
             index        <= '0;
-            ram_we       <= 1'b0;
             stage_we     <= '0;
             stage_word   <= '0;
             write_word   <= '0;
             sum_take     <= 1'b0;
+            sum_first    <= 1'b0;
             sum_valid    <= 1'b0;
+            sum_restart  <= 1'b0;
             stage_sum    <= '0;
             drain        <= '0;
             stage_close  <= '0;
@@ -209,43 +240,54 @@ module udp_stage #(
             lane_taken   <= '0;
             stream_valid <= pulled;
             stream_last  <= pulled_last;
+
+            // The state machine takes the datagram's end and the drained pipeline from
+            // registers of its own, which equal stream_valid && stream_last and the three
+            // pipeline valids of the next cycle, because the stream registers sit beside
+            // the port buffers.
+            ending  <= pulled_last && stage_state == STAGE_READ;
+            drained <= !pulled && !write_now && !sum_take;
             if (stream_valid && !index[3])
                 index <= index + 1'b1;
 
-            ram_we     <= write_now;
             stage_we   <= write_now ? PORTS'(1) << stage_port : '0;
             stage_word <= write_word;
             if (write_now)
                 write_word <= write_word + 1'b1;
-            sum_take   <= stream_valid && index != 4'd4 && index != 4'd5;
-            sum_valid  <= sum_take;
+            sum_take    <= stream_valid && index != 4'd4 && index != 4'd5;
+            sum_first   <= stream_valid && index == 4'd0;
+            sum_valid   <= sum_take;
+            sum_restart <= sum_first;
+
+            // The sum restarts at the pseudo-header protocol number, 17, with the first word of
+            // a datagram, and not at the pick, so that no control from the middle of the stager
+            // reaches these registers beside the port buffers.
             if (sum_valid)
-                stage_sum <= stage_sum + 26'({sum_word[7:0], sum_word[15:8]})
-                                       + 26'({sum_word[23:16], sum_word[31:24]});
+                stage_sum <= (sum_restart ? 26'd17 : stage_sum) + 26'({sum_word[7:0], sum_word[15:8]})
+                                                                + 26'({sum_word[23:16], sum_word[31:24]});
 
             case (stage_state)
                 STAGE_PICK: begin
                     index      <= '0;
                     write_word <= '0;
-                    // after an abandoned lane the write and sum pipeline drains first
-                    if (lane_ready[choice] && choice_valid && !pulled && !stream_valid && !ram_we && !sum_valid) begin
-                        // the sum starts at the pseudo-header protocol number, 17
-                        stage_sum   <= 26'd17;
+                    // After an abandoned lane the write and sum pipeline drains first. Its last
+                    // pull is at least three cycles old here, so pulled is not checked.
+                    if (lane_ready[choice] && choice_valid && drained) begin
                         lane_own    <= LANES'(1) << choice;
                         last_lane   <= choice;
                         stage_port  <= choice_port;
-                        reading     <= 1'b1;
+                        lane_read   <= LANES'(1) << choice;
                         stage_state <= STAGE_READ;
                     end
                 end
                 STAGE_READ: begin
                     if (abandoned) begin
                         lane_own    <= '0;
-                        reading     <= 1'b0;
+                        lane_read   <= '0;
                         stage_state <= STAGE_SETTLE;
-                    end else if (stream_valid && stream_last) begin
+                    end else if (ending) begin
                         drain       <= '0;
-                        reading     <= 1'b0;
+                        lane_read   <= '0;
                         stage_state <= STAGE_SUM;
                     end
                 end

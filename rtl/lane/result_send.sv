@@ -37,18 +37,15 @@ module result_send #(
         SEND_DRAIN
     } send_state_t;
 
-    // returns, registered on entry
-    logic [COUNT_BITS-1:0] freed_in;
+    // returns, registered on entry, the freed count in the room register below
     logic                  taken_in;
     logic                  cleared_in;
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            freed_in   <= '0;
             taken_in   <= 1'b0;
             cleared_in <= 1'b0;
         end else begin
-            freed_in   <= COUNT_BITS'(freed);
             taken_in   <= taken;
             cleared_in <= cleared;
         end
@@ -79,15 +76,34 @@ module result_send #(
     logic                  last;
     logic [31:0]           word;
 
-    // every word is charged against the queue, freed as the stager reads it
-    assign room = COUNT_BITS'(sent - freed_in) != COUNT_BITS'(CREDITS);
-    assign send = state == SEND_WORDS && rd_desc_valid && room;
+    // Every word is charged against the queue, freed as the stager reads it. The room is
+    // registered from the counts of the next cycle, so the pops start at flops, and a word
+    // sent in this cycle only selects between the two compares.
+    logic [COUNT_BITS-1:0] outstanding;
+
+    assign outstanding = COUNT_BITS'(sent - COUNT_BITS'(freed));
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx)
+            room <= 1'b1;
+        else if (send)
+            room <= outstanding != COUNT_BITS'(CREDITS - 1);
+        else
+            room <= outstanding != COUNT_BITS'(CREDITS);
+    end
+
+    assign send = state == SEND_WORDS && room;
     assign word = index[3] ? rd_data : desc_words[32*index[2:0] +: 32];
     assign last = index[3] ? left == 9'd1 : index == 4'd7 && left == 9'd0;
 
-    // rd_data shows the head word of the FIFO, and a pop brings the next one a cycle later
+    // rd_data shows the head word of the FIFO, and a pop brings the next one a cycle later.
+    // In SEND_WORDS and SEND_WAIT the head descriptor stays valid until the sender pops it
+    // or a flush starts, and the FIFO ignores both pops while it follows a flush, so the
+    // sender sends and pops without rd_desc_valid, which keeps the flush handshake away
+    // from its registers and the FIFO's read address. In the first cycle of a flush one
+    // more word can go out, in the same beat as the cancel, which clears it from the queue.
     assign rd_data_pop = send & index[3];
-    assign rd_desc_pop = state == SEND_WAIT && rd_desc_valid && taken_in;
+    assign rd_desc_pop = state == SEND_WAIT && taken_in;
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
