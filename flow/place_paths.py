@@ -61,7 +61,17 @@ def location(cell):
     return (loc.x, loc.y)
 
 
-def clock_of(cell):
+def ram_port_clock(cell, pin):
+    # in the 36-bit organization port A writes and the whole read word leaves at port B
+    wide = param(cell, "DATA_WIDTH_A") in ("36", "00000000000000000000000000100100")
+    side = "B" if wide and pin.startswith("DO") else pin[2] if pin.startswith(("DO", "DI", "AD", "CS")) else pin[-1]
+    port = ports[cell.name].get("CLK" + side)
+    return port.net.name if port is not None and port.net is not None else None
+
+
+def clock_of(cell, pin=None):
+    if cell.type == "DP16KD" and pin is not None:
+        return ram_port_clock(cell, pin)
     for name in ("CLK", "CLKA", "WCK"):
         port = ports[cell.name].get(name)
         if port is not None and port.net is not None:
@@ -130,7 +140,7 @@ for name, net in nets.items():
     if driver.type == "TRELLIS_COMB":
         continue
     arrival[name] = launch_delay(driver, net.driver.port)
-    source[name] = (None, driver.name, net.driver.port, clock_of(driver))
+    source[name] = (None, driver.name, net.driver.port, clock_of(driver, net.driver.port))
 
 # propagate through logic cells in order of their drivers
 done = set()
@@ -182,7 +192,7 @@ for name, net in nets.items():
         cell = user.cell
         if cell is None or cell.type == "TRELLIS_COMB" or user.port in CLOCK_PORTS:
             continue
-        clock = clock_of(cell)
+        clock = clock_of(cell, user.port)
         setup = RAM_SETUP if cell.type == "DP16KD" else SETUP
         total = arrival[name] + connection(net, user) + setup
         ends[clock].append((total, name, cell.name, user.port, connection(net, user)))
