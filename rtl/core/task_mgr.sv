@@ -212,6 +212,22 @@ module task_mgr (
         end
     end
 
+    // fault inputs, registered on entry
+    // They come from the link monitors and the ports across the card, so an abort is
+    // decided one cycle after the fault arrives.
+    logic [LINKS-1:0] lost;
+    logic [3:0]       down;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lost <= '0;
+            down <= '0;
+        end else begin
+            lost <= link_lost;
+            down <= port_down;
+        end
+    end
+
     // lane reports and credit returns, registered on entry
     logic [LANES-1:0] report_ended;
     logic [LANES-1:0] report_release;
@@ -709,9 +725,9 @@ module task_mgr (
             abort_ev[l]      = 1'b0;
             abort_ev_code[l] = CODE_LINK_LOST;
             if (live) begin
-                if (link_lost[own_link[l]] || own_stale[l] || new_epoch[own_link[l]]) begin
+                if (lost[own_link[l]] || own_stale[l] || new_epoch[own_link[l]]) begin
                     abort_ev[l] = 1'b1;
-                end else if (port_down[own_port[l]]) begin
+                end else if (down[own_port[l]]) begin
                     abort_ev[l]      = 1'b1;
                     abort_ev_code[l] = CODE_PORT_DOWN;
                 end

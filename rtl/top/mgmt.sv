@@ -148,7 +148,6 @@ module mgmt #(
     logic page_write;
 
     assign write_here      = wr_en && wr_addr[15:8] == 8'h00;
-    assign mdio_start      = write_here && wr_addr[7:0] == 8'h30 && wr_data[31] && !mdio_busy;
     assign flash_cmd_write = write_here && wr_addr[7:0] == 8'h40;
     assign page_write      = write_here && wr_addr[7:6] == 2'b10 && !flash_busy;
 
@@ -273,14 +272,23 @@ module mgmt #(
     end
 
     // mdio master
+    // The start is registered, and the frame is taken from the command register that
+    // the same write loads, so the write decode does not reach the master near its pins.
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            mdio_start <= 1'b0;
+        else
+            mdio_start <= write_here && wr_addr[7:0] == 8'h30 && wr_data[31] && !mdio_busy;
+    end
+
     mgmt_mdio #(.HALF_PERIOD(MDC_HALF_PERIOD)) mdio (
         .clk        (clk_core),
         .rst        (rst_core),
         .start      (mdio_start),
-        .read       (wr_data[26]),
-        .phy        (wr_data[25:21]),
-        .register   (wr_data[20:16]),
-        .write_data (wr_data[15:0]),
+        .read       (mdio_read),
+        .phy        (mdio_phy),
+        .register   (mdio_register),
+        .write_data (mdio_write_data),
         .busy       (mdio_busy),
         .done       (mdio_done),
         .read_data  (mdio_read_data),
@@ -451,7 +459,14 @@ module mgmt #(
                 register_value = register_value | gated[g][i];
     end
 
-    // Read pipeline, a fixed three cycles for registers, counters when their value is ready.
+    // The OR of the copies is registered, so it is ready with the page buffer word.
+    logic [31:0] register_word;
+
+    always_ff @(posedge clk_core)
+        register_word <= register_value;
+
+    // Read pipeline, a fixed four cycles for registers and the page, counters when their
+    // value is ready.
     // While the counters are in reset a counter read ends at once with 0, because no value
     // would come.
     logic counters_held;
@@ -480,11 +495,10 @@ module mgmt #(
                 read_counter <= rd_addr[15:10] == 6'd0 && rd_addr[9:8] != 2'b00;
             end
 
-            // The page buffer output is only valid in the second cycle after the read. Page and
-            // counter reads select no register group, so the sources are ORed. A register word
-            // is taken a cycle ahead of rd_valid, which the port reads only with rd_valid.
-            if (read_counter ? counter_done : read_stage[1])
-                rd_data <= register_value | (read_page ? page_rdata : '0)
+            // The page buffer output is only valid in the third cycle after the read. Page and
+            // counter reads select no register group, so the sources are ORed.
+            if (read_counter ? counter_done : read_stage[2])
+                rd_data <= register_word | (read_page ? page_rdata : '0)
                            | (read_counter && !counters_held ? counter_data : '0);
 
             rd_valid <= read_counter ? counter_done : read_stage[2];

@@ -69,21 +69,50 @@ module mgmt_flash #(
         S_DESELECT
     } state_t;
 
+    // register side and commands, registered on entry
+    // The register block and the page buffer are placed far apart, so the request is
+    // registered here and the page read returns a cycle later than the request.
+    logic        page_request;
+    logic        page_write;
+    logic [5:0]  page_index;
+    logic [31:0] page_data;
+    logic        command_write;
+    logic [3:0]  command_code;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            page_request  <= 1'b0;
+            page_write    <= 1'b0;
+            command_write <= 1'b0;
+        end else begin
+            page_request  <= page_access;
+            page_write    <= page_we;
+            command_write <= cmd_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        page_index   <= page_addr;
+        page_data    <= page_wdata;
+        command_code <= cmd_code;
+    end
+
     // page buffer, one port shared with the register side, which has priority
+    // Both sides drive the port from registers, so no decode reaches the block ram.
     logic [31:0] page [64];
-    logic        ctl_access;
-    logic        ctl_we;
-    logic [5:0]  ctl_addr;
-    logic [31:0] ctl_wdata;
+    logic        ctl_request;
+    logic        ctl_write;
+    logic [5:0]  ctl_index;
+    logic [31:0] word;
     logic        ctl_grant;
     logic        port_we;
     logic [5:0]  port_addr;
     logic [31:0] port_wdata;
 
-    assign ctl_grant  = ctl_access & ~page_access;
-    assign port_we    = page_access ? page_we : ctl_grant & ctl_we;
-    assign port_addr  = page_access ? page_addr : ctl_addr;
-    assign port_wdata = page_access ? page_wdata : ctl_wdata;
+    assign ctl_grant  = ctl_request & ~page_request;
+    assign port_we    = page_request ? page_write : ctl_grant & ctl_write;
+    assign port_addr  = page_request ? page_index : ctl_index;
+    assign port_wdata = page_request ? page_data : word;
 
     // the block ram output is registered once more, because its own clock-to-out is slow
     logic [31:0] page_out;
@@ -100,7 +129,7 @@ module mgmt_flash #(
     logic command_ok;
 
     always_comb begin
-        case (cmd_code)
+        case (command_code)
             CODE_ERASE:   command_ok = flash_addr[15:0] == 16'd0 && !flash_addr[23];
             CODE_PROGRAM: command_ok = flash_addr[7:0] == 8'd0 && !flash_addr[23];
             CODE_READ:    command_ok = flash_addr[7:0] == 8'd0;
@@ -210,7 +239,6 @@ module mgmt_flash #(
     logic [1:0]               addr_byte;
     logic [24:0]              remaining;
     logic [7:0]               byte_index;
-    logic [31:0]              word;
     logic [31:0]              crc_final;
     logic [31:0]              crc_next;
     logic [TIMEOUT_WIDTH-1:0] poll_time;
@@ -223,20 +251,11 @@ module mgmt_flash #(
         .crc_out     (crc_next)
     );
 
-    // a page word is stored after its last byte has moved the index on
-    assign ctl_addr = state == S_STORE ? byte_index[7:2] - 6'd1 : byte_index[7:2];
-    assign ctl_wdata = word;
+    // A fetch reads the word of the next byte and a store writes the word of the byte
+    // just received. The request is set with the state and held until it is granted.
+    logic [7:0] next_byte;
 
-    always_comb begin
-        ctl_access = 1'b0;
-        ctl_we     = 1'b0;
-        if (state == S_FETCH && fetched == 2'd0)
-            ctl_access = 1'b1;
-        if (state == S_STORE) begin
-            ctl_access = 1'b1;
-            ctl_we     = 1'b1;
-        end
-    end
+    assign next_byte = byte_index + 8'd1;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -260,6 +279,9 @@ module mgmt_flash #(
             remaining       <= '0;
             word            <= '0;
             fetched         <= '0;
+            ctl_request     <= 1'b0;
+            ctl_write       <= 1'b0;
+            ctl_index       <= '0;
         end else begin
             done_event      <= 1'b0;
             refused_event   <= 1'b0;
@@ -267,20 +289,20 @@ module mgmt_flash #(
             engine_start    <= 1'b0;
 
             // a new command is checked before anything else, and a refused one leaves the running command alone
-            if (cmd_write) begin
+            if (command_write) begin
                 if (busy || !command_ok) begin
                     refused       <= 1'b1;
                     refused_event <= 1'b1;
                 end else begin
                     busy         <= 1'b1;
-                    command      <= cmd_code;
-                    last_command <= cmd_code;
+                    command      <= command_code;
+                    last_command <= command_code;
                     refused      <= 1'b0;
                     timeout      <= 1'b0;
                     jump_done    <= 1'b0;
                     jump_pass    <= 1'b0;
                     state        <= S_GAP;
-                    case (cmd_code)
+                    case (command_code)
                         CODE_ERASE,
                         CODE_PROGRAM: step <= STEP_WREN;
                         CODE_READ:    step <= STEP_READ;
@@ -331,8 +353,11 @@ module mgmt_flash #(
                     end else if (step == STEP_ERASE || remaining == '0) begin
                         state <= S_DESELECT;
                     end else if (step == STEP_PROGRAM) begin
-                        fetched <= '0;
-                        state   <= S_FETCH;
+                        fetched     <= '0;
+                        ctl_request <= 1'b1;
+                        ctl_write   <= 1'b0;
+                        ctl_index   <= byte_index[7:2];
+                        state       <= S_FETCH;
                     end else begin
                         engine_start <= 1'b1;
                         engine_tx    <= 8'h00;
@@ -342,6 +367,8 @@ module mgmt_flash #(
 
                 // program data, one page word read per byte and taken two cycles after the read
                 S_FETCH: begin
+                    if (ctl_grant)
+                        ctl_request <= 1'b0;
                     if (ctl_grant || fetched != 2'd0)
                         fetched <= fetched + 2'd1;
                     if (fetched == 2'd2) begin
@@ -366,12 +393,18 @@ module mgmt_flash #(
                         remaining  <= remaining - 25'd1;
                         word       <= {rx_shift, word[31:8]};
                         if (step == STEP_READ && byte_index[1:0] == 2'd3) begin
-                            state <= S_STORE;
+                            ctl_request <= 1'b1;
+                            ctl_write   <= 1'b1;
+                            ctl_index   <= byte_index[7:2];
+                            state       <= S_STORE;
                         end else if (remaining == 25'd1) begin
                             state <= S_DESELECT;
                         end else if (step == STEP_PROGRAM) begin
-                            fetched <= '0;
-                            state   <= S_FETCH;
+                            fetched     <= '0;
+                            ctl_request <= 1'b1;
+                            ctl_write   <= 1'b0;
+                            ctl_index   <= next_byte[7:2];
+                            state       <= S_FETCH;
                         end else begin
                             engine_start <= 1'b1;
                             engine_tx    <= 8'h00;
@@ -380,6 +413,7 @@ module mgmt_flash #(
                 end
 
                 S_STORE: if (ctl_grant) begin
+                    ctl_request <= 1'b0;
                     if (remaining == '0) begin
                         state <= S_DESELECT;
                     end else begin
@@ -421,7 +455,7 @@ module mgmt_flash #(
     assign data_byte = state == S_DATA && engine_done && step != STEP_POLL;
 
     always_ff @(posedge clk) begin
-        if (cmd_write && !busy && command_ok)
+        if (command_write && !busy && command_ok)
             gap_count <= '0;
         if (state == S_GAP)
             gap_count <= gap_count + 1'b1;
@@ -438,7 +472,7 @@ module mgmt_flash #(
         end
 
         if (data_byte) begin
-            byte_index <= byte_index + 8'd1;
+            byte_index <= next_byte;
             crc_final  <= ~crc_next;
         end
     end
