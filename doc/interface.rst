@@ -280,7 +280,8 @@ sent most significant bit first.
      - 32 per word
      - One or more words. The address increments by one after each word
 
-A write takes effect when the 32nd bit of its word is sampled. A word cut short by
+A write takes effect two ``clk_core`` cycles after the 32nd bit of its word is sampled,
+because the write is registered once more where it leaves the port. A word cut short by
 ``bmc_csn`` is not written. A read captures the first register when the last
 address bit is sampled, and each following register when the first bit of the
 previous word is launched, so every register is captured at least eight SCK

@@ -1760,13 +1760,13 @@ Abort time
 ----------
 
 The steps after detection are the same for every fault. The monitor's output
-crosses into ``clk_core`` in 30 ns, ``task_mgr`` decides the abort of every affected
-lane in the same cycle (10 ns), and the abort reaches the lane in its lane beat
-3 cycles later (30 ns with one stage, section `Lane beats`_). The flush of a lane
-input buffer does not wait for the data to be read or for the link. It takes one
-64-bit entry per cycle up to the task's end marker, at most the 512 words that the
-credits allow and the end marker, 513 cycles (5.13 µs), and the lanes flush side by
-side.
+crosses into ``clk_core`` in 30 ns, ``task_mgr`` registers it on entry and decides the
+abort of every affected lane in the next cycle (20 ns), and the abort reaches the lane
+in its lane beat 3 cycles later (30 ns with one stage, section `Lane beats`_). The
+flush of a lane input buffer does not wait for the data to be read or for the link.
+It takes one 64-bit entry per cycle up to the task's end marker, at most the 512
+words that the credits allow and the end marker, 513 cycles (5.13 µs), and the lanes
+flush side by side.
 
 .. list-table:: Abort time, worst case
    :header-rows: 1
@@ -1785,15 +1785,15 @@ side.
      - 0.08 µs
      - 0.08 µs
    * - Crossing into ``clk_core``, abort decision and lane beat
-     - 0.07 µs
-     - 0.07 µs
-     - 0.07 µs
+     - 0.08 µs
+     - 0.08 µs
+     - 0.08 µs
    * - Lane flush
      - 5.13 µs
      - 5.13 µs
      - 5.13 µs
    * - Total
-     - 46.2 µs
+     - 46.3 µs
      - 87.2 µs
      - 7.3 µs
 

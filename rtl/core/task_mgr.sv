@@ -97,6 +97,16 @@ module task_mgr (
         end
     end
 
+    // link epochs, registered on entry
+    // They arrive through the Gray decoders of the link receivers. Every check below takes
+    // this copy, so the task manager sees an epoch change a cycle later, and as a whole. The
+    // copy has no reset, so it holds the link's epoch in the first cycle after a core reset.
+    logic [7:0] epoch_in [LINKS];
+
+    always_ff @(posedge clk)
+        for (int k = 0; k < LINKS; k++)
+            epoch_in[k] <= link_epoch[8*k +: 8];
+
     // After a core reset no OPEN is taken from a link before its epoch has moved on,
     // because frames of the old epoch may still wait in the link's frame buffer.
     logic [LINKS-1:0] epoch_loaded;
@@ -113,8 +123,8 @@ module task_mgr (
             for (int k = 0; k < LINKS; k++) begin
                 if (!epoch_loaded[k]) begin
                     epoch_loaded[k] <= 1'b1;
-                    epoch_start[k]  <= link_epoch[8*k +: 8];
-                end else if (link_epoch[8*k +: 8] != epoch_start[k]) begin
+                    epoch_start[k]  <= epoch_in[k];
+                end else if (epoch_in[k] != epoch_start[k]) begin
                     bump_seen[k] <= 1'b1;
                 end
             end
@@ -134,8 +144,8 @@ module task_mgr (
             end
         end else begin
             for (int k = 0; k < LINKS; k++) begin
-                epoch_of[k]  <= link_epoch[8*k +: 8];
-                new_epoch[k] <= link_epoch[8*k +: 8] != epoch_of[k];
+                epoch_of[k]  <= epoch_in[k];
+                new_epoch[k] <= epoch_in[k] != epoch_of[k];
             end
         end
     end
@@ -339,7 +349,7 @@ module task_mgr (
             owner_ok[k] <= own_link[lane] == 1'(k) && owned[lane] == {head_data[k][31:24], head_data[k][63:48]};
             len_zero[k] <= length == 10'd0;
             len_desc[k] <= length == DESC_BYTES;
-            epoch_ok[k] <= head_data[k][31:24] == link_epoch[8*k +: 8] && bump_seen[k];
+            epoch_ok[k] <= head_data[k][31:24] == epoch_in[k] && bump_seen[k];
             charge[k]   <= (length == 10'd0) ? 4'd1 : length[9:6] + 4'(length[5:0] != 6'd0);
         end
     end
@@ -415,7 +425,7 @@ module task_mgr (
             .clk        (clk),
             .rst        (rst),
             .epoch      (epoch_of[k]),
-            .epoch_next (link_epoch[8*k +: 8]),
+            .epoch_next (epoch_in[k]),
             .new_epoch  (new_epoch[k]),
             .cr_valid   (return_valid),
             .cr_link    (return_link),

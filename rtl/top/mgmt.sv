@@ -151,6 +151,58 @@ module mgmt #(
     assign flash_cmd_write = write_here && wr_addr[7:0] == 8'h40;
     assign page_write      = write_here && wr_addr[7:6] == 2'b10 && !flash_busy;
 
+    // register writes, decoded and registered where they leave the port
+    // The settings sit beside their loads across the card, so each one is loaded from a
+    // registered strobe and registered data, and a write takes effect a cycle after the
+    // port presents it. The flash command and the page buffer are registered in the
+    // flash controller, so they keep the same cycle.
+    logic        write_alert;
+    logic        write_mask;
+    logic        write_ip;
+    logic        write_enable;
+    logic        write_reset;
+    logic [3:0]  write_mac_lo;
+    logic [3:0]  write_mac_hi;
+    logic        write_mdio;
+    logic        write_flash_addr;
+    logic        write_flash_length;
+    logic        write_jump_crc;
+    logic [31:0] write_data;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            write_alert        <= 1'b0;
+            write_mask         <= 1'b0;
+            write_ip           <= 1'b0;
+            write_enable       <= 1'b0;
+            write_reset        <= 1'b0;
+            write_mac_lo       <= '0;
+            write_mac_hi       <= '0;
+            write_mdio         <= 1'b0;
+            write_flash_addr   <= 1'b0;
+            write_flash_length <= 1'b0;
+            write_jump_crc     <= 1'b0;
+        end else begin
+            write_alert        <= write_here && wr_addr[7:0] == 8'h02;
+            write_mask         <= write_here && wr_addr[7:0] == 8'h03;
+            write_ip           <= write_here && wr_addr[7:0] == 8'h04;
+            write_enable       <= write_here && wr_addr[7:0] == 8'h05;
+            write_reset        <= write_here && wr_addr[7:0] == 8'h06;
+            for (int p = 0; p < 4; p++) begin
+                write_mac_lo[p] <= write_here && wr_addr[7:0] == 8'(8 + 2 * p);
+                write_mac_hi[p] <= write_here && wr_addr[7:0] == 8'(9 + 2 * p);
+            end
+            write_mdio         <= write_here && wr_addr[7:0] == 8'h30;
+            write_flash_addr   <= write_here && wr_addr[7:0] == 8'h41;
+            write_flash_length <= write_here && wr_addr[7:0] == 8'h42;
+            write_jump_crc     <= write_here && wr_addr[7:0] == 8'h45;
+        end
+    end
+
+    always_ff @(posedge clk_core)
+        write_data <= wr_data;
+
+    // settings
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             alert_mask      <= '0;
@@ -168,25 +220,35 @@ module mgmt #(
             flash_length    <= '0;
             jump_crc        <= '0;
             reset_hold      <= '0;
-        end else if (write_here) begin
-            case (wr_addr[7:0])
-                8'h03: alert_mask  <= wr_data[12:0];
-                8'h04: card_ip     <= wr_data;
-                8'h05: port_enable <= wr_data[3:0];
-                8'h06: reset_hold  <= wr_data[7:0];
-                8'h08, 8'h0A, 8'h0C, 8'h0E: mac_lo[wr_addr[2:1]] <= wr_data;
-                8'h09, 8'h0B, 8'h0D, 8'h0F: mac_hi[wr_addr[2:1]] <= wr_data[15:0];
-                8'h30: if (!mdio_busy) begin
-                    mdio_read       <= wr_data[26];
-                    mdio_phy        <= wr_data[25:21];
-                    mdio_register   <= wr_data[20:16];
-                    mdio_write_data <= wr_data[15:0];
-                end
-                8'h41: if (!flash_busy) flash_addr   <= wr_data[23:0];
-                8'h42: if (!flash_busy) flash_length <= wr_data[24:0];
-                8'h45: if (!flash_busy) jump_crc     <= wr_data;
-                default: ;
-            endcase
+        end else begin
+            if (write_mask)
+                alert_mask <= write_data[12:0];
+            if (write_ip)
+                card_ip <= write_data;
+            if (write_enable)
+                port_enable <= write_data[3:0];
+            if (write_reset)
+                reset_hold <= write_data[7:0];
+            for (int p = 0; p < 4; p++) begin
+                if (write_mac_lo[p])
+                    mac_lo[p] <= write_data;
+                if (write_mac_hi[p])
+                    mac_hi[p] <= write_data[15:0];
+            end
+            if (write_mdio && !mdio_busy) begin
+                mdio_read       <= write_data[26];
+                mdio_phy        <= write_data[25:21];
+                mdio_register   <= write_data[20:16];
+                mdio_write_data <= write_data[15:0];
+            end
+            if (!flash_busy) begin
+                if (write_flash_addr)
+                    flash_addr <= write_data[23:0];
+                if (write_flash_length)
+                    flash_length <= write_data[24:0];
+                if (write_jump_crc)
+                    jump_crc <= write_data;
+            end
         end
     end
 
@@ -203,8 +265,8 @@ module mgmt #(
             pulse_count   <= '0;
             reset_request <= '0;
         end else begin
-            if (write_here && wr_addr[7:0] == 8'h06 && wr_data[15:8] != 8'd0) begin
-                reset_pulse <= reset_pulse | wr_data[15:8];
+            if (write_reset && write_data[15:8] != 8'd0) begin
+                reset_pulse <= reset_pulse | write_data[15:8];
                 pulse_count <= '1;
             end else if (pulse_count != 4'd0) begin
                 pulse_count <= pulse_count - 4'd1;
@@ -213,6 +275,23 @@ module mgmt #(
             end
             reset_request <= reset_hold | reset_pulse;
         end
+    end
+
+    // status, registered on entry
+    // The link epoch and acknowledge arrive through the Gray decoders of the link
+    // receivers, so they are registered before any logic.
+    logic [1:0]  link_up_in;
+    logic [1:0]  link_lost_in;
+    logic [15:0] link_epoch_in;
+    logic [31:0] link_ack_in;
+    logic [23:0] port_status_in;
+
+    always_ff @(posedge clk_core) begin
+        link_up_in     <= link_up;
+        link_lost_in   <= link_lost;
+        link_epoch_in  <= link_epoch;
+        link_ack_in    <= link_ack;
+        port_status_in <= port_status;
     end
 
     // alerts
@@ -226,13 +305,13 @@ module mgmt #(
     logic        jump_fail_event;
 
     for (genvar p = 0; p < 4; p++) begin : g_port_up
-        assign port_up[p] = port_status[6*p + 5];
+        assign port_up[p] = port_status_in[6*p + 5];
     end
 
     always_comb begin
-        alert_event[1:0]  = link_lost & ~link_lost_last;
-        alert_event[2]    = link_epoch[7:0] != link_epoch_last[7:0];
-        alert_event[3]    = link_epoch[15:8] != link_epoch_last[15:8];
+        alert_event[1:0]  = link_lost_in & ~link_lost_last;
+        alert_event[2]    = link_epoch_in[7:0] != link_epoch_last[7:0];
+        alert_event[3]    = link_epoch_in[15:8] != link_epoch_last[15:8];
         alert_event[7:4]  = port_up_last & ~port_up;
         alert_event[8]    = flash_done;
         alert_event[9]    = flash_refused_event;
@@ -245,11 +324,17 @@ module mgmt #(
 
     // The status inputs are sampled for one cycle after a reset before edges count. The
     // status comes from the logic behind management, so its own reset holds them off too.
+    // The entry flops delay the status by a cycle, so the hold does as well.
+    logic settling;
+
     always_ff @(posedge clk_core or posedge rst_logic) begin
-        if (rst_logic)
-            primed <= 1'b0;
-        else
-            primed <= 1'b1;
+        if (rst_logic) begin
+            settling <= 1'b0;
+            primed   <= 1'b0;
+        end else begin
+            settling <= 1'b1;
+            primed   <= settling;
+        end
     end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
@@ -260,11 +345,11 @@ module mgmt #(
             alert           <= '0;
             bmc_alert_n     <= 1'b1;
         end else begin
-            link_lost_last  <= link_lost;
-            link_epoch_last <= link_epoch;
+            link_lost_last  <= link_lost_in;
+            link_epoch_last <= link_epoch_in;
             port_up_last    <= port_up;
-            if (write_here && wr_addr[7:0] == 8'h02)
-                alert <= (alert & ~wr_data[12:0]) | alert_event;
+            if (write_alert)
+                alert <= (alert & ~write_data[12:0]) | alert_event;
             else
                 alert <= alert | alert_event;
             bmc_alert_n <= ~|(alert & alert_mask);
@@ -272,23 +357,16 @@ module mgmt #(
     end
 
     // mdio master
-    // The start is registered, and the frame is taken from the command register that
-    // the same write loads, so the write decode does not reach the master near its pins.
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)
-            mdio_start <= 1'b0;
-        else
-            mdio_start <= write_here && wr_addr[7:0] == 8'h30 && wr_data[31] && !mdio_busy;
-    end
+    assign mdio_start = write_mdio && write_data[31] && !mdio_busy;
 
     mgmt_mdio #(.HALF_PERIOD(MDC_HALF_PERIOD)) mdio (
         .clk        (clk_core),
         .rst        (rst_core),
         .start      (mdio_start),
-        .read       (mdio_read),
-        .phy        (mdio_phy),
-        .register   (mdio_register),
-        .write_data (mdio_write_data),
+        .read       (write_data[26]),
+        .phy        (write_data[25:21]),
+        .register   (write_data[20:16]),
+        .write_data (write_data[15:0]),
         .busy       (mdio_busy),
         .done       (mdio_done),
         .read_data  (mdio_read_data),
@@ -376,11 +454,11 @@ module mgmt #(
     logic [31:0] lane_word [8];
 
     for (genvar p = 0; p < 4; p++) begin : g_port_word
-        assign port_word[p] = port_status[6*p +: 6];
+        assign port_word[p] = port_status_in[6*p +: 6];
     end
 
     for (genvar n = 0; n < 2; n++) begin : g_link_word
-        assign link_word[n] = {link_ack[16*n +: 16], link_epoch[8*n +: 8], 6'd0, link_lost[n], link_up[n]};
+        assign link_word[n] = {link_ack_in[16*n +: 16], link_epoch_in[8*n +: 8], 6'd0, link_lost_in[n], link_up_in[n]};
     end
 
     for (genvar l = 0; l < 8; l++) begin : g_lane_word
@@ -394,7 +472,7 @@ module mgmt #(
                 word[g][i] = '0;
 
         word[0][0] = ID_VALUE;
-        word[0][1] = {22'd0, mdio_busy, flash_busy, port_up, link_lost, link_up};
+        word[0][1] = {22'd0, mdio_busy, flash_busy, port_up, link_lost_in, link_up_in};
         word[0][2] = {19'd0, alert};
         word[0][3] = {19'd0, alert_mask};
         word[0][4] = card_ip;

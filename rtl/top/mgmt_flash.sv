@@ -242,6 +242,7 @@ module mgmt_flash #(
     logic [31:0]              crc_final;
     logic [31:0]              crc_next;
     logic [TIMEOUT_WIDTH-1:0] poll_time;
+    logic                     poll_over;
     logic [1:0]               fetched;
 
     crc32_step #(.BYTES(1)) crc_step (
@@ -382,7 +383,7 @@ module mgmt_flash #(
                     if (step == STEP_POLL) begin
                         if (!rx_shift[0]) begin
                             state <= S_DESELECT;
-                        end else if (poll_time == TIMEOUT_WIDTH'(TIMEOUT_CYCLES)) begin
+                        end else if (poll_over) begin
                             timeout <= 1'b1;
                             state   <= S_DESELECT;
                         end else begin
@@ -453,6 +454,10 @@ module mgmt_flash #(
     logic data_byte;
 
     assign data_byte = state == S_DATA && engine_done && step != STEP_POLL;
+
+    // The timeout compare is registered, a cycle late against a limit of seconds.
+    always_ff @(posedge clk)
+        poll_over <= poll_time == TIMEOUT_WIDTH'(TIMEOUT_CYCLES);
 
     always_ff @(posedge clk) begin
         if (command_write && !busy && command_ok)

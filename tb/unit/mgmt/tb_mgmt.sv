@@ -168,7 +168,7 @@ module tb_mgmt;
     assign #(PIN_OUT) miso_at_bmc = bmc_miso;
 
     // an error event in the very cycle of an ALERT clear, when asked for
-    assign task_error = task_error_tb | ((collide && dut.write_here && dut.wr_addr[7:0] == 8'h02) ? 8'h04 : 8'h00);
+    assign task_error = task_error_tb | ((collide && dut.write_alert) ? 8'h04 : 8'h00);
 
     mgmt #(
         .PHY_RESET_CYCLES     (PHY_RESET_CYCLES),

@@ -128,7 +128,7 @@ module tb_resets;
         cycle++;
 
     always @(negedge clk_core)
-        if (management.wr_en) begin
+        if (management.write_reset) begin
             write_cycle = cycle;
             write_time = $realtime;
         end
