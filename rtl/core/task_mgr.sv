@@ -222,22 +222,6 @@ module task_mgr (
         end
     end
 
-    // fault inputs, registered on entry
-    // They come from the link monitors and the ports across the card, so an abort is
-    // decided one cycle after the fault arrives.
-    logic [LINKS-1:0] lost;
-    logic [3:0]       down;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            lost <= '0;
-            down <= '0;
-        end else begin
-            lost <= link_lost;
-            down <= port_down;
-        end
-    end
-
     // lane reports and credit returns, registered on entry
     logic [LANES-1:0] report_ended;
     logic [LANES-1:0] report_release;
@@ -727,6 +711,25 @@ module task_mgr (
         end
     end
 
+    // faults of each lane's owner link and port, registered on entry
+    // They come from the link monitors and the ports across the card, so an abort is
+    // decided one cycle after the fault arrives. The owner and port of a lane are taken
+    // a cycle early, which is safe because a lane opens at least 55 cycles after both are set.
+    logic [LANES-1:0] lane_lost;
+    logic [LANES-1:0] lane_down;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lane_lost <= '0;
+            lane_down <= '0;
+        end else begin
+            for (int l = 0; l < LANES; l++) begin
+                lane_lost[l] <= link_lost[own_link[l]];
+                lane_down[l] <= port_down[own_port[l]];
+            end
+        end
+    end
+
     // aborts on link loss, a new epoch of the owner's link, or the task's port down
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
@@ -735,9 +738,9 @@ module task_mgr (
             abort_ev[l]      = 1'b0;
             abort_ev_code[l] = CODE_LINK_LOST;
             if (live) begin
-                if (lost[own_link[l]] || own_stale[l] || new_epoch[own_link[l]]) begin
+                if (lane_lost[l] || own_stale[l] || new_epoch[own_link[l]]) begin
                     abort_ev[l] = 1'b1;
-                end else if (down[own_port[l]]) begin
+                end else if (lane_down[l]) begin
                     abort_ev[l]      = 1'b1;
                     abort_ev_code[l] = CODE_PORT_DOWN;
                 end

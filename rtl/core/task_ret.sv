@@ -129,7 +129,21 @@ module task_ret #(
     logic [2:0] scan_lane;
     logic       load;
 
-    assign load = found & (~rq_valid | rq_ready) & ~new_epoch;
+    // A message is loaded whenever the spare behind the output register is free, so the
+    // link's ready reaches only the output registers and not the unit counters. A credit
+    // message carries the view fields of the message before it, as it always has.
+    logic        spare_valid;
+    logic        spare_kind;
+    logic [2:0]  spare_lane;
+    logic [3:0]  spare_units;
+    logic [15:0] spare_tag;
+    logic [2:0]  spare_state;
+    logic [4:0]  spare_cause;
+    logic [7:0]  spare_epoch;
+    logic [3:0]  message_units;
+
+    assign load          = found & ~spare_valid & ~new_epoch;
+    assign message_units = (pending[found_lane][6:3] != 4'd0) ? 4'd8 : {1'b0, pending[found_lane][2:0]};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -145,6 +159,14 @@ module task_ret #(
             rq_state    <= '0;
             rq_cause    <= '0;
             rq_epoch    <= '0;
+            spare_valid <= 1'b0;
+            spare_kind  <= 1'b0;
+            spare_lane  <= '0;
+            spare_units <= '0;
+            spare_tag   <= '0;
+            spare_state <= '0;
+            spare_cause <= '0;
+            spare_epoch <= '0;
         end else begin
             if (new_epoch) begin
                 found <= 1'b0;
@@ -155,14 +177,33 @@ module task_ret #(
                 scan_lane   <= scan_lane + 3'd1;
             end
 
-            if (load) begin
+            if (rq_valid && rq_ready && spare_valid) begin
+                rq_kind     <= spare_kind;
+                rq_lane     <= spare_lane;
+                rq_units    <= spare_units;
+                rq_tag      <= spare_tag;
+                rq_state    <= spare_state;
+                rq_cause    <= spare_cause;
+                rq_epoch    <= spare_epoch;
+                spare_valid <= 1'b0;
+            end else if (load && (!rq_valid || rq_ready)) begin
                 rq_valid <= 1'b1;
                 rq_kind  <= found_state;
                 rq_lane  <= found_lane;
-                rq_units <= (pending[found_lane][6:3] != 4'd0) ? 4'd8 : {1'b0, pending[found_lane][2:0]};
+                rq_units <= message_units;
                 if (found_state)
                     {rq_cause, rq_state, rq_tag} <= view[found_lane];
                 rq_epoch <= epoch;
+            end else if (load) begin
+                spare_valid <= 1'b1;
+                spare_kind  <= found_state;
+                spare_lane  <= found_lane;
+                spare_units <= message_units;
+                if (found_state)
+                    {spare_cause, spare_state, spare_tag} <= view[found_lane];
+                else
+                    {spare_cause, spare_state, spare_tag} <= {rq_cause, rq_state, rq_tag};
+                spare_epoch <= epoch;
             end else if (rq_ready) begin
                 rq_valid <= 1'b0;
             end

@@ -117,11 +117,12 @@ module mgmt_flash #(
     // the block ram output is registered once more, because its own clock-to-out is slow
     logic [31:0] page_out;
 
+    // The read has no enable, so the write enable stays off the address path. A read in
+    // the cycle of a write returns the old word, and no reader waits for it.
     always_ff @(posedge clk) begin
         if (port_we)
             page[port_addr] <= port_wdata;
-        else
-            page_out <= page[port_addr];
+        page_out   <= page[port_addr];
         page_rdata <= page_out;
     end
 
