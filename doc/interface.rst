@@ -1235,8 +1235,8 @@ bits [31:0] are then sent, and bits [63:32] of the same counter, taken at the sa
 instant, are copied into a shadow register. A high word that is the first word of a
 transaction returns the shadow. Later in a burst, a high word returns the high half
 of the low word just before it. The BMC reads the low word first and the high word
-next, so a carry between the two words is never seen torn. The value is taken two
-to four cycles after the read reaches the register block, from a copy in
+next, so a carry between the two words is never seen torn. The value is taken three
+to five cycles after the read reaches the register block, from a copy in
 ``clk_core`` that follows the counter's own domain (Gray-coded for the link
 counters, a held handshake for the link payload bytes). A port counter is kept in
 ``clk_core`` itself. Each of its events crosses as a toggle and is counted at most 8

@@ -72,29 +72,54 @@ module mgmt_counters #(
         end
     end
 
+    // read requests, registered on entry
+    // The port sits at the other side of the card from the counter store, so its request
+    // is registered before the decode, and a counter value is taken a cycle later.
+    logic        read_request;
+    logic [15:0] read_addr;
+    logic        read_first;
+    logic        read_commit;
+    logic [15:0] read_commit_addr;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_request <= 1'b0;
+            read_commit  <= 1'b0;
+        end else begin
+            read_request <= rd_req;
+            read_commit  <= rd_commit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_addr        <= rd_addr;
+        read_first       <= rd_first;
+        read_commit_addr <= commit_addr;
+    end
+
     // request decode
     logic       in_range;
     logic [6:0] hit_slot;
     logic       hit_kind;
 
-    assign in_range = rd_addr[15:10] == 6'd0 && rd_addr[9:8] != 2'b00;
+    assign in_range = read_addr[15:10] == 6'd0 && read_addr[9:8] != 2'b00;
 
     always_comb begin
         hit_slot = {NO_BLOCK, 3'd0};
         hit_kind = 1'b0;
         for (int n = 0; n < LINKS; n++)
-            if (rd_addr[9:4] == 6'('h10 + n)) begin
-                hit_slot = rd_addr[3:1] == 3'd5 ? {4'(LINKS + n), 3'd7} : {4'(n), rd_addr[3:1]};
-                hit_kind = rd_addr[3:1] < 3'd6;
+            if (read_addr[9:4] == 6'('h10 + n)) begin
+                hit_slot = read_addr[3:1] == 3'd5 ? {4'(LINKS + n), 3'd7} : {4'(n), read_addr[3:1]};
+                hit_kind = read_addr[3:1] < 3'd6;
             end
         for (int l = 0; l < LANES; l++)
-            if (rd_addr[9:4] == 6'('h20 + l)) begin
-                hit_slot = {4'(LINKS + l), rd_addr[3:1]};
-                hit_kind = rd_addr[3:1] < 3'd7;
+            if (read_addr[9:4] == 6'('h20 + l)) begin
+                hit_slot = {4'(LINKS + l), read_addr[3:1]};
+                hit_kind = read_addr[3:1] < 3'd7;
             end
         for (int p = 0; p < PORTS; p++)
-            if (rd_addr[9:4] == 6'('h14 + p)) begin
-                hit_slot = {4'(PORT_BASE + p), rd_addr[3:1]};
+            if (read_addr[9:4] == 6'('h14 + p)) begin
+                hit_slot = {4'(PORT_BASE + p), read_addr[3:1]};
                 hit_kind = 1'b1;
             end
     end
@@ -368,14 +393,14 @@ module mgmt_counters #(
             request_first <= 1'b0;
             request_addr  <= '0;
         end else begin
-            if (rd_req && in_range && !request) begin
+            if (read_request && in_range && !request) begin
                 request       <= 1'b1;
                 request_wait  <= 1'b1;
-                request_slot  <= !rd_addr[0] && hit_kind ? hit_slot : {NO_BLOCK, 3'd0};
-                request_low   <= !rd_addr[0] && hit_kind;
-                request_high  <= rd_addr[0] && hit_kind;
-                request_first <= rd_first;
-                request_addr  <= rd_addr;
+                request_slot  <= !read_addr[0] && hit_kind ? hit_slot : {NO_BLOCK, 3'd0};
+                request_low   <= !read_addr[0] && hit_kind;
+                request_high  <= read_addr[0] && hit_kind;
+                request_first <= read_first;
+                request_addr  <= read_addr;
             end
             if (issue_read)
                 request_wait <= 1'b0;
@@ -399,7 +424,7 @@ module mgmt_counters #(
                 pending_addr <= request_addr;
             end
 
-            if (rd_commit && commit_addr == pending_addr)
+            if (read_commit && read_commit_addr == pending_addr)
                 shadow <= pending;
         end
     end

@@ -111,7 +111,7 @@ These points are not stated in the interface document and are checked here:
   it returns the high half of the low word just before it.
 - Unused counter slots (0x010C to 0x010F of each link, for example) read 0, high words too.
 - The counter snapshot is taken on the third clock edge after the read is issued to the
-  visit pipeline, which is one to three cycles after `rd_req`, depending on the visit
+  visit pipeline, which is two to four cycles after `rd_req`, depending on the visit
   already in flight. The testbench takes its expected value from the counter at the edge
   on which the read's copy is loaded.
 - A core reset clears the stored words of the lane counters and task counts but not those
