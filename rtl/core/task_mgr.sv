@@ -294,7 +294,10 @@ module task_mgr (
     logic             owner_ok  [LINKS];
     logic             len_zero  [LINKS];
     logic             len_desc  [LINKS];
-    logic             epoch_ok  [LINKS];
+    logic             is_data   [LINKS];
+    logic             is_end    [LINKS];
+    logic             is_open   [LINKS];
+    logic             is_claim  [LINKS];
     logic [3:0]       charge    [LINKS];
     logic             same_lane;
     logic [23:0]      owned_release [LINKS];
@@ -333,7 +336,11 @@ module task_mgr (
             owner_ok[k] <= own_link[lane] == 1'(k) && owned[lane] == {head_data[k][31:24], head_data[k][63:48]};
             len_zero[k] <= length == 10'd0;
             len_desc[k] <= length == DESC_BYTES;
-            epoch_ok[k] <= head_data[k][31:24] == epoch_in[k] && bump_seen[k];
+            is_data[k]  <= head_data[k][3:0] == TYPE_DATA;
+            is_end[k]   <= head_data[k][3:0] == TYPE_END;
+            is_open[k]  <= head_data[k][3:0] == TYPE_OPEN && head_data[k][31:24] == epoch_in[k] && bump_seen[k];
+            is_claim[k] <= head_data[k][3:0] == TYPE_OPEN && head_data[k][31:24] == epoch_in[k] && bump_seen[k]
+                           && length == DESC_BYTES;
             charge[k]   <= (length == 10'd0) ? 4'd1 : length[9:6] + 4'(length[5:0] != 6'd0);
         end
     end
@@ -461,17 +468,14 @@ module task_mgr (
 
     assign lane_clean = own_valid & own_open & ~own_ended & ~own_aborted & ~eot_written & ~eot_pending;
 
-    assign claim0 = header_pop[0] && head_data[0][3:0] == TYPE_OPEN && epoch_ok[0] && len_desc[0]
+    assign claim0 = header_pop[0] && is_claim[0]
                     && !(|(hdr_hot[0] & own_valid));
 
     for (genvar k = 0; k < LINKS; k++) begin : g_decide
-        logic [3:0] ftype;
         logic       accepting;
         logic       lane_free;
         logic       word_ok;
         logic       refuse;
-
-        assign ftype = head_data[k][3:0];
 
         assign header_pop[k] = head_valid[k] & head_first[k] & fresh[k] & ~drop_busy[k];
         assign beat_pop[k]   = head_valid[k] & ~head_first[k];
@@ -481,21 +485,19 @@ module task_mgr (
         assign accepting = |(hdr_hot[k] & lane_clean) & owner_ok[k];
         assign lane_free = ~|(hdr_hot[k] & own_valid) & ~(k == 1 && claim0 && same_lane);
 
-        assign take_data[k] = header_pop[k] && ftype == TYPE_DATA && accepting && !len_zero[k];
-        assign end_task[k]  = header_pop[k] && ftype == TYPE_END && accepting;
-        assign reserve[k]   = header_pop[k] && ftype == TYPE_OPEN && epoch_ok[k] && lane_free
-                              && len_desc[k];
+        assign take_data[k] = header_pop[k] && is_data[k] && accepting && !len_zero[k];
+        assign end_task[k]  = header_pop[k] && is_end[k] && accepting;
+        assign reserve[k]   = header_pop[k] && is_claim[k] && lane_free;
         // an OPEN of an older epoch is stale and dropped silently
-        assign refuse       = header_pop[k] && ftype == TYPE_OPEN && epoch_ok[k]
-                              && !(lane_free && len_desc[k]);
+        assign refuse       = header_pop[k] && is_open[k] && !(lane_free && len_desc[k]);
 
-        assign drop_valid[k] = header_pop[k] && ftype == TYPE_DATA && !take_data[k];
+        assign drop_valid[k] = header_pop[k] && is_data[k] && !take_data[k];
         assign drop_lane[k]  = head_data[k][6:4];
         assign drop_units[k] = charge[k];
         assign drop_epoch[k] = head_data[k][31:24];
 
         // an empty DATA frame for a lane that accepts it is not a discard
-        assign discard[k] = header_pop[k] && ftype == TYPE_DATA && !accepting;
+        assign discard[k] = header_pop[k] && is_data[k] && !accepting;
 
         assign word_ok = desc_word_ok(count[k], head_data[k][40:0],
                                       count[k] == 6'd0 ? (head_data[k][7:0] != 8'd0) : desc_columnar[k]);
