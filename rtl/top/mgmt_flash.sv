@@ -255,9 +255,15 @@ module mgmt_flash #(
 
     // A fetch reads the word of the next byte and a store writes the word of the byte
     // just received. The request is set with the state and held until it is granted.
+    // The index follows the byte index in every state but a store, without the state
+    // decode in its enable, and a program data byte moves it on with the byte index.
     logic [7:0] next_byte;
 
     assign next_byte = byte_index + 8'd1;
+
+    always_ff @(posedge clk)
+        if (state != S_STORE)
+            ctl_index <= state == S_DATA && step == STEP_PROGRAM ? next_byte[7:2] : byte_index[7:2];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -283,7 +289,6 @@ module mgmt_flash #(
             fetched         <= '0;
             ctl_request     <= 1'b0;
             ctl_write       <= 1'b0;
-            ctl_index       <= '0;
         end else begin
             done_event      <= 1'b0;
             refused_event   <= 1'b0;
@@ -358,7 +363,6 @@ module mgmt_flash #(
                         fetched     <= '0;
                         ctl_request <= 1'b1;
                         ctl_write   <= 1'b0;
-                        ctl_index   <= byte_index[7:2];
                         state       <= S_FETCH;
                     end else begin
                         engine_start <= 1'b1;
@@ -397,7 +401,6 @@ module mgmt_flash #(
                         if (step == STEP_READ && byte_index[1:0] == 2'd3) begin
                             ctl_request <= 1'b1;
                             ctl_write   <= 1'b1;
-                            ctl_index   <= byte_index[7:2];
                             state       <= S_STORE;
                         end else if (remaining == 25'd1) begin
                             state <= S_DESELECT;
@@ -405,7 +408,6 @@ module mgmt_flash #(
                             fetched     <= '0;
                             ctl_request <= 1'b1;
                             ctl_write   <= 1'b0;
-                            ctl_index   <= next_byte[7:2];
                             state       <= S_FETCH;
                         end else begin
                             engine_start <= 1'b1;
