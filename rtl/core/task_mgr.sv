@@ -732,6 +732,23 @@ module task_mgr (
         end
     end
 
+`ifndef SYNTHESIS
+    // The fault flags take a lane's owner link and port of the cycle before, so no lane
+    // may be open in the cycle after either of them changed.
+    logic [LANES-1:0] link_before;
+    logic [1:0]       port_before [LANES];
+
+    always_ff @(posedge clk) begin
+        link_before <= own_link;
+        for (int l = 0; l < LANES; l++) begin
+            port_before[l] <= own_port[l];
+            if (own_valid[l] && own_open[l]
+                && (own_link[l] != link_before[l] || own_port[l] != port_before[l]))
+                $fatal(1, "task_mgr %m: lane %0d open in the cycle after its owner or port changed", l);
+        end
+    end
+`endif
+
     // aborts on link loss, a new epoch of the owner's link, or the task's port down
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
