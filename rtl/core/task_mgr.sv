@@ -716,7 +716,8 @@ module task_mgr (
     // faults of each lane's owner link and port, registered on entry
     // They come from the link monitors and the ports across the card, so an abort is
     // decided one cycle after the fault arrives. The owner and port of a lane are taken
-    // a cycle early, which is safe because a lane opens at least 55 cycles after both are set.
+    // a cycle late, which is safe because a lane opens at least 55 cycles after both
+    // are set.
     logic [LANES-1:0] lane_lost;
     logic [LANES-1:0] lane_down;
 
