@@ -299,7 +299,7 @@ module task_mgr (
     logic             is_open   [LINKS];
     logic             is_claim  [LINKS];
     logic [3:0]       charge    [LINKS];
-    logic             same_lane;
+    logic             claim_same;
     logic [23:0]      owned_release [LINKS];
     logic [2:0]       grant_lane;
     logic [2:0]       rel_lane;
@@ -345,8 +345,13 @@ module task_mgr (
         end
     end
 
+    // Link 0 holds an OPEN that it can take for the lane of link 1's header. The owner
+    // check of link 0 is left out, because the lane is then link 1's lane as well, which
+    // its own check already finds owned.
     always_ff @(posedge clk)
-        same_lane <= head_data[0][6:4] == head_data[1][6:4];
+        claim_same <= head_data[0][6:4] == head_data[1][6:4] && head_data[0][3:0] == TYPE_OPEN
+                      && head_data[0][31:24] == epoch_in[0] && bump_seen[0]
+                      && head_data[0][17:8] == DESC_BYTES;
 
     // descriptor checks of one 64-bit descriptor word
     // The limits are tested bit by bit, because Yosys maps a comparison with a constant
@@ -458,7 +463,6 @@ module task_mgr (
     logic             open_done  [LINKS];
     logic             open_ok    [LINKS];
     logic             discard    [LINKS];
-    logic             claim0;
 
     // State events are registered on their way to the views. Lane, tag and epoch are
     // those of the frame, which stay in frame_* until the next header.
@@ -467,9 +471,6 @@ module task_mgr (
     logic        st_invalid [LINKS];
 
     assign lane_clean = own_valid & own_open & ~own_ended & ~own_aborted & ~eot_written & ~eot_pending;
-
-    assign claim0 = header_pop[0] && is_claim[0]
-                    && !(|(hdr_hot[0] & own_valid));
 
     for (genvar k = 0; k < LINKS; k++) begin : g_decide
         logic       accepting;
@@ -483,7 +484,7 @@ module task_mgr (
         assign cfg_pop[k]    = head_valid[k] & ~head_first[k] & opening[k];
 
         assign accepting = |(hdr_hot[k] & lane_clean) & owner_ok[k];
-        assign lane_free = ~|(hdr_hot[k] & own_valid) & ~(k == 1 && claim0 && same_lane);
+        assign lane_free = ~|(hdr_hot[k] & own_valid) & ~(k == 1 && header_pop[0] && claim_same);
 
         assign take_data[k] = header_pop[k] && is_data[k] && accepting && !len_zero[k];
         assign end_task[k]  = header_pop[k] && is_end[k] && accepting;
