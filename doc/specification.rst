@@ -2765,10 +2765,10 @@ to meet the other.
    * - Task manager and distributor (``task_mgr`` with ``task_ret``)
      - 1
      - 2,000
-     - 3,036
+     - 3,052
      - 6
      - 0
-     - 141.9 MHz
+     - 145.7 MHz
    * - Text front end (``text_fe``)
      - 8
      - 1,900
@@ -2838,7 +2838,7 @@ The unit figures come from ``make ooc`` on commit c72434d, for the link receiver
 commit 15fc042, for the text front end and the loader on commit cff22ee, for the lane
 input buffer and the result sender on commit 1e67dad (``runs/2026-12-22-boundaries.md``),
 for the MAC on commit 454a69b, and for the task manager and management on commits
-87cec50 and deacad3 (``runs/2026-12-22-clk-core-management.md``), with the card's mapping:
+555a61b and deacad3 (``runs/2026-12-22-clk-core-management.md``), with the card's mapping:
 odd-width adders make their own carry-in (``flow/ecp5_alu.v``), carry-outs that nothing
 reads are cut before nextpnr (``flow/trim_carry.py``), and enables of fewer than four and
 synchronous resets of fewer than eight flip-flops go into the LUTs. The MAC is measured
@@ -3052,15 +3052,15 @@ Known issues
        cross the device (section `Resource budget`_). The unit boundaries have been
        registered since (section `Unit boundaries`_), and the card has not been
        placed and routed with them.
-   * - The distributor's decision is too deep for ``clk_core`` after placement
-     - A header's reservation, the claim of link 0 and the owner table update run
-       through seven to nine LUTs in one cycle. After placement on commit deacad3, 36
-       ``clk_core`` end points of ``task_mgr`` stay over 10 ns, up to 11.09 ns, and
-       earlier placements of nearly the same logic left up to 99
-       (``runs/2026-12-22-clk-core-management.md``). The counter store's update also
-       reaches its block RAM in one cycle, and the link receivers' Gray decoder of the
-       epoch is six LUTs deep ahead of the entry registers of management and the task
-       manager.
+   * - The task manager is too deep for ``clk_core`` after placement
+     - A header's reservation and the owner table update, the descriptor word check
+       and the return scanners' unit counters each run through seven or more LUTs in
+       one cycle. After placement on commit 555a61b, 44 ``clk_core`` end points of
+       ``task_mgr`` stay over 10 ns, up to 11.49 ns, and placements of nearly the
+       same logic left between 22 and 99 (``runs/2026-12-22-clk-core-management.md``).
+       The counter store's update also reaches its block RAM in one cycle, and the
+       link receivers' Gray decoder of the epoch is six LUTs deep ahead of the entry
+       registers of management and the task manager.
    * - The boundary registers are not placed by region
      - The senders, stages and entry registers of section `Unit boundaries`_ are
        placed by wirelength, since the card has no region constraints yet.

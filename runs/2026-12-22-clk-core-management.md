@@ -31,6 +31,7 @@ down synchronizer through the abort decision into the owner table, with 2.98 and
 | 3 | 8076fd9 | The task manager registers each lane's owner link-lost and port-down instead of the two inputs. The return message scanner loads into a spare behind the output register, so the link's ready no longer reaches the unit counters. The page buffer read has no enable |
 | 4 | 4ee55cb, 87cec50 | The counter store registers the read request on entry. The distributor registers the header type with the epoch and length checks |
 | 5 | deacad3 | The flash page index follows the byte index in every state but a store, so the sequencer's state decode no longer drives its enable |
+| 6 | 555a61b | The distributor registers link 0's claim of link 1's lane with the header checks, so link 0's owner check no longer feeds link 1's reservation. When both heads name one lane, that lane's owner check is the same for both, so the outcome does not change |
 
 Every change adds a register stage inside management or the task manager, or takes a
 decode off a register's enable. None is a multicycle or false path.
@@ -49,6 +50,7 @@ the command of the method with `--seed 4 --placer static` and `QF_FLOORPLAN=rams
 | Round 3, 8076fd9 | 32, 11.02 ns | 0 | 99, 12.61 ns | 73.15 MHz |
 | Round 4, 87cec50 | 8, 11.39 ns | 0 | 96, 11.80 ns | 76.26 MHz |
 | Round 5, deacad3 | 2, 10.42 ns | 0 | 36, 11.09 ns | 76.99 MHz |
+| Round 6, 555a61b | 9, 10.22 ns | 0 | 44, 11.49 ns | 71.53 MHz |
 
 The card's figure is set by `text_tables` and the lanes (15.52 to 17.14 ns in these
 runs), which this work did not touch, so nextpnr's estimate moves with the placement
@@ -77,9 +79,14 @@ worst path runs through seven LUTs into the lane beat registers, and in round 4 
       7.80  wire  1.05  tasks.reserve_LUT4_Z.D->F (64, 45)
      11.70  wire  0.00  tasks.own_link_TRELLIS_FF_Q_4_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D.D->F (61, 51)
 
-The number of these end points moves between 22 and 99 from one placement to the
-next with nearly the same logic, so the `tasks` column shows the placement as much as
-the change.
+Round 6 took one LUT level off that path. Its placement put the worst `tasks` path in
+the descriptor word check instead (from `head_data[1]` through six LUTs and 2.42 ns of
+wire into the descriptor flag, 11.49 ns) and 29 end points in the return scanners'
+unit counters, which run from a counter through the take-eight decision and the
+adder into the counter's upper bits. In `management` the counter store's write data
+came back (9 end points, 10.22 ns). The number of `tasks` end points moves between 22
+and 99 from one placement to the next with nearly the same logic, so the `tasks`
+column shows the placement as much as the change.
 
 ## Out of context
 
@@ -90,10 +97,10 @@ table.
 | Unit | Before | After | Cells before | Cells after |
 |---|---|---|---|---|
 | `mgmt` | 174.9 MHz (454a69b) | 174.83 MHz (4ee55cb), 180.05 MHz (deacad3) | 1,794 | 1,923, 1,913 |
-| `task_mgr` | 147.0 MHz (1e67dad) | 147.84 MHz (4ee55cb), 141.90 MHz (87cec50) | 2,907 | 3,069, 3,036 |
+| `task_mgr` | 147.0 MHz (1e67dad) | 147.84 MHz (4ee55cb), 141.90 MHz (87cec50), 145.71 MHz (555a61b) | 2,907 | 3,069, 3,036, 3,052 |
 
 Cells are TRELLIS_COMB. The specification's budget table now gives the figures of
-87cec50 and deacad3.
+555a61b and deacad3.
 
 ## Latency
 
@@ -108,17 +115,23 @@ counts. The specification and the interface document give these figures.
 
 ## Checks
 
-On the final tree (deacad3 and the simulation check of ab2a210): `make lint` passed,
-the `mgmt` unit testbench passed all 13 of its runs, the `task_mgr` bench passed with
-its overrun run stopped by the lane buffer check, and `tb_resets` passed its 47 checks
-and its three planted faults. `tb/top/run.sh smoke` passed 6 of 6, and
+On ab2a210 (deacad3 with the simulation check): `make lint` passed, the `mgmt` unit
+testbench passed all 13 of its runs, the `task_mgr` bench passed with its overrun run
+stopped by the lane buffer check, and `tb_resets` passed its 47 checks and its three
+planted faults. `tb/top/run.sh smoke` passed 6 of 6, and
 `tb/top/run.sh full` with the cases `registers`, `reset_core`, `reset_early`,
 `link_reset`, `link_pulse`, `port_reset`, `link_loss`, `loss_counters`, `port_down`,
 `down_counters`, `reopen_loss`, `reset_open`, `reset_wire`, `late_frames`,
 `late_counters`, `inflight`, `table_events`, `loss_units`, `flush_units`, `leftover`,
 `loss_done` and `r15_abort` passed 22 of 22 (`TB_PARALLEL=2`). The `task_mgr` bench
-also passed on seed 2 on 87cec50. No top-level case writes the flash, so the page
-buffer and the flash sequencer were run only in the `mgmt` bench.
+also passed on seed 2 on 87cec50. On 555a61b, `make lint`, the `task_mgr` bench on
+seeds 1 and 2 (its case of both links opening lane 7 in one cycle among them), the
+`mgmt` bench (13 of 13), `tb/top/run.sh smoke` (6 of 6) and 14 of the cases above
+(`reset_core`, `reset_open`, `reset_wire`, `r15_abort`, `table_events`, `late_frames`,
+`port_down`, `link_loss`, `loss_units`, `flush_units`, `reopen_loss`, `inflight`,
+`leftover`, `loss_done`) passed, with `TB_PARALLEL=1` beside the synthesis. No
+top-level case writes the flash, so the page buffer and the flash sequencer were run
+only in the `mgmt` bench.
 
 The lane fault flags rely on a lane's owner link and port holding still in the cycle
 before it is open. A check in `task_mgr`, outside synthesis, stops the simulation
