@@ -280,7 +280,8 @@ sent most significant bit first.
      - 32 per word
      - One or more words. The address increments by one after each word
 
-A write takes effect when the 32nd bit of its word is sampled. A word cut short by
+A write takes effect two ``clk_core`` cycles after the 32nd bit of its word is sampled,
+because the write is registered once more where it leaves the port. A word cut short by
 ``bmc_csn`` is not written. A read captures the first register when the last
 address bit is sampled, and each following register when the first bit of the
 previous word is launched, so every register is captured at least eight SCK
@@ -1234,8 +1235,8 @@ bits [31:0] are then sent, and bits [63:32] of the same counter, taken at the sa
 instant, are copied into a shadow register. A high word that is the first word of a
 transaction returns the shadow. Later in a burst, a high word returns the high half
 of the low word just before it. The BMC reads the low word first and the high word
-next, so a carry between the two words is never seen torn. The value is taken two
-to four cycles after the read reaches the register block, from a copy in
+next, so a carry between the two words is never seen torn. The value is taken three
+to five cycles after the read reaches the register block, from a copy in
 ``clk_core`` that follows the counter's own domain (Gray-coded for the link
 counters, a held handshake for the link payload bytes). A port counter is kept in
 ``clk_core`` itself. Each of its events crosses as a toggle and is counted at most 8

@@ -1869,13 +1869,13 @@ Abort time
 ----------
 
 The steps after detection are the same for every fault. The monitor's output
-crosses into ``clk_core`` in 30 ns, ``task_mgr`` decides the abort of every affected
-lane in the same cycle (10 ns), and the abort reaches the lane in its lane beat
-3 cycles later (30 ns with one stage, section `Lane beats`_). The flush of a lane
-input buffer does not wait for the data to be read or for the link. It takes one
-64-bit entry per cycle up to the task's end marker, at most the 512 words that the
-credits allow and the end marker, 513 cycles (5.13 µs), and the lanes flush side by
-side.
+crosses into ``clk_core`` in 30 ns, ``task_mgr`` registers it on entry and decides the
+abort of every affected lane in the next cycle (20 ns), and the abort reaches the lane
+in its lane beat 3 cycles later (30 ns with one stage, section `Lane beats`_). The
+flush of a lane input buffer does not wait for the data to be read or for the link.
+It takes one 64-bit entry per cycle up to the task's end marker, at most the 512
+words that the credits allow and the end marker, 513 cycles (5.13 µs), and the lanes
+flush side by side.
 
 .. list-table:: Abort time, worst case
    :header-rows: 1
@@ -1894,15 +1894,15 @@ side.
      - 0.08 µs
      - 0.08 µs
    * - Crossing into ``clk_core``, abort decision and lane beat
-     - 0.07 µs
-     - 0.07 µs
-     - 0.07 µs
+     - 0.08 µs
+     - 0.08 µs
+     - 0.08 µs
    * - Lane flush
      - 5.13 µs
      - 5.13 µs
      - 5.13 µs
    * - Total
-     - 46.2 µs
+     - 46.3 µs
      - 87.2 µs
      - 7.3 µs
 
@@ -2884,10 +2884,10 @@ to meet the other.
    * - Task manager and distributor (``task_mgr`` with ``task_ret``)
      - 1
      - 2,000
-     - 2,907
+     - 3,052
      - 6
      - 0
-     - 147.0 MHz
+     - 145.7 MHz
    * - Text front end (``text_fe``)
      - 8
      - 1,900
@@ -2941,10 +2941,10 @@ to meet the other.
    * - Management (``mgmt``)
      - 1
      - 1,400
-     - 1,794
+     - 1,913
      - 2
      - 2
-     - 174.9 MHz
+     - 180.1 MHz
    * - Card (without ``col_fe``)
      -
      - 52,200
@@ -2954,10 +2954,10 @@ to meet the other.
      - routed; ``clk_core`` 57.9 MHz; see below
 
 The unit figures come from ``make ooc`` on commit c72434d, for the link receiver on
-commit 15fc042, for the text front end and the loader on commit cff22ee, for the task
-manager, the lane input buffer and the result sender on commit 1e67dad
-(``runs/2026-12-22-boundaries.md``) and for the MAC and management on commit 454a69b,
-with the card's mapping:
+commit 15fc042, for the text front end and the loader on commit cff22ee, for the lane
+input buffer and the result sender on commit 1e67dad (``runs/2026-12-22-boundaries.md``),
+for the MAC on commit 454a69b, and for the task manager and management on commits
+555a61b and deacad3 (``runs/2026-12-22-clk-core-management.md``), with the card's mapping:
 odd-width adders make their own carry-in (``flow/ecp5_alu.v``), carry-outs that nothing
 reads are cut before nextpnr (``flow/trim_carry.py``), and enables of fewer than four and
 synchronous resets of fewer than eight flip-flops go into the LUTs. The MAC is measured
@@ -3182,6 +3182,15 @@ Known issues
      - ``flow/place_paths.py`` groups end points by cell names that Yosys takes from
        neighbouring nets, so loader registers appear under the lanes' text front
        ends and input buffers. Its cell delays are fixed rough figures.
+   * - The task manager is too deep for ``clk_core`` after placement
+     - A header's reservation and the owner table update, the descriptor word check
+       and the return scanners' unit counters each run through seven or more LUTs in
+       one cycle. After placement on commit 555a61b, 44 ``clk_core`` end points of
+       ``task_mgr`` stay over 10 ns, up to 11.49 ns, and placements of nearly the
+       same logic left between 22 and 99 (``runs/2026-12-22-clk-core-management.md``).
+       The counter store's update also reaches its block RAM in one cycle, and the
+       link receivers' Gray decoder of the epoch is six LUTs deep ahead of the entry
+       registers of management and the task manager.
    * - The boundary registers are not placed by region
      - The senders, stages and entry registers of section `Unit boundaries`_ are
        placed by wirelength, since the card has no region constraints yet.

@@ -97,6 +97,16 @@ module task_mgr (
         end
     end
 
+    // link epochs, registered on entry
+    // They arrive through the Gray decoders of the link receivers. Every check below takes
+    // this copy, so the task manager sees an epoch change a cycle later, and as a whole. The
+    // copy has no reset, so it holds the link's epoch in the first cycle after a core reset.
+    logic [7:0] epoch_in [LINKS];
+
+    always_ff @(posedge clk)
+        for (int k = 0; k < LINKS; k++)
+            epoch_in[k] <= link_epoch[8*k +: 8];
+
     // After a core reset no OPEN is taken from a link before its epoch has moved on,
     // because frames of the old epoch may still wait in the link's frame buffer.
     logic [LINKS-1:0] epoch_loaded;
@@ -113,8 +123,8 @@ module task_mgr (
             for (int k = 0; k < LINKS; k++) begin
                 if (!epoch_loaded[k]) begin
                     epoch_loaded[k] <= 1'b1;
-                    epoch_start[k]  <= link_epoch[8*k +: 8];
-                end else if (link_epoch[8*k +: 8] != epoch_start[k]) begin
+                    epoch_start[k]  <= epoch_in[k];
+                end else if (epoch_in[k] != epoch_start[k]) begin
                     bump_seen[k] <= 1'b1;
                 end
             end
@@ -134,8 +144,8 @@ module task_mgr (
             end
         end else begin
             for (int k = 0; k < LINKS; k++) begin
-                epoch_of[k]  <= link_epoch[8*k +: 8];
-                new_epoch[k] <= link_epoch[8*k +: 8] != epoch_of[k];
+                epoch_of[k]  <= epoch_in[k];
+                new_epoch[k] <= epoch_in[k] != epoch_of[k];
             end
         end
     end
@@ -284,9 +294,12 @@ module task_mgr (
     logic             owner_ok  [LINKS];
     logic             len_zero  [LINKS];
     logic             len_desc  [LINKS];
-    logic             epoch_ok  [LINKS];
+    logic             is_data   [LINKS];
+    logic             is_end    [LINKS];
+    logic             is_open   [LINKS];
+    logic             is_claim  [LINKS];
     logic [3:0]       charge    [LINKS];
-    logic             same_lane;
+    logic             claim_same;
     logic [23:0]      owned_release [LINKS];
     logic [2:0]       grant_lane;
     logic [2:0]       rel_lane;
@@ -323,13 +336,22 @@ module task_mgr (
             owner_ok[k] <= own_link[lane] == 1'(k) && owned[lane] == {head_data[k][31:24], head_data[k][63:48]};
             len_zero[k] <= length == 10'd0;
             len_desc[k] <= length == DESC_BYTES;
-            epoch_ok[k] <= head_data[k][31:24] == link_epoch[8*k +: 8] && bump_seen[k];
+            is_data[k]  <= head_data[k][3:0] == TYPE_DATA;
+            is_end[k]   <= head_data[k][3:0] == TYPE_END;
+            is_open[k]  <= head_data[k][3:0] == TYPE_OPEN && head_data[k][31:24] == epoch_in[k] && bump_seen[k];
+            is_claim[k] <= head_data[k][3:0] == TYPE_OPEN && head_data[k][31:24] == epoch_in[k] && bump_seen[k]
+                           && length == DESC_BYTES;
             charge[k]   <= (length == 10'd0) ? 4'd1 : length[9:6] + 4'(length[5:0] != 6'd0);
         end
     end
 
+    // Link 0 holds an OPEN that it can take for the lane of link 1's header. The owner
+    // check of link 0 is left out, because the lane is then link 1's lane as well, which
+    // its own check already finds owned.
     always_ff @(posedge clk)
-        same_lane <= head_data[0][6:4] == head_data[1][6:4];
+        claim_same <= head_data[0][6:4] == head_data[1][6:4] && head_data[0][3:0] == TYPE_OPEN
+                      && head_data[0][31:24] == epoch_in[0] && bump_seen[0]
+                      && head_data[0][17:8] == DESC_BYTES;
 
     // descriptor checks of one 64-bit descriptor word
     // The limits are tested bit by bit, because Yosys maps a comparison with a constant
@@ -399,7 +421,7 @@ module task_mgr (
             .clk        (clk),
             .rst        (rst),
             .epoch      (epoch_of[k]),
-            .epoch_next (link_epoch[8*k +: 8]),
+            .epoch_next (epoch_in[k]),
             .new_epoch  (new_epoch[k]),
             .cr_valid   (return_valid),
             .cr_link    (return_link),
@@ -441,7 +463,6 @@ module task_mgr (
     logic             open_done  [LINKS];
     logic             open_ok    [LINKS];
     logic             discard    [LINKS];
-    logic             claim0;
 
     // State events are registered on their way to the views. Lane, tag and epoch are
     // those of the frame, which stay in frame_* until the next header.
@@ -451,17 +472,11 @@ module task_mgr (
 
     assign lane_clean = own_valid & own_open & ~own_ended & ~own_aborted & ~eot_written & ~eot_pending;
 
-    assign claim0 = header_pop[0] && head_data[0][3:0] == TYPE_OPEN && epoch_ok[0] && len_desc[0]
-                    && !(|(hdr_hot[0] & own_valid));
-
     for (genvar k = 0; k < LINKS; k++) begin : g_decide
-        logic [3:0] ftype;
         logic       accepting;
         logic       lane_free;
         logic       word_ok;
         logic       refuse;
-
-        assign ftype = head_data[k][3:0];
 
         assign header_pop[k] = head_valid[k] & head_first[k] & fresh[k] & ~drop_busy[k];
         assign beat_pop[k]   = head_valid[k] & ~head_first[k];
@@ -469,23 +484,21 @@ module task_mgr (
         assign cfg_pop[k]    = head_valid[k] & ~head_first[k] & opening[k];
 
         assign accepting = |(hdr_hot[k] & lane_clean) & owner_ok[k];
-        assign lane_free = ~|(hdr_hot[k] & own_valid) & ~(k == 1 && claim0 && same_lane);
+        assign lane_free = ~|(hdr_hot[k] & own_valid) & ~(k == 1 && header_pop[0] && claim_same);
 
-        assign take_data[k] = header_pop[k] && ftype == TYPE_DATA && accepting && !len_zero[k];
-        assign end_task[k]  = header_pop[k] && ftype == TYPE_END && accepting;
-        assign reserve[k]   = header_pop[k] && ftype == TYPE_OPEN && epoch_ok[k] && lane_free
-                              && len_desc[k];
+        assign take_data[k] = header_pop[k] && is_data[k] && accepting && !len_zero[k];
+        assign end_task[k]  = header_pop[k] && is_end[k] && accepting;
+        assign reserve[k]   = header_pop[k] && is_claim[k] && lane_free;
         // an OPEN of an older epoch is stale and dropped silently
-        assign refuse       = header_pop[k] && ftype == TYPE_OPEN && epoch_ok[k]
-                              && !(lane_free && len_desc[k]);
+        assign refuse       = header_pop[k] && is_open[k] && !(lane_free && len_desc[k]);
 
-        assign drop_valid[k] = header_pop[k] && ftype == TYPE_DATA && !take_data[k];
+        assign drop_valid[k] = header_pop[k] && is_data[k] && !take_data[k];
         assign drop_lane[k]  = head_data[k][6:4];
         assign drop_units[k] = charge[k];
         assign drop_epoch[k] = head_data[k][31:24];
 
         // an empty DATA frame for a lane that accepts it is not a discard
-        assign discard[k] = header_pop[k] && ftype == TYPE_DATA && !accepting;
+        assign discard[k] = header_pop[k] && is_data[k] && !accepting;
 
         assign word_ok = desc_word_ok(count[k], head_data[k][40:0],
                                       count[k] == 6'd0 ? (head_data[k][7:0] != 8'd0) : desc_columnar[k]);
@@ -701,6 +714,43 @@ module task_mgr (
         end
     end
 
+    // faults of each lane's owner link and port, registered on entry
+    // They come from the link monitors and the ports across the card, so an abort is
+    // decided one cycle after the fault arrives. The owner and port of a lane are taken
+    // a cycle late, which is safe because a lane opens at least 55 cycles after both
+    // are set.
+    logic [LANES-1:0] lane_lost;
+    logic [LANES-1:0] lane_down;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lane_lost <= '0;
+            lane_down <= '0;
+        end else begin
+            for (int l = 0; l < LANES; l++) begin
+                lane_lost[l] <= link_lost[own_link[l]];
+                lane_down[l] <= port_down[own_port[l]];
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    // The fault flags take a lane's owner link and port of the cycle before, so no lane
+    // may be open in the cycle after either of them changed.
+    logic [LANES-1:0] link_before;
+    logic [1:0]       port_before [LANES];
+
+    always_ff @(posedge clk) begin
+        link_before <= own_link;
+        for (int l = 0; l < LANES; l++) begin
+            port_before[l] <= own_port[l];
+            if (own_valid[l] && own_open[l]
+                && (own_link[l] != link_before[l] || own_port[l] != port_before[l]))
+                $fatal(1, "task_mgr %m: lane %0d open in the cycle after its owner or port changed", l);
+        end
+    end
+`endif
+
     // aborts on link loss, a new epoch of the owner's link, or the task's port down
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
@@ -709,9 +759,9 @@ module task_mgr (
             abort_ev[l]      = 1'b0;
             abort_ev_code[l] = CODE_LINK_LOST;
             if (live) begin
-                if (link_lost[own_link[l]] || own_stale[l] || new_epoch[own_link[l]]) begin
+                if (lane_lost[l] || own_stale[l] || new_epoch[own_link[l]]) begin
                     abort_ev[l] = 1'b1;
-                end else if (port_down[own_port[l]]) begin
+                end else if (lane_down[l]) begin
                     abort_ev[l]      = 1'b1;
                     abort_ev_code[l] = CODE_PORT_DOWN;
                 end
