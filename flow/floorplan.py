@@ -115,6 +115,7 @@ PREFIXES = [(rf"^(g_lane|g_lane_tap)\[{lane}\]\.", f"lane{lane}") for lane in ra
 ]
 patterns = [(re.compile(pattern), region) for pattern, region in PREFIXES]
 
+KINDS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 cells = {}
 for item in ctx.cells:
     cells[item.first] = item.second
@@ -125,6 +126,7 @@ for name in cells:
         if pattern.match(name):
             region_of[name] = region
             break
+named = dict(region_of)
 
 # the packer renames carry and RAM cells, and synthesis moves some registers to the top under
 # their net names: such a cell joins the region that most of its neighbours are in
@@ -147,6 +149,72 @@ for _ in range(3):
         votes = Counter(region_of[n] for n in neighbours[name] if n in region_of)
         if votes:
             region_of[name] = votes.most_common(1)[0][0]
+
+# The packer places a carry chain with its feed-in and pass-out cells, a distributed RAM with its
+# RAMW cell, a wide mux and a LUT with the flip-flop on its DI pin each as one cluster, and the
+# placer cannot legalise a cluster whose cells are in different regions. The Python API does not
+# show clusters, so they are rebuilt here from the dedicated pins that join them and each is put
+# in the region that most of its named cells are in.
+CLUSTER_PINS = {"FCI", "DI", "F1", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
+leader = {}
+
+
+def find(name):
+    root = name
+    while leader.get(root, root) != root:
+        root = leader[root]
+    while name != root:
+        leader[name], name = root, leader.get(name, name)
+    return root
+
+
+def join(first, second):
+    leader.setdefault(first, first)
+    leader.setdefault(second, second)
+    first, second = find(first), find(second)
+    if first != second:
+        leader[first] = second
+
+
+for item in ctx.nets:
+    net = item.second
+    if net.driver.cell is None or net.driver.cell.type not in KINDS:
+        continue
+    for user in net.users:
+        if user.cell.type in KINDS and user.port in CLUSTER_PINS:
+            join(net.driver.cell.name, user.cell.name)
+
+# the two LUTs under a RAMW cell have no nets, only its name
+for name in cells:
+    match = re.match(r"^(.*)\$RAMW_BLOCK\d$", name)
+    if match and match.group(1) + "$RAMW_SLICE" in cells:
+        join(name, match.group(1) + "$RAMW_SLICE")
+
+clusters = defaultdict(list)
+for name, cell in cells.items():
+    if cell.type in KINDS and name in leader:
+        clusters[find(name)].append(name)
+moved = 0
+for members in clusters.values():
+    votes = Counter(named[n] for n in members if n in named)
+    if not votes:
+        votes = Counter(region_of[n] for n in members if n in region_of)
+    if not votes:
+        continue
+    region = min(votes, key=lambda candidate: (-votes[candidate], candidate))
+    for name in members:
+        if region_of.get(name) != region:
+            region_of[name] = region
+            moved += 1
+print(f"floorplan: {len(clusters)} clusters, {moved} cells moved to their cluster's region")
+
+# a carry chain runs along its row at eight LUTs a tile
+chain_tiles = Counter()
+for members in clusters.values():
+    carry = sum(1 for name in members if "$CCU2_COMB" in name)
+    region = region_of.get(members[0])
+    if carry and region:
+        chain_tiles[region] = max(chain_tiles[region], math.ceil(carry / 8))
 
 # block RAMs: each lane's in its half row, by role from the centre outwards
 ROLES = [r"\.input_buffer\.", r"\.text_front_end\.", r"\.evaluators\.", r"\.columnar_front_end\.",
@@ -193,7 +261,6 @@ for link in (0, 1):
         bound += 1
 
 # regions and their fill
-KINDS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 report = {"regions": {}, "fill": {}}
 if MODE == "regions":
     demand = defaultdict(Counter)
@@ -220,6 +287,10 @@ if MODE == "regions":
         report["fill"][region] = {kind: [demand[region][kind], supply[kind]] for kind in KINDS}
         print(f"{region:12s} {len(tiles):6d} {demand[region]['TRELLIS_COMB']:6d} {fill['TRELLIS_COMB']:6.1%} "
               f"{demand[region]['TRELLIS_FF']:6d} {fill['TRELLIS_FF']:6.1%}")
+        widest = max(x1 - x0 + 1 for x0, _, x1, _ in rectangles)
+        if chain_tiles[region] > widest:
+            problems.append(f"region {region} is {widest} tiles wide, its longest carry chain "
+                            f"{chain_tiles[region]}")
         for kind in KINDS:
             if fill[kind] > FILL_LIMIT:
                 problems.append(f"region {region} is over-full: {demand[region][kind]} {kind} in "
