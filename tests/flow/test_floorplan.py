@@ -29,3 +29,18 @@ def test_region_within_its_limit_passes(tmp_path):
     result = floorplan(tmp_path, 2000)
     assert result.returncode == 0, result.stdout
     assert "lane0" in result.stdout and "floorplan: 2000 cells in regions" in result.stdout, result.stdout
+
+
+def test_split_carry_chain_places(tmp_path):
+    netlist = str(tmp_path / "chain.json")
+    result = subprocess.run(["yosys", "-q", "-p", f"read_verilog -sv {CASES}/floorplan_chain.v; "
+                             f"synth_ecp5 -top floorplan_chain -json {netlist}"],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    assert result.returncode == 0, result.stdout
+    environment = dict(os.environ, QF_FLOORPLAN="regions")
+    result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--json", netlist,
+                             "--placer", "heap", "--no-tmdriv", "--no-route", "--seed", "1",
+                             "--pre-place", os.path.join(ROOT, "flow", "floorplan.py")],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=environment)
+    assert result.returncode == 0, result.stdout[-3000:]
+    assert "5 cells moved to their cluster's region" in result.stdout, result.stdout[-3000:]
