@@ -28,6 +28,11 @@ def run_seed(args, seed):
                "--log", f"{out}/nextpnr.log", "-q"]
     if args.floorplan != "none":
         command += ["--pre-place", plan]
+    # nextpnr 0.11.1 sizes HeAP's attempts per cell as the cell count squared in an int, which
+    # overflows on the card and leaves 10,000 attempts, too few for its regions. 0 removes the
+    # limit, so a cell that cannot be placed holds the run until it is stopped.
+    if args.placer == "heap":
+        command += ["--placer-heap-cell-placement-timeout", "0"]
     if not args.timing_driven:
         command.append("--no-tmdriv")
     stage = [sys.executable, os.path.join(ROOT, "flow", "stage.py"), f"pnr-s{args.speed}-seed{seed}",
@@ -69,7 +74,7 @@ def main():
     parser.add_argument("--json", required=True)
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--placer", default="static")
+    parser.add_argument("--placer", choices=("heap", "static"))
     # router1 stalls on the card. router2 with its default weights turned and diverged after
     # seven to ten iterations on every seed of 5cd97ed, and with the alternate weights kept
     # falling for about forty iterations on the same placement.
@@ -83,6 +88,10 @@ def main():
     # finish legalising the card in its regions within 25 minutes, so rams is the default.
     parser.add_argument("--floorplan", choices=("regions", "rams", "none"), default="rams")
     args = parser.parse_args()
+    # HeAP holds every cell inside its region from the first solve, the static placer only in its
+    # final legalisation
+    if args.placer is None:
+        args.placer = "heap" if args.floorplan == "regions" else "static"
     os.makedirs(args.out, exist_ok=True)
 
     with ThreadPoolExecutor(max_workers=len(args.seeds)) as pool:
