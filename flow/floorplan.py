@@ -301,13 +301,22 @@ if MODE == "regions":
                 for y in range(y0, y1 + 1):
                     for _, bel in bels_at[(x, y)]:
                         ctx.addBelToRegion(region, bel)
+    # A flip-flop fed on M rather than from a LUT on DI is left to the placer, which puts it next
+    # to its logic. With these flip-flops held in their regions too, HeAP took 7 to 20 minutes for
+    # each legalisation of the card instead of 8 to 25 seconds.
     constrained = 0
+    loose = 0
     for name, region in region_of.items():
-        if cells[name].type in KINDS:
-            ctx.constrainCellToRegion(name, region)
-            constrained += 1
+        if cells[name].type not in KINDS:
+            continue
+        if cells[name].type == "TRELLIS_FF" and name not in leader:
+            loose += 1
+            continue
+        ctx.constrainCellToRegion(name, region)
+        constrained += 1
     free = sum(1 for name, cell in cells.items() if cell.type in KINDS and name not in region_of)
-    print(f"floorplan: {constrained} cells in regions, {free} left to the placer")
+    print(f"floorplan: {constrained} cells in regions, {loose} flip-flops near them and {free} more "
+          f"left to the placer")
 elif MODE != "rams":
     problems.append(f"unknown QF_FLOORPLAN mode {MODE}")
 
