@@ -301,9 +301,9 @@ if MODE == "regions":
                 for y in range(y0, y1 + 1):
                     for _, bel in bels_at[(x, y)]:
                         ctx.addBelToRegion(region, bel)
-    # A flip-flop fed on M rather than from a LUT on DI is left to the placer, which puts it next
-    # to its logic. With these flip-flops held in their regions too, HeAP took 7 to 20 minutes for
-    # each legalisation of the card instead of 8 to 25 seconds.
+    # A flip-flop fed on M rather than from a LUT on DI is left to the placer, which places it by
+    # its connections. With these flip-flops held in their regions too, HeAP took 7 to 20 minutes
+    # for each legalisation of the card instead of 8 to 25 seconds.
     constrained = 0
     loose = 0
     for name, region in region_of.items():
