@@ -315,7 +315,7 @@ if MODE == "regions":
         ctx.constrainCellToRegion(name, region)
         constrained += 1
     free = sum(1 for name, cell in cells.items() if cell.type in KINDS and name not in region_of)
-    print(f"floorplan: {constrained} cells in regions, {loose} flip-flops near them and {free} more "
+    print(f"floorplan: {constrained} cells in regions, {loose} flip-flops fed on M and {free} other cells "
           f"left to the placer")
 elif MODE != "rams":
     problems.append(f"unknown QF_FLOORPLAN mode {MODE}")

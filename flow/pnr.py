@@ -84,8 +84,9 @@ def main():
     # until it routes.
     parser.add_argument("--timing-driven", action="store_true")
     # regions: every unit in its region and the block RAMs bound (flow/floorplan.py);
-    # rams: the block RAMs bound only; none: the placer alone. The static placer did not
-    # finish legalising the card in its regions within 25 minutes, so rams is the default.
+    # rams: the block RAMs bound only; none: the placer alone. HeAP places the card in its
+    # regions in about 10 minutes, but no route of that placement has finished, so rams
+    # stays the default.
     parser.add_argument("--floorplan", choices=("regions", "rams", "none"), default="rams")
     args = parser.parse_args()
     # HeAP holds every cell inside its region from the first solve, the static placer only in its
