@@ -303,7 +303,8 @@ if MODE == "regions":
                         ctx.addBelToRegion(region, bel)
     # A flip-flop fed on M rather than from a LUT on DI is left to the placer, which places it by
     # its connections. With these flip-flops held in their regions too, HeAP took 7 to 20 minutes
-    # for each legalisation of the card instead of 8 to 25 seconds.
+    # for each legalisation of the card instead of 8 to 25 seconds
+    # (runs/2026-12-22-floorplan-heap.md).
     constrained = 0
     loose = 0
     for name, region in region_of.items():

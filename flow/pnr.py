@@ -85,12 +85,12 @@ def main():
     parser.add_argument("--timing-driven", action="store_true")
     # regions: every unit in its region and the block RAMs bound (flow/floorplan.py);
     # rams: the block RAMs bound only; none: the placer alone. HeAP places the card in its
-    # regions in about 10 minutes, but no route of that placement has finished, so rams
-    # stays the default.
+    # regions in about 10 minutes (runs/2026-12-22-floorplan-heap.md), but no route of that
+    # placement has finished, so rams stays the default.
     parser.add_argument("--floorplan", choices=("regions", "rams", "none"), default="rams")
     args = parser.parse_args()
-    # HeAP holds every cell inside its region from the first solve, the static placer only in its
-    # final legalisation
+    # HeAP clamps every cell to its region in each solve, the static placer applies regions only
+    # in its final legalisation
     if args.placer is None:
         args.placer = "heap" if args.floorplan == "regions" else "static"
     os.makedirs(args.out, exist_ok=True)
