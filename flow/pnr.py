@@ -85,8 +85,9 @@ def main():
     parser.add_argument("--timing-driven", action="store_true")
     # regions: every unit in its region and the block RAMs bound (flow/floorplan.py);
     # rams: the block RAMs bound only; none: the placer alone. HeAP places the card in its
-    # regions in about 10 minutes (runs/2026-12-22-floorplan-heap.md), but no route of that
-    # placement has finished, so rams stays the default.
+    # regions in about 10 minutes, but router2 stalled at about 21,000 overused wires on that
+    # placement against 4,116 at the same iteration without regions
+    # (runs/2026-12-22-floorplan-heap.md), so rams stays the default.
     parser.add_argument("--floorplan", choices=("regions", "rams", "none"), default="rams")
     args = parser.parse_args()
     # HeAP clamps every cell to its region in each solve, the static placer applies regions only

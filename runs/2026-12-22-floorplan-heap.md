@@ -106,29 +106,44 @@ to the placer, and 188 block RAMs were bound.
 | DP16KD | 202 (97 %) | 208 |
 | TRELLIS_IO | 82 (22 %) | 365 |
 
-The placer's estimates before routing, in MHz:
+The same netlist and seed were placed with HeAP and the block RAM binding alone
+(`QF_FLOORPLAN=rams`) for comparison. The regions cost a quarter more wirelength:
+747,853 against 557,345 after HeAP and 623,335 against 499,314 after refinement. The
+placer's estimates before routing, in MHz:
 
-| Clock | Estimate | Target |
-|---|---|---|
-| `clk_core` | 52.27 | 100 |
-| `clk_tx` | 50.56 | 125 |
-| `link0_sclk`, `link1_sclk` | 129.15, 128.22 | 125 |
-| `rxc[0]` to `rxc[3]` | 141.60, 152.04, 169.95, 183.32 | 125 |
-| `clk_ref` | 75.02 | 25 |
-
-The estimates of a116883 on the static placer without regions
-(`runs/2026-12-22-routing-boundaries.md`) come from another netlist and placer and are
-not a comparison of the floorplan.
+| Clock | Regions | Block RAMs only | Target |
+|---|---|---|---|
+| `clk_core` | 52.27 | 52.27 | 100 |
+| `clk_tx` | 50.56 | 65.30 | 125 |
+| `link0_sclk`, `link1_sclk` | 129.15, 128.22 | 97.17, 113.60 | 125 |
+| `rxc[0]` to `rxc[3]` | 141.60, 152.04, 169.95, 183.32 | 155.11, 128.95, 138.72, 191.83 | 125 |
+| `clk_ref` | 75.02 | 112.79 | 25 |
 
 ![placement of seed 4 in its regions](2026-12-22-floorplan-heap-seed4.png)
 
 ## Routing
 
-Seed 4 was routed from this placement with router2 and the alternate weights.
+Both placements were routed with router2 and the alternate weights. The placement in
+regions does not route: its overused wires stopped falling at about 21,000 after router
+iteration 18, while the iterations slowed from about 30 s to about 7 minutes. It was
+stopped at iteration 37 after 1 h 40 min of routing. The placement with the block RAMs
+bound alone fell as the earlier cards did.
+
+| Router iteration | 1 | 6 | 14 | 26 | 37 | 78 |
+|---|---|---|---|---|---|---|
+| Regions, overused wires | 59,069 | 28,067 | 22,351 | 20,812 | 21,055 | |
+| Block RAMs only, overused wires | 50,253 | 13,581 | 6,660 | 4,796 | 4,116 | 2,641 |
+
+No heat map of the congestion was made. The regions fill each unit's LUT sites to 56 to
+73 % and leave the placer no room to spread a congested unit, and about 1,300 nets join
+cells of different regions (counted on a dump of nextpnr's pack). Some of them join two lanes: a LUT named under
+lane 1 (`g_lane[1].lane.text_front_end.slot_we_TRELLIS_FF_Q_DI_LUT4_Z_B_LUT4_B_Z_LUT4_Z_6`)
+feeds a `slot_we` register of lane 5 on DI, so that pair sits in one lane and wires to the
+other. Why synthesis named the LUT after lane 1 was not traced. Neither cause was measured.
 
 ## Not checked
 
-The run writes its netlist only after routing, so no placed netlist exists. That each cell
+Neither run wrote a netlist, because the netlist is written only after routing. That each cell
 is inside its region rests on nextpnr's legaliser, which rejects a bel outside the cell's
 region, and where the flip-flops fed on M were placed was not measured. Only seed 4 was
-placed.
+placed, and neither route finished.
