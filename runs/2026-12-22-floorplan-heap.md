@@ -48,7 +48,7 @@ the region that most of its named cells are in, ties going to the first region n
 moved 898 cells. It also fails a region narrower than its longest carry chain, at eight
 LUTs a tile (5 tiles at most on the card). `tests/flow/test_floorplan.py` places a chain and
 a distributed RAM of lane 0 registered in lane 1 (`tests/cases/floorplan_chain.v`) with
-HeAP, and the script of b00baa8 fails it with the same error as the card.
+HeAP, and the script of b00baa8 fails it with the same kind of error on its feed-in cell.
 
 ## Attempts per cell
 
