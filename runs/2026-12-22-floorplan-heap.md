@@ -127,12 +127,14 @@ Both placements were routed with router2 and the alternate weights. The placemen
 regions does not route: its overused wires stopped falling at about 21,000 after router
 iteration 18, while the iterations slowed from about 30 s to about 7 minutes. It was
 stopped at iteration 37 after 1 h 40 min of routing. The placement with the block RAMs
-bound alone fell as the earlier cards did.
+bound alone fell as the earlier cards did and was at 547 overused wires at iteration 965,
+after 55 minutes of routing, when this record was written. Its run ends at a time-out
+without a finished route.
 
-| Router iteration | 1 | 6 | 14 | 26 | 37 | 78 |
+| Router iteration | 1 | 6 | 14 | 26 | 37 | 965 |
 |---|---|---|---|---|---|---|
 | Regions, overused wires | 59,069 | 28,067 | 22,351 | 20,812 | 21,055 | |
-| Block RAMs only, overused wires | 50,253 | 13,581 | 6,660 | 4,796 | 4,116 | 2,641 |
+| Block RAMs only, overused wires | 50,253 | 13,581 | 6,660 | 4,796 | 4,116 | 547 |
 
 No heat map of the congestion was made. The regions fill each unit's LUT sites to 56 to
 73 % and leave the placer no room to spread a congested unit, and about 1,300 nets join
