@@ -90,10 +90,12 @@ def main():
     # (runs/2026-12-22-floorplan-heap.md), so rams stays the default.
     parser.add_argument("--floorplan", choices=("regions", "rams", "none"), default="rams")
     args = parser.parse_args()
-    # HeAP clamps every cell to its region in each solve, the static placer applies regions only
-    # in its final legalisation
+    # HeAP clamps every cell to its region in each solve, where the static placer applies regions
+    # only in its final legalisation. With the block RAMs bound, the HeAP placement of 3ff636f
+    # routed in 3,209 router2 iterations and three static placements turned between 800 and
+    # 2,100 overused wires (runs/2026-12-22-routed-card-3ff636f.md).
     if args.placer is None:
-        args.placer = "heap" if args.floorplan == "regions" else "static"
+        args.placer = "heap"
     os.makedirs(args.out, exist_ok=True)
 
     with ThreadPoolExecutor(max_workers=len(args.seeds)) as pool:
