@@ -228,11 +228,15 @@ def role(name):
 lane_rams = defaultdict(list)
 link_rams = defaultdict(list)
 loader_rams = []
+mac_rams = defaultdict(list)
 for name, cell in cells.items():
     if cell.type != "DP16KD":
         continue
     if name.startswith("text_tables."):
         loader_rams.append(name)
+    match = re.match(r"^ports\.g_port\[(\d)\]\.mac\.", name)
+    if match:
+        mac_rams[int(match.group(1))].append(name)
     match = re.match(r"^g_lane\[(\d)\]\.", name)
     if match:
         lane_rams[int(match.group(1))].append(name)
@@ -243,10 +247,14 @@ for name, cell in cells.items():
 # The table loader reads its descriptor store next to the task manager. Left to the placer,
 # its block RAMs took the free sites at the device edges, and its logic stretched across half
 # the card, so the two left-half sites nearest the centre in the middle rows are kept for it.
+# The MACs' staging RAMs take the top row's sites next to their pins, two each: ports 0 and 3
+# (pins near the centre) beside the centre, port 1 (pins at the left end of bank 0) at the left
+# end. The top row has no site left for port 2, whose RAMs the placer puts.
 problems = []
 bound = 0
 link_row = ram_rows[1]
 loader_sites = []
+mac_sites = {}
 for lane in range(8):
     row = ram_rows[lane // 2]
     sites = [site for site in ram_sites[row] if (site[0] < middle) == (lane % 2 == 0)]
@@ -255,11 +263,24 @@ for lane in range(8):
     if lane in (2, 4):
         loader_sites += sites[:2]
         sites = sites[2:]
+    if lane in (0, 1):
+        mac_sites[0 if lane == 0 else 3] = sites[:2]
+        sites = sites[2:]
     if row == link_row:
         sites = sites[:-max(2, len(link_rams[lane % 2]))]
     rams = sorted(lane_rams[lane], key=lambda name: (role(name), name))
     if len(rams) > len(sites):
         problems.append(f"lane {lane} has {len(rams)} block RAMs for {len(sites)} sites in row {row}")
+        continue
+    for name, site in zip(rams, sites):
+        ctx.bindBel(site[2], cells[name], STRENGTH_USER)
+        bound += 1
+    if lane == 0:
+        mac_sites[1] = sites[len(rams):][-2:]
+for port, sites in mac_sites.items():
+    rams = sorted(mac_rams[port])
+    if len(rams) > len(sites):
+        problems.append(f"port {port} has {len(rams)} staging block RAMs for {len(sites)} sites")
         continue
     for name, site in zip(rams, sites):
         ctx.bindBel(site[2], cells[name], STRENGTH_USER)

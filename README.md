@@ -56,12 +56,16 @@ Outside CI:
 
     make model    # Murphi model check of the link protocol (installs rumur)
     make ooc      # each unit alone, out of context, a third above its clock
-    make pnr      # synthesis, place (by wirelength, block RAMs bound by flow/floorplan.py) and route on four seeds side by side, bitstream
+    make pnr      # synthesis, HeAP placement by wirelength (block RAMs bound by flow/floorplan.py) and route on four seeds side by side, bitstream
                   # FLOORPLAN=regions adds the unit regions, FLOORPLAN=none leaves placement to nextpnr
     make signoff  # netlist smoke test, four-state run, coverage, clock crossings
     make signoff-delays  # routed delay of every listed clock crossing on the committed seed, against its bound
     make signoff-hold    # hold across clocks and at the I/O registers on the committed seed's routed netlist
     make full     # all of the above with the full testbench list
+
+`flow/place_paths.py` is a nextpnr `--pre-route` script that lists the worst paths of each
+clock after placement from nextpnr's own delay estimates, hours before a route of the card
+ends (usage in its first lines); the timing work of the last commits was measured with it.
 
 `build/` holds every generated file. A stage reruns when the content of its inputs changes.
 On a clean clone of commit c55c823 with an empty HOME, `.ci/run` passed all nine checks in
@@ -73,12 +77,14 @@ links' clock dividers then took one site in the routed-timing tests.
 ## Status
 
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
-otherwise, the figures below come from commit 88d88e1: the full top-level list, the unit
-testbenches, the lint, the smoke list and the clock-crossing check. The card's pack on the
-RTL of that commit is 58,920 logic cells (70 %), 47,557 flip-flops and 206 of 208 block
-RAMs (nextpnr placement log of the run below). Units alone (`make ooc`) come from commit
-c72434d, except `link_rx` (15fc042), `task_mgr`, `lane_fifo` and `result_send` (1e67dad),
-`udp_mac_top` and `mgmt` (454a69b) and `text_fe` and `text_loader` (cff22ee).
+otherwise, the figures below come from commit 050d8c6 (its RTL is that of this commit): the
+full top-level list, the unit testbenches and the lint. The card's pack on that RTL is
+59,542 logic cells (71 %), 49,857 flip-flops and 202 of 208 block RAMs (97 %). The only
+routed card is that of commit 3ff636f (`runs/2026-12-22-routed-card-3ff636f.md`); the timing
+work since then is measured on placement estimates (`flow/place_paths.py`). Units alone
+(`make ooc`) come from commit c72434d, except `link_rx` (15fc042), `lane_fifo` (775939d),
+`text_fe` and `text_loader` (fceec0b), `pred_check` (4dd7b8d), `udp_mac_top` and
+`result_send` (f0c1a07), `mgmt` (deacad3) and `task_mgr` (555a61b).
 
 ### Met
 
@@ -94,8 +100,11 @@ c72434d, except `link_rx` (15fc042), `task_mgr`, `lane_fifo` and `result_send` (
   link frame buffers to the task manager, the distributor to the eight lane input buffers
   (never refused, because the link credits reserve the space, with an assertion on a write
   into a full buffer), the task manager's descriptor words, open and abort travelling in
-  order with the data, the result FIFOs to the stagers, and the counters to management
-  (`runs/2026-12-22-boundaries.md`, specification section Unit boundaries). R15: a
+  order with the data, the result FIFOs to the stagers, the counters to management, and
+  the shared table loader to each lane through a copy of its bus per lane, with a load tag
+  that keeps a stale write out of a new load (`runs/2026-12-22-boundaries.md`,
+  `runs/2026-12-22-loader-boundary.md`, specification sections Unit boundaries and Table
+  loader port). R15: a
   port-down abort that enters the stages in the cycle of the lane's last word, with the
   lane reopened at once from the other link (`r15_abort`).
 - Every link and RGMII pin is registered in its I/O cell and then in a fabric register, and
@@ -130,7 +139,8 @@ c72434d, except `link_rx` (15fc042), `task_mgr`, `lane_fifo` and `result_send` (
 - The link protocol is model-checked in Murphi (`make model`, `runs/model-check.md`). The
   reference model is bit-exact for both formats and has 349 unit tests.
 - Every unit alone, out of context at grade 8, meets a clock a third above its own on
-  seed 1 (records above).
+  seed 1 (records above). `pred_check` on the RTL of 3ff636f was short on both clocks
+  (134.5 and 165.5 MHz against 135 and 166) and meets them since 4dd7b8d.
 - Timing budgets for the link capture, RGMII, the BMC SPI port, MDIO and the flash, with
   their assumed figures marked (`doc/interface.rst`, Timing budgets).
 - Sign-off flows: 324 clock crossings, each listed and synchronized (`make
@@ -142,23 +152,34 @@ c72434d, except `link_rx` (15fc042), `task_mgr`, `lane_fifo` and `result_send` (
   smoke case passes on the synthesized netlist, and the four-state run shows 48 probes
   clean over 152 us of the smoke case (its probes follow the registered lane boundary
   since the commit after this one's rehearsal).
-- The whole card places and routes at grade 8 and its bitstream packs (commit cff22ee,
-  seed 4; `runs/2026-12-22-full-grade8.md`). Timing is not met (known issue 1).
+- The whole card with its registered boundaries places and routes at grade 8 and its
+  bitstream packs (commit 3ff636f, HeAP placement by wirelength with the block RAMs bound,
+  seed 4, 3,209 router2 iterations, 2 h 12 min; `runs/2026-12-22-routed-card-3ff636f.md`).
+  On that routed card every judged hold path passes (218, least slack +0.524 ns) and all
+  274 timed clock crossings meet their bounds. Timing is not met (known issue 1).
 - The LPF is generated from the Trellis database and checked against the pin plan, the clock
   table and the netlist's ports; a planted constraint fault fails CI, as do planted faults in
   three RTL files (`flow/mutants.tsv`).
 
 ### Open (known issues)
 
-1. **Grade 8 is not closed.** The last card that routed (cff22ee, seed 4) reached
-   `clk_core` 57.94 MHz against 100, `clk_tx` 79.70 against 125, the link clocks 92.4 and
-   92.6 against 125 and `rxc[0]`, `rxc[1]` 103.2 and 113.6 against 125, limited by routing
-   between units (`runs/2026-12-22-full-grade8.md`). The registered resets of 1458378
-   stalled at 125 to 430 overused wires on seed 4 after about 6,000 router2 iterations, and
-   the card with the registered boundaries and I/O registers of a116883 was at 1,553 to
-   2,465 overused wires on seeds 4, 1 and 2 when stopped after about 3 h; no routed timing
-   exists for either (`runs/2026-12-22-routing-boundaries.md`).
-   Hold and the routed crossing delays have not been run on a routed card.
+1. **Grade 8 is not closed.** The routed card of commit 3ff636f (HeAP placement by
+   wirelength, seed 4) reaches `clk_core` 58.58 MHz against 100, `clk_tx` 74.28 against
+   125, `link0_sclk` 114.01 and `rxc[0]` 105.25 against 125; `link1_sclk`, `rxc[1]` to
+   `rxc[3]` and `clk_ref` pass. Routing is most of every limiting path (15.2 of 17.1 ns on
+   `clk_core`), on paths between units (`runs/2026-12-22-routed-card-3ff636f.md`). The
+   fixes since then (the table loader's port and block RAM sites, the lanes' entry copies
+   and predicate checker, the egress block, management and the task manager) are measured
+   on placements only: on the RTL of 050d8c6 with the staging RAMs of three MACs bound
+   next to their pins, timing-driven static placement of seed 4 gives nextpnr's estimates
+   of `clk_core` 104.4 MHz, `clk_tx` 100.2 MHz, `link0_sclk` 153.4 MHz, `link1_sclk`
+   121.3 MHz and every RXC at 134.5 MHz or more (`runs/2026-12-22-placement-estimates.md`,
+   and per unit `runs/2026-12-22-clk-core-lanes.md`, `-clk-tx-placement.md`,
+   `-clk-core-management.md`). Estimates are not routed figures,
+   and timing-driven placements route less easily: a static timing-driven placement of
+   3ff636f was stopped at 892 overused wires after 1,383 router2 iterations. Every run
+   still uses `--timing-allow-fail`, only seed 4 has routed, and no clock has had three
+   routed attempts, so none is yet listed as missed after three.
 2. **The columnar format is not filtered.** Every columnar task ends as malformed input with
    code 15, and `columnar` and the eight `col_*` cases fail for this reason. A lane with one
    evaluator bank shared by both front ends was built and measured (R12): 16,422 cells a
@@ -166,11 +187,14 @@ c72434d, except `link_rx` (15fc042), `task_mgr`, `lane_fifo` and `result_send` (
    bank alone brings it to about 130 %. That lane is kept in the history and not in the
    image (`runs/2026-12-22-lane-rework.md`, `runs/2026-12-22-lane-ooc.md`, review rows A3
    and L1 to L8). The named cuts reach about 82.4 %, not the 75 % aim, so the lane needs
-   another architecture.
+   another architecture. The text-only card already takes 202 of the 208 block RAMs, 128 of
+   them in the slot tables, so no columnar ring fits beside it either. No third lane
+   architecture has been built.
 3. **Most units are above the customer's estimate** (the specification's budget section):
-   text front end 2,601 cells per lane plus 1,158 for the shared loader against 1,900,
-   predicate checker 1,889 against 1,400, link receiver 2,311 against 1,800, task manager
-   2,656 against 2,000, management 1,794 against 1,400.
+   text front end 2,577 cells per lane plus 1,162 for the shared loader against 1,900,
+   predicate checker 1,889 (cff22ee) against 1,400, link receiver 2,311 against 1,800, task
+   manager 3,052 against 2,000, management 1,913 against 1,400. The card's block RAMs are
+   at 97 %, against the aim of 80 %.
 4. **Grade 7 is not met out of context** by six units on seed 1 (`pred_check`, `lane_fifo`,
    `task_mgr`, `link_rx`, `text_loader` and the MAC's `clk_tx`, `runs/2026-12-21-ooc.md`);
    the second release and prefix matching have not started.
@@ -195,19 +219,23 @@ c72434d, except `link_rx` (15fc042), `task_mgr`, `lane_fifo` and `result_send` (
    not measured.
 8. **Hold is checked only in part.** nextpnr 0.11.1 analyses hold for ECP5 only within one
    clock and between clocks related through logic (specification, section Hold).
-   `make signoff-hold` covers the rest on a routed netlist but fails on every IDDRX2F
-   gearing, for which no installed database gives the CLKDIVF and DCCA delays, and takes the
-   primary clock network as balanced. It has run on small routed designs only.
-9. **The floorplan has not been placed.** `flow/floorplan.py` keeps every region at or below
-   74.2 % and fails an over-full one, but nextpnr's static placer did not legalise the card
-   in its regions within 25 minutes (its analytic phase ignores regions), so `make pnr`
-   binds the block RAMs only unless `FLOORPLAN=regions` is given
-   (`runs/2026-12-22-floorplan-hold.md`).
+   `make signoff-hold` covers the rest on a routed netlist. On the routed card of 3ff636f it
+   judged 218 paths, all passing, and fails on the 18 IDDRX2F gearings, for which no
+   installed database gives the CLKDIVF and DCCA delays; it takes the primary clock network
+   as balanced. Its reading of a 36-bit block RAM's read clock (commit d9bfa89) was seen
+   wrong on the card only and has no flow test.
+9. **The floorplan regions do not route.** `flow/floorplan.py` keeps each packer cluster in
+   one region, and HeAP places the card in its regions in about 11 minutes, but router2
+   stalled at about 21,000 overused wires on that placement against 4,116 at the same
+   iteration with the block RAMs bound alone (`runs/2026-12-22-floorplan-heap.md`). `make
+   pnr` therefore binds the block RAMs only (the lanes', the links', the table loader's and
+   three of the four MACs' staging RAMs) and places by HeAP.
 10. **Planted faults.** M3 (`crc32_step`) is caught by the management testbench, because the
     link receiver no longer uses that module. No rows were drawn for the evaluator bank or
     the reworked columnar front end, because neither is in the image.
 11. **Release 1.0 is not made:** no clock is met, the columnar cases fail, and `make full`
-    was not run from a clean checkout. The four-state run writes `RESET` after the smoke
+    was not run from a clean checkout. Line coverage (94.0 %) is of the RTL of c55c823 and
+    was not rerun. The four-state run writes `RESET` after the smoke
     case's traffic (a hold and release of the core logic, then a core pulse) and checks
     every probe after each reset ends, but resets no other domain, and the card runs open
     loop against the recorded pins after the first reset (commit fb31ee7).
