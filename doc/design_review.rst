@@ -287,9 +287,11 @@ uses two ports of its block RAMs, not three.
      - Regions sized from the measured cells of their units, each filled to at most
        about 80 %, the MACs in a strip of their own under the top banks.
        ``flow/floorplan.py`` fails a region that is over-full.
-     - ``tests/flow/test_floorplan.py`` (an over-full region fails). The regions
-       have not been placed with the static placer, whose analytic phase ignores
-       them (``runs/2026-12-22-floorplan-hold.md``).
+     - ``tests/flow/test_floorplan.py`` (an over-full region fails, and a carry chain
+       and a distributed RAM split across regions place with HeAP). HeAP places the
+       card in its regions, but router2 stalls on that placement
+       (``runs/2026-12-22-floorplan-heap.md``), so the card is placed with its block
+       RAMs bound only.
    * - R14
      - Predicate ``< 7`` on a decimal column and the word ``5`` LF ``9`` LF. Both
        fields are short, and with only the first four constant bytes in registers

@@ -2843,13 +2843,17 @@ those tables.
 ``FLOORPLAN=none`` leaves the placement to nextpnr. The placement picture of the first seed outlines the regions;
 ``runs/2026-12-22-floorplan-regions.png`` shows them alone.
 
-The card has not yet been placed with the regions. One run of nextpnr's static
-placer on commit 1458378 reached the end of its analytic phase and was stopped by its
-25-minute time-out in the final strict legalisation of 71,635 cells, where the same
-netlist without regions places in about 5 minutes. The static placer's analytic phase
-takes no region into account, and its legaliser then searches for a site inside each
-cell's region at random around where the solver left it
-(``runs/2026-12-22-floorplan-hold.md``).
+HeAP places the card in its regions (seed 4, about 11 minutes) once every packer
+cluster is kept in one region: a carry chain with its feed-in and pass-out cells, and a
+LUT, carry or distributed RAM output with the register on its DI pin. Registers fed on
+M are left to the placer. The regions cost about a quarter more wirelength, and router2
+stalled at about 21,000 overused wires on that placement, against 4,116 at the same
+iteration with the block RAMs bound alone (``runs/2026-12-22-floorplan-heap.md``).
+``make pnr`` therefore binds the block RAMs only and places by HeAP, which routed the
+card of commit 3ff636f (``runs/2026-12-22-routed-card-3ff636f.md``). Besides the lanes
+and the links, the table loader's descriptor store takes the two left-half sites nearest
+the centre in the two middle rows, and the staging RAMs of MAC ports 0, 1 and 3 the top
+row's sites next to their pins. The top row has no free site for port 2.
 
 Resource budget
 ===============
@@ -3215,10 +3219,10 @@ Known issues
      - Neither nextpnr nor the Trellis timing database gives delays for the centre
        switch, spines and branches, so the hold check compares clocks on it only
        through their routed pips and cells with figures.
-   * - The floorplan has not been placed
-     - nextpnr's static placer did not finish legalising the card in its regions
-       within 25 minutes, and no other placer or route was run with them, so their
-       effect on routability and timing is not known.
+   * - The floorplan regions do not route
+     - HeAP places the card in its regions, but router2 stalled at about 21,000
+       overused wires on that placement (``runs/2026-12-22-floorplan-heap.md``), so
+       only the block RAMs are bound.
    * - Six units miss a third above their clock at grade 7 out of context
      - To be closed for the second release.
    * - The smallest link window that training accepts has no margin against drift
