@@ -2839,7 +2839,7 @@ router iteration 45, ``runs/2026-12-22-routing.md``), and the lane rework remove
 those tables.
 
 ``make pnr FLOORPLAN=regions`` places with the whole floorplan, ``FLOORPLAN=rams``
-(the default until the regions have placed) binds the block RAMs only, and
+(the default) binds the block RAMs only, and
 ``FLOORPLAN=none`` leaves the placement to nextpnr. The placement picture of the first seed outlines the regions;
 ``runs/2026-12-22-floorplan-regions.png`` shows them alone.
 
@@ -2976,8 +2976,11 @@ the task manager, management, the MAC's port counters and its shared header sums
 rest. The registered unit boundaries (section `Unit boundaries`_) bring the pack to
 58,823 logic cells (70.3 %), 47,229 flip-flops and 516 distributed RAM cells on commit
 250b4c1, against 57,314, 42,847 and 408 on commit 0302575 before them, mostly for the
-eight result senders and the boundary registers. This card has not been placed and
-routed.
+eight result senders and the boundary registers. The card of commit 3ff636f packs at
+58,383 logic cells, 46,866 flip-flops and 202 block RAMs and routes on seed 4
+(``runs/2026-12-22-routed-card-3ff636f.md``). The registered table loader port and the
+timing work after it bring the pack to 59,542 logic cells (71 %), 49,857 flip-flops
+(60 %) and 202 block RAMs on commit 050d8c6.
 
 On commit 454a69b the port counters are 16 bits beside each MAC and are extended to
 64 bits in the management block's store, in place of a block RAM, an adder and copies of
