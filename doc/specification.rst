@@ -2096,7 +2096,9 @@ the second cycle, because its full flags are held set in reset and ``in_ready`` 
 gated by the reset net. A frame that starts at the RGMII pins in the first ``RXC``
 cycle after a port reset is received and counted, but an ARP request in it is dropped
 without a reply and a PAUSE in it ends at once, because the port counts as down until
-its first in-band status after the frame. A result FIFO refuses the lane's writes
+its first in-band status after the frame. The receiver passes an ARP request to the
+MAC only once a good in-band status has been received since its reset, so that drop
+does not depend on how soon the port-up state reaches ``clk_tx``. A result FIFO refuses the lane's writes
 (``flush_ready`` low) after a core reset until its flush handshake has closed, which
 took 10 cycles in the ``tb_resets`` unit testbench.
 

@@ -420,10 +420,31 @@ module udp_mac_top #(
         /* verilator lint_on PINCONNECTEMPTY */
 
         // the ARP handshake is acknowledged only once the reply has gone out
+        // A request in a frame that started before the port's first good in-band status is not
+        // passed on. The status in the gap after that frame is taken before the receiver has
+        // checked the frame, and left to the MAC the drop depended on whether the port-up
+        // state, which crosses through clk_core, reached clk_tx before the request did.
+        logic arp_taken;
+        logic frame_on;
+        logic good_at_start;
+
+        always_ff @(posedge eth_rxc[p] or posedge rst_rxc) begin
+            if (rst_rxc) begin
+                frame_on      <= 1'b0;
+                good_at_start <= 1'b0;
+            end else begin
+                frame_on <= rx_dv;
+                if (rx_dv && !frame_on)
+                    good_at_start <= good_rxc;
+            end
+        end
+
+        assign arp_taken = arp_rxc && good_at_start;
+
         hold_cross #(.WIDTH(80)) arp_cross (
             .src_clk   (eth_rxc[p]),
             .src_rst   (rst_rxc),
-            .src_valid (arp_rxc),
+            .src_valid (arp_taken),
             .src_ready (arp_free),
             .src_data  ({arp_ip_rxc, arp_mac_rxc}),
             .dst_clk   (clk_tx),
@@ -535,7 +556,7 @@ module udp_mac_top #(
                 good_toggle  <= good_toggle ^ rx_good;
                 bad_toggle   <= bad_toggle ^ rx_bad;
                 pause_toggle <= pause_toggle ^ pause_rxc;
-                drop_toggle  <= drop_toggle ^ (arp_rxc && !arp_free);
+                drop_toggle  <= drop_toggle ^ (arp_taken && !arp_free);
             end
         end
 

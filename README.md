@@ -147,11 +147,10 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
   signoff-crossings`); a hold check and a routed crossing-delay check that run on a routed
   card (`make signoff-hold`, `make signoff-delays`, each seen to fail on a bad small
   design); a floorplan script that fails an over-full region (R13). On the RTL of commit
-  c55c823: line coverage of `rtl/` over the full list is 94.0 % (4,770 of 5,072 lines,
-  `make signoff-coverage`, which fails the run because the nine columnar cases fail), the
-  smoke case passes on the synthesized netlist, and the four-state run shows 48 probes
-  clean over 152 us of the smoke case (its probes follow the registered lane boundary
-  since the commit after this one's rehearsal).
+  c55c823, line coverage of `rtl/` over the full list is 94.0 % (4,770 of 5,072 lines,
+  `make signoff-coverage`, which fails the run because the nine columnar cases fail). On
+  the RTL of 050d8c6 the four-state run shows 49 probes clean over 192 us of the smoke
+  case, with a core hold and a core pulse written to `RESET` after its traffic.
 - The whole card with its registered boundaries places and routes at grade 8 and its
   bitstream packs (commit 3ff636f, HeAP placement by wirelength with the block RAMs bound,
   seed 4, 3,209 router2 iterations, 2 h 12 min; `runs/2026-12-22-routed-card-3ff636f.md`).
@@ -214,9 +213,11 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
 7. **Domain resets from `RESET`.** A link reset retrains the link (about 95 us in the
    testbench), so the ABORTED reports of its tasks come 97 to 130 us after the reset while
    their abort datagrams leave within 26 us. An ARP request in the first `RXC` cycle after a
-   port reset goes unanswered, as specified, but only by one `clk_tx` cycle in the
-   testbench. The management reset reaches its block as one net, and its routed delay was
-   not measured.
+   port reset went unanswered by a margin of one `clk_tx` cycle, and the registered port
+   state of the egress work turned that margin into a reply (`tb_resets` failed on the
+   merged RTL); the receiver now holds back a request until the port's first good in-band
+   status, so the drop no longer races the port-up state. The management reset reaches
+   its block as one net, and its routed delay was not measured.
 8. **Hold is checked only in part.** nextpnr 0.11.1 analyses hold for ECP5 only within one
    clock and between clocks related through logic (specification, section Hold).
    `make signoff-hold` covers the rest on a routed netlist. On the routed card of 3ff636f it
