@@ -77,9 +77,11 @@ links' clock dividers then took one site in the routed-timing tests.
 ## Status
 
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
-otherwise, the figures below come from commit 050d8c6 (its RTL is that of this commit): the
-full top-level list, the unit testbenches and the lint. The card's pack on that RTL is
-59,542 logic cells (71 %), 49,857 flip-flops and 202 of 208 block RAMs (97 %). The only
+otherwise, the full top-level list, the unit testbenches and the lint come from commit
+51e45da, whose RTL is that of this commit. The card's pack, the four-state run and the
+netlist smoke case come from commit 050d8c6, whose RTL differs only in the ARP request
+gate of `udp_mac_top`: 59,542 logic cells (71 %), 49,857 flip-flops and 202 of 208 block
+RAMs (97 %). The only
 routed card is that of commit 3ff636f (`runs/2026-12-22-routed-card-3ff636f.md`); the timing
 work since then is measured on placement estimates (`flow/place_paths.py`). Units alone
 (`make ooc`) come from commit c72434d, except `link_rx` (15fc042), `lane_fifo` (775939d),
@@ -149,8 +151,9 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
   design); a floorplan script that fails an over-full region (R13). On the RTL of commit
   c55c823, line coverage of `rtl/` over the full list is 94.0 % (4,770 of 5,072 lines,
   `make signoff-coverage`, which fails the run because the nine columnar cases fail). On
-  the RTL of 050d8c6 the four-state run shows 49 probes clean over 192 us of the smoke
-  case, with a core hold and a core pulse written to `RESET` after its traffic.
+  the RTL of 050d8c6 the smoke case passes on the synthesized netlist, and the four-state
+  run shows 49 probes clean over 192 us of the smoke case, with a core hold and a core
+  pulse written to `RESET` after its traffic.
 - The whole card with its registered boundaries places and routes at grade 8 and its
   bitstream packs (commit 3ff636f, HeAP placement by wirelength with the block RAMs bound,
   seed 4, 3,209 router2 iterations, 2 h 12 min; `runs/2026-12-22-routed-card-3ff636f.md`).

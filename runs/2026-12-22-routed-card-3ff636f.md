@@ -10,7 +10,7 @@ block RAMs bound by `flow/floorplan.py` unless stated. Only the HeAP placement r
 |---|---|---|---|
 | static, by wirelength, block RAMs bound | 1,059 | 1,055 | stopped after 2 h 35 min |
 | static, by wirelength, no binding | 374 | 2,050 | stopped after 1 h 10 min |
-| static, timing-driven, block RAMs bound | 1,092 | 1,151 | still falling slowly when this was written |
+| static, timing-driven, block RAMs bound | 1,383 | 892 | stopped after 2 h 53 min, between 786 and 1,151 over its last 400 iterations |
 | HeAP, by wirelength, block RAMs bound | 3,209 | 0 | routed in 2 h 12 min in total |
 
 The HeAP placement spreads the logic more than the static placer (1,301,946 wires against
