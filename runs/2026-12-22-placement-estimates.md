@@ -34,6 +34,18 @@ Still over after the last placement: `clk_core` in management's flash gap counte
 (10.25 ns); `clk_tx` in port 2's MAC, a result sender's word and two result FIFO read
 counters.
 
-Not run: routing of any of these placements (two timing-driven HeAP routes of 216a1de and
-two HeAP routes of 050d8c6 by wirelength were still running when this was written), other
-seeds, grade 7.
+None of these placements was routed. Routes of other placements of the same netlists
+were stopped unfinished at the end of the session:
+
+| Netlist, placement | Seed | Router2 iterations | Overused wires at the stop |
+|---|---|---|---|
+| 216a1de, HeAP timing-driven | 1 | 1,303 | 2,527 (between 800 and 2,500 over its last 400 iterations) |
+| 050d8c6, HeAP by wirelength | 4 | 3,377 | 607 (down to 314 at iteration 797, then 300 to 950) |
+| 050d8c6, HeAP by wirelength | 1 | 1,726 | 1,303 |
+
+Timing-driven HeAP placement of 216a1de failed to legalise on seeds 2 and 4 (a reset copy
+flip-flop after 10,001 attempts), and the two HeAP runs of 050d8c6 failed the same way
+until started with `--placer-heap-cell-placement-timeout 0`, which `flow/pnr.py` now
+passes. The card of 050d8c6 has about 1,200 more logic cells and 3,000 more flip-flops than
+that of 3ff636f, which routed on seed 4 after 3,209 iterations; its router settled higher.
+Not run: other seeds, grade 7.
