@@ -4,7 +4,8 @@
 # walks the placed netlist with nextpnr's own estimate of every connection's delay and a
 # fixed delay per logic cell, and writes the worst paths of each clock to QF_PATHS_OUT. The
 # cell delays are rough figures for grade 8, so the paths are ranked, not signed off.
-# QF_PATHS_STOP=1 ends nextpnr after the report, before routing.
+# QF_PATHS_STOP=1 ends nextpnr after the report, before routing. QF_PLACEMENT_OUT names a
+# file that gets the unit, type and location of every placed cell.
 import os
 import sys
 from collections import defaultdict
@@ -262,6 +263,14 @@ with open(OUT, "w") as handle:
             shown += 1
             if shown >= WORST:
                 break
+
+# cell locations by unit, for reading router congestion maps against the placement
+if os.environ.get("QF_PLACEMENT_OUT"):
+    with open(os.environ["QF_PLACEMENT_OUT"], "w") as handle:
+        for name, cell in cells.items():
+            if str(cell.bel):
+                loc = ctx.getBelLocation(cell.bel)
+                handle.write(f"{unit_of(name)} {cell.type} {loc.x} {loc.y}\n")
 
 if os.environ.get("QF_PATHS_STOP") == "1":
     sys.stdout.flush()
