@@ -85,6 +85,27 @@ def test_hold_times_every_phase_of_the_pll(tmp_path):
     assert edges == {"0.000", "2.000", "6.000"}, result.stdout
 
 
+def test_hold_times_the_36_bit_read_word_from_the_read_clock(tmp_path):
+    out = str(tmp_path)
+    lpf = os.path.join(CASES, "hold_ram36.lpf")
+    netlist = build(out, "hold_ram36", [os.path.join(CASES, "hold_ram36.v")], lpf)
+    design = json.load(open(netlist))
+    rams = [cell for module in design["modules"].values() for cell in module["cells"].values()
+            if cell["type"] == "DP16KD"]
+    assert len(rams) == 1 and int(rams[0]["parameters"]["DATA_WIDTH_A"], 2) == 36, rams
+
+    listed = os.path.join(out, "listed.txt")
+    result = run([sys.executable, "flow/signoff/crossings.py", "--netlist", netlist, "--table",
+                  os.path.join(CASES, "hold_ram36_crossings.csv"), "--destinations", listed])
+    assert result.returncode == 0, result.stdout
+
+    result = hold(out, "hold_ram36", lpf, listed)
+    assert result.returncode == 0, result.stdout
+    assert "HOLD PASS: 36 paths" in result.stdout, result.stdout
+    launches = re.findall(r"^ +ok +\S+ ns  mem\S* \((\S+)\) -> held", result.stdout, re.M)
+    assert len(launches) == 36 and all("clk_read" in net for net in launches), result.stdout
+
+
 def test_hold_cannot_judge_the_link_gearing(wrapper):
     out, netlist = wrapper
     listed = os.path.join(out, "listed.txt")
