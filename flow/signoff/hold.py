@@ -271,6 +271,10 @@ def capture_hold(name, pin):
     if cell.type == "DP16KD" and pin not in ("CLKA", "CLKB") and re.search(r"[AB]\d*$", pin):
         side = re.search(r"([AB])\d*$", pin).group(1)
         figure = hold_time("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", pin)
+        if pin.startswith("DIB") and width_of(cell) == 36:
+            # The upper half of a 36-bit write word enters on DIB at the write clock. The database
+            # gives DIB a hold time against CLKB only, and that figure, the larger, is kept.
+            side = "A"
         return "CLK" + side, figure if figure is not None else 0
     return None
 

@@ -85,15 +85,20 @@ def test_hold_times_every_phase_of_the_pll(tmp_path):
     assert edges == {"0.000", "2.000", "6.000"}, result.stdout
 
 
-def test_hold_times_the_36_bit_read_word_from_the_read_clock(tmp_path):
-    out = str(tmp_path)
+@pytest.fixture(scope="module")
+def wide_ram(tmp_path_factory):
+    out = str(tmp_path_factory.mktemp("ram36"))
     lpf = os.path.join(CASES, "hold_ram36.lpf")
     netlist = build(out, "hold_ram36", [os.path.join(CASES, "hold_ram36.v")], lpf)
     design = json.load(open(netlist))
     rams = [cell for module in design["modules"].values() for cell in module["cells"].values()
             if cell["type"] == "DP16KD"]
     assert len(rams) == 1 and int(rams[0]["parameters"]["DATA_WIDTH_A"], 2) == 36, rams
+    return out, lpf, netlist
 
+
+def test_hold_times_the_36_bit_read_word_from_the_read_clock(wide_ram):
+    out, lpf, netlist = wide_ram
     listed = os.path.join(out, "listed.txt")
     result = run([sys.executable, "flow/signoff/crossings.py", "--netlist", netlist, "--table",
                   os.path.join(CASES, "hold_ram36_crossings.csv"), "--destinations", listed])
@@ -104,6 +109,13 @@ def test_hold_times_the_36_bit_read_word_from_the_read_clock(tmp_path):
     assert "HOLD PASS: 36 paths" in result.stdout, result.stdout
     launches = re.findall(r"^ +ok +\S+ ns  mem\S* \((\S+)\) -> held", result.stdout, re.M)
     assert len(launches) == 36 and all("clk_read" in net for net in launches), result.stdout
+
+
+def test_hold_takes_the_36_bit_write_word_at_the_write_clock(wide_ram):
+    out, lpf, _ = wide_ram
+    result = hold(out, "hold_ram36", lpf)
+    assert result.returncode == 0, result.stdout
+    assert "HOLD PASS: 36 paths" in result.stdout, result.stdout
 
 
 def test_hold_cannot_judge_the_link_gearing(wrapper):
