@@ -252,8 +252,11 @@ def launch(name, pin):
         # In the 36-bit organization port A writes and port B reads, and both halves of the
         # read word leave on DOA and DOB at the read clock.
         side = "B" if width_of(cell) == 36 else pin[2]
-        delay = iopath("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG", "CLK" + side, "DO" + side)
-        return "CLK" + side, delay[0] if delay else 0
+        kind = "DP16KD:" + ",".join(f"REGMODE_{port}={parameter(cell, f'REGMODE_{port}', 'NOREG')}" for port in "AB")
+        delay = iopath(kind, "CLK" + side, "DO" + side)
+        if delay is None:
+            raise Unjudged(f"no clock-to-output figure for {name} ({kind})")
+        return "CLK" + side, delay[0]
     if cell.type == "TRELLIS_COMB" and str(parameter(cell, "MODE", "")) == "DPRAM" and pin in ("F", "OFX"):
         # the stored word changes at the write clock; no figure is given, so zero is taken
         return "WCK", 0

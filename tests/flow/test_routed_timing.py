@@ -118,6 +118,16 @@ def test_hold_takes_the_36_bit_write_word_at_the_write_clock(wide_ram):
     assert "HOLD PASS: 36 paths" in result.stdout, result.stdout
 
 
+def test_hold_fails_on_a_block_ram_output_register_behind_a_late_clock(tmp_path):
+    out = str(tmp_path)
+    lpf = os.path.join(CASES, "hold_ram_outreg.lpf")
+    build(out, "hold_ram_outreg", [os.path.join(CASES, "hold_ram_outreg.v")], lpf)
+    result = hold(out, "hold_ram_outreg", lpf)
+    assert result.returncode != 0, result.stdout
+    problems = [line.strip() for line in result.stdout.splitlines() if line.startswith("  hold violated by")]
+    assert len(problems) == 18 and all(re.search(r": ram -> held", line) for line in problems), result.stdout
+
+
 def test_hold_cannot_judge_the_link_gearing(wrapper):
     out, netlist = wrapper
     listed = os.path.join(out, "listed.txt")
