@@ -2449,7 +2449,11 @@ pips:
   the slack is a lower bound.
 - A block RAM output is launched by the clock of its own port, except in the 36-bit
   organization, where port A writes and the whole read word leaves on DOA and DOB
-  at the read clock of port B.
+  at the read clock of port B. In that organization the upper half of the write word
+  enters on DIB at the write clock of port A. The database gives DIB a hold time
+  against CLKB only, and that figure is kept. The clock-to-output figure is the one
+  of the port's own REGMODE, because the output register (OUTREG, as in the slot
+  tables) leaves the word 3.4 to 3.6 ns earlier at grade 8 than a read without it.
 - Clock-to-Q and hold times are the Trellis figures of the speed grade for slices,
   block RAMs, IDDRX1F and IDDRX2F. The database has no hold time for the data
   inputs of ODDRX1F, where nextpnr's zero is taken.
@@ -2485,6 +2489,12 @@ pips:
    * - ``hold_pll`` (``tests/cases/hold_pll.sv``)
      - passes: 24 paths between ``clk_core``, ``clk_tx`` and ``clk_tx90`` with edge
        gaps of 0, 2 and 6 ns, least slack +0.397 ns
+   * - ``hold_ram36`` (``tests/cases/hold_ram36.v``)
+     - passes: 36 read paths launched at CLKB, least slack +3.147 ns, with and
+       without the RAM listed as a crossing
+   * - ``hold_ram_outreg`` (``tests/cases/hold_ram_outreg.v``)
+     - fails: −1.104 ns, launch clock 2.859 ns, data 1.163 ns, capture clock
+       4.894 ns, hold 0.232 ns
    * - I/O wrapper (``tests/flow/io_place_top.sv``)
      - 198 paths judged, least slack +0.416 ns (IDDRX1F to its fabric register on
        ``eth_rxc[3]``), 112 paths into listed crossings; fails on the 18 IDDRX2F
@@ -2493,6 +2503,11 @@ pips:
      - 218 paths judged, least slack +0.524 ns (an RGMII input register into its
        fabric register on ``rxc[3]``), 5,921 paths into listed crossings; fails on
        the 18 IDDRX2F gearings
+
+Each block RAM flow test was also run on the check as it was before the correction
+that it covers, and failed there (``runs/2026-12-23-hold-block-rams.md``). The card
+row comes from the check of commit d9bfa89 and was not rerun after the DIB and
+REGMODE corrections.
 
 Pins and banks
 ==============

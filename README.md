@@ -226,8 +226,10 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
    `make signoff-hold` covers the rest on a routed netlist. On the routed card of 3ff636f it
    judged 218 paths, all passing, and fails on the 18 IDDRX2F gearings, for which no
    installed database gives the CLKDIVF and DCCA delays; it takes the primary clock network
-   as balanced. Its reading of a 36-bit block RAM's read clock (commit d9bfa89) was seen
-   wrong on the card only and has no flow test.
+   as balanced. Its reading of block RAMs has flow tests on small designs (the 36-bit
+   organization's read and write clocks and the output register), and the card was not
+   checked again after the write clock and output register corrections
+   (`runs/2026-12-23-hold-block-rams.md`).
 9. **The floorplan regions do not route.** `flow/floorplan.py` keeps each packer cluster in
    one region, and HeAP places the card in its regions in about 11 minutes, but router2
    stalled at about 21,000 overused wires on that placement against 4,116 at the same
