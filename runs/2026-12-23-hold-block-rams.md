@@ -10,8 +10,9 @@ the check before and after the correction that it covers.
 `hold_ram36` (`tests/cases/hold_ram36.v`) is a 512 × 36 RAM written on `clk_write` and
 read on `clk_read`, two clock pins of different sources. The read word goes into
 registers on a clock two LUTs behind `clk_read`, so every read path has launch and
-capture clocks on different nets and must be judged. Before d9bfa89 the 18 DOA paths
-were taken from the write clock:
+capture clocks on different nets and must be judged. With the RAM listed as a crossing,
+as the frame buffers are on the card (the `mem:read` rows of the crossing table), the
+check before d9bfa89 took the 18 DOA paths from the write clock:
 
     hold check: 55 endpoints examined, 18 paths judged, 18 paths into listed crossings, 0 IDDRX2F gearings
       cannot judge mem.0.0 ($glbnet$clk_write$TRELLIS_IO_IN) -> held_TRELLIS_FF_Q_9.M ($glbnet$late): clocks of different sources and no listed crossing
@@ -20,7 +21,7 @@ were taken from the write clock:
 The same design showed that the write side of the 36-bit organization was still read as
 in the narrower ones. The upper half of the write word enters on DIB, which the check
 took at CLKB. On the card these pins were hidden, because the frame buffer's RAM is a
-listed crossing destination and every path into it counted as asynchronous. Without
+listed crossing destination and every path into it counts as asynchronous. Without
 that listing the check of d9bfa89 failed on 18 write paths:
 
       cannot judge write_word_TRELLIS_FF_Q_5 ($glbnet$clk_write$TRELLIS_IO_IN) -> mem.0.0.DIB0 ($glbnet$clk_read$TRELLIS_IO_IN): clocks of different sources and no listed crossing
