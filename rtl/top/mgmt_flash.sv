@@ -78,6 +78,7 @@ module mgmt_flash #(
     logic [31:0] page_data;
     logic        command_write;
     logic [3:0]  command_code;
+    logic        command_ok;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -95,6 +96,7 @@ module mgmt_flash #(
         page_index   <= page_addr;
         page_data    <= page_wdata;
         command_code <= cmd_code;
+        command_ok   <= code_ok;
     end
 
     // page buffer, one port shared with the register side, which has priority
@@ -127,18 +129,31 @@ module mgmt_flash #(
     end
 
     // command check
-    logic command_ok;
+    // The check is registered with the command from the address of the cycle before.
+    // FLASH_ADDR takes a write two cycles after the port presents it, and two register
+    // writes are a whole SPI transaction apart, so the address cannot move in between.
+    logic code_ok;
 
     always_comb begin
-        case (command_code)
-            CODE_ERASE:   command_ok = flash_addr[15:0] == 16'd0 && !flash_addr[23];
-            CODE_PROGRAM: command_ok = flash_addr[7:0] == 8'd0 && !flash_addr[23];
-            CODE_READ:    command_ok = flash_addr[7:0] == 8'd0;
+        case (cmd_code)
+            CODE_ERASE:   code_ok = flash_addr[15:0] == 16'd0 && !flash_addr[23];
+            CODE_PROGRAM: code_ok = flash_addr[7:0] == 8'd0 && !flash_addr[23];
+            CODE_READ:    code_ok = flash_addr[7:0] == 8'd0;
             CODE_CRC,
-            CODE_JUMP:    command_ok = 1'b1;
-            default:      command_ok = 1'b0;
+            CODE_JUMP:    code_ok = 1'b1;
+            default:      code_ok = 1'b0;
         endcase
     end
+
+`ifndef SYNTHESIS
+    logic [23:0] addr_before;
+
+    always_ff @(posedge clk) begin
+        addr_before <= flash_addr;
+        if (command_write && flash_addr != addr_before)
+            $fatal(1, "mgmt_flash %m: FLASH_ADDR changed in the cycle of a command");
+    end
+`endif
 
     // byte engine, mode 0 at a quarter of clk per half period
     logic       engine_start;
@@ -451,9 +466,9 @@ module mgmt_flash #(
         end
     end
 
-    // The gap counter, byte index, poll timer and CRC have no reset, because a command
-    // clears each of them before it is read, so the clears can use the flip-flops' own
-    // reset. The CRC is kept with its final inversion applied.
+    // The gap counter, byte index, poll timer and CRC have no reset, because each is
+    // cleared before it is read, so the clears can use the flip-flops' own reset. The
+    // CRC is kept with its final inversion applied.
     logic data_byte;
 
     assign data_byte = state == S_DATA && engine_done && step != STEP_POLL;
@@ -462,8 +477,9 @@ module mgmt_flash #(
     always_ff @(posedge clk)
         poll_over <= poll_time == TIMEOUT_WIDTH'(TIMEOUT_CYCLES);
 
+    // the gap counter is cleared while idle, which keeps the command check out of its cone
     always_ff @(posedge clk) begin
-        if (command_write && !busy && command_ok)
+        if (state == S_IDLE)
             gap_count <= '0;
         if (state == S_GAP)
             gap_count <= gap_count + 1'b1;
