@@ -65,33 +65,53 @@ module task_ret #(
             add_units[l] <= cr_units[4*l +: 4];
     end
 
-    // A dropped frame's charge is held until its lane has no lane credit to add in the
-    // same cycle, so each counter takes one addend. The distributor takes no header
-    // while a charge is held.
-    logic       held;
-    logic [2:0] held_lane;
-    logic [3:0] held_units;
-    logic       held_apply;
+    // A dropped frame's charge is registered on entry, with its epoch check, and then
+    // held until its lane has no lane credit to add in the same cycle, so each counter
+    // takes one addend. The distributor takes no header while a charge is registered or
+    // held. held_hot is the held lane, one-hot, so no counter decodes held_lane.
+    logic             drop_request;
+    logic             drop_match;
+    logic [2:0]       drop_request_lane;
+    logic [3:0]       drop_request_units;
+    logic             held;
+    logic [LANES-1:0] held_hot;
+    logic [3:0]       held_units;
+    logic             held_apply;
 
-    assign held_apply = held & ~new_epoch & ~add_valid[held_lane];
-    assign drop_busy  = held;
+    assign held_apply = |(held_hot & ~add_valid) & ~new_epoch;
+    assign drop_busy  = held | drop_request;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            held <= 1'b0;
-        end else if (drop_valid && drop_epoch == epoch) begin
-            held <= 1'b1;
-        end else if (new_epoch || held_apply) begin
-            held <= 1'b0;
-        end
+        if (rst)
+            drop_request <= 1'b0;
+        else
+            drop_request <= drop_valid;
     end
 
     always_ff @(posedge clk) begin
-        if (drop_valid) begin
-            held_lane  <= drop_lane;
-            held_units <= drop_units;
+        drop_match         <= drop_epoch == epoch;
+        drop_request_lane  <= drop_lane;
+        drop_request_units <= drop_units;
+    end
+
+    // a registered charge is lost to a new epoch in its own cycle, as a held one is
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            held     <= 1'b0;
+            held_hot <= '0;
+        end else if (drop_request) begin
+            held <= drop_match & ~new_epoch;
+            for (int l = 0; l < LANES; l++)
+                held_hot[l] <= drop_match && !new_epoch && drop_request_lane == 3'(l);
+        end else if (new_epoch || held_apply) begin
+            held     <= 1'b0;
+            held_hot <= '0;
         end
     end
+
+    always_ff @(posedge clk)
+        if (drop_request)
+            held_units <= drop_request_units;
 
     // lane views, written by the task manager, read by the scanner
     logic [23:0]      view [LANES];
@@ -123,11 +143,12 @@ module task_ret #(
     // The scan looks at one lane per cycle and holds what it found until it is loaded.
     // The lane cannot come up again before its load has taken effect, and what it has
     // to report can only grow in between.
-    logic       found;
-    logic [2:0] found_lane;
-    logic       found_state;
-    logic [2:0] scan_lane;
-    logic       load;
+    logic             found;
+    logic [2:0]       found_lane;
+    logic             found_state;
+    logic [LANES-1:0] found_credit;
+    logic [2:0]       scan_lane;
+    logic             load;
 
     // A message is loaded whenever the spare behind the output register is free, so the
     // link's ready reaches only the output registers and not the unit counters. A credit
@@ -147,34 +168,38 @@ module task_ret #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            found       <= 1'b0;
-            found_lane  <= '0;
-            found_state <= 1'b0;
-            scan_lane   <= '0;
-            rq_valid    <= 1'b0;
-            rq_kind     <= 1'b0;
-            rq_lane     <= '0;
-            rq_units    <= '0;
-            rq_tag      <= '0;
-            rq_state    <= '0;
-            rq_cause    <= '0;
-            rq_epoch    <= '0;
-            spare_valid <= 1'b0;
-            spare_kind  <= 1'b0;
-            spare_lane  <= '0;
-            spare_units <= '0;
-            spare_tag   <= '0;
-            spare_state <= '0;
-            spare_cause <= '0;
-            spare_epoch <= '0;
+            found        <= 1'b0;
+            found_lane   <= '0;
+            found_state  <= 1'b0;
+            found_credit <= '0;
+            scan_lane    <= '0;
+            rq_valid     <= 1'b0;
+            rq_kind      <= 1'b0;
+            rq_lane      <= '0;
+            rq_units     <= '0;
+            rq_tag       <= '0;
+            rq_state     <= '0;
+            rq_cause     <= '0;
+            rq_epoch     <= '0;
+            spare_valid  <= 1'b0;
+            spare_kind   <= 1'b0;
+            spare_lane   <= '0;
+            spare_units  <= '0;
+            spare_tag    <= '0;
+            spare_state  <= '0;
+            spare_cause  <= '0;
+            spare_epoch  <= '0;
         end else begin
             if (new_epoch) begin
-                found <= 1'b0;
+                found        <= 1'b0;
+                found_credit <= '0;
             end else if (!found || load) begin
                 found       <= wanted[scan_lane];
                 found_lane  <= scan_lane;
                 found_state <= dirty[scan_lane];
                 scan_lane   <= scan_lane + 3'd1;
+                for (int l = 0; l < LANES; l++)
+                    found_credit[l] <= wanted[scan_lane] && !dirty[scan_lane] && scan_lane == 3'(l);
             end
 
             if (rq_valid && rq_ready && spare_valid) begin
@@ -215,6 +240,7 @@ module task_ret #(
 
     // A message takes eight units, or all that is left below eight. Taking eight is folded
     // into the addend as minus eight, so each counter has one adder and no decrementer.
+    // found_credit is the found lane, one-hot, when it owes a credit message.
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
             logic       sent;
@@ -224,7 +250,7 @@ module task_ret #(
             logic [3:0] add;
             logic [6:0] addend;
 
-            sent       = load && !found_state && found_lane == 3'(l);
+            sent       = found_credit[l] && !spare_valid && !new_epoch;
             take_eight = sent && pending[l][6:3] != 4'd0;
             take_rest  = sent && pending[l][6:3] == 4'd0;
 
@@ -237,7 +263,7 @@ module task_ret #(
 
             if (add_valid[l])
                 add = add_units[l];
-            else if (held_apply && held_lane == 3'(l))
+            else if (held_hot[l] && !new_epoch)
                 add = held_units;
             else
                 add = '0;
