@@ -79,6 +79,7 @@ module mgmt_flash #(
     logic        command_write;
     logic [3:0]  command_code;
     logic        command_ok;
+    logic        code_ok;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -132,8 +133,6 @@ module mgmt_flash #(
     // The check is registered with the command from the address of the cycle before.
     // FLASH_ADDR takes a write two cycles after the port presents it, and two register
     // writes are a whole SPI transaction apart, so the address cannot move in between.
-    logic code_ok;
-
     always_comb begin
         case (cmd_code)
             CODE_ERASE:   code_ok = flash_addr[15:0] == 16'd0 && !flash_addr[23];
