@@ -57,6 +57,14 @@ run miss_discard "new counter at 0x10a" +verilator+seed+1 +miss_discard
 run store_32 "carry across bit 31" +verilator+seed+1 +store_bits=32
 run store_48 "carry across bit 47" +verilator+seed+1 +store_bits=48
 
+timeout 900 "$binary" +verilator+seed+1 +addr_glitch > "$out/addr_glitch.log" 2>&1 || true
+if grep -q "FLASH_ADDR changed in the cycle of a command" "$out/addr_glitch.log" && ! grep -q "^PASS" "$out/addr_glitch.log"; then
+    echo "PASS addr_glitch (caught: FLASH_ADDR changed)"
+else
+    echo "FAIL addr_glitch: the planted fault was not caught"
+    status=1
+fi
+
 bench=tb_counter_sources
 binary=$out/sources/tb_counter_sources
 run sources_seed1 pass +verilator+seed+1

@@ -285,6 +285,16 @@ module tb_mgmt;
                 end
             join_none
 
+    // a flash address that moves in the cycle of a command, which the flash controller must stop on
+    initial
+        if ($test$plusargs("addr_glitch"))
+            forever begin
+                @(negedge clk_core iff dut.flash.command_write);
+                force dut.flash_addr = dut.flash_addr ^ 24'h000100;
+                @(negedge clk_core);
+                release dut.flash_addr;
+            end
+
     bit no_offset;
 
     // sck shapes: even, shortest high time, shortest low time

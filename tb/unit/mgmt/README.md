@@ -62,14 +62,16 @@ The testbench checks the following:
 ## Running
 
 `bash tb/unit/mgmt/run.sh` lints the unit, builds both testbenches in Verilator and runs
-each with two seeds. Seven more runs must fail: `+late_miso` delays MISO by a further 120 ns
+each with two seeds. Eight more runs must fail: `+late_miso` delays MISO by a further 120 ns
 at the BMC, `+corrupt_program` makes the flash model flip a bit of a programmed page, which
 the read-back CRC must reveal, `+corrupt_upper` flips bit 16 of the stored low word of
 the watched counter in the wrap test, as a lost wrap would, and `+miss_discard` loses the
 last of the requested discard pulses of link 0 on its way to the unit. `+store_bits=32`
 and `+store_bits=48` cut the stored high words to 0 and 16 bits during the carry test,
 which gives the widths of 32 and 48 bits that the port counters had before, and must fail
-on the carry across bit 31 and bit 47. In
+on the carry across bit 31 and bit 47. `+addr_glitch` moves `FLASH_ADDR` in the cycle in
+which the flash controller takes a command, which its own simulation check must stop on,
+because the command check is registered from the address of the cycle before. In
 `tb_counter_sources`, `+lose_bytes` forces one accepted frame's byte step to 0,
 `+count_drops` counts every DATA frame that the distributor drops, the empty frame for an
 open lane included, and `+ignore_fault` cuts the RXC fault of port 1 off from the unit.
@@ -95,6 +97,7 @@ another output folder from `MGMT_BUILD`.
 | `+miss_discard` | fails on the discards of link 0 |
 | `+store_bits=32` | fails on the carry across bit 31, every counter |
 | `+store_bits=48` | fails on the carry across bit 47, every counter |
+| `+addr_glitch` | stops on the flash controller's address check |
 | `tb_counter_sources`, seeds 1 and 2 | pass |
 | `+lose_bytes` | fails on the link payload bytes |
 | `+count_drops` | fails on the discard pulses of link 0 |
