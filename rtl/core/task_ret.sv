@@ -65,44 +65,51 @@ module task_ret #(
             add_units[l] <= cr_units[4*l +: 4];
     end
 
-    // A dropped frame's charge is registered on entry, with its epoch check, and then
-    // held until its lane has no lane credit to add in the same cycle, so each counter
-    // takes one addend. The distributor takes no header while a charge is registered or
-    // held. held_hot is the held lane, one-hot, so no counter decodes held_lane.
+    // A dropped frame's charge is registered on entry, with its epoch check and its lane
+    // one-hot, and is added in the next cycle as before. If its lane has a lane credit to
+    // add in that cycle, it is held until the lane has none, so each counter takes one
+    // addend. The distributor takes no header while a charge is registered or held.
     logic             drop_request;
+    logic [LANES-1:0] drop_hot;
     logic             drop_match;
-    logic [2:0]       drop_request_lane;
     logic [3:0]       drop_request_units;
+    logic [LANES-1:0] drop_charge;
+    logic             drop_wait;
     logic             held;
     logic [LANES-1:0] held_hot;
     logic [3:0]       held_units;
+    logic [3:0]       charge_units;
     logic             held_apply;
 
-    assign held_apply = |(held_hot & ~add_valid) & ~new_epoch;
-    assign drop_busy  = held | drop_request;
+    assign drop_charge  = drop_hot & {LANES{drop_match}};
+    assign drop_wait    = |(drop_charge & add_valid) & ~new_epoch;
+    assign held_apply   = |(held_hot & ~add_valid) & ~new_epoch;
+    assign charge_units = held ? held_units : drop_request_units;
+    assign drop_busy    = held | drop_request;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             drop_request <= 1'b0;
-        else
+            drop_hot     <= '0;
+        end else begin
             drop_request <= drop_valid;
+            for (int l = 0; l < LANES; l++)
+                drop_hot[l] <= drop_valid && drop_lane == 3'(l);
+        end
     end
 
     always_ff @(posedge clk) begin
         drop_match         <= drop_epoch == epoch;
-        drop_request_lane  <= drop_lane;
         drop_request_units <= drop_units;
     end
 
-    // a registered charge is lost to a new epoch in its own cycle, as a held one is
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             held     <= 1'b0;
             held_hot <= '0;
-        end else if (drop_request) begin
-            held <= drop_match & ~new_epoch;
-            for (int l = 0; l < LANES; l++)
-                held_hot[l] <= drop_match && !new_epoch && drop_request_lane == 3'(l);
+        end else if (drop_wait) begin
+            held     <= 1'b1;
+            held_hot <= drop_charge;
         end else if (new_epoch || held_apply) begin
             held     <= 1'b0;
             held_hot <= '0;
@@ -110,7 +117,7 @@ module task_ret #(
     end
 
     always_ff @(posedge clk)
-        if (drop_request)
+        if (drop_wait)
             held_units <= drop_request_units;
 
     // lane views, written by the task manager, read by the scanner
@@ -263,8 +270,8 @@ module task_ret #(
 
             if (add_valid[l])
                 add = add_units[l];
-            else if (held_hot[l] && !new_epoch)
-                add = held_units;
+            else if ((held_hot[l] || drop_charge[l]) && !new_epoch)
+                add = charge_units;
             else
                 add = '0;
 
