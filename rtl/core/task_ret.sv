@@ -65,10 +65,11 @@ module task_ret #(
             add_units[l] <= cr_units[4*l +: 4];
     end
 
-    // A dropped frame's charge is registered on entry, with its epoch check and its lane
-    // one-hot, and is added in the next cycle as before. If its lane has a lane credit to
-    // add in that cycle, it is held until the lane has none, so each counter takes one
-    // addend. The distributor takes no header while a charge is registered or held.
+    // A dropped frame's charge is registered on entry with its epoch check and its lane
+    // one-hot, so the distributor's decision ends at a single flop. It is added in the
+    // next cycle, as the held charge always was, unless its lane has a lane credit to
+    // add then. In that case it is held until the lane has none, so each counter takes
+    // one addend. The distributor takes no header while a charge is registered or held.
     logic             drop_request;
     logic [LANES-1:0] drop_hot;
     logic             drop_match;
@@ -81,24 +82,21 @@ module task_ret #(
     logic [3:0]       charge_units;
     logic             held_apply;
 
-    assign drop_charge  = drop_hot & {LANES{drop_match}};
+    assign drop_charge  = drop_hot & {LANES{drop_request & drop_match}};
     assign drop_wait    = |(drop_charge & add_valid) & ~new_epoch;
     assign held_apply   = |(held_hot & ~add_valid) & ~new_epoch;
     assign charge_units = held ? held_units : drop_request_units;
     assign drop_busy    = held | drop_request;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             drop_request <= 1'b0;
-            drop_hot     <= '0;
-        end else begin
+        else
             drop_request <= drop_valid;
-            for (int l = 0; l < LANES; l++)
-                drop_hot[l] <= drop_valid && drop_lane == 3'(l);
-        end
     end
 
     always_ff @(posedge clk) begin
+        drop_hot           <= LANES'(1) << drop_lane;
         drop_match         <= drop_epoch == epoch;
         drop_request_units <= drop_units;
     end
