@@ -2890,10 +2890,10 @@ to meet the other.
    * - Task manager and distributor (``task_mgr`` with ``task_ret``)
      - 1
      - 2,000
-     - 3,052
+     - 3,054
      - 6
      - 0
-     - 145.7 MHz
+     - 151.1 MHz
    * - Text front end (``text_fe``)
      - 8
      - 1,900
@@ -2947,10 +2947,10 @@ to meet the other.
    * - Management (``mgmt``)
      - 1
      - 1,400
-     - 1,913
+     - 1,897
      - 2
      - 2
-     - 180.1 MHz
+     - 176.0 MHz
    * - Card (without ``col_fe``)
      -
      - 52,200
@@ -2962,8 +2962,8 @@ to meet the other.
 The unit figures come from ``make ooc`` on commit c72434d, for the link receiver on
 commit 15fc042, for the text front end and the loader on commit cff22ee, for the lane
 input buffer and the result sender on commit 1e67dad (``runs/2026-12-22-boundaries.md``),
-for the MAC on commit 454a69b, and for the task manager and management on commits
-555a61b and deacad3 (``runs/2026-12-22-clk-core-management.md``), with the card's mapping:
+for the MAC on commit 454a69b, and for the task manager and management on commit
+71e4be4 (``runs/2026-12-23-clk-core-flash-returns.md``), with the card's mapping:
 odd-width adders make their own carry-in (``flow/ecp5_alu.v``), carry-outs that nothing
 reads are cut before nextpnr (``flow/trim_carry.py``), and enables of fewer than four and
 synchronous resets of fewer than eight flip-flops go into the LUTs. The MAC is measured
@@ -3192,14 +3192,21 @@ Known issues
        neighbouring nets, so loader registers appear under the lanes' text front
        ends and input buffers. Its cell delays are fixed rough figures.
    * - The task manager is too deep for ``clk_core`` after placement
-     - A header's reservation and the owner table update, the descriptor word check
-       and the return scanners' unit counters each run through seven or more LUTs in
-       one cycle. After placement on commit 555a61b, 44 ``clk_core`` end points of
-       ``task_mgr`` stay over 10 ns, up to 11.49 ns, and placements of nearly the
-       same logic left between 22 and 99 (``runs/2026-12-22-clk-core-management.md``).
-       The counter store's update also reaches its block RAM in one cycle, and the
-       link receivers' Gray decoder of the epoch is six LUTs deep ahead of the entry
-       registers of management and the task manager.
+     - A header's reservation and the owner table update and the descriptor word
+       check each run through seven or more LUTs in one cycle. After placement on
+       commit 71e4be4, 2 ``clk_core`` end points of ``task_mgr`` stay over 10 ns, both
+       in the descriptor word check (10.13 ns, nine LUTs), and placements of nearly
+       the same logic left between 22 and 99 before the return paths were registered
+       (``runs/2026-12-22-clk-core-management.md``,
+       ``runs/2026-12-23-clk-core-flash-returns.md``). The counter store's update also
+       reaches its block RAM in one cycle, and the link receivers' Gray decoder of the
+       epoch is six LUTs deep ahead of the entry registers of management and the task
+       manager.
+   * - LUT depth in the card is set by the mapper
+     - Yosys maps the card with one ABC delay target, its deepest cone, and recovers
+       area on shallower cones up to that depth, so a cone that the RTL cuts can map
+       deeper than before. The flash sequencer maps to 6 LUTs alone and to 10 in the
+       card on commit 71e4be4 (``runs/2026-12-23-clk-core-flash-returns.md``).
    * - The boundary registers are not placed by region
      - The senders, stages and entry registers of section `Unit boundaries`_ are
        placed by wirelength, since the card has no region constraints yet.

@@ -86,7 +86,7 @@ routed card is that of commit 3ff636f (`runs/2026-12-22-routed-card-3ff636f.md`)
 work since then is measured on placement estimates (`flow/place_paths.py`). Units alone
 (`make ooc`) come from commit c72434d, except `link_rx` (15fc042), `lane_fifo` (775939d),
 `text_fe` and `text_loader` (fceec0b), `pred_check` (4dd7b8d), `udp_mac_top` and
-`result_send` (f0c1a07), `mgmt` (deacad3) and `task_mgr` (555a61b).
+`result_send` (f0c1a07), `mgmt` and `task_mgr` (71e4be4).
 
 ### Met
 
@@ -177,7 +177,9 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
    of `clk_core` 104.4 MHz, `clk_tx` 100.2 MHz, `link0_sclk` 153.4 MHz, `link1_sclk`
    121.3 MHz and every RXC at 134.5 MHz or more (`runs/2026-12-22-placement-estimates.md`,
    and per unit `runs/2026-12-22-clk-core-lanes.md`, `-clk-tx-placement.md`,
-   `-clk-core-management.md`). Estimates are not routed figures,
+   `-clk-core-management.md`). On 71e4be4 the flash controller and the return paths
+   leave the `clk_core` list, with nextpnr's `clk_core` estimate at 103.1 MHz
+   (`runs/2026-12-23-clk-core-flash-returns.md`). Estimates are not routed figures,
    and timing-driven placements route less easily: a static timing-driven placement of
    3ff636f was stopped at 892 overused wires after 1,383 router2 iterations. Every run
    still uses `--timing-allow-fail`, only seed 4 has routed, and no clock has had three
@@ -195,7 +197,7 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
 3. **Most units are above the customer's estimate** (the specification's budget section):
    text front end 2,577 cells per lane plus 1,162 for the shared loader against 1,900,
    predicate checker 1,889 (cff22ee) against 1,400, link receiver 2,311 against 1,800, task
-   manager 3,052 against 2,000, management 1,913 against 1,400. The card's block RAMs are
+   manager 3,054 against 2,000, management 1,897 against 1,400. The card's block RAMs are
    at 97 %, against the aim of 80 %.
 4. **Grade 7 is not met out of context** by six units on seed 1 (`pred_check`, `lane_fifo`,
    `task_mgr`, `link_rx`, `text_loader` and the MAC's `clk_tx`, `runs/2026-12-21-ooc.md`);
