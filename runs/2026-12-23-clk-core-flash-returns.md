@@ -59,11 +59,14 @@ work did not touch. The same placement gives `clk_tx` 87.2 MHz against 100.2 MHz
 clocks changed, so these figures show the placement moving.
 
 Yosys maps the whole card with one ABC delay target, the deepest cone of the card, and
-recovers area on every shallower cone up to that depth. Counting LUTs between flops in the
-card netlist, the flash sequencer's deepest cone went from 9 to 10 LUTs with this change,
-although the same RTL maps to 6 when `mgmt_flash` is synthesized alone. LUT levels in the
-card are therefore not set by the RTL alone, and the placement report is the figure that
-counts.
+recovers area on every shallower cone up to that depth. LUT4 cells were counted on the
+longest chain into each flip-flop of `build/synth/qf_card_top.pnr.json` (carry cells
+counted once, a short script kept outside the repository). In the return paths the end
+points of eight or more LUTs went from 111 to 45 and those of nine or more from 48 to 1,
+but the flash sequencer's deepest cone went from 9 to 10 LUTs, although the same RTL
+maps to 6 when `mgmt_flash` is synthesized alone with the card's script. LUT levels in
+the card are therefore not set by the RTL alone, and the placement report is the figure
+that counts.
 
 ## Out of context
 
