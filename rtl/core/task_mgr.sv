@@ -283,6 +283,9 @@ module task_mgr (
     logic [7:0]       frame_epoch [LINKS];
     logic             desc_ok     [LINKS];
     logic             desc_columnar [LINKS];
+    logic             check_bytes [LINKS];
+    logic             check_head  [LINKS];
+    logic             check_column [LINKS];
 
     // The header checks are registered, so a header leaves the head only after it has
     // been there for a cycle. The table may change under owner_ok only by a
@@ -354,53 +357,46 @@ module task_mgr (
                       && head_data[0][17:8] == DESC_BYTES;
 
     // descriptor checks of one 64-bit descriptor word
-    // The limits are tested bit by bit, because Yosys maps a comparison with a constant
-    // to a carry chain, which takes several times the cells.
-    function automatic logic desc_word_ok(input logic [5:0] index, input logic [40:0] word,
-                                          input logic columnar);
-        logic ok;
-        logic [7:0] op;
-        logic [7:0] kind;
-        logic [7:0] scale;
-        logic       op_above_6;
-        logic       kind_above_6;
-        logic       kind_numeric;
-        ok     = 1'b1;
+    // The checks are split in two. The word's own flags are registered with the word
+    // class of its index, and they are combined with the class and with the format a
+    // cycle later. The limits are tested bit by bit, because Yosys maps a comparison with
+    // a constant to a carry chain, which takes several times the cells.
+    typedef struct packed {
+        logic head_bad;
+        logic column_bad;
+        logic kind_numeric;
+        logic kind_text;
+    } word_flags_t;
+
+    function automatic word_flags_t desc_word_flags(input logic [40:0] word);
+        word_flags_t flags;
+        logic [7:0]  op;
+        logic [7:0]  kind;
+        logic [7:0]  scale;
+        logic        op_above_6;
+        logic        kind_above_6;
         op     = word[15:8];
         kind   = word[23:16];
         scale  = word[31:24];
 
         op_above_6   = |op[7:3] || &op[2:0];
         kind_above_6 = |kind[7:3] || &kind[2:0];
-        // kinds 3 to 6
-        kind_numeric = kind[7:3] == 5'd0 && (kind[2] ? ~&kind[1:0] : &kind[1:0]);
 
-        if (index == 6'd0) begin
-            if (|word[7:1] || |word[15:10])
-                ok = 1'b0;
-            // separator, terminator and quote matter only for text
-            if (word[7:0] == 8'd0) begin
-                if (word[23:16] == word[31:24])
-                    ok = 1'b0;
-                if (word[40] && (word[39:32] == word[23:16] || word[39:32] == word[31:24]))
-                    ok = 1'b0;
-            end
-        end else if (index == 6'd8 || index == 6'd14 || index == 6'd20 || index == 6'd26
-                     || index == 6'd32 || index == 6'd38 || index == 6'd44 || index == 6'd50) begin
-            // column above 63
-            if (|word[7:6] || op_above_6 || kind_above_6)
-                ok = 1'b0;
-            if (!columnar && kind_numeric)
-                ok = 1'b0;
-            if (columnar && (kind == 8'd1 || kind == 8'd2))
-                ok = 1'b0;
-            if (kind == 8'd1 && |scale[7:4])
-                ok = 1'b0;
-            if (kind == 8'd0 && (|scale[7:6] || (scale[5] && |scale[4:0])))
-                ok = 1'b0;
-        end
-        return ok;
+        // separator, terminator and quote matter only for text
+        flags.head_bad = |word[7:1] || |word[15:10]
+                         || (word[7:0] == 8'd0 && (word[23:16] == word[31:24]
+                             || (word[40] && (word[39:32] == word[23:16] || word[39:32] == word[31:24]))));
+        // column above 63
+        flags.column_bad = |word[7:6] || op_above_6 || kind_above_6
+                           || (kind == 8'd1 && |scale[7:4])
+                           || (kind == 8'd0 && (|scale[7:6] || (scale[5] && |scale[4:0])));
+        // kinds 3 to 6
+        flags.kind_numeric = kind[7:3] == 5'd0 && (kind[2] ? ~&kind[1:0] : &kind[1:0]);
+        flags.kind_text    = kind == 8'd1 || kind == 8'd2;
+        return flags;
     endfunction
+
+    word_flags_t check_flags [LINKS];
 
     // return paths
     logic       drop_valid [LINKS];
@@ -500,11 +496,17 @@ module task_mgr (
         // an empty DATA frame for a lane that accepts it is not a discard
         assign discard[k] = header_pop[k] && is_data[k] && !accepting;
 
-        assign word_ok = desc_word_ok(count[k], head_data[k][40:0],
-                                      count[k] == 6'd0 ? (head_data[k][7:0] != 8'd0) : desc_columnar[k]);
+        // The word popped last is still in the check registers and is counted here.
+        // desc_columnar is loaded with word 0, before any column word is checked.
+        assign word_ok = check_bytes[k]
+                         & ~(check_head[k] & check_flags[k].head_bad)
+                         & ~(check_column[k] & (check_flags[k].column_bad
+                                                | (~desc_columnar[k] & check_flags[k].kind_numeric)
+                                                | (desc_columnar[k] & check_flags[k].kind_text)));
+
         // the last descriptor word holds no checked field
         assign open_done[k] = cfg_pop[k] & head_last[k];
-        assign open_ok[k]   = desc_ok[k] & (head_bytes[k] == 4'd8) & (count[k] == DESC_LAST);
+        assign open_ok[k]   = desc_ok[k] & word_ok & (head_bytes[k] == 4'd8) & (count[k] == DESC_LAST);
 
         always_ff @(posedge clk or posedge rst) begin
             if (rst) begin
@@ -514,6 +516,9 @@ module task_mgr (
                 count[k]         <= '0;
                 desc_ok[k]       <= 1'b0;
                 desc_columnar[k] <= 1'b0;
+                check_bytes[k]   <= 1'b1;
+                check_head[k]    <= 1'b0;
+                check_column[k]  <= 1'b0;
                 st_valid[k]      <= 1'b0;
             end else begin
                 if (take_data[k]) begin
@@ -525,10 +530,18 @@ module task_mgr (
                     opening[k]   <= 1'b1;
                     count[k]     <= '0;
                     desc_ok[k]   <= 1'b1;
+                    check_bytes[k]  <= 1'b1;
+                    check_head[k]   <= 1'b0;
+                    check_column[k] <= 1'b0;
                 end
                 if (cfg_pop[k]) begin
                     count[k]   <= count[k] + 6'd1;
-                    desc_ok[k] <= desc_ok[k] & word_ok & (head_bytes[k] == 4'd8);
+                    desc_ok[k]      <= desc_ok[k] & word_ok;
+                    check_bytes[k]  <= head_bytes[k] == 4'd8;
+                    check_head[k]   <= count[k] == 6'd0;
+                    check_column[k] <= count[k] == 6'd8 || count[k] == 6'd14 || count[k] == 6'd20
+                                       || count[k] == 6'd26 || count[k] == 6'd32 || count[k] == 6'd38
+                                       || count[k] == 6'd44 || count[k] == 6'd50;
                     if (count[k] == 6'd0)
                         desc_columnar[k] <= head_data[k][7:0] != 8'd0;
                 end
@@ -542,6 +555,8 @@ module task_mgr (
         end
 
         always_ff @(posedge clk) begin
+            if (cfg_pop[k])
+                check_flags[k] <= desc_word_flags(head_data[k][40:0]);
             if (header_pop[k]) begin
                 frame_lane[k]  <= head_data[k][6:4];
                 frame_tag[k]   <= head_data[k][63:48];
