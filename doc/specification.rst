@@ -2890,10 +2890,10 @@ to meet the other.
    * - Task manager and distributor (``task_mgr`` with ``task_ret``)
      - 1
      - 2,000
-     - 3,054
+     - 3,079
      - 6
      - 0
-     - 151.1 MHz
+     - 157.2 MHz
    * - Text front end (``text_fe``)
      - 8
      - 1,900
@@ -2962,8 +2962,8 @@ to meet the other.
 The unit figures come from ``make ooc`` on commit c72434d, for the link receiver on
 commit 15fc042, for the text front end and the loader on commit cff22ee, for the lane
 input buffer and the result sender on commit 1e67dad (``runs/2026-12-22-boundaries.md``),
-for the MAC on commit 454a69b, and for the task manager and management on commit
-71e4be4 (``runs/2026-12-23-clk-core-flash-returns.md``), with the card's mapping:
+for the MAC on commit 454a69b, and for the task manager and management on commits
+844f4ab and 71e4be4 (``runs/2026-12-23-clk-core-flash-returns.md``), with the card's mapping:
 odd-width adders make their own carry-in (``flow/ecp5_alu.v``), carry-outs that nothing
 reads are cut before nextpnr (``flow/trim_carry.py``), and enables of fewer than four and
 synchronous resets of fewer than eight flip-flops go into the LUTs. The MAC is measured
@@ -3192,11 +3192,12 @@ Known issues
        neighbouring nets, so loader registers appear under the lanes' text front
        ends and input buffers. Its cell delays are fixed rough figures.
    * - The task manager is too deep for ``clk_core`` after placement
-     - A header's reservation and the owner table update and the descriptor word
-       check each run through seven or more LUTs in one cycle. After placement on
+     - A header's reservation and the owner table update run through seven or more
+       LUTs in one cycle, and so did the descriptor word check. After placement on
        commit 71e4be4, 2 ``clk_core`` end points of ``task_mgr`` stay over 10 ns, both
-       in the descriptor word check (10.13 ns, nine LUTs), and placements of nearly
-       the same logic left between 22 and 99 before the return paths were registered
+       in the descriptor word check (10.13 ns, nine LUTs). Commit 844f4ab splits that
+       check over two cycles and has not been placed. Placements of nearly the same
+       logic left between 22 and 99 end points before the return paths were registered
        (``runs/2026-12-22-clk-core-management.md``,
        ``runs/2026-12-23-clk-core-flash-returns.md``). The counter store's update also
        reaches its block RAM in one cycle, and the link receivers' Gray decoder of the

@@ -86,7 +86,7 @@ routed card is that of commit 3ff636f (`runs/2026-12-22-routed-card-3ff636f.md`)
 work since then is measured on placement estimates (`flow/place_paths.py`). Units alone
 (`make ooc`) come from commit c72434d, except `link_rx` (15fc042), `lane_fifo` (775939d),
 `text_fe` and `text_loader` (fceec0b), `pred_check` (4dd7b8d), `udp_mac_top` and
-`result_send` (f0c1a07), `mgmt` and `task_mgr` (71e4be4).
+`result_send` (f0c1a07), `mgmt` (71e4be4) and `task_mgr` (844f4ab).
 
 ### Met
 
@@ -197,7 +197,7 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
 3. **Most units are above the customer's estimate** (the specification's budget section):
    text front end 2,577 cells per lane plus 1,162 for the shared loader against 1,900,
    predicate checker 1,889 (cff22ee) against 1,400, link receiver 2,311 against 1,800, task
-   manager 3,054 against 2,000, management 1,897 against 1,400. The card's block RAMs are
+   manager 3,079 against 2,000, management 1,897 against 1,400. The card's block RAMs are
    at 97 %, against the aim of 80 %.
 4. **Grade 7 is not met out of context** by six units on seed 1 (`pred_check`, `lane_fifo`,
    `task_mgr`, `link_rx`, `text_loader` and the MAC's `clk_tx`, `runs/2026-12-21-ooc.md`);

@@ -76,9 +76,11 @@ that counts.
 |---|---|---|---|---|
 | `mgmt` | 180.05 MHz (deacad3) | 176.03 MHz | 1,913 | 1,897 |
 | `task_mgr` | 145.71 MHz (555a61b) | 151.13 MHz | 3,052 | 3,054 |
+| `task_mgr`, 844f4ab | | 157.21 MHz | | 3,079 |
 
 Cells are TRELLIS_COMB. Flip-flops went from 2,875 to 2,876 in `mgmt` and from 2,330 to
-2,368 in `task_mgr`. The "before" figures were run again on debecb0 and came out the same.
+2,368 in `task_mgr` (2,382 on 844f4ab). The "before" figures were run again on debecb0
+and came out the same.
 
 ## Checks
 
@@ -97,6 +99,31 @@ ready for 2,000,000 cycles: 425,603 drops, no difference in any return message. 
 with the held units taken from the wrong register failed it. This is a random comparison,
 not a proof.
 
-Not done: no second placement, no route, no other seed, and the descriptor word check and
-the distributor's reservation cone, which still run through seven or more LUTs, were not
-changed.
+## Descriptor word check, after the placement
+
+Commit 844f4ab splits the descriptor word check over two cycles. The flags of a word that
+depend on the word alone are registered with the class of its index (word 0 or a column
+word) and its byte count when the word is taken, and they are combined with the format and
+folded into the descriptor flag when the next word is taken. The open decision adds the
+last word still in those registers, so an OPEN is decided in the same cycle as before. The
+combined check was proved equal to the previous one for every word, index and format with
+a Yosys miter and SAT (`miter -equiv`, `sat -verify -prove-asserts`, scripts not
+committed), and the same proof failed on a copy with the numeric-kind test inverted. The
+fold across words rests on the argument above and on the bench. The `task_mgr` bench passed on
+seeds 1 and 2 with its three invalid descriptors refused with cause 17.
+
+This change has not been placed, because the method allows one placement of the card and
+it went to 71e4be4. Its effect on the two remaining `tasks` end points is not measured. The
+LUT count of the card netlist does not settle it either: the task manager's end points of
+seven or more LUTs went from 166 to 210 between the netlists of 71e4be4 and 844f4ab, with
+no RTL change outside the descriptor check, so the mapper effect described above may
+account for it as much as the change does.
+
+On 844f4ab: `make lint` passed, `tb/unit/run.sh` passed all nine units, the `task_mgr`
+bench also passed on seed 2, `tb/top/run.sh smoke` passed 6 of 6, and `crc_replay`, `malformed`, `r8_reopen`,
+`reopen_loss`, `reset_open`, `late_frames`, `table_events` and `flush_units` passed 8 of 8.
+
+## Not done
+
+No second placement, no route and no other seed. The distributor's reservation and owner
+table cone still runs through seven or more LUTs and was not changed.
