@@ -526,16 +526,16 @@ module task_mgr (
                     count[k]   <= 6'(charge[k]);
                 end
                 if (reserve[k]) begin
-                    configure[k] <= hdr_hot[k];
-                    opening[k]   <= 1'b1;
-                    count[k]     <= '0;
-                    desc_ok[k]   <= 1'b1;
+                    configure[k]    <= hdr_hot[k];
+                    opening[k]      <= 1'b1;
+                    count[k]        <= '0;
+                    desc_ok[k]      <= 1'b1;
                     check_bytes[k]  <= 1'b1;
                     check_head[k]   <= 1'b0;
                     check_column[k] <= 1'b0;
                 end
                 if (cfg_pop[k]) begin
-                    count[k]   <= count[k] + 6'd1;
+                    count[k]        <= count[k] + 6'd1;
                     desc_ok[k]      <= desc_ok[k] & word_ok;
                     check_bytes[k]  <= head_bytes[k] == 4'd8;
                     check_head[k]   <= count[k] == 6'd0;
