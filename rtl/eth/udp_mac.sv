@@ -451,7 +451,6 @@ module udp_mac (
         header_load <= send_state == SEND_PREAMBLE && send_count == 11'd6;
         header_udp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && !send_arp;
         header_arp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && send_arp;
-        word        <= raddr_step ? ram_out : word >> 8;
         at_preamble_end <= send_count == 11'd6;
         at_fcs_end      <= send_count == 11'd2;
         at_header_end   <= send_count == 11'd40;
@@ -464,9 +463,8 @@ module udp_mac (
     // The read address starts a cycle after the frame is taken, in its BUILD cycle, long
     // before the header needs the first word, and steps at count 41 of the header and at
     // count 1 of every payload word. In those same cycles the payload word is loaded from
-    // ram_out, so one strobe serves both. The strobes are decided a cycle ahead, so that
-    // the address and word registers can sit by a far block RAM, away from the state
-    // machine.
+    // ram_out. The strobes are decided a cycle ahead, so that the address and word
+    // registers can sit by a far block RAM, away from the state machine.
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
             raddr_start <= 1'b0;
@@ -481,6 +479,18 @@ module udp_mac (
             else if (raddr_step)
                 ram_raddr <= ram_raddr + 1'b1;
         end
+    end
+
+    // The word register keeps a load strobe of its own, so that it can sit by the word
+    // instead of by the read address. It has no reset, because a copy with the same reset
+    // as raddr_step would be merged with it in synthesis. The word turns instead of
+    // shifting in zeros, which keeps the load off the set/reset pins of its flip-flops.
+    logic word_load;
+
+    always_ff @(posedge clk_tx) begin
+        word_load <= send_state == SEND_HEADER && send_count == 11'd40
+                  || send_state == SEND_PAYLOAD && !at_payload_end && send_count[1:0] == 2'd0;
+        word      <= word_load ? ram_out : {word[7:0], word[31:8]};
     end
 
     assign buf_release = frame_done || send_state == SEND_IDLE && send_loaded && port_down;
