@@ -91,6 +91,14 @@ module link_frame_buf #(
     assign full    = drop_request | wr_ptr == {~rd_ptr_at_wr[DEPTH_LOG2], rd_ptr_at_wr[DEPTH_LOG2-1:0]};
     assign wr_fire = wr_en & ~full;
 
+    // A commit of a frame that met a refused write turns into a rewind here, next to the
+    // overflow flag, so that the loop from the flag through the pointers stays local.
+    logic publish;
+    logic restart;
+
+    assign publish = commit & ~overflow;
+    assign restart = rewind | (commit & overflow);
+
     // The block RAM takes its write a clock after the room check, from registers of its
     // own, so that the long net to the block RAM carries no logic. The word lands in the
     // clock in which a commit at the earliest publishes it, as in a Gray FIFO.
@@ -123,11 +131,11 @@ module link_frame_buf #(
             commit_gray <= '0;
             overflow    <= 1'b1;
         end else begin
-            if (commit) begin
+            if (publish) begin
                 commit_ptr  <= wr_ptr;
                 commit_gray <= wr_ptr ^ (wr_ptr >> 1);
             end
-            if (rewind)
+            if (restart)
                 wr_ptr <= commit_ptr;
             else if (wr_fire)
                 wr_ptr <= wr_ptr + 1'b1;

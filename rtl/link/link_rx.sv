@@ -420,6 +420,7 @@ module link_rx #(
     logic [7:0] epoch_next;
     logic       dec_current;
     logic       dec_in_order;
+    logic       dec_accept;
 
     assign epoch_next = new_epoch ? epoch + 8'd1 : epoch;
 
@@ -427,9 +428,11 @@ module link_rx #(
         if (rst_link) begin
             dec_current  <= 1'b0;
             dec_in_order <= 1'b0;
+            dec_accept   <= 1'b0;
         end else begin
             dec_current  <= dec_crc_ok & (hdr_epoch == epoch_next);
             dec_in_order <= dec_header_ok & (seq == ack);
+            dec_accept   <= end_seen & dec_crc_ok & (hdr_epoch == epoch_next) & dec_header_ok & (seq == ack);
         end
     end
 
@@ -440,11 +443,14 @@ module link_rx #(
     logic seq_error;
 
     assign bad_event = abort_seen | (dec_valid & ~dec_crc_ok);
-    assign accept    = dec_valid & dec_current & dec_in_order & ~fb_overflow;
+    assign accept    = dec_accept & ~fb_overflow;
     assign seq_error = dec_valid & dec_current & ~(dec_in_order & ~fb_overflow);
 
+    // The overflow flag is left out of the commit and the rewind. The frame buffer refuses
+    // a commit while its flag is set and rewinds instead, because the flag sits there and
+    // the loop through it crossed the link logic twice.
     assign ctrl_retrain = accept & dec_ctrl & dec_retrain;
-    assign commit = accept & ~dec_ctrl;
+    assign commit = dec_accept & ~dec_ctrl;
     assign rewind = (dec_valid & ~commit) | abort_seen | ~up;
 
     always_ff @(posedge sclk or posedge rst_link) begin
