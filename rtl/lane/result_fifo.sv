@@ -263,12 +263,21 @@ module result_fifo #(
 
     assign desc_wp_tx = bin4(desc_wp_gray_tx);
 
-    // the visible pointer is only followed during a flush, so one more cycle is free
+    // The visible pointer is only followed during a flush, which waits for the read count
+    // to come back equal to it, so two more cycles are free. The Gray decode is split over
+    // them, because in one cycle its chain of eleven gates ran over the clk_tx period.
+    logic [10:0] vis_half;
+
     always_ff @(posedge clk_tx or posedge rst_tx) begin
-        if (rst_tx)
-            vis_tx <= '0;
-        else
-            vis_tx <= bin11(vis_gray_tx);
+        if (rst_tx) begin
+            vis_half <= '0;
+            vis_tx   <= '0;
+        end else begin
+            for (int i = 0; i < 11; i++)
+                vis_half[i] <= i >= 5 ? ^(vis_gray_tx >> i) : vis_gray_tx[i];
+            for (int i = 0; i < 11; i++)
+                vis_tx[i] <= i >= 5 ? vis_half[i] : vis_half[5] ^ (^(vis_half[4:0] >> i));
+        end
     end
 
     // read side
@@ -292,8 +301,24 @@ module result_fifo #(
             read_count_next = read_count;
     end
 
-    assign rd_desc_valid  = !following && (desc_rd != desc_wp_tx);
-    assign rd_desc_fields = desc_mem[desc_rd[2:0]];
+    assign rd_desc_valid = !following && (desc_rd != desc_wp_tx);
+
+    // The descriptor is read a cycle ahead at the next read pointer, so that its fields
+    // come from flip-flops. The register loads in every cycle, so a slot written while it
+    // is the head is seen in the same cycle that its write pointer is.
+    logic [3:0] desc_rd_next;
+
+    always_comb begin
+        if (following)
+            desc_rd_next = desc_wp_tx;
+        else if (rd_desc_pop && rd_desc_valid)
+            desc_rd_next = 4'(count_up(6'(desc_rd)));
+        else
+            desc_rd_next = desc_rd;
+    end
+
+    always_ff @(posedge clk_tx)
+        rd_desc_fields <= desc_mem[desc_rd_next[2:0]];
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
@@ -317,13 +342,8 @@ module result_fifo #(
             read_count   <= read_count_next;
             data_rd_gray <= gray12(read_count_next);
 
-            if (following) begin
-                desc_rd      <= desc_wp_tx;
-                desc_rd_gray <= gray4(desc_wp_tx);
-            end else if (rd_desc_pop && rd_desc_valid) begin
-                desc_rd      <= 4'(count_up(6'(desc_rd)));
-                desc_rd_gray <= gray4(4'(count_up(6'(desc_rd))));
-            end
+            desc_rd      <= desc_rd_next;
+            desc_rd_gray <= gray4(desc_rd_next);
         end
     end
 
