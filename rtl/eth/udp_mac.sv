@@ -481,16 +481,19 @@ module udp_mac (
         end
     end
 
-    // The word register keeps a load strobe of its own, so that it can sit by the word
-    // instead of by the read address. It has no reset, because a copy with the same reset
-    // as raddr_step would be merged with it in synthesis. The word turns instead of
-    // shifting in zeros, which keeps the load off the set/reset pins of its flip-flops.
+    // The word register loads on a phase of the send count of its own, passed on through
+    // two registers, so that it can lie by a far block RAM while the count stays with the
+    // state machine. The count runs on without a clear through the header and the payload,
+    // so the phase falls on every load of the read address step there. Its other loads
+    // come where the word is not sent. The word turns instead of shifting in zeros, which
+    // keeps the load off the set/reset pins of its flip-flops.
+    logic phase_ahead;
     logic word_load;
 
     always_ff @(posedge clk_tx) begin
-        word_load <= send_state == SEND_HEADER && send_count == 11'd40
-                  || send_state == SEND_PAYLOAD && !at_payload_end && send_count[1:0] == 2'd0;
-        word      <= word_load ? ram_out : {word[7:0], word[31:8]};
+        phase_ahead <= send_count[1:0] == 2'd3;
+        word_load   <= phase_ahead;
+        word        <= word_load ? ram_out : {word[7:0], word[31:8]};
     end
 
     assign buf_release = frame_done || send_state == SEND_IDLE && send_loaded && port_down;
