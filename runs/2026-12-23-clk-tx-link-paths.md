@@ -1,0 +1,101 @@
+# Last clk_tx and link SCLK paths over the period
+
+The placement of the card's RTL of commit 050d8c6 (static placer with timing, seed 4,
+block RAMs bound by `flow/floorplan.py` with `QF_FLOORPLAN=rams`) left four groups of
+`clk_tx` and SCLK end points over 8 ns in the placement path report
+(`flow/place_paths.py`). The RTL of 050d8c6 differs from the base of this work
+(debecb0) only in the ARP gate of `udp_mac_top`.
+
+The worst was the MAC's payload word in port 2. Its load strobe was the read address
+step, a flop that the placer kept by the send state machine, while the word register
+sat by port 2's staging RAM, which the floorplan leaves to the placer because the top
+row has no free site for it. Because the word shifted in zeros, synthesis put the load on
+the set/reset pins of its top byte:
+
+    10.06 ns to ports.g_port[2].mac.word_TRELLIS_FF_Q_31.LSR (40, 79), last wire 0.37
+     launch ports.g_port[2].mac.at_header_end_TRELLIS_FF_Q_DI_LUT4_D_Z_TRELLIS_FF_DI.Q  0.40
+       9.59  wire  8.74  ports.g_port[2].mac.word_TRELLIS_FF_Q_LSR_LUT4_Z.D->F (40, 79)
+
+Port 0 had the same path at 9.07 ns with a 1.61 ns wire. In each lane the result
+sender's descriptor word multiplexer followed the FIFO's distributed descriptor memory
+read at `desc_rd` (8.73 ns in lane 3), and the read side's Gray decode of the visible
+pointer ran through nine LUTs in one cycle (8.64 ns in lane 0):
+
+    8.64 ns  g_lane[0].lane.predicate_checker, worst to ...results.read_count_next_LUT4_Z_11_D_TRELLIS_FF_Q.DI
+     launch g_lane[0].lane.predicate_checker.results.sync_wr_ptrs.sync_TRELLIS_FF_Q.Q  0.40
+
+On link 1 the loop from the frame buffer's overflow flag through `accept` and `commit`
+in `link_rx` and back into the buffer's write pointer and flag crossed between x = 85
+and x = 120 twice (9.57 ns over 28 end points):
+
+    launch link1_rx.frame_buf.drop_request_LUT4_A_Z_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI.Q  0.40
+      3.70  wire  2.85  link1_rx.accept_LUT4_Z.D->F (85, 44)
+      6.57  wire  2.42  link1_rx.commit_LUT4_Z.D->F (113, 44)
+
+## Changes
+
+| Commit | Change |
+|---|---|
+| 2bd2171, f246baa | The word register turns instead of shifting in zeros, so its load is a data input and no longer a set/reset. It loads on a phase of the send count (count modulo 4 equal to 3) passed through two registers without reset, `phase_ahead` and `word_load`, so the strobe reaches a far block RAM in two flop-to-flop hops. The count runs without a clear through the header and the payload, so the phase gives every load of the read address step there, and its other loads fall where the word is not sent. |
+| f9dea62 | `link_rx` registers the acceptance without the overflow flag (`dec_accept`). The frame buffer publishes a commit only while its overflow flag is clear and turns it into a rewind otherwise, beside the flag. Commit, rewind and the flag's clear are the same functions of the registers as before. |
+| c63b1d7 | The result FIFO reads its descriptor memory into a register at the next read pointer, loaded in every cycle. The Gray decode of the visible pointer is split over two registers. |
+
+2bd2171 first gave the word a copy of the step strobe without reset. Its fan-in was the
+step's own LUT by the state machine, so the placer could only move the long wire in front
+of the copy, and f246baa replaced it before any placement.
+
+No figure of the specification changes. Frames, ARP replies and the payload are sent
+in the same cycles. The acceptance of a link frame is decided in the same cycle. The
+sender sees a new descriptor in the same cycle as before, because the register reads the
+next read pointer. Two things are tighter or later:
+
+- The descriptor register samples the memory in the `clk_tx` edge at which the write
+  pointer leaves its synchronizer, one period after the pointer's first stage. Before,
+  the first use was a cycle later. The 8 ns bound of the `fifo_memory` row of
+  `flow/signoff/crossings.csv` covers exactly that period and is unchanged.
+- The visible pointer reaches the read side a cycle later, one stage behind the flush
+  request. The read side follows it only during a flush, and the core side closes a
+  flush only when the returned read count equals the visible pointer, so the flush can
+  take a cycle longer and ends in the same state.
+
+## Results
+
+Out of context (`python3 flow/ooc.py --jobs 1 --out DIR UNIT`, speed grade 8, each clock
+about a third above the card's), before on debecb0 and after on f246baa:
+
+| Unit, clock | debecb0 (MHz) | f246baa (MHz) | Cells, flip-flops before | after |
+|---|---|---|---|---|
+| `udp_mac_top`, `clk_tx` | 185.08 | 186.64 | 6,497, 7,529 | 6,510, 7,537 |
+| `pred_check`, `clk_tx` | 189.75 | 194.29 | 1,991, 1,427 | 1,997, 1,461 |
+| `pred_check`, `clk_core` | 150.90 | 156.69 | | |
+| `link_rx`, `sclk` | 201.69 | 211.73 | 2,326, 1,897 | 2,335, 1,898 |
+| `link_rx`, `clk_core` | 149.70 | 149.01 | | |
+| `result_send`, `clk_tx` | 281.85 | 281.85 | 259, 62 | 259, 62 |
+
+Every unit meets its out-of-context clocks. `result_send` itself is unchanged, because
+its path on the card starts in the FIFO. The RXC clocks of `udp_mac_top` stay above
+235 MHz. The eight added flip-flops of `udp_mac_top` are the two strobe registers of each
+port, and the 34 of `pred_check` the descriptor register (23) and the first decode stage
+(11).
+
+## Checks
+
+On f246baa `make lint` and the unit testbenches `eth` and `resets` passed. `link` and
+`pred_check` passed on the tree of c63b1d7, whose link and FIFO RTL f246baa keeps. With the phase compare changed from 3 to 2, `udp_mac_tb`
+failed with 3,846 errors, so the testbench sees a misplaced word load. `tb/top/run.sh
+smoke` passed (smoke, stall, tx_reset and the three self-tests). Of `tb/top/full.list`,
+short, multi, registers (ARP), crc_replay, r3_egress, link_reset, port_reset,
+link_loss, port_down, flush_units, loss_full_port, r15_abort, r8_reopen, reset_core,
+reset_early, link_pulse, link_noise, link_slow, down_counters, rxc_stop, late_frames,
+inflight, loss_units and leftover passed. `r3_egress` still sends 118.7 MB/s of payload
+on each port, and `port_down` reports ABORTED 2.3 and 2.6 µs after the fault, as
+before. `make signoff-crossings` passes with 320 crossings, the same count as a
+netlist of the base RTL. No row of the crossing table changed.
+
+## Not checked
+
+No placement of the card on these commits is recorded here yet, so the card's end
+points after the change are not known from this record, and the out-of-context runs do
+not contain the paths between the FIFO and the sender or the long wires of the card.
+Nothing was routed. The full top-level list, `make test`, coverage and the four-state
+run were not run.
