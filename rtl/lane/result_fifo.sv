@@ -301,20 +301,34 @@ module result_fifo #(
             read_count_next = read_count;
     end
 
-    assign rd_desc_valid = !following && (desc_rd != desc_wp_tx);
+    // The head compare is taken on the Gray codes, which are equal exactly when the counts
+    // are, so no decode sits in front of it.
+    assign rd_desc_valid = !following && (desc_rd_gray != desc_wp_gray_tx);
 
     // The descriptor is read a cycle ahead at the next read pointer, so that its fields
     // come from flip-flops. The register loads in every cycle, so a slot written while it
-    // is the head is seen in the same cycle that its write pointer is.
+    // is the head is seen in the same cycle that its write pointer is. The pointer's
+    // increment is kept ready, to keep the pop short in front of the memory address.
     logic [3:0] desc_rd_next;
+    logic [3:0] desc_rd_gray_next;
+    logic [3:0] desc_rd_plus;
+    logic [3:0] desc_rd_gray_plus;
+    logic       desc_pop;
 
+    assign desc_pop = rd_desc_pop && rd_desc_valid;
+
+    // a pop is never valid while following, so it can take the last select
     always_comb begin
-        if (following)
-            desc_rd_next = desc_wp_tx;
-        else if (rd_desc_pop && rd_desc_valid)
-            desc_rd_next = 4'(count_up(6'(desc_rd)));
-        else
-            desc_rd_next = desc_rd;
+        if (desc_pop) begin
+            desc_rd_next      = desc_rd_plus;
+            desc_rd_gray_next = desc_rd_gray_plus;
+        end else if (following) begin
+            desc_rd_next      = desc_wp_tx;
+            desc_rd_gray_next = desc_wp_gray_tx;
+        end else begin
+            desc_rd_next      = desc_rd;
+            desc_rd_gray_next = desc_rd_gray;
+        end
     end
 
     always_ff @(posedge clk_tx)
@@ -322,13 +336,15 @@ module result_fifo #(
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            flush_ack       <= 1'b1;
-            flush_seen      <= 1'b0;
-            desc_rd         <= '0;
-            read_count      <= '0;
-            read_count_plus <= 12'd1;
-            desc_rd_gray    <= '0;
-            data_rd_gray    <= '0;
+            flush_ack         <= 1'b1;
+            flush_seen        <= 1'b0;
+            desc_rd           <= '0;
+            desc_rd_plus      <= 4'd1;
+            desc_rd_gray_plus <= 4'd1;
+            read_count        <= '0;
+            read_count_plus   <= 12'd1;
+            desc_rd_gray      <= '0;
+            data_rd_gray      <= '0;
         end else begin
             if (req_tx) begin
                 flush_ack  <= 1'b1;
@@ -342,8 +358,10 @@ module result_fifo #(
             read_count   <= read_count_next;
             data_rd_gray <= gray12(read_count_next);
 
-            desc_rd      <= desc_rd_next;
-            desc_rd_gray <= gray4(desc_rd_next);
+            desc_rd           <= desc_rd_next;
+            desc_rd_gray      <= desc_rd_gray_next;
+            desc_rd_plus      <= 4'(count_up(6'(desc_rd_next)));
+            desc_rd_gray_plus <= gray4(4'(count_up(6'(desc_rd_next))));
         end
     end
 
@@ -351,9 +369,9 @@ module result_fifo #(
     // logic in front of the counter. A reset raises the flush acknowledge, which
     // clears it before any descriptor is valid.
     always_ff @(posedge clk_tx) begin
-        if (following || (rd_desc_pop && rd_desc_valid && rd_desc_last))
+        if (following || (desc_pop && rd_desc_last))
             rd_seq <= '0;
-        else if (rd_desc_pop && rd_desc_valid)
+        else if (desc_pop)
             rd_seq <= rd_seq + 32'd1;
     end
 
