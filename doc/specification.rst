@@ -3186,7 +3186,12 @@ Known issues
        (4 on seed 1) and the table loader's paths from the lanes' open 19
        (``runs/2026-12-22-clk-core-lanes.md``). Placed only, on seed 4 with the block RAMs
        bound, ``clk_tx`` reaches an estimated 127.0 MHz on commit f0c1a07 against
-       88.7 MHz on 3ff636f (``runs/2026-12-22-clk-tx-placement.md``).
+       88.7 MHz on 3ff636f (``runs/2026-12-22-clk-tx-placement.md``). On the same
+       settings, commit f246baa reaches an estimated 135.5 MHz for ``clk_tx`` and
+       174.0 MHz for ``link1_sclk``, but 78 ``clk_tx`` end points of the result FIFO
+       read side stay over 8 ns, up to 9.00 ns, on the sender's pop into the
+       descriptor read and into the read count increment
+       (``runs/2026-12-23-clk-tx-link-paths.md``).
    * - The placement path report misattributes some end points
      - ``flow/place_paths.py`` groups end points by cell names that Yosys takes from
        neighbouring nets, so loader registers appear under the lanes' text front
