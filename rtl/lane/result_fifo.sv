@@ -354,7 +354,11 @@ module result_fifo #(
                 flush_seen <= 1'b0;
             end
 
-            read_count_plus <= read_count_next + 12'd1;
+            // the increments are taken of registers and only selected by the pop
+            if (following)
+                read_count_plus <= {1'b0, vis_tx} + 12'd1;
+            else if (rd_data_pop)
+                read_count_plus <= read_count_plus + 12'd1;
             read_count   <= read_count_next;
             data_rd_gray <= gray12(read_count_next);
 
