@@ -3190,7 +3190,8 @@ Known issues
        settings, commit f246baa reaches an estimated 135.5 MHz for ``clk_tx`` and
        174.0 MHz for ``link1_sclk``, but 78 ``clk_tx`` end points of the result FIFO
        read side stay over 8 ns, up to 9.00 ns, on the sender's pop into the
-       descriptor read and into the read count increment
+       descriptor read and into the read count increment. Commits a2d1c15 and
+       310328c shorten both paths and have been measured out of context only
        (``runs/2026-12-23-clk-tx-link-paths.md``).
    * - The placement path report misattributes some end points
      - ``flow/place_paths.py`` groups end points by cell names that Yosys takes from

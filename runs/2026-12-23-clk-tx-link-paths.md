@@ -7,10 +7,11 @@ block RAMs bound by `flow/floorplan.py` with `QF_FLOORPLAN=rams`) left four grou
 (debecb0) only in the ARP gate of `udp_mac_top`.
 
 The worst was the MAC's payload word in port 2. Its load strobe was the read address
-step, a flop that the placer kept by the send state machine, while the word register
-sat by port 2's staging RAM, which the floorplan leaves to the placer because the top
-row has no free site for it. Because the word shifted in zeros, synthesis put the load on
-the set/reset pins of its top byte:
+step (`raddr_step`, named after `at_header_end` by the LUT mapping), a flop that the
+placer put 8.74 ns of wire away from the word register at (40, 79). The word takes its
+data from port 2's staging RAM, which the floorplan leaves to the placer because the top
+row has no free site for it. Because the word shifted in zeros, synthesis put the load on the set/reset
+pins of its top byte:
 
     10.06 ns to ports.g_port[2].mac.word_TRELLIS_FF_Q_31.LSR (40, 79), last wire 0.37
      launch ports.g_port[2].mac.at_header_end_TRELLIS_FF_Q_DI_LUT4_D_Z_TRELLIS_FF_DI.Q  0.40
@@ -40,6 +41,7 @@ and x = 120 twice (9.57 ns over 28 end points):
 | f9dea62 | `link_rx` registers the acceptance without the overflow flag (`dec_accept`). The frame buffer publishes a commit only while its overflow flag is clear and turns it into a rewind otherwise, beside the flag. Commit, rewind and the flag's clear are the same functions of the registers as before. |
 | c63b1d7 | The result FIFO reads its descriptor memory into a register at the next read pointer, loaded in every cycle. The Gray decode of the visible pointer is split over two registers. |
 | a2d1c15 | The FIFO's head compare is taken on the Gray codes, and the descriptor pointer's increment and its Gray code are kept ready in registers, so a pop reaches the memory address through a compare of registers and two LUTs. |
+| 310328c | The FIFO's read count increment is taken of its own register, or of the visible pointer during a flush, and only selected by the data pop, so no adder follows the pop. |
 
 2bd2171 first gave the word a copy of the step strobe without reset. Its fan-in was the
 step's own LUT by the state machine, so the placer could only move the long wire in front
@@ -95,10 +97,10 @@ register, through the head compare and the pointer increment:
        8.90  wire  0.62  g_lane[2].lane.predicate_checker.results.desc_mem.0.5$DPRAM_COMB1.B->F (16, 42)
 
 The same path ends at `desc_rd_gray` (8.32 ns in lane 0). a2d1c15 takes two LUTs out
-of it and was measured out of context only (below). The other read-side end points run
-from the sender's `send` through the data pop into `read_count_plus`, whose adder follows
-the read count select (8.62 ns in lane 4). That path was over the period on 050d8c6 as
-well (8.39 ns in lane 2) and was not changed here.
+of it. The other read-side end points run from the sender's `send` through the data pop
+into `read_count_plus`, whose adder followed the read count select (8.62 ns in lane 4).
+That path was over the period on 050d8c6 as well (8.39 ns in lane 2), and 310328c moves
+the adder in front of the pop. Both commits were measured out of context only (below).
 
 The rest moved with the placement and was not touched by this work: the three
 `clocks` end points are the asynchronous assertion of the TX reset from the PLL lock
@@ -108,13 +110,13 @@ stage.
 
 Out of context (`python3 flow/ooc.py --jobs 1 --out DIR UNIT`, speed grade 8, each clock
 about a third above the card's), before on debecb0 and after on f246baa. `pred_check`
-was run again on a2d1c15:
+was run again on a2d1c15 and on 310328c:
 
 | Unit, clock | debecb0 (MHz) | f246baa (MHz) | Cells, flip-flops before | after |
 |---|---|---|---|---|
 | `udp_mac_top`, `clk_tx` | 185.08 | 186.64 | 6,497, 7,529 | 6,510, 7,537 |
-| `pred_check`, `clk_tx` | 189.75 | 194.29 (a2d1c15: 205.17) | 1,991, 1,427 | 1,997, 1,461 (a2d1c15: 2,018, 1,469) |
-| `pred_check`, `clk_core` | 150.90 | 156.69 (a2d1c15: 153.92) | | |
+| `pred_check`, `clk_tx` | 189.75 | 194.29 (a2d1c15: 205.17, 310328c: 198.14) | 1,991, 1,427 | 1,997, 1,461 (a2d1c15: 2,018, 1,469, 310328c: 2,026, 1,469) |
+| `pred_check`, `clk_core` | 150.90 | 156.69 (a2d1c15: 153.92, 310328c: 145.14) | | |
 | `link_rx`, `sclk` | 201.69 | 211.73 | 2,326, 1,897 | 2,335, 1,898 |
 | `link_rx`, `clk_core` | 149.70 | 149.01 | | |
 | `result_send`, `clk_tx` | 281.85 | 281.85 | 259, 62 | 259, 62 |
@@ -123,7 +125,10 @@ Every unit meets its out-of-context clocks. `result_send` itself is unchanged, b
 its path on the card starts in the FIFO. The RXC clocks of `udp_mac_top` stay above
 235 MHz. The eight added flip-flops of `udp_mac_top` are the two strobe registers of each
 port, and the 34 of `pred_check` the descriptor register (23) and the first decode stage
-(11). a2d1c15 adds the eight increment registers.
+(11). a2d1c15 adds the eight increment registers. The `clk_core` logic of `pred_check`
+did not change, so its spread from 145.14 to 156.69 MHz is that of the placements. On
+310328c the worst `clk_tx` path out of context runs from the head compare through the
+pop into `desc_rd_plus` (5.05 ns).
 
 ## Checks
 
@@ -145,8 +150,7 @@ changed.
 
 ## Not checked
 
-a2d1c15 was not placed on the card, so its effect on the FIFO read side's 78 end points
-is known only from the out-of-context run, which does not contain the sender or the
-wires between the two. The read count path into `read_count_plus` is still over the
-period. Only seed 4 was placed, and nothing was routed. The full top-level list, `make
+a2d1c15 and 310328c were not placed on the card, so their effect on the FIFO read
+side's 78 end points is known only from the out-of-context runs, which do not contain
+the sender or the wires between the two. Only seed 4 was placed, and nothing was routed. The full top-level list, `make
 test`, coverage, the netlist smoke case and the four-state run were not run.
