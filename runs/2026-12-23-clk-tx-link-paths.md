@@ -44,8 +44,8 @@ and x = 120 twice (9.57 ns over 28 end points):
 | 310328c | The FIFO's read count increment is taken of its own register, or of the visible pointer during a flush, and only selected by the data pop, so no adder follows the pop. |
 
 2bd2171 first gave the word a copy of the step strobe without reset. Its fan-in was the
-step's own LUT by the state machine, so the placer could only move the long wire in front
-of the copy, and f246baa replaced it before any placement.
+step's own LUT by the state machine, so the long wire would only have moved in front of
+the copy, and f246baa replaced it before any placement.
 
 No figure of the specification changes. Frames, ARP replies and the payload are sent
 in the same cycles. The acceptance of a link frame is decided in the same cycle. The
@@ -76,7 +76,7 @@ end point counts come from `flow/place_paths.py`.
 | of them in the MACs | 22 (port 2: 19, up to 10.06 ns) | 1 (port 3, 8.16 ns) |
 | in the result senders | 15 (up to 8.73 ns) | 1 (8.24 ns) |
 | in the FIFO read side | 25 (up to 8.64 ns) | 78 (up to 9.00 ns) |
-| in `clocks` and `tx_resets` | 3 | 3 (13.06 ns) |
+| in `clocks` and `tx_resets` | 3 (8.19 ns) | 3 (13.06 ns) |
 | `link1_sclk` estimate, end points over 8 ns | 121.3, 28 (9.57 ns) | 174.00, 0 |
 | `link0_sclk` estimate, end points over 8 ns | 153.4, 0 | 143.78, 2 (8.89 ns) |
 | `clk_core` estimate, end points over 10 ns | 104.4, 31 | 105.36, 67 |
@@ -106,7 +106,8 @@ The rest moved with the placement and was not touched by this work: the three
 `clocks` end points are the asynchronous assertion of the TX reset from the PLL lock
 over a 6.39 ns wire, the `link0_sclk` ones run from the clock monitor's synchronizer
 through the retrain into `ack`, and the `rxc[2]` ones are port 2's receiver and input
-stage.
+stage. The `clk_core` end points are in the task manager (36), management and its
+counter taps, whose logic this work did not change either.
 
 Out of context (`python3 flow/ooc.py --jobs 1 --out DIR UNIT`, speed grade 8, each clock
 about a third above the card's), before on debecb0 and after on f246baa. `pred_check`
@@ -132,25 +133,22 @@ pop into `desc_rd_plus` (5.05 ns).
 
 ## Checks
 
-On a2d1c15 `make lint` passed, and so did the unit testbenches `pred_check` and
-`resets`, `tb/top/run.sh smoke` (smoke, stall, tx_reset and the three self-tests) and
-the cases registers (ARP), crc_replay, r3_egress, reset_core, port_reset, link_loss,
-port_down, down_counters, flush_units, leftover, loss_full_port and r15_abort of
-`tb/top/full.list`. On f246baa the unit testbenches `eth` and `resets`, smoke and the
-cases short, multi, registers, crc_replay, r3_egress, link_reset, port_reset,
-link_loss, port_down, flush_units, loss_full_port, r15_abort, r8_reopen, reset_core,
-reset_early, link_pulse, link_noise, link_slow, down_counters, rxc_stop, late_frames,
-inflight, loss_units and leftover passed. `link` passed on the tree of c63b1d7, whose
-link RTL is final. With the phase compare changed from 3 to 2, `udp_mac_tb` failed with
-3,846 errors, so the testbench sees a misplaced word load. `r3_egress` still sends
-118.7 MB/s of payload on each port, and `port_down` reports ABORTED 2.3 and 2.6 µs
-after the fault, as before. `make signoff-crossings` passed on f246baa with 320
-crossings, the same count as a netlist of the base RTL. No row of the crossing table
-changed.
+On 310328c `make lint` passed, and so did all nine unit testbenches (`tb/unit/run.sh`),
+`tb/top/run.sh smoke` (smoke, stall, tx_reset and the three self-tests) and 19 cases of
+`tb/top/full.list`: crc_replay, r3_egress, reset_core, tx_reset, port_reset, link_loss,
+port_down, flush_units, loss_full_port, r15_abort, registers (ARP), multi, short,
+link_reset, link_pulse, link_noise, down_counters, leftover and r8_reopen. On f246baa
+reset_early, link_slow, rxc_stop, late_frames, inflight and loss_units passed as well.
+With the phase compare changed from 3 to 2, `udp_mac_tb` failed with 3,846 errors, so
+the testbench sees a misplaced word load. `r3_egress` still sends 118.7 MB/s of payload
+on each port, and `port_down` reports ABORTED 2.3 and 2.6 µs after the fault, as
+before. `make signoff-crossings` passed on f246baa and on a2d1c15 with 320 crossings,
+the same count as a netlist of the base RTL. No row of the crossing table changed.
 
 ## Not checked
 
 a2d1c15 and 310328c were not placed on the card, so their effect on the FIFO read
 side's 78 end points is known only from the out-of-context runs, which do not contain
-the sender or the wires between the two. Only seed 4 was placed, and nothing was routed. The full top-level list, `make
+the sender or the wires between the two. The crossing check did not run on the netlist
+of 310328c, which changes no register of a crossing. Only seed 4 was placed, and nothing was routed. The full top-level list, `make
 test`, coverage, the netlist smoke case and the four-state run were not run.
