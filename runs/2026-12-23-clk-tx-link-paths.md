@@ -142,13 +142,12 @@ reset_early, link_slow, rxc_stop, late_frames, inflight and loss_units passed as
 With the phase compare changed from 3 to 2, `udp_mac_tb` failed with 3,846 errors, so
 the testbench sees a misplaced word load. `r3_egress` still sends 118.7 MB/s of payload
 on each port, and `port_down` reports ABORTED 2.3 and 2.6 µs after the fault, as
-before. `make signoff-crossings` passed on f246baa and on a2d1c15 with 320 crossings,
-the same count as a netlist of the base RTL. No row of the crossing table changed.
+before. `make signoff-crossings` passed on f246baa, a2d1c15 and 310328c with 320
+crossings, the same count as a netlist of the base RTL. No row of the crossing table changed.
 
 ## Not checked
 
 a2d1c15 and 310328c were not placed on the card, so their effect on the FIFO read
 side's 78 end points is known only from the out-of-context runs, which do not contain
-the sender or the wires between the two. The crossing check did not run on the netlist
-of 310328c, which changes no register of a crossing. Only seed 4 was placed, and nothing was routed. The full top-level list, `make
+the sender or the wires between the two. Only seed 4 was placed, and nothing was routed. The full top-level list, `make
 test`, coverage, the netlist smoke case and the four-state run were not run.
