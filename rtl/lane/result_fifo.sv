@@ -263,12 +263,21 @@ module result_fifo #(
 
     assign desc_wp_tx = bin4(desc_wp_gray_tx);
 
-    // the visible pointer is only followed during a flush, so one more cycle is free
+    // The visible pointer is only followed during a flush, which waits for the read count
+    // to come back equal to it, so two more cycles are free. The Gray decode is split over
+    // them, because in one cycle its chain of eleven gates ran over the clk_tx period.
+    logic [10:0] vis_half;
+
     always_ff @(posedge clk_tx or posedge rst_tx) begin
-        if (rst_tx)
-            vis_tx <= '0;
-        else
-            vis_tx <= bin11(vis_gray_tx);
+        if (rst_tx) begin
+            vis_half <= '0;
+            vis_tx   <= '0;
+        end else begin
+            for (int i = 0; i < 11; i++)
+                vis_half[i] <= i >= 5 ? ^(vis_gray_tx >> i) : vis_gray_tx[i];
+            for (int i = 0; i < 11; i++)
+                vis_tx[i] <= i >= 5 ? vis_half[i] : vis_half[5] ^ (^(vis_half[4:0] >> i));
+        end
     end
 
     // read side
@@ -292,18 +301,50 @@ module result_fifo #(
             read_count_next = read_count;
     end
 
-    assign rd_desc_valid  = !following && (desc_rd != desc_wp_tx);
-    assign rd_desc_fields = desc_mem[desc_rd[2:0]];
+    // The head compare is taken on the Gray codes, which are equal exactly when the counts
+    // are, so no decode sits in front of it.
+    assign rd_desc_valid = !following && (desc_rd_gray != desc_wp_gray_tx);
+
+    // The descriptor is read a cycle ahead at the next read pointer, so that its fields
+    // come from flip-flops. The register loads in every cycle, so a slot written while it
+    // is the head is seen in the same cycle that its write pointer is. The pointer's
+    // increment is kept ready, to keep the pop short in front of the memory address.
+    logic [3:0] desc_rd_next;
+    logic [3:0] desc_rd_gray_next;
+    logic [3:0] desc_rd_plus;
+    logic [3:0] desc_rd_gray_plus;
+    logic       desc_pop;
+
+    assign desc_pop = rd_desc_pop && rd_desc_valid;
+
+    // a pop is never valid while following, so it can take the last select
+    always_comb begin
+        if (desc_pop) begin
+            desc_rd_next      = desc_rd_plus;
+            desc_rd_gray_next = desc_rd_gray_plus;
+        end else if (following) begin
+            desc_rd_next      = desc_wp_tx;
+            desc_rd_gray_next = desc_wp_gray_tx;
+        end else begin
+            desc_rd_next      = desc_rd;
+            desc_rd_gray_next = desc_rd_gray;
+        end
+    end
+
+    always_ff @(posedge clk_tx)
+        rd_desc_fields <= desc_mem[desc_rd_next[2:0]];
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            flush_ack       <= 1'b1;
-            flush_seen      <= 1'b0;
-            desc_rd         <= '0;
-            read_count      <= '0;
-            read_count_plus <= 12'd1;
-            desc_rd_gray    <= '0;
-            data_rd_gray    <= '0;
+            flush_ack         <= 1'b1;
+            flush_seen        <= 1'b0;
+            desc_rd           <= '0;
+            desc_rd_plus      <= 4'd1;
+            desc_rd_gray_plus <= 4'd1;
+            read_count        <= '0;
+            read_count_plus   <= 12'd1;
+            desc_rd_gray      <= '0;
+            data_rd_gray      <= '0;
         end else begin
             if (req_tx) begin
                 flush_ack  <= 1'b1;
@@ -313,17 +354,18 @@ module result_fifo #(
                 flush_seen <= 1'b0;
             end
 
-            read_count_plus <= read_count_next + 12'd1;
+            // the increments are taken of registers and only selected by the pop
+            if (following)
+                read_count_plus <= {1'b0, vis_tx} + 12'd1;
+            else if (rd_data_pop)
+                read_count_plus <= read_count_plus + 12'd1;
             read_count   <= read_count_next;
             data_rd_gray <= gray12(read_count_next);
 
-            if (following) begin
-                desc_rd      <= desc_wp_tx;
-                desc_rd_gray <= gray4(desc_wp_tx);
-            end else if (rd_desc_pop && rd_desc_valid) begin
-                desc_rd      <= 4'(count_up(6'(desc_rd)));
-                desc_rd_gray <= gray4(4'(count_up(6'(desc_rd))));
-            end
+            desc_rd           <= desc_rd_next;
+            desc_rd_gray      <= desc_rd_gray_next;
+            desc_rd_plus      <= 4'(count_up(6'(desc_rd_next)));
+            desc_rd_gray_plus <= gray4(4'(count_up(6'(desc_rd_next))));
         end
     end
 
@@ -331,9 +373,9 @@ module result_fifo #(
     // logic in front of the counter. A reset raises the flush acknowledge, which
     // clears it before any descriptor is valid.
     always_ff @(posedge clk_tx) begin
-        if (following || (rd_desc_pop && rd_desc_valid && rd_desc_last))
+        if (following || (desc_pop && rd_desc_last))
             rd_seq <= '0;
-        else if (rd_desc_pop && rd_desc_valid)
+        else if (desc_pop)
             rd_seq <= rd_seq + 32'd1;
     end
 
