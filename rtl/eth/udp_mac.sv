@@ -331,19 +331,13 @@ module udp_mac (
     // preamble cycle, so a register write never changes a frame in progress. card_ip and
     // card_sum arrive as one registered pair, so the checksums match the header.
     logic        header_load;
-    logic        header_udp;
     logic        header_arp;
-    logic [47:0] frame_station;
-    logic [31:0] frame_card_ip;
     logic [15:0] frame_card_sum;
     logic [15:0] identification;
 
     always_ff @(posedge clk_tx) begin
-        if (header_load) begin
-            frame_station  <= station_mac;
-            frame_card_ip  <= card_ip;
+        if (header_load)
             frame_card_sum <= card_sum;
-        end
     end
 
     // One end-around adder finishes both checksums during the first header bytes. The IP
@@ -357,6 +351,8 @@ module udp_mac (
     logic        check_carry;
     logic [15:0] ip_folded;
     logic [15:0] udp_folded;
+    logic        ip_insert;
+    logic        udp_insert;
 
     always_comb begin
         check_term  = 16'h0000;
@@ -387,56 +383,52 @@ module udp_mac (
         // a computed UDP checksum of 0 goes out as 0xFFFF
         if (check_step[11])
             udp_folded <= &check_sum[15:0] ? 16'h0000 : check_sum[15:0];
+        ip_insert  <= check_step[6] && !header_arp;
+        udp_insert <= check_step[11] && !header_arp;
     end
 
-    // The header goes out through a one-hot byte multiplexer whose sources hold still for the
-    // whole frame. Position p is selected in the cycle before byte p is sent, starting in the
-    // last preamble cycle.
-    logic [41:0]  position_udp;
-    logic [41:0]  position_arp;
+    // The header is loaded whole in the last preamble cycle and leaves from the low byte,
+    // one byte a cycle. The checksums are folded only after the load, so each is written in
+    // the cycle after its fold, at the place its bytes have reached by then. IP bytes 24 and
+    // 25 go into bytes 16 and 17 eight cycles after header_load, and UDP bytes 40 and 41 into
+    // bytes 27 and 28 thirteen cycles after it.
     logic [335:0] arp_header;
     logic [335:0] udp_header;
-
-    assign position_udp[0] = header_udp;
-    assign position_arp[0] = header_arp;
+    logic [335:0] header_shift;
 
     assign arp_header = {
         arp_ip, arp_mac,
-        ip_octets(frame_card_ip), octets(frame_station),
+        ip_octets(card_ip), octets(station_mac),
         16'h0200, 8'h04, 8'h06, 16'h0008, 16'h0100,
         16'h0608,
-        octets(frame_station),
+        octets(station_mac),
         arp_mac
     };
 
     assign udp_header = {
-        ~swap(udp_folded), swap(16'(send_udp_length)),
+        16'h0000, swap(16'(send_udp_length)),
         send_ports,
         send_ip,
-        ip_octets(frame_card_ip),
-        ~swap(ip_folded), 8'h11, 8'h40, 16'h0040,
+        ip_octets(card_ip),
+        16'h0000, 8'h11, 8'h40, 16'h0040,
         swap(identification), swap(16'(send_ip_length)), 8'h00, 8'h45,
         16'h0008,
-        octets(frame_station),
+        octets(station_mac),
         send_mac
     };
 
     always_ff @(posedge clk_tx) begin
-        position_udp[41:1] <= position_udp[40:0];
-        position_arp[41:1] <= position_arp[40:0];
+        if (header_load)
+            header_shift <= header_arp ? arp_header : udp_header;
+        else
+            header_shift <= {8'h00, header_shift[335:8]};
+        if (ip_insert)
+            header_shift[8*16 +: 16] <= ~swap(ip_folded);
+        if (udp_insert)
+            header_shift[8*27 +: 16] <= ~swap(udp_folded);
     end
 
-    logic [7:0] header_next;
-
-    always_comb begin
-        header_next = '0;
-        for (int p = 0; p < 42; p++)
-            header_next = header_next | udp_header[8*p +: 8] & {8{position_udp[p]}}
-                                      | arp_header[8*p +: 8] & {8{position_arp[p]}};
-    end
-
-    always_ff @(posedge clk_tx)
-        header_byte <= header_next;
+    assign header_byte = header_shift[7:0];
 
     logic frame_done;
     logic reply_done;
@@ -449,8 +441,7 @@ module udp_mac (
     // The strobes come straight from flops, because each drives a wide fan-out.
     always_ff @(posedge clk_tx) begin
         header_load <= send_state == SEND_PREAMBLE && send_count == 11'd6;
-        header_udp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && !send_arp;
-        header_arp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && send_arp;
+        header_arp  <= send_arp;
         word        <= raddr_step ? ram_out : word >> 8;
         at_preamble_end <= send_count == 11'd6;
         at_fcs_end      <= send_count == 11'd2;
