@@ -1379,7 +1379,10 @@ turns to the lane (section `Result ports`_). The stager writes the UDP payload i
 port's block RAM, through two registers of the port, and sums it together with the
 destination IP, the ports and the lengths, once for all four ports. The port
 adds the card IP, and for the IPv4 header the identification, during the first header
-bytes, and then sends the frame.
+bytes, and then sends the frame. The port loads the 42-byte header of a datagram or an
+ARP reply whole into a shift register in the last preamble cycle and sends it from the
+low byte. The two checksums are written into the register after the load, each in the
+cycle after it is folded.
 
 The ports sit under the top banks and the stager in the middle of the device, beside the
 lane queues, so a port's readiness reaches the stager through two registers, one in the
