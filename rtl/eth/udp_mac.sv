@@ -331,6 +331,7 @@ module udp_mac (
     // preamble cycle, so a register write never changes a frame in progress. card_ip and
     // card_sum arrive as one registered pair, so the checksums match the header.
     logic        header_load;
+    logic        header_udp;
     logic        header_arp;
     logic [15:0] frame_card_sum;
     logic [15:0] identification;
@@ -383,8 +384,8 @@ module udp_mac (
         // a computed UDP checksum of 0 goes out as 0xFFFF
         if (check_step[11])
             udp_folded <= &check_sum[15:0] ? 16'h0000 : check_sum[15:0];
-        ip_insert  <= check_step[6] && !header_arp;
-        udp_insert <= check_step[11] && !header_arp;
+        ip_insert  <= check_step[6] && !send_arp;
+        udp_insert <= check_step[11] && !send_arp;
     end
 
     // The header is loaded whole in the last preamble cycle and leaves from the low byte,
@@ -418,8 +419,10 @@ module udp_mac (
     };
 
     always_ff @(posedge clk_tx) begin
-        if (header_load)
-            header_shift <= header_arp ? arp_header : udp_header;
+        if (header_udp)
+            header_shift <= udp_header;
+        else if (header_arp)
+            header_shift <= arp_header;
         else
             header_shift <= {8'h00, header_shift[335:8]};
         if (ip_insert)
@@ -441,7 +444,8 @@ module udp_mac (
     // The strobes come straight from flops, because each drives a wide fan-out.
     always_ff @(posedge clk_tx) begin
         header_load <= send_state == SEND_PREAMBLE && send_count == 11'd6;
-        header_arp  <= send_arp;
+        header_udp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && !send_arp;
+        header_arp  <= send_state == SEND_PREAMBLE && send_count == 11'd6 && send_arp;
         word        <= raddr_step ? ram_out : word >> 8;
         at_preamble_end <= send_count == 11'd6;
         at_fcs_end      <= send_count == 11'd2;
