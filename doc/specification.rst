@@ -3248,7 +3248,7 @@ Known issues
        only the block RAMs are bound.
    * - The MAC header shift register has not been routed on the card
      - It replaces the header multiplexer that crowded the routing at MAC ports 0
-       and 1, at a cost of about 570 logic cells and 670 flip-flops for the four
+       and 1, at a cost of about 550 logic cells and 670 flip-flops for the four
        ports. Out of context the router rips up 64 % fewer arcs, but its effect on
        the card's overused wires is not known (``runs/2026-12-23-mac-header.md``).
    * - Six units miss a third above their clock at grade 7 out of context
