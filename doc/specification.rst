@@ -1379,7 +1379,10 @@ turns to the lane (section `Result ports`_). The stager writes the UDP payload i
 port's block RAM, through two registers of the port, and sums it together with the
 destination IP, the ports and the lengths, once for all four ports. The port
 adds the card IP, and for the IPv4 header the identification, during the first header
-bytes, and then sends the frame.
+bytes, and then sends the frame. The port loads the 42-byte header of a datagram or an
+ARP reply whole into a shift register in the last preamble cycle and sends it from the
+low byte. The two checksums are written into the register after the load, each in the
+cycle after it is folded.
 
 The ports sit under the top banks and the stager in the middle of the device, beside the
 lane queues, so a port's readiness reaches the stager through two registers, one in the
@@ -3257,6 +3260,11 @@ Known issues
      - HeAP places the card in its regions, but router2 stalled at about 21,000
        overused wires on that placement (``runs/2026-12-22-floorplan-heap.md``), so
        only the block RAMs are bound.
+   * - The MAC header shift register has not been routed on the card
+     - It replaces the header multiplexer that crowded the routing at MAC ports 0
+       and 1, at a cost of about 550 logic cells and 670 flip-flops for the four
+       ports. Out of context the router rips up 64 % fewer arcs, but its effect on
+       the card's overused wires is not known (``runs/2026-12-23-mac-header.md``).
    * - Six units miss a third above their clock at grade 7 out of context
      - To be closed for the second release.
    * - The smallest link window that training accepts has no margin against drift
