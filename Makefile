@@ -17,7 +17,8 @@ STAGE    := python3 flow/stage.py
 VERSIONS := $(BUILD)/tool_versions.txt
 
 .PHONY: test lint pytest unit tb-smoke synth pack lpf-check mutants model full pnr ooc clean \
-        tb-full tb-rate signoff signoff-netlist signoff-xprop signoff-coverage signoff-crossings signoff-delays signoff-hold
+        tb-full tb-rate signoff signoff-netlist signoff-xprop signoff-coverage signoff-crossings signoff-delays signoff-hold \
+        lut-depth
 
 # ci: everything that runs on a clean checkout in about twenty minutes
 test:
@@ -60,6 +61,9 @@ $(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl flow/ecp5_alu.v flow/trim_carr
 	  --out $@ $(BUILD)/synth/$(TOP).pnr.json -- \
 	  yosys -c flow/synth.tcl -l $(BUILD)/synth/yosys.log
 	python3 flow/check_synth.py $(BUILD)/synth/yosys.log $(BUILD)/synth/stat.txt
+
+lut-depth: $(BUILD)/synth/$(TOP).json
+	python3 flow/lut_depth.py $< --out $(BUILD)/synth/lut_depth.txt
 
 pack: $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --speed $(SPEED) --json $(BUILD)/synth/$(TOP).pnr.json --lpf $(LPF) --pack-only \

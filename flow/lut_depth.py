@@ -83,6 +83,15 @@ def public_names(module):
     return names
 
 
+# names that Yosys made up from the cells around a net, rather than the RTL's own
+MADE_UP = re.compile(r"_(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)_")
+
+
+def rtl_name(names, bit):
+    own = [name for name in names.get(bit, []) if not MADE_UP.search(name)]
+    return min(own, key=len) if own else None
+
+
 def unit_of(cell_name):
     # the last part is the cell's own name, never a unit
     scopes = cell_name.split(".")[:-1]
@@ -288,8 +297,10 @@ def write_chain(handle, depths, names, bit):
                              f" (carry, {run - index + 1} CCU2C)\n")
                 index = run + 1
                 continue
-        start = "" if index else "  start"
-        handle.write(f"      {levels(depth):>6}  {cell}.{port} ({kind}){start}\n")
+        start = "" if index else ", start"
+        signal = rtl_name(names, depths.cells[cell]["connections"][port][0])
+        signal = f" = {signal}" if signal else ""
+        handle.write(f"      {levels(depth):>6}  {cell}.{port} ({kind}{start}){signal}\n")
         index += 1
 
 
@@ -345,7 +356,9 @@ def report(handle, path, module, first, worst):
     handle.write(f"\n{worst} deepest cones, by the start of their deepest paths with generate "
                  f"indices folded, each shown by its deepest end point\n")
     for (depth, name, port, where, unit, bit), deep, units in shown[:worst]:
-        handle.write(f"\n  {levels(depth)} levels to {name}.{port}, {where}, {unit}")
+        signal = rtl_name(names, bit)
+        signal = f" = {signal}" if signal else ""
+        handle.write(f"\n  {levels(depth)} levels to {name}.{port}{signal}, {where}, {unit}")
         if deep:
             handle.write(f", {deep} end points of {first} levels or more in {units} unit"
                          f"{'' if units == 1 else 's'}")

@@ -60,7 +60,7 @@ def test_chain_and_carry_depths(netlist):
     cones = report.split("deepest cones")[1].split("\n\n")[1:]
     deepest, carry_only = cones[0].splitlines(), cones[1].splitlines()
     assert re.match(r"\s+9\.875 levels to sum_\S+\.DI, clk_buffered, top", deepest[0])
-    assert sum(1 for line in deepest if line.endswith("(LUT4)")) == 8
+    assert sum(1 for line in deepest if "(LUT4)" in line) == 8
     assert re.search(r"^\s+9\.875 .*\(carry, 8 CCU2C\)$", deepest[-1])
     assert re.match(r"\s+1\.875 levels to plain_\S+\.DI, clk_buffered, top,", carry_only[0])
 

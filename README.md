@@ -44,7 +44,7 @@ with a line `N passed, M failed`:
 |---|---|
 | `tools` | Every tool and the Trellis database are present |
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
-| `pytest` | Reference model unit tests, flow tests (LPF checker, clock nets, carry trim, adder map proven against its RTL, reset copies kept, floorplan fill, hold check and routed crossing delays on small routed designs) |
+| `pytest` | Reference model unit tests, flow tests (LPF checker, clock nets, carry trim, adder map proven against its RTL, reset copies kept, floorplan fill, hold check and routed crossing delays on small routed designs, LUT depth count on a small synthesized design) |
 | `unit` | Every unit testbench (`tb/unit/run.sh`) |
 | `tb-smoke` | Top-level testbench, smoke list, against the reference model |
 | `synth` | `synth_ecp5` of the whole design, rejecting latches and non-primitive cells |
@@ -58,6 +58,7 @@ Outside CI:
     make ooc      # each unit alone, out of context, a third above its clock
     make pnr      # synthesis, HeAP placement by wirelength (block RAMs bound by flow/floorplan.py) and route on four seeds side by side, bitstream
                   # FLOORPLAN=regions adds the unit regions, FLOORPLAN=none leaves placement to nextpnr
+    make lut-depth  # LUT levels ahead of every register and block RAM input, by clock and unit
     make signoff  # netlist smoke test, four-state run, coverage, clock crossings
     make signoff-delays  # routed delay of every listed clock crossing on the committed seed, against its bound
     make signoff-hold    # hold across clocks and at the I/O registers on the committed seed's routed netlist
