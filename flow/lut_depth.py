@@ -344,7 +344,7 @@ def report(handle, path, module, first, worst):
     cones = collections.defaultdict(list)
     for end in ends:
         start = depths.start(end[5])
-        name = depths.driver[start][0] if start in depths.driver else f"bit {start}"
+        name = rtl_name(names, start) or depths.driver.get(start, (f"bit {start}",))[0]
         cones[re.sub(r"\[\d+\]", "[*]", name)].append(end)
     shown = []
     for members in cones.values():
