@@ -29,7 +29,10 @@ IO_AND_CLOCK = {"TRELLIS_IO", "$_TBUF_", "DELAYF", "DCCA", "CLKDIVF", "ECLKSYNCB
                 "USRMCLK"}
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "WCK", "SCLK", "ECLK", "CLKI", "ECLKI", "CLKFB",
                "USRMCLKI"}
-HANDLED = sorted({"LUT4", "CCU2C", "TRELLIS_DPR16X4"} | set(REGISTERS) | BLOCK_RAMS | IO_AND_CLOCK)
+# hierarchy records that flatten leaves behind, with no connections
+SCOPES = {"$scopeinfo"}
+HANDLED = sorted({"LUT4", "CCU2C", "TRELLIS_DPR16X4"} | set(REGISTERS) | BLOCK_RAMS | IO_AND_CLOCK
+                 | SCOPES)
 
 
 def fail(message):
@@ -62,7 +65,8 @@ def check_cells(module):
         for port in cell.get("connections", {}):
             if port not in directions:
                 fail(f"cell {name} ({kind}) has no direction for port {port}")
-        known = {"LUT4": set(LUT_INPUTS) | {"Z"},
+        known = {"$scopeinfo": set(),
+                 "LUT4": set(LUT_INPUTS) | {"Z"},
                  "CCU2C": set(CARRY_LOW) | set(CARRY_HIGH) | {"CIN", "S0", "S1", "COUT"},
                  "TRELLIS_DPR16X4": {"DI", "WAD", "WRE", "WCK", "RAD", "DO"}}.get(kind)
         if known is not None and not set(cell["connections"]) <= known:
@@ -90,6 +94,41 @@ MADE_UP = re.compile(r"_(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)_")
 def rtl_name(names, bit):
     own = [name for name in names.get(bit, []) if not MADE_UP.search(name)]
     return min(own, key=len) if own else None
+
+
+def scope_of(name):
+    return name.rsplit(".", 1)[0] if "." in name else ""
+
+
+def source_file(cell):
+    return cell.get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
+
+
+class Registers:
+    """The RTL name of each flip-flop, which places it in its unit.
+
+    Yosys names a flip-flop after one of the nets on its output, and that can be the port of
+    the unit that it drives. Of those nets the one declared in the scope whose flip-flops
+    mostly come from the flip-flop's own source file is taken.
+    """
+
+    def __init__(self, module, names):
+        self.names = names
+        votes = collections.defaultdict(collections.Counter)
+        for name, cell in module["cells"].items():
+            if cell["type"] == "TRELLIS_FF" and source_file(cell):
+                votes[scope_of(name)][source_file(cell)] += 1
+        self.files = {scope: counts.most_common(1)[0][0] for scope, counts in votes.items()}
+
+    def name(self, cell_name, cell):
+        if cell["type"] != "TRELLIS_FF":
+            return None
+        bits = [bit for bit in cell["connections"].get("Q", []) if isinstance(bit, int)]
+        own = [name for name in self.names.get(bits[0], []) if not MADE_UP.search(name)] if bits else []
+        for candidate in sorted(own, key=len):
+            if self.files.get(scope_of(candidate)) == source_file(cell):
+                return candidate
+        return None
 
 
 def unit_of(cell_name):
@@ -232,12 +271,14 @@ def clock_port(cell, port):
     return None
 
 
-def end_points(module, depths, domain):
+def end_points(module, depths, domain, registers):
     ends = []
     for name, cell in module["cells"].items():
         kind = cell["type"]
-        if kind in ("LUT4", "CCU2C"):
+        if kind in ("LUT4", "CCU2C") or kind in SCOPES:
             continue
+        register = registers.name(name, cell)
+        unit = unit_of(register or name)
         for port, bits in cell["connections"].items():
             if cell["port_directions"][port] != "input" or port in CLOCK_PORTS:
                 continue
@@ -249,14 +290,14 @@ def end_points(module, depths, domain):
             for index, bit in enumerate(bits):
                 if isinstance(bit, int):
                     label = f"{port}[{index}]" if len(bits) > 1 else port
-                    ends.append((depths.solve(bit), name, label, where, unit_of(name), bit))
+                    ends.append((depths.solve(bit), name, label, where, unit, bit, register))
     for name, port in module.get("ports", {}).items():
         if port["direction"] not in ("output", "inout"):
             continue
         for index, bit in enumerate(port["bits"]):
             if isinstance(bit, int):
                 label = f"{name}[{index}]" if len(port["bits"]) > 1 else name
-                ends.append((depths.solve(bit), label, "pin", "pins", "top", bit))
+                ends.append((depths.solve(bit), label, "pin", "pins", "top", bit, None))
     return ends
 
 
@@ -308,7 +349,7 @@ def report(handle, path, module, first, worst):
     names = public_names(module)
     depths = Depths(module)
     domain = clock_domains(module, names)
-    ends = end_points(module, depths, domain)
+    ends = end_points(module, depths, domain, Registers(module, names))
     if not ends:
         fail(f"{path} has no register, block RAM or pin to end a path at")
     deepest = max(end[0] for end in ends)
@@ -330,7 +371,7 @@ def report(handle, path, module, first, worst):
 
     by_domain = {}
     by_unit = {}
-    for depth, name, port, where, unit, bit in ends:
+    for depth, name, port, where, unit, bit, register in ends:
         for groups, key in ((by_domain, where), (by_unit, unit)):
             counts, most, total = groups.get(key, (collections.Counter(), 0, 0))
             if depth // LEVEL >= first:
@@ -355,9 +396,8 @@ def report(handle, path, module, first, worst):
     shown.sort(key=lambda item: (-item[0][0], -item[1], item[0][1], item[0][2]))
     handle.write(f"\n{worst} deepest cones, by the start of their deepest paths with generate "
                  f"indices folded, each shown by its deepest end point\n")
-    for (depth, name, port, where, unit, bit), deep, units in shown[:worst]:
-        signal = rtl_name(names, bit)
-        signal = f" = {signal}" if signal else ""
+    for (depth, name, port, where, unit, bit, register), deep, units in shown[:worst]:
+        signal = f" (register {register})" if register else ""
         handle.write(f"\n  {levels(depth)} levels to {name}.{port}{signal}, {where}, {unit}")
         if deep:
             handle.write(f", {deep} end points of {first} levels or more in {units} unit"

@@ -6,13 +6,15 @@ module lut_depth_chain (
     input  logic [15:0] right,
     output logic        chained,
     output logic [15:0] sum,
-    output logic [15:0] plain
+    output logic [15:0] plain,
+    output logic [7:0]  taken
 );
     logic [24:0] data_q;
     logic [15:0] left_q;
     logic [15:0] right_q;
     logic [8:0]  stage;
     logic        clk_buffered;
+    logic        block_select;
 
     always_ff @(posedge clk) data_q <= data;
 
@@ -25,6 +27,11 @@ module lut_depth_chain (
     end
 
     always_ff @(posedge clk) chained <= stage[8];
+
+    // a register that drives the port of a unit in another file
+    always_ff @(posedge clk) block_select <= data_q[24];
+
+    lut_depth_tap tap (.clk(clk), .select(block_select), .value(data_q[7:0]), .taken(taken));
 
     // two 16-bit adders of eight CCU2C each, one entered from the end of the chain
     DCCA buffer (.CLKI(clk_slow), .CE(1'b1), .CLKO(clk_buffered));
