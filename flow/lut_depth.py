@@ -120,7 +120,7 @@ class Registers:
                 votes[scope_of(name)][source_file(cell)] += 1
         self.files = {scope: counts.most_common(1)[0][0] for scope, counts in votes.items()}
 
-    def name(self, cell_name, cell):
+    def name(self, cell):
         if cell["type"] != "TRELLIS_FF":
             return None
         bits = [bit for bit in cell["connections"].get("Q", []) if isinstance(bit, int)]
@@ -277,7 +277,7 @@ def end_points(module, depths, domain, registers):
         kind = cell["type"]
         if kind in ("LUT4", "CCU2C") or kind in SCOPES:
             continue
-        register = registers.name(name, cell)
+        register = registers.name(cell)
         unit = unit_of(register or name)
         for port, bits in cell["connections"].items():
             if cell["port_directions"][port] != "input" or port in CLOCK_PORTS:
@@ -302,8 +302,7 @@ def end_points(module, depths, domain, registers):
 
 
 def levels(depth):
-    text = f"{depth / LEVEL:.3f}".rstrip("0").rstrip(".")
-    return text
+    return f"{depth / LEVEL:.3f}".rstrip("0").rstrip(".")
 
 
 def table(handle, title, groups, first, last):
@@ -407,7 +406,8 @@ def report(handle, path, module, first, worst):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.strip().splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__.strip().splitlines()[0],
+                                     epilog=f"cell types handled: {', '.join(HANDLED)}")
     parser.add_argument("netlist")
     parser.add_argument("--out")
     parser.add_argument("--from", dest="first", type=int, default=7)
