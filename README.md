@@ -185,9 +185,9 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
    3ff636f was stopped at 892 overused wires after 1,383 router2 iterations. Every run
    still uses `--timing-allow-fail`, only seed 4 has routed, and no clock has had three
    routed attempts, so none is yet listed as missed after three.
-   The synthesized card of 43b1a38 reaches 10 LUT levels where its units alone reach 3 to
-   9, because ABC maps the whole card to the delay of its deepest cone
-   (`runs/2026-12-23-lut-depth.md`).
+   The synthesized card reaches 10 LUT levels on the RTL of 43b1a38 and 11 on that of
+   a13570a, where its units alone reach 3 to 9, because ABC maps the whole card to the delay
+   of its deepest cone (`runs/2026-12-23-lut-depth.md`).
 2. **The columnar format is not filtered.** Every columnar task ends as malformed input with
    code 15, and `columnar` and the eight `col_*` cases fail for this reason. A lane with one
    evaluator bank shared by both front ends was built and measured (R12): 16,422 cells a
