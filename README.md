@@ -44,7 +44,7 @@ with a line `N passed, M failed`:
 |---|---|
 | `tools` | Every tool and the Trellis database are present |
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
-| `pytest` | Reference model unit tests, flow tests (LPF checker, clock nets, carry trim, adder map proven against its RTL, reset copies kept, floorplan fill, hold check and routed crossing delays on small routed designs) |
+| `pytest` | Reference model unit tests, flow tests (LPF checker, clock nets, carry trim, adder map proven against its RTL, reset copies kept, floorplan fill, hold check and routed crossing delays on small routed designs, LUT depth count on a small synthesized design) |
 | `unit` | Every unit testbench (`tb/unit/run.sh`) |
 | `tb-smoke` | Top-level testbench, smoke list, against the reference model |
 | `synth` | `synth_ecp5` of the whole design, rejecting latches and non-primitive cells |
@@ -58,6 +58,7 @@ Outside CI:
     make ooc      # each unit alone, out of context, a third above its clock
     make pnr      # synthesis, HeAP placement by wirelength (block RAMs bound by flow/floorplan.py) and route on four seeds side by side, bitstream
                   # FLOORPLAN=regions adds the unit regions, FLOORPLAN=none leaves placement to nextpnr
+    make lut-depth  # LUT levels ahead of every register and block RAM input, by clock and unit
     make signoff  # netlist smoke test, four-state run, coverage, clock crossings
     make signoff-delays  # routed delay of every listed clock crossing on the committed seed, against its bound
     make signoff-hold    # hold across clocks and at the I/O registers on the committed seed's routed netlist
@@ -184,6 +185,9 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
    3ff636f was stopped at 892 overused wires after 1,383 router2 iterations. Every run
    still uses `--timing-allow-fail`, only seed 4 has routed, and no clock has had three
    routed attempts, so none is yet listed as missed after three.
+   The synthesized card reaches 10 LUT levels on the RTL of 43b1a38 and 11 on that of
+   a13570a, where its units alone reach 3 to 9, because ABC maps the whole card to the delay
+   of its deepest cone (`runs/2026-12-23-lut-depth.md`).
 2. **The columnar format is not filtered.** Every columnar task ends as malformed input with
    code 15, and `columnar` and the eight `col_*` cases fail for this reason. A lane with one
    evaluator bank shared by both front ends was built and measured (R12): 16,422 cells a
