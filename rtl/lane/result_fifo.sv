@@ -33,23 +33,15 @@ module result_fifo #(
         return b ^ (b >> 1);
     endfunction
 
-    function automatic logic [10:0] bin11(input logic [10:0] g);
-        logic [10:0] b;
-        b[10] = g[10];
-        for (int i = 9; i >= 0; i--)
-            b[i] = b[i+1] ^ g[i];
-        return b;
-    endfunction
-
     function automatic logic [11:0] gray12(input logic [11:0] b);
         return b ^ (b >> 1);
     endfunction
 
+    // each bit is its own XOR reduction, so the mapper is not handed a ripple
     function automatic logic [11:0] bin12(input logic [11:0] g);
         logic [11:0] b;
-        b[11] = g[11];
-        for (int i = 10; i >= 0; i--)
-            b[i] = b[i+1] ^ g[i];
+        for (int i = 0; i < 12; i++)
+            b[i] = ^(g >> i);
         return b;
     endfunction
 

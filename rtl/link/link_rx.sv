@@ -651,11 +651,12 @@ module link_rx #(
         .q   ({up_core, lost_core, clock_bad_core})
     );
 
+    // Each bit is its own XOR reduction, because a ripple from the top bit maps to one
+    // LUT per bit in the card.
     function automatic logic [15:0] gray_to_bin(input logic [15:0] gray);
         logic [15:0] bin;
-        bin[15] = gray[15];
-        for (int i = 14; i >= 0; i--)
-            bin[i] = bin[i + 1] ^ gray[i];
+        for (int i = 0; i < 16; i++)
+            bin[i] = ^(gray >> i);
         return bin;
     endfunction
 
@@ -663,12 +664,24 @@ module link_rx #(
         assign link_epoch[i] = ^epoch_gray_core[7:i];
     end
 
-    assign link_ack        = gray_to_bin(ack_gray_core);
-    assign link_up         = up_core;
-    assign link_lost       = lost_core | clock_bad_core;
-    assign crc_errors      = gray_to_bin(count_gray_core[15:0]);
-    assign nak_frames      = gray_to_bin(count_gray_core[31:16]);
-    assign frames_accepted = gray_to_bin(count_gray_core[47:32]);
-    assign retrains        = gray_to_bin(count_gray_core[63:48]);
+    assign link_up   = up_core;
+    assign link_lost = lost_core | clock_bad_core;
+
+    // decoded counts leave from registers
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            link_ack        <= '0;
+            crc_errors      <= '0;
+            nak_frames      <= '0;
+            frames_accepted <= '0;
+            retrains        <= '0;
+        end else begin
+            link_ack        <= gray_to_bin(ack_gray_core);
+            crc_errors      <= gray_to_bin(count_gray_core[15:0]);
+            nak_frames      <= gray_to_bin(count_gray_core[31:16]);
+            frames_accepted <= gray_to_bin(count_gray_core[47:32]);
+            retrains        <= gray_to_bin(count_gray_core[63:48]);
+        end
+    end
 
 endmodule
