@@ -37,11 +37,24 @@ module result_fifo #(
         return b ^ (b >> 1);
     endfunction
 
-    // each bit is its own XOR reduction, so the mapper is not handed a ripple
-    function automatic logic [11:0] bin12(input logic [11:0] g);
-        logic [11:0] b;
+    // The Gray decode takes two stages of one LUT per bit. The first takes the parity of
+    // each bit with those above it in its group of four, the second adds the parities of
+    // the groups above. Decoded in one cycle, in any form, the card's mapper turned it into
+    // a ripple of one LUT per bit.
+    function automatic logic [11:0] group_parity12(input logic [11:0] g);
+        logic [11:0] p;
         for (int i = 0; i < 12; i++)
-            b[i] = ^(g >> i);
+            p[i] = ^(g[4*(i/4) +: 4] >> (i % 4));
+        return p;
+    endfunction
+
+    function automatic logic [11:0] parity_bin12(input logic [11:0] p);
+        logic [11:0] b;
+        for (int i = 0; i < 12; i++) begin
+            b[i] = p[i];
+            for (int j = i / 4 + 1; j < 3; j++)
+                b[i] = b[i] ^ p[4*j];
+        end
         return b;
     endfunction
 
@@ -123,8 +136,10 @@ module result_fifo #(
         .q   ({desc_rd_gray_core, data_rd_gray_core})
     );
 
-    // the handshake flags take one stage more than the pointers, so a pointer
-    // that changed with the flag has always arrived when the flag is seen
+    // The handshake flags take one stage more than the descriptor pointer, so a pointer
+    // that changed with the flag has always arrived when the flag is seen. The read count
+    // arrives a cycle after the flag, which the flush compare allows because the count
+    // only moves towards the visible pointer outside a read-side reset.
     sync_bit sync_ack (
         .clk (clk_core),
         .rst (rst_core),
@@ -140,17 +155,18 @@ module result_fifo #(
     end
 
     logic [3:0]  desc_rd_core;
-    logic [10:0] read_count_core;
+    logic [11:0] read_parity;
 
     // the read count runs over twice the ring, so its Gray code changes one bit also
     // where the ring wraps
-    assign read_count_core = 11'(bin12(data_rd_gray_core));
-
     always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)
-            rd_word <= '0;
-        else
-            rd_word <= read_count_core;
+        if (rst_core) begin
+            read_parity <= '0;
+            rd_word     <= '0;
+        end else begin
+            read_parity <= group_parity12(data_rd_gray_core);
+            rd_word     <= 11'(parity_bin12(read_parity));
+        end
     end
 
     assign desc_rd_core = bin4(desc_rd_gray_core);

@@ -651,12 +651,24 @@ module link_rx #(
         .q   ({up_core, lost_core, clock_bad_core})
     );
 
-    // Each bit is its own XOR reduction, because a ripple from the top bit maps to one
-    // LUT per bit in the card.
-    function automatic logic [15:0] gray_to_bin(input logic [15:0] gray);
-        logic [15:0] bin;
+    // The Gray decode takes two stages of one LUT per bit. The first takes the parity of
+    // each bit with those above it in its group of four, the second adds the parities of
+    // the groups above. Decoded in one cycle, in any form, the card's mapper turned it into
+    // a ripple of one LUT per bit.
+    function automatic logic [15:0] group_parity(input logic [15:0] gray);
+        logic [15:0] parity;
         for (int i = 0; i < 16; i++)
-            bin[i] = ^(gray >> i);
+            parity[i] = ^(gray[4*(i/4) +: 4] >> (i % 4));
+        return parity;
+    endfunction
+
+    function automatic logic [15:0] parity_to_bin(input logic [15:0] parity);
+        logic [15:0] bin;
+        for (int i = 0; i < 16; i++) begin
+            bin[i] = parity[i];
+            for (int j = i / 4 + 1; j < 4; j++)
+                bin[i] = bin[i] ^ parity[4*j];
+        end
         return bin;
     endfunction
 
@@ -668,19 +680,27 @@ module link_rx #(
     assign link_lost = lost_core | clock_bad_core;
 
     // decoded counts leave from registers
+    logic [15:0] ack_parity;
+    logic [63:0] count_parity;
+
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
+            ack_parity      <= '0;
+            count_parity    <= '0;
             link_ack        <= '0;
             crc_errors      <= '0;
             nak_frames      <= '0;
             frames_accepted <= '0;
             retrains        <= '0;
         end else begin
-            link_ack        <= gray_to_bin(ack_gray_core);
-            crc_errors      <= gray_to_bin(count_gray_core[15:0]);
-            nak_frames      <= gray_to_bin(count_gray_core[31:16]);
-            frames_accepted <= gray_to_bin(count_gray_core[47:32]);
-            retrains        <= gray_to_bin(count_gray_core[63:48]);
+            ack_parity <= group_parity(ack_gray_core);
+            for (int i = 0; i < 4; i++)
+                count_parity[16*i +: 16] <= group_parity(count_gray_core[16*i +: 16]);
+            link_ack        <= parity_to_bin(ack_parity);
+            crc_errors      <= parity_to_bin(count_parity[15:0]);
+            nak_frames      <= parity_to_bin(count_parity[31:16]);
+            frames_accepted <= parity_to_bin(count_parity[47:32]);
+            retrains        <= parity_to_bin(count_parity[63:48]);
         end
     end
 
