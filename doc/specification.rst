@@ -2292,7 +2292,9 @@ routed delay from the last source flop to the first destination flop.
      - SCLK, core
      - Two flops, Gray-coded
      - Four 16-bit counters (bad CRCs, NAKed frames, frames accepted,
-       retrains), each Gray-coded in SCLK and changing by at most one per cycle
+       retrains), each Gray-coded in SCLK and changing by at most one per cycle.
+       They are decoded in two ``clk_core`` stages of ``link_rx``, and the counter
+       taps read its output registers
    * - Link clock monitor toggle, per link
      - SCLK, ``clk_ref``
      - Two flops
@@ -2314,7 +2316,11 @@ routed delay from the last source flop to the first destination flop.
      - Gray FIFO
      - Datagram row data and descriptors. The error flag, code and byte count of a
        task's last datagram are one register per lane, written a cycle before its
-       descriptor and read like the descriptor memory.
+       descriptor and read like the descriptor memory. The read count is decoded in
+       two ``clk_core`` stages after its two flops, so it arrives one cycle after the
+       flush acknowledge. Because it only moves towards the visible pointer, a late
+       count can delay the close of a flush or show less room, and never closes a
+       flush early.
    * - Lane release, per lane
      - ``clk_tx``, core
      - Toggle
