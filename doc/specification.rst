@@ -3238,6 +3238,13 @@ Known issues
        area on shallower cones up to that depth, so a cone that the RTL cuts can map
        deeper than before. The flash sequencer maps to 6 LUTs alone and to 10 in the
        card on commit 71e4be4 (``runs/2026-12-23-clk-core-flash-returns.md``).
+   * - Some unit outputs leave without a register
+     - The result FIFO drives ``desc_used`` (a Gray decode and a subtraction) and
+       ``flush_ready`` into ``pred_check``, and ``link_rx`` drives ``link_epoch`` (a
+       Gray decode) and ``link_lost`` (an OR of two synchronizers). A register on
+       ``desc_used`` would let the drain check release a lane in the cycle after its
+       last close, so the check must then also wait out the close of the cycle
+       before.
    * - The boundary registers are not placed by region
      - The senders, stages and entry registers of section `Unit boundaries`_ are
        placed by wirelength, since the card has no region constraints yet.

@@ -37,10 +37,10 @@ module result_fifo #(
         return b ^ (b >> 1);
     endfunction
 
-    // The Gray decode takes two stages of one LUT per bit. The first takes the parity of
-    // each bit with those above it in its group of four, the second adds the parities of
-    // the groups above. Decoded in one cycle, in any form, the card's mapper turned it into
-    // a ripple of one LUT per bit.
+    // The Gray decode is split over two stages. The first takes the parity of each bit
+    // with those above it in its group of four, and the second adds the parities of the
+    // groups above, so every bit of either stage depends on at most four inputs. Decoded
+    // in one cycle, in any form, the card's mapper turned it into a ripple of one LUT per bit.
     function automatic logic [11:0] group_parity12(input logic [11:0] g);
         logic [11:0] p;
         for (int i = 0; i < 12; i++)

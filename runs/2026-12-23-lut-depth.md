@@ -139,6 +139,54 @@ after the `select` ports of the fourteen counter taps, so a first version of the
 them, 8 levels deep, in the taps. The report now takes a register's unit from its source
 file, and every table here is from that version.
 
+## The two Gray decoders
+
+The card was synthesized again on 63013ac, and ABC ended at the same figures as on a13570a
+(`Del = 5521.00`, `lut = 50371`, `lev = 11`). The two ripples were found there as:
+
+    9 levels to g_lane[3].lane.predicate_checker.fifo_ready_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_DI_CCU2C_S1_B1_TRELLIS_FF_Q.DI
+    9 levels to g_link_tap[0].tap.selected_TRELLIS_FF_Q.DI
+
+The first register is `rd_word` of `rtl/lane/result_fifo.sv` (its source line in the netlist),
+named after the nets of `pred_check` that it drives. The read count therefore already
+left the result FIFO from a register, and its ripple lay inside the FIFO. The link counters
+did leave `link_rx` without a register.
+
+Commit 67affe8 wrote each bit as its own XOR reduction (`^(gray >> i)`) and registered the
+decoded counts and `link_ack` in `link_rx`. ABC rebuilt the ripple from the reductions, since
+the card's delay target leaves it the slack, and the new registers came out 10 levels deep:
+
+    10 levels to g_link_tap[1].tap.counters_TRELLIS_FF_Q_20.DI (register link1_rx.retrains[0]), clk_core, link1_rx, 15 end points of 7 levels or more in 2 units
+
+The read count stayed at 9 levels (lane 3) and 8 (lane 0). Commit ee441dd splits each decode
+over two `clk_core` registers, so that no bit of either stage depends on more than four
+inputs. The first stage holds, for each bit, the parity of that bit and the bits above it in
+its group of four. The second adds the parities of the groups above. ABC still chains some
+bits within a stage, so the figures below are levels of the card and not of the RTL.
+
+| Netlist | ABC `Del` | ABC `lev` | LUT4 | TRELLIS_FF | End points at 7 or more | Read count into `rd_word` | Link counters |
+|---|---|---|---|---|---|---|---|
+| 63013ac | 5,521 | 11 | 50,762 | 50,932 | 2,021 | 9 in lane 3 | 9 into the tap `selected` |
+| 67affe8, one stage | 5,625 | 10 | 50,690 | 51,092 | 2,346 | 9 in lane 3 | 10 into the `link_rx` registers |
+| ee441dd, two stages | 5,625 | 10 | 50,870 | 51,340 | 1,980 | 3 in every lane | 3 in `link_rx`, 2 into `selected` |
+
+On ee441dd every register input of both decoders is at 3 levels or fewer, and neither cone
+is among the 400 deepest. The per-register depths were read with a short script on the
+functions of `flow/lut_depth.py`, grouping the flip-flops by their source line, and that
+script is not committed. `make signoff-crossings` passed on both new netlists (320 crossings).
+The card's deepest end point moved from 11 to 10, and the end points at 10 went from 3 to 39
+in cones that these commits do not touch, which is the mapping noise described above.
+
+The read count now reaches `rd_word` four `clk_core` cycles after it leaves `clk_tx`, one
+cycle after the flush acknowledge. It only moves towards the visible pointer between two
+read-side resets, so a late count can only hold back room or delay the flush compare
+(`rd_word == vis_word`). A read-side reset raises the acknowledge together with the count's
+reset value, and the core waits four cycles after it in `FL_LOST` before it compares. The
+link counters reach the taps two cycles later than before, which moves no figure of the
+counter scan. The unit testbenches (9 of 9), `tb/top/run.sh smoke` and the cases
+`r8_reopen`, `flush_units`, `port_down`, `loss_full_port`, `leftover`, `loss_counters`,
+`down_counters`, `late_counters`, `registers` and `r15_abort` passed on ee441dd.
+
 ## Not checked
 
 - Levels are not delays. The carry step is a chosen figure, and LUT pin, wire and block RAM
@@ -159,3 +207,6 @@ file, and every table here is from that version.
   as it should with the carry step set to 2, with a chained carry-in counted as a new entry,
   with one LUT input ignored, with the upper half of a CCU2C not taken as an entry and with
   registers placed by their cell names. None of these changes was committed.
+- The two-stage Gray decoders were synthesized once, in the card only. They were not
+  placed or routed, so their delays are not known, and no testbench checks the added
+  cycle of the read count against a read-side reset in the cycle of a flush compare.
