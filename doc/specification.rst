@@ -2292,7 +2292,9 @@ routed delay from the last source flop to the first destination flop.
      - SCLK, core
      - Two flops, Gray-coded
      - Four 16-bit counters (bad CRCs, NAKed frames, frames accepted,
-       retrains), each Gray-coded in SCLK and changing by at most one per cycle
+       retrains), each Gray-coded in SCLK and changing by at most one per cycle.
+       They are decoded in two ``clk_core`` stages of ``link_rx``, and the counter
+       taps read its output registers
    * - Link clock monitor toggle, per link
      - SCLK, ``clk_ref``
      - Two flops
@@ -2314,7 +2316,11 @@ routed delay from the last source flop to the first destination flop.
      - Gray FIFO
      - Datagram row data and descriptors. The error flag, code and byte count of a
        task's last datagram are one register per lane, written a cycle before its
-       descriptor and read like the descriptor memory.
+       descriptor and read like the descriptor memory. The read count is decoded in
+       two ``clk_core`` stages after its two flops, so it arrives one cycle after the
+       flush acknowledge. Because it only moves towards the visible pointer, a late
+       count can delay the close of a flush or show less room, and never closes a
+       flush early.
    * - Lane release, per lane
      - ``clk_tx``, core
      - Toggle
@@ -3232,6 +3238,13 @@ Known issues
        area on shallower cones up to that depth, so a cone that the RTL cuts can map
        deeper than before. The flash sequencer maps to 6 LUTs alone and to 10 in the
        card on commit 71e4be4 (``runs/2026-12-23-clk-core-flash-returns.md``).
+   * - Some unit outputs leave without a register
+     - The result FIFO drives ``desc_used`` (a Gray decode and a subtraction) and
+       ``flush_ready`` into ``pred_check``, and ``link_rx`` drives ``link_epoch`` (a
+       Gray decode) and ``link_lost`` (an OR of two synchronizers). A register on
+       ``desc_used`` would let the drain check release a lane in the cycle after its
+       last close, so the check must then also wait out the close of the cycle
+       before.
    * - The boundary registers are not placed by region
      - The senders, stages and entry registers of section `Unit boundaries`_ are
        placed by wirelength, since the card has no region constraints yet.

@@ -651,11 +651,24 @@ module link_rx #(
         .q   ({up_core, lost_core, clock_bad_core})
     );
 
-    function automatic logic [15:0] gray_to_bin(input logic [15:0] gray);
+    // The Gray decode is split over two stages. The first takes the parity of each bit
+    // with those above it in its group of four, and the second adds the parities of the
+    // groups above, so every bit of either stage depends on at most four inputs. Decoded
+    // in one cycle, in any form, the card's mapper turned it into a ripple of one LUT per bit.
+    function automatic logic [15:0] group_parity(input logic [15:0] gray);
+        logic [15:0] parity;
+        for (int i = 0; i < 16; i++)
+            parity[i] = ^(gray[4*(i/4) +: 4] >> (i % 4));
+        return parity;
+    endfunction
+
+    function automatic logic [15:0] parity_to_bin(input logic [15:0] parity);
         logic [15:0] bin;
-        bin[15] = gray[15];
-        for (int i = 14; i >= 0; i--)
-            bin[i] = bin[i + 1] ^ gray[i];
+        for (int i = 0; i < 16; i++) begin
+            bin[i] = parity[i];
+            for (int j = i / 4 + 1; j < 4; j++)
+                bin[i] = bin[i] ^ parity[4*j];
+        end
         return bin;
     endfunction
 
@@ -663,12 +676,32 @@ module link_rx #(
         assign link_epoch[i] = ^epoch_gray_core[7:i];
     end
 
-    assign link_ack        = gray_to_bin(ack_gray_core);
-    assign link_up         = up_core;
-    assign link_lost       = lost_core | clock_bad_core;
-    assign crc_errors      = gray_to_bin(count_gray_core[15:0]);
-    assign nak_frames      = gray_to_bin(count_gray_core[31:16]);
-    assign frames_accepted = gray_to_bin(count_gray_core[47:32]);
-    assign retrains        = gray_to_bin(count_gray_core[63:48]);
+    assign link_up   = up_core;
+    assign link_lost = lost_core | clock_bad_core;
+
+    // decoded counts leave from registers
+    logic [15:0] ack_parity;
+    logic [63:0] count_parity;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            ack_parity      <= '0;
+            count_parity    <= '0;
+            link_ack        <= '0;
+            crc_errors      <= '0;
+            nak_frames      <= '0;
+            frames_accepted <= '0;
+            retrains        <= '0;
+        end else begin
+            ack_parity <= group_parity(ack_gray_core);
+            for (int i = 0; i < 4; i++)
+                count_parity[16*i +: 16] <= group_parity(count_gray_core[16*i +: 16]);
+            link_ack        <= parity_to_bin(ack_parity);
+            crc_errors      <= parity_to_bin(count_parity[15:0]);
+            nak_frames      <= parity_to_bin(count_parity[31:16]);
+            frames_accepted <= parity_to_bin(count_parity[47:32]);
+            retrains        <= parity_to_bin(count_parity[63:48]);
+        end
+    end
 
 endmodule
