@@ -3006,7 +3006,9 @@ eight result senders and the boundary registers. The card of commit 3ff636f pack
 58,383 logic cells, 46,866 flip-flops and 202 block RAMs and routes on seed 4
 (``runs/2026-12-22-routed-card-3ff636f.md``). The registered table loader port and the
 timing work after it bring the pack to 59,542 logic cells (71 %), 49,857 flip-flops
-(60 %) and 202 block RAMs on commit 050d8c6.
+(60 %) and 202 block RAMs on commit 050d8c6, and the MAC header shift register and the
+two-stage Gray decodes to 60,579 logic cells (72 %), 51,340 flip-flops (61 %) and 202
+block RAMs on commit 19f2a96.
 
 On commit 454a69b the port counters are 16 bits beside each MAC and are extended to
 64 bits in the management block's store, in place of a block RAM, an adder and copies of
@@ -3204,19 +3206,12 @@ Known issues
        wirelength, seed 4, 70 % of the logic cells and 97 % of the block RAMs), but
        ``clk_core`` reaches 58.6 MHz, ``clk_tx`` 74.3 MHz, ``link0_sclk`` 114.0 MHz
        and ``rxc[0]`` 105.3 MHz, limited by routing on paths that cross the device
-       (``runs/2026-12-22-routed-card-3ff636f.md``). The fixes below have been
-       placed but not routed. On the placement estimates of commit 4dd7b8d
-       (seed 4) the lanes' own ``clk_core`` paths leave 9 end points over the period
-       (4 on seed 1) and the table loader's paths from the lanes' open 19
-       (``runs/2026-12-22-clk-core-lanes.md``). Placed only, on seed 4 with the block RAMs
-       bound, ``clk_tx`` reaches an estimated 127.0 MHz on commit f0c1a07 against
-       88.7 MHz on 3ff636f (``runs/2026-12-22-clk-tx-placement.md``). On the same
-       settings, commit f246baa reaches an estimated 135.5 MHz for ``clk_tx`` and
-       174.0 MHz for ``link1_sclk``, but 78 ``clk_tx`` end points of the result FIFO
-       read side stay over 8 ns, up to 9.00 ns, on the sender's pop into the
-       descriptor read and into the read count increment. Commits a2d1c15 and
-       310328c shorten both paths and have been measured out of context only
-       (``runs/2026-12-23-clk-tx-link-paths.md``).
+       (``runs/2026-12-22-routed-card-3ff636f.md``). No later netlist has finished
+       routing: router2 turns between a few hundred and a few thousand overused wires
+       on every placement of the netlists of debecb0 and a13570a
+       (``runs/2026-12-23-congestion-routes.md``, ``runs/2026-12-23-routes-a13570a.md``).
+       After placement, the static timing-driven placement of a13570a on seed 4 has
+       nextpnr estimates of 113.5 MHz for ``clk_core`` and 117.1 MHz for ``clk_tx``.
    * - The placement path report misattributes some end points
      - ``flow/place_paths.py`` groups end points by cell names that Yosys takes from
        neighbouring nets, so loader registers appear under the lanes' text front

@@ -78,16 +78,15 @@ its reset, which 51e45da fixed.
 ## Status
 
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
-otherwise, the full top-level list, the unit testbenches and the lint come from commit
-51e45da, whose RTL is that of this commit. The card's pack, the four-state run and the
-netlist smoke case come from commit 050d8c6, whose RTL differs only in the ARP request
-gate of `udp_mac_top`: 59,542 logic cells (71 %), 49,857 flip-flops and 202 of 208 block
-RAMs (97 %). The only
-routed card is that of commit 3ff636f (`runs/2026-12-22-routed-card-3ff636f.md`); the timing
-work since then is measured on placement estimates (`flow/place_paths.py`). Units alone
-(`make ooc`) come from commit c72434d, except `link_rx` (15fc042), `lane_fifo` (775939d),
-`text_fe` and `text_loader` (fceec0b), `pred_check` (4dd7b8d), `udp_mac_top` and
-`result_send` (f0c1a07), `mgmt` (71e4be4) and `task_mgr` (844f4ab).
+otherwise, the full top-level list, the unit testbenches, the lint and the pack come from
+commit 19f2a96, the RTL of this commit: 60,579 logic cells (72 %), 51,340 flip-flops and
+202 of 208 block RAMs (97 %). The four-state run, the netlist smoke case, the crossings and
+the coverage come from commit a13570a, whose RTL differs only in the two Gray decodes of
+commit ee441dd. The only routed card is that of commit 3ff636f
+(`runs/2026-12-22-routed-card-3ff636f.md`); the routes of later netlists are listed in known
+issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
+(`runs/2026-12-23-full-debecb0.md`), except `mgmt` (71e4be4), `task_mgr` (844f4ab),
+`udp_mac_top` (6a46248), `link_rx` and `pred_check` (f246baa).
 
 ### Met
 
@@ -109,7 +108,8 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
   `runs/2026-12-22-loader-boundary.md`, specification sections Unit boundaries and Table
   loader port). R15: a
   port-down abort that enters the stages in the cycle of the lane's last word, with the
-  lane reopened at once from the other link (`r15_abort`).
+  lane reopened at once from the other link (`r15_abort`). Four outputs still leave their
+  unit without a register (known issue 12).
 - Every link and RGMII pin is registered in its I/O cell and then in a fabric register, and
   the frame buffer's block RAM writes from its own registers
   (`runs/2026-12-22-io-registers.md`).
@@ -146,15 +146,15 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
   (134.5 and 165.5 MHz against 135 and 166) and meets them since 4dd7b8d.
 - Timing budgets for the link capture, RGMII, the BMC SPI port, MDIO and the flash, with
   their assumed figures marked (`doc/interface.rst`, Timing budgets).
-- Sign-off flows: 324 clock crossings, each listed and synchronized (`make
+- Sign-off flows: 320 clock crossings, each listed and synchronized (`make
   signoff-crossings`); a hold check and a routed crossing-delay check that run on a routed
   card (`make signoff-hold`, `make signoff-delays`, each seen to fail on a bad small
-  design); a floorplan script that fails an over-full region (R13). On the RTL of commit
-  c55c823, line coverage of `rtl/` over the full list is 94.0 % (4,770 of 5,072 lines,
-  `make signoff-coverage`, which fails the run because the nine columnar cases fail). On
-  the RTL of 050d8c6 the smoke case passes on the synthesized netlist, and the four-state
-  run shows 49 probes clean over 192 us of the smoke case, with a core hold and a core
-  pulse written to `RESET` after its traffic.
+  design); a floorplan script that fails an over-full region (R13); a LUT depth report of
+  the synthesized card (`make lut-depth`). On the RTL of commit a13570a, line coverage of
+  `rtl/` over the full list is 94.2 % (5,080 of 5,394 lines, `make signoff-coverage`, which
+  fails the run because the nine columnar cases fail), the smoke case passes on the
+  synthesized netlist, and the four-state run shows 49 probes clean over 192 us of the
+  smoke case, with a core hold and a core pulse written to `RESET` after its traffic.
 - The whole card with its registered boundaries places and routes at grade 8 and its
   bitstream packs (commit 3ff636f, HeAP placement by wirelength with the block RAMs bound,
   seed 4, 3,209 router2 iterations, 2 h 12 min; `runs/2026-12-22-routed-card-3ff636f.md`).
@@ -170,24 +170,22 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
    wirelength, seed 4) reaches `clk_core` 58.58 MHz against 100, `clk_tx` 74.28 against
    125, `link0_sclk` 114.01 and `rxc[0]` 105.25 against 125; `link1_sclk`, `rxc[1]` to
    `rxc[3]` and `clk_ref` pass. Routing is most of every limiting path (15.2 of 17.1 ns on
-   `clk_core`), on paths between units (`runs/2026-12-22-routed-card-3ff636f.md`). The
-   fixes since then (the table loader's port and block RAM sites, the lanes' entry copies
-   and predicate checker, the egress block, management and the task manager) are measured
-   on placements only: on the RTL of 050d8c6 with the staging RAMs of three MACs bound
-   next to their pins, timing-driven static placement of seed 4 gives nextpnr's estimates
-   of `clk_core` 104.4 MHz, `clk_tx` 100.2 MHz, `link0_sclk` 153.4 MHz, `link1_sclk`
-   121.3 MHz and every RXC at 134.5 MHz or more (`runs/2026-12-22-placement-estimates.md`,
-   and per unit `runs/2026-12-22-clk-core-lanes.md`, `-clk-tx-placement.md`,
-   `-clk-core-management.md`). On 71e4be4 the flash controller and the return paths
-   leave the `clk_core` list, with nextpnr's `clk_core` estimate at 103.1 MHz
-   (`runs/2026-12-23-clk-core-flash-returns.md`). Estimates are not routed figures,
-   and timing-driven placements route less easily: a static timing-driven placement of
-   3ff636f was stopped at 892 overused wires after 1,383 router2 iterations. Every run
-   still uses `--timing-allow-fail`, only seed 4 has routed, and no clock has had three
-   routed attempts, so none is yet listed as missed after three.
-   The synthesized card reaches 10 LUT levels on the RTL of 43b1a38 and 11 on that of
-   a13570a, where its units alone reach 3 to 9, because ABC maps the whole card to the delay
-   of its deepest cone (`runs/2026-12-23-lut-depth.md`).
+   `clk_core`), on paths between units (`runs/2026-12-22-routed-card-3ff636f.md`). No later
+   netlist has finished routing. On the netlist of a13570a, `make pnr` (HeAP by
+   wirelength, seeds 4, 1, 2 and 3) and static timing-driven placements of seeds 4, 1 and 2
+   were stopped unfinished after about two hours of routing, and on that of debecb0 the HeAP placement of
+   seed 3 after 5,016 iterations with 230 overused wires (fewest 98) (`runs/2026-12-23-routes-a13570a.md`,
+   `runs/2026-12-23-congestion-routes.md`). Router2 settles at a few hundred to a few
+   thousand overused wires and turns there, with the overuse spread over lanes, MACs and
+   the centre rather than in one spot. After placement, nextpnr's own estimates for the
+   static timing-driven placement of a13570a on seed 4 are `clk_core` 113.5 MHz, `clk_tx`
+   117.1 MHz and `link1_sclk` 123.0 MHz with the other clocks passing, and on seeds 1 and
+   2 `clk_core` 88.4 and 99.9 MHz and `clk_tx` 113.6 and 119.3 MHz, each with one link
+   SCLK and one RXC below 125 MHz. HeAP placement by wirelength gives 64.9 to 71.5 MHz for
+   `clk_core`. The limit is now that the card does not route, more than its logic. Every run still uses `--timing-allow-fail`, and no clock has had
+   three routed attempts, so none is yet listed as missed after three. The synthesized
+   card reaches 10 LUT levels, where its units alone reach 3 to 9, because ABC maps the
+   whole card to the delay of its deepest cone (`runs/2026-12-23-lut-depth.md`).
 2. **The columnar format is not filtered.** Every columnar task ends as malformed input with
    code 15, and `columnar` and the eight `col_*` cases fail for this reason. A lane with one
    evaluator bank shared by both front ends was built and measured (R12): 16,422 cells a
@@ -245,9 +243,24 @@ work since then is measured on placement estimates (`flow/place_paths.py`). Unit
 10. **Planted faults.** M3 (`crc32_step`) is caught by the management testbench, because the
     link receiver no longer uses that module. No rows were drawn for the evaluator bank or
     the reworked columnar front end, because neither is in the image.
-11. **Release 1.0 is not made:** no clock is met, the columnar cases fail, and `make full`
-    was not run from a clean checkout. Line coverage (94.0 %) is of the RTL of c55c823 and
-    was not rerun. The four-state run writes `RESET` after the smoke
-    case's traffic (a hold and release of the core logic, then a core pulse) and checks
-    every probe after each reset ends, but resets no other domain, and the card runs open
-    loop against the recorded pins after the first reset (commit fb31ee7).
+11. **Release 1.0 is not made:** no clock is met and the columnar cases fail. From a clean
+    clone of debecb0, `make -k model ooc tb-full tb-rate signoff` ran in full (every Murphi
+    model and planted protocol fault, every unit out of context, 50 of 59 cases, the three
+    rate cases, crossings, four-state run, coverage and the netlist smoke case), but `pnr`,
+    `signoff-delays` and `signoff-hold` were not part of it, because no route of that
+    netlist had finished (`runs/2026-12-23-full-debecb0.md`). The four-state run writes
+    `RESET` after the smoke case's traffic (a hold and release of the core logic, then a
+    core pulse) and checks every probe after each reset ends, but resets no other domain,
+    and the card runs open loop against the recorded pins after the first reset (commit
+    fb31ee7).
+12. **Unit outputs without a register.** The result FIFO drives `desc_used` (a Gray decode
+    and a subtraction) and `flush_ready` into `pred_check`, and `link_rx` drives
+    `link_epoch` and `link_lost` into the task manager, each in the cycle it is computed.
+    Registering `desc_used` as it stands would let the drain check release a lane one
+    cycle early, so it needs the drain check changed with it (specification, Known
+    issues). The read count of the result FIFO and the link counters, which `make
+    lut-depth` found leaving as 9-level ripples, are decoded over two stages since commit
+    ee441dd (`runs/2026-12-23-lut-depth.md`).
+13. **The flash controller is covered at unit level only.** No top-level case writes the
+    flash, so `rtl/top/mgmt_flash.sv` has 34.5 % line coverage over the full list (87 of 252
+    lines on a13570a); the management testbench drives its commands.

@@ -1,0 +1,42 @@
+# Routes of the card of a13570a
+
+The netlist of commit a13570a (the clk_core, clk_tx and link SCLK timing work of
+`2026-12-23-clk-core-flash-returns.md` and `2026-12-23-clk-tx-link-paths.md`, and the MAC
+header shift register of `2026-12-23-mac-header.md`; 60,471 logic cells, 50,932
+flip-flops, 202 block RAMs after packing) was placed and routed at grade 8 in seven runs
+side by side, one core each: `make pnr` as committed (HeAP by wirelength, block RAMs bound,
+router2 with its alternate weights, seeds 4, 1, 2 and 3), and the static placer,
+timing-driven, on seeds 4, 1 and 2 with the same binding and router. Every run used
+`--timing-allow-fail`.
+
+| Placement | Seed | Estimate after placement, `clk_core` / `clk_tx` (MHz) | Router2 iterations | Fewest overused wires | Overused wires at the stop |
+|---|---|---|---|---|---|
+| HeAP by wirelength | 4 | 66.7 / 74.1 | 820 | 983 | 1,407 |
+| HeAP by wirelength | 1 | 64.9 / 73.4 | 2,410 | 240 | 725 |
+| HeAP by wirelength | 2 | 71.5 / 73.1 | 1,391 | 439 | 667 |
+| HeAP by wirelength | 3 | 65.1 / 79.2 | 611 | 1,574 | 1,841 |
+| static, timing-driven | 4 | 113.5 / 117.1 | 778 | 1,188 | 2,237 |
+| static, timing-driven | 1 | 88.4 / 113.6 | 509 | 1,291 | 2,032 |
+| static, timing-driven | 2 | 99.9 / 119.3 | 859 | 551 | 1,137 |
+
+None finished. They were stopped at the end of the session, after about two hours of
+routing. The static timing-driven placement of seed 4 is the first placement of the card
+whose `clk_core` estimate passes (113.5 MHz), with `link1_sclk` at 123.0 MHz the only other
+clock below its target besides `clk_tx`:
+
+    Max frequency for clock '$glbnet$link1_sclk': 122.96 MHz (FAIL at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_tx': 117.05 MHz (FAIL at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_core': 113.52 MHz (PASS at 100.00 MHz)
+
+On the other two seeds of the same placer a different link SCLK and RXC fell below 125 MHz
+(`link0_sclk` 92.8 and `rxc[1]` 115.8 on seed 1, `link1_sclk` 108.3 and `rxc[2]` 112.9 on
+seed 2), so the links' and ports' first registers still depend on where the placer puts
+them.
+
+The static placements use fewer wires than the HeAP placements at the same overuse (about
+1,330,000 against 1,360,000) but settle higher. On every run the overuse turned between a
+few hundred and two thousand wires over its last several hundred iterations, spread over
+the lanes, the MACs and the centre (`2026-12-23-congestion-routes.md`). Pictures of the
+placements: `2026-12-23-heap-a13570a-seed1.png` and `2026-12-23-static-tmd-a13570a-seed2.png`.
+
+Not run: grade 7, hold and routed crossing delays (no routed netlist).
