@@ -167,25 +167,26 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
 ### Open (known issues)
 
 1. **Grade 8 is not closed.** The routed card of commit 3ff636f (HeAP placement by
-   wirelength, seed 4) reaches `clk_core` 58.58 MHz against 100, `clk_tx` 74.28 against
-   125, `link0_sclk` 114.01 and `rxc[0]` 105.25 against 125; `link1_sclk`, `rxc[1]` to
-   `rxc[3]` and `clk_ref` pass. Routing is most of every limiting path (15.2 of 17.1 ns on
+   wirelength, seed 4) reaches `clk_core` 58.58 MHz against 100, `clk_tx` 74.28 against 125,
+   `link0_sclk` 114.01 and `rxc[0]` 105.25 against 125; `link1_sclk`, `rxc[1]` to `rxc[3]`
+   and `clk_ref` pass. Routing is most of every limiting path (15.2 of 17.1 ns on
    `clk_core`), on paths between units (`runs/2026-12-22-routed-card-3ff636f.md`). No later
-   netlist has finished routing. On the netlist of a13570a, `make pnr` (HeAP by
-   wirelength, seeds 4, 1, 2 and 3) and static timing-driven placements of seeds 4, 1 and 2
-   were stopped unfinished after about two hours of routing, and on that of debecb0 the HeAP placement of
-   seed 3 after 5,016 iterations with 230 overused wires (fewest 98) (`runs/2026-12-23-routes-a13570a.md`,
-   `runs/2026-12-23-congestion-routes.md`). Router2 settles at a few hundred to a few
-   thousand overused wires and turns there, with the overuse spread over lanes, MACs and
-   the centre rather than in one spot. After placement, nextpnr's own estimates for the
-   static timing-driven placement of a13570a on seed 4 are `clk_core` 113.5 MHz, `clk_tx`
-   117.1 MHz and `link1_sclk` 123.0 MHz with the other clocks passing, and on seeds 1 and
-   2 `clk_core` 88.4 and 99.9 MHz and `clk_tx` 113.6 and 119.3 MHz, each with one link
-   SCLK and one RXC below 125 MHz. HeAP placement by wirelength gives 64.9 to 71.5 MHz for
-   `clk_core`. The limit is now that the card does not route, more than its logic. Every run still uses `--timing-allow-fail`, and no clock has had
-   three routed attempts, so none is yet listed as missed after three. The synthesized
-   card reaches 10 LUT levels, where its units alone reach 3 to 9, because ABC maps the
-   whole card to the delay of its deepest cone (`runs/2026-12-23-lut-depth.md`).
+   netlist has finished routing. On the netlist of a13570a, `make pnr` (HeAP by wirelength,
+   seeds 4, 1, 2 and 3) and static timing-driven placements of seeds 4, 1 and 2 were stopped
+   unfinished after about two hours of routing, and on that of debecb0 the HeAP placement of
+   seed 3 after 5,016 iterations with 230 overused wires (fewest 98)
+   (`runs/2026-12-23-routes-a13570a.md`, `runs/2026-12-23-congestion-routes.md`). Router2
+   settles at a few hundred to a few thousand overused wires and turns there, with the
+   overuse spread over lanes, MACs and the centre rather than in one spot. After placement,
+   nextpnr's own estimates for the static timing-driven placement of a13570a on seed 4 are
+   `clk_core` 113.5 MHz, `clk_tx` 117.1 MHz and `link1_sclk` 123.0 MHz with the other clocks
+   passing, and on seeds 1 and 2 `clk_core` 88.4 and 99.9 MHz and `clk_tx` 113.6 and 119.3
+   MHz, each with one link SCLK and one RXC below 125 MHz. HeAP placement by wirelength
+   gives 64.9 to 71.5 MHz for `clk_core`. The limit is now that the card does not route,
+   more than its logic. Every run still uses `--timing-allow-fail`, and no clock has had
+   three routed attempts, so none is yet listed as missed after three. The synthesized card
+   reaches 10 LUT levels, where its units alone reach 3 to 9, because ABC maps the whole
+   card to the delay of its deepest cone (`runs/2026-12-23-lut-depth.md`).
 2. **The columnar format is not filtered.** Every columnar task ends as malformed input with
    code 15, and `columnar` and the eight `col_*` cases fail for this reason. A lane with one
    evaluator bank shared by both front ends was built and measured (R12): 16,422 cells a
