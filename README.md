@@ -181,7 +181,9 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
    nextpnr's own estimates for the static timing-driven placement of a13570a on seed 4 are
    `clk_core` 113.5 MHz, `clk_tx` 117.1 MHz and `link1_sclk` 123.0 MHz with the other clocks
    passing, and on seeds 1 and 2 `clk_core` 88.4 and 99.9 MHz and `clk_tx` 113.6 and 119.3
-   MHz, each with one link SCLK and one RXC below 125 MHz. HeAP placement by wirelength
+   MHz, each with one link SCLK and one RXC below 125 MHz. On the RTL of this commit the
+   same placement of seed 4 estimates `clk_core` at 109.7 MHz and `clk_tx` at 100.6 MHz,
+   with every other clock passing. HeAP placement by wirelength
    gives 64.9 to 71.5 MHz for `clk_core`. The limit is now that the card does not route,
    more than its logic. Every run still uses `--timing-allow-fail`, and no clock has had
    three routed attempts, so none is yet listed as missed after three. The synthesized card

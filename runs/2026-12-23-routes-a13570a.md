@@ -39,4 +39,21 @@ few hundred and two thousand wires over its last several hundred iterations, spr
 the lanes, the MACs and the centre (`2026-12-23-congestion-routes.md`). Pictures of the
 placements: `2026-12-23-heap-a13570a-seed1.png` and `2026-12-23-static-tmd-a13570a-seed2.png`.
 
+The netlist of 19f2a96 (the two-stage Gray decodes added) was placed once more with the
+static placer, timing-driven, seed 4, and stopped before routing. Every clock but
+`clk_tx` passes on nextpnr's estimate:
+
+    Max frequency for clock '$glbnet$link1_sclk': 137.65 MHz (PASS at 125.00 MHz)
+    Max frequency for clock '$glbnet$link0_sclk': 135.54 MHz (PASS at 125.00 MHz)
+    Max frequency for clock 'rxc[0]': 128.11 MHz (PASS at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_tx': 100.63 MHz (FAIL at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_core': 109.73 MHz (PASS at 100.00 MHz)
+
+The placement path report puts the `clk_tx` end points over 8 ns in port 2's MAC (28, up
+to 10.31 ns, on the read address of its staging RAM, which has no bound site), the result
+FIFOs' block RAM read addresses in the lanes (up to 9.20 ns), the result senders (up to
+9.18 ns) and the TX reset from the clock block (10.39 ns), and the `clk_core` ones in a
+predicate checker's table entry, management's SPI read commit, the table loader and the
+task manager (25 end points, up to 10.56 ns).
+
 Not run: grade 7, hold and routed crossing delays (no routed netlist).
