@@ -3186,9 +3186,9 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in ``flow/signoff/``, the crossing
-check passes on the netlist of commit cff22ee (269 crossings, each listed with its
-synchronizer) and on that of commit 093dca8 (297 crossings), and line coverage
-over 31 cases was 91.2 % on an earlier image. The netlist smoke test and the
+check passes on the netlist of commit a13570a (320 crossings, each listed with its
+synchronizer), and line coverage over the 59 cases of the full list is 94.2 % on the
+RTL of the same commit, without the columnar front end. The netlist smoke test and the
 four-state run are recorded in the README, and the routed part of the crossing check
 needs a routed card.
 
