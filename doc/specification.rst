@@ -3179,7 +3179,8 @@ because the core side reads at least two core clocks after the publication.
    * - ``reset_core``, ``reset_early``, ``tx_reset``, ``link_reset``,
        ``link_pulse``, ``port_reset``, ``reset_open``, ``reset_wire``
      - pass, every reset driven over SPI through ``RESET``. On the RTL of commit
-       093dca8 the full list passes 44 of its 45 cases, ``columnar`` failing as above
+       19f2a96 the full list passes 50 of its 59 cases, ``columnar`` and the eight
+       ``col_*`` cases failing as above
 
 CI (``make test``) runs the lint, the model tests, every unit testbench, the smoke
 list of the top-level testbench, the synthesis and pack of the card, the LPF check
