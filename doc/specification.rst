@@ -3112,7 +3112,7 @@ Verification
 
 The Python package ``qfmodel`` in ``model/`` is the bit-exact reference for both
 formats, the keys and predicates, the truth table, projection, the datagrams, the
-link frames and the return messages. Its 304 unit tests in ``tests/model/`` are
+link frames and the return messages. Its 349 unit tests in ``tests/model/`` are
 written from this document, and each of five planted faults in a copy of the model
 fails at least one of them. The top-level testbench in ``tb/top/`` drives both
 links at the pins through a controller model that follows the controller rules
