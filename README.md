@@ -173,8 +173,9 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
    `clk_core`), on paths between units (`runs/2026-12-22-routed-card-3ff636f.md`). No later
    netlist has finished routing. On the netlist of a13570a, `make pnr` (HeAP by wirelength,
    seeds 4, 1, 2 and 3) and static timing-driven placements of seeds 4, 1 and 2 were stopped
-   unfinished after about two hours of routing, and on that of debecb0 the HeAP placement of
-   seed 3 after 5,016 iterations with 230 overused wires (fewest 98)
+   unfinished after three to three and a half hours of routing (HeAP seeds 1 and 2 at 22
+   and 16 overused wires at their best), and on that of debecb0 the HeAP placement of
+   seed 3 after 5,789 iterations with 162 overused wires (fewest 98)
    (`runs/2026-12-23-routes-a13570a.md`, `runs/2026-12-23-congestion-routes.md`). Router2
    settles at a few hundred to a few thousand overused wires and turns there, with the
    overuse spread over lanes, MACs and the centre rather than in one spot. After placement,

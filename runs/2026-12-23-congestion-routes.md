@@ -11,7 +11,7 @@ weights, block RAMs bound by `flow/floorplan.py` (`QF_FLOORPLAN=rams` unless sta
 
 | Run | Placement | Seed | Estimate `clk_core`, `clk_tx` (MHz) | Overused wires at iteration 100, 200, 400 | End |
 |---|---|---|---|---|---|
-| w3b9 | HeAP by wirelength, default density (0.9), as `make pnr` | 3 | 61.9, 72.4 | 1,674, 892, 718 | stopped at 5,016 iterations, 230 (fewest 98) |
+| w3b9 | HeAP by wirelength, default density (0.9), as `make pnr` | 3 | 61.9, 72.4 | 1,674, 892, 718 | stopped by its time limit of 4 h 43 min at 5,789 iterations, 162 (fewest 98) |
 | w4b7 | HeAP by wirelength, density 0.7 | 4 | 62.8, 78.0 | 2,464, 1,798, 1,366 | stopped at 553 iterations, 1,592 |
 | w2b7 | HeAP by wirelength, density 0.7 | 2 | 59.6, 74.8 | 2,911, 1,899, 1,398 | stopped at 500, 1,426 |
 | t4b7 | HeAP timing-driven, density 0.7 | 4 | 82.2, 83.7 | 2,997, 2,104, 1,563 | stopped at 575, 2,077 |

@@ -11,17 +11,18 @@ timing-driven, on seeds 4, 1 and 2 with the same binding and router. Every run u
 
 | Placement | Seed | Estimate after placement, `clk_core` / `clk_tx` (MHz) | Router2 iterations | Fewest overused wires | Overused wires at the stop |
 |---|---|---|---|---|---|
-| HeAP by wirelength | 4 | 66.7 / 74.1 | 820 | 983 | 1,407 |
-| HeAP by wirelength | 1 | 64.9 / 73.4 | 2,410 | 240 | 725 |
-| HeAP by wirelength | 2 | 71.5 / 73.1 | 1,391 | 439 | 667 |
-| HeAP by wirelength | 3 | 65.1 / 79.2 | 611 | 1,574 | 1,841 |
-| static, timing-driven | 4 | 113.5 / 117.1 | 778 | 1,188 | 2,237 |
-| static, timing-driven | 1 | 88.4 / 113.6 | 509 | 1,291 | 2,032 |
-| static, timing-driven | 2 | 99.9 / 119.3 | 859 | 551 | 1,137 |
+| HeAP by wirelength | 4 | 66.7 / 74.1 | 1,312 | 825 | 1,100 |
+| HeAP by wirelength | 1 | 64.9 / 73.4 | 4,823 | 22 | 358 |
+| HeAP by wirelength | 2 | 71.5 / 73.1 | 2,901 | 16 | 341 |
+| HeAP by wirelength | 3 | 65.1 / 79.2 | 1,034 | 989 | 1,114 |
+| static, timing-driven | 4 | 113.5 / 117.1 | 1,171 | 1,073 | 1,695 |
+| static, timing-driven | 1 | 88.4 / 113.6 | 967 | 1,084 | 1,347 |
+| static, timing-driven | 2 | 99.9 / 119.3 | 1,989 | 175 | 778 |
 
-None finished. They were stopped at the end of the session, after about two hours of
-routing. The static timing-driven placement of seed 4 is the first placement of the card
-whose `clk_core` estimate passes (113.5 MHz), with `link1_sclk` at 123.0 MHz the only other
+None finished. They were stopped after three to three and a half hours of routing. HeAP
+seeds 1 and 2 came down to 22 and 16 overused wires at their best and then rose again to
+a few hundred, as every route of the card since 050d8c6 has done. The static
+timing-driven placement of seed 4 is the first placement of the card whose `clk_core` estimate passes (113.5 MHz), with `link1_sclk` at 123.0 MHz the only other
 clock below its target besides `clk_tx`:
 
     Max frequency for clock '$glbnet$link1_sclk': 122.96 MHz (FAIL at 125.00 MHz)
