@@ -69,11 +69,9 @@ clock after placement from nextpnr's own delay estimates, hours before a route o
 ends (usage in its first lines); the timing work of the last commits was measured with it.
 
 `build/` holds every generated file. A stage reruns when the content of its inputs changes.
-On a clean clone of commit 51e45da with an empty HOME, `.ci/run` passed all nine checks in
-6 min 31 s on this machine while three place-and-route runs and the full top-level list
-ran beside it; synthesis of the whole card (380 s) takes most of it. The rehearsal before
-it, on b743882, failed in `unit`: `tb_resets` saw port 1 answer the ARP request that met
-its reset, which 51e45da fixed.
+On a clean clone of commit f485e29 with an empty HOME, `.ci/run` passed all nine checks in
+6 min 47 s on this machine while seven place-and-route runs of the card ran beside it;
+synthesis of the whole card takes most of it.
 
 ## Status
 
