@@ -209,9 +209,10 @@ PAUSE and ARP
 -------------
 
 A received MAC control frame with EtherType 0x8808, opcode 0x0001 and a good FCS
-sets the port's pause timer to its 16-bit quanta. The frame in progress is
-completed, and the port then starts no frame for quanta × 512 bit times (512 ns
-per quantum at 1,000 Mb/s). A quanta of 0 ends the pause.
+sets the port's pause timer to its 16-bit quanta. The pause runs from the PAUSE
+frame's reception for quanta × 512 bit times (512 ns per quantum at 1,000 Mb/s), as
+the pause timer of IEEE 802.3 Annex 31B does, and the port starts no frame in that
+time. A frame in progress is completed. A quanta of 0 ends the pause.
 
 A received ARP request (EtherType 0x0806, hardware type 1, protocol type 0x0800,
 operation 1) whose target IP is the card IP is answered with an ARP reply from
@@ -596,7 +597,8 @@ the setup margin is 11 ns and the hold margin 7 ns.
 MDIO
 ----
 
-MDC is ``clk_core`` divided by 40, 200 ns high and 200 ns low. The card launches MDIO
+MDC is ``clk_core`` divided by 40, 200 ns high and 200 ns low, except the last high
+phase of each frame, which ends after 190 ns. The card launches MDIO
 at the same ``clk_core`` edge as the falling MDC edge, and takes read data at the edge
 on which MDC rises, before the rising edge reaches the pin.
 
@@ -610,7 +612,7 @@ on which MDC rises, before the rising edge reaches the pin.
    * - MDC period and high and low time, minimum
      - 400, 160
      - IEEE 802.3, clause 22
-   * - MDC period and high and low time of the card
+   * - MDC period and high and low time of the card (last high phase of a frame 190)
      - 400, 200
      - Design
    * - Write: MDIO set up before MDC rises, 200 less 5 of skew between the two
@@ -697,7 +699,8 @@ and every counter through a tap of its block that holds 0 unless the block is
 selected, so the read multiplexer is an OR of the copies and taps. A register read
 takes a fixed three cycles, and a counter read waits for its value (section
 `Counters`_).
-RO registers ignore writes. W1C bits
+RO registers ignore writes. Bits outside a register's fields read 0, and writes to
+them are ignored. W1C bits
 are cleared by writing 1 and set by their event, and an event in the same cycle as
 the clear leaves the bit set.
 
@@ -956,9 +959,9 @@ domain behave as follows during the reset and in its first cycle after the relea
    * - Core logic
      - Return queue, lane input, descriptor and result FIFO write ports
      - Refused. The return queues and the result FIFOs are cleared on both sides
-     - Accepted, except that a lane input buffer takes its first word in the second
-       cycle, a return queue once its own synchronizer has released it, and a result
-       FIFO once its flush handshake has closed
+     - Accepted, except that a return queue takes its first word once its own
+       synchronizer has released it, and a result FIFO once its flush handshake has
+       closed
    * - ``clk_tx``
      - RGMII transmit
      - ``TX_CTL`` low and ``TXD`` 0. A frame being sent is cut short. ``TXC`` runs on
@@ -1040,7 +1043,7 @@ ten years (3.156 × 10\ :sup:`8` s) of events at that rate, and the time in whic
 64-bit count wraps at that rate. The rates follow from the specification's rates:
 a link word every SCLK cycle (125 MHz) and 4 bytes in it, a shortest link frame of
 three words (24 ns), a gigabit port at 125 bytes per µs with its shortest frame of
-84 byte times received and 91 sent, one event of a kind every four ``RXC`` cycles
+84 byte times received and 88 sent, one event of a kind every four ``RXC`` cycles
 at most, a lane word of up to four rows and four bytes every core cycle, and an
 OPEN frame of 920 ns on each of the two links. Where a counter's events have no
 shorter bound, the rate is one event per cycle of the clock that counts them, or
@@ -1110,7 +1113,7 @@ within six years at the frame rate of a port.
      - 16
      - 1.4 × 10\ :sup:`6`
      - 49
-     - 425,000
+     - 411,000
      - Port *p* datagram frames sent. ARP replies are counted at 0x0148 only
    * - 0x0142 + 0x10 *p*
      - core
@@ -1139,7 +1142,7 @@ within six years at the frame rate of a port.
      - 16
      - 1.4 × 10\ :sup:`6`
      - 49
-     - 425,000
+     - 411,000
      - Port *p* ARP replies sent
    * - 0x014A + 0x10 *p*
      - core
@@ -1180,21 +1183,23 @@ within six years at the frame rate of a port.
      - 57
      - 1,461
      - Lane *l* rows seen, empty rows included, rows at or after an error
-       excluded
+       excluded. A row counts when it is evaluated, also when an abort later
+       discards or flushes its datagram
    * - 0x0204 + 0x10 *l*
      - core
      - 16
      - 4.0 × 10\ :sup:`8`
      - 57
      - 1,461
-     - Lane *l* rows matched
+     - Lane *l* rows matched, counted when evaluated like 0x0202
    * - 0x0206 + 0x10 *l*
      - core
      - 16
      - 4.0 × 10\ :sup:`8`
      - 57
      - 1,461
-     - Lane *l* row data bytes
+     - Lane *l* row data bytes, counted when their datagram closes, also when an
+       abort later discards or flushes it
    * - 0x0208 + 0x10 *l*
      - core
      - 16
@@ -1394,7 +1399,7 @@ Where requests meet
    * - A second ARP request arrives while a reply is pending
      - The second request is dropped and counted, and the pending reply is sent
    * - A PAUSE frame arrives while a frame is being sent
-     - The frame is completed, and the pause starts after it
+     - The frame is completed. The pause runs from the PAUSE frame's reception
    * - A port goes down while a pause runs or an ARP reply is pending
      - The pause ends and the pending reply is dropped
 

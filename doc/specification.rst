@@ -641,12 +641,11 @@ reserved. They are sent as 0 and ignored by the card, like flag bits 1 to 7.
      - String constant, the first *length* bytes are used
 
 A descriptor is invalid, and its OPEN is refused with cause 17, if any of these
-holds:
+holds, in any slot, also one whose operator is off:
 
 * the OPEN payload is not 448 bytes long,
 * the format is above 1 or the egress port above 3,
-* in any slot, also one whose operator is off, the operator is above 6, the type
-  above 6 or the column above 63,
+* the operator is above 6, the type above 6 or the column above 63,
 * a text task has a slot of type 3 to 6, or a columnar task a slot of type 1 or 2,
 * a decimal slot has a scale above 15, or a string slot a length above 32,
 * a text task has a separator equal to its terminator, or has quoting enabled with
@@ -1053,7 +1052,7 @@ Each datagram is sent as one Ethernet II frame.
    * - FCS
      - CRC-32 of IEEE 802.3
 
-Every frame starts with seven 0x55 bytes and 0xD5, and frames are 19 byte times
+Every frame starts with seven 0x55 bytes and 0xD5, and frames are 16 byte times
 apart (section `Egress`_). A header-only datagram makes a 58-byte frame, which
 gets two padding bytes.
 
@@ -1327,7 +1326,7 @@ Result FIFO
 -----------
 
 A lane builds a 1,456-byte datagram in 3.64 µs at 400 MB/s and a port sends one in
-12.36 µs (next section), so the result FIFO must hold one datagram being filled and
+12.34 µs (next section), so the result FIFO must hold one datagram being filled and
 at least one closed datagram waiting, 2,912 bytes of row data, plus one descriptor
 per datagram. A row is written before its match is known, so the FIFO must also
 hold a whole undecided row, up to 4 KiB for a columnar row.
@@ -1365,12 +1364,12 @@ Egress
 ------
 
 A full datagram is 1,472 bytes of UDP payload, 1,518 bytes of Ethernet frame with
-the UDP, IPv4 and Ethernet headers and the FCS, and 1,545 byte times with preamble,
-start of frame delimiter and the card's inter-frame gap of 19 byte times. The gap
-is the standard 12 byte times and 7 more of the card's own. One gigabit port at 125 MB/s therefore carries
-125 × 1,472 / 1,545 = 119.1 MB/s of UDP payload, and four ports 476.4 MB/s. Of
-that, the result headers take 1.1 %, leaving 471.2 MB/s of row data. One full
-datagram takes 12.36 µs on the wire. The ``r3_egress`` case measures 118.7 MB/s
+the UDP, IPv4 and Ethernet headers and the FCS, and 1,542 byte times with preamble,
+start of frame delimiter and the card's inter-frame gap of 16 byte times. The gap
+is the standard 12 byte times and 4 more of the card's own. One gigabit port at 125 MB/s therefore carries
+125 × 1,472 / 1,542 = 119.3 MB/s of UDP payload, and four ports 477.3 MB/s. Of
+that, the result headers take 1.1 %, leaving 472.1 MB/s of row data. One full
+datagram takes 12.34 µs on the wire. The ``r3_egress`` case measures 118.7 MB/s
 of UDP payload per port with full payloads.
 
 Each lane's result sender hands its head datagram to the stager's queue of the lane,
@@ -1392,12 +1391,12 @@ into a full buffer (checked by an assertion in ``udp_mac``). The stager can stil
 lane to a port in the three cycles after the port's down state reaches its MAC, and the
 port drops that datagram like one that it was taking when it went down. A port becomes
 ready again two cycles later than its buffer frees, which costs no rate, because the
-stager fills a buffer in about 390 cycles while the port sends the other one in 1,545.
+stager fills a buffer in about 390 cycles while the port sends the other one in 1,542.
 The per-datagram overhead of the stager, ten cycles beyond the datagram's words from one
 pick to the next, is unchanged by these registers.
 
-Both links therefore run at full rate while the row data stay below 48 % of the
-link payload (471.2 of 977 MB/s). Above that, result FIFOs fill, lanes stall, lane
+Both links therefore run at full rate while the row data stay below 48.3 % of the
+link payload (472.1 of 977 MB/s). Above that, result FIFOs fill, lanes stall, lane
 input buffers fill and credits stop the controller. No row is lost or reordered
 within a task.
 
@@ -1735,7 +1734,7 @@ and a lane is released on the same event as before. Only one datagram of a lane 
 in the queue at a time. The report takes 2 + *S* cycles to the sender, so the first
 word of a lane's next datagram is in its queue 7 + 2\ *S* cycles after the close of
 the previous one. The stager meanwhile serves other lanes, and one lane alone needs a
-datagram per port buffer, every 1,545 cycles.
+datagram per port buffer, every 1,542 cycles.
 
 When the result FIFO is flushed, by a port-down abort or a reset of its read side,
 the sender drops the datagram in progress and sends a cancel. The cancel follows
@@ -2094,9 +2093,7 @@ request that the other side has lost.
 A dual-clock FIFO leaves reset on each side through that side's own synchronizer, so
 its first write or read after the domain's release is taken three cycles of that side
 later. Every other port takes a transfer in the first cycle after its domain's reset
-ends, except the lane input buffer, which takes its first word from the distributor in
-the second cycle, because its full flags are held set in reset and ``in_ready`` is not
-gated by the reset net. A frame that starts at the RGMII pins in the first ``RXC``
+ends. A frame that starts at the RGMII pins in the first ``RXC``
 cycle after a port reset is received and counted, but an ARP request in it is dropped
 without a reply and a PAUSE in it ends at once, because the port counts as down until
 its first in-band status after the frame. The receiver passes an ARP request to the
@@ -2136,8 +2133,7 @@ release, so the unit testbenches place those accesses. ``tb_resets`` drives ``RE
 over SPI into the card's reset block and checks the core reset's timing (*W* + 2,
 *W* + 7, and a pulse to *W* + 23) with ``RESET`` and ``CARD_IP`` readable while it lasts,
 a return queue word offered in the first cycle after the core logic leaves reset and
-taken three cycles later, a lane input word offered in that cycle and taken in the
-next, a frame write in the first SCLK cycle after a link reset, a frame that the core side
+taken three cycles later, a lane input word offered in that cycle and taken in it, a frame write in the first SCLK cycle after a link reset, a frame that the core side
 finishes across a link reset, the timing of a held link reset through the ECLK stop and
 divider sequence with the return pair at 0 and the pins' word taken by the first
 capture after it, a lane's result FIFO that refuses writes in the first cycle after a
