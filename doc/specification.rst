@@ -1787,6 +1787,13 @@ and for each port a toggle divided down from RXC. Each toggle is brought into
 A frequency error that begins inside a window may leave that window's count in
 range, so detection takes at most two windows.
 
+A stop holds the clock bad until the end of the window in which the clock restarts,
+and that window is judged bad. The clock reads good again only after one whole window
+in range, so a port comes up once, 40.96 to 81.92 µs after ``RXC`` restarts, and
+counts one transition to down. A link window in which the restart sequence ran keeps
+its last verdict instead (below), so a restarted link clock reads good at the end of
+the window in which it restarted.
+
 A window of a link in which the ECLK stop and divider reset sequence runs again,
 after the link has once been ready, is not judged, and the monitor keeps its last
 verdict for it. The sequence stops SCLK and resets the link's dividers, which costs
@@ -1945,9 +1952,11 @@ ahead and for the lane's turn on the return pair, which the derived totals leave
 out.
 
 The ``link_monitor`` unit testbench checks that fast, slow, noisy and stopped
-clocks are flagged and that clocks just inside the limits are not. No top-level
-case places a frequency fault at its worst phase against the window, so the two
-frequency totals above are derived and not measured.
+clocks are flagged and that clocks just inside the limits are not. It also stops a
+clock in mid-window and across a window end, and requires the verdict to clear exactly
+once, no earlier than one window after the restart. No top-level case places a
+frequency fault at its worst phase against the window, so the two frequency totals
+above are derived and not measured.
 
 Reset of each clock domain
 ==========================

@@ -11,6 +11,7 @@ module tb_link_monitor;
     real  sclk_half = 4.0;
     real  rxc_half  = 4.0;
     logic run_sclk  = 1'b1;
+    logic run_rxc   = 1'b1;
     logic divider_reset = 1'b0;
     logic [1:0] link_hold = '0;
     logic sclk = 1'b0;
@@ -30,7 +31,8 @@ module tb_link_monitor;
 
     always begin
         #(rxc_half);
-        rxc = ~rxc;
+        if (run_rxc)
+            rxc = ~rxc;
     end
 
     always @(posedge sclk or posedge divider_reset) begin
@@ -107,6 +109,69 @@ module tb_link_monitor;
     task automatic wait_window_end();
         do @(posedge clk_ref); while (!link_check.window_end);
         @(negedge clk_ref);
+    endtask
+
+    task automatic wait_rxc_window_end();
+        do @(posedge clk_ref); while (!rxc_check.window_end);
+        @(negedge clk_ref);
+    endtask
+
+    // Stops a clock for stop_time, then follows its clock_bad for the given cycles. The
+    // verdict must be bad at the restart and clear exactly once, no earlier than one whole
+    // window after the restart.
+    task automatic stop_and_watch(input bit on_rxc, input realtime stop_time, input int window,
+                                  input int cycles, input string what);
+        int   clears;
+        int   sets;
+        int   clear_cycle;
+        logic bad;
+        logic last_bad;
+
+        if (on_rxc)
+            run_rxc = 1'b0;
+        else
+            run_sclk = 1'b0;
+        #(stop_time);
+        if (on_rxc)
+            run_rxc = 1'b1;
+        else
+            run_sclk = 1'b1;
+
+        bad = on_rxc ? port_clock_bad[2] : link_bad[0];
+        if (bad !== 1'b1) begin
+            $display("FAIL %0t: %s: clock_bad %b at the restart", $time, what, bad);
+            errors++;
+        end
+
+        clears      = 0;
+        sets        = 0;
+        clear_cycle = -1;
+        last_bad    = bad;
+        for (int i = 0; i < cycles; i++) begin
+            @(posedge clk_ref);
+            #1;
+            bad = on_rxc ? port_clock_bad[2] : link_bad[0];
+            if (last_bad && !bad) begin
+                clears++;
+                if (clear_cycle < 0)
+                    clear_cycle = i;
+            end
+            if (!last_bad && bad)
+                sets++;
+            last_bad = bad;
+        end
+
+        if (clears != 1 || sets != 0 || bad !== 1'b0) begin
+            $display("FAIL %0t: %s: %0d clears and %0d sets after the restart, clock_bad %b at the end",
+                     $time, what, clears, sets, bad);
+            errors++;
+        end else if (clear_cycle < window) begin
+            $display("FAIL %0t: %s: clock_bad cleared %0d cycles after the restart, inside a window",
+                     $time, what, clear_cycle);
+            errors++;
+        end else begin
+            $display("%s: cleared %0d cycles after the restart", what, clear_cycle);
+        end
     endtask
 
     // restart of link 0 as the top level runs it: clock stopped, divider reset
@@ -237,6 +302,28 @@ module tb_link_monitor;
         link_hold[0] = 1'b0;
         #45us;
         expect_link(1'b0, "restarted after a stop under hold");
+
+        // A stop that ends inside a window keeps the clock bad through that window and the
+        // next, whole one, so the verdict clears once.
+        wait_rxc_window_end();
+        #8us;
+        stop_and_watch(1'b1, 10us, 768, 3 * 768, "rxc stopped for 10 us in mid-window");
+
+        wait_rxc_window_end();
+        #25us;
+        stop_and_watch(1'b1, 15us, 768, 3 * 768, "rxc stopped for 15 us across a window end");
+
+        wait_rxc_window_end();
+        #2us;
+        stop_and_watch(1'b1, 45us, 768, 3 * 768, "rxc stopped for 45 us");
+
+        wait_window_end();
+        #5us;
+        stop_and_watch(1'b0, 5us, 512, 3 * 512, "link clock stopped for 5 us without hold");
+
+        wait_window_end();
+        #15us;
+        stop_and_watch(1'b0, 10us, 512, 3 * 512, "link clock stopped for 10 us across a window end");
 
         if (errors == 0)
             $display("PASS tb_link_monitor");
