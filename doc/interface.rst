@@ -1208,7 +1208,9 @@ within six years at the frame rate of a port.
      - 2.2 × 10\ :sup:`6`
      - 50
      - 268,000
-     - Lane *l* tasks ended with ERROR or ABORTED
+     - Lane *l* tasks ended with ERROR or ABORTED. Each task counts once,
+       also one that a port down or a TX reset aborts after its final datagram
+       was closed, and one that ended with ERROR before such an abort
    * - 0x020C + 0x10 *l*
      - core
      - 8

@@ -202,6 +202,7 @@ module pred_check #(
     logic        final_go;
     logic        abort_now;
     logic        abort_flush;
+    logic        drain_abort;
     logic [4:0]  queue_used;
     logic        truth_loaded;
 
@@ -209,6 +210,7 @@ module pred_check #(
 
     assign abort_now   = task_abort && (state == ST_RUN || state == ST_DISCARD);
     assign abort_flush = abort_now && (abort_code == CODE_PORT_DOWN || state == ST_DISCARD);
+    assign drain_abort = state == ST_DRAIN && ((task_abort && abort_code == CODE_PORT_DOWN) || fifo_tx_lost);
 
     // input handshake. Ready is a register, so the queue in front of the output stages
     // keeps room for every beat that can be in flight behind it. Eight cycles pass from
@@ -1470,7 +1472,7 @@ module pred_check #(
                     end
                 end
                 ST_DRAIN: begin
-                    if ((task_abort && abort_code == CODE_PORT_DOWN) || fifo_tx_lost) begin
+                    if (drain_abort) begin
                         state       <= ST_FLUSH;
                         lane_status <= STATUS_ABORTED;
                         lane_code   <= CODE_PORT_DOWN;
@@ -1521,8 +1523,10 @@ module pred_check #(
             count_row_valid <= r3_valid && running;
             count_rows      <= p3_rows;
             count_matched   <= p3_matched;
+            // a task that ended with ERROR or was aborted before it drains is already counted
             count_error     <= (abort_now && state == ST_RUN) || (final_go && final_error)
-                               || (state == ST_RUN && fifo_tx_lost);
+                               || (state == ST_RUN && fifo_tx_lost)
+                               || (drain_abort && lane_status == STATUS_DONE);
 
             if (count_row_valid) begin
                 rows_total    <= rows_total + COUNT_BITS'(count_rows);

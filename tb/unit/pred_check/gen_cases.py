@@ -601,17 +601,74 @@ def build_abort_full(seed, tasks, stim_path, expect_path):
     Path(expect_path).write_text("\n".join(expect) + "\n")
 
 
+def build_drain_abort(seed, tasks, stim_path, expect_path):
+    # A port-down abort or a TX reset reaches a task whose final datagram is closed and
+    # held in the result fifo, after the task ended DONE, ERROR or ABORTED (16). Each of
+    # them counts once among the tasks ended with ERROR or ABORTED.
+    rng = random.Random(seed)
+    stim = []
+    expect = []
+    counters = Counters()
+    kinds = ["done", "error", "aborted"]
+    made = 0
+    while made < tasks:
+        kind = kinds[made % len(kinds)]
+        fault = "Y" if (made // len(kinds)) % 2 else "A %02x" % PORT_DOWN
+        desc, data = random_task(rng, made, "plain")
+        task = TextTask(desc)
+        result = task.run(data)
+        if sum(len(row) for row in result.rows) > 2400 or bool(result.error) != (kind == "error"):
+            continue
+        tag = rng.randrange(65536)
+        beats, rows, _ = make_beats(rng, task, desc, data, False)
+        if kind == "aborted" and len(beats) < 3:
+            continue
+        made += 1
+        stim += ["G 0", "N 0", "P 100", "H 1"]
+        stim += cfg_lines(desc, tag)
+        if kind == "aborted":
+            sent = beats[:rng.randrange(1, len(beats) - 1)]
+            stim += [beat_line(beat) for beat in sent]
+            stim += ["W 400", "A 10"]
+            position = sum(bin(beat[1]).count("1") for beat in sent)
+            done = [row for row in rows if row[-1].end < position]
+            kept = [task.project(data, fields) for fields in done
+                    if task.matches(data, fields)]
+            full = sum(len(row) for row in kept) // 1456
+            counters.rows += len(done)
+            counters.matched += len(kept)
+            counters.bytes += full * 1456
+            counters.datagrams += full + 1
+        else:
+            stim += [beat_line(beat) for beat in beats]
+            counters.rows += result.rows_seen
+            counters.matched += result.rows_matched
+            counters.bytes += sum(len(row) for row in result.rows)
+            counters.datagrams += len(build_datagrams(tag, LANE, result.rows, result.error))
+        counters.errors += 1
+        stim += ["W 400", fault, "R", "H 0"]
+        expect.append("L %d %d" % (STATUS_ABORTED, PORT_DOWN))
+    stim.append("E")
+    expect.append("K %d %d %d %d %d" % tuple(value % COUNT_WRAP for value in (
+        counters.rows, counters.matched, counters.bytes, counters.datagrams, counters.errors)))
+    Path(stim_path).write_text("\n".join(stim) + "\n")
+    Path(expect_path).write_text("\n".join(expect) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tasks", type=int, default=40)
     parser.add_argument("--abort-full", action="store_true")
+    parser.add_argument("--drain-abort", action="store_true")
     parser.add_argument("--columnar", action="store_true")
     parser.add_argument("stim")
     parser.add_argument("expect")
     args = parser.parse_args()
     if args.abort_full:
         build_abort_full(args.seed, args.tasks, args.stim, args.expect)
+    elif args.drain_abort:
+        build_drain_abort(args.seed, args.tasks, args.stim, args.expect)
     else:
         build(args.seed, args.tasks, args.stim, args.expect, args.columnar)
 
