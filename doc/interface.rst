@@ -727,7 +727,9 @@ the clear leaves the bit set.
      - 0
      - [1:0] link *N* lost, [3:2] link *N* new epoch, [7:4] port *p* down,
        [8] flash command done, [9] flash command refused, [10] flash jump check
-       failed, [11] MDIO done, [12] a task ended with ERROR
+       failed, [11] MDIO done, [12] a task ended with ERROR (set when its lane
+       ends it on malformed input, also if a port down aborts it before the
+       release)
    * - 0x0003
      - ``ALERT_MASK``
      - RW
@@ -776,7 +778,10 @@ the clear leaves the bit set.
      - RO
      - 0
      - [0] owned, [1] owner link, [2] task ended, [4:3] egress port,
-       [31:16] owner tag
+       [31:16] owner tag. A lane is owned from its accepted OPEN until its
+       release, and bit 2 is set once its task has ended or been aborted. Owner
+       link, port and tag are those of the lane's last task, kept after the
+       release
    * - 0x0030
      - ``MDIO_CMD``
      - RW
@@ -917,9 +922,10 @@ bit as 1 until its pulse ends. The other registers read as follows.
    * - Domain
      - Registers
    * - Core logic
-     - ``STATUS`` bits 0 to 7, ``LINK_STATUS`` and ``PORT_STATUS`` read 0, except
-       ``PORT_STATUS`` bit 4, which reads 1. Every counter reads 0. ``ALERT`` bits 0 to 7
-       are not set by the reset, and count edges from the second cycle after it
+     - ``STATUS`` bits 0 to 7, ``LINK_STATUS``, ``PORT_STATUS`` and
+       ``LANE_STATUS`` read 0, except ``PORT_STATUS`` bit 4, which reads 1. Every
+       counter reads 0. ``ALERT`` bits 0 to 7 are not set by the reset, and count
+       edges from the second cycle after it
    * - ``clk_tx``
      - Every port reads down in ``STATUS`` and ``PORT_STATUS``, which sets ``ALERT``
        bits 4 to 7. The port counters are cleared

@@ -1451,6 +1451,14 @@ counters and management is described with the counters.
      - None, every report is taken in its cycle
      - None
      - None
+   * - Lane table and task errors of the task manager to management
+     - ``clk_core``
+     - Status registers in ``task_mgr``
+     - Gated ``LANE_STATUS`` copies and the ``task_error`` entry register in
+       ``mgmt``
+     - None, every event is taken in its cycle
+     - None
+     - None
    * - Text table loader to the lanes, one copy per lane, and the lane's load
        requests back
      - ``clk_core``

@@ -64,7 +64,15 @@ module task_mgr (
     input  logic [63:0]  cr_epoch,
 
     // DATA frames discarded, link k in slice k
-    output logic [1:0]   frame_discard
+    output logic [1:0]   frame_discard,
+
+    // lane table for management, registered, lane l in slice l
+    output logic [7:0]   lane_owned,
+    output logic [7:0]   lane_owner_link,
+    output logic [7:0]   lane_task_ended,
+    output logic [15:0]  lane_port,
+    output logic [127:0] lane_owner_tag,
+    output logic [7:0]   task_error
 );
 
     localparam int LINKS = 2;
@@ -75,6 +83,7 @@ module task_mgr (
     localparam logic [3:0] TYPE_END  = 4'd3;
 
     localparam logic [2:0] STATE_OPEN    = 3'd1;
+    localparam logic [2:0] STATE_ERROR   = 3'd3;
     localparam logic [2:0] STATE_REFUSED = 3'd5;
 
     localparam logic [4:0] CAUSE_INVALID  = 5'd17;
@@ -823,6 +832,35 @@ module task_mgr (
                 task_abort[l] <= abort_ev[l];
                 if (abort_ev[l])
                     abort_code[l] <= abort_ev_code[l];
+            end
+        end
+    end
+
+    // lane status for management
+    // A lane reads as owned from the cycle in which its tag reaches ln_tag, so the owned bit
+    // and the tag change together, also for an open that link 1 announces a cycle late.
+    // Owner link, port and tag are loaded with the open and kept after the release, so they
+    // cost no logic in front of their flops.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lane_owned      <= '0;
+            lane_owner_link <= '0;
+            lane_task_ended <= '0;
+            lane_port       <= '0;
+            lane_owner_tag  <= '0;
+            task_error      <= '0;
+        end else begin
+            for (int l = 0; l < LANES; l++) begin
+                lane_owned[l]      <= own_valid[l] & own_open[l] & (lane_owned[l] | task_open[l]);
+                lane_task_ended[l] <= own_valid[l] & own_open[l] & lane_owned[l] & (own_ended[l] | own_aborted[l]);
+                if (task_open[l]) begin
+                    lane_owner_link[l]         <= own_link[l];
+                    lane_port[2*l +: 2]        <= own_port[l];
+                    lane_owner_tag[16*l +: 16] <= open_tag;
+                end
+
+                task_error[l] <= report_ended[l] & own_valid[l] & own_open[l]
+                                 & (report_status[3*l +: 3] == STATE_ERROR);
             end
         end
     end

@@ -294,6 +294,16 @@ module mgmt #(
         port_status_in <= port_status;
     end
 
+    // the error events are reset, because a lone X in them would reach ALERT
+    logic [7:0] task_error_in;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core)
+            task_error_in <= '0;
+        else
+            task_error_in <= task_error;
+    end
+
     // alerts
     logic [1:0]  link_lost_last;
     logic [15:0] link_epoch_last;
@@ -317,7 +327,7 @@ module mgmt #(
         alert_event[9]    = flash_refused_event;
         alert_event[10]   = jump_fail_event;
         alert_event[11]   = mdio_done;
-        alert_event[12]   = |task_error;
+        alert_event[12]   = |task_error_in;
         if (!primed)
             alert_event[7:0] = '0;
     end

@@ -466,6 +466,12 @@ module qf_card_top (
     logic [LANES*4-1:0]      staged_cr_units;
     logic [LANES*8-1:0]      staged_cr_epoch;
     logic [1:0]              frame_discard;
+    logic [LANES-1:0]        lane_owned;
+    logic [LANES-1:0]        lane_owner_link;
+    logic [LANES-1:0]        lane_task_ended;
+    logic [LANES*2-1:0]      lane_port;
+    logic [LANES*16-1:0]     lane_owner_tag;
+    logic [LANES-1:0]        task_error;
 
     task_mgr tasks (
         .clk           (clk_core),
@@ -517,7 +523,13 @@ module qf_card_top (
         .cr_link       (staged_cr_link),
         .cr_units      (staged_cr_units),
         .cr_epoch      (staged_cr_epoch),
-        .frame_discard (frame_discard)
+        .frame_discard (frame_discard),
+        .lane_owned      (lane_owned),
+        .lane_owner_link (lane_owner_link),
+        .lane_task_ended (lane_task_ended),
+        .lane_port       (lane_port),
+        .lane_owner_tag  (lane_owner_tag),
+        .task_error      (task_error)
     );
 
     // filter lanes
@@ -945,12 +957,12 @@ module qf_card_top (
         .link_epoch      (link_epoch),
         .link_ack        (link_ack),
         .port_status     (port_status),
-        .lane_owned      (8'd0),
-        .lane_owner_link (8'd0),
-        .lane_task_ended (8'd0),
-        .lane_port       (16'd0),
-        .lane_owner_tag  (128'd0),
-        .task_error      (8'd0),
+        .lane_owned      (lane_owned),
+        .lane_owner_link (lane_owner_link),
+        .lane_task_ended (lane_task_ended),
+        .lane_port       (lane_port),
+        .lane_owner_tag  (lane_owner_tag),
+        .task_error      (task_error),
         .task_open       (task_open),
         .lane_release    (lane_release),
         .lane_status     (lane_status),

@@ -45,7 +45,15 @@ module mgmt_card (
     input  logic [7:0]    task_open,
     input  logic [7:0]    lane_release,
     input  logic [23:0]   lane_status,
-    input  logic [1:0]    frame_discard
+    input  logic [1:0]    frame_discard,
+
+    // lane table of the task manager
+    input  logic [7:0]    lane_owned,
+    input  logic [7:0]    lane_owner_link,
+    input  logic [7:0]    lane_task_ended,
+    input  logic [15:0]   lane_port,
+    input  logic [127:0]  lane_owner_tag,
+    input  logic [7:0]    task_error
 );
 
     logic [1:0]   link_select;
@@ -119,12 +127,12 @@ module mgmt_card (
         .link_epoch      (link_epoch),
         .link_ack        (32'd0),
         .port_status     (port_status),
-        .lane_owned      (8'd0),
-        .lane_owner_link (8'd0),
-        .lane_task_ended (8'd0),
-        .lane_port       (16'd0),
-        .lane_owner_tag  (128'd0),
-        .task_error      (8'd0),
+        .lane_owned      (lane_owned),
+        .lane_owner_link (lane_owner_link),
+        .lane_task_ended (lane_task_ended),
+        .lane_port       (lane_port),
+        .lane_owner_tag  (lane_owner_tag),
+        .task_error      (task_error),
         .task_open       (task_open),
         .lane_release    (lane_release),
         .lane_status     (lane_status),

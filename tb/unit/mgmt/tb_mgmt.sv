@@ -167,8 +167,14 @@ module tb_mgmt;
     assign #(PIN_IN) mosi_at_card = bmc_mosi;
     assign #(PIN_OUT) miso_at_bmc = bmc_miso;
 
-    // an error event in the very cycle of an ALERT clear, when asked for
-    assign task_error = task_error_tb | ((collide && dut.write_alert) ? 8'h04 : 8'h00);
+    // an error event in the very cycle of an ALERT clear, when asked for, offered a cycle
+    // ahead because the unit registers it on entry
+    assign task_error = task_error_tb
+                        | ((collide && dut.write_here && dut.wr_addr[7:0] == 8'h02) ? 8'h04 : 8'h00);
+
+    always @(negedge clk_core)
+        if (collide && dut.write_alert)
+            check(dut.alert_event[12], "error event in the cycle of the ALERT clear");
 
     mgmt #(
         .PHY_RESET_CYCLES     (PHY_RESET_CYCLES),

@@ -45,6 +45,12 @@ module tb_task_mgr;
     logic [7:0]   cr_link;
     logic [31:0]  cr_units;
     logic [63:0]  cr_epoch;
+    logic [7:0]   lane_owned;
+    logic [7:0]   lane_owner_link;
+    logic [7:0]   lane_task_ended;
+    logic [15:0]  lane_port;
+    logic [127:0] lane_owner_tag;
+    logic [7:0]   task_error;
 
     // link ports: credit senders and stages, as on the card
     logic [1:0]   frame_valid;
@@ -163,7 +169,13 @@ module tb_task_mgr;
         .cr_link       (staged_cr_link),
         .cr_units      (staged_cr_units),
         .cr_epoch      (staged_cr_epoch),
-        .frame_discard (frame_discard)
+        .frame_discard (frame_discard),
+        .lane_owned      (lane_owned),
+        .lane_owner_link (lane_owner_link),
+        .lane_task_ended (lane_task_ended),
+        .lane_port       (lane_port),
+        .lane_owner_tag  (lane_owner_tag),
+        .task_error      (task_error)
     );
 
     // lane input buffers at full size behind their stages, and what they hand the lane
@@ -273,6 +285,7 @@ module tb_task_mgr;
     int           release_delay = 20;
     bit           hold_release = 0;
     int           error_at [8] = '{default: -1};
+    int           error_ends [8] = '{default: 0};
 
     // end markers at the lane buffer's input and at its eot_done report
     int           markers_in [8];
@@ -333,6 +346,8 @@ module tb_task_mgr;
                     lf_flush[l]        <= 1'b1;
                     aborted            <= 1'b1;
                     lane_ended[l]      <= 1'b1;
+                    status_r           <= 3'd4;
+                    code_r             <= abort_code[8*l +: 8];
                     release_count      <= release_delay;
                 end
                 // malformed input: end the task at byte error_at and flush the rest
@@ -342,6 +357,9 @@ module tb_task_mgr;
                     lf_ready[l]   <= 1'b0;
                     errored       <= 1'b1;
                     lane_ended[l] <= 1'b1;
+                    status_r      <= 3'd3;
+                    code_r        <= 8'd6;
+                    error_ends[l] <= error_ends[l] + 1;
                     release_count <= release_delay;
                 end else if (lf_valid[l] && lf_ready[l]) begin
                     task_read <= task_read + int'(lf_bytes[3*l +: 3]);
@@ -349,6 +367,8 @@ module tb_task_mgr;
                         lane_bytes[l].push_back(lf_data[32*l + 8*b +: 8]);
                     if (lf_eot[l]) begin
                         lane_ended[l] <= 1'b1;
+                        status_r      <= 3'd2;
+                        code_r        <= 8'd0;
                         release_count <= release_delay;
                     end
                 end
@@ -358,8 +378,6 @@ module tb_task_mgr;
                 end else if (release_count == 1 && !hold_release) begin
                     release_count   <= 0;
                     lane_release[l] <= 1'b1;
-                    status_r        <= aborted ? 3'd4 : errored ? 3'd3 : 3'd2;
-                    code_r          <= aborted ? lane_last_abort[l] : errored ? 8'd6 : 8'd0;
                 end
             end
         end
@@ -579,6 +597,54 @@ module tb_task_mgr;
                            tag, state, cause));
     endtask
 
+    // lane status for management: an owned lane carries the tag and link that the lane was
+    // given and the port of its descriptor, and keeps them after its release
+    int task_errors [8] = '{default: 0};
+
+    for (genvar l = 0; l < 8; l++) begin : g_status
+        logic owned_before = 1'b0;
+
+        // the owned bit rises with the open pulse that carries the tag to the lane
+        always @(negedge clk) begin
+            owned_before <= lane_owned[l];
+            if (!rst) begin
+                if (lane_owned[l] && !owned_before && !ln_open[l])
+                    fail($sformatf("LANE_STATUS %0d reads owned before the lane's open", l));
+                if (!lane_owned[l]) begin
+                    if (lane_task_ended[l])
+                        fail($sformatf("LANE_STATUS %0d reads ended while the lane is not owned", l));
+                end else if (lane_owner_tag[16*l +: 16] != ln_tag[16*l +: 16] || lane_owner_link[l] != ln_link[l]
+                             || lane_port[2*l +: 2] != lane_cfg[l][0][9:8]) begin
+                    fail($sformatf("LANE_STATUS %0d owned with tag %h link %0d port %0d, the lane has %h %0d %0d",
+                                   l, lane_owner_tag[16*l +: 16], lane_owner_link[l], lane_port[2*l +: 2],
+                                   ln_tag[16*l +: 16], ln_link[l], lane_cfg[l][0][9:8]));
+                end
+                if (task_error[l])
+                    task_errors[l]++;
+            end
+        end
+    end
+
+    task automatic check_lane_status(input int lane, input bit owned, input int link, input bit ended,
+                                     input int port, input logic [15:0] tag, input string where);
+        logic [20:0] want;
+        logic [20:0] have;
+        want = {tag, 2'(port), ended, 1'(link), owned};
+        have = {lane_owner_tag[16*lane +: 16], lane_port[2*lane +: 2], lane_task_ended[lane],
+                lane_owner_link[lane], lane_owned[lane]};
+        if (have != want)
+            fail($sformatf("%s: LANE_STATUS %0d reads tag %h port %0d ended %0d link %0d owned %0d, expected %h %0d %0d %0d %0d",
+                           where, lane, have[20:5], have[4:3], have[2], have[1], have[0],
+                           want[20:5], want[4:3], want[2], want[1], want[0]));
+    endtask
+
+    task automatic check_task_errors(input string where);
+        for (int l = 0; l < 8; l++)
+            if (task_errors[l] != error_ends[l])
+                fail($sformatf("%s: lane %0d task_error pulsed %0d times for %0d tasks ended with ERROR",
+                               where, l, task_errors[l], error_ends[l]));
+    endtask
+
     byte unsigned desc[$];
     byte unsigned none[$];
     int           lane_list[5] = '{0, 2, 3, 4, 5};
@@ -686,11 +752,13 @@ module tb_task_mgr;
         wait_idle(100);
         check_state(1, 3, 16'h0404, 3'd5, 5'd0, "refused owned");
         check_state(0, 3, 16'h0303, 3'd1, 5'd0, "owner open");
+        check_lane_status(3, 1, 0, 0, 0, 16'h0303, "owner open");
         send_frame(0, 3, 3, 16'h0303, none, epoch0);
         wait_idle(200);
         check_lane_bytes(3);
         check_credits("ownership");
         check_state(0, 3, 16'h0303, 3'd2, 5'd0, "owner done");
+        check_lane_status(3, 0, 0, 0, 0, 16'h0303, "owner done");
 
         // invalid descriptors
         make_desc(desc, 0, 0, 5);
@@ -716,6 +784,7 @@ module tb_task_mgr;
         src_stall = 20;
         check_state(0, 7, 16'h0808, 3'd1, 5'd0, "race link 0");
         check_state(1, 7, 16'h0909, 3'd5, 5'd0, "race link 1");
+        check_lane_status(7, 1, 0, 0, 1, 16'h0808, "race");
 
         // port down aborts the lane 7 task mid-stream, credits come back through the flush
         lane_stall = 95;
@@ -822,6 +891,8 @@ module tb_task_mgr;
             fail($sformatf("task_tag at open: lane 3 %h, lane 5 %h", lane_tag[3], lane_tag[5]));
         check_state(0, 3, 16'h1313, 3'd1, 5'd0, "open together link 0");
         check_state(1, 5, 16'h1515, 3'd1, 5'd0, "open together link 1");
+        check_lane_status(3, 1, 0, 0, 0, 16'h1313, "open together link 0");
+        check_lane_status(5, 1, 1, 0, 0, 16'h1515, "open together link 1");
 
         // five releases in one cycle while both links report refusals every other cycle
         hold_release = 1;
@@ -846,9 +917,15 @@ module tb_task_mgr;
             send_frame(1, 2, 0, 16'h2020, none, epoch1);
         end
         repeat (30) @(posedge clk);
+        foreach (lane_list[i])
+            check_lane_status(lane_list[i], 1, lane_list[i] >= 4, 1, 0,
+                              16'h1010 + 16'h0101 * 16'(lane_list[i]), "ended, release held");
         hold_release = 0;
         wait_idle(200);
         src_stall = 20;
+        foreach (lane_list[i])
+            check_lane_status(lane_list[i], 0, lane_list[i] >= 4, 0, 0,
+                              16'h1010 + 16'h0101 * 16'(lane_list[i]), "released together");
         foreach (lane_list[i])
             check_lane_bytes(lane_list[i]);
         check_credits("releases in one cycle");
@@ -931,6 +1008,10 @@ module tb_task_mgr;
             wait_idle(40);
             check_state(0, 1, 16'h3000 + 16'(i), 3'd3, 5'd6, "malformed input");
         end
+        check_task_errors("malformed input");
+        if (task_errors[1] != 60)
+            fail($sformatf("task_error pulsed %0d times for 60 tasks ended with ERROR on lane 1",
+                           task_errors[1]));
         error_at[1] = -1;
         lane_bytes[1] = {};
         make_desc(desc, 0, 0, -1);
@@ -985,6 +1066,7 @@ module tb_task_mgr;
         check_credits("release behind a held frame");
         check_state(0, 5, 16'h5050, 3'd4, 5'd18, "aborted behind a held frame");
         check_state(1, 5, 16'h5252, 3'd2, 5'd0, "reopened after the held frame");
+        check_task_errors("end");
 
         if (errors == 0)
             $display("PASS tb_task_mgr");

@@ -83,9 +83,9 @@ to `build/mgmt/timing/`.
 
 `bash tb/unit/mgmt/area.sh` does the same for `mgmt_card`, which connects `mgmt` as
 `qf_card_top` does. The counters have the widths of their sources there (16 bits per
-counter), the task events are inputs and the lane
-status inputs are 0, so synthesis prunes the unused bits. It writes `stat` of the flat netlist and places and
-routes it with `clk_core` at 135 MHz. Output goes to `build/mgmt/area/`. Every script takes
+counter), and the task events, the lane status of the task manager and `task_error` are
+inputs. It writes `stat` of the flat netlist and places and routes it with `clk_core` at
+135 MHz. Output goes to `build/mgmt/area/`. Every script takes
 another output folder from `MGMT_BUILD`.
 
 | Run | Result |
@@ -250,3 +250,8 @@ card build, most of them the gated copies of the twelve 32-bit port counters.
 | `area.sh`, TRELLIS_FF | 3,707 | 4,188 |
 | `area.sh`, DP16KD | 2 | 2 |
 | `area.sh`, `clk_core` | 164.6 MHz | 159.7 MHz |
+
+With the lane status inputs and `task_error` driven, synthesis gives 69 more LUT4 and 169
+more flip-flops than with them tied to 0 (2,285 against 2,216 LUT4 and 3,049 against
+2,880 TRELLIS_FF in `stat` of the flat netlist), most of them the gated copies of the
+eight `LANE_STATUS` words. The tables above were placed and routed without them.
