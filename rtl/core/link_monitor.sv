@@ -88,9 +88,10 @@ module link_monitor #(
             end
         end
 
-        // A stop that ends inside a window still holds the clock bad until that window
-        // ends, because the window's own verdict will fail on it. Otherwise the clock would
-        // read good for the rest of the window and bad again for the next one.
+        // registered, so the synchronizers behind it never see a glitch
+        // A stop that ends inside a window holds the clock bad until that window ends,
+        // because the window's verdict fails on it. Otherwise a restarted clock would read
+        // good for the rest of the window and bad again for the next one.
         always_ff @(posedge clk_ref or posedge rst_ref) begin
             if (rst_ref)
                 clock_bad[c] <= 1'b1;

@@ -294,7 +294,9 @@ module mgmt #(
         port_status_in <= port_status;
     end
 
-    // the error events are reset, because a lone X in them would reach ALERT
+    // task errors, registered on entry
+    // They take the reset, because an unknown value here would reach ALERT in a
+    // four-state run.
     logic [7:0] task_error_in;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
