@@ -135,14 +135,21 @@ def run(table, wanted):
             print(f"{row['id']} {row['file']}:{row['line']} {row['operator']}: cannot plant, {problem}")
             continue
         log_path = os.path.join(base, row["id"] + ".log")
+        limit = int(os.environ.get("MUTANT_TIMEOUT", "900"))
         with open(log_path, "w") as log:
             try:
                 code = subprocess.run(["bash", "-c", row["check"]], cwd=work, stdout=log,
-                                      stderr=subprocess.STDOUT, timeout=900).returncode
+                                      stderr=subprocess.STDOUT, timeout=limit).returncode
             except subprocess.TimeoutExpired:
-                code = "time-out"
-        verdict = "NOT caught" if code == 0 else f"caught (exit {code})"
-        caught += code != 0
+                code = None
+        # a check that ran out of time decided nothing, so it does not count as a catch
+        if code is None:
+            verdict = f"undecided, time-out after {limit} s"
+        elif code == 0:
+            verdict = "NOT caught"
+        else:
+            verdict = f"caught (exit {code})"
+        caught += code is not None and code != 0
         print(f"{row['id']} {row['file']}:{row['line']} {row['operator']}: {verdict} by `{row['check']}`")
     print(f"{caught} of {len(rows)} planted faults caught")
     return 0 if caught == len(rows) else 1
