@@ -389,6 +389,8 @@ module link_ctrl #(
                 data_p[k] = value[k];
         end
         wait_until(bit_start + period / 2);
+        if (halt_request)
+            return;
         clk_p = ~clk_p;
         bit_start += period;
     endtask
@@ -418,12 +420,19 @@ module link_ctrl #(
                 stop_at_ns = $realtime;
             if (stop_at_ns >= 0 && !stopped && $realtime >= stop_at_ns) begin
                 stopped = 1;
-                link_stopped[LINK] = 1;
-                note($sformatf("%s: clock stopped for %0.1f us", name(), stop_for_ns / 1000.0));
-                wait_until($realtime + stop_for_ns);
-                note($sformatf("%s: clock restarted", name()));
-                up = 0;
-                bit_start = $realtime + 1.0;
+                stop_clock(stop_for_ns);
+            end
+            foreach (end_stops[i])
+                if (!end_stops[i].done && end_sent_ns.exists(end_stops[i].tag)
+                    && $realtime >= end_sent_ns[end_stops[i].tag] + end_stops[i].delay_ns) begin
+                    end_stops[i].done = 1;
+                    note($sformatf("%s: END of %04x sent %0.3f us ago", name(), end_stops[i].tag,
+                                   ($realtime - end_sent_ns[end_stops[i].tag]) / 1000.0));
+                    stop_clock(end_stops[i].for_ns);
+                end
+            if (halt_request) begin
+                halt_request = 0;
+                stop_clock(halt_for_ns);
             end
             if (noise_at_ns >= 0 && !noise_done && $realtime >= noise_at_ns) begin
                 noise_done = 1;
@@ -443,7 +452,7 @@ module link_ctrl #(
             end
             next_word(word, sof);
             words_sent++;
-            for (int t = 0; t < 4; t++)
+            for (int t = 0; t < 4 && !halt_request; t++)
                 drive_bit(word[8*t +: 8], t < 2 || (t == 2 && sof));
         end
     end
@@ -503,6 +512,7 @@ module link_ctrl #(
             return;
         shift[phase] = {value === 1'b1, shift[phase][95:1]};
         since[phase]++;
+        return_sample(phase);
         if (locked[phase] && since[phase] < 96)
             return;
         if (message_ok(shift[phase])) begin
@@ -512,6 +522,7 @@ module link_ctrl #(
             if (active < 0 || !locked[active])
                 active = phase;
             if (active == phase) begin
+                check_quiet(phase, shift[phase]);
                 if (ret_drop > 0 && $urandom_range(999) < ret_drop)
                     messages_dropped++;
                 else
@@ -560,8 +571,10 @@ module link_ctrl #(
         end
         else if (!up && was_up_in_epoch)
             fail($sformatf("%s: link up again after training without a new epoch (%0d)", name(), epoch));
-        if (!up)
+        if (!up) begin
             note($sformatf("%s: up, epoch %0d", name(), epoch));
+            up_since_ns = $realtime;
+        end
         up = 1;
         was_up_in_epoch = 1;
 
@@ -991,6 +1004,9 @@ module link_ctrl #(
         if (item.next == item.frames.size()) begin
             item.phase = 2;
             end_sent[item.tag] = 1;
+            if (!end_sent_ns.exists(item.tag))
+                end_sent_ns[item.tag] = $realtime;
+            task_event(LINK, item.tag, EVENT_END_SENT);
             if (item.info >= 0)
                 tb_pkg::tasks[item.info].end_time = $realtime;
             // the card may have ended it already
@@ -1083,6 +1099,7 @@ module link_ctrl #(
         if (pending_lane >= 0 && pending_seen < pending_min)
             fail($sformatf("%s lane %0d: %0d units pending at the fault, at least %0d expected", name(), pending_lane,
                            pending_seen, pending_min));
+        check_stops();
         if (frames_replayed < min_replays)
             fail($sformatf("%s: %0d frames replayed, at least %0d expected", name(), frames_replayed, min_replays));
 
@@ -1109,6 +1126,169 @@ module link_ctrl #(
                                        tasks[i].tag, tasks[i].lane, rate, min_rate));
                 end
             end
+    endfunction
+
+    // clock stops timed from a task's END or from a return sync word
+    class timed_stop;
+        int tag = -1;
+        int bits = 0;
+        real at_ns = -1, delay_ns = 0, for_ns = 0;
+        bit done = 0;
+    endclass
+
+    timed_stop end_stops[$];
+    timed_stop sync_stops[$];
+    real end_sent_ns[int];
+    bit halt_request = 0;
+    real halt_for_ns = 0;
+    int halt_countdown = -1;
+    real last_sync_ns = -1;
+    int samples_after_stop[2] = '{1000, 1000};
+    real link_reset_from = -1, link_reset_to = -1;
+    int quiet_fails = 0;
+
+    // entries TAG:DELAY_US:FOR_US (END-timed) or AT_US:BITS:FOR_US (sync-timed)
+    function automatic void parse_stops(string text, bit by_tag, ref timed_stop stops[$]);
+        int start;
+        text = {text, ","};
+        start = 0;
+        for (int i = 0; i < text.len(); i++)
+            if (text[i] == ",") begin
+                string entry, fields[$];
+                int first;
+                timed_stop item;
+                entry = text.substr(start, i - 1);
+                start = i + 1;
+                if (entry.len() == 0)
+                    continue;
+                first = 0;
+                for (int j = 0; j <= entry.len(); j++)
+                    if (j == entry.len() || entry[j] == ":") begin
+                        fields.push_back(j > first ? entry.substr(first, j - 1) : "");
+                        first = j + 1;
+                    end
+                if (fields.size() != 3) begin
+                    fail($sformatf("%s: stop '%s' is not %s", name(), entry, by_tag ? "TAG:DELAY_US:FOR_US" : "AT_US:BITS:FOR_US"));
+                    continue;
+                end
+                item = new;
+                if (by_tag) begin
+                    item.tag = fields[0].atohex();
+                    item.delay_ns = fields[1].atoreal() * 1000;
+                end else begin
+                    item.at_ns = fields[0].atoreal() * 1000;
+                    item.bits = fields[1].atoi();
+                end
+                item.for_ns = fields[2].atoreal() * 1000;
+                stops.push_back(item);
+            end
+    endfunction
+
+    // the final report of a task cut by a new epoch, counted from the link's UP in it
+    real final_within_ns = 250000;
+    real up_since_ns = -1;
+    bit final_late[int];
+
+    initial begin
+        string text;
+        real number;
+        string knob;
+        knob = $sformatf("l%0d_", LINK);
+        if ($value$plusargs({knob, "end_stops=%s"}, text)) parse_stops(text, 1, end_stops);
+        if ($value$plusargs({knob, "sync_stops=%s"}, text)) parse_stops(text, 0, sync_stops);
+        if ($value$plusargs({knob, "final_within_us=%f"}, number)) final_within_ns = number * 1000;
+    end
+
+    task automatic stop_clock(real for_ns);
+        link_stopped[LINK] = 1;
+        link_stop_from[LINK].push_back($realtime);
+        note($sformatf("%s: clock stopped for %0.1f us", name(), for_ns / 1000.0));
+        wait_until($realtime + for_ns);
+        link_stop_to[LINK].push_back($realtime);
+        samples_after_stop = '{0, 0};
+        note($sformatf("%s: clock restarted", name()));
+        up = 0;
+        bit_start = $realtime + 1.0;
+    endtask
+
+    always begin
+        #1000;
+        if (up && up_since_ns >= 0 && $realtime - up_since_ns > final_within_ns)
+            foreach (tasks[i])
+                if (tasks[i].phase == 4 && !final_late.exists(i)) begin
+                    final_late[i] = 1;
+                    fail($sformatf("%s lane %0d: task %04x has no final report %0.1f us after the link came up in epoch %0d, the lane shows %04x %s",
+                                   name(), tasks[i].lane, tasks[i].tag, ($realtime - up_since_ns) / 1000.0, cur_epoch,
+                                   lane_tag[tasks[i].lane], state_name(lane_state[tasks[i].lane])));
+                end
+    end
+
+    // Return pair after a clock stop or in a link reset. A message is accepted only once
+    // all of its 96 samples are in, so one accepted within 96 samples of a restart has
+    // bits from both sides of the stop. The link reset window comes from the probes.
+
+    function automatic void return_sample(int phase);
+        if (samples_after_stop[phase] < 1000)
+            samples_after_stop[phase]++;
+        if (phase == active && halt_countdown > 0) begin
+            halt_countdown--;
+            if (halt_countdown == 0)
+                halt_request = 1;
+        end
+        if (phase != active || !locked[phase] || shift[phase][80 +: 16] != 16'h5AC3 || since[phase] != 16)
+            return;
+        last_sync_ns = $realtime;
+        foreach (sync_stops[i])
+            if (!sync_stops[i].done && $realtime >= sync_stops[i].at_ns) begin
+                sync_stops[i].done = 1;
+                halt_for_ns = sync_stops[i].for_ns;
+                if (sync_stops[i].bits > 0)
+                    halt_countdown = sync_stops[i].bits;
+                else
+                    halt_request = 1;
+                note($sformatf("%s: sync word received, clock stops %0d return bits later", name(), sync_stops[i].bits));
+                return;
+            end
+    endfunction
+
+    function automatic void link_reset_edge(bit asserted);
+        if (asserted)
+            link_reset_from = $realtime;
+        else
+            link_reset_to = $realtime;
+    endfunction
+
+    function automatic void check_quiet(int phase, logic [95:0] message);
+        string fields;
+        bit in_reset;
+        fields = $sformatf("epoch %0d, %s, ack %0d, lane %0d %s tag %04x", message[23:16],
+                           message[42:41] == 1 ? "UP" : "TRAINING", message[39:24], message[46:44],
+                           state_name(message[82:80]), message[79:64]);
+        if (samples_after_stop[phase] < 96) begin
+            quiet_fails++;
+            fail($sformatf("%s: valid return message across the clock stop, %0d of its bits after the restart: %s",
+                           name(), samples_after_stop[phase], fields));
+        end
+
+        // a message that ends in the reset or within one message time after it has a bit
+        // sent while the link domain was in reset
+        in_reset = link_reset_from >= 0 && $realtime >= link_reset_from + 40.0 + 8.0 * bit_period()
+                   && (link_reset_to < link_reset_from || $realtime <= link_reset_to + 384.0);
+        if (in_reset && !noisy) begin
+            quiet_fails++;
+            fail($sformatf("%s: valid return message %0.3f us after the link reset began%s: %s", name(),
+                           ($realtime - link_reset_from) / 1000.0, link_reset_to < link_reset_from ? ", still in reset"
+                           : $sformatf(" and %0.3f us after it ended", ($realtime - link_reset_to) / 1000.0), fields));
+        end
+    endfunction
+
+    function automatic void check_stops();
+        foreach (end_stops[i])
+            if (!end_stops[i].done)
+                fail($sformatf("%s: no clock stop after the END of %04x", name(), end_stops[i].tag));
+        foreach (sync_stops[i])
+            if (!sync_stops[i].done)
+                fail($sformatf("%s: no clock stop after a sync word from %0.1f us", name(), sync_stops[i].at_ns / 1000.0));
     endfunction
 
 endmodule

@@ -387,4 +387,23 @@ module rgmii_phy #(
         end
     end
 
+    // in-band link down from the moment a link's clock stops, and up again this long after
+    // it restarts
+    initial begin
+        int link;
+        real number, up_after_ns;
+        #1;
+        up_after_ns = 3000;
+        if ($value$plusargs({prefix, "up_after_link_us=%f"}, number)) up_after_ns = number * 1000;
+        if ($value$plusargs({prefix, "down_with_link=%d"}, link)) begin
+            wait (link_stop_from[link].size() > 0);
+            down_at_ns = $realtime;
+            note($sformatf("port %0d: in-band link down with the link%0d clock", PORT, link));
+            wait (link_stop_to[link].size() > 0);
+            up_at_ns = $realtime + up_after_ns;
+            #(up_after_ns);
+            note($sformatf("port %0d: in-band link up", PORT));
+        end
+    end
+
 endmodule

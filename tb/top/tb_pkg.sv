@@ -47,6 +47,10 @@ package tb_pkg;
     bit end_sent[int];
     bit link_stopped[2];
 
+    // link clock stops, by link, for models that follow them
+    real link_stop_from[2][$];
+    real link_stop_to[2][$];
+
     // task events by link and tag, for knobs that wait on another task
     localparam int EVENT_ACKED = 1;
     localparam int EVENT_ACCEPTED = 2;
@@ -54,6 +58,7 @@ package tb_pkg;
     localparam int EVENT_SENT = 8;
     localparam int EVENT_DELIVERED = 16;
     localparam int EVENT_END_ACKED = 32;
+    localparam int EVENT_END_SENT = 64;
     int task_events[int];
 
     function automatic int event_key(int link, int tag);
@@ -86,6 +91,7 @@ package tb_pkg;
             "final": return EVENT_FINAL;
             "delivered": return EVENT_DELIVERED;
             "end_acked": return EVENT_END_ACKED;
+            "end_sent": return EVENT_END_SENT;
             default: return 0;
         endcase
     endfunction

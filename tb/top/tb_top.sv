@@ -100,6 +100,8 @@ module tb_top;
     `include "tb_probes.svh"
 `endif
 
+    `include "tb_link_events.svh"
+
     // case files and run control
     string case_dir = "";
     string capture_path = "";
@@ -620,6 +622,7 @@ module tb_top;
                                            (abort_seen_time[key] - abort_start(tasks[i].port)) / 1000.0, tasks[i].port) : ""));
                 end
         check_retrain_in_pause();
+        link_events_report();
 
         if (min_port_rate > 0) begin
             real rates[4];
