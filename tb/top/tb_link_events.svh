@@ -1,4 +1,5 @@
-    // BMC reads of STATUS, with every port's transitions to down against its faults
+    // BMC reads of STATUS, each started status_poll_us after the one before, with every
+    // port's transitions to down against its faults
     real status_poll_from_ns = -1, status_poll_to_ns = -1, status_poll_ns = 10000;
     int status_downs[4];
     int status_last[4] = '{-1, -1, -1, -1};
@@ -22,6 +23,8 @@
             status_poll_from_ns = number * 1000;
             #(status_poll_from_ns);
             while ($realtime < status_poll_to_ns) begin
+                real next_ns;
+                next_ns = $realtime + status_poll_ns;
                 bmc.read(16'h0001, 1, words);
                 for (int p = 0; p < 4; p++) begin
                     if (status_last[p] == 1 && !words[0][4 + p]) begin
@@ -37,7 +40,8 @@
                     end
                     status_last[p] = words[0][4 + p];
                 end
-                #(status_poll_ns);
+                if (next_ns > $realtime)
+                    #(next_ns - $realtime);
             end
         end
     end
@@ -54,6 +58,73 @@
                 fail($sformatf("bmc: port %0d not up at the last STATUS poll", p));
         end
     endfunction
+
+    // Link holds from RESET aimed just after a sync word on the return pair. The hold
+    // takes effect on a clk_ref rising edge a fixed lead after the last SCK edge, so each
+    // attempt picks a later message whose sync word ends at the chosen distance before
+    // such an edge. The distance steps by ret_reset_step_ns from attempt to attempt.
+    real ret_reset_at_ns = -1, ret_reset_hold_ns = 5000, ret_reset_lead_ns = 168;
+    real ret_reset_from_ns = -6, ret_reset_step_ns = 2;
+    int ret_reset_link = 1, ret_reset_tries = 5;
+    real ret_reset_sync_ns = -1;
+
+    function automatic real last_sync(int link);
+        return link == 0 ? link0.last_sync_ns : link1.last_sync_ns;
+    endfunction
+
+    function automatic real message_ns(int link);
+        return 384.0 * (1.0 + (link == 0 ? link0.ppm : link1.ppm) * 1.0e-6);
+    endfunction
+
+    initial begin
+        real number, edge_ns;
+        void'($value$plusargs("ret_reset_link=%d", ret_reset_link));
+        void'($value$plusargs("ret_reset_tries=%d", ret_reset_tries));
+        void'($value$plusargs("ret_reset_lead_ns=%f", ret_reset_lead_ns));
+        void'($value$plusargs("ret_reset_from_ns=%f", ret_reset_from_ns));
+        void'($value$plusargs("ret_reset_step_ns=%f", ret_reset_step_ns));
+        if ($value$plusargs("ret_reset_hold_us=%f", number)) ret_reset_hold_ns = number * 1000;
+        if ($value$plusargs("ret_reset_at_us=%f", number)) begin
+            ret_reset_at_ns = number * 1000;
+            #(ret_reset_at_ns);
+            for (int attempt = 0; attempt < ret_reset_tries; attempt++) begin
+                real distance, sync_ns;
+                bit found;
+                wait (ret_reset_link == 0 ? link0.up : link1.up);
+                fork
+                    bmc.write(16'h0006, 32'h4 << ret_reset_link, -1, 1);
+                join_none
+                #(bmc.write_ns() + 1000);
+
+                // a later sync end and a clk_ref rising edge the given distance after it
+                distance = ret_reset_from_ns + attempt * ret_reset_step_ns;
+                sync_ns = last_sync(ret_reset_link);
+                found = 0;
+                for (int m = 4; m < 2000 && !found; m++) begin
+                    real end_ns;
+                    end_ns = sync_ns + m * message_ns(ret_reset_link);
+                    edge_ns = 20.0 + 40.0 * $floor((end_ns + distance - 20.0) / 40.0 + 0.5);
+                    if (edge_ns - end_ns - distance <= 0.6 && end_ns + distance - edge_ns <= 0.6
+                        && edge_ns - ret_reset_lead_ns > $realtime + 10.0) begin
+                        found = 1;
+                        ret_reset_sync_ns = end_ns;
+                    end
+                end
+                if (!found) begin
+                    fail($sformatf("bmc: no clk_ref edge %0.1f ns after a sync word of link%0d", distance, ret_reset_link));
+                    break;
+                end
+                #(edge_ns - ret_reset_lead_ns - $realtime);
+                bmc.go = 1;
+                note($sformatf("bmc: link%0d hold aimed %0.1f ns after the end of a sync word", ret_reset_link,
+                               edge_ns - ret_reset_sync_ns));
+                #(ret_reset_hold_ns);
+                bmc.write(16'h0006, 0);
+                note($sformatf("bmc: link%0d hold cleared", ret_reset_link));
+                #(20000);
+            end
+        end
+    end
 
 `ifdef TB_PROBES
     // Release grants and the first core cycle of each link reset, which also times the
@@ -90,8 +161,12 @@
         for (int n = 0; n < 2; n++) begin
             bit now_reset;
             now_reset = n == 0 ? dut.link0_sclk_rst : dut.link1_sclk_rst;
-            if (now_reset && !link_reset_last[n])
+            if (now_reset && !link_reset_last[n]) begin
                 link_reset_ns[n] = $realtime;
+                if (n == ret_reset_link && ret_reset_sync_ns >= 0 && $realtime - ret_reset_sync_ns < 2000.0)
+                    note($sformatf("link%0d reset began %0.0f ns after the end of the sync word", n,
+                                   $realtime - ret_reset_sync_ns));
+            end
 
             // the return pair checks of the controller models
             if (now_reset != link_reset_last[n]) begin
@@ -123,6 +198,12 @@
             return link0.end_sent_ns.exists(tag) ? link0.end_sent_ns[tag] : -1;
         return link1.end_sent_ns.exists(tag) ? link1.end_sent_ns[tag] : -1;
     endfunction
+
+    initial begin
+        #1;
+        wait (ref_release_ns >= 0);
+        note($sformatf("rst_ref released at %0.3f us", ref_release_ns / 1000.0));
+    end
 
     initial begin
         int tags[$];
@@ -181,6 +262,44 @@
     end
 
     // every clk_ref period of the range must hold a reached offset
+    // RXC windows of the port monitor, counted from the release of rst_ref. A stop whose
+    // detection and end fall in one window is the case in which the window before it was
+    // judged good, so a case that needs it checks that its stops do.
+    real ref_release_ns = -1;
+    bit ref_was_reset = 0;
+    bit rxc_window_check = 0;
+
+    always @(posedge clk_ref)
+        if (dut.rst_ref === 1'b1)
+            ref_was_reset = 1;
+        else if (ref_was_reset && ref_release_ns < 0)
+            ref_release_ns = $realtime;
+
+    initial begin
+        int value;
+        if ($value$plusargs("rxc_window_check=%d", value)) rxc_window_check = value != 0;
+    end
+
+    function automatic void check_rxc_windows();
+        real stops[4], lengths[4];
+        if (!rxc_window_check)
+            return;
+        stops = '{phy0.rxc_stop_ns, phy1.rxc_stop_ns, phy2.rxc_stop_ns, phy3.rxc_stop_ns};
+        lengths = '{phy0.rxc_stop_for_ns, phy1.rxc_stop_for_ns, phy2.rxc_stop_for_ns, phy3.rxc_stop_for_ns};
+        foreach (stops[p])
+            if (stops[p] >= 0) begin
+                int first, last;
+                first = $rtoi($floor((stops[p] + 2000.0 - ref_release_ns) / 40960.0));
+                last = $rtoi($floor((stops[p] + lengths[p] - ref_release_ns) / 40960.0));
+                if (first != last)
+                    fail($sformatf("port %0d: RXC stop from %0.3f us for %0.1f us spans windows %0d to %0d, so the case missed its window",
+                                   p, stops[p] / 1000.0, lengths[p] / 1000.0, first, last));
+                else
+                    note($sformatf("port %0d: RXC stop detected and ended in window %0d (%0.3f to %0.3f us)", p, first,
+                                   (ref_release_ns + first * 40960.0) / 1000.0, (ref_release_ns + (first + 1) * 40960.0) / 1000.0));
+            end
+    endfunction
+
     function automatic void check_sweep();
         string reached = "", gaps = "";
         int run;
@@ -210,5 +329,6 @@
         check_status_polls();
 `ifdef TB_PROBES
         check_sweep();
+        check_rxc_windows();
 `endif
     endfunction

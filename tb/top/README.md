@@ -116,6 +116,20 @@ the lane's reserved slot within `abort_within_us` of the fault. With `lN_slow_lo
 epoch reported UP while link N's clock is slow fails the case, because a link is lost as
 long as its clock is off frequency.
 
+A task cut by a new epoch must get its final report within 250 us of its link's first UP
+in that epoch (`lN_final_within_us`). That covers an abort datagram behind seven full
+frames (86.5 us) and the lane's turn on the return pair, and a longer pause of the task's
+port needs a larger bound. The return pair must carry no valid message while the link
+domain is in reset or its clock is stopped. The controller fails a case on any message
+that its own receiver accepts (sync word, CRC-8 and reserved bits) and that holds samples
+from both sides of a clock stop. With the probes it also fails one that ends more than
+40 ns (and eight bit times of the link clock) after `linkN_sclk_rst` rises and less than
+one message time (384 ns) after it falls, because such a message has bits sent in reset.
+
+With `status_poll_from_us` the BMC reads `STATUS` about every 10 us until
+`status_poll_to_us`. A port seen going down more often than the PHY model put faults on it,
+or down at the last read, fails the case.
+
 With `bmc_counters` every counter of the link, port and lane blocks is read at the end and
 compared with what the case did:
 
@@ -210,6 +224,14 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `reset_open_tag`, `reset_open_delay_ns`, `core_reset_ns` | hold link 0's frame port from the first transmission of this OPEN, hold the core reset through `RESET` once the OPEN is acknowledged and release it `core_reset_ns` later (10,000), or with a delay write a core reset pulse that long after the OPEN's first word and leave the port alone (probes only) |
 | `lN_junk_at` | new-frame indices before which a frame the card must drop is sent, alternately an invalid type and an old epoch |
 | `flip_byte`, `drop_frame`, `dup_frame` | self-tests: corrupt, lose or repeat the second frame |
+| `lN_end_stops` | `TAG:DELAY_US:FOR_US,...`: stop the link clock this long after the first transmission of the task's END, for the given time |
+| `lN_sync_stops` | `AT_US:BITS:FOR_US,...`: from the given time, stop the link clock this many return bits after the next sync word has been received |
+| `lN_final_within_us` | bound on the final report of a task cut by a new epoch, from the link's first UP in it (250) |
+| `pP_down_with_link`, `pP_up_after_link_us` | in-band link down from the moment the given link's clock stops, up again this long after it restarts (3) |
+| `status_poll_from_us`, `status_poll_to_us`, `status_poll_us` | read `STATUS` over the interval, each read starting 10 us after the one before or as soon as it has ended (a read takes 10.5 us), and count each port's transitions to down |
+| `rxc_window_check` | every RXC stop must be detected and end in one window of the port monitor, counted from the release of `rst_ref` (probes only) |
+| `sweep_lane`, `sweep_link`, `sweep_first`, `sweep_last`, `sweep_down`, `sweep_bits` | link reset pulses around the release grants of the lane's tasks, from `sweep_first` to `sweep_last` core cycles (-32 to 12), `RESET` value 0400 (probes only) |
+| `ret_reset_at_us`, `ret_reset_link`, `ret_reset_tries`, `ret_reset_from_ns`, `ret_reset_step_ns`, `ret_reset_hold_us`, `ret_reset_lead_ns` | from the given time, hold the link (1) through `RESET` five times for 5 us, each starting on a `clk_ref` edge -6 ns from the end of a sync word on the return pair, 2 ns later at each attempt. The write's last SCK edge comes 168 ns ahead of that edge |
 
 ## Cases
 
@@ -272,6 +294,12 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `col_down` | `tb_col_down.json` | as `port_down` with columnar tasks, both port 1 tasks ABORTED (18) |
 | `r15_abort` | `tb_r15_abort.json` | port 1 disabled after eight beats in a row into lane 5, so that its abort (18) meets words of the task on their way into the lane, and lane 5 reopened at once from link 1 for another port (REFUSED until the release). The new task must get only its own bytes |
 | `selftest_*` | `tb_smoke.json` | a flipped byte, a lost and a repeated frame must each fail both checks |
+| `end_loss` | `tb_end_loss.json` | link 0 clock stopped for 10 us, 4 us after the END of a five-datagram task on lane 0, with port 0 down in its in-band status from the stop to 3 us after the restart. After retraining the task must be reported ABORTED (18), and lane 0 is then opened from link 0 and from link 1 |
+| `end_stop` | `tb_end_stop.json` | thirteen three-datagram tasks on lane 0 of link 0, each followed by a clock stop of 5, 10 or 15 us that starts 8 to 17 us after its END, 0.75 us later each time. Every task must get its final report after retraining, and lane 0 is then opened from link 1 |
+| `release_reset` | `tb_release_reset.json` | link 0 reset pulses around the release grants of one-datagram tasks on lane 0, from 32 core cycles before the reset to 12 after it. Every task must get its final report after retraining |
+| `ret_stop` | `tb_ret_cut.json` | link 1 clock stopped for 5 us right after a sync word on its return pair. No accepted message may hold samples from both sides of the stop |
+| `ret_reset` | `tb_ret_cut.json` | link 1 held through `RESET` five times, each hold starting 6 ns before to 2 ns after the end of a sync word. No accepted message may have bits sent in the reset |
+| `rxc_restart` | `tb_rxc_restart.json` | RXC of ports 0 to 3 stopped for 5, 15, 25 and 35 us, each stop detected and ended within one window of the port monitor. `STATUS` read about every 10 us must show each port going down once and coming up once, and the counters one transition to down per port |
 
 The cases from `reopen_loss` to `leftover` replay the counterexamples of the link-protocol
 model check (`runs/model-check.md`) at the pins, and `loss_done` adds the lost-report case
@@ -285,6 +313,26 @@ its error, `flush_units` holds whatever the lane buffer has at the fault rather 
 the five frames of 13 units, and `table_events` cannot make the credit table's drain and its
 two kinds of returns meet in one named cycle. Those exact alignments need unit testbenches of
 `task_mgr` and `task_ret`.
+
+`end_stop` and `release_reset` place a lane's release grant against the loss of its link.
+A grant made while the link clock is stopped but before the link reset (about 1.3 us) waits
+in the return queue, and `end_stop` steps the stop by less than that against a grant that
+comes 14.9 us after the task's END. `release_reset` aims each pulse one core cycle further
+from the grant, using the delays that the pulse before it gave, and a pulse that lands more
+than four cycles off is aimed again. The pulse starts on a `clk_ref` edge and the grant
+follows `clk_tx`, so only two or three offsets of each 40 ns period can be reached at the
+pins, and the case fails unless every four consecutive offsets of the range hold one that was
+reached. From 32 cycles before the reset the state has reached `link_ret` long before the
+clock stops, and by 12 cycles after it the reset has reached the core side of the return
+queue, which then holds the state until the link is back. A full sweep takes 47 tasks and
+about 4.9 ms of simulated time.
+
+`ret_reset` aims at a return bit. The hold takes effect on a `clk_ref` rising edge 168 ns
+after the write's last SCK edge, so each attempt picks a later message whose sync word ends
+the wanted distance before an edge, with link 1 at +100 ppm so that the message phase drifts
+against `clk_ref` by 0.04 ns per message. The link report of a clock restart is not
+covered at the pins. The link monitor does not judge a window in which the restart sequence
+ran, and a stopped link clock reruns that sequence every 1.9 us.
 
 Every reset case drives its reset through `RESET` over the BMC port, with the write
 shifted out ahead and its last SCK edge at the given time. The probes fail a case in
@@ -315,6 +363,19 @@ buffer now takes a link reset on its core side through a handshake, between fram
 columnar front end is not in it and every columnar task ends as ERROR with code 15, while
 the scenarios expect the full columnar results. Each of them stops at the first datagram of
 a columnar task, a 16-byte error datagram.
+
+`end_loss`, `end_stop` and `release_reset` fail in this image because a lane state that
+`task_ret` has loaded into the return queue is lost when a link reset clears the queue, and
+its dirty flag is already clear, so the lane reports OPEN after retraining. The first case
+sees the grant 0.33 us after the clock stopped, the second on task 6108 (grant 0.87 us into
+the stop), and the third at a grant 12 core cycles before the link reset. `ret_stop` and
+`ret_reset` fail because the return pair holds 0 after a sync word when the link stops or is
+reset, and the nine zero bytes that follow pass the CRC-8 with its initial value of 0, so the
+controller accepts a message of epoch 0, TRAINING, ack 0 and lane 0 IDLE. `rxc_restart`
+fails because a port whose RXC restarts inside a monitor window comes up at once, goes down
+when that window is judged and comes up one window later. Every port goes down twice, and the
+reads of `STATUS` see the second down on ports 1 and 2, whose first up lasts more than one
+read. The counters at the end would show the rest, but the case stops before them.
 
 ## Case history
 
