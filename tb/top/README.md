@@ -324,8 +324,8 @@ follows `clk_tx`, so only two or three offsets of each 40 ns period can be reach
 pins, and the case fails unless every four consecutive offsets of the range hold one that was
 reached. From 32 cycles before the reset the state has reached `link_ret` long before the
 clock stops, and by 12 cycles after it the reset has reached the core side of the return
-queue, which then holds the state until the link is back. A full sweep takes 47 tasks and
-about 4.9 ms of simulated time.
+queue, which then holds the state until the link is back. A full sweep needs up to 47
+pulses, about 4.9 ms of simulated time and four to five minutes of run time.
 
 `ret_reset` aims at a return bit. The hold takes effect on a `clk_ref` rising edge 168 ns
 after the write's last SCK edge, so each attempt picks a later message whose sync word ends
