@@ -1366,6 +1366,9 @@ Where requests meet
    * - Two links end tasks in one cycle
      - Each lane's state is reported on its owner's link through that link's
        lane table, which a scanner visits one lane per cycle
+   * - A lane state is written just before its link is reset or loses its clock
+     - The state is reported once the link is up again, also when the reset
+       emptied the return queue before the link's lane table took it
    * - A credit return and a distributor discard for one link in one cycle
      - Both are returned, each exactly once, in a free order. The reported counts
        are cumulative, so the order does not change them

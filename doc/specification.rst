@@ -455,6 +455,10 @@ old tag with OPEN while the lane flushes and shows ABORTED with cause 16 once th
 lane is released. A core reset clears every report to IDLE, because the lanes are
 then idle. Only credit returns of an older epoch are stale. The states reach the
 return queue through a table per link, which a scanner visits one lane per cycle.
+A link reset empties the return queue, and a state that was in it would otherwise
+never be sent again. The table therefore queues the state of every lane written
+since the last core reset once more whenever ``link_lost`` of its link falls, which
+follows every link reset.
 
 The CRC-8 uses polynomial 0x07, initial value 0, no reflection and no final
 exclusive-or (CRC-8/SMBUS). It covers bits [87:16] as nine bytes taken in
@@ -3143,7 +3147,11 @@ accepted clean by replay. ``equal_eyes`` trains on two eyes of equal width and c
 that every pair parks in the later one. ``epoch_sweep`` moves a state request across
 the new epoch of a retrain, 30 times 2 ns apart, until it has met the new epoch in
 its read clock and in its write clock of the lane table, and checks each time that
-the state is reported and that no units of the older epoch are. Throughout, the
+the state is reported and that no units of the older epoch are. ``release_sweep``
+puts a ``task_ret`` in front of the return queue and writes a lane state in each of
+32 core clocks around a link reset, once on a link that is up and once on a link
+that is still training after a loss and so keeps its epoch. Each time the state must
+be reported once the link is up again. Throughout, the
 testbench checks in every SCLK cycle that no block RAM write of the frame buffer is
 still pending into a frame that the commit pointer has published. With the write moved
 one clock later still, this check fails while the payload compare still passes,

@@ -419,6 +419,7 @@ module task_mgr (
             .epoch      (epoch_of[k]),
             .epoch_next (epoch_in[k]),
             .new_epoch  (new_epoch[k]),
+            .link_lost  (link_lost[k]),
             .cr_valid   (return_valid),
             .cr_link    (return_link),
             .cr_units   (return_units),

@@ -7,6 +7,7 @@ module task_ret #(
     input  logic [7:0]  epoch,
     input  logic [7:0]  epoch_next,
     input  logic        new_epoch,
+    input  logic        link_lost,
 
     // credit returns of the lane buffers, lane l in slice l
     input  logic [7:0]  cr_valid,
@@ -122,6 +123,9 @@ module task_ret #(
     logic [23:0]      view [LANES];
     logic             view_write;
     logic [LANES-1:0] dirty;
+    logic [LANES-1:0] written;
+    logic             lost_before;
+    logic             resend;
 
     // lane states outlive a link-loss epoch, so the controller sees its aborted task released
     assign view_write = view_we;
@@ -130,6 +134,18 @@ module task_ret #(
         if (view_write)
             view[view_lane] <= {view_cause, view_state, view_tag};
     end
+
+    // A link reset empties the return queue and the link's own request register, so a
+    // state loaded shortly before it can vanish. Every lane written since the core reset
+    // is sent again when the link stops being lost, which follows every link reset.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            lost_before <= 1'b0;
+        else
+            lost_before <= link_lost;
+    end
+
+    assign resend = lost_before & ~link_lost;
 
     // Pending units per lane. The credit window bounds them to 64, so 7 bits are
     // enough.
@@ -284,14 +300,17 @@ module task_ret #(
             for (int l = 0; l < LANES; l++) begin
                 pending_low[l] <= '0;
                 dirty[l]       <= 1'b0;
+                written[l]     <= 1'b0;
             end
         end else begin
             for (int l = 0; l < LANES; l++) begin
                 pending_low[l] <= pending_next[l][3:0];
                 if (load && found_state && found_lane == 3'(l))
                     dirty[l] <= 1'b0;
-                if (view_write && view_lane == 3'(l))
+                if ((view_write && view_lane == 3'(l)) || (resend && written[l]))
                     dirty[l] <= 1'b1;
+                if (view_write && view_lane == 3'(l))
+                    written[l] <= 1'b1;
             end
         end
     end

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# builds and runs the link receiver and clock monitor testbenches in verilator
+# builds and runs the link receiver and clock monitor testbenches in verilator, the receiver
+# with a return table in front of its return queue
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/link}
@@ -9,7 +10,7 @@ flags=(--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD 
 mkdir -p "$out/tb_link_rx" "$out/tb_link_monitor"
 
 verilator "${flags[@]}" --Mdir "$out/tb_link_rx/obj" --top-module tb_link_rx -o tb \
-    "$root"/rtl/common/*.sv "$root"/rtl/link/*.sv \
+    "$root"/rtl/common/*.sv "$root"/rtl/link/*.sv "$root/rtl/core/task_ret.sv" \
     "$root/tb/unit/link/tb_link_rx.sv" > "$out/tb_link_rx/build.log"
 "$out/tb_link_rx/obj/tb" +verilator+seed+"$seed" | tee "$out/tb_link_rx/run.log"
 grep -q '^PASS tb_link_rx' "$out/tb_link_rx/run.log"

@@ -25,7 +25,7 @@ module tb_link_rx;
     logic [3:0]  fr_bytes;
     logic        fr_first;
     logic        fr_last;
-    logic        rq_valid = 1'b0;
+    logic        rq_valid;
     logic        rq_ready;
     logic        rq_kind;
     logic [2:0]  rq_lane;
@@ -50,6 +50,92 @@ module tb_link_rx;
         .SAMPLE_CYCLES (16),
         .MIN_WINDOW    (12)
     ) dut (.*);
+
+    // The return queue takes requests either from the tasks below or from a return
+    // table fed with lane states, as the task manager feeds it on the card.
+    logic        table_on = 1'b0;
+    logic        push_valid = 1'b0;
+    logic        push_kind;
+    logic [2:0]  push_lane;
+    logic [3:0]  push_units;
+    logic [15:0] push_tag;
+    logic [2:0]  push_state;
+    logic [4:0]  push_cause;
+    logic [7:0]  push_epoch;
+    logic        table_valid;
+    logic        table_kind;
+    logic [2:0]  table_lane;
+    logic [3:0]  table_units;
+    logic [15:0] table_tag;
+    logic [2:0]  table_state;
+    logic [4:0]  table_cause;
+    logic [7:0]  table_epoch;
+    logic        view_we = 1'b0;
+    logic [2:0]  view_lane;
+    logic [15:0] view_tag;
+    logic [2:0]  view_state;
+    logic [4:0]  view_cause;
+    logic [7:0]  epoch_in;
+    logic [7:0]  epoch_of;
+    logic        new_epoch;
+    logic        drop_busy;
+
+    always_ff @(posedge clk_core)
+        epoch_in <= link_epoch;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            epoch_of  <= '0;
+            new_epoch <= 1'b0;
+        end else begin
+            epoch_of  <= epoch_in;
+            new_epoch <= epoch_in != epoch_of;
+        end
+    end
+
+    task_ret #(.LINK(1'b0)) return_table (
+        .clk        (clk_core),
+        .rst        (rst_core),
+        .epoch      (epoch_of),
+        .epoch_next (epoch_in),
+        .new_epoch  (new_epoch),
+        .link_lost  (link_lost),
+        .cr_valid   (8'd0),
+        .cr_link    (8'd0),
+        .cr_units   (32'd0),
+        .cr_epoch   (64'd0),
+        .drop_valid (1'b0),
+        .drop_lane  (3'd0),
+        .drop_units (4'd0),
+        .drop_epoch (8'd0),
+        .drop_busy  (drop_busy),
+        .view_we    (view_we),
+        .view_lane  (view_lane),
+        .view_tag   (view_tag),
+        .view_state (view_state),
+        .view_cause (view_cause),
+        .view_epoch (epoch_of),
+        .rq_valid   (table_valid),
+        .rq_ready   (rq_ready & table_on),
+        .rq_kind    (table_kind),
+        .rq_lane    (table_lane),
+        .rq_units   (table_units),
+        .rq_tag     (table_tag),
+        .rq_state   (table_state),
+        .rq_cause   (table_cause),
+        .rq_epoch   (table_epoch)
+    );
+
+    always_comb begin
+        if (table_on)
+            {rq_valid, rq_kind, rq_lane, rq_units, rq_tag, rq_state, rq_cause, rq_epoch} =
+                {table_valid, table_kind, table_lane, table_units, table_tag, table_state,
+                 table_cause, table_epoch};
+        else
+            {rq_valid, rq_kind, rq_lane, rq_units, rq_tag, rq_state, rq_cause, rq_epoch} =
+                {push_valid, push_kind, push_lane, push_units, push_tag, push_state, push_cause,
+                 push_epoch};
+    end
 
     int errors = 0;
 
@@ -340,16 +426,27 @@ module tb_link_rx;
     task automatic push_rq(input logic kind, input int lane, input int units, input logic [15:0] tag,
                            input logic [2:0] state, input logic [4:0] cause, input logic [7:0] epoch);
         @(posedge clk_core);
-        rq_valid <= 1'b1;
-        rq_kind  <= kind;
-        rq_lane  <= 3'(lane);
-        rq_units <= 4'(units);
-        rq_tag   <= tag;
-        rq_state <= state;
-        rq_cause <= cause;
-        rq_epoch <= epoch;
+        push_valid <= 1'b1;
+        push_kind  <= kind;
+        push_lane  <= 3'(lane);
+        push_units <= 4'(units);
+        push_tag   <= tag;
+        push_state <= state;
+        push_cause <= cause;
+        push_epoch <= epoch;
         do @(posedge clk_core); while (!rq_ready);
-        rq_valid <= 1'b0;
+        push_valid <= 1'b0;
+    endtask
+
+    task automatic write_view(input int lane, input logic [15:0] tag, input logic [2:0] state,
+                              input logic [4:0] cause);
+        view_we    <= 1'b1;
+        view_lane  <= 3'(lane);
+        view_tag   <= tag;
+        view_state <= state;
+        view_cause <= cause;
+        @(posedge clk_core);
+        view_we <= 1'b0;
     endtask
 
     // return credits as the core would
@@ -834,6 +931,52 @@ module tb_link_rx;
                  read_meets, write_meets);
         if (read_meets == 0 || write_meets == 0)
             fail("epoch sweep: a state request never met a new epoch in its read or write clock");
+
+        // A lane state written in any core clock around a link reset reaches the return
+        // pair once the link is up again. The second sweep resets a link that is still
+        // training after a loss, which keeps its epoch.
+        $display("case release_sweep");
+        table_on = 1'b1;
+        for (int training = 0; training < 2; training++) begin
+            for (int d = 0; d < 32; d++) begin
+                logic [15:0] tag;
+                int          t;
+                tag = 16'hc000 + 16'(32 * training + d);
+                @(posedge clk_core);
+                write_view(0, tag, 3'd1, 5'd0);
+                t = 0;
+                while (!(c_tag[0] == tag && c_lstate[0] == 3'd1) && t < 2000) begin
+                    @(posedge sclk);
+                    t++;
+                end
+                if (t == 2000)
+                    fail($sformatf("release sweep %0d %0d: open state not reported", training, d));
+                if (training == 1) begin
+                    pulse_link_reset(300);
+                    wait_train();
+                    repeat (2000) @(posedge sclk);
+                end
+                @(posedge clk_core);
+                fork
+                    begin
+                        repeat (24) @(posedge clk_core);
+                        sclk_rst <= 1'b1;
+                        repeat (50) @(posedge sclk);
+                        sclk_rst <= 1'b0;
+                    end
+                    begin
+                        repeat (d) @(posedge clk_core);
+                        write_view(0, tag, 3'd4, 5'd18);
+                    end
+                join
+                wait_up(400);
+                repeat (1200) @(posedge sclk);
+                if (c_tag[0] != tag || c_lstate[0] != 3'd4 || c_cause[0] != 5'd18)
+                    fail($sformatf("release sweep %0d, written %0d clocks from the reset: tag %h state %0d cause %0d",
+                                   training, d - 23, c_tag[0], c_lstate[0], c_cause[0]));
+            end
+        end
+        table_on = 1'b0;
 
         $display("crc_errors %0d nak_frames %0d frames_accepted %0d retrains %0d epoch %0d",
                  crc_errors, nak_frames, frames_accepted, retrains, link_epoch);
