@@ -460,11 +460,11 @@ never be sent again. The table therefore queues the state of every lane written
 since the last core reset once more whenever ``link_lost`` of its link falls, which
 follows every link reset.
 
-The CRC-8 uses polynomial 0x07, initial value 0, no reflection and no final
-exclusive-or (CRC-8/SMBUS). It covers bits [87:16] as nine bytes taken in
-ascending order (bits [23:16] first), each byte entering the CRC most significant
-bit first. The CRC of ``123456789`` is 0xF4. The controller
-ignores a message whose sync word, CRC or reserved bits are wrong.
+The CRC-8 uses polynomial 0x07, initial value 0xFF, no reflection and no final
+exclusive-or. It covers bits [87:16] as nine bytes taken in ascending order (bits
+[23:16] first), each byte entering the CRC most significant bit first. The CRC of
+``123456789`` is 0xFB. The controller ignores a message whose sync word, CRC or
+reserved bits are wrong.
 
 Messages report lanes 0 to 7 in rotation, and every message carries the current
 epoch, ``ack``, NAK and link state. A message lasts 96 × 4 ns = 384 ns, so every
@@ -472,6 +472,14 @@ piece of state is repeated every 3.072 µs. The return pair carries state, not
 events, so a lost or corrupted message loses nothing. While the link is TRAINING
 the messages keep flowing with the lane fields set to 0. While the link domain is
 in reset or its clock is lost the return pair sends no valid message.
+
+A link reset or a stopped link clock cuts the message in progress short, and the
+pair then stays at 0 or at the last bit sent. The initial value of the CRC is not 0
+so that such a message fails the checks when the cut falls in its sync word or
+epoch, where a body of zero bytes would otherwise pass as epoch 0 with every lane
+IDLE. A message cut later still shows its own epoch, but its fields after the cut
+are all 0 or all 1, and about one such cut in 340 passes the checks (section
+`Known issues`_).
 
 Protocol model check
 --------------------
@@ -3116,7 +3124,7 @@ Verification
 
 The Python package ``qfmodel`` in ``model/`` is the bit-exact reference for both
 formats, the keys and predicates, the truth table, projection, the datagrams, the
-link frames and the return messages. Its 349 unit tests in ``tests/model/`` are
+link frames and the return messages. Its 371 unit tests in ``tests/model/`` are
 written from this document, and each of five planted faults in a copy of the model
 fails at least one of them. The top-level testbench in ``tb/top/`` drives both
 links at the pins through a controller model that follows the controller rules
@@ -3151,7 +3159,12 @@ the state is reported and that no units of the older epoch are. ``release_sweep`
 puts a ``task_ret`` in front of the return queue and writes a lane state in each of
 32 core clocks around a link reset, once on a link that is up and once on a link
 that is still training after a loss and so keeps its epoch. Each time the state must
-be reported once the link is up again. Throughout, the
+be reported once the link is up again. ``reset_cut`` resets the link domain in each
+of the 48 clocks of a return message. Every window of the pair that passes the
+controller's checks while the link domain was in reset in one of its clocks must
+have kept its whole epoch, and so must every message that the testbench decodes when
+it is cut after each of its bits from the end of the sync word on, with the rest
+held at 0 and, where that bit is 1, at 1. Throughout, the
 testbench checks in every SCLK cycle that no block RAM write of the frame buffer is
 still pending into a frame that the commit pointer has published. With the write moved
 one clock later still, this check fails while the payload compare still passes,
@@ -3292,6 +3305,14 @@ Known issues
    * - The RGMII receive budget is open
      - The device's setup and hold for a centered DDR X1 input on a PCLK pin were
        not found, so the margin of 1.1 ns less those figures is not known.
+   * - A return message cut after its epoch can pass as valid
+     - A link reset or a stopped link clock leaves the return pair at 0 or at its
+       last bit, and a CRC of 8 bits lets about one cut in 340 after the epoch field
+       pass (random messages of an up link). The message then shows the true epoch,
+       but the fields after the cut read all 0 or all 1, such as a wrong ``ack`` or
+       unit count or an IDLE lane. Rejecting every cut message takes either a fixed
+       trailer at the end of the message or a controller that takes a message only
+       when the next sync word follows it 96 bits later.
    * - MDC runs at exactly the clause 22 minimum period
      - 400 ns from ``clk_core`` divided by 40 leaves no margin, and the read hold
        margin of 3 ns rests on assumed output delays. Dividing by 42 and sampling

@@ -83,9 +83,8 @@ def parse_frame(words):
 def ret_crc8(message):
     # Bits [87:16] are taken as nine bytes in ascending order, bits [23:16] first.
     # Each byte enters MSB first (bit 23 before bit 16), although the wire sends the
-    # message LSB first. Polynomial 0x07, initial 0x00, no reflection, no final xor,
-    # which is CRC-8/SMBUS over those nine bytes.
-    crc = 0
+    # message LSB first. Polynomial 0x07, initial 0xFF, no reflection, no final xor.
+    crc = 0xFF
     for index in range(9):
         byte = (message >> (16 + 8 * index)) & 0xFF
         crc ^= byte

@@ -137,6 +137,8 @@ module link_ret (
     // The crc-8 is taken serially from the message while it leaves, two bits a clock
     // and each byte most significant bit first. Those two bits of byte m sit at the
     // same place in every clock of its four, 23 - 4r and 22 - 4r for clock 4m + r.
+    // It starts from all ones, so that a message cut in its sync word or epoch and
+    // held at 0 fails it.
     always_comb begin
         crc_bits = {shift[23 - 4 * slot[1:0]], shift[22 - 4 * slot[1:0]]};
         crc_next = body_crc;
@@ -155,7 +157,7 @@ module link_ret (
             slot     <= (slot == 6'd47) ? 6'd0 : slot + 6'd1;
             snapshot <= slot == 6'd45;
             shift    <= {2'b00, shift[95:2]};
-            body_crc <= (slot == 6'd47) ? 8'd0 : crc_next;
+            body_crc <= (slot == 6'd47) ? 8'hFF : crc_next;
 
             // The body is loaded two bit places above where it starts, a clock before
             // the sync word, while the last crc bits of the message before still leave.

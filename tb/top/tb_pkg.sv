@@ -143,9 +143,9 @@ package tb_pkg;
         return ~crc;
     endfunction
 
-    // bits [87:16] as nine bytes from [23:16] upward, each byte MSB first, poly 0x07
+    // bits [87:16] as nine bytes from [23:16] upward, each byte MSB first, poly 0x07, initial 0xFF
     function automatic logic [7:0] ret_crc8(logic [95:0] message);
-        logic [7:0] crc = 8'h00;
+        logic [7:0] crc = 8'hFF;
         for (int b = 0; b < 9; b++) begin
             crc ^= message[16 + 8*b +: 8];
             for (int i = 0; i < 8; i++)

@@ -74,7 +74,7 @@ def test_64_frames_of_64_bytes_fill_the_window():
 # return message
 
 def crc8_reference(data):
-    crc = 0
+    crc = 0xFF
     for byte in data:
         crc ^= byte
         for _ in range(8):
@@ -83,7 +83,7 @@ def crc8_reference(data):
 
 
 def test_crc8_reference_check_value():
-    assert crc8_reference(b"123456789") == 0xF4
+    assert crc8_reference(b"123456789") == 0xFB
 
 
 def message_reference(epoch, ack, nak, state, lane, units, tag, lane_state, cause):
@@ -114,6 +114,35 @@ def test_return_message_crc_changes_with_any_bit():
     for bit in range(16, 88):
         flipped = (base ^ (1 << bit)) & ((1 << 88) - 1)
         assert link.ret_crc8(flipped) != base >> 88
+
+
+def cut_message(message, bit, level):
+    rest = ((1 << 96) - 1) & ~((1 << bit) - 1)
+    return message | rest if level else message & ~rest
+
+
+def test_sync_word_followed_by_zeros_fails():
+    assert not link.decode_return(link.RET_SYNC)["ok"]
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_message_cut_in_sync_word_or_epoch_fails(seed):
+    rng = random.Random(seed)
+    message = link.encode_return(rng.randrange(256), rng.randrange(65536), rng.randrange(2),
+                                 rng.randrange(2), rng.randrange(8), rng.randrange(65536),
+                                 rng.randrange(65536), rng.randrange(6), rng.randrange(20))
+    for bit in range(16, 24):
+        for level in {0, (message >> (bit - 1)) & 1}:
+            cut = cut_message(message, bit, level)
+            assert cut == message or not link.decode_return(cut)["ok"]
+
+
+def test_message_cut_in_epoch_fails_for_every_epoch():
+    for epoch in range(256):
+        message = link.encode_return(epoch, 0, 0, 0, 0, 0, 0, 0, 0)
+        for bit in range(16, 24):
+            cut = cut_message(message, bit, 0)
+            assert cut == message or not link.decode_return(cut)["ok"]
 
 
 def test_return_message_decode():

@@ -157,7 +157,7 @@ module tb_link_rx;
 
     function automatic logic [7:0] crc8(input logic [95:0] message);
         logic [7:0] crc;
-        crc = '0;
+        crc = 8'hFF;
         for (int b = 0; b < 9; b++) begin
             crc = crc ^ message[16 + 8*b +: 8];
             for (int i = 0; i < 8; i++)
@@ -271,6 +271,66 @@ module tb_link_rx;
                     c_cause[l]  <= m[87:83];
                 end
             end
+        end
+    end
+
+    // Cut messages. A window that passes the controller's checks while the link domain
+    // was in reset in one of its clocks holds a message cut by that reset. Every message
+    // taken by the decoder is also cut after each of its bits from the end of the sync
+    // word on, with the rest held at 0 or at the last bit sent, as a reset or a stopped
+    // clock would leave the pair. A cut message that passes must have kept its whole
+    // epoch, and those that do are counted.
+    function automatic logic message_good(input logic [95:0] message);
+        return message[15:0] == 16'h5AC3 && crc8(message) == message[95:88] && !message[43]
+               && !message[47];
+    endfunction
+
+    logic [47:0] reset_history = '0;
+    int          reset_cut_passed = 0;
+    int          cut_passed = 0;
+    int          cut_failed = 0;
+    int          cut_checked = 0;
+
+    always @(posedge sclk) begin
+        logic [95:0] m;
+        logic [47:0] seen;
+        int          first;
+        m = {ret_bits, ret_shift[95:2]};
+        seen = {dut.rst_link, reset_history[47:1]};
+        reset_history <= seen;
+        if (|seen && message_good(m)) begin
+            first = 0;
+            while (!seen[first])
+                first++;
+            if (2 * first < 24 || m[23:16] != dut.epoch)
+                fail($sformatf("message cut by a reset at bit %0d passes as epoch %0d: %h",
+                               2 * first, m[23:16], m));
+            reset_cut_passed <= reset_cut_passed + 1;
+        end
+    end
+
+    always @(posedge sclk) begin
+        logic [95:0] m;
+        m = {ret_bits, ret_shift[95:2]};
+        if (msg_phase == 47 && message_good(m)) begin
+            for (int c = 16; c < 96; c++) begin
+                for (int hold = 0; hold <= int'(m[c - 1]); hold++) begin
+                    logic [95:0] mask;
+                    logic [95:0] cut;
+                    mask = ~(96'd0) << c;
+                    cut = (hold == 1) ? (m | mask) : (m & ~mask);
+                    if (cut != m && message_good(cut)) begin
+                        if (c < 24) begin
+                            if (cut_failed < 5)
+                                fail($sformatf("message cut at bit %0d held at %0d passes: %h", c,
+                                               hold, cut));
+                            cut_failed++;
+                        end
+                        cut_passed++;
+                    end
+                end
+            end
+            cut_checked++;
         end
     end
 
@@ -625,7 +685,7 @@ module tb_link_rx;
         bit_offset = 2;
 
         // crc-8 against two vectors of the reference model
-        if (crc8(96'hd88abeef00ab331234055ac3) != 8'hd8)
+        if (crc8(96'hd78abeef00ab331234055ac3) != 8'hd7)
             fail("crc8 vector");
         begin
             byte unsigned v[$];
@@ -977,6 +1037,20 @@ module tb_link_rx;
             end
         end
         table_on = 1'b0;
+
+        // a link reset in each clock of a return message
+        $display("case reset_cut");
+        for (int slot = 0; slot < 48; slot++) begin
+            do @(posedge sclk); while (dut.ret.slot != 6'(slot));
+            sclk_rst <= 1'b1;
+            repeat (50) @(posedge sclk);
+            sclk_rst <= 1'b0;
+            wait_up(400);
+        end
+        $display("cut messages that pass: %0d of the reset sweep, %0d in %0d messages each cut after every bit",
+                 reset_cut_passed, cut_passed, cut_checked);
+        if (cut_failed > 0)
+            fail($sformatf("%0d messages cut in their sync word or epoch pass", cut_failed));
 
         $display("crc_errors %0d nak_frames %0d frames_accepted %0d retrains %0d epoch %0d",
                  crc_errors, nak_frames, frames_accepted, retrains, link_epoch);

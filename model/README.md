@@ -123,8 +123,8 @@ the expect line and the decoded headers of both datagrams.
 ## Return-pair CRC
 
 `ret_crc8` covers message bits [87:16] as nine bytes, bits [23:16] first and bits [87:80]
-last. Each byte is shifted in MSB first into a CRC-8 with polynomial 0x07, initial value 0x00,
-no reflection and no final XOR (the CRC-8/SMBUS check value of `123456789` is 0xF4). The result
+last. Each byte is shifted in MSB first into a CRC-8 with polynomial 0x07, initial value 0xFF,
+no reflection and no final XOR (the check value of `123456789` is 0xFB). The result
 is stored in bits [95:88]. Note that the message itself is sent LSB first, so a serial
 implementation must hold each byte before it enters the CRC.
 
