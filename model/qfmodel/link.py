@@ -122,3 +122,18 @@ def decode_return(message):
 
 def return_bits(message):
     return [(message >> bit) & 1 for bit in range(RET_BITS)]
+
+
+def taken_returns(bits):
+    # A message counts only when the sync word of the next one follows it directly. A
+    # message cut by a link reset or a stopped clock is followed by a constant pair instead.
+    value = sum(bit << index for index, bit in enumerate(bits))
+    taken = []
+    for start in range(len(bits) - RET_BITS - 15):
+        window = value >> start
+        if (window >> RET_BITS) & 0xFFFF != RET_SYNC or window & 0xFFFF != RET_SYNC:
+            continue
+        fields = decode_return(window & ((1 << RET_BITS) - 1))
+        if fields["ok"]:
+            taken.append((start, fields))
+    return taken

@@ -145,6 +145,49 @@ def test_message_cut_in_epoch_fails_for_every_epoch():
             assert cut == message or not link.decode_return(cut)["ok"]
 
 
+def up_message(rng, epoch, lane):
+    return link.encode_return(epoch, rng.randrange(65536), rng.randrange(2), 1, lane,
+                              rng.randrange(65536), rng.randrange(65536), rng.randrange(6),
+                              rng.randrange(20))
+
+
+@pytest.mark.parametrize("seed", range(40))
+def test_cut_message_is_never_taken(seed):
+    rng = random.Random(seed)
+    epoch = rng.randrange(256)
+    before, cut = up_message(rng, epoch, 3), up_message(rng, epoch, 4)
+    after = link.encode_return((epoch + 1) & 0xFF, 0, 0, 0, 0, 0, 0, 0, 0)
+    for bit in range(16, 96):
+        for level in (0, 1):
+            # cut, held, then the zeros that lead the first message after a link reset
+            bits = (link.return_bits(before) + link.return_bits(cut)[:bit] + [level] * 40
+                    + [0] * 96 + link.return_bits(after) + link.return_bits(before)[:16])
+            taken = [start for start, _ in link.taken_returns(bits)]
+            assert taken == [0, 96 + bit + 40 + 96], (bit, level)
+
+
+def test_sync_word_is_not_met_across_a_cut():
+    sync = link.return_bits(link.RET_SYNC)[:16]
+    assert sync not in ([0] * 16, [1] * 16)
+    # a constant after a cut can only close the sync word with its last bit, a 0
+    for held in range(1, 16):
+        for level in (0, 1):
+            if sync[16 - held:] == [level] * held:
+                assert (held, level) == (1, 0)
+    # nor does the sync word overlap itself, so a stretched one is not found again
+    for shift in range(1, 16):
+        assert sync[shift:] != sync[:16 - shift]
+
+
+def test_messages_on_a_running_pair_are_taken():
+    rng = random.Random(7)
+    messages = [up_message(rng, 5, lane) for lane in range(8)]
+    bits = [bit for message in messages for bit in link.return_bits(message)]
+    taken = link.taken_returns(bits)
+    assert [start for start, _ in taken] == [96 * index for index in range(7)]
+    assert [fields["lane"] for _, fields in taken] == list(range(7))
+
+
 def test_return_message_decode():
     message = link.encode_return(9, 1234, 1, 1, 6, 777, 0xCAFE, 3, 6)
     decoded = link.decode_return(message)
