@@ -483,8 +483,10 @@ module link_ctrl #(
         end
     end
 
-    // return pair, sampled on both clock edges so that one phase is mid-bit
-    logic [95:0] shift[2];
+    // Return pair, sampled on both clock edges so that one phase is mid-bit. A message is
+    // taken only once the next sync word has followed it, because a message cut by a link
+    // reset or a stopped clock is followed by a constant pair and may still pass its CRC.
+    logic [111:0] shift[2];
     int since[2];
     int misses[2];
     bit locked[2];
@@ -493,15 +495,15 @@ module link_ctrl #(
     always @(negedge clk_p) receive(0, ret_p);
     always @(posedge clk_p) receive(1, ret_p);
 
-    function automatic bit message_ok(logic [95:0] message);
-        return message[15:0] == 16'h5AC3 && message[95:88] == ret_crc8(message)
-               && !message[43] && !message[47];
+    function automatic bit message_ok(logic [111:0] window);
+        return window[15:0] == 16'h5AC3 && window[95:88] == ret_crc8(window[95:0])
+               && !window[43] && !window[47] && window[111:96] == 16'h5AC3;
     endfunction
 
     function automatic void receive(int phase, logic value);
         if (noisy)
             return;
-        shift[phase] = {value === 1'b1, shift[phase][95:1]};
+        shift[phase] = {value === 1'b1, shift[phase][111:1]};
         since[phase]++;
         if (locked[phase] && since[phase] < 96)
             return;
@@ -515,7 +517,7 @@ module link_ctrl #(
                 if (ret_drop > 0 && $urandom_range(999) < ret_drop)
                     messages_dropped++;
                 else
-                    handle_message(shift[phase]);
+                    handle_message(shift[phase][95:0]);
             end
         end else if (locked[phase]) begin
             since[phase] = 0;

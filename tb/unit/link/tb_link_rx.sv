@@ -223,8 +223,18 @@ module tb_link_rx;
         w.push_back(crc32_bytes(bytes));
     endfunction
 
-    // return pair decoder
-    logic [95:0] ret_shift;
+    // Return pair decoder. A message is taken only when the sync word of the next one follows
+    // it, as the controller rules ask, so the window holds a message and 16 more bits.
+    function automatic logic message_good(input logic [95:0] message);
+        return message[15:0] == 16'h5AC3 && crc8(message) == message[95:88] && !message[43]
+               && !message[47];
+    endfunction
+
+    function automatic logic window_taken(input logic [111:0] window);
+        return message_good(window[95:0]) && window[111:96] == 16'h5AC3;
+    endfunction
+
+    logic [111:0] ret_shift;
     int          ret_phase = -1;
     int          msg_count = 0;
     int          bad_msgs = 0;
@@ -241,11 +251,13 @@ module tb_link_rx;
     int msg_phase = -1;
 
     always @(posedge sclk) begin
-        logic [95:0] m;
-        logic        good;
-        m = {ret_bits, ret_shift[95:2]};
-        ret_shift <= m;
-        good = m[15:0] == 16'h5AC3 && crc8(m) == m[95:88];
+        logic [111:0] w;
+        logic [95:0]  m;
+        logic         good;
+        w = {ret_bits, ret_shift[111:2]};
+        m = w[95:0];
+        ret_shift <= w;
+        good = window_taken(w);
         if (msg_phase < 0) begin
             if (good)
                 msg_phase <= 0;
@@ -274,59 +286,51 @@ module tb_link_rx;
         end
     end
 
-    // Cut messages. A window that passes the controller's checks while the link domain
-    // was in reset in one of its clocks holds a message cut by that reset. Every message
-    // taken by the decoder is also cut after each of its bits from the end of the sync
-    // word on, with the rest held at 0 or at the last bit sent, as a reset or a stopped
-    // clock would leave the pair. A cut message that passes must have kept its whole
-    // epoch, and those that do are counted.
-    function automatic logic message_good(input logic [95:0] message);
-        return message[15:0] == 16'h5AC3 && crc8(message) == message[95:88] && !message[43]
-               && !message[47];
-    endfunction
-
-    logic [47:0] reset_history = '0;
+    // Cut messages. No window may be taken while the link domain was in reset in one of
+    // its clocks. Every message taken is also cut after each of its bits from the end of
+    // the sync word on, with the rest and the 16 bits after it held at 0 and at 1, as a
+    // reset or a stopped clock leaves the pair, and none of these may be taken either.
+    // The cuts that pass the message's own checks are counted.
+    int          reset_lengths[2] = '{1, 50};
+    logic [55:0] reset_history = '0;
     int          reset_cut_passed = 0;
     int          cut_passed = 0;
-    int          cut_failed = 0;
+    int          cut_taken = 0;
     int          cut_checked = 0;
 
     always @(posedge sclk) begin
-        logic [95:0] m;
-        logic [47:0] seen;
-        int          first;
-        m = {ret_bits, ret_shift[95:2]};
-        seen = {dut.rst_link, reset_history[47:1]};
+        logic [111:0] w;
+        logic [55:0]  seen;
+        int           first;
+        w = {ret_bits, ret_shift[111:2]};
+        seen = {dut.rst_link, reset_history[55:1]};
         reset_history <= seen;
-        if (|seen && message_good(m)) begin
+        if (|seen && window_taken(w)) begin
             first = 0;
             while (!seen[first])
                 first++;
-            if (2 * first < 24 || m[23:16] != dut.epoch)
-                fail($sformatf("message cut by a reset at bit %0d passes as epoch %0d: %h",
-                               2 * first, m[23:16], m));
+            fail($sformatf("message cut by a reset at bit %0d is taken: %h", 2 * first, w));
             reset_cut_passed <= reset_cut_passed + 1;
         end
     end
 
     always @(posedge sclk) begin
-        logic [95:0] m;
-        m = {ret_bits, ret_shift[95:2]};
-        if (msg_phase == 47 && message_good(m)) begin
+        logic [111:0] w;
+        w = {ret_bits, ret_shift[111:2]};
+        if (msg_phase == 47 && window_taken(w)) begin
             for (int c = 16; c < 96; c++) begin
-                for (int hold = 0; hold <= int'(m[c - 1]); hold++) begin
-                    logic [95:0] mask;
-                    logic [95:0] cut;
-                    mask = ~(96'd0) << c;
-                    cut = (hold == 1) ? (m | mask) : (m & ~mask);
-                    if (cut != m && message_good(cut)) begin
-                        if (c < 24) begin
-                            if (cut_failed < 5)
-                                fail($sformatf("message cut at bit %0d held at %0d passes: %h", c,
-                                               hold, cut));
-                            cut_failed++;
-                        end
+                for (int hold = 0; hold <= 1; hold++) begin
+                    logic [111:0] mask;
+                    logic [111:0] cut;
+                    mask = ~(112'd0) << c;
+                    cut = (hold == 1) ? (w | mask) : (w & ~mask);
+                    if (message_good(cut[95:0]))
                         cut_passed++;
+                    if (window_taken(cut)) begin
+                        if (cut_taken < 5)
+                            fail($sformatf("message cut at bit %0d held at %0d is taken: %h", c,
+                                           hold, cut));
+                        cut_taken++;
                     end
                 end
             end
@@ -966,6 +970,10 @@ module tb_link_rx;
             if (c_units[4] != 5)
                 fail($sformatf("epoch sweep %0d: units %0d before the new epoch", d, c_units[4]));
             epoch_before = c_epoch;
+
+            // The new epoch follows the break by 12 clocks. It must not fall in the
+            // snapshot clock, in which no request is read, so the break is held to slot 26.
+            do @(posedge sclk); while (dut.ret.slot != 6'd26);
             fork
                 begin
                     align_break = 1'b1;
@@ -1038,19 +1046,21 @@ module tb_link_rx;
         end
         table_on = 1'b0;
 
-        // a link reset in each clock of a return message
+        // a link reset of one clock and of 50 clocks in each clock of a return message
         $display("case reset_cut");
-        for (int slot = 0; slot < 48; slot++) begin
-            do @(posedge sclk); while (dut.ret.slot != 6'(slot));
-            sclk_rst <= 1'b1;
-            repeat (50) @(posedge sclk);
-            sclk_rst <= 1'b0;
-            wait_up(400);
+        foreach (reset_lengths[i]) begin
+            for (int slot = 0; slot < 48; slot++) begin
+                do @(posedge sclk); while (dut.ret.slot != 6'(slot));
+                sclk_rst <= 1'b1;
+                repeat (reset_lengths[i]) @(posedge sclk);
+                sclk_rst <= 1'b0;
+                wait_up(400);
+            end
         end
-        $display("cut messages that pass: %0d of the reset sweep, %0d in %0d messages each cut after every bit",
-                 reset_cut_passed, cut_passed, cut_checked);
-        if (cut_failed > 0)
-            fail($sformatf("%0d messages cut in their sync word or epoch pass", cut_failed));
+        $display("cut messages taken: %0d of the reset sweep, %0d of %0d messages each cut after every bit (%0d cuts pass their own checks)",
+                 reset_cut_passed, cut_taken, cut_checked, cut_passed);
+        if (cut_taken > 0)
+            fail($sformatf("%0d cut messages are taken", cut_taken));
 
         $display("crc_errors %0d nak_frames %0d frames_accepted %0d retrains %0d epoch %0d",
                  crc_errors, nak_frames, frames_accepted, retrains, link_epoch);

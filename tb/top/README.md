@@ -48,7 +48,7 @@ sequence numbers, epoch and CRC-32 filled in, and one idle word between frames. 
 every frame until it is acknowledged and resends from the acknowledged sequence number on a
 NAK or after 10 us without progress. DATA frames are sent only within the 64 credit units of
 their lane. Return messages are sampled on both clock edges, locked on their sync word and
-accepted only with a good CRC-8. A new epoch clears the sequence and credit counts, and the
+taken only with a good CRC-8 and the next sync word right after them. A new epoch clears the sequence and credit counts, and the
 tasks the controller had open send nothing more. Lane reports outlive a link-loss epoch, so
 each such task then waits for a report with its own tag. DONE, ERROR or ABORTED ends it with
 that state, OPEN means the lane is still flushing, and IDLE (after a core reset) or another
