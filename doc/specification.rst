@@ -138,8 +138,8 @@ Training
 
 During training every data pair and the frame pair carry 1, 1, 0, 0 on every word,
 which is the data word 0x0000FFFF. The controller sends the training pattern
-whenever the last valid return message it received reports the link state
-TRAINING, and whenever it has no valid return messages.
+whenever the last return message it took reports the link state TRAINING, and
+whenever it has no valid return messages.
 
 The receiver sweeps the DELAYF of each pair over its 128 taps, finds the widest
 window of taps in which the captured nibble is stable and correctly shaped, and
@@ -325,6 +325,8 @@ testbench's link controller model follows these rules.
   controller then retries it.
 * A new task on (link, lane) gets a tag other than the one that the lane report of
   that link shows.
+* A return message is taken only when it is valid, including the sync word of the
+  next message right after it (section `Return pair`_).
 * On a new epoch the controller discards every frame of the older epoch, counts
   the new epoch's credits from zero and sends nothing more for the tasks of that
   link. For each such task it waits for a report of its lane with the task's tag.
@@ -334,7 +336,8 @@ testbench's link controller model follows these rules.
 
 Every return message carries ``ack``, so an acknowledgement reaches the
 controller within a 1,048 ns frame, the commit time of the frame buffer, two
-384 ns messages and the 1 µs controller reaction, about 2.8 µs. The 10 µs replay
+384 ns messages, the 64 ns sync word after them and the 1 µs controller reaction,
+about 2.9 µs. The 10 µs replay
 timeout is well above that, so it does not fire while an acknowledgement is on its
 way.
 
@@ -463,8 +466,10 @@ follows every link reset.
 The CRC-8 uses polynomial 0x07, initial value 0xFF, no reflection and no final
 exclusive-or. It covers bits [87:16] as nine bytes taken in ascending order (bits
 [23:16] first), each byte entering the CRC most significant bit first. The CRC of
-``123456789`` is 0xFB. The controller ignores a message whose sync word, CRC or
-reserved bits are wrong.
+``123456789`` is 0xFB. A message is valid when its sync word, CRC and reserved bits
+are right and the sync word of the next message follows it directly, in bits 96 to
+111 counted from its start. The controller takes only valid messages, so it acts on
+each message 16 bit times (64 ns) after its last bit.
 
 Messages report lanes 0 to 7 in rotation, and every message carries the current
 epoch, ``ack``, NAK and link state. A message lasts 96 × 4 ns = 384 ns, so every
@@ -474,12 +479,23 @@ the messages keep flowing with the lane fields set to 0. While the link domain i
 in reset or its clock is lost the return pair sends no valid message.
 
 A link reset or a stopped link clock cuts the message in progress short, and the
-pair then stays at 0 or at the last bit sent. The initial value of the CRC is not 0
-so that such a message fails the checks when the cut falls in its sync word or
-epoch, where a body of zero bytes would otherwise pass as epoch 0 with every lane
-IDLE. A message cut later still shows its own epoch, but its fields after the cut
-are all 0 or all 1, and about one such cut in 340 passes the checks (section
-`Known issues`_).
+pair then stays at 0 or at the last bit sent. ``link_ret`` starts from an empty
+shift register when the link domain leaves reset, so at least 96 bits of 0 precede
+the first sync word after a reset. The 16 bits that follow a cut message are
+therefore constant, and a cut message is never valid, because 0x5AC3 is neither
+0x0000 nor 0xFFFF. A sync word can straddle the cut only as 15 bits of content and
+one held 0. It then lies off the message grid, where a controller finds it only as
+it would any false sync word. The message before the cut is lost when the cut falls
+in its successor's sync word. The non-zero initial value of the CRC also makes a
+message cut in its sync word or epoch fail its own CRC.
+
+A stop of the link clock shorter than about 1.2 µs resets nothing, because the ECLK
+stop and divider reset sequence restarts only after 32 ``clk_ref`` cycles (1.28 µs)
+without an edge of SCLK divided by 16, and the monitor waits 2 µs. The message in progress then
+resumes when the clock returns, and a controller sampling with its own clock sees
+it stretched, its last bit repeated for the length of the stop. A stretch of 1 to 15
+bits never puts a sync word at bit 96, because 0x5AC3 does not overlap itself, but a
+longer one can, from the message's own fields (section `Known issues`_).
 
 Protocol model check
 --------------------
@@ -1283,8 +1299,9 @@ to the arrival in the lane buffer of a frame that uses the units it freed.
      - Time
    * - Charge record to return queue, crossing to SCLK, table update
      - see below
-   * - Wait for the lane's turn in the rotation and the message itself
-     - at most 8 × 384 ns + 384 ns = 3.456 µs
+   * - Wait for the lane's turn in the rotation, the message itself and the next
+       sync word
+     - at most 8 × 384 ns + 384 ns + 64 ns = 3.52 µs
    * - Controller reaction (assumed)
      - 1 µs
    * - Frame on the link, 524 bytes
@@ -1292,11 +1309,11 @@ to the arrival in the lane buffer of a frame that uses the units it freed.
    * - CRC check, frame buffer commit, crossing to the core, distributor
      - see below
    * - Total without the two core-side terms
-     - 5.5 µs
+     - 5.6 µs
 
-To keep a lane busy at rate *R*, the controller needs *R* × 5.5 µs of credits in
-flight. At the required 250 MB/s that is 1,375 bytes (22 units), and at the front
-end's full 400 MB/s it is 2,200 bytes (35 units). The 64-unit window covers the
+To keep a lane busy at rate *R*, the controller needs *R* × 5.6 µs of credits in
+flight. At the required 250 MB/s that is 1,400 bytes (22 units), and at the front
+end's full 400 MB/s it is 2,240 bytes (35 units). The 64-unit window covers the
 front end's full rate 1.8 times over, so the two core-side terms may add up to
 4.7 µs before a lane at 400 MB/s waits for credits. The registered unit boundaries
 take 90 ns of that (section `Credits with stages in flight`_). Each of the terms
@@ -3124,7 +3141,7 @@ Verification
 
 The Python package ``qfmodel`` in ``model/`` is the bit-exact reference for both
 formats, the keys and predicates, the truth table, projection, the datagrams, the
-link frames and the return messages. Its 371 unit tests in ``tests/model/`` are
+link frames and the return messages. Its 413 unit tests in ``tests/model/`` are
 written from this document, and each of five planted faults in a copy of the model
 fails at least one of them. The top-level testbench in ``tb/top/`` drives both
 links at the pins through a controller model that follows the controller rules
@@ -3159,13 +3176,12 @@ the state is reported and that no units of the older epoch are. ``release_sweep`
 puts a ``task_ret`` in front of the return queue and writes a lane state in each of
 32 core clocks around a link reset, once on a link that is up and once on a link
 that is still training after a loss and so keeps its epoch. Each time the state must
-be reported once the link is up again. ``reset_cut`` resets the link domain in each
-of the 48 clocks of a return message. Every window of the pair that passes the
-controller's checks while the link domain was in reset in one of its clocks must
-have kept its whole epoch, and so must every message that the testbench decodes when
-it is cut after each of its bits from the end of the sync word on, with the rest
-held at 0 and, where that bit is 1, at 1. Throughout, the
-testbench checks in every SCLK cycle that no block RAM write of the frame buffer is
+be reported once the link is up again. ``reset_cut`` resets the link domain for one
+clock and for 50 clocks in each of the 48 clocks of a return message. No window of
+the pair in which the link domain was in reset may hold a valid message. Nor may any
+message that the testbench decodes when it is cut after each of its bits from the
+end of the sync word on, with the rest and the next 16 bits held at 0 and at 1.
+Throughout, the testbench checks in every SCLK cycle that no block RAM write of the frame buffer is
 still pending into a frame that the commit pointer has published. With the write moved
 one clock later still, this check fails while the payload compare still passes,
 because the core side reads at least two core clocks after the publication.
@@ -3305,14 +3321,14 @@ Known issues
    * - The RGMII receive budget is open
      - The device's setup and hold for a centered DDR X1 input on a PCLK pin were
        not found, so the margin of 1.1 ns less those figures is not known.
-   * - A return message cut after its epoch can pass as valid
-     - A link reset or a stopped link clock leaves the return pair at 0 or at its
-       last bit, and a CRC of 8 bits lets about one cut in 340 after the epoch field
-       pass (random messages of an up link). The message then shows the true epoch,
-       but the fields after the cut read all 0 or all 1, such as a wrong ``ack`` or
-       unit count or an IDLE lane. Rejecting every cut message takes either a fixed
-       trailer at the end of the message or a controller that takes a message only
-       when the next sync word follows it 96 bits later.
+   * - A return message stretched by a short stop of the link clock can be valid
+     - A stop shorter than about 1.2 µs leaves the link domain running, and a
+       controller that samples with its own clock sees the message in progress with
+       its last bit repeated (section `Return pair`_). For a stretch of 16 bits or
+       more the bits at the next sync word's place are the message's own fields, a
+       tag of 0x5AC3 for a stretch of 32 bits for example, and the CRC-8 must then
+       match as well. The top-level controller samples on the clock that stops, so
+       no testbench case shows it.
    * - MDC runs at exactly the clause 22 minimum period
      - 400 ns from ``clk_core`` divided by 40 leaves no margin, and the read hold
        margin of 3 ns rests on assumed output delays. Dividing by 42 and sampling

@@ -16,7 +16,7 @@ Python 3.11 standard library and runs from the checkout:
 | `text.py` | delimited text rows, errors 1 to 8, predicates and projection |
 | `columnar.py` | columnar files, errors 9 to 15, predicates, projection and a file builder |
 | `datagram.py` | result header and the cutting of row data into datagrams |
-| `link.py` | link frames with CRC-32, credit units, return-pair messages with `ret_crc8` |
+| `link.py` | link frames with CRC-32, credit units, return-pair messages with `ret_crc8` and the messages taken from the pair |
 | `ether.py` | Ethernet II, IPv4 and UDP frame build and a frame checker |
 | `scenario.py` | scenario JSON to case files |
 | `check.py` | comparison of captured frames with the expected datagrams |
@@ -127,6 +127,10 @@ last. Each byte is shifted in MSB first into a CRC-8 with polynomial 0x07, initi
 no reflection and no final XOR (the check value of `123456789` is 0xFB). The result
 is stored in bits [95:88]. Note that the message itself is sent LSB first, so a serial
 implementation must hold each byte before it enters the CRC.
+
+`decode_return` checks one message on its own. `taken_returns` scans a list of pair bits and
+returns the messages that the controller takes, those that pass `decode_return` and are
+followed at bit 96 by the sync word of the next message.
 
 ## Interpretations
 

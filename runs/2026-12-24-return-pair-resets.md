@@ -46,3 +46,41 @@ after every bit from 24 to 95 and held at 0 and at its last bit (6,064 of 2,078,
 cuts that change the message pass). No top-level case of either fault exists in this tree, and the rest of
 the full list was not run. The Murphi models were not run again, because neither of
 them holds the return queue or the CRC.
+
+## Next sync word
+
+The late cuts are now closed by the controller rules. A return message is taken only
+when the sync word of the next message starts at its bit 96. After a cut the pair
+holds 0 or the last bit, and `link_ret` sends at least 96 bits of 0 after a link reset
+before its first sync word, so the 16 bits after a cut message are constant and never
+0x5AC3. The cost is 16 bit times (64 ns) on every report, which moves the credit round
+trip from 5.5 to 5.6 µs and the acknowledgement time from about 2.8 to 2.9 µs. No RTL
+changed.
+
+    FAIL 1308000: message cut at bit 92 held at 0 is taken: 00000f0000000000000000005ac3
+    cut messages taken: 13 of the reset sweep, 40760 of 18614 messages each cut after every bit
+
+| Check | Own checks only | With the next sync word |
+|---|---|---|
+| Model, 40 messages cut after each bit from 16 to 95, held at 0 and at 1 | all 40 seeds fail, 10 cuts that change the message taken | passes |
+| `link_rx` cut check, every message cut after each bit, held at 0 and at 1 | 40,760 cuts taken in 18,614 messages | none of 18,601 |
+| `link_rx` `reset_cut`, resets of 1 and 50 clocks in each of 48 clocks | 13 windows taken, each a whole message or a cut whose held bits equal the message | none |
+
+Most cuts taken without the rule hold bits equal to the rest of their message, and
+the earlier count of those that change it was 233 in 16,707 messages. After the change
+`make lint`, `bash tb/unit/run.sh`, the 413 model tests, the `smoke` list and the full
+list cases `link_loss`, `link_reset`, `link_pulse`, `loss_done`, `reopen_loss`,
+`loss_full_port`, `drift_retrain`, `crc_replay`, `reset_core`, `reset_early`,
+`port_down`, `rxc_stop` and `port_reset` pass. Reports reach the controller up to
+0.1 µs later: `link_loss` gave its abort datagrams 26.0 and 25.9 µs after the fault
+before and 26.1 and 26.0 µs after, and `port_down` its ABORTED reports at 2.3 and
+2.6 µs before and 2.3 and 2.7 µs after.
+
+A stop of the link clock shorter than about 1.2 µs resets nothing, and the message in
+progress resumes, stretched by the held bit for a controller that samples with its
+own clock. The rule does not close this. A script over the reference model stretched
+300,000 random messages of an up link at a random bit from 16 to 95 by 1 to 300 bits:
+4,498 passed their own checks, and with the next sync word none was taken, one of them
+having a sync word at bit 96 but failing its own checks. The script was not kept, and the
+top-level controller cannot show a stretch, because it samples on the clock that
+stops. It is listed as a known issue.
