@@ -83,9 +83,8 @@ def parse_frame(words):
 def ret_crc8(message):
     # Bits [87:16] are taken as nine bytes in ascending order, bits [23:16] first.
     # Each byte enters MSB first (bit 23 before bit 16), although the wire sends the
-    # message LSB first. Polynomial 0x07, initial 0x00, no reflection, no final xor,
-    # which is CRC-8/SMBUS over those nine bytes.
-    crc = 0
+    # message LSB first. Polynomial 0x07, initial 0xFF, no reflection, no final xor.
+    crc = 0xFF
     for index in range(9):
         byte = (message >> (16 + 8 * index)) & 0xFF
         crc ^= byte
@@ -123,3 +122,18 @@ def decode_return(message):
 
 def return_bits(message):
     return [(message >> bit) & 1 for bit in range(RET_BITS)]
+
+
+def taken_returns(bits):
+    # A message counts only when the sync word of the next one follows it directly. A
+    # message cut by a link reset or a stopped clock is followed by a constant pair instead.
+    value = sum(bit << index for index, bit in enumerate(bits))
+    taken = []
+    for start in range(len(bits) - RET_BITS - 15):
+        window = value >> start
+        if (window >> RET_BITS) & 0xFFFF != RET_SYNC or window & 0xFFFF != RET_SYNC:
+            continue
+        fields = decode_return(window & ((1 << RET_BITS) - 1))
+        if fields["ok"]:
+            taken.append((start, fields))
+    return taken

@@ -74,7 +74,7 @@ def test_64_frames_of_64_bytes_fill_the_window():
 # return message
 
 def crc8_reference(data):
-    crc = 0
+    crc = 0xFF
     for byte in data:
         crc ^= byte
         for _ in range(8):
@@ -83,7 +83,7 @@ def crc8_reference(data):
 
 
 def test_crc8_reference_check_value():
-    assert crc8_reference(b"123456789") == 0xF4
+    assert crc8_reference(b"123456789") == 0xFB
 
 
 def message_reference(epoch, ack, nak, state, lane, units, tag, lane_state, cause):
@@ -114,6 +114,78 @@ def test_return_message_crc_changes_with_any_bit():
     for bit in range(16, 88):
         flipped = (base ^ (1 << bit)) & ((1 << 88) - 1)
         assert link.ret_crc8(flipped) != base >> 88
+
+
+def cut_message(message, bit, level):
+    rest = ((1 << 96) - 1) & ~((1 << bit) - 1)
+    return message | rest if level else message & ~rest
+
+
+def test_sync_word_followed_by_zeros_fails():
+    assert not link.decode_return(link.RET_SYNC)["ok"]
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_message_cut_in_sync_word_or_epoch_fails(seed):
+    rng = random.Random(seed)
+    message = link.encode_return(rng.randrange(256), rng.randrange(65536), rng.randrange(2),
+                                 rng.randrange(2), rng.randrange(8), rng.randrange(65536),
+                                 rng.randrange(65536), rng.randrange(6), rng.randrange(20))
+    for bit in range(16, 24):
+        for level in {0, (message >> (bit - 1)) & 1}:
+            cut = cut_message(message, bit, level)
+            assert cut == message or not link.decode_return(cut)["ok"]
+
+
+def test_message_cut_in_epoch_fails_for_every_epoch():
+    for epoch in range(256):
+        message = link.encode_return(epoch, 0, 0, 0, 0, 0, 0, 0, 0)
+        for bit in range(16, 24):
+            cut = cut_message(message, bit, 0)
+            assert cut == message or not link.decode_return(cut)["ok"]
+
+
+def up_message(rng, epoch, lane):
+    return link.encode_return(epoch, rng.randrange(65536), rng.randrange(2), 1, lane,
+                              rng.randrange(65536), rng.randrange(65536), rng.randrange(6),
+                              rng.randrange(20))
+
+
+@pytest.mark.parametrize("seed", range(40))
+def test_cut_message_is_never_taken(seed):
+    rng = random.Random(seed)
+    epoch = rng.randrange(256)
+    before, cut = up_message(rng, epoch, 3), up_message(rng, epoch, 4)
+    after = link.encode_return((epoch + 1) & 0xFF, 0, 0, 0, 0, 0, 0, 0, 0)
+    for bit in range(16, 96):
+        for level in (0, 1):
+            # cut, held, then the zeros that lead the first message after a link reset
+            bits = (link.return_bits(before) + link.return_bits(cut)[:bit] + [level] * 40
+                    + [0] * 96 + link.return_bits(after) + link.return_bits(before)[:16])
+            taken = [start for start, _ in link.taken_returns(bits)]
+            assert taken == [0, 96 + bit + 40 + 96], (bit, level)
+
+
+def test_sync_word_is_not_met_across_a_cut():
+    sync = link.return_bits(link.RET_SYNC)[:16]
+    assert sync not in ([0] * 16, [1] * 16)
+    # a constant after a cut can only close the sync word with its last bit, a 0
+    for held in range(1, 16):
+        for level in (0, 1):
+            if sync[16 - held:] == [level] * held:
+                assert (held, level) == (1, 0)
+    # nor does the sync word overlap itself, so a stretched one is not found again
+    for shift in range(1, 16):
+        assert sync[shift:] != sync[:16 - shift]
+
+
+def test_messages_on_a_running_pair_are_taken():
+    rng = random.Random(7)
+    messages = [up_message(rng, 5, lane) for lane in range(8)]
+    bits = [bit for message in messages for bit in link.return_bits(message)]
+    taken = link.taken_returns(bits)
+    assert [start for start, _ in taken] == [96 * index for index in range(7)]
+    assert [fields["lane"] for _, fields in taken] == list(range(7))
 
 
 def test_return_message_decode():

@@ -25,7 +25,7 @@ module tb_link_rx;
     logic [3:0]  fr_bytes;
     logic        fr_first;
     logic        fr_last;
-    logic        rq_valid = 1'b0;
+    logic        rq_valid;
     logic        rq_ready;
     logic        rq_kind;
     logic [2:0]  rq_lane;
@@ -51,6 +51,92 @@ module tb_link_rx;
         .MIN_WINDOW    (12)
     ) dut (.*);
 
+    // The return queue takes requests either from the tasks below or from a return
+    // table fed with lane states, as the task manager feeds it on the card.
+    logic        table_on = 1'b0;
+    logic        push_valid = 1'b0;
+    logic        push_kind;
+    logic [2:0]  push_lane;
+    logic [3:0]  push_units;
+    logic [15:0] push_tag;
+    logic [2:0]  push_state;
+    logic [4:0]  push_cause;
+    logic [7:0]  push_epoch;
+    logic        table_valid;
+    logic        table_kind;
+    logic [2:0]  table_lane;
+    logic [3:0]  table_units;
+    logic [15:0] table_tag;
+    logic [2:0]  table_state;
+    logic [4:0]  table_cause;
+    logic [7:0]  table_epoch;
+    logic        view_we = 1'b0;
+    logic [2:0]  view_lane;
+    logic [15:0] view_tag;
+    logic [2:0]  view_state;
+    logic [4:0]  view_cause;
+    logic [7:0]  epoch_in;
+    logic [7:0]  epoch_of;
+    logic        new_epoch;
+    logic        drop_busy;
+
+    always_ff @(posedge clk_core)
+        epoch_in <= link_epoch;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            epoch_of  <= '0;
+            new_epoch <= 1'b0;
+        end else begin
+            epoch_of  <= epoch_in;
+            new_epoch <= epoch_in != epoch_of;
+        end
+    end
+
+    task_ret #(.LINK(1'b0)) return_table (
+        .clk        (clk_core),
+        .rst        (rst_core),
+        .epoch      (epoch_of),
+        .epoch_next (epoch_in),
+        .new_epoch  (new_epoch),
+        .link_lost  (link_lost),
+        .cr_valid   (8'd0),
+        .cr_link    (8'd0),
+        .cr_units   (32'd0),
+        .cr_epoch   (64'd0),
+        .drop_valid (1'b0),
+        .drop_lane  (3'd0),
+        .drop_units (4'd0),
+        .drop_epoch (8'd0),
+        .drop_busy  (drop_busy),
+        .view_we    (view_we),
+        .view_lane  (view_lane),
+        .view_tag   (view_tag),
+        .view_state (view_state),
+        .view_cause (view_cause),
+        .view_epoch (epoch_of),
+        .rq_valid   (table_valid),
+        .rq_ready   (rq_ready & table_on),
+        .rq_kind    (table_kind),
+        .rq_lane    (table_lane),
+        .rq_units   (table_units),
+        .rq_tag     (table_tag),
+        .rq_state   (table_state),
+        .rq_cause   (table_cause),
+        .rq_epoch   (table_epoch)
+    );
+
+    always_comb begin
+        if (table_on)
+            {rq_valid, rq_kind, rq_lane, rq_units, rq_tag, rq_state, rq_cause, rq_epoch} =
+                {table_valid, table_kind, table_lane, table_units, table_tag, table_state,
+                 table_cause, table_epoch};
+        else
+            {rq_valid, rq_kind, rq_lane, rq_units, rq_tag, rq_state, rq_cause, rq_epoch} =
+                {push_valid, push_kind, push_lane, push_units, push_tag, push_state, push_cause,
+                 push_epoch};
+    end
+
     int errors = 0;
 
     task automatic fail(input string text);
@@ -71,7 +157,7 @@ module tb_link_rx;
 
     function automatic logic [7:0] crc8(input logic [95:0] message);
         logic [7:0] crc;
-        crc = '0;
+        crc = 8'hFF;
         for (int b = 0; b < 9; b++) begin
             crc = crc ^ message[16 + 8*b +: 8];
             for (int i = 0; i < 8; i++)
@@ -137,8 +223,18 @@ module tb_link_rx;
         w.push_back(crc32_bytes(bytes));
     endfunction
 
-    // return pair decoder
-    logic [95:0] ret_shift;
+    // Return pair decoder. A message is taken only when the sync word of the next one follows
+    // it, as the controller rules ask, so the window holds a message and 16 more bits.
+    function automatic logic message_good(input logic [95:0] message);
+        return message[15:0] == 16'h5AC3 && crc8(message) == message[95:88] && !message[43]
+               && !message[47];
+    endfunction
+
+    function automatic logic window_taken(input logic [111:0] window);
+        return message_good(window[95:0]) && window[111:96] == 16'h5AC3;
+    endfunction
+
+    logic [111:0] ret_shift;
     int          ret_phase = -1;
     int          msg_count = 0;
     int          bad_msgs = 0;
@@ -155,11 +251,13 @@ module tb_link_rx;
     int msg_phase = -1;
 
     always @(posedge sclk) begin
-        logic [95:0] m;
-        logic        good;
-        m = {ret_bits, ret_shift[95:2]};
-        ret_shift <= m;
-        good = m[15:0] == 16'h5AC3 && crc8(m) == m[95:88];
+        logic [111:0] w;
+        logic [95:0]  m;
+        logic         good;
+        w = {ret_bits, ret_shift[111:2]};
+        m = w[95:0];
+        ret_shift <= w;
+        good = window_taken(w);
         if (msg_phase < 0) begin
             if (good)
                 msg_phase <= 0;
@@ -185,6 +283,58 @@ module tb_link_rx;
                     c_cause[l]  <= m[87:83];
                 end
             end
+        end
+    end
+
+    // Cut messages. No window may be taken while the link domain was in reset in one of
+    // its clocks. Every message taken is also cut after each of its bits from the end of
+    // the sync word on, with the rest and the 16 bits after it held at 0 and at 1, as a
+    // reset or a stopped clock leaves the pair, and none of these may be taken either.
+    // The cuts that pass the message's own checks are counted.
+    int          reset_lengths[2] = '{1, 50};
+    logic [55:0] reset_history = '0;
+    int          reset_cut_passed = 0;
+    int          cut_passed = 0;
+    int          cut_taken = 0;
+    int          cut_checked = 0;
+
+    always @(posedge sclk) begin
+        logic [111:0] w;
+        logic [55:0]  seen;
+        int           first;
+        w = {ret_bits, ret_shift[111:2]};
+        seen = {dut.rst_link, reset_history[55:1]};
+        reset_history <= seen;
+        if (|seen && window_taken(w)) begin
+            first = 0;
+            while (!seen[first])
+                first++;
+            fail($sformatf("message cut by a reset at bit %0d is taken: %h", 2 * first, w));
+            reset_cut_passed <= reset_cut_passed + 1;
+        end
+    end
+
+    always @(posedge sclk) begin
+        logic [111:0] w;
+        w = {ret_bits, ret_shift[111:2]};
+        if (msg_phase == 47 && window_taken(w)) begin
+            for (int c = 16; c < 96; c++) begin
+                for (int hold = 0; hold <= 1; hold++) begin
+                    logic [111:0] mask;
+                    logic [111:0] cut;
+                    mask = ~(112'd0) << c;
+                    cut = (hold == 1) ? (w | mask) : (w & ~mask);
+                    if (message_good(cut[95:0]))
+                        cut_passed++;
+                    if (window_taken(cut)) begin
+                        if (cut_taken < 5)
+                            fail($sformatf("message cut at bit %0d held at %0d is taken: %h", c,
+                                           hold, cut));
+                        cut_taken++;
+                    end
+                end
+            end
+            cut_checked++;
         end
     end
 
@@ -340,16 +490,27 @@ module tb_link_rx;
     task automatic push_rq(input logic kind, input int lane, input int units, input logic [15:0] tag,
                            input logic [2:0] state, input logic [4:0] cause, input logic [7:0] epoch);
         @(posedge clk_core);
-        rq_valid <= 1'b1;
-        rq_kind  <= kind;
-        rq_lane  <= 3'(lane);
-        rq_units <= 4'(units);
-        rq_tag   <= tag;
-        rq_state <= state;
-        rq_cause <= cause;
-        rq_epoch <= epoch;
+        push_valid <= 1'b1;
+        push_kind  <= kind;
+        push_lane  <= 3'(lane);
+        push_units <= 4'(units);
+        push_tag   <= tag;
+        push_state <= state;
+        push_cause <= cause;
+        push_epoch <= epoch;
         do @(posedge clk_core); while (!rq_ready);
-        rq_valid <= 1'b0;
+        push_valid <= 1'b0;
+    endtask
+
+    task automatic write_view(input int lane, input logic [15:0] tag, input logic [2:0] state,
+                              input logic [4:0] cause);
+        view_we    <= 1'b1;
+        view_lane  <= 3'(lane);
+        view_tag   <= tag;
+        view_state <= state;
+        view_cause <= cause;
+        @(posedge clk_core);
+        view_we <= 1'b0;
     endtask
 
     // return credits as the core would
@@ -528,7 +689,7 @@ module tb_link_rx;
         bit_offset = 2;
 
         // crc-8 against two vectors of the reference model
-        if (crc8(96'hd88abeef00ab331234055ac3) != 8'hd8)
+        if (crc8(96'hd78abeef00ab331234055ac3) != 8'hd7)
             fail("crc8 vector");
         begin
             byte unsigned v[$];
@@ -809,6 +970,10 @@ module tb_link_rx;
             if (c_units[4] != 5)
                 fail($sformatf("epoch sweep %0d: units %0d before the new epoch", d, c_units[4]));
             epoch_before = c_epoch;
+
+            // The new epoch follows the break by 12 clocks. It must not fall in the
+            // snapshot clock, in which no request is read, so the break is held to slot 26.
+            do @(posedge sclk); while (dut.ret.slot != 6'd26);
             fork
                 begin
                     align_break = 1'b1;
@@ -834,6 +999,68 @@ module tb_link_rx;
                  read_meets, write_meets);
         if (read_meets == 0 || write_meets == 0)
             fail("epoch sweep: a state request never met a new epoch in its read or write clock");
+
+        // A lane state written in any core clock around a link reset reaches the return
+        // pair once the link is up again. The second sweep resets a link that is still
+        // training after a loss, which keeps its epoch.
+        $display("case release_sweep");
+        table_on = 1'b1;
+        for (int training = 0; training < 2; training++) begin
+            for (int d = 0; d < 32; d++) begin
+                logic [15:0] tag;
+                int          t;
+                tag = 16'hc000 + 16'(32 * training + d);
+                @(posedge clk_core);
+                write_view(0, tag, 3'd1, 5'd0);
+                t = 0;
+                while (!(c_tag[0] == tag && c_lstate[0] == 3'd1) && t < 2000) begin
+                    @(posedge sclk);
+                    t++;
+                end
+                if (t == 2000)
+                    fail($sformatf("release sweep %0d %0d: open state not reported", training, d));
+                if (training == 1) begin
+                    pulse_link_reset(300);
+                    wait_train();
+                    repeat (2000) @(posedge sclk);
+                end
+                @(posedge clk_core);
+                fork
+                    begin
+                        repeat (24) @(posedge clk_core);
+                        sclk_rst <= 1'b1;
+                        repeat (50) @(posedge sclk);
+                        sclk_rst <= 1'b0;
+                    end
+                    begin
+                        repeat (d) @(posedge clk_core);
+                        write_view(0, tag, 3'd4, 5'd18);
+                    end
+                join
+                wait_up(400);
+                repeat (1200) @(posedge sclk);
+                if (c_tag[0] != tag || c_lstate[0] != 3'd4 || c_cause[0] != 5'd18)
+                    fail($sformatf("release sweep %0d, written %0d clocks from the reset: tag %h state %0d cause %0d",
+                                   training, d - 23, c_tag[0], c_lstate[0], c_cause[0]));
+            end
+        end
+        table_on = 1'b0;
+
+        // a link reset of one clock and of 50 clocks in each clock of a return message
+        $display("case reset_cut");
+        foreach (reset_lengths[i]) begin
+            for (int slot = 0; slot < 48; slot++) begin
+                do @(posedge sclk); while (dut.ret.slot != 6'(slot));
+                sclk_rst <= 1'b1;
+                repeat (reset_lengths[i]) @(posedge sclk);
+                sclk_rst <= 1'b0;
+                wait_up(400);
+            end
+        end
+        $display("cut messages taken: %0d of the reset sweep, %0d of %0d messages each cut after every bit (%0d cuts pass their own checks)",
+                 reset_cut_passed, cut_taken, cut_checked, cut_passed);
+        if (cut_taken > 0)
+            fail($sformatf("%0d cut messages are taken", cut_taken));
 
         $display("crc_errors %0d nak_frames %0d frames_accepted %0d retrains %0d epoch %0d",
                  crc_errors, nak_frames, frames_accepted, retrains, link_epoch);
