@@ -328,8 +328,7 @@ module udp_mac (
     end
 
     // The station MAC, the card IP and its half sum are taken once per frame, in the last
-    // preamble cycle, so a register write never changes a frame in progress. card_ip and
-    // card_sum arrive as one registered pair, so the checksums match the header.
+    // preamble cycle. They change only at an enable of the port, while it is down.
     logic        header_load;
     logic        header_udp;
     logic        header_arp;
@@ -491,7 +490,9 @@ module udp_mac (
         word        <= word_load ? ram_out : {word[7:0], word[31:8]};
     end
 
-    assign buf_release = frame_done || send_state == SEND_IDLE && send_loaded && port_down;
+    // A staged datagram is released only when it has been sent. Its lane may already have
+    // reported the task done, so a port that is down keeps its buffers until it is up again.
+    assign buf_release = frame_done;
     assign arp_done    = reply_done || send_state == SEND_IDLE && arp_valid && port_down;
 
     // The counters are kept in clk_core. Each sent frame toggles sent_toggle, and its length
@@ -527,13 +528,10 @@ module udp_mac (
                 // a pending ARP reply goes ahead of the next datagram, and a down port drops it
                 SEND_IDLE: begin
                     send_count <= '0;
-                    if (port_down) begin
-                        if (send_loaded)
-                            send_buf <= ~send_buf;
-                    end else if (arp_valid) begin
+                    if (!port_down && arp_valid) begin
                         send_arp   <= 1'b1;
                         send_state <= SEND_BUILD;
-                    end else if (send_loaded) begin
+                    end else if (!port_down && send_loaded) begin
                         send_arp   <= 1'b0;
                         send_state <= SEND_BUILD;
                     end

@@ -5,7 +5,7 @@ module udp_mac_tb;
     localparam int LANES      = 8;
     localparam int PORTS      = 4;
     localparam int DESC_WIDTH = 242;
-    localparam int MAX_DG     = 80;
+    localparam int MAX_DG     = 200;
     localparam int MAX_BYTES  = 1456;
 
     int errors = 0;
@@ -219,8 +219,23 @@ module udp_mac_tb;
         assign eth_rxd[4*p +: 4] = nibble;
     end
 
-    logic [PORTS*48-1:0] station_mac;
+    // management settings
     localparam logic [31:0] CARD_IP = 32'h0A000002;
+
+    logic [PORTS*48-1:0] station_mac;
+    logic [31:0]         card_ip = CARD_IP;
+    logic [PORTS-1:0]    rxc_fault = '0;
+    logic [47:0]         expect_station [PORTS];
+    logic [31:0]         expect_card_ip [PORTS];
+
+    initial begin
+        for (int p = 0; p < PORTS; p++) begin
+            station_mac[48*p +: 48] = 48'h0200_0000_0000 + 48'(p);
+            expect_station[p] = 48'h0200_0000_0000 + 48'(p);
+            expect_card_ip[p] = CARD_IP;
+        end
+    end
+
 
     // each lane's read port goes through a sender and a register stage, as on the card
     logic [LANES-1:0]    rs_valid;
@@ -275,10 +290,6 @@ module udp_mac_tb;
         );
     end
 
-    for (genvar p = 0; p < PORTS; p++) begin : g_station
-        assign station_mac[48*p +: 48] = 48'h0200_0000_0000 + 48'(p);
-    end
-
     udp_mac_top #(
         .LANES (LANES),
         .PORTS (PORTS)
@@ -297,8 +308,8 @@ module udp_mac_tb;
         .rs_taken      (rs_taken),
         .rs_cleared    (rs_cleared),
         .station_mac   (station_mac),
-        .card_ip       (CARD_IP),
-        .rxc_fault     (4'b0),
+        .card_ip       (card_ip),
+        .rxc_fault     (rxc_fault),
         .port_down     (port_down),
         .inband_status (inband_status),
         .frames_sent   (frames_sent),
@@ -346,16 +357,14 @@ module udp_mac_tb;
 
     // transmitted frames in order: start time and kind (1 is an ARP reply)
     realtime frame_start [PORTS];
-    realtime tx_start [PORTS][64];
-    bit      tx_kind [PORTS][64];
+    realtime tx_start [PORTS][256];
+    bit      tx_kind [PORTS][256];
     int      tx_frames [PORTS];
     int      arp_replies [PORTS];
     logic [47:0] arp_expect_mac [PORTS];
     logic [31:0] arp_expect_ip [PORTS];
 
     task automatic check_arp(input int port, input logic [7:0] frame [1600], input int size);
-        logic [47:0] station;
-        station = 48'h0200_0000_0000 + 48'(port);
         arp_replies[port]++;
         if (size != 64)
             fail($sformatf("port %0d ARP reply of %0d bytes", port, size));
@@ -363,9 +372,9 @@ module udp_mac_tb;
             fail($sformatf("port %0d ARP reply destination MAC", port));
         if ({frame[14], frame[15], frame[16], frame[17], frame[18], frame[19], frame[20], frame[21]} !== 64'h0001_0800_0604_0002)
             fail($sformatf("port %0d ARP reply fixed fields", port));
-        if ({frame[22], frame[23], frame[24], frame[25], frame[26], frame[27]} !== station)
+        if ({frame[22], frame[23], frame[24], frame[25], frame[26], frame[27]} !== expect_station[port])
             fail($sformatf("port %0d ARP reply sender MAC", port));
-        if ({frame[28], frame[29], frame[30], frame[31]} !== CARD_IP)
+        if ({frame[28], frame[29], frame[30], frame[31]} !== expect_card_ip[port])
             fail($sformatf("port %0d ARP reply sender IP", port));
         if ({frame[32], frame[33], frame[34], frame[35], frame[36], frame[37]} !== arp_expect_mac[port])
             fail($sformatf("port %0d ARP reply target MAC", port));
@@ -397,7 +406,7 @@ module udp_mac_tb;
         if (crc32(frame, size - 4) !== {frame[size-1], frame[size-2], frame[size-3], frame[size-4]})
             fail($sformatf("port %0d bad FCS", port));
 
-        if ({frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} !== 48'h0200_0000_0000 + 48'(port))
+        if ({frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} !== expect_station[port])
             fail($sformatf("port %0d source MAC", port));
         tx_kind[port][tx_frames[port]] = {frame[12], frame[13]} == 16'h0806;
         tx_start[port][tx_frames[port]] = frame_start[port];
@@ -417,7 +426,7 @@ module udp_mac_tb;
             fail($sformatf("port %0d identification %0d, expected %0d", port, {frame[18], frame[19]},
                            next_ident[port]));
         next_ident[port]++;
-        if ({frame[26], frame[27], frame[28], frame[29]} !== CARD_IP)
+        if ({frame[26], frame[27], frame[28], frame[29]} !== expect_card_ip[port])
             fail($sformatf("port %0d source IP", port));
 
         udp_len = {frame[38], frame[39]};
@@ -561,6 +570,12 @@ module udp_mac_tb;
         @(negedge clk_tx);
         if (lane_head[lane] < 0)
             lane_head[lane] = n;
+    endtask
+
+    // waits up to the given time for datagram n to be sent
+    task automatic wait_sent(input int n, input int limit_ns);
+        for (int t = 0; t < limit_ns / 100 && !dg_sent[n]; t++)
+            #100;
     endtask
 
     // time of the first frame on a port after frame number 'after', or 0 when none has started
@@ -809,6 +824,77 @@ module udp_mac_tb;
             $display("full load: frame intervals %0.1f %0.1f %0.1f %0.1f ns", tx_start[0][mark[0] + 5] - tx_start[0][mark[0] + 4],
                      tx_start[1][mark[1] + 5] - tx_start[1][mark[1] + 4], tx_start[2][mark[2] + 5] - tx_start[2][mark[2] + 4],
                      tx_start[3][mark[3] + 5] - tx_start[3][mark[3] + 4]);
+        end
+
+        // A port that goes down keeps what it has staged and sends it once it is up again. The
+        // fault reaches the MAC one clk_tx cycle later in each pass, from before the pick of the
+        // datagram to after the start of its frame, so it meets every cycle around the release.
+        begin
+            int n;
+            int missed;
+            missed = 0;
+            for (int k = 0; k < 72; k++) begin
+                n = dg_count;
+                queue(4, 1, 40);
+                repeat (k) @(negedge clk_tx);
+                rxc_fault[1] = 1'b1;
+                #2000;
+                rxc_fault[1] = 1'b0;
+                wait_sent(n, 20000);
+                if (!dg_sent[n]) begin
+                    missed++;
+                    dg_dropped[n] = 1'b1;
+                    if (lane_head[4] == n)
+                        lane_head[4] = next_of(4, n + 1);
+                end
+            end
+            if (missed != 0)
+                fail($sformatf("port 1 lost %0d of 72 datagrams to a fault placed around their release", missed));
+        end
+
+        // The last datagram of a lane is staged behind a full one on the wire, and the PHY
+        // reports link down for 10 us from 4 us after the release, past the end of that frame.
+        begin
+            int first;
+            first = dg_count;
+            queue(4, 1, MAX_BYTES);
+            queue(4, 1, 75);
+            wait (lane_head[4] < 0);
+            if (eth_tx_ctl[1] !== 1'b1 || dg_sent[first])
+                fail("port 1 was not sending the first datagram when the second was released");
+            #4000;
+            status[1] = 4'b1100;
+            #10000;
+            status[1] = 4'b1101;
+            wait_sent(first + 1, 40000);
+            for (int n = first; n < first + 2; n++)
+                if (!dg_sent[n]) begin
+                    fail($sformatf("port 1 datagram %0d staged before a link down was never sent", n - first));
+                    dg_dropped[n] = 1'b1;
+                end
+        end
+
+        // a core reset held past the end of the frame that port 2 sends while it holds another
+        begin
+            int first;
+            first = dg_count;
+            queue(0, 2, MAX_BYTES);
+            queue(5, 2, 60);
+            wait (lane_head[0] < 0 && lane_head[5] < 0);
+            if (eth_tx_ctl[2] !== 1'b1)
+                fail("port 2 was not sending when both datagrams had been released");
+            @(negedge clk_core);
+            rst_core = 1'b1;
+            #15000;
+            @(negedge clk_core);
+            rst_core = 1'b0;
+            wait_sent(first, 40000);
+            wait_sent(first + 1, 40000);
+            for (int n = first; n < first + 2; n++)
+                if (!dg_sent[n]) begin
+                    fail($sformatf("port 2 datagram %0d staged before a core reset was never sent", n - first));
+                    dg_dropped[n] = 1'b1;
+                end
         end
 
         for (int n = 0; n < dg_count; n++) begin
