@@ -19,10 +19,13 @@ module udp_mac_top #(
     output logic [LANES-1:0]            rs_taken,
     output logic [LANES-1:0]            rs_cleared,
 
+    // settings from management, loaded by each port at its enable
     input  logic [PORTS*48-1:0]         station_mac,
     input  logic [31:0]                 card_ip,
+    input  logic [PORTS-1:0]            port_enable,
     input  logic [PORTS-1:0]            rxc_fault,
     output logic [PORTS-1:0]            port_down,
+    output logic [PORTS-1:0]            port_lost,
     output logic [PORTS*4-1:0]          inband_status,
     output logic [PORTS*16-1:0]         frames_sent,
     output logic [PORTS*16-1:0]         bytes_sent,
@@ -123,20 +126,6 @@ module udp_mac_top #(
         .desc_ip_sum      (desc_ip_sum),
         .desc_udp_sum     (desc_udp_sum)
     );
-
-    // The card IP and the folded sum of its halves are registered as a pair for every port,
-    // so a frame that takes both in one cycle has a checksum that matches its header.
-    logic [31:0] card_ip_tx;
-    logic [31:0] card_ip_pair;
-    logic [16:0] card_halves;
-    logic [15:0] card_sum;
-
-    always_ff @(posedge clk_tx) begin
-        card_ip_tx   <= card_ip;
-        card_halves  <= 17'(card_ip[31:16]) + 17'(card_ip[15:0]);
-        card_ip_pair <= card_ip_tx;
-        card_sum     <= card_halves[15:0] + 16'(card_halves[16]);
-    end
 
     // Lane queues. Each lane's words are registered on entry and wait here, beside the
     // stager, in 16 entries whose reads go back to the lane as a running count. A cancel
@@ -329,7 +318,7 @@ module udp_mac_top #(
         logic        rst_request;
         logic [1:0]  rst_port;
         logic        down_synced;
-        logic [1:0]  settled;
+        logic        fault_core;
         logic        rst_events;
 
         // A port reset from management takes the port's share of clk_tx, its RXC domain and
@@ -355,17 +344,44 @@ module udp_mac_top #(
         reset_sync rxc_reset (.clk(eth_rxc[p]), .rst_in(rst_port[1]), .rst_out(rst_rxc));
         reset_sync events_reset (.clk(clk_core), .rst_in(rst_port[1]), .rst_out(rst_events));
 
-        // the mac sees its port down while it is in reset and until the synchronizer has filled
-        sync_bit down_sync (.clk(clk_tx), .rst(rst_port[1]), .d(port_down[p]), .q(down_synced));
+        // Enable, station MAC and card IP in clk_tx. The port takes management values only
+        // here and in its RXC copies, in the cycle after the synchronized enable rises. A
+        // register write comes at least one SPI transaction away from a change of the
+        // enable, so the values are stable when they are loaded.
+        logic        enable_tx;
+        logic        enable_tx_last;
+        logic [47:0] mac_tx;
+        logic [31:0] ip_tx;
+        logic [16:0] ip_halves;
+        logic [15:0] ip_sum;
+
+        sync_bit enable_tx_sync (.clk(clk_tx), .rst(rst_port[1]), .d(port_enable[p]), .q(enable_tx));
 
         always_ff @(posedge clk_tx or posedge rst_port[1]) begin
-            if (rst_port[1])
-                settled <= '0;
-            else
-                settled <= {settled[0], 1'b1};
+            if (rst_port[1]) begin
+                enable_tx_last <= 1'b0;
+                mac_tx         <= '0;
+                ip_tx          <= '0;
+            end else begin
+                enable_tx_last <= enable_tx;
+                if (enable_tx && !enable_tx_last) begin
+                    mac_tx <= station_mac[48*p +: 48];
+                    ip_tx  <= card_ip;
+                end
+            end
         end
 
-        assign down_tx = down_synced | ~settled[1];
+        // the sum follows ip_tx two cycles late, and a header loads eight cycles after the port is up
+        always_ff @(posedge clk_tx) begin
+            ip_halves <= 17'(ip_tx[31:16]) + 17'(ip_tx[15:0]);
+            ip_sum    <= ip_halves[15:0] + 16'(ip_halves[16]);
+        end
+
+        // The port is up from the cycle after the load, which also gives the down synchronizer,
+        // cleared to up by a port reset, time to fill.
+        sync_bit down_sync (.clk(clk_tx), .rst(rst_port[1]), .d(fault_core), .q(down_synced));
+
+        assign down_tx = down_synced | ~enable_tx_last;
 
         // receive: PAUSE and ARP requests, then each crosses in its own held handshake
         logic        rx_good;
@@ -383,6 +399,28 @@ module udp_mac_top #(
         logic [47:0] arp_mac_tx;
         logic [31:0] arp_ip_tx;
 
+        // enable, station MAC and card IP in RXC, for the receiver's compares
+        logic        enable_rxc;
+        logic        enable_rxc_last;
+        logic [47:0] mac_rxc;
+        logic [31:0] ip_rxc;
+
+        sync_bit enable_rxc_sync (.clk(eth_rxc[p]), .rst(rst_rxc), .d(port_enable[p]), .q(enable_rxc));
+
+        always_ff @(posedge eth_rxc[p] or posedge rst_rxc) begin
+            if (rst_rxc) begin
+                enable_rxc_last <= 1'b0;
+                mac_rxc         <= '0;
+                ip_rxc          <= '0;
+            end else begin
+                enable_rxc_last <= enable_rxc;
+                if (enable_rxc && !enable_rxc_last) begin
+                    mac_rxc <= station_mac[48*p +: 48];
+                    ip_rxc  <= card_ip;
+                end
+            end
+        end
+
         eth_rx receiver (
             .clk           (eth_rxc[p]),
             .rst           (rst_rxc),
@@ -391,8 +429,8 @@ module udp_mac_top #(
             .rx_er         (rx_er),
             .status_valid  (status_valid),
             .status_nibble (status_nibble),
-            .station_mac   (station_mac[48*p +: 48]),
-            .card_ip       (card_ip),
+            .station_mac   (mac_rxc),
+            .card_ip       (ip_rxc),
             .frame_good    (rx_good),
             .frame_bad     (rx_bad),
             .pause_valid   (pause_rxc),
@@ -423,7 +461,9 @@ module udp_mac_top #(
         // A request in a frame that started before the port's first good in-band status is not
         // passed on. The status in the gap after that frame is taken before the receiver has
         // checked the frame, and left to the MAC the drop depended on whether the port-up
-        // state, which crosses through clk_core, reached clk_tx before the request did.
+        // state, which crosses through clk_core, reached clk_tx before the request did. A frame
+        // that started while the port was disabled, or before its RXC copies were loaded, is
+        // not answered either.
         logic arp_taken;
         logic frame_on;
         logic good_at_start;
@@ -435,7 +475,7 @@ module udp_mac_top #(
             end else begin
                 frame_on <= rx_dv;
                 if (rx_dv && !frame_on)
-                    good_at_start <= good_rxc;
+                    good_at_start <= good_rxc && enable_rxc_last;
             end
         end
 
@@ -476,9 +516,9 @@ module udp_mac_top #(
             .desc_no_pad      (desc_no_pad),
             .desc_ip_sum      (desc_ip_sum),
             .desc_udp_sum     (desc_udp_sum),
-            .station_mac      (station_mac[48*p +: 48]),
-            .card_ip          (card_ip_pair),
-            .card_sum         (card_sum),
+            .station_mac      (mac_tx),
+            .card_ip          (ip_tx),
+            .card_sum         (ip_sum),
             .port_down        (down_tx),
             .pause_valid      (pause_tx),
             .pause_quanta     (quanta_tx),
@@ -528,16 +568,20 @@ module udp_mac_top #(
         sync_bit good_sync (.clk(clk_core), .rst(rst_core_ports), .d(good_rxc), .q(good_core));
         sync_bit #(.WIDTH(4)) status_sync (.clk(clk_core), .rst(rst_core_ports), .d(status_rxc), .q(inband_status[4*p +: 4]));
 
-        // registered, so the clk_tx synchronizer behind it never sees a glitch
-        logic down_next;
+        // The fault is registered, so the clk_tx synchronizer behind it never sees a glitch.
+        // port_down adds the enable for the tasks and the status registers only.
+        logic fault_next;
 
-        assign down_next = ~good_core | rxc_fault[p];
+        assign fault_next = ~good_core | rxc_fault[p];
 
         always_ff @(posedge clk_core or posedge rst_core_ports) begin
-            if (rst_core_ports)
+            if (rst_core_ports) begin
+                fault_core   <= 1'b1;
                 port_down[p] <= 1'b1;
-            else
-                port_down[p] <= down_next;
+            end else begin
+                fault_core   <= fault_next;
+                port_down[p] <= fault_next | ~port_enable[p];
+            end
         end
 
         // receive events, where a request that finds a reply still pending is dropped
@@ -582,7 +626,15 @@ module udp_mac_top #(
         logic [2:0]  sent_wait;
         logic [10:0] add_amount;
 
-        assign down_event = down_next && !port_down[p];
+        // a disable takes the port down without a count or an alert
+        assign down_event = fault_next && !port_down[p] && port_enable[p];
+
+        always_ff @(posedge clk_core or posedge rst_core_ports) begin
+            if (rst_core_ports)
+                port_lost[p] <= 1'b0;
+            else
+                port_lost[p] <= down_event;
+        end
 
         always_ff @(posedge clk_core or posedge rst_events) begin
             if (rst_events)

@@ -41,6 +41,7 @@ module mgmt #(
     input  logic [1:0]    link_lost,
     input  logic [15:0]   link_epoch,
     input  logic [31:0]   link_ack,
+    input  logic [3:0]    port_lost,
     input  logic [23:0]   port_status,
     input  logic [7:0]    lane_owned,
     input  logic [7:0]    lane_owner_link,
@@ -284,6 +285,7 @@ module mgmt #(
     logic [1:0]  link_lost_in;
     logic [15:0] link_epoch_in;
     logic [31:0] link_ack_in;
+    logic [3:0]  port_lost_in;
     logic [23:0] port_status_in;
 
     always_ff @(posedge clk_core) begin
@@ -291,13 +293,13 @@ module mgmt #(
         link_lost_in   <= link_lost;
         link_epoch_in  <= link_epoch;
         link_ack_in    <= link_ack;
+        port_lost_in   <= port_lost;
         port_status_in <= port_status;
     end
 
     // alerts
     logic [1:0]  link_lost_last;
     logic [15:0] link_epoch_last;
-    logic [3:0]  port_up_last;
     logic [3:0]  port_up;
     logic        primed;
     logic        flash_done;
@@ -312,7 +314,7 @@ module mgmt #(
         alert_event[1:0]  = link_lost_in & ~link_lost_last;
         alert_event[2]    = link_epoch_in[7:0] != link_epoch_last[7:0];
         alert_event[3]    = link_epoch_in[15:8] != link_epoch_last[15:8];
-        alert_event[7:4]  = port_up_last & ~port_up;
+        alert_event[7:4]  = port_lost_in;
         alert_event[8]    = flash_done;
         alert_event[9]    = flash_refused_event;
         alert_event[10]   = jump_fail_event;
@@ -341,13 +343,11 @@ module mgmt #(
         if (rst_core) begin
             link_lost_last  <= '0;
             link_epoch_last <= '0;
-            port_up_last    <= '0;
             alert           <= '0;
             bmc_alert_n     <= 1'b1;
         end else begin
             link_lost_last  <= link_lost_in;
             link_epoch_last <= link_epoch_in;
-            port_up_last    <= port_up;
             if (write_alert)
                 alert <= (alert & ~write_data[12:0]) | alert_event;
             else

@@ -427,6 +427,7 @@ module qf_card_top (
 
     // task manager and distributor
     logic [PORTS-1:0]        port_down;
+    logic [PORTS-1:0]        port_lost;
     logic [PORTS-1:0]        task_port_down;
     logic [LANES-1:0]        cfg_we;
     logic [LANES*6-1:0]      cfg_addr;
@@ -814,6 +815,7 @@ module qf_card_top (
     // ethernet ports
     logic [PORTS*48-1:0] station_mac;
     logic [31:0]         card_ip;
+    logic [PORTS-1:0]    port_enable;
     logic [PORTS*4-1:0]  inband_status;
     logic [PORTS*16-1:0] frames_sent;
     logic [PORTS*16-1:0] bytes_sent;
@@ -842,8 +844,10 @@ module qf_card_top (
         .rs_cleared    (rs_cleared),
         .station_mac   (station_mac),
         .card_ip       (card_ip),
+        .port_enable   (port_enable),
         .rxc_fault     (rxc_fault),
         .port_down     (port_down),
+        .port_lost     (port_lost),
         .inband_status (inband_status),
         .frames_sent   (frames_sent),
         .bytes_sent    (bytes_sent),
@@ -863,7 +867,6 @@ module qf_card_top (
     );
 
     // management
-    logic [3:0]    port_enable;
     logic [23:0]   port_status;
     logic          mdio_o;
     logic          mdio_oe;
@@ -944,6 +947,7 @@ module qf_card_top (
         .link_lost       (link_lost),
         .link_epoch      (link_epoch),
         .link_ack        (link_ack),
+        .port_lost       (port_lost),
         .port_status     (port_status),
         .lane_owned      (8'd0),
         .lane_owner_link (8'd0),

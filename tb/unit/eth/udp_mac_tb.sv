@@ -219,23 +219,32 @@ module udp_mac_tb;
         assign eth_rxd[4*p +: 4] = nibble;
     end
 
-    // management settings
+    // management settings, which the ports load at each enable
     localparam logic [31:0] CARD_IP = 32'h0A000002;
 
     logic [PORTS*48-1:0] station_mac;
     logic [31:0]         card_ip = CARD_IP;
+    logic [PORTS-1:0]    port_enable = '1;
     logic [PORTS-1:0]    rxc_fault = '0;
+    logic [PORTS-1:0]    port_lost;
+    logic [63:0]         down_transitions;
     logic [47:0]         expect_station [PORTS];
     logic [31:0]         expect_card_ip [PORTS];
+    int                  lost_count [PORTS];
 
     initial begin
         for (int p = 0; p < PORTS; p++) begin
             station_mac[48*p +: 48] = 48'h0200_0000_0000 + 48'(p);
             expect_station[p] = 48'h0200_0000_0000 + 48'(p);
             expect_card_ip[p] = CARD_IP;
+            lost_count[p] = 0;
         end
     end
 
+    always @(posedge clk_core)
+        for (int p = 0; p < PORTS; p++)
+            if (port_lost[p] === 1'b1)
+                lost_count[p]++;
 
     // each lane's read port goes through a sender and a register stage, as on the card
     logic [LANES-1:0]    rs_valid;
@@ -309,8 +318,10 @@ module udp_mac_tb;
         .rs_cleared    (rs_cleared),
         .station_mac   (station_mac),
         .card_ip       (card_ip),
+        .port_enable   (port_enable),
         .rxc_fault     (rxc_fault),
         .port_down     (port_down),
+        .port_lost     (port_lost),
         .inband_status (inband_status),
         .frames_sent   (frames_sent),
         .bytes_sent    (bytes_sent),
@@ -324,7 +335,8 @@ module udp_mac_tb;
         .fcs_errors      (fcs_errors),
         .pause_received  (pause_received),
         .arp_answered    (arp_answered),
-        .arp_dropped     (arp_dropped)
+        .arp_dropped     (arp_dropped),
+        .down_transitions (down_transitions)
     );
 
     // phy receiver models
@@ -895,6 +907,119 @@ module udp_mac_tb;
                     fail($sformatf("port 2 datagram %0d staged before a core reset was never sent", n - first));
                     dg_dropped[n] = 1'b1;
                 end
+        end
+
+        // Port 0 disabled while it sends: it reads down, starts no frame after the one in
+        // progress, answers no ARP request, and the disable is neither counted nor reported
+        // as lost. What it has staged goes out after the enable.
+        begin
+            int      first;
+            int      lost;
+            int      downs;
+            int      replies;
+            int      drops;
+            realtime disabled_at;
+            first = dg_count;
+            for (int k = 0; k < 3; k++)
+                queue(k % 2, 0, MAX_BYTES);
+            wait (eth_tx_ctl[0] === 1'b1);
+            #2000;
+            lost = lost_count[0];
+            downs = down_transitions[15:0];
+            replies = arp_replies[0];
+            drops = arp_dropped[15:0];
+            arp_expect_mac[0] = 48'h0255_6677_8899;
+            arp_expect_ip[0] = 32'h0A00_0021;
+            @(negedge clk_core);
+            port_enable[0] = 1'b0;
+            disabled_at = $realtime;
+            #1000;
+            if (port_down[0] !== 1'b1)
+                fail("port 0 reads up while disabled");
+            send_arp(0, arp_expect_mac[0], arp_expect_ip[0], expect_card_ip[0]);
+            #30000;
+            if (port_down[0] !== 1'b1)
+                fail("port 0 reads up while disabled");
+            for (int k = 0; k < tx_frames[0]; k++)
+                if (tx_start[0][k] > disabled_at + 100.0)
+                    fail($sformatf("port 0 started a frame %0.1f ns after it was disabled", tx_start[0][k] - disabled_at));
+            if (arp_replies[0] != replies)
+                fail("port 0 answered an ARP request while disabled");
+            @(negedge clk_core);
+            port_enable[0] = 1'b1;
+            for (int n = first; n < first + 3; n++)
+                wait_sent(n, 60000);
+            for (int n = first; n < first + 3; n++)
+                if (!dg_sent[n]) begin
+                    fail($sformatf("port 0 datagram %0d never sent after the enable", n - first));
+                    dg_dropped[n] = 1'b1;
+                end
+            #3000;
+            if (port_down[0] !== 1'b0)
+                fail("port 0 reads down after the enable");
+            if (lost_count[0] != lost || down_transitions[15:0] !== 16'(downs))
+                fail($sformatf("disabling port 0 was counted: %0d lost pulses, %0d transitions", lost_count[0] - lost,
+                               down_transitions[15:0] - 16'(downs)));
+            if (arp_dropped[15:0] !== 16'(drops))
+                fail("port 0 counted a dropped ARP request while disabled");
+        end
+
+        // A new station MAC and card IP written while the ports are enabled are stored, and each
+        // port takes them at its own next enable, in its datagrams, ARP replies and ARP compare.
+        begin
+            logic [47:0] old_mac;
+            logic [47:0] new_mac;
+            logic [31:0] old_ip;
+            logic [31:0] new_ip;
+            int          first;
+            int          mark;
+            old_mac = station_mac[48 +: 48];
+            new_mac = 48'h0200_00AB_CD01;
+            old_ip = card_ip;
+            new_ip = 32'h0A00_0063;
+            @(negedge clk_core);
+            station_mac[48 +: 48] = new_mac;
+            card_ip = new_ip;
+            #2000;
+
+            first = dg_count;
+            queue(4, 1, 200);
+            queue(6, 2, 201);
+            wait_sent(first, 20000);
+            wait_sent(first + 1, 20000);
+            mark = arp_replies[1];
+            arp_expect_mac[1] = 48'h0266_7788_9900;
+            arp_expect_ip[1] = 32'h0A00_0031;
+            send_arp(1, arp_expect_mac[1], arp_expect_ip[1], new_ip);
+            #5000;
+            if (arp_replies[1] != mark)
+                fail("port 1 answered an ARP request for a card IP it has not loaded");
+            send_arp(1, arp_expect_mac[1], arp_expect_ip[1], old_ip);
+            #5000;
+            if (arp_replies[1] != mark + 1)
+                fail("port 1 did not answer an ARP request for its loaded card IP");
+
+            @(negedge clk_core);
+            port_enable[1] = 1'b0;
+            #1000;
+            @(negedge clk_core);
+            port_enable[1] = 1'b1;
+            expect_station[1] = new_mac;
+            expect_card_ip[1] = new_ip;
+            #1000;
+
+            first = dg_count;
+            queue(4, 1, 202);
+            queue(6, 2, 203);
+            wait_sent(first, 20000);
+            wait_sent(first + 1, 20000);
+            mark = arp_replies[1];
+            send_arp(1, arp_expect_mac[1], arp_expect_ip[1], new_ip);
+            #5000;
+            if (arp_replies[1] != mark + 1)
+                fail("port 1 did not answer an ARP request for the card IP of its last enable");
+            if (station_mac[48 +: 48] != new_mac || old_mac == new_mac)
+                fail("station MAC test setup");
         end
 
         for (int n = 0; n < dg_count; n++) begin

@@ -27,6 +27,7 @@ module mgmt_card (
     input  logic [1:0]    link_up,
     input  logic [1:0]    link_lost,
     input  logic [15:0]   link_epoch,
+    input  logic [3:0]    port_lost,
     input  logic [23:0]   port_status,
 
     // counters at the widths of their sources in qf_card_top
@@ -118,6 +119,7 @@ module mgmt_card (
         .link_lost       (link_lost),
         .link_epoch      (link_epoch),
         .link_ack        (32'd0),
+        .port_lost       (port_lost),
         .port_status     (port_status),
         .lane_owned      (8'd0),
         .lane_owner_link (8'd0),

@@ -445,6 +445,7 @@ module tb_counter_sources;
         .rs_cleared       (),
         .station_mac      ('0),
         .card_ip          (32'h0A000002),
+        .port_enable      (4'hF),
         .rxc_fault        (fault_in),
         .port_down        (port_down),
         .inband_status    (),

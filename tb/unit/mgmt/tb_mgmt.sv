@@ -66,6 +66,7 @@ module tb_mgmt;
     logic [1:0]    link_lost = '0;
     logic [15:0]   link_epoch = '0;
     logic [31:0]   link_ack = '0;
+    logic [3:0]    port_lost = '0;
     logic [23:0]   port_status = '0;
     logic [7:0]    lane_owned = '0;
     logic [7:0]    lane_owner_link = '0;
@@ -200,6 +201,7 @@ module tb_mgmt;
         .link_lost       (link_lost),
         .link_epoch      (link_epoch),
         .link_ack        (link_ack),
+        .port_lost       (port_lost),
         .port_status     (port_status),
         .lane_owned      (lane_owned),
         .lane_owner_link (lane_owner_link),

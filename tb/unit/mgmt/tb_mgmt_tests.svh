@@ -119,14 +119,20 @@
         expect_reg(16'h0002, 32'h0000_000D, "ALERT after link events");
         check(bmc_alert_n == 1'b1, "alert pin high while masked");
 
+        // port 0 is lost and port 3 disabled, which reads down without an alert
         write_reg(16'h0002, 32'h1FFF);
         port_status[6 * 0 + 5] = 1'b0;
+        port_status[6 * 3 + 5] = 1'b0;
         link_lost[1] = 1'b1;
         @(posedge clk_core);
         task_error_tb = 8'h10;
+        port_lost = 4'b0001;
         @(posedge clk_core);
         task_error_tb = 8'h00;
+        port_lost = 4'b0000;
         #100ns;
+        read_regs(16'h0001, 1, words);
+        check(words[0][7:4] == 4'b0100, $sformatf("STATUS ports 0x%01x after a loss and a disable", words[0][7:4]));
         expect_reg(16'h0002, 32'h0000_1012, "ALERT after port, link and task events");
 
         write_reg(16'h0003, 32'h0000_0010);
