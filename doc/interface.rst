@@ -205,6 +205,10 @@ is within 125 MHz ± 1 %, and the port is enabled. It is down otherwise, and eve
 task bound to it is aborted with code 18. A PHY that sends no in-band status keeps
 its port down.
 
+A port that goes down completes the frame on the wire and starts no other. The
+datagrams already in its two staging buffers are kept and sent in order once the
+port is up again, also when their task has been reported DONE, ERROR or ABORTED.
+
 PAUSE and ARP
 -------------
 
@@ -221,7 +225,8 @@ counted, and the pending reply is sent unchanged. Every other received frame is
 dropped. The card does not resolve destination addresses itself, because each task
 carries its destination MAC.
 
-When a port goes down, its pause ends and a pending ARP reply is dropped.
+A port that is down answers no ARP request. When a port goes down, its pause ends
+and a pending ARP reply is dropped.
 
 The pause quanta and the ARP request cross from ``rxcN`` to ``clk_tx`` in a
 handshake that holds them until they are acknowledged, about 110 ns from request
@@ -725,7 +730,8 @@ the clear leaves the bit set.
      - ``ALERT``
      - W1C
      - 0
-     - [1:0] link *N* lost, [3:2] link *N* new epoch, [7:4] port *p* down,
+     - [1:0] link *N* lost, [3:2] link *N* new epoch, [7:4] port *p* went down
+       other than by a disable,
        [8] flash command done, [9] flash command refused, [10] flash jump check
        failed, [11] MDIO done, [12] a task ended with ERROR
    * - 0x0003
@@ -831,9 +837,10 @@ the clear leaves the bit set.
      - 0
      - 64-bit counters, next section
 
-The station MAC, card IP and enable of a port are loaded by its MAC when the port
-is enabled. A write to them while the port is enabled is stored and takes effect
-at the next enable.
+A port loads its station MAC and the card IP when it is enabled, and when a TX
+reset or its port reset ends while it is enabled. A write to them while the port
+is enabled is stored and takes effect at the next enable, so every frame carries
+one whole MAC and IP.
 
 Domain resets
 -------------
@@ -922,15 +929,15 @@ bit as 1 until its pulse ends. The other registers read as follows.
        are not set by the reset, and count edges from the second cycle after it
    * - ``clk_tx``
      - Every port reads down in ``STATUS`` and ``PORT_STATUS``, which sets ``ALERT``
-       bits 4 to 7. The port counters are cleared
+       bit 4 + *p* of every port *p* that was up. The port counters are cleared
    * - Link *N*
      - ``LINK_STATUS``\ *N* reads not UP and lost, and so does ``STATUS``, from the
        start of the reset until the link is up again, which sets ``ALERT`` bit *N*. The
        epoch moves on when the link is up, which sets ``ALERT`` bit 2 + *N*
    * - Port *p*
      - The port reads down, with in-band link down, in ``STATUS`` and
-       ``PORT_STATUS``\ *p*, which sets ``ALERT`` bit 4 + *p* and counts one transition
-       to down. The port's other counters keep their values
+       ``PORT_STATUS``\ *p*. If it was up, that sets ``ALERT`` bit 4 + *p* and counts
+       one transition to down. The port's other counters keep their values
 
 No port accepts a transfer while the logic behind it is in reset. The ports of each
 domain behave as follows during the reset and in its first cycle after the release.
@@ -959,9 +966,15 @@ domain behave as follows during the reset and in its first cycle after the relea
      - Accepted, except that a lane input buffer takes its first word in the second
        cycle, a return queue once its own synchronizer has released it, and a result
        FIFO once its flush handshake has closed
+   * - Core logic
+     - RGMII transmit
+     - Every port counts as down. The frame being sent completes, and the staged
+       frames wait
+     - The staged frames are sent once the port is up again
    * - ``clk_tx``
      - RGMII transmit
-     - ``TX_CTL`` low and ``TXD`` 0. A frame being sent is cut short. ``TXC`` runs on
+     - ``TX_CTL`` low and ``TXD`` 0. A frame being sent is cut short, and the
+       staged frames are dropped. ``TXC`` runs on
      - ``TX_CTL`` low. A frame starts only once a datagram has been staged
    * - ``clk_tx``
      - Result FIFO read ports
@@ -995,7 +1008,8 @@ domain behave as follows during the reset and in its first cycle after the relea
        first in-band status after it, so an ARP request in that frame gets no reply
    * - Port *p*
      - RGMII transmit
-     - ``TX_CTL`` low, a frame being sent is cut short
+     - ``TX_CTL`` low, a frame being sent is cut short, and the staged frames are
+       dropped
      - ``TX_CTL`` low. The port counts as down until its in-band status is good again
    * - Port *p*
      - Stager to the port's MAC
@@ -1343,7 +1357,12 @@ Where requests meet
    * - A station MAC, the card IP or a port enable is written while the port sends
      - The frame in progress completes unchanged. A new MAC or IP takes effect at
        the next enable. Clearing the enable takes the port down, which aborts the
-       tasks bound to it with code 18
+       tasks bound to it with code 18, and the port starts no frame until it is
+       enabled again
+   * - A port goes down while it holds staged datagrams
+     - The frame on the wire completes. The staged datagrams are kept and sent in
+       order once the port is up again, whether or not their tasks have been
+       reported ended
    * - An ``ALERT`` bit is cleared in the cycle its event recurs
      - The bit stays set
    * - ``MDIO_CMD`` is written while a transaction runs

@@ -1390,7 +1390,8 @@ port and one where it enters the stager. The stager holds a port closed itself f
 two cycles after its own close to it, which the port cannot show yet, so it never stages
 into a full buffer (checked by an assertion in ``udp_mac``). The stager can still open a
 lane to a port in the three cycles after the port's down state reaches its MAC, and the
-port drops that datagram like one that it was taking when it went down. A port becomes
+port keeps that datagram in its buffer like any other that it has staged (section
+`Abort sequence`_). A port becomes
 ready again two cycles later than its buffer frees, which costs no rate, because the
 stager fills a buffer in about 390 cycles while the port sends the other one in 1,545.
 The per-datagram overhead of the stager, ten cycles beyond the datagram's words from one
@@ -1846,21 +1847,32 @@ busy port. Its transmission is outside the 100 µs, because the lane's input and
 credits no longer depend on it. The lane is released when the abort datagram has
 left the result FIFO, as at the end of any task. The port may then still hold it in
 its second staging buffer behind one frame on the wire, so the release can be
-reported up to one frame time (12.3 µs) before the datagram has been sent. The
-controller learns of the abort from the new epoch, and of the release
-from the lane report, which keeps the task's tag with OPEN while the lane flushes
-and shows ABORTED with cause 16 once it is released.
+reported up to one frame time (12.3 µs) before the datagram has been sent, and
+longer while the port is down. The controller learns of the abort from the new
+epoch, and of the release from the lane report, which keeps the task's tag with
+OPEN while the lane flushes and shows ABORTED with cause 16 once it is released.
 
 On port *p* going down:
 
 #. ``task_mgr`` pulses ``task_abort`` with code 18 to every lane whose task is bound
    to *p*, whether or not the task has ended.
 #. The lane flushes its input buffer, drops the task, and flushes its queued
-   datagrams from the result FIFO. No datagram is sent.
+   datagrams from the result FIFO. No datagram of the lane is sent from the result
+   FIFO.
 #. The lane is released and reports (tag, ABORTED, 18) on its owner's link.
 
 A port counts as down for as long as its fault lasts and while it is disabled. A
 task opened for a port that is down is accepted and aborted at once with code 18.
+
+A port that is down starts no frame, and the frame on the wire completes. The
+datagrams in its two staging buffers have already left the result FIFO, and the
+task of one of them may already be reported DONE or ERROR. The port keeps them and
+sends them in order once it is up again, with the station MAC and card IP that it
+holds then. A datagram of an aborted task that was staged before the abort is sent
+in the same way. The MAC takes the enable from a synchronizer of its own and starts
+no frame more than four ``clk_tx`` cycles after a write that clears it has taken
+effect. A disable is neither counted as a transition to down nor reported in
+``ALERT``.
 
 The flush returns the units of up to 64 frames through the return queue of the
 owner's link. On a lost link that queue does not drain, so credit returns for a
@@ -2001,8 +2013,10 @@ straight from its synchronizer, without copies.
        would build one is reset. Lane input buffers, the task table, the core
        sides of the frame buffers and return queues, and the core-side boundary
        stages, FIFOs and credit counts are emptied, and the result FIFOs are reset
-       on both sides. A frame that a port has already staged is
-       sent, a frame being staged is dropped. ``task_mgr`` pulses ``epoch_bump``
+       on both sides. Every port counts as down while the reset lasts, so a pause
+       ends and a pending ARP reply is dropped. A frame being sent completes, the
+       frames that a port has already staged are sent once it is up again, and a
+       frame being staged is dropped. ``task_mgr`` pulses ``epoch_bump``
        to both links after the release, so both links start a new epoch with all
        credits returned and every lane report IDLE. Until a link's epoch has moved
        on, the distributor accepts no OPEN from it. The lane counters and the link
@@ -2016,7 +2030,9 @@ straight from its synchronizer, without copies.
        to a port is aborted with code 18, and the result FIFOs are reset on both
        sides, with the result senders, their stages and the stager's lane queues.
        A frame being sent is cut short, and the PHY's link partner sees
-       a bad FCS. The IPv4 identification counters and the port counters restart at 0. Task state in
+       a bad FCS. The frames staged in the ports are dropped, even where their
+       task has been reported DONE. Each port loads its station MAC and card IP
+       again when the reset ends, as at an enable. The IPv4 identification counters and the port counters restart at 0. Task state in
        ``clk_core`` and the links are not affected otherwise.
    * - ``rst_sclkN``
      - Power-on counter, link clock loss, the ECLK and divider sequence, ``RESET``
@@ -2037,9 +2053,11 @@ straight from its synchronizer, without copies.
        ``clk_tx`` ends of its PAUSE and ARP handshakes) and ``rst_rxc``\ *p*. The
        port counts as down, so the tasks bound to it are aborted with code 18 and
        send no datagram, and its lanes' queued datagrams are flushed. A frame being
-       sent is cut short, a pause ends, a pending ARP reply is dropped and the
-       port's IPv4 identification restarts at 0. The port counters keep their values
-       and count one transition to down. The other ports, the stager and every
+       sent is cut short, the frames that the port has staged are dropped, a pause
+       ends, a pending ARP reply is dropped and the port's IPv4 identification
+       restarts at 0. The port loads its station MAC and card IP again when the
+       reset ends. The port counters keep their values and count one transition to
+       down if the port was up. The other ports, the stager and every
        other domain run on.
 
 A link is held in reset by keeping its ECLK stop and divider reset sequence in its
@@ -2344,10 +2362,16 @@ routed delay from the last source flop to the first destination flop.
      - Held value qualified by the toggle
      - 11 bits held from the end of one frame until the next ends, read by the core
        within 12 cycles of its toggle
-   * - Station MAC, card IP, port enable
-     - core, ``clk_tx``
-     - Two flops on the enable, values quasi-static
-     - The MAC loads the values when its port is enabled
+   * - Station MAC, card IP, port enable, per port
+     - core, ``clk_tx`` and RXC
+     - Two flops on the enable in each destination, values quasi-static
+     - ``enable_tx_sync`` and ``enable_rxc_sync`` carry the enable. In the cycle
+       after each synchronized enable rises, ``mac_tx`` and ``ip_tx``, or
+       ``mac_rxc`` and ``ip_rxc``, load the station MAC and the card IP, and the
+       port counts as down until then. These are the only registers that take
+       management values, and the rest of the port takes the values from them. A
+       register write comes at least one SPI transaction away from a change of
+       the enable, so the values are stable when they are loaded
    * - PAUSE quanta, ARP request, per port
      - RXC, ``clk_tx``
      - Held handshake
@@ -3284,6 +3308,15 @@ Known issues
    * - The RGMII receive budget is open
      - The device's setup and hold for a centered DDR X1 input on a PCLK pin were
        not found, so the margin of 1.1 ns less those figures is not known.
+   * - A TX reset or a port reset drops the frames staged in the ports
+     - The staging buffers are part of the port logic that the reset clears. A task
+       whose last datagrams were staged, up to two frames before the reset or
+       longer while the port was down, has already been reported DONE or ERROR and
+       is not told of the loss.
+   * - A frame sent into a PHY link loss before it is seen is lost
+     - The port learns of a link loss from the in-band status between received
+       frames and from the ``RXC`` monitor. A frame sent before that, the one on the
+       wire included, can be lost by the PHY while its task is reported DONE.
    * - MDC runs at exactly the clause 22 minimum period
      - 400 ns from ``clk_core`` divided by 40 leaves no margin, and the read hold
        margin of 3 ns rests on assumed output delays. Dividing by 42 and sampling
