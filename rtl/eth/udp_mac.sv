@@ -1,4 +1,6 @@
-module udp_mac (
+module udp_mac #(
+    parameter int LANE_BITS = 3
+) (
     input  logic                 clk_tx,
     input  logic                 rst_tx,
 
@@ -17,6 +19,8 @@ module udp_mac (
     input  logic                 desc_no_pad,
     input  logic [16:0]          desc_ip_sum,
     input  logic [16:0]          desc_udp_sum,
+    input  logic [LANE_BITS-1:0] desc_lane,
+    input  logic                 desc_final,
 
     input  logic [47:0]          station_mac,
     input  logic [31:0]          card_ip,
@@ -93,6 +97,8 @@ module udp_mac (
     logic        record_take;
     logic        send_loaded;
     logic        buf_release;
+    logic        buf_drop;
+    logic        buf_doomed;
     logic        send_buf;
 
     logic [47:0] record_mac;
@@ -149,6 +155,38 @@ module udp_mac (
             end
             if (buf_release)
                 send_loaded <= 1'b0;
+        end
+    end
+
+    // Buffers held while the port is down. A buffer is kept if it holds the last datagram of
+    // its task, or one that its lane's last datagram follows in the other buffer, because
+    // that task has been released and may already be reported done. Any other buffer held
+    // while down belongs to a task that the port-down aborts, and is dropped at its turn.
+    logic [LANE_BITS-1:0] held_lane [2];
+    logic [1:0]           held_keep;
+    logic [1:0]           held_down;
+
+    always_ff @(posedge clk_tx) begin
+        if (stage_close)
+            held_lane[stage_buf] <= desc_lane;
+    end
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            held_keep <= '0;
+            held_down <= '0;
+        end else begin
+            for (int b = 0; b < 2; b++) begin
+                if (stage_close && stage_buf == 1'(b)) begin
+                    held_keep[b] <= desc_final;
+                    held_down[b] <= port_down;
+                end else begin
+                    if (stage_close && desc_final && buf_full[b] && held_lane[b] == desc_lane)
+                        held_keep[b] <= 1'b1;
+                    if (port_down && buf_full[b])
+                        held_down[b] <= 1'b1;
+                end
+            end
         end
     end
 
@@ -465,7 +503,7 @@ module udp_mac (
             raddr_step  <= 1'b0;
             ram_raddr   <= '0;
         end else begin
-            raddr_start <= send_state == SEND_IDLE && !port_down && !arp_valid && send_loaded;
+            raddr_start <= send_state == SEND_IDLE && !port_down && !arp_valid && send_loaded && !buf_doomed;
             raddr_step  <= send_state == SEND_HEADER && send_count == 11'd40
                         || send_state == SEND_PAYLOAD && !at_payload_end && send_count[1:0] == 2'd0;
             if (raddr_start)
@@ -490,9 +528,10 @@ module udp_mac (
         word        <= word_load ? ram_out : {word[7:0], word[31:8]};
     end
 
-    // A staged datagram is released only when it has been sent. Its lane may already have
-    // reported the task done, so a port that is down keeps its buffers until it is up again.
-    assign buf_release = frame_done;
+    // a port that is down keeps its buffers and settles which to drop once it is up again
+    assign buf_doomed  = held_down[send_buf] && !held_keep[send_buf];
+    assign buf_drop    = send_state == SEND_IDLE && !port_down && !arp_valid && send_loaded && buf_doomed;
+    assign buf_release = frame_done || buf_drop;
     assign arp_done    = reply_done || send_state == SEND_IDLE && arp_valid && port_down;
 
     // The counters are kept in clk_core. Each sent frame toggles sent_toggle, and its length
@@ -531,6 +570,8 @@ module udp_mac (
                     if (!port_down && arp_valid) begin
                         send_arp   <= 1'b1;
                         send_state <= SEND_BUILD;
+                    end else if (buf_drop) begin
+                        send_buf <= ~send_buf;
                     end else if (!port_down && send_loaded) begin
                         send_arp   <= 1'b0;
                         send_state <= SEND_BUILD;

@@ -70,6 +70,8 @@ module udp_mac_top #(
     logic                desc_no_pad;
     logic [16:0]         desc_ip_sum;
     logic [16:0]         desc_udp_sum;
+    logic [$clog2(LANES)-1:0] desc_lane;
+    logic                desc_final;
 
     // Second level of the domain resets (reset_fanout): the stager and each lane queue take
     // a copy of the TX reset, and each port makes two of its own below. The core-side
@@ -124,7 +126,9 @@ module udp_mac_top #(
         .desc_frame_bytes (desc_frame_bytes),
         .desc_no_pad      (desc_no_pad),
         .desc_ip_sum      (desc_ip_sum),
-        .desc_udp_sum     (desc_udp_sum)
+        .desc_udp_sum     (desc_udp_sum),
+        .desc_lane        (desc_lane),
+        .desc_final       (desc_final)
     );
 
     // Lane queues. Each lane's words are registered on entry and wait here, beside the
@@ -498,7 +502,7 @@ module udp_mac_top #(
         logic [10:0] sent_bytes;
         logic        reply_toggle;
 
-        udp_mac mac (
+        udp_mac #(.LANE_BITS($clog2(LANES))) mac (
             .clk_tx           (clk_tx),
             .rst_tx           (rst_port[0]),
             .stage_ready      (stage_ready[p]),
@@ -516,6 +520,8 @@ module udp_mac_top #(
             .desc_no_pad      (desc_no_pad),
             .desc_ip_sum      (desc_ip_sum),
             .desc_udp_sum     (desc_udp_sum),
+            .desc_lane        (desc_lane),
+            .desc_final       (desc_final),
             .station_mac      (mac_tx),
             .card_ip          (ip_tx),
             .card_sum         (ip_sum),
@@ -565,23 +571,29 @@ module udp_mac_top #(
             end
         end
 
-        sync_bit good_sync (.clk(clk_core), .rst(rst_core_ports), .d(good_rxc), .q(good_core));
+        sync_bit good_sync (.clk(clk_core), .rst(rst_events), .d(good_rxc), .q(good_core));
         sync_bit #(.WIDTH(4)) status_sync (.clk(clk_core), .rst(rst_core_ports), .d(status_rxc), .q(inband_status[4*p +: 4]));
 
         // The fault is registered, so the clk_tx synchronizer behind it never sees a glitch.
-        // port_down adds the enable for the tasks and the status registers only.
+        // It and the in-band good bit take the port's reset and not the core reset, so a
+        // core reset neither stops the MAC nor costs it what it has staged. port_down adds
+        // the enable for the tasks and the status registers.
         logic fault_next;
 
         assign fault_next = ~good_core | rxc_fault[p];
 
+        always_ff @(posedge clk_core or posedge rst_events) begin
+            if (rst_events)
+                fault_core <= 1'b1;
+            else
+                fault_core <= fault_next;
+        end
+
         always_ff @(posedge clk_core or posedge rst_core_ports) begin
-            if (rst_core_ports) begin
-                fault_core   <= 1'b1;
+            if (rst_core_ports)
                 port_down[p] <= 1'b1;
-            end else begin
-                fault_core   <= fault_next;
+            else
                 port_down[p] <= fault_next | ~port_enable[p];
-            end
         end
 
         // receive events, where a request that finds a reply still pending is dropped

@@ -30,7 +30,9 @@ module udp_stage #(
     output logic [10:0]          desc_frame_bytes,
     output logic                 desc_no_pad,
     output logic [16:0]          desc_ip_sum,
-    output logic [16:0]          desc_udp_sum
+    output logic [16:0]          desc_udp_sum,
+    output logic [$clog2(LANES)-1:0] desc_lane,
+    output logic                 desc_final
 );
 
     localparam int LANE_BITS  = $clog2(LANES);
@@ -134,6 +136,7 @@ module udp_stage #(
     logic                  drained;
 
     assign choice_port = queue_port[2*choice +: 2];
+    assign desc_lane   = last_lane;
 
     // The abandon is registered, because the cancels come from the eight queues. The owned
     // queue has stopped its pops by itself in the cycle of its cancel.
@@ -167,6 +170,8 @@ module udp_stage #(
                                                                : stream_word;
         sum_word    <= ram_wdata;
         if (stream_valid) begin
+            if (index == 4'd0)
+                desc_final <= stream_word[24];
             if (index == 4'd3) begin
                 desc_bytes <= stream_word[26:16];
                 tail_bytes <= stream_word[17:16];

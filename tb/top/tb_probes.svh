@@ -324,6 +324,15 @@
             busy_disable_ns = $realtime;
             note($sformatf("port %0d disabled after %0d beats into lane %0d", busy_abort_port, run, busy_abort_lane));
             #(busy_abort_for_ns);
+
+            // A released variable keeps its forced value until the register behind it is
+            // written again, so the enable is forced back to 1 before the release.
+            case (busy_abort_port)
+                0: force dut.port_enable[0] = 1'b1;
+                1: force dut.port_enable[1] = 1'b1;
+                2: force dut.port_enable[2] = 1'b1;
+                default: force dut.port_enable[3] = 1'b1;
+            endcase
             case (busy_abort_port)
                 0: release dut.port_enable[0];
                 1: release dut.port_enable[1];

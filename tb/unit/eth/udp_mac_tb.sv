@@ -584,6 +584,17 @@ module udp_mac_tb;
             lane_head[lane] = n;
     endtask
 
+    // a datagram with the END flag set or clear, whatever its length
+    task automatic queue_final(input int lane, input int port, input int bytes, input bit last);
+        int n;
+        n = dg_count;
+        add_datagram(lane, port, bytes, 100 + n);
+        dg_header[n][24] = last;
+        @(negedge clk_tx);
+        if (lane_head[lane] < 0)
+            lane_head[lane] = n;
+    endtask
+
     // waits up to the given time for datagram n to be sent
     task automatic wait_sent(input int n, input int limit_ns);
         for (int t = 0; t < limit_ns / 100 && !dg_sent[n]; t++)
@@ -886,6 +897,49 @@ module udp_mac_tb;
                 end
         end
 
+        // Both buffers of port 1 are held by a PAUSE when a fault comes. A task's last datagram
+        // is kept, and so is a datagram of its lane in the other buffer. A datagram whose task
+        // has not been released belongs to a task that the port-down aborts, and is dropped.
+        begin
+            int first;
+            first = dg_count;
+            send_pause(1, PAUSE_MAC, 16'hFFFF, 1'b0);
+            #1000;
+            queue_final(4, 1, 200, 1'b0);
+            queue_final(4, 1, 100, 1'b1);
+            wait (lane_head[4] < 0);
+            #200;
+            if (tx_frames[1] != 0 && dg_sent[first])
+                fail("port 1 sent while paused");
+            rxc_fault[1] = 1'b1;
+            #2000;
+            rxc_fault[1] = 1'b0;
+            wait_sent(first + 1, 20000);
+            for (int n = first; n < first + 2; n++)
+                if (!dg_sent[n]) begin
+                    fail($sformatf("port 1 dropped datagram %0d of a released task held while down", n - first));
+                    dg_dropped[n] = 1'b1;
+                end
+
+            first = dg_count;
+            send_pause(1, PAUSE_MAC, 16'hFFFF, 1'b0);
+            #1000;
+            queue_final(4, 1, 200, 1'b0);
+            queue_final(5, 1, 100, 1'b1);
+            wait (lane_head[4] < 0 && lane_head[5] < 0);
+            #200;
+            dg_dropped[first] = 1'b1;
+            rxc_fault[1] = 1'b1;
+            #2000;
+            rxc_fault[1] = 1'b0;
+            wait_sent(first + 1, 20000);
+            #3000;
+            if (!dg_sent[first + 1]) begin
+                fail("port 1 dropped the last datagram of a task held while down");
+                dg_dropped[first + 1] = 1'b1;
+            end
+        end
+
         // a core reset held past the end of the frame that port 2 sends while it holds another
         begin
             int first;
@@ -911,7 +965,7 @@ module udp_mac_tb;
 
         // Port 0 disabled while it sends: it reads down, starts no frame after the one in
         // progress, answers no ARP request, and the disable is neither counted nor reported
-        // as lost. What it has staged goes out after the enable.
+        // as lost. The last datagrams that it has staged go out after the enable.
         begin
             int      first;
             int      lost;
@@ -921,7 +975,7 @@ module udp_mac_tb;
             realtime disabled_at;
             first = dg_count;
             for (int k = 0; k < 3; k++)
-                queue(k % 2, 0, MAX_BYTES);
+                queue(k % 2, 0, 1400);
             wait (eth_tx_ctl[0] === 1'b1);
             #2000;
             lost = lost_count[0];
