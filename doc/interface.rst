@@ -205,9 +205,10 @@ is within 125 MHz ± 1 %, and the port is enabled. It is down otherwise, and eve
 task bound to it is aborted with code 18. A PHY that sends no in-band status keeps
 its port down.
 
-A port that goes down completes the frame on the wire and starts no other. The
-datagrams already in its two staging buffers are kept and sent in order once the
-port is up again, also when their task has been reported DONE, ERROR or ABORTED.
+A port that goes down completes the frame on the wire and starts no other. It holds
+the datagrams in its two staging buffers. Once it is up again it sends, in order,
+each one that carries END or is followed in the other buffer by the END datagram of
+its lane, and drops the others, whose tasks the port-down has aborted.
 
 PAUSE and ARP
 -------------
@@ -968,9 +969,8 @@ domain behave as follows during the reset and in its first cycle after the relea
        FIFO once its flush handshake has closed
    * - Core logic
      - RGMII transmit
-     - Every port counts as down. The frame being sent completes, and the staged
-       frames wait
-     - The staged frames are sent once the port is up again
+     - Not reset. The staged frames are sent, and a datagram being staged is dropped
+     - As before the reset
    * - ``clk_tx``
      - RGMII transmit
      - ``TX_CTL`` low and ``TXD`` 0. A frame being sent is cut short, and the
@@ -1360,9 +1360,13 @@ Where requests meet
        tasks bound to it with code 18, and the port starts no frame until it is
        enabled again
    * - A port goes down while it holds staged datagrams
-     - The frame on the wire completes. The staged datagrams are kept and sent in
-       order once the port is up again, whether or not their tasks have been
-       reported ended
+     - The frame on the wire completes. Once the port is up again, the staged
+       datagrams that carry END, or that their lane's END datagram follows, are
+       sent in order, and the others are dropped
+   * - A port goes down while the END datagram of a task bound to it is being
+       released
+     - The END datagram, once staged, is sent. The task is reported DONE or
+       ABORTED with code 18, and the order is free
    * - An ``ALERT`` bit is cleared in the cycle its event recurs
      - The bit stays set
    * - ``MDIO_CMD`` is written while a transaction runs

@@ -1390,8 +1390,8 @@ port and one where it enters the stager. The stager holds a port closed itself f
 two cycles after its own close to it, which the port cannot show yet, so it never stages
 into a full buffer (checked by an assertion in ``udp_mac``). The stager can still open a
 lane to a port in the three cycles after the port's down state reaches its MAC, and the
-port keeps that datagram in its buffer like any other that it has staged (section
-`Abort sequence`_). A port becomes
+port holds that datagram like any other that it has staged (section `Abort
+sequence`_). A port becomes
 ready again two cycles later than its buffer frees, which costs no rate, because the
 stager fills a buffer in about 390 cycles while the port sends the other one in 1,545.
 The per-datagram overhead of the stager, ten cycles beyond the datagram's words from one
@@ -1857,22 +1857,27 @@ On port *p* going down:
 #. ``task_mgr`` pulses ``task_abort`` with code 18 to every lane whose task is bound
    to *p*, whether or not the task has ended.
 #. The lane flushes its input buffer, drops the task, and flushes its queued
-   datagrams from the result FIFO. No datagram of the lane is sent from the result
-   FIFO.
+   datagrams from the result FIFO. No datagram is sent.
 #. The lane is released and reports (tag, ABORTED, 18) on its owner's link.
 
 A port counts as down for as long as its fault lasts and while it is disabled. A
 task opened for a port that is down is accepted and aborted at once with code 18.
 
 A port that is down starts no frame, and the frame on the wire completes. The
-datagrams in its two staging buffers have already left the result FIFO, and the
-task of one of them may already be reported DONE or ERROR. The port keeps them and
-sends them in order once it is up again, with the station MAC and card IP that it
-holds then. A datagram of an aborted task that was staged before the abort is sent
-in the same way. The MAC takes the enable from a synchronizer of its own and starts
-no frame more than four ``clk_tx`` cycles after a write that clears it has taken
-effect. A disable is neither counted as a transition to down nor reported in
-``ALERT``.
+datagrams in its two staging buffers have already left the result FIFO, so the port
+decides their fate itself. A staged datagram that carries END, or that the END
+datagram of its own lane follows in the other buffer, belongs to a task that has been
+released and may already be reported DONE or ERROR. The port keeps it and sends it
+once it is up again, in order and with the station MAC and card IP that it holds
+then. Every other datagram that the port holds while it is down belongs to a task
+that the port-down aborts, and the port drops it when it is up again. A task whose
+END datagram is staged just before the fault can still be aborted, if the abort
+reaches its lane before the release does. It is then reported ABORTED with code 18
+although its datagrams are sent.
+
+The MAC takes the enable from a synchronizer of its own and starts no frame more
+than four ``clk_tx`` cycles after a write that clears it has taken effect. A
+disable is neither counted as a transition to down nor reported in ``ALERT``.
 
 The flush returns the units of up to 64 frames through the return queue of the
 owner's link. On a lost link that queue does not drain, so credit returns for a
@@ -2013,10 +2018,9 @@ straight from its synchronizer, without copies.
        would build one is reset. Lane input buffers, the task table, the core
        sides of the frame buffers and return queues, and the core-side boundary
        stages, FIFOs and credit counts are emptied, and the result FIFOs are reset
-       on both sides. Every port counts as down while the reset lasts, so a pause
-       ends and a pending ARP reply is dropped. A frame being sent completes, the
-       frames that a port has already staged are sent once it is up again, and a
-       frame being staged is dropped. ``task_mgr`` pulses ``epoch_bump``
+       on both sides. The ports' MACs and receivers run on, so a frame that a port
+       has already staged is sent, and a frame being staged is dropped.
+       ``task_mgr`` pulses ``epoch_bump``
        to both links after the release, so both links start a new epoch with all
        credits returned and every lane report IDLE. Until a link's epoch has moved
        on, the distributor accepts no OPEN from it. The lane counters and the link
