@@ -351,11 +351,12 @@ module udp_mac_top #(
         // Enable, station MAC and card IP in clk_tx. The port takes management values only
         // here and in its RXC copies, in the cycle after the synchronized enable rises. A
         // register write comes at least one SPI transaction away from a change of the
-        // enable, so the values are stable when they are loaded.
+        // enable, so the values are stable when they are loaded. The copies are kept, so
+        // they keep their names in the netlist for the crossing table.
         logic        enable_tx;
         logic        enable_tx_last;
-        logic [47:0] mac_tx;
-        logic [31:0] ip_tx;
+        (* keep *) logic [47:0] mac_tx;
+        (* keep *) logic [31:0] ip_tx;
         logic [16:0] ip_halves;
         logic [15:0] ip_sum;
 
@@ -406,8 +407,8 @@ module udp_mac_top #(
         // enable, station MAC and card IP in RXC, for the receiver's compares
         logic        enable_rxc;
         logic        enable_rxc_last;
-        logic [47:0] mac_rxc;
-        logic [31:0] ip_rxc;
+        (* keep *) logic [47:0] mac_rxc;
+        (* keep *) logic [31:0] ip_rxc;
 
         sync_bit enable_rxc_sync (.clk(eth_rxc[p]), .rst(rst_rxc), .d(port_enable[p]), .q(enable_rxc));
 
