@@ -2371,7 +2371,11 @@ is 8 ns. A destination period is 10 ns into ``clk_core``, 8 ns into SCLK and
 matches it against the table ``flow/signoff/crossings.csv``, checks that it has the
 structure of its synchronizer and, given a routed timing report, that it meets its
 bound. A crossing that matches no row fails, and so does a row that matches
-nothing.
+nothing. A quasi-static value passes only where every destination flop loads under
+an enable that comes, through flops of the destination domain alone, from a listed
+two-flop synchronizer of that domain (``flow/signoff/README.rst``). The check does not
+see whether the source holds still around the load, which the source's logic must
+ensure.
 
 ``make signoff-delays`` reads the routed report of the committed seed
 (``report.json`` of nextpnr with ``--detailed-timing-report``). For every register
@@ -3186,10 +3190,11 @@ CI (``make test``) runs the lint, the model tests, every unit testbench, the smo
 list of the top-level testbench, the synthesis and pack of the card, the LPF check
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
-in the LPF and must be caught by the LPF check. Of the sign-off flows in ``flow/signoff/``, the crossing
-check passes on the netlist of commit a13570a (320 crossings, each listed with its
-synchronizer), and line coverage over the 59 cases of the full list is 94.2 % on the
-RTL of the same commit, without the columnar front end. The netlist smoke test and the
+in the LPF and must be caught by the LPF check. Of the sign-off flows in
+``flow/signoff/``, the crossing check fails on the netlist of commit ef5f0e9. All of
+its 320 crossings are listed, and the 38 quasi-static ones have no load under a
+synchronized enable. Line coverage over the 59 cases of the full list is 94.2 % on
+the RTL of commit a13570a, without the columnar front end. The netlist smoke test and the
 four-state run are recorded in the README, and the routed part of the crossing check
 needs a routed card.
 

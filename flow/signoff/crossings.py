@@ -290,6 +290,76 @@ class Cones:
         inputs = COMBINATIONAL[cell["type"]].get(pin, [])
         return [b for p in inputs for b in bits(cell, p) if not isinstance(b, str)], set()
 
+    def leaf_bits(self, bit):
+        """Bits that end the combinational cone of a bit: register outputs, pins and constants."""
+        if isinstance(bit, str) or self.leaf(bit) is not None:
+            return {bit}
+        found = set()
+        stack = [bit]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if isinstance(current, str) or self.leaf(current) is not None:
+                found.add(current)
+                continue
+            stack.extend(self.children(current)[0])
+        return found
+
+    def cells_of_cone(self, bit):
+        """Types of the combinational cells between a bit and its leaves."""
+        types = set()
+        stack = [bit]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or isinstance(current, str) or self.leaf(current) is not None:
+                continue
+            seen.add(current)
+            types.add(self.netlist.cells[self.netlist.driver[current][0]]["type"])
+            stack.extend(self.children(current)[0])
+        return types
+
+    def evaluate(self, bit, vectors, full):
+        """Truth vector of a bit over the leaf vectors given, one bit per input combination."""
+        if isinstance(bit, str):
+            return full if bit == "1" else 0
+        if bit in vectors:
+            return vectors[bit]
+        cell_name, pin = self.netlist.driver[bit]
+        cell = self.netlist.cells[cell_name]
+        kind = cell["type"]
+
+        def value(port):
+            return self.evaluate(bits(cell, port)[0], vectors, full)
+
+        if kind in ("LUT4", "LUT2"):
+            names = ["A", "B", "C", "D"] if kind == "LUT4" else ["A", "B"]
+            inputs = [value(port) for port in names]
+            table = cell["parameters"]["INIT"].strip()[::-1]
+            result = 0
+            for index, entry in enumerate(table):
+                if entry != "1":
+                    continue
+                term = full
+                for position, vector in enumerate(inputs):
+                    term &= vector if index >> position & 1 else ~vector & full
+                result |= term
+            vectors[bit] = result
+        elif kind == "INV":
+            vectors[bit] = ~value("A") & full
+        elif kind == "PFUMX":
+            select = value("C0")
+            vectors[bit] = (select & value("ALUT")) | (~select & full & value("BLUT"))
+        elif kind == "L6MUX21":
+            select = value("SD")
+            vectors[bit] = (select & value("D1")) | (~select & full & value("D0"))
+        else:
+            raise ValueError(kind)
+        return vectors[bit]
+
     def memory(self, bit):
         name, domains = self.elements.memory_domain[bit]
         return {(domain, element_name(self.netlist, name) + ":memory") for domain in domains}
@@ -389,9 +459,130 @@ def load_table(path):
 
 
 KINDS = ("two_flop", "gray", "pulse", "handshake", "fifo_memory", "quasi_static", "interface", "reset", "primitive")
+SYNCHRONIZERS = ("two_flop", "gray", "pulse")
+
+# a data select with more inputs than this is not evaluated
+SELECT_INPUTS = 16
 
 
-def check_structure(netlist, elements, key, entry, kind):
+class Stages:
+    """Listed destinations, and the first and second stages of the listed synchronizers."""
+
+    def __init__(self, netlist, elements, crossings, rows_of):
+        self.first = {}
+        self.second = {}
+        self.listed = {}
+        for key, row in rows_of.items():
+            for cell_name in crossings[key]["cells"]:
+                self.listed.setdefault(cell_name, row["kind"])
+            if row["kind"] not in SYNCHRONIZERS:
+                continue
+            for cell_name in crossings[key]["cells"]:
+                cell = netlist.cells[cell_name]
+                if cell["type"] != "TRELLIS_FF":
+                    continue
+                self.first[cell_name] = key
+                for sink, pin in netlist.sinks[bits(cell, "Q")[0]]:
+                    follower = netlist.cells[sink]
+                    if follower["type"] == "TRELLIS_FF" and pin == "DI" \
+                            and elements.domains.clock(bits(follower, "CLK")[0]) == key[1]:
+                        self.second[sink] = key
+
+
+def truth_vectors(leaves):
+    size = 1 << len(leaves)
+    vectors = {}
+    for position, bit in enumerate(leaves):
+        block = 1 << position
+        pattern = ("0" * block + "1" * block) * (size // (2 * block))
+        vectors[bit] = int(pattern[::-1], 2)
+    return vectors, (1 << size) - 1
+
+
+def load_strobe(netlist, cones, cell, source_domain):
+    """Bits that decide whether a flop loads: its clock enable, or the select of a data mux
+    that holds its own output. A string says why there is none."""
+    if cell["parameters"].get("CEMUX", "1").strip() in ("CE", "INV"):
+        return set(bits(cell, "CE"))
+    output = bits(cell, "Q")[0]
+    data = bits(cell, "DI")[0]
+    leaves = sorted(bit for bit in cones.leaf_bits(data) if not isinstance(bit, str))
+    values = [bit for bit in leaves if source_domain in {token[0] for token in cones.tokens(bit)}]
+    control = [bit for bit in leaves if bit != output and bit not in values]
+    if output not in leaves:
+        return "loads on every cycle, without a clock enable or a data select"
+    if len(leaves) > SELECT_INPUTS or "CCU2C" in cones.cells_of_cone(data):
+        return f"has a data select of {len(leaves)} inputs or a carry chain, which is not evaluated"
+    vectors, full = truth_vectors(leaves)
+    held = ~(cones.evaluate(data, dict(vectors), full) ^ vectors[output]) & full
+
+    def holds(select):
+        for choice in range(1 << len(select)):
+            mask = full
+            for position, bit in enumerate(select):
+                mask &= vectors[bit] if choice >> position & 1 else ~vectors[bit] & full
+            if held & mask == mask:
+                return True
+        return False
+
+    if control and holds(control):
+        return set(control)
+    if holds(control + values):
+        return "has the source on its data select"
+    return "loads on every cycle, without a clock enable or a data select"
+
+
+def strobe_problems(netlist, elements, cones, stages, strobe, domain):
+    """Reasons why a load strobe does not come from a synchronizer of its domain through its flops alone."""
+    problems = []
+    reached = False
+    inputs = {}
+    pending = [(None, bit) for bit in sorted(strobe, key=str)]
+    while pending:
+        reader, bit = pending.pop()
+        for token_domain, source in cones.tokens(bit):
+            if source is not None and source.endswith(":memory"):
+                problems.append(f"its load depends on the RAM {source.replace(':memory', '')}")
+            elif token_domain not in (domain, CONSTANT):
+                problems.append(f"its load depends on {source} of {token_domain}")
+        for leaf in sorted(cones.leaf_bits(bit), key=str):
+            item = elements.source_of_output.get(leaf)
+            if item is None or item["domain"] != domain:
+                continue
+            cell_name = item["cell"]
+            if reader is not None:
+                inputs[reader].add(cell_name)
+            if cell_name in stages.second:
+                reached = True
+            elif cell_name in stages.first:
+                problems.append(f"its load is taken from the first stage {item['name']}")
+            elif cell_name in stages.listed:
+                problems.append(f"its load depends on {item['name']}, the destination of a "
+                                f"{stages.listed[cell_name]} crossing")
+            elif item["type"] != "TRELLIS_FF":
+                problems.append(f"its load depends on the {item['type']} {item['name']}")
+            elif cell_name not in inputs:
+                inputs[cell_name] = set()
+                cell = netlist.cells[cell_name]
+                pending += [(cell_name, b) for pin in item["data"] if pin != "LSR" for b in bits(cell, pin)]
+    if not reached:
+        problems.insert(0, f"its load does not come from a synchronizer of {domain}")
+
+    # every flop on the way must itself follow a synchronizer, or it can load on its own
+    anchored = set()
+    changed = True
+    while changed:
+        changed = False
+        for cell_name, sources in inputs.items():
+            if cell_name not in anchored and sources & (set(stages.second) | anchored):
+                anchored.add(cell_name)
+                changed = True
+    for cell_name in sorted(set(inputs) - anchored):
+        problems.append(f"its load depends on {element_name(netlist, cell_name)}, which no synchronizer reaches")
+    return list(dict.fromkeys(problems))
+
+
+def check_structure(netlist, elements, cones, stages, key, entry, kind):
     """Reasons why a crossing is not the synchronizer its row claims, empty when it is."""
     source_domain, destination_domain, name, pin_class = key
     problems = []
@@ -431,10 +622,34 @@ def check_structure(netlist, elements, key, entry, kind):
     elif kind == "fifo_memory":
         if pin_class != "memory":
             problems.append("source is not a memory written in the source domain")
+    elif kind == "quasi_static":
+        if pin_class != "data":
+            problems.append("crosses on an asynchronous pin")
+        strobes = {}
+        enabled = {(cell_name, pin) for cell_name, pin, _ in entry["bits"]}
+        for cell_name in sorted(entry["cells"]):
+            cell = netlist.cells[cell_name]
+            name = element_name(netlist, cell_name)
+            if cell["type"] != "TRELLIS_FF":
+                problems.append(f"{name} is not a flop")
+                continue
+            if (cell_name, "CE") in enabled:
+                problems.append(f"{name} has the source on its clock enable")
+                continue
+            strobe = load_strobe(netlist, cones, cell, source_domain)
+            if isinstance(strobe, str):
+                problems.append(f"{name} {strobe}")
+            else:
+                strobes.setdefault(frozenset(strobe), name)
+        for strobe, name in strobes.items():
+            reasons = strobe_problems(netlist, elements, cones, stages, strobe, destination_domain)
+            if len(reasons) > 3:
+                reasons = reasons[:3] + [f"{len(reasons) - 3} more reasons"]
+            problems += [f"{name}: {reason}" for reason in reasons]
     elif kind == "handshake":
         if pin_class != "data":
             problems.append("crosses on an asynchronous pin")
-    return problems
+    return list(dict.fromkeys(problems))
 
 
 def report_clock(event):
@@ -551,6 +766,8 @@ def main():
     failures = list(dict.fromkeys(domains.problems))
     lines = []
     rows_of = {}
+    summaries = {}
+    listed = {}
     for key in sorted(crossings, key=lambda k: (k[1], k[0], k[2])):
         entry = crossings[key]
         source_domain, destination_domain, name, pin_class = key
@@ -567,15 +784,24 @@ def main():
             failures.append(f"unlisted crossing: {summary}")
             lines.append(f"UNLISTED  {summary}")
             continue
+        listed[key] = len(lines)
+        lines.append(None)
         row = matches[0]
         row["used"] += 1
         rows_of[key] = row
+        summaries[key] = summary
         if row["kind"] not in KINDS:
             failures.append(f"row {row['number']}: unknown kind {row['kind']}")
-        problems = check_structure(netlist, elements, key, entry, row["kind"])
+
+    # quasi-static loads are traced back to the synchronizers listed above
+    stages = Stages(netlist, elements, crossings, rows_of)
+    for key in listed:
+        row = rows_of[key]
+        problems = check_structure(netlist, elements, cones, stages, key, crossings[key], row["kind"])
         for problem in problems:
-            failures.append(f"{row['kind']} expected: {summary}: {problem}")
-        lines.append(f"{'BAD' if problems else 'ok':8s}  {row['kind']:11s}  bound {row['bound']:5.2f} ns  {summary}")
+            failures.append(f"{row['kind']} expected: {summaries[key]}: {problem}")
+        lines[listed[key]] = (f"{'BAD' if problems else 'ok':8s}  {row['kind']:11s}  bound {row['bound']:5.2f} ns  "
+                              f"{summaries[key]}")
     for row in rows:
         if not row["used"]:
             failures.append(f"row {row['number']} matches no crossing: {row['source_domain']} -> "
