@@ -2321,6 +2321,14 @@ routed delay from the last source flop to the first destination flop.
        flush acknowledge. Because it only moves towards the visible pointer, a late
        count can delay the close of a flush or show less room, and never closes a
        flush early.
+   * - Task fields, per lane
+     - core, ``clk_tx``
+     - Held handshake
+     - Destination MAC, IP and ports, result port and tag of the lane's task, held
+       from before its first descriptor until the lane release, and the last
+       datagram's error flag, code and byte count above. The result sender's
+       registers take them in any cycle, and their words count only while the
+       Gray pointer shows a descriptor of the lane
    * - Lane release, per lane
      - ``clk_tx``, core
      - Toggle
@@ -3192,8 +3200,8 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in
 ``flow/signoff/``, the crossing check fails on the netlist of commit ef5f0e9. All of
-its 320 crossings are listed, and the 38 quasi-static ones have no load under a
-synchronized enable. Line coverage over the 59 cases of the full list is 94.2 % on
+its 320 crossings are listed, and the 14 quasi-static ones, from management into
+the ports, have no load under a synchronized enable. Line coverage over the 59 cases of the full list is 94.2 % on
 the RTL of commit a13570a, without the columnar front end. The netlist smoke test and the
 four-state run are recorded in the README, and the routed part of the crossing check
 needs a routed card.
