@@ -3223,12 +3223,12 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in
-``flow/signoff/``, the crossing check fails on the netlist of commit ef5f0e9. All of
-its 320 crossings are listed, and the 14 quasi-static ones, from management into
-the ports, have no load under a synchronized enable. Line coverage over the 59 cases of the full list is 94.2 % on
-the RTL of commit a13570a, without the columnar front end. The netlist smoke test and the
-four-state run are recorded in the README, and the routed part of the crossing check
-needs a routed card.
+``flow/signoff/``, the crossing check passes on the netlist of commit afdc76d, where
+each of the 327 crossings is listed and has the structure of its kind, the 13
+quasi-static ones into the ports included. Line coverage over the 59 cases of the
+full list is 94.2 % on the RTL of commit a13570a, without the columnar front end. The
+netlist smoke test and the four-state run are recorded in the README, and the routed
+part of the crossing check needs a routed card.
 
 Known issues
 ------------

@@ -34,6 +34,12 @@ for flow in "${flows[@]}"; do
         python3 flow/signoff/bypass_sync.py "$json" link0_rx.epoch_sync "$out/bypass.json" || failed=1
         expect_failure crossings "unlisted crossing: link0_sclk -> clk_core" "$out/crossings.log" \
             python3 flow/signoff/crossings.py --netlist "$out/bypass.json" --table flow/signoff/crossings.csv
+
+        # the port 0 MAC and IP loaded on the first stage of their enable synchronizer
+        python3 flow/signoff/early_load.py "$json" "ports.g_port[0].enable_tx_sync" "$out/early.json" || failed=1
+        expect_failure crossings "its load is taken from the first stage ports.g_port\[0\].enable_tx_sync.meta" \
+            "$out/early.log" \
+            python3 flow/signoff/crossings.py --netlist "$out/early.json" --table flow/signoff/crossings.csv
         ;;
     coverage)
         # a case list naming a scenario that does not exist
