@@ -87,7 +87,7 @@ def test_crc8_reference_check_value():
 
 
 def message_reference(epoch, ack, nak, state, lane, units, tag, lane_state, cause):
-    value = (0x5AC3 | (epoch << 16) | (ack << 24) | (nak << 40) | (state << 41) | (lane << 44)
+    value = (0xA53C | (epoch << 16) | (ack << 24) | (nak << 40) | (state << 41) | (lane << 44)
              | (units << 48) | (tag << 64) | (lane_state << 80) | (cause << 83))
     covered = ((value >> 16) & ((1 << 72) - 1)).to_bytes(9, "little")
     return value | (crc8_reference(covered) << 88)
@@ -169,14 +169,30 @@ def test_cut_message_is_never_taken(seed):
 def test_sync_word_is_not_met_across_a_cut():
     sync = link.return_bits(link.RET_SYNC)[:16]
     assert sync not in ([0] * 16, [1] * 16)
-    # a constant after a cut can only close the sync word with its last bit, a 0
-    for held in range(1, 16):
-        for level in (0, 1):
-            if sync[16 - held:] == [level] * held:
-                assert (held, level) == (1, 0)
+    # after a cut the pair holds its last bit for a while and then falls to 0
+    for sent in range(1, 16):
+        rest = 16 - sent
+        for held in range(rest + 1):
+            assert sync[sent:] != [sync[sent - 1]] * held + [0] * (rest - held), (sent, held)
     # nor does the sync word overlap itself, so a stretched one is not found again
     for shift in range(1, 16):
         assert sync[shift:] != sync[:16 - shift]
+
+
+@pytest.mark.parametrize("seed", range(10))
+def test_cut_in_next_sync_word_is_never_taken(seed):
+    rng = random.Random(seed)
+    epoch = rng.randrange(256)
+    before, whole = up_message(rng, epoch, 3), up_message(rng, epoch, 4)
+    after = link.encode_return((epoch + 1) & 0xFF, 0, 0, 0, 0, 0, 0, 0, 0)
+    sync = link.return_bits(link.RET_SYNC)[:16]
+    for sent in range(1, 16):
+        for held in range(20):
+            bits = (link.return_bits(before) + link.return_bits(whole) + sync[:sent]
+                    + [sync[sent - 1]] * held + [0] * 96 + link.return_bits(after)
+                    + link.return_bits(before)[:16])
+            taken = [start for start, _ in link.taken_returns(bits)]
+            assert taken == [0, 192 + sent + held + 96], (sent, held)
 
 
 def test_messages_on_a_running_pair_are_taken():
@@ -193,7 +209,7 @@ def test_return_message_decode():
     decoded = link.decode_return(message)
     assert (decoded["sync"], decoded["epoch"], decoded["ack"], decoded["nak"],
             decoded["link_state"], decoded["lane"], decoded["units"], decoded["tag"],
-            decoded["lane_state"], decoded["cause"]) == (0x5AC3, 9, 1234, 1, 1, 6, 777, 0xCAFE,
+            decoded["lane_state"], decoded["cause"]) == (0xA53C, 9, 1234, 1, 1, 6, 777, 0xCAFE,
                                                          3, 6)
     assert decoded["ok"]
     assert not link.decode_return(message ^ (1 << 50))["ok"]
@@ -203,5 +219,5 @@ def test_return_bits_lsb_first():
     message = link.encode_return(1, 2, 0, 1, 3, 4, 5, 1, 0)
     bits = link.return_bits(message)
     assert len(bits) == 96
-    assert bits[:16] == [(0x5AC3 >> bit) & 1 for bit in range(16)]
+    assert bits[:16] == [(0xA53C >> bit) & 1 for bit in range(16)]
     assert sum(bit << index for index, bit in enumerate(bits)) == message
