@@ -173,7 +173,7 @@ module link_ret (
                 shift[21:14] <= body_crc;
 
             if (slot == 6'd47) begin
-                shift[15:0] <= 16'h5AC3;
+                shift[15:0] <= 16'hA53C;
                 lane        <= lane + 3'd1;
             end
         end

@@ -226,12 +226,12 @@ module tb_link_rx;
     // Return pair decoder. A message is taken only when the sync word of the next one follows
     // it, as the controller rules ask, so the window holds a message and 16 more bits.
     function automatic logic message_good(input logic [95:0] message);
-        return message[15:0] == 16'h5AC3 && crc8(message) == message[95:88] && !message[43]
+        return message[15:0] == 16'hA53C && crc8(message) == message[95:88] && !message[43]
                && !message[47];
     endfunction
 
     function automatic logic window_taken(input logic [111:0] window);
-        return message_good(window[95:0]) && window[111:96] == 16'h5AC3;
+        return message_good(window[95:0]) && window[111:96] == 16'hA53C;
     endfunction
 
     logic [111:0] ret_shift;
@@ -290,7 +290,8 @@ module tb_link_rx;
     // its clocks. Every message taken is also cut after each of its bits from the end of
     // the sync word on, with the rest and the 16 bits after it held at 0 and at 1, as a
     // reset or a stopped clock leaves the pair, and none of these may be taken either.
-    // The cuts that pass the message's own checks are counted.
+    // Nor may it be taken when the next sync word is cut after 1 to 15 bits and held at
+    // 0 or at its last bit. The cuts that pass the message's own checks are counted.
     int          reset_lengths[2] = '{1, 50};
     logic [55:0] reset_history = '0;
     int          reset_cut_passed = 0;
@@ -330,6 +331,22 @@ module tb_link_rx;
                         if (cut_taken < 5)
                             fail($sformatf("message cut at bit %0d held at %0d is taken: %h", c,
                                            hold, cut));
+                        cut_taken++;
+                    end
+                end
+            end
+
+            // next sync word cut
+            for (int c = 97; c < 112; c++) begin
+                for (int hold = 0; hold <= int'(w[c-1]); hold++) begin
+                    logic [111:0] mask;
+                    logic [111:0] cut;
+                    mask = ~(112'd0) << c;
+                    cut = (hold == 1) ? (w | mask) : (w & ~mask);
+                    if (window_taken(cut)) begin
+                        if (cut_taken < 5)
+                            fail($sformatf("message with its next sync word cut at bit %0d held at %0d is taken: %h",
+                                           c, hold, cut));
                         cut_taken++;
                     end
                 end
@@ -689,7 +706,7 @@ module tb_link_rx;
         bit_offset = 2;
 
         // crc-8 against two vectors of the reference model
-        if (crc8(96'hd78abeef00ab331234055ac3) != 8'hd7)
+        if (crc8(96'hd78abeef00ab33123405a53c) != 8'hd7)
             fail("crc8 vector");
         begin
             byte unsigned v[$];
