@@ -505,8 +505,8 @@ module link_ctrl #(
     always @(posedge clk_p) receive(1, ret_p);
 
     function automatic bit message_ok(logic [111:0] window);
-        return window[15:0] == 16'h5AC3 && window[95:88] == ret_crc8(window[95:0])
-               && !window[43] && !window[47] && window[111:96] == 16'h5AC3;
+        return window[15:0] == 16'hA53C && window[95:88] == ret_crc8(window[95:0])
+               && !window[43] && !window[47] && window[111:96] == 16'hA53C;
     endfunction
 
     function automatic void receive(int phase, logic value);
@@ -1237,7 +1237,7 @@ module link_ctrl #(
             if (halt_countdown == 0)
                 halt_request = 1;
         end
-        if (phase != active || !locked[phase] || shift[phase][80 +: 16] != 16'h5AC3 || since[phase] != 16)
+        if (phase != active || !locked[phase] || shift[phase][80 +: 16] != 16'hA53C || since[phase] != 16)
             return;
         last_sync_ns = $realtime;
         foreach (sync_stops[i])
