@@ -397,7 +397,7 @@ pair carries back-to-back 96-bit messages, least significant bit first.
    * - Bits
      - Field
    * - [15:0]
-     - Sync word 0x5AC3
+     - Sync word 0xA53C
    * - [23:16]
      - Current epoch
    * - [39:24]
@@ -478,23 +478,23 @@ events, so a lost or corrupted message loses nothing. While the link is TRAINING
 the messages keep flowing with the lane fields set to 0. While the link domain is
 in reset or its clock is lost the return pair sends no valid message.
 
-A link reset or a stopped link clock cuts the message in progress short, and the
-pair then stays at 0 or at the last bit sent. ``link_ret`` starts from an empty
-shift register when the link domain leaves reset, so at least 96 bits of 0 precede
-the first sync word after a reset. The 16 bits that follow a cut message are
-therefore constant, and a cut message is never valid, because 0x5AC3 is neither
-0x0000 nor 0xFFFF. A sync word can straddle the cut only as 15 bits of content and
-one held 0. It then lies off the message grid, where a controller finds it only as
-it would any false sync word. The message before the cut is lost when the cut falls
-in its successor's sync word. The non-zero initial value of the CRC also makes a
-message cut in its sync word or epoch fail its own CRC.
+A link reset or a stopped link clock cuts the message in progress short. The pair
+holds the last bit sent while the clock is stopped and goes to 0 once the link
+domain is in reset. ``link_ret`` starts from an empty shift register when the link
+domain leaves reset, so at least 96 bits of 0 precede the first sync word after a
+reset. After a cut the pair therefore never rises from 0 to 1 before that sync
+word. The sync word ends with a 0 and then a 1 as sent (bits 14 and 15), so no bit
+after a cut can complete a sync word, and a cut message is never valid. When the
+cut falls in the next message's sync word, the whole message before it is lost as
+well. The non-zero initial value of the CRC also makes a message cut in its sync
+word or epoch fail its own CRC.
 
 A stop of the link clock shorter than about 1.2 µs resets nothing, because the ECLK
 stop and divider reset sequence restarts only after 32 ``clk_ref`` cycles (1.28 µs)
 without an edge of SCLK divided by 16, and the monitor waits 2 µs. The message in progress then
 resumes when the clock returns, and a controller sampling with its own clock sees
 it stretched, its last bit repeated for the length of the stop. A stretch of 1 to 15
-bits never puts a sync word at bit 96, because 0x5AC3 does not overlap itself, but a
+bits never puts a sync word at bit 96, because 0xA53C does not overlap itself, but a
 longer one can, from the message's own fields (section `Known issues`_).
 
 Protocol model check
@@ -3193,7 +3193,8 @@ be reported once the link is up again. ``reset_cut`` resets the link domain for 
 clock and for 50 clocks in each of the 48 clocks of a return message. No window of
 the pair in which the link domain was in reset may hold a valid message. Nor may any
 message that the testbench decodes when it is cut after each of its bits from the
-end of the sync word on, with the rest and the next 16 bits held at 0 and at 1.
+end of the sync word on, with the rest and the next 16 bits held at 0 and at 1, or
+when the next sync word is cut after 1 to 15 bits and held at 0 or at its last bit.
 Throughout, the testbench checks in every SCLK cycle that no block RAM write of the frame buffer is
 still pending into a frame that the commit pointer has published. With the write moved
 one clock later still, this check fails while the payload compare still passes,
@@ -3339,7 +3340,7 @@ Known issues
        controller that samples with its own clock sees the message in progress with
        its last bit repeated (section `Return pair`_). For a stretch of 16 bits or
        more the bits at the next sync word's place are the message's own fields, a
-       tag of 0x5AC3 for a stretch of 32 bits for example, and the CRC-8 must then
+       tag of 0xA53C for a stretch of 32 bits for example, and the CRC-8 must then
        match as well. The top-level controller samples on the clock that stops, so
        no testbench case shows it.
    * - MDC runs at exactly the clause 22 minimum period
