@@ -84,3 +84,48 @@ own clock. The rule does not close this. A script over the reference model stret
 having a sync word at bit 96 but failing its own checks. The script was not kept, and the
 top-level controller cannot show a stretch, because it samples on the clock that
 stops. It is listed as a known issue.
+
+## Sync word
+
+The top-level case `end_stop` still took a message in a link reset. The card had sent a
+whole message and 15 bits of the next sync word when the link clock stopped, and the link
+reset then set the pair to 0. Bit 15 of 0x5AC3 is 0, so the held 0 completed the sync
+word at bit 96 and the whole message before it was taken.
+
+    ERROR 689.804 us: link0: valid return message across the clock stop, 1 of its bits after the restart: epoch 5, UP, ack 10, lane 3 IDLE tag 0000
+    ERROR 689.804 us: link0: valid return message 8.654 us after the link reset began, still in reset: epoch 5, UP, ack 10, lane 3 IDLE tag 0000
+
+The sync word is now 0xA53C, the complement of 0x5AC3. It has the same autocorrelation,
+and no prefix of it equals a suffix. It ends with a 0 and then a 1 as sent, while a cut
+pair holds its last bit and then falls to 0, so no cut can complete it. The `link_rx`
+testbench now also cuts the next sync word after each of its first 15 bits, held at 0 and
+at its last bit.
+
+    FAIL 1308000: message with its next sync word cut at bit 111 held at 0 is taken: 5ac30f0000000000000000005ac3
+
+| Check | 0x5AC3 | 0xA53C |
+|---|---|---|
+| Model, the sync word cut after 1 to 15 bits, held at its last bit for 0 to 19 bits and then at 0 | completed after 15 bits with no held bit | never completed |
+| Model, a message whose next sync word is cut that way, 10 seeds | taken at bit 96 in every seed | not taken |
+| `link_rx`, next sync word cut after 1 to 15 bits | 18,601 of 18,601 messages taken | none of 18,601 |
+| `end_stop` | fails at 689.804 µs, message taken in the reset | fails at 1,962 µs, see below |
+
+`end_stop` now runs to its twelfth stop and fails there for another reason.
+
+    ERROR 1962.000 us: links idle for 100.0 us with 3 datagrams outstanding
+    ERROR 1982.000 us: link0: no clock stop after the END of 610c
+
+The stop of task 610b comes 16.256 µs after its END, but the card released the lane about
+14.9 µs after the END, and a temporary print of each final report showed 610b DONE at
+1,708.796 µs, 0.26 µs before the stop at 1,709.056 µs. The controller had then sent the OPEN
+of 610c, which the stop cut. After retraining the lane still showed 610b, so 610c was taken
+as lost, as the controller rules ask, while the testbench still waited for its three
+datagrams. The stops of every earlier task came before their final reports. The case
+was not changed, and this failure is listed, not fixed.
+
+After the change `make lint`, `bash tb/unit/run.sh`, the 423 model tests and the `smoke`
+list pass. Of the full list, `end_loss`, `release_reset`, `ret_stop`, `ret_reset`,
+`link_loss`, `link_reset`, `link_pulse`, `loss_done`, `reopen_loss`, `loss_full_port`,
+`drift_retrain`, `crc_replay`, `reset_core` and `reset_early` pass and `end_stop` fails as
+above. The stretched message stays on the known-issues list, and the Murphi models hold no sync word
+and were not run again.
