@@ -916,6 +916,13 @@ module link_ctrl #(
                 && !(early_open && tasks[i].phase == 2))
                 return 0;
         end
+
+        // a lane's next OPEN waits for the stop timed on its predecessor's END, so the stop never cuts it
+        foreach (end_stops[k])
+            if (!end_stops[k].done)
+                foreach (tasks[i])
+                    if (i < item.index && tasks[i].lane == item.lane && tasks[i].tag == end_stops[k].tag)
+                        return 0;
         return max_active == 0 || active_count < max_active;
     endfunction
 

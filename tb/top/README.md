@@ -224,7 +224,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `reset_open_tag`, `reset_open_delay_ns`, `core_reset_ns` | hold link 0's frame port from the first transmission of this OPEN, hold the core reset through `RESET` once the OPEN is acknowledged and release it `core_reset_ns` later (10,000), or with a delay write a core reset pulse that long after the OPEN's first word and leave the port alone (probes only) |
 | `lN_junk_at` | new-frame indices before which a frame the card must drop is sent, alternately an invalid type and an old epoch |
 | `flip_byte`, `drop_frame`, `dup_frame` | self-tests: corrupt, lose or repeat the second frame |
-| `lN_end_stops` | `TAG:DELAY_US:FOR_US,...`: stop the link clock this long after the first transmission of the task's END, for the given time |
+| `lN_end_stops` | `TAG:DELAY_US:FOR_US,...`: stop the link clock this long after the first transmission of the task's END, for the given time. The lane's next task waits for the stop |
 | `lN_sync_stops` | `AT_US:BITS:FOR_US,...`: from the given time, stop the link clock this many return bits after the next sync word has been received |
 | `lN_final_within_us` | bound on the final report of a task cut by a new epoch, from the link's first UP in it (250) |
 | `pP_down_with_link`, `pP_up_after_link_us` | in-band link down from the moment the given link's clock stops, up again this long after it restarts (3) |
