@@ -40,7 +40,7 @@ def first_difference(left, right):
 
 
 class Checker:
-    def __init__(self, expect_path, check_ip_id=True):
+    def __init__(self, expect_path, check_ip_id=True, check_source=True):
         self.queues = {}
         self.expected = []
         for number, line in read_lines(expect_path):
@@ -50,6 +50,7 @@ class Checker:
         self.aborts = abort_codes(expect_path)
         self.aborted = set()
         self.check_ip_id = check_ip_id
+        self.check_source = check_source
         self.ip_id = {}
         self.received = {key: 0 for key in self.queues}
         self.errors = []
@@ -80,7 +81,7 @@ class Checker:
     def frame(self, number, port, raw):
         self.frames += 1
         where = "capture line %d (port %d)" % (number, port)
-        info = parse_frame(raw, port)
+        info = parse_frame(raw, port, check_source=self.check_source)
         if info["problems"]:
             self.error("%s: %s" % (where, "; ".join(info["problems"])))
         if "payload" not in info or len(info["payload"]) < 16:
@@ -169,8 +170,8 @@ def abort_codes(expect_path):
             for task in tasks if "abort_code" in task}
 
 
-def check_frames(capture_path, expect_path, out, check_ip_id=True):
-    checker = Checker(expect_path, check_ip_id)
+def check_frames(capture_path, expect_path, out, check_ip_id=True, check_source=True):
+    checker = Checker(expect_path, check_ip_id, check_source)
     for number, line in read_lines(capture_path):
         parts = line.split()
         if len(parts) != 2:

@@ -46,7 +46,7 @@ def command_check_frames(args):
         if not os.path.isfile(path):
             print("check-frames FAIL: %s does not exist" % path)
             return 2
-    passed = check_frames(args.capture, args.expect, sys.stdout, not args.no_ip_id)
+    passed = check_frames(args.capture, args.expect, sys.stdout, not args.no_ip_id, not args.no_source)
     return 0 if passed else 1
 
 
@@ -99,6 +99,8 @@ def parser():
     sub.add_argument("expect")
     sub.add_argument("--no-ip-id", action="store_true",
                      help="do not check the per-port IPv4 identification sequence")
+    sub.add_argument("--no-source", action="store_true",
+                     help="do not check the source MAC and IP, for a case that changes them")
     sub.set_defaults(run=command_check_frames)
 
     sub = commands.add_parser("words", help="link words of a frames file")

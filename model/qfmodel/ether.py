@@ -70,7 +70,7 @@ def build_frame(port, dst_mac, dst_ip, dst_port, src_port, payload, ip_id,
     return frame + fcs(frame)
 
 
-def parse_frame(frame, port=None, src_ip=CARD_IP):
+def parse_frame(frame, port=None, src_ip=CARD_IP, check_source=True):
     frame = bytes(frame)
     problems = []
     info = {"problems": problems}
@@ -82,7 +82,7 @@ def parse_frame(frame, port=None, src_ip=CARD_IP):
         problems.append("bad FCS")
     info["dst_mac"] = frame[0:6]
     info["src_mac"] = frame[6:12]
-    if port is not None and frame[6:12] != station_mac(port):
+    if check_source and port is not None and frame[6:12] != station_mac(port):
         problems.append("source MAC %s, expected %s" % (frame[6:12].hex(), station_mac(port).hex()))
     if int.from_bytes(frame[12:14], "big") != ETHERTYPE_IPV4:
         problems.append("EtherType %s is not IPv4" % frame[12:14].hex())
@@ -101,7 +101,7 @@ def parse_frame(frame, port=None, src_ip=CARD_IP):
         problems.append("TTL %d protocol %d" % (ip[8], ip[9]))
     if ones_sum(ip) != 0xFFFF:
         problems.append("IPv4 header checksum")
-    if ip[12:16] != bytes(src_ip):
+    if check_source and ip[12:16] != bytes(src_ip):
         problems.append("source IP %s" % ".".join(str(b) for b in ip[12:16]))
     if total < 28 or 14 + total > len(frame) - 4:
         problems.append("IPv4 total length %d does not fit the frame" % total)

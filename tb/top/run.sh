@@ -78,6 +78,7 @@ run_case() {
         if [ -f "$dir/capture.txt" ]; then
             check_args=()
             [[ " ${plusargs[*]} " == *" +model_no_ip_id=1 "* ]] && check_args=(--no-ip-id)
+            [[ " ${plusargs[*]} " == *" +model_no_source=1 "* ]] && check_args+=(--no-source)
             if python3 -m qfmodel check-frames "${check_args[@]}" "$dir/capture.txt" "$dir/case/expect.txt" \
                     > "$dir/check.log" 2>&1 < /dev/null; then
                 check_reason=""

@@ -27,7 +27,7 @@ Python 3.11 standard library and runs from the checkout:
 | Command | Result |
 |---|---|
 | `case SCENARIO.json OUTDIR` | writes `link0.frames`, `link1.frames`, `expect.txt` and `summary.json` |
-| `check-frames CAPTURE EXPECT [--no-ip-id]` | checks captured frames, exit 0 only when every expected datagram arrived intact and nothing else did |
+| `check-frames CAPTURE EXPECT [--no-ip-id] [--no-source]` | checks captured frames, exit 0 only when every expected datagram arrived intact and nothing else did |
 | `expect TASK.json INPUT OUT [--columnar stub] [-v]` | expected datagrams of one task in `expect.txt` form, `OUT` is a file or `-` |
 | `words FRAMES [--epoch E] [--seq S]` | link words of a frames file, one frame per line in hex, numbered from `S` |
 | `retmsg --epoch ... --tag HEX` / `retmsg --decode HEX` | encodes or decodes a 96-bit return message |
@@ -115,7 +115,8 @@ Every frame must have a good FCS, at least 64 bytes, the port's station MAC
 (`02:00:00:00:00:0p`), IPv4 with IHL 5, TOS 0, DF, TTL 64, protocol 17, a correct header
 checksum and source 10.0.0.2, consistent lengths, a correct and nonzero UDP checksum and zero
 padding. The IPv4 identification must count 0, 1, 2 and so on per port, unless `--no-ip-id` is
-given (after a reset of the TX domain, for example). Datagrams are matched per port, tag and
+given (after a reset of the TX domain, for example). `--no-source` leaves out the source MAC
+and IP, for a case that writes new ones, and the testbench then checks them itself. Datagrams are matched per port, tag and
 lane in order, so tasks sharing a port may interleave in any way. A missing, extra, reordered or
 different datagram, or a task without its END datagram, fails the check, and the report gives
 the expect line and the decoded headers of both datagrams.
