@@ -17,6 +17,15 @@ module rgmii_phy #(
     real down_at_ns = -1, up_at_ns = -1;
     real rxc_stop_ns = -1, rxc_stop_for_ns = 0;
 
+    // downs set during the run, by an event trigger or a sweep
+    real down_from[$], down_until[$];
+
+    // A disabled port starts no frame once the disable has reached its MAC, and an ARP
+    // request sent to it meanwhile gets no reply.
+    real disabled_from_ns = -1, disabled_until_ns = -1;
+    bit was_disabled = 0;
+    int arp_unanswered = 0;
+
     // frames sent to the card: ARP requests for the card IP, some of them with a bad FCS
     real rx_at_ns = -1;
     int arp_count = 0, bad_fcs_count = 0;
@@ -66,10 +75,13 @@ module rgmii_phy #(
                 if (frames > 0 && gap < min_gap)
                     min_gap = gap;
                 check_pause_start();
+                check_disabled_start();
             end
             if (tx_er && !(cut_from_ns >= 0 && $realtime >= cut_from_ns && $realtime <= cut_to_ns))
                 fail($sformatf("port %0d: TX_ER asserted in a frame", PORT));
             frame.push_back(value);
+            if (frame.size() == 8 + 42 + 8)
+                note_datagram_start();
         end else begin
             if (in_frame) begin
                 in_frame = 0;
@@ -127,12 +139,14 @@ module rgmii_phy #(
             return;
         end
 
-        // a phy whose link is down puts nothing on the wire
-        if (link_down_at(frame_start) || link_down_at($realtime)) begin
+        // a phy whose link goes down at any time during a frame puts nothing on the wire
+        if (down_within(frame_start, $realtime) >= 0) begin
             dropped_down++;
             if (body.size() > 20)
                 ip_id_next[PORT] = ((int'(body[18]) << 8 | int'(body[19])) + 1) & 16'hFFFF;
-            note($sformatf("port %0d: frame of %0d bytes sent while the link was down, not delivered", PORT, body.size()));
+            note($sformatf("port %0d: frame of %0d bytes from %0.3f us sent while the link was down, not delivered", PORT,
+                           body.size(), frame_start / 1000.0));
+            frame_lost(PORT, body, down_within(frame_start, $realtime));
             return;
         end
 
@@ -176,25 +190,55 @@ module rgmii_phy #(
     function automatic void check_pause_start();
         if (pause_from_ns < 0 || $realtime < pause_from_ns + 1000 || $realtime >= pause_until_ns)
             return;
+
+        // a port that went down has ended its pause
+        if (down_within(pause_from_ns, $realtime) >= 0)
+            return;
         fail($sformatf("port %0d: frame started at %0.3f us, in the pause from %0.3f to %0.3f us", PORT,
                        $realtime / 1000.0, pause_from_ns / 1000.0, pause_until_ns / 1000.0));
+    endfunction
+
+    // The disable takes effect at the MAC through a synchronizer, and a frame the MAC had
+    // already taken may still start, so only a frame started 1 us after the write counts.
+    function automatic void check_disabled_start();
+        if (disabled_from_ns < 0 || $realtime < disabled_from_ns + 1000
+            || (disabled_until_ns >= 0 && $realtime >= disabled_until_ns))
+            return;
+        fail($sformatf("port %0d: frame started at %0.3f us, the port was disabled at %0.3f us", PORT,
+                       $realtime / 1000.0, disabled_from_ns / 1000.0));
+    endfunction
+
+    function automatic bit disabled_now();
+        return disabled_from_ns >= 0 && $realtime >= disabled_from_ns
+               && !(disabled_until_ns >= 0 && $realtime >= disabled_until_ns);
+    endfunction
+
+    // tag, lane and sequence number of a datagram, recorded once its header has arrived
+    function automatic void note_datagram_start();
+        int tag, seq;
+        if (frame[8 + 12] != 8'h08 || frame[8 + 13] != 8'h00)
+            return;
+        tag = u16le(frame, 8 + 42);
+        seq = u16le(frame, 8 + 46) | (u16le(frame, 8 + 48) << 16);
+        datagram_start[key_of(PORT, tag, frame[8 + 44])][seq] = frame_start;
     endfunction
 
     // ARP reply to the requests this model sent, from the station MAC and the card IP
     function automatic void check_arp_reply(byte_queue_t body);
         string station, requester;
-        station = $sformatf("02000000000%0d", PORT);
+        station = station_hex[PORT];
         requester = $sformatf("02990000000%0d", PORT);
         arp_replies++;
         if (hex_of(body, 0, 6) != requester || hex_of(body, 6, 6) != station
             || hex_of(body, 14, 8) != "0001080006040002" || hex_of(body, 22, 6) != station
-            || hex_of(body, 28, 4) != "0a000002" || hex_of(body, 32, 6) != requester
+            || hex_of(body, 28, 4) != card_ip_hex[PORT] || hex_of(body, 32, 6) != requester
             || hex_of(body, 38, 4) != $sformatf("0a00090%0d", PORT))
             fail($sformatf("port %0d: ARP reply %s", PORT, hex_of(body, 0, 42)));
         else
             note($sformatf("port %0d: ARP reply %0d received", PORT, arp_replies));
-        if (arp_replies > arp_requests)
-            fail($sformatf("port %0d: %0d ARP replies to %0d requests with a good FCS", PORT, arp_replies, arp_requests));
+        if (arp_replies > arp_requests - arp_unanswered)
+            fail($sformatf("port %0d: %0d ARP replies to %0d requests with a good FCS, %0d of them sent while the port was disabled",
+                           PORT, arp_replies, arp_requests, arp_unanswered));
     endfunction
 
     // one frame to the card: preamble, SFD, body padded to 60 bytes and FCS, then the gap
@@ -226,7 +270,7 @@ module rgmii_phy #(
         byte_queue_t body;
         body = bytes_of_hex({"ffffffffffff", $sformatf("02990000000%0d", PORT), "0806", "0001080006040001",
                              $sformatf("02990000000%0d", PORT), $sformatf("0a00090%0d", PORT),
-                             "000000000000", "0a000002"});
+                             "000000000000", card_ip_hex[PORT]});
         return body;
     endfunction
 
@@ -304,8 +348,8 @@ module rgmii_phy #(
         if (downs <= 1 ? value[5] != downs : (value[5] < 1 || value[5] > downs))
             fail($sformatf("bmc: port %0d counts %0d transitions to down, the phy caused %0d", PORT, value[5], downs));
 
-        // every request is answered or dropped, unless the port went down with a reply pending
-        if (downs == 0 ? value[7] != arp_requests - arp_replies : value[7] > arp_requests - arp_replies)
+        // every request is answered or dropped, unless the port went down or was disabled
+        if (downs == 0 && !was_disabled ? value[7] != arp_requests - arp_replies : value[7] > arp_requests - arp_replies)
             fail($sformatf("bmc: port %0d counts %0d ARP requests dropped, %0d sent and %0d answered", PORT,
                            value[7], arp_requests, arp_replies));
     endfunction
@@ -317,12 +361,91 @@ module rgmii_phy #(
             count++;
         if (rxc_stop_ns >= 0 && rxc_stop_for_ns > 2000 && $realtime > rxc_stop_ns + 2000)
             count++;
+        foreach (down_from[i])
+            if ($realtime > down_from[i])
+                count++;
         return count;
     endfunction
 
     function automatic bit link_down_at(real when);
-        return down_at_ns >= 0 && when >= down_at_ns && !(up_at_ns >= 0 && when >= up_at_ns);
+        if (down_at_ns >= 0 && when >= down_at_ns && !(up_at_ns >= 0 && when >= up_at_ns))
+            return 1;
+
+        // the downs are in time order and apart, so the last one begun before the time decides
+        for (int i = down_from.size() - 1; i >= 0; i--)
+            if (when >= down_from[i])
+                return when < down_until[i];
+        return 0;
     endfunction
+
+    // start of a down that overlaps the interval, or -1
+    function automatic real down_within(real from, real to);
+        if (down_at_ns >= 0 && down_at_ns <= to && !(up_at_ns >= 0 && up_at_ns <= from))
+            return down_at_ns;
+        for (int i = down_from.size() - 1; i >= 0 && down_until[i] > from; i--)
+            if (down_from[i] <= to)
+                return down_from[i];
+        return -1;
+    endfunction
+
+    function automatic void schedule_down(real start_ns, real end_ns);
+        down_from.push_back(start_ns);
+        down_until.push_back(end_ns);
+        note($sformatf("port %0d: link down from %0.3f to %0.3f us", PORT, start_ns / 1000.0, end_ns / 1000.0));
+    endfunction
+
+    function automatic void send_arp(int count);
+        repeat (count) begin
+            queue_frame(arp_request(), 0);
+            rx_good++;
+            arp_requests++;
+        end
+        if (disabled_now())
+            arp_unanswered += count;
+        if (disabled_now())
+            note($sformatf("port %0d: %0d ARP requests for %s while the port is disabled", PORT, count, card_ip_hex[PORT]));
+        else
+            note($sformatf("port %0d: %0d ARP requests for %s", PORT, count, card_ip_hex[PORT]));
+    endfunction
+
+    // link down after a task event, or a delay after a datagram's frame has started here
+    initial begin
+        string text;
+        task_wait waits[$];
+        real delay_ns = 0, for_ns = 10000, number, start;
+        int tag, seq, colon, key;
+        #1;
+        void'($value$plusargs({prefix, "down_delay_ns=%f"}, delay_ns));
+        if ($value$plusargs({prefix, "down_for_us=%f"}, number)) for_ns = number * 1000;
+        if ($value$plusargs({prefix, "down_on=%s"}, text)) begin
+            parse_waits(text, 0, waits);
+            if (waits.size() != 1)
+                fail($sformatf("port %0d: down_on '%s' is not one LINK:TAG:EVENT", PORT, text));
+            else begin
+                while (!event_seen(waits[0].link, waits[0].tag, waits[0].kind))
+                    #10;
+                note($sformatf("port %0d: %s seen", PORT, text));
+                schedule_down($realtime + delay_ns, $realtime + delay_ns + for_ns);
+            end
+        end
+        if ($value$plusargs({prefix, "down_on_datagram=%s"}, text)) begin
+            colon = 0;
+            while (colon < text.len() && text[colon] != ":")
+                colon++;
+            tag = text.substr(0, colon - 1).atohex();
+            seq = text.substr(colon + 1, text.len() - 1).atoi();
+            key = -1;
+            while (key < 0) begin
+                #10;
+                foreach (datagram_start[k])
+                    if ((k & 16'hFFFF) == tag && (k >> 24) == PORT && datagram_start[k].exists(seq))
+                        key = k;
+            end
+            start = datagram_start[key][seq];
+            note($sformatf("port %0d: datagram %0d of %04x started at %0.3f us", PORT, seq, tag, start / 1000.0));
+            schedule_down(start + delay_ns, start + delay_ns + for_ns);
+        end
+    end
 
     function automatic real port_rate();
         if (frames < 3 || last_end <= first_end)

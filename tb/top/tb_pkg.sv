@@ -251,6 +251,19 @@ package tb_pkg;
     real abort_seen_time[int];
     real end_datagram_time[int];
 
+    // source addresses each port must send, as hex, changed by a case that writes new ones
+    string station_hex[4] = '{"020000000000", "020000000001", "020000000002", "020000000003"};
+    string card_ip_hex[4] = '{"0a000002", "0a000002", "0a000002", "0a000002"};
+
+    // datagrams a phy took off the wire because its link was down, by key, with the end
+    // of the last such frame and the start of the down that lost it
+    int lost_count[int];
+    real lost_end[int];
+    real lost_down[int];
+
+    // start of each datagram's frame at its phy, by key and sequence number
+    real datagram_start[int][int];
+
     function automatic int key_of(int port, int tag, int lane);
         return (port << 24) | (lane << 16) | tag;
     endfunction
@@ -349,8 +362,8 @@ package tb_pkg;
 
         // ethernet and ipv4 header
         dst_mac = hex_of(frame, 0, 6);
-        if (hex_of(frame, 6, 6) != $sformatf("02000000000%0d", port))
-            fail($sformatf("%s: source MAC %s", where, hex_of(frame, 6, 6)));
+        if (hex_of(frame, 6, 6) != station_hex[port])
+            fail($sformatf("%s: source MAC %s, %s expected", where, hex_of(frame, 6, 6), station_hex[port]));
         if (u16be(frame, 12) != 16'h0800) begin
             fail($sformatf("%s: EtherType %04x", where, u16be(frame, 12)));
             return;
@@ -374,8 +387,8 @@ package tb_pkg;
             fail($sformatf("%s: IPv4 flags %04x TTL %0d protocol %0d", where, u16be(frame, 20), frame[22], frame[23]));
         if (ones_sum(frame, 14, 20, 0) != 16'hFFFF)
             fail($sformatf("%s: IPv4 header checksum %04x wrong", where, u16be(frame, 24)));
-        if (hex_of(frame, 26, 4) != "0a000002")
-            fail($sformatf("%s: source IP %s", where, hex_of(frame, 26, 4)));
+        if (hex_of(frame, 26, 4) != card_ip_hex[port])
+            fail($sformatf("%s: source IP %s, %s expected", where, hex_of(frame, 26, 4), card_ip_hex[port]));
         dst_ip = hex_of(frame, 30, 4);
 
         // udp
@@ -454,6 +467,30 @@ package tb_pkg;
         end
         void'(expected[key].pop_front());
         received_count[key]++;
+    endfunction
+
+    // A datagram lost on the wire still takes its place in the order of its task, so the
+    // ones after it are matched against their own lines.
+    function automatic void frame_lost(int port, byte_queue_t frame, real down_ns);
+        int udp_length, key;
+        byte_queue_t payload;
+        if (frame.size() < 42 + 16 + 4 || u16be(frame, 12) != 16'h0800)
+            return;
+        udp_length = u16be(frame, 38);
+        if (udp_length < 8 + 16 || 34 + udp_length > frame.size() - 4)
+            return;
+        for (int i = 42; i < 34 + udp_length; i++)
+            payload.push_back(frame[i]);
+        key = key_of(port, u16le(payload, 0), payload[2]);
+        if (!expected.exists(key) || expected[key].size() == 0
+            || hex_of(payload, 0, payload.size()) != hex_of(expected[key][0].payload, 0, expected[key][0].payload.size()))
+            return;
+        void'(expected[key].pop_front());
+        lost_count[key] = lost_count.exists(key) ? lost_count[key] + 1 : 1;
+        lost_end[key] = $realtime;
+        lost_down[key] = down_ns;
+        note($sformatf("port %0d tag %04x lane %0d: datagram %s lost on the wire", port, u16le(payload, 0), payload[2],
+                       describe_header(payload, 0)));
     endfunction
 
     function automatic void accept_abort(int key, string where, byte_queue_t payload);

@@ -99,6 +99,7 @@ module tb_top;
 `ifdef TB_PROBES
     `include "tb_probes.svh"
 `endif
+    `include "tb_ports.svh"
 
     // case files and run control
     string case_dir = "";
@@ -620,6 +621,7 @@ module tb_top;
                                            (abort_seen_time[key] - abort_start(tasks[i].port)) / 1000.0, tasks[i].port) : ""));
                 end
         check_retrain_in_pause();
+        check_port_cases();
 
         if (min_port_rate > 0) begin
             real rates[4];
@@ -681,9 +683,10 @@ module tb_top;
                 note("held tasks released");
             end
         end
-        if (!all_quiet() && drained)
+        if (!all_quiet() && drained) begin
+            check_delivered();
             fail($sformatf("links idle for %0.1f us with %0d datagrams outstanding", drain_ns / 1000.0, datagrams_due()));
-        else if (!all_quiet() && errors > 0)
+        end else if (!all_quiet() && errors > 0)
             note("stopped early after the first error");
         else if (!all_quiet())
             fail($sformatf("time-out after %0.1f us: %0d datagrams outstanding, link0 %s, link1 %s", timeout_ns / 1000.0,
@@ -693,6 +696,7 @@ module tb_top;
         #(settle_ns);
         if (bmc_check && errors == 0)
             check_registers();
+        check_port_registers();
         final_report();
         if (capture_fd != 0)
             $fclose(capture_fd);

@@ -1,0 +1,484 @@
+    // phy models by port number
+    function automatic void phy_schedule_down(int port, real start_ns, real end_ns);
+        case (port)
+            0: phy0.schedule_down(start_ns, end_ns);
+            1: phy1.schedule_down(start_ns, end_ns);
+            2: phy2.schedule_down(start_ns, end_ns);
+            default: phy3.schedule_down(start_ns, end_ns);
+        endcase
+    endfunction
+
+    function automatic void phy_send_arp(int port, int count);
+        case (port)
+            0: phy0.send_arp(count);
+            1: phy1.send_arp(count);
+            2: phy2.send_arp(count);
+            default: phy3.send_arp(count);
+        endcase
+    endfunction
+
+    function automatic int phy_arp_replies(int port);
+        case (port)
+            0: return phy0.arp_replies;
+            1: return phy1.arp_replies;
+            2: return phy2.arp_replies;
+            default: return phy3.arp_replies;
+        endcase
+    endfunction
+
+    function automatic void phy_disabled(int port, real start_ns, real end_ns);
+        case (port)
+            0: begin phy0.disabled_from_ns = start_ns; phy0.disabled_until_ns = end_ns; phy0.was_disabled = 1; end
+            1: begin phy1.disabled_from_ns = start_ns; phy1.disabled_until_ns = end_ns; phy1.was_disabled = 1; end
+            2: begin phy2.disabled_from_ns = start_ns; phy2.disabled_until_ns = end_ns; phy2.was_disabled = 1; end
+            default: begin phy3.disabled_from_ns = start_ns; phy3.disabled_until_ns = end_ns; phy3.was_disabled = 1; end
+        endcase
+    endfunction
+
+    task automatic wait_for_event(string text);
+        task_wait waits[$];
+        parse_waits(text, 0, waits);
+        if (waits.size() != 1) begin
+            fail($sformatf("'%s' is not one LINK:TAG:EVENT", text));
+            return;
+        end
+        while (!event_seen(waits[0].link, waits[0].tag, waits[0].kind))
+            #10;
+    endtask
+
+    // one ARP request, answered within 20 us
+    task automatic expect_arp_reply(int port);
+        int replies_before;
+        replies_before = phy_arp_replies(port);
+        phy_send_arp(port, 1);
+        for (int step = 0; step < 200 && phy_arp_replies(port) == replies_before; step++)
+            #100;
+        if (phy_arp_replies(port) == replies_before)
+            fail($sformatf("port %0d: ARP request for %s not answered within 20 us", port, card_ip_hex[port]));
+    endtask
+
+    // STATUS bit 4 + p and PORT_STATUS bit 5 against the port's expected state
+    task automatic check_port_up(int port, bit up, string when);
+        logic [31:0] words[$];
+        bmc.read(16'h0001, 1, words);
+        if (words[0][4 + port] != up)
+            fail($sformatf("bmc: STATUS reads %08x while port %0d is %s, bit %0d should be %0d", words[0], port, when,
+                           4 + port, up));
+        bmc.read(16'h0010 + port, 1, words);
+        if (words[0][5] != up || !words[0][0])
+            fail($sformatf("bmc: PORT_STATUS%0d reads %08x while the port is %s, port up %0d and in-band link up expected",
+                           port, words[0], when, up));
+        note($sformatf("bmc: STATUS and PORT_STATUS%0d (%08x) read while port %0d is %s", port, words[0], port, when));
+    endtask
+
+    // Core reset from an event of a task. The write is shifted out ahead and its last
+    // SCK edge waits for the event, so the reset starts about 50 ns after it.
+    initial begin
+        string text;
+        real delay_ns = 0, hold_ns = 32000;
+        int bits = 1;
+        #1;
+        if ($value$plusargs("reset_on=%s", text)) begin
+            void'($value$plusargs("reset_on_delay_ns=%f", delay_ns));
+            void'($value$plusargs("reset_on_bits=%h", bits));
+            void'($value$plusargs("reset_on_hold_ns=%f", hold_ns));
+
+            // the SPI port ignores a transaction that began before its own reset ended
+            #30000;
+            fork
+                bmc.write(16'h0006, bits, -1, 1);
+            join_none
+            wait_for_event(text);
+            #(delay_ns);
+            bmc.go = 1;
+            #100;
+            note($sformatf("bmc: RESET written with %04x %0.0f ns after %s, last SCK edge at %0.3f us", bits[15:0],
+                           delay_ns, text, bmc.last_edge_ns / 1000.0));
+            bmc.write(16'h0006, 0, bmc.last_edge_ns + hold_ns);
+            note("bmc: RESET cleared");
+        end
+    end
+
+    // PORT_ENABLE bit cleared in mid-traffic, STATUS and PORT_STATUS read while the port
+    // is disabled and after it is enabled again, and an ARP request sent to it meanwhile
+    initial begin
+        real at_ns = -1, for_ns = 30000, number, disabled_ns;
+        int port = -1, arp = 0;
+        logic [31:0] words[$];
+        #1;
+        void'($value$plusargs("disable_port=%d", port));
+        void'($value$plusargs("disable_arp=%d", arp));
+        if ($value$plusargs("disable_at_us=%f", number)) at_ns = number * 1000;
+        if ($value$plusargs("disable_for_us=%f", number)) for_ns = number * 1000;
+        if (port >= 0 && at_ns >= 0) begin
+            #(at_ns - bmc.write_ns() - 1000 - $realtime);
+            bmc.write(16'h0005, 4'hF & ~(4'h1 << port), at_ns);
+            disabled_ns = bmc.last_edge_ns;
+            phy_disabled(port, disabled_ns, -1);
+            note($sformatf("bmc: port %0d disabled, last SCK edge at %0.3f us", port, disabled_ns / 1000.0));
+            #2000;
+            if (arp > 0)
+                phy_send_arp(port, arp);
+            check_port_up(port, 0, "disabled");
+            bmc.write(16'h0005, 4'hF, at_ns + for_ns);
+            phy_disabled(port, disabled_ns, bmc.last_edge_ns);
+            note($sformatf("bmc: port %0d enabled again, last SCK edge at %0.3f us", port, bmc.last_edge_ns / 1000.0));
+            #10000;
+            check_port_up(port, 1, "enabled again");
+            bmc.read(16'h0002, 1, words);
+            if (words[0][4 + port])
+                fail($sformatf("bmc: ALERT reads %08x, the disable of port %0d set its down bit", words[0], port));
+        end
+    end
+
+    // New station MAC and card IP written while every port is enabled. Each port keeps the
+    // old ones until its next enable, so the given port is disabled and enabled again after
+    // an event, and the tasks held from then on see the new ones.
+    initial begin
+        string text, mac_text, ip_text, after = "";
+        real at_ns = 60000, off_ns = 5000, number;
+        int port = -1;
+        logic [47:0] mac;
+        logic [31:0] ip;
+        logic [31:0] words[$];
+        #1;
+        if ($value$plusargs("station_port=%d", port)) begin
+            void'($value$plusargs("station_mac=%h", mac));
+            void'($value$plusargs("station_ip=%h", ip));
+            void'($value$plusargs("station_after=%s", after));
+            if ($value$plusargs("station_at_us=%f", number)) at_ns = number * 1000;
+            if ($value$plusargs("station_off_us=%f", number)) off_ns = number * 1000;
+            #(at_ns - $realtime);
+            bmc.write(16'h0008 + 2 * port, mac[31:0]);
+            bmc.write(16'h0009 + 2 * port, {16'h0, mac[47:32]});
+            bmc.write(16'h0004, ip);
+            bmc.read(16'h0004, 1, words);
+            if (words[0] != ip)
+                fail($sformatf("bmc: CARD_IP reads %08x after a write of %08x", words[0], ip));
+            bmc.read(16'h0008 + 2 * port, 2, words);
+            if (words[0] != mac[31:0] || words[1] != {16'h0, mac[47:32]})
+                fail($sformatf("bmc: MAC_LO%0d and MAC_HI%0d read %08x %08x after a write of %012x", port, port,
+                               words[0], words[1], mac));
+            note($sformatf("bmc: station MAC %012x of port %0d and card IP %08x written", mac, port, ip));
+
+            // every port still answers for the old IP from its old MAC
+            for (int p = 0; p < 4; p++)
+                expect_arp_reply(p);
+
+            wait_for_event(after);
+            bmc.write(16'h0005, 4'hF & ~(4'h1 << port));
+            note($sformatf("bmc: port %0d disabled after %s", port, after));
+            #(off_ns);
+            bmc.write(16'h0005, 4'hF);
+            station_hex[port] = $sformatf("%012x", mac);
+            card_ip_hex[port] = $sformatf("%08x", ip);
+            note($sformatf("bmc: port %0d enabled again, now %s and %s", port, station_hex[port], card_ip_hex[port]));
+            #5000;
+            expect_arp_reply(port);
+            hold_release = 1;
+            note("held tasks released");
+        end
+    end
+
+    // ALERT cleared and ALERT_MASK set once both links are up, before the held tasks start
+    logic [12:0] alert_mask = 0;
+
+    initial begin
+        logic [31:0] words[$];
+        #1;
+        if ($value$plusargs("alert_mask=%h", alert_mask)) begin
+            wait (link0.up && link1.up);
+            #1000;
+            bmc.write(16'h0003, alert_mask);
+            bmc.write(16'h0002, 32'h1FFF);
+            bmc.read(16'h0002, 2, words);
+            if (words[0] != 0 || words[1] != alert_mask || bmc_alert_n !== 1'b1)
+                fail($sformatf("bmc: ALERT %08x and ALERT_MASK %08x after the clear, bmc_alert_n %b", words[0], words[1],
+                               bmc_alert_n));
+            if (hold_release)
+                fail("bmc: ALERT cleared after the held tasks were released");
+            note($sformatf("bmc: ALERT cleared, ALERT_MASK %04x", alert_mask));
+        end
+    end
+
+    // registers read at the end of a case
+    task automatic check_port_registers();
+        logic [31:0] words[$];
+        logic [12:0] expect_alert;
+        if ($value$plusargs("alert_expect=%h", expect_alert)) begin
+            bmc.read(16'h0002, 1, words);
+            if (words[0] != expect_alert)
+                fail($sformatf("bmc: ALERT reads %08x at the end, %08x expected", words[0], expect_alert));
+            if (bmc_alert_n !== !(|(expect_alert & alert_mask)))
+                fail($sformatf("bmc: bmc_alert_n is %b with ALERT %08x and ALERT_MASK %04x", bmc_alert_n, words[0],
+                               alert_mask));
+            else
+                note($sformatf("bmc: ALERT reads %08x, bmc_alert_n %b", words[0], bmc_alert_n));
+        end
+    endtask
+
+    // LANE_STATUS read alone and in a burst of eight while a lane streams datagrams
+    function automatic logic [31:0] lane_status_due(int lane, int ended[$]);
+        foreach (tasks[i])
+            if (tasks[i].lane == lane && tasks[i].open_time >= 0 && tasks[i].final_state == -1)
+                return {16'(tasks[i].tag), 11'd0, 2'(tasks[i].port), lane inside {ended}, 1'(tasks[i].link), 1'b1};
+        return 0;
+    endfunction
+
+    initial begin
+        string text;
+        int lane, after = 10, index = -1, key;
+        int ended[$];
+        logic [31:0] due[8], words[$];
+        #1;
+        if ($value$plusargs("lane_status_lane=%d", lane)) begin
+            void'($value$plusargs("lane_status_after=%d", after));
+            if ($value$plusargs("lane_status_ended=%s", text))
+                parse_ints(text, ended);
+            foreach (tasks[i])
+                if (index < 0 && tasks[i].lane == lane)
+                    index = i;
+            key = key_of(tasks[index].port, tasks[index].tag, lane);
+            while (!(received_count.exists(key) && received_count[key] >= after
+                     && (tasks[index].link == 0 ? link0.lane_state[lane] == LANE_OPEN && link0.lane_tag[lane] == tasks[index].tag
+                                                : link1.lane_state[lane] == LANE_OPEN && link1.lane_tag[lane] == tasks[index].tag)))
+                #100;
+            foreach (due[l])
+                due[l] = lane_status_due(l, ended);
+            note($sformatf("lane %0d reports %04x OPEN after %0d datagrams, LANE_STATUS read", lane, tasks[index].tag,
+                           received_count[key]));
+            bmc.read(16'h0020 + lane, 1, words);
+            if (words[0] != due[lane])
+                fail($sformatf("bmc: LANE_STATUS%0d reads %08x alone, %08x expected", lane, words[0], due[lane]));
+            bmc.read(16'h0020, 8, words);
+            foreach (due[l])
+                if (words[l] != due[l])
+                    fail($sformatf("bmc: LANE_STATUS%0d reads %08x in a burst, %08x expected", l, words[l], due[l]));
+            foreach (due[l])
+                if (due[l] != lane_status_due(l, ended))
+                    fail($sformatf("lane %0d changed owner during the LANE_STATUS reads, so the case missed its window", l));
+            note("bmc: LANE_STATUS words checked");
+        end
+    end
+
+    // port down once the lanes' datagram counts (0x0208) show every datagram closed
+    initial begin
+        string text;
+        int counts[$], port = 0;
+        real for_ns = 10000, number;
+        logic [31:0] words[$];
+        bit closed;
+        #1;
+        void'($value$plusargs("closed_port=%d", port));
+        if ($value$plusargs("closed_down_us=%f", number)) for_ns = number * 1000;
+        if ($value$plusargs("closed_counts=%s", text)) begin
+            parse_ints(text, counts);
+            wait (link0.up && link1.up);
+            closed = 0;
+            while (!closed) begin
+                #2000;
+                closed = 1;
+                for (int i = 0; i + 1 < counts.size(); i += 2) begin
+                    bmc.read(16'h0208 + 16'h10 * counts[i], 1, words);
+                    closed &= words[0] >= counts[i + 1];
+                end
+            end
+            note($sformatf("bmc: datagram counts %s reached, port %0d goes down", text, port));
+            phy_schedule_down(port, $realtime, $realtime + for_ns);
+        end
+    end
+
+    // A task reported DONE or ERROR must have had every datagram delivered. A frame lost
+    // on the wire is excused only if the lane was released after the frame had ended and
+    // the frame ended within down_grace_ns of the link going down, because the card learns
+    // of the down through the in-band status only that much later. The release time is
+    // known only to the sweep's probe.
+    real down_grace_ns = 0;
+    real release_seen[int];
+
+    initial
+        void'($value$plusargs("down_grace_ns=%f", down_grace_ns));
+
+    bit delivered_checked = 0;
+
+    function automatic void check_delivered();
+        if (delivered_checked)
+            return;
+        delivered_checked = 1;
+        foreach (tasks[i])
+            if (tasks[i].final_state == LANE_DONE || tasks[i].final_state == LANE_ERROR) begin
+                int key;
+                key = key_of(tasks[i].port, tasks[i].tag, tasks[i].lane);
+                if (lost_count.exists(key)) begin
+                    if (lost_end[key] - lost_down[key] <= down_grace_ns && release_seen.exists(key)
+                        && release_seen[key] >= lost_end[key] - 10)
+                        note($sformatf("task %s (%04x): datagram lost %0.0f ns after the link went down and released %0.0f ns after its end, within the grace",
+                                       tasks[i].name, tasks[i].tag, lost_end[key] - lost_down[key],
+                                       release_seen[key] - lost_end[key]));
+                    else
+                        fail($sformatf("task %s (%04x) reported %s at %0.3f us, %0d datagrams lost on port %0d, the last one ending %0.3f us after the link went down at %0.3f us",
+                                       tasks[i].name, tasks[i].tag, state_name(tasks[i].final_state),
+                                       tasks[i].final_time / 1000.0, lost_count[key], tasks[i].port,
+                                       (lost_end[key] - lost_down[key]) / 1000.0, lost_down[key] / 1000.0));
+                end
+                if (expected.exists(key) && expected[key].size() > 0)
+                    fail($sformatf("task %s (%04x) reported %s at %0.3f us, %0d datagrams never sent, the first %s",
+                                   tasks[i].name, tasks[i].tag, state_name(tasks[i].final_state),
+                                   tasks[i].final_time / 1000.0, expected[key].size(),
+                                   describe_header(expected[key][0].payload, 0)));
+            end
+    endfunction
+
+`ifdef TB_PROBES
+    // Port down swept around the release of each task of one lane, in steps of
+    // sweep_step_ns. The first task runs without a fault and gives the delay from the
+    // controller's END frame to the release. Each later task takes the first offset not
+    // yet reached. An offset is exact when the release came before the down, and
+    // otherwise predicted from the last measured delay.
+    int sweep_lane = -1, sweep_port = 1;
+    real sweep_from_ns = -400, sweep_to_ns = 800, sweep_step_ns = 10, sweep_down_ns = 1000;
+    real sweep_releases[$];
+    bit sweep_covered[];
+    int sweep_index[$];
+    real sweep_offset[$];
+    bit sweep_exact[$];
+    real sweep_delays[$];
+
+    always @(posedge dut.clk_core)
+        if (sweep_lane >= 0 && !dut.rst_core && dut.lane_release[sweep_lane])
+            sweep_releases.push_back($realtime);
+
+    function automatic real release_after(real when);
+        foreach (sweep_releases[i])
+            if (sweep_releases[i] > when)
+                return sweep_releases[i];
+        return -1;
+    endfunction
+
+    initial begin
+        real number, delay, t_end, t_down, t_release, target, offset;
+        int bin, first;
+        int order[$];
+        #1;
+        void'($value$plusargs("sweep_port=%d", sweep_port));
+        void'($value$plusargs("sweep_from_ns=%f", sweep_from_ns));
+        void'($value$plusargs("sweep_to_ns=%f", sweep_to_ns));
+        void'($value$plusargs("sweep_step_ns=%f", sweep_step_ns));
+        void'($value$plusargs("sweep_down_ns=%f", sweep_down_ns));
+        if ($value$plusargs("sweep_lane=%d", sweep_lane)) begin
+            sweep_covered = new[int'((sweep_to_ns - sweep_from_ns) / sweep_step_ns) + 1];
+            foreach (tasks[i])
+                if (tasks[i].lane == sweep_lane && tasks[i].port == sweep_port)
+                    order.push_back(i);
+            delay = -1;
+            foreach (order[n]) begin
+                int i;
+                i = order[n];
+                while (tasks[i].end_time < 0)
+                    #100;
+                t_end = tasks[i].end_time;
+                first = -1;
+                foreach (sweep_covered[b])
+                    if (first < 0 && !sweep_covered[b])
+                        first = b;
+
+                // no fault: calibration, or every offset reached
+                if (delay < 0 || first < 0) begin
+                    for (int step = 0; step < 2000 && release_after(t_end) < 0; step++)
+                        #100;
+                    if (release_after(t_end) >= 0) begin
+                        delay = release_after(t_end) - t_end;
+                        sweep_delays.push_back(delay);
+                    end
+                    continue;
+                end
+
+                target = sweep_from_ns + first * sweep_step_ns;
+                t_down = t_end + delay + target;
+                if (t_down <= $realtime)
+                    t_down = $realtime + 1;
+                phy_schedule_down(sweep_port, t_down, t_down + sweep_down_ns);
+                for (int step = 0; step < 2000 && (release_after(t_end) < 0 || $realtime < t_down + sweep_down_ns); step++)
+                    #100;
+                t_release = release_after(t_end);
+                if (t_release >= 0)
+                    release_seen[key_of(tasks[i].port, tasks[i].tag, tasks[i].lane)] = t_release;
+                if (t_release >= 0 && t_release <= t_down) begin
+                    offset = t_down - t_release;
+                    delay = t_release - t_end;
+                    sweep_delays.push_back(delay);
+                    sweep_exact.push_back(1);
+                end else begin
+                    offset = t_down - (t_end + delay);
+                    sweep_exact.push_back(0);
+                end
+                bin = int'($floor((offset - sweep_from_ns) / sweep_step_ns + 0.5));
+                if (bin >= 0 && bin < sweep_covered.size())
+                    sweep_covered[bin] = 1;
+                sweep_index.push_back(i);
+                sweep_offset.push_back(offset);
+            end
+        end
+    end
+
+    // Every offset must be reached, the lowest must end ABORTED and the highest DONE with
+    // its datagram delivered, so that the range holds the whole change from one to the other.
+    function automatic void check_sweep();
+        int missed = 0, low = -1, high = -1, incomplete = 0;
+        real spread_low = 1e9, spread_high = -1e9, incomplete_low = 1e9, incomplete_high = -1e9;
+        if (sweep_lane < 0)
+            return;
+        foreach (sweep_offset[n]) begin
+            task_info info;
+            int key;
+            info = tasks[sweep_index[n]];
+            key = key_of(info.port, info.tag, info.lane);
+            note($sformatf("sweep: task %04x, port down %0.0f ns %s the release (%s), %s code %0d, %0d delivered, %0d lost on the wire",
+                           info.tag, sweep_offset[n] < 0 ? -sweep_offset[n] : sweep_offset[n],
+                           sweep_offset[n] < 0 ? "before" : "after", sweep_exact[n] ? "measured" : "predicted",
+                           state_name(info.final_state), info.final_code,
+                           received_count.exists(key) ? received_count[key] : 0, lost_count.exists(key) ? lost_count[key] : 0));
+            if ((info.final_state == LANE_DONE || info.final_state == LANE_ERROR)
+                && (lost_count.exists(key) || (expected.exists(key) && expected[key].size() > 0))) begin
+                incomplete++;
+                incomplete_low = sweep_offset[n] < incomplete_low ? sweep_offset[n] : incomplete_low;
+                incomplete_high = sweep_offset[n] > incomplete_high ? sweep_offset[n] : incomplete_high;
+            end
+            if (low < 0 || sweep_offset[n] < sweep_offset[low])
+                low = n;
+            if (high < 0 || sweep_offset[n] > sweep_offset[high])
+                high = n;
+        end
+        foreach (sweep_delays[n]) begin
+            spread_low = sweep_delays[n] < spread_low ? sweep_delays[n] : spread_low;
+            spread_high = sweep_delays[n] > spread_high ? sweep_delays[n] : spread_high;
+        end
+        foreach (sweep_covered[b])
+            if (!sweep_covered[b]) begin
+                if (missed == 0)
+                    fail($sformatf("sweep: offset %0.0f ns never reached", sweep_from_ns + b * sweep_step_ns));
+                missed++;
+            end
+        note($sformatf("sweep: %0d downs, %0d of %0d offsets from %0.0f to %0.0f ns reached, release %0.1f to %0.1f ns after the END frame",
+                       sweep_offset.size(), sweep_covered.size() - missed, sweep_covered.size(), sweep_from_ns, sweep_to_ns,
+                       spread_low, spread_high));
+        if (incomplete > 0)
+            note($sformatf("sweep: %0d tasks reported DONE without every datagram, port down from %0.0f to %0.0f ns after the release",
+                           incomplete, incomplete_low, incomplete_high));
+        if (low < 0)
+            return;
+        if (tasks[sweep_index[low]].final_state != LANE_ABORTED)
+            fail($sformatf("sweep: the lowest offset (%0.0f ns) ended %s, so the range starts inside the hazard",
+                           sweep_offset[low], state_name(tasks[sweep_index[low]].final_state)));
+        if (tasks[sweep_index[high]].final_state != LANE_DONE)
+            fail($sformatf("sweep: the highest offset (%0.0f ns) ended %s, so the range ends inside the hazard",
+                           sweep_offset[high], state_name(tasks[sweep_index[high]].final_state)));
+    endfunction
+`endif
+
+    function automatic void check_port_cases();
+        check_delivered();
+`ifdef TB_PROBES
+        check_sweep();
+`endif
+    endfunction
