@@ -71,13 +71,26 @@ register value 0x7900 + 32 × PHY address + register.
 The PHY model (`rgmii_phy.sv`) samples TXD and TX_CTL on both TXC edges, checks the
 preamble, SFD, TX_ER, FCS and the 12-byte inter-frame gap, and writes each frame to the
 capture file. Between frames it sends in-band status (link up, 1,000 Mb/s, full duplex)
-with its own RXC. A frame sent while the model's link is down is not delivered. On request
+with its own RXC. A frame during which the model's link is down at any time is not
+delivered, and it still takes its place among its task's datagrams, so the ones after it
+are checked against their own lines. On request
 it sends ARP requests for the card IP to the card, back to back and some with a bad FCS, and
 checks every ARP reply (station MAC, card IP, the requester's addresses). ARP replies are
 counted but not passed to the datagram checks. It can also send one PAUSE frame to the
 station MAC with given quanta. The pause runs from the end of that frame for quanta × 512
 ns, and a frame that the card starts more than 1 us into the pause fails the case. The
 1 us covers the crossing of the quanta into `clk_tx` and is a bound on the card's timing.
+A link-down of the model ends the pause, as it does in the card.
+
+Port faults and settings can also be timed on events of the run. The model's link can go down after a
+task event or a given time after a datagram's frame has started, any number of times. The
+testbench can clear a bit of `PORT_ENABLE` for a while, during which a frame that the port
+starts more than 1 us after the write fails the case (the same bound as for a pause), and an
+ARP request sent to it must get no reply. It can write a new station MAC and card IP, after
+which every port must still send and answer with the old ones until its next enable, and
+the given port is disabled and enabled again after a task event. The source MAC and IP of
+every datagram and ARP reply are then checked against the values of the port's last enable,
+and `check-frames` runs with `--no-source`.
 
 ## Checks
 
@@ -103,6 +116,13 @@ the model's summary, and an aborted task's cause must equal the fault's code. Th
 also fails a case when a refused OPEN carries a cause other than 0 or 17, and when the lane
 report still shows another tag eight reports (about 25 us) after an OPEN was acknowledged.
 The run stops 30 us after the first error.
+
+A task reported DONE or ERROR must have had every datagram delivered, so a datagram lost on
+the wire or never sent fails the case even when the task is marked with `abort`. The one
+exception is a frame that ended within `down_grace_ns` of the link going down, on a lane
+that the probe saw released after the frame's end. The card learns of a link-down through
+the in-band status about 100 ns after the PHY, so such a frame is lost before the card can
+know it.
 
 With `abort_required` every task marked with `abort` must end ABORTED with its code, so a
 fault that the card misses cannot pass as a task that ran to the end. With `expect_lost` the
@@ -210,6 +230,16 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `reset_open_tag`, `reset_open_delay_ns`, `core_reset_ns` | hold link 0's frame port from the first transmission of this OPEN, hold the core reset through `RESET` once the OPEN is acknowledged and release it `core_reset_ns` later (10,000), or with a delay write a core reset pulse that long after the OPEN's first word and leave the port alone (probes only) |
 | `lN_junk_at` | new-frame indices before which a frame the card must drop is sent, alternately an invalid type and an old epoch |
 | `flip_byte`, `drop_frame`, `dup_frame` | self-tests: corrupt, lose or repeat the second frame |
+| `pP_down_on`, `pP_down_on_datagram`, `pP_down_delay_ns`, `pP_down_for_us` | link down `LINK:TAG:EVENT` after that task event, or `TAG:SEQ` after that datagram's frame started at this phy, plus the delay (0), for the given time (10) |
+| `down_grace_ns` | frame end after a link-down within which a lost datagram of a released task is excused (0) |
+| `reset_on`, `reset_on_delay_ns`, `reset_on_bits`, `reset_on_hold_ns` | write `RESET` with these bits (1) so that it takes effect the delay after the task event `LINK:TAG:EVENT`, and clear it after the hold (32,000) |
+| `disable_port`, `disable_at_us`, `disable_for_us`, `disable_arp` | clear the port's `PORT_ENABLE` bit at the time for the given span (30), read `STATUS` and `PORT_STATUS` while disabled and after, then `ALERT`, and send this many ARP requests while disabled |
+| `station_port`, `station_mac`, `station_ip`, `station_at_us`, `station_after`, `station_off_us` | write the port's station MAC and `CARD_IP` (hex) at the time (60), check an ARP reply on every port, disable the port after the task event `LINK:TAG:EVENT` for the given span (5), check an ARP reply with the new values and release the held tasks |
+| `alert_mask`, `alert_expect` | clear `ALERT` and write `ALERT_MASK` once both links are up, then require `ALERT` and `bmc_alert_n` to match at the end |
+| `lane_status_lane`, `lane_status_after`, `lane_status_ended` | read `LANE_STATUS` of the lane alone and all eight in a burst once its task has delivered this many datagrams (10) and reports OPEN, with the task-ended bit expected on the listed lanes |
+| `closed_counts`, `closed_port`, `closed_down_us` | `LANE:COUNT,...`: take the port's link down for the span (10) once every listed lane's datagram count (0x0208) reaches its count |
+| `sweep_lane`, `sweep_port`, `sweep_from_ns`, `sweep_to_ns`, `sweep_step_ns`, `sweep_down_ns` | port-down sweep over the tasks of the lane (probes only): offsets from -400 to 800 ns around each release in steps of 10 ns, each down lasting 1,000 ns |
+| `model_no_source` | run `check-frames` with `--no-source` |
 
 ## Cases
 
@@ -271,6 +301,15 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `col_loss` | `tb_col_loss.json` | as `link_loss` with columnar tasks, both link 0 tasks ABORTED (16) |
 | `col_down` | `tb_col_down.json` | as `port_down` with columnar tasks, both port 1 tasks ABORTED (18) |
 | `r15_abort` | `tb_r15_abort.json` | port 1 disabled after eight beats in a row into lane 5, so that its abort (18) meets words of the task on their way into the lane, and lane 5 reopened at once from link 1 for another port (REFUSED until the release). The new task must get only its own bytes |
+| `done_staged` | `tb_done_staged.json` | port 1 down for 10 us in the step in which lane 7 reports its five-datagram task DONE, while datagram 3 is on the wire and the END datagram waits. The task must be ABORTED 18 or have every datagram delivered |
+| `done_wire` | `tb_done_staged.json` | as `done_staged`, with the down 3.75 us after datagram 3 started at the PHY |
+| `reset_staged` | `tb_reset_staged.json` | core reset 5 us after task 0505 reports DONE, while its datagram waits behind a full frame of another task on port 2. The staged datagram must be sent |
+| `down_sweep` | `tb_down_sweep.json` | port 1 down once per task of lane 3, swept from 400 ns before to 800 ns after the release of its one datagram in steps of 10 ns (below) |
+| `port_disable` | `tb_port_disable.json` | port 2 disabled for 30 us while three tasks stream full datagrams to it. The tasks end ABORTED 18, `STATUS` bit 6 and `PORT_STATUS2` bit 5 read 0, no frame starts after the one in progress, an ARP request gets no reply, no alert or transition to down is counted, and new tasks run after the enable |
+| `station` | `tb_station.json` | station MAC of port 1 and `CARD_IP` written while every port is enabled. Datagrams and ARP replies keep the old ones on every port, and port 1 sends the new ones after it is disabled and enabled again |
+| `alert_error` | `tb_alert_error.json` | a quote inside an unquoted field ends a task with ERROR. `ALERT` must read 0x1000 and `bmc_alert_n` be low with `ALERT_MASK` 0x1000 |
+| `lane_status` | `tb_lane_status.json` | `LANE_STATUS` read alone and in a burst while lane 1 (link 0, port 0) streams its tenth datagram and lane 6 (link 1, port 3) has ended behind a PAUSE of 600 quanta |
+| `down_closed` | `tb_down_closed.json` | port 1 paused by 65,535 quanta, and taken down once lane 2 has closed its five datagrams and lane 4 its one. Both tasks end ABORTED 18, and each lane counts one task at 0x020A and 0x020C |
 | `selftest_*` | `tb_smoke.json` | a flipped byte, a lost and a repeated frame must each fail both checks |
 
 The cases from `reopen_loss` to `leftover` replay the counterexamples of the link-protocol
@@ -309,12 +348,38 @@ none charged: the link reset cleared the core side of the frame buffer in the mi
 a frame, and the task manager took the next frame's words as the rest of it. The frame
 buffer now takes a link reset on its core side through a handshake, between frames.
 
+The sweep of `down_sweep` runs one short task after another on lane 3, each with a single
+datagram of 64 bytes. The first task runs without a fault and gives the delay from the
+controller's END frame to the lane's release (`lane_release`, a probe). Each later task
+takes the lowest offset not yet reached and drops the PHY's link for 1 us at that offset
+from the predicted release. An offset after the release is measured, and one before it is
+predicted from the last measured delay, which varied by 8 ns over the run. The case fails
+unless every 10 ns step from -400 to 800 ns is reached, the lowest offset ends ABORTED and
+the highest DONE with its datagram delivered, so that the change from a task that the down
+aborts to one that has left the card whole lies inside the range. It takes about 190 tasks
+and 1.4 ms of simulated time.
+
 ## Known misses
 
 `columnar` and the eight `col_*` cases are expected to fail in this image, because the
 columnar front end is not in it and every columnar task ends as ERROR with code 15, while
 the scenarios expect the full columnar results. Each of them stops at the first datagram of
 a columnar task, a 16-byte error datagram.
+
+The nine port and register cases from `done_staged` to `down_closed` fail in this image, each
+for a fault of the RTL that the case was written for:
+
+| Case | First error |
+|---|---|
+| `done_staged` | task 0707 reported DONE at 176.4 us, datagram 3 lost on the wire and the END datagram never sent after port 1 went down |
+| `done_wire` | the same, with the down at 176.6 us |
+| `reset_staged` | task 0505 reported DONE at 175.7 us, its datagram never sent after the core reset |
+| `down_sweep` | 115 tasks reported DONE without their datagram, for downs from 130 ns before to 614 ns after the release |
+| `port_disable` | `STATUS` reads 0xF3 while port 2 is disabled, a frame starts 13.1 us after the disable, and the ARP request is answered |
+| `station` | the ARP request for the old card IP is not answered, and port 1 sends the new MAC and IP before its next enable |
+| `alert_error` | `ALERT` reads 0 at the end, 0x1000 expected |
+| `lane_status` | `LANE_STATUS1` reads 0, 0x1D010001 expected |
+| `down_closed` | lane 2 counter 0x022A reads 0 after its task was aborted with every datagram closed, 1 expected |
 
 ## Case history
 
