@@ -409,6 +409,8 @@ module rgmii_phy #(
     endfunction
 
     // link down after a task event, or a delay after a datagram's frame has started here
+    bit down_due = 0;
+
     initial begin
         string text;
         task_wait waits[$];
@@ -418,6 +420,7 @@ module rgmii_phy #(
         void'($value$plusargs({prefix, "down_delay_ns=%f"}, delay_ns));
         if ($value$plusargs({prefix, "down_for_us=%f"}, number)) for_ns = number * 1000;
         if ($value$plusargs({prefix, "down_on=%s"}, text)) begin
+            down_due = 1;
             parse_waits(text, 0, waits);
             if (waits.size() != 1)
                 fail($sformatf("port %0d: down_on '%s' is not one LINK:TAG:EVENT", PORT, text));
@@ -426,9 +429,11 @@ module rgmii_phy #(
                     #10;
                 note($sformatf("port %0d: %s seen", PORT, text));
                 schedule_down($realtime + delay_ns, $realtime + delay_ns + for_ns);
+                down_due = 0;
             end
         end
         if ($value$plusargs({prefix, "down_on_datagram=%s"}, text)) begin
+            down_due = 1;
             colon = 0;
             while (colon < text.len() && text[colon] != ":")
                 colon++;
@@ -444,6 +449,7 @@ module rgmii_phy #(
             start = datagram_start[key][seq];
             note($sformatf("port %0d: datagram %0d of %04x started at %0.3f us", PORT, seq, tag, start / 1000.0));
             schedule_down(start + delay_ns, start + delay_ns + for_ns);
+            down_due = 0;
         end
     end
 
@@ -455,6 +461,8 @@ module rgmii_phy #(
 
     function automatic void report();
         real rate;
+        if (down_due)
+            fail($sformatf("port %0d: the trigger of its link-down never came, so the case missed its window", PORT));
         rate = port_rate();
         if (frames > 0)
             note($sformatf("port %0d: %0d frames (%0d bad, %0d sent while down, %0d cut by a reset), %0d UDP payload bytes, minimum gap %0d bytes, %s",

@@ -35,6 +35,17 @@
         endcase
     endfunction
 
+    // knobs whose action never came about, checked at the end
+    string actions_due[$];
+
+    function automatic void action_done(string name);
+        foreach (actions_due[i])
+            if (actions_due[i] == name) begin
+                actions_due.delete(i);
+                return;
+            end
+    endfunction
+
     task automatic wait_for_event(string text);
         task_wait waits[$];
         parse_waits(text, 0, waits);
@@ -82,6 +93,7 @@
             void'($value$plusargs("reset_on_delay_ns=%f", delay_ns));
             void'($value$plusargs("reset_on_bits=%h", bits));
             void'($value$plusargs("reset_on_hold_ns=%f", hold_ns));
+            actions_due.push_back("reset_on");
 
             // the SPI port ignores a transaction that began before its own reset ended
             #30000;
@@ -92,6 +104,7 @@
             #(delay_ns);
             bmc.go = 1;
             #100;
+            action_done("reset_on");
             note($sformatf("bmc: RESET written with %04x %0.0f ns after %s, last SCK edge at %0.3f us", bits[15:0],
                            delay_ns, text, bmc.last_edge_ns / 1000.0));
             bmc.write(16'h0006, 0, bmc.last_edge_ns + hold_ns);
@@ -111,6 +124,7 @@
         if ($value$plusargs("disable_at_us=%f", number)) at_ns = number * 1000;
         if ($value$plusargs("disable_for_us=%f", number)) for_ns = number * 1000;
         if (port >= 0 && at_ns >= 0) begin
+            actions_due.push_back("disable_port");
             #(at_ns - bmc.write_ns() - 1000 - $realtime);
             bmc.write(16'h0005, 4'hF & ~(4'h1 << port), at_ns);
             disabled_ns = bmc.last_edge_ns;
@@ -128,6 +142,7 @@
             bmc.read(16'h0002, 1, words);
             if (words[0][4 + port])
                 fail($sformatf("bmc: ALERT reads %08x, the disable of port %0d set its down bit", words[0], port));
+            action_done("disable_port");
         end
     end
 
@@ -143,6 +158,7 @@
         logic [31:0] words[$];
         #1;
         if ($value$plusargs("station_port=%d", port)) begin
+            actions_due.push_back("station_port");
             void'($value$plusargs("station_mac=%h", mac));
             void'($value$plusargs("station_ip=%h", ip));
             void'($value$plusargs("station_after=%s", after));
@@ -177,6 +193,7 @@
             expect_arp_reply(port);
             hold_release = 1;
             note("held tasks released");
+            action_done("station_port");
         end
     end
 
@@ -205,7 +222,7 @@
     task automatic check_port_registers();
         logic [31:0] words[$];
         logic [12:0] expect_alert;
-        if ($value$plusargs("alert_expect=%h", expect_alert)) begin
+        if ($value$plusargs("alert_expect=%h", expect_alert) && !bmc.busy) begin
             bmc.read(16'h0002, 1, words);
             if (words[0] != expect_alert)
                 fail($sformatf("bmc: ALERT reads %08x at the end, %08x expected", words[0], expect_alert));
@@ -232,6 +249,7 @@
         logic [31:0] due[8], words[$];
         #1;
         if ($value$plusargs("lane_status_lane=%d", lane)) begin
+            actions_due.push_back("lane_status_lane");
             void'($value$plusargs("lane_status_after=%d", after));
             if ($value$plusargs("lane_status_ended=%s", text))
                 parse_ints(text, ended);
@@ -258,6 +276,7 @@
                 if (due[l] != lane_status_due(l, ended))
                     fail($sformatf("lane %0d changed owner during the LANE_STATUS reads, so the case missed its window", l));
             note("bmc: LANE_STATUS words checked");
+            action_done("lane_status_lane");
         end
     end
 
@@ -272,6 +291,7 @@
         void'($value$plusargs("closed_port=%d", port));
         if ($value$plusargs("closed_down_us=%f", number)) for_ns = number * 1000;
         if ($value$plusargs("closed_counts=%s", text)) begin
+            actions_due.push_back("closed_counts");
             parse_ints(text, counts);
             wait (link0.up && link1.up);
             closed = 0;
@@ -285,6 +305,7 @@
             end
             note($sformatf("bmc: datagram counts %s reached, port %0d goes down", text, port));
             phy_schedule_down(port, $realtime, $realtime + for_ns);
+            action_done("closed_counts");
         end
     end
 
@@ -476,9 +497,19 @@
     endfunction
 `endif
 
+    // A held RESET write still waits for its event, so the BMC is busy and no register is read.
+    function automatic void check_port_actions();
+        foreach (actions_due[i])
+            fail($sformatf("+%s given, but its action never came about, so the case missed its window", actions_due[i]));
+        actions_due.delete();
+    endfunction
+
     function automatic void check_port_cases();
         check_delivered();
 `ifdef TB_PROBES
         check_sweep();
+`else
+        if ($test$plusargs("sweep_lane"))
+            fail("+sweep_lane needs the probes (TB_PROBES)");
 `endif
     endfunction

@@ -694,6 +694,7 @@ module tb_top;
         else
             note("all tasks finished, waiting for stray datagrams");
         #(settle_ns);
+        check_port_actions();
         if (bmc_check && errors == 0)
             check_registers();
         check_port_registers();

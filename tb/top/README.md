@@ -122,7 +122,8 @@ the wire or never sent fails the case even when the task is marked with `abort`.
 exception is a frame that ended within `down_grace_ns` of the link going down, on a lane
 that the probe saw released after the frame's end. The card learns of a link-down through
 the in-band status about 100 ns after the PHY, so such a frame is lost before the card can
-know it.
+know it. A case whose event-timed fault, write or read never came about fails, and so
+does a sweep run without the probes.
 
 With `abort_required` every task marked with `abort` must end ABORTED with its code, so a
 fault that the card misses cannot pass as a task that ran to the end. With `expect_lost` the
