@@ -99,6 +99,7 @@ module tb_top;
 `ifdef TB_PROBES
     `include "tb_probes.svh"
 `endif
+    `include "tb_ports.svh"
 
     `include "tb_link_events.svh"
 
@@ -623,6 +624,7 @@ module tb_top;
                 end
         check_retrain_in_pause();
         link_events_report();
+        check_port_cases();
 
         if (min_port_rate > 0) begin
             real rates[4];
@@ -684,9 +686,10 @@ module tb_top;
                 note("held tasks released");
             end
         end
-        if (!all_quiet() && drained)
+        if (!all_quiet() && drained) begin
+            check_delivered();
             fail($sformatf("links idle for %0.1f us with %0d datagrams outstanding", drain_ns / 1000.0, datagrams_due()));
-        else if (!all_quiet() && errors > 0)
+        end else if (!all_quiet() && errors > 0)
             note("stopped early after the first error");
         else if (!all_quiet())
             fail($sformatf("time-out after %0.1f us: %0d datagrams outstanding, link0 %s, link1 %s", timeout_ns / 1000.0,
@@ -694,8 +697,10 @@ module tb_top;
         else
             note("all tasks finished, waiting for stray datagrams");
         #(settle_ns);
+        check_port_actions();
         if (bmc_check && errors == 0)
             check_registers();
+        check_port_registers();
         final_report();
         if (capture_fd != 0)
             $fclose(capture_fd);
