@@ -114,8 +114,8 @@ uses two ports of its block RAMs, not three.
        link down, a speed other than 1,000 Mb/s, half duplex, ``RXC`` outside
        125 MHz ± 1 %, or a disabled port. MDIO polling is a backup outside the
        budget.
-     - Top-level ``port_down`` (in-band link down, aborts at 34.7 and 37.8 µs)
-       and ``rxc_stop`` (``RXC`` stopped for 25 µs), each aborting only the tasks
+     - Top-level ``port_down`` (in-band link down, aborts as in the
+       specification's table of measured abort times) and ``rxc_stop`` (``RXC`` stopped for 25 µs), each aborting only the tasks
        of its port. ``link_monitor`` unit testbench: ``RXC`` 0.5 % off passes,
        1.5 % off is flagged. Top-level cases for a relink at 100 Mb/s and a slow
        ``RXC``: not yet written.

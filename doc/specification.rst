@@ -1974,35 +1974,51 @@ Corrupted data on a running link clock is found as lost alignment (32 ns) or as
 tasks in the same steps, within 22 µs. Every total stays within the 100 µs of the
 requirement, the RXC window with the least margin (12.8 µs).
 
-.. list-table:: Abort times measured in the top-level testbench
+.. list-table:: Abort times measured in the top-level testbench, full list on commit COMMIT
    :header-rows: 1
-   :widths: 35 35 30
+   :widths: 30 26 22 22
 
    * - Fault
      - Cases
-     - Fault to abort seen at the pins
+     - Fault to abort datagram at the PHY
+     - Fault to ABORTED report
    * - Link clock stopped
      - ``link_loss``
-     - 17.8 and 25.9 µs
-   * - Port down
-     - ``port_down``, ``rxc_stop``
-     - 34.7 and 37.8 µs
-   * - TX reset in mid-traffic, every port down
-     - ``tx_reset``
-     - 41 to 46 µs
+     - 26.1 and 26.0 µs
+     - 121.1 and 121.5 µs
+   * - Noise or a 4 MHz clock on the link clock pair
+     - ``link_noise``, ``link_slow``
+     - 26.1 and 26.0 µs
+     - 162.1 to 182.9 µs
+   * - Link clock 7 % slow
+     - ``link_drift``
+     - 75.4 and 50.6 µs
+     - 305.4 and 305.8 µs
    * - Link reset from ``RESET``, held and pulsed
      - ``link_reset``, ``link_pulse``
-     - 25.9 µs
+     - 26.1 and 26.0 µs
+     - 97.0 to 142.0 µs
+   * - Port down
+     - ``port_down``
+     - none sent
+     - 2.3 and 2.7 µs
+   * - ``RXC`` stopped
+     - ``rxc_stop``
+     - none sent
+     - 5.4 and 5.8 µs
    * - Port reset from ``RESET``
      - ``port_reset``
-     - 34.8 and 37.8 µs
+     - none sent
+     - 2.3 and 2.7 µs
+   * - TX reset in mid-traffic, every port down
+     - ``tx_reset``
+     - none sent
+     - 33.0 to 34.2 µs
 
-On commit 250b4c1, with the registered unit boundaries, the same cases measured
-26.0 and 25.9 µs for the stopped link clock, 34.8 and 37.8 µs for port down and 41.0
-to 46.5 µs for the TX reset. The measured times run to the abort datagram at the PHY
-model for a link loss and to the ABORTED report for a port down. They include the wait for datagrams queued
-ahead and for the lane's turn on the return pair, which the derived totals leave
-out.
+A link fault is reported ABORTED with code 16 only in the link's new epoch, after it has
+trained again, so that report comes after the abort datagram. The times include the wait
+for datagrams queued ahead and for the lane's turn on the return pair, which the derived
+totals leave out.
 
 The ``link_monitor`` unit testbench checks that fast, slow, noisy and stopped
 clocks are flagged and that clocks just inside the limits are not. It also stops a

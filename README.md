@@ -133,10 +133,9 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
   across bit 31 and bit 47 (commit 454a69b).
 - Egress (R3): 118.7 MB/s of UDP payload per port with full 1,472-byte payloads
   (`r3_egress`). Lane reopened while its last datagram waits (R8): refused until released
-  (`r8_reopen`). Aborts within 100 us: link loss, noisy or 4 MHz link clock 25.9 us, a link
-  clock 7 % slow 75.2 and 50.5 us, port down 2.2 and 2.6 us and a stopped RXC 5.3 and
-  5.7 us to the ABORTED report (`link_loss`, `link_noise`, `link_slow`, `link_drift`,
-  `port_down`, `rxc_stop`, timed on arrival since commit 0d5d56c).
+  (`r8_reopen`). Aborts within 100 us: every link fault sends its abort
+  datagrams within 76 us and every port fault reports ABORTED within 35 us (specification,
+  table of abort times measured in the top-level testbench).
 - The link protocol is model-checked in Murphi (`make model`, `runs/model-check.md`). The
   reference model is bit-exact for both formats and has 349 unit tests.
 - Every unit alone, out of context at grade 8, meets a clock a third above its own on

@@ -442,8 +442,8 @@ it must, with a window of -1 cycles and on lane 7, which takes no beats.
 Before commit 0d5d56c the controller timed the report of a task that the card had ended
 early (ERROR or a port-down ABORTED) only once it had sent the rest of the task's frames,
 which the distributor then discards. The abort time of a port down therefore grew with the
-task. The report is now timed when it arrives: `port_down` reports ABORTED 2.2 and 2.6 us
-after the fault and `rxc_stop` 5.3 and 5.7 us, against the 34.7 and 37.8 us measured before.
+task. The report is now timed when it arrives, and the specification's table of measured abort
+times gives the figures.
 
 `drift_retrain` failed before commit 15dcb20: after the stop, link 0 was reset every 40.96
 us and never trained, because the window that contained each relock counted about four edges
