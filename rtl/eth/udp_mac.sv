@@ -20,7 +20,7 @@ module udp_mac #(
     input  logic [16:0]          desc_ip_sum,
     input  logic [16:0]          desc_udp_sum,
     input  logic [LANE_BITS-1:0] desc_lane,
-    input  logic                 desc_final,
+    output logic [2**LANE_BITS-1:0] held_lanes,
 
     input  logic [47:0]          station_mac,
     input  logic [31:0]          card_ip,
@@ -158,12 +158,10 @@ module udp_mac #(
         end
     end
 
-    // Buffers held while the port is down. A buffer is kept if it holds the last datagram of
-    // its task, or one that its lane's last datagram follows in the other buffer, because
-    // that task has been released and may already be reported done. Any other buffer held
-    // while down belongs to a task that the port-down aborts, and is dropped at its turn.
+    // A buffer that is loaded or waits while the port is down belongs to a task that the
+    // port-down aborts, because a lane is released only once its datagrams have been sent.
+    // It is dropped at its turn, at once while the port is still down.
     logic [LANE_BITS-1:0] held_lane [2];
-    logic [1:0]           held_keep;
     logic [1:0]           held_down;
 
     always_ff @(posedge clk_tx) begin
@@ -173,20 +171,25 @@ module udp_mac #(
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
-            held_keep <= '0;
             held_down <= '0;
         end else begin
             for (int b = 0; b < 2; b++) begin
-                if (stage_close && stage_buf == 1'(b)) begin
-                    held_keep[b] <= desc_final;
+                if (stage_close && stage_buf == 1'(b))
                     held_down[b] <= port_down;
-                end else begin
-                    if (stage_close && desc_final && buf_full[b] && held_lane[b] == desc_lane)
-                        held_keep[b] <= 1'b1;
-                    if (port_down && buf_full[b])
-                        held_down[b] <= 1'b1;
-                end
+                else if (port_down && buf_full[b])
+                    held_down[b] <= 1'b1;
             end
+        end
+    end
+
+    // lanes with a datagram in either buffer
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            held_lanes <= '0;
+        end else begin
+            for (int l = 0; l < 2**LANE_BITS; l++)
+                held_lanes[l] <= buf_full[0] && held_lane[0] == LANE_BITS'(l)
+                              || buf_full[1] && held_lane[1] == LANE_BITS'(l);
         end
     end
 
@@ -528,9 +531,9 @@ module udp_mac #(
         word        <= word_load ? ram_out : {word[7:0], word[31:8]};
     end
 
-    // a port that is down keeps its buffers and settles which to drop once it is up again
-    assign buf_doomed  = held_down[send_buf] && !held_keep[send_buf];
-    assign buf_drop    = send_state == SEND_IDLE && !port_down && !arp_valid && send_loaded && buf_doomed;
+    // an ARP reply of a port that is up goes ahead of a drop
+    assign buf_doomed  = held_down[send_buf];
+    assign buf_drop    = send_state == SEND_IDLE && (port_down || !arp_valid) && send_loaded && buf_doomed;
     assign buf_release = frame_done || buf_drop;
     assign arp_done    = reply_done || send_state == SEND_IDLE && arp_valid && port_down;
 

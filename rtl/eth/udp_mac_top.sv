@@ -18,6 +18,7 @@ module udp_mac_top #(
     output logic [LANES*5-1:0]          rs_freed,
     output logic [LANES-1:0]            rs_taken,
     output logic [LANES-1:0]            rs_cleared,
+    output logic [LANES-1:0]            lane_confirmed,
 
     // settings from management, loaded by each port at its enable
     input  logic [PORTS*48-1:0]         station_mac,
@@ -71,22 +72,24 @@ module udp_mac_top #(
     logic [16:0]         desc_ip_sum;
     logic [16:0]         desc_udp_sum;
     logic [$clog2(LANES)-1:0] desc_lane;
-    logic                desc_final;
+    logic [LANES-1:0]    lane_staging;
 
-    // Second level of the domain resets (reset_fanout): the stager and each lane queue take
-    // a copy of the TX reset, and each port makes two of its own below. The core-side
+    // Second level of the domain resets (reset_fanout): the stager, each lane queue and the
+    // confirmation of the lanes take a copy of the TX reset, and each port makes two of its
+    // own below. The core-side
     // registers of the ports share one copy of the core reset, because Verilator takes slices
     // of one vector written under different asynchronous resets as driven from blocks of
     // different clocking. For the same reason each lane queue writes its returns into
     // registers of its own.
     logic             rst_stager;
     logic [LANES-1:0] rst_queues;
+    logic             rst_confirm;
     logic             rst_core_ports;
 
-    reset_fanout #(.COPIES(LANES + 1)) tx_resets (
+    reset_fanout #(.COPIES(LANES + 2)) tx_resets (
         .clk     (clk_tx),
         .rst_in  (rst_tx),
-        .rst_out ({rst_queues, rst_stager})
+        .rst_out ({rst_confirm, rst_queues, rst_stager})
     );
 
     reset_fanout core_reset (
@@ -112,6 +115,7 @@ module udp_mac_top #(
         .pulled_last      (pulled_last),
         .pulled_word      (pulled_word),
         .lane_taken       (lane_taken),
+        .lane_staging     (lane_staging),
         .port_ready       (stage_ready),
         .stage_we         (stage_we),
         .stage_word       (stage_word),
@@ -127,8 +131,7 @@ module udp_mac_top #(
         .desc_no_pad      (desc_no_pad),
         .desc_ip_sum      (desc_ip_sum),
         .desc_udp_sum     (desc_udp_sum),
-        .desc_lane        (desc_lane),
-        .desc_final       (desc_final)
+        .desc_lane        (desc_lane)
     );
 
     // Lane queues. Each lane's words are registered on entry and wait here, beside the
@@ -296,6 +299,32 @@ module udp_mac_top #(
 
     assign pulled      = |lane_pulled;
     assign pulled_last = |lane_last;
+
+    // A lane is confirmed when none of its datagrams is being staged, waits in a port buffer
+    // or left a port less than the guard time ago. The staging mask is delayed twice, so
+    // that it overlaps the port's mask of its buffers at the close and the lane never reads
+    // confirmed in between. The level leaves from a flop for the synchronizer in clk_core,
+    // and a TX reset holds it low, so the lane sees the lost read side before it can
+    // release.
+    logic [LANES-1:0]       staging_last;
+    logic [LANES-1:0]       staging_late;
+    logic [PORTS*LANES-1:0] port_unconfirmed;
+
+    always_ff @(posedge clk_tx or posedge rst_confirm) begin
+        if (rst_confirm) begin
+            staging_last   <= '0;
+            staging_late   <= '0;
+            lane_confirmed <= '0;
+        end else begin
+            logic [LANES-1:0] unconfirmed;
+            unconfirmed = staging_last | staging_late;
+            for (int p = 0; p < PORTS; p++)
+                unconfirmed = unconfirmed | port_unconfirmed[LANES*p +: LANES];
+            staging_last   <= lane_staging;
+            staging_late   <= staging_last;
+            lane_confirmed <= ~unconfirmed;
+        end
+    end
 
     // The port counters are kept in clk_core and cleared by the TX reset, which also clears
     // the receive side, so a core reset or a port reset alone leaves them counting. The
@@ -502,6 +531,7 @@ module udp_mac_top #(
         logic        sent_toggle;
         logic [10:0] sent_bytes;
         logic        reply_toggle;
+        logic [LANES-1:0] held_lanes;
 
         udp_mac #(.LANE_BITS($clog2(LANES))) mac (
             .clk_tx           (clk_tx),
@@ -522,7 +552,7 @@ module udp_mac_top #(
             .desc_ip_sum      (desc_ip_sum),
             .desc_udp_sum     (desc_udp_sum),
             .desc_lane        (desc_lane),
-            .desc_final       (desc_final),
+            .held_lanes       (held_lanes),
             .station_mac      (mac_tx),
             .card_ip          (ip_tx),
             .card_sum         (ip_sum),
@@ -539,6 +569,45 @@ module udp_mac_top #(
             .sent_bytes       (sent_bytes),
             .reply_toggle     (reply_toggle)
         );
+
+        // Guard after a datagram leaves the buffers. A lane that left, sent, dropped or cut by a
+        // port reset, stays unconfirmed for GUARD_CYCLES more, restarted by every later leave
+        // and by the port going down. The guard covers the in-band detection of a link-down
+        // that hit the frame's end, and keeps the lane from release until the abort of a
+        // port-down has reached it. It must stay below the 84 cycles of a minimum frame and
+        // gap, so that a busy port clears it between frames. These registers take the TX
+        // reset only, so a port reset is seen as a leave of every datagram it held.
+        localparam int GUARD_CYCLES = 32;
+
+        logic [LANES-1:0] held_last;
+        logic [LANES-1:0] left_lanes;
+        logic [LANES-1:0] guard_lanes;
+        logic [5:0]       guard_count;
+        logic             down_last;
+
+        assign left_lanes = held_last & ~held_lanes;
+
+        always_ff @(posedge clk_tx or posedge rst_confirm) begin
+            if (rst_confirm) begin
+                held_last   <= '0;
+                guard_lanes <= '0;
+                guard_count <= '0;
+                down_last   <= 1'b0;
+            end else begin
+                held_last <= held_lanes;
+                down_last <= down_tx;
+                if (left_lanes != '0 || (down_tx && !down_last))
+                    guard_count <= 6'(GUARD_CYCLES);
+                else if (guard_count != '0)
+                    guard_count <= guard_count - 1'b1;
+                if (left_lanes != '0)
+                    guard_lanes <= guard_lanes | left_lanes;
+                else if (guard_count == '0)
+                    guard_lanes <= '0;
+            end
+        end
+
+        assign port_unconfirmed[LANES*p +: LANES] = held_lanes | held_last | guard_lanes;
 
         rgmii_io io (
             .clk_tx   (clk_tx),

@@ -14,6 +14,7 @@ module udp_stage #(
     input  logic                 pulled_last,
     input  logic [31:0]          pulled_word,
     output logic [LANES-1:0]     lane_taken,
+    output logic [LANES-1:0]     lane_staging,
 
     input  logic [PORTS-1:0]     port_ready,
     output logic [PORTS-1:0]     stage_we,
@@ -31,8 +32,7 @@ module udp_stage #(
     output logic                 desc_no_pad,
     output logic [16:0]          desc_ip_sum,
     output logic [16:0]          desc_udp_sum,
-    output logic [$clog2(LANES)-1:0] desc_lane,
-    output logic                 desc_final
+    output logic [$clog2(LANES)-1:0] desc_lane
 );
 
     localparam int LANE_BITS  = $clog2(LANES);
@@ -135,8 +135,9 @@ module udp_stage #(
     logic                  ending;
     logic                  drained;
 
-    assign choice_port = queue_port[2*choice +: 2];
-    assign desc_lane   = last_lane;
+    assign choice_port  = queue_port[2*choice +: 2];
+    assign desc_lane    = last_lane;
+    assign lane_staging = lane_own;
 
     // The abandon is registered, because the cancels come from the eight queues. The owned
     // queue has stopped its pops by itself in the cycle of its cancel.
@@ -170,8 +171,6 @@ module udp_stage #(
                                                                : stream_word;
         sum_word    <= ram_wdata;
         if (stream_valid) begin
-            if (index == 4'd0)
-                desc_final <= stream_word[24];
             if (index == 4'd3) begin
                 desc_bytes <= stream_word[26:16];
                 tail_bytes <= stream_word[17:16];

@@ -50,7 +50,8 @@ module pred_check #(
     output logic [247:0] rd_desc,
     input  logic         rd_desc_pop,
     output logic [31:0]  rd_data,
-    input  logic         rd_data_pop
+    input  logic         rd_data_pop,
+    input  logic         tx_confirmed
 );
 
     localparam logic [12:0] DG_BYTES  = 13'd1456;
@@ -1417,6 +1418,29 @@ module pred_check #(
         end
     end
 
+    // Every datagram of the lane that has reached a port must have been sent and confirmed
+    // before the release. The lane reads unconfirmed from the stager's pick of a datagram
+    // on, at least a dozen clk_tx cycles before its descriptor read, so the level crosses
+    // ahead of the read pointer on a synchronizer of the same depth.
+    logic confirmed;
+
+    sync_bit confirm_sync (.clk(clk_core), .rst(rst_core), .d(tx_confirmed), .q(confirmed));
+
+`ifndef SYNTHESIS
+    logic [3:0] desc_read_seen;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            desc_read_seen <= '0;
+        end else begin
+            desc_read_seen <= results.desc_rd_core;
+            if (fifo_ready && !results.ack_meta_core && confirmed
+                && results.desc_rd_core == desc_read_seen + 4'd1)
+                $fatal(1, "pred_check %m: a descriptor read was seen with the lane confirmed");
+        end
+    end
+`endif
+
     // task state
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -1477,7 +1501,7 @@ module pred_check #(
                         lane_status <= STATUS_ABORTED;
                         lane_code   <= CODE_PORT_DOWN;
                         flush_start <= 1'b1;
-                    end else if (fifo_ready && !close_en && desc_used == 4'd0) begin
+                    end else if (fifo_ready && !close_en && desc_used == 4'd0 && confirmed) begin
                         state        <= ST_IDLE;
                         lane_release <= 1'b1;
                     end

@@ -74,7 +74,8 @@ module qf_lane #(
     output logic [DESC_WIDTH-1:0] rd_desc,
     input  logic                  rd_desc_pop,
     output logic [31:0]           rd_data,
-    input  logic                  rd_data_pop
+    input  logic                  rd_data_pop,
+    input  logic                  tx_confirmed
 );
 
     localparam logic [7:0] CODE_COLUMNAR = 8'd15;
@@ -354,7 +355,8 @@ module qf_lane #(
         .rd_desc       (result_desc),
         .rd_desc_pop   (rd_desc_pop),
         .rd_data       (rd_data),
-        .rd_data_pop   (rd_data_pop)
+        .rd_data_pop   (rd_data_pop),
+        .tx_confirmed  (tx_confirmed)
     );
 
     // egress descriptor: result header, destination MAC, IP, UDP ports, egress port

@@ -537,6 +537,8 @@ module qf_card_top (
     logic [LANES-1:0]            rd_desc_valid;
     logic [LANES*DESC_WIDTH-1:0] rd_desc;
     logic [LANES-1:0]            rd_desc_pop;
+    logic [LANES-1:0]            lane_confirmed;
+    logic [LANES-1:0]            tx_confirmed;
     logic [LANES*32-1:0]         rd_data;
     logic [LANES-1:0]            rd_data_pop;
     logic [15:0]                 lane_counters [LANES][5];
@@ -762,7 +764,8 @@ module qf_card_top (
             .rd_desc       (rd_desc[DESC_WIDTH*l +: DESC_WIDTH]),
             .rd_desc_pop   (rd_desc_pop[l]),
             .rd_data       (rd_data[32*l +: 32]),
-            .rd_data_pop   (rd_data_pop[l])
+            .rd_data_pop   (rd_data_pop[l]),
+            .tx_confirmed  (tx_confirmed[l])
         );
     end
 
@@ -822,6 +825,13 @@ module qf_card_top (
             .d   ({rs_freed[5*l +: 5], rs_taken[l], rs_cleared[l]}),
             .q   ({freed, taken, cleared})
         );
+
+        route_stages #(.WIDTH(1), .STAGES(RESULT_STAGES)) confirm (
+            .clk (clk_tx),
+            .rst (rst_tx_1[l]),
+            .d   (lane_confirmed[l]),
+            .q   (tx_confirmed[l])
+        );
     end
 
     // ethernet ports
@@ -854,6 +864,7 @@ module qf_card_top (
         .rs_freed      (rs_freed),
         .rs_taken      (rs_taken),
         .rs_cleared    (rs_cleared),
+        .lane_confirmed (lane_confirmed),
         .station_mac   (station_mac),
         .card_ip       (card_ip),
         .port_enable   (port_enable),

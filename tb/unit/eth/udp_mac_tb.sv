@@ -43,6 +43,10 @@ module udp_mac_tb;
     logic [15:0] dg_src_port [MAX_DG];
     bit          dg_sent [MAX_DG];
     bit          dg_dropped [MAX_DG];
+    bit          dg_popped [MAX_DG];
+    realtime     dg_pop_time [MAX_DG];
+    bit          dg_pop_down [MAX_DG];
+    realtime     dg_end [MAX_DG];
 
     int lane_head [LANES];
     int lane_word [LANES];
@@ -74,6 +78,7 @@ module udp_mac_tb;
         dg_src_port[n] = 16'd4000 + 16'(port);
         dg_sent[n] = 1'b0;
         dg_dropped[n] = 1'b0;
+        dg_popped[n] = 1'b0;
     endtask
 
     // next queued datagram of a lane after index n, or -1
@@ -89,6 +94,7 @@ module udp_mac_tb;
     logic [LANES-1:0]            rd_desc_pop;
     logic [LANES*32-1:0]         rd_data;
     logic [LANES-1:0]            rd_data_pop;
+    logic [3:0]                  port_down;
 
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
@@ -123,6 +129,9 @@ module udp_mac_tb;
                                        dg_bytes[lane_head[l]]));
                     lane_head[l] <= next_of(l, lane_head[l] + 1);
                     lane_word[l] <= 0;
+                    dg_popped[lane_head[l]] = 1'b1;
+                    dg_pop_time[lane_head[l]] = $realtime;
+                    dg_pop_down[lane_head[l]] = port_down[dg_port[lane_head[l]]] === 1'b1;
                 end
             end
         end
@@ -136,7 +145,6 @@ module udp_mac_tb;
     logic [3:0]  eth_txc;
     logic [3:0]  eth_tx_ctl;
     logic [15:0] eth_txd;
-    logic [3:0]  port_down;
     logic [15:0] inband_status;
     logic [63:0] frames_sent;
     logic [63:0] bytes_sent;
@@ -255,6 +263,7 @@ module udp_mac_tb;
     logic [LANES*5-1:0]  rs_freed;
     logic [LANES-1:0]    rs_taken;
     logic [LANES-1:0]    rs_cleared;
+    logic [LANES-1:0]    lane_confirmed;
 
     for (genvar l = 0; l < LANES; l++) begin : g_sender
         logic        sent_valid;
@@ -316,6 +325,7 @@ module udp_mac_tb;
         .rs_freed      (rs_freed),
         .rs_taken      (rs_taken),
         .rs_cleared    (rs_cleared),
+        .lane_confirmed (lane_confirmed),
         .station_mac   (station_mac),
         .card_ip       (card_ip),
         .port_enable   (port_enable),
@@ -338,6 +348,56 @@ module udp_mac_tb;
         .arp_dropped     (arp_dropped),
         .down_transitions (down_transitions)
     );
+
+    // Lane confirmation. A lane must read unconfirmed while a datagram that it handed to
+    // the stager waits or is on the wire, for GUARD_NS after the frame has left the pins,
+    // and for HOLD_NS after its port is seen down in clk_core, which the abort of a lane
+    // needs to arrive. GUARD_NS is the guard less the frame's way from the pins to the
+    // buffer release, with a margin of 100 ns.
+    localparam realtime GUARD_NS = 250.0;
+    localparam realtime HOLD_NS  = 100.0;
+
+    realtime down_at [PORTS];
+    logic [PORTS-1:0] down_last = '0;
+    int confirm_errors = 0;
+
+    initial
+        for (int p = 0; p < PORTS; p++)
+            down_at[p] = -1.0e9;
+
+    always @(posedge clk_core) begin
+        for (int p = 0; p < PORTS; p++)
+            if (port_down[p] === 1'b1 && down_last[p] !== 1'b1)
+                down_at[p] = $realtime;
+        down_last <= port_down;
+    end
+
+    always @(posedge clk_tx) begin
+        if (!rst_tx) begin
+            for (int n = 0; n < dg_count; n++) begin
+                int      lane;
+                int      port;
+                bit      held;
+                lane = dg_lane[n];
+                port = dg_port[n];
+                if (!dg_popped[n] || dg_dropped[n] || lane_confirmed[lane] !== 1'b1)
+                    continue;
+                if (dg_sent[n])
+                    held = $realtime < dg_end[n] + GUARD_NS;
+                else
+                    held = !dg_pop_down[n] && down_at[port] < dg_pop_time[n] || $realtime < down_at[port] + HOLD_NS;
+                if (down_at[port] > dg_pop_time[n] && (!dg_sent[n] || down_at[port] < dg_end[n] + GUARD_NS)
+                    && $realtime < down_at[port] + HOLD_NS)
+                    held = 1'b1;
+                if (held)
+                    confirm_errors++;
+                if (held && confirm_errors <= 5)
+                    fail($sformatf("lane %0d confirmed with datagram %0d %s", lane, n,
+                                   dg_sent[n] ? $sformatf("sent %0.1f ns ago", $realtime - dg_end[n])
+                                              : $sformatf("not sent, popped %0.1f, down %0.1f, down at pop %0d, now %0.1f", dg_pop_time[n], down_at[port], dg_pop_down[n], $realtime)));
+            end
+        end
+    end
 
     // phy receiver models
     int received [PORTS];
@@ -462,6 +522,7 @@ module udp_mac_tb;
             return;
         end
         dg_sent[n] = 1'b1;
+        dg_end[n] = $realtime;
         if (dg_port[n] != port)
             fail($sformatf("lane %0d datagram %0d left on port %0d, bound to %0d", lane, n, port, dg_port[n]));
         if (udp_len != 8 + 16 + dg_bytes[n])
@@ -849,9 +910,10 @@ module udp_mac_tb;
                      tx_start[3][mark[3] + 5] - tx_start[3][mark[3] + 4]);
         end
 
-        // A port that goes down keeps what it has staged and sends it once it is up again. The
-        // fault reaches the MAC one clk_tx cycle later in each pass, from before the pick of the
-        // datagram to after the start of its frame, so it meets every cycle around the release.
+        // A port that goes down drops what it has staged. The fault reaches the MAC one clk_tx
+        // cycle later in each pass, from before the pick of the datagram to after the start of
+        // its frame, so it meets every cycle around the close, and the lane monitor checks
+        // that a dropped datagram keeps its lane unconfirmed.
         begin
             int n;
             int missed;
@@ -871,12 +933,15 @@ module udp_mac_tb;
                         lane_head[4] = next_of(4, n + 1);
                 end
             end
-            if (missed != 0)
-                fail($sformatf("port 1 lost %0d of 72 datagrams to a fault placed around their release", missed));
+            $display("fault sweep: port 1 dropped %0d of 72 datagrams", missed);
+            if (missed == 0 || missed == 72)
+                fail($sformatf("the fault sweep dropped %0d of 72 datagrams, so it missed the close", missed));
         end
 
         // The last datagram of a lane is staged behind a full one on the wire, and the PHY
-        // reports link down for 10 us from 4 us after the release, past the end of that frame.
+        // reports link down for 10 us from 4 us after its close, past the end of that frame.
+        // The frame on the wire completes, the staged one is dropped, and the lane stays
+        // unconfirmed until the down has been seen.
         begin
             int first;
             first = dg_count;
@@ -884,43 +949,27 @@ module udp_mac_tb;
             queue(4, 1, 75);
             wait (lane_head[4] < 0);
             if (eth_tx_ctl[1] !== 1'b1 || dg_sent[first])
-                fail("port 1 was not sending the first datagram when the second was released");
+                fail("port 1 was not sending the first datagram when the second was closed");
             #4000;
+            if (lane_confirmed[4] !== 1'b0)
+                fail("lane 4 confirmed while its datagrams wait in port 1");
             status[1] = 4'b1100;
             #10000;
             status[1] = 4'b1101;
             wait_sent(first + 1, 40000);
-            for (int n = first; n < first + 2; n++)
-                if (!dg_sent[n]) begin
-                    fail($sformatf("port 1 datagram %0d staged before a link down was never sent", n - first));
-                    dg_dropped[n] = 1'b1;
-                end
+            if (!dg_sent[first])
+                fail("port 1 cut the frame on the wire at a link down");
+            if (dg_sent[first + 1])
+                fail("port 1 sent a datagram staged before a link down");
+            dg_dropped[first + 1] = 1'b1;
+            if (lane_confirmed[4] !== 1'b1)
+                fail("lane 4 unconfirmed after its datagrams were sent or dropped");
         end
 
-        // Both buffers of port 1 are held by a PAUSE when a fault comes. A task's last datagram
-        // is kept, and so is a datagram of its lane in the other buffer. A datagram whose task
-        // has not been released belongs to a task that the port-down aborts, and is dropped.
+        // Both buffers of port 1 are held by a PAUSE when a fault comes, and both datagrams are
+        // dropped, whichever lane they belong to.
         begin
             int first;
-            first = dg_count;
-            send_pause(1, PAUSE_MAC, 16'hFFFF, 1'b0);
-            #1000;
-            queue_final(4, 1, 200, 1'b0);
-            queue_final(4, 1, 100, 1'b1);
-            wait (lane_head[4] < 0);
-            #200;
-            if (tx_frames[1] != 0 && dg_sent[first])
-                fail("port 1 sent while paused");
-            rxc_fault[1] = 1'b1;
-            #2000;
-            rxc_fault[1] = 1'b0;
-            wait_sent(first + 1, 20000);
-            for (int n = first; n < first + 2; n++)
-                if (!dg_sent[n]) begin
-                    fail($sformatf("port 1 dropped datagram %0d of a released task held while down", n - first));
-                    dg_dropped[n] = 1'b1;
-                end
-
             first = dg_count;
             send_pause(1, PAUSE_MAC, 16'hFFFF, 1'b0);
             #1000;
@@ -928,16 +977,21 @@ module udp_mac_tb;
             queue_final(5, 1, 100, 1'b1);
             wait (lane_head[4] < 0 && lane_head[5] < 0);
             #200;
-            dg_dropped[first] = 1'b1;
+            if (tx_frames[1] != 0 && dg_sent[first])
+                fail("port 1 sent while paused");
+            if (lane_confirmed[5:4] !== 2'b00)
+                fail("lanes 4 and 5 confirmed while their datagrams wait behind a PAUSE");
             rxc_fault[1] = 1'b1;
             #2000;
             rxc_fault[1] = 1'b0;
-            wait_sent(first + 1, 20000);
-            #3000;
-            if (!dg_sent[first + 1]) begin
-                fail("port 1 dropped the last datagram of a task held while down");
-                dg_dropped[first + 1] = 1'b1;
+            #20000;
+            for (int n = first; n < first + 2; n++) begin
+                if (dg_sent[n])
+                    fail($sformatf("port 1 sent datagram %0d held while down", n - first));
+                dg_dropped[n] = 1'b1;
             end
+            if (lane_confirmed[5:4] !== 2'b11)
+                fail("lanes 4 and 5 unconfirmed after their datagrams were dropped");
         end
 
         // a core reset held past the end of the frame that port 2 sends while it holds another
@@ -965,7 +1019,8 @@ module udp_mac_tb;
 
         // Port 0 disabled while it sends: it reads down, starts no frame after the one in
         // progress, answers no ARP request, and the disable is neither counted nor reported
-        // as lost. The last datagrams that it has staged go out after the enable.
+        // as lost. The frame in progress completes, a staged datagram is dropped, and one
+        // that was not staged yet goes out after the enable.
         begin
             int      first;
             int      lost;
@@ -1001,13 +1056,13 @@ module udp_mac_tb;
                 fail("port 0 answered an ARP request while disabled");
             @(negedge clk_core);
             port_enable[0] = 1'b1;
+            wait_sent(first + 2, 60000);
+            if (!dg_sent[first] || dg_sent[first + 1] || !dg_sent[first + 2])
+                fail($sformatf("port 0 sent %0d%0d%0d of its three datagrams around a disable, 101 expected",
+                               dg_sent[first], dg_sent[first + 1], dg_sent[first + 2]));
             for (int n = first; n < first + 3; n++)
-                wait_sent(n, 60000);
-            for (int n = first; n < first + 3; n++)
-                if (!dg_sent[n]) begin
-                    fail($sformatf("port 0 datagram %0d never sent after the enable", n - first));
+                if (!dg_sent[n])
                     dg_dropped[n] = 1'b1;
-                end
             #3000;
             if (port_down[0] !== 1'b0)
                 fail("port 0 reads down after the enable");
@@ -1082,6 +1137,9 @@ module udp_mac_tb;
             if (dg_dropped[n] && dg_sent[n])
                 fail($sformatf("flushed datagram %0d of lane %0d was sent", n, dg_lane[n]));
         end
+
+        if (lane_confirmed !== '1)
+            fail($sformatf("lanes %b unconfirmed at the end", ~lane_confirmed));
 
         if (errors == 0)
             $display("PASS udp_mac_tb: %0d %0d %0d frames on ports 0..2", received[0], received[1], received[2]);
