@@ -45,6 +45,7 @@ module tb_pred_check;
     logic         rd_desc_pop = 1'b0;
     logic [31:0]  rd_data;
     logic         rd_data_pop = 1'b0;
+    logic         tx_confirmed = 1'b1;
 
     pred_check #(.LANE(LANE)) dut (.*);
 
@@ -59,9 +60,31 @@ module tb_pred_check;
     int cycles = 0;
     bit unknown_seen = 1'b0;
 
+    // The port side confirms a datagram a random time after its descriptor pop, as a port
+    // does once the frame and its guard are over. A lane that ends DONE or ERROR must not be
+    // released before the level has been up for the two core cycles of its synchronizer.
+    int      confirm_wait = 0;
+    realtime confirmed_at = 0.0;
+
+    always @(posedge clk_tx) begin
+        if (egress_busy) begin
+            tx_confirmed <= 1'b0;
+        end else if (confirm_wait != 0) begin
+            confirm_wait <= confirm_wait - 1;
+        end else if (!tx_confirmed) begin
+            tx_confirmed <= 1'b1;
+            confirmed_at = $realtime;
+        end
+    end
+
     // status monitor, sampled mid-cycle
     always @(negedge clk_core) begin
         cycles <= cycles + 1;
+        if (lane_release && (lane_status == 3'd2 || lane_status == 3'd3)
+            && (!tx_confirmed || $realtime < confirmed_at + 15.0)) begin
+            $display("FAIL lane released at %0.1f ns with its last datagram unconfirmed", $realtime);
+            $fdisplay(out_file, "T release before confirmation");
+        end
         if (lane_release) begin
             if (counting)
                 $fdisplay(out_file, "S %0d", stalls);
@@ -104,6 +127,8 @@ module tb_pred_check;
             rd_data_pop = 1'b0;
             if (rd_desc_valid && !hold && $urandom_range(99) < pop_percent) begin
                 egress_busy = 1'b1;
+                repeat (3) @(posedge clk_tx);
+                #1;
                 desc = rd_desc;
                 bytes_ = int'(desc[127:112]);
                 words = (bytes_ + 3) / 4;
@@ -143,6 +168,7 @@ module tb_pred_check;
                            desc[175:168], desc[183:176]},
                           {desc[191:184], desc[199:192], desc[207:200], desc[215:208]},
                           desc[231:216], desc[247:232], text);
+                confirm_wait = $urandom_range(60);
                 egress_busy = 1'b0;
             end
         end

@@ -584,6 +584,14 @@ module tb_resets;
                   down_count;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // A lane must read unconfirmed in every cycle of a TX reset, so that its result FIFO's
+    // lost read side reaches it before a release can.
+    logic [7:0] lane_confirmed;
+
+    always @(posedge clk_tx)
+        if (tx_1 && lane_confirmed !== 8'h00)
+            check(1'b0, $sformatf("lanes %b read confirmed in a TX reset", lane_confirmed));
+
     udp_mac_top ports (
         .clk_tx           (clk_tx),
         .clk_tx90         (clk_tx90),
@@ -599,6 +607,7 @@ module tb_resets;
         .rs_freed         (rs_freed),
         .rs_taken         (rs_taken),
         .rs_cleared       (rs_cleared),
+        .lane_confirmed   (lane_confirmed),
         .station_mac      ({48'h0200_0000_0003, 48'h0200_0000_0002, 48'h0200_0000_0001, 48'h0200_0000_0000}),
         .card_ip          (32'h0A00_0002),
         .port_enable      (port_enable),
