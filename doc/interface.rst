@@ -205,10 +205,12 @@ is within 125 MHz ± 1 %, and the port is enabled. It is down otherwise, and eve
 task bound to it is aborted with code 18. A PHY that sends no in-band status keeps
 its port down.
 
-A port that goes down completes the frame on the wire and starts no other. It holds
-the datagrams in its two staging buffers. Once it is up again it sends, in order,
-each one that carries END or is followed in the other buffer by the END datagram of
-its lane, and drops the others, whose tasks the port-down has aborted.
+A port that goes down completes the frame on the wire and starts no other, and it
+drops the datagrams in its two staging buffers. A task is reported DONE or ERROR only
+once its port has sent every datagram of it and the in-band status has shown the link
+up until at least 248 ns after the end of the last frame at the pins (the
+specification's lane release). A task whose frame was on the wire when the link went
+down, or ended less than that before it, is reported ABORTED with code 18.
 
 PAUSE and ARP
 -------------
@@ -1373,13 +1375,12 @@ Where requests meet
        tasks bound to it with code 18, and the port starts no frame until it is
        enabled again
    * - A port goes down while it holds staged datagrams
-     - The frame on the wire completes. Once the port is up again, the staged
-       datagrams that carry END, or that their lane's END datagram follows, are
-       sent in order, and the others are dropped
-   * - A port goes down while the END datagram of a task bound to it is being
-       released
-     - The END datagram, once staged, is sent. The task is reported DONE or
-       ABORTED with code 18, and the order is free
+     - The frame on the wire completes and the staged datagrams are dropped. Their
+       tasks are aborted with code 18
+   * - A port goes down around the end of a task's last frame
+     - A link-down in the in-band status up to 248 ns after the frame's end
+       aborts the task with code 18, even where the frame has arrived. From 352 ns
+       after it the task is DONE or ERROR, and in between the outcome is free
    * - An ``ALERT`` bit is cleared in the cycle its event recurs
      - The bit stays set
    * - ``MDIO_CMD`` is written while a transaction runs

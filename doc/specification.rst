@@ -438,11 +438,11 @@ pair carries back-to-back 96-bit messages, least significant bit first.
      - The task with this tag owns the lane
    * - 2
      - DONE
-     - The task ended normally and its final datagram has left
+     - The task ended normally and its port has sent every datagram
    * - 3
      - ERROR
-     - The task ended on malformed input (cause is the error code) and its final
-       datagram has left
+     - The task ended on malformed input (cause is the error code) and its port
+       has sent every datagram
    * - 4
      - ABORTED
      - The task was aborted (cause 16 or 18) and the lane is released
@@ -704,9 +704,9 @@ task on lane *L* through link *N* is:
    flushed, its credits are returned, and frames of the task that still arrive
    are discarded by the distributor with their units returned).
 #. The final datagram (END, possibly ERROR) is closed and queued.
-#. When the task's end marker has left the lane input buffer and the final
-   datagram has left the result FIFO, the lane is released and the link's view becomes (tag, DONE) or (tag,
-   ERROR, code). A task that ended on an error or an abort does not wait for its
+#. When the task's end marker has left the lane input buffer and its port has
+   confirmed every datagram of the task (section `Lane release`_), the lane is
+   released and the link's view becomes (tag, DONE) or (tag, ERROR, code). A task that ended on an error or an abort does not wait for its
    END frame.
 
 An abort (section `Link loss and port down`_) replaces steps 3 to 6 and ends with
@@ -1418,9 +1418,8 @@ port and one where it enters the stager. The stager holds a port closed itself f
 two cycles after its own close to it, which the port cannot show yet, so it never stages
 into a full buffer (checked by an assertion in ``udp_mac``). The stager can still open a
 lane to a port in the three cycles after the port's down state reaches its MAC, and the
-port holds that datagram like any other that it has staged (section `Abort
-sequence`_). A port becomes
-ready again two cycles later than its buffer frees, which costs no rate, because the
+port drops that datagram like any other that it holds while it is down (section `Abort
+sequence`_). A port becomes ready again two cycles later than its buffer frees, which costs no rate, because the
 stager fills a buffer in about 390 cycles while the port sends the other one in 1,542.
 The per-datagram overhead of the stager, ten cycles beyond the datagram's words from one
 pick to the next, is unchanged by these registers.
@@ -1767,8 +1766,8 @@ the returned read count at 5 + *S*, and the sender sends a new word on it at
 16 words in its queue when its turn comes.
 
 The sender pops the descriptor only when the stager reports the datagram taken, at
-its close, so a datagram leaves the result FIFO exactly when it is in a port buffer,
-and a lane is released on the same event as before. Only one datagram of a lane is
+its close, so a datagram leaves the result FIFO exactly when it is in a port buffer.
+The lane is released only once the port has sent it (section `Lane release`_). Only one datagram of a lane is
 in the queue at a time. The report takes 2 + *S* cycles to the sender, so the first
 word of a lane's next datagram is in its queue 7 + 2\ *S* cycles after the close of
 the previous one. The stager meanwhile serves other lanes, and one lane alone needs a
@@ -1785,6 +1784,70 @@ flush the sender can therefore send one word more, in the same beat as its cance
 the queue clears that word with the others. A report of the datagram as taken may
 already be on its way back, so the sender sends nothing more until the queue confirms the
 cancel, which it does on the return path behind every earlier report.
+
+Lane release
+------------
+
+A lane is released only when every datagram of its task has left its port whole,
+with the port up until a guard time after the frame's end. A port-down that the card
+sees during the frame or within the guard therefore finds the task still owned, and
+the port-down abort ends it ABORTED with code 18 (section `Abort sequence`_).
+
+``udp_mac_top`` keeps a level per lane in ``clk_tx``, ``lane_confirmed``. It is low
+while the stager reads one of the lane's datagrams, while a port buffer holds one, and
+for 33 ``clk_tx`` cycles after one has left a buffer, whether it was sent, dropped or
+cut by a port reset. Each port has one guard counter for all its lanes, loaded with 32
+at every leave and whenever the port goes down. It must run out between two frames of
+a busy port, so the guard stays below the 72 cycles of a minimum frame with its
+preamble. The guard registers take the TX reset only, so a port reset counts as a leave
+of every datagram that the port held. A TX reset holds ``lane_confirmed`` low, so a
+lane sees its result FIFO's lost read side before it can be released. ``pred_check``
+takes the level through a two-flop synchronizer and releases a draining lane only when
+its result FIFO is empty and the level is high.
+
+The level falls at the stager's pick, 15 ``clk_tx`` cycles before the descriptor read
+pointer of the shortest datagram moves, and both cross into ``clk_core`` through two
+flops. The lane therefore sees itself unconfirmed before it sees its last descriptor
+read. A simulation check in ``pred_check`` fails on a descriptor read seen in
+``clk_core`` while the lane reads confirmed.
+
+The guard is set by the in-band detection of a link-down, from the PHY's status at the
+pins to the MAC.
+
+.. list-table:: Guard time
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - First ``RXC`` edge with the new status, IDDRX1F, ``rgmii_io`` register,
+       ``eth_rx`` register and status register (5 ``RXC`` cycles)
+     - 40 ns
+   * - Two flops into ``clk_core`` and the fault register (4 cycles)
+     - 40 ns
+   * - Two flops into ``clk_tx`` (3 cycles)
+     - 24 ns
+   * - Detection, total
+     - 104 ns
+   * - Frame's end at the pins to ``lane_confirmed`` high: 10 cycles to the leave,
+       the guard of 33 cycles and the output register
+     - 352 ns
+   * - Margin
+     - 248 ns
+
+A down seen within the guard restarts it, so the lane stays unconfirmed for at least
+264 ns after its MAC sees the down. The port-down abort reaches the lane 50 ns after
+the fault register (``task_mgr``'s entry and abort registers and the lane beat), and
+that register feeds the ``clk_tx`` synchronizer at the same edge. ``udp_mac_tb`` fails
+a lane that reads confirmed within 250 ns of its frame's end at the pins or within
+100 ns of its port's down in ``clk_core``. In the top-level ``down_sweep`` case a PHY
+link-down 390 ns or more before the lane's release loses the frame, downs up to 140 ns
+before the release abort the task, and from 130 ns before it the task ends DONE with
+its datagram delivered, which leaves 250 ns between the last loss and the first DONE.
+
+A task's last datagram can wait behind a full frame on the wire and then take its own
+frame time, so DONE or ERROR is reported up to two frame times and the guard, 25.0 µs,
+after the close of the END datagram, and later while its port is paused.
 
 Link loss and port down
 =======================
@@ -1887,11 +1950,8 @@ On a link loss or a new epoch of link *N*:
 The abort is complete when step 2 has finished on every affected lane. The abort
 datagram then follows the task's closed datagrams, which may wait on a paused or
 busy port. Its transmission is outside the 100 µs, because the lane's input and
-credits no longer depend on it. The lane is released when the abort datagram has
-left the result FIFO, as at the end of any task. The port may then still hold it in
-its second staging buffer behind one frame on the wire, so the release can be
-reported up to one frame time (12.3 µs) before the datagram has been sent, and
-longer while the port is down. The controller learns of the abort from the new
+credits no longer depend on it. The lane is released once its port has sent the
+abort datagram, as at the end of any task (section `Lane release`_). The controller learns of the abort from the new
 epoch, and of the release from the lane report, which keeps the task's tag with
 OPEN while the lane flushes and shows ABORTED with cause 16 once it is released.
 
@@ -1906,17 +1966,12 @@ On port *p* going down:
 A port counts as down for as long as its fault lasts and while it is disabled. A
 task opened for a port that is down is accepted and aborted at once with code 18.
 
-A port that is down starts no frame, and the frame on the wire completes. The
-datagrams in its two staging buffers have already left the result FIFO, so the port
-decides their fate itself. A staged datagram that carries END, or that the END
-datagram of its own lane follows in the other buffer, belongs to a task that has been
-released and may already be reported DONE or ERROR. The port keeps it and sends it
-once it is up again, in order and with the station MAC and card IP that it holds
-then. Every other datagram that the port holds while it is down belongs to a task
-that the port-down aborts, and the port drops it when it is up again. A task whose
-END datagram is staged just before the fault can still be aborted, if the abort
-reaches its lane before the release does. It is then reported ABORTED with code 18
-although its datagrams are sent.
+A port that is down starts no frame, and the frame on the wire completes. The port
+drops both staging buffers in turn while it is down. Every datagram in them belongs to a
+task that the port-down aborts, because no lane is released while one of its datagrams
+is in a port. The frame that completes on the wire, and a frame that ended within the
+guard before the card saw the down, keep their lane unconfirmed until the abort has
+reached it, so the task ends ABORTED with code 18 even where the datagram has arrived.
 
 The MAC takes the enable from a synchronizer of its own and starts no frame more
 than four ``clk_tx`` cycles after a write that clears it has taken effect. A
@@ -2033,8 +2088,8 @@ table loader, the ports, management and the RXC fault synchronizer, and one copy
 part of those. A copy is set as soon as its input is set and clears on the next clock
 edge, so every part of a domain leaves reset two clock edges after the domain's
 synchronizer, and each copy's net stays within its part. In the ports the second level is
-a copy for the stager, one for each lane queue and two for each port, one for its MAC and
-one for the rest of the port. A port's copies take the TX reset on their set input and a
+a copy for the stager, one for each lane queue, one for the lane confirmation and two for
+each port, one for its MAC and one for the rest of the port. A port's copies take the TX reset on their set input and a
 port reset from ``RESET`` from the request's synchronizer on their data input, so the port
 enters and leaves a port reset one ``clk_tx`` edge after that synchronizer. Synthesis
 keeps every copy (``flow/keep_resets.tcl``). ``rst_mgmt`` drives the management block
@@ -2079,8 +2134,8 @@ straight from its synchronizer, without copies.
        to a port is aborted with code 18, and the result FIFOs are reset on both
        sides, with the result senders, their stages and the stager's lane queues.
        A frame being sent is cut short, and the PHY's link partner sees
-       a bad FCS. The frames staged in the ports are dropped, even where their
-       task has been reported DONE. Each port loads its station MAC and card IP
+       a bad FCS. The frames staged in the ports are dropped, and their tasks are
+       aborted with the others. Each port loads its station MAC and card IP
        again when the reset ends, as at an enable. The IPv4 identification counters and the port counters restart at 0. Task state in
        ``clk_core`` and the links are not affected otherwise.
    * - ``rst_sclkN``
@@ -2397,6 +2452,12 @@ routed delay from the last source flop to the first destination flop.
      - ``clk_tx``, core
      - Toggle
      - Final datagram popped or flushed
+   * - Lane confirmation, per lane
+     - ``clk_tx``, core
+     - Two flops
+     - ``lane_confirmed``, a level from a flop of the result port's stage. It falls
+       15 ``clk_tx`` cycles ahead of the descriptor read pointer that the same depth
+       carries (section `Lane release`_)
    * - Port-down flush, per lane
      - core, ``clk_tx``
      - Held handshake
@@ -3384,15 +3445,12 @@ Known issues
        tag of 0xA53C for a stretch of 32 bits for example, and the CRC-8 must then
        match as well. The top-level controller samples on the clock that stops, so
        no testbench case shows it.
-   * - A TX reset or a port reset drops the frames staged in the ports
-     - The staging buffers are part of the port logic that the reset clears. A task
-       whose last datagrams were staged, up to two frames before the reset or
-       longer while the port was down, has already been reported DONE or ERROR and
-       is not told of the loss.
-   * - A frame sent into a PHY link loss before it is seen is lost
-     - The port learns of a link loss from the in-band status between received
-       frames and from the ``RXC`` monitor. A frame sent before that, the one on the
-       wire included, can be lost by the PHY while its task is reported DONE.
+   * - A link loss that only the ``RXC`` monitor sees can cost a datagram of a task
+       reported DONE
+     - The guard of section `Lane release`_ covers the in-band status. A PHY that
+       stops ``RXC`` instead is found after 2 µs (section `Detection`_), so a frame
+       that ended up to about 2 µs before the stop can be lost while its lane is
+       released.
    * - MDC runs at exactly the clause 22 minimum period
      - 400 ns from ``clk_core`` divided by 40 leaves no margin, and the read hold
        margin of 3 ns rests on assumed output delays. Dividing by 42 and sampling

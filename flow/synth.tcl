@@ -12,8 +12,8 @@ set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 read_slang --empty-blackboxes -v $primitives {*}$sources --top $top
 hierarchy -check -top $top
 
-# copies of the domain resets: 30 at the top, 4 in each of the 8 lanes and 18 in the ports
-set reset_copies 80
+# copies of the domain resets: 30 at the top, 4 in each of the 8 lanes and 19 in the ports
+set reset_copies 81
 source flow/keep_resets.tcl
 synth_ecp5 -nowidelut -top $top -run begin:map_gates
 

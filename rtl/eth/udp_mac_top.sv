@@ -570,13 +570,11 @@ module udp_mac_top #(
             .reply_toggle     (reply_toggle)
         );
 
-        // Guard after a datagram leaves the buffers. A lane that left, sent, dropped or cut by a
-        // port reset, stays unconfirmed for GUARD_CYCLES more, restarted by every later leave
-        // and by the port going down. The guard covers the in-band detection of a link-down
-        // that hit the frame's end, and keeps the lane from release until the abort of a
-        // port-down has reached it. It must stay below the 84 cycles of a minimum frame and
-        // gap, so that a busy port clears it between frames. These registers take the TX
-        // reset only, so a port reset is seen as a leave of every datagram it held.
+        // A lane stays unconfirmed for the guard after its datagram leaves the buffers, sent,
+        // dropped or cut by a port reset, and again after the port goes down. The guard covers
+        // the in-band detection of a link-down at the frame's end, and must stay below the 72
+        // cycles of a minimum frame, so that a busy port clears it between frames. These
+        // registers take the TX reset only, so a port reset counts as a leave.
         localparam int GUARD_CYCLES = 32;
 
         logic [LANES-1:0] held_last;

@@ -102,9 +102,9 @@ its datagrams with the header-only abort datagram (END and ERROR, its code, the 
 sequence number). Only a link loss (code 16) sends an abort datagram. For code 18 (port
 down) and code 19 (core reset) none is sent, and one that arrives fails the case. A task
 reported ABORTED with code 16 must have sent its abort datagram, and the report may not come
-more than 13.5 us before the datagram's end at the PHY model. The lane is released once the
-datagram has left its result FIFO, when the port's second staging buffer can still hold it
-behind one full frame (12.3 us), and the PHY model records a frame at its end.
+more than 13.5 us before the datagram's end at the PHY model. The card releases the lane
+only after its port has sent the datagram, so the report follows the datagram's end, and
+the 13.5 us is a loose bound.
 The abort datagram of a task whose port was paused at the fault is timed against
 `abort_within_us` from the end of the pause, because it waits behind the task's closed
 datagrams and its transmission is outside the abort time.
@@ -324,9 +324,9 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `col_loss` | `tb_col_loss.json` | as `link_loss` with columnar tasks, both link 0 tasks ABORTED (16) |
 | `col_down` | `tb_col_down.json` | as `port_down` with columnar tasks, both port 1 tasks ABORTED (18) |
 | `r15_abort` | `tb_r15_abort.json` | port 1 disabled after eight beats in a row into lane 5, so that its abort (18) meets words of the task on their way into the lane, and lane 5 reopened at once from link 1 for another port (REFUSED until the release). The new task must get only its own bytes |
-| `done_staged` | `tb_done_staged.json` | port 1 down for 10 us in the step in which lane 7 reports its five-datagram task DONE, while datagram 3 is on the wire and the END datagram waits. The task must be ABORTED 18 or have every datagram delivered |
+| `done_staged` | `tb_done_staged.json` | port 1 down for 10 us in the step in which lane 7 reports its five-datagram task DONE. The task must be ABORTED 18 or have every datagram delivered |
 | `done_wire` | `tb_done_staged.json` | as `done_staged`, with the down 3.75 us after datagram 3 started at the PHY |
-| `reset_staged` | `tb_reset_staged.json` | core reset 5 us after task 0505 reports DONE, while its datagram waits behind a full frame of another task on port 2. The staged datagram must be sent |
+| `reset_staged` | `tb_reset_staged.json` | core reset 5 us after task 0505 reports DONE, while port 2 streams full datagrams of another task. Task 0505 must have every datagram delivered |
 | `down_sweep` | `tb_down_sweep.json` | port 1 down once per task of lane 3, swept from 400 ns before to 800 ns after the release of its one datagram in steps of 10 ns (below) |
 | `port_disable` | `tb_port_disable.json` | port 2 disabled for 30 us while three tasks stream full datagrams to it. The tasks end ABORTED 18, `STATUS` bit 6 and `PORT_STATUS2` bit 5 read 0, no frame starts after the one in progress, an ARP request gets no reply, no alert or transition to down is counted, and new tasks run after the enable |
 | `station` | `tb_station.json` | station MAC of port 1 and `CARD_IP` written while every port is enabled. Datagrams and ARP replies keep the old ones on every port, and port 1 sends the new ones after it is disabled and enabled again |
@@ -406,7 +406,18 @@ predicted from the last measured delay, which varied by 8 ns over the run. The c
 unless every 10 ns step from -400 to 800 ns is reached, the lowest offset ends ABORTED and
 the highest DONE with its datagram delivered, so that the change from a task that the down
 aborts to one that has left the card whole lies inside the range. It takes about 190 tasks
-and 1.4 ms of simulated time.
+and 1.4 ms of simulated time. It runs without `down_grace_ns`. A down 390 ns or more before
+the release loses the frame on the wire, the task is ABORTED (18) for downs up to 140 ns
+before the release, and from 130 ns before it the task ends DONE with its datagram
+delivered.
+
+`done_staged` and `reset_staged` time their fault on the DONE report of a task, which the
+card sends only after the task's last frame and its guard. The down of `done_staged`
+therefore finds every datagram of task 0707 delivered, and the core reset of
+`reset_staged` finds no datagram of task 0505 staged. The frame on the wire at a down is
+covered by `done_wire` and `down_sweep`, and a core reset that meets a staged datagram by
+`udp_mac_tb`, but no top-level case places a core reset while a port holds a staged
+datagram of an unreleased task.
 
 ## Known misses
 
@@ -414,19 +425,6 @@ and 1.4 ms of simulated time.
 columnar front end is not in it and every columnar task ends as ERROR with code 15, while
 the scenarios expect the full columnar results. Each of them stops at the first datagram of
 a columnar task, a 16-byte error datagram.
-
-`done_staged`, `done_wire` and `down_sweep` fail because a datagram whose frame is on the
-wire when the PHY's link goes down, or that starts in the 0.7 us or so before the card sees
-the down in the in-band status, is lost at the PHY after its lane was released, so its task
-is reported DONE with the datagram missing. The card releases a lane when its final datagram
-enters a port's staging buffer, and keeps and sends staged datagrams of released tasks once
-the port is up again. In `done_staged` datagram 3 of task 0707 is on the wire when port 1
-goes down, and `down_sweep` loses a datagram for downs from about 130 ns before to 620 ns
-after the release.
-
-The `lane_status` case cannot show `LANE_STATUS` bit 2 (task ended) set, because lane 6's
-final datagram enters its port's staging buffer, and the lane is released, before the PAUSE
-ends. The `task_mgr` unit testbench checks that bit.
 
 ## Case history
 
