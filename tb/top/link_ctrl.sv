@@ -930,9 +930,17 @@ module link_ctrl #(
         if (outstanding.size() >= max_outstanding)
             return 0;
 
-        // payload rate cap, one frame of burst
-        if (rate_limit > 0 && pace_start >= 0 && paced_bytes > rate_limit * ($realtime - pace_start) / 1000.0 + 512)
-            return 0;
+        // Payload rate cap, one frame of burst. Time spent idle, waiting for a lane's release
+        // for example, saves no more than that frame, so that a late task is not sent at the
+        // full link rate until it has caught up.
+        if (rate_limit > 0 && pace_start >= 0) begin
+            real allowed;
+            allowed = rate_limit * ($realtime - pace_start) / 1000.0;
+            if (paced_bytes < allowed - 512)
+                paced_bytes = allowed - 512;
+            if (paced_bytes > allowed + 512)
+                return 0;
+        end
         foreach (tasks[i])
             if (tasks[i].phase == 0 && can_start(tasks[i])) begin
                 tasks[i].phase = 1;

@@ -60,8 +60,9 @@ module tb_pred_check;
     int cycles = 0;
     bit unknown_seen = 1'b0;
 
-    // The port side confirms a datagram a random time after its descriptor pop, as a port
-    // does once the frame and its guard are over. A lane that ends DONE or ERROR must not be
+    // The port side confirms a datagram 4 to 64 cycles after its descriptor pop, as a port
+    // does once the frame and its guard are over, and never sooner, because a level that
+    // rose with the pop could cross with it. A lane that ends DONE or ERROR must not be
     // released before the level has been up for the two core cycles of its synchronizer.
     int      confirm_wait = 0;
     realtime confirmed_at = 0.0;
@@ -168,7 +169,7 @@ module tb_pred_check;
                            desc[175:168], desc[183:176]},
                           {desc[191:184], desc[199:192], desc[207:200], desc[215:208]},
                           desc[231:216], desc[247:232], text);
-                confirm_wait = $urandom_range(60);
+                confirm_wait = 4 + $urandom_range(60);
                 egress_busy = 1'b0;
             end
         end

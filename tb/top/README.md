@@ -201,7 +201,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `seed` | seed of the drawn skews |
 | `lN_ppm`, `lN_wander_ppm`, `lN_wander_us` | link clock offset, wander amplitude and period |
 | `lN_skew_ps`, `lN_skew_max_ps` | skews of pairs 0 to 8 (pair 8 is the frame pair), or a bound to draw them from |
-| `lN_idle_gap`, `lN_pace`, `lN_rate_mbs` | idle words between frames (1), per-mille chance of an extra idle word, payload rate cap |
+| `lN_idle_gap`, `lN_pace`, `lN_rate_mbs` | idle words between frames (1), per-mille chance of an extra idle word, payload rate cap in MB/s with one 512-byte frame of burst, also after idle time |
 | `lN_crc_err`, `lN_crc_rate`, `lN_crc_any` | new-frame indices corrupted once, per-mille corruption of every transmission, allow header words |
 | `lN_sof_err` | new-frame indices sent once without their start-of-frame marker |
 | `lN_ret_drop` | per-mille of good return messages ignored |
