@@ -91,11 +91,11 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
 - The main path runs end to end at full width: both links, the task manager, eight lanes
   with the text front end and the predicate checker, four MACs and management, under the
   self-checking top-level testbench against the reference model (`tb/top`). The full list
-  passes 50 of its 59 cases, with drifting link clocks, per-pair skew, CRC errors with
+  passes 65 of its 74 cases, with drifting link clocks, per-pair skew, CRC errors with
   replay, lost return messages, resets in mid-traffic, link loss, noisy, slow and
-  off-frequency link clocks, a link loss behind a paused port, port down, counter checks and
-  the model-check counterexamples. The nine failures are `columnar` and the eight `col_*`
-  cases (known issue 2). Every unit testbench passes (9 of 9).
+  off-frequency link clocks, a link loss behind a paused port, port down around the end of a
+  task's last frame, counter checks and the model-check counterexamples. The nine failures
+  are `columnar` and the eight `col_*` cases (known issue 2). Every unit testbench passes (9 of 9).
 - Every boundary between units is registered at both ends and controlled by credits: the
   link frame buffers to the task manager, the distributor to the eight lane input buffers
   (never refused, because the link credits reserve the space, with an assertion on a write
