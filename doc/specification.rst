@@ -1847,7 +1847,10 @@ its datagram delivered, which leaves 250 ns between the last loss and the first 
 
 A task's last datagram can wait behind a full frame on the wire and then take its own
 frame time, so DONE or ERROR is reported up to two frame times and the guard, 25.0 µs,
-after the close of the END datagram, and later while its port is paused.
+after the close of the END datagram, and later while its port is paused. A lane's next
+task waits for that report. In ``r8_reopen`` the reopening OPEN is refused 10 times and
+accepted at 252.5 µs, and in ``r1_paced`` the second task of link 1 starts 78.3 µs after
+the first.
 
 Link loss and port down
 =======================

@@ -76,11 +76,10 @@ module udp_mac_top #(
 
     // Second level of the domain resets (reset_fanout): the stager, each lane queue and the
     // confirmation of the lanes take a copy of the TX reset, and each port makes two of its
-    // own below. The core-side
-    // registers of the ports share one copy of the core reset, because Verilator takes slices
-    // of one vector written under different asynchronous resets as driven from blocks of
-    // different clocking. For the same reason each lane queue writes its returns into
-    // registers of its own.
+    // own below. The core-side registers of the ports share one copy of the core reset,
+    // because Verilator takes slices of one vector written under different asynchronous
+    // resets as driven from blocks of different clocking. For the same reason each lane
+    // queue writes its returns into registers of its own.
     logic             rst_stager;
     logic [LANES-1:0] rst_queues;
     logic             rst_confirm;

@@ -1420,8 +1420,8 @@ module pred_check #(
 
     // Every datagram of the lane that has reached a port must have been sent and confirmed
     // before the release. The lane reads unconfirmed from the stager's pick of a datagram
-    // on, at least a dozen clk_tx cycles before its descriptor read, so the level crosses
-    // ahead of the read pointer on a synchronizer of the same depth.
+    // on, 15 clk_tx cycles or more before its descriptor read, so the level crosses ahead
+    // of the read pointer on a synchronizer of the same depth.
     logic confirmed;
 
     sync_bit confirm_sync (.clk(clk_core), .rst(rst_core), .d(tx_confirmed), .q(confirmed));
