@@ -43,7 +43,8 @@ the task ends DONE with its datagram delivered. The full list passes 64 of 74 ca
 signoff-crossings` first failed on eight unlisted crossings into
 `g_lane[*].lane.predicate_checker.confirm_sync.meta` and passes on 338 crossings with
 the new row. On 668a6e9 the smoke list passes 6 of 6, the rate list 3 of 3 (`rate_half`,
-`rate_over`, `rate_skew`), and every unit testbench passes.
+`rate_over`, `rate_skew`), every unit testbench passes, and the four-state run
+(`make signoff-xprop`) passes with 49 probes clean.
 
 ## Not checked
 
