@@ -15,7 +15,7 @@ for name in "$@"; do
     cases+=(--case "$name")
 done
 
-python3 flow/signoff/run_cases.py --out "$out" --list "$list" "${cases[@]}" --jobs 2 --parallel 2 \
+python3 flow/signoff/run_cases.py --out "$out" --list "$list" "${cases[@]}" --jobs 2 --parallel "${COVERAGE_PARALLEL:-2}" \
     --main flow/signoff/coverage_main.cpp --verilator-arg=--coverage-line --verilator-arg=--coverage-toggle \
     --verilator-arg=+define+TB_PROBES \
     --plusarg "+verilator+coverage+file+{case}/coverage.dat" \
