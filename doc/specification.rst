@@ -2032,7 +2032,7 @@ Corrupted data on a running link clock is found as lost alignment (32 ns) or as
 tasks in the same steps, within 22 µs. Every total stays within the 100 µs of the
 requirement, the RXC window with the least margin (12.8 µs).
 
-.. list-table:: Abort times measured in the top-level testbench, full list on commit COMMIT
+.. list-table:: Abort times measured in the top-level testbench, full list on commit 2188ecf
    :header-rows: 1
    :widths: 30 26 22 22
 

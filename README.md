@@ -44,7 +44,7 @@ with a line `N passed, M failed`:
 |---|---|
 | `tools` | Every tool and the Trellis database are present |
 | `lint` | `verilator --lint-only -Wall` on the whole top level |
-| `pytest` | Reference model unit tests, flow tests (LPF checker, clock nets, carry trim, adder map proven against its RTL, reset copies kept, floorplan fill, hold check and routed crossing delays on small routed designs, LUT depth count on a small synthesized design) |
+| `pytest` | Reference model unit tests, flow tests (LPF checker, clock nets, carry trim, adder map proven against its RTL, reset copies kept, floorplan fill, hold check and routed crossing delays on small routed designs, LUT depth count and quasi-static crossing structure on small synthesized designs, the planted-fault runner's verdicts) |
 | `unit` | Every unit testbench (`tb/unit/run.sh`) |
 | `tb-smoke` | Top-level testbench, smoke list, against the reference model |
 | `synth` | `synth_ecp5` of the whole design, rejecting latches and non-primitive cells |
@@ -76,15 +76,13 @@ synthesis of the whole card takes most of it.
 ## Status
 
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
-otherwise, the full top-level list, the unit testbenches, the lint and the pack come from
-commit 19f2a96, the RTL of this commit: 60,579 logic cells (72 %), 51,340 flip-flops and
-202 of 208 block RAMs (97 %). The four-state run, the netlist smoke case, the crossings and
-the coverage come from commit a13570a, whose RTL differs only in the two Gray decodes of
-commit ee441dd. The only routed card is that of commit 3ff636f
+otherwise, the full top-level list, the rate cases, the unit testbenches, the lint, the pack,
+the units alone (`make ooc`), the four-state run, the netlist smoke case, the crossings and
+the coverage come from commit 2188ecf, the RTL of this commit
+(`runs/2026-12-24-full-2188ecf.md`): 60,592 LUT4s (72 %), 52,615 flip-flops and 202 of 208
+block RAMs (97 %). The only routed card is that of commit 3ff636f
 (`runs/2026-12-22-routed-card-3ff636f.md`); the routes of later netlists are listed in known
-issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
-(`runs/2026-12-23-full-debecb0.md`), except `mgmt` (71e4be4), `task_mgr` (844f4ab),
-`udp_mac_top` (6a46248), `link_rx` and `pred_check` (f246baa).
+issue 1, and no route of this RTL was run.
 
 ### Met
 
@@ -111,6 +109,22 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
 - Every link and RGMII pin is registered in its I/O cell and then in a fabric register, and
   the frame buffer's block RAM writes from its own registers
   (`runs/2026-12-22-io-registers.md`).
+- Lane states reach the return pair after any link reset or loss, whenever they were written
+  relative to it (`end_loss`, `end_stop`, `release_reset`, and the `link_rx` unit case
+  `release_sweep` in each of 32 core cycles around a reset). A return message cut by a link
+  reset or a stopped clock is never taken, because the controller takes a message only when
+  the next sync word follows it and no held bit can complete that word (`ret_stop`,
+  `ret_reset`, `link_rx` unit case `reset_cut` and the cut checks of every decoded message).
+- A lane is released, and DONE reported, only once its port has sent every datagram of the
+  task whole and stayed up for a guard after it, so a port down during that time ends the
+  task ABORTED 18 (`done_staged`, `done_wire`, `down_sweep` from 400 ns before to 800 ns
+  after the release in 10 ns steps, `reset_staged`, `runs/2026-12-24-lane-confirmation.md`).
+- A disabled port reads down, starts no frame after the one in progress, answers no ARP
+  request and counts no transition, and each port loads its station MAC and the card IP
+  into copies of its own clocks when it is enabled (`port_disable`, `station`). `ALERT`
+  bit 12, `LANE_STATUS`, the lane error count of a port-down abort after the last datagram
+  closed and a port whose `RXC` restarts inside a monitor window are covered by
+  `alert_error`, `lane_status`, `down_closed` and `rxc_restart`.
 - The link receiver matches the specification on reserved header bits, equal eye runs and
   a state request at a new epoch (`link_rx` unit cases `reserved_bits`, `equal_eyes`,
   `epoch_sweep`, each seen to fail on the old RTL).
@@ -118,10 +132,10 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
   shapes at 0.924 word per cycle, 369.6 MB/s (`r1_rate`). Keys and quoting (R14, R16):
   `r14_keys`, `r16_quotes`, `align`, and `r16_rate` at 395.8 MB/s on rows full of doubled
   quotes.
-- Both links at full rate (`make tb-rate`, `runs/2026-12-22-link-rate.md`, commit 7ef7fb5):
+- Both links at full rate (`make tb-rate`, cases described in `runs/2026-12-22-link-rate.md`):
   977.1 MB/s of DATA payload absorbed into four busy lanes with results at 36.7 % of the
   input, and with results above the ports' rate the credits throttle the links to
-  471.2 MB/s with all 527 datagrams matching the model.
+  472.4 MB/s with all 527 datagrams matching the model.
 - Each clock domain can be reset alone by the BMC through `RESET`, held or pulsed: the core
   logic behind management, `clk_tx`, each link (through its ECLK stop and divider
   sequence) and each port, while the SPI port and the register stay out of the reset.
@@ -137,14 +151,15 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
   datagrams within 76 us and every port fault reports ABORTED within 35 us (specification,
   table of abort times measured in the top-level testbench).
 - The link protocol is model-checked in Murphi (`make model`, `runs/model-check.md`). The
-  reference model is bit-exact for both formats and has 349 unit tests.
+  reference model is bit-exact for both formats and has 423 unit tests.
 - Every unit alone, out of context at grade 8, meets a clock a third above its own on
-  seed 1 (records above). `pred_check` on the RTL of 3ff636f was short on both clocks
-  (134.5 and 165.5 MHz against 135 and 166) and meets them since 4dd7b8d.
+  seed 1, the closest `text_loader` at 138.31 MHz against 135.01.
 - Timing budgets for the link capture, RGMII, the BMC SPI port, MDIO and the flash, with
   their assumed figures marked (`doc/interface.rst`, Timing budgets).
-- Sign-off flows: 320 clock crossings, each listed and synchronized (`make
-  signoff-crossings`); a hold check and a routed crossing-delay check that run on a routed
+- Sign-off flows: 338 clock crossings, each listed and of its kind, with every quasi-static
+  copy loading only under an enable that follows a synchronizer of its own domain (`make
+  signoff-crossings`, seen to fail on the card before the port copies and on a planted early
+  load); a hold check and a routed crossing-delay check that run on a routed
   card (`make signoff-hold`, `make signoff-delays`, each seen to fail on a bad small
   design); a floorplan script that fails an over-full region (R13); a LUT depth report of
   the synthesized card (`make lut-depth`). On the RTL of commit a13570a, line coverage of
@@ -198,10 +213,10 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
    them in the slot tables, so no columnar ring fits beside it either. No third lane
    architecture has been built.
 3. **Most units are above the customer's estimate** (the specification's budget section):
-   text front end 2,577 cells per lane plus 1,162 for the shared loader against 1,900,
-   predicate checker 1,889 (cff22ee) against 1,400, link receiver 2,311 against 1,800, task
-   manager 3,079 against 2,000, management 1,897 against 1,400. The card's block RAMs are
-   at 97 %, against the aim of 80 %.
+   out of context, the text front end takes 2,577 logic cells per lane plus 1,162 for the
+   shared loader against 1,900, the predicate checker 2,039 against 1,400, the link
+   receiver 2,372 against 1,800, the task manager 3,127 against 2,000 and management 1,909
+   against 1,400. The card's block RAMs are at 97 %, against the aim of 80 %.
 4. **Grade 7 is not met out of context** by six units on seed 1 (`pred_check`, `lane_fifo`,
    `task_mgr`, `link_rx`, `text_loader` and the MAC's `clk_tx`, `runs/2026-12-21-ooc.md`);
    the second release and prefix matching have not started.
@@ -265,3 +280,21 @@ issue 1. Units alone (`make ooc`) come from a clean clone of commit debecb0
 13. **The flash controller is covered at unit level only.** No top-level case writes the
     flash, so `rtl/top/mgmt_flash.sv` has 34.5 % line coverage over the full list (87 of 252
     lines on a13570a); the management testbench drives its commands.
+14. **A return message stretched by a short stop of the link clock can be valid.** A stop
+    shorter than about 1.2 us leaves the link domain running, and a controller that samples
+    with its own clock sees the message in progress with its last bit repeated. For a
+    stretch of 16 bits or more the fields at the next sync word's place come from the
+    message itself, and the CRC-8 must then also match. No testbench case can show it,
+    because the top-level controller samples on the clock that stops (specification,
+    Known issues).
+15. **A link loss that only the `RXC` monitor sees can cost a datagram of a task reported
+    DONE.** The release guard covers the in-band status, which shows a link down within
+    104 ns. A stopped `RXC` is found only after about 2 us, so a frame sent in that time can
+    be lost while its task is released (`runs/2026-12-24-lane-confirmation.md`).
+16. **The crossing check sees the destination side only.** For a quasi-static value it
+    checks that every destination flop loads under an enable that follows a listed
+    synchronizer of its domain, not that the source holds still around the load, which rests
+    on the BMC's register writes being a transaction apart. Handshake rows (PAUSE and ARP,
+    the link payload count, the sent frame length, the result senders' task fields) are
+    checked for data pins and sources only, so their hold rests on the RTL
+    (`runs/2026-12-24-quasi-static-crossings.md`).
