@@ -3170,7 +3170,9 @@ eight result senders and the boundary registers. The card of commit 3ff636f pack
 timing work after it bring the pack to 59,542 logic cells (71 %), 49,857 flip-flops
 (60 %) and 202 block RAMs on commit 050d8c6, and the MAC header shift register and the
 two-stage Gray decodes to 60,579 logic cells (72 %), 51,340 flip-flops (61 %) and 202
-block RAMs on commit 19f2a96.
+block RAMs on commit 19f2a96. With the port copies of the station MAC and card IP, the lane
+status outputs and the lane release confirmation, commit 2188ecf packs at 60,592 logic
+cells (72 %), 52,615 flip-flops (63 %) and 202 block RAMs.
 
 On commit 454a69b the port counters are 16 bits beside each MAC and are extended to
 64 bits in the management block's store, in place of a block RAM, an adder and copies of
@@ -3274,7 +3276,7 @@ Verification
 
 The Python package ``qfmodel`` in ``model/`` is the bit-exact reference for both
 formats, the keys and predicates, the truth table, projection, the datagrams, the
-link frames and the return messages. Its 413 unit tests in ``tests/model/`` are
+link frames and the return messages. Its 423 unit tests in ``tests/model/`` are
 written from this document, and each of five planted faults in a copy of the model
 fails at least one of them. The top-level testbench in ``tb/top/`` drives both
 links at the pins through a controller model that follows the controller rules
@@ -3320,7 +3322,7 @@ still pending into a frame that the commit pointer has published. With the write
 one clock later still, this check fails while the payload compare still passes,
 because the core side reads at least two core clocks after the publication.
 
-.. list-table:: Top-level testbench results, full list on commit cff22ee
+.. list-table:: Top-level testbench results, full list on commit 2188ecf
    :header-rows: 1
    :widths: 20 80
 
@@ -3345,12 +3347,26 @@ because the core side reads at least two core clocks after the publication.
        counterexamples and two more)
      - pass; four of them reach their hazard only near its exact cycle from the
        pins (``tb/top/README.md``)
+   * - ``end_loss``, ``end_stop``, ``release_reset``, ``ret_stop``, ``ret_reset``,
+       ``rxc_restart``
+     - pass: every lane state reaches the return pair after a link reset or loss,
+       also with the release 32 core cycles before to 12 after the reset, no return
+       message is taken across a stop or a reset, and an ``RXC`` that restarts inside
+       a monitor window brings its port up once
+   * - ``done_staged``, ``done_wire``, ``reset_staged``, ``down_sweep``,
+       ``port_disable``, ``station``, ``alert_error``, ``lane_status``,
+       ``down_closed``
+     - pass: no task is reported DONE with a datagram lost, also with the port down
+       400 ns before to 800 ns after the release in 10 ns steps, a disabled port is
+       down and sends nothing, the station MAC and card IP change only at an enable,
+       and ``ALERT`` bit 12, ``LANE_STATUS`` and the lane error count are as in the
+       interface document
    * - ``columnar``
      - fails as expected, every columnar task ends with error 15
    * - ``reset_core``, ``reset_early``, ``tx_reset``, ``link_reset``,
        ``link_pulse``, ``port_reset``, ``reset_open``, ``reset_wire``
      - pass, every reset driven over SPI through ``RESET``. On the RTL of commit
-       19f2a96 the full list passes 50 of its 59 cases, ``columnar`` and the eight
+       2188ecf the full list passes 65 of its 74 cases, ``columnar`` and the eight
        ``col_*`` cases failing as above
 
 CI (``make test``) runs the lint, the model tests, every unit testbench, the smoke
@@ -3358,10 +3374,10 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in
-``flow/signoff/``, the crossing check passes on the netlist of commit afdc76d, where
-each of the 327 crossings is listed and has the structure of its kind, the 13
-quasi-static ones into the ports included. Line coverage over the 59 cases of the
-full list is 94.2 % on the RTL of commit a13570a, without the columnar front end. The
+``flow/signoff/``, the crossing check passes on the netlist of commit 2188ecf, where
+each of the 338 crossings is listed and has the structure of its kind, the 16
+quasi-static ones into the ports included. Line coverage over the 74 cases of the
+full list is 94.7 % on the RTL of commit 2188ecf, without the columnar front end. The
 netlist smoke test and the four-state run are recorded in the README, and the routed
 part of the crossing check needs a routed card.
 

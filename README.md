@@ -162,9 +162,9 @@ issue 1, and no route of this RTL was run.
   load); a hold check and a routed crossing-delay check that run on a routed
   card (`make signoff-hold`, `make signoff-delays`, each seen to fail on a bad small
   design); a floorplan script that fails an over-full region (R13); a LUT depth report of
-  the synthesized card (`make lut-depth`). On the RTL of commit a13570a, line coverage of
-  `rtl/` over the full list is 94.2 % (5,080 of 5,394 lines, `make signoff-coverage`, which
-  fails the run because the nine columnar cases fail), the smoke case passes on the
+  the synthesized card (`make lut-depth`). Line coverage of `rtl/` over the full list
+  is 94.7 % (5,234 of 5,525 lines, `make signoff-coverage`, which fails the run because the
+  nine columnar cases fail), the smoke case passes on the
   synthesized netlist, and the four-state run shows 49 probes clean over 192 us of the
   smoke case, with a core hold and a core pulse written to `RESET` after its traffic.
 - The whole card with its registered boundaries places and routes at grade 8 and its
@@ -279,7 +279,7 @@ issue 1, and no route of this RTL was run.
     ee441dd (`runs/2026-12-23-lut-depth.md`).
 13. **The flash controller is covered at unit level only.** No top-level case writes the
     flash, so `rtl/top/mgmt_flash.sv` has 34.5 % line coverage over the full list (87 of 252
-    lines on a13570a); the management testbench drives its commands.
+    lines); the management testbench drives its commands.
 14. **A return message stretched by a short stop of the link clock can be valid.** A stop
     shorter than about 1.2 us leaves the link domain running, and a controller that samples
     with its own clock sees the message in progress with its last bit repeated. For a
