@@ -18,7 +18,7 @@ clock monitor's hold over a stop. These runs were made in one checkout, side by 
 | Crossings | 338, all listed and of their kind |
 | Four-state run | 49 probes clean over 192 us of the smoke case |
 | Coverage | 94.7 % of the lines of `rtl/` (5,234 of 5,525), which the target fails because nine cases fail; `mgmt_flash.sv` 34.5 % |
-| Netlist smoke | NETLIST_RESULT |
+| Netlist smoke | the smoke case passes on the synthesized netlist |
 
     both links: 977.1 MB/s of DATA payload from 285.3 to 1527.2 us, ports 358.3 MB/s of UDP payload (36.7 %)
     both links: 472.4 MB/s of DATA payload from 209.8 to 1482.3 us, ports 477.2 MB/s of UDP payload (101.0 %)
