@@ -7,7 +7,8 @@ with its MAC and IP copies, `LANE_STATUS`, `ALERT` bit 12, the lane error count 
 clock monitor's hold over a stop. These runs were made in one checkout, side by side:
 `tb/top/run.sh full`, `make tb-rate`, `make -k signoff` (with `COVERAGE_PARALLEL=4`),
 `flow/ooc.py` for every unit and `make pack`. `make model`, `make pnr`, `signoff-delays` and
-`signoff-hold` were not run, and no route of this RTL exists.
+`signoff-hold` were not run, and no route of this RTL exists. `make -k signoff` ended with
+code 2 because the coverage target fails while the columnar cases fail.
 
 | Run | Result |
 |---|---|
