@@ -272,6 +272,7 @@ module task_mgr (
     logic [LANES-1:0] own_open;
     logic [LANES-1:0] own_ended;
     logic [LANES-1:0] own_aborted;
+    logic [LANES-1:0] own_down;
     logic [LANES-1:0] eot_written;
     logic [LANES-1:0] eot_gone;
     logic [LANES-1:0] eot_pending;
@@ -677,6 +678,7 @@ module task_mgr (
             own_open    <= '0;
             own_ended   <= '0;
             own_aborted <= '0;
+            own_down    <= '0;
             eot_written <= '0;
             eot_gone    <= '0;
             eot_pending <= '0;
@@ -699,6 +701,7 @@ module task_mgr (
                         own_open[l]    <= 1'b0;
                         own_ended[l]   <= 1'b0;
                         own_aborted[l] <= 1'b0;
+                        own_down[l]    <= 1'b0;
                         eot_written[l] <= 1'b0;
                         eot_gone[l]    <= 1'b0;
                     end
@@ -716,6 +719,8 @@ module task_mgr (
                     own_ended[l] <= 1'b1;
                 if (abort_ev[l])
                     own_aborted[l] <= 1'b1;
+                if (abort_ev[l] && abort_ev_code[l] == CODE_PORT_DOWN)
+                    own_down[l] <= 1'b1;
                 if (wrote[l])
                     eot_written[l] <= 1'b1;
                 if (report_eot[l])
@@ -732,6 +737,7 @@ module task_mgr (
                     own_open[l]    <= 1'b0;
                     own_ended[l]   <= 1'b0;
                     own_aborted[l] <= 1'b0;
+                    own_down[l]    <= 1'b0;
                     eot_written[l] <= 1'b0;
                     eot_gone[l]    <= 1'b0;
                 end
@@ -776,20 +782,20 @@ module task_mgr (
     end
 `endif
 
-    // aborts on link loss, a new epoch of the owner's link, or the task's port down
+    // Aborts on link loss, a new epoch of the owner's link, or the task's port down. A
+    // lane that a link loss aborted still takes the port-down abort, because it may keep
+    // closed datagrams for the port, which a down port drops. The lane then flushes them.
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            logic live;
-            live             = own_valid[l] & own_open[l] & ~own_aborted[l] & ~rel_pending[l];
+            logic held;
+            held             = own_valid[l] & own_open[l] & ~rel_pending[l];
             abort_ev[l]      = 1'b0;
             abort_ev_code[l] = CODE_LINK_LOST;
-            if (live) begin
-                if (lane_lost[l] || own_stale[l] || new_epoch[own_link[l]]) begin
-                    abort_ev[l] = 1'b1;
-                end else if (lane_down[l]) begin
-                    abort_ev[l]      = 1'b1;
-                    abort_ev_code[l] = CODE_PORT_DOWN;
-                end
+            if (held && !own_aborted[l] && (lane_lost[l] || own_stale[l] || new_epoch[own_link[l]])) begin
+                abort_ev[l] = 1'b1;
+            end else if (held && !own_down[l] && lane_down[l]) begin
+                abort_ev[l]      = 1'b1;
+                abort_ev_code[l] = CODE_PORT_DOWN;
             end
         end
     end

@@ -1495,12 +1495,15 @@ module pred_check #(
                         flush_start <= 1'b1;
                     end
                 end
+                // a lane that has taken a link-loss abort keeps its code when it is flushed
                 ST_DRAIN: begin
                     if (drain_abort) begin
                         state       <= ST_FLUSH;
-                        lane_status <= STATUS_ABORTED;
-                        lane_code   <= CODE_PORT_DOWN;
                         flush_start <= 1'b1;
+                        if (lane_status != STATUS_ABORTED) begin
+                            lane_status <= STATUS_ABORTED;
+                            lane_code   <= CODE_PORT_DOWN;
+                        end
                     end else if (fifo_ready && !close_en && desc_used == 4'd0 && confirmed) begin
                         state        <= ST_IDLE;
                         lane_release <= 1'b1;

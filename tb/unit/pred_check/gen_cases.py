@@ -24,6 +24,7 @@ LANE = 3
 STATUS_DONE = 2
 STATUS_ERROR = 3
 STATUS_ABORTED = 4
+LINK_LOST = 16
 PORT_DOWN = 18
 # the lane counters are 16 bits wide and wrap
 COUNT_WRAP = 1 << 16
@@ -604,7 +605,8 @@ def build_abort_full(seed, tasks, stim_path, expect_path):
 def build_drain_abort(seed, tasks, stim_path, expect_path):
     # A port-down abort or a TX reset reaches a task whose final datagram is closed and
     # held in the result fifo, after the task ended DONE, ERROR or ABORTED (16). Each of
-    # them counts once among the tasks ended with ERROR or ABORTED.
+    # them counts once among the tasks ended with ERROR or ABORTED, and a task aborted
+    # before keeps its code.
     rng = random.Random(seed)
     stim = []
     expect = []
@@ -647,7 +649,7 @@ def build_drain_abort(seed, tasks, stim_path, expect_path):
             counters.datagrams += len(build_datagrams(tag, LANE, result.rows, result.error))
         counters.errors += 1
         stim += ["W 400", fault, "R", "H 0"]
-        expect.append("L %d %d" % (STATUS_ABORTED, PORT_DOWN))
+        expect.append("L %d %d" % (STATUS_ABORTED, LINK_LOST if kind == "aborted" else PORT_DOWN))
     stim.append("E")
     expect.append("K %d %d %d %d %d" % tuple(value % COUNT_WRAP for value in (
         counters.rows, counters.matched, counters.bytes, counters.datagrams, counters.errors)))
