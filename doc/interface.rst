@@ -206,11 +206,15 @@ task bound to it is aborted with code 18. A PHY that sends no in-band status kee
 its port down.
 
 A port that goes down completes the frame on the wire and starts no other, and it
-drops the datagrams in its two staging buffers. A task is reported DONE or ERROR only
-once its port has sent every datagram of it and the in-band status has shown the link
-up until at least 248 ns after the end of the last frame at the pins (the
+drops the datagrams in its two staging buffers. Their tasks are aborted, also a task
+that a link loss has aborted before, so no datagram of a task is sent after one that
+its port dropped. A task is reported DONE or ERROR only once its port has sent every
+datagram of it and the in-band status has shown the link up, with ``RXC`` running,
+until at least 248 ns after the end of the last frame at the pins (the
 specification's lane release). A task whose frame was on the wire when the link went
-down, or ended less than that before it, is reported ABORTED with code 18.
+down or ``RXC`` stopped, or ended less than that before it, is reported ABORTED with
+code 18. For a stop of ``RXC`` this holds when the stop lasts the 2 µs of stop
+detection.
 
 PAUSE and ARP
 -------------
@@ -1379,8 +1383,10 @@ Where requests meet
        tasks are aborted with code 18
    * - A port goes down around the end of a task's last frame
      - A link-down in the in-band status up to 248 ns after the frame's end
-       aborts the task with code 18, even where the frame has arrived. From 352 ns
-       after it the task is DONE or ERROR, and in between the outcome is free
+       aborts the task with code 18, even where the frame has arrived. From 500 ns
+       after it the task is DONE or ERROR, and in between the outcome is free. An
+       ``RXC`` stop of 2 µs or more that starts up to 309 ns after the frame's end
+       aborts the task with code 18, and one from 452 ns leaves it DONE or ERROR
    * - An ``ALERT`` bit is cleared in the cycle its event recurs
      - The bit stays set
    * - ``MDIO_CMD`` is written while a transaction runs
@@ -1410,8 +1416,12 @@ Where requests meet
      - Both are returned, each exactly once, in a free order. The reported counts
        are cumulative, so the order does not change them
    * - A link loss and a port-down abort reach one lane
-     - The lane is aborted once, with the cause handled first. A port-down flush
-       also removes a waiting abort datagram of code 16
+     - The lane reports the cause that reached it first, and a link loss and a
+       port-down in the same ``clk_core`` cycle count as a link loss first. A
+       port-down that follows a link-loss abort flushes the datagrams that the lane
+       still holds, with its abort datagram of code 16, and the task stays ABORTED
+       with code 16. A task whose final datagram was closed before the link loss
+       ignores that abort, and a later port-down ends it ABORTED with code 18
    * - An END, or a malformed byte, and an abort reach one lane in one cycle
      - The abort wins. A task whose final datagram is already closed is treated
        as ended

@@ -1789,18 +1789,22 @@ Lane release
 ------------
 
 A lane is released only when every datagram of its task has left its port whole,
-with the port up until a guard time after the frame's end. A port-down that the card
-sees during the frame or within the guard therefore finds the task still owned, and
-the port-down abort ends it ABORTED with code 18 (section `Abort sequence`_).
+with the port up and its ``RXC`` running until a guard time after the frame's end. A
+port-down that the card sees during the frame or within the guard therefore finds the
+task still owned, and the port-down abort ends it ABORTED with code 18 (section
+`Abort sequence`_).
 
 ``udp_mac_top`` keeps a level per lane in ``clk_tx``, ``lane_confirmed``. It is low
 while the stager reads one of the lane's datagrams, while a port buffer holds one, and
-for 33 ``clk_tx`` cycles after one has left a buffer, whether it was sent, dropped or
-cut by a port reset. Each port has one guard counter for all its lanes, loaded with 32
-at every leave and whenever the port goes down. It must run out between two frames of
-a busy port, so the guard stays below the 72 cycles of a minimum frame with its
-preamble. The guard registers take the TX reset only, so a port reset counts as a leave
-of every datagram that the port held. A TX reset holds ``lane_confirmed`` low, so a
+after one has left a buffer, whether it was sent, dropped or cut by a port reset, until
+the port's guard has ended. Each port has one guard for all its lanes, restarted at
+every leave and whenever the port goes down. The guard ends when its counter, loaded
+with 32, has run out and the port has counted three ``RXC`` beats since the restart,
+or has run out while the port is down. A beat is an edge of a toggle made every 16
+``RXC`` cycles and brought into ``clk_tx`` through two flops. The guard must end
+between two frames of a busy port, within the 88 byte times (704 ns) of a minimum frame
+and its gap, and it ends at most 412 ns after the leave. The guard registers take the
+TX reset only, so a port reset counts as a leave of every datagram that the port held. A TX reset holds ``lane_confirmed`` low, so a
 lane sees its result FIFO's lost read side before it can be released. ``pred_check``
 takes the level through a two-flop synchronizer and releases a draining lane only when
 its result FIFO is empty and the level is high.
@@ -1811,7 +1815,7 @@ flops. The lane therefore sees itself unconfirmed before it sees its last descri
 read. A simulation check in ``pred_check`` fails on a descriptor read seen in
 ``clk_core`` while the lane reads confirmed.
 
-The guard is set by the in-band detection of a link-down, from the PHY's status at the
+The counter is set by the in-band detection of a link-down, from the PHY's status at the
 pins to the MAC.
 
 .. list-table:: Guard time
@@ -1829,11 +1833,37 @@ pins to the MAC.
      - 24 ns
    * - Detection, total
      - 104 ns
-   * - Frame's end at the pins to ``lane_confirmed`` high: 10 cycles to the leave,
-       the guard of 33 cycles and the output register
+   * - Frame's end at the pins to ``lane_confirmed`` high, earliest: 10 cycles to
+       the leave, the counter's 33 cycles and the output register
      - 352 ns
    * - Margin
      - 248 ns
+
+The beats are set by a stop of ``RXC``, which stops the in-band status with it. The
+leave comes 80 ns after the frame's end at the pins. A beat reaches the count 8 to 24 ns
+after it is made and is counted when it arrives at or after the leave, and the beats of
+a clock within 1 % are 126.7 to 129.3 ns apart.
+
+.. list-table:: RXC beats after the last frame
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time after the frame's end
+   * - Third beat made, earliest: 80 − 24 + 2 × 126.7 ns
+     - 309 ns
+   * - Third beat made, latest: 80 − 16 + 3 × 129.3 ns
+     - 452 ns
+   * - ``lane_confirmed`` high, latest: third beat, two flops and a settling cycle,
+       the count, guard and output registers
+     - 500 ns
+
+An ``RXC`` that stops up to 309 ns after the end of a task's last frame, or during the
+frame, therefore holds the lane. The stop is detected 2 µs later, the port goes down,
+and the task ends ABORTED with code 18. A stop from 452 ns after the frame's end leaves
+the task DONE or ERROR, and in between the outcome is free. A shorter stop than the
+2 µs of stop detection holds the lane only until ``RXC`` runs again, and an ``RXC``
+that runs off frequency does not hold it (section `Known issues`_).
 
 A down seen within the guard restarts it, so the lane stays unconfirmed for at least
 264 ns after its MAC sees the down. The port-down abort reaches the lane 50 ns after
@@ -1841,12 +1871,12 @@ the fault register (``task_mgr``'s entry and abort registers and the lane beat),
 that register feeds the ``clk_tx`` synchronizer at the same edge. ``udp_mac_tb`` fails
 a lane that reads confirmed within 250 ns of its frame's end at the pins or within
 100 ns of its port's down in ``clk_core``. In the top-level ``down_sweep`` case a PHY
-link-down 390 ns or more before the lane's release loses the frame, downs up to 140 ns
+link-down 410 ns or more before the lane's release loses the frame, downs up to 140 ns
 before the release abort the task, and from 130 ns before it the task ends DONE with
-its datagram delivered, which leaves 250 ns between the last loss and the first DONE.
+its datagram delivered, which leaves 270 ns between the last loss and the first DONE.
 
 A task's last datagram can wait behind a full frame on the wire and then take its own
-frame time, so DONE or ERROR is reported up to two frame times and the guard, 25.0 µs,
+frame time, so DONE or ERROR is reported up to two frame times and the guard, 25.2 µs,
 after the close of the END datagram, and later while its port is paused. A lane's next
 task waits for that report. In ``r8_reopen`` the reopening OPEN is refused 10 times and
 accepted at 252.5 µs, and in ``r1_paced`` the second task of link 1 starts 78.3 µs after
@@ -1943,7 +1973,8 @@ On a link loss or a new epoch of link *N*:
 
 #. ``task_mgr`` pulses ``task_abort`` with code 16 to every lane owned by *N*. A
    lane whose final datagram is already closed ignores it, keeps its queued
-   datagrams, which are sent, and is released normally.
+   datagrams, which are sent, and is released normally unless its port goes down
+   first.
 #. The lane flushes its input buffer, which returns the units of every frame in it.
    Its front end and datagram build drop the task, the datagram being filled is
    discarded, and the abort datagram is written into the lane's reserved slot.
@@ -1961,10 +1992,12 @@ OPEN while the lane flushes and shows ABORTED with cause 16 once it is released.
 On port *p* going down:
 
 #. ``task_mgr`` pulses ``task_abort`` with code 18 to every lane whose task is bound
-   to *p*, whether or not the task has ended.
+   to *p* and not yet released, whether or not the task has ended, and also when a
+   link loss has aborted the task before. A lane takes at most one abort of each code.
 #. The lane flushes its input buffer, drops the task, and flushes its queued
-   datagrams from the result FIFO. No datagram is sent.
-#. The lane is released and reports (tag, ABORTED, 18) on its owner's link.
+   datagrams from the result FIFO, with a waiting abort datagram. No datagram is sent.
+#. The lane is released and reports (tag, ABORTED, 18) on its owner's link. A lane
+   that has taken a link-loss abort keeps code 16.
 
 A port counts as down for as long as its fault lasts and while it is disabled. A
 task opened for a port that is down is accepted and aborted at once with code 18.
@@ -2477,6 +2510,11 @@ routed delay from the last source flop to the first destination flop.
      - ``lane_confirmed``, a level from a flop of the result port's stage. It falls
        15 ``clk_tx`` cycles ahead of the descriptor read pointer that the same depth
        carries (section `Lane release`_)
+   * - RXC beat, per port
+     - RXC, ``clk_tx``
+     - Two flops
+     - Bit 4 of a free-running RXC counter, a toggle every 16 cycles for the lane
+       release guard (section `Lane release`_)
    * - Port-down flush, per lane
      - core, ``clk_tx``
      - Held handshake
@@ -3357,7 +3395,7 @@ because the core side reads at least two core clocks after the publication.
        ``port_disable``, ``station``, ``alert_error``, ``lane_status``,
        ``down_closed``
      - pass: no task is reported DONE with a datagram lost, also with the port down
-       400 ns before to 800 ns after the release in 10 ns steps, a disabled port is
+       600 ns before to 800 ns after the release in 10 ns steps, a disabled port is
        down and sends nothing, the station MAC and card IP change only at an enable,
        and ``ALERT`` bit 12, ``LANE_STATUS`` and the lane error count are as in the
        interface document
@@ -3480,12 +3518,14 @@ Known issues
        tag of 0xA53C for a stretch of 32 bits for example, and the CRC-8 must then
        match as well. The top-level controller samples on the clock that stops, so
        no testbench case shows it.
-   * - A link loss that only the ``RXC`` monitor sees can cost a datagram of a task
-       reported DONE
-     - The guard of section `Lane release`_ covers the in-band status. A PHY that
-       stops ``RXC`` instead is found after 2 µs (section `Detection`_), so a frame
-       that ended up to about 2 µs before the stop can be lost while its lane is
-       released.
+   * - A short stop or a frequency fault of ``RXC`` at a task's end can leave the
+       task DONE
+     - The guard of section `Lane release`_ waits for three ``RXC`` beats after the
+       last frame. An ``RXC`` that stops for less than the 2 µs of stop detection
+       and runs again gives the beats, so the lane is released, and the window that
+       judges the stop ends up to 82 µs later (section `Detection`_). An ``RXC`` off
+       frequency still gives beats. The port then goes down after the release, and
+       a frame that the PHY lost in that time is not seen by the card.
    * - MDC runs at exactly the clause 22 minimum period
      - 400 ns from ``clk_core`` divided by 40 leaves no margin, and the read hold
        margin of 3 ns rests on assumed output delays. Dividing by 42 and sampling

@@ -3,7 +3,7 @@
 import json
 import os
 
-TASKS = 190
+TASKS = 240
 
 lines = ['{', ' "generator": "tests/cases/tb_down_sweep.py",', ' "frame_payload": 512,', ' "tasks": [']
 for n in range(TASKS):

@@ -116,9 +116,12 @@ issue 1, and no route of this RTL was run.
   the next sync word follows it and no held bit can complete that word (`ret_stop`,
   `ret_reset`, `link_rx` unit case `reset_cut` and the cut checks of every decoded message).
 - A lane is released, and DONE reported, only once its port has sent every datagram of the
-  task whole and stayed up for a guard after it, so a port down during that time ends the
-  task ABORTED 18 (`done_staged`, `done_wire`, `down_sweep` from 400 ns before to 800 ns
-  after the release in 10 ns steps, `reset_staged`, `runs/2026-12-24-lane-confirmation.md`).
+  task whole and stayed up, with `RXC` running, for a guard after it, so a port down or an
+  `RXC` stop during that time ends the task ABORTED 18 (`done_staged`, `done_wire`,
+  `down_sweep` from 600 ns before to 800 ns after the release in 10 ns steps,
+  `reset_staged`, `runs/2026-12-24-lane-confirmation.md`). A port that goes down also
+  aborts a task that a link loss aborted before, so no datagram of a task is sent after one
+  that its port dropped.
 - A disabled port reads down, starts no frame after the one in progress, answers no ARP
   request and counts no transition, and each port loads its station MAC and the card IP
   into copies of its own clocks when it is enabled (`port_disable`, `station`). `ALERT`
@@ -287,10 +290,13 @@ issue 1, and no route of this RTL was run.
     message itself, and the CRC-8 must then also match. No testbench case can show it,
     because the top-level controller samples on the clock that stops (specification,
     Known issues).
-15. **A link loss that only the `RXC` monitor sees can cost a datagram of a task reported
-    DONE.** The release guard covers the in-band status, which shows a link down within
-    104 ns. A stopped `RXC` is found only after about 2 us, so a frame sent in that time can
-    be lost while its task is released (`runs/2026-12-24-lane-confirmation.md`).
+15. **A short stop or a frequency fault of `RXC` at a task's end can leave the task DONE.**
+    The release waits for three `RXC` beats after the task's last frame, so a stopped
+    `RXC` holds the lane until stop detection aborts the task. A stop shorter than the
+    2 us of stop detection gives the beats again when `RXC` restarts, and an `RXC` off
+    frequency gives them throughout, while the window that finds the fault ends up to
+    82 us later. A frame that the PHY lost in that time belongs to a task reported DONE
+    (specification, Lane release).
 16. **The crossing check sees the destination side only.** For a quasi-static value it
     checks that every destination flop loads under an enable that follows a listed
     synchronizer of its domain, not that the source holds still around the load, which rests

@@ -261,7 +261,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `alert_mask`, `alert_expect` | clear `ALERT` and write `ALERT_MASK` once both links are up, then require `ALERT` and `bmc_alert_n` to match at the end |
 | `lane_status_lane`, `lane_status_after`, `lane_status_ended` | read `LANE_STATUS` of the lane alone and all eight in a burst once its task has delivered this many datagrams (10) and reports OPEN, with the task-ended bit expected on the listed lanes |
 | `closed_counts`, `closed_port`, `closed_down_us` | `LANE:COUNT,...`: take the port's link down for the span (10) once every listed lane's datagram count (0x0208) reaches its count |
-| `down_sweep_lane`, `down_sweep_port`, `down_sweep_from_ns`, `down_sweep_to_ns`, `down_sweep_step_ns`, `down_sweep_down_ns` | port-down sweep over the tasks of the lane (probes only): offsets from -400 to 800 ns around each release in steps of 10 ns, each down lasting 1,000 ns |
+| `down_sweep_lane`, `down_sweep_port`, `down_sweep_from_ns`, `down_sweep_to_ns`, `down_sweep_step_ns`, `down_sweep_down_ns` | port-down sweep over the tasks of the lane (probes only): offsets from -600 to 800 ns around each release in steps of 10 ns, each down lasting 1,000 ns |
 | `model_no_source` | run `check-frames` with `--no-source` |
 
 ## Cases
@@ -327,7 +327,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `done_staged` | `tb_done_staged.json` | port 1 down for 10 us in the step in which lane 7 reports its five-datagram task DONE. The task must be ABORTED 18 or have every datagram delivered |
 | `done_wire` | `tb_done_staged.json` | as `done_staged`, with the down 3.75 us after datagram 3 started at the PHY |
 | `reset_staged` | `tb_reset_staged.json` | core reset 5 us after task 0505 reports DONE, while port 2 streams full datagrams of another task. Task 0505 must have every datagram delivered |
-| `down_sweep` | `tb_down_sweep.json` | port 1 down once per task of lane 3, swept from 400 ns before to 800 ns after the release of its one datagram in steps of 10 ns (below) |
+| `down_sweep` | `tb_down_sweep.json` | port 1 down once per task of lane 3, swept from 600 ns before to 800 ns after the release of its one datagram in steps of 10 ns (below) |
 | `port_disable` | `tb_port_disable.json` | port 2 disabled for 30 us while three tasks stream full datagrams to it. The tasks end ABORTED 18, `STATUS` bit 6 and `PORT_STATUS2` bit 5 read 0, no frame starts after the one in progress, an ARP request gets no reply, no alert or transition to down is counted, and new tasks run after the enable |
 | `station` | `tb_station.json` | station MAC of port 1 and `CARD_IP` written while every port is enabled. Datagrams and ARP replies keep the old ones on every port, and port 1 sends the new ones after it is disabled and enabled again |
 | `alert_error` | `tb_alert_error.json` | a quote inside an unquoted field ends a task with ERROR. `ALERT` must read 0x1000 and `bmc_alert_n` be low with `ALERT_MASK` 0x1000 |
@@ -403,10 +403,10 @@ controller's END frame to the lane's release (`lane_release`, a probe). Each lat
 takes the lowest offset not yet reached and drops the PHY's link for 1 us at that offset
 from the predicted release. An offset after the release is measured, and one before it is
 predicted from the last measured delay, which varied by 8 ns over the run. The case fails
-unless every 10 ns step from -400 to 800 ns is reached, the lowest offset ends ABORTED and
+unless every 10 ns step from -600 to 800 ns is reached, the lowest offset ends ABORTED and
 the highest DONE with its datagram delivered, so that the change from a task that the down
-aborts to one that has left the card whole lies inside the range. It takes about 190 tasks
-and 1.4 ms of simulated time. It runs without `down_grace_ns`. A down 390 ns or more before
+aborts to one that has left the card whole lies inside the range. It takes about 195 of its 240 tasks
+and 1.7 ms of simulated time. It runs without `down_grace_ns`. A down 410 ns or more before
 the release loses the frame on the wire, the task is ABORTED (18) for downs up to 140 ns
 before the release, and from 130 ns before it the task ends DONE with its datagram
 delivered.
