@@ -1383,10 +1383,10 @@ Where requests meet
        tasks are aborted with code 18
    * - A port goes down around the end of a task's last frame
      - A link-down in the in-band status up to 248 ns after the frame's end
-       aborts the task with code 18, even where the frame has arrived. From 500 ns
+       aborts the task with code 18, even where the frame has arrived. From 403 ns
        after it the task is DONE or ERROR, and in between the outcome is free. An
        ``RXC`` stop of 2 µs or more that starts up to 309 ns after the frame's end
-       aborts the task with code 18, and one from 452 ns leaves it DONE or ERROR
+       aborts the task with code 18, and one from 355 ns leaves it DONE or ERROR
    * - An ``ALERT`` bit is cleared in the cycle its event recurs
      - The bit stays set
    * - ``MDIO_CMD`` is written while a transaction runs

@@ -1799,11 +1799,11 @@ while the stager reads one of the lane's datagrams, while a port buffer holds on
 after one has left a buffer, whether it was sent, dropped or cut by a port reset, until
 the port's guard has ended. Each port has one guard for all its lanes, restarted at
 every leave and whenever the port goes down. The guard ends when its counter, loaded
-with 32, has run out and the port has counted three ``RXC`` beats since the restart,
-or has run out while the port is down. A beat is an edge of a toggle made every 16
+with 32, has run out and the port has counted nine ``RXC`` beats since the restart,
+or has run out while the port is down. A beat is an edge of a toggle made every 4
 ``RXC`` cycles and brought into ``clk_tx`` through two flops. The guard must end
 between two frames of a busy port, within the 88 byte times (704 ns) of a minimum frame
-and its gap, and it ends at most 412 ns after the leave. The guard registers take the
+and its gap, and it ends at most 315 ns after the leave. The guard registers take the
 TX reset only, so a port reset counts as a leave of every datagram that the port held. A TX reset holds ``lane_confirmed`` low, so a
 lane sees its result FIFO's lost read side before it can be released. ``pred_check``
 takes the level through a two-flop synchronizer and releases a draining lane only when
@@ -1842,7 +1842,7 @@ pins to the MAC.
 The beats are set by a stop of ``RXC``, which stops the in-band status with it. The
 leave comes 80 ns after the frame's end at the pins. A beat reaches the count 8 to 24 ns
 after it is made and is counted when it arrives at or after the leave, and the beats of
-a clock within 1 % are 126.7 to 129.3 ns apart.
+a clock within 1 % are 31.7 to 32.3 ns apart.
 
 .. list-table:: RXC beats after the last frame
    :header-rows: 1
@@ -1850,17 +1850,17 @@ a clock within 1 % are 126.7 to 129.3 ns apart.
 
    * - Step
      - Time after the frame's end
-   * - Third beat made, earliest: 80 − 24 + 2 × 126.7 ns
+   * - Ninth beat made, earliest: 80 − 24 + 8 × 31.7 ns
      - 309 ns
-   * - Third beat made, latest: 80 − 16 + 3 × 129.3 ns
-     - 452 ns
-   * - ``lane_confirmed`` high, latest: third beat, two flops and a settling cycle,
+   * - Ninth beat made, latest: 80 − 16 + 9 × 32.3 ns
+     - 355 ns
+   * - ``lane_confirmed`` high, latest: ninth beat, two flops and a settling cycle,
        the count, guard and output registers
-     - 500 ns
+     - 403 ns
 
 An ``RXC`` that stops up to 309 ns after the end of a task's last frame, or during the
 frame, therefore holds the lane. The stop is detected 2 µs later, the port goes down,
-and the task ends ABORTED with code 18. A stop from 452 ns after the frame's end leaves
+and the task ends ABORTED with code 18. A stop from 355 ns after the frame's end leaves
 the task DONE or ERROR, and in between the outcome is free. A shorter stop than the
 2 µs of stop detection holds the lane only until ``RXC`` runs again, and an ``RXC``
 that runs off frequency does not hold it (section `Known issues`_).
@@ -1876,7 +1876,7 @@ before the release abort the task, and from 130 ns before it the task ends DONE 
 its datagram delivered, which leaves 270 ns between the last loss and the first DONE.
 
 A task's last datagram can wait behind a full frame on the wire and then take its own
-frame time, so DONE or ERROR is reported up to two frame times and the guard, 25.2 µs,
+frame time, so DONE or ERROR is reported up to two frame times and the guard, 25.1 µs,
 after the close of the END datagram, and later while its port is paused. A lane's next
 task waits for that report. In ``r8_reopen`` the reopening OPEN is refused 10 times and
 accepted at 252.5 µs, and in ``r1_paced`` the second task of link 1 starts 78.3 µs after
@@ -2513,7 +2513,7 @@ routed delay from the last source flop to the first destination flop.
    * - RXC beat, per port
      - RXC, ``clk_tx``
      - Two flops
-     - Bit 4 of a free-running RXC counter, a toggle every 16 cycles for the lane
+     - Bit 2 of a free-running RXC counter, a toggle every 4 cycles for the lane
        release guard (section `Lane release`_)
    * - Port-down flush, per lane
      - core, ``clk_tx``
@@ -3520,7 +3520,7 @@ Known issues
        no testbench case shows it.
    * - A short stop or a frequency fault of ``RXC`` at a task's end can leave the
        task DONE
-     - The guard of section `Lane release`_ waits for three ``RXC`` beats after the
+     - The guard of section `Lane release`_ waits for nine ``RXC`` beats after the
        last frame. An ``RXC`` that stops for less than the 2 µs of stop detection
        and runs again gives the beats, so the lane is released, and the window that
        judges the stop ends up to 82 µs later (section `Detection`_). An ``RXC`` off

@@ -569,8 +569,8 @@ module udp_mac_top #(
             .reply_toggle     (reply_toggle)
         );
 
-        // RXC beat, a toggle every 16 RXC cycles, for the guard below
-        logic [4:0] beat_count;
+        // RXC beat, a toggle every 4 RXC cycles, for the guard below
+        logic [2:0] beat_count;
         logic       beat_tx;
 
         always_ff @(posedge eth_rxc[p] or posedge rst_rxc) begin
@@ -580,11 +580,11 @@ module udp_mac_top #(
                 beat_count <= beat_count + 1'b1;
         end
 
-        sync_bit beat_sync (.clk(clk_tx), .rst(rst_confirm), .d(beat_count[4]), .q(beat_tx));
+        sync_bit beat_sync (.clk(clk_tx), .rst(rst_confirm), .d(beat_count[2]), .q(beat_tx));
 
         // A lane stays unconfirmed for the guard after its datagram leaves the buffers, sent,
         // dropped or cut by a port reset, and again after the port goes down. The guard covers
-        // the in-band detection of a link-down at the frame's end. It also waits for three
+        // the in-band detection of a link-down at the frame's end. It also waits for nine
         // RXC beats after the leave, so an RXC that stops at the frame's end holds the lane
         // until the port goes down, 2 us later, instead of letting it release on a link
         // that the card can no longer watch. A port that is down ends the wait. Guard and
@@ -592,16 +592,19 @@ module udp_mac_top #(
         // busy port clears them between frames. These registers take the TX reset only, so
         // a port reset counts as a leave.
         localparam int GUARD_CYCLES = 32;
+        localparam int GUARD_BEATS  = 9;
 
         logic [LANES-1:0] held_last;
         logic [LANES-1:0] left_lanes;
+        logic             restart;
         logic [LANES-1:0] guard_lanes;
         logic [5:0]       guard_count;
-        logic [1:0]       beats;
+        logic [3:0]       beats;
         logic             beat_last;
         logic             down_last;
 
         assign left_lanes = held_last & ~held_lanes;
+        assign restart    = left_lanes != '0 || (down_tx && !down_last);
 
         always_ff @(posedge clk_tx or posedge rst_confirm) begin
             if (rst_confirm) begin
@@ -615,18 +618,18 @@ module udp_mac_top #(
                 held_last <= held_lanes;
                 down_last <= down_tx;
                 beat_last <= beat_tx;
-                if (left_lanes != '0 || (down_tx && !down_last)) begin
+                if (restart) begin
                     guard_count <= 6'(GUARD_CYCLES);
                     beats       <= '0;
                 end else begin
                     if (guard_count != '0)
                         guard_count <= guard_count - 1'b1;
-                    if (beat_tx != beat_last && beats != 2'd3)
+                    if (beat_tx != beat_last && beats != 4'(GUARD_BEATS))
                         beats <= beats + 1'b1;
                 end
                 if (left_lanes != '0)
                     guard_lanes <= guard_lanes | left_lanes;
-                else if (guard_count == '0 && (beats == 2'd3 || down_tx))
+                else if (!restart && guard_count == '0 && (beats == 4'(GUARD_BEATS) || down_tx))
                     guard_lanes <= '0;
             end
         end

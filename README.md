@@ -291,7 +291,7 @@ issue 1, and no route of this RTL was run.
     because the top-level controller samples on the clock that stops (specification,
     Known issues).
 15. **A short stop or a frequency fault of `RXC` at a task's end can leave the task DONE.**
-    The release waits for three `RXC` beats after the task's last frame, so a stopped
+    The release waits for nine `RXC` beats after the task's last frame, so a stopped
     `RXC` holds the lane until stop detection aborts the task. A stop shorter than the
     2 us of stop detection gives the beats again when `RXC` restarts, and an `RXC` off
     frequency gives them throughout, while the window that finds the fault ends up to
