@@ -907,6 +907,8 @@ module link_ctrl #(
         int active_count = 0;
         if (hold_from >= 0 && item.index >= hold_from && !hold_release)
             return 0;
+        if (lane_opens_held[item.lane])
+            return 0;
         if (!waits_met(after_waits, item.index))
             return 0;
         foreach (tasks[i]) begin

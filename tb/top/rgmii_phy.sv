@@ -17,6 +17,12 @@ module rgmii_phy #(
     real down_at_ns = -1, up_at_ns = -1;
     real rxc_stop_ns = -1, rxc_stop_for_ns = 0;
 
+    // RXC stops set during the run, and one armed on a datagram's frame
+    real rxc_stop_from[$], rxc_stop_until[$];
+    int rxc_on_tag = -1, rxc_on_seq = -1;
+    real rxc_on_delay_ns = 0, rxc_on_for_ns = 0;
+    bit rxc_on_due = 0;
+
     // downs set during the run, by an event trigger or a sweep
     real down_from[$], down_until[$];
 
@@ -101,6 +107,7 @@ module rgmii_phy #(
 
         frames++;
         frames_received++;
+        note_datagram_end();
         for (int i = 0; i < 7; i++)
             if (i >= frame.size() || frame[i] != 8'h55) begin
                 fail($sformatf("port %0d: preamble byte %0d is %02x", PORT, i, i < frame.size() ? frame[i] : 0));
@@ -213,14 +220,59 @@ module rgmii_phy #(
                && !(disabled_until_ns >= 0 && $realtime >= disabled_until_ns);
     endfunction
 
-    // tag, lane and sequence number of a datagram, recorded once its header has arrived
+    // Tag, lane and sequence number of a datagram, recorded once its header has arrived.
+    // The frame's end is due when its last byte has been sampled, so it follows from the
+    // IPv4 length and the byte time seen so far.
     function automatic void note_datagram_start();
-        int tag, seq;
+        int tag, seq, key, bytes;
+        real due;
         if (frame[8 + 12] != 8'h08 || frame[8 + 13] != 8'h00)
             return;
         tag = u16le(frame, 8 + 42);
         seq = u16le(frame, 8 + 46) | (u16le(frame, 8 + 48) << 16);
-        datagram_start[key_of(PORT, tag, frame[8 + 44])][seq] = frame_start;
+        key = key_of(PORT, tag, frame[8 + 44]);
+        bytes = 8 + 14 + u16be(frame, 8 + 16) + 4;
+        if (bytes < 8 + 64)
+            bytes = 8 + 64;
+        due = frame_start + bytes * ($realtime - frame_start) / (frame.size() - 1);
+        datagram_start[key][seq] = frame_start;
+        datagram_end_due[key][seq] = due;
+        if (rxc_on_due && tag == rxc_on_tag && seq == rxc_on_seq) begin
+            rxc_on_due = 0;
+            if (due + rxc_on_delay_ns <= $realtime)
+                fail($sformatf("port %0d: RXC stop %0.0f ns from the end of datagram %0d of %04x is already past",
+                               PORT, rxc_on_delay_ns, seq, tag));
+            schedule_rxc_stop(due + rxc_on_delay_ns, due + rxc_on_delay_ns + rxc_on_for_ns);
+        end
+    endfunction
+
+    function automatic void note_datagram_end();
+        if (frame.size() < 8 + 42 + 8 || frame[8 + 12] != 8'h08 || frame[8 + 13] != 8'h00)
+            return;
+        datagram_end[key_of(PORT, u16le(frame, 8 + 42), frame[8 + 44])][u16le(frame, 8 + 46) | (u16le(frame, 8 + 48) << 16)]
+            = $realtime;
+    endfunction
+
+    function automatic void schedule_rxc_stop(real start_ns, real end_ns);
+        rxc_stop_from.push_back(start_ns);
+        rxc_stop_until.push_back(end_ns);
+        note($sformatf("port %0d: RXC stopped from %0.3f to %0.3f us", PORT, start_ns / 1000.0, end_ns / 1000.0));
+    endfunction
+
+    // RXC stop this long from the end of the datagram's frame, negative for a stop inside it
+    function automatic void stop_rxc_on_datagram(int tag, int seq, real delay_ns, real for_ns);
+        rxc_on_tag = tag;
+        rxc_on_seq = seq;
+        rxc_on_delay_ns = delay_ns;
+        rxc_on_for_ns = for_ns;
+        rxc_on_due = 1;
+    endfunction
+
+    function automatic bit rxc_stopped_at(real when);
+        foreach (rxc_stop_from[i])
+            if (when >= rxc_stop_from[i] && when < rxc_stop_until[i])
+                return 1;
+        return 0;
     endfunction
 
     // ARP reply to the requests this model sent, from the station MAC and the card IP
@@ -359,8 +411,9 @@ module rgmii_phy #(
         int count = 0;
         if (down_at_ns >= 0 && $realtime > down_at_ns)
             count++;
-        if (rxc_stop_ns >= 0 && rxc_stop_for_ns > 2000 && $realtime > rxc_stop_ns + 2000)
-            count++;
+        foreach (rxc_stop_from[i])
+            if (rxc_stop_until[i] - rxc_stop_from[i] > 2000 && $realtime > rxc_stop_from[i] + 2000)
+                count++;
         foreach (down_from[i])
             if ($realtime > down_from[i])
                 count++;
@@ -453,6 +506,23 @@ module rgmii_phy #(
         end
     end
 
+    // RXC stop timed on a datagram's frame end, TAG:SEQ
+    initial begin
+        string text;
+        real delay_ns = 0, for_ns = 10000, number;
+        int colon;
+        #1;
+        void'($value$plusargs({prefix, "rxc_stop_delay_ns=%f"}, delay_ns));
+        if ($value$plusargs({prefix, "rxc_stop_for_us=%f"}, number)) for_ns = number * 1000;
+        if ($value$plusargs({prefix, "rxc_stop_on_datagram=%s"}, text)) begin
+            colon = 0;
+            while (colon < text.len() && text[colon] != ":")
+                colon++;
+            stop_rxc_on_datagram(text.substr(0, colon - 1).atohex(), text.substr(colon + 1, text.len() - 1).atoi(),
+                                 delay_ns, for_ns);
+        end
+    end
+
     function automatic real port_rate();
         if (frames < 3 || last_end <= first_end)
             return -1;
@@ -463,6 +533,9 @@ module rgmii_phy #(
         real rate;
         if (down_due)
             fail($sformatf("port %0d: the trigger of its link-down never came, so the case missed its window", PORT));
+        if (rxc_on_due)
+            fail($sformatf("port %0d: datagram %0d of %04x never came, so its RXC stop missed its window", PORT,
+                           rxc_on_seq, rxc_on_tag));
         rate = port_rate();
         if (frames > 0)
             note($sformatf("port %0d: %0d frames (%0d bad, %0d sent while down, %0d cut by a reset), %0d UDP payload bytes, minimum gap %0d bytes, %s",
@@ -471,6 +544,8 @@ module rgmii_phy #(
     endfunction
 
     // card receive side: in-band status (link up, 1000 Mb/s, full duplex) between frames
+    real rxc_edge_ns = 0;
+
     initial begin
         real half;
         prefix = $sformatf("p%0d_", PORT);
@@ -480,16 +555,24 @@ module rgmii_phy #(
         if ($value$plusargs({prefix, "up_at_us=%f"}, half)) up_at_ns = half * 1000;
         if ($value$plusargs({prefix, "rxc_stop_at_us=%f"}, half)) rxc_stop_ns = half * 1000;
         if ($value$plusargs({prefix, "rxc_stop_for_us=%f"}, half)) rxc_stop_for_ns = half * 1000;
+        if (rxc_stop_ns >= 0)
+            schedule_rxc_stop(rxc_stop_ns, rxc_stop_ns + rxc_stop_for_ns);
         rxc = 0;
         rx_ctl = 0;
         rxd = 4'b1101;
         #(1.0 + phase_ns + PORT * 1.3);
         forever begin
             half = 4.0 * (1.0 + ppm * 1.0e-6);
-            if (rxc_stop_ns >= 0 && $realtime >= rxc_stop_ns && $realtime < rxc_stop_ns + rxc_stop_for_ns) begin
+
+            // the last edge before a stop and the first after it are recorded for the checks
+            if (rxc_stopped_at($realtime)) begin
+                if (rxc_stop_edge[PORT].size() == rxc_restart_edge[PORT].size())
+                    rxc_stop_edge[PORT].push_back(rxc_edge_ns);
                 #(half);
                 continue;
             end
+            if (rxc_stop_edge[PORT].size() > rxc_restart_edge[PORT].size())
+                rxc_restart_edge[PORT].push_back($realtime + half / 2);
 
             // a frame starts on a rising edge with its low nibble, and in-band status fills the gaps
             if (rx_nibbles.size() > 0 && (rxc == 0 || rx_second)) begin
@@ -514,6 +597,7 @@ module rgmii_phy #(
                 rxd = {3'b110, !link_down_at($realtime)};
             end
             #(half / 2) rxc = ~rxc;
+            rxc_edge_ns = $realtime;
             #(half / 2);
         end
     end

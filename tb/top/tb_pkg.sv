@@ -29,6 +29,13 @@ package tb_pkg;
         $display("%0.3f us: %s", $realtime / 1000.0, text);
     endfunction
 
+    // a time against a frame's end, for messages
+    function automatic string from_end(real at, real frame_end);
+        if (at < frame_end)
+            return $sformatf("%0.0f ns before", frame_end - at);
+        return $sformatf("%0.0f ns after", at - frame_end);
+    endfunction
+
     function automatic string state_name(int state);
         case (state)
             LANE_IDLE: return "IDLE";
@@ -44,6 +51,7 @@ package tb_pkg;
 
     // events shared by the two controllers and the top
     bit hold_release = 0;
+    bit lane_opens_held[8];
     bit end_sent[int];
     bit link_stopped[2];
 
@@ -267,8 +275,15 @@ package tb_pkg;
     real lost_end[int];
     real lost_down[int];
 
-    // start of each datagram's frame at its phy, by key and sequence number
+    // start of each datagram's frame at its phy, its end there and the end due from its
+    // header, by key and sequence number
     real datagram_start[int][int];
+    real datagram_end[int][int];
+    real datagram_end_due[int][int];
+
+    // RXC stops of each phy: the last edge before the stop and the first edge after it
+    real rxc_stop_edge[4][$];
+    real rxc_restart_edge[4][$];
 
     function automatic int key_of(int port, int tag, int lane);
         return (port << 24) | (lane << 16) | tag;

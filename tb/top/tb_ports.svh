@@ -8,6 +8,15 @@
         endcase
     endfunction
 
+    function automatic void phy_stop_rxc_on_datagram(int port, int tag, int seq, real delay_ns, real for_ns);
+        case (port)
+            0: phy0.stop_rxc_on_datagram(tag, seq, delay_ns, for_ns);
+            1: phy1.stop_rxc_on_datagram(tag, seq, delay_ns, for_ns);
+            2: phy2.stop_rxc_on_datagram(tag, seq, delay_ns, for_ns);
+            default: phy3.stop_rxc_on_datagram(tag, seq, delay_ns, for_ns);
+        endcase
+    endfunction
+
     function automatic void phy_send_arp(int port, int count);
         case (port)
             0: phy0.send_arp(count);
@@ -351,7 +360,181 @@
                                    tasks[i].name, tasks[i].tag, state_name(tasks[i].final_state),
                                    tasks[i].final_time / 1000.0, expected[key].size(),
                                    describe_header(expected[key][0].payload, 0)));
+                check_rxc_ran(tasks[i]);
             end
+    endfunction
+
+    // A task reported DONE or ERROR must have had its port's RXC running from the start of
+    // its last frame to release_guard_ns after its end. Only a stop that the monitor always
+    // detects counts, 2.1 us without an edge (50 clk_ref cycles and the sampling of RXC
+    // divided by 32).
+    real release_guard_ns = 248;
+    localparam real RXC_DETECTED_NS = 2100;
+
+    initial
+        void'($value$plusargs("release_guard_ns=%f", release_guard_ns));
+
+    function automatic void check_rxc_ran(task_info info);
+        int key, last, port;
+        real start, finish, stop, restart;
+        key = key_of(info.port, info.tag, info.lane);
+        last = info.datagrams - 1;
+        port = info.port;
+        foreach (rxc_sweep_index[n])
+            if (tasks[rxc_sweep_index[n]] == info)
+                return;
+        if (!datagram_end.exists(key) || !datagram_end[key].exists(last) || !datagram_start[key].exists(last))
+            return;
+        start = datagram_start[key][last];
+        finish = datagram_end[key][last];
+        foreach (rxc_stop_edge[port][j]) begin
+            stop = rxc_stop_edge[port][j];
+            restart = j < rxc_restart_edge[port].size() ? rxc_restart_edge[port][j] : $realtime;
+            if (restart - stop >= RXC_DETECTED_NS && stop <= finish + release_guard_ns && restart > start)
+                fail($sformatf("task %s (%04x) reported %s at %0.3f us, RXC of port %0d stopped %s the end of its last frame at %0.3f us, for %0.2f us",
+                               info.name, info.tag, state_name(info.final_state), info.final_time / 1000.0, port,
+                               from_end(stop, finish), finish / 1000.0, (restart - stop) / 1000.0));
+        end
+    endfunction
+
+    // RXC stop swept around the end of the last frame of each task of one lane, one stop per
+    // task at the offsets of rxc_sweep_offsets_ns, each lasting the next of rxc_sweep_for_us.
+    // After each stop the lane's next task waits until STATUS shows the port up again. Tasks
+    // beyond the offsets run without a stop.
+    int rxc_sweep_lane = -1, rxc_sweep_port = 2;
+    real rxc_sweep_offsets[$];
+    real rxc_sweep_for[$];
+    real rxc_sweep_done_ns = 520;
+    real rxc_sweep_abort_ns = 100000;
+    int rxc_sweep_index[$];
+    real rxc_sweep_aimed[$];
+    real rxc_sweep_stop[$];
+    real rxc_sweep_restart[$];
+
+    initial begin
+        string text;
+        real number;
+        int order[$];
+        logic [31:0] words[$];
+        #1;
+        void'($value$plusargs("rxc_sweep_port=%d", rxc_sweep_port));
+        void'($value$plusargs("rxc_sweep_done_ns=%f", rxc_sweep_done_ns));
+        if ($value$plusargs("abort_within_us=%f", number)) rxc_sweep_abort_ns = number * 1000;
+        rxc_sweep_offsets = '{-1560, -1200, -900, -600, -400, -250, -150, -100, -60, -30, -10, 0, 10, 30, 60, 100, 150,
+                              200, 220, 230, 240, 248, 256, 265, 280, 300, 600, 2000};
+        rxc_sweep_for = '{5, 6, 7, 8, 9, 10};
+        if ($value$plusargs("rxc_sweep_offsets_ns=%s", text))
+            parse_reals(text, rxc_sweep_offsets);
+        if ($value$plusargs("rxc_sweep_for_us=%s", text))
+            parse_reals(text, rxc_sweep_for);
+        if ($value$plusargs("rxc_sweep_lane=%d", rxc_sweep_lane)) begin
+            actions_due.push_back("rxc_sweep_lane");
+            foreach (tasks[i])
+                if (tasks[i].lane == rxc_sweep_lane && tasks[i].port == rxc_sweep_port)
+                    order.push_back(i);
+            if (order.size() <= rxc_sweep_offsets.size())
+                fail($sformatf("rxc sweep: %0d tasks on lane %0d for %0d offsets and the last task without a stop",
+                               order.size(), rxc_sweep_lane, rxc_sweep_offsets.size()));
+            foreach (rxc_sweep_offsets[n]) begin
+                int i, stops;
+                real for_ns, up_wait;
+                if (n + 1 >= order.size())
+                    break;
+                i = order[n];
+                for_ns = rxc_sweep_for[n % rxc_sweep_for.size()] * 1000;
+                stops = rxc_stop_edge[rxc_sweep_port].size();
+                phy_stop_rxc_on_datagram(rxc_sweep_port, tasks[i].tag, tasks[i].datagrams - 1, rxc_sweep_offsets[n], for_ns);
+
+                // the lane's next OPEN waits from the task's own OPEN until the port is up again
+                while (!event_seen(tasks[i].link, tasks[i].tag, EVENT_SENT))
+                    #100;
+                lane_opens_held[rxc_sweep_lane] = 1;
+                while (rxc_restart_edge[rxc_sweep_port].size() <= stops)
+                    #100;
+                rxc_sweep_index.push_back(i);
+                rxc_sweep_aimed.push_back(rxc_sweep_offsets[n]);
+                rxc_sweep_stop.push_back(rxc_stop_edge[rxc_sweep_port][stops]);
+                rxc_sweep_restart.push_back(rxc_restart_edge[rxc_sweep_port][stops]);
+                #40000;
+                words = '{0};
+                for (up_wait = 0; up_wait < 150000 && !words[0][4 + rxc_sweep_port]; up_wait += 10500)
+                    bmc.read(16'h0001, 1, words);
+                if (!words[0][4 + rxc_sweep_port]) begin
+                    fail($sformatf("rxc sweep: port %0d still down %0.1f us after RXC restarted at %0.3f us", rxc_sweep_port,
+                                   ($realtime - rxc_sweep_restart[n]) / 1000.0, rxc_sweep_restart[n] / 1000.0));
+                    break;
+                end
+                lane_opens_held[rxc_sweep_lane] = 0;
+            end
+            action_done("rxc_sweep_lane");
+        end
+    end
+
+    // Each stop must land within 10 ns of its aim, measured from the end of the task's last
+    // frame at the phy to RXC's last edge, and the lowest offset must reach the middle of
+    // that frame. A stop up to release_guard_ns after the end must abort the task (18)
+    // within abort_within_us, and one from rxc_sweep_done_ns must leave it DONE.
+    function automatic void check_rxc_sweep();
+        real lowest = 1e9, lowest_half = 0;
+        int aborted = 0, done = 0;
+        if (rxc_sweep_lane < 0)
+            return;
+        foreach (rxc_sweep_index[n]) begin
+            task_info info;
+            int key, last;
+            real finish, offset, half_frame;
+            string where;
+            info = tasks[rxc_sweep_index[n]];
+            key = key_of(info.port, info.tag, info.lane);
+            last = info.datagrams - 1;
+            if (!datagram_end.exists(key) || !datagram_end[key].exists(last)) begin
+                fail($sformatf("rxc sweep: task %04x, its last frame never reached the phy", info.tag));
+                continue;
+            end
+            finish = datagram_end[key][last];
+            offset = rxc_sweep_stop[n] - finish;
+            half_frame = (finish - datagram_start[key][last]) / 2;
+            where = $sformatf("RXC stopped %s the end of its last frame", from_end(rxc_sweep_stop[n], finish));
+            note($sformatf("rxc sweep: task %04x, %s (aimed %0.0f, end due %0.3f ns off) for %0.2f us, %s code %0d at %0.3f us, %0d delivered",
+                           info.tag, where, rxc_sweep_aimed[n],
+                           datagram_end_due[key][last] - finish, (rxc_sweep_restart[n] - rxc_sweep_stop[n]) / 1000.0,
+                           state_name(info.final_state), info.final_code, info.final_time / 1000.0,
+                           received_count.exists(key) ? received_count[key] : 0));
+            if (offset - rxc_sweep_aimed[n] > 10 || offset - rxc_sweep_aimed[n] < -10)
+                fail($sformatf("rxc sweep: task %04x, %s, %0.0f ns aimed", info.tag, where, rxc_sweep_aimed[n]));
+            if (offset < lowest) begin
+                lowest = offset;
+                lowest_half = half_frame;
+            end
+            if (info.final_state == LANE_ABORTED && info.final_time - rxc_sweep_stop[n] > rxc_sweep_abort_ns)
+                fail($sformatf("rxc sweep: task %04x reported ABORTED %0.1f us after RXC stopped", info.tag,
+                               (info.final_time - rxc_sweep_stop[n]) / 1000.0));
+            if (offset <= release_guard_ns) begin
+                if (info.final_state != LANE_ABORTED || info.final_code != 18)
+                    fail($sformatf("rxc sweep: task %04x ended %s code %0d at %0.3f us, %s, ABORTED 18 required",
+                                   info.tag, state_name(info.final_state), info.final_code, info.final_time / 1000.0, where));
+            end else if (offset >= rxc_sweep_done_ns && info.final_state != LANE_DONE)
+                fail($sformatf("rxc sweep: task %04x ended %s code %0d, %s, DONE required", info.tag,
+                               state_name(info.final_state), info.final_code, where));
+            else if (info.final_state != LANE_DONE && !(info.final_state == LANE_ABORTED && info.final_code == 18))
+                fail($sformatf("rxc sweep: task %04x ended %s code %0d, DONE or ABORTED 18 expected", info.tag,
+                               state_name(info.final_state), info.final_code));
+            if (info.final_state == LANE_ABORTED)
+                aborted++;
+            if (info.final_state == LANE_DONE)
+                done++;
+        end
+        foreach (tasks[i])
+            if (tasks[i].lane == rxc_sweep_lane && tasks[i].port == rxc_sweep_port && !(i inside {rxc_sweep_index})
+                && tasks[i].final_state != LANE_DONE)
+                fail($sformatf("rxc sweep: task %04x ended %s code %0d without an RXC stop, DONE required", tasks[i].tag,
+                               state_name(tasks[i].final_state), tasks[i].final_code));
+        if (rxc_sweep_index.size() < rxc_sweep_offsets.size())
+            fail($sformatf("rxc sweep: %0d of %0d stops made", rxc_sweep_index.size(), rxc_sweep_offsets.size()));
+        else if (lowest > -lowest_half + 10)
+            fail($sformatf("rxc sweep: the lowest stop came %0.0f ns before the end of a frame of %0.0f ns, short of its middle",
+                           -lowest, 2 * lowest_half));
+        note($sformatf("rxc sweep: %0d stops, %0d tasks ABORTED and %0d DONE", rxc_sweep_index.size(), aborted, done));
     endfunction
 
 `ifdef TB_PROBES
@@ -510,6 +693,7 @@
 
     function automatic void check_port_cases();
         check_delivered();
+        check_rxc_sweep();
 `ifdef TB_PROBES
         check_down_sweep();
 `else

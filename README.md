@@ -290,7 +290,9 @@ issue 1, and no route of this RTL was run.
 15. **A link loss that only the `RXC` monitor sees can cost a datagram of a task reported
     DONE.** The release guard covers the in-band status, which shows a link down within
     104 ns. A stopped `RXC` is found only after about 2 us, so a frame sent in that time can
-    be lost while its task is released (`runs/2026-12-24-lane-confirmation.md`).
+    be lost while its task is released (`runs/2026-12-24-lane-confirmation.md`). The
+    top-level cases `rxc_last` and `rxc_sweep` and the `RXC` stops of `udp_mac_tb` fail on
+    it, with every task reported DONE and every lane confirmed about 350 ns after its frame.
 16. **The crossing check sees the destination side only.** For a quasi-static value it
     checks that every destination flop loads under an enable that follows a listed
     synchronizer of its domain, not that the source holds still around the load, which rests

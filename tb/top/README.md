@@ -83,7 +83,11 @@ ns, and a frame that the card starts more than 1 us into the pause fails the cas
 A link-down of the model ends the pause, as it does in the card.
 
 Port faults and settings can also be timed on events of the run. The model's link can go down after a
-task event or a given time after a datagram's frame has started, any number of times. The
+task event or a given time after a datagram's frame has started, any number of times. Its
+`RXC` can stop a given time before or after the end of a datagram's frame, which the model
+predicts from the IPv4 length and the byte time once the header has passed, so that a stop
+can fall inside the frame. The model records the last `RXC` edge before each stop and the
+first one after it. The
 testbench can clear a bit of `PORT_ENABLE` for a while, during which a frame that the port
 starts more than 1 us after the write fails the case (the same bound as for a pause), and an
 ARP request sent to it must get no reply. It can write a new station MAC and card IP, after
@@ -124,6 +128,12 @@ that the probe saw released after the frame's end. The card learns of a link-dow
 the in-band status about 100 ns after the PHY, so such a frame is lost before the card can
 know it. A case whose event-timed fault, write or read never came about fails, and so
 does a sweep run without the probes.
+
+A task reported DONE or ERROR must also have had its port's `RXC` running from the start
+of its last frame to 248 ns after its end (`release_guard_ns`), the guard of the
+interface's section In-band status. Only a stop of 2.1 us or more counts. The port monitor
+always finds such a stop, because it flags 50 `clk_ref` cycles without an edge of `RXC`
+divided by 32, whose edges are 128 ns apart.
 
 With `abort_required` every task marked with `abort` must end ABORTED with its code, so a
 fault that the card misses cannot pass as a task that ran to the end. With `expect_lost` the
@@ -255,6 +265,9 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `ret_reset_at_us`, `ret_reset_link`, `ret_reset_tries`, `ret_reset_from_ns`, `ret_reset_step_ns`, `ret_reset_hold_us`, `ret_reset_lead_ns` | from the given time, hold the link (1) through `RESET` five times for 5 us, each starting on a `clk_ref` edge -6 ns from the end of a sync word on the return pair, 2 ns later at each attempt. The write's last SCK edge comes 168 ns ahead of that edge |
 | `pP_down_on`, `pP_down_on_datagram`, `pP_down_delay_ns`, `pP_down_for_us` | link down `LINK:TAG:EVENT` after that task event, or `TAG:SEQ` after that datagram's frame started at this phy, plus the delay (0), for the given time (10) |
 | `down_grace_ns` | frame end after a link-down within which a lost datagram of a released task is excused (0) |
+| `pP_rxc_stop_on_datagram`, `pP_rxc_stop_delay_ns` | stop `RXC` this long (negative inside the frame, 0) after the end of the frame of datagram `TAG:SEQ` at this phy, for `pP_rxc_stop_for_us` (10) |
+| `release_guard_ns` | time after the end of a task's last frame until which its port's `RXC` must have run for DONE or ERROR (248) |
+| `rxc_sweep_lane`, `rxc_sweep_port`, `rxc_sweep_offsets_ns`, `rxc_sweep_for_us`, `rxc_sweep_done_ns` | `RXC` stop sweep over the tasks of the lane bound to the port (2), one stop per task at each offset from the end of its last frame (below), each lasting the next of 5 to 10 us, DONE required from `rxc_sweep_done_ns` (520) |
 | `reset_on`, `reset_on_delay_ns`, `reset_on_bits`, `reset_on_hold_ns` | write `RESET` with these bits (1) so that it takes effect the delay after the task event `LINK:TAG:EVENT`, and clear it after the hold (32,000) |
 | `disable_port`, `disable_at_us`, `disable_for_us`, `disable_arp` | clear the port's `PORT_ENABLE` bit at the time for the given span (30), read `STATUS` and `PORT_STATUS` while disabled and after, then `ALERT`, and send this many ARP requests while disabled |
 | `station_port`, `station_mac`, `station_ip`, `station_at_us`, `station_after`, `station_off_us` | write the port's station MAC and `CARD_IP` (hex) at the time (60), check an ARP reply on every port, disable the port after the task event `LINK:TAG:EVENT` for the given span (5), check an ARP reply with the new values and release the held tasks |
@@ -340,6 +353,8 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `ret_stop` | `tb_ret_cut.json` | link 1 clock stopped for 5 us right after a sync word on its return pair. No accepted message may hold samples from both sides of the stop |
 | `ret_reset` | `tb_ret_cut.json` | link 1 held through `RESET` five times, each hold starting 6 ns before to 2 ns after the end of a sync word. No accepted message may have bits sent in the reset |
 | `rxc_restart` | `tb_rxc_restart.json` | RXC of ports 0 to 3 stopped for 5, 15, 25 and 35 us, each stop detected and ended within one window of the port monitor. `STATUS` read about every 10 us must show each port going down once and coming up once, and the counters one transition to down per port |
+| `rxc_last` | `tb_rxc_last.json` | `RXC` of port 2 stopped for 5 us, 1.39 us before the end of the second and last datagram of a task on lane 7. The task must end ABORTED (18) |
+| `rxc_sweep` | `tb_rxc_sweep.json` | `RXC` of port 2 stopped once per task of lane 7, from the middle of its last frame to 300 ns after its end (below) |
 
 The cases from `reopen_loss` to `leftover` replay the counterexamples of the link-protocol
 model check (`runs/model-check.md`) at the pins, and `loss_done` adds the lost-report case
@@ -411,6 +426,20 @@ the release loses the frame on the wire, the task is ABORTED (18) for downs up t
 before the release, and from 130 ns before it the task ends DONE with its datagram
 delivered.
 
+The sweep of `rxc_sweep` runs 29 tasks of two datagrams on lane 7 of link 1, bound to
+port 2, whose last frame lasts 3.12 us. Each stop is aimed at the next offset from the end
+of that frame, in coarse steps inside it (1,560, 1,200, 900, 600, 400, 250 and 150 ns
+before the end), in fine steps around the end (100, 60, 30 and 10 ns before it, at it, and
+10, 30, 60, 100, 150 and 200 ns after it) and around the guard (220, 230, 240, 248, 256,
+265, 280 and 300 ns after it), and at 600 ns and 2 us after it. Each stop lasts 5 to 10 us,
+so the monitor finds it, and the lane's next OPEN waits until `STATUS` shows the port up
+again, 41 to 82 us after the restart. The last task runs without a stop and must end
+DONE. The offset is measured from the frame's end at the phy to the last `RXC` edge, and it
+must land within 10 ns of its aim. A task whose stop came up to 248 ns after the end must
+end ABORTED (18) within `abort_within_us` of the stop, one whose stop came from
+`rxc_sweep_done_ns` on must end DONE with both datagrams delivered, and one in between may
+end either way. The case takes 3.6 ms of simulated time and about three minutes.
+
 `done_staged` and `reset_staged` time their fault on the DONE report of a task, which the
 card sends only after the task's last frame and its guard. The down of `done_staged`
 therefore finds every datagram of task 0707 delivered, and the core reset of
@@ -425,6 +454,10 @@ datagram of an unreleased task.
 columnar front end is not in it and every columnar task ends as ERROR with code 15, while
 the scenarios expect the full columnar results. Each of them stops at the first datagram of
 a columnar task, a 16-byte error datagram.
+
+`rxc_last` and `rxc_sweep` fail on the RTL of this image, where every task ends DONE. Its
+lane is released about 350 ns after its last frame, while a stopped `RXC` is found only
+2 us into the stop.
 
 ## Case history
 
