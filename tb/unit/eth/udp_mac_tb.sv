@@ -46,6 +46,7 @@ module udp_mac_tb;
     bit          dg_popped [MAX_DG];
     realtime     dg_pop_time [MAX_DG];
     bit          dg_pop_down [MAX_DG];
+    realtime     dg_start [MAX_DG];
     realtime     dg_end [MAX_DG];
 
     int lane_head [LANES];
@@ -161,6 +162,13 @@ module udp_mac_tb;
     bit         rx_pending [PORTS];
     realtime    rx_end [PORTS];
 
+    // RXC stops: the last edge before the stop, the restart, and the port's down after it
+    bit      rxc_stopped [PORTS];
+    realtime rxc_edge [PORTS];
+    realtime rxc_stop_at [PORTS];
+    realtime rxc_restart_at [PORTS];
+    realtime rxc_down_at [PORTS];
+
     for (genvar p = 0; p < PORTS; p++) begin : g_rx
         logic    clock;
         realtime half;
@@ -177,7 +185,11 @@ module udp_mac_tb;
             half = 4.0 + 0.01 * p;
             step = p % 2 == 1 ? 0.0003 : -0.0003;
             forever begin
-                #(half) clock = ~clock;
+                #(half);
+                if (!rxc_stopped[p]) begin
+                    clock = ~clock;
+                    rxc_edge[p] = $realtime;
+                end
                 half = half + step;
                 if (half > 4.034 || half < 3.966)
                     step = -step;
@@ -357,18 +369,33 @@ module udp_mac_tb;
     localparam realtime GUARD_NS = 250.0;
     localparam realtime HOLD_NS  = 100.0;
 
+    // An RXC that stops during a lane's frame or up to RXC_GUARD_NS after its end at the
+    // pins keeps the lane unconfirmed until RXC restarts or HOLD_NS after the port is seen
+    // down. With RXC running the lane is confirmed by DONE_NS after the frame's end.
+    localparam realtime RXC_GUARD_NS = 248.0;
+    localparam realtime DONE_NS      = 520.0;
+
     realtime down_at [PORTS];
     logic [PORTS-1:0] down_last = '0;
     int confirm_errors = 0;
 
     initial
-        for (int p = 0; p < PORTS; p++)
+        for (int p = 0; p < PORTS; p++) begin
             down_at[p] = -1.0e9;
+            rxc_stopped[p] = 1'b0;
+            rxc_reported[p] = 1'b0;
+            rxc_stop_at[p] = 1.0e18;
+            rxc_restart_at[p] = 1.0e18;
+            rxc_down_at[p] = 1.0e18;
+        end
 
     always @(posedge clk_core) begin
         for (int p = 0; p < PORTS; p++)
-            if (port_down[p] === 1'b1 && down_last[p] !== 1'b1)
+            if (port_down[p] === 1'b1 && down_last[p] !== 1'b1) begin
                 down_at[p] = $realtime;
+                if (rxc_stop_at[p] < $realtime && rxc_down_at[p] > $realtime)
+                    rxc_down_at[p] = $realtime;
+            end
         down_last <= port_down;
     end
 
@@ -397,6 +424,32 @@ module udp_mac_tb;
                                               : $sformatf("not sent, popped %0.1f, down %0.1f, down at pop %0d, now %0.1f", dg_pop_time[n], down_at[port], dg_pop_down[n], $realtime)));
             end
         end
+    end
+
+    // one message for each RXC stop that a lane's confirmation does not wait for
+    bit rxc_reported [PORTS];
+
+    function automatic string from_end(input realtime at, input realtime frame_end);
+        if (at < frame_end)
+            return $sformatf("%0.1f ns before", frame_end - at);
+        return $sformatf("%0.1f ns after", at - frame_end);
+    endfunction
+
+    always @(posedge clk_tx) begin
+        if (!rst_tx)
+            for (int n = 0; n < dg_count; n++) begin
+                int port;
+                port = dg_port[n];
+                if (dg_sent[n] && lane_confirmed[dg_lane[n]] === 1'b1 && !rxc_reported[port]
+                    && rxc_stop_at[port] <= dg_end[n] + RXC_GUARD_NS && rxc_restart_at[port] > dg_start[n]
+                    && $realtime < rxc_restart_at[port] && $realtime < rxc_down_at[port] + HOLD_NS) begin
+                    rxc_reported[port] = 1'b1;
+                    fail($sformatf("lane %0d confirmed %0.1f ns after the end of its frame, RXC of port %0d stopped %s it and %s",
+                                   dg_lane[n], $realtime - dg_end[n], port, from_end(rxc_stop_at[port], dg_end[n]),
+                                   rxc_down_at[port] < 1.0e17 ? $sformatf("the port down %0.1f ns ago", $realtime - rxc_down_at[port])
+                                                              : "the port still up"));
+                end
+            end
     end
 
     // phy receiver models
@@ -522,6 +575,7 @@ module udp_mac_tb;
             return;
         end
         dg_sent[n] = 1'b1;
+        dg_start[n] = frame_start[port];
         dg_end[n] = $realtime;
         if (dg_port[n] != port)
             fail($sformatf("lane %0d datagram %0d left on port %0d, bound to %0d", lane, n, port, dg_port[n]));
@@ -1129,6 +1183,70 @@ module udp_mac_tb;
                 fail("port 1 did not answer an ARP request for the card IP of its last enable");
             if (station_mac[48 +: 48] != new_mac || old_mac == new_mac)
                 fail("station MAC test setup");
+        end
+
+        // RXC of port 1 stopped around the end of a frame of lane 4, from inside the frame to
+        // after the guard. A stop of 3 us reaches the port as a fault 2 us in, as from the clock
+        // monitor, and one of 1 us ends before any fault. The lane monitor above holds the lane
+        // unconfirmed meanwhile, and once RXC runs again the lane must be confirmed.
+        begin
+            realtime frame_ns;
+            realtime since;
+            realtime offsets [$];
+            realtime lengths [$];
+            int      n;
+
+            n = dg_count;
+            queue(4, 1, 200);
+            wait_sent(n, 20000);
+            frame_ns = dg_end[n] - dg_start[n];
+            while (lane_confirmed[4] !== 1'b1 && $realtime < dg_end[n] + DONE_NS)
+                @(posedge clk_tx);
+            if (lane_confirmed[4] !== 1'b1)
+                fail($sformatf("lane 4 unconfirmed %0.1f ns after its frame with RXC running", DONE_NS));
+            else
+                $display("rxc running: lane 4 confirmed %0.1f ns after the end of its frame", $realtime - dg_end[n]);
+            #2000;
+
+            offsets = '{-1080.0, -500.0, -200.0, -100.0, -40.0, -12.0, 0.0, 12.0, 40.0, 100.0, 160.0, 200.0, 232.0,
+                        240.0, 248.0, 100.0, 240.0};
+            lengths = '{3000.0, 3000.0, 3000.0, 3000.0, 3000.0, 3000.0, 3000.0, 3000.0, 3000.0, 3000.0, 3000.0, 3000.0,
+                        3000.0, 3000.0, 3000.0, 1000.0, 1000.0};
+            foreach (offsets[k]) begin
+                n = dg_count;
+                since = $realtime;
+                queue(4, 1, 200);
+                while (!(frame_start[1] > since))
+                    @(posedge clk_tx);
+                #(frame_start[1] + frame_ns + offsets[k] - $realtime);
+                rxc_stop_at[1] = rxc_edge[1];
+                rxc_reported[1] = 1'b0;
+                rxc_restart_at[1] = 1.0e18;
+                rxc_down_at[1] = 1.0e18;
+                rxc_stopped[1] = 1'b1;
+                if (lengths[k] > 2000.0) begin
+                    #2000;
+                    rxc_fault[1] = 1'b1;
+                    #(lengths[k] - 2000.0);
+                end else
+                    #(lengths[k]);
+                rxc_restart_at[1] = $realtime;
+                rxc_stopped[1] = 1'b0;
+                #500;
+                rxc_fault[1] = 1'b0;
+                if (!dg_sent[n])
+                    fail($sformatf("lane 4 datagram of the RXC stop %0.0f ns from its end was not sent", offsets[k]));
+                else if (rxc_stop_at[1] - dg_end[n] - offsets[k] > 10.0 || rxc_stop_at[1] - dg_end[n] - offsets[k] < -10.0)
+                    fail($sformatf("RXC of port 1 stopped %0.1f ns from the end of the frame, %0.0f ns aimed",
+                                   rxc_stop_at[1] - dg_end[n], offsets[k]));
+                #2500;
+                $display("rxc stop %0.1f ns from the end of the frame for %0.0f ns: lane 4 %s", rxc_stop_at[1] - dg_end[n],
+                         lengths[k], lane_confirmed[4] === 1'b1 ? "confirmed after it" : "still unconfirmed");
+                if (lane_confirmed[4] !== 1'b1)
+                    fail($sformatf("lane 4 unconfirmed 3 us after RXC of port 1 restarted, stop %0.0f ns from the frame's end",
+                                   offsets[k]));
+            end
+            rxc_stop_at[1] = 1.0e18;
         end
 
         for (int n = 0; n < dg_count; n++) begin
