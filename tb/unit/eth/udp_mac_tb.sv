@@ -371,9 +371,9 @@ module udp_mac_tb;
 
     // An RXC that stops during a lane's frame or up to RXC_GUARD_NS after its end at the
     // pins keeps the lane unconfirmed until RXC restarts or HOLD_NS after the port is seen
-    // down. With RXC running the lane is confirmed by DONE_NS after the frame's end.
+    // down. With RXC running the lane is confirmed by CONFIRM_NS after the frame's end.
     localparam realtime RXC_GUARD_NS = 248.0;
-    localparam realtime DONE_NS      = 520.0;
+    localparam realtime CONFIRM_NS   = 500.0;
 
     realtime down_at [PORTS];
     logic [PORTS-1:0] down_last = '0;
@@ -1200,10 +1200,10 @@ module udp_mac_tb;
             queue(4, 1, 200);
             wait_sent(n, 20000);
             frame_ns = dg_end[n] - dg_start[n];
-            while (lane_confirmed[4] !== 1'b1 && $realtime < dg_end[n] + DONE_NS)
+            while (lane_confirmed[4] !== 1'b1 && $realtime < dg_end[n] + CONFIRM_NS)
                 @(posedge clk_tx);
             if (lane_confirmed[4] !== 1'b1)
-                fail($sformatf("lane 4 unconfirmed %0.1f ns after its frame with RXC running", DONE_NS));
+                fail($sformatf("lane 4 unconfirmed %0.1f ns after its frame with RXC running", CONFIRM_NS));
             else
                 $display("rxc running: lane 4 confirmed %0.1f ns after the end of its frame", $realtime - dg_end[n]);
             #2000;
