@@ -404,7 +404,7 @@
     int rxc_sweep_lane = -1, rxc_sweep_port = 2;
     real rxc_sweep_offsets[$];
     real rxc_sweep_for[$];
-    real rxc_sweep_done_ns = 452;
+    real rxc_sweep_done_ns = 355;
     real rxc_sweep_abort_ns = 100000;
     int rxc_sweep_index[$];
     real rxc_sweep_aimed[$];
@@ -421,7 +421,7 @@
         void'($value$plusargs("rxc_sweep_done_ns=%f", rxc_sweep_done_ns));
         if ($value$plusargs("abort_within_us=%f", number)) rxc_sweep_abort_ns = number * 1000;
         rxc_sweep_offsets = '{-1560, -1200, -900, -600, -400, -250, -150, -100, -60, -30, -10, 0, 10, 30, 60, 100, 150,
-                              200, 220, 230, 240, 248, 256, 265, 280, 300, 400, 452, 520, 600};
+                              200, 220, 230, 240, 248, 256, 265, 280, 300, 320, 340, 355, 400, 520, 600};
         rxc_sweep_for = '{5, 6, 7, 8, 9, 10};
         if ($value$plusargs("rxc_sweep_offsets_ns=%s", text))
             parse_reals(text, rxc_sweep_offsets);

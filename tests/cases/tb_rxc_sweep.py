@@ -3,7 +3,7 @@
 import json
 import os
 
-TASKS = 31
+TASKS = 33
 
 lines = ['{', ' "generator": "tests/cases/tb_rxc_sweep.py",', ' "frame_payload": 512,', ' "tasks": [']
 for n in range(TASKS):

@@ -267,7 +267,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `down_grace_ns` | frame end after a link-down within which a lost datagram of a released task is excused (0) |
 | `pP_rxc_stop_on_datagram`, `pP_rxc_stop_delay_ns` | stop `RXC` this long (negative inside the frame, 0) after the end of the frame of datagram `TAG:SEQ` at this phy, for `pP_rxc_stop_for_us` (10) |
 | `release_guard_ns` | time after the end of a task's last frame until which its port's `RXC` must have run for DONE or ERROR (248) |
-| `rxc_sweep_lane`, `rxc_sweep_port`, `rxc_sweep_offsets_ns`, `rxc_sweep_for_us`, `rxc_sweep_done_ns` | `RXC` stop sweep over the tasks of the lane bound to the port (2), one stop per task at each offset from the end of its last frame (below), each lasting the next of 5 to 10 us, DONE required from `rxc_sweep_done_ns` (452) |
+| `rxc_sweep_lane`, `rxc_sweep_port`, `rxc_sweep_offsets_ns`, `rxc_sweep_for_us`, `rxc_sweep_done_ns` | `RXC` stop sweep over the tasks of the lane bound to the port (2), one stop per task at each offset from the end of its last frame (below), each lasting the next of 5 to 10 us, DONE required from `rxc_sweep_done_ns` (355) |
 | `reset_on`, `reset_on_delay_ns`, `reset_on_bits`, `reset_on_hold_ns` | write `RESET` with these bits (1) so that it takes effect the delay after the task event `LINK:TAG:EVENT`, and clear it after the hold (32,000) |
 | `disable_port`, `disable_at_us`, `disable_for_us`, `disable_arp` | clear the port's `PORT_ENABLE` bit at the time for the given span (30), read `STATUS` and `PORT_STATUS` while disabled and after, then `ALERT`, and send this many ARP requests while disabled |
 | `station_port`, `station_mac`, `station_ip`, `station_at_us`, `station_after`, `station_off_us` | write the port's station MAC and `CARD_IP` (hex) at the time (60), check an ARP reply on every port, disable the port after the task event `LINK:TAG:EVENT` for the given span (5), check an ARP reply with the new values and release the held tasks |
@@ -426,22 +426,22 @@ the release loses the frame on the wire, the task is ABORTED (18) for downs up t
 before the release, and from 130 ns before it the task ends DONE with its datagram
 delivered.
 
-The sweep of `rxc_sweep` runs 31 tasks of two datagrams on lane 7 of link 1, bound to port
+The sweep of `rxc_sweep` runs 33 tasks of two datagrams on lane 7 of link 1, bound to port
 2, whose last frame lasts 3.12 us. Each stop is aimed at the next offset from the end of
 that frame, in coarse steps inside it (1,560, 1,200, 900, 600, 400, 250 and 150 ns before
 the end), in fine steps around the end (100, 60, 30 and 10 ns before it, at it, and 10,
 30, 60, 100, 150 and 200 ns after it) and around the guard (220, 230, 240, 248, 256, 265,
-280 and 300 ns after it), and at 400, 452, 520 and 600 ns after it, where the
-specification's section Lane release leaves the task DONE from 452 ns. Each stop lasts 5
+280, 300, 320 and 340 ns after it), and at 355, 400, 520 and 600 ns after it, where the
+specification's section Lane release leaves the task DONE from 355 ns. Each stop lasts 5
 to 10 us, so the monitor finds it, and the lane's next OPEN waits until `STATUS` shows the
 port up again, 41 to 82 us after the restart. The last task runs without a stop and must
 end DONE. The offset is measured from the frame's end at the phy to the last `RXC` edge,
 and it must land within 10 ns of its aim. A task whose stop came up to 248 ns after the
 end must end ABORTED (18) within `abort_within_us` of the stop, one whose stop came from
 `rxc_sweep_done_ns` on must end DONE with both datagrams delivered, and one in between may
-end either way. The case takes 3.8 ms of simulated time and about three minutes. Every
-stop lands within 4 ns of its aim, the tasks end ABORTED (18) up to the stop 400 ns after
-the end and DONE from the one at 452 ns, and each ABORTED report comes 3 to 6 us after the
+end either way. The case takes 4.0 ms of simulated time and about three minutes. Every
+stop lands within 4 ns of its aim, the tasks end ABORTED (18) up to the stop 320 ns after
+the end and DONE from the one at 340 ns, and each ABORTED report comes 3 to 6 us after the
 stop.
 
 `done_staged` and `reset_staged` time their fault on the DONE report of a task, which the
