@@ -304,12 +304,3 @@ issue 1, and no route of this RTL was run.
     the link payload count, the sent frame length, the result senders' task fields) are
     checked for data pins and sources only, so their hold rests on the RTL
     (`runs/2026-12-24-quasi-static-crossings.md`).
-17. **A port that goes down while its guard waits for `RXC` beats confirms the lane at
-    once.** The guard's counter has run out by then, and the guard ends in the cycle in
-    which the down restarts it, so the lane reads confirmed 23 to 29 ns after the port reads
-    down in `clk_core` instead of the 264 ns that the specification's section Lane release
-    states for a down. The port-down abort still reaches the lane first, by one `clk_core`
-    cycle counted over the registers of both paths, and `rxc_sweep` ends every task ABORTED
-    18 up to the stop 400 ns after its last frame. `udp_mac_tb` fails on each of its 15
-    `RXC` stops of 3 us, because it requires the lane unconfirmed until 100 ns after the
-    down, as for a down in the in-band status.
