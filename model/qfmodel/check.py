@@ -78,6 +78,19 @@ class Checker:
             notes.append("  expected %s" % describe_header(entry.payload))
         return notes
 
+    def is_abort(self, key, payload):
+        # A port that went down may have lost or dropped datagrams ahead of the abort
+        # datagram, so for a task that a port-down may also abort its sequence number is
+        # only bounded from below.
+        seq = decode_header(payload)["seq"] if len(payload) == 16 else -1
+        for code in self.aborts[key]:
+            lowest = self.received[key]
+            if ERR_ABORT_PORT in self.aborts[key] and seq > lowest:
+                lowest = seq
+            if payload == abort_datagram(key[1], key[2], lowest, code):
+                return True
+        return False
+
     def frame(self, number, port, raw):
         self.frames += 1
         where = "capture line %d (port %d)" % (number, port)
@@ -99,12 +112,10 @@ class Checker:
             self.ip_id[port] = (info["ip_id"] + 1) & 0xFFFF
 
         queue = self.queues.get(key)
-        if key in self.aborts and key not in self.aborted:
-            code = self.aborts[key]
-            if info["payload"] == abort_datagram(key[1], key[2], self.received[key], code):
-                self.aborted.add(key)
-                self.received[key] += 1
-                return
+        if key in self.aborts and key not in self.aborted and self.is_abort(key, info["payload"]):
+            self.aborted.add(key)
+            self.received[key] += 1
+            return
         if key in self.aborted:
             self.error("%s: datagram after the abort datagram %s" % (where, describe_header(info["payload"])))
             self.failed.add(key)
@@ -135,7 +146,7 @@ class Checker:
         for key, queue in self.queues.items():
             # an aborted task may stop after any of its datagrams; a port-down abort and a
             # core reset send no abort datagram
-            silent = self.aborts.get(key) in (ERR_ABORT_PORT, ERR_ABORT_RESET)
+            silent = bool(set(self.aborts.get(key, ())) & {ERR_ABORT_PORT, ERR_ABORT_RESET})
             if key in self.aborted or (queue and silent):
                 queue.clear()
             for entry in queue:
@@ -160,14 +171,20 @@ class Checker:
 
 
 def abort_codes(expect_path):
-    # tasks a testbench aborts at an unknown time are marked in the case summary
+    # tasks a testbench aborts at an unknown time are marked in the case summary, with one
+    # code or a list of the codes it may end with
     path = os.path.join(os.path.dirname(os.path.abspath(expect_path)), "summary.json")
     if not os.path.isfile(path):
         return {}
     with open(path) as handle:
         tasks = json.load(handle)["tasks"]
-    return {(task["port"], int(task["tag"], 16), task["lane"]): task["abort_code"]
-            for task in tasks if "abort_code" in task}
+    codes = {}
+    for task in tasks:
+        if "abort_code" in task:
+            value = task["abort_code"]
+            codes[(task["port"], int(task["tag"], 16), task["lane"])] = \
+                tuple(value) if isinstance(value, list) else (value,)
+    return codes
 
 
 def check_frames(capture_path, expect_path, out, check_ip_id=True, check_source=True):

@@ -727,10 +727,10 @@ module link_ctrl #(
                     finish_task(item, state, cause);
                 else if (state == LANE_REFUSED)
                     lose_task(item, "OPEN refused in the old epoch");
-                else if (item.info >= 0 && tb_pkg::tasks[item.info].abort_code == 19)
+                else if (item.info >= 0 && tb_pkg::tasks[item.info].abort_allowed(19))
                     fail($sformatf("%s lane %0d: task %04x still OPEN after the core reset", name(), lane, tag));
                 if (item.phase == 3 && item.final_state == LANE_LOST && accepted && item.info >= 0
-                    && tb_pkg::tasks[item.info].abort_code == 16)
+                    && tb_pkg::tasks[item.info].abort_allowed(16))
                     fail($sformatf("%s lane %0d: the report of task %04x, accepted before the link loss, was replaced by %04x %s",
                                    name(), lane, item.tag, tag, state_name(state)));
                 continue;
@@ -906,6 +906,8 @@ module link_ctrl #(
     function automatic bit can_start(link_task item);
         int active_count = 0;
         if (hold_from >= 0 && item.index >= hold_from && !hold_release)
+            return 0;
+        if (item.info >= 0 && task_gate.exists(item.info) && !task_gate[item.info])
             return 0;
         if (!waits_met(after_waits, item.index))
             return 0;
@@ -1215,6 +1217,12 @@ module link_ctrl #(
         if ($value$plusargs({knob, "sync_stops=%s"}, text)) parse_stops(text, 0, sync_stops);
         if ($value$plusargs({knob, "final_within_us=%f"}, number)) final_within_ns = number * 1000;
     end
+
+    // a stop requested by the top, taken before the next bit
+    function automatic void halt(real for_ns);
+        halt_for_ns = for_ns;
+        halt_request = 1;
+    endfunction
 
     task automatic stop_clock(real for_ns);
         link_stopped[LINK] = 1;

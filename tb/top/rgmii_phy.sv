@@ -391,6 +391,7 @@ module rgmii_phy #(
     function automatic void schedule_down(real start_ns, real end_ns);
         down_from.push_back(start_ns);
         down_until.push_back(end_ns);
+        phy_down_from[PORT].push_back(start_ns);
         note($sformatf("port %0d: link down from %0.3f to %0.3f us", PORT, start_ns / 1000.0, end_ns / 1000.0));
     endfunction
 
@@ -480,6 +481,10 @@ module rgmii_phy #(
         if ($value$plusargs({prefix, "up_at_us=%f"}, half)) up_at_ns = half * 1000;
         if ($value$plusargs({prefix, "rxc_stop_at_us=%f"}, half)) rxc_stop_ns = half * 1000;
         if ($value$plusargs({prefix, "rxc_stop_for_us=%f"}, half)) rxc_stop_for_ns = half * 1000;
+        if (down_at_ns >= 0)
+            phy_down_from[PORT].push_back(down_at_ns);
+        if (rxc_stop_ns >= 0)
+            phy_down_from[PORT].push_back(rxc_stop_ns);
         rxc = 0;
         rx_ctl = 0;
         rxd = 4'b1101;
@@ -529,6 +534,7 @@ module rgmii_phy #(
         if ($value$plusargs({prefix, "down_with_link=%d"}, link)) begin
             wait (link_stop_from[link].size() > 0);
             down_at_ns = $realtime;
+            phy_down_from[PORT].push_back(down_at_ns);
             note($sformatf("port %0d: in-band link down with the link%0d clock", PORT, link));
             wait (link_stop_to[link].size() > 0);
             up_at_ns = $realtime + up_after_ns;

@@ -47,6 +47,9 @@ package tb_pkg;
     bit end_sent[int];
     bit link_stopped[2];
 
+    // tasks that the top holds back, by index into tasks, until it sets their entry
+    bit task_gate[int];
+
     // link clock stops, by link, for models that follow them
     real link_stop_from[2][$];
     real link_stop_to[2][$];
@@ -216,11 +219,16 @@ package tb_pkg;
         int rows_seen, rows_matched;
         bit may_abort;
         int abort_code;
+        int abort_codes[$];
         // filled in by the run
         int final_state = -1;
         int final_code = 0;
         real open_time = -1, end_time = -1, final_time = -1;
         int refusals = 0;
+
+        function bit abort_allowed(int code);
+            return code inside {abort_codes};
+        endfunction
     endclass
 
     task_info tasks[$];
@@ -267,6 +275,20 @@ package tb_pkg;
     real lost_end[int];
     real lost_down[int];
 
+    // first datagram of each task lost on the wire, by key, whether or not it was expected
+    int wire_lost_seq[int];
+    real wire_lost_end[int];
+
+    // starts of the link downs and RXC stops that each phy put on its port
+    real phy_down_from[4][$];
+
+    function automatic bit port_went_down(int port, real from, real to);
+        foreach (phy_down_from[port][i])
+            if (phy_down_from[port][i] >= from && phy_down_from[port][i] <= to)
+                return 1;
+        return 0;
+    endfunction
+
     // start of each datagram's frame at its phy, by key and sequence number
     real datagram_start[int][int];
 
@@ -308,8 +330,8 @@ package tb_pkg;
 
     function automatic void load_tasks(string path);
         int fd, number, count;
-        string line, name;
-        int link, lane, tag, port, state, code, datagrams, units, abort_code, rows_seen, rows_matched;
+        string line, name, aborts;
+        int link, lane, tag, port, state, code, datagrams, units, rows_seen, rows_matched;
         fd = $fopen(path, "r");
         if (fd == 0) begin
             fail($sformatf("cannot open %s", path));
@@ -319,8 +341,8 @@ package tb_pkg;
         while ($fgets(line, fd)) begin
             task_info info;
             number++;
-            count = $sscanf(line, "%s %d %d %h %d %d %d %d %d %d %d %d", name, link, lane, tag, port, state,
-                            code, datagrams, units, abort_code, rows_seen, rows_matched);
+            count = $sscanf(line, "%s %d %d %h %d %d %d %d %d %s %d %d", name, link, lane, tag, port, state,
+                            code, datagrams, units, aborts, rows_seen, rows_matched);
             if (count == 0 || count == -1)
                 continue;
             if (count != 12) begin
@@ -339,11 +361,16 @@ package tb_pkg;
             info.credit_units = units;
             info.rows_seen = rows_seen;
             info.rows_matched = rows_matched;
-            info.may_abort = abort_code != 0;
-            info.abort_code = abort_code;
+            parse_ints(aborts, info.abort_codes);
+            if (info.abort_codes.size() == 1 && info.abort_codes[0] == 0)
+                info.abort_codes.delete();
+            info.may_abort = info.abort_codes.size() > 0;
+            info.abort_code = info.may_abort ? info.abort_codes[0] : 0;
             tasks.push_back(info);
+
+            // a task that a link loss may abort is marked with 16, whatever else may abort it
             if (info.may_abort)
-                key_abort_code[key_of(port, tag, lane)] = abort_code;
+                key_abort_code[key_of(port, tag, lane)] = info.abort_allowed(16) ? 16 : info.abort_code;
         end
         $fclose(fd);
     endfunction
@@ -422,6 +449,13 @@ package tb_pkg;
         lane = payload[2];
         key = key_of(port, tag, lane);
         where = $sformatf("%s (tag %04x lane %0d)", where, tag, lane);
+
+        // after a datagram lost on the wire only the abort datagram may follow
+        if (wire_lost_seq.exists(key) && !(payload.size() == 16 && payload[3] == 3 && payload[12] == 16)) begin
+            fail($sformatf("%s: datagram %s after seq %0d, which was lost on the wire at %0.3f us", where,
+                           describe_header(payload, 0), wire_lost_seq[key], wire_lost_end[key] / 1000.0));
+            return;
+        end
         if (key_aborted.exists(key)) begin
             fail($sformatf("%s: datagram after the abort datagram: %s", where, describe_header(payload, 0)));
             return;
@@ -488,6 +522,10 @@ package tb_pkg;
         for (int i = 42; i < 34 + udp_length; i++)
             payload.push_back(frame[i]);
         key = key_of(port, u16le(payload, 0), payload[2]);
+        if (!wire_lost_seq.exists(key)) begin
+            wire_lost_seq[key] = u16le(payload, 4) | (u16le(payload, 6) << 16);
+            wire_lost_end[key] = $realtime;
+        end
         if (!expected.exists(key) || expected[key].size() == 0
             || hex_of(payload, 0, payload.size()) != hex_of(expected[key][0].payload, 0, expected[key][0].payload.size()))
             return;
@@ -499,14 +537,16 @@ package tb_pkg;
                        describe_header(payload, 0)));
     endfunction
 
+    // The abort datagram takes the next sequence number. After a datagram lost on the wire
+    // the port may also have dropped staged ones, so the number is then bounded from below.
     function automatic void accept_abort(int key, string where, byte_queue_t payload);
-        int seq;
+        int seq, sent;
         seq = u16le(payload, 4) | (u16le(payload, 6) << 16);
+        sent = (received_count.exists(key) ? received_count[key] : 0) + (lost_count.exists(key) ? lost_count[key] : 0);
         if (u16le(payload, 8) != 16'hFFFF || u16le(payload, 10) != 0 || payload[13] != 0)
             fail($sformatf("%s: abort datagram fields %s", where, describe_header(payload, 0)));
-        if (seq != (received_count.exists(key) ? received_count[key] : 0))
-            fail($sformatf("%s: abort datagram seq %0d after %0d datagrams", where, seq,
-                           received_count.exists(key) ? received_count[key] : 0));
+        if (wire_lost_seq.exists(key) ? seq < sent : seq != sent)
+            fail($sformatf("%s: abort datagram seq %0d after %0d datagrams", where, seq, sent));
         note($sformatf("%s: abort datagram code %0d after %0d datagrams, %0d not sent",
                        where, payload[12], received_count.exists(key) ? received_count[key] : 0,
                        expected.exists(key) ? expected[key].size() : 0));

@@ -512,8 +512,11 @@
         check_delivered();
 `ifdef TB_PROBES
         check_down_sweep();
+        check_loss_sweep();
 `else
         if ($test$plusargs("down_sweep_lane"))
             fail("+down_sweep_lane needs the probes (TB_PROBES)");
+        if ($test$plusargs("loss_sweep_lanes"))
+            fail("+loss_sweep_lanes needs the probes (TB_PROBES)");
 `endif
     endfunction

@@ -100,6 +100,9 @@ module tb_top;
     `include "tb_probes.svh"
 `endif
     `include "tb_ports.svh"
+`ifdef TB_PROBES
+    `include "tb_loss_sweep.svh"
+`endif
 
     `include "tb_link_events.svh"
 
@@ -134,6 +137,7 @@ module tb_top;
         if ($value$plusargs("settle_us=%f", number)) settle_ns = number * 1000;
         if ($value$plusargs("drain_us=%f", number)) drain_ns = number * 1000;
         if ($value$plusargs("linger_us=%f", number)) linger_ns = number * 1000;
+        void'($value$plusargs("error_limit=%d", error_limit));
         if ($value$plusargs("release_after_us=%f", number)) release_ns = number * 1000;
         void'($value$plusargs("release_epochs=%d", release_epochs));
         if ($value$plusargs("no_ip_id=%d", value)) check_ip_id = value == 0;
@@ -155,12 +159,21 @@ module tb_top;
             parse_hex(text, refused_tags);
     endfunction
 
-    // aborts that send no datagram: port down (18), and a core reset (19), which leaves no
-    // state to build one; the task may stop after any of its datagrams
+    // Aborts that send no datagram: port down (18), and a core reset (19), which leaves no
+    // state to build one. A port that goes down after a link-loss abort flushes what the
+    // lane still queues, the abort datagram included. The task may stop after any of its
+    // datagrams.
     function automatic bit port_aborted(task_info info);
-        return ((info.abort_code == 18 && info.final_state == LANE_ABORTED)
-                || (info.abort_code == 19 && info.final_state == LANE_LOST))
+        return ((info.abort_allowed(18) && info.final_state == LANE_ABORTED && info.final_code == 18)
+                || (info.abort_allowed(19) && info.final_state == LANE_LOST)
+                || flushed_link_abort(info))
                && expected.exists(key_of(info.port, info.tag, info.lane));
+    endfunction
+
+    function automatic bit flushed_link_abort(task_info info);
+        return info.final_state == LANE_ABORTED && info.final_code == 16
+               && !abort_seen_time.exists(key_of(info.port, info.tag, info.lane))
+               && port_went_down(info.port, 0, info.final_time);
     endfunction
 
     function automatic int datagrams_due();
@@ -187,7 +200,10 @@ module tb_top;
     function automatic void check_link_abort(task_info info);
         int key;
         key = key_of(info.port, info.tag, info.lane);
-        if (!abort_seen_time.exists(key))
+        if (flushed_link_abort(info))
+            note($sformatf("task %s (%04x): ABORTED cause 16 at %0.3f us without its abort datagram, port %0d went down before",
+                           info.name, info.tag, info.final_time / 1000.0, info.port));
+        else if (!abort_seen_time.exists(key))
             fail($sformatf("task %s (%04x): reported ABORTED cause 16 at %0.3f us, no abort datagram arrived",
                            info.name, info.tag, info.final_time / 1000.0));
         else if (info.final_time < abort_seen_time[key] - 13500.0)
@@ -550,7 +566,7 @@ module tb_top;
                     fail($sformatf("task %s (%04x) on link %0d lane %0d ended %s code %0d, model says %s code %0d",
                                    info.name, info.tag, info.link, info.lane, state_name(info.final_state),
                                    info.final_code, state_name(info.expect_state), info.expect_code));
-                else if (info.final_state == LANE_ABORTED && info.final_code != info.abort_code)
+                else if (info.final_state == LANE_ABORTED && !info.abort_allowed(info.final_code))
                     fail($sformatf("task %s (%04x) on link %0d lane %0d ended ABORTED cause %0d, the fault gives %0d",
                                    info.name, info.tag, info.link, info.lane, info.final_code, info.abort_code));
                 else if (info.final_state == LANE_ABORTED && info.final_code == 16)
@@ -591,7 +607,7 @@ module tb_top;
         // with abort_required every task marked to abort must have been aborted by the fault
         if (abort_required)
             foreach (tasks[i])
-                if (tasks[i].may_abort && (tasks[i].final_state != LANE_ABORTED || tasks[i].final_code != tasks[i].abort_code))
+                if (tasks[i].may_abort && (tasks[i].final_state != LANE_ABORTED || !tasks[i].abort_allowed(tasks[i].final_code)))
                     fail($sformatf("task %s (%04x) ended %s code %0d, ABORTED code %0d required", tasks[i].name, tasks[i].tag,
                                    state_name(tasks[i].final_state), tasks[i].final_code, tasks[i].abort_code));
 

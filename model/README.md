@@ -78,7 +78,7 @@ integers.
 | `frame_payload` | scenario value | largest DATA payload for this task |
 | `columnar` | scenario value | `stub` expects error 15 for this columnar task |
 | `descriptor_patch` | none | list of `[offset, byte]` written into the encoded descriptor |
-| `abort` | none | abort code the testbench will cause at an unknown time (see below) |
+| `abort` | none | abort code the testbench will cause at an unknown time, or a list of the codes the task may end with (see below) |
 
 A slot object has `column`, `op` (`off`, `==`, `!=`, `<`, `>`, `<=`, `>=`), `type` (`string`,
 `decimal`, `date`, `int32`, `int64`, `decimal64`, `date32`) and `scale`. Raw integers are
@@ -105,8 +105,11 @@ make malformed files.
 A task with `abort` is expected to lose its lane to a fault the testbench injects. For it,
 `check-frames` accepts any leading part of the normal datagrams followed by the header-only
 abort datagram (END and ERROR, the abort code, the next sequence number), or the complete normal
-set. For code 18 (port down) and code 19 (core reset) no abort datagram is sent, so any leading part is accepted. `check-frames`
-finds these tasks in the `summary.json` next to the expect file.
+set. For code 18 (port down) and code 19 (core reset) no abort datagram is sent, so any leading
+part is accepted. A task that a port down may also abort may have lost datagrams ahead of its
+abort datagram, so its abort datagram's sequence number need only be at least the number of
+datagrams received. `check-frames` finds these tasks in the `summary.json` next to the expect
+file.
 
 ## Checking captured frames
 

@@ -72,8 +72,7 @@ The PHY model (`rgmii_phy.sv`) samples TXD and TX_CTL on both TXC edges, checks 
 preamble, SFD, TX_ER, FCS and the 12-byte inter-frame gap, and writes each frame to the
 capture file. Between frames it sends in-band status (link up, 1,000 Mb/s, full duplex)
 with its own RXC. A frame during which the model's link is down at any time is not
-delivered, and it still takes its place among its task's datagrams, so the ones after it
-are checked against their own lines. On request
+delivered, and no later datagram of its task may arrive except the abort datagram. On request
 it sends ARP requests for the card IP to the card, back to back and some with a bad FCS, and
 checks every ARP reply (station MAC, card IP, the requester's addresses). ARP replies are
 counted but not passed to the datagram checks. It can also send one PAUSE frame to the
@@ -97,14 +96,17 @@ and `check-frames` runs with `--no-source`.
 Each received frame is checked in `tb_pkg.sv`: station MAC, EtherType, IPv4 fields, header
 checksum, identification counting from 0 per port, UDP length and checksum, zero padding,
 and then the UDP payload, destination MAC, IP and ports against the next expected datagram
-of its port, tag and lane. A task marked with `abort` in its scenario may stop after any of
-its datagrams with the header-only abort datagram (END and ERROR, its code, the next
-sequence number). Only a link loss (code 16) sends an abort datagram. For code 18 (port
-down) and code 19 (core reset) none is sent, and one that arrives fails the case. A task
-reported ABORTED with code 16 must have sent its abort datagram, and the report may not come
-more than 13.5 us before the datagram's end at the PHY model. The card releases the lane
-only after its port has sent the datagram, so the report follows the datagram's end, and
-the 13.5 us is a loose bound.
+of its port, tag and lane. A task marked with `abort` in its scenario (one code, or a list of
+the codes it may end with) may stop after any of its datagrams with the header-only abort
+datagram (END and ERROR, its code, the next sequence number). After a datagram lost on the
+wire that sequence number is only bounded from below, because the port may have dropped
+staged datagrams as well. Only a link loss (code 16) sends an abort datagram. For code 18
+(port down) and code 19 (core reset) none is sent, and one that arrives fails the case. A
+task reported ABORTED with code 16 must have sent its abort datagram, unless its port went
+down before the report, because the port-down flush also removes a waiting abort datagram.
+The report may not come more than 13.5 us before the datagram's end at the PHY model. The
+card releases the lane only after its port has sent the datagram, so the report follows the
+datagram's end, and the 13.5 us is a loose bound.
 The abort datagram of a task whose port was paused at the fault is timed against
 `abort_within_us` from the end of the pause, because it waits behind the task's closed
 datagrams and its transmission is outside the abort time.
@@ -197,7 +199,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | Plusarg | Meaning |
 |---|---|
 | `case`, `capture` | case directory and capture file (set by the script) |
-| `timeout_us`, `settle_us`, `drain_us`, `linger_us` | run limit (2,000), quiet time at the end (20), wait for datagrams once both links are idle (100), run time after the first error (30) |
+| `timeout_us`, `settle_us`, `drain_us`, `linger_us`, `error_limit` | run limit (2,000), quiet time at the end (20), wait for datagrams once both links are idle (100), run time after the first error (30), errors printed (40) |
 | `seed` | seed of the drawn skews |
 | `lN_ppm`, `lN_wander_ppm`, `lN_wander_us` | link clock offset, wander amplitude and period |
 | `lN_skew_ps`, `lN_skew_max_ps` | skews of pairs 0 to 8 (pair 8 is the frame pair), or a bound to draw them from |
@@ -263,6 +265,9 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `closed_counts`, `closed_port`, `closed_down_us` | `LANE:COUNT,...`: take the port's link down for the span (10) once every listed lane's datagram count (0x0208) reaches its count |
 | `down_sweep_lane`, `down_sweep_port`, `down_sweep_from_ns`, `down_sweep_to_ns`, `down_sweep_step_ns`, `down_sweep_down_ns` | port-down sweep over the tasks of the lane (probes only): offsets from -400 to 800 ns around each release in steps of 10 ns, each down lasting 1,000 ns |
 | `model_no_source` | run `check-frames` with `--no-source` |
+| `loss_sweep_lanes`, `loss_sweep_datagram`, `loss_sweep_stop_ns`, `loss_sweep_stop_for_us` | port-down sweep across link losses (probes only): rounds of one task per listed lane, each link that owns one of them stopped for the given time (5) this long (4,000) after the last END of its tasks, or after every one of them has started the given datagram at its PHY |
+| `loss_sweep_from_ns`, `loss_sweep_to_ns`, `loss_sweep_step_ns`, `loss_sweep_fine_ns`, `loss_sweep_down_us` | offsets of the port down from the link loss at the task manager, from -3,000 to 4,000 ns in steps of 250 ns, and every core cycle within the fine range (30 ns), each down lasting 10 us |
+| `loss_sweep_released` | the sweep must also hold a task released before its port went down |
 
 ## Cases
 
@@ -328,6 +333,8 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `done_wire` | `tb_done_staged.json` | as `done_staged`, with the down 3.75 us after datagram 3 started at the PHY |
 | `reset_staged` | `tb_reset_staged.json` | core reset 5 us after task 0505 reports DONE, while port 2 streams full datagrams of another task. Task 0505 must have every datagram delivered |
 | `down_sweep` | `tb_down_sweep.json` | port 1 down once per task of lane 3, swept from 400 ns before to 800 ns after the release of its one datagram in steps of 10 ns (below) |
+| `loss_error` | `tb_loss_error.json` | link 0 and link 1 stopped 10 us after the END of tasks on lanes 0, 1, 6 and 7 that have ended with ERROR, each lane's port down from 3 us before to 11 us after the link loss in steps of 500 ns. The ignored link-loss abort must not keep a later port down from aborting the task (18) (below) |
+| `loss_drain` | `tb_loss_drain.json` | as `loss_error` with tasks still running at the loss, each link stopped 4 us after datagram 1 of both its tasks has started, downs from 3 us before to 4 us after the loss, and every core cycle within 30 ns of it. A task aborted with 16 must send nothing after the port down (below) |
 | `port_disable` | `tb_port_disable.json` | port 2 disabled for 30 us while three tasks stream full datagrams to it. The tasks end ABORTED 18, `STATUS` bit 6 and `PORT_STATUS2` bit 5 read 0, no frame starts after the one in progress, an ARP request gets no reply, no alert or transition to down is counted, and new tasks run after the enable |
 | `station` | `tb_station.json` | station MAC of port 1 and `CARD_IP` written while every port is enabled. Datagrams and ARP replies keep the old ones on every port, and port 1 sends the new ones after it is disabled and enabled again |
 | `alert_error` | `tb_alert_error.json` | a quote inside an unquoted field ends a task with ERROR. `ALERT` must read 0x1000 and `bmc_alert_n` be low with `ALERT_MASK` 0x1000 |
@@ -410,6 +417,36 @@ and 1.4 ms of simulated time. It runs without `down_grace_ns`. A down 390 ns or 
 the release loses the frame on the wire, the task is ABORTED (18) for downs up to 140 ns
 before the release, and from 130 ns before it the task ends DONE with its datagram
 delivered.
+
+The sweeps of `loss_error` and `loss_drain` run rounds of four tasks, one on each of lanes
+0 and 1 (link 0, ports 0 and 1) and lanes 6 and 7 (link 1, ports 2 and 3). A round waits
+for every task of the round before to be reported. Each link's clock stops right after an
+edge of its SCLK divider, which fixes the link loss at the task manager to a known clk_ref
+edge (1,350 or 1,390 ns after it), and each task takes the lowest offset not yet reached for
+its port down, aimed from the predicted loss and the port's last measured delay from the
+PHY to the task manager (80 to 100 ns). Offsets are measured on the task manager's inputs
+`link_lost` and `port_down`, exact to the core cycle. Each task must then end as the order
+of the loss, its port down and its lane's release gives:
+
+| Order | Final state |
+|---|---|
+| released before its port went down | as the model says if its final datagram was closed before the loss, else ABORTED 16 with its abort datagram |
+| port down before the loss, not released | ABORTED 18 |
+| port down in the cycle of the loss or after it, final datagram closed before the loss | ABORTED 18 |
+| port down in the cycle of the loss or after it, task still running at the loss | ABORTED 16 |
+
+Within 100 ns of the release, and of the final datagram's close against the loss, the
+outcomes of both sides are accepted. A task that was not released before its port went down
+may start no frame later than 1 us after the down reached the task manager, which leaves the
+frame on the wire and the way of the down to the MAC. The case fails unless every offset is reached and
+some task had its port go down before the loss and some between the loss and its release,
+and `loss_error` also needs a task released before the down. The generic checks add that a
+task reported DONE or ERROR has every datagram delivered and that no datagram follows one
+lost on the wire. The tasks of `loss_error` send 2,361 bytes of rows (a full datagram and an
+error datagram of 884 bytes of rows), those of `loss_drain` 11 KB (eight datagrams, seven of
+them full), from `tests/cases/tb_loss_sweep.py`. `loss_error` reaches its 30 offsets in 8
+of its 12 rounds, about 1.6 ms of simulated time, and `loss_drain` its 22 in 6 of 10, about
+1.5 ms, each in a little over a minute.
 
 `done_staged` and `reset_staged` time their fault on the DONE report of a task, which the
 card sends only after the task's last frame and its guard. The down of `done_staged`
