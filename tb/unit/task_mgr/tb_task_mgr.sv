@@ -279,6 +279,8 @@ module tb_task_mgr;
     int           lane_opens [8];
     int           lane_aborts [8];
     logic [7:0]   lane_last_abort [8];
+    int           lane_releases [8] = '{default: 0};
+    int           abort_cycles [8][$];
     logic [63:0]  lane_cfg [8][56];
     logic [15:0]  lane_tag [8];
     int           lane_stall = 30;
@@ -309,9 +311,17 @@ module tb_task_mgr;
         end
     end
 
+    int cycle = 0;
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // A lane whose task has ended DONE or ERROR ignores a link-loss abort, as its final
+    // datagram is closed, and a lane that is aborted already keeps its first cause.
     for (genvar l = 0; l < 8; l++) begin : g_lane
         logic       aborted;
         logic       errored;
+        logic       finished;
         int         task_read;
         int         release_count;
         logic [2:0] status_r = '0;
@@ -328,6 +338,7 @@ module tb_task_mgr;
             if (rst) begin
                 aborted       <= 1'b0;
                 errored       <= 1'b0;
+                finished      <= 1'b0;
                 task_read     <= 0;
                 release_count <= 0;
             end else begin
@@ -338,17 +349,21 @@ module tb_task_mgr;
                     lane_tag[l]   <= task_tag[16*l +: 16];
                     aborted       <= 1'b0;
                     errored       <= 1'b0;
+                    finished      <= 1'b0;
                     task_read     <= 0;
                 end
                 if (task_abort[l]) begin
                     lane_aborts[l]     <= lane_aborts[l] + 1;
                     lane_last_abort[l] <= abort_code[8*l +: 8];
-                    lf_flush[l]        <= 1'b1;
-                    aborted            <= 1'b1;
-                    lane_ended[l]      <= 1'b1;
-                    status_r           <= 3'd4;
-                    code_r             <= abort_code[8*l +: 8];
-                    release_count      <= release_delay;
+                    abort_cycles[l].push_back(cycle);
+                end
+                if (task_abort[l] && !aborted && !(finished && abort_code[8*l +: 8] == 8'd16)) begin
+                    lf_flush[l]   <= 1'b1;
+                    aborted       <= 1'b1;
+                    lane_ended[l] <= !finished;
+                    status_r      <= 3'd4;
+                    code_r        <= abort_code[8*l +: 8];
+                    release_count <= release_delay;
                 end
                 // malformed input: end the task at byte error_at and flush the rest
                 if (lf_valid[l] && lf_ready[l] && !lf_eot[l] && error_at[l] >= 0 && !errored
@@ -356,6 +371,7 @@ module tb_task_mgr;
                     lf_flush[l]   <= 1'b1;
                     lf_ready[l]   <= 1'b0;
                     errored       <= 1'b1;
+                    finished      <= 1'b1;
                     lane_ended[l] <= 1'b1;
                     status_r      <= 3'd3;
                     code_r        <= 8'd6;
@@ -366,6 +382,7 @@ module tb_task_mgr;
                     for (int b = 0; b < int'(lf_bytes[3*l +: 3]); b++)
                         lane_bytes[l].push_back(lf_data[32*l + 8*b +: 8]);
                     if (lf_eot[l]) begin
+                        finished      <= 1'b1;
                         lane_ended[l] <= 1'b1;
                         status_r      <= 3'd2;
                         code_r        <= 8'd0;
@@ -376,8 +393,9 @@ module tb_task_mgr;
                 if (release_count > 1) begin
                     release_count <= release_count - 1;
                 end else if (release_count == 1 && !hold_release) begin
-                    release_count   <= 0;
-                    lane_release[l] <= 1'b1;
+                    release_count    <= 0;
+                    lane_release[l]  <= 1'b1;
+                    lane_releases[l] <= lane_releases[l] + 1;
                 end
             end
         end
@@ -648,6 +666,7 @@ module tb_task_mgr;
     byte unsigned desc[$];
     byte unsigned none[$];
     int           lane_list[5] = '{0, 2, 3, 4, 5};
+    int           lane_list2[3] = '{2, 4, 6};
     logic [7:0]   epoch0;
     logic [7:0]   epoch1;
     int           bumps;
@@ -1066,6 +1085,117 @@ module tb_task_mgr;
         check_credits("release behind a held frame");
         check_state(0, 5, 16'h5050, 3'd4, 5'd18, "aborted behind a held frame");
         check_state(1, 5, 16'h5252, 3'd2, 5'd0, "reopened after the held frame");
+
+        // Port down after a link loss. Link 1 is lost while lane 2 runs (port 1), lane 4 has
+        // ended DONE with its release held (port 2), and lane 6 runs on port 3, which goes
+        // down in the same cycle as the loss. Each lane takes the link-loss pulse first, and
+        // its port's down must still reach it with a second pulse of 18.
+        hold_release  = 1;
+        release_delay = 20;
+        make_desc(desc, 2, 0, -1);
+        send_frame(1, 2, 4, 16'h6464, desc, epoch1);
+        send_data(1, 4, 16'h6464, 200, epoch1, 1);
+        send_frame(1, 3, 4, 16'h6464, none, epoch1);
+        wait_idle(100);
+        make_desc(desc, 1, 0, -1);
+        send_frame(1, 2, 2, 16'h6262, desc, epoch1);
+        make_desc(desc, 3, 0, -1);
+        send_frame(1, 2, 6, 16'h6666, desc, epoch1);
+        for (int i = 0; i < 3; i++) begin
+            send_data(1, 2, 16'h6262, 300, epoch1, 0);
+            send_data(1, 6, 16'h6666, 300, epoch1, 0);
+        end
+        wait_idle(100);
+        check_lane_status(4, 1, 1, 1, 2, 16'h6464, "ended before the loss");
+        foreach (abort_cycles[l])
+            abort_cycles[l].delete();
+        @(negedge clk);
+        begin
+            int loss_cycle, down_cycle;
+            loss_cycle = cycle;
+            link_lost[1] = 1'b1;
+            port_down[3] = 1'b1;
+            repeat (60) @(negedge clk);
+            down_cycle = cycle;
+            port_down[1] = 1'b1;
+            port_down[2] = 1'b1;
+            repeat (60) @(negedge clk);
+            for (int n = 0; n < 3; n++) begin
+                int l;
+                l = n == 0 ? 2 : (n == 1 ? 4 : 6);
+                if (lane_aborts[l] < 2 || abort_cycles[l].size() != 2)
+                    fail($sformatf("loss then port down: lane %0d took %0d abort pulses, a pulse of 16 and one of 18 expected",
+                                   l, abort_cycles[l].size()));
+                else if (lane_last_abort[l] != 8'd18)
+                    fail($sformatf("loss then port down: lane %0d took its second pulse with code %0d, 18 expected", l,
+                                   lane_last_abort[l]));
+                else if (abort_cycles[l][1] - (l == 6 ? loss_cycle : down_cycle) > 12)
+                    fail($sformatf("loss then port down: lane %0d took its pulse of 18 %0d cycles after the port down", l,
+                                   abort_cycles[l][1] - (l == 6 ? loss_cycle : down_cycle)));
+            end
+        end
+        // faults held on: no further pulse
+        repeat (100) @(negedge clk);
+        foreach (lane_list2[i])
+            if (abort_cycles[lane_list2[i]].size() > 2)
+                fail($sformatf("loss then port down: lane %0d took %0d abort pulses while the faults held", lane_list2[i],
+                               abort_cycles[lane_list2[i]].size()));
+        hold_release = 0;
+        wait_idle(200);
+        check_state(1, 2, 16'h6262, 3'd4, 5'd16, "port down after the loss of a running lane");
+        check_state(1, 4, 16'h6464, 3'd4, 5'd18, "port down after the loss of an ended lane");
+        check_state(1, 6, 16'h6666, 3'd4, 5'd16, "port down in the cycle of the loss");
+        check_credits("port down after a link loss");
+        lane_bytes[2]   = {};
+        expect_bytes[2] = {};
+        lane_bytes[6]   = {};
+        expect_bytes[6] = {};
+        check_lane_bytes(4);
+        port_down = '0;
+        epoch1 = epoch1 + 1;
+        link_epoch[15:8] = epoch1;
+        link_lost[1] = 1'b0;
+        clear_returns(1);
+        for (int l = 0; l < 8; l++)
+            charged[1][l] = 0;
+        repeat (10) @(negedge clk);
+
+        // A lane whose release report is in takes no abort. Lane 5 ends in error while its
+        // last DATA frame is held at the link source, so its end marker, and with it the
+        // release grant, waits while the port goes down.
+        begin
+            int releases, aborts;
+            releases = lane_releases[5];
+            aborts = lane_aborts[5];
+            error_at[5] = 30;
+            lane_stall = 100;
+            make_desc(desc, 0, 0, -1);
+            send_frame(0, 2, 5, 16'h6565, desc, epoch0);
+            send_data(0, 5, 16'h6565, 200, epoch0, 0);
+            send_data(0, 5, 16'h6565, 400, epoch0, 0);
+            while (src[0].size() > 20)
+                @(posedge clk);
+            src_hold[0] = 1'b1;
+            lane_stall = 30;
+            while (lane_releases[5] == releases)
+                @(negedge clk);
+            repeat (8) @(negedge clk);
+            check_lane_status(5, 1, 0, 1, 0, 16'h6565, "release report waits for the end marker");
+            port_down[0] = 1'b1;
+            repeat (40) @(negedge clk);
+            if (lane_aborts[5] != aborts)
+                fail($sformatf("port down after the release report: lane 5 took %0d abort pulses", lane_aborts[5] - aborts));
+            src_hold[0] = 1'b0;
+            wait_idle(200);
+            port_down[0] = 1'b0;
+            if (lane_aborts[5] != aborts)
+                fail($sformatf("port down after the release report: lane 5 took %0d abort pulses", lane_aborts[5] - aborts));
+        end
+        error_at[5] = -1;
+        check_state(0, 5, 16'h6565, 3'd3, 5'd6, "port down after the release report");
+        check_credits("port down after the release report");
+        lane_bytes[5]   = {};
+        expect_bytes[5] = {};
         check_task_errors("end");
 
         if (errors == 0)
