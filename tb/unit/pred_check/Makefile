@@ -35,7 +35,7 @@ sim: $(BUILD)/obj/Vtb_pred_check
 	python3 gen_cases.py --abort-full --seed 7 --tasks 4 $(BUILD)/stim_abort.txt $(BUILD)/expect_abort.txt
 	$(BUILD)/obj/Vtb_pred_check +stim=$(BUILD)/stim_abort.txt +out=$(BUILD)/out_abort.txt > $(BUILD)/sim_abort.log
 	python3 compare.py $(BUILD)/expect_abort.txt $(BUILD)/out_abort.txt
-	python3 gen_cases.py --drain-abort --seed 9 --tasks 12 $(BUILD)/stim_drain.txt $(BUILD)/expect_drain.txt
+	python3 gen_cases.py --drain-abort --seed 9 --tasks 24 $(BUILD)/stim_drain.txt $(BUILD)/expect_drain.txt
 	$(BUILD)/obj/Vtb_pred_check +stim=$(BUILD)/stim_drain.txt +out=$(BUILD)/out_drain.txt > $(BUILD)/sim_drain.log
 	python3 compare.py $(BUILD)/expect_drain.txt $(BUILD)/out_drain.txt
 

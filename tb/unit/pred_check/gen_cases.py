@@ -603,17 +603,21 @@ def build_abort_full(seed, tasks, stim_path, expect_path):
 
 def build_drain_abort(seed, tasks, stim_path, expect_path):
     # A port-down abort or a TX reset reaches a task whose final datagram is closed and
-    # held in the result fifo, after the task ended DONE, ERROR or ABORTED (16). Each of
-    # them counts once among the tasks ended with ERROR or ABORTED.
+    # held in the result fifo. The task ended DONE or ERROR, possibly ignoring a link-loss
+    # abort (16) that came after its close, or it took that abort while it ran and drains.
+    # The drained task keeps cause 16, the others end ABORTED 18, and none sends anything
+    # more. A task that ignored the link loss and meets no port fault sends every datagram.
     rng = random.Random(seed)
     stim = []
     expect = []
     counters = Counters()
-    kinds = ["done", "error", "aborted"]
+    combos = [("done", False, "A 12"), ("error", False, "A 12"), ("aborted", True, "A 12"),
+              ("done", False, "Y"), ("error", False, "Y"), ("aborted", True, "Y"),
+              ("done", True, "A 12"), ("error", True, "A 12"), ("done", True, "Y"), ("error", True, "Y"),
+              ("done", True, None), ("error", True, None)]
     made = 0
     while made < tasks:
-        kind = kinds[made % len(kinds)]
-        fault = "Y" if (made // len(kinds)) % 2 else "A %02x" % PORT_DOWN
+        kind, loss, fault = combos[made % len(combos)]
         desc, data = random_task(rng, made, "plain")
         task = TextTask(desc)
         result = task.run(data)
@@ -641,13 +645,23 @@ def build_drain_abort(seed, tasks, stim_path, expect_path):
             counters.datagrams += full + 1
         else:
             stim += [beat_line(beat) for beat in beats]
+            if loss:
+                stim += ["W 400", "A 10"]
+            payloads = build_datagrams(tag, LANE, result.rows, result.error)
             counters.rows += result.rows_seen
             counters.matched += result.rows_matched
             counters.bytes += sum(len(row) for row in result.rows)
-            counters.datagrams += len(build_datagrams(tag, LANE, result.rows, result.error))
+            counters.datagrams += len(payloads)
+        if fault is None:
+            stim += ["W 400", "H 0", "R"]
+            for payload in payloads:
+                expect.append(expect_line(desc, payload))
+            expect.append("L %d %d" % (STATUS_ERROR if result.error else STATUS_DONE, result.error))
+            counters.errors += 1 if result.error else 0
+            continue
         counters.errors += 1
         stim += ["W 400", fault, "R", "H 0"]
-        expect.append("L %d %d" % (STATUS_ABORTED, PORT_DOWN))
+        expect.append("L %d %d" % (STATUS_ABORTED, 16 if kind == "aborted" else PORT_DOWN))
     stim.append("E")
     expect.append("K %d %d %d %d %d" % tuple(value % COUNT_WRAP for value in (
         counters.rows, counters.matched, counters.bytes, counters.datagrams, counters.errors)))

@@ -62,13 +62,17 @@ module tb_pred_check;
 
     // The port side confirms a datagram 4 to 64 cycles after its descriptor pop, as a port
     // does once the frame and its guard are over, and never sooner, because a level that
-    // rose with the pop could cross with it. A lane that ends DONE or ERROR must not be
-    // released before the level has been up for the two core cycles of its synchronizer.
+    // rose with the pop could cross with it. A TX reset holds the level low, and the guard
+    // of 33 cycles follows it. A lane that ends DONE or ERROR must not be released before
+    // the level has been up for the two core cycles of its synchronizer.
     int      confirm_wait = 0;
     realtime confirmed_at = 0.0;
 
-    always @(posedge clk_tx) begin
-        if (egress_busy) begin
+    always @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            tx_confirmed <= 1'b0;
+            confirm_wait <= 33;
+        end else if (egress_busy) begin
             tx_confirmed <= 1'b0;
         end else if (confirm_wait != 0) begin
             confirm_wait <= confirm_wait - 1;
