@@ -24,6 +24,7 @@ LANE = 3
 STATUS_DONE = 2
 STATUS_ERROR = 3
 STATUS_ABORTED = 4
+LINK_LOST = 16
 PORT_DOWN = 18
 # the lane counters are 16 bits wide and wrap
 COUNT_WRAP = 1 << 16
@@ -661,7 +662,7 @@ def build_drain_abort(seed, tasks, stim_path, expect_path):
             continue
         counters.errors += 1
         stim += ["W 400", fault, "R", "H 0"]
-        expect.append("L %d %d" % (STATUS_ABORTED, 16 if kind == "aborted" else PORT_DOWN))
+        expect.append("L %d %d" % (STATUS_ABORTED, LINK_LOST if kind == "aborted" else PORT_DOWN))
     stim.append("E")
     expect.append("K %d %d %d %d %d" % tuple(value % COUNT_WRAP for value in (
         counters.rows, counters.matched, counters.bytes, counters.datagrams, counters.errors)))
