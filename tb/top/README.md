@@ -445,8 +445,8 @@ task reported DONE or ERROR has every datagram delivered and that no datagram fo
 lost on the wire. The tasks of `loss_error` send 2,361 bytes of rows (a full datagram and an
 error datagram of 884 bytes of rows), those of `loss_drain` 11 KB (eight datagrams, seven of
 them full), from `tests/cases/tb_loss_sweep.py`. `loss_error` reaches its 30 offsets in 8
-of its 12 rounds, about 1.6 ms of simulated time, and `loss_drain` its 22 in 6 of 10, about
-1.5 ms, each in a little over a minute.
+of its 12 rounds and `loss_drain` its 22 in 6 of 10, each in about 1.6 ms of simulated time
+and a little over a minute.
 
 `done_staged` and `reset_staged` time their fault on the DONE report of a task, which the
 card sends only after the task's last frame and its guard. The down of `done_staged`
