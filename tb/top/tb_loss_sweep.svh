@@ -80,7 +80,7 @@
     // and from a phy's link down to the port down there. Both start from estimates and
     // take the value that the last round measured.
     real loss_delay[2] = '{1350, 1350};
-    real port_delay[4] = '{90, 90, 90, 90};
+    real port_delay[4] = '{75, 75, 75, 75};
 
     // Offsets to reach: every step from from_ns to to_ns, and every core cycle within
     // fine_ns of the loss. A coarse offset is reached within half a step, a fine one

@@ -424,7 +424,7 @@ for every task of the round before to be reported. Each link's clock stops right
 edge of its SCLK divider, which fixes the link loss at the task manager to a known clk_ref
 edge (1,350 or 1,390 ns after it), and each task takes the lowest offset not yet reached for
 its port down, aimed from the predicted loss and the port's last measured delay from the
-PHY to the task manager (80 to 100 ns). Offsets are measured on the task manager's inputs
+PHY to the task manager (70 to 80 ns). Offsets are measured on the task manager's inputs
 `link_lost` and `port_down`, exact to the core cycle. Each task must then end as the order
 of the loss, its port down and its lane's release gives:
 
