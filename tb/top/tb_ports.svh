@@ -696,8 +696,11 @@
         check_rxc_sweep();
 `ifdef TB_PROBES
         check_down_sweep();
+        check_loss_sweep();
 `else
         if ($test$plusargs("down_sweep_lane"))
             fail("+down_sweep_lane needs the probes (TB_PROBES)");
+        if ($test$plusargs("loss_sweep_lanes"))
+            fail("+loss_sweep_lanes needs the probes (TB_PROBES)");
 `endif
     endfunction
