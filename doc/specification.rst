@@ -1081,7 +1081,7 @@ Each datagram is sent as one Ethernet II frame.
      - CRC-32 of IEEE 802.3
 
 Every frame starts with seven 0x55 bytes and 0xD5, and frames are 16 byte times
-apart (section `Egress`_). A header-only datagram makes a 58-byte frame, which
+apart, and 14 before and after an ARP reply (section `Egress`_). A header-only datagram makes a 58-byte frame, which
 gets two padding bytes.
 
 Each port serves the lanes whose head datagram names it, round robin per datagram.

@@ -68,7 +68,8 @@ module udp_stage #(
     // stager in the middle. It then lags the port's own state by two cycles, so a port is
     // held closed for the two cycles after the stager's own close to it, which the port has
     // not shown yet. A port that goes down can still look ready for those cycles, and a
-    // datagram staged into it waits there, like every staged datagram, until the port is up.
+    // datagram staged into it is dropped by the port, like every datagram that a down port
+    // holds.
     logic [PORTS-1:0] port_open;
     logic [PORTS-1:0] closed;
 
