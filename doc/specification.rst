@@ -2065,7 +2065,7 @@ Corrupted data on a running link clock is found as lost alignment (32 ns) or as
 tasks in the same steps, within 22 µs. Every total stays within the 100 µs of the
 requirement, the RXC window with the least margin (12.8 µs).
 
-.. list-table:: Abort times measured in the top-level testbench, full list on commit 2188ecf
+.. list-table:: Abort times measured in the top-level testbench, full list on commit 77d7306
    :header-rows: 1
    :widths: 30 26 22 22
 
@@ -3210,7 +3210,9 @@ timing work after it bring the pack to 59,542 logic cells (71 %), 49,857 flip-fl
 two-stage Gray decodes to 60,579 logic cells (72 %), 51,340 flip-flops (61 %) and 202
 block RAMs on commit 19f2a96. With the port copies of the station MAC and card IP, the lane
 status outputs and the lane release confirmation, commit 2188ecf packs at 60,592 logic
-cells (72 %), 52,615 flip-flops (63 %) and 202 block RAMs.
+cells (72 %), 52,615 flip-flops (63 %) and 202 block RAMs, and with the release guard's
+``RXC`` beats commit 77d7306 at 60,602 logic cells (72 %), 52,663 flip-flops and 202
+block RAMs.
 
 On commit 454a69b the port counters are 16 bits beside each MAC and are extended to
 64 bits in the management block's store, in place of a block RAM, an adder and copies of
@@ -3360,7 +3362,7 @@ still pending into a frame that the commit pointer has published. With the write
 one clock later still, this check fails while the payload compare still passes,
 because the core side reads at least two core clocks after the publication.
 
-.. list-table:: Top-level testbench results, full list on commit 2188ecf
+.. list-table:: Top-level testbench results, full list on commit 77d7306
    :header-rows: 1
    :widths: 20 80
 
@@ -3399,12 +3401,18 @@ because the core side reads at least two core clocks after the publication.
        down and sends nothing, the station MAC and card IP change only at an enable,
        and ``ALERT`` bit 12, ``LANE_STATUS`` and the lane error count are as in the
        interface document
+   * - ``loss_error``, ``loss_drain``, ``rxc_last``, ``rxc_sweep``
+     - pass: a port-down swept from 3 µs before to 11 µs after a link loss aborts
+       the task (ABORTED 18 where it had ended before the loss, 16 where it still
+       ran), and no datagram follows one that the port dropped. An ``RXC`` stop from
+       the middle of the last frame to 320 ns after its end ends the task ABORTED 18,
+       and from 340 ns DONE
    * - ``columnar``
      - fails as expected, every columnar task ends with error 15
    * - ``reset_core``, ``reset_early``, ``tx_reset``, ``link_reset``,
        ``link_pulse``, ``port_reset``, ``reset_open``, ``reset_wire``
      - pass, every reset driven over SPI through ``RESET``. On the RTL of commit
-       2188ecf the full list passes 65 of its 74 cases, ``columnar`` and the eight
+       77d7306 the full list passes 69 of its 78 cases, ``columnar`` and the eight
        ``col_*`` cases failing as above
 
 CI (``make test``) runs the lint, the model tests, every unit testbench, the smoke
@@ -3412,8 +3420,8 @@ list of the top-level testbench, the synthesis and pack of the card, the LPF che
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
 in the LPF and must be caught by the LPF check. Of the sign-off flows in
-``flow/signoff/``, the crossing check passes on the netlist of commit 2188ecf, where
-each of the 338 crossings is listed and has the structure of its kind, the 16
+``flow/signoff/``, the crossing check passes on the netlist of commit 77d7306, where
+each of the 342 crossings is listed and has the structure of its kind, the 16
 quasi-static ones into the ports included. Line coverage over the 74 cases of the
 full list is 94.7 % on the RTL of commit 2188ecf, without the columnar front end. The
 netlist smoke test and the four-state run are recorded in the README, and the routed

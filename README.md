@@ -78,8 +78,8 @@ of the whole card takes most of it.
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
 otherwise, the full top-level list, the rate cases, the unit testbenches, the lint, the pack,
 the units alone (`make ooc`), the four-state run, the netlist smoke case, the crossings and
-the coverage come from commit 2188ecf, the RTL of this commit
-(`runs/2026-12-24-full-2188ecf.md`): 60,592 LUT4s (72 %), 52,615 flip-flops and 202 of 208
+the coverage come from commit 77d7306, the RTL of this commit
+(`runs/2026-12-24-full-77d7306.md`): 60,602 LUT4s (72 %), 52,663 flip-flops and 202 of 208
 block RAMs (97 %). The only routed card is that of commit 3ff636f
 (`runs/2026-12-22-routed-card-3ff636f.md`); the routes of later netlists are listed in known
 issue 1, and no route of this RTL was run.
@@ -89,10 +89,10 @@ issue 1, and no route of this RTL was run.
 - The main path runs end to end at full width: both links, the task manager, eight lanes
   with the text front end and the predicate checker, four MACs and management, under the
   self-checking top-level testbench against the reference model (`tb/top`). The full list
-  passes 65 of its 74 cases, with drifting link clocks, per-pair skew, CRC errors with
+  passes 69 of its 78 cases, with drifting link clocks, per-pair skew, CRC errors with
   replay, lost return messages, resets in mid-traffic, link loss, noisy, slow and
   off-frequency link clocks, a link loss behind a paused port, port down around the end of a
-  task's last frame, counter checks and the model-check counterexamples. The nine failures
+  task's last frame and across a link loss, `RXC` stops around a task's last frame, counter checks and the model-check counterexamples. The nine failures
   are `columnar` and the eight `col_*` cases (known issue 2). Every unit testbench passes (9 of 9).
 - Every boundary between units is registered at both ends and controlled by credits: the
   link frame buffers to the task manager, the distributor to the eight lane input buffers
@@ -119,9 +119,11 @@ issue 1, and no route of this RTL was run.
   task whole and stayed up, with `RXC` running, for a guard after it, so a port down or an
   `RXC` stop during that time ends the task ABORTED 18 (`done_staged`, `done_wire`,
   `down_sweep` from 600 ns before to 800 ns after the release in 10 ns steps,
-  `reset_staged`, `runs/2026-12-24-lane-confirmation.md`). A port that goes down also
-  aborts a task that a link loss aborted before, so no datagram of a task is sent after one
-  that its port dropped.
+  `reset_staged`, `rxc_last`, `rxc_sweep` from the middle of the last frame to 600 ns after
+  it, `runs/2026-12-24-lane-confirmation.md`). A port that goes down also aborts a task that
+  a link loss aborted before, so no datagram of a task is sent after one that its port
+  dropped (`loss_error`, `loss_drain`, port-down swept from 3 us before to 11 us after the
+  loss, `runs/2026-12-24-port-faults-after-loss.md`).
 - A disabled port reads down, starts no frame after the one in progress, answers no ARP
   request and counts no transition, and each port loads its station MAC and the card IP
   into copies of its own clocks when it is enabled (`port_disable`, `station`). `ALERT`
@@ -159,7 +161,7 @@ issue 1, and no route of this RTL was run.
   seed 1, the closest `text_loader` at 138.31 MHz against 135.01.
 - Timing budgets for the link capture, RGMII, the BMC SPI port, MDIO and the flash, with
   their assumed figures marked (`doc/interface.rst`, Timing budgets).
-- Sign-off flows: 338 clock crossings, each listed and of its kind, with every quasi-static
+- Sign-off flows: 342 clock crossings, each listed and of its kind, with every quasi-static
   copy loading only under an enable that follows a synchronizer of its own domain (`make
   signoff-crossings`, seen to fail on the card before the port copies and on a planted early
   load); a hold check and a routed crossing-delay check that run on a routed
@@ -217,8 +219,8 @@ issue 1, and no route of this RTL was run.
    architecture has been built.
 3. **Most units are above the customer's estimate** (the specification's budget section):
    out of context, the text front end takes 2,577 logic cells per lane plus 1,162 for the
-   shared loader against 1,900, the predicate checker 2,039 against 1,400, the link
-   receiver 2,372 against 1,800, the task manager 3,127 against 2,000 and management 1,909
+   shared loader against 1,900, the predicate checker 2,035 against 1,400, the link
+   receiver 2,372 against 1,800, the task manager 3,150 against 2,000 and management 1,909
    against 1,400. The card's block RAMs are at 97 %, against the aim of 80 %.
 4. **Grade 7 is not met out of context** by six units on seed 1 (`pred_check`, `lane_fifo`,
    `task_mgr`, `link_rx`, `text_loader` and the MAC's `clk_tx`, `runs/2026-12-21-ooc.md`);
