@@ -3422,8 +3422,8 @@ which must be caught by its check. Fault M1 moves a link data pair to another ba
 in the LPF and must be caught by the LPF check. Of the sign-off flows in
 ``flow/signoff/``, the crossing check passes on the netlist of commit 77d7306, where
 each of the 342 crossings is listed and has the structure of its kind, the 16
-quasi-static ones into the ports included. Line coverage over the 74 cases of the
-full list is 94.7 % on the RTL of commit 2188ecf, without the columnar front end. The
+quasi-static ones into the ports included. Line coverage over the 78 cases of the
+full list is 94.7 % on the RTL of commit 77d7306, without the columnar front end. The
 netlist smoke test and the four-state run are recorded in the README, and the routed
 part of the crossing check needs a routed card.
 

@@ -168,7 +168,7 @@ issue 1, and no route of this RTL was run.
   card (`make signoff-hold`, `make signoff-delays`, each seen to fail on a bad small
   design); a floorplan script that fails an over-full region (R13); a LUT depth report of
   the synthesized card (`make lut-depth`). Line coverage of `rtl/` over the full list
-  is 94.7 % (5,234 of 5,525 lines, `make signoff-coverage`, which fails the run because the
+  is 94.7 % (5,250 of 5,541 lines, `make signoff-coverage`, which fails the run because the
   nine columnar cases fail), the smoke case passes on the
   synthesized netlist, and the four-state run shows 49 probes clean over 192 us of the
   smoke case, with a core hold and a core pulse written to `RESET` after its traffic.
