@@ -32,6 +32,7 @@ SV_OPERATORS = {
     "xor_to_or": (r"(?<=[\w)\]] )\^(?= [\w(])", lambda m: "|"),
     "flip_bit": (r"1'b[01]", lambda m: "1'b0" if m.group(0) == "1'b1" else "1'b1"),
     "drop_not": (r"[~!](?=[\w(])", lambda m: ""),
+    "drop_assign": (r"\S[^;]*<=[^;]*;", lambda m: ";"),
 }
 LPF_OPERATORS = {
     "halve_frequency": (r"(FREQUENCY\s+(?:PORT|NET)\s+\S+\s+)([0-9.]+)",
