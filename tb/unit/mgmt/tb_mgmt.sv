@@ -452,6 +452,7 @@ module tb_mgmt;
         test_counter_reset();
         test_reset_release();
         test_mdio();
+        test_mdio_reset();
         test_flash();
 
         if (errors == 0 && checks > 0)

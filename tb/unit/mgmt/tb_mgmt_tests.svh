@@ -641,6 +641,33 @@
         write_reg(16'h0002, 32'h1FFF);
     endtask
 
+    // The management reset must clear MDIO_CMD and MDIO_DATA. Flops start at 0 in a
+    // two-state simulator, so only a reset after a read of non-zero data shows a missing one.
+    task automatic test_mdio_reset();
+        logic [31:0] value;
+        int reads;
+
+        read_reg(16'h0031, value);
+        check(value[16] && value[15:0] != 16'h0, $sformatf("MDIO_DATA before the reset 0x%08x, non-zero data expected", value));
+
+        @(posedge clk_core);
+        rst_core = 1'b1;
+        #1us;
+        release_core();
+        #1us;
+        expect_reg(16'h0030, 32'h0, "MDIO_CMD after a management reset");
+        expect_reg(16'h0031, 32'h0, "MDIO_DATA after a management reset");
+
+        // reads work again
+        reads = phy.reads;
+        phy.regs[2][9] = 16'hA5C3;
+        write_reg(16'h0030, {1'b1, 4'd0, 1'b1, 5'd2, 5'd9, 16'h0});
+        do read_reg(16'h0030, value); while (value[31]);
+        expect_reg(16'h0031, {15'd0, 1'b1, 16'hA5C3}, "MDIO read of PHY 2 register 9 after a management reset");
+        check(phy.reads == reads + 1, "one read frame after the management reset");
+        write_reg(16'h0002, 32'h1FFF);
+    endtask
+
     // flash
     task automatic wait_flash(output logic [31:0] status);
         do begin

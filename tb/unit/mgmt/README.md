@@ -53,7 +53,9 @@ The testbench checks the following:
   `port_down`
 - a transaction across the release of the core reset, one that starts in the first cycle
   after the release, the outputs during each reset, and the PHY reset time
-- MDIO write and read frames, the MDC period, and a command written while one runs
+- MDIO write and read frames, the MDC period, a command written while one runs, and
+  `MDIO_CMD` and `MDIO_DATA` reading 0 after a management reset that follows a read of
+  non-zero data, with the next read returning its data
 - the page buffer, erase, program, read page, region CRC with its jump check, a region
   across a sector boundary, an empty region, a two-page update, eleven refused commands
   that must leave the flash untouched, a command refused while one runs, settings written
