@@ -15,11 +15,16 @@ module tb_top;
     logic bmc_sck, bmc_csn, bmc_mosi;
     logic bmc_miso, bmc_alert_n;
 
-    // board oscillator, 25 MHz
+    // board oscillator, 25 MHz, which stops low while ref_stopped is set
     real ref_ppm = 0;
+    bit ref_stopped = 0;
     initial begin
         void'($value$plusargs("ref_ppm=%f", ref_ppm));
-        forever #(20.0 * (1.0 + ref_ppm * 1.0e-6)) clk_ref = ~clk_ref;
+        forever begin
+            #(20.0 * (1.0 + ref_ppm * 1.0e-6));
+            if (!ref_stopped || clk_ref)
+                clk_ref = ~clk_ref;
+        end
     end
 
     assign (weak1, weak0) mdio = 1'b1;
@@ -122,6 +127,8 @@ module tb_top;
     bit bmc_check = 1;
     bit bmc_counters = 0;
     bit bmc_mdio = 0;
+    real ref_stop_ns = -1;
+    real relock_limit_ns = 400000;
     int expect_lost = -1;
     real alert_cleared_ns = -1;
     bit abort_required = 0;
@@ -152,6 +159,8 @@ module tb_top;
         if ($value$plusargs("bmc_check=%d", value)) bmc_check = value != 0;
         if ($value$plusargs("bmc_counters=%d", value)) bmc_counters = value != 0;
         if ($value$plusargs("bmc_mdio=%d", value)) bmc_mdio = value != 0;
+        if ($value$plusargs("ref_stop_for_us=%f", number)) ref_stop_ns = number * 1000;
+        if ($value$plusargs("relock_within_us=%f", number)) relock_limit_ns = number * 1000;
         void'($value$plusargs("expect_lost=%d", expect_lost));
         if ($value$plusargs("abort_required=%d", value)) abort_required = value != 0;
         void'($value$plusargs("retrain_in_pause=%d", retrain_port));
@@ -415,6 +424,106 @@ module tb_top;
             fail($sformatf("mdio: MDIO_DATA reads %08x after reading phy 3 register 1, %05x expected", data,
                            {1'b1, phy_management.register_value(3, 1)}));
         note("bmc: MDIO write and read checked");
+    endtask
+
+    // Loss of PLL lock at the end of a case. The management reset that follows must bring
+    // MDIO_CMD and MDIO_DATA back to 0, which a two-state run shows only after a read of
+    // non-zero data. FLASH_ADDR is set beforehand so that a missed reset is told apart.
+    localparam logic [31:0] FLASH_ADDR_MARK = 32'h00A5_5A00;
+
+`ifdef TB_PROBES
+    real mgmt_reset_from_ns = -1, mgmt_reset_to_ns = -1;
+    always @(posedge dut.rst_mgmt)
+        mgmt_reset_from_ns = $realtime;
+    always @(negedge dut.rst_mgmt)
+        mgmt_reset_to_ns = $realtime;
+`endif
+
+    task automatic check_relock();
+        logic [31:0] words[$], data;
+        real restart_ns;
+        int reads, epochs[2], polls;
+
+        if (!bmc_mdio) begin
+            fail("+ref_stop_for_us needs +bmc_mdio=1, whose MDIO read leaves non-zero data");
+            return;
+        end
+        bmc.read(16'h0030, 2, words);
+        if (words[0][31] || !words[1][16] || words[1][15:0] == 0) begin
+            fail($sformatf("bmc: MDIO_CMD %08x and MDIO_DATA %08x before the PLL loss, an ended read of non-zero data expected",
+                           words[0], words[1]));
+            return;
+        end
+        bmc.write(16'h0041, FLASH_ADDR_MARK);
+
+        // stop the reference until the PLL loses lock
+        epochs[0] = link0.epochs;
+        epochs[1] = link1.epochs;
+        ref_stopped = 1;
+        note($sformatf("clk_ref stopped for %0.1f us", ref_stop_ns / 1000.0));
+        #(ref_stop_ns);
+        ref_stopped = 0;
+        restart_ns = $realtime;
+        note("clk_ref restarted");
+
+        // A read that spans the release of the management reset is ignored and returns 0,
+        // so ID is polled until the port answers.
+        polls = 0;
+        do begin
+            bmc.read(16'h0000, 1, words);
+            polls++;
+            if (words[0] != 0 && words[0] != 32'h52514601)
+                fail($sformatf("bmc: ID reads %08x after the PLL loss", words[0]));
+        end while (words[0] != 32'h52514601 && $realtime - restart_ns < 50000);
+        if (words[0] != 32'h52514601) begin
+            fail("bmc: ID not read back within 50 us of the clk_ref restart");
+            return;
+        end
+        note($sformatf("bmc: ID read at %0.3f us, %0.1f us after the clk_ref restart, in read %0d", $realtime / 1000.0,
+                       ($realtime - restart_ns) / 1000.0, polls));
+`ifdef TB_PROBES
+        if (mgmt_reset_from_ns < restart_ns - ref_stop_ns || mgmt_reset_to_ns < restart_ns)
+            fail("probe: rst_mgmt was not asserted and released around the clk_ref stop");
+        else
+            note($sformatf("probe: rst_mgmt from %0.3f to %0.3f us", mgmt_reset_from_ns / 1000.0,
+                           mgmt_reset_to_ns / 1000.0));
+`endif
+
+        // registers at their reset values
+        bmc.read(16'h0030, 2, words);
+        if (words[0] != 0)
+            fail($sformatf("bmc: MDIO_CMD reads %08x after the management reset, 0 expected", words[0]));
+        if (words[1] != 0)
+            fail($sformatf("bmc: MDIO_DATA reads %08x after the management reset, 0 expected", words[1]));
+        bmc.read(16'h0041, 1, words);
+        if (words[0] != 0)
+            fail($sformatf("bmc: FLASH_ADDR reads %08x after the PLL loss, so no management reset came", words[0]));
+        note("bmc: MDIO_CMD, MDIO_DATA and FLASH_ADDR read 0 after the management reset");
+
+        // MDIO reads again
+        reads = phy_management.reads;
+        mdio_command({1'b1, 4'b0, 1'b1, 5'd1, 5'd2, 16'h0000}, data);
+        if (phy_management.reads != reads + 1 || data[16:0] != {1'b1, phy_management.register_value(1, 2)})
+            fail($sformatf("mdio: MDIO_DATA reads %08x after reading phy 1 register 2 after the PLL loss, %05x expected",
+                           data, {1'b1, phy_management.register_value(1, 2)}));
+        else
+            note("bmc: MDIO read checked after the PLL loss");
+
+        // both links in a new epoch and every port up again
+        polls = 0;
+        do begin
+            #10000;
+            bmc.read(16'h0001, 1, words);
+            polls++;
+        end while (!(words[0][7:0] == 8'hF3 && link0.up && link1.up && link0.epochs > epochs[0] && link1.epochs > epochs[1])
+                   && $realtime - restart_ns < relock_limit_ns);
+        if (words[0][7:0] != 8'hF3 || !link0.up || !link1.up || link0.epochs <= epochs[0] || link1.epochs <= epochs[1])
+            fail($sformatf("bmc: STATUS reads %08x %0.1f us after the clk_ref restart, controller up %0b%0b, new epochs %0d and %0d",
+                           words[0], ($realtime - restart_ns) / 1000.0, link1.up, link0.up, link0.epochs - epochs[0],
+                           link1.epochs - epochs[1]));
+        else
+            note($sformatf("bmc: STATUS reads %08x %0.1f us after the clk_ref restart, both links up in a new epoch",
+                           words[0], ($realtime - restart_ns) / 1000.0));
     endtask
 
     function automatic longint counter(input logic [31:0] words[$], input int index);
@@ -717,6 +826,8 @@ module tb_top;
         if (bmc_check && errors == 0)
             check_registers();
         check_port_registers();
+        if (ref_stop_ns > 0 && errors == 0)
+            check_relock();
         final_report();
         if (capture_fd != 0)
             $fclose(capture_fd);

@@ -13,8 +13,8 @@ gearing.
     tb/top/run.sh full r8_reopen   # named cases of a list
     make tb-rate                   # tb/top/rate.list, the full-length rate runs
 
-The CI list runs `smoke`, `stall`, `tx_reset` and the self-tests. The script builds once
-into `build/tb/obj`, then for each case runs
+The CI list runs `smoke`, `stall`, `tx_reset`, `relock` and the self-tests. The script
+builds once into `build/tb/obj`, then for each case runs
 `python3 -m qfmodel case` on the scenario, the simulation, and `python3 -m qfmodel
 check-frames` on the captured frames. It prints one line per case and closes with
 `N passed, M failed`. It exits non-zero when a case fails or cannot run, and a case that
@@ -163,6 +163,25 @@ With `status_poll_from_us` the BMC reads `STATUS` about every 10 us until
 `status_poll_to_us`. A port seen going down more often than the PHY model put faults on it,
 or down at the last read, fails the case.
 
+With `ref_stop_for_us` the case ends with a loss of PLL lock. It needs `bmc_mdio`, whose
+MDIO read leaves non-zero data in `MDIO_DATA`. After the register checks the BMC writes
+`FLASH_ADDR`, and `clk_ref` then stops low for the given time. The simulation PLL model
+drops lock after two missing reference cycles and locks again after 32 steady ones, and
+the lock loss resets the management block, the core logic and `clk_tx`. The BMC reads `ID`
+until it returns 0x52514601, which must happen within 50 us of the restart. The read that
+spans the release of the management reset is ignored by the card and returns 0, and any
+other value fails the case. `MDIO_CMD`, `MDIO_DATA` and `FLASH_ADDR` must then read 0, and
+a `FLASH_ADDR` that still holds its value shows that the stop never reached the management
+reset. An MDIO read of PHY 1 register 2 must return its data again. `STATUS` is then read
+every 10 us until both links are up and not lost and every port is up, with both
+controllers up in a new epoch, within `relock_within_us` (400) of the restart. With the
+probes the case also fails unless `rst_mgmt` was asserted and released around the stop.
+
+The counters, `ALERT` and the other end-of-case reads are made before the stop, so none of
+them sees it. No check is excluded once the step has started. The link, port and probe
+checks stay armed through the resets, and the final checks run after both links are up
+in their new epoch.
+
 With `bmc_counters` every counter of the link, port and lane blocks is read at the end and
 compared with what the case did:
 
@@ -244,6 +263,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `min_port_rate` | lower bound of each busy port's payload rate in MB/s |
 | `model_no_ip_id` | run `check-frames` with `--no-ip-id` |
 | `bmc_check`, `bmc_counters`, `bmc_mdio` | register check at the end (on), every counter and the ack, an MDIO write and read |
+| `ref_stop_for_us`, `relock_within_us` | stop `clk_ref` for this long after the register checks (needs `bmc_mdio`), and the bound from its restart until both links and every port are up again (400) |
 | `busy_abort_lane`, `busy_abort_port`, `busy_abort_after_us` | after the given time, disable the port (1) by forcing its `port_enable` bit once the lane has taken `busy_abort_beats` (8) beats in a row, for `busy_abort_for_us` (20), and fail unless the lane took a beat within `busy_abort_window` (4) core cycles before its abort pulse (probes only) |
 | `link_rate_min`, `link_rate_max` | bounds in MB/s of both links' DATA payload read from the frame buffers, over the span in which each link moves from 10 % to 90 % of its own payload (probes only) |
 | `lN_after` | `INDEX:LINK:TAG:EVENT,...`: the task of this index waits for an event of task (LINK, TAG), `acked` (its OPEN acknowledged), `accepted` (its OPEN reported), `end_acked` (its END acknowledged), `delivered` (its END datagram at the PHY model) or `final` (DONE, ERROR or ABORTED reported) |
@@ -290,6 +310,7 @@ Link knobs take the prefix `l0_` or `l1_`, PHY knobs `p0_` to `p3_`.
 | `short` | `tb_short.json` | frames of 1 to 8 payload bytes, an empty task, a final unterminated row, no idle between frames, random pacing |
 | `multi` | `tb_multi.json` | eight tasks on eight lanes and four ports at once, multi-datagram results, drift and skew |
 | `registers` | `tb_multi.json` | as `multi` with three ARP requests back to back on port 0, and two with a bad FCS and two good ones on port 2, then the counters, the ack in `LINK_STATUS`, and an MDIO write and read |
+| `relock` | `tb_alert_error.json` | one short task, the register checks and an MDIO read, then `clk_ref` stopped for 2 us. The PLL loses lock, and after the relock `ID` reads back, `MDIO_CMD` and `MDIO_DATA` read 0, an MDIO read returns its data, and both links come up in a new epoch |
 | `crc_replay` | `tb_multi.json` | listed and random CRC errors, lost start markers, invalid-type and old-epoch frames, dropped return messages, replays on NAK and on time-out |
 | `stall` | `tb_stall.json` | four lanes of matching rows into one port, result FIFOs full, credits throttling the links |
 | `malformed` | `tb_malformed.json` | every text error (1 to 8) at two alignments, the row-length limit, a refused descriptor, the columnar stub |
