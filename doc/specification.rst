@@ -3362,7 +3362,7 @@ still pending into a frame that the commit pointer has published. With the write
 one clock later still, this check fails while the payload compare still passes,
 because the core side reads at least two core clocks after the publication.
 
-.. list-table:: Top-level testbench results, full list on commit 77d7306
+.. list-table:: Top-level testbench results, full list on commit ddc0fb3
    :header-rows: 1
    :widths: 20 80
 
@@ -3407,19 +3407,25 @@ because the core side reads at least two core clocks after the publication.
        ran), and no datagram follows one that the port dropped. An ``RXC`` stop from
        the middle of the last frame to 320 ns after its end ends the task ABORTED 18,
        and from 340 ns DONE
+   * - ``relock``
+     - pass: after a loss of PLL lock the BMC port answers again, ``MDIO_CMD`` and
+       ``MDIO_DATA`` read 0, and both links and every port come back up
    * - ``columnar``
      - fails as expected, every columnar task ends with error 15
    * - ``reset_core``, ``reset_early``, ``tx_reset``, ``link_reset``,
        ``link_pulse``, ``port_reset``, ``reset_open``, ``reset_wire``
-     - pass, every reset driven over SPI through ``RESET``. On the RTL of commit
-       77d7306 the full list passes 69 of its 78 cases, ``columnar`` and the eight
-       ``col_*`` cases failing as above
+     - pass, every reset driven over SPI through ``RESET``. On commit ddc0fb3,
+       whose RTL is that of 77d7306, the full list passes 70 of its 79 cases,
+       ``columnar`` and the eight ``col_*`` cases failing as above
 
 CI (``make test``) runs the lint, the model tests, every unit testbench, the smoke
 list of the top-level testbench, the synthesis and pack of the card, the LPF check
 (``flow/check_lpf.py``) and the planted faults of ``flow/mutants.tsv``, each of
 which must be caught by its check. Fault M1 moves a link data pair to another ball
-in the LPF and must be caught by the LPF check. Of the sign-off flows in
+in the LPF and must be caught by the LPF check. Fault M5 takes the reset from the MDIO
+read data. Flip-flops start at 0 in the two-state simulators, so only a management
+reset after a read of non-zero data shows it, as in the ``tb_mgmt`` check and the
+``relock`` case. Of the sign-off flows in
 ``flow/signoff/``, the crossing check passes on the netlist of commit 77d7306, where
 each of the 342 crossings is listed and has the structure of its kind, the 16
 quasi-static ones into the ports included. Line coverage over the 78 cases of the

@@ -76,10 +76,11 @@ most of it.
 ## Status
 
 Figures name the run that made them; `runs/` keeps the records. Unless a line says
-otherwise, the full top-level list, the rate cases, the unit testbenches, the lint, the pack,
-the units alone (`make ooc`), the four-state run, the netlist smoke case, the crossings and
-the coverage come from commit 77d7306, the RTL of this commit
-(`runs/2026-12-24-full-77d7306.md`): 60,602 LUT4s (72 %), 52,663 flip-flops and 202 of 208
+otherwise, the rate cases, the unit testbenches, the lint, the pack, the units alone
+(`make ooc`), the four-state run, the netlist smoke case, the crossings and the coverage
+come from commit 77d7306, the RTL of this commit (`runs/2026-12-24-full-77d7306.md`), and
+the full top-level list from commit ddc0fb3, on the same RTL
+(`runs/2026-12-25-mdio-reset-checks.md`): 60,602 LUT4s (72 %), 52,663 flip-flops and 202 of 208
 block RAMs (97 %). The only routed card is that of commit 3ff636f
 (`runs/2026-12-22-routed-card-3ff636f.md`); the routes of later netlists are listed in known
 issue 1, and no route of this RTL was run.
@@ -89,10 +90,11 @@ issue 1, and no route of this RTL was run.
 - The main path runs end to end at full width: both links, the task manager, eight lanes
   with the text front end and the predicate checker, four MACs and management, under the
   self-checking top-level testbench against the reference model (`tb/top`). The full list
-  passes 69 of its 78 cases, with drifting link clocks, per-pair skew, CRC errors with
+  passes 70 of its 79 cases, with drifting link clocks, per-pair skew, CRC errors with
   replay, lost return messages, resets in mid-traffic, link loss, noisy, slow and
   off-frequency link clocks, a link loss behind a paused port, port down around the end of a
-  task's last frame and across a link loss, `RXC` stops around a task's last frame, counter checks and the model-check counterexamples. The nine failures
+  task's last frame and across a link loss, `RXC` stops around a task's last frame, a loss of
+  PLL lock, counter checks and the model-check counterexamples. The nine failures
   are `columnar` and the eight `col_*` cases (known issue 2). Every unit testbench passes (9 of 9).
 - Every boundary between units is registered at both ends and controlled by credits: the
   link frame buffers to the task manager, the distributor to the eight lane input buffers
@@ -179,7 +181,7 @@ issue 1, and no route of this RTL was run.
   274 timed clock crossings meet their bounds. Timing is not met (known issue 1).
 - The LPF is generated from the Trellis database and checked against the pin plan, the clock
   table and the netlist's ports; a planted constraint fault fails CI, as do planted faults in
-  three RTL files (`flow/mutants.tsv`).
+  four RTL files (`flow/mutants.tsv`).
 
 ### Open (known issues)
 
