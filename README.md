@@ -69,8 +69,8 @@ clock after placement from nextpnr's own delay estimates, hours before a route o
 ends (usage in its first lines); the timing work of the last commits was measured with it.
 
 `build/` holds every generated file. A stage reruns when the content of its inputs changes.
-On a clean clone of commit 7e6478b with an empty HOME, `.ci/run` passed all nine checks in
-7 min 34 s on this machine; the unit testbenches and the synthesis of the whole card take
+On a clean clone of commit ee712df with an empty HOME, `.ci/run` passed all nine checks in
+8 min 32 s on this machine; the unit testbenches and the synthesis of the whole card take
 most of it.
 
 ## Status
